@@ -1,0 +1,540 @@
+.. ===========================================================================
+.. spec.rst            dingwall-eco tool specification
+.. ===========================================================================
+
+=================================
+dingwall-eco tool specification
+=================================
+
+1 Function
+==========
+
+dingwall-eco is a Tcl package that is loaded into the openroad shell after
+detailed routing and extraction. It takes a routed, extracted, hierarchical
+block to zero maximum slew, maximum capacitance and maximum fanout
+violations and to clean hold in every mode and corner, and recovers setup
+slack, within a cell area budget. Endpoints that are proved unfixable are
+listed with their proof.
+
+The tool decides every edit itself. OpenROAD's timer, database, legalizer,
+router and extractor are used as engines. No stock repair command is called
+to choose a fix.
+
+Each run writes a change list that replays on a fresh copy of the routed
+database, the edited database and hierarchical netlist, and a report that
+gives a reason for every violation that is left.
+
+The inputs and outputs are listed in the following table.
+
+============================ ======= ==============================================
+Item                         Dir     Form
+============================ ======= ==============================================
+Routed database              in      .odb with its module hierarchy, after detailed routing
+Netlist                      in      hierarchical Verilog written from that database
+Liberty                      in      one list of files for each corner, every Vt flavour allowed
+SDC                          in      one file for each mode
+SPEF                         in      one file for each corner, from the flow's extraction
+Configuration                in      one Tcl file (section 4)
+Change list                  out     ``changes.tcl`` (section 7)
+Edited database and netlist  out     ``eco.odb``, ``eco.def``, ``eco.v``
+Report                       out     ``report.txt`` and ``report.json`` (section 13)
+============================ ======= ==============================================
+
+2 Operation
+===========
+
+A scene is one mode at one corner. The master session is the openroad shell
+in which the user loads the tool. It holds the database that is edited, the
+occupancy and congestion maps and every decision. Each scene is timed in a
+scene session of its own (section 5), so that generated-clock latencies of
+different corners never mix.
+
+A run is a sequence of rounds. A round is repair (section 8), placement of
+the edits (section 10), routing (section 11), extraction of every corner and
+reloading of the scenes (section 12). Two routed rounds are run by default.
+A last round then uses only Vt swaps to footprint twins, which need no new
+wires, on the final extracted parasitics.
+
+3 Commands
+==========
+
+The commands are defined in the ``eco`` namespace and exported into the
+global namespace when ``eco/dingwall_eco.tcl`` is sourced. They are listed in
+the following table.
+
+========================================== =============================================================
+Command                                    Function
+========================================== =============================================================
+``eco_load -config FILE``                  read the configuration and inputs, start the scenes, run the parasitic check
+``eco_repair``                             run the repair passes of one round
+``eco_place_route``                        place, legalize and route the edits of the round
+``eco_extract``                            extract every corner and reload the scenes
+``eco_write -dir DIR``                     write the change list, database, DEF, netlist and report
+``eco_replay FILE``                        apply a change list to the loaded routed database
+``eco_run -config FILE -dir DIR``          every round end to end, then ``eco_write``
+``eco_close``                              stop the scene sessions
+========================================== =============================================================
+
+Every command returns normally on success and raises a Tcl error whose
+message starts with ``ECO-`` and a number on failure (section 16). A failing
+command leaves the database as it was before the command.
+
+4 Configuration file
+====================
+
+The configuration is a Tcl file evaluated in a safe interpreter that knows
+only the commands below. Relative paths count from the file's folder.
+Nothing in the tool names a test block: everything that belongs to a block
+is in its configuration.
+
+=================================================== =====================================================
+Command                                             Meaning
+=================================================== =====================================================
+``design NAME``                                     top module name
+``database FILE``                                   routed .odb
+``netlist FILE``                                    hierarchical Verilog of that database
+``corner NAME -role slow|typical|fast``             one corner; ``-liberty {FILES}``, ``-spef FILE``,
+                                                    optional ``-rcx_rules FILE``
+``mode NAME -sdc FILE``                             one mode; optional ``-vars {NAME VALUE ...}``
+                                                    set as Tcl globals and env before the SDC is read
+``cells -buffer {MASTERS} -delay {MASTERS}``        masters that may be inserted
+``cells -dont_use {PATTERNS}``                      masters that may never be chosen
+``dont_touch -nets {PATTERNS}``                     user-marked nets
+``dont_touch -instances {PATTERNS}``                user-marked instances
+``option NAME VALUE``                               a setting from the table below
+=================================================== =====================================================
+
+Every corner needs a Liberty list and a SPEF. At least one corner has the
+slow role and one the fast role. Every mode is timed at every corner.
+
+The options are listed in the following table. The values are the defaults.
+
+========================== ========== ============================================================
+Option                     Default    Meaning
+========================== ========== ============================================================
+area_budget_pct            3.0        cell area growth allowed, of the start's standard-cell area
+hold_margin_ps             auto       hold target margin (section 8.6)
+slew_margin_pct            auto       slew and capacitance target margin (section 8.6)
+setup_hold_cost_ps         10         hold slack that a setup edit may consume, priced (section 8.3)
+site_radius_um             10         site search radius around the pin
+congestion_limit           0.90       GCell usage above which added demand is refused
+routed_rounds              2          routed rounds before the Vt-only round
+extra_rounds               3          further small routed rounds on kits without Vt twins
+parasitic_tol_ff           0.01       absolute tolerance of the parasitic check
+parasitic_tol_pct          0.1        relative tolerance of the parasitic check
+scene_tolerance_ps         1.0        tool against measurement script on the start
+max_unfixable              10         endpoints that may be listed unfixable
+threads                    6          scene sessions run at once
+route_threads              15         router threads
+========================== ========== ============================================================
+
+An unknown command or option, a missing file, a corner without SPEF or
+Liberty, or a mode without SDC stops ``eco_load`` with an error before any
+session starts.
+
+5 Scenes and the scene protocol
+===============================
+
+5.1 Scene sessions
+------------------
+
+Each scene runs in an openroad process of its own, started by the master
+with ``open |openroad -no_init -no_splash -exit eco/scene_server.tcl`` in
+read-write mode. A scene session reads the same routed database as the
+master (``read_db``), the Liberty of its corner, the SDC of its mode and the
+SPEF of its corner with ``read_spef -keep_capacitive_coupling``. That read
+keeps coupling capacitance on nets that cross module boundaries, which the
+plain read drops in a hierarchical database (the known read_spef defect on
+hierarchical coupling). Clocks are propagated as the SDC sets them.
+
+Scene sessions never decide. They apply the edits that the master sends,
+which are the exact lines of the change list, and answer queries.
+
+5.2 Framing
+-----------
+
+The master writes one request per line on the session's standard input::
+
+    SEQ VERB ARG ...
+
+SEQ is a positive integer that rises with every request. The rest of the
+line is a Tcl list. The session answers each request with one header line,
+then exactly NBYTES bytes of payload, then a newline::
+
+    @@ECO SEQ ok NBYTES
+    @@ECO SEQ error NBYTES
+
+Any other line on the session's standard output (tool messages) is copied
+to the scene's log file and otherwise ignored. A reply with another SEQ, a
+session that exits, or no reply within the time-out is an error of the
+tool (ECO-0502).
+
+A request that every scene must answer is written to every session before
+any reply is read.
+
+5.3 Verbs
+---------
+
+The verbs are listed in the following table. Payloads are Tcl lists or
+dicts. Times are in ps, capacitance in fF, slew in ps, areas in um2.
+
+========================= ================================= =======================================================
+Verb                      Arguments                         Reply
+========================= ================================= =======================================================
+``load``                  dict of db, liberty, sdc, spef,   dict: scene, nets, instances, seconds
+                          mode, corner, vars
+``check_parasitics``      tolerances                        dict: checked, short (list of net, loaded, spef, missing),
+                                                            unannotated, unmatched
+``edit``                  one change-list line              ``ok``
+``save_parasitics``       list of nets                      count saved
+``restore_parasitics``    list of nets                      list of net, restored total
+``estimate``              list of nets                      list of net, estimated total
+``summary``               none                              dict: wns, tns, hold_wns, hold_tns, hold_count,
+                                                            setup_count, slew_count, cap_count, fanout_count
+``violations``            kind (slew, cap, fanout, hold,    list of dicts: object, value, limit, slack
+                          setup), limit count
+``slacks``                list of pins                      list of pin, setup slack, hold slack
+``electrical``            list of nets                      list of net, worst slew slack, cap slack, fanout slack
+``path``                  endpoint pin, setup or hold       list of stages: pin, cell, master, delay, slew, net
+``area``                  none                              standard-cell area
+``quit``                  none                              ``ok``, then the session exits
+========================= ================================= =======================================================
+
+6 Load and parasitic check
+==========================
+
+``eco_load`` reads the configuration, the routed database with its module
+hierarchy and the netlist. The netlist must agree with the database, cell
+for cell and pin for pin, or the load stops with ECO-0102.
+
+It then starts one scene session for each mode and corner, and each scene
+runs the parasitic check. For every signal net, the check compares the
+capacitance that the timer has loaded for the net with the total of that
+net's ``*D_NET`` record in the SPEF, coupling included. The total of a
+record is the sum of its ``*CAP`` entries, with each coupling capacitor
+counted once as grounded. This is what a flat read of the same SPEF gives.
+
+The check fails on any of the following.
+
+* A net whose loaded capacitance is short of its SPEF total by more than
+  ``parasitic_tol_ff`` plus ``parasitic_tol_pct`` of the total.
+* A net with loads that carries no parasitics.
+* A ``*D_NET`` that matches no net of the netlist.
+
+The error (ECO-0201) lists the corner, each net and the missing
+femtofarads. Nothing is edited before the check passes in every scene.
+
+The tool's figures for the start (WNS, TNS, hold and electrical counts) must
+agree with the measurement script's (section 15) within
+``scene_tolerance_ps`` in every scene.
+
+7 Edits and the change list
+===========================
+
+7.1 Primitive edits
+-------------------
+
+Each edit names its instances, nets and masters by their full hierarchical
+names, and its locations in database units. The primitive edits are listed
+in the following table.
+
+================ ===================================================== ==========================================
+Edit             Arguments                                              Inverse
+================ ===================================================== ==========================================
+``resize``       ``-inst I -from M0 -to M1``                            resize back to M0
+``buffer``       ``-inst B -master M -net N -new_net N1 -loads {PINS}`` remove B, loads back on N
+                 ``-at {X Y}``
+``clone``        ``-inst C -of D -master M -new_net N1 -loads {PINS}``  remove C, loads back on D's net
+                 ``-at {X Y}``
+``swap_pins``    ``-inst I -pins {P Q}``                                swap again
+``diode``        ``-inst A -master M -pin PIN -at {X Y}``               remove A
+``place``        ``-inst I -at {X Y} -orient O``                        place at the old location
+================ ===================================================== ==========================================
+
+``resize`` covers Vt swaps and size changes between masters of one
+function. A ``buffer`` edit inserts B on net N and moves the listed load
+pins to the new net N1, which B drives. A ``clone`` edit copies driver D
+and moves the listed loads of D's output net to the clone. Its inputs join
+D's input nets. ``place`` records where legalization put a new or resized
+cell. New instances and nets are created in the module of the first load
+pin and named ``eco_<round>_<sequence>``.
+
+7.2 Change list format
+----------------------
+
+The change list is a Tcl script. It starts with the design's name and the
+checksum of the routed database that it applies to, then holds one line per
+surviving edit in the order applied, and ends with the count::
+
+    eco::begin -design compute_tile -checksum 5f0c...e1 -version 1
+    eco::edit 1 resize -inst u_array/g_row[3].u_mac/_0412_ -from NAND2xp5_ASAP7_75t_R -to NAND2xp5_ASAP7_75t_L
+    eco::edit 2 buffer -inst eco_1_2 -master HB2xp67_ASAP7_75t_R -net u_ctrl/n41 -new_net eco_1_2_n -loads {u_ctrl/_311_/D} -at {41040 18900}
+    eco::edit 3 place -inst eco_1_2 -at {41040 18900} -orient R0
+    eco::end -edits 3
+
+The checksum is the SHA-256 of a canonical listing of the database's
+design: every instance (name, master, location, orientation, placement
+status) and every net (name, sorted connected pins), in name order. It does
+not depend on the file's bytes or on wires. ``eco_replay`` refuses a change
+list whose checksum differs from the loaded database's (ECO-0301), and a
+line that does not parse or an edit that names a missing object stops it
+(ECO-0302). In both cases the database is left untouched.
+
+7.3 Exact inverses and dependencies
+-----------------------------------
+
+Every applied edit is stored with its inverse. Edit B depends on edit A when
+B names an instance, net or pin that A created or reconnected. Undoing an
+edit first undoes its dependants, newest first, and the inverses are applied
+newest first. An edit that is displaced (section 8.4) is undone with its
+dependants, and the dependants are proposed again on the restored netlist.
+Only surviving edits are written to the change list, renumbered in order.
+
+Before an edit changes a net, every scene saves that net's extracted
+parasitics. The inverse restores them, and the restored total is checked
+against the SPEF. This keeps a backed-out edit from leaving the original net
+on an estimate that hides its violation.
+
+8 Repair
+========
+
+8.1 Passes
+----------
+
+Repair runs in passes over all scenes: electrical, setup, hold, then a final
+electrical and hold pass, because setup fixes can create hold and slew
+violations. Each pass proposes a batch of candidates, applies the batch in
+every scene, times it, and backs out every edit that breaks the acceptance
+rule (section 8.3).
+
+8.2 Moves
+---------
+
+The moves for each kind of violation are listed in the following table, in
+order of preference.
+
+======================== ==================================================================================
+Violation                Moves
+======================== ==================================================================================
+Max slew, capacitance,   upsize the driver where sites are free; split the loads with a buffer placed on the
+fanout                   net's routed trunk
+Setup                    Vt swap to a faster footprint twin, upsize, swap equivalent pins, buffer a high-fanout
+                         net, clone the driver
+Hold                     delay cell or buffer at the endpoint pin, or at a fan-in pin shared by several
+                         violating endpoints; then Vt swap toward a slower flavour
+======================== ==================================================================================
+
+8.3 Acceptance rule
+-------------------
+
+An edit is kept only if all of the following hold in every scene at once.
+
+* No scene's worst setup slack becomes worse than it was at the start of the
+  round.
+* No new slew, capacitance or fanout violation appears on any net that the
+  edit touches, the input nets of a cloned driver included.
+* The area stays within the budget (section 8.4).
+* A hold edit leaves every setup path through it with non-negative slack at
+  the slow corners, or no worse than it was.
+* A setup edit may consume hold slack on paths through it down to
+  ``-setup_hold_cost_ps`` of violation. That cost is charged against the
+  hold reserve. After the final hold pass no new hold violation remains.
+
+8.4 Area budget
+---------------
+
+The budget is ``area_budget_pct`` of the start's measured standard-cell area.
+Before any pass, the share that hold and electrical repair need is
+estimated from the start's violations and reserved. Setup spends only what
+is left. A hold or electrical edit that finds the budget full can displace
+the setup edit with the least gain per unit area (section 7.3).
+
+8.5 Dont-touch
+--------------
+
+Dont-touch nets are clock nets, nets that connect to a macro pin, and nets
+that the configuration names. They keep their connectivity and every wire.
+A driver or load of a dont-touch net can change only to a master with the
+same footprint and pin shapes (a Vt twin). Dont-touch instances are clock
+tree cells, macros and instances that the configuration names, and are never
+changed. A hold violation at an SRAM input is therefore fixed upstream of
+the driver of the SRAM pin net.
+
+8.6 Margins
+-----------
+
+Hold and slew are repaired to target margins so that the reroute and
+extraction of the last round do not undo them. With ``auto``, the hold
+margin is the larger of the shift measured in a rerun with no edits and the
+95th percentile of the estimated-to-extracted delay error of edited nets in
+the previous round (at least 2 ps before the first extraction). The slew
+margin is set the same way from slew.
+
+9 Unfixable hold
+================
+
+An endpoint is listed as unfixable only with a proof in the report. At most
+``max_unfixable`` endpoints may be listed. The proof covers every
+combination of fixes, because delay split over several points can succeed
+where each point alone fails, and speeding up a stage can make room for
+delay elsewhere.
+
+For one violating path, let D be its hold deficit at the fast corner, S its
+setup slack at the slow corner, r the smallest slow-to-fast delay ratio of
+the allowed delay cells and slower twins, and, for each stage i with a faster
+twin or a larger size, u_s,i and u_f,i the delay that the speed-up saves at
+the slow and fast corner. The path is unfixable if
+
+    S < r * D - sum over i of max(0, u_s,i - r * u_f,i)
+
+Otherwise a linear program is solved over every admissible point on the
+violating paths. Its variables are the delay added at each point, the
+slow-down of each stage by a slower twin, and the speed-up of each stage by
+a faster twin or a larger size, each bounded by what the allowed masters
+give. Every violating path must gain its deficit in every fast scene, and
+every setup path through those points must keep the acceptance rule's setup
+limit in every slow scene. The endpoint is unfixable only if the program is
+infeasible. The report prints the figures of the test or the program's
+infeasibility certificate.
+
+An endpoint whose paths have no admissible point (every net dont-touch and
+every cell at its slowest allowed twin) is listed under its own reason,
+which names the dont-touch objects, and counts against the same limit.
+
+10 Placement of edits
+=====================
+
+The occupancy map marks every site as free, cell, placement blockage or
+macro halo. The site search looks outward from the pin up to
+``site_radius_um``, never into a halo or blockage, and refuses a site whose
+cell input pin would lie under a fixed wire of a dont-touch net on the pin's
+layer (no pin access). A buffer can also stand anywhere along the routed
+path of the net that it splits. A candidate with no legal site within the
+radius is rejected with reason NO_SITE. An upsized cell grows into free
+sites beside it, so that no other cell moves.
+
+The congestion map counts the tracks used by routed wires in each GCell and
+layer. A candidate is scored by the change in demand that it makes in each
+GCell, its new segments less the routed wires that it removes, and is
+rejected (CONGESTION) where that change pushes a GCell over
+``congestion_limit``. An edit that replaces one connection with another of
+the same length adds no demand.
+
+New and resized cells are legalized by detailed placement with every other
+cell locked. The tool checks afterwards that no unchanged cell moved.
+
+11 Routing, checkpoint and restore
+==================================
+
+The database at the start of each round is written as a checkpoint. Routing
+holds every untouched net: in a scratch session read from the DEF, the
+untouched nets are made special with their wires as special wiring, only the
+changed nets are routed, and their wiring is spliced into the database.
+Where the changed nets cannot route clean, non-dont-touch neighbours at the
+markers are released and routed with them. Dont-touch nets are never
+released. After every route, every dont-touch net's wires are compared with
+the start and must match exactly (ECO-0403 otherwise).
+
+When a route fails, only the edits at the markers are undone, their sites
+are recorded and refused for the rest of the run, and the remaining edits
+are routed again. A failure that this does not clear, an antenna failure or
+an extraction failure restores the checkpoint in the master and restarts
+the scene sessions.
+
+The database and DEF are written straight after routing, before
+extraction.
+
+12 Extraction and rounds
+========================
+
+Every corner is extracted with the rules that the sign-off uses, and the
+scenes are reloaded with the new SPEF. The scene sessions are closed while
+the master routes and extracts. The first round fixes almost everything on
+estimates; later rounds fix what extraction showed. After ``routed_rounds``
+routed rounds, a last round uses only Vt swaps to footprint twins. On a kit
+without Vt twins, up to ``extra_rounds`` further routed rounds are run, each
+with only the edits that the last extraction calls for, and an edit that
+made its violation worse on extraction is undone.
+
+13 Report
+=========
+
+``report.txt`` is for reading and ``report.json`` for tools. For each scene
+they give, before and after, the counts and worst figures of slew,
+capacitance, fanout, hold and setup, total negative setup slack and cell
+area, then the area spent by kind, the time of each round's decisions, and
+every violation left.
+
+Every violation left has one reason code from the following table. A
+violation with no reason is a defect of the tool.
+
+======================== ===========================================================================
+Code                     Meaning
+======================== ===========================================================================
+UNFIXABLE_HOLD           proved unfixable (section 9); the figures follow
+NO_ADMISSIBLE_POINT      no admissible point on its paths; the dont-touch objects follow
+DONT_TOUCH               the violating object is dont-touch and no Vt twin helps
+NO_SITE                  no legal site within the radius for any candidate
+CONGESTION               every candidate pushed a GCell over the limit
+AREA_BUDGET              the budget was spent
+REJECTED_IN_SCENE        every candidate broke the acceptance rule; the scene follows
+NO_IMPROVING_MOVE        no move improved it (setup)
+ROUTE_FAILED             its edits could not be routed clean
+======================== ===========================================================================
+
+14 Budgets
+==========
+
+The main sizes are derived in the compute tile's specification. The tool's
+own limits are these. The area budget is 3% of the start's measured
+standard-cell area. Memory is one database and one SPEF for each scene
+session, about 3 GB each at 48,000 cells, so six scenes and the master
+take about 21 GB while deciding, and the sessions are closed while the
+router runs. A round's decisions must take minutes; reroutes are excluded.
+
+15 Bars and measurement
+=======================
+
+The bars are judged on the whole block after extraction, by tools in a fresh
+process. They are listed in the following table.
+
+============================= ===========================================================================
+Bar                           Figure
+============================= ===========================================================================
+Max slew, max capacitance     zero violations in every scene
+Hold                          zero violating endpoints in every scene, apart from at most ten listed with a proof
+Setup                         slow-corner TNS cut by at least 70% from the start, worst slack no worse
+Area                          cell area growth at most 3%
+Other violations              no worse than a rerun with no edits
+Runtime                       decisions of one round in minutes at 48,000 cells, reroutes excluded
+============================= ===========================================================================
+
+The measurement script (``scripts/measure.tcl``) runs in a fresh sta
+process for each scene. It reads the scene's Liberty, the hierarchical
+netlist, the SDC and the SPEF with ``-keep_capacitive_coupling``, runs the
+parasitic check of section 6 and fails on any shortfall, then gives WNS,
+TNS, hold violators and worst hold, slew, capacitance and fanout violators
+and cell area.
+
+16 Errors
+=========
+
+The errors are listed in the following table. Each leaves the database as
+it was before the command.
+
+========== ==================================================================
+Code       Meaning
+========== ==================================================================
+ECO-0101   configuration: unknown command or option, bad value, missing file
+ECO-0102   netlist and database disagree
+ECO-0103   a corner or mode is incomplete
+ECO-0201   parasitic check failed
+ECO-0301   change list for another database (checksum)
+ECO-0302   change list line does not parse or names a missing object
+ECO-0401   legalization moved an unchanged cell
+ECO-0402   route failed and could not be cleared
+ECO-0403   a dont-touch wire changed
+ECO-0404   extraction failed
+ECO-0501   scene session failed to start or load
+ECO-0502   scene protocol error or time-out
+========== ==================================================================
