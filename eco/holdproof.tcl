@@ -806,3 +806,223 @@ proc ::eco::holdproof::format_no_point {endpoint objects} {
     }
     return [join $lines \n]
 }
+
+# ----------------------------------------------------------------------------
+# Case of one endpoint from the scenes
+# ----------------------------------------------------------------------------
+
+# Admissible points are the input pins on the violating paths whose nets are
+# not dont-touch; a delay cell there adds delay in ps of the reference fast
+# scene, scaled to other scenes by the measured delay cells (largest factor
+# for the fast scenes, smallest for the slow ones, so that the program is a
+# relaxation). Options are the Vt twins and larger sizes of the cells on the
+# paths, each measured by a trial in every scene.
+proc ::eco::holdproof::gather {endpoint} {
+    variable chain_limit
+    set fast [::eco::repair::scenes fast]
+    set slow [::eco::repair::scenes slow]
+    set reference [lindex $fast 0]
+    set cells $::eco::repair::cells
+    set case [dict create endpoint $endpoint paths {} points {} options {} dont_touch {}]
+
+    # violating paths
+    set table [::eco::repair::slacks [list $endpoint]]
+    set hold_paths {}
+    foreach scene $fast {
+        set slack [::eco::repair::slack_of $table $scene $endpoint hold]
+        if {$slack >= 0} {
+            continue
+        }
+        set stages [::eco::repair::path $scene $endpoint hold]
+        dict set case paths hold:$scene [dict create type hold scene $scene deficit [expr {-$slack}] \
+            points {} stages {}]
+        lappend hold_paths hold:$scene $stages
+    }
+    if {[llength $hold_paths] == 0} {
+        return $case
+    }
+
+    # points and stages
+    set instances {}
+    set dont_touch {}
+    foreach {name stages} $hold_paths {
+        set points {}
+        set path_instances {}
+        foreach stage $stages {
+            set pin [dict get $stage pin]
+            set inst [::eco::repair::db::pin_inst $pin]
+            if {$inst eq ""} {
+                continue
+            }
+            if {[::eco::repair::db::pin_is_input $pin]} {
+                set net [::eco::repair::db::pin_net $pin]
+                set why [::eco::repair::dont_touch_net $net]
+                if {$why ne ""} {
+                    lappend dont_touch [list $net $why]
+                } else {
+                    lappend points $pin
+                    dict set case points $pin [dict create pin $pin]
+                }
+            } elseif {$inst ni $path_instances} {
+                lappend path_instances $inst
+            }
+        }
+        dict set case paths $name points $points
+        dict set case paths $name stages $path_instances
+        foreach inst $path_instances {
+            if {$inst ni $instances} {
+                lappend instances $inst
+            }
+        }
+    }
+
+    # delay cell factors
+    set ratio ""
+    set largest 0.0
+    set gain [dict create]
+    set cost [dict create]
+    dict for {master entry} $cells {
+        set base [dict get $entry delay]
+        if {$base <= 0} {
+            continue
+        }
+        set largest [expr {max($largest, $base)}]
+        foreach scene $fast {
+            set factor [expr {[dict get $entry early $scene] / $base}]
+            if {![dict exists $gain $scene] || $factor > [dict get $gain $scene]} {
+                dict set gain $scene $factor
+            }
+        }
+        foreach scene $slow {
+            set factor [expr {[dict get $entry late $scene] / $base}]
+            if {![dict exists $cost $scene] || $factor < [dict get $cost $scene]} {
+                dict set cost $scene $factor
+            }
+            if {$ratio eq "" || $factor < $ratio} {
+                set ratio $factor
+            }
+        }
+    }
+    dict for {name point} [dict get $case points] {
+        dict set case points $name [dict merge $point [dict create upper [expr {$chain_limit * $largest}] \
+            gain $gain cost $cost]]
+    }
+
+    # options, measured by trial
+    set option_pins [list $endpoint]
+    set outputs [dict create]
+    foreach inst $instances {
+        set why [::eco::repair::dont_touch_inst $inst]
+        set master [::eco::repair::db::inst_master $inst]
+        if {$why ne ""} {
+            lappend dont_touch [list $inst $why]
+            continue
+        }
+        set output ""
+        foreach entry [::eco::repair::db::inst_pins $inst] {
+            if {[lindex $entry 1] eq "OUTPUT"} {
+                set output [lindex $entry 0]
+                break
+            }
+        }
+        dict set outputs $inst $output
+        lappend option_pins $output
+    }
+    set before [::eco::repair::slacks $option_pins]
+    set slowdowns 0
+    dict for {inst output} $outputs {
+        set master [::eco::repair::db::inst_master $inst]
+        set choices [::eco::repair::catalog::twins $master]
+        if {![::eco::repair::on_dont_touch_net $inst]} {
+            lappend choices {*}[::eco::repair::catalog::upsizes $master]
+        }
+        foreach to [lsort -unique $choices] {
+            set line [list resize -inst $inst -from $master -to $to]
+            set after [::eco::repair::trial $line [list $endpoint $output]]
+            set delta [dict create]
+            foreach scene $fast {
+                dict set delta $scene [expr {[::eco::repair::slack_of $after $scene $endpoint hold]
+                    - [::eco::repair::slack_of $before $scene $endpoint hold]}]
+            }
+            foreach scene $slow {
+                dict set delta $scene [expr {[::eco::repair::slack_of $before $scene $output setup]
+                    - [::eco::repair::slack_of $after $scene $output setup]}]
+            }
+            set fast_change [dict get $delta $reference]
+            if {abs($fast_change) < 1e-6 && [tcl::mathfunc::max 0 {*}[dict values $delta]] < 1e-6} {
+                continue
+            }
+            set kind [expr {$fast_change > 0 ? "slow" : "fast"}]
+            if {$kind eq "slow"} {
+                incr slowdowns
+                foreach scene $slow {
+                    set factor [expr {[dict get $delta $scene] / $fast_change}]
+                    if {$ratio eq "" || $factor < $ratio} {
+                        set ratio $factor
+                    }
+                }
+            }
+            dict set case options $inst:$to [dict create stage $inst master $to kind $kind delta $delta]
+        }
+        if {$slowdowns == 0 && [llength [::eco::repair::catalog::twins $master]] == 0} {
+            lappend dont_touch [list $inst "no slower twin"]
+        }
+    }
+    if {$ratio ne ""} {
+        dict set case ratio $ratio
+    }
+    dict set case dont_touch [lsort -unique $dont_touch]
+
+    # setup rows: the endpoint's own worst path, and the worst path through
+    # each point and each option's cell, at each slow scene
+    set point_pins [dict keys [dict get $case points]]
+    set setup [::eco::repair::slacks [concat [list $endpoint] $point_pins [dict values $outputs]] $slow]
+    set option_stages [lsort -unique [lmap {name option} [dict get $case options] {dict get $option stage}]]
+    set own [dict create]
+    foreach scene $slow {
+        set stages [::eco::repair::path $scene $endpoint setup]
+        set pins {}
+        set insts {}
+        foreach stage $stages {
+            lappend pins [dict get $stage pin]
+            lappend insts [::eco::repair::db::pin_inst [dict get $stage pin]]
+        }
+        set own_points [lmap pin $point_pins {expr {$pin in $pins ? $pin : [continue]}}]
+        set own_stages [lmap inst $option_stages {expr {$inst in $insts ? $inst : [continue]}}]
+        set slack [::eco::repair::slack_of $setup $scene $endpoint setup]
+        dict set case paths own:$scene [dict create type setup scene $scene slack $slack \
+            points $own_points stages $own_stages]
+
+        # the worst setup path is the violating path's own only when it holds
+        # every point and stage of it, and only then feeds the first test
+        if {[llength $own_points] == [llength $point_pins] && [llength $own_stages] == [llength $option_stages]} {
+            dict set own $scene $slack
+        }
+        foreach pin $point_pins {
+            set stages_through {}
+            set inst [::eco::repair::db::pin_inst $pin]
+            lassign [::eco::repair::db::net_pins [::eco::repair::db::pin_net $pin]] drivers
+            foreach candidate [concat [list $inst] [lmap driver $drivers {::eco::repair::db::pin_inst $driver}]] {
+                if {$candidate in $option_stages && $candidate ni $stages_through} {
+                    lappend stages_through $candidate
+                }
+            }
+            dict set case paths point:$scene:$pin [dict create type setup scene $scene \
+                slack [::eco::repair::slack_of $setup $scene $pin setup] points [list $pin] stages $stages_through]
+        }
+        dict for {inst output} $outputs {
+            if {$inst in $option_stages} {
+                dict set case paths stage:$scene:$inst [dict create type setup scene $scene \
+                    slack [::eco::repair::slack_of $setup $scene $output setup] points {} stages [list $inst]]
+            }
+        }
+    }
+    if {[dict size $own]} {
+        dict for {name path} [dict get $case paths] {
+            if {[dict get $path type] eq "hold"} {
+                dict set case paths $name own_setup $own
+            }
+        }
+    }
+    return $case
+}
