@@ -1,0 +1,278 @@
+// =============================================================================
+// array_ctrl.sv
+// Run sequencer and bus access for the array
+// =============================================================================
+
+module array_ctrl #(
+  parameter int ROWS   = 8,
+  parameter int COLS   = 8,
+  parameter int BANKS  = 3,
+  parameter int ACC_W  = 32,
+  parameter int LEN_W  = 10,
+  parameter int BANK_W = 2,
+  parameter int RAMS   = BANKS * ((ROWS+3)/4 + (COLS+3)/4)
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              fifo_rst_n,
+  input  logic              link_rst_n,
+
+  // Request FIFO, read side
+  input  logic              req_empty,
+  input  logic [48:0]       req_data,
+  output logic              req_pop,
+
+  // Response FIFO, write side
+  input  logic              rsp_full,
+  output logic              rsp_push,
+  output logic [31:0]       rsp_data,
+
+  // Configuration domain, asynchronous
+  input  logic              start_toggle,
+  input  logic [LEN_W-1:0]  len,
+  input  logic              clear,
+  output logic              done_toggle,
+  output logic              busy,
+
+  // SRAMs
+  output logic [RAMS-1:0]   sram_ce,
+  output logic              sram_we,
+  output logic [7:0]        sram_addr,
+  output logic [31:0]       sram_wdata,
+  output logic [BANK_W-1:0] bank_sel,
+  output logic [3:0]        word_sel,
+  input  logic [31:0]       word_data,
+
+  // MAC array
+  output logic              mac_load,
+  output logic              mac_clear,
+  output logic [11:0]       result_index,
+  input  logic [ACC_W-1:0]  result_word
+);
+
+  localparam int BANK_RAMS = RAMS / BANKS;
+
+  logic             start_sync;
+  logic             start_seen;
+  logic             start_req;
+  logic [LEN_W-1:0] len_sync;
+  logic             clear_sync;
+
+  logic             arm;
+  logic             issuing;
+  logic [LEN_W-1:0] step;
+  logic [LEN_W-1:0] last_step;
+  logic [BANK_W-1:0] step_bank;
+  logic [RAMS-1:0]  bank_mask;
+  logic             issue_valid;
+  logic             issue_last;
+  logic [BANK_W-1:0] issue_bank;
+  logic             read_valid;
+  logic             read_last;
+  logic             operand_last;
+  logic             product_last;
+  logic             run_end;
+
+  logic             req_write;
+  // Address bit 14 is not decoded
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0]      req_addr;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]      req_wdata;
+  logic             req_result;
+  logic [3:0]       req_ram;
+  logic             req_in_range;
+  logic             read_pop;
+  logic             read_busy;
+
+  logic             fetch_valid;
+  logic             fetch_result;
+  logic             fetch_zero;
+  logic [3:0]       fetch_ram;
+  logic             data_valid;
+  logic             data_result;
+  logic             data_zero;
+  logic [31:0]      result_bus;
+  logic [31:0]      result_q;
+
+  // ---------------------------------------------------------------------------
+  // Start and settings from clk_cfg
+  // ---------------------------------------------------------------------------
+
+  sync_bit u_start_sync (.clk(clk), .rst_n(link_rst_n), .d(start_toggle), .q(start_sync));
+
+  for (genvar i = 0; i < LEN_W; i++) begin : g_len_sync
+    sync_bit u_sync (.clk(clk), .rst_n(rst_n), .d(len[i]), .q(len_sync[i]));
+  end
+
+  sync_bit u_clear_sync (.clk(clk), .rst_n(rst_n), .d(clear), .q(clear_sync));
+
+  // The done toggle shares the start detector's reset so that a reset of
+  // either domain returns both ends of both toggles to zero together.
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      start_seen  <= 1'b0;
+      start_req   <= 1'b0;
+      done_toggle <= 1'b0;
+    end else begin
+      start_seen <= start_sync;
+      start_req  <= start_sync ^ start_seen;
+      if (run_end) done_toggle <= ~done_toggle;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Run sequencer
+  // ---------------------------------------------------------------------------
+
+  // Settings are taken one cycle after the start is accepted. A single CTRL
+  // write can change clear and the start toggle together, and their
+  // synchronizers may resolve one cycle apart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy      <= 1'b0;
+      arm       <= 1'b0;
+      issuing   <= 1'b0;
+      mac_clear <= 1'b0;
+      step      <= '0;
+      last_step <= '0;
+    end else begin
+      arm       <= start_req & ~busy;
+      mac_clear <= arm & clear_sync;
+
+      if (start_req && !busy) busy <= 1'b1;
+      else if (run_end)       busy <= 1'b0;
+
+      if (arm) begin
+        issuing   <= 1'b1;
+        step      <= '0;
+        last_step <= len_sync - LEN_W'(1);
+      end else if (issuing) begin
+        step <= step + LEN_W'(1);
+        if (step == last_step) issuing <= 1'b0;
+      end
+    end
+  end
+
+  assign step_bank = step[8 +: BANK_W];
+
+  always_comb begin
+    for (int i = 0; i < RAMS; i++) bank_mask[i] = (step_bank == BANK_W'(i / BANK_RAMS));
+  end
+
+  // Last-step tag, one flop per pipeline stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid  <= 1'b0;
+      issue_last   <= 1'b0;
+      read_valid   <= 1'b0;
+      read_last    <= 1'b0;
+      operand_last <= 1'b0;
+      product_last <= 1'b0;
+    end else begin
+      issue_valid  <= issuing;
+      issue_last   <= issuing && (step == last_step);
+      read_valid   <= issue_valid;
+      read_last    <= issue_last;
+      operand_last <= read_last;
+      product_last <= operand_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_bank <= step_bank;
+    bank_sel   <= issue_bank;
+  end
+
+  assign mac_load = read_valid;
+  assign run_end  = product_last;
+
+  // ---------------------------------------------------------------------------
+  // Bus requests
+  // ---------------------------------------------------------------------------
+
+  assign {req_write, req_addr, req_wdata} = req_data;
+
+  assign req_result   = req_addr[15];
+  assign req_ram      = req_addr[13:10];
+  assign req_in_range = 32'(req_ram) < RAMS;
+
+  // Requests wait in the FIFO during a run. A read is taken only when its
+  // response is sure of a FIFO slot, one read at a time.
+  assign read_busy = fetch_valid | data_valid | rsp_push;
+  assign req_pop   = fifo_rst_n & ~req_empty & ~busy &
+                     (req_write | (~read_busy & ~rsp_full));
+  assign read_pop  = req_pop & ~req_write;
+
+  // ---------------------------------------------------------------------------
+  // SRAM port
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_ce <= '0;
+      sram_we <= 1'b0;
+    end else begin
+      sram_ce <= '0;
+      sram_we <= 1'b0;
+      if (issuing) begin
+        sram_ce <= bank_mask;
+      end else if (req_pop && !req_result && req_in_range) begin
+        sram_ce <= RAMS'(1) << req_ram;
+        sram_we <= req_write;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issuing) begin
+      sram_addr <= step[7:0];
+    end else if (req_pop) begin
+      sram_addr  <= req_addr[7:0];
+      sram_wdata <= req_wdata;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read responses
+  // ---------------------------------------------------------------------------
+
+  if (ACC_W >= 32) begin : g_result_trunc
+    assign result_bus = result_word[31:0];
+  end else begin : g_result_extend
+    assign result_bus = {{(32-ACC_W){result_word[ACC_W-1]}}, result_word};
+  end
+
+  // Reads in flight are dropped while the FIFO side is in reset, so that
+  // nothing is pushed into a FIFO that is being flushed.
+  always_ff @(posedge clk or negedge fifo_rst_n) begin
+    if (!fifo_rst_n) begin
+      fetch_valid <= 1'b0;
+      data_valid  <= 1'b0;
+      rsp_push    <= 1'b0;
+    end else begin
+      fetch_valid <= read_pop;
+      data_valid  <= fetch_valid;
+      rsp_push    <= data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pop) begin
+      fetch_result <= req_result;
+      fetch_zero   <= ~req_result & ~req_in_range;
+      fetch_ram    <= req_ram;
+      result_index <= req_addr[11:0];
+    end
+
+    data_result <= fetch_result;
+    data_zero   <= fetch_zero;
+    word_sel    <= fetch_ram;
+    result_q    <= result_bus;
+
+    if (data_result)    rsp_data <= result_q;
+    else if (data_zero) rsp_data <= '0;
+    else                rsp_data <= word_data;
+  end
+
+endmodule

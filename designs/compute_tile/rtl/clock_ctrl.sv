@@ -1,0 +1,43 @@
+// =============================================================================
+// clock_ctrl.sv
+// Array clock divider and mode clock mux
+// =============================================================================
+
+module clock_ctrl (
+  input  logic clk_array,
+  input  logic rst_array_n,
+  input  logic div_mode,
+  output logic clk_core
+);
+
+  logic rst_div_n;
+  logic div_q;
+  logic clk_div;
+  logic sel_n;
+
+  reset_sync u_rst_sync (
+    .clk       (clk_array),
+    .rst_in_n  (rst_array_n),
+    .rst_out_n (rst_div_n)
+  );
+
+  // Divide by two
+  always_ff @(posedge clk_array or negedge rst_div_n) begin
+    if (!rst_div_n) div_q <= 1'b0;
+    else            div_q <= ~div_q;
+  end
+
+  // The mux is built from fixed cells so that the constraints can name its
+  // pins. It is not glitch-free, which is why div_mode may change only while
+  // rst_array_n holds the whole array domain in reset.
+  BUFx4_ASAP7_75t_R  u_div_buf (.A(div_q), .Y(clk_div));
+  INVx2_ASAP7_75t_R  u_sel_inv (.A(div_mode), .Y(sel_n));
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (clk_array),
+    .A2 (sel_n),
+    .B1 (clk_div),
+    .B2 (div_mode),
+    .Y  (clk_core)
+  );
+
+endmodule

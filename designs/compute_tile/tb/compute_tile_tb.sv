@@ -1,0 +1,867 @@
+// =============================================================================
+// compute_tile_tb.sv
+// Self-checking smoke testbench for the compute tile
+// =============================================================================
+
+module compute_tile_tb;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  // The geometry of the top under test comes from the build, which reads it
+  // from the RTL, so that the testbench never overrides a parameter.
+  localparam int ROWS  = `TILE_ROWS;
+  localparam int COLS  = `TILE_COLS;
+  localparam int BANKS = `TILE_BANKS;
+  localparam int ACC_W = `TILE_ACC_W;
+
+  localparam int ACT_RAMS  = (ROWS + 3) / 4;
+  localparam int BANK_RAMS = ACT_RAMS + (COLS + 3) / 4;
+  localparam int RAMS      = BANKS * BANK_RAMS;
+  localparam int LEN_MAX   = BANKS * 256;
+  localparam int LEN_SHORT = (BANKS > 1) ? 300 : 100;
+
+  localparam logic [3:0] REG_CTRL   = 4'd0;
+  localparam logic [3:0] REG_LEN    = 4'd1;
+  localparam logic [3:0] REG_STATUS = 4'd2;
+
+  localparam int BUS_HALF_PS = 350;
+  localparam int CFG_HALF_PS = 1650;
+  localparam int WAIT_LIMIT  = 20000;
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+
+  logic        clk_array = 1'b0;
+  logic        clk_bus   = 1'b0;
+  logic        clk_cfg   = 1'b0;
+  logic        rst_array_n;
+  logic        rst_bus_n;
+  logic        rst_cfg_n;
+  logic        div_mode;
+
+  logic        bus_req_valid;
+  logic        bus_req_write;
+  logic [15:0] bus_req_addr;
+  logic [31:0] bus_req_wdata;
+  logic        bus_req_ready;
+  logic        bus_rsp_valid;
+  logic        bus_rsp_ready;
+  logic [31:0] bus_rsp_rdata;
+
+  logic        cfg_write;
+  logic [3:0]  cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic [31:0] cfg_rdata;
+  logic        cfg_ready;
+
+  logic        array_busy;
+
+`ifdef SMALL_TILE
+  compute_tile_small dut (.*);
+`else
+  compute_tile dut (.*);
+`endif
+
+  // ---------------------------------------------------------------------------
+  // Checking
+  // ---------------------------------------------------------------------------
+
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $error("%s", message);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  int array_half_ps = 250;
+  int array_drift   = 0;
+  int bus_drift     = 0;
+  int cfg_drift     = 0;
+
+  // Every clock wanders slowly within 1% of its period and each edge gets up
+  // to another 1% of random jitter, so the three domains keep sliding past
+  // each other.
+  function automatic int wander(int drift_ps, int half_ps);
+    int limit = (half_ps + 99) / 100;
+    int next  = drift_ps + int'($urandom_range(2)) - 1;
+    if (next > limit)  next = limit;
+    if (next < -limit) next = -limit;
+    return next;
+  endfunction
+
+  function automatic int edge_delay(int half_ps, int drift_ps);
+    int limit = (half_ps + 99) / 100;
+    return half_ps + drift_ps + int'($urandom_range(2 * limit)) - limit;
+  endfunction
+
+  initial begin : gen_clk_array
+    #1;
+    forever begin
+      array_drift = wander(array_drift, array_half_ps);
+      #(edge_delay(array_half_ps, array_drift)) clk_array = ~clk_array;
+    end
+  end
+
+  initial begin : gen_clk_bus
+    #1;
+    forever begin
+      bus_drift = wander(bus_drift, BUS_HALF_PS);
+      #(edge_delay(BUS_HALF_PS, bus_drift)) clk_bus = ~clk_bus;
+    end
+  end
+
+  initial begin : gen_clk_cfg
+    #1;
+    forever begin
+      cfg_drift = wander(cfg_drift, CFG_HALF_PS);
+      #(edge_delay(CFG_HALF_PS, cfg_drift)) clk_cfg = ~clk_cfg;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reference model
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] image [RAMS][256];
+  int          model_acc [ROWS][COLS];
+
+  function automatic void model_clear();
+    foreach (model_acc[r, c]) model_acc[r][c] = 0;
+  endfunction
+
+  function automatic void model_run(int len, bit clear);
+    if (clear) model_clear();
+    for (int k = 0; k < len; k++) begin
+      int  bank = k / 256;
+      int  word = k % 256;
+      byte act [ROWS];
+      byte wgt [COLS];
+      for (int r = 0; r < ROWS; r++) act[r] = image[bank*BANK_RAMS + r/4][word][(r%4)*8 +: 8];
+      for (int c = 0; c < COLS; c++) wgt[c] = image[bank*BANK_RAMS + ACT_RAMS + c/4][word][(c%4)*8 +: 8];
+      foreach (model_acc[r, c]) model_acc[r][c] += int'(act[r]) * int'(wgt[c]);
+    end
+  endfunction
+
+  // The bus returns the low 32 bits of an accumulator, sign-extended when
+  // the accumulator is narrower
+  function automatic logic [31:0] result_word(int sum);
+    if (ACC_W >= 32) return sum;
+    return 32'(sum <<< (32 - ACC_W)) >>> (32 - ACC_W);
+  endfunction
+
+  function automatic logic [15:0] sram_address(int ram, int word);
+    return 16'((ram << 10) | word);
+  endfunction
+
+  function automatic logic [15:0] result_address(int index);
+    return 16'h8000 | 16'(index);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Bus driver and response checker
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    logic        write;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [31:0] expected;
+  } bus_op_t;
+
+  bus_op_t     request_queue [$];
+  logic [31:0] expect_queue [$];
+  bus_op_t     current;
+  bit          have_current = 0;
+  int          gap_percent   = 20;
+  int          stall_percent = 30;
+  int          accepted      = 0;
+  int          responses     = 0;
+  realtime     accept_time;
+
+  // Ports are sampled on the rising edge of their clock and driven on the
+  // falling edge. Verilator may apply a testbench update made at the rising
+  // edge before the design samples it.
+  always @(posedge clk_bus) begin
+    if (bus_req_valid && bus_req_ready) begin
+      if (!current.write) expect_queue.push_back(current.expected);
+      accepted++;
+      accept_time  = $realtime;
+      have_current = 0;
+    end
+  end
+
+  always @(negedge clk_bus) begin
+    if (!have_current && request_queue.size() != 0 && $urandom_range(99) >= gap_percent) begin
+      current      = request_queue.pop_front();
+      have_current = 1;
+    end
+    bus_req_valid = have_current;
+    bus_req_write = current.write;
+    bus_req_addr  = current.addr;
+    bus_req_wdata = current.data;
+  end
+
+  always @(posedge clk_bus) begin
+    if (bus_rsp_valid && bus_rsp_ready) begin
+      responses++;
+      if (expect_queue.size() == 0) begin
+        fail($sformatf("response %08h without an outstanding read", bus_rsp_rdata));
+      end else begin
+        automatic logic [31:0] expected = expect_queue.pop_front();
+        if (bus_rsp_rdata !== expected)
+          fail($sformatf("read data %08h, expected %08h", bus_rsp_rdata, expected));
+      end
+    end
+  end
+
+  always @(negedge clk_bus) begin
+    bus_rsp_ready = ($urandom_range(99) >= stall_percent);
+  end
+
+  task automatic bus_write(logic [15:0] addr, logic [31:0] data);
+    request_queue.push_back('{write: 1'b1, addr: addr, data: data, expected: '0});
+  endtask
+
+  task automatic bus_read(logic [15:0] addr, logic [31:0] expected);
+    request_queue.push_back('{write: 1'b0, addr: addr, data: $urandom(), expected: expected});
+  endtask
+
+  task automatic sram_write(int ram, int word, logic [31:0] data);
+    if (ram < RAMS) image[ram][word] = data;
+    bus_write(sram_address(ram, word), data);
+  endtask
+
+  task automatic sram_read(int ram, int word);
+    bus_read(sram_address(ram, word), (ram < RAMS) ? image[ram][word] : '0);
+  endtask
+
+  task automatic bus_wait_idle(string what);
+    int guard = 0;
+    while (request_queue.size() != 0 || have_current || expect_queue.size() != 0) begin
+      @(posedge clk_bus);
+      if (++guard > 20 * WAIT_LIMIT) begin
+        fail($sformatf("bus traffic did not finish (%s), %0d queued, %0d reads outstanding",
+                       what, request_queue.size(), expect_queue.size()));
+        request_queue.delete();
+        expect_queue.delete();
+        return;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Configuration port
+  // ---------------------------------------------------------------------------
+
+  realtime cfg_accept_time;
+  realtime cfg_ready_rise_time;
+  logic    cfg_ready_seen = 1'b0;
+
+  always @(posedge clk_cfg) begin
+    if (cfg_ready && !cfg_ready_seen) cfg_ready_rise_time = $realtime;
+    cfg_ready_seen = cfg_ready;
+  end
+
+  task automatic cfg_wr(logic [3:0] addr, logic [31:0] data);
+    int guard = 0;
+    @(negedge clk_cfg);
+    cfg_write = 1'b1;
+    cfg_addr  = addr;
+    cfg_wdata = data;
+    do begin
+      @(posedge clk_cfg);
+      if (++guard > WAIT_LIMIT) begin
+        fail("cfg_ready never rose for a write");
+        break;
+      end
+    end while (!cfg_ready);
+    cfg_accept_time = $realtime;
+    @(negedge clk_cfg);
+    cfg_write = 1'b0;
+  endtask
+
+  task automatic cfg_rd(logic [3:0] addr, output logic [31:0] data);
+    int guard = 0;
+    while (!cfg_ready) begin
+      @(posedge clk_cfg);
+      if (++guard > WAIT_LIMIT) begin
+        fail("cfg_ready never rose for a read");
+        break;
+      end
+    end
+    @(negedge clk_cfg);
+    cfg_addr = addr;
+    repeat (2) @(posedge clk_cfg);
+    data = cfg_rdata;
+  endtask
+
+  task automatic cfg_expect(logic [3:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    cfg_rd(addr, data);
+    if (data !== expected)
+      fail($sformatf("%s: register %0d reads %08h, expected %08h", what, addr, data, expected));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  int  runs_started = 0;
+  int  busy_rises   = 0;
+  int  busy_cycles  = 0;
+
+  always @(posedge array_busy) busy_rises++;
+
+  always @(posedge clk_array) begin
+    if (array_busy) busy_cycles++;
+  end
+
+  task automatic start_run(int len, bit clear);
+    cfg_wr(REG_LEN, 32'(len));
+    cfg_wr(REG_CTRL, {30'd0, clear, 1'b1});
+    runs_started++;
+    model_run(len, clear);
+  endtask
+
+  task automatic wait_busy(logic level, string what);
+    int guard = 0;
+    while (array_busy !== level) begin
+      @(posedge clk_array);
+      if (++guard > WAIT_LIMIT) begin
+        fail($sformatf("array_busy never became %0d (%s)", level, what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_done(string what);
+    logic [31:0] status;
+    int          guard = 0;
+    do begin
+      cfg_rd(REG_STATUS, status);
+      if (++guard > WAIT_LIMIT / 10) begin
+        fail($sformatf("STATUS.done never set (%s)", what));
+        return;
+      end
+    end while (!status[1]);
+    if (status[0]) fail($sformatf("STATUS.busy still set with done (%s)", what));
+  endtask
+
+  function automatic int quarter_run_ps();
+    return LEN_MAX * array_half_ps / 2;
+  endfunction
+
+  task automatic wait_status_busy(string what);
+    logic [31:0] status;
+    for (int i = 0; i < 20; i++) begin
+      cfg_rd(REG_STATUS, status);
+      if (status[0]) return;
+    end
+    fail($sformatf("STATUS.busy never set (%s)", what));
+  endtask
+
+  task automatic check_run_count(string what);
+    if (busy_rises != runs_started)
+      fail($sformatf("%s: %0d runs seen, %0d started", what, busy_rises, runs_started));
+  endtask
+
+  task automatic check_results(string what);
+    int previous = errors;
+    for (int r = 0; r < ROWS; r++)
+      for (int c = 0; c < COLS; c++)
+        bus_read(result_address(r*COLS + c), result_word(model_acc[r][c]));
+    bus_wait_idle(what);
+    if (errors != previous) fail($sformatf("result mismatch after %s", what));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Images
+  // ---------------------------------------------------------------------------
+
+  task automatic fill_images();
+    for (int ram = 0; ram < RAMS; ram++)
+      for (int word = 0; word < 256; word++)
+        sram_write(ram, word, $urandom());
+    bus_wait_idle("image load");
+  endtask
+
+  task automatic read_sample(int count);
+    for (int i = 0; i < count; i++)
+      sram_read($urandom_range(RAMS - 1), $urandom_range(255));
+  endtask
+
+  // Rewrites a word with its current value, so the image holds whether or
+  // not a reset drops the write
+  task automatic mixed_traffic(int count);
+    for (int i = 0; i < count; i++) begin
+      int ram  = $urandom_range(RAMS - 1);
+      int word = $urandom_range(255);
+      if ($urandom_range(3) == 0) sram_write(ram, word, image[ram][word]);
+      else                        sram_read(ram, word);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  // Reset rules at the ports, checked just after each rising edge so that a
+  // reset asserted in the same time step has reached the outputs
+  always @(posedge clk_bus) begin
+    #1;
+    if ((!rst_bus_n || !rst_array_n) && bus_req_ready) fail("bus_req_ready high during a bus or array reset");
+    if ((!rst_bus_n || !rst_array_n) && bus_rsp_valid) fail("bus_rsp_valid high during a bus or array reset");
+  end
+
+  always @(posedge clk_cfg) begin
+    #1;
+    if ((!rst_cfg_n || !rst_array_n) && cfg_ready) fail("cfg_ready high during a cfg or array reset");
+  end
+
+  always @(posedge clk_array) begin
+    #1;
+    if (!rst_array_n && array_busy) fail("array_busy high during an array reset");
+  end
+
+  task automatic wait_ready(string what);
+    int guard = 0;
+    while (!(bus_req_ready && cfg_ready)) begin
+      @(posedge clk_bus);
+      if (++guard > WAIT_LIMIT) begin
+        fail($sformatf("ports never became ready (%s)", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic reset_all(bit divide);
+    rst_array_n = 1'b0;
+    rst_bus_n   = 1'b0;
+    rst_cfg_n   = 1'b0;
+    div_mode    = divide;
+    #20ns;
+    rst_cfg_n   = 1'b1;
+    #3ns;
+    rst_array_n = 1'b1;
+    #2ns;
+    rst_bus_n   = 1'b1;
+    wait_ready("power-on reset");
+    if (array_busy) fail("array_busy set after reset");
+  endtask
+
+  // Bus and array resets are applied on a falling bus clock edge so that no
+  // response is in handshake when the expected responses are dropped.
+  int dropped_reads;
+
+  task automatic assert_array_reset();
+    @(negedge clk_bus);
+    rst_array_n   = 1'b0;
+    dropped_reads = expect_queue.size();
+    expect_queue.delete();
+    model_clear();
+  endtask
+
+  task automatic assert_bus_reset();
+    @(negedge clk_bus);
+    rst_bus_n     = 1'b0;
+    dropped_reads = expect_queue.size();
+    expect_queue.delete();
+  endtask
+
+  task automatic check_dropped(string what);
+    if (dropped_reads == 0) fail($sformatf("%s: no read was outstanding at the reset", what));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------
+
+  task automatic test_func(bit divide);
+    int          cycles;
+    int          len_check;
+    logic [31:0] status;
+
+    reset_all(divide);
+    cfg_expect(REG_LEN, 32'd1, "reset value");
+    cfg_expect(REG_CTRL, 32'd0, "reset value");
+    cfg_expect(REG_STATUS, 32'd0, "reset value");
+
+    // Load and read back
+    fill_images();
+    read_sample(64);
+    bus_read(result_address(0), '0);
+    bus_read(result_address(ROWS*COLS), '0);
+    bus_read(16'hffff, '0);
+    bus_wait_idle("image load");
+
+    // Dropped writes and out-of-range reads
+    bus_write(sram_address(15, 5), 32'hdead_beef);
+    bus_write(result_address(3), 32'hdead_beef);
+    for (int ram = 0; ram < RAMS; ram++) sram_read(ram, 5);
+    for (int ram = RAMS; ram < 16; ram++) sram_read(ram, 5);
+    bus_read(result_address(3), '0);
+    bus_wait_idle("dropped writes");
+
+    // Out-of-range lengths are ignored
+    cfg_wr(REG_LEN, 32'd0);
+    cfg_wr(REG_LEN, 32'(LEN_MAX + 1));
+    cfg_expect(REG_LEN, 32'd1, "out-of-range length");
+
+    // Full run with clear, and a second start while busy that must be ignored
+    busy_cycles = 0;
+    start_run(LEN_MAX, 1'b1);
+    cfg_wr(REG_CTRL, 32'd1);
+    wait_status_busy("first run");
+    wait_done("first run");
+    cycles = busy_cycles;
+    cfg_expect(REG_CTRL, 32'd0, "after second start");
+    check_run_count("start while busy");
+    check_results("run with clear");
+    len_check = divide ? 2 * LEN_MAX : LEN_MAX;
+    if (cycles < len_check || cycles > len_check + 16)
+      fail($sformatf("run took %0d array clock cycles, expected about %0d", cycles, len_check));
+    if (!divide) $display("FIGURE cycles %0d", cycles);
+
+    // Second run accumulates on top
+    start_run(LEN_SHORT, 1'b0);
+    cfg_rd(REG_STATUS, status);
+    if (status[1]) fail("STATUS.done not cleared by a start");
+    wait_done("second run");
+    cfg_expect(REG_CTRL, 32'd0, "clear setting");
+    check_results("run without clear");
+
+    // Shortest run
+    start_run(1, 1'b1);
+    wait_done("single step run");
+    cfg_expect(REG_CTRL, 32'd2, "clear setting");
+    check_results("single step run");
+    check_run_count("func");
+  endtask
+
+  task automatic test_reset_array();
+    reset_all(1'b0);
+    fill_images();
+    start_run(LEN_MAX, 1'b1);
+    wait_done("first run");
+    check_results("first run");
+
+    // Idle array, done set, bus traffic in flight
+    mixed_traffic(40);
+    repeat (12) @(posedge clk_bus);
+    assert_array_reset();
+    check_dropped("idle array reset");
+    #1ns;
+    if (cfg_ready)     fail("cfg_ready high right after rst_array_n");
+    if (bus_req_ready) fail("bus_req_ready high right after rst_array_n");
+    #20ns;
+    rst_array_n = 1'b1;
+    bus_wait_idle("traffic across idle array reset");
+    wait_ready("idle array reset");
+    cfg_expect(REG_LEN, 32'(LEN_MAX), "LEN kept");
+    cfg_expect(REG_CTRL, 32'd2, "CTRL kept");
+    cfg_expect(REG_STATUS, 32'd2, "done kept, busy clear");
+    check_results("accumulators cleared");
+    read_sample(32);
+    bus_wait_idle("SRAM kept");
+
+    // Reset in the middle of a run
+    start_run(LEN_MAX, 1'b1);
+    wait_busy(1'b1, "run before reset");
+    mixed_traffic(40);
+    #(quarter_run_ps());
+    if (!array_busy) fail("run ended before the mid-run reset");
+    assert_array_reset();
+    check_dropped("mid-run array reset");
+    #1ns;
+    if (array_busy) fail("array_busy high right after rst_array_n");
+    #20ns;
+    rst_array_n = 1'b1;
+    bus_wait_idle("traffic across mid-run reset");
+    wait_ready("mid-run array reset");
+    repeat (50) @(posedge clk_cfg);
+    check_run_count("no restart after array reset");
+    cfg_expect(REG_STATUS, 32'd0, "aborted run sets no done");
+    check_results("accumulators cleared mid-run");
+    read_sample(32);
+    bus_wait_idle("SRAM kept mid-run");
+
+    // Run again without clear, from the cleared accumulators
+    start_run(LEN_MAX, 1'b0);
+    wait_done("run after array reset");
+    check_results("run after array reset");
+    check_run_count("reset_array");
+  endtask
+
+  task automatic test_reset_bus();
+    int previous;
+
+    reset_all(1'b0);
+    fill_images();
+
+    // Responses held in the FIFO, requests backed up behind them
+    stall_percent = 100;
+    read_sample(16);
+    repeat (60) @(posedge clk_bus);
+    if (bus_req_ready) fail("bus_req_ready high with both FIFOs full");
+    assert_bus_reset();
+    check_dropped("idle bus reset");
+    #1ns;
+    if (bus_req_ready) fail("bus_req_ready high right after rst_bus_n");
+    if (!cfg_ready)    fail("cfg_ready low during rst_bus_n");
+    #20ns;
+    stall_percent = 30;
+    rst_bus_n = 1'b1;
+    bus_wait_idle("traffic across idle bus reset");
+    read_sample(32);
+    bus_wait_idle("reads after bus reset");
+
+    // Reset in the middle of a run
+    start_run(LEN_MAX, 1'b1);
+    wait_busy(1'b1, "run before reset");
+    mixed_traffic(40);
+    #(quarter_run_ps());
+    if (!array_busy) fail("run ended before the mid-run reset");
+    assert_bus_reset();
+    check_dropped("mid-run bus reset");
+    #20ns;
+    if (!array_busy) fail("run stopped by rst_bus_n");
+    rst_bus_n = 1'b1;
+    wait_done("run across bus reset");
+    check_run_count("run across bus reset");
+    bus_wait_idle("traffic across mid-run bus reset");
+    check_results("run across bus reset");
+
+    // Run again
+    previous = busy_rises;
+    start_run(LEN_SHORT, 1'b0);
+    wait_done("run after bus reset");
+    if (busy_rises != previous + 1) fail("run after bus reset did not start exactly once");
+    check_results("run after bus reset");
+    check_run_count("reset_bus");
+  endtask
+
+  task automatic test_reset_cfg();
+    int previous;
+
+    reset_all(1'b0);
+    fill_images();
+    start_run(50, 1'b1);
+    wait_done("short run");
+
+    // Idle array with done set, bus traffic continues through the reset
+    mixed_traffic(60);
+    repeat (8) @(posedge clk_bus);
+    previous = responses;
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    #1ns;
+    if (cfg_ready) fail("cfg_ready high right after rst_cfg_n");
+    #30ns;
+    if (responses == previous) fail("bus traffic stalled by rst_cfg_n");
+    rst_cfg_n = 1'b1;
+    bus_wait_idle("traffic across cfg reset");
+    wait_ready("idle cfg reset");
+    repeat (20) @(posedge clk_cfg);
+    cfg_expect(REG_LEN, 32'd1, "LEN reset");
+    cfg_expect(REG_CTRL, 32'd0, "CTRL reset");
+    cfg_expect(REG_STATUS, 32'd0, "done cleared, no spurious done");
+    check_run_count("no spurious start after idle cfg reset");
+    check_results("results kept across cfg reset");
+
+    // Reset in the middle of a run
+    start_run(LEN_MAX, 1'b1);
+    wait_busy(1'b1, "run before reset");
+    mixed_traffic(40);
+    #(quarter_run_ps());
+    if (!array_busy) fail("run ended before the mid-run reset");
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    #20ns;
+    rst_cfg_n = 1'b1;
+    if (!array_busy) fail("run stopped by rst_cfg_n");
+    cfg_expect(REG_LEN, 32'd1, "LEN reset mid-run");
+    cfg_expect(REG_CTRL, 32'd0, "CTRL reset mid-run");
+    wait_done("run across cfg reset");
+    check_run_count("no spurious start after mid-run cfg reset");
+    bus_wait_idle("traffic across mid-run cfg reset");
+    check_results("run across cfg reset");
+
+    // Run again
+    start_run(LEN_SHORT, 1'b0);
+    wait_done("run after cfg reset");
+    check_results("run after cfg reset");
+    check_run_count("reset_cfg");
+  endtask
+
+  // The first request is queued while the reset is asserted, so the driver
+  // holds it valid and it transfers in the first cycle with bus_req_ready.
+  realtime ready_rise_time;
+  logic    ready_seen = 1'b0;
+
+  always @(posedge clk_bus) begin
+    if (bus_req_ready && !ready_seen) ready_rise_time = $realtime;
+    ready_seen = bus_req_ready;
+  end
+
+  task automatic check_first_bus_cycle(string what);
+    if (accept_time != ready_rise_time)
+      fail($sformatf("%s: request taken at %0t, bus_req_ready rose at %0t", what, accept_time, ready_rise_time));
+  endtask
+
+  task automatic check_first_cfg_cycle(string what);
+    if (cfg_accept_time != cfg_ready_rise_time)
+      fail($sformatf("%s: write taken at %0t, cfg_ready rose at %0t", what, cfg_accept_time, cfg_ready_rise_time));
+  endtask
+
+  task automatic test_first_access();
+    int count;
+
+    reset_all(1'b0);
+    for (int word = 0; word < 4; word++) sram_write(0, word, $urandom());
+    bus_wait_idle("setup");
+
+    // Bus reset, then a write in the first ready cycle
+    gap_percent = 0;
+    assert_bus_reset();
+    #10ns;
+    count = accepted;
+    sram_write(0, 1, 32'h1234_5678);
+    #10ns;
+    if (accepted != count) fail("request taken during rst_bus_n");
+    rst_bus_n = 1'b1;
+    bus_wait_idle("write after bus reset");
+    check_first_bus_cycle("write after rst_bus_n");
+    sram_read(0, 1);
+    bus_wait_idle("read back after bus reset");
+
+    // Array reset, then a write in the first ready cycle
+    assert_array_reset();
+    #10ns;
+    count = accepted;
+    sram_write(0, 2, 32'h8765_4321);
+    #10ns;
+    if (accepted != count) fail("request taken during rst_array_n");
+    rst_array_n = 1'b1;
+    bus_wait_idle("write after array reset");
+    check_first_bus_cycle("write after rst_array_n");
+    sram_read(0, 2);
+    bus_wait_idle("read back after array reset");
+
+    // Array reset, then a read in the first ready cycle
+    assert_array_reset();
+    #10ns;
+    sram_read(0, 1);
+    #10ns;
+    rst_array_n = 1'b1;
+    bus_wait_idle("read after array reset");
+    check_first_bus_cycle("read after rst_array_n");
+    gap_percent = 20;
+
+    // Array reset, then a cfg write in the first cfg_ready cycle
+    assert_array_reset();
+    #10ns;
+    fork
+      cfg_wr(REG_LEN, 32'd77);
+      begin
+        #10ns;
+        rst_array_n = 1'b1;
+      end
+    join
+    check_first_cfg_cycle("cfg write after rst_array_n");
+    cfg_expect(REG_LEN, 32'd77, "first cfg write after rst_array_n");
+
+    // Cfg reset, then a cfg write in the first cfg_ready cycle
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    #10ns;
+    fork
+      cfg_wr(REG_LEN, 32'd123);
+      begin
+        #10ns;
+        rst_cfg_n = 1'b1;
+      end
+    join
+    check_first_cfg_cycle("cfg write after rst_cfg_n");
+    cfg_expect(REG_LEN, 32'd123, "first cfg write after rst_cfg_n");
+
+    // Cfg reset, then a start in the first cfg_ready cycle. LEN is back to 1.
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    #10ns;
+    fork
+      cfg_wr(REG_CTRL, 32'd3);
+      begin
+        #10ns;
+        rst_cfg_n = 1'b1;
+      end
+    join
+    check_first_cfg_cycle("start after rst_cfg_n");
+    runs_started++;
+    model_run(1, 1'b1);
+    wait_done("start after rst_cfg_n");
+    check_run_count("start after rst_cfg_n");
+    check_results("start after rst_cfg_n");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    string test_name;
+    real   period_ns;
+    int    seed;
+
+    rst_array_n   = 1'b0;
+    rst_bus_n     = 1'b0;
+    rst_cfg_n     = 1'b0;
+    div_mode      = 1'b0;
+    cfg_write     = 1'b0;
+    cfg_addr      = '0;
+    cfg_wdata     = '0;
+    bus_rsp_ready = 1'b0;
+    bus_req_valid = 1'b0;
+    bus_req_write = 1'b0;
+    bus_req_addr  = '0;
+    bus_req_wdata = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "func";
+    if ($value$plusargs("period_ns=%f", period_ns)) array_half_ps = int'(period_ns * 500.0);
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+
+    case (test_name)
+      "func":         test_func(1'b0);
+      "div":          test_func(1'b1);
+      "reset_array":  test_reset_array();
+      "reset_bus":    test_reset_bus();
+      "reset_cfg":    test_reset_cfg();
+      "first_access": test_first_access();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (errors == 0) $display("BENCH PASS");
+    else             $display("BENCH FAIL");
+    $finish;
+  end
+
+`ifdef TRACE
+  initial begin
+    $dumpfile("compute_tile_tb.vcd");
+    $dumpvars(0, compute_tile_tb);
+  end
+`endif
+
+  initial begin : watchdog
+    #500us;
+    fail("watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
