@@ -1195,7 +1195,7 @@ proc eco::edits::precheck {lines} {
         incr number
         if {[catch {precheck_line $line made_insts made_nets masters} message]} {
             regsub {^ECO-0302: } $message "" message
-            fail "line $number: $message"
+            fail "edit $number: $message"
         }
     }
 }
