@@ -1,0 +1,339 @@
+# ============================================================================
+# measure.tcl           sign-off figures of one scene in sta
+# ============================================================================
+# Standalone sta passes no arguments to a script, so the scene comes in
+# MEASURE_* environment variables (see scripts/measure.sh). Figures are
+# printed as "MEASURE key value" lines, in ps and um2.
+
+namespace eval measure {
+    variable script_dir [file dirname [file normalize [info script]]]
+}
+
+proc measure::setting {name args} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {[llength $args] == 0} {
+        error "$name is not set"
+    }
+    return [lindex $args 0]
+}
+
+proc measure::emit {key value} {
+    puts [format "MEASURE %-14s %s" $key $value]
+}
+
+proc measure::existing {files what {may_be_empty 0}} {
+    if {[llength $files] == 0 && !$may_be_empty} {
+        error "no $what given"
+    }
+    foreach file $files {
+        if {![file isfile $file] || ![file readable $file]} {
+            error "$what $file cannot be read"
+        }
+    }
+    return $files
+}
+
+# Runs a read with the timer's messages captured. A warning fails the
+# scene unless it matches one of the tolerated patterns, because a
+# constraint or parasitic that the timer skipped would make the figures
+# optimistic without any error.
+proc measure::guarded {what tolerated script} {
+    sta::redirect_string_begin
+    set failed [catch {uplevel 1 $script} result]
+    set text [sta::redirect_string_end]
+    if {$text ne ""} {
+        puts -nonewline $text
+    }
+    if {$failed} {
+        error "$what failed: $result"
+    }
+    set warnings 0
+    foreach line [split $text \n] {
+        if {![string match Warning* $line]} {
+            continue
+        }
+        set known 0
+        foreach pattern $tolerated {
+            if {[regexp -- $pattern $line]} {
+                set known 1
+                break
+            }
+        }
+        if {!$known} {
+            incr warnings
+        }
+    }
+    if {$warnings > 0} {
+        error "$what gave $warnings warnings"
+    }
+    return $result
+}
+
+proc measure::number {value what} {
+    if {![string is double -strict $value]} {
+        error "$what is not a number: '$value'"
+    }
+    if {abs($value) >= 1.0e29} {
+        error "$what is unconstrained ($value)"
+    }
+    return $value
+}
+
+proc measure::violators {flag} {
+    sta::redirect_string_begin
+    set failed [catch {report_check_types $flag -violators -no_line_splits} result]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        error "report_check_types $flag failed: $result"
+    }
+    return [regexp -all -line {\(VIOLATED\)\s*$} $text]
+}
+
+proc measure::check {spef tol_ff tol_pct} {
+    set result [eco::parasitics::check $spef $tol_ff $tol_pct]
+    foreach field {checked short unannotated unmatched} {
+        if {![dict exists $result $field]} {
+            error "the parasitic check gave no '$field'"
+        }
+    }
+    return $result
+}
+
+proc measure::main {} {
+    variable script_dir
+
+    # ------------------------------------------------------------------------
+    # Scene
+    # ------------------------------------------------------------------------
+    set mode        [setting MEASURE_MODE]
+    set corner      [setting MEASURE_CORNER]
+    set top         [setting MEASURE_TOP]
+    set netlist     [existing [setting MEASURE_NETLIST] netlist]
+    set liberty     [existing [setting MEASURE_LIBERTY] Liberty]
+    set macro_lib   [setting MEASURE_MACRO_LIBERTY {}]
+    set sdc_files   [existing [setting MEASURE_SDC] SDC]
+    set spef        [existing [setting MEASURE_SPEF] SPEF]
+    set vars        [setting MEASURE_VARS {}]
+    set tol_ff      [setting MEASURE_TOL_FF 0.01]
+    set tol_pct     [setting MEASURE_TOL_PCT 0.1]
+    set plain_read  [setting MEASURE_PLAIN_READ 0]
+    set parasitics  [existing [setting MEASURE_PARASITICS \
+        [file join $script_dir .. eco parasitics.tcl]] "parasitic check"]
+    if {[llength $vars] % 2} {
+        error "MEASURE_VARS is not a list of names and values"
+    }
+    emit scene $mode/$corner
+
+    # ------------------------------------------------------------------------
+    # Libraries
+    # ------------------------------------------------------------------------
+    # Kit cells are read first, so that the timer takes their units. The SDC
+    # is written in ps and fF whatever the first Liberty says.
+    foreach file $liberty {
+        guarded "read_liberty $file" {.} { read_liberty $file }
+    }
+    set kit_cells [dict create]
+    foreach cell [get_lib_cells */*] {
+        dict set kit_cells [get_name $cell] 1
+    }
+    set macro_cells [dict create]
+    foreach file [existing $macro_lib "macro Liberty" 1] {
+        guarded "read_liberty $file" {.} { read_liberty $file }
+    }
+    foreach cell [get_lib_cells */*] {
+        if {![dict exists $kit_cells [get_name $cell]]} {
+            dict set macro_cells [get_name $cell] 1
+        }
+    }
+    set_cmd_units -time ps -capacitance fF
+
+    # ------------------------------------------------------------------------
+    # Netlist
+    # ------------------------------------------------------------------------
+    foreach file $netlist {
+        guarded "read_verilog $file" {} { read_verilog $file }
+    }
+    # Physical-only cells (taps, fill) have no Liberty view and link as
+    # empty black boxes. Any other unknown cell fails below.
+    set unknown {module \S+ not found( for instance|\. Creating black box)}
+    if {![guarded "link_design $top" [list $unknown] { link_design $top }]} {
+        error "link_design $top failed"
+    }
+    set physical 0
+    foreach instance [sta::network_leaf_instances] {
+        set cell [get_property $instance liberty_cell]
+        if {$cell ne "" && $cell ne "NULL"} {
+            continue
+        }
+        set iterator [$instance pin_iterator]
+        set connected 0
+        while {[$iterator has_next]} {
+            if {[[$iterator next] net] ne "NULL"} {
+                set connected 1
+            }
+        }
+        $iterator finish
+        if {$connected} {
+            error "[get_full_name $instance] ([get_property $instance ref_name]) has no Liberty cell"
+        }
+        incr physical
+    }
+    emit physical_cells $physical
+
+    # ------------------------------------------------------------------------
+    # Constraints
+    # ------------------------------------------------------------------------
+    foreach {name value} $vars {
+        set ::$name $value
+        set ::env($name) $value
+    }
+    foreach file $sdc_files {
+        guarded "read_sdc $file" {} { read_sdc $file }
+    }
+
+    # ------------------------------------------------------------------------
+    # Parasitics
+    # ------------------------------------------------------------------------
+    source $parasitics
+
+    # SPEF nets that the netlist lacks are looked for before the read,
+    # because read_spef -keep_capacitive_coupling crashes on some of them.
+    set unmatched [dict get [check $spef $tol_ff $tol_pct] unmatched]
+    foreach net $unmatched {
+        puts "unmatched: SPEF net $net is not in the netlist"
+    }
+    if {[llength $unmatched] > 0} {
+        error "[llength $unmatched] SPEF nets of $corner match no net of the netlist"
+    }
+
+    # The plain read is only for showing the hierarchical coupling loss: it
+    # grounds no coupling capacitor at a pin inside a submodule.
+    if {$plain_read} {
+        emit spef_read plain
+        set read_ok [guarded "read_spef $spef" {} { read_spef $spef }]
+    } else {
+        emit spef_read keep_coupling
+        set read_ok [guarded "read_spef $spef" {} { read_spef -keep_capacitive_coupling $spef }]
+    }
+    if {!$read_ok} {
+        error "read_spef $spef failed"
+    }
+
+    # ------------------------------------------------------------------------
+    # Parasitic check
+    # ------------------------------------------------------------------------
+    set result [check $spef $tol_ff $tol_pct]
+    set checked [dict get $result checked]
+    set faults 0
+    foreach entry [dict get $result short] {
+        lassign $entry net loaded total missing
+        puts "short: net $net loaded $loaded fF, SPEF $total fF, missing $missing fF"
+        incr faults
+    }
+    foreach net [dict get $result unannotated] {
+        puts "unannotated: net $net has loads and no parasitics"
+        incr faults
+    }
+    foreach net [dict get $result unmatched] {
+        puts "unmatched: SPEF net $net is not in the netlist"
+        incr faults
+    }
+    emit nets_checked $checked
+    emit nets_short [llength [dict get $result short]]
+    if {$faults > 0} {
+        error "parasitic check failed on $faults nets of $corner"
+    }
+    if {$checked == 0} {
+        error "parasitic check compared no net"
+    }
+
+    # ------------------------------------------------------------------------
+    # Setup and hold
+    # ------------------------------------------------------------------------
+    set setup_count 0
+    set setup_sum 0.0
+    set hold_count 0
+    set hold_sum 0.0
+    foreach pin [sta::endpoints] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < 0.0} {
+            incr setup_count
+            set setup_sum [expr {$setup_sum + $slack}]
+        }
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < 0.0} {
+            incr hold_count
+            set hold_sum [expr {$hold_sum + $slack}]
+        }
+    }
+    set wns      [number [sta::time_sta_ui [sta::worst_slack_cmd max]] "worst setup slack"]
+    set hold_wns [number [sta::time_sta_ui [sta::worst_slack_cmd min]] "worst hold slack"]
+    set tns      [number [sta::time_sta_ui [sta::total_negative_slack_cmd max]] "setup TNS"]
+    set hold_tns [number [sta::time_sta_ui [sta::total_negative_slack_cmd min]] "hold TNS"]
+
+    # The endpoint sums must give the timer's own totals, or the counts
+    # above missed endpoints.
+    foreach {label own total count} [list setup $setup_sum $tns $setup_count \
+                                          hold $hold_sum $hold_tns $hold_count] {
+        if {abs($own - $total) > 0.01 * ($count + 1)} {
+            error "$label endpoints sum to $own ps, the timer's TNS is $total ps"
+        }
+    }
+
+    emit wns          [format %.3f $wns]
+    emit tns          [format %.3f $tns]
+    emit setup_count  $setup_count
+    emit hold_wns     [format %.3f $hold_wns]
+    emit hold_tns     [format %.3f $hold_tns]
+    emit hold_count   $hold_count
+
+    # ------------------------------------------------------------------------
+    # Slew, capacitance and fanout
+    # ------------------------------------------------------------------------
+    set slew_count   [sta::max_slew_violation_count]
+    set cap_count    [sta::max_capacitance_violation_count]
+    set fanout_count [violators -max_fanout]
+    foreach {label count slack} [list \
+            slew   $slew_count   [sta::max_slew_check_slack] \
+            cap    $cap_count    [sta::max_capacitance_check_slack] \
+            fanout $fanout_count [sta::max_fanout_min_slack]] {
+        if {![string is integer -strict $count]} {
+            error "$label count is not a number: '$count'"
+        }
+        if {($count > 0) != ($slack < 0.0)} {
+            error "$label count $count disagrees with the worst $label slack $slack"
+        }
+    }
+    emit slew_count   $slew_count
+    emit cap_count    $cap_count
+    emit fanout_count $fanout_count
+
+    # ------------------------------------------------------------------------
+    # Standard-cell area
+    # ------------------------------------------------------------------------
+    set area 0.0
+    set cells 0
+    foreach instance [sta::network_leaf_instances] {
+        set cell [get_property $instance liberty_cell]
+        if {$cell eq "" || $cell eq "NULL"} {
+            continue
+        }
+        if {[dict exists $macro_cells [get_name $cell]]} {
+            continue
+        }
+        set area [expr {$area + [number [get_property $cell area] "area of [get_name $cell]"]}]
+        incr cells
+    }
+    emit cells $cells
+    emit area  [format %.4f $area]
+}
+
+if {[catch {measure::main} message]} {
+    puts "measure.tcl: $message"
+    measure::emit status fail
+    exit 1
+}
+measure::emit status ok
+exit 0
