@@ -1,0 +1,45 @@
+# ===========================================================================
+#  compute_tile.toml        sign-off of the full compute tile
+# ===========================================================================
+include = "signoff/compute_tile.limits.toml"
+design  = "designs/compute_tile/design.json"
+cells   = 48000
+
+# The routed result defaults to the flow's, and the tool's result is judged
+# with -D result=FOLDER. The frozen start is the routed start database.
+[vars]
+work     = "build/compute_tile/full"
+result   = "$work/results/asap7/compute_tile/base"
+start_db = "$work/start/6_final.odb"
+
+[files]
+synth = "$work/results/asap7/compute_tile/base/1_2_yosys.v"
+odb   = "$result/6_final.odb"
+gds   = "$result/6_final.gds"
+
+# ---------------------------------------------------------------------------
+#  Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["designs/compute_tile/constraints/tile.sdc"]
+vars = { TILE_MODE = "func" }
+
+[[mode]]
+name = "div"
+sdc  = ["designs/compute_tile/constraints/tile.sdc"]
+vars = { TILE_MODE = "div" }
+
+# ---------------------------------------------------------------------------
+#  Macros
+# ---------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["designs/compute_tile/models/fakeram7_256x32.sv"]
+
+# ---------------------------------------------------------------------------
+#  Frozen start
+# ---------------------------------------------------------------------------
+[frozen]
+start = "$start_db"
+keep  = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
