@@ -561,12 +561,15 @@ proc ::eco::holdproof::prove {case} {
         return $result
     }
 
-    # fixable, so look for the plan with the most setup headroom left
+    # Fixable. The plan keeps the most setup headroom, with delay cells
+    # alone where they suffice, because every Vt change is one more edit
+    # whose effect the program only approximates.
     set plan [dict get $program x]
     set headroom ""
     if {[llength $setup_rows] > 0} {
         lappend variables [list __headroom inf]
         set widened {}
+        set points_only {}
         foreach constraint $constraints {
             lassign $constraint name sense coefficients rhs
             if {[lsearch -exact $setup_rows $name] >= 0} {
@@ -574,7 +577,15 @@ proc ::eco::holdproof::prove {case} {
             }
             lappend widened [list $name $sense $coefficients $rhs]
         }
-        set best [lp::program $variables $widened {__headroom 1}]
+        foreach variable $variables {
+            if {[string match option:* [lindex $variable 0]]} {
+                lappend points_only [list "no [lindex $variable 0]" <= [dict create [lindex $variable 0] 1] 0]
+            }
+        }
+        set best [lp::program $variables [concat $widened $points_only] {__headroom 1}]
+        if {[dict get $best status] ne "optimal"} {
+            set best [lp::program $variables $widened {__headroom 1}]
+        }
         if {[dict get $best status] eq "optimal"} {
             set plan [dict remove [dict get $best x] __headroom]
             set headroom [dict get $best x __headroom]
