@@ -1,0 +1,8 @@
+# ===========================================================================
+# hier_coupling.sdc   constraints of the coupling reference case
+# ===========================================================================
+
+create_clock -name clk -period 500
+set_input_delay  -clock clk 50 [get_ports in]
+set_output_delay -clock clk 50 [get_ports out]
+set_load 1.0 [get_ports out]

@@ -1,0 +1,118 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# run.sh              run the unit tests of dingwall-eco
+# ===========================================================================
+#
+# Usage: tests/run.sh [-j JOBS] [NAME ...]
+#
+# Every file tests/unit/NAME.tcl runs in its own openroad process. A file
+# may set its own time-out with a line "# timeout: SECONDS".
+
+set -uo pipefail
+
+repo=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
+log_dir=$repo/build/tests/logs
+jobs=1
+default_timeout=300
+
+while [[ $# -gt 0 ]]; do
+  case $1 in
+    -j) jobs=$2; shift 2 ;;
+    -h|--help) sed -n '5,9p' "${BASH_SOURCE[0]}"; exit 0 ;;
+    *) break ;;
+  esac
+done
+
+if [[ $# -gt 0 ]]; then
+  files=()
+  for name in "$@"; do files+=("$repo/tests/unit/${name%.tcl}.tcl"); done
+else
+  mapfile -t files < <(ls "$repo"/tests/unit/*.tcl 2>/dev/null | LC_ALL=C sort)
+fi
+
+mkdir -p "$log_dir"
+passed=0
+failed=0
+unit_count=0
+
+report() {
+  local status=$1 text=$2
+  echo "$status $text"
+  if [[ $status == PASS ]]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+}
+
+# ---------------------------------------------------------------------------
+# Test cases
+# ---------------------------------------------------------------------------
+if ! command -v openroad >/dev/null; then
+  report FAIL "setup: openroad is not on PATH"
+else
+  if "$repo/tests/cases/build_case.sh" minitile > "$log_dir/case_minitile.log" 2>&1; then
+    report PASS "case/minitile"
+  else
+    report FAIL "case/minitile: build failed, see $log_dir/case_minitile.log"
+  fi
+fi
+
+# ---------------------------------------------------------------------------
+# One file
+# ---------------------------------------------------------------------------
+run_file() {
+  local file=$1 name log limit rc
+  name=$(basename "$file" .tcl)
+  log=$log_dir/$name.log
+  if [[ ! -f $file ]]; then
+    echo "@@TEST FAIL $name: no such test file" > "$log"
+    echo 1 > "$log.rc"
+    return
+  fi
+  limit=$(sed -n 's/^# timeout: *\([0-9][0-9]*\).*/\1/p' "$file" | head -1)
+  limit=${limit:-$default_timeout}
+  (
+    cd "$repo" && UNIT_TEST_FILE=$file UNIT_REPO=$repo \
+      timeout -k 10 "$limit" openroad -no_init -no_splash -exit "$repo/tests/lib/run_one.tcl"
+  ) > "$log" 2>&1
+  rc=$?
+  echo "$rc $limit" > "$log.rc"
+}
+
+running=0
+for file in "${files[@]}"; do
+  run_file "$file" &
+  running=$((running + 1))
+  if [[ $running -ge $jobs ]]; then wait -n; running=$((running - 1)); fi
+done
+wait
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+for file in "${files[@]}"; do
+  name=$(basename "$file" .tcl)
+  log=$log_dir/$name.log
+  read -r rc limit < "$log.rc"
+  count=0
+  while IFS= read -r line; do
+    case $line in
+      "@@TEST PASS "*) report PASS "$name/${line#@@TEST PASS }"; count=$((count + 1)) ;;
+      "@@TEST FAIL "*) report FAIL "$name/${line#@@TEST FAIL }"; count=$((count + 1)) ;;
+    esac
+  done < "$log"
+  if [[ $rc == 124 || $rc == 137 ]]; then
+    report FAIL "$name: timed out after $limit s, see $log"
+  elif [[ $rc != 0 ]]; then
+    report FAIL "$name: openroad exited with $rc, see $log"
+  elif ! grep -q '^@@END' "$log"; then
+    report FAIL "$name: no end marker, see $log"
+  elif [[ $count == 0 ]]; then
+    report FAIL "$name: no tests ran"
+  fi
+  unit_count=$((unit_count + count))
+done
+
+if [[ $unit_count == 0 ]]; then
+  report FAIL "setup: no unit test ran"
+fi
+
+echo "$passed passed, $failed failed"
+[[ $failed == 0 && $((passed + failed)) -gt 0 ]]
