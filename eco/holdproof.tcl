@@ -988,7 +988,11 @@ proc ::eco::holdproof::gather {endpoint} {
     # each point and each option's cell, at each slow scene
     set point_pins [dict keys [dict get $case points]]
     set setup [::eco::repair::slacks [concat [list $endpoint] $point_pins [dict values $outputs]] $slow]
-    set option_stages [lsort -unique [lmap {name option} [dict get $case options] {dict get $option stage}]]
+    set option_stages {}
+    dict for {name option} [dict get $case options] {
+        lappend option_stages [dict get $option stage]
+    }
+    set option_stages [lsort -unique $option_stages]
     set own [dict create]
     foreach scene $slow {
         set stages [::eco::repair::path $scene $endpoint setup]
@@ -998,8 +1002,18 @@ proc ::eco::holdproof::gather {endpoint} {
             lappend pins [dict get $stage pin]
             lappend insts [::eco::repair::db::pin_inst [dict get $stage pin]]
         }
-        set own_points [lmap pin $point_pins {expr {$pin in $pins ? $pin : [continue]}}]
-        set own_stages [lmap inst $option_stages {expr {$inst in $insts ? $inst : [continue]}}]
+        set own_points {}
+        foreach pin $point_pins {
+            if {$pin in $pins} {
+                lappend own_points $pin
+            }
+        }
+        set own_stages {}
+        foreach inst $option_stages {
+            if {$inst in $insts} {
+                lappend own_stages $inst
+            }
+        }
         set slack [::eco::repair::slack_of $setup $scene $endpoint setup]
         dict set case paths own:$scene [dict create type setup scene $scene slack $slack \
             points $own_points stages $own_stages]
@@ -1013,7 +1027,11 @@ proc ::eco::holdproof::gather {endpoint} {
             set stages_through {}
             set inst [::eco::repair::db::pin_inst $pin]
             lassign [::eco::repair::db::net_pins [::eco::repair::db::pin_net $pin]] drivers
-            foreach candidate [concat [list $inst] [lmap driver $drivers {::eco::repair::db::pin_inst $driver}]] {
+            set around [list $inst]
+            foreach driver $drivers {
+                lappend around [::eco::repair::db::pin_inst $driver]
+            }
+            foreach candidate $around {
                 if {$candidate in $option_stages && $candidate ni $stages_through} {
                     lappend stages_through $candidate
                 }
