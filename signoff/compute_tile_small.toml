@@ -5,17 +5,19 @@ include = "signoff/compute_tile.limits.toml"
 design  = "designs/compute_tile_small.json"
 cells   = 17000
 
-# The routed result defaults to the flow's, and the tool's result is judged
-# with -D result=FOLDER. The frozen start is the routed start database.
+# The final layout defaults to the flow's. The tool's result is judged with
+# -D final_odb=FILE -D final_gds=FILE against the routed start database.
 [vars]
-work     = "build/compute_tile/small"
-result   = "$work/results/asap7/compute_tile_small/base"
-start_db = "$work/start/6_final.odb"
+work      = "build/compute_tile/small"
+result    = "$work/results/asap7/compute_tile_small/base"
+final_odb = "$result/6_final.odb"
+final_gds = "$result/6_final.gds"
+start_db  = "$work/start/6_final.odb"
 
 [files]
-synth = "$work/results/asap7/compute_tile_small/base/1_2_yosys.v"
-odb   = "$result/6_final.odb"
-gds   = "$result/6_final.gds"
+synth = "$result/1_2_yosys.v"
+odb   = "$final_odb"
+gds   = "$final_gds"
 
 # ---------------------------------------------------------------------------
 #  Modes
