@@ -14,35 +14,44 @@ proc eco::checksum::listing {} {
     }
     set block [[$db getChip] getBlock]
 
+    # master and pin names are looked up once each
+    set master_names [dict create]
+    set mterm_names [dict create]
     set instances {}
     set pins [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
+        set master [$inst getMaster]
+        if {![dict exists $master_names $master]} {
+            dict set master_names $master [$master getName]
+            foreach mterm [$master getMTerms] {
+                dict set mterm_names $mterm [$mterm getName]
+            }
+        }
         lassign [$inst getLocation] x y
-        lappend instances [list I $name [[$inst getMaster] getName] $x $y \
+        lappend instances [list I $name [dict get $master_names $master] $x $y \
                                [$inst getOrient] [$inst getPlacementStatus]]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL"} {
-                dict lappend pins [$net getName] "$name/[[$iterm getMTerm] getName]"
+                dict lappend pins $net "$name/[dict get $mterm_names [$iterm getMTerm]]"
             }
         }
     }
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {$net ne "NULL"} {
-            dict lappend pins [$net getName] [$bterm getName]
+            dict lappend pins $net [$bterm getName]
         }
     }
 
     set nets {}
     foreach net [$block getNets] {
-        set name [$net getName]
         set connected {}
-        if {[dict exists $pins $name]} {
-            set connected [lsort [dict get $pins $name]]
+        if {[dict exists $pins $net]} {
+            set connected [lsort [dict get $pins $net]]
         }
-        lappend nets [list N $name {*}$connected]
+        lappend nets [list N [$net getName] {*}$connected]
     }
 
     set lines {}
