@@ -1,0 +1,380 @@
+# ============================================================================
+# timing.tcl            scene timing queries in ps, fF and um2
+# ============================================================================
+
+namespace eval ::eco::timing {
+    # the timer works in seconds and farads
+    variable ps 1.0e12
+    variable ff 1.0e15
+}
+
+# ----------------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------------
+
+# Figures printed by the timer's reports are in the user units of the
+# loaded Liberty (ps on one kit, ns on another), so they go back to SI
+# first.
+proc ::eco::timing::report_time {value} {
+    variable ps
+    return [expr {[sta::time_ui_sta $value] * $ps}]
+}
+
+proc ::eco::timing::report_cap {value} {
+    variable ff
+    return [expr {[sta::capacitance_ui_sta $value] * $ff}]
+}
+
+proc ::eco::timing::time_ps {seconds} {
+    variable ps
+    if {abs($seconds) >= 1.0e20} {
+        return [expr {$seconds > 0 ? "inf" : "-inf"}]
+    }
+    return [format %.4f [expr {$seconds * $ps}]]
+}
+
+proc ::eco::timing::round {value} {
+    if {$value in {inf -inf}} {
+        return $value
+    }
+    return [format %.4f $value]
+}
+
+# Output of a report as text. The timer's own helper runs its script in its
+# own frame and drops errors, so this one is used instead.
+proc ::eco::timing::capture {script} {
+    sta::redirect_string_begin
+    set code [catch {uplevel 1 $script} result options]
+    set text [sta::redirect_string_end]
+    if {$code == 1} {
+        return -options $options $result
+    }
+    return $text
+}
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+proc ::eco::timing::summary {} {
+    sta::find_timing
+    return [dict create \
+        wns          [time_ps [sta::worst_slack_cmd max]] \
+        tns          [time_ps [sta::total_negative_slack_cmd max]] \
+        hold_wns     [time_ps [sta::worst_slack_cmd min]] \
+        hold_tns     [time_ps [sta::total_negative_slack_cmd min]] \
+        hold_count   [sta::endpoint_violation_count min] \
+        setup_count  [sta::endpoint_violation_count max] \
+        slew_count   [sta::max_slew_violation_count] \
+        cap_count    [sta::max_capacitance_violation_count] \
+        fanout_count [fanout_count]]
+}
+
+# The fanout count crashes unless the fanout limit has been looked up once
+# in the session, so the lookup goes first.
+proc ::eco::timing::fanout_count {} {
+    sta::max_fanout_check_limit
+    return [sta::max_fanout_violation_count]
+}
+
+# ----------------------------------------------------------------------------
+# Electrical checks
+# ----------------------------------------------------------------------------
+
+# Runs one of the timer's check reports and reads its table back. Returns
+# a list of {pin limit value slack} in the report's user units. A long pin
+# name is printed on a line of its own, with its figures on the next.
+proc ::eco::timing::check_table {kind net violators} {
+    sta::max_fanout_check_limit
+    set scenes [sta::scenes]
+    switch -- $kind {
+        slew   {set command sta::report_slew_checks}
+        cap    {set command sta::report_capacitance_checks}
+        fanout {set command sta::report_fanout_checks}
+        default {error "ECO-0502: unknown check $kind"}
+    }
+    set text [capture {$command $net 1000000000 $violators 0 $scenes max}]
+
+    set rows {}
+    set pending ""
+    set in_table 0
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {[string match ---* $line]} {
+            set in_table 1
+            continue
+        }
+        if {!$in_table || $line eq ""} {
+            if {$line eq ""} {
+                set in_table 0
+            }
+            continue
+        }
+        set fields [regexp -all -inline {\S+} $line]
+        if {[lindex $fields end] in {(VIOLATED) (MET)}} {
+            set fields [lrange $fields 0 end-1]
+        }
+        if {[llength $fields] == 1 && $pending eq ""} {
+            set pending [lindex $fields 0]
+            continue
+        }
+        if {$pending ne ""} {
+            set fields [linsert $fields 0 $pending]
+            set pending ""
+        }
+        if {[llength $fields] != 4} {
+            error "ECO-0502: unparsed line of the $kind check report: $line"
+        }
+        lassign $fields pin limit value slack
+        foreach number [list $limit $value $slack] {
+            if {![string is double -strict $number]} {
+                error "ECO-0502: unparsed line of the $kind check report: $line"
+            }
+        }
+        lappend rows [list $pin $limit $value $slack]
+    }
+    if {$pending ne ""} {
+        error "ECO-0502: the $kind check report ends after pin $pending"
+    }
+    return $rows
+}
+
+proc ::eco::timing::convert {kind figure} {
+    switch -- $kind {
+        slew    {return [report_time $figure]}
+        cap     {return [report_cap $figure]}
+        default {return [expr {double($figure)}]}
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Violations
+# ----------------------------------------------------------------------------
+
+proc ::eco::timing::path_ends {min_max count} {
+    set setup [expr {$min_max eq "max"}]
+    set hold [expr {$min_max eq "min"}]
+    return [sta::find_path_ends "NULL" {} "NULL" 0 [sta::scenes] $min_max \
+        $count 1 1 0 -1.0e30 0.0 1 {} $setup $hold $setup $hold 0 0]
+}
+
+# Worst violators of one kind, worst first: list of dicts object, value,
+# limit and slack. For setup and hold the value is the data arrival and
+# the limit the required time.
+proc ::eco::timing::violations {kind {limit 1000000}} {
+    set result {}
+    switch -- $kind {
+        slew - cap - fanout {
+            set rows [check_table $kind NULL 1]
+            set rows [lsort -real -index 3 $rows]
+            foreach row [lrange $rows 0 [expr {$limit - 1}]] {
+                lassign $row pin bound value slack
+                lappend result [dict create object [pin_name [find_pin $pin]] \
+                    value [round [convert $kind $value]] \
+                    limit [round [convert $kind $bound]] \
+                    slack [round [convert $kind $slack]]]
+            }
+        }
+        setup - hold {
+            set min_max [expr {$kind eq "setup" ? "max" : "min"}]
+            foreach end [path_ends $min_max $limit] {
+                set slack [$end slack]
+                if {$slack >= 0.0} {
+                    continue
+                }
+                lappend result [dict create object [pin_name [$end pin]] \
+                    value [time_ps [$end data_arrival_time]] \
+                    limit [time_ps [$end data_required_time]] \
+                    slack [time_ps $slack]]
+            }
+        }
+        default {
+            error "ECO-0502: unknown violation kind $kind"
+        }
+    }
+    return $result
+}
+
+# ----------------------------------------------------------------------------
+# Pins and nets
+# ----------------------------------------------------------------------------
+
+# Pins and nets are named as the database names them, where a bracket that
+# is part of an instance or net name carries an escape. The timer's reports
+# print names without escapes, so a name is tried as given and then with
+# its instance part escaped.
+proc ::eco::timing::find_pin {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        set split [string last / $name]
+        if {$split > 0} {
+            set instance [string range $name 0 [expr {$split - 1}]]
+            set plain [string map [list "\\\[" "\[" "\\\]" "\]"] $instance]
+            set escaped [string map [list "\[" "\\\[" "\]" "\\\]"] $plain]
+            set pin [sta::find_pin "$escaped[string range $name $split end]"]
+        }
+    }
+    if {$pin eq "NULL"} {
+        error "ECO-0502: pin $name not found"
+    }
+    return $pin
+}
+
+proc ::eco::timing::pin_name {pin} {
+    if {[llength [info commands ::sta::sta_to_db_pin]]} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && $iterm ne ""} {
+            return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return [sta::get_full_name $pin]
+}
+
+# Flat database net of a pin. The timer's net of a pin is a module net in
+# a hierarchical database, and converting that to a database net is not
+# safe, so the database pin is asked instead.
+proc ::eco::timing::pin_net_name {pin} {
+    if {[llength [info commands ::sta::sta_to_db_pin]]} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && $iterm ne ""} {
+            set net [$iterm getNet]
+            return [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        if {[$pin is_top_level_port]} {
+            set bterm [[ord::get_db_block] findBTerm [sta::get_full_name $pin]]
+            if {$bterm ne "NULL"} {
+                set net [$bterm getNet]
+                return [expr {$net eq "NULL" ? "" : [$net getName]}]
+            }
+        }
+    }
+    set net [$pin net]
+    return [expr {$net eq "NULL" ? "" : [sta::get_full_name $net]}]
+}
+
+proc ::eco::timing::pin_slack {pin min_max} {
+    set value [sta::pin_property $pin slack_$min_max]
+    if {![string is double -strict $value] || abs($value) >= 1.0e20} {
+        return inf
+    }
+    return [round [report_time $value]]
+}
+
+# list of pin, setup slack, hold slack
+proc ::eco::timing::slacks {pins} {
+    sta::find_timing
+    set result {}
+    foreach name $pins {
+        set pin [find_pin $name]
+        lappend result [list $name [pin_slack $pin max] [pin_slack $pin min]]
+    }
+    return $result
+}
+
+proc ::eco::timing::find_net {name} {
+    set net [sta::find_net $name]
+    if {$net eq "NULL"} {
+        error "ECO-0502: net $name not found"
+    }
+    return $net
+}
+
+# list of net, worst slew slack (ps), cap slack (fF), fanout slack
+proc ::eco::timing::electrical {nets} {
+    sta::find_timing
+    set result {}
+    foreach name $nets {
+        set net [find_net $name]
+        set row [list $name]
+        foreach kind {slew cap fanout} {
+            set worst inf
+            foreach entry [check_table $kind $net 0] {
+                set slack [convert $kind [lindex $entry 3]]
+                if {$worst eq "inf" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            lappend row [round $worst]
+        }
+        lappend result $row
+    }
+    return $result
+}
+
+# ----------------------------------------------------------------------------
+# Path stages
+# ----------------------------------------------------------------------------
+
+# Stages of the worst path to an endpoint: list of pin, cell, master, delay
+# (ps), slew (ps) and net. The delays are arrival differences, so the
+# derates of the SDC are included.
+proc ::eco::timing::path {endpoint check} {
+    package require json
+    switch -- $check {
+        setup   {set min_max max}
+        hold    {set min_max min}
+        default {error "ECO-0502: path check must be setup or hold, not $check"}
+    }
+    set pin [find_pin $endpoint]
+    if {[$pin is_top_level_port]} {
+        set target [get_ports -quiet $endpoint]
+    } else {
+        set target [get_pins -quiet $endpoint]
+    }
+    set text [capture {
+        report_checks -to $target -path_delay $min_max -format json \
+            -fields {slew cap net input_pins} -group_path_count 1
+    }]
+    set checks [dict get [json::json2dict $text] checks]
+    if {[llength $checks] == 0} {
+        return {}
+    }
+    set check [lindex $checks 0]
+
+    set previous ""
+    if {[dict exists $check source_clock_path]} {
+        set clock_path [dict get $check source_clock_path]
+        if {[llength $clock_path] > 0} {
+            set previous [dict get [lindex $clock_path end] arrival]
+        }
+    }
+    set stages {}
+    foreach point [dict get $check source_path] {
+        set arrival [dict get $point arrival]
+        set delay [expr {$previous eq "" ? 0.0 : $arrival - $previous}]
+        set previous $arrival
+        set slew [expr {[dict exists $point slew] ? [dict get $point slew] : 0.0}]
+        set stage_pin [find_pin [dict get $point pin]]
+        set net [pin_net_name $stage_pin]
+        set instance ""
+        if {![$stage_pin is_top_level_port]} {
+            set instance [string range [pin_name $stage_pin] 0 [expr {[string last / [pin_name $stage_pin]] - 1}]]
+        }
+        lappend stages [list [pin_name $stage_pin] $instance \
+            [dict get $point cell] [time_ps $delay] [time_ps $slew] $net]
+    }
+    return $stages
+}
+
+# ----------------------------------------------------------------------------
+# Area
+# ----------------------------------------------------------------------------
+
+# Liberty area of every standard cell. Macros, fillers, decaps, taps and
+# end caps do not count.
+proc ::eco::timing::area {} {
+    set total 0.0
+    foreach instance [sta::network_leaf_instances] {
+        set cell [$instance liberty_cell]
+        if {$cell eq "NULL"} {
+            continue
+        }
+        set master [[sta::sta_to_db_inst $instance] getMaster]
+        set type [$master getType]
+        if {$type ni {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
+            continue
+        }
+        set total [expr {$total + [sta::liberty_cell_property $cell area]}]
+    }
+    return [format %.4f $total]
+}
