@@ -28,6 +28,11 @@ source "$source_dir/case.sh"
 # Input checksums
 # ---------------------------------------------------------------------------
 mkdir -p "$out_dir"
+
+# One build of a case at a time.
+exec 9> "$out_dir.lock"
+flock 9
+
 stamp=$out_dir/inputs.sha256
 inputs=$(mktemp)
 trap 'rm -f "$inputs"' EXIT

@@ -59,6 +59,7 @@ module front (clk, a, b, en_n, mix, qa, addr);
   output [7:0] addr;
 
   wire [3:0] nb;
+  wire [7:0] ra;
 
   // input registers
   DFFHQNx1_ASAP7_75t_R u_fa0 (.CLK(clk), .D(a[0]), .QN(qa[0]));
@@ -71,14 +72,24 @@ module front (clk, a, b, en_n, mix, qa, addr);
   DFFHQNx1_ASAP7_75t_R u_fb3 (.CLK(clk), .D(b[3]), .QN(nb[3]));
 
   // SRAM address registers
-  DFFHQNx1_ASAP7_75t_R u_fr0 (.CLK(clk), .D(qa[0]), .QN(addr[0]));
-  DFFHQNx1_ASAP7_75t_R u_fr1 (.CLK(clk), .D(qa[1]), .QN(addr[1]));
-  DFFHQNx1_ASAP7_75t_R u_fr2 (.CLK(clk), .D(qa[2]), .QN(addr[2]));
-  DFFHQNx1_ASAP7_75t_R u_fr3 (.CLK(clk), .D(qa[3]), .QN(addr[3]));
-  DFFHQNx1_ASAP7_75t_R u_fr4 (.CLK(clk), .D(nb[0]), .QN(addr[4]));
-  DFFHQNx1_ASAP7_75t_R u_fr5 (.CLK(clk), .D(nb[1]), .QN(addr[5]));
-  DFFHQNx1_ASAP7_75t_R u_fr6 (.CLK(clk), .D(nb[2]), .QN(addr[6]));
-  DFFHQNx1_ASAP7_75t_R u_fr7 (.CLK(clk), .D(nb[3]), .QN(addr[7]));
+  DFFHQNx1_ASAP7_75t_R u_fr0 (.CLK(clk), .D(qa[0]), .QN(ra[0]));
+  DFFHQNx1_ASAP7_75t_R u_fr1 (.CLK(clk), .D(qa[1]), .QN(ra[1]));
+  DFFHQNx1_ASAP7_75t_R u_fr2 (.CLK(clk), .D(qa[2]), .QN(ra[2]));
+  DFFHQNx1_ASAP7_75t_R u_fr3 (.CLK(clk), .D(qa[3]), .QN(ra[3]));
+  DFFHQNx1_ASAP7_75t_R u_fr4 (.CLK(clk), .D(nb[0]), .QN(ra[4]));
+  DFFHQNx1_ASAP7_75t_R u_fr5 (.CLK(clk), .D(nb[1]), .QN(ra[5]));
+  DFFHQNx1_ASAP7_75t_R u_fr6 (.CLK(clk), .D(nb[2]), .QN(ra[6]));
+  DFFHQNx1_ASAP7_75t_R u_fr7 (.CLK(clk), .D(nb[3]), .QN(ra[7]));
+
+  // SRAM address drivers
+  BUFx2_ASAP7_75t_R u_ab0 (.A(ra[0]), .Y(addr[0]));
+  BUFx2_ASAP7_75t_R u_ab1 (.A(ra[1]), .Y(addr[1]));
+  BUFx2_ASAP7_75t_R u_ab2 (.A(ra[2]), .Y(addr[2]));
+  BUFx2_ASAP7_75t_R u_ab3 (.A(ra[3]), .Y(addr[3]));
+  BUFx2_ASAP7_75t_R u_ab4 (.A(ra[4]), .Y(addr[4]));
+  BUFx2_ASAP7_75t_R u_ab5 (.A(ra[5]), .Y(addr[5]));
+  BUFx2_ASAP7_75t_R u_ab6 (.A(ra[6]), .Y(addr[6]));
+  BUFx2_ASAP7_75t_R u_ab7 (.A(ra[7]), .Y(addr[7]));
 
   mixer u_mix (.na(qa), .nb(nb), .en_n(en_n), .mix(mix));
 endmodule
