@@ -56,15 +56,38 @@ proc ::eco::timing::capture {script} {
 # Summary
 # ----------------------------------------------------------------------------
 
+# Worst slack, total negative slack and count of violating endpoints from
+# the path ends. The timer's own total can read stale after edits that
+# delete instances, while the path ends are searched afresh.
+proc ::eco::timing::endpoint_figures {min_max} {
+    set worst [sta::worst_slack_cmd $min_max]
+
+    # path end objects live only until the next search, so they are read
+    # before any other query
+    set total 0.0
+    set count 0
+    foreach end [path_ends $min_max 100000000] {
+        set slack [$end slack]
+        if {$slack < 0.0} {
+            set total [expr {$total + $slack}]
+            set worst [expr {min($worst, $slack)}]
+            incr count
+        }
+    }
+    return [list [time_ps $worst] [time_ps $total] $count]
+}
+
 proc ::eco::timing::summary {} {
     sta::find_timing
+    lassign [endpoint_figures max] wns tns setup_count
+    lassign [endpoint_figures min] hold_wns hold_tns hold_count
     return [dict create \
-        wns          [time_ps [sta::worst_slack_cmd max]] \
-        tns          [time_ps [sta::total_negative_slack_cmd max]] \
-        hold_wns     [time_ps [sta::worst_slack_cmd min]] \
-        hold_tns     [time_ps [sta::total_negative_slack_cmd min]] \
-        hold_count   [sta::endpoint_violation_count min] \
-        setup_count  [sta::endpoint_violation_count max] \
+        wns          $wns \
+        tns          $tns \
+        hold_wns     $hold_wns \
+        hold_tns     $hold_tns \
+        hold_count   $hold_count \
+        setup_count  $setup_count \
         slew_count   [sta::max_slew_violation_count] \
         cap_count    [sta::max_capacitance_violation_count] \
         fanout_count [fanout_count]]
@@ -151,6 +174,7 @@ proc ::eco::timing::convert {kind figure} {
 # Violations
 # ----------------------------------------------------------------------------
 
+# Violating path ends, worst first, one for each endpoint.
 proc ::eco::timing::path_ends {min_max count} {
     set setup [expr {$min_max eq "max"}]
     set hold [expr {$min_max eq "min"}]
