@@ -118,7 +118,8 @@ proc ::eco::parasitics::scan {file} {
                 set gap [string range $buffer $stop $next]
             }
             if {[string trim $gap] ne ""} {
-                error "ECO-0201: $file: unexpected text after the record of $net: [string range [string trim $gap] 0 80]"
+                set first_line [lindex [split [string trim $gap] \n] 0]
+                error "ECO-0201: $file: unexpected text after the record of $net: $first_line"
             }
             if {$next < 0} {
                 break
