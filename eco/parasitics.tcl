@@ -404,6 +404,18 @@ proc ::eco::parasitics::driver_pins {} {
     return [dict keys $drivers]
 }
 
+# Name of the net on a driver pin: the flat database net inside openroad,
+# where the timer's net of a pin can be a module net, else the timer's name.
+proc ::eco::parasitics::net_name {pin net} {
+    if {[llength [info commands ::sta::sta_to_db_pin]]} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} {
+            return [[$iterm getNet] getName]
+        }
+    }
+    return [sta::get_full_name $net]
+}
+
 proc ::eco::parasitics::has_loads {net} {
     foreach pin [sta::net_load_pins $net] {
         if {![$pin is_hierarchical]} {
@@ -463,7 +475,7 @@ proc ::eco::parasitics::check {spef_file tol_ff tol_pct} {
         if {$net eq "NULL" || ![is_signal $net] || ![has_loads $net]} {
             continue
         }
-        set name [sta::get_full_name $net]
+        set name [net_name $pin $net]
         if {![dict exists $reported $name]} {
             dict set reported $name 1
             lappend unannotated $name
