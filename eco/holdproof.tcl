@@ -130,28 +130,60 @@ proc ::eco::holdproof::q::text {a {digits 3}} {
 }
 
 # ----------------------------------------------------------------------------
+# Floating point with the same interface
+# ----------------------------------------------------------------------------
+
+namespace eval ::eco::holdproof::f {
+    variable tolerance 1e-9
+}
+
+proc ::eco::holdproof::f::from {value} {
+    if {[llength $value] == 2} {
+        lassign $value n d
+        return [expr {double($n) / double($d)}]
+    }
+    return [expr {double($value)}]
+}
+
+proc ::eco::holdproof::f::add {a b} { return [expr {$a + $b}] }
+proc ::eco::holdproof::f::sub {a b} { return [expr {$a - $b}] }
+proc ::eco::holdproof::f::mul {a b} { return [expr {$a * $b}] }
+proc ::eco::holdproof::f::div {a b} { return [expr {$a / $b}] }
+proc ::eco::holdproof::f::neg {a}   { return [expr {-$a}] }
+proc ::eco::holdproof::f::double {a} { return $a }
+
+proc ::eco::holdproof::f::sign {a} {
+    variable tolerance
+    return [expr {$a > $tolerance ? 1 : ($a < -$tolerance ? -1 : 0)}]
+}
+
+proc ::eco::holdproof::f::cmp {a b} {
+    return [sign [expr {$a - $b}]]
+}
+
+# ----------------------------------------------------------------------------
 # Simplex
 # ----------------------------------------------------------------------------
 
 # Solves max c.x subject to A x <= b, x >= 0 in slack form, with Bland's
 # rule so that degenerate programs terminate. Variables are 1..n, slacks
 # n+1..n+m, the auxiliary variable of phase one is 0. Rows are sparse dicts.
-# An infeasible program returns the Farkas multipliers read from the duals
-# of phase one, and every answer is checked exactly before it is returned.
+# An infeasible program returns the multipliers read from the duals of
+# phase one. ARITH is q (exact) or f (floating point); only exact answers
+# are checked here.
 
-proc ::eco::holdproof::lp::pivot {leave enter} {
+proc ::eco::holdproof::lp::pivot {ar leave enter} {
     upvar 1 N N B B A A b b c c v v
-    set one {1 1}
     set pivot_row [dict get $A($leave) $enter]
 
     set new_row [dict create]
     dict for {j a} $A($leave) {
         if {$j != $enter} {
-            dict set new_row $j [q::div $a $pivot_row]
+            dict set new_row $j [${ar}::div $a $pivot_row]
         }
     }
-    dict set new_row $leave [q::div $one $pivot_row]
-    set b($enter) [q::div $b($leave) $pivot_row]
+    dict set new_row $leave [${ar}::div [${ar}::from 1] $pivot_row]
+    set b($enter) [${ar}::div $b($leave) $pivot_row]
     set A($enter) $new_row
 
     foreach i $B {
@@ -160,15 +192,15 @@ proc ::eco::holdproof::lp::pivot {leave enter} {
         }
         set factor [dict get $A($i) $enter]
         set row [dict remove $A($i) $enter]
-        set b($i) [q::sub $b($i) [q::mul $factor $b($enter)]]
+        set b($i) [${ar}::sub $b($i) [${ar}::mul $factor $b($enter)]]
         dict for {j a} $new_row {
-            set term [q::mul $factor $a]
+            set term [${ar}::mul $factor $a]
             if {[dict exists $row $j]} {
-                set value [q::sub [dict get $row $j] $term]
+                set value [${ar}::sub [dict get $row $j] $term]
             } else {
-                set value [q::neg $term]
+                set value [${ar}::neg $term]
             }
-            if {[q::sign $value] == 0} {
+            if {[${ar}::sign $value] == 0} {
                 dict unset row $j
             } else {
                 dict set row $j $value
@@ -180,15 +212,15 @@ proc ::eco::holdproof::lp::pivot {leave enter} {
     if {[dict exists $c $enter]} {
         set factor [dict get $c $enter]
         set c [dict remove $c $enter]
-        set v [q::add $v [q::mul $factor $b($enter)]]
+        set v [${ar}::add $v [${ar}::mul $factor $b($enter)]]
         dict for {j a} $new_row {
-            set term [q::mul $factor $a]
+            set term [${ar}::mul $factor $a]
             if {[dict exists $c $j]} {
-                set value [q::sub [dict get $c $j] $term]
+                set value [${ar}::sub [dict get $c $j] $term]
             } else {
-                set value [q::neg $term]
+                set value [${ar}::neg $term]
             }
-            if {[q::sign $value] == 0} {
+            if {[${ar}::sign $value] == 0} {
                 dict unset c $j
             } else {
                 dict set c $j $value
@@ -201,13 +233,13 @@ proc ::eco::holdproof::lp::pivot {leave enter} {
     set B [lsort -integer [lreplace $B [lsearch -exact $B $leave] [lsearch -exact $B $leave] $enter]]
 }
 
-# Returns optimal or unbounded, and counts pivots in the caller's pivots.
-proc ::eco::holdproof::lp::iterate {} {
+# Returns optimal, unbounded or limit, and counts pivots in the caller.
+proc ::eco::holdproof::lp::iterate {ar limit} {
     upvar 1 N N B B A A b b c c v v pivots pivots
     while {1} {
         set enter ""
         foreach j $N {
-            if {[dict exists $c $j] && [q::sign [dict get $c $j]] > 0} {
+            if {[dict exists $c $j] && [${ar}::sign [dict get $c $j]] > 0} {
                 set enter $j
                 break
             }
@@ -222,11 +254,11 @@ proc ::eco::holdproof::lp::iterate {} {
                 continue
             }
             set a [dict get $A($i) $enter]
-            if {[q::sign $a] <= 0} {
+            if {[${ar}::sign $a] <= 0} {
                 continue
             }
-            set ratio [q::div $b($i) $a]
-            if {$best eq "" || [q::cmp $ratio $best] < 0} {
+            set ratio [${ar}::div $b($i) $a]
+            if {$best eq "" || [${ar}::cmp $ratio $best] < 0} {
                 set best $ratio
                 set leave $i
             }
@@ -234,17 +266,21 @@ proc ::eco::holdproof::lp::iterate {} {
         if {$leave eq ""} {
             return unbounded
         }
-        pivot $leave $enter
+        if {$pivots >= $limit} {
+            return limit
+        }
+        pivot $ar $leave $enter
         incr pivots
     }
 }
 
-# objective: dict var -> rational; rows: list of {coefficient-dict rhs}
-proc ::eco::holdproof::lp::solve {nvars objective rows} {
+# objective: dict var -> number; rows: list of {coefficient-dict rhs}, all
+# in the form of ARITH
+proc ::eco::holdproof::lp::solve {nvars objective rows {ar q} {limit 100000}} {
     set m [llength $rows]
     set N {}
     set B {}
-    set v {0 1}
+    set v [${ar}::from 0]
     set pivots 0
     for {set j 1} {$j <= $nvars} {incr j} {
         lappend N $j
@@ -263,46 +299,46 @@ proc ::eco::holdproof::lp::solve {nvars objective rows} {
             if {$j < 1 || $j > $nvars} {
                 error "holdproof: row $i names variable $j of $nvars"
             }
-            if {[q::sign $a] != 0} {
+            if {[${ar}::sign $a] != 0} {
                 dict set A($slack) $j $a
             }
         }
         set b($slack) $rhs
-        if {$least eq "" || [q::cmp $rhs $least] < 0} {
+        if {$least eq "" || [${ar}::cmp $rhs $least] < 0} {
             set least $rhs
             set least_row $slack
         }
     }
 
     # phase one
-    if {$m > 0 && [q::sign $least] < 0} {
+    if {$m > 0 && [${ar}::sign $least] < 0} {
         foreach i $B {
-            dict set A($i) 0 {-1 1}
+            dict set A($i) 0 [${ar}::from -1]
         }
         set N [linsert $N 0 0]
-        set c [dict create 0 {-1 1}]
-        pivot $least_row 0
+        set c [dict create 0 [${ar}::from -1]]
+        pivot $ar $least_row 0
         incr pivots
-        iterate
-        if {[q::sign $v] < 0} {
+        if {[iterate $ar $limit] eq "limit"} {
+            return [dict create status limit pivots $pivots]
+        }
+        if {[${ar}::sign $v] < 0} {
             set certificate [dict create]
             for {set i 1} {$i <= $m} {incr i} {
                 set slack [expr {$nvars + $i}]
                 if {[lsearch -exact $N $slack] >= 0 && [dict exists $c $slack]} {
-                    set y [q::neg [dict get $c $slack]]
-                    if {[q::sign $y] != 0} {
+                    set y [${ar}::neg [dict get $c $slack]]
+                    if {[${ar}::sign $y] > 0} {
                         dict set certificate $i $y
                     }
                 }
             }
-            set result [dict create status infeasible certificate $certificate pivots $pivots]
-            check $nvars $rows $result
-            return $result
+            return [dict create status infeasible certificate $certificate pivots $pivots]
         }
         if {[lsearch -exact $B 0] >= 0} {
             set enter ""
             dict for {j a} $A(0) {
-                if {[q::sign $a] != 0} {
+                if {[${ar}::sign $a] != 0} {
                     set enter $j
                     break
                 }
@@ -311,7 +347,7 @@ proc ::eco::holdproof::lp::solve {nvars objective rows} {
                 unset A(0) b(0)
                 set B [lsearch -all -inline -not -exact $B 0]
             } else {
-                pivot 0 $enter
+                pivot $ar 0 $enter
                 incr pivots
             }
         }
@@ -323,41 +359,134 @@ proc ::eco::holdproof::lp::solve {nvars objective rows} {
 
     # phase two, objective in terms of the nonbasic variables
     set c [dict create]
-    set v {0 1}
+    set v [${ar}::from 0]
     dict for {j cj} $objective {
-        if {[q::sign $cj] == 0} {
+        if {[${ar}::sign $cj] == 0} {
             continue
         }
         if {[lsearch -exact $B $j] >= 0} {
-            set v [q::add $v [q::mul $cj $b($j)]]
+            set v [${ar}::add $v [${ar}::mul $cj $b($j)]]
             dict for {k a} $A($j) {
-                set term [q::neg [q::mul $cj $a]]
+                set term [${ar}::neg [${ar}::mul $cj $a]]
                 if {[dict exists $c $k]} {
-                    set term [q::add [dict get $c $k] $term]
+                    set term [${ar}::add [dict get $c $k] $term]
                 }
                 dict set c $k $term
             }
         } else {
             set term $cj
             if {[dict exists $c $j]} {
-                set term [q::add [dict get $c $j] $term]
+                set term [${ar}::add [dict get $c $j] $term]
             }
             dict set c $j $term
         }
     }
     dict for {k a} $c {
-        if {[q::sign $a] == 0} {
+        if {[${ar}::sign $a] == 0} {
             dict unset c $k
         }
     }
-    set status [iterate]
+    set status [iterate $ar $limit]
 
     set x [dict create]
     for {set j 1} {$j <= $nvars} {incr j} {
-        dict set x $j [expr {[lsearch -exact $B $j] >= 0 ? $b($j) : {0 1}}]
+        dict set x $j [expr {[lsearch -exact $B $j] >= 0 ? $b($j) : [${ar}::from 0]}]
     }
-    set result [dict create status $status x $x value $v pivots $pivots]
-    check $nvars $rows $result
+    return [dict create status $status x $x value $v pivots $pivots]
+}
+
+# Exact solve with its answer checked.
+proc ::eco::holdproof::lp::exact {nvars objective rows {limit 100000}} {
+    set result [solve $nvars $objective $rows q $limit]
+    if {[dict get $result status] ne "limit"} {
+        check $nvars $rows $result
+    }
+    return $result
+}
+
+# Floating-point solve. An infeasible answer becomes an exact certificate:
+# the multipliers are read as rationals, any variable that they leave with
+# a negative combined coefficient is lifted by its bound row, and the result
+# is checked exactly. When that fails the exact simplex decides.
+proc ::eco::holdproof::lp::fast {nvars objective rows bound_rows {limit 2000}} {
+    set float_rows {}
+    foreach row $rows {
+        lassign $row coefficients rhs
+        set converted [dict create]
+        dict for {j a} $coefficients {
+            dict set converted $j [f::from $a]
+        }
+        lappend float_rows [list $converted [f::from $rhs]]
+    }
+    set float_objective [dict create]
+    dict for {j a} $objective {
+        dict set float_objective $j [f::from $a]
+    }
+    set result [solve $nvars $float_objective $float_rows f $limit]
+    switch -- [dict get $result status] {
+        infeasible {
+            set certificate [dict create]
+            dict for {i y} [dict get $result certificate] {
+                dict set certificate $i [q::from [format %.12e $y]]
+            }
+            set combined [dict create]
+            dict for {i y} $certificate {
+                dict for {j a} [lindex $rows [expr {$i - 1}] 0] {
+                    set term [q::mul $y $a]
+                    if {[dict exists $combined $j]} {
+                        set term [q::add [dict get $combined $j] $term]
+                    }
+                    dict set combined $j $term
+                }
+            }
+            set repaired 1
+            dict for {j a} $combined {
+                if {[q::sign $a] >= 0} {
+                    continue
+                }
+                if {![dict exists $bound_rows $j]} {
+                    set repaired 0
+                    break
+                }
+                set k [dict get $bound_rows $j]
+                set lift [q::neg $a]
+                if {[dict exists $certificate $k]} {
+                    set lift [q::add [dict get $certificate $k] $lift]
+                }
+                dict set certificate $k $lift
+            }
+            set answer [dict create status infeasible certificate $certificate                 pivots [dict get $result pivots] solver float]
+            if {$repaired && ![catch {check $nvars $rows $answer}]} {
+                return $answer
+            }
+        }
+        optimal - unbounded {
+            set x [dict get $result x]
+            set feasible 1
+            foreach row $float_rows {
+                lassign $row coefficients rhs
+                set sum 0.0
+                dict for {j a} $coefficients {
+                    set sum [expr {$sum + $a * [dict get $x $j]}]
+                }
+                if {$sum > $rhs + 1e-6 * max(1.0, abs($rhs))} {
+                    set feasible 0
+                    break
+                }
+            }
+            if {$feasible} {
+                set exact_x [dict create]
+                dict for {j value} $x {
+                    dict set exact_x $j [q::from [format %.12e [expr {max(0.0, $value)}]]]
+                }
+                set value [q::from [format %.12e [dict get $result value]]]
+                return [dict create status [dict get $result status] x $exact_x value $value \
+                    pivots [dict get $result pivots] solver float]
+            }
+        }
+    }
+    set result [exact $nvars $objective $rows]
+    dict set result solver exact
     return $result
 }
 
@@ -418,7 +547,7 @@ proc ::eco::holdproof::lp::check {nvars rows result} {
 # Named front end. Variables are {name upper}, constraints are
 # {name sense coefficients rhs} with sense <= or >= and coefficients a dict
 # name -> number. Every variable is non-negative and bounded above.
-proc ::eco::holdproof::lp::program {variables constraints {maximize {}}} {
+proc ::eco::holdproof::lp::program {variables constraints {maximize {}} {method fast}} {
     set index [dict create]
     set names {}
     set rows {}
@@ -431,11 +560,13 @@ proc ::eco::holdproof::lp::program {variables constraints {maximize {}}} {
         lappend names $name
         dict set index $name [llength $names]
     }
+    set bound_rows [dict create]
     foreach variable $variables {
         lassign $variable name upper
         if {$upper ne "" && $upper ne "inf"} {
             lappend rows [list [dict create [dict get $index $name] {1 1}] [q::from $upper]]
             lappend row_names [list bound $name]
+            dict set bound_rows [dict get $index $name] [llength $rows]
         }
     }
     foreach constraint $constraints {
@@ -468,9 +599,18 @@ proc ::eco::holdproof::lp::program {variables constraints {maximize {}}} {
         dict set objective [dict get $index $variable] [q::from $a]
     }
 
-    set result [solve [llength $names] $objective $rows]
+    if {$method eq "exact"} {
+        set result [exact [llength $names] $objective $rows]
+        dict set result solver exact
+    } else {
+        set result [fast [llength $names] $objective $rows $bound_rows]
+    }
 
-    set answer [dict create status [dict get $result status] pivots [dict get $result pivots] rows [llength $rows]]
+    set answer [dict create status [dict get $result status] pivots [dict get $result pivots] \
+        rows [llength $rows] solver [dict get $result solver]]
+    if {[dict get $result status] eq "limit"} {
+        return $answer
+    }
     if {[dict get $result status] eq "infeasible"} {
         set multipliers {}
         dict for {i y} [dict get $result certificate] {
@@ -551,7 +691,13 @@ proc ::eco::holdproof::prove {case} {
     lassign [build $case] variables constraints setup_rows
     set program [lp::program $variables $constraints]
     dict set result lp [dict create variables [llength $variables] rows [dict get $program rows] \
-        pivots [dict get $program pivots] status [dict get $program status]]
+        pivots [dict get $program pivots] status [dict get $program status] solver [dict get $program solver]]
+    if {[dict get $program status] eq "limit"} {
+        dict set result verdict unproven
+        dict set result reason ""
+        dict set result figures "endpoint $endpoint: program not solved within its pivot limit"
+        return $result
+    }
     if {[dict get $program status] eq "infeasible"} {
         dict set result verdict unfixable
         dict set result reason UNFIXABLE_HOLD
@@ -673,6 +819,15 @@ proc ::eco::holdproof::saving {option scene} {
     return [q::neg [q::from [dict get $option delta $scene]]]
 }
 
+# Figures snapped to a grid of 0.1 fs, up or down. The program rounds every
+# figure in the direction that makes a fix easier, so that it stays a
+# relaxation of the exact figures and its infeasibility still proves them.
+proc ::eco::holdproof::snap {value direction} {
+    set scaled [expr {double($value) * 10000.0}]
+    set whole [expr {$direction eq "up" ? ceil($scaled - 1e-9) : floor($scaled + 1e-9)}]
+    return [q::norm [expr {entier($whole)}] 10000]
+}
+
 # Variables and rows of the program. Hold rows ask each violating path for
 # its deficit in its fast scene. Setup rows hold each setup path within
 # max(0, slack) of added delay in its slow scene.
@@ -684,7 +839,10 @@ proc ::eco::holdproof::build {case} {
     set setup_rows {}
 
     dict for {name point} $points {
-        set upper [expr {[dict exists $point upper] ? [dict get $point upper] : "inf"}]
+        set upper inf
+        if {[dict exists $point upper]} {
+            set upper [snap [dict get $point upper] up]
+        }
         lappend variables [list point:$name $upper]
     }
     set by_stage [dict create]
@@ -706,6 +864,8 @@ proc ::eco::holdproof::build {case} {
 
     dict for {name path} [dict get $case paths] {
         set scene [dict get $path scene]
+        set hold [expr {[dict get $path type] eq "hold"}]
+        set direction [expr {$hold ? "up" : "down"}]
         set coefficients [dict create]
         foreach point [dict get $path points] {
             if {![dict exists $points $point]} {
@@ -718,21 +878,21 @@ proc ::eco::holdproof::build {case} {
             } elseif {$table eq "cost"} {
                 set factor [dict get $case ratio]
             }
-            dict set coefficients point:$point $factor
+            dict set coefficients point:$point [snap $factor $direction]
         }
         dict for {option_name option} $options {
             if {[lsearch -exact [dict get $path stages] [dict get $option stage]] < 0} {
                 continue
             }
             if {[dict exists $option delta $scene]} {
-                dict set coefficients option:$option_name [dict get $option delta $scene]
+                dict set coefficients option:$option_name [snap [dict get $option delta $scene] $direction]
             }
         }
-        if {[dict get $path type] eq "hold"} {
-            lappend constraints [list "hold $name" >= $coefficients [dict get $path deficit]]
+        if {$hold} {
+            lappend constraints [list "hold $name" >= $coefficients [snap [dict get $path deficit] down]]
         } else {
             set slack [dict get $path slack]
-            set allowance [expr {$slack > 0 ? $slack : 0}]
+            set allowance [snap [expr {$slack > 0 ? $slack : 0}] up]
             lappend constraints [list "setup $name" <= $coefficients $allowance]
             lappend setup_rows "setup $name"
         }
