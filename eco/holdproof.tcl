@@ -674,6 +674,7 @@ proc ::eco::holdproof::prove {case} {
         dict set result reason NO_ADMISSIBLE_POINT
         dict set result dont_touch $objects
         dict set result figures [format_no_point $endpoint $objects]
+        dict set result summary "no admissible point: [join [lmap object $objects {lindex $object 0}] {, }]"
         return $result
     }
 
@@ -684,6 +685,8 @@ proc ::eco::holdproof::prove {case} {
         dict set result verdict unfixable
         dict set result reason UNFIXABLE_HOLD
         dict set result figures [format_test $endpoint $test]
+        dict set result summary [format "first test: S %.3f < r*D - speed-up %.3f ps (D %.3f, r %.3f)" \
+            [dict get $test limit] [dict get $test bound] [dict get $test D] [dict get $test r]]
         return $result
     }
 
@@ -704,6 +707,8 @@ proc ::eco::holdproof::prove {case} {
         dict set result certificate [dict get $program certificate]
         dict set result residual [dict get $program residual]
         dict set result figures [format_certificate $endpoint $test $program $constraints]
+        dict set result summary [format "program of %d points and %d options infeasible, certificate sums to 0 <= %s" \
+            [dict size [dict get $case points]] [dict size $options] [q::text [dict get $program residual]]]
         return $result
     }
 
@@ -760,6 +765,19 @@ proc ::eco::holdproof::first_test {case} {
             set worst $path
             dict set worst name $name
         }
+    }
+    # a single own setup slack counts against every slow scene of the case
+    if {$worst ne "" && ![dict exists $worst own_setup] && [dict exists $worst own_setup_slack]} {
+        set own [dict create]
+        dict for {name path} [dict get $case paths] {
+            if {[dict get $path type] eq "setup"} {
+                dict set own [dict get $path scene] [dict get $worst own_setup_slack]
+            }
+        }
+        if {[dict size $own] == 0} {
+            dict set own "" [dict get $worst own_setup_slack]
+        }
+        dict set worst own_setup $own
     }
     if {$worst eq "" || ![dict exists $worst own_setup] || [dict size [dict get $worst own_setup]] == 0
             || ![dict exists $case ratio]} {
