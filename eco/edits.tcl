@@ -26,7 +26,7 @@ namespace eval eco::edits {
     # undo scripts of the edit in progress, newest last
     variable journal {}
 
-    # nets that lost or gained pins in the edit in progress
+    # names of nets that lost or gained pins in the edit in progress
     variable lost   [dict create]
     variable gained [dict create]
 }
@@ -349,7 +349,7 @@ proc eco::edits::full_name {module leaf} {
 proc eco::edits::check_new_name {kind name module} {
     set path [module_path $module]
     set leaf [expr {$path eq "" ? $name : [string range $name [string length $path/] end]}]
-    if {($path ne "" && ![string match "$path/*" $name]) || [string first "/" $leaf] >= 0} {
+    if {($path ne "" && [string first "$path/" $name] != 0) || [string first "/" $leaf] >= 0} {
         fail "new $kind '$name' lies in [module_label $module]\
               and must be named [full_name $module [lindex [split $name /] end]]"
     }
@@ -419,36 +419,28 @@ proc eco::edits::j_connect {term flat mod} {
     record [list eco::edits::term_set $term $old_flat $old_mod]
     term_set $term $flat $mod
     if {$old_flat ne "" && $old_flat ne $flat} {
-        dict set lost $old_flat 1
+        dict set lost [$old_flat getName] 1
     }
     if {$flat ne ""} {
-        dict set gained $flat 1
+        dict set gained [$flat getName] 1
     }
 }
 
 # The timer does not always recompute the driver of a net that only lost
-# pins in an edit. Reconnecting one remaining pin of each such net makes
-# it recompute, and leaves the netlist as it was.
+# pins in an edit. Reconnecting the driver of each such net makes it
+# recompute, and leaves the netlist as it was.
 proc eco::edits::refresh_nets {} {
     variable lost
     variable gained
-    foreach net [dict keys $lost] {
-        if {[dict exists $gained $net] || [[block] findNet [$net getName]] ne $net} {
+    foreach name [dict keys $lost] {
+        set net [[block] findNet $name]
+        if {[dict exists $gained $name] || $net eq "NULL"
+                || [$net getSigType] in {POWER GROUND}} {
             continue
         }
-        set pins [$net getITerms]
-        set chosen ""
-        foreach iterm $pins {
-            if {[$iterm getIoType] eq "INPUT"} {
-                set chosen $iterm
-                break
-            }
-        }
-        if {$chosen eq "" && [llength $pins]} {
-            set chosen [lindex $pins 0]
-        }
-        if {$chosen ne ""} {
-            set term [list iterm $chosen]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            set term [list iterm $driver]
             term_set $term {*}[term_nets $term]
         }
     }
@@ -481,7 +473,7 @@ proc eco::edits::j_destroy_inst {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL"} {
-            dict set lost $net 1
+            dict set lost [$net getName] 1
         }
         if {$net ne "NULL" || [$iterm getModNet] ne "NULL"} {
             $iterm disconnect
