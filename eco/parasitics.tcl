@@ -374,9 +374,10 @@ proc ::eco::parasitics::scene {} {
 }
 
 # Wire capacitance that the timer has loaded for a net, in fF, from the max
-# analysis. A reduced model takes the min-analysis pin capacitance as the
-# smaller of the rise and fall figures, so its min-analysis wire figure can
-# read low by that spread, while the max figure never reads low.
+# analysis. A reduced model whose pin loads come from Liberty alone takes
+# the smaller of the rise and fall pin figures for the min analysis, so its
+# min-analysis wire figure can read low by that spread, while the max
+# figure never reads low.
 proc ::eco::parasitics::loaded {net} {
     return [expr {[$net wire_capacitance [scene] max] * 1.0e15}]
 }
@@ -681,14 +682,18 @@ proc ::eco::parasitics::pin_load {pin min_max} {
 # O'Brien-Savarino pi model and Elmore delays from a driver node, over a
 # spanning tree of the resistors. A resistor that closes a loop is left out.
 # Returns {c2 rpi c1 {load elmore ...}} in F, ohm and s.
-proc ::eco::parasitics::reduce {network driver_node min_max} {
+proc ::eco::parasitics::reduce {network driver_node min_max {scale 1.0}} {
     set caps [dict get $network caps]
     set adjacent [dict get $network adjacent]
     set pins [dict get $network pins]
 
     # node capacitance with pin loads
     dict for {node pin} $pins {
-        dict set caps $node [expr {[dict get $caps $node] + [pin_load $pin $min_max]}]
+        set load [pin_load $pin $min_max]
+        if {$node ne $driver_node} {
+            set load [expr {$load * $scale}]
+        }
+        dict set caps $node [expr {[dict get $caps $node] + $load}]
     }
 
     # spanning tree, depth first
@@ -755,9 +760,9 @@ proc ::eco::parasitics::reduce {network driver_node min_max} {
     return [list $c2 $rpi $c1 $elmores]
 }
 
-proc ::eco::parasitics::set_model {driver min_max model} {
+proc ::eco::parasitics::set_model {driver min_max model {rise_falls {rise fall}}} {
     lassign $model c2 rpi c1 elmores
-    foreach rise_fall {rise fall} {
+    foreach rise_fall $rise_falls {
         sta::set_pi_model_cmd $driver $rise_fall $min_max $c2 $rpi $c1
         foreach {load elmore} $elmores {
             sta::set_elmore_cmd $driver $load $rise_fall $min_max $elmore
@@ -765,22 +770,78 @@ proc ::eco::parasitics::set_model {driver min_max model} {
     }
 }
 
+# Pin capacitance of a net for each transition and analysis, as the delay
+# calculator counts it. The Liberty query gives only the smaller or larger
+# of the rise and fall figures, so the net's wire figure is read back under
+# probe models. That figure is the min (or max) over rise and fall of the
+# model total less the pin capacitance, never below zero, so a base total
+# on one transition and twice it (or zero) on the other isolates the first.
+proc ::eco::parasitics::pin_totals {driver library} {
+    set net [$driver net]
+    set scene [scene]
+    set base [expr {max(1.0e-14, 4.0 * $library)}]
+    set double [expr {2.0 * $base}]
+    set totals [dict create]
+    foreach {min_max rise_total fall_total rise_fall} [list \
+            min $base $double rise  min $double $base fall \
+            max $base 0.0 rise      max 0.0 $base fall] {
+        sta::set_pi_model_cmd $driver rise $min_max 0.0 0.0 $rise_total
+        sta::set_pi_model_cmd $driver fall $min_max 0.0 0.0 $fall_total
+        dict set totals $rise_fall,$min_max \
+            [expr {$base - [$net wire_capacitance $scene $min_max]}]
+    }
+    return $totals
+}
+
 # Gives each net a reduced model from its record. Returns the nets done.
+# The Liberty pin loads are scaled to the net's pin capacitance of each
+# transition, so the model total matches what a detailed network gives.
+# In a hierarchical database the timer can leave a top-level load out of a
+# net's pin capacitance, which shows as a max figure more than 3% below
+# the Liberty sum, since rise and fall pin figures differ by less. The
+# Liberty figures are kept then, because the model carries the pin loads
+# into the delay calculation, and the net's wire figure reads high by the
+# pin left out.
 proc ::eco::parasitics::annotate {file nets} {
     set done {}
     foreach net $nets {
         set network [record_network $file $net]
-        set drivers 0
+        set drivers {}
         dict for {node pin} [dict get $network pins] {
-            if {![$pin is_driver]} {
-                continue
-            }
-            incr drivers
-            foreach min_max {min max} {
-                set_model $pin $min_max [reduce $network $node $min_max]
+            if {[$pin is_driver]} {
+                lappend drivers $node $pin
             }
         }
-        if {$drivers > 0} {
+        foreach {node pin} $drivers {
+            if {[llength $drivers] > 2} {
+                foreach min_max {min max} {
+                    set_model $pin $min_max [reduce $network $node $min_max]
+                }
+                continue
+            }
+            foreach min_max {min max} {
+                set library($min_max) 0.0
+                dict for {other other_pin} [dict get $network pins] {
+                    if {$other ne $node} {
+                        set library($min_max) [expr {$library($min_max) + [pin_load $other_pin $min_max]}]
+                    }
+                }
+            }
+            set totals [pin_totals $pin $library(max)]
+            set seen [expr {max([dict get $totals rise,max], [dict get $totals fall,max])}]
+            set complete [expr {$seen >= 0.97 * $library(max)}]
+            foreach min_max {min max} {
+                set library_total $library($min_max)
+                foreach rise_fall {rise fall} {
+                    set scale 1.0
+                    if {$complete && $library_total > 0.0} {
+                        set scale [expr {[dict get $totals $rise_fall,$min_max] / $library_total}]
+                    }
+                    set_model $pin $min_max [reduce $network $node $min_max $scale] $rise_fall
+                }
+            }
+        }
+        if {[llength $drivers] > 0} {
             lappend done $net
         }
     }
