@@ -22,6 +22,14 @@ proc unit::begin {file} {
   file mkdir $work
 }
 
+# Joins the work folder of a running test from a child process.
+proc unit::attach {name} {
+  variable file_name $name
+  variable repo
+  variable work [file join $repo build tests run $file_name]
+  file mkdir $work
+}
+
 proc unit::one_line {text} {
   set text [string trim [regsub -all {\s*\n\s*} $text { | }]]
   if {[string length $text] > 300} {
@@ -382,11 +390,18 @@ proc unit::same_design {before after what} {
 # ---------------------------------------------------------------------------
 
 # Runs a Tcl script in a fresh openroad process and returns its output.
+# The script starts with the helpers loaded and this test's work folder.
 proc unit::openroad {script_text {limit 600}} {
-  set script [write_text [file join [work child] script_[clock clicks].tcl] $script_text]
+  variable file_name
+  set prelude "source [list [file join [source_dir lib] unit.tcl]]\nunit::attach [list $file_name]\n"
+  set script [write_text [file join [work child] script_[clock clicks].tcl] "$prelude$script_text"]
   set command [list timeout $limit openroad -no_init -no_splash -exit $script]
   if {[catch {exec {*}$command 2>@1} output options]} {
-    error "child openroad failed: [one_line [string range $output end-600 end]]"
+    set lines [lsearch -all -inline -regexp [split $output \n] {(?i)error|ECO-[0-9]|missing|not defined}]
+    if {$lines eq ""} {
+      set lines [lrange [split $output \n] end-3 end]
+    }
+    error "child openroad failed: [one_line [join [lrange $lines 0 3] \n]]"
   }
   return $output
 }
@@ -440,4 +455,64 @@ proc unit::build_small_case {name} {
 proc unit::config_from {template out_dir mapping} {
   set text [string map $mapping [read_text $template]]
   return [write_text [file join $out_dir config.tcl] $text]
+}
+
+# ---------------------------------------------------------------------------
+# Placement queries
+# ---------------------------------------------------------------------------
+proc unit::row_at {y} {
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      return $row
+    }
+  }
+  error "no row at y $y"
+}
+
+proc unit::boxes_overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+proc unit::inst_box {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Instances whose boxes overlap a box, the named one excepted.
+proc unit::overlapping {box {except ""}} {
+  set result {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getName] eq $except} {
+      continue
+    }
+    if {[boxes_overlap $box [inst_box $inst]]} {
+      lappend result [$inst getName]
+    }
+  }
+  return $result
+}
+
+# First free site run to the right of x in the row at y, wide enough for
+# master; returns {x y orient}.
+proc unit::free_site {master_name x y {except ""}} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL" || $master eq ""} {
+    error "master $master_name not found"
+  }
+  set width [$master getWidth]
+  set row [row_at $y]
+  set site_width [[$row getSite] getWidth]
+  set row_box [$row getBBox]
+  set origin [lindex [$row getOrigin] 0]
+  set start [expr {$origin + (($x - $origin) / $site_width + 1) * $site_width}]
+  for {set left $start} {$left + $width <= [$row_box xMax]} {incr left $site_width} {
+    set box [list $left [$row_box yMin] [expr {$left + $width}] [$row_box yMax]]
+    if {[overlapping $box $except] eq ""} {
+      return [list $left [$row_box yMin] [$row getOrient]]
+    }
+  }
+  error "no free site for $master_name right of $x in the row at $y"
 }

@@ -22,8 +22,7 @@ proc link_reference {} {
 
 # Both reads happen in one session, so the plain read is measured in a child.
 unit::test reference_plain_read_gives_2fF {
-  set output [unit::openroad [string map [list @SPEF@ $spef @CASE@ $case_src @UNIT@ [unit::source_dir lib unit.tcl]] {
-    source @UNIT@
+  set output [unit::openroad [string map [list @SPEF@ $spef @CASE@ $case_src] {
     foreach lef [lrange [unit::lefs] 0 1] { read_lef $lef }
     read_liberty [lindex [unit::liberty FF] 1]
     read_verilog @CASE@/hier_coupling.v
@@ -98,8 +97,7 @@ unit::test check_passes_after_kept_read {
 }
 
 unit::test check_stops_plain_read {
-  set output [unit::openroad [string map [list @SPEF@ $spef @CASE@ $case_src @UNIT@ [unit::source_dir lib unit.tcl]] {
-    source @UNIT@
+  set output [unit::openroad [string map [list @SPEF@ $spef @CASE@ $case_src] {
     unit::units parasitics.tcl
     foreach lef [lrange [unit::lefs] 0 1] { read_lef $lef }
     read_liberty [lindex [unit::liberty FF] 1]
