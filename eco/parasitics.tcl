@@ -776,8 +776,7 @@ proc ::eco::parasitics::set_model {driver min_max model {rise_falls {rise fall}}
 # probe models. That figure is the min (or max) over rise and fall of the
 # model total less the pin capacitance, never below zero, so a base total
 # on one transition and twice it (or zero) on the other isolates the first.
-proc ::eco::parasitics::pin_totals {driver library} {
-    set net [$driver net]
+proc ::eco::parasitics::pin_totals {driver net library} {
     set scene [scene]
     set base [expr {max(1.0e-14, 4.0 * $library)}]
     set double [expr {2.0 * $base}]
@@ -806,6 +805,7 @@ proc ::eco::parasitics::annotate {file nets} {
     set done {}
     foreach net $nets {
         set network [record_network $file $net]
+        set timer_net [find_net $net [spef_info $file bus]]
         set drivers {}
         dict for {node pin} [dict get $network pins] {
             if {[$pin is_driver]} {
@@ -827,9 +827,12 @@ proc ::eco::parasitics::annotate {file nets} {
                     }
                 }
             }
-            set totals [pin_totals $pin $library(max)]
-            set seen [expr {max([dict get $totals rise,max], [dict get $totals fall,max])}]
-            set complete [expr {$seen >= 0.97 * $library(max)}]
+            set complete 0
+            if {$timer_net ne ""} {
+                set totals [pin_totals $pin $timer_net $library(max)]
+                set seen [expr {max([dict get $totals rise,max], [dict get $totals fall,max])}]
+                set complete [expr {$seen >= 0.97 * $library(max)}]
+            }
             foreach min_max {min max} {
                 set library_total $library($min_max)
                 foreach rise_fall {rise fall} {
