@@ -476,6 +476,7 @@ proc ::eco::estimate::save {names} {
 # total.
 proc ::eco::estimate::restore {names} {
     variable saved
+    variable spef
     variable tolerance
     lassign $tolerance tol_ff tol_pct
     set result {}
@@ -517,7 +518,6 @@ proc ::eco::estimate::restore {names} {
         # check against the record
         set record [record_name $name]
         if {$record ne "" && [record_pins $record] eq $pins} {
-            variable spef
             set expected [dict get [eco::parasitics::spef_totals $spef] $record]
             if {$expected - $total > $tol_ff + $tol_pct / 100.0 * $expected} {
                 lappend short [format "%s restored %.4f fF, SPEF %.4f fF" $name $total $expected]
