@@ -108,7 +108,7 @@ unit::test check_stops_plain_read {
     puts "SHORT [list [dict get $result short]]"
     puts "UNANNOTATED [list [dict get $result unannotated]]"
   }]]
-  unit::check {[regexp {SHORT (.*)\n} $output -> short]} "short list printed"
+  unit::check {[regexp {SHORT ([^\n]*)} $output -> short]} "short list printed"
   set short [lindex $short 0]
   set entry [lsearch -inline -index 0 $short n1]
   unit::check {$entry ne ""} "n1 listed short after the plain read (short: $short)"

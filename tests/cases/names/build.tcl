@@ -1,0 +1,31 @@
+# ===========================================================================
+# build.tcl           placed database of the names case
+# ===========================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set source_dir [file dirname [file normalize [info script]]]
+set out_dir $::env(CASE_OUT)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+read_verilog $source_dir/names.v
+link_design -hier names
+
+initialize_floorplan -die_area {0 0 10 10} -core_area {1.08 1.08 8.92 8.92} \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+place_pins -hor_layers M4 -ver_layers M5
+
+# Six cells only, so they are placed by hand.
+set block [ord::get_db_block]
+foreach {name x y} {u1 2.16 2.16 u2 4.32 2.16 {u5\[0\]} 6.48 2.16 u6 2.16 4.32 m/u3 4.32 4.32 m/u4 6.48 4.32} {
+  set inst [$block findInst $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+write_db $out_dir/routed.odb
+write_verilog $out_dir/routed.v
