@@ -333,7 +333,7 @@ proc eco::dont_touch::box_key {box} {
 }
 
 proc eco::dont_touch::same_function {first second} {
-    if {[catch {sta::network_is_linked} linked] || !$linked} {
+    if {![eco::edits::have_liberty]} {
         return 1
     }
     set first_cell [sta::find_liberty_cell $first]

@@ -26,6 +26,9 @@ namespace eval eco::edits {
     # undo scripts of the edit in progress, newest last
     variable journal {}
 
+    # supply type -> net name used when a new cell has no reference
+    variable supplies [dict create]
+
     # names of nets that lost or gained pins in the edit in progress
     variable lost   [dict create]
     variable gained [dict create]
@@ -539,6 +542,25 @@ proc eco::edits::set_place {inst x y orient status} {
     $inst setPlacementStatus $status
 }
 
+# First special net of a supply type, remembered by name because the
+# search runs over every net of the block.
+proc eco::edits::default_supply {type} {
+    variable supplies
+    if {[dict exists $supplies $type]} {
+        set net [[block] findNet [dict get $supplies $type]]
+        if {$net ne "NULL"} {
+            return $net
+        }
+    }
+    foreach net [[block] getNets] {
+        if {[$net getSigType] eq $type && [$net isSpecial]} {
+            dict set supplies $type [$net getName]
+            return $net
+        }
+    }
+    return ""
+}
+
 # Supply pins of a new instance join the supply nets of the same-named pins
 # of a reference instance nearby in the netlist.
 proc eco::edits::j_connect_supplies {inst reference} {
@@ -556,12 +578,7 @@ proc eco::edits::j_connect_supplies {inst reference} {
             }
         }
         if {$supply eq ""} {
-            foreach net [[block] getNets] {
-                if {[$net getSigType] eq $type && [$net isSpecial]} {
-                    set supply $net
-                    break
-                }
-            }
+            set supply [default_supply $type]
         }
         if {$supply ne ""} {
             j_connect [list iterm $iterm] $supply ""
@@ -572,6 +589,12 @@ proc eco::edits::j_connect_supplies {inst reference} {
 # ---------------------------------------------------------------------------
 # Checks shared by the verbs
 # ---------------------------------------------------------------------------
+
+# A master session may run without Liberty; the checks that need it are
+# then left to the scene sessions, which apply the same lines.
+proc eco::edits::have_liberty {} {
+    return [expr {![catch {sta::liberty_libraries_exist} exist] && $exist}]
+}
 
 proc eco::edits::need_inst {name what} {
     set inst [find_inst $name]
@@ -586,8 +609,7 @@ proc eco::edits::need_master {name} {
     if {$master eq ""} {
         fail "master '$name' is not in the database"
     }
-    if {![catch {sta::network_is_linked} linked] && $linked
-            && [sta::find_liberty_cell $name] eq "NULL"} {
+    if {[have_liberty] && [sta::find_liberty_cell $name] eq "NULL"} {
         fail "master '$name' has no Liberty cell in this session"
     }
     return $master
@@ -938,7 +960,7 @@ proc eco::edits::inverse_swap_pins {edit} {
 # with the two inputs exchanged. Without Liberty in the session the check is
 # left to the caller.
 proc eco::edits::check_swappable {inst first second} {
-    if {[catch {sta::network_is_linked} linked] || !$linked} {
+    if {![have_liberty]} {
         return
     }
     set name [$inst getName]
