@@ -516,3 +516,72 @@ proc unit::free_site {master_name x y {except ""}} {
   }
   error "no free site for $master_name right of $x in the row at $y"
 }
+
+# Box of a master placed at x y with orient, in DBU.
+proc unit::placed_box {master_name x y orient} {
+  set master [[ord::get_db] findMaster $master_name]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  if {$orient in {R90 R270 MXR90 MYR90}} {
+    lassign [list $height $width] width height
+  }
+  return [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+}
+
+# Shapes of one pin of a master placed at x y with a row orient, as
+# {layer x1 y1 x2 y2} in DBU.
+proc unit::pin_shapes {master_name term x y orient} {
+  set master [[ord::get_db] findMaster $master_name]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set mterm [$master findMTerm $term]
+  if {$mterm eq "NULL" || $mterm eq ""} {
+    error "no pin $term on $master_name"
+  }
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      switch -- $orient {
+        R0 - N {}
+        MX - FS { lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2 }
+        MY - FN { lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2 }
+        R180 - S {
+          lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+          lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+        }
+        default { error "orient $orient not handled" }
+      }
+      lappend shapes [list [[$box getTechLayer] getName] [expr {$x + $x1}] [expr {$y + $y1}] \
+                        [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  return $shapes
+}
+
+# Checks that a site found for a master is on a row site and overlaps no
+# instance.
+proc unit::check_legal_site {master_name site} {
+  lassign $site x y orient
+  set row [row_at $y]
+  set row_box [$row getBBox]
+  if {$y != [$row_box yMin]} {
+    error "site $site is not on the row origin [$row_box yMin]"
+  }
+  set site_width [[$row getSite] getWidth]
+  if {($x - [lindex [$row getOrigin] 0]) % $site_width != 0} {
+    error "site $site is not on the site grid of its row"
+  }
+  set box [placed_box $master_name $x $y $orient]
+  if {[$row_box xMin] > [lindex $box 0] || [$row_box xMax] < [lindex $box 2]} {
+    error "site $site leaves its row"
+  }
+  set others [overlapping $box]
+  if {$others ne ""} {
+    error "site $site overlaps [lrange $others 0 3]"
+  }
+  return $box
+}
