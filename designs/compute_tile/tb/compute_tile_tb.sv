@@ -245,7 +245,8 @@ module compute_tile_tb;
     int guard = 0;
     while (request_queue.size() != 0 || have_current || expect_queue.size() != 0) begin
       @(posedge clk_bus);
-      if (++guard > 20 * WAIT_LIMIT) begin
+      guard++;
+      if (guard > 20 * WAIT_LIMIT) begin
         fail($sformatf("bus traffic did not finish (%s), %0d queued, %0d reads outstanding",
                        what, request_queue.size(), expect_queue.size()));
         request_queue.delete();
@@ -276,7 +277,8 @@ module compute_tile_tb;
     cfg_wdata = data;
     do begin
       @(posedge clk_cfg);
-      if (++guard > WAIT_LIMIT) begin
+      guard++;
+      if (guard > WAIT_LIMIT) begin
         fail("cfg_ready never rose for a write");
         break;
       end
@@ -290,7 +292,8 @@ module compute_tile_tb;
     int guard = 0;
     while (!cfg_ready) begin
       @(posedge clk_cfg);
-      if (++guard > WAIT_LIMIT) begin
+      guard++;
+      if (guard > WAIT_LIMIT) begin
         fail("cfg_ready never rose for a read");
         break;
       end
@@ -333,7 +336,8 @@ module compute_tile_tb;
     int guard = 0;
     while (array_busy !== level) begin
       @(posedge clk_array);
-      if (++guard > WAIT_LIMIT) begin
+      guard++;
+      if (guard > WAIT_LIMIT) begin
         fail($sformatf("array_busy never became %0d (%s)", level, what));
         return;
       end
@@ -345,7 +349,8 @@ module compute_tile_tb;
     int          guard = 0;
     do begin
       cfg_rd(REG_STATUS, status);
-      if (++guard > WAIT_LIMIT / 10) begin
+      guard++;
+      if (guard > WAIT_LIMIT / 10) begin
         fail($sformatf("STATUS.done never set (%s)", what));
         return;
       end
@@ -433,7 +438,8 @@ module compute_tile_tb;
     int guard = 0;
     while (!(bus_req_ready && cfg_ready)) begin
       @(posedge clk_bus);
-      if (++guard > WAIT_LIMIT) begin
+      guard++;
+      if (guard > WAIT_LIMIT) begin
         fail($sformatf("ports never became ready (%s)", what));
         return;
       end
@@ -551,26 +557,8 @@ module compute_tile_tb;
     wait_done("first run");
     check_results("first run");
 
-    // Idle array, done set, bus traffic in flight
-    mixed_traffic(40);
-    repeat (12) @(posedge clk_bus);
-    assert_array_reset();
-    check_dropped("idle array reset");
-    #1ns;
-    if (cfg_ready)     fail("cfg_ready high right after rst_array_n");
-    if (bus_req_ready) fail("bus_req_ready high right after rst_array_n");
-    #20ns;
-    rst_array_n = 1'b1;
-    bus_wait_idle("traffic across idle array reset");
-    wait_ready("idle array reset");
-    cfg_expect(REG_LEN, 32'(LEN_MAX), "LEN kept");
-    cfg_expect(REG_CTRL, 32'd2, "CTRL kept");
-    cfg_expect(REG_STATUS, 32'd2, "done kept, busy clear");
-    check_results("accumulators cleared");
-    read_sample(32);
-    bus_wait_idle("SRAM kept");
-
-    // Reset in the middle of a run
+    // Reset in the middle of a run, with the done toggle left high by the
+    // first run
     start_run(LEN_MAX, 1'b1);
     wait_busy(1'b1, "run before reset");
     mixed_traffic(40);
@@ -579,7 +567,9 @@ module compute_tile_tb;
     assert_array_reset();
     check_dropped("mid-run array reset");
     #1ns;
-    if (array_busy) fail("array_busy high right after rst_array_n");
+    if (array_busy)    fail("array_busy high right after rst_array_n");
+    if (cfg_ready)     fail("cfg_ready high right after rst_array_n");
+    if (bus_req_ready) fail("bus_req_ready high right after rst_array_n");
     #20ns;
     rst_array_n = 1'b1;
     bus_wait_idle("traffic across mid-run reset");
@@ -587,6 +577,8 @@ module compute_tile_tb;
     repeat (50) @(posedge clk_cfg);
     check_run_count("no restart after array reset");
     cfg_expect(REG_STATUS, 32'd0, "aborted run sets no done");
+    cfg_expect(REG_LEN, 32'(LEN_MAX), "LEN kept");
+    cfg_expect(REG_CTRL, 32'd2, "CTRL kept");
     check_results("accumulators cleared mid-run");
     read_sample(32);
     bus_wait_idle("SRAM kept mid-run");
@@ -595,6 +587,24 @@ module compute_tile_tb;
     start_run(LEN_MAX, 1'b0);
     wait_done("run after array reset");
     check_results("run after array reset");
+
+    // Idle array, done set, bus traffic in flight
+    mixed_traffic(40);
+    repeat (12) @(posedge clk_bus);
+    assert_array_reset();
+    check_dropped("idle array reset");
+    #20ns;
+    rst_array_n = 1'b1;
+    bus_wait_idle("traffic across idle array reset");
+    wait_ready("idle array reset");
+    cfg_expect(REG_STATUS, 32'd2, "done kept, busy clear");
+    check_results("accumulators cleared");
+    read_sample(32);
+    bus_wait_idle("SRAM kept");
+
+    start_run(LEN_SHORT, 1'b1);
+    wait_done("last run");
+    check_results("last run");
     check_run_count("reset_array");
   endtask
 
@@ -620,6 +630,19 @@ module compute_tile_tb;
     bus_wait_idle("traffic across idle bus reset");
     read_sample(32);
     bus_wait_idle("reads after bus reset");
+
+    // Short pulses under read traffic, each hitting the read pipeline at a
+    // different point
+    for (int i = 0; i < 16; i++) begin
+      mixed_traffic(12);
+      #($urandom_range(3000, 12000));
+      assert_bus_reset();
+      #($urandom_range(100, 1500));
+      rst_bus_n = 1'b1;
+    end
+    bus_wait_idle("traffic across short bus resets");
+    read_sample(32);
+    bus_wait_idle("reads after short bus resets");
 
     // Reset in the middle of a run
     start_run(LEN_MAX, 1'b1);
@@ -833,7 +856,9 @@ module compute_tile_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "func";
     if ($value$plusargs("period_ns=%f", period_ns)) array_half_ps = int'(period_ns * 500.0);
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    $display("BENCH test %s, seed %0d, array half period %0d ps", test_name, seed, array_half_ps);
 
     case (test_name)
       "func":         test_func(1'b0);
