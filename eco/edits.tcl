@@ -739,6 +739,13 @@ proc eco::edits::do_resize {edit} {
         fail "[dict get $edit inst] is $current, not $from"
     }
     set to [need_master [dict get $edit to]]
+    if {[have_liberty]} {
+        set from_cell [sta::find_liberty_cell $from]
+        set to_cell [sta::find_liberty_cell [dict get $edit to]]
+        if {$from_cell eq "NULL" || ![sta::equiv_cells $from_cell $to_cell]} {
+            fail "[dict get $edit to] does not have the function and pins of $from"
+        }
+    }
     j_swap_master $inst $to
     return [dict create created {} removed {} \
                 touched_insts [list [$inst getName]] \
