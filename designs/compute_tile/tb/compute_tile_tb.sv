@@ -84,9 +84,9 @@ module compute_tile_tb;
   int bus_drift     = 0;
   int cfg_drift     = 0;
 
-  // Every clock wanders slowly within 1% of its period and each edge gets up
-  // to another 1% of random jitter, so the three domains keep sliding past
-  // each other.
+  // Each half period wanders slowly within 1% of its nominal value and every
+  // edge gets up to another 1% of random jitter, so the three domains keep
+  // sliding past each other.
   function automatic int wander(int drift_ps, int half_ps);
     int limit = (half_ps + 99) / 100;
     int next  = drift_ps + int'($urandom_range(2)) - 1;
@@ -401,8 +401,8 @@ module compute_tile_tb;
       sram_read($urandom_range(RAMS - 1), $urandom_range(255));
   endtask
 
-  // Rewrites a word with its current value, so the image holds whether or
-  // not a reset drops the write
+  // Writes here store the word's current value, so the image holds whether
+  // or not a reset drops them
   task automatic mixed_traffic(int count);
     for (int i = 0; i < count; i++) begin
       int ram  = $urandom_range(RAMS - 1);
