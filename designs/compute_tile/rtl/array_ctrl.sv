@@ -52,48 +52,48 @@ module array_ctrl #(
 
   localparam int BANK_RAMS = RAMS / BANKS;
 
-  logic              start_sync;
-  logic              start_seen;
-  logic              start_req;
-  logic [LEN_W-1:0]  len_sync;
-  logic              clear_sync;
+  logic             start_sync;
+  logic             start_seen;
+  logic             start_req;
+  logic [LEN_W-1:0] len_sync;
+  logic             clear_sync;
 
-  logic              arm;
-  logic              issuing;
-  logic [LEN_W-1:0]  step;
-  logic [LEN_W-1:0]  last_step;
+  logic             arm;
+  logic             issuing;
+  logic [LEN_W-1:0] step;
+  logic [LEN_W-1:0] last_step;
   logic [BANK_W-1:0] step_bank;
-  logic [RAMS-1:0]   bank_mask;
-  logic              issue_valid;
-  logic              issue_last;
+  logic [RAMS-1:0]  bank_mask;
+  logic             issue_valid;
+  logic             issue_last;
   logic [BANK_W-1:0] issue_bank;
-  logic              read_valid;
-  logic              read_last;
-  logic              operand_last;
-  logic              product_last;
-  logic              run_end;
+  logic             read_valid;
+  logic             read_last;
+  logic             operand_last;
+  logic             product_last;
+  logic             run_end;
 
-  logic              req_write;
+  logic             req_write;
   // Address bit 14 is not decoded
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0]       req_addr;
+  logic [15:0]      req_addr;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [31:0]       req_wdata;
-  logic              req_result;
-  logic [3:0]        req_ram;
-  logic              req_in_range;
-  logic              read_pop;
-  logic              read_busy;
+  logic [31:0]      req_wdata;
+  logic             req_result;
+  logic [3:0]       req_ram;
+  logic             req_in_range;
+  logic             read_pop;
+  logic             read_busy;
 
-  logic              fetch_valid;
-  logic              fetch_result;
-  logic              fetch_zero;
-  logic [3:0]        fetch_ram;
-  logic              data_valid;
-  logic              data_result;
-  logic              data_zero;
-  logic [31:0]       result_bus;
-  logic [31:0]       result_q;
+  logic             fetch_valid;
+  logic             fetch_result;
+  logic             fetch_zero;
+  logic [3:0]       fetch_ram;
+  logic             data_valid;
+  logic             data_result;
+  logic             data_zero;
+  logic [31:0]      result_bus;
+  logic [31:0]      result_q;
 
   // ---------------------------------------------------------------------------
   // Start and settings from clk_cfg

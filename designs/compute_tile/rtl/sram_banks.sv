@@ -28,12 +28,8 @@ module sram_banks #(
   localparam int BANK_RAMS = ACT_RAMS + WGT_RAMS;
 
   logic [31:0]             rd_data [RAMS];
-
-  // Lanes past ROWS or COLS in a partly used word are left unconnected
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [ACT_RAMS*32-1:0]  act_words;
   logic [WGT_RAMS*32-1:0]  wgt_words;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // ---------------------------------------------------------------------------
   // Macros
@@ -65,6 +61,7 @@ module sram_banks #(
     end
   end
 
+  // Lanes past ROWS or COLS in a partly used word are left unconnected
   assign act_data = act_words[ROWS*8-1:0];
   assign wgt_data = wgt_words[COLS*8-1:0];
 
