@@ -339,6 +339,18 @@ proc unit::components {} {
   return [lsort $lines]
 }
 
+# Wires of every net, as the DEF NETS section gives them.
+proc unit::wires {} {
+  set path [file join [work snapshots] wires_[clock clicks].def]
+  write_def $path
+  set text [read_text $path]
+  file delete $path
+  if {![regexp {\nNETS \d+ ;(.*?)\nEND NETS} $text -> nets]} {
+    error "no NETS section in the written DEF"
+  }
+  return $nets
+}
+
 proc unit::snapshot {} {
   return [dict create netlist [netlist] components [components]]
 }
@@ -584,4 +596,28 @@ proc unit::check_legal_site {master_name site} {
     error "site $site overlaps [lrange $others 0 3]"
   }
   return $box
+}
+
+# Runs script in a fresh openroad process with the helpers loaded and
+# returns its result, or raises its error. Scripts that load a design use
+# this, so that every load starts from an empty session.
+proc unit::in_child {script {limit 900}} {
+  set wrapped "if {\[catch {$script} child_result\]} {\n  puts \"@@CHILD_ERROR \[list \$child_result\]\"\n} else {\n  puts \"@@CHILD_RESULT \[list \$child_result\]\"\n}\n"
+  set output [openroad $wrapped $limit]
+  if {[regexp {@@CHILD_ERROR ([^\n]*)} $output -> message]} {
+    error [lindex $message 0]
+  }
+  if {![regexp {@@CHILD_RESULT ([^\n]*)} $output -> result]} {
+    error "the child session gave no result"
+  }
+  return [lindex $result 0]
+}
+
+# Loads a case unless a design is loaded already.
+proc unit::ensure_case {name {corner TT}} {
+  set block [ord::get_db_block]
+  if {$block eq "NULL" || $block eq ""} {
+    return [load_case $name $corner]
+  }
+  return [case $name]
 }

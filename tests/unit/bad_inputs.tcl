@@ -23,16 +23,13 @@ proc config_with {name corner_line {netlist ""}} {
 }
 
 proc load_fails {config pattern what} {
-  unit::tool
-  unit::need eco_load
-  set code [catch {eco_load -config $config} message]
-  catch {eco_close}
-  if {!$code} {
-    error "$what: eco_load succeeded"
-  }
-  if {![string match $pattern $message]} {
-    error "$what: expected an error matching '$pattern', got '[unit::one_line $message]'"
-  }
+  set message [unit::fails {unit::in_child [string map [list @CONFIG@ $config] {
+    unit::tool
+    unit::need eco_load eco_close
+    set code [catch {eco_load -config @CONFIG@} message]
+    catch {eco_close}
+    if {$code} { error $message }
+  }]} $pattern $what]
   unit::equal [unit::sha256 $::case_dir/routed.odb] $::odb_sum "routed.odb after $what"
   return $message
 }
@@ -66,7 +63,7 @@ unit::test netlist_disagrees_with_database {
 # ---------------------------------------------------------------------------
 # Replay
 # ---------------------------------------------------------------------------
-unit::load_case minitile TT
+unit::ensure_case minitile TT
 
 proc replay_fails {name text pattern} {
   unit::units checksum.tcl edits.tcl log.tcl changelist.tcl

@@ -110,24 +110,26 @@ proc names_config {spef_file} {
 }
 
 unit::test load_stops_on_unmatched_net {
-  unit::tool
-  unit::need eco_load eco_close
   set extra "\n*D_NET ghost 0.7\n*CONN\n*I u1:Y O\n*CAP\n1 ghost:1 0.7\n*END\n"
   set variant [unit::write_text [file join [unit::work] ghost_load.spef] "[unit::read_text $spef]$extra"]
   set config [names_config $variant]
-  set code [catch {eco_load -config $config} message]
-  catch {eco_close}
-  unit::check {$code} "eco_load stops"
-  unit::check {[string match "ECO-0201*" $message]} "ECO-0201 raised ([unit::one_line $message])"
+  set message [unit::fails {unit::in_child [string map [list @CONFIG@ $config] {
+    unit::tool
+    unit::need eco_load eco_close
+    set code [catch {eco_load -config @CONFIG@} message]
+    catch {eco_close}
+    if {$code} { error $message }
+  }]} "ECO-0201*" "eco_load with an unmatched SPEF net"]
   unit::contains $message {ghost} "error names the net"
   unit::check {[string match "*ss*" $message] || [string match "*ff*" $message]} "error names the corner"
 }
 
 unit::test minitile_load_passes_check {
-  unit::tool
-  unit::need eco_load eco_close
   set case_dir [unit::case minitile]
-  set code [catch {eco_load -config $case_dir/config.tcl} message]
-  catch {eco_close}
-  unit::check {$code == 0} "eco_load of minitile passes: [unit::one_line $message]"
+  unit::in_child [string map [list @CONFIG@ $case_dir/config.tcl] {
+    unit::tool
+    unit::need eco_load eco_close
+    eco_load -config @CONFIG@
+    eco_close
+  }]
 }

@@ -122,13 +122,14 @@ unit::test check_stops_plain_read {
 # The tool's own load
 # ---------------------------------------------------------------------------
 unit::test tool_load_passes_check {
-  unit::tool
-  unit::need eco_load eco_close
   set out [unit::build_small_case hier_coupling]
   set config [unit::config_from [file join $case_src config.tcl.in] $out [list \
     @LIB_SS@ [lindex [unit::liberty SS] 1] @LIB_FF@ [lindex [unit::liberty FF] 1] \
     @SPEF@ $spef @SOURCE@ $case_src]]
-  set code [catch {eco_load -config $config} message]
-  catch {eco_close}
-  unit::check {$code == 0} "eco_load passes the parasitic check on the kept read: [unit::one_line $message]"
+  unit::in_child [string map [list @CONFIG@ $config] {
+    unit::tool
+    unit::need eco_load eco_close
+    eco_load -config @CONFIG@
+    eco_close
+  }]
 }

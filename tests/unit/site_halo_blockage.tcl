@@ -9,15 +9,15 @@ read_sdc [unit::source_dir cases minitile func.sdc]
 set block [unit::block]
 set dbu [unit::dbu]
 
-# Placement blockage of 6 um square in the core, and a 3 um halo on the
+# Placement blockage of 6 um square in the core, and a 6 um halo on the
 # SRAM, made before the occupancy map is built.
 set blockage {20000 20000 26000 26000}
 odb::dbBlockage_create $block {*}$blockage
 set ram [unit::inst u_ram]
-odb::dbBox_create $ram 3000 3000 3000 3000
+odb::dbBox_create $ram 6000 6000 6000 6000
 set ram_box [unit::inst_box $ram]
-set halo_box [list [expr {[lindex $ram_box 0] - 3000}] [expr {[lindex $ram_box 1] - 3000}] \
-                   [expr {[lindex $ram_box 2] + 3000}] [expr {[lindex $ram_box 3] + 3000}]]
+set halo_box [list [expr {[lindex $ram_box 0] - 6000}] [expr {[lindex $ram_box 1] - 6000}] \
+                   [expr {[lindex $ram_box 2] + 6000}] [expr {[lindex $ram_box 3] + 6000}]]
 
 proc init_place {} {
   global case_dir
