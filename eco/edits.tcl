@@ -145,7 +145,7 @@ proc eco::edits::parse {line args} {
     return $result
 }
 
-# Rebuilds a line from a parsed dict in the canonical option order.
+# Line from a parsed edit
 proc eco::edits::line_of {edit} {
     variable syntax
     set verb [dict get $edit verb]
@@ -339,7 +339,6 @@ proc eco::edits::module_label {module} {
     return "module $path"
 }
 
-# Full name of an object created in a module.
 proc eco::edits::full_name {module leaf} {
     set path [module_path $module]
     if {$path eq ""} {
@@ -348,7 +347,7 @@ proc eco::edits::full_name {module leaf} {
     return "$path/$leaf"
 }
 
-# New names must carry the module path of the module they are made in.
+# New names carry their module path
 proc eco::edits::check_new_name {kind name module} {
     set path [module_path $module]
     set leaf [expr {$path eq "" ? $name : [string range $name [string length $path/] end]}]
@@ -358,8 +357,7 @@ proc eco::edits::check_new_name {kind name module} {
     }
 }
 
-# Module nets that carry flat net FLAT, found by walking up from the module
-# net of each of its pins.
+# Module nets of a flat net, walked up from its pins
 proc eco::edits::related_modnets {flat} {
     set seen [dict create]
     foreach term [concat [$flat getITerms] [$flat getBTerms]] {
@@ -441,9 +439,13 @@ proc eco::edits::refresh_nets {} {
                 || [$net getSigType] in {POWER GROUND}} {
             continue
         }
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL"} {
-            set term [list iterm $driver]
+        # a net driven by a port is refreshed through one of its loads
+        set pin [$net getFirstOutput]
+        if {$pin eq "NULL"} {
+            set pin [lindex [$net getITerms] 0]
+        }
+        if {$pin ne ""} {
+            set term [list iterm $pin]
             term_set $term {*}[term_nets $term]
         }
     }
@@ -643,7 +645,7 @@ proc eco::edits::need_absent {kind name} {
     }
 }
 
-# Signal pins of a master, split by direction.
+# Signal pins by direction
 proc eco::edits::signal_mterms {master} {
     set inputs {}
     set outputs {}
@@ -660,7 +662,7 @@ proc eco::edits::signal_mterms {master} {
     return [list $inputs $outputs]
 }
 
-# Loads of one flat net, all in one module: returns {flat module terms}.
+# Loads of one flat net in one module: {flat module terms}
 proc eco::edits::check_loads {edit flat} {
     set terms {}
     set module ""
@@ -668,6 +670,12 @@ proc eco::edits::check_loads {edit flat} {
         set term [need_term $name load]
         if {![term_is_input $term]} {
             fail "load '$name' is not an input pin"
+        }
+
+        # A port moved to a new net would leave its own name on the old
+        # net, which the written Verilog turns into a short.
+        if {[lindex $term 0] eq "bterm"} {
+            fail "load '$name' is a port of the block; ports are not moved to new nets"
         }
         lassign [term_nets $term] term_flat
         if {$flat eq ""} {
@@ -690,7 +698,7 @@ proc eco::edits::check_loads {edit flat} {
     return [list $flat $module $terms]
 }
 
-# Restore list of moved loads: {pin net modnet} as they are now.
+# Moved loads as {pin net modnet}
 proc eco::edits::restore_list {terms} {
     set restore {}
     foreach term $terms {
@@ -774,8 +782,7 @@ proc eco::edits::do_buffer {edit} {
     }
     lassign [term_nets [lindex $terms 0]] - first_mod
 
-    set reference [lindex $terms 0 1]
-    set reference [expr {[lindex $terms 0 0] eq "iterm" ? [$reference getInst] : ""}]
+    set reference [[lindex $terms 0 1] getInst]
     set inst [j_create_inst $name $master $module]
     place_new $inst $edit
     j_connect_supplies $inst $reference
@@ -1074,7 +1081,10 @@ proc eco::edits::do_diode {edit} {
         fail "pin '[dict get $edit pin]' is not connected"
     }
 
-    set reference [expr {[lindex $term 0] eq "iterm" ? [[lindex $term 1] getInst] : ""}]
+    set reference ""
+    if {[lindex $term 0] eq "iterm"} {
+        set reference [[lindex $term 1] getInst]
+    }
     set inst [j_create_inst $name $master $module]
     place_new $inst $edit
     j_connect_supplies $inst $reference
@@ -1137,9 +1147,11 @@ proc eco::edits::apply {line} {
     set lost [dict create]
     set gained [dict create]
     if {[catch {do_[dict get $edit verb] $edit} result options]} {
+        set touched [dict merge $lost $gained]
         set problems [rollback]
-        set lost [dict create]
+        set lost $touched
         set gained [dict create]
+        refresh_nets
         if {[llength $problems]} {
             append result " (rollback failed: [join $problems {; }])"
         }
