@@ -1112,7 +1112,7 @@ proc eco::edits::do_place {edit} {
     set status [expr {[dict exists $edit status] ? [dict get $edit status] : "PLACED"}]
     j_place $inst $x $y [dict get $edit orient] $status
     return [dict create created {} removed {} touched_insts [list [$inst getName]] \
-                touched_nets {} touched_pins {}]
+                touched_nets [inst_nets $inst] touched_pins {}]
 }
 
 proc eco::edits::inverse_place {edit} {
