@@ -485,7 +485,7 @@ proc ::eco::holdproof::lp::fast {nvars objective rows bound_rows {limit 2000}} {
             }
         }
     }
-    set result [exact $nvars $objective $rows]
+    set result [exact $nvars $objective $rows 500]
     dict set result solver exact
     return $result
 }
@@ -642,7 +642,9 @@ proc ::eco::holdproof::lp::program {variables constraints {maximize {}} {method 
 #   endpoint   pin
 #   ratio      smallest slow-to-fast delay ratio of delay cells and slower twins
 #   paths      name -> {type hold|setup scene S deficit D | slack S
-#                       points {..} stages {..} ?own_setup_slack S?}
+#                       points {..} stages {..}}; a hold path may carry its
+#                       own setup slack as own_setup {scene S ..} or as
+#                       own_setup_slack S against every slow scene
 #   points     name -> {pin P upper U gain {scene k ..} cost {scene k ..}}
 #              delay added at P, in ps of the reference fast scene; gain and
 #              cost are the factors to other fast and slow scenes
