@@ -30,7 +30,7 @@ module compute_tile_small (
   output logic        array_busy
 );
 
-  compute_tile #(.ROWS(4), .COLS(4), .BANKS(1)) u_tile (
+  compute_tile #(.ROWS(2), .COLS(2), .BANKS(1)) u_tile (
     .clk_array     (clk_array),
     .clk_bus       (clk_bus),
     .clk_cfg       (clk_cfg),

@@ -1,0 +1,216 @@
+.. ===========================================================================
+.. compute_tile.rst    compute tile test block specification
+.. ===========================================================================
+
+================================
+Compute tile specification
+================================
+
+1 Design
+========
+
+The compute tile is an int8 multiply-accumulate array fed from weight and
+activation SRAMs, on ASAP7 with RVT, LVT and SLVT cells. It is the first
+test block of dingwall-eco. A bus interface loads the SRAMs and reads the
+results, configuration registers start a run, and a clock mux runs the
+array from the array clock or from that clock divided by two.
+
+The array is output stationary. A run of LEN steps reads word k of every
+SRAM of bank k/256 at step k, splits the activation words into ROWS signed
+bytes a[r] and the weight words into COLS signed bytes w[c], and every cell
+adds a[r] * w[c] into its accumulator. Byte b of SRAM j is lane 4j + b.
+
+The units are listed in the following table.
+
+=============================== ============= ==================================================
+Unit                            Clock         Function
+=============================== ============= ==================================================
+Bus interface (u_bus)           clk_bus       requests and responses, asynchronous FIFOs with Gray pointers
+Configuration registers (u_cfg) clk_cfg       CTRL, LEN and STATUS; settings into the array through synchronizers
+Array controller (u_ctrl)       clk_core      run sequencer, SRAM access, result reads
+MAC array (u_array)             clk_core      ROWS x COLS cells, operand and product registers, ACC_W-bit accumulators
+SRAM banks (u_mem)              clk_core      BANKS banks of fakeram7_256x32
+Clock control (u_clk)           clk_array     divide-by-two flop, divided-clock buffer, clock mux
+=============================== ============= ==================================================
+
+2 Parameters
+============
+
+The parameters and their values are listed in the following table. Each
+bank holds ceil(ROWS/4) activation SRAMs and ceil(COLS/4) weight SRAMs.
+
+========= ========= ======== ============================================
+Parameter Full tile Reduced  Meaning
+========= ========= ======== ============================================
+ROWS      12        2        activation lanes
+COLS      4         2        weight lanes
+BANKS     3         1        SRAM banks, 256 steps each
+ACC_W     32        32       accumulator width, wrapping
+SRAMs     12        2        fakeram7_256x32 macros
+========= ========= ======== ============================================
+
+The full tile synthesizes to 46,709 cells, 5,731 um2 of standard cells and
+4,128 um2 of SRAM (RVT mapping, flow settings of section 8). A cell
+of the array is 836 cells, so ROWS x COLS = 48 cells give about 40,000 and
+the interfaces, controller and operand registers the rest. An 8 x 8 array
+would have been 60,000 cells, and the SRAM packing needs multiples of four
+lanes to fill its words, so 12 x 4 is the size nearest 48,000.
+
+3 Ports
+=======
+
+The ports are listed in the following table.
+
+================ ==== ===== ============== ==================================================
+Port             Dir  Width Clock          Function
+================ ==== ===== ============== ==================================================
+clk_array        in   1                    array clock
+clk_bus          in   1                    bus clock
+clk_cfg          in   1                    configuration clock, at least four array periods
+rst_array_n      in   1     async assert   array domain reset
+rst_bus_n        in   1     async assert   bus domain reset
+rst_cfg_n        in   1     async assert   configuration domain reset
+div_mode         in   1     static         1 runs the array from clk_array / 2; changes only in array reset
+bus_req_valid    in   1     clk_bus        request valid
+bus_req_write    in   1     clk_bus        1 write, 0 read
+bus_req_addr     in   16    clk_bus        address (section 4)
+bus_req_wdata    in   32    clk_bus        write data
+bus_req_ready    out  1     clk_bus        request taken when valid and ready
+bus_rsp_valid    out  1     clk_bus        read response valid, in request order
+bus_rsp_ready    in   1     clk_bus        response taken when valid and ready
+bus_rsp_rdata    out  32    clk_bus        read data
+cfg_write        in   1     clk_cfg        register write, taken when cfg_ready
+cfg_addr         in   4     clk_cfg        register address
+cfg_wdata        in   32    clk_cfg        write data
+cfg_rdata        out  32    clk_cfg        registered read data of cfg_addr
+cfg_ready        out  1     clk_cfg        low while the cfg or array domain is in reset
+array_busy       out  1     clk_core       high while a run is in progress
+================ ==== ===== ============== ==================================================
+
+4 Address map and registers
+===========================
+
+The bus address map is given in the following table. Writes have no
+response, and every read has exactly one.
+
+================= ============================= ================================================
+Address           Write                         Read
+================= ============================= ================================================
+addr[15] = 0      SRAM addr[13:10], word [7:0]  the SRAM word; 0 for an SRAM index out of range
+addr[15] = 1      accepted and dropped          acc[r][c] at addr[11:0] = r * COLS + c
+================= ============================= ================================================
+
+The controller serves the request FIFO only while no run is in progress,
+and pops a read only when the response FIFO has room.
+
+The configuration registers are listed in the following table.
+
+======= ======== ====== =======================================================
+Address Name     Reset  Fields
+======= ======== ====== =======================================================
+0       CTRL     0      bit 0 start (write 1), bit 1 clear accumulators at start
+1       LEN      1      run length, 1 to BANKS x 256
+2       STATUS   0      bit 0 busy, bit 1 done (set at the end of a run, cleared by start)
+======= ======== ====== =======================================================
+
+Software writes LEN and CTRL.clear before the start, in earlier clk_cfg
+cycles. A start while busy is ignored.
+
+5 Clocks and modes
+==================
+
+The clocks are unrelated. The periods are listed in the following table.
+
+=========== ============ =====================================================
+Clock       Period (ps)  Source
+=========== ============ =====================================================
+clk_array   650          port clk_array
+clk_div     1300         u_clk/u_div_buf/Y, clk_array divided by two (div mode)
+clk_bus     700          port clk_bus
+clk_cfg     3300         port clk_cfg
+=========== ============ =====================================================
+
+In the func mode (div_mode = 0) the mux passes clk_array to clk_core. In
+the div mode (div_mode = 1) it passes the divided clock, which is defined on
+the buffer after the divider flop because the tree builder cannot take a
+clock source on a flop output. array_busy is timed to clk_array in the func
+mode and to clk_div in the div mode. Both modes are constrained by one SDC,
+constraints/tile.sdc, selected by TILE_MODE.
+
+The array clock period is set so that the stock flow's routed, extracted
+result has a slow-corner worst setup slack between 5% and 10% of the period
+below zero with mostly RVT cells.
+
+6 Resets
+========
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-flop reset synchronizer in its domain. No port
+accepts a transfer while the logic behind it is in reset. A reset of one
+domain alone has the effects listed in the following table.
+
+============= ===================================================================================
+Reset         Effect
+============= ===================================================================================
+rst_array_n   stops a run, clears the accumulators and controller, flushes both sides of both
+              FIFOs, holds bus_req_ready and cfg_ready low; cfg registers and SRAM contents kept;
+              STATUS.busy reads 0 and STATUS.done is unchanged
+rst_bus_n     flushes both sides of both FIFOs; a run continues; a read whose response was not yet
+              delivered is lost
+rst_cfg_n     cfg registers to reset values, STATUS.done cleared; a run continues; no start and no
+              done is seen by the other side
+============= ===================================================================================
+
+7 Crossings
+===========
+
+The crossings are listed in the following table. Each is bounded in the
+SDC by a maximum delay with clock latency ignored, and has no hold check.
+
+=================================== ================ ==============================================
+Crossing                            Scheme           Bound
+=================================== ================ ==============================================
+request FIFO pointers               Gray, 2 flops    min of bus and array periods
+response FIFO pointers              Gray, 2 flops    min of bus and array periods
+FIFO words                          qualified        the Gray pointer that follows them
+start toggle, done toggle           toggle, 2 flops  array period
+LEN and CTRL.clear bits             quasi-static     array period; stable before the start arrives
+resets into reset synchronizers     reset            500 ps
+=================================== ================ ==============================================
+
+8 Physical design
+=================
+
+8.1 Floorplan
+-------------
+
+The SRAMs keep a halo of 3 um on every side. Utilization is standard-cell
+area over the core less the SRAMs and their halos, and the target is 65%.
+The full tile's core is derived from its synthesized standard-cell area,
+5,731 um2, grown by the 15% that placement, repair and the clock tree
+typically add on ASAP7, to 6,590 um2:
+
+* free area at 65%: 6,590 / 0.65 = 10,140 um2
+* SRAM with halo: (8.36 + 6) x (42 + 6) = 689 um2, twelve of them 8,270 um2
+* core: 10,140 + 8,270 = 18,410 um2, taken as 125.28 x 146.34 um
+
+The height holds three SRAMs a column with channels between them, and four
+columns stand across the width, the leftmost mirrored so that every column's
+pins face the logic.
+
+8.2 Flow
+--------
+
+The block goes through the stock ORFS flow with hierarchical synthesis and
+OpenROAD's hierarchical mode, every stock repair step on, slow and fast
+corners, the HB delay cells freed (flow/dont_use.txt, shared with the
+tool), SRAM clock pins hung on the register tree after clock tree
+synthesis, and clock wires estimated on M5. Synthesis maps to RVT cells
+alone. Port budgets are taken from the built tree.
+
+8.3 IR drop
+-----------
+
+The chip's static IR-drop limit is 5% of the supply. Drops of the levels
+add, so the tile, one physical level, takes 2% and the chip's grid and bumps
+above it 3%. At the typical corner (0.70 V) the tile's share is 14 mV.
