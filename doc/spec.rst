@@ -197,6 +197,7 @@ Verb                      Arguments                         Reply
 ``electrical``            list of nets                      list of net, worst slew slack, cap slack, fanout slack
 ``path``                  endpoint pin, setup or hold       list of stages: pin, cell, master, delay, slew, net
 ``area``                  none                              standard-cell area
+``clock_nets``            none                              names of the nets of the mode's clock network
 ``quit``                  none                              ``ok``, then the session exits
 ========================= ================================= =======================================================
 

@@ -419,7 +419,16 @@ proc ::eco::estimate::loaded {name} {
     if {$pin eq ""} {
         return 0.0
     }
-    return [eco::parasitics::loaded [$pin net]]
+    # A new net inside a module can have no timer net on its driver pin in a
+    # hierarchical session; it is then looked up by its flat name.
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} {
+        set net [eco::parasitics::find_net $name]
+    }
+    if {$net eq ""} {
+        return 0.0
+    }
+    return [eco::parasitics::loaded $net]
 }
 
 # ----------------------------------------------------------------------------

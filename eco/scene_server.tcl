@@ -149,6 +149,10 @@ proc ::eco::server::verb_area {arguments} {
     return [eco::timing::area]
 }
 
+proc ::eco::server::verb_clock_nets {arguments} {
+    return [eco::dont_touch::clock_nets]
+}
+
 proc ::eco::server::verb_quit {arguments} {
     return ok
 }

@@ -1,0 +1,341 @@
+# ============================================================================
+# dingwall_eco.tcl      Package entry and user commands
+# ============================================================================
+
+namespace eval ::eco {
+    variable home [file dirname [file normalize [info script]]]
+
+    # config, dir, round, rounds, checkpoint, first_edit of the round
+    variable state [dict create]
+}
+
+foreach file {
+    config parasitics estimate timing checksum edits log changelist
+    dont_touch report budget holdproof repair place route extract load scene
+} {
+    source [file join $::eco::home $file.tcl]
+}
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+proc ::eco::arguments {command allowed arguments} {
+    set values [dict create]
+    foreach {flag value} $arguments {
+        if {$flag ni $allowed} {
+            error "ECO-0101: $command: unknown option $flag (allowed: [join $allowed {, }])"
+        }
+        dict set values $flag $value
+    }
+    if {[llength $arguments] % 2} {
+        error "ECO-0101: $command: option [lindex $arguments end] has no value"
+    }
+    return $values
+}
+
+proc ::eco::need {key} {
+    variable state
+    if {![dict exists $state $key]} {
+        error "ECO-0103: eco_load has not run"
+    }
+    return [dict get $state $key]
+}
+
+proc ::eco::say {text} {
+    puts "dingwall-eco: $text"
+    flush stdout
+}
+
+proc ::eco::work_dir {} {
+    set dir [need dir]
+    file mkdir $dir
+    return $dir
+}
+
+# Nets and instances that the live edits pushed since FIRST changed, and
+# for each edit the nets it changed, so that a route failure can be traced
+# back to its edits.
+proc ::eco::round_changes {first} {
+    set nets {}
+    set insts {}
+    set edits [dict create]
+    foreach id [eco::log::ids] {
+        if {$id < $first} continue
+        set edit_nets {}
+        foreach key [dict get $eco::log::entries $id writes] {
+            lassign $key kind name
+            switch -- $kind {
+                net  { lappend edit_nets $name }
+                inst { lappend insts $name }
+            }
+        }
+        dict set edits $id [lsort -unique $edit_nets]
+        lappend nets {*}$edit_nets
+    }
+    set nets [lsort -unique $nets]
+    set insts [lsort -unique [lmap name $insts {
+        expr {[eco::edits::find_inst $name] ne "" ? $name : [continue]}
+    }]]
+    set nets [lmap name $nets {
+        expr {[eco::edits::find_net $name] ne "" ? $name : [continue]}
+    }]
+    return [dict create nets $nets insts $insts edits $edits]
+}
+
+# Drops from the log the edits from FIRST on without applying inverses,
+# after the database was restored to a checkpoint taken before them.
+proc ::eco::forget_since {first} {
+    set kept {}
+    foreach id $eco::log::live {
+        if {$id < $first} {
+            lappend kept $id
+        } else {
+            dict unset eco::log::entries $id
+        }
+    }
+    set eco::log::live $kept
+}
+
+# Clock nets of every mode, as the scenes' timers see them.
+proc ::eco::clock_nets {} {
+    set nets {}
+    dict for {scene reply} [eco::scene::broadcast clock_nets] {
+        lappend nets {*}$reply
+    }
+    return [lsort -unique $nets]
+}
+
+proc ::eco::start_scenes {} {
+    variable state
+    set config [dict get $state config]
+    set logs [file join [work_dir] scenes round[dict get $state round]]
+    file mkdir $logs
+    eco::scene::start_all $config $logs
+}
+
+# ----------------------------------------------------------------------------
+# eco_load
+# ----------------------------------------------------------------------------
+
+proc ::eco_load {args} {
+    set options [eco::arguments eco_load {-config -dir} $args]
+    if {![dict exists $options -config]} {
+        error "ECO-0101: eco_load needs -config FILE"
+    }
+    set config [eco::config::read [dict get $options -config]]
+    set dir [expr {[dict exists $options -dir] ? [dict get $options -dir] : "eco_work"}]
+    set ::eco::state [dict create config $config dir [file normalize $dir] round 0 rounds {}]
+    set start [clock milliseconds]
+
+    # database and netlist
+    set block [expr {[info commands ::ord::get_db_block] ne "" ? [ord::get_db_block] : "NULL"}]
+    if {$block eq "NULL" || $block eq ""} {
+        read_db [dict get $config database]
+    }
+    if {[[ord::get_db_block] getName] ne [dict get $config design]} {
+        error "ECO-0102: the database holds [[ord::get_db_block] getName], not [dict get $config design]"
+    }
+    eco::load::check_netlist [dict get $config netlist] [eco::work_dir]
+
+    # Cell functions for resizing come from the slow corner's Liberty. The
+    # master reads no SDC or SPEF, so it does no timing of its own.
+    dict for {corner figures} [dict get $config corners] {
+        if {[dict get $figures role] ne "slow"} continue
+        foreach file [dict get $figures liberty] { read_liberty $file }
+        break
+    }
+    set checksum [eco::log::init]
+    eco::say "loaded [dict get $config design], checksum $checksum"
+
+    # scenes and the parasitic check
+    eco::start_scenes
+    eco::say "[llength [eco::scene::names]] scenes loaded, parasitic check passed"
+
+    # dont-touch, occupancy, repair
+    eco::dont_touch::init $config -clock_nets [eco::clock_nets]
+    eco::place::init -config $config
+    eco::route::dont_touch_snapshot
+    eco::repair::init $config
+    dict set ::eco::state checksum $checksum
+    dict set ::eco::state load_seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+    return $checksum
+}
+
+# ----------------------------------------------------------------------------
+# eco_repair
+# ----------------------------------------------------------------------------
+
+proc ::eco_repair {args} {
+    set options [eco::arguments eco_repair {-mode} $args]
+    set round [expr {[eco::need round] + 1}]
+    dict set ::eco::state round $round
+    set checkpoint [file join [eco::work_dir] round$round.odb]
+    eco::route::checkpoint $checkpoint
+    dict set ::eco::state checkpoint $checkpoint
+    set ids [eco::log::ids]
+    dict set ::eco::state first_edit [expr {[llength $ids] ? [lindex $ids end] + 1 : $eco::log::next_id}]
+
+    set start [clock milliseconds]
+    if {[dict exists $options -mode]} {
+        set result [eco::repair::round $round -mode [dict get $options -mode]]
+    } else {
+        set result [eco::repair::round $round]
+    }
+    set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+    dict set ::eco::state rounds $round decide_seconds $seconds
+    dict set ::eco::state rounds $round mode [dict get $result mode]
+    eco::say "round $round decided in $seconds s"
+    return $result
+}
+
+# ----------------------------------------------------------------------------
+# eco_place_route
+# ----------------------------------------------------------------------------
+
+proc ::eco_place_route {args} {
+    eco::arguments eco_place_route {} $args
+    set round [eco::need round]
+    set config [eco::need config]
+    set changes [eco::round_changes [eco::need first_edit]]
+    if {[llength [dict get $changes nets]] == 0 && [llength [dict get $changes insts]] == 0} {
+        eco::say "round $round: nothing to place or route"
+        return [dict create status clean]
+    }
+    set start [clock milliseconds]
+    set routing [file join [eco::work_dir] route$round]
+
+    # The router needs the memory that the scene sessions hold.
+    eco::scene::close_all
+    if {[catch {
+        eco::place::legalize [dict get $changes insts]
+        set threads [expr {[dict exists $config options route_threads] ? [dict get $config options route_threads] : 15}]
+        set result [eco::route::route [dict get $changes nets] -dir $routing -threads $threads \
+                        -edits [dict get $changes edits] -write [file join $routing routed]]
+
+        # Edits at the remaining markers are undone and routed again without.
+        if {[dict get $result status] ne "clean" && [llength [dict get $result failed_edits]] > 0} {
+            set failed [dict get $result failed_edits]
+            foreach id [lsort -integer -decreasing $failed] {
+                if {$id in [eco::log::ids]} { eco::log::undo $id }
+            }
+            eco::repair::route_failed $failed
+            set changes [eco::round_changes [eco::need first_edit]]
+            eco::place::legalize [dict get $changes insts]
+            set result [eco::route::route [dict get $changes nets] -dir ${routing}_retry -threads $threads \
+                            -write [file join ${routing}_retry routed]]
+            set routed [file join ${routing}_retry routed.odb]
+        } else {
+            set routed [file join $routing routed.odb]
+        }
+        if {[dict get $result status] ne "clean"} {
+            error "ECO-0402: [llength [dict get $result markers]] markers remain after routing round $round"
+        }
+        eco::route::compare
+    } message options]} {
+        eco::say "round $round failed ($message); restoring the checkpoint"
+        eco::route::restore [eco::need checkpoint]
+        eco::forget_since [eco::need first_edit]
+        eco::repair::sync
+        eco::start_scenes
+        return -options $options $message
+    }
+    dict set ::eco::state current_db $routed
+    dict set ::eco::state rounds $round route_seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+    return $result
+}
+
+# ----------------------------------------------------------------------------
+# eco_extract
+# ----------------------------------------------------------------------------
+
+proc ::eco_extract {args} {
+    eco::arguments eco_extract {} $args
+    set round [eco::need round]
+    set config [eco::need config]
+    set start [clock milliseconds]
+    set spefs [eco::extract::all [file join [eco::work_dir] extract$round] -config $config]
+    dict for {corner spef} $spefs {
+        dict set config corners $corner spef $spef
+    }
+    if {[dict exists $::eco::state current_db]} {
+        dict set config database [dict get $::eco::state current_db]
+    }
+    dict set ::eco::state config $config
+    eco::start_scenes
+    dict set ::eco::state rounds $round extract_seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+    return $spefs
+}
+
+# ----------------------------------------------------------------------------
+# eco_write
+# ----------------------------------------------------------------------------
+
+proc ::eco_write {args} {
+    set options [eco::arguments eco_write {-dir} $args]
+    if {![dict exists $options -dir]} {
+        error "ECO-0101: eco_write needs -dir DIR"
+    }
+    set dir [dict get $options -dir]
+    file mkdir $dir
+    eco::changelist::write [file join $dir changes.tcl]
+    write_db [file join $dir eco.odb]
+    write_def [file join $dir eco.def]
+    write_verilog [file join $dir eco.v]
+    set data [eco::repair::report_data]
+    dict set data design [dict get [eco::need config] design]
+    set rounds {}
+    dict for {number figures} [dict get $::eco::state rounds] {
+        set round [dict create round $number seconds [dict get $figures decide_seconds]]
+        foreach key {mode route_seconds extract_seconds} {
+            if {[dict exists $figures $key]} { dict set round $key [dict get $figures $key] }
+        }
+        lappend rounds $round
+    }
+    dict set data rounds $rounds
+    eco::report::write $dir $data
+    eco::say "wrote $dir"
+    return $dir
+}
+
+# ----------------------------------------------------------------------------
+# eco_replay
+# ----------------------------------------------------------------------------
+
+proc ::eco_replay {file} {
+    if {[info commands ::ord::get_db_block] eq "" || [ord::get_db_block] in {"" NULL}} {
+        error "ECO-0302: no database is loaded"
+    }
+    if {$eco::log::checksum eq ""} {
+        eco::log::init
+    }
+    return [eco::changelist::replay $file]
+}
+
+# ----------------------------------------------------------------------------
+# eco_run
+# ----------------------------------------------------------------------------
+
+proc ::eco_run {args} {
+    set options [eco::arguments eco_run {-config -dir} $args]
+    foreach flag {-config -dir} {
+        if {![dict exists $options $flag]} { error "ECO-0101: eco_run needs $flag" }
+    }
+    set dir [dict get $options -dir]
+    eco_load -config [dict get $options -config] -dir [file join $dir work]
+    set config [eco::need config]
+    set routed [expr {[dict exists $config options routed_rounds] ? [dict get $config options routed_rounds] : 2}]
+    for {set round 1} {$round <= $routed} {incr round} {
+        eco_repair
+        eco_place_route
+        eco_extract
+    }
+    eco_repair -mode vt_only
+    eco_write -dir $dir
+    eco_close
+    return $dir
+}
+
+proc ::eco_close {} {
+    eco::scene::close_all
+}
