@@ -153,7 +153,7 @@ proc eco::dont_touch::need_ready {} {
 # Queries
 # ---------------------------------------------------------------------------
 
-# Reason that net NAME (flat or module-net name) is dont-touch, or "".
+# Dont-touch reason of a net
 proc eco::dont_touch::net {name} {
     variable nets
     variable net_patterns
@@ -189,7 +189,7 @@ proc eco::dont_touch::net {name} {
     return ""
 }
 
-# Reason that instance NAME is dont-touch, or "".
+# Dont-touch reason of an instance
 proc eco::dont_touch::inst {name} {
     variable instances
     variable instance_patterns
@@ -212,7 +212,7 @@ proc eco::dont_touch::inst {name} {
     return ""
 }
 
-# Every dont-touch net or instance with its reason, for reports and checks.
+# Dont-touch objects with reasons
 proc eco::dont_touch::listing {kind} {
     variable nets
     variable instances

@@ -544,8 +544,7 @@ proc eco::edits::set_place {inst x y orient status} {
     $inst setPlacementStatus $status
 }
 
-# First special net of a supply type, remembered by name because the
-# search runs over every net of the block.
+# Default supply net by type
 proc eco::edits::default_supply {type} {
     variable supplies
     if {[dict exists $supplies $type]} {
@@ -563,8 +562,7 @@ proc eco::edits::default_supply {type} {
     return ""
 }
 
-# Supply pins of a new instance join the supply nets of the same-named pins
-# of a reference instance nearby in the netlist.
+# Supply pins from a reference cell
 proc eco::edits::j_connect_supplies {inst reference} {
     foreach iterm [$inst getITerms] {
         set type [[$iterm getMTerm] getSigType]
@@ -1165,13 +1163,13 @@ proc eco::edits::apply {line} {
     return $result
 }
 
-# The line that undoes LINE, computed from the database before LINE is applied.
+# Inverse, taken before the edit
 proc eco::edits::inverse {line} {
     set edit [parse $line]
     return [inverse_[dict get $edit verb] $edit]
 }
 
-# Names that an edit refers to, in the form {kind name}: inst, net, pin.
+# Names an edit refers to
 proc eco::edits::names {line} {
     set edit [parse $line -inverse]
     set names {}

@@ -15,7 +15,7 @@ namespace eval eco::log {
 # Start
 # ---------------------------------------------------------------------------
 
-# Records the design and checksum of the database that the log starts from.
+# Start design and checksum
 proc eco::log::init {} {
     variable entries
     variable live
@@ -44,7 +44,7 @@ proc eco::log::start_checksum {} {
 # Objects read and written
 # ---------------------------------------------------------------------------
 
-# Nets are keyed by their flat name, whichever name the line used.
+# Nets keyed by flat name
 proc eco::log::net_key {name} {
     set net [eco::edits::find_net $name]
     if {$net ne ""} {
@@ -138,7 +138,7 @@ proc eco::log::push {line} {
     return $id
 }
 
-# Live edits that depend on ID, directly or through others, in id order.
+# Live dependants, direct or not
 proc eco::log::dependants {id} {
     variable entries
     variable live
@@ -159,7 +159,7 @@ proc eco::log::dependants {id} {
     return [lsort -integer [dict keys $found]]
 }
 
-# Live edits that ID depends on directly.
+# Direct prerequisites
 proc eco::log::depends {id} {
     variable entries
     variable live
@@ -220,7 +220,7 @@ proc eco::log::inverse {id} {
     return [dict get $entries $id inverse]
 }
 
-# Surviving edits in the order applied; the change list numbers them 1..n.
+# Surviving edits in order
 proc eco::log::surviving {} {
     variable entries
     variable live
