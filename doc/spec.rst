@@ -83,7 +83,8 @@ command leaves the database as it was before the command.
 ====================
 
 The configuration is a Tcl file evaluated in a safe interpreter that knows
-only the commands below. Relative paths count from the file's folder.
+only the commands below. Relative paths count from the file's folder, and
+``$NAME`` in a path is the environment variable NAME (``$FLOW_HOME``).
 Nothing in the tool names a test block: everything that belongs to a block
 is in its configuration.
 
@@ -99,6 +100,7 @@ Command                                             Meaning
                                                     set as Tcl globals and env before the SDC is read
 ``cells -buffer {MASTERS} -delay {MASTERS}``        masters that may be inserted
 ``cells -dont_use {PATTERNS}``                      masters that may never be chosen
+``cells -dont_use_file FILE``                       the same, one pattern a line, ``#`` for comments
 ``dont_touch -nets {PATTERNS}``                     user-marked nets
 ``dont_touch -instances {PATTERNS}``                user-marked instances
 ``option NAME VALUE``                               a setting from the table below
@@ -143,9 +145,16 @@ with ``open |openroad -no_init -no_splash -exit eco/scene_server.tcl`` in
 read-write mode. A scene session reads the same routed database as the
 master (``read_db``), the Liberty of its corner, the SDC of its mode and the
 SPEF of its corner with ``read_spef -keep_capacitive_coupling``. That read
-keeps coupling capacitance on nets that cross module boundaries, which the
-plain read drops in a hierarchical database (the known read_spef defect on
-hierarchical coupling). Clocks are propagated as the SDC sets them.
+keeps coupling capacitance at pin nodes, which the plain read drops in a
+hierarchical database (the known read_spef defect on hierarchical
+coupling). In the OpenROAD build in use, a hierarchical database still
+loses the whole parasitic network of a net that crosses a module boundary,
+because the timer looks parasitics up through the driver pin's module net
+while read_spef stores them under the flat net. Every net that the
+parasitic check (section 6) finds short is therefore given a reduced
+pi-Elmore model computed from its own ``*D_NET`` record, with coupling
+grounded, and looked up by its driver pin; the check is then run again and
+must pass. Clocks are propagated as the SDC sets them.
 
 Scene sessions never decide. They apply the edits that the master sends,
 which are the exact lines of the change list, and answer queries.
@@ -330,8 +339,9 @@ Hold                     delay cell or buffer at the endpoint pin, or at a fan-i
 
 An edit is kept only if all of the following hold in every scene at once.
 
-* No scene's worst setup slack becomes worse than it was at the start of the
-  round.
+* No scene's worst negative setup slack becomes worse than it was at the
+  start of the round. A scene whose worst slack is positive may lose slack
+  but may not go negative.
 * No new slew, capacitance or fanout violation appears on any net that the
   edit touches, the input nets of a cloned driver included.
 * The area stays within the budget (section 8.4).

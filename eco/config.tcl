@@ -72,6 +72,13 @@ proc ::eco::config::path {value what} {
     if {$value eq ""} {
         fail 0101 "$what: empty file name"
     }
+    # $NAME or ${NAME} names an environment variable, such as FLOW_HOME.
+    while {[regexp {\$\{?([A-Za-z_][A-Za-z0-9_]*)\}?} $value whole name]} {
+        if {![info exists ::env($name)]} {
+            fail 0101 "$what: environment variable $name is not set ($value)"
+        }
+        set value [string map [list $whole $::env($name)] $value]
+    }
     set file [file normalize [file join [dict get $state dir] $value]]
     if {![file isfile $file] || ![file readable $file]} {
         fail 0101 "$what: file $value not found ($file)"
@@ -180,9 +187,23 @@ proc ::eco::config::cmd_mode {args} {
 
 proc ::eco::config::cmd_cells {args} {
     variable state
-    set given [options cells $args {-buffer -delay -dont_use}]
+    set given [options cells $args {-buffer -delay -dont_use -dont_use_file}]
     if {[dict size $given] == 0} {
-        fail 0101 "cells needs -buffer, -delay or -dont_use"
+        fail 0101 "cells needs -buffer, -delay, -dont_use or -dont_use_file"
+    }
+
+    # One pattern a line, # for comments: the list that the flow reads too.
+    if {[dict exists $given -dont_use_file]} {
+        set file [path [dict get $given -dont_use_file] "cells -dont_use_file"]
+        set channel [open $file r]
+        set patterns {}
+        foreach line [split [read $channel] "\n"] {
+            set line [string trim $line]
+            if {$line eq "" || [string match "#*" $line]} continue
+            lappend patterns $line
+        }
+        close $channel
+        dict set given -dont_use [concat [expr {[dict exists $given -dont_use] ? [dict get $given -dont_use] : {}}] $patterns]
     }
     foreach {key field} {-buffer buffer -delay delay -dont_use dont_use} {
         if {[dict exists $given $key]} {

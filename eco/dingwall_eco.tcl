@@ -155,6 +155,7 @@ proc ::eco_load {args} {
     # dont-touch, occupancy, repair
     eco::dont_touch::init $config -clock_nets [eco::clock_nets]
     eco::place::init -config $config
+    set eco::route::work_dir [file join [eco::work_dir] route]
     eco::route::dont_touch_snapshot
     eco::repair::init $config
     dict set ::eco::state checksum $checksum
