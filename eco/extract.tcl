@@ -51,17 +51,16 @@ proc eco::extract::all {dir args} {
         dict lappend runs $rules $corner
     }
 
-    # Copy of the design
-    set hierarchical 0
+    # Copy of the design. A flat read names the nets in the SPEF exactly
+    # as a hierarchical one does.
     if {$db eq ""} {
-        set block [[[ord::get_db] getChip] getBlock]
-        set hierarchical [expr {[llength [$block getModInsts]] > 0}]
+        if {[ord::get_db] eq "NULL" || [[ord::get_db] getChip] eq "NULL"} {
+            fail "no design is loaded"
+        }
         set db [file join $dir extract.odb]
         write_db $db
     } elseif {![file readable $db]} {
         fail "database $db cannot be read"
-    } elseif {[ord::get_db] ne "NULL" && [[ord::get_db] getChip] ne "NULL"} {
-        set hierarchical [expr {[llength [[[[ord::get_db] getChip] getBlock] getModInsts]] > 0}]
     }
 
     set result [dict create]
@@ -72,7 +71,7 @@ proc eco::extract::all {dir args} {
         set script [file join $dir extract_$index.tcl]
         set log [file join $dir extract_$index.log]
         set channel [open $script w]
-        puts $channel [list read_db {*}[expr {$hierarchical ? "-hier" : ""}] $db]
+        puts $channel [list read_db $db]
         puts $channel "define_process_corner -ext_model_index 0 X"
         puts $channel [list extract_parasitics -ext_model_file $rules]
         puts $channel [list write_spef $spef]

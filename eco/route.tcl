@@ -12,7 +12,6 @@ namespace eval eco::route {
     variable run          0
     variable lef_files    {}
     variable snapshot     [dict create]
-    variable hierarchical 0
 
     # GCells of window that a fallback attempt releases around a marker
     variable window_gcells 2
@@ -55,9 +54,7 @@ proc eco::route::dont_touch_names {} {
 # ---------------------------------------------------------------------------
 
 proc eco::route::checkpoint {file} {
-    variable hierarchical
-    set block [block]
-    set hierarchical [expr {[llength [$block getModInsts]] > 0}]
+    block
     file mkdir [file dirname $file]
     write_db $file
     if {![file exists $file] || [file size $file] == 0} {
@@ -66,26 +63,27 @@ proc eco::route::checkpoint {file} {
     return $file
 }
 
-# Replaces the loaded design by the checkpoint. The occupancy and
+# Replaces the loaded design by the checkpoint, read as the master reads
+# its database (plain read_db, or with -hier given). The occupancy and
 # congestion maps are built again when they were in use. The timer is
 # cleared first, because constraints that point into the old design
-# break the next read_sdc (ORD-2017); Liberty stays loaded, and the SDC
+# break the next read_sdc (ORD-2017). Liberty stays loaded, and the SDC
 # must be read again.
-proc eco::route::restore {file} {
-    variable hierarchical
+proc eco::route::restore {file args} {
     if {![file readable $file]} {
         error "ECO-0402: checkpoint $file cannot be read" {} ECO-0402
+    }
+    foreach key $args {
+        if {$key ne "-hier"} {
+            error "eco::route::restore: unknown option $key"
+        }
     }
     sta::clear_sta
     set db [ord::get_db]
     if {[$db getChip] ne "NULL"} {
         odb::dbChip_destroy [$db getChip]
     }
-    if {$hierarchical} {
-        read_db -hier $file
-    } else {
-        read_db $file
-    }
+    read_db {*}$args $file
     if {[info exists ::eco::place::ready] && $::eco::place::ready} {
         eco::place::init {*}$::eco::place::init_options
     }
@@ -318,7 +316,8 @@ proc eco::route::compare {args} {
 #   -threads N        router threads
 #   -edits DICT       edit id -> nets it changed, to name the failed edits
 #   -write PREFIX     write PREFIX.odb and PREFIX.def straight after routing
-#   -attempts N       scratch sessions before giving up (default 3)
+#   -attempts N       scratch sessions per window before giving up (default 3)
+#   -margin UM        room around the changed nets' pins in a window (default 5)
 # Returns a dict:
 #   status        clean, or markers when violations remain on routed nets
 #   markers       list of {type layer box nets}
@@ -326,8 +325,29 @@ proc eco::route::compare {args} {
 #   failed_edits  edits that changed those nets (with -edits)
 #   released      neighbour nets routed again to clear markers
 #   other_markers markers that touch no routed net
-#   attempts      scratch sessions run
+#   antenna_nets  routed nets that break the antenna rule
+#   windows       list of {box nets attempts ms} for each scratch window
 #   seconds       wall time
+#
+# The changed nets are grouped into windows: the box around each net's
+# pins, grown by the margin, with overlapping boxes merged. Each window is
+# routed in a scratch session cut down to the window, because the
+# router's time follows the die area it sees, however few nets it routes.
+# Windows never overlap, so the nets of one window cannot meet the new
+# wires of another. When the windows would cover half the die, one session
+# takes the whole die.
+#
+# In each window the attempts are:
+#   1  the changed nets alone
+#   2  with the non-dont-touch nets that the remaining markers name, or
+#      the nets around an instance that the router could not reach
+#      (DRT-1231 and the like)
+#   3  the fallback, on the whole die from a DEF written after the
+#      windows before it were spliced: with every non-dont-touch net
+#      that has wires within two GCells of a remaining marker
+# Markers still left are returned, so that the caller can undo the edits
+# there and route the rest again. A session that fails with nothing left
+# to release stops the route with ECO-0402.
 proc eco::route::route {nets args} {
     variable threads
     variable attempts
@@ -339,6 +359,7 @@ proc eco::route::route {nets args} {
     set prefix ""
     set limit $attempts
     set dir ""
+    set margin_um 5.0
     foreach {key value} $args {
         switch -- $key {
             -dir      { set dir $value }
@@ -346,6 +367,7 @@ proc eco::route::route {nets args} {
             -edits    { set edits $value }
             -write    { set prefix $value }
             -attempts { set limit $value }
+            -margin   { set margin_um $value }
             default   { error "eco::route::route: unknown option $key" }
         }
     }
@@ -380,58 +402,45 @@ proc eco::route::route {nets args} {
     }
     if {[llength $changed] == 0} {
         return [dict create status clean markers {} failed_nets {} failed_edits {} released {} \
-                    other_markers {} attempts 0 seconds 0.0]
+                    other_markers {} antenna_nets {} windows {} seconds 0.0]
     }
 
-    # Libraries and design for the scratch sessions
+    # Libraries, design and windows
     set lefs [write_libraries $work_dir]
     incr run
     set folder [file join $work_dir route_$run]
     file mkdir $folder
     set def_in [file join $folder design.def]
     write_def $def_in
+    set windows [windows $changed [expr {round($margin_um * [$block getDbUnitsPerMicron])}]]
 
-    # Attempts: the changed nets, then with the neighbours named at the
-    # markers, then with every neighbour in a window around the markers
-    set released {}
-    set result ""
-    set good ""
-    for {set attempt 1} {$attempt <= $limit} {incr attempt} {
-        set routed [lsort -unique [concat $changed $released]]
-        set mode [expr {$attempt >= 3 ? "window" : "sources"}]
-        set outcome [scratch_route $folder $attempt $lefs $def_in $routed [dict keys $dont_touch] $mode]
-        set failed [expr {[dict get $outcome status] eq "failed"}]
-        if {!$failed} {
-            set result $outcome
-            set good $released
-            if {[llength [markers_on [dict get $outcome markers] $routed]] == 0} {
-                break
-            }
-        }
-        set more {}
-        foreach name [dict get $outcome neighbours] {
-            if {![dict exists $dont_touch $name] && $name ni $routed} {
-                lappend more $name
-            }
-        }
-        if {[llength $more] == 0} {
-            if {$failed && $result eq ""} {
-                error "ECO-0402: the scratch route failed and no neighbour can be released:\
-                       [dict get $outcome message] (see [dict get $outcome log])" {} ECO-0402
-            }
-            break
-        }
-        lappend released {*}$more
+    set all_markers {}
+    set all_released {}
+    set routed_all {}
+    set summary {}
+    set index 0
+    foreach window $windows {
+        lassign $window area members
+        incr index
+        lassign [route_window $folder $index $lefs $def_in $area $members $limit $dont_touch] \
+            result released tries
+        set routed [lsort -unique [concat $members $released]]
+        splice [dict get $result def_out] $routed
+        lappend all_markers {*}[dict get $result markers]
+        lappend all_released {*}$released
+        lappend routed_all {*}$routed
+        lappend summary [list $area [llength $members] $tries \
+                             [expr {[dict exists $result ms] ? [dict get $result ms] : {}}]]
     }
-    if {$result eq ""} {
-        error "ECO-0402: every scratch route failed, the last with:\
-               [dict get $outcome message] (see [dict get $outcome log])" {} ECO-0402
-    }
-    set released $good
+    set routed_all [lsort -unique $routed_all]
 
-    # Splice
-    set routed [lsort -unique [concat $changed $released]]
-    splice [dict get $result def_out] $routed
+    # Antenna rule on the nets that have new wires
+    set antenna {}
+    foreach name $routed_all {
+        if {[$block findNet $name] ne "NULL" && [check_antennas -net $name] > 0} {
+            lappend antenna $name
+        }
+    }
     if {$prefix ne ""} {
         file mkdir [file dirname $prefix]
         write_db $prefix.odb
@@ -442,9 +451,9 @@ proc eco::route::route {nets args} {
     }
 
     # What is left
-    set ours [markers_on [dict get $result markers] $routed]
+    set ours [markers_on $all_markers $routed_all]
     set others {}
-    foreach marker [dict get $result markers] {
+    foreach marker $all_markers {
         if {$marker ni $ours} {
             lappend others $marker
         }
@@ -452,7 +461,7 @@ proc eco::route::route {nets args} {
     set failed_nets {}
     foreach marker $ours {
         foreach name [lindex $marker 3] {
-            if {$name in $routed} {
+            if {$name in $routed_all} {
                 lappend failed_nets $name
             }
         }
@@ -471,8 +480,161 @@ proc eco::route::route {nets args} {
     }
     return [dict create status [expr {[llength $ours] ? "markers" : "clean"}] \
                 markers $ours failed_nets $failed_nets failed_edits $failed_edits \
-                released [lsort -unique $released] other_markers $others \
-                attempts [expr {min($attempt, $limit)}] seconds [expr {([clock milliseconds] - $started) / 1000.0}]]
+                released [lsort -unique $all_released] other_markers $others antenna_nets $antenna \
+                windows $summary seconds [expr {([clock milliseconds] - $started) / 1000.0}]]
+}
+
+# Attempts of one window. Returns {result released attempts}, with the
+# result of the last session that ran to the end.
+proc eco::route::route_window {folder index lefs def_in area members limit dont_touch} {
+    set released {}
+    set result ""
+    set good {}
+    for {set attempt 1} {$attempt <= $limit} {incr attempt} {
+        set routed [lsort -unique [concat $members $released]]
+        set last [expr {$attempt == $limit && $limit > 1}]
+        set mode [expr {$last ? "window" : "sources"}]
+        set box $area
+        set def $def_in
+        if {$last && $area ne ""} {
+            # the fallback sees the whole die, with the windows before it
+            set box ""
+            set def [file join $folder window_${index}_whole.def]
+            write_def $def
+        }
+        set outcome [scratch_route $folder ${index}_$attempt $lefs $def $routed \
+                         [dict keys $dont_touch] $mode $box]
+        set failed [expr {[dict get $outcome status] eq "failed"}]
+        if {!$failed} {
+            set result $outcome
+            set good $released
+            if {[llength [markers_on [dict get $outcome markers] $routed]] == 0} {
+                break
+            }
+        }
+        set more {}
+        foreach name [dict get $outcome neighbours] {
+            if {![dict exists $dont_touch $name] && $name ni $routed
+                    && ($box eq "" || [net_inside $name $box])} {
+                lappend more $name
+            }
+        }
+        if {[llength $more] == 0 && !$last && $attempt < $limit} {
+            # nothing to release here: go straight to the fallback
+            set attempt [expr {$limit - 1}]
+            continue
+        }
+        if {[llength $more] == 0} {
+            break
+        }
+        lappend released {*}$more
+    }
+    if {$result eq ""} {
+        error "ECO-0402: every scratch route of window $index failed, the last with:\
+               [dict get $outcome message] (see [dict get $outcome log])" {} ECO-0402
+    }
+    return [list $result $good [expr {min($attempt, $limit)}]]
+}
+
+# Windows of the changed nets, as a list of {box nets}; box is "" for the
+# whole die.
+proc eco::route::windows {nets margin} {
+    set block [block]
+    set die [$block getDieArea]
+    set dx0 [$die xMin]
+    set dy0 [$die yMin]
+    set dx1 [$die xMax]
+    set dy1 [$die yMax]
+    set boxes {}
+    foreach name $nets {
+        set box [pin_box $name]
+        if {$box eq ""} {
+            continue
+        }
+        lassign $box x0 y0 x1 y1
+        lappend boxes [list [list [expr {max($dx0, $x0 - $margin)}] [expr {max($dy0, $y0 - $margin)}] \
+                               [expr {min($dx1, $x1 + $margin)}] [expr {min($dy1, $y1 + $margin)}]] \
+                           [list $name]]
+    }
+
+    # merge until no two boxes overlap
+    set merged 1
+    while {$merged} {
+        set merged 0
+        set count [llength $boxes]
+        for {set i 0} {$i < $count && !$merged} {incr i} {
+            lassign [lindex $boxes $i] a names_a
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                lassign [lindex $boxes $j] b names_b
+                lassign $a ax0 ay0 ax1 ay1
+                lassign $b bx0 by0 bx1 by1
+                if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+                    set union [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] \
+                                   [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+                    set boxes [lreplace $boxes $j $j]
+                    lset boxes $i [list $union [concat $names_a $names_b]]
+                    set merged 1
+                    break
+                }
+            }
+        }
+    }
+
+    set area 0.0
+    foreach entry $boxes {
+        lassign [lindex $entry 0] x0 y0 x1 y1
+        set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set unboxed [lmap name $nets {expr {[pin_box $name] eq "" ? $name : [continue]}}]
+    if {$area > 0.5 * double($dx1 - $dx0) * ($dy1 - $dy0) || [llength $boxes] == 0} {
+        return [list [list "" $nets]]
+    }
+    if {[llength $unboxed]} {
+        lappend boxes [list "" $unboxed]
+    }
+    return $boxes
+}
+
+# Box around the instances and ports on a net, or "" when it has none.
+proc eco::route::pin_box {name} {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    if {[llength $boxes] == 0} {
+        return ""
+    }
+    set box [lindex $boxes 0]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach box [lrange $boxes 1 end] {
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
+# 1 when every instance and port on the net lies inside BOX, so that the
+# net can be routed within a window.
+proc eco::route::net_inside {name box} {
+    set pins [pin_box $name]
+    if {$pins eq ""} {
+        return 0
+    }
+    lassign $pins x0 y0 x1 y1
+    lassign $box a b c d
+    return [expr {$x0 >= $a && $y0 >= $b && $x1 <= $c && $y1 <= $d}]
 }
 
 proc eco::route::markers_on {markers routed} {
@@ -512,7 +674,7 @@ proc eco::route::write_libraries {folder} {
 
 # One scratch session. Returns a dict of status (ok or failed), message,
 # markers, neighbours (nets to release next), def_out and log.
-proc eco::route::scratch_route {folder attempt lefs def_in routed dont_touch mode} {
+proc eco::route::scratch_route {folder attempt lefs def_in routed dont_touch mode area} {
     variable home
     variable threads
     variable time_limit
@@ -523,7 +685,8 @@ proc eco::route::scratch_route {folder attempt lefs def_in routed dont_touch mod
         routed [file join $folder $tag.nets] dont_touch [file join $folder dont_touch.nets] \
         layers [list $::eco::place::bottom_layer $::eco::place::top_layer] \
         threads $threads drc [file join $folder $tag.drc] \
-        result [file join $folder $tag.result] mode $mode window $window_gcells]
+        result [file join $folder $tag.result] mode $mode window $window_gcells \
+        area $area]
     write_text [dict get $params routed] [join $routed "\n"]
     write_text [dict get $params dont_touch] [join $dont_touch "\n"]
     set script [file join $folder $tag.tcl]
@@ -579,10 +742,12 @@ proc eco::route::scratch_main {params} {
 }
 
 proc eco::route::scratch_steps {params} {
+    set started [clock milliseconds]
     foreach lef [dict get $params lefs] {
         read_lef $lef
     }
     read_def [dict get $params def_in]
+    set times [dict create read [expr {[clock milliseconds] - $started}]]
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
 
@@ -593,9 +758,11 @@ proc eco::route::scratch_steps {params} {
         }
     }
 
-    # Hold every other net
+    # Hold every other net, in a window only those with wires there
     set records [def_routing [dict get $params def_in] *]
+    set area [dict get $params area]
     set held 0
+    set dropped 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
             continue
@@ -609,18 +776,32 @@ proc eco::route::scratch_steps {params} {
             continue
         }
         set text [expr {[dict exists $records $name] ? [dict get $records $name] : ""}]
+        if {$area ne "" && $text ne "" && ![text_meets $text $area]} {
+            # nothing of it is in the window: held without shapes (deleting
+            # the net instead crashes the router's instance read)
+            hold_net $net ""
+            incr dropped
+            continue
+        }
         hold_net $net $text
         incr held
     }
-    puts "scratch route: [dict size $routed] nets routed, $held held"
+    puts "scratch route: [dict size $routed] nets routed, $held held, $dropped outside the window"
+    if {$area ne ""} {
+        crop $block $area
+    }
+    dict set times hold [expr {[clock milliseconds] - $started}]
 
     # Route
     lassign [dict get $params layers] bottom top
     set_routing_layers -signal $bottom-$top
     set_thread_count [dict get $params threads]
     global_route -allow_congestion
+    dict set times global [expr {[clock milliseconds] - $started}]
     detailed_route -output_drc [dict get $params drc] -verbose 1
+    dict set times detailed [expr {[clock milliseconds] - $started}]
     write_def [dict get $params def_out]
+    dict set times written [expr {[clock milliseconds] - $started}]
 
     # Markers and the nets around them
     set markers [read_markers $block [dict get $params drc]]
@@ -637,7 +818,132 @@ proc eco::route::scratch_steps {params} {
         lappend neighbours {*}[nets_near $block [lmap marker $markers {lindex $marker 2}] \
                                    [dict get $params window]]
     }
-    return [dict create markers $markers neighbours [lsort -unique $neighbours]]
+    return [dict create markers $markers neighbours [lsort -unique $neighbours] ms $times]
+}
+
+# 1 when the box around the points of DEF routing text meets AREA.
+proc eco::route::text_meets {text area} {
+    lassign $area ax0 ay0 ax1 ay1
+    set xs {}
+    set ys {}
+    foreach {- x y} [regexp -all -inline {\( (-?\d+|\*) (-?\d+|\*)} $text] {
+        if {$x ne "*"} {
+            lappend xs $x
+        }
+        if {$y ne "*"} {
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] == 0 || [llength $ys] == 0} {
+        return 1
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {[lindex $xs 0] < $ax1 && [lindex $xs end] > $ax0
+                  && [lindex $ys 0] < $ay1 && [lindex $ys end] > $ay0}]
+}
+
+# Cuts the scratch design down to AREA {x0 y0 x1 y1} and shrinks the die
+# to it, so that the router works on the window only and cannot leave it.
+# What lies wholly outside is deleted. An instance or supply shape that
+# crosses the edge is replaced by routing obstructions of its shapes
+# clipped to the window: a pin outside the die stops the router's pin
+# access with a crash.
+proc eco::route::crop {block area} {
+    lassign $area ax0 ay0 ax1 ay1
+    set removed 0
+    set clipped 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        if {$x1 <= $ax0 || $x0 >= $ax1 || $y1 <= $ay0 || $y0 >= $ay1} {
+            odb::dbInst_destroy $inst
+            incr removed
+            continue
+        }
+        if {$x0 >= $ax0 && $x1 <= $ax1 && $y0 >= $ay0 && $y1 <= $ay1} {
+            continue
+        }
+        set master [$inst getMaster]
+        set shapes [$master getObstructions]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                lappend shapes {*}[$mpin getGeometry]
+            }
+        }
+        foreach shape $shapes {
+            set layer [$shape getTechLayer]
+            if {$layer ne "NULL"} {
+                obstruct $block $layer [eco::place::inst_box $inst \
+                    [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]] $area
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr clipped
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        set kept 0
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                set x0 [$sbox xMin]
+                set y0 [$sbox yMin]
+                set x1 [$sbox xMax]
+                set y1 [$sbox yMax]
+                if {$x1 <= $ax0 || $x0 >= $ax1 || $y1 <= $ay0 || $y0 >= $ay1} {
+                    odb::dbSBox_destroy $sbox
+                    continue
+                }
+                if {$x0 >= $ax0 && $x1 <= $ax1 && $y0 >= $ay0 && $y1 <= $ay1} {
+                    incr kept
+                    continue
+                }
+                if {[$sbox isVia]} {
+                    set via [$sbox getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$sbox getBlockVia]
+                    }
+                    lassign [$sbox getViaXY] x y
+                    foreach box [$via getBoxes] {
+                        obstruct $block [$box getTechLayer] \
+                            [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                 [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] $area
+                    }
+                } else {
+                    obstruct $block [$sbox getTechLayer] [list $x0 $y0 $x1 $y1] $area
+                }
+                odb::dbSBox_destroy $sbox
+            }
+        }
+        if {$kept == 0 && [$net getSigType] ni {POWER GROUND}} {
+            odb::dbNet_destroy $net
+        }
+    }
+    $block setDieArea [odb::new_Rect $ax0 $ay0 $ax1 $ay1]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $ay0 || [$box yMax] > $ay1} {
+            odb::dbRow_destroy $row
+        }
+    }
+    puts "scratch route: cut down to $area, $removed instances removed, $clipped clipped"
+}
+
+proc eco::route::obstruct {block layer box area} {
+    lassign $box x0 y0 x1 y1
+    lassign $area ax0 ay0 ax1 ay1
+    set x0 [expr {max($x0, $ax0)}]
+    set y0 [expr {max($y0, $ay0)}]
+    set x1 [expr {min($x1, $ax1)}]
+    set y1 [expr {min($y1, $ay1)}]
+    if {$layer ne "NULL" && $x1 > $x0 && $y1 > $y0} {
+        odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    }
 }
 
 # Makes NET special, with special wiring equal to its routed shapes.
