@@ -600,17 +600,21 @@ proc unit::check_legal_site {master_name site} {
 
 # Runs script in a fresh openroad process with the helpers loaded and
 # returns its result, or raises its error. Scripts that load a design use
-# this, so that every load starts from an empty session.
+# this, so that every load starts from an empty session. The outcome goes
+# through a file because messages can span lines.
 proc unit::in_child {script {limit 900}} {
-  set wrapped "if {\[catch {$script} child_result\]} {\n  puts \"@@CHILD_ERROR \[list \$child_result\]\"\n} else {\n  puts \"@@CHILD_RESULT \[list \$child_result\]\"\n}\n"
-  set output [openroad $wrapped $limit]
-  if {[regexp {@@CHILD_ERROR ([^\n]*)} $output -> message]} {
-    error [lindex $message 0]
-  }
-  if {![regexp {@@CHILD_RESULT ([^\n]*)} $output -> result]} {
+  set outcome [file join [work child] outcome_[clock clicks].tcl]
+  file delete $outcome
+  set wrapped "set child_code \[catch {$script} child_result\]\nunit::write_text [list $outcome] \[list \$child_code \$child_result\]\n"
+  openroad $wrapped $limit
+  if {![file exists $outcome]} {
     error "the child session gave no result"
   }
-  return [lindex $result 0]
+  lassign [read_text $outcome] code result
+  if {$code == 1} {
+    error $result
+  }
+  return $result
 }
 
 # Loads a case unless a design is loaded already.

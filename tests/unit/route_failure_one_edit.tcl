@@ -5,14 +5,16 @@
 
 set case_dir [unit::case minitile]
 
-# Two buffers are pushed. The router is replaced by one that reports a
-# marker on the second buffer's nets on its first call and routes clean
-# after that, so the round must undo the second buffer alone.
+# After the round's repair, two buffers are pushed. The router is replaced
+# by one that reports a marker on the second buffer's nets on its first
+# call and routes clean after that, so the round must undo the second
+# buffer alone.
 unit::test only_the_edit_at_the_marker_is_dropped {
   set result [unit::in_child [string map [list @CONFIG@ $case_dir/config.tcl] {
     unit::tool
-    unit::need eco_load eco_place_route eco_close eco::log::push eco::log::surviving eco::route::route
+    unit::need eco_load eco_repair eco_place_route eco_close eco::log::push eco::log::surviving eco::route::route
     eco_load -config @CONFIG@
+    eco_repair
     set ::route_calls {}
     set ::bad_nets {u_front/u_mix/c9 u_front/u_mix/eco_1_2_n}
     rename ::eco::route::route ::eco::route::real_route

@@ -25,16 +25,18 @@ unit::test checkpoint_and_restore {
   unit::check {[unit::wires] eq $before_wires} "wires after the restore equal the checkpoint's"
 }
 
-# The router is replaced by one that damages a wire and fails, which
-# stands for a failure that dropping edits does not clear. The command
-# must restore the design of the round's start.
+# After the round's repair and one more buffer, the router is replaced by
+# one that damages a wire and fails, which stands for a failure that
+# dropping edits does not clear. The command must restore the design of
+# the round's start.
 unit::test forced_route_failure_restores_checkpoint {
   set result [unit::in_child [string map [list @CONFIG@ $case_dir/config.tcl] {
     unit::tool
-    unit::need eco_load eco_place_route eco_close eco::log::push eco::route::route
+    unit::need eco_load eco_repair eco_place_route eco_close eco::log::push eco::route::route
     eco_load -config @CONFIG@
     set before [unit::snapshot]
     set before_wires [unit::wires]
+    eco_repair
     rename ::eco::route::route ::eco::route::real_route
     proc ::eco::route::route {nets args} {
       odb::dbWire_destroy [[[ord::get_db_block] findNet clknet_0_clk] getWire]
