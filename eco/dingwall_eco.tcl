@@ -233,6 +233,9 @@ proc ::eco_place_route {args} {
             error "ECO-0402: [llength [dict get $result markers]] markers remain after routing round $round"
         }
         eco::route::compare
+        if {![file exists $routed]} {
+            write_db $routed
+        }
     } message options]} {
         eco::say "round $round failed ($message); restoring the checkpoint"
         eco::route::restore [eco::need checkpoint]

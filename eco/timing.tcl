@@ -60,7 +60,10 @@ proc ::eco::timing::capture {script} {
 # the path ends. The timer's own total can read stale after edits that
 # delete instances, while the path ends are searched afresh.
 proc ::eco::timing::endpoint_figures {min_max} {
-    set worst [sta::worst_slack_cmd $min_max]
+    # The timer's own worst slack reads stale after instances are deleted,
+    # so the worst comes from the path ends: the violating ones, or else
+    # the single worst end of any slack.
+    set worst 1.0e30
 
     # path end objects live only until the next search, so they are read
     # before any other query
@@ -72,6 +75,17 @@ proc ::eco::timing::endpoint_figures {min_max} {
             set total [expr {$total + $slack}]
             set worst [expr {min($worst, $slack)}]
             incr count
+        }
+    }
+    if {$count == 0} {
+        set setup [expr {$min_max eq "max"}]
+        set hold [expr {$min_max eq "min"}]
+        foreach end [sta::find_path_ends "NULL" {} "NULL" 0 [sta::scenes] $min_max \
+                         1 1 1 0 -1.0e30 1.0e30 1 {} $setup $hold $setup $hold 0 0] {
+            set worst [expr {min($worst, [$end slack])}]
+        }
+        if {$worst >= 1.0e30} {
+            set worst 0.0
         }
     }
     return [list [time_ps $worst] [time_ps $total] $count]
