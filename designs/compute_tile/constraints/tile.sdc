@@ -14,7 +14,7 @@ proc tile_setting {name default} {
 }
 
 set tile_mode         [tile_setting TILE_MODE func]
-set array_period      [tile_setting TILE_ARRAY_PERIOD 740]
+set array_period      [tile_setting TILE_ARRAY_PERIOD 710]
 set bus_period        700
 set cfg_period        3300
 
