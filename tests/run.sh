@@ -68,8 +68,12 @@ run_file() {
   fi
   limit=$(sed -n 's/^# timeout: *\([0-9][0-9]*\).*/\1/p' "$file" | head -1)
   limit=${limit:-$default_timeout}
+  # Every file runs in a folder of its own, because the tool writes its
+  # working files under the current folder.
+  rm -rf "$repo/build/tests/cwd/$name"
+  mkdir -p "$repo/build/tests/cwd/$name"
   (
-    cd "$repo" && UNIT_TEST_FILE=$file UNIT_REPO=$repo \
+    cd "$repo/build/tests/cwd/$name" && UNIT_TEST_FILE=$file UNIT_REPO=$repo \
       timeout -k 10 "$limit" openroad -no_init -no_splash -exit "$repo/tests/lib/run_one.tcl"
   ) > "$log" 2>&1
   rc=$?

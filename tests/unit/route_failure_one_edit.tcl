@@ -20,9 +20,20 @@ unit::test only_the_edit_at_the_marker_is_dropped {
     rename ::eco::route::route ::eco::route::real_route
     proc ::eco::route::route {nets args} {
       lappend ::route_calls $nets
+      # Options as the real router takes them, with its files written.
       set edits {}
+      set prefix ""
       foreach {key value} $args {
-        if {$key eq "-edits"} { set edits $value }
+        switch -- $key {
+          -edits { set edits $value }
+          -dir   { file mkdir $value }
+          -write { set prefix $value }
+        }
+      }
+      if {$prefix ne ""} {
+        file mkdir [file dirname $prefix]
+        write_db $prefix.odb
+        write_def $prefix.def
       }
       set failed_nets {}
       foreach net $nets {
