@@ -35,7 +35,7 @@ set per_column [expr {([llength $srams] + $columns - 1) / $columns}]
 set pitch [expr {$columns > 1 ? ($core_ux - $core_lx - $width) / ($columns - 1) : 0}]
 set rows  [expr {min($per_column, [llength $srams])}]
 set gap   [expr {$rows > 1 ? ($core_uy - $core_ly - $rows * $height) / ($rows - 1) : 0}]
-if {$gap < 2 * $halo_y} { error "macros.tcl: core too short for $rows SRAMs a column" }
+if {$rows > 1 && $gap < 2 * $halo_y} { error "macros.tcl: core too short for $rows SRAMs a column" }
 
 # Coordinates snap to the 0.054 um placement grid in x and the 0.27 um row
 # pitch in y, so that rows abut the halo cleanly.
