@@ -267,7 +267,11 @@ pins to the new net N1, which B drives. A ``clone`` edit copies driver D
 and moves the listed loads of D's output net to the clone. Its inputs join
 D's input nets. ``place`` records where legalization put a new or resized
 cell. New instances and nets are created in the module of the first load
-pin and named ``eco_<round>_<sequence>``.
+pin, and their full names carry that module's path (``u_ctrl/eco_1_2``).
+Loads in modules below it are reached through new input ports, which the
+inverse removes. No output port is made: an edit whose loads would need
+one is refused, and the loads are split or listed from the enclosing
+module first. Block ports are never loads of a new cell.
 
 7.2 Change list format
 ----------------------
@@ -278,8 +282,8 @@ surviving edit in the order applied, and ends with the count::
 
     eco::begin -design compute_tile -checksum 5f0c...e1 -version 1
     eco::edit 1 resize -inst u_array/g_row[3].u_mac/_0412_ -from NAND2xp5_ASAP7_75t_R -to NAND2xp5_ASAP7_75t_L
-    eco::edit 2 buffer -inst eco_1_2 -master HB2xp67_ASAP7_75t_R -net u_ctrl/n41 -new_net eco_1_2_n -loads {u_ctrl/_311_/D} -at {41040 18900}
-    eco::edit 3 place -inst eco_1_2 -at {41040 18900} -orient R0
+    eco::edit 2 buffer -inst u_ctrl/eco_1_2 -master HB2xp67_ASAP7_75t_R -net u_ctrl/n41 -new_net u_ctrl/eco_1_2_n -loads {u_ctrl/_311_/D} -at {41040 18900}
+    eco::edit 3 place -inst u_ctrl/eco_1_2 -at {41040 18900} -orient R0
     eco::end -edits 3
 
 The checksum is the SHA-256 of a canonical listing of the database's
