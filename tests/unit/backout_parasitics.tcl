@@ -49,24 +49,56 @@ unit::test inverse_restores_the_spef_total {
   unit::near [unit::wire_cap $net] $total [tolerance $total] "loaded capacitance of $net after the back-out"
 }
 
-# Through the tool: the edit and its undo go to every scene, and the
-# scenes' parasitic check passes again.
-unit::test scenes_pass_check_after_undo {
-  unit::in_child [string map [list @CONFIG@ $case_dir/config.tcl] {
+# Through the scene protocol: each scene saves the net, takes the edit and
+# its estimate, then the inverse and the restore. The net's slew and
+# capacitance slacks must come back to their figures on the extraction,
+# which an estimate would not give.
+unit::test scenes_restore_extracted_figures {
+  unit::in_child [string map [list @CONFIG@ $case_dir/config.tcl @SPEF@ $case_dir/routed.spef] {
     unit::tool
-    unit::need eco_load eco_close eco::log::push eco::log::undo eco::scene::broadcast
+    unit::need eco_load eco_close eco::scene::broadcast eco::edits::inverse eco::parasitics::spef_totals
     eco_load -config @CONFIG@
+    set net u_front/u_mix/c5
+    set total [dict get [eco::parasitics::spef_totals @SPEF@] $net]
     lassign [unit::location u_front/u_mix/u_c6] x y
-    set id [eco::log::push [list buffer -inst u_front/u_mix/eco_1_1 -master BUFx2_ASAP7_75t_R \
-      -net u_front/u_mix/c5 -new_net u_front/u_mix/eco_1_1_n -loads {u_front/u_mix/u_c6/A} \
-      -at [list [expr {$x + 4320}] [expr {$y + 2700}]]]]
-    eco::log::undo $id
-    set replies [eco::scene::broadcast check_parasitics 0.01 0.1]
+    set line [list buffer -inst u_front/u_mix/eco_1_1 -master BUFx2_ASAP7_75t_R \
+      -net $net -new_net u_front/u_mix/eco_1_1_n -loads {u_front/u_mix/u_c6/A} \
+      -at [list [expr {$x + 4320}] [expr {$y + 2700}]]]
+    set inverse [eco::edits::inverse $line]
+    set before [eco::scene::broadcast electrical [list $net]]
+    eco::scene::broadcast save_parasitics [list $net]
+    eco::scene::broadcast edit $line
+    eco::scene::broadcast estimate [list $net u_front/u_mix/eco_1_1_n]
+    set during [eco::scene::broadcast electrical [list $net]]
+    eco::scene::broadcast edit $inverse
+    set restored [eco::scene::broadcast restore_parasitics [list $net]]
+    set after [eco::scene::broadcast electrical [list $net]]
     eco_close
-    dict for {scene reply} $replies {
-      if {[dict get $reply short] ne "" || [dict get $reply unannotated] ne ""} {
-        error "scene $scene fails the parasitic check after the undo: $reply"
+    set changed 0
+    dict for {scene reply} $before {
+      set figures [concat {*}[dict get $restored $scene]]
+      set index [lsearch -exact $figures $net]
+      if {$index < 0 || abs([lindex $figures [expr {$index + 1}]] - $total) > 0.01 + 0.001 * $total} {
+        error "scene $scene restored $net to '[dict get $restored $scene]', SPEF total $total"
       }
+      set row [lsearch -inline -index 0 $reply $net]
+      set edited [lsearch -inline -index 0 [dict get $during $scene] $net]
+      set back [lsearch -inline -index 0 [dict get $after $scene] $net]
+      if {$row eq "" || $back eq ""} {
+        error "scene $scene gave no figures for $net: $reply"
+      }
+      lassign $row - slew cap
+      lassign $back - slew_back cap_back
+      if {abs($cap_back - $cap) > 0.01 + 0.001 * abs($cap) || abs($slew_back - $slew) > 0.1} {
+        error "scene $scene: $net at slew slack $slew_back, cap slack $cap_back after the restore,\
+               $slew and $cap on the extraction"
+      }
+      if {[lindex $edited 2] != $cap} {
+        incr changed
+      }
+    }
+    if {!$changed} {
+      error "the edit changed the capacitance slack of $net in no scene"
     }
   }] 1200
 }
