@@ -131,9 +131,9 @@ proc faults::operator::splice {line first last text} {
 proc faults::operator::tokens {line pattern {start 0}} {
     set spans [quoted $line]
     set found {}
-    foreach match [regexp -all -indices -inline $pattern $line] {
-        if {[llength $match] < 2} continue
-        set group [lindex $match 1]
+    set position 0
+    while {[regexp -indices -start $position -- $pattern $line whole group]} {
+        set position [expr {max([lindex $whole 1] + 1, [lindex $group 1] + 1)}]
         lassign $group first last
         if {$first < 0 || $first < $start || [inside $first $spans]} continue
         lappend found $group
@@ -190,7 +190,7 @@ proc faults::operator::relational {line context} {
     set map {< <= <= < > >= >= >}
     set result {}
     set n 0
-    foreach group [tokens $line {\s(<=|>=|<|>)\s} $start] {
+    foreach group [tokens $line {\s(<=|>=|<|>)(?=\s)} $start] {
         incr n
         lassign $group first last
         set token [string range $line $first $last]
@@ -205,7 +205,7 @@ proc faults::operator::comparison {line context} {
     set map {== != != == eq ne ne eq in ni ni in}
     set result {}
     set n 0
-    foreach group [tokens $line {\s(==|!=|eq|ne|in|ni)\s} $start] {
+    foreach group [tokens $line {\s(==|!=|eq|ne|in|ni)(?=\s)} $start] {
         incr n
         lassign $group first last
         set token [string range $line $first $last]
@@ -220,7 +220,7 @@ proc faults::operator::arithmetic {line context} {
     set map {+ - - + * / / *}
     set result {}
     set n 0
-    foreach group [tokens $line {\s([-+*/])\s} $start] {
+    foreach group [tokens $line {\s([-+*/])(?=\s)} $start] {
         incr n
         lassign $group first last
         set token [string range $line $first $last]
@@ -252,8 +252,8 @@ proc faults::operator::constant {line context} {
 proc faults::operator::condition {line context} {
     set result {}
     set n 0
-    foreach match [regexp -all -indices -inline {\m(?:if|elseif|while)\s*(\{)} $line] {
-        set open [lindex $match 1 0]
+    foreach {whole brace} [regexp -all -indices -inline {\m(?:if|elseif|while)\s*(\{)} $line] {
+        set open [lindex $brace 0]
         if {[inside $open [quoted $line]]} continue
         set close [closing $line $open]
         if {$close < 0} continue
@@ -268,7 +268,7 @@ proc faults::operator::return_value {line context} {
     set result {}
     set n 0
     foreach match [regexp -all -indices -inline {\mreturn\s+} $line] {
-        set first [expr {[lindex $match 0 1] + 1}]
+        set first [expr {[lindex $match 1] + 1}]
         if {[inside $first [quoted $line]]} continue
         if {[string index $line $first] in {- ""}} continue
         set last [word_end $line $first]
@@ -325,8 +325,8 @@ proc faults::operator::list_element {line context} {
         return $result
     }
     set before {(?:foreach\s+(?:\S+|\{[^{}]*\})|-[A-Za-z_]+|\mset\s+\S+|\m(?:in|ni)|\mget_[a-z_]+|\mlist)\s*$}
-    foreach match [regexp -all -indices -inline {\{([^{}]*)\}} $line] {
-        lassign [lindex $match 0] open close
+    foreach {whole content} [regexp -all -indices -inline {\{([^{}]*)\}} $line] {
+        lassign $whole open close
         if {[inside $open [quoted $line]]} continue
         if {![regexp $before [string range $line 0 [expr {$open - 1}]]]} continue
         set content [string range $line [expr {$open + 1}] [expr {$close - 1}]]
