@@ -63,10 +63,19 @@ while IFS=$'\t' read -r id file _ _ _ _ _ check status _; do
 done < "$table"
 [ ${#ids[@]} -gt 0 ] || { echo "run.sh: no rows to run" >&2; exit 2; }
 
+# Checks of a row, one a line. Commas part the checks, and also the test
+# names in unit:NAME,NAME, so a part that names no check joins the one before.
+checks_of() {
+    echo "$1" | tr ',' '\n' | awk '
+        /^(unit|early|flow|eco|any)(:|$)/ { if (check != "") print check; check = $0; next }
+        { check = check "," $0 }
+        END { if (check != "") print check }'
+}
+
 need_unit=0 need_early=0 need_eco=0
 for id in "${ids[@]}"; do
     [ "${row_status[$id]}" = active ] || continue
-    for check in ${row_check[$id]//,/ }; do
+    for check in $(checks_of "${row_check[$id]}"); do
         case ${check%%:*} in
             unit)  need_unit=1 ;;
             early) need_early=1 ;;
@@ -334,7 +343,7 @@ run_fault() {
     fi
 
     : > "$dir/verdicts"
-    for check in ${row_check[$id]//,/ }; do
+    for check in $(checks_of "${row_check[$id]}"); do
         kind=${check%%:*}
         case $kind in
             unit)
