@@ -1,5 +1,5 @@
 # ===========================================================================
-# unit.tcl            test helpers for the unit tests
+# unit.tcl            framing, checks and queries of the unit tests
 # ===========================================================================
 
 namespace eval unit {
@@ -402,7 +402,7 @@ proc unit::same_design {before after what} {
 # ---------------------------------------------------------------------------
 
 # Runs a Tcl script in a fresh openroad process and returns its output.
-# The script starts with the helpers loaded and this test's work folder.
+# The script starts with this file loaded and the test's work folder.
 proc unit::openroad {script_text {limit 600}} {
   variable file_name
   set prelude "source [list [file join [source_dir lib] unit.tcl]]\nunit::attach [list $file_name]\n"
@@ -598,7 +598,7 @@ proc unit::check_legal_site {master_name site} {
   return $box
 }
 
-# Runs script in a fresh openroad process with the helpers loaded and
+# Runs script in a fresh openroad process with this file loaded and
 # returns its result, or raises its error. Scripts that load a design use
 # this, so that every load starts from an empty session. The outcome goes
 # through a file because messages can span lines.

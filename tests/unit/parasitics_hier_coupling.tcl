@@ -40,7 +40,7 @@ unit::test reference_kept_read_gives_3fF {
   unit::near [unit::wire_cap n1] 3.0 0.01 "n1 wire capacitance after read_spef -keep_capacitive_coupling"
 }
 
-# The measurement runs in standalone sta, which links hierarchically too.
+# The measurement script runs in standalone sta, which links hierarchically too.
 proc sta_wire_cap {keep} {
   global case_src spef
   set option [expr {$keep ? "-keep_capacitive_coupling" : ""}]
