@@ -387,7 +387,8 @@ proc ::eco::scene::start_all {config {directory ""}} {
             set loads [dict merge $loads [exchange $wave]]
         }
         if {[catch {payloads $loads} loaded]} {
-            regsub -all -line {^ECO-\d+:} $loaded {ECO-0501:} message
+            # an unmatched SPEF net keeps its parasitic-check code
+            regsub -all -line {^ECO-(?!0201)\d+:} $loaded {ECO-0501:} message
             error $message
         }
 

@@ -64,6 +64,14 @@ proc ::eco::server::verb_load {arguments} {
     read_db [dict get $inputs db]
     read_sdc [dict get $inputs sdc]
     set spef [dict get $inputs spef]
+
+    # read_spef -keep_capacitive_coupling crashes on a net that the design
+    # lacks, so unmatched nets are found and refused before the read.
+    set unmatched [dict get [eco::parasitics::check $spef 1.0e30 0.0] unmatched]
+    if {[llength $unmatched] > 0} {
+        error "ECO-0201: corner [dict get $inputs corner]: [llength $unmatched] SPEF nets of $spef\
+               match no net of the design: [join [lrange $unmatched 0 9] {, }]"
+    }
     read_spef -keep_capacitive_coupling $spef
 
     # reduced models for nets that the hierarchical read leaves short
