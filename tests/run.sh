@@ -35,10 +35,39 @@ passed=0
 failed=0
 unit_count=0
 
+# Known misses: failing tests that stay in, each listed with its reason in
+# tests/known_misses.txt. They still count as failed; only a failure that is
+# not listed, or a listed test that now passes, makes the run fail.
+declare -A known
+if [[ -f $repo/tests/known_misses.txt ]]; then
+  while IFS=$'\t' read -r key reason; do
+    [[ -z $key || $key == \#* ]] && continue
+    known[$key]=$reason
+  done < "$repo/tests/known_misses.txt"
+fi
+unexpected=0
+seen=()
+
 report() {
   local status=$1 text=$2
-  echo "$status $text"
-  if [[ $status == PASS ]]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+  local key=${text%%:*}
+  if [[ $status == PASS ]]; then
+    passed=$((passed + 1))
+    if [[ -n ${known[$key]+x} ]]; then
+      echo "PASS $text (listed as a known miss: remove it from tests/known_misses.txt)"
+      unexpected=$((unexpected + 1))
+    else
+      echo "PASS $text"
+    fi
+  else
+    failed=$((failed + 1))
+    if [[ -n ${known[$key]+x} ]]; then
+      echo "FAIL $text (known miss: ${known[$key]})"
+    else
+      echo "FAIL $text"
+      unexpected=$((unexpected + 1))
+    fi
+  fi
 }
 
 # ---------------------------------------------------------------------------
@@ -118,5 +147,8 @@ if [[ $unit_count == 0 ]]; then
   report FAIL "setup: no unit test ran"
 fi
 
+if [[ $failed -gt 0 && $unexpected == 0 ]]; then
+  echo "all $failed failures are listed known misses (tests/known_misses.txt)"
+fi
 echo "$passed passed, $failed failed"
-[[ $failed == 0 && $((passed + failed)) -gt 0 ]]
+[[ $unexpected == 0 && $((passed + failed)) -gt 0 ]]
