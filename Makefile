@@ -38,7 +38,8 @@ start: flow
 	scripts/start.sh $(VARIANT)
 
 measure: start
-	scripts/measure.sh $(VARIANT) start $(TILE_WORK)/start $(TILE_WORK)/measure/start
+	MEASURE_NETLIST=$(TILE_WORK)/start/start.v MEASURE_SPEF_DIR=$(TILE_WORK)/start \
+	    scripts/measure.sh $(VARIANT) start $(TILE_WORK)/start $(TILE_WORK)/measure/start
 
 signoff: start
 	signoff run signoff/compute_tile$(if $(filter small,$(VARIANT)),_small,).toml --only timing,layout,logic --out $(TILE_WORK)/signoff/start

@@ -43,7 +43,8 @@ esac
 modes=${MEASURE_MODES:-"func div"}
 corners=${MEASURE_CORNERS:-"SS TT FF"}
 sdc=${MEASURE_SDC:-$root/designs/compute_tile/constraints/tile.sdc}
-mode_vars() { echo "TILE_MODE $1"; }
+# Port budgets and propagated clocks follow the built tree.
+mode_vars() { echo "TILE_MODE $1 clock_tree_built 1"; }
 
 # The routed netlist is the flow's 6_final.v, or the tool's eco.v, and
 # the SPEF files are named after their corners.
