@@ -95,26 +95,44 @@ flock -n 8 || { echo "run.sh: another fault run holds $out" >&2; exit 2; }
 # ---------------------------------------------------------------------------
 # Copies
 # ---------------------------------------------------------------------------
-# A copy holds the tracked files as they are in the checkout. The stock
-# flow result is linked in, entry by entry, so that the copy's own outputs
-# land in the copy. The unit test case comes from the clean copy.
-make_copy() {
-    local copy=$1 entry
+# The tracked files are taken from the checkout once, into the clean
+# copy, and every planted copy starts from that snapshot. The stock flow
+# result is linked in, entry by entry, so that a copy's own outputs land
+# in the copy. The unit test case comes from the clean copy.
+snapshot() {
+    local copy=$1
     rm -rf "$copy"
     mkdir -p "$copy/build"
     git -C "$repo" ls-files -z |
         tar -C "$repo" --null --ignore-failed-read -T - -cf - 2>/dev/null |
         tar -C "$copy" -xf - || return 1
-    if [ -d "$stock" ]; then
-        mkdir -p "$copy/build/compute_tile/small"
-        for entry in "$stock"/*; do
-            [ -e "$entry" ] && ln -s "$entry" "$copy/build/compute_tile/small/"
-        done
+    link_stock "$copy"
+    if [ -d "$repo/build/tests/cases/minitile" ]; then
+        mkdir -p "$copy/build/tests/cases"
+        cp -a "$repo/build/tests/cases/minitile" "$copy/build/tests/cases/"
     fi
-    if [ -d "$out/base/tree/build/tests/cases" ] && [ "$copy" != "$out/base/tree" ]; then
+}
+
+make_copy() {
+    local copy=$1
+    rm -rf "$copy"
+    mkdir -p "$copy/build"
+    tar -C "$base/tree" --exclude=./build -cf - . | tar -C "$copy" -xf - || return 1
+    link_stock "$copy"
+    if [ -d "$base/tree/build/tests/cases" ]; then
         mkdir -p "$copy/build/tests"
-        cp -a "$out/base/tree/build/tests/cases" "$copy/build/tests/"
+        cp -a "$base/tree/build/tests/cases" "$copy/build/tests/"
     fi
+}
+
+link_stock() {
+    local copy=$1 entry
+    [ -d "$stock" ] || return 0
+    mkdir -p "$copy/build/compute_tile/small"
+    for entry in "$stock"/*; do
+        [ -e "$entry" ] && ln -s "$entry" "$copy/build/compute_tile/small/"
+    done
+    return 0
 }
 
 # Ends a job started with setsid and everything in its session, which
@@ -272,9 +290,7 @@ check_flow() {
 base=$out/base
 rm -rf "$base"
 mkdir -p "$base"
-make_copy "$base/tree" || { echo "run.sh: cannot copy the project" >&2; exit 1; }
-[ -d "$repo/build/tests/cases/minitile" ] && mkdir -p "$base/tree/build/tests/cases" &&
-    cp -a "$repo/build/tests/cases/minitile" "$base/tree/build/tests/cases/"
+snapshot "$base/tree" || { echo "run.sh: cannot copy the project" >&2; exit 1; }
 
 db=$(early_db)
 [ $need_unit = 1 ] && check_unit "$base/tree" "$base/unit.log" "$base/unit" &
@@ -312,7 +328,7 @@ judge() {
             if [ -n "$new" ]; then
                 echo "caught $new"
             elif [ -n "$changed" ]; then
-                echo "missed, though items failing on the clean copy changed: $changed"
+                echo "missed (new complaint only in items that fail on the clean copy too: $changed)"
             else
                 echo missed
             fi
