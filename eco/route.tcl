@@ -110,7 +110,7 @@ proc eco::route::def_routing {file names} {
     }
     set records [dict create]
     foreach record [split [string map {"\n    - " "\x01"} [string range $text $start $stop]] "\x01"] {
-        set name [lindex [split $record " \n"] 0]
+        set name [string range $record 0 [expr {[string first " " $record] - 1}]]
         if {$names ne "*" && ![dict exists $wanted $name]} {
             continue
         }
@@ -326,6 +326,7 @@ proc eco::route::compare {args} {
 #   released      neighbour nets routed again to clear markers
 #   other_markers markers that touch no routed net
 #   antenna_nets  routed nets that break the antenna rule
+#   dont_touch_kept  dont-touch nets named in NETS and left as they were
 #   windows       list of {box nets attempts ms} for each scratch window
 #   seconds       wall time
 #
@@ -395,14 +396,21 @@ proc eco::route::route {nets args} {
     foreach name [dont_touch_names] {
         dict set dont_touch $name 1
     }
-    foreach name $changed {
+    # A dont-touch net keeps its wires even when an edit names it (a Vt
+    # twin on its driver changes no pin); the comparison with the snapshot
+    # after routing proves that they stayed.
+    set kept_dont_touch {}
+    set changed [lmap name $changed {
         if {[dict exists $dont_touch $name]} {
-            error "ECO-0403: net $name is dont-touch and cannot be routed again" {} ECO-0403
+            lappend kept_dont_touch $name
+            continue
         }
-    }
+        set name
+    }]
     if {[llength $changed] == 0} {
         return [dict create status clean markers {} failed_nets {} failed_edits {} released {} \
-                    other_markers {} antenna_nets {} windows {} seconds 0.0]
+                    other_markers {} antenna_nets {} dont_touch_kept $kept_dont_touch \
+                    windows {} seconds 0.0]
     }
 
     # Libraries, design and windows
@@ -481,7 +489,7 @@ proc eco::route::route {nets args} {
     return [dict create status [expr {[llength $ours] ? "markers" : "clean"}] \
                 markers $ours failed_nets $failed_nets failed_edits $failed_edits \
                 released [lsort -unique $all_released] other_markers $others antenna_nets $antenna \
-                windows $summary seconds [expr {([clock milliseconds] - $started) / 1000.0}]]
+                dont_touch_kept $kept_dont_touch windows $summary seconds [expr {([clock milliseconds] - $started) / 1000.0}]]
 }
 
 # Attempts of one window. Returns {result released attempts}, with the
@@ -595,6 +603,25 @@ proc eco::route::windows {nets margin} {
     return $boxes
 }
 
+# Nets whose routed wires come within a micron of AREA, from the wire
+# boxes that the occupancy set-up keeps (and splicing brings up to date).
+proc eco::route::nets_meeting {area} {
+    set slack [[block] getDbUnitsPerMicron]
+    lassign $area ax0 ay0 ax1 ay1
+    set ax0 [expr {$ax0 - $slack}]
+    set ay0 [expr {$ay0 - $slack}]
+    set ax1 [expr {$ax1 + $slack}]
+    set ay1 [expr {$ay1 + $slack}]
+    set found {}
+    dict for {name box} $::eco::place::wire_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= $ax1 && $x1 >= $ax0 && $y0 <= $ay1 && $y1 >= $ay0} {
+            lappend found $name
+        }
+    }
+    return $found
+}
+
 # Box around the instances and ports on a net, or "" when it has none.
 proc eco::route::pin_box {name} {
     set net [[block] findNet $name]
@@ -686,7 +713,12 @@ proc eco::route::scratch_route {folder attempt lefs def_in routed dont_touch mod
         layers [list $::eco::place::bottom_layer $::eco::place::top_layer] \
         threads $threads drc [file join $folder $tag.drc] \
         result [file join $folder $tag.result] mode $mode window $window_gcells \
-        area $area]
+        area $area near ""]
+    if {$area ne "" && [info exists ::eco::place::wire_boxes]
+            && [dict size $::eco::place::wire_boxes]} {
+        dict set params near [file join $folder $tag.near]
+        write_text [dict get $params near] [join [nets_meeting $area] "\n"]
+    }
     write_text [dict get $params routed] [join $routed "\n"]
     write_text [dict get $params dont_touch] [join $dont_touch "\n"]
     set script [file join $folder $tag.tcl]
@@ -758,9 +790,21 @@ proc eco::route::scratch_steps {params} {
         }
     }
 
-    # Hold every other net, in a window only those with wires there
+    # Fillers carry no routing shapes, and thousands of them slow the cut
+    remove_fillers
+
+    # Hold every other net. In a window, nets whose wires lie elsewhere
+    # (the master lists those that meet it) are held without shapes.
     set records [def_routing [dict get $params def_in] *]
+    dict set times records [expr {[clock milliseconds] - $started}]
     set area [dict get $params area]
+    set near ""
+    if {$area ne "" && [dict get $params near] ne ""} {
+        set near [dict create]
+        foreach name [split [read_text [dict get $params near]] "\n"] {
+            dict set near $name 1
+        }
+    }
     set held 0
     set dropped 0
     foreach net [$block getNets] {
@@ -776,7 +820,8 @@ proc eco::route::scratch_steps {params} {
             continue
         }
         set text [expr {[dict exists $records $name] ? [dict get $records $name] : ""}]
-        if {$area ne "" && $text ne "" && ![text_meets $text $area]} {
+        if {$area ne "" && $text ne "" && ($near eq "" ? ![text_meets $text $area]
+                                                      : ![dict exists $near $name])} {
             # nothing of it is in the window: held without shapes (deleting
             # the net instead crashes the router's instance read)
             hold_net $net ""
@@ -787,6 +832,7 @@ proc eco::route::scratch_steps {params} {
         incr held
     }
     puts "scratch route: [dict size $routed] nets routed, $held held, $dropped outside the window"
+    dict set times held [expr {[clock milliseconds] - $started}]
     if {$area ne ""} {
         crop $block $area
     }
@@ -821,9 +867,15 @@ proc eco::route::scratch_steps {params} {
     return [dict create markers $markers neighbours [lsort -unique $neighbours] ms $times]
 }
 
-# 1 when the box around the points of DEF routing text meets AREA.
+# 1 when the box around the points of DEF routing text comes within a
+# micron of AREA.
 proc eco::route::text_meets {text area} {
+    set slack [[ord::get_db_block] getDbUnitsPerMicron]
     lassign $area ax0 ay0 ax1 ay1
+    set ax0 [expr {$ax0 - $slack}]
+    set ay0 [expr {$ay0 - $slack}]
+    set ax1 [expr {$ax1 + $slack}]
+    set ay1 [expr {$ay1 + $slack}]
     set xs {}
     set ys {}
     foreach {- x y} [regexp -all -inline {\( (-?\d+|\*) (-?\d+|\*)} $text] {
@@ -845,10 +897,11 @@ proc eco::route::text_meets {text area} {
 
 # Cuts the scratch design down to AREA {x0 y0 x1 y1} and shrinks the die
 # to it, so that the router works on the window only and cannot leave it.
-# What lies wholly outside is deleted. An instance or supply shape that
-# crosses the edge is replaced by routing obstructions of its shapes
-# clipped to the window: a pin outside the die stops the router's pin
-# access with a crash.
+# Instances and held shapes wholly outside are deleted. An instance or
+# held shape that crosses the edge is replaced by routing obstructions of
+# its shapes clipped to the window: a pin outside the die stops the
+# router's pin access with a crash. The supply grid is left whole, which
+# the router accepts and which saves most of the time of the cut.
 proc eco::route::crop {block area} {
     lassign $area ax0 ay0 ax1 ay1
     set removed 0
@@ -885,7 +938,7 @@ proc eco::route::crop {block area} {
         incr clipped
     }
     foreach net [$block getNets] {
-        if {![$net isSpecial]} {
+        if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
             continue
         }
         set kept 0
@@ -920,7 +973,7 @@ proc eco::route::crop {block area} {
                 odb::dbSBox_destroy $sbox
             }
         }
-        if {$kept == 0 && [$net getSigType] ni {POWER GROUND}} {
+        if {$kept == 0} {
             odb::dbNet_destroy $net
         }
     }
@@ -1177,7 +1230,11 @@ proc eco::route::splice {def_file nets} {
         set rule [$net getNonDefaultRule]
         set wire [odb::dbWire_create $net]
         $encoder begin $wire
-        foreach statement [parse_routing [dict get $records $name]] {
+        set statements [parse_routing [dict get $records $name]]
+        if {[info exists ::eco::place::wire_boxes]} {
+            dict set ::eco::place::wire_boxes $name [statements_box $statements]
+        }
+        foreach statement $statements {
             lassign $statement type layer_name items
             set layer [$tech findLayer $layer_name]
             set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
@@ -1212,6 +1269,25 @@ proc eco::route::splice {def_file nets} {
         }
         $encoder end
     }
+}
+
+proc eco::route::statements_box {statements} {
+    set xs {}
+    set ys {}
+    foreach statement $statements {
+        foreach item [lindex $statement 2] {
+            if {[lindex $item 0] eq "P"} {
+                lappend xs [lindex $item 1]
+                lappend ys [lindex $item 2]
+            }
+        }
+    }
+    if {[llength $xs] == 0} {
+        return {0 0 -1 -1}
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
 }
 
 # Vias that the scratch router made, given in the DEF's VIAS section as
