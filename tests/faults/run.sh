@@ -67,7 +67,7 @@ done < "$table"
 # names in unit:NAME,NAME, so a part that names no check joins the one before.
 checks_of() {
     echo "$1" | tr ',' '\n' | awk '
-        /^(unit|early|flow|eco|any)(:|$)/ { if (check != "") print check; check = $0; next }
+        /^(unit|early|flow|eco)(:|$)/ { if (check != "") print check; check = $0; next }
         { check = check "," $0 }
         END { if (check != "") print check }'
 }
@@ -81,7 +81,6 @@ for id in "${ids[@]}"; do
             early) need_early=1 ;;
             flow)  need_early=1 ;;
             eco)   need_eco=1 ;;
-            any)   ;;
             *)     echo "run.sh: $id: unknown check $check" >&2; exit 2 ;;
         esac
     done
@@ -399,7 +398,10 @@ run_fault() {
 
 running=0
 for id in "${ids[@]}"; do
-    [ "${row_status[$id]}" = active ] || continue
+    if [ "${row_status[$id]}" != active ]; then
+        rm -rf "${out:?}/$id"
+        continue
+    fi
     if [ $running -ge "$runs" ]; then
         wait -n
         running=$((running - 1))
