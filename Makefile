@@ -38,7 +38,7 @@ start: flow
 	scripts/start.sh $(VARIANT)
 
 measure: start
-	MEASURE_NETLIST=$(TILE_WORK)/start/start.v MEASURE_SPEF_DIR=$(TILE_WORK)/start \
+	MEASURE_DB=$(TILE_WORK)/start/start.odb MEASURE_SPEF_DIR=$(TILE_WORK)/start \
 	    scripts/measure.sh $(VARIANT) start $(TILE_WORK)/start $(TILE_WORK)/measure/start
 
 signoff: start

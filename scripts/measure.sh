@@ -77,7 +77,11 @@ kit_liberty() {
 #  Inputs
 # ---------------------------------------------------------------------------
 missing=()
-[ -n "$netlist" ] && [ -f "$netlist" ] || missing+=("netlist ${netlist:-$input/6_final.v}")
+if [ -n "${MEASURE_DB:-}" ]; then
+    [ -f "$MEASURE_DB" ] || missing+=("$MEASURE_DB")
+else
+    [ -n "$netlist" ] && [ -f "$netlist" ] || missing+=("netlist ${netlist:-$input/6_final.v}")
+fi
 [ -f "$sdc" ] || missing+=("$sdc")
 [ -f "$macro_liberty" ] || missing+=("$macro_liberty")
 for corner in $corners; do
@@ -108,12 +112,18 @@ run_scene() {
     MEASURE_VARS="$(mode_vars "$mode")" \
     MEASURE_SPEF=$spef_dir/$corner.spef \
     MEASURE_PLAIN_READ=$plain \
+    MEASURE_DB=${MEASURE_DB:-} \
+    MEASURE_WORK=$out \
     timeout "${MEASURE_TIMEOUT:-3600}" \
-        sta -no_init -no_splash -exit "$root/scripts/measure.tcl" \
+        $timer -no_init -no_splash -exit "$root/scripts/measure.tcl" \
         >"$out/${mode}_$corner.log" 2>&1
     echo $? >"$out/${mode}_$corner.rc"
 }
 
+# With MEASURE_DB the database is read in openroad; otherwise the netlist
+# in sta.
+timer=sta
+[ -n "${MEASURE_DB:-}" ] && timer=openroad
 scenes=()
 for mode in $modes; do
     for corner in $corners; do

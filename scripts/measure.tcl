@@ -9,6 +9,111 @@ namespace eval measure {
     variable script_dir [file dirname [file normalize [info script]]]
 }
 
+# ----------------------------------------------------------------------------
+# Names of the clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder names its cells and nets after the clock net, with an
+# escaped divider (clknet_0_u_tile\/clk_core), and the database keeps that
+# flat name, while the hierarchical netlist holds them inside the module of
+# the tree's root. Each SPEF name that the netlist lacks is given the path
+# of the one module that holds an object of that local name, in a copy of
+# the SPEF. Nets that the tree builder punched through a module boundary
+# take the opposite form: a flat name with a plain divider that the netlist
+# holds at the top level with an escaped one. A name with no holder, or
+# with several, is left as it is, and the check then reports it unmatched.
+proc relocate_names {spef copy} {
+    set names [name_map $spef]
+    set missing {}
+    dict for {index name} $names {
+        set sta_form [eco::parasitics::sta_name $name {[ ]}]
+        if {[sta::find_net $sta_form] eq "NULL" && [sta::find_instance $sta_form] eq "NULL"} {
+            lappend missing $index
+        }
+    }
+    if {[llength $missing] == 0} {
+        return $spef
+    }
+
+    set holders [dict create]
+    set stack [list [sta::top_instance]]
+    while {[llength $stack]} {
+        set instance [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        set path [expr {$instance eq [sta::top_instance] ? "" : [get_full_name $instance]}]
+        set children [$instance child_iterator]
+        while {[$children has_next]} {
+            set child [$children next]
+            dict lappend holders [get_name $child] $path
+            if {![$child is_leaf]} { lappend stack $child }
+        }
+        $children finish
+        set nets [$instance net_iterator]
+        while {[$nets has_next]} {
+            dict lappend holders [get_name [$nets next]] $path
+        }
+        $nets finish
+    }
+
+    set moved [dict create]
+    foreach index $missing {
+        set name [dict get $names $index]
+
+        # a top-level object whose own name holds the divider
+        set flat [string map {/ \\/} [string map {\\/ /} $name]]
+        if {[sta::find_net $flat] ne "NULL" || [sta::find_instance $flat] ne "NULL"} {
+            dict set moved $index $flat
+            continue
+        }
+
+        set local [string map {\\/ /} $name]
+        if {![dict exists $holders $local]} continue
+        set paths [lsort -unique [dict get $holders $local]]
+        if {[llength $paths] != 1 || [lindex $paths 0] eq ""} continue
+        dict set moved $index "[lindex $paths 0]/$name"
+    }
+    measure::emit names_relocated [dict size $moved]
+    if {[dict size $moved] == 0} {
+        return $spef
+    }
+
+    set in [open $spef r]
+    set out [open $copy w]
+    set in_map 0
+    while {[gets $in line] >= 0} {
+        if {[string match "\*NAME_MAP*" $line]} {
+            set in_map 1
+        } elseif {$in_map && [regexp {^\*(\d+)\s+(\S+)\s*$} $line -> index name]} {
+            if {[dict exists $moved $index]} {
+                set line "*$index [dict get $moved $index]"
+            }
+        } elseif {$in_map && [string match "\**" $line]} {
+            set in_map 0
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    return $copy
+}
+
+proc name_map {spef} {
+    set names [dict create]
+    set in [open $spef r]
+    set in_map 0
+    while {[gets $in line] >= 0} {
+        if {[string match "\*NAME_MAP*" $line]} {
+            set in_map 1
+        } elseif {$in_map && [regexp {^\*(\d+)\s+(\S+)\s*$} $line -> index name]} {
+            dict set names $index $name
+        } elseif {$in_map && [string match "\**" $line]} {
+            break
+        }
+    }
+    close $in
+    return $names
+}
+
 proc measure::setting {name args} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -110,7 +215,13 @@ proc measure::main {} {
     set mode        [setting MEASURE_MODE]
     set corner      [setting MEASURE_CORNER]
     set top         [setting MEASURE_TOP]
-    set netlist     [existing [setting MEASURE_NETLIST] netlist]
+    set database    [setting MEASURE_DB {}]
+    if {$database ne ""} {
+        set database [existing $database database]
+        set netlist {}
+    } else {
+        set netlist [existing [setting MEASURE_NETLIST] netlist]
+    }
     set liberty     [existing [setting MEASURE_LIBERTY] Liberty]
     set macro_lib   [setting MEASURE_MACRO_LIBERTY {}]
     set sdc_files   [existing [setting MEASURE_SDC] SDC]
@@ -152,14 +263,21 @@ proc measure::main {} {
     # ------------------------------------------------------------------------
     # Netlist
     # ------------------------------------------------------------------------
-    foreach file $netlist {
-        guarded "read_verilog $file" {} { read_verilog $file }
-    }
-    # Physical-only cells (taps, fill) have no Liberty view and link as
-    # empty black boxes. Any other unknown cell fails below.
-    set unknown {module \S+ not found( for instance|\. Creating black box)}
-    if {![guarded "link_design $top" [list $unknown] { link_design $top }]} {
-        error "link_design $top failed"
+    # In openroad the database itself is read, whose object names are those
+    # of the SPEF; the hierarchical netlist that OpenROAD writes names the
+    # clock tree's cells and nets otherwise.
+    if {$database ne ""} {
+        guarded "read_db $database" {ORD-0012} { read_db $database }
+    } else {
+        foreach file $netlist {
+            guarded "read_verilog $file" {} { read_verilog $file }
+        }
+        # Physical-only cells (taps, fill) have no Liberty view and link as
+        # empty black boxes. Any other unknown cell fails below.
+        set unknown {module \S+ not found( for instance|\. Creating black box)}
+        if {![guarded "link_design $top" [list $unknown] { link_design $top }]} {
+            error "link_design $top failed"
+        }
     }
     set physical 0
     foreach instance [sta::network_leaf_instances] {
@@ -197,6 +315,10 @@ proc measure::main {} {
     # Parasitics
     # ------------------------------------------------------------------------
     source $parasitics
+    if {$database eq ""} {
+        set spef [::relocate_names $spef [file join [setting MEASURE_WORK [pwd]] \
+                                              ${mode}_relocated_[file tail $spef]]]
+    }
 
     # SPEF nets that the netlist lacks are looked for before the read,
     # because read_spef -keep_capacitive_coupling crashes on some of them.
@@ -219,6 +341,14 @@ proc measure::main {} {
     }
     if {!$read_ok} {
         error "read_spef $spef failed"
+    }
+
+    # A hierarchical database loses the whole parasitic network of a net
+    # that crosses a module boundary on read_spef; those nets get reduced
+    # models from their own SPEF records, as in the tool's scenes.
+    if {$database ne "" && !$plain_read} {
+        lassign [eco::parasitics::repair $spef 1.0e-4 0.0] lost reduced
+        emit nets_reduced $reduced
     }
 
     # ------------------------------------------------------------------------

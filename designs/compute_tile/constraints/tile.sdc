@@ -13,8 +13,15 @@ proc tile_setting {name default} {
     return $default
 }
 
+# The reduced tile's short wires close 710 ps with margin, so its array
+# clock is tighter, to leave the tool real setup work in CI.
+if {[current_design] eq "compute_tile_small"} {
+    set default_period 560
+} else {
+    set default_period 710
+}
 set tile_mode         [tile_setting TILE_MODE func]
-set array_period      [tile_setting TILE_ARRAY_PERIOD 710]
+set array_period      [tile_setting TILE_ARRAY_PERIOD $default_period]
 set bus_period        700
 set cfg_period        3300
 
