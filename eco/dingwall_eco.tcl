@@ -334,7 +334,20 @@ proc ::eco_run {args} {
         eco_place_route
         eco_extract
     }
-    eco_repair -mode vt_only
+    # With Vt twins the last round swaps only twins, on the final extracted
+    # parasitics. Without them, small routed rounds follow, each fixing what
+    # the last extraction showed and undoing edits that it made worse.
+    if {[eco::repair::catalog::has_twins]} {
+        eco_repair -mode vt_only
+    } else {
+        set extra [expr {[dict exists $config options extra_rounds] ? [dict get $config options extra_rounds] : 3}]
+        for {set round 1} {$round <= $extra} {incr round} {
+            set figures [eco_repair -mode extra]
+            if {[dict exists $figures evaluated] && [dict get $figures evaluated] == 0} break
+            eco_place_route
+            eco_extract
+        }
+    }
     eco_write -dir $dir
     eco_close
     return $dir
