@@ -111,6 +111,13 @@ proc ::eco::server::verb_edit {arguments} {
         error "ECO-0502: edit takes one change-list line"
     }
     set result [eco::edits::apply [lindex $arguments 0]]
+
+    # After an edit that deletes instances, OpenSTA's incremental required-
+    # time search can read freed delays and crash on the next slack query,
+    # so the delays are invalidated and found again.
+    if {[dict exists $result removed] && [llength [dict get $result removed]]} {
+        sta::delays_invalid
+    }
     set touched {}
     if {[dict exists $result touched_nets]} {
         set touched [dict get $result touched_nets]

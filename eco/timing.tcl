@@ -159,6 +159,12 @@ proc ::eco::timing::check_table {kind net violators} {
             set fields [linsert $fields 0 $pending]
             set pending ""
         }
+        # A violating fanout row carries no slack column.
+        if {$kind eq "fanout" && [llength $fields] == 3
+                && [string is double -strict [lindex $fields 1]]
+                && [string is double -strict [lindex $fields 2]]} {
+            lappend fields [expr {[lindex $fields 1] - [lindex $fields 2]}]
+        }
         if {[llength $fields] != 4} {
             error "ECO-0502: unparsed line of the $kind check report: $line"
         }
