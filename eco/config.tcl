@@ -194,15 +194,15 @@ proc ::eco::config::cmd_cells {args} {
 
     # One pattern a line, # for comments: the list that the flow reads too.
     if {[dict exists $given -dont_use_file]} {
-        set file [path [dict get $given -dont_use_file] "cells -dont_use_file"]
-        set channel [open $file r]
+        set list_file [path [dict get $given -dont_use_file] "cells -dont_use_file"]
+        set handle [::open $list_file r]
         set patterns {}
-        foreach line [split [read $channel] "\n"] {
-            set line [string trim $line]
-            if {$line eq "" || [string match "#*" $line]} continue
-            lappend patterns $line
+        foreach entry [split [::read $handle] "\n"] {
+            set entry [string trim $entry]
+            if {$entry eq "" || [string match "#*" $entry]} continue
+            lappend patterns $entry
         }
-        close $channel
+        ::close $handle
         dict set given -dont_use [concat [expr {[dict exists $given -dont_use] ? [dict get $given -dont_use] : {}}] $patterns]
     }
     foreach {key field} {-buffer buffer -delay delay -dont_use dont_use} {
