@@ -18,7 +18,7 @@ namespace eval eco::route {
 }
 
 # ---------------------------------------------------------------------------
-# Helpers
+# Utilities
 # ---------------------------------------------------------------------------
 
 proc eco::route::block {} {
