@@ -70,6 +70,21 @@ proc ::eco::round_changes {first} {
                 inst { lappend insts $name }
             }
         }
+        # A resize to a master of another footprint needs its pins' nets
+        # routed again; a Vt twin keeps every pin shape and needs nothing.
+        set edit [eco::edits::parse [dict get $eco::log::entries $id line]]
+        if {[dict get $edit verb] eq "resize"
+                && [dict get $edit to] ni [eco::dont_touch::twins [dict get $edit from]]} {
+            set inst [eco::edits::find_inst [dict get $edit inst]]
+            if {$inst ne ""} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                        lappend edit_nets [$net getName]
+                    }
+                }
+            }
+        }
         dict set edits $id [lsort -unique $edit_nets]
         lappend nets {*}$edit_nets
     }
@@ -95,6 +110,15 @@ proc ::eco::forget_since {first} {
         }
     }
     set eco::log::live $kept
+}
+
+# Where legalization put each new or resized cell goes into the change list
+# as a place edit, so that a replay puts it there too.
+proc ::eco::record_places {places} {
+    dict for {name place} $places {
+        lassign $place x y orient
+        eco::log::push [list place -inst $name -at [list $x $y] -orient $orient]
+    }
 }
 
 # Clock nets of every mode, as the scenes' timers see them.
@@ -209,7 +233,7 @@ proc ::eco_place_route {args} {
     # The router needs the memory that the scene sessions hold.
     eco::scene::close_all
     if {[catch {
-        eco::place::legalize [dict get $changes insts]
+        eco::record_places [eco::place::legalize [dict get $changes insts]]
         set threads [expr {[dict exists $config options route_threads] ? [dict get $config options route_threads] : 15}]
         set result [eco::route::route [dict get $changes nets] -dir $routing -threads $threads \
                         -edits [dict get $changes edits] -write [file join $routing routed]]
@@ -221,8 +245,12 @@ proc ::eco_place_route {args} {
                 if {$id in [eco::log::ids]} { eco::log::undo $id }
             }
             eco::repair::route_failed $failed
+            foreach marker [dict get $result markers] {
+                lassign $marker type layer box
+                eco::place::refuse {*}$box
+            }
             set changes [eco::round_changes [eco::need first_edit]]
-            eco::place::legalize [dict get $changes insts]
+            eco::record_places [eco::place::legalize [dict get $changes insts]]
             set result [eco::route::route [dict get $changes nets] -dir ${routing}_retry -threads $threads \
                             -write [file join ${routing}_retry routed]]
             set routed [file join ${routing}_retry routed.odb]
