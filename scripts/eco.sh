@@ -24,6 +24,11 @@ if [ -f "$work/inputs.sha256" ] && [ "$(cat "$work/inputs.sha256")" = "$want" ];
     echo "eco.sh: $variant tool run is up to date"
     exit 0
 fi
+
+# A tool run of the same inputs is kept when only its measurement failed.
+if [ -f "$work/out/tool.sha256" ] && [ "$(cat "$work/out/tool.sha256")" = "$want" ]; then
+    echo "eco.sh: $variant tool result is up to date, measuring it"
+else
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -44,6 +49,8 @@ TCL
 for file in changes.tcl eco.odb eco.v report.txt report.json; do
     [ -s "$work/out/$file" ] || { echo "eco.sh: $work/out/$file not written" >&2; exit 1; }
 done
+echo "$want" > "$work/out/tool.sha256"
+fi
 
 # ---------------------------------------------------------------------------
 #  Fresh extraction and measurement
@@ -54,7 +61,7 @@ mkdir -p "$work/final"
 START_DB=$work/out/eco.odb START_DIR=$work/final RCX_RULES=$FLOW_HOME/platforms/asap7/rcx_patterns.rules \
     openroad -no_init -no_splash -exit "$root/scripts/start.tcl" > "$work/final/extract.log" 2>&1 \
     || { tail -20 "$work/final/extract.log"; echo "eco.sh: extraction of the result failed" >&2; exit 1; }
-MEASURE_NETLIST=$work/final/start.v MEASURE_SPEF_DIR=$work/final \
+MEASURE_DB=$work/out/eco.odb MEASURE_SPEF_DIR=$work/final \
     "$root/scripts/measure.sh" "$variant" eco "$work/final" "$work/measure"
 
 echo "$want" > "$work/inputs.sha256"

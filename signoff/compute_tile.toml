@@ -12,7 +12,7 @@ work      = "build/compute_tile/full"
 result    = "$work/results/asap7/compute_tile/base"
 final_odb = "$result/6_final.odb"
 final_gds = "$result/6_final.gds"
-start_db  = "$work/start/6_final.odb"
+start_db  = "$work/start/start.odb"
 
 [files]
 synth = "$result/1_2_yosys.v"

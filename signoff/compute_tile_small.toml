@@ -3,7 +3,7 @@
 # ===========================================================================
 include = "signoff/compute_tile.limits.toml"
 design  = "designs/compute_tile_small.json"
-cells   = 17000
+cells   = 6500
 
 # The final layout defaults to the flow's. The tool's result is judged with
 # -D final_odb=FILE -D final_gds=FILE against the routed start database.
@@ -12,7 +12,7 @@ work      = "build/compute_tile/small"
 result    = "$work/results/asap7/compute_tile_small/base"
 final_odb = "$result/6_final.odb"
 final_gds = "$result/6_final.gds"
-start_db  = "$work/start/6_final.odb"
+start_db  = "$work/start/start.odb"
 
 [files]
 synth = "$result/1_2_yosys.v"
