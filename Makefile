@@ -8,7 +8,7 @@ export NUM_CORES
 
 TILE_WORK   = build/compute_tile/$(VARIANT)
 
-.PHONY: test check bench unit manifest flow start measure signoff eco full clean-tile
+.PHONY: test check bench unit manifest faults flow start measure noise baseline signoff eco bars full clean-tile
 
 # ---------------------------------------------------------------------------
 #  Test command of CI
@@ -16,8 +16,7 @@ TILE_WORK   = build/compute_tile/$(VARIANT)
 test: check
 
 check: bench manifest unit
-	$(MAKE) VARIANT=small flow start measure eco
-	scripts/summary.sh
+	$(MAKE) VARIANT=small flow start measure noise eco bars
 
 # ---------------------------------------------------------------------------
 #  Pieces
@@ -41,6 +40,21 @@ measure: start
 	MEASURE_DB=$(TILE_WORK)/start/start.odb MEASURE_SPEF_DIR=$(TILE_WORK)/start \
 	    scripts/measure.sh $(VARIANT) start $(TILE_WORK)/start $(TILE_WORK)/measure/start
 
+noise: start
+	scripts/noise.sh $(VARIANT)
+	MEASURE_DB=$(TILE_WORK)/noise/noise.odb MEASURE_SPEF_DIR=$(TILE_WORK)/noise \
+	    scripts/measure.sh $(VARIANT) noise $(TILE_WORK)/noise $(TILE_WORK)/measure/noise
+
+baseline: start
+	scripts/stock_eco.sh $(VARIANT) baseline
+	MEASURE_DB=$(TILE_WORK)/baseline/baseline.odb MEASURE_SPEF_DIR=$(TILE_WORK)/baseline \
+	    scripts/measure.sh $(VARIANT) baseline $(TILE_WORK)/baseline $(TILE_WORK)/measure/baseline
+
+bars:
+	tclsh scripts/bars.tcl $(VARIANT) $(TILE_WORK)/measure/start/measure.tsv \
+	    $(TILE_WORK)/eco/measure/measure.tsv $(TILE_WORK)/eco/out/report.json \
+	    $(TILE_WORK)/measure/noise/measure.tsv
+
 signoff: start
 	signoff run signoff/compute_tile$(if $(filter small,$(VARIANT)),_small,).toml --only timing,layout,logic --out $(TILE_WORK)/signoff/start
 
@@ -51,7 +65,7 @@ eco: start
 #  Full-size runs (outside CI)
 # ---------------------------------------------------------------------------
 full:
-	$(MAKE) VARIANT=full flow start measure signoff eco
+	$(MAKE) VARIANT=full flow start measure noise baseline signoff eco bars
 
 clean-tile:
 	rm -rf $(TILE_WORK)
