@@ -120,6 +120,8 @@ source [file join $script_dir .. eco parasitics.tcl]
 step parasitics {
     foreach {corner spef} [list slow $::env(STOCK_SLOW_SPEF) fast $::env(STOCK_FAST_SPEF)] {
         read_spef -corner $corner -keep_capacitive_coupling $spef
+
+        # reduced models, then the check
         sta::set_cmd_scene [sta::find_scene $corner]
         lassign [eco::parasitics::repair $spef 1.0e-4 0.0] lost reduced result
         note "short_nets_$corner" "$lost short after read_spef, $reduced given reduced models"
@@ -166,6 +168,8 @@ step global_route_start {
     puts $channel "global_route -congestion_iterations 30 -verbose"
     puts $channel [list write_global_route_segments $segments]
     close $channel
+
+    # scratch route, then the incremental start
     exec [info nameofexecutable] -no_init -no_splash -exit $scratch \
         > [file join $out $name.groute.log] 2>@1
     read_global_route_segments $segments
@@ -204,6 +208,7 @@ if {$repair} {
 # ---------------------------------------------------------------------------
 # Unchanged cells are locked around the legalizer, so only new and resized
 # cells move, then given back their own status.
+# lock unchanged cells
 lassign [snapshot] repaired_instances repaired_nets
 set added 0
 set resized 0
@@ -224,6 +229,7 @@ dict for {inst state} $repaired_instances {
         lappend locked $object
     }
 }
+# repair counts
 set removed 0
 dict for {inst state} $start_instances {
     if {![dict exists $repaired_instances $inst]} { incr removed }
@@ -266,6 +272,7 @@ dict for {net pins} $placed_nets {
         dict set touched $net 1
     }
 }
+# wires off, counts
 set destroyed 0
 foreach net [dict keys $touched] {
     set wire [[[ord::get_db_block] findNet $net] getWire]
