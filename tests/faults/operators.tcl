@@ -21,7 +21,7 @@ namespace eval faults::operator {
 }
 
 # ---------------------------------------------------------------------------
-# Line helpers
+# Line scanning
 # ---------------------------------------------------------------------------
 
 # Character ranges of the double-quoted strings in a line.
