@@ -16,7 +16,7 @@ TILE_WORK   = build/compute_tile/$(VARIANT)
 test: check
 
 check: bench manifest unit
-	$(MAKE) VARIANT=small flow start measure noise eco bars
+	$(MAKE) VARIANT=small flow start measure noise eco bars faults
 
 # ---------------------------------------------------------------------------
 #  Pieces
@@ -29,6 +29,9 @@ unit:
 
 manifest:
 	scripts/manifest.sh check
+
+faults:
+	tests/faults/run.sh -j 5 -u 3 -c 2
 
 flow:
 	scripts/flow.sh $(VARIANT)
