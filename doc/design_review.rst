@@ -51,7 +51,10 @@ The findings of the first review are listed in the following table.
        runs the loader's per-net capacitance check, failing on any
        shortfall (spec section 15).
      - tests/unit/parasitics_hier_coupling; scripts/measure.sh seen to fail
-       on the plain read
+       on the plain read. In the OpenROAD build in use a hierarchical
+       database loses boundary nets entirely, so the measurement reads the
+       database with the tool's reduced-model workaround (README, known
+       issues)
    * - R3
      - The acceptance rule backed out any setup edit that created a hold
        violation. Two RVT to SLVT swaps gaining 24.6 ps at SS and costing
@@ -61,7 +64,7 @@ The findings of the first review are listed in the following table.
      - A setup edit may consume hold slack down to a configured bound,
        priced against the hold reserve. No new hold violation may remain
        after the final hold pass (spec 8.3).
-     - tests/unit/repair_setup_hold_cost
+     - tests/unit/repair_setup_hold_cost (case tests/cases/holdcost)
    * - R4
      - The reroute could move dont-touch wires, stall on untouched nets
        (DRT-1231) and leave the design edited after a failure.
@@ -103,7 +106,9 @@ The findings of the first review are listed in the following table.
      - The test block's flow hangs the SRAM clock pins on the register
        tree, estimates clock wires on M5 and must finish its stock hold
        repair.
-     - start run record: stock hold repair and hold demand against budget
+     - runs/compute_tile_full_start.md: the stock hold repair after the
+       tree finished (-56.8 ps to +15.5 ps, 152 buffers), and the start has
+       no hold violation left for the tool
    * - R9
      - 65% utilization of the whole core did not fit twelve SRAMs with
        10 um halos.
@@ -111,13 +116,14 @@ The findings of the first review are listed in the following table.
      - Utilization is standard-cell area over the core less the SRAMs and
        halos; the halo is fixed at 3 um and the core derived in the tile's
        specification.
-     - start run record: both utilization figures
+     - runs/compute_tile_full_start.md: 70% as defined here (the floorplan
+       assumed 65%); the sign-off's figure not yet run
    * - R10
      - Fanout was not checked; a clone joins its inputs to nets at their
        limit.
      - medium
      - Fanout is a violation kind checked on every touched net (spec 8.3).
-     - tests/unit/repair_clone_fanout
+     - tests/unit/repair_clone_fanout (case tests/cases/fanout)
    * - R11
      - No antenna step after the reroute on kits with antenna rules, and
        stock diode repair would break replay.
