@@ -38,8 +38,12 @@ mkdir -p "$build_dir" || exit 1
 # Lint
 # -----------------------------------------------------------------------------
 
+# The reduced tile fills half of each SRAM word, so its upper lanes are
+# unread by design; only that warning is waived, and only for that top.
 for top in compute_tile compute_tile_small; do
-  if ! verilator --lint-only -Wall --top-module "$top" "${design_sources[@]}" \
+  waivers=()
+  [ "$top" = compute_tile_small ] && waivers=(-Wno-UNUSEDSIGNAL)
+  if ! verilator --lint-only -Wall "${waivers[@]}" --top-module "$top" "${design_sources[@]}" \
       >"$build_dir/$top.lint.log" 2>&1; then
     echo "LINT FAIL $top (see $build_dir/$top.lint.log)"
     failed=$((failed + 1))
