@@ -139,3 +139,15 @@ stay in the suite and are listed in tests/known_misses.txt.
     constraint check passes on the reduced tile's placed database
     (placement, constrained, exceptions and sdc, both modes).
 13. **Testbench coverage, mutants and four-state runs not measured.**
+14. **Load time at full size.** The measurement of the full start's six
+    scenes took about 35 minutes, and the tool's scene sessions were still
+    loading 10 minutes after they started. Most of it is Tcl work on the
+    SPEF: the check for unmatched nets before read_spef, and the reduced
+    models for the 3,650 nets that the hierarchical read loses.
+15. **The full start misses its slack window and carries no hold
+    violation** (runs/compute_tile_full_start.md): -15.0 ps at 710 ps is
+    2.1% of the period, where 5 to 10% is required. One attempt so far (the
+    650 ps run was a calibration stopped before routing); the next start
+    needs about 675 ps, a larger core and the flow's default hold margin.
+    The block is therefore not frozen for the tool's tuning yet; its
+    manifest records the sources of this start.
