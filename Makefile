@@ -25,7 +25,7 @@ bench:
 	designs/compute_tile/tb/run.sh
 
 unit:
-	tests/run.sh
+	tests/run.sh -j 6
 
 manifest:
 	scripts/manifest.sh check
