@@ -64,7 +64,7 @@ The following table gives the state of each part.
 | Compute tile RTL and smoke testbench | 12 runs pass on both configurations (`designs/compute_tile/tb/run.sh`) |
 | Reduced tile through the stock flow | builds in CI; start measured (runs/compute_tile_small_start.md) |
 | Full tile through the stock flow | first start measured (runs/compute_tile_full_start.md): WNS -15.0 ps at 710 ps, 2.1% of the period, outside the required 5 to 10%; no hold violation; 89 slew violations at the slow corner |
-| Tool, end to end | runs on the minitile test case and on the reduced tile: load, two routed rounds, a Vt-only round, write; on the reduced tile it cleared both slew violations with one resize and met every bar (`make VARIANT=small eco bars`, commit 6645d8b) |
+| Tool, end to end | runs on the minitile test case and on the reduced tile: load, two routed rounds, a Vt-only round, write; on the reduced tile it cleared both slew violations with one resize and met every bar as the project measures them (`make VARIANT=small eco bars`, commit 6645d8b); sign-off passes its routing and placement and fails slack and slew as on the start (runs/compute_tile_small_eco.md, known issue 1) |
 | Tool on the full tile | started after the start was measured; not finished when this was written, no figure |
 | Noise and stock post-route baseline | measured on the reduced tile (no edit moved hold by more than 5 fs; the stock repair resized one cell); on the full tile the noise run was started, the baseline not |
 | Unit tests | 24 files; all pass except the four listed known misses (tests/known_misses.txt) |
@@ -89,15 +89,26 @@ claimed as met there.
 Each entry says what is missed or not built and why. Failing unit tests
 stay in the suite and are listed in tests/known_misses.txt.
 
-1. **Full-tile tool run and bars: not run.** The tool has run end to end
+1. **The project's extraction is optimistic against sign-off.** Sign-off
+   gives ASAP7's cut layers the resistance of the platform's setRC.tcl
+   before extraction; scripts/start.tcl and eco/extract.tcl leave them at
+   the technology LEF's zero. On the reduced tile, sign-off times the start
+   and the tool's result 30 ps short at the slow corner and finds slew on
+   two SRAM clock pins, where the project's measurement, and so the bars
+   above, see neither (runs/compute_tile_small_eco.md). Every figure here
+   that comes from the project's own extraction shares this error.
+2. **Sign-off's frozen check stops on the clock tree's names** (a KeyError
+   on `u_tile.u_clk.clkbuf_leaf_7_u_tile.clk_core`) after failing its logic
+   item on 281 outputs of the reduced tile's result; neither was analysed.
+3. **Full-tile tool run and bars: not run.** The tool has run end to end
    on the minitile test case and on the reduced tile, not yet on the
    48,000-cell tile, so no bar of the requirements is judged at full size.
-2. **The reduced tile carries almost no work.** At 560 ps the stock flow
+4. **The reduced tile carries almost no work.** At 560 ps the stock flow
    closed setup and hold on it after routing; its start has two slew
    violations and nothing else (runs/compute_tile_small_start.md). CI's tool
    run therefore exercises loading, the electrical pass, placement,
    routing, extraction and writing, but not setup or hold repair.
-3. **OpenROAD loses whole nets on read_spef in a hierarchical database.**
+5. **OpenROAD loses whole nets on read_spef in a hierarchical database.**
    In the OpenROAD build in use, every net that crosses a module boundary
    gets no parasitics at all from read_spef, with or without
    -keep_capacitive_coupling (0.0 fF on the reference case, where the
@@ -105,7 +116,7 @@ stay in the suite and are listed in tests/known_misses.txt.
    gives each such net a reduced pi-Elmore model from its own SPEF record,
    and the parasitic check then passes. Three unit tests that expect the
    reference report's figures fail (known misses).
-4. **The measurement reads the database in openroad, not the netlist in
+6. **The measurement reads the database in openroad, not the netlist in
    sta.** OpenROAD's hierarchical clock-tree synthesis names its cells and
    nets one way in the database and SPEF and another in the hierarchical
    netlist, and standalone sta's kept-coupling read_spef crashes on the
@@ -113,38 +124,41 @@ stay in the suite and are listed in tests/known_misses.txt.
    measurement therefore runs in a fresh openroad process on the database,
    with the same reduced-model workaround as the tool, so it is not
    independent of that workaround.
-5. **R6 congestion delta not met.** A buffer on the split net's route at a
+7. **R6 congestion delta not met.** A buffer on the split net's route at a
    95% GCell is refused: removed demand is counted in the route's GCell row
    and the new segments one row below (unit test congestion_delta, known
    miss).
-6. **Route-and-splice can add DRC markers that the router does not
+8. **Route-and-splice can add DRC markers that the router does not
    report.** On a 40-buffer scratch route, KLayout found four new spacing
    markers (M2 and M3 corner spacing, one V1) between new and held wires.
-   The sign-off routing and DRC checks have not been run on the tool's
-   output.
-7. **No output ports are made by edits.** A buffer or clone whose loads
+   Sign-off's routing check passed on the reduced tile's result, whose one
+   edit needed only a small route; DRC was not run.
+9. **No output ports are made by edits.** A buffer or clone whose loads
    would need an output port of a module is refused.
-8. **The unfixable-hold proof rests on the timer's linear response.** It
+10. **The unfixable-hold proof rests on the timer's linear response.** It
    uses the worst hold path per fast scene and measured delay deltas, and
    runs the first test only where the worst setup path passes every point.
-9. **Pass limits at size.** A pass stops after 40 batches of 200 candidates
+11. **Pass limits at size.** A pass stops after 40 batches of 200 candidates
    or 900 s; violations not reached then are left with a reason saying so.
-10. **CI time.** The test command takes about an hour on this machine, most
+12. **CI time.** The test command takes about an hour on this machine, most
     of it the reduced tile's stock flow, against an aim of twenty minutes.
-11. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
+13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.
-12. **Sign-off on the tool's results not run.** No `signoff run` of the
-    timing, layout or logic groups has judged a tool result; the early
-    constraint check passes on the reduced tile's placed database
+14. **Sign-off only in part.** On the reduced tile's start and result only
+    slack, electrical, parasitics, placement, routing and frozen were run
+    (runs/compute_tile_small_eco.md); equivalence, structure, crossings,
+    DRC and the function group were not. On the full tile only the early
+    constraint check's configuration exists; no sign-off run has judged it.
+    The early check passes on the reduced tile's placed database
     (placement, constrained, exceptions and sdc, both modes).
-13. **Testbench coverage, mutants and four-state runs not measured.**
-14. **Load time at full size.** The measurement of the full start's six
+15. **Testbench coverage, mutants and four-state runs not measured.**
+16. **Load time at full size.** The measurement of the full start's six
     scenes took about 35 minutes, and the tool's scene sessions were still
     loading 10 minutes after they started. Most of it is Tcl work on the
     SPEF: the check for unmatched nets before read_spef, and the reduced
     models for the 3,650 nets that the hierarchical read loses.
-15. **The full start misses its slack window and carries no hold
+17. **The full start misses its slack window and carries no hold
     violation** (runs/compute_tile_full_start.md): -15.0 ps at 710 ps is
     2.1% of the period, where 5 to 10% is required. One attempt so far (the
     650 ps run was a calibration stopped before routing); the next start
