@@ -434,6 +434,19 @@ proc ::eco::parasitics::has_loads {net} {
 # record's total. Returns a dict of checked (count), short (list of
 # {net loaded spef missing}), unannotated (nets with loads and no record),
 # unmatched (records that name no net) and lost (records of the short nets).
+# SPEF nets that match no net of the session, found by name alone, so that
+# they can be refused before read_spef without timing every net.
+proc ::eco::parasitics::unmatched {spef_file} {
+    set bus [spef_info $spef_file bus]
+    set result {}
+    foreach name [dict keys [spef_totals $spef_file]] {
+        if {[find_net $name $bus] eq ""} {
+            lappend result $name
+        }
+    }
+    return $result
+}
+
 proc ::eco::parasitics::check {spef_file tol_ff tol_pct} {
     set totals [spef_totals $spef_file]
     set bus [spef_info $spef_file bus]

@@ -67,7 +67,7 @@ proc ::eco::server::verb_load {arguments} {
 
     # read_spef -keep_capacitive_coupling crashes on a net that the design
     # lacks, so unmatched nets are found and refused before the read.
-    set unmatched [dict get [eco::parasitics::check $spef 1.0e30 0.0] unmatched]
+    set unmatched [eco::parasitics::unmatched $spef]
     if {[llength $unmatched] > 0} {
         error "ECO-0201: corner [dict get $inputs corner]: [llength $unmatched] SPEF nets of $spef\
                match no net of the design: [join [lrange $unmatched 0 9] {, }]"

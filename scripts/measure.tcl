@@ -322,7 +322,7 @@ proc measure::main {} {
 
     # SPEF nets that the netlist lacks are looked for before the read,
     # because read_spef -keep_capacitive_coupling crashes on some of them.
-    set unmatched [dict get [check $spef $tol_ff $tol_pct] unmatched]
+    set unmatched [eco::parasitics::unmatched $spef]
     foreach net $unmatched {
         puts "unmatched: SPEF net $net is not in the netlist"
     }
