@@ -47,7 +47,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the tile's smoke testbench on both configurations, the freeze
 manifest check, the unit tests, the reduced tile through the stock flow
 (redone only when its inputs' content changes), the measurement of its
-start, and the tool end to end on it. Full-size runs are outside CI:
+start, a rerun with no edits, the tool end to end with a fresh measurement
+of its result, the bar check, and the planted faults. Full-size runs are
+outside CI:
 
     make full          # flow, start, measurement, sign-off and tool run of the 48,000-cell tile
 
@@ -61,13 +63,13 @@ The following table gives the state of each part.
 | Part | State |
 |---|---|
 | Tool specification, tile specification, review table | written (doc/) |
-| Compute tile RTL and smoke testbench | 12 runs pass on both configurations (`designs/compute_tile/tb/run.sh`) |
+| Compute tile RTL and smoke testbench | 12 runs pass on both configurations (`designs/compute_tile/tb/run.sh` at commit 830a822) |
 | Reduced tile through the stock flow | builds in CI; start measured (runs/compute_tile_small_start.md) |
 | Full tile through the stock flow | first start measured (runs/compute_tile_full_start.md): WNS -15.0 ps at 710 ps, 2.1% of the period, outside the required 5 to 10%; no hold violation; 89 slew violations at the slow corner |
 | Tool, end to end | runs on the minitile test case and on the reduced tile: load, two routed rounds, a Vt-only round, write; on the reduced tile it cleared both slew violations with one resize and met every bar as the project measures them (`make VARIANT=small eco bars`, commit 6645d8b); sign-off passes its routing and placement and fails slack and slew as on the start (runs/compute_tile_small_eco.md, known issue 1) |
-| Tool on the full tile | started after the start was measured; not finished when this was written, no figure |
-| Noise and stock post-route baseline | measured on the reduced tile (no edit moved hold by more than 5 fs; the stock repair resized one cell); on the full tile the noise run was started, the baseline not |
-| Unit tests | 24 files; all pass except the four listed known misses (tests/known_misses.txt) |
+| Tool on the full tile | started after the start was measured; its six scene sessions were still loading after 25 minutes when this was written; no figure |
+| Noise and stock post-route baseline | measured on the reduced tile (the no-edit rerun moved hold by at most 5 fs; the stock repair resized one cell); on the full tile the noise run was started, the baseline not |
+| Unit tests | 24 files, 114 results at commit dc7724b: 110 pass, and the 4 that fail are listed known misses (tests/known_misses.txt) |
 | Planted faults | 8 drawn (tests/faults/table.tsv): 6 caught, 2 shown equivalent and replaced |
 
 The reduced tile's bars, from `make VARIANT=small bars` at commit 6645d8b:
