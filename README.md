@@ -67,7 +67,7 @@ The following table gives the state of each part.
 | Reduced tile through the stock flow | builds in CI; start measured (runs/compute_tile_small_start.md) |
 | Full tile through the stock flow | first start measured (runs/compute_tile_full_start.md): WNS -15.0 ps at 710 ps, 2.1% of the period, outside the required 5 to 10%; no hold violation; 89 slew violations at the slow corner |
 | Tool, end to end | runs on the minitile test case and on the reduced tile: load, two routed rounds, a Vt-only round, write; on the reduced tile it cleared both slew violations with one resize and met every bar as the project measures them (`make VARIANT=small eco bars`, commit 6645d8b); sign-off passes its routing and placement and fails slack and slew as on the start (runs/compute_tile_small_eco.md, known issue 1) |
-| Tool on the full tile | started after the start was measured; its six scene sessions were still loading after 25 minutes when this was written; no figure |
+| Tool on the full tile | started after the start was measured (commit 6645d8b): the six scene sessions loaded and passed the parasitic check (3,650 nets a scene on reduced models) about 40 minutes after the start; the first round had not decided when this was written |
 | Noise and stock post-route baseline | measured on the reduced tile (the no-edit rerun moved hold by at most 5 fs; the stock repair resized one cell); on the full tile the noise run was started, the baseline not |
 | Unit tests | 24 files, 114 results at commit dc7724b: 110 pass, and the 4 that fail are listed known misses (tests/known_misses.txt) |
 | Planted faults | 8 drawn (tests/faults/table.tsv): 6 caught, 2 shown equivalent and replaced |
@@ -156,8 +156,8 @@ stay in the suite and are listed in tests/known_misses.txt.
     (placement, constrained, exceptions and sdc, both modes).
 15. **Testbench coverage, mutants and four-state runs not measured.**
 16. **Load time at full size.** The measurement of the full start's six
-    scenes took about 35 minutes, and the tool's scene sessions were still
-    loading 10 minutes after they started. Most of it is Tcl work on the
+    scenes took about 35 minutes, and the tool's six scene sessions took
+    about 40 minutes to load and pass the parasitic check. Most of it is Tcl work on the
     SPEF: the check for unmatched nets before read_spef, and the reduced
     models for the 3,650 nets that the hierarchical read loses.
 17. **The full start misses its slack window and carries no hold
