@@ -234,7 +234,7 @@ proc ::eco_place_route {args} {
     eco::scene::close_all
     if {[catch {
         eco::record_places [eco::place::legalize [dict get $changes insts]]
-        set threads [expr {[dict exists $config options route_threads] ? [dict get $config options route_threads] : 15}]
+        set threads [dict get $config options route_threads]
         set result [eco::route::route [dict get $changes nets] -dir $routing -threads $threads \
                         -edits [dict get $changes edits] -write [file join $routing routed]]
 
@@ -356,7 +356,7 @@ proc ::eco_run {args} {
     set dir [dict get $options -dir]
     eco_load -config [dict get $options -config] -dir [file join $dir work]
     set config [eco::need config]
-    set routed [expr {[dict exists $config options routed_rounds] ? [dict get $config options routed_rounds] : 2}]
+    set routed [dict get $config options routed_rounds]
     for {set round 1} {$round <= $routed} {incr round} {
         eco_repair
         eco_place_route
@@ -368,7 +368,7 @@ proc ::eco_run {args} {
     if {[eco::repair::catalog::has_twins]} {
         eco_repair -mode vt_only
     } else {
-        set extra [expr {[dict exists $config options extra_rounds] ? [dict get $config options extra_rounds] : 3}]
+        set extra [dict get $config options extra_rounds]
         for {set round 1} {$round <= $extra} {incr round} {
             set figures [eco_repair -mode extra]
             if {[dict exists $figures evaluated] && [dict get $figures evaluated] == 0} break

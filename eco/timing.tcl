@@ -78,10 +78,7 @@ proc ::eco::timing::endpoint_figures {min_max} {
         }
     }
     if {$count == 0} {
-        set setup [expr {$min_max eq "max"}]
-        set hold [expr {$min_max eq "min"}]
-        foreach end [sta::find_path_ends "NULL" {} "NULL" 0 [sta::scenes] $min_max \
-                         1 1 1 0 -1.0e30 1.0e30 1 {} $setup $hold $setup $hold 0 0] {
+        foreach end [path_ends $min_max 1 1.0e30] {
             set worst [expr {min($worst, [$end slack])}]
         }
         if {$worst >= 1.0e30} {
@@ -194,12 +191,13 @@ proc ::eco::timing::convert {kind figure} {
 # Violations
 # ----------------------------------------------------------------------------
 
-# Violating path ends, worst first, one for each endpoint.
-proc ::eco::timing::path_ends {min_max count} {
+# Path ends with slack up to SLACK_MAX (by default the violating ones),
+# worst first, one for each endpoint.
+proc ::eco::timing::path_ends {min_max count {slack_max 0.0}} {
     set setup [expr {$min_max eq "max"}]
     set hold [expr {$min_max eq "min"}]
     return [sta::find_path_ends "NULL" {} "NULL" 0 [sta::scenes] $min_max \
-        $count 1 1 0 -1.0e30 0.0 1 {} $setup $hold $setup $hold 0 0]
+        $count 1 1 0 -1.0e30 $slack_max 1 {} $setup $hold $setup $hold 0 0]
 }
 
 # Worst violators of one kind, worst first: list of dicts object, value,
