@@ -32,7 +32,7 @@ stamp() {
     {
         echo "variant $variant"
         (cd "$root" && find designs/compute_tile/rtl designs/compute_tile/constraints designs/compute_tile/flow \
-            scripts/flow.sh -type f | LC_ALL=C sort | xargs sha256sum)
+            scripts/flow.sh eco/hierarchy.tcl -type f | LC_ALL=C sort | xargs sha256sum)
         openroad -version 2>/dev/null | head -1
         yosys -V 2>/dev/null | head -1
     } | sha256sum | cut -d' ' -f1

@@ -266,8 +266,18 @@ proc measure::main {} {
     # In openroad the database itself is read, whose object names are those
     # of the SPEF; the hierarchical netlist that OpenROAD writes names the
     # clock tree's cells and nets otherwise.
+    set flat 0
     if {$database ne ""} {
         guarded "read_db $database" {ORD-0012} { read_db $database }
+        # Timed flat, as the sign-off times a layout, because the module
+        # nets that the flow leaves can cut loads off from their drivers.
+        # The plain read stays hierarchical, since it is there to show the
+        # hierarchical coupling loss.
+        if {!$plain_read} {
+            source [file join $script_dir .. eco hierarchy.tcl]
+            set flat [eco::hierarchy::flatten [file join [setting MEASURE_WORK [pwd]] flat_${mode}_$corner]]
+            emit flat $flat
+        }
     } else {
         foreach file $netlist {
             guarded "read_verilog $file" {} { read_verilog $file }
@@ -320,6 +330,14 @@ proc measure::main {} {
                                               ${mode}_relocated_[file tail $spef]]]
     }
 
+    if {$flat} {
+        set spef [eco::hierarchy::flat_spef $spef [file join [setting MEASURE_WORK [pwd]] \
+                                                      ${mode}_${corner}_flat.spef]]
+        # Flat names hold the hierarchy's slashes, so names are looked up
+        # with a divider that none of them holds until the check is done.
+        sta::set_path_divider |
+    }
+
     # SPEF nets that the netlist lacks are looked for before the read,
     # because read_spef -keep_capacitive_coupling crashes on some of them.
     set unmatched [eco::parasitics::unmatched $spef]
@@ -332,8 +350,14 @@ proc measure::main {} {
 
     # The plain read is only for showing the hierarchical coupling loss: it
     # grounds no coupling capacitor at a pin inside a submodule.
+    # On the flat design the plain read grounds every coupling capacitor
+    # on both of its nets, so no capacitance is lost; there the read that
+    # keeps coupling crashes in OpenSTA's SPEF reader.
     if {$plain_read} {
         emit spef_read plain
+        set read_ok [guarded "read_spef $spef" {} { read_spef $spef }]
+    } elseif {$flat} {
+        emit spef_read flat
         set read_ok [guarded "read_spef $spef" {} { read_spef $spef }]
     } else {
         emit spef_read keep_coupling
@@ -346,7 +370,7 @@ proc measure::main {} {
     # A hierarchical database loses the whole parasitic network of a net
     # that crosses a module boundary on read_spef; those nets get reduced
     # models from their own SPEF records, as in the tool's scenes.
-    if {$database ne "" && !$plain_read} {
+    if {$database ne "" && !$plain_read && !$flat} {
         lassign [eco::parasitics::repair $spef 1.0e-4 0.0] lost reduced
         emit nets_reduced $reduced
     }
@@ -377,6 +401,29 @@ proc measure::main {} {
     }
     if {$checked == 0} {
         error "parasitic check compared no net"
+    }
+    sta::set_path_divider /
+    if {$flat} {
+        file delete $spef
+    }
+
+    # ------------------------------------------------------------------------
+    # Clocks at every register and macro
+    # ------------------------------------------------------------------------
+    # A clock pin that the hierarchy cuts off from its tree has no clock,
+    # and every path through it drops out of the figures below.
+    set clockless {}
+    foreach pin [all_registers -clock_pins] {
+        if {[llength [get_property $pin clocks]] == 0} {
+            lappend clockless [get_full_name $pin]
+        }
+    }
+    foreach pin $clockless {
+        puts "clockless: $pin"
+    }
+    emit clockless_pins [llength $clockless]
+    if {[llength $clockless] > 0} {
+        error "[llength $clockless] register or macro clock pins have no clock"
     }
 
     # ------------------------------------------------------------------------
@@ -439,6 +486,11 @@ proc measure::main {} {
     emit slew_count   $slew_count
     emit cap_count    $cap_count
     emit fanout_count $fanout_count
+
+    # Worst paths, for the run records
+    set report [file join [setting MEASURE_WORK [pwd]] ${mode}_${corner}_paths.rpt]
+    report_checks -path_delay max -group_path_count 3 -fields {cap slew fanout} -digits 2 > $report
+    report_checks -path_delay min -group_path_count 3 -fields {cap slew fanout} -digits 2 >> $report
 
     # ------------------------------------------------------------------------
     # Standard-cell area

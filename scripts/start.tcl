@@ -4,7 +4,23 @@
 # Usage: openroad -exit scripts/start.tcl with START_DB, START_DIR and
 # RCX_RULES in the environment.
 
+source [file join [file dirname [file normalize [info script]]] .. eco hierarchy.tcl]
 read_db $::env(START_DB)
+
+# ---------------------------------------------------------------------------
+#  Hierarchy
+# ---------------------------------------------------------------------------
+# Module nets split by the flow are joined, and the database written back,
+# so that the netlist and every later reader see each clock reach its loads.
+lassign [eco::hierarchy::join_all] cut_nets merged left
+puts "start.tcl: $cut_nets nets cut in the hierarchy, $merged module nets merged, [dict size $left] nets still cut"
+set clock_left [eco::hierarchy::cut_clock_loads $left]
+if {[llength $clock_left]} {
+    error "start.tcl: [expr {[llength $clock_left] / 2}] clock loads still cut, first [lrange $clock_left 0 1]"
+}
+if {$merged > 0} {
+    write_db $::env(START_DB)
+}
 
 # ---------------------------------------------------------------------------
 #  Netlist

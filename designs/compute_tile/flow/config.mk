@@ -56,8 +56,8 @@ ifeq ($(TILE_VARIANT),small)
 export CORE_AREA             = 2.16 2.16 55.62 53.46
 export DIE_AREA              = 0 0 57.78 55.62
 else
-export CORE_AREA             = 2.16 2.16 127.44 148.5
-export DIE_AREA              = 0 0 129.6 150.66
+export CORE_AREA             = 2.16 2.16 131.22 152.82
+export DIE_AREA              = 0 0 133.38 154.98
 endif
 export PLACE_DENSITY         = 0.68
 
@@ -68,11 +68,11 @@ export LAYER_PARASITICS_FILE  = $(TILE_DIR)/flow/rc.tcl
 export PRE_FLOORPLAN_TCL      = $(TILE_DIR)/flow/dont_use.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_DIR)/flow/dont_use.tcl
 export PRE_DETAIL_PLACE_TCL   = $(TILE_DIR)/flow/dont_use.tcl
-export PRE_DETAIL_ROUTE_TCL   = $(TILE_DIR)/flow/dont_use.tcl
+export PRE_DETAIL_ROUTE_TCL   = $(TILE_DIR)/flow/route_pre.tcl
 export PRE_CTS_TCL            = $(TILE_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(TILE_DIR)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 0
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_REPORT_METRICS    = 1
 

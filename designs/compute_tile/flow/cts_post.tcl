@@ -5,6 +5,10 @@
 # ---------------------------------------------------------------------------
 #  SRAM clock pins on the nearest register leaf
 # ---------------------------------------------------------------------------
+# A leaf qualifies for an SRAM only if it already clocks a register in the
+# SRAM's module, whose module net the clock pin then joins too. A flat
+# connection alone leaves the SRAM without a clock in the hierarchical
+# timer.
 proc tile_leaf_nets {} {
     set leaves {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -14,13 +18,14 @@ proc tile_leaf_nets {} {
         if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
         set net [$out getNet]
         if {[$net getSigType] ne "CLOCK"} continue
-        set registers 0
+        set modnets [dict create]
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getInst] isCore] && [[$iterm getMTerm] getName] eq "CLK"} {
-                incr registers
+            if {[$iterm isInputSignal] && [[$iterm getInst] isCore] && [[$iterm getMTerm] getName] eq "CLK"
+                    && [$iterm getModNet] ne "NULL"} {
+                dict set modnets [[$iterm getInst] getModule] [$iterm getModNet]
             }
         }
-        if {$registers > 0} { lappend leaves $net [$inst getLocation] }
+        if {[dict size $modnets] > 0} { lappend leaves $net [$inst getLocation] $modnets }
     }
     return $leaves
 }
@@ -28,21 +33,32 @@ proc tile_leaf_nets {} {
 set leaves [tile_leaf_nets]
 foreach {pin old_net} $::tile_sram_clock_pins {
     set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    set module [$inst getModule]
     lassign [$inst getLocation] x y
     set best ""
     set best_distance inf
-    foreach {net location} $leaves {
+    foreach {net location modnets} $leaves {
+        if {![dict exists $modnets $module]} continue
         lassign $location lx ly
         set distance [expr {abs($lx - $x) + abs($ly - $y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best [list $net [dict get $modnets $module]]
             set best_distance $distance
         }
     }
-    if {$best eq ""} { error "cts_post: no register leaf for $pin" }
-    [$inst findITerm clk] connect $best
+    if {$best eq ""} { error "cts_post: no register leaf in the module of $pin" }
+    [$inst findITerm clk] connect [lindex $best 0]
+    [$inst findITerm clk] connect [lindex $best 1]
 }
 puts "cts_post: hung [expr {[llength $::tile_sram_clock_pins] / 2}] SRAM clock pins on register leaves"
+
+# ---------------------------------------------------------------------------
+#  Hierarchy
+# ---------------------------------------------------------------------------
+# The timer's network is rebuilt after the joins, which drops its clocks
+# until the SDC below is read again.
+source [file join [file dirname [info script]] hierarchy_join.tcl]
+sta::network_changed
 
 # ---------------------------------------------------------------------------
 #  Port budgets from the built tree, then timing repair
