@@ -217,6 +217,15 @@ Verb                      Arguments                         Reply
 hierarchy and the netlist. The netlist must agree with the database, cell
 for cell and pin for pin, or the load stops with ECO-0102.
 
+Every load must also reach the driver of its flat net through the module
+nets and ports, because the scenes time the hierarchy. A load that the
+module nets cut off from its driver loses its clock or its arrival in every
+scene, and its paths drop out of the figures without any error. OpenROAD's
+tree builder and repair steps leave such loads (split clock leaf nets, and
+buffered nets whose loads keep the old module net), so the tile's start is
+repaired before the tool runs (scripts/start.tcl), and the load stops with
+ECO-0206 on any load still cut, naming the nets.
+
 It then starts one scene session for each mode and corner, and each scene
 runs the parasitic check. For every signal net, the check compares the
 capacitance that the timer has loaded for the net with the total of that
@@ -544,6 +553,7 @@ ECO-0101   configuration: unknown command or option, bad value, missing file
 ECO-0102   netlist and database disagree
 ECO-0103   a corner or mode is incomplete
 ECO-0201   parasitic check failed
+ECO-0206   a load is cut off from its driver in the module hierarchy
 ECO-0301   change list for another database (checksum)
 ECO-0302   change list line does not parse or names a missing object
 ECO-0401   legalization moved an unchanged cell

@@ -11,7 +11,7 @@ namespace eval ::eco {
 
 foreach file {
     config parasitics estimate timing checksum edits log changelist
-    dont_touch report budget holdproof repair place route extract load scene
+    dont_touch report budget holdproof repair place route extract load scene hierarchy
 } {
     source [file join $::eco::home $file.tcl]
 }
@@ -161,6 +161,7 @@ proc ::eco_load {args} {
         error "ECO-0102: the database holds [[ord::get_db_block] getName], not [dict get $config design]"
     }
     eco::load::check_netlist [dict get $config netlist] [eco::work_dir]
+    eco::load::check_hierarchy
 
     # Cell functions for resizing come from the slow corner's Liberty. The
     # master reads no SDC or SPEF, so it does no timing of its own.

@@ -28,7 +28,7 @@ proc eco::hierarchy::chain {iterm} {
         return {}
     }
     set result [list $first]
-    set pin [sta::find_pin [string map {\\ {}} [$iterm getName]]]
+    set pin [sta::find_pin [$iterm getName]]
     if {$pin eq "NULL" || $pin eq ""} {
         return $result
     }
@@ -74,7 +74,8 @@ proc eco::hierarchy::driver {net} {
     return {}
 }
 
-# Loads of one flat net whose module nets never meet the driver's
+# Loads of one flat net that the timer does not see connected to the
+# net's driver, through the module nets and ports that it follows.
 proc eco::hierarchy::cut_loads {net} {
     lassign [driver $net] kind driver
     if {$kind eq ""} {
@@ -82,41 +83,32 @@ proc eco::hierarchy::cut_loads {net} {
     }
     set modnets [dict create]
     foreach iterm [$net getITerms] {
-        set modnet [$iterm getModNet]
-        if {$modnet ne "NULL"} {
-            dict set modnets $modnet 1
-        }
+        dict set modnets [$iterm getModNet] 1
     }
-    if {$kind eq "bterm" && [$driver getModNet] ne "NULL"} {
+    if {$kind eq "bterm"} {
         dict set modnets [$driver getModNet] 1
     }
     # one module net for every pin: nothing to cross
     if {[dict size $modnets] <= 1} {
         return {}
     }
-    if {$kind eq "bterm"} {
-        set reach [list [$driver getModNet]]
-    } else {
-        set reach [chain $driver]
+    set pin [sta::find_pin [$driver getName]]
+    if {$pin eq "NULL" || $pin eq ""} {
+        fail "the timer has no pin [$driver getName]"
     }
+    set connected [dict create]
+    set pins [$pin connected_pin_iterator]
+    while {[$pins has_next]} {
+        dict set connected [$pins next] 1
+    }
+    $pins finish
     set cut {}
     foreach iterm [$net getITerms] {
         if {$iterm eq $driver || [$iterm isOutputSignal]} {
             continue
         }
-        # a load that joined the flat net alone
-        if {[$iterm getModNet] eq "NULL"} {
-            lappend cut $iterm
-            continue
-        }
-        set met 0
-        foreach modnet [chain $iterm] {
-            if {$modnet in $reach} {
-                set met 1
-                break
-            }
-        }
-        if {!$met} {
+        set load [sta::find_pin [$iterm getName]]
+        if {$load eq "NULL" || ![dict exists $connected $load]} {
             lappend cut $iterm
         }
     }
@@ -202,6 +194,136 @@ proc eco::hierarchy::join_all {} {
         }
     }
     return [list $clock_nets $merged [cut_nets]]
+}
+
+# Module nets of a flat net that reach its driver, by module: those of
+# the driver's chain and of every load whose chain meets it.
+proc eco::hierarchy::reached {net} {
+    lassign [driver $net] kind driver
+    set result [dict create]
+    if {$kind eq "iterm"} {
+        set reach [chain $driver]
+    } elseif {$kind eq "bterm" && [$driver getModNet] ne "NULL"} {
+        set reach [list [$driver getModNet]]
+    } else {
+        return $result
+    }
+    foreach modnet $reach {
+        dict set result [$modnet getParent] $modnet
+    }
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || [$iterm getModNet] eq "NULL"} {
+            continue
+        }
+        set loads [chain $iterm]
+        set meets 0
+        foreach modnet $loads {
+            if {$modnet in $reach} {
+                set meets 1
+                break
+            }
+        }
+        if {!$meets} {
+            continue
+        }
+        foreach modnet $loads {
+            if {![dict exists $result [$modnet getParent]]} {
+                dict set result [$modnet getParent] $modnet
+            }
+        }
+    }
+    return $result
+}
+
+proc eco::hierarchy::free_name {module base} {
+    set name $base
+    set index 0
+    while {[$module findModBTerm $name] ne "NULL" || [$module getModNet $name] ne "NULL"} {
+        set name ${base}_h[incr index]
+    }
+    return $name
+}
+
+# Moves a cut load onto a module net of its own flat net: the one in its
+# module that reaches the driver, or a new one fed through new input ports
+# from the nearest enclosing module that holds such a net. Only the load
+# moves, so no other net is touched.
+proc eco::hierarchy::reattach {net iterm reached} {
+    set module [[$iterm getInst] getModule]
+    set below {}
+    while {![dict exists $reached $module]} {
+        set modinst [$module getModInst]
+        if {$modinst eq "NULL"} {
+            return [adopt $net $iterm $reached]
+        }
+        lappend below $module
+        set module [$modinst getParent]
+    }
+    set outer [dict get $reached $module]
+    set base [lindex [split [string map {\\/ |} [$net getName]] /] end]
+    set base [string map {| _ \\ {} [ _ ] _} $base]
+    foreach module [lreverse $below] {
+        set name [free_name $module $base]
+        set inner [odb::dbModNet_create $module $name]
+        set modbterm [odb::dbModBTerm_create $module $name]
+        set moditerm [odb::dbModITerm_create [$module getModInst] $name $modbterm]
+        $modbterm setParentModITerm $moditerm
+        $moditerm setChildModBTerm $modbterm
+        $modbterm connect $inner
+        $moditerm connect $outer
+        dict set reached $module $inner
+        set outer $inner
+    }
+    if {[$iterm getModNet] ne "NULL"} {
+        $iterm disconnectDbModNet
+    }
+    $iterm connect $outer
+    return 1
+}
+
+# A load whose modules hold no module net of its net, and which would need
+# output ports that Tcl cannot make (a module port's direction cannot be
+# set there), is moved into the driver's module if this pin is its only
+# connection, as for the tree builder's dummy loads.
+proc eco::hierarchy::adopt {net iterm reached} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        return 0
+    }
+    foreach other [$inst getITerms] {
+        if {$other ne $iterm && [$other getNet] ne "NULL"
+                && [[$other getNet] getSigType] ni {POWER GROUND}} {
+            return 0
+        }
+    }
+    lassign [driver $net] kind driver
+    if {$kind ne "iterm" || [$driver getModNet] eq "NULL"} {
+        return 0
+    }
+    set modnet [$driver getModNet]
+    [$modnet getParent] addInst $inst
+    if {[$iterm getModNet] ne "NULL"} {
+        $iterm disconnectDbModNet
+    }
+    $iterm connect $modnet
+    return 1
+}
+
+# Joins split clock nets, then moves every load still cut onto its own
+# net's module nets. Returns {clock nets joined, module nets merged, loads
+# moved, nets still cut}.
+proc eco::hierarchy::repair {} {
+    lassign [join_all] clock_nets merged cut
+    set moved 0
+    dict for {name loads} $cut {
+        set net [[ord::get_db_block] findNet $name]
+        set reached [reached $net]
+        foreach load $loads {
+            incr moved [reattach $net [[ord::get_db_block] findITerm $load] $reached]
+            set reached [reached $net]
+        }
+    }
+    return [list $clock_nets $merged $moved [cut_nets]]
 }
 
 # Loads of clock nets still cut off from their driver, as "net load" pairs

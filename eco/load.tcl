@@ -110,3 +110,26 @@ proc ::eco::load::struct_minus {a b} {
     }
     return $result
 }
+
+# ----------------------------------------------------------------------------
+# Hierarchy check
+# ----------------------------------------------------------------------------
+
+# Every load must reach its flat net's driver through the module nets,
+# because the scenes time the hierarchy and would drop a cut load's paths.
+proc ::eco::load::check_hierarchy {} {
+    set cut [eco::hierarchy::cut_nets]
+    if {[dict size $cut] == 0} {
+        return
+    }
+    set lines {}
+    set loads 0
+    dict for {name pins} $cut {
+        incr loads [llength $pins]
+        if {[llength $lines] < 20} {
+            lappend lines "$name: [lindex $pins 0][expr {[llength $pins] > 1 ? " and [expr {[llength $pins] - 1}] more" : ""}]"
+        }
+    }
+    error "ECO-0206: $loads loads of [dict size $cut] nets are cut off from their driver in the\
+           module hierarchy, although the flat nets join them:\n  [join $lines "\n  "]"
+}

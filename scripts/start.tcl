@@ -10,15 +10,20 @@ read_db $::env(START_DB)
 # ---------------------------------------------------------------------------
 #  Hierarchy
 # ---------------------------------------------------------------------------
-# Module nets split by the flow are joined, and the database written back,
-# so that the netlist and every later reader see each clock reach its loads.
-lassign [eco::hierarchy::join_all] cut_nets merged left
-puts "start.tcl: $cut_nets nets cut in the hierarchy, $merged module nets merged, [dict size $left] nets still cut"
+# Module nets that the flow left cut are repaired, and the database written
+# back, so that the netlist and every later reader see each load reach its
+# driver.
+lassign [eco::hierarchy::repair] clock_nets merged moved left
+puts "start.tcl: $clock_nets clock nets joined ($merged module nets merged), $moved loads moved,\
+      [dict size $left] nets still cut"
+dict for {name loads} $left {
+    puts "start.tcl: still cut: $name, [llength $loads] loads, first [lindex $loads 0]"
+}
 set clock_left [eco::hierarchy::cut_clock_loads $left]
 if {[llength $clock_left]} {
     error "start.tcl: [expr {[llength $clock_left] / 2}] clock loads still cut, first [lrange $clock_left 0 1]"
 }
-if {$merged > 0} {
+if {$merged + $moved > 0} {
     write_db $::env(START_DB)
 }
 

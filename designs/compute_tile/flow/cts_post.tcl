@@ -5,10 +5,9 @@
 # ---------------------------------------------------------------------------
 #  SRAM clock pins on the nearest register leaf
 # ---------------------------------------------------------------------------
-# A leaf qualifies for an SRAM only if it already clocks a register in the
-# SRAM's module, whose module net the clock pin then joins too. A flat
-# connection alone leaves the SRAM without a clock in the hierarchical
-# timer.
+# The pins join the flat leaf net here. The hierarchy repair below gives
+# them module nets and ports, without which the hierarchical timer leaves
+# the SRAMs unclocked.
 proc tile_leaf_nets {} {
     set leaves {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -18,14 +17,13 @@ proc tile_leaf_nets {} {
         if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
         set net [$out getNet]
         if {[$net getSigType] ne "CLOCK"} continue
-        set modnets [dict create]
+        set registers 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getInst] isCore] && [[$iterm getMTerm] getName] eq "CLK"
-                    && [$iterm getModNet] ne "NULL"} {
-                dict set modnets [[$iterm getInst] getModule] [$iterm getModNet]
+            if {[$iterm isInputSignal] && [[$iterm getInst] isCore] && [[$iterm getMTerm] getName] eq "CLK"} {
+                incr registers
             }
         }
-        if {[dict size $modnets] > 0} { lappend leaves $net [$inst getLocation] $modnets }
+        if {$registers > 0} { lappend leaves $net [$inst getLocation] }
     }
     return $leaves
 }
@@ -33,22 +31,19 @@ proc tile_leaf_nets {} {
 set leaves [tile_leaf_nets]
 foreach {pin old_net} $::tile_sram_clock_pins {
     set inst [[ord::get_db_block] findInst [file dirname $pin]]
-    set module [$inst getModule]
     lassign [$inst getLocation] x y
     set best ""
     set best_distance inf
-    foreach {net location modnets} $leaves {
-        if {![dict exists $modnets $module]} continue
+    foreach {net location} $leaves {
         lassign $location lx ly
         set distance [expr {abs($lx - $x) + abs($ly - $y)}]
         if {$distance < $best_distance} {
-            set best [list $net [dict get $modnets $module]]
+            set best $net
             set best_distance $distance
         }
     }
-    if {$best eq ""} { error "cts_post: no register leaf in the module of $pin" }
-    [$inst findITerm clk] connect [lindex $best 0]
-    [$inst findITerm clk] connect [lindex $best 1]
+    if {$best eq ""} { error "cts_post: no register leaf for $pin" }
+    [$inst findITerm clk] connect $best
 }
 puts "cts_post: hung [expr {[llength $::tile_sram_clock_pins] / 2}] SRAM clock pins on register leaves"
 
