@@ -58,7 +58,7 @@ fi
 # The result is judged from its own database, extracted afresh in a
 # process of its own, not from the tool's last extraction.
 mkdir -p "$work/final"
-START_DB=$work/out/eco.odb START_DIR=$work/final RCX_RULES=$FLOW_HOME/platforms/asap7/rcx_patterns.rules \
+START_HIERARCHY=check START_DB=$work/out/eco.odb START_DIR=$work/final RCX_RULES=$FLOW_HOME/platforms/asap7/rcx_patterns.rules \
     openroad -no_init -no_splash -exit "$root/scripts/start.tcl" > "$work/final/extract.log" 2>&1 \
     || { tail -20 "$work/final/extract.log"; echo "eco.sh: extraction of the result failed" >&2; exit 1; }
 MEASURE_DB=$work/out/eco.odb MEASURE_SPEF_DIR=$work/final \

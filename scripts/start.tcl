@@ -12,7 +12,13 @@ read_db $::env(START_DB)
 # ---------------------------------------------------------------------------
 # Module nets that the flow left cut are repaired, and the database written
 # back, so that the netlist and every later reader see each load reach its
-# driver.
+# driver. A tool result (START_HIERARCHY check) must have none to repair.
+if {[info exists ::env(START_HIERARCHY)] && $::env(START_HIERARCHY) eq "check"} {
+    set cut [eco::hierarchy::cut_nets]
+    if {[dict size $cut]} {
+        error "start.tcl: [dict size $cut] nets have loads cut off from their driver, first [lindex [dict keys $cut] 0]"
+    }
+}
 lassign [eco::hierarchy::repair] clock_nets merged moved left
 puts "start.tcl: $clock_nets clock nets joined ($merged module nets merged), $moved loads moved,\
       [dict size $left] nets still cut"
