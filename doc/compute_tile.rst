@@ -187,12 +187,13 @@ resets into reset synchronizers     reset            500 ps
 The SRAMs keep a halo of 3 um on every side. Utilization is standard-cell
 area over the core less the SRAMs and their halos, and the target is 65%.
 The full tile's core is derived from its synthesized standard-cell area,
-5,731 um2, grown by the 15% that placement, repair and the clock tree
-typically add on ASAP7, to 6,590 um2:
+5,731 um2, grown by 27% to 7,278 um2. The first routed start grew by 22.5%
+while half of its endpoints were hidden from the flow's repairs (section
+8.2), so more growth is allowed for a flow that repairs them all:
 
-* free area at 65%: 6,590 / 0.65 = 10,140 um2
+* free area at 65%: 7,278 / 0.65 = 11,197 um2
 * SRAM with halo: (8.36 + 6) x (42 + 6) = 689 um2, twelve of them 8,270 um2
-* core: 10,140 + 8,270 = 18,410 um2, taken as 125.28 x 146.34 um
+* core: 11,197 + 8,270 = 19,467 um2, taken as 129.06 x 150.66 um (19,444 um2)
 
 The height holds three SRAMs a column with channels between them, and four
 columns stand across the width, the leftmost mirrored so that every column's
@@ -206,7 +207,18 @@ OpenROAD's hierarchical mode, every stock repair step on, slow and fast
 corners, the HB delay cells freed (flow/dont_use.txt, shared with the
 tool), SRAM clock pins hung on the register tree after clock tree
 synthesis, and clock wires estimated on M5. Synthesis maps to RVT cells
-alone. Port budgets are taken from the built tree.
+alone. Port budgets are taken from the built tree. The hold margin is the
+flow's default of 0 ps, so that extraction leaves real hold violations for
+the tool.
+
+In OpenROAD's hierarchical mode the tree builder splits clock leaf nets
+into several module nets in one module, and the repair steps leave loads
+on the module net of the net they were moved from. The timer follows the
+module nets, so such registers lose their clock and such loads their
+driver, and the flow's own repairs never see their paths. The flow
+therefore joins the split clock nets and moves every cut load onto its
+own net's module nets after the tree is built and again before detailed
+routing (flow/hierarchy_join.tcl).
 
 8.3 IR drop
 -----------

@@ -533,12 +533,17 @@ Other violations              no worse than a rerun with no edits
 Runtime                       decisions of one round in minutes at 48,000 cells, reroutes excluded
 ============================= ===========================================================================
 
-The measurement script (``scripts/measure.tcl``) runs in a fresh sta
-process for each scene. It reads the scene's Liberty, the hierarchical
-netlist, the SDC and the SPEF with ``-keep_capacitive_coupling``, runs the
-parasitic check of section 6 and fails on any shortfall, then gives WNS,
-TNS, hold violators and worst hold, slew, capacitance and fanout violators
-and cell area.
+The measurement script (``scripts/measure.tcl``) runs in a fresh openroad
+process for each scene. It reads the scene's Liberty and the routed
+database, replaces the database by its flat form read back from DEF, as
+the sign-off reads a layout, and reads the SDC and the SPEF. On the flat
+design the plain SPEF read grounds each coupling capacitor on both of its
+nets, so no capacitance is lost, and the parasitic check of section 6 must
+pass on every net. The script fails if any register or macro clock pin has
+no clock, then gives WNS, TNS, hold violators and worst hold, slew,
+capacitance and fanout violators and cell area. With ``-p`` it reads the
+hierarchical database plainly instead, which the parasitic check must
+reject (the hierarchical coupling loss of section 6).
 
 16 Errors
 =========
