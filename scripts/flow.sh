@@ -4,7 +4,7 @@
 # ===========================================================================
 set -euo pipefail
 
-variant=${1:?usage: flow.sh small|full [make target]}
+variant=${1:?usage: flow.sh small|full [make target|stamp]}
 target=${2:-}
 root=$(cd "$(dirname "$0")/.." && pwd)
 tile=$root/designs/compute_tile
@@ -40,6 +40,12 @@ stamp() {
 
 final=$work/results/asap7/$design/base/6_final.odb
 want=$(stamp)
+# "stamp" prints the input stamp alone, for a result adopted from a run of
+# the same content.
+if [ "$target" = stamp ]; then
+    echo "$want"
+    exit 0
+fi
 if [ -z "$target" ] && [ -f "$final" ] && [ -f "$work/inputs.sha256" ] && [ "$(cat "$work/inputs.sha256")" = "$want" ]; then
     echo "flow.sh: $variant is up to date ($want)"
     exit 0
