@@ -102,13 +102,40 @@ proc eco::hierarchy::cut_loads {net} {
         dict set connected [$pins next] 1
     }
     $pins finish
+    # Each load is seen from both ends: the driver's connected pins must
+    # hold it, and its own connected pins must hold the driver, since a
+    # load that kept another net's module net is reached from the driver
+    # through the flat net but times from the other net's driver. Loads on
+    # one module net share the second answer.
     set cut {}
+    set reaches [dict create]
     foreach iterm [$net getITerms] {
         if {$iterm eq $driver || [$iterm isOutputSignal]} {
             continue
         }
         set load [sta::find_pin [$iterm getName]]
         if {$load eq "NULL" || ![dict exists $connected $load]} {
+            lappend cut $iterm
+            continue
+        }
+        set modnet [$iterm getModNet]
+        if {$modnet eq "NULL" || ![dict exists $reaches $modnet]} {
+            set found 0
+            set pins [$load connected_pin_iterator]
+            while {[$pins has_next]} {
+                if {[$pins next] eq $pin} {
+                    set found 1
+                    break
+                }
+            }
+            $pins finish
+            if {$modnet ne "NULL"} {
+                dict set reaches $modnet $found
+            }
+        } else {
+            set found [dict get $reaches $modnet]
+        }
+        if {!$found} {
             lappend cut $iterm
         }
     }
@@ -250,6 +277,19 @@ proc eco::hierarchy::free_name {module base} {
 # moves, so no other net is touched.
 proc eco::hierarchy::reattach {net iterm reached} {
     set module [[$iterm getInst] getModule]
+
+    # A net inside one module may have no module net at all, and then its
+    # load must have none either.
+    lassign [driver $net] kind driver
+    if {$kind eq "iterm" && [$driver getModNet] eq "NULL"
+            && [[$driver getInst] getModule] eq $module} {
+        if {[$iterm getModNet] eq "NULL"} {
+            return 0
+        }
+        $iterm disconnectDbModNet
+        return 1
+    }
+
     set below {}
     while {![dict exists $reached $module]} {
         set modinst [$module getModInst]

@@ -38,7 +38,7 @@ inputs=$(mktemp)
 trap 'rm -f "$inputs"' EXIT
 {
   (cd "$source_dir" && find . -type f | LC_ALL=C sort | xargs sha256sum)
-  sha256sum "$repo/tests/cases/build_case.sh" | sed "s|$repo/||"
+  sha256sum "$repo/tests/cases/build_case.sh" "$repo/eco/hierarchy.tcl" | sed "s|$repo/||"
   for file in $CASE_PLATFORM_FILES; do
     [[ -f $platform/$file ]] || fail "missing platform file $file"
     sha256sum "$platform/$file" | sed "s|$platform/|platform/|"

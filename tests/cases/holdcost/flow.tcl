@@ -76,6 +76,17 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/routed.spef
 
 # ---------------------------------------------------------------------------
+# Hierarchy
+# ---------------------------------------------------------------------------
+# Split clock leaf nets and the tree builder's dummy loads are repaired as
+# on the tile's start, so that every load of the case reaches its driver.
+source [file join $source_dir .. .. .. eco hierarchy.tcl]
+lassign [eco::hierarchy::repair] - - - left
+if {[dict size $left]} {
+    error "hierarchy repair left [dict size $left] nets cut: [dict keys $left]"
+}
+
+# ---------------------------------------------------------------------------
 # Outputs
 # ---------------------------------------------------------------------------
 write_db $out_dir/routed.odb
