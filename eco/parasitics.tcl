@@ -271,6 +271,20 @@ proc ::eco::parasitics::spef_info {file field} {
 # Net records
 # ----------------------------------------------------------------------------
 
+# The name map of one file as an array, made once, because a full-size map
+# holds about 100,000 names and the records are read one net at a time.
+proc ::eco::parasitics::name_array {file} {
+    variable name_map_key
+    set key [scan $file]
+    if {![info exists name_map_key] || $name_map_key ne $key} {
+        variable name_map_array
+        array unset name_map_array
+        array set name_map_array [spef_info $file name_map]
+        set name_map_key $key
+    }
+    return ::eco::parasitics::name_map_array
+}
+
 # Returns a SPEF that holds only the records of the given nets, with the
 # header and the name map entries that they use, so that it can be read
 # back on its own.
@@ -281,7 +295,7 @@ proc ::eco::parasitics::records {file nets} {
     if {[string match *.gz $file]} {
         error "ECO-0201: records of a compressed SPEF cannot be read back ($file)"
     }
-    array set name_map [dict get $entry name_map]
+    upvar 0 [name_array $file] name_map
 
     set body ""
     set channel [open $key r]
@@ -575,7 +589,7 @@ proc ::eco::parasitics::record_network {file net} {
     set delimiter [spef_info $file delimiter]
     set c_scale [expr {[spef_info $file c_scale] * 1.0e-15}]
     set r_scale [unit_scale [dict get [spef_info $file units] *R_UNIT] R]
-    array set name_map [spef_info $file name_map]
+    upvar 0 [name_array $file] name_map
 
     set body [string range $text [string first "*D_NET" $text] end]
     set lines [split $body \n]
