@@ -47,14 +47,15 @@ The findings of the first review are listed in the following table.
        sta and lost coupling at pin nodes inside modules (2.5 fF of 3.0).
        Every figure would have been optimistic.
      - high
-     - The measurement script reads SPEF with -keep_capacitive_coupling and
-       runs the loader's per-net capacitance check, failing on any
-       shortfall (spec section 15).
-     - tests/unit/parasitics_hier_coupling; scripts/measure.sh seen to fail
-       on the plain read. In the OpenROAD build in use a hierarchical
-       database loses boundary nets entirely, so the measurement reads the
-       database with the tool's reduced-model workaround (README, known
-       issues)
+     - The measurement script times a flat copy of the routed database,
+       read back from DEF as the sign-off reads a layout, and runs the
+       loader's per-net capacitance check on every net, failing on any
+       shortfall (spec section 15). The hierarchical view is not used for
+       figures, because module nets left by the flow had cut 830 endpoints
+       of the full tile off their clocks.
+     - tests/unit/parasitics_hier_coupling; scripts/measure.sh -p seen to
+       fail on the plain hierarchical read; runs/compute_tile_hierarchy.md:
+       the flat measurement equals sign-off's slack on both tiles
    * - R3
      - The acceptance rule backed out any setup edit that created a hold
        violation. Two RVT to SLVT swaps gaining 24.6 ps at SS and costing
