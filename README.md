@@ -64,24 +64,13 @@ The following table gives the state of each part.
 |---|---|
 | Tool specification, tile specification, review table | written (doc/) |
 | Compute tile RTL and smoke testbench | 12 runs pass on both configurations (`designs/compute_tile/tb/run.sh` at commit 830a822) |
-| Reduced tile through the stock flow | builds in CI; start measured (runs/compute_tile_small_start.md) |
-| Full tile through the stock flow | first start measured (runs/compute_tile_full_start.md): WNS -15.0 ps at 710 ps, 2.1% of the period, outside the required 5 to 10%; no hold violation; 89 slew violations at the slow corner |
-| Tool, end to end | runs on the minitile test case and on the reduced tile: load, two routed rounds, a Vt-only round, write; on the reduced tile it cleared both slew violations with one resize and met every bar as the project measures them (`make VARIANT=small eco bars`, commit 6645d8b); sign-off passes its routing and placement and fails slack and slew as on the start (runs/compute_tile_small_eco.md, known issue 1) |
-| Tool on the full tile | started after the start was measured (commit 6645d8b): the six scene sessions loaded and passed the parasitic check (3,650 nets a scene on reduced models) about 40 minutes after the start; the first round had not decided when this was written |
-| Noise and stock post-route baseline | measured on the reduced tile (the no-edit rerun moved hold by at most 5 fs; the stock repair resized one cell); on the full tile the noise run was started, the baseline not |
-| Unit tests | 24 files, 114 results at commit dc7724b: 110 pass, and the 4 that fail are listed known misses (tests/known_misses.txt) |
+| Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
+| Reduced tile through the stock flow | builds in CI; rebuilt with the hierarchy repair and its own SRAM clock buffers |
+| Full tile through the stock flow | starts at 680 and 690 ps running with the SRAM clock buffers; none inside its slack window yet (known issue 1) |
+| Tool, end to end | runs on the minitile test case and on the reduced tile; on the full 710 ps start a rehearsal run is in progress (known issue 3) |
+| Noise and stock post-route baseline | measured on the reduced tile; not yet on a full start inside its window |
+| Unit tests | 25 files; see the test figures below |
 | Planted faults | 8 drawn (tests/faults/table.tsv): 6 caught, 2 shown equivalent and replaced |
-
-The reduced tile's bars, from `make VARIANT=small bars` at commit 6645d8b:
-
-| Bar | Figure |
-|---|---|
-| Slew | 2 violations at the slow corner before, 0 in every scene after |
-| Capacitance | 0 before and after |
-| Hold | 0 violating endpoints before and after, none listed unfixable |
-| Setup | no negative slack before or after |
-| Area | 957.512 to 957.527 um2 (+0.002%) |
-| Other violations | no worse than the no-edit rerun |
 
 None of the tool's bars has been judged on the full tile, so none is
 claimed as met there.
@@ -91,41 +80,43 @@ claimed as met there.
 Each entry says what is missed or not built and why. Failing unit tests
 stay in the suite and are listed in tests/known_misses.txt.
 
-1. **The project's extraction is optimistic against sign-off.** Sign-off
-   gives ASAP7's cut layers the resistance of the platform's setRC.tcl
-   before extraction; scripts/start.tcl and eco/extract.tcl leave them at
-   the technology LEF's zero. On the reduced tile, sign-off times the start
-   and the tool's result 30 ps short at the slow corner and finds slew on
-   two SRAM clock pins, where the project's measurement, and so the bars
-   above, see neither (runs/compute_tile_small_eco.md). Every figure here
-   that comes from the project's own extraction shares this error.
+1. **No full start inside its slack window yet, so the block is not
+   frozen.** Three attempts: 710 ps (runs/compute_tile_full_start.md) read
+   -15.0 ps in the project's old hierarchical measurement and -117.5 ps
+   (16.5%) in sign-off and the flat measurement, because the flow's
+   repairs after the tree never saw half of the endpoints; 670 and 690 ps
+   with the hierarchy repaired were stopped when one SRAM was found on
+   the bus clock's tree (the 690 ps run reached -48.5 ps, 7.0%, after its
+   global-route repair). Starts at 680 and 690 ps with each SRAM on a
+   clock buffer of its own tree are running.
 2. **Sign-off's frozen check stops on the clock tree's names** (a KeyError
    on `u_tile.u_clk.clkbuf_leaf_7_u_tile.clk_core`) after failing its logic
-   item on 281 outputs of the reduced tile's result; neither was analysed.
-3. **Full-tile tool run and bars: not run.** The tool has run end to end
-   on the minitile test case and on the reduced tile, not yet on the
-   48,000-cell tile, so no bar of the requirements is judged at full size.
-4. **The reduced tile carries almost no work.** At 560 ps the stock flow
-   closed setup and hold on it after routing; its start has two slew
-   violations and nothing else (runs/compute_tile_small_start.md). CI's tool
-   run therefore exercises loading, the electrical pass, placement,
-   routing, extraction and writing, but not setup or hold repair.
+   item on 281 outputs of the reduced tile's result (before the hierarchy
+   repair); not rerun since.
+3. **Full-tile bars: not judged.** The tool's only full-size run so far is
+   on the 710 ps start, outside the slack window, as a rehearsal.
+4. **The reduced tile carries little work.** Its start (560 ps, hierarchy
+   repaired) closes setup and carries one hold violation at the fast corner
+   and two slew violations at the slow one.
 5. **OpenROAD loses whole nets on read_spef in a hierarchical database.**
    In the OpenROAD build in use, every net that crosses a module boundary
    gets no parasitics at all from read_spef, with or without
    -keep_capacitive_coupling (0.0 fF on the reference case, where the
-   known read_spef defect on hierarchical coupling gives 2.0 fF). The tool
-   gives each such net a reduced pi-Elmore model from its own SPEF record,
-   and the parasitic check then passes. Three unit tests that expect the
-   reference report's figures fail (known misses).
-6. **The measurement reads the database in openroad, not the netlist in
-   sta.** OpenROAD's hierarchical clock-tree synthesis names its cells and
-   nets one way in the database and SPEF and another in the hierarchical
-   netlist, and standalone sta's kept-coupling read_spef crashes on the
-   tree's root net of the reduced tile even after the names are mapped. The
-   measurement therefore runs in a fresh openroad process on the database,
-   with the same reduced-model workaround as the tool, so it is not
-   independent of that workaround.
+   known read_spef defect on hierarchical coupling gives 2.0 fF). The tool's
+   scenes give each such net a reduced pi-Elmore model from its own SPEF
+   record, and the parasitic check then passes. Three unit tests that
+   expect the reference report's figures fail (known misses). The
+   measurement avoids this by timing flat.
+6. **OpenROAD's hierarchical databases cut loads off their drivers.** The
+   tree builder splits clock leaf nets into several module nets, and the
+   repair steps leave buffered loads on the old net's module net, so the
+   hierarchical timer drops their paths (runs/compute_tile_hierarchy.md).
+   The flow, the start script and the tool's load repair or refuse this,
+   but the repair can only make input ports: OpenROAD's Tcl interface
+   cannot set a module port's direction, so a load that would need an
+   output port, other than a single-pin cell, stays cut and stops the
+   load. None occurred on either tile. The netlist of a repaired database
+   has not been compared with the flat netlist by an equivalence check.
 7. **R6 congestion delta not met.** A buffer on the split net's route at a
    95% GCell is refused: removed demand is counted in the route's GCell row
    and the new segments one row below (unit test congestion_delta, known
@@ -133,37 +124,29 @@ stay in the suite and are listed in tests/known_misses.txt.
 8. **Route-and-splice can add DRC markers that the router does not
    report.** On a 40-buffer scratch route, KLayout found four new spacing
    markers (M2 and M3 corner spacing, one V1) between new and held wires.
-   Sign-off's routing check passed on the reduced tile's result, whose one
-   edit needed only a small route; DRC was not run.
+   DRC was not run on a tool result.
 9. **No output ports are made by edits.** A buffer or clone whose loads
-   would need an output port of a module is refused.
+   would need an output port of a module is refused, for the reason given
+   in item 6.
 10. **The unfixable-hold proof rests on the timer's linear response.** It
    uses the worst hold path per fast scene and measured delay deltas, and
    runs the first test only where the worst setup path passes every point.
-11. **Pass limits at size.** A pass stops after 40 batches of 200 candidates
-   or 900 s; violations not reached then are left with a reason saying so.
-12. **CI time.** The test command takes about an hour on this machine, most
+11. **Decision time at full size.** A pass stops after 40 batches of 200
+   candidates or 900 s; violations not reached then are left with a reason
+   saying so. On the 710 ps full start the first round's decisions took
+   2,680 s, its setup pass stopping at 900 s, where the requirements ask
+   for minutes.
+12. **CI time.** The test command takes over an hour on this machine, most
     of it the reduced tile's stock flow, against an aim of twenty minutes.
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.
-14. **Sign-off only in part.** On the reduced tile's start and result only
-    slack, electrical, parasitics, placement, routing and frozen were run
-    (runs/compute_tile_small_eco.md); equivalence, structure, crossings,
-    DRC and the function group were not. On the full tile only the early
-    constraint check's configuration exists; no sign-off run has judged it.
-    The early check passes on the reduced tile's placed database
-    (placement, constrained, exceptions and sdc, both modes).
+14. **Sign-off only in part.** On the reduced tile's earlier start and
+    result only slack, electrical, parasitics, placement, routing and
+    frozen were run; equivalence, structure, crossings, DRC and the
+    function group were not. On the full tile only the slack check has run
+    (the 710 ps start).
 15. **Testbench coverage, mutants and four-state runs not measured.**
-16. **Load time at full size.** The measurement of the full start's six
-    scenes took about 35 minutes, and the tool's six scene sessions took
-    about 40 minutes to load and pass the parasitic check. Most of it is Tcl work on the
-    SPEF: the check for unmatched nets before read_spef, and the reduced
-    models for the 3,650 nets that the hierarchical read loses.
-17. **The full start misses its slack window and carries no hold
-    violation** (runs/compute_tile_full_start.md): -15.0 ps at 710 ps is
-    2.1% of the period, where 5 to 10% is required. One attempt so far (the
-    650 ps run was a calibration stopped before routing); the next start
-    needs about 675 ps, a larger core and the flow's default hold margin.
-    The block is therefore not frozen for the tool's tuning yet; its
-    manifest records the sources of this start.
+16. **The measurement's clock check cannot fire on a flat design** unless a
+    clock pin is left unconnected; it guards the hierarchical path and was
+    seen to pass only.
