@@ -322,6 +322,25 @@ proc measure::main {} {
     }
 
     # ------------------------------------------------------------------------
+    # Clocks at every register and macro
+    # ------------------------------------------------------------------------
+    # A clock pin that the hierarchy cuts off from its tree has no clock,
+    # and every path through it drops out of the figures below.
+    set clockless {}
+    foreach pin [all_registers -clock_pins] {
+        if {[llength [get_property $pin clocks]] == 0} {
+            lappend clockless [get_full_name $pin]
+        }
+    }
+    foreach pin $clockless {
+        puts "clockless: $pin"
+    }
+    emit clockless_pins [llength $clockless]
+    if {[llength $clockless] > 0} {
+        error "[llength $clockless] register or macro clock pins have no clock"
+    }
+
+    # ------------------------------------------------------------------------
     # Parasitics
     # ------------------------------------------------------------------------
     source $parasitics
@@ -405,25 +424,6 @@ proc measure::main {} {
     sta::set_path_divider /
     if {$flat} {
         file delete $spef
-    }
-
-    # ------------------------------------------------------------------------
-    # Clocks at every register and macro
-    # ------------------------------------------------------------------------
-    # A clock pin that the hierarchy cuts off from its tree has no clock,
-    # and every path through it drops out of the figures below.
-    set clockless {}
-    foreach pin [all_registers -clock_pins] {
-        if {[llength [get_property $pin clocks]] == 0} {
-            lappend clockless [get_full_name $pin]
-        }
-    }
-    foreach pin $clockless {
-        puts "clockless: $pin"
-    }
-    emit clockless_pins [llength $clockless]
-    if {[llength $clockless] > 0} {
-        error "[llength $clockless] register or macro clock pins have no clock"
     }
 
     # ------------------------------------------------------------------------

@@ -148,5 +148,6 @@ stay in the suite and are listed in tests/known_misses.txt.
     (the 710 ps start).
 15. **Testbench coverage, mutants and four-state runs not measured.**
 16. **The measurement's clock check cannot fire on a flat design** unless a
-    clock pin is left unconnected; it guards the hierarchical path and was
-    seen to pass only.
+    clock pin is left unconnected. It was seen to fail on the reduced
+    tile's unrepaired start read hierarchically (`measure.sh -p`, 249 clock
+    pins without a clock).
