@@ -1,5 +1,10 @@
 # Compute tile, full size: first stock-flow start at 710 ps
 
+> The measured figures below come from the hierarchical measurement, which
+> the flow's cut module nets made blind to 830 endpoints. Sign-off and the
+> flat measurement give this start -117.5 ps, 16.5% of the period
+> (runs/compute_tile_hierarchy.md).
+
 Run: `scripts/flow.sh full` started at commit f43301f (array clock
 710 ps), 10,214 s of flow on this machine while other jobs ran, then
 `make VARIANT=full start measure` at commit 6645d8b. Between the flow's

@@ -1,5 +1,9 @@
 # Reduced compute tile: the tool end to end, and sign-off on it
 
+> This record predates the hierarchy repair (runs/compute_tile_hierarchy.md).
+> Its project figures come from the hierarchical measurement, which missed
+> the 30 ps that sign-off found; sign-off's figures in it stand.
+
 Runs: `make VARIANT=small noise eco bars` at commit 6645d8b on the start of
 runs/compute_tile_small_start.md, then `signoff run
 signoff/compute_tile_small.toml --only
