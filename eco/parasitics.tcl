@@ -470,6 +470,7 @@ proc ::eco::parasitics::check {spef_file tol_ff tol_pct} {
     set lost [dict create]
     set record_of [dict create]
     set checked 0
+    set worst [list "" 0.0]
     dict for {name total} $totals {
         set net [find_net $name $bus]
         if {$net eq ""} {
@@ -485,6 +486,9 @@ proc ::eco::parasitics::check {spef_file tol_ff tol_pct} {
         incr checked
         set loaded [loaded $net]
         set missing [expr {$total - $loaded}]
+        if {abs($missing) > abs([lindex $worst 1])} {
+            set worst [list $name [expr {-$missing}]]
+        }
         if {$missing > $tol_ff + $tol_pct / 100.0 * $total} {
             lappend short [list $name [format %.4f $loaded] [format %.4f $total] \
                 [format %.4f $missing]]
@@ -511,7 +515,7 @@ proc ::eco::parasitics::check {spef_file tol_ff tol_pct} {
     }
 
     return [dict create checked $checked short $short unannotated $unannotated \
-        unmatched $unmatched lost [dict keys $lost]]
+        unmatched $unmatched lost [dict keys $lost] worst $worst]
 }
 
 # Reduced models for every net that the timer holds short, then the check

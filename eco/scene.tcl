@@ -422,6 +422,14 @@ proc ::eco::scene::start_all {config {directory ""}} {
         if {[llength $faults] > 0} {
             error "ECO-0201: parasitic check failed\n[join $faults \n]"
         }
+        if {[llength [info commands ::eco::say]]} {
+            dict for {scene result} $checks {
+                lassign [dict get $result worst] net difference
+                ::eco::say [format "scene %s: parasitic check passed on %d nets,\
+                    largest loaded-minus-SPEF difference %.4f fF (%s)" \
+                    $scene [dict get $result checked] $difference $net]
+            }
+        }
     } on error {message options} {
         close_all
         if {![string match ECO-* $message]} {

@@ -415,6 +415,9 @@ proc measure::main {} {
     }
     emit nets_checked $checked
     emit nets_short [llength [dict get $result short]]
+    if {[dict exists $result worst]} {
+        emit nets_worst_ff [format %.4f [lindex [dict get $result worst] 1]]
+    }
     if {$faults > 0} {
         error "parasitic check failed on $faults nets of $corner"
     }
