@@ -134,6 +134,34 @@ foreach scene [lsort [dict keys $eco]] {
 }
 bar other $other_met [expr {$other_met ? "no worse than the no-edit rerun" : [join $other "; "]}]
 
+# The tool's own figures for the start against the measurement, scene by
+# scene: slacks within the specification's 1 ps scene tolerance, counts
+# equal. Report scenes are named mode:corner.
+set agree_met 1
+set agree_text {}
+set tolerance 1.0
+foreach scene [lsort [dict keys $start]] {
+    set name [string map {/ :} $scene]
+    if {![dict exists $report scenes $name before]} {
+        fail "the report has no figures for scene $name"
+    }
+    set tool [dict get $report scenes $name before]
+    foreach {key column} {wns wns_ps tns tns_ps hold_wns hold_wns_ps hold_tns hold_tns_ps} {
+        set difference [expr {abs([dict get $tool $key] - [value $start $scene $column])}]
+        if {$difference > $tolerance} {
+            set agree_met 0
+            lappend agree_text [format "%s %s %.3f against %.3f" $scene $key [dict get $tool $key] [value $start $scene $column]]
+        }
+    }
+    foreach {key column} {setup_count setup_count hold_count hold_count slew_count slew_count cap_count cap_count} {
+        if {[dict get $tool $key] != [value $start $scene $column]} {
+            set agree_met 0
+            lappend agree_text "$scene $key [dict get $tool $key] against [value $start $scene $column]"
+        }
+    }
+}
+bar agree $agree_met [expr {$agree_met ? "the tool's start figures match the measurement in every scene" : [join $agree_text "; "]}]
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
