@@ -65,11 +65,11 @@ The following table gives the state of each part.
 | Tool specification, tile specification, review table | written (doc/) |
 | Compute tile RTL and smoke testbench | 12 runs pass on both configurations (`designs/compute_tile/tb/run.sh` at commit 830a822) |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
-| Reduced tile through the stock flow | builds in CI; rebuilt with the hierarchy repair and its own SRAM clock buffers |
+| Reduced tile through the stock flow | builds in CI; rebuilt with the hierarchy repair and its own SRAM clock buffers: one hold violation at the fast corner and two slew violations at the slow one (runs/compute_tile_small_start.md) |
 | Full tile through the stock flow | starts at 680 and 690 ps running with the SRAM clock buffers; none inside its slack window yet (known issue 1) |
-| Tool, end to end | runs on the minitile test case and on the reduced tile; on the full 710 ps start a rehearsal run is in progress (known issue 3) |
+| Tool, end to end | on the rebuilt reduced tile it cleared the hold and both slew violations with two edits and met all six bars and the agreement check (`make VARIANT=small eco bars`, commits b5f2cfe and 304a696); on the full 710 ps start a rehearsal run is in progress (known issue 3) |
 | Noise and stock post-route baseline | measured on the reduced tile; not yet on a full start inside its window |
-| Unit tests | 25 files; see the test figures below |
+| Unit tests | 25 files, 120 results at commit 304a696: 116 pass, and the 4 that fail are listed known misses (tests/known_misses.txt) |
 | Planted faults | 8 drawn (tests/faults/table.tsv): 6 caught, 2 shown equivalent and replaced |
 
 None of the tool's bars has been judged on the full tile, so none is
