@@ -31,6 +31,7 @@ covered=(
     "designs/$block/models"
     "designs/$block/constraints"
     "designs/$block/flow"
+    "eco/hierarchy.tcl"
     "scripts/flow.sh"
 )
 
