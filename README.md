@@ -151,16 +151,15 @@ stay in the suite and are listed in tests/known_misses.txt.
     clock pin is left unconnected. It was seen to fail on the reduced
     tile's unrepaired start read hierarchically (`measure.sh -p`, 249 clock
     pins without a clock).
-17. **Gate-level simulation fails on both netlists of the reduced tile.**
-    Sign-off's gatesim check (Verilator, the project's smoke bench) fails
-    every test on the synthesized netlist ("start while busy: 2 runs seen,
-    1 started") and on the final one ("read data ffff4b23, expected
-    0000f579"), from every start state, while the RTL passes all twelve
-    runs and sign-off's equivalence check proves the final netlist equal to
-    the synthesized one (signoff run --only gatesim,equiv on the rebuilt
-    reduced start). A start of the reduced tile built before the hierarchy
-    repair and the SRAM clock buffers fails the same way, so neither
-    caused it. The cause was not found; a zero-delay race between the
-    array clock and the muxed core clock, or a synthesis mismatch in a
-    synchronizer, are the candidates. Power and IR drop, whose workload is
-    this bench, cannot run until it is mended.
+17. **Gate-level simulation fails on the reduced tile.** Sign-off's
+    gatesim check (Verilator, the project's smoke bench, three random start
+    states and all ones) had been run with the bench told a 4 x 4 array for
+    the 2 x 2 reduced tile; with that mended, the final netlist passes five
+    of its six tests and fails first_access from every start ("read data
+    00000c40, expected fffff008"), and the synthesized netlist fails all six
+    from the first random start and first_access from every start ("start
+    while busy: 2 runs seen, 1 started"). The RTL passes all six at the
+    same 650 ps array clock and with random start states, and sign-off
+    proves the final netlist equal to the synthesized one. The cause was
+    not found. Power and IR drop, whose workload is this bench, cannot run
+    until it is mended.
