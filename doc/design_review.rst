@@ -104,9 +104,10 @@ The findings of the first review are listed in the following table.
      - Hold at twelve SRAMs with 42 inputs at five buffers each needs 2,520
        buffers, more than 3% allows, if the stock flow leaves it.
      - high
-     - The test block's flow hangs the SRAM clock pins on the register
-       tree, estimates clock wires on M5 and must finish its stock hold
-       repair.
+     - The test block's flow hangs each SRAM clock pin on a clock buffer
+       of its own at the pin, driven from the nearest leaf of the SRAM's own
+       clock tree, estimates clock wires on M5 and must finish its stock
+       hold repair.
      - runs/compute_tile_full_start.md: the stock hold repair after the
        tree finished (-56.8 ps to +15.5 ps, 152 buffers), and the start has
        no hold violation left for the tool
