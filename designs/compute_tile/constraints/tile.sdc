@@ -13,12 +13,13 @@ proc tile_setting {name default} {
     return $default
 }
 
-# The reduced tile's short wires close 710 ps with margin, so its array
-# clock is tighter, to leave the tool real setup work in CI.
+# The full tile's period leaves its routed stock start 5 to 10% short
+# (runs/compute_tile_full_start.md). The reduced tile's short wires close
+# that with margin, so its array clock is tighter.
 if {[current_design] eq "compute_tile_small"} {
     set default_period 560
 } else {
-    set default_period 710
+    set default_period 690
 }
 set tile_mode         [tile_setting TILE_MODE func]
 set array_period      [tile_setting TILE_ARRAY_PERIOD $default_period]
