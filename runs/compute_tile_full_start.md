@@ -1,72 +1,75 @@
-# Compute tile, full size: first stock-flow start at 710 ps
+# Compute tile, full size: the frozen start at 690 ps
 
-> The measured figures below come from the hierarchical measurement, which
-> the flow's cut module nets made blind to 830 endpoints. Sign-off and the
-> flat measurement give this start -117.5 ps, 16.5% of the period
-> (runs/compute_tile_hierarchy.md).
+Run: the stock flow with TILE_ARRAY_PERIOD 690 (flow content of commit
+791893a, the synthesis and placement those stages gave the 690 ps run
+before it, which have the same inputs), then `make VARIANT=full start
+measure` at commit 5e733dc, which made 690 ps the default and froze the
+block. The flow took 10,703 s on this machine while other flows ran.
+Figures are from the flat measurement, which gives sign-off's slack
+(runs/compute_tile_hierarchy.md).
 
-Run: `scripts/flow.sh full` started at commit f43301f (array clock
-710 ps), 10,214 s of flow on this machine while other jobs ran, then
-`make VARIANT=full start measure` at commit 6645d8b. Between the flow's
-start and the measurement, tile.sdc gained the reduced tile's own period
-and macros.tcl a check that applies to single-SRAM columns only; neither
-changes the full tile, and its stamp was written for the current content.
+## Attempts
+
+Four starts were built before this one. The table below lists them.
+
+| Period | Flow | Slow-corner WNS | Outcome |
+|---|---|---|---|
+| 710 ps | before the hierarchy repair | -15.0 ps in the old hierarchical measurement, -117.5 ps (16.5%) in sign-off and the flat measurement | the flow's repairs after the tree saw half of the endpoints |
+| 670 ps | hierarchy repaired | -135.7 ps after the repair after the tree | stopped: one SRAM on the bus clock's tree |
+| 690 ps | hierarchy repaired | -48.5 ps after the global-route repair | stopped: the same SRAM clock fault, and SRAM clock pins up to 127 ps of slew |
+| 680 ps | hierarchy repaired, SRAM clock buffers | -80.2 ps after the global-route repair | killed by the kernel for memory during detailed routing |
+| 690 ps | hierarchy repaired, SRAM clock buffers | -65.9 ps routed and extracted | frozen |
 
 ## Flow
 
 Synthesis gave 46,709 cells (5,731 um2 of standard cells, RVT). The stock
-repairs reached these figures (slow corner, func mode):
+repairs reached these figures at the slow corner in func mode:
 
 | Stage | WNS (ps) | TNS (ps) | Violating endpoints |
 |---|---|---|---|
-| after CTS, before repair | -232.1 | -71,693 | 1516 |
-| after CTS repair (8,863 resized, 247 buffers) | -58.2 | -10,466 | 974 |
-| after global route, before repair | -128.7 | -6,050 | 395 |
-| after global-route repair (2,474 resized, 262 buffers) | -26.3 | -460 | 6 |
+| after the tree, before repair | -253.2 | -87,861 | 1,578 |
+| after the repair after the tree (9,492 resized, 291 buffers) | -61.0 | -12,415 | 922 |
+| after global routing, before repair | -118.2 | -21,690 | 1,050 |
+| after the global-route repair (4,474 resized, 203 buffers) | -71.5 | -9,181 | 643 |
 
-    final |      38 |    8863 |      247 |     24 |   186 |    +0.5% |  -58.157 |   -10466.0 |   -28680.2 |    974
-    final |      60 |    2474 |      262 |      6 |   323 |    +0.3% |  -26.262 |     -460.4 |      -67.8 |      6
+    final |      24 |    9492 |      291 |     30 |   233 |    +0.6% |  -60.960 |   -12414.8 |   -33327.4 |    922
+    final |      28 |    4474 |      203 |      2 |   305 |    +0.3% |  -71.516 |    -9180.5 |   -25112.6 |    643
 
-The stock hold repair after the tree started at -56.8 ps on an SRAM
-write-data pin and ended at +15.5 ps with 152 buffers; it did not run out
-of buffers (R8). Detailed routing ended with no violation (5_route_drc.rpt).
+The hold repair after the tree started at -48.9 ps on an SRAM write-data
+pin, found 145 endpoints and inserted 131 buffers, and did not run out of
+buffers (R8); the global-route repair added one more. The hierarchy repair
+joined 198 split clock nets and moved 12 loads after the tree, and moved 5
+loads before detailed routing. Detailed routing ended with no violation.
 
 ## Measured start
 
-`scripts/measure.sh` (openroad on the database, kept-coupling SPEF, 3,650
-nets given reduced models, parasitic check passed on 60,845 nets in every
-scene; about 35 minutes for the six scenes):
+`make VARIANT=full measure` (flat, parasitic check passed on 60,980 nets in
+every scene, 3.5 minutes for the six scenes):
 
 | Scene | WNS (ps) | TNS (ps) | Setup violators | Hold WNS (ps) | Hold violators | Slew | Cap | Fanout |
 |---|---|---|---|---|---|---|---|---|
-| func SS | -15.0 | -28.5 | 3 | 43.6 | 0 | 89 | 0 | 0 |
-| func TT | 164.5 | 0 | 0 | 33.8 | 0 | 38 | 0 | 0 |
-| func FF | 258.3 | 0 | 0 | 19.6 | 0 | 49 | 0 | 0 |
-| div SS | 54.1 | 0 | 0 | 43.6 | 0 | 89 | 0 | 0 |
-| div TT | 189.3 | 0 | 0 | 33.8 | 0 | 38 | 0 | 0 |
-| div FF | 258.3 | 0 | 0 | 19.6 | 0 | 49 | 0 | 0 |
+| func SS | -65.938 | -16,040.2 | 558 | 37.649 | 0 | 80 | 0 | 0 |
+| func TT | 90.185 | 0 | 0 | 17.338 | 0 | 42 | 0 | 0 |
+| func FF | 168.748 | 0 | 0 | -5.829 | 2 | 44 | 0 | 0 |
+| div SS | 51.595 | 0 | 0 | 37.649 | 0 | 80 | 0 | 0 |
+| div TT | 183.381 | 0 | 0 | 17.338 | 0 | 42 | 0 | 0 |
+| div FF | 257.004 | 0 | 0 | -5.829 | 2 | 44 | 0 | 0 |
 
-Standard-cell area is 7,021.9 um2 (60,552 cells with buffers and the tree),
-22.5% above synthesis. Utilization as the tile's specification defines it
-is 7,021.9 over 18,333 um2 of core less 8,270 um2 of SRAMs with halos, 70%;
-the floorplan assumed 15% growth and 65%.
+The worst slow-corner slack is 9.6% of the period below zero, inside the
+required 5 to 10%. Both hold violations are on inputs of the SRAM
+g_ram[9] (-5.83 and -2.42 ps). Standard-cell area is 7,050.6 um2, 23.0%
+above synthesis. Utilization as the tile's specification defines it is
+7,050.6 over 19,444 um2 of core less 8,270 um2 of SRAMs with halos, 63.1%
+(target 65%).
 
-## What it showed
+The start's hold demand is two endpoints, 8.2 ps in all, against an area
+budget of 3% of 7,050.6 um2, 211.5 um2 (R7).
 
-The start misses its window. Its worst slow-corner slack is -15.0 ps, 2.1%
-of the period, where 5 to 10% below zero is required, and it carries no
-hold violation in any scene, where hold violations next to the SRAMs are
-required. The stock repair after global routing recovered far more than
-the calibration run suggested, and the 15 ps hold margin left every
-endpoint clean after extraction. The slew violations (89 at the slow
-corner) are real work for the tool.
+## Not yet run on this start
 
-## Next
-
-A second start needs a shorter period, about 675 ps from this run's
--15 ps and the repair's behaviour, the core grown for the 22% area growth,
-and the flow's default hold margin, so that extraction leaves real hold
-misses. Each start costs about three hours here, so it was not run in this
-session.
+The no-edit rerun, the stock post-route repair, sign-off and the tool were
+started after this record was written.
 
 ![placement](pictures/compute_tile_full_placement.png)
+
+The picture is made by scripts/picture.py from the flow's GDS.
