@@ -66,9 +66,9 @@ The following table gives the state of each part.
 | Compute tile RTL and smoke testbench | 12 runs pass on both configurations (`designs/compute_tile/tb/run.sh` at commit 830a822) |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
 | Reduced tile through the stock flow | builds in CI; rebuilt with the hierarchy repair and its own SRAM clock buffers: one hold violation at the fast corner and two slew violations at the slow one (runs/compute_tile_small_start.md) |
-| Full tile through the stock flow | starts at 680 and 690 ps running with the SRAM clock buffers; none inside its slack window yet (known issue 1) |
+| Full tile through the stock flow | frozen at 690 ps (commit 5e733dc): the routed start reads -65.9 ps at the slow corner, 9.6% of the period, TNS -16.0 ns on 558 endpoints, two hold violations at an SRAM's inputs (-5.8 ps), 80 slew violations, 63.1% utilization (runs/compute_tile_full_start.md) |
 | Tool, end to end | on the rebuilt reduced tile it cleared the hold and both slew violations with two edits and met all six bars and the agreement check (`make VARIANT=small eco bars`, commits b5f2cfe and 304a696); on the full 710 ps start a rehearsal run is in progress (known issue 3) |
-| Noise and stock post-route baseline | measured on the reduced tile; not yet on a full start inside its window |
+| Noise and stock post-route baseline | measured on the reduced tile; on the frozen full start both were running when this was written |
 | Unit tests | 25 files, 120 results at commit 304a696: 116 pass, and the 4 that fail are listed known misses (tests/known_misses.txt) |
 | Planted faults | 8 drawn (tests/faults/table.tsv): 6 caught, 2 shown equivalent and replaced |
 
@@ -80,15 +80,8 @@ claimed as met there.
 Each entry says what is missed or not built and why. Failing unit tests
 stay in the suite and are listed in tests/known_misses.txt.
 
-1. **No full start inside its slack window yet, so the block is not
-   frozen.** Three attempts: 710 ps (runs/compute_tile_full_start.md) read
-   -15.0 ps in the project's old hierarchical measurement and -117.5 ps
-   (16.5%) in sign-off and the flat measurement, because the flow's
-   repairs after the tree never saw half of the endpoints; 670 and 690 ps
-   with the hierarchy repaired were stopped when one SRAM was found on
-   the bus clock's tree (the 690 ps run reached -48.5 ps, 7.0%, after its
-   global-route repair). Starts at 680 and 690 ps with each SRAM on a
-   clock buffer of its own tree are running.
+1. **The frozen full start took five attempts** (runs/compute_tile_full_start.md).
+   It lies at 9.6% of its period, near the top of the 5 to 10% window.
 2. **Sign-off's frozen check stops on the clock tree's names** (a KeyError
    on `u_tile.u_clk.clkbuf_leaf_7_u_tile.clk_core`) after failing its logic
    item on 281 outputs of the reduced tile's result (before the hierarchy
