@@ -19,11 +19,12 @@ max_delay_ns = 0.7     # a crossing or reset is bounded by one clk_bus period at
 name           = ["*"]
 uncertainty_ns = [0.01, 0.02]
 
-# The divided array clock of the div mode runs at twice clk_array's target_ns.
+# The divided array clock of the div mode runs at twice the full tile's
+# array period.
 [[timing.clock]]
 name      = ["clk_div"]
 modes     = ["div"]
-period_ns = 1.3
+period_ns = 1.38
 
 # ---------------------------------------------------------------------------
 #  Ports
@@ -94,3 +95,16 @@ reason = "done toggle and busy flag into clk_cfg"
 scheme = "synchroniser"
 from   = ["*u_rst_core_link_sync.sync_ff", "*u_rst_core_fifo_sync.sync_ff"]
 reason = "released array resets, used as ready flags by the configuration and bus ports"
+
+# ---------------------------------------------------------------------------
+#  Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_rdata*"]
+reason = "register read-back bits above each register's width read as zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["bus_req_addr[14]"]
+reason = "address bit 14 is unused in the tile's map: bit 15 selects results, bits 13 to 10 the SRAM"
