@@ -82,6 +82,14 @@ stay in the suite and are listed in tests/known_misses.txt.
 
 1. **The frozen full start took five attempts** (runs/compute_tile_full_start.md).
    It lies at 9.6% of its period, near the top of the 5 to 10% window.
+   It has flaws that the next start must mend, because the tool may not
+   touch them: 8 of its 80 slow-corner slew violations are on clock nets
+   and the mode strap (the clock port's net to the root buffer at 130 ps,
+   the clock mux inputs u_clk/u_mux/A2 and B2 at 163 ps, and div_mode into
+   the dont-touch u_sel_inv at 152 ps, against 80 ps), so the slew bar
+   cannot be met on it; and sign-off's grid check finds the supply pins of
+   the two dont-touch kit cells u_div_buf and u_sel_inv on no net, because
+   the flow's global_connect skips dont-touch cells.
 2. **Sign-off's frozen check stops on the clock tree's names** (a KeyError
    on `u_tile.u_clk.clkbuf_leaf_7_u_tile.clk_core`) after failing its logic
    item on 281 outputs of the reduced tile's result (before the hierarchy
