@@ -88,8 +88,9 @@ stay in the suite and are listed in tests/known_misses.txt.
    the clock mux inputs u_clk/u_mux/A2 and B2 at 163 ps, and div_mode into
    the dont-touch u_sel_inv at 152 ps, against 80 ps), so the slew bar
    cannot be met on it; and sign-off's grid check finds the supply pins of
-   the two dont-touch kit cells u_div_buf and u_sel_inv on no net, because
-   the flow's global_connect skips dont-touch cells.
+   the two kit cells u_div_buf and u_sel_inv on no net. Those are the
+   flow's only dont-touch cells; whether that is why global_connect left
+   them was not checked.
 2. **Sign-off's frozen check stops on the clock tree's names** (a KeyError
    on `u_tile.u_clk.clkbuf_leaf_7_u_tile.clk_core`) after failing its logic
    item on 281 outputs of the reduced tile's result (before the hierarchy
