@@ -65,10 +65,32 @@ above synthesis. Utilization as the tile's specification defines it is
 The start's hold demand is two endpoints, 8.2 ps in all, against an area
 budget of 3% of 7,050.6 um2, 211.5 um2 (R7).
 
+## Sign-off
+
+`signoff run signoff/compute_tile.toml --only
+timing,placement,macros,grid,routing,antenna,frozen,equiv,structure` on
+the start at commit 5e733dc, then `--only sdc,structure` after the
+configuration was given the frozen period and its two allowances (commit
+after 5e733dc). The results are listed below.
+
+| Check | Result |
+|---|---|
+| slack | fail, as measured: setup func SS -65.938 ps, 558 of 3,545 endpoints, 16.04 ns in all; hold func and div FF -5.829 ps, 2 endpoints at g_ram[9] |
+| electrical | fail, as measured: 80, 42 and 44 slew violations at SS, TT and FF; worst u_clk/u_mux/B2 at 163 ps |
+| placement, macros, routing, parasitics, corners, clocks, constrained, exceptions, equiv | pass |
+| structure | pass once the read-back zeros and address bit 14 were listed with reasons |
+| sdc | pass once the design's clock plan gave 690 ps (first run: fail, 0.65 ns target) |
+| grid | fail: supply pins of u_clk/u_div_buf and u_clk/u_sel_inv on no net |
+| frozen | cannot run on the start itself (the start is the final layout) |
+| antenna | not applicable (ASAP7 has no antenna rules) |
+
+Sign-off's slack and slew figures equal the flat measurement's in every
+scene.
+
 ## Not yet run on this start
 
-The no-edit rerun, the stock post-route repair, sign-off and the tool were
-started after this record was written.
+The no-edit rerun and the stock post-route repair were running when this
+record was written; the tool had not started.
 
 ![placement](pictures/compute_tile_full_placement.png)
 
