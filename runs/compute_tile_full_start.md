@@ -71,7 +71,7 @@ budget of 3% of 7,050.6 um2, 211.5 um2 (R7).
 timing,placement,macros,grid,routing,antenna,frozen,equiv,structure` on
 the start at commit 5e733dc, then `--only sdc,structure` after the
 configuration was given the frozen period and its two allowances (commit
-after 5e733dc). The results are listed below.
+d3ecb34). The results are listed below.
 
 | Check | Result |
 |---|---|
