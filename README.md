@@ -72,8 +72,8 @@ The following table gives the state of each part.
 | Unit tests | 25 files, 120 results at commit 304a696: 116 pass, and the 4 that fail are listed known misses (tests/known_misses.txt) |
 | Planted faults | 8 drawn (tests/faults/table.tsv): 6 caught, 2 shown equivalent and replaced |
 
-None of the tool's bars has been judged on the full tile, so none is
-claimed as met there.
+On the full tile the bars have been judged only on the 710 ps rehearsal
+start, where slew and setup missed; none is claimed as met at full size.
 
 ## Known issues
 
