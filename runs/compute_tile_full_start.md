@@ -87,10 +87,34 @@ d3ecb34). The results are listed below.
 Sign-off's slack and slew figures equal the flat measurement's in every
 scene.
 
-## Not yet run on this start
+## Rerun with no edits (noise)
 
-The no-edit rerun and the stock post-route repair were running when this
-record was written; the tool had not started.
+`make VARIANT=full noise` at commit 5e733dc: the start read with its SPEF,
+fillers removed, global routing opened and closed with no change, detailed
+routing (3,127 s; the router reopened the whole design and cleared 47
+violations of its own), antennas, fill and extraction, then the flat
+measurement.
+
+| Scene | WNS (ps) | TNS (ps) | Setup violators | Hold WNS (ps) | Hold violators | Slew |
+|---|---|---|---|---|---|---|
+| func SS | -65.940 | -15,968.0 | 557 | 37.650 | 0 | 80 |
+| func TT | 89.541 | 0 | 0 | 18.008 | 0 | 42 |
+| func FF | 168.172 | 0 | 0 | -5.179 | 2 | 44 |
+| div SS | 51.554 | 0 | 0 | 37.650 | 0 | 80 |
+| div TT | 183.335 | 0 | 0 | 18.008 | 0 | 42 |
+| div FF | 256.958 | 0 | 0 | -5.179 | 2 | 44 |
+
+Against the start, the rerun moved worst setup slack by 2 fs at the slow
+corner and by up to 0.64 ps elsewhere, setup TNS by 72 ps, and hold slack
+by up to 0.67 ps (TT) and 0.65 ps (FF). The hold margin of R12 must
+therefore be at least 0.67 ps on this block. Counts of slew, capacitance
+and fanout violations did not change.
+
+## Stock post-route repair
+
+The stock repair (repair_design, repair_timing for setup and hold on the
+start with its SPEF, then an incremental route) was still in detailed
+routing when this record was written.
 
 ![placement](pictures/compute_tile_full_placement.png)
 
