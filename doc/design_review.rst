@@ -138,7 +138,9 @@ The findings of the first review are listed in the following table.
      - medium
      - Margins at least the no-edit shift; a last round of Vt swaps only
        (spec 8.6 and section 12).
-     - noise run record before the margins are set
+     - runs/compute_tile_full_start.md: the no-edit rerun of the frozen
+       full start moves hold by up to 0.67 ps; runs/compute_tile_small_start.md
+       for the reduced tile
    * - R13
      - Round time and CI time did not close: three rounds of 15-minute
        reroutes, and CI with two flows and four tool runs in series.
