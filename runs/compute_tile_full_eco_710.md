@@ -60,5 +60,10 @@ with sign-off's. But it made setup worse: 23 ps of worst slack lost at
 the slow corner. Its own figures for its result read -120.5 ps and a TNS
 of -15,563 ps in func SS, where the fresh measurement reads -140.5 ps and
 -29,096 ps, so its view of its edits is optimistic by about 20 ps; the
-cause was not found in this session. Each round's decisions took 45 to 62
-minutes, where the requirements ask for minutes.
+cause was not found in this session. The measured worst path runs
+through two of the tool's buffers in series on one array cell's operand
+net: eco_2_7601 (BUFx2, second round) takes 109.5 ps to drive 0.57 fF of
+pin load, so its output wire is far longer or more resistive than the
+tool's estimate for it, and its input is one of the slew violations left
+with REJECTED_IN_SCENE. Each round's decisions took 45 to 62 minutes,
+where the requirements ask for minutes.
