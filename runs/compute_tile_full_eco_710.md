@@ -61,9 +61,12 @@ the slow corner. Its own figures for its result read -120.5 ps and a TNS
 of -15,563 ps in func SS, where the fresh measurement reads -140.5 ps and
 -29,096 ps, so its view of its edits is optimistic by about 20 ps; the
 cause was not found in this session. The measured worst path runs
-through two of the tool's buffers in series on one array cell's operand
-net: eco_2_7601 (BUFx2, second round) takes 109.5 ps to drive 0.57 fF of
-pin load, so its output wire is far longer or more resistive than the
-tool's estimate for it, and its input is one of the slew violations left
-with REJECTED_IN_SCENE. Each round's decisions took 45 to 62 minutes,
+through two of the tool's BUFx2 buffers in series, eco_2_7601 (second
+round) and eco_1_621 (first round), placed side by side at y = 135 um.
+eco_2_7601 is a load at the far end of net34287, whose driver place32869
+stands at y = 65 um (76 um of half-perimeter, eight loads); the stage
+reported at its output takes 109.5 ps, and its input is one of the slew
+violations left with REJECTED_IN_SCENE. The tool thus added a stage to a
+critical path on a long, slow net, and judged the cost lower than the
+extraction shows. Each round's decisions took 45 to 62 minutes,
 where the requirements ask for minutes.
