@@ -110,11 +110,30 @@ by up to 0.67 ps (TT) and 0.65 ps (FF). The hold margin of R12 must
 therefore be at least 0.67 ps on this block. Counts of slew, capacitance
 and fanout violations did not change.
 
-## Stock post-route repair
+## Stock post-route repair (baseline)
 
-The stock repair (repair_design, repair_timing for setup and hold on the
-start with its SPEF, then an incremental route) was still in detailed
-routing when this record was written.
+`make VARIANT=full baseline` at commit 5e733dc: the start read with its
+SPEF (3,701 nets on reduced models, as in the tool's scenes), fillers
+removed, repair_design, repair_timing for setup and then hold, detailed
+placement, the 4,811 changed nets' wires destroyed, global and detailed
+routing (3,852 s), antennas, fill and extraction, then the flat
+measurement. The repair resized 1,534 cells and added 38.
+
+| Scene | WNS (ps) | TNS (ps) | Setup violators | Hold WNS (ps) | Hold violators | Slew |
+|---|---|---|---|---|---|---|
+| func SS | -49.797 | -4,643.5 | 312 | 38.187 | 0 | 72 |
+| func TT | 109.510 | 0 | 0 | 20.094 | 0 | 20 |
+| func FF | 177.544 | 0 | 0 | 1.190 | 0 | 17 |
+| div SS | 51.462 | 0 | 0 | 38.187 | 0 | 72 |
+| div TT | 183.279 | 0 | 0 | 20.094 | 0 | 20 |
+| div FF | 256.927 | 0 | 0 | 1.190 | 0 | 17 |
+
+Standard-cell area grew from 7,050.6 to 7,070.4 um2 (+0.28%). Against the
+bars, the stock repair cut slow-corner TNS by 71% with worst slack 16 ps
+better and cleared both hold violations, but left 72, 20 and 17 slew
+violations. Its own view after the setup repair read -0.34 ps; routed and
+extracted, the same edits read -49.8 ps, the gap that the tool is built to
+close.
 
 ![placement](pictures/compute_tile_full_placement.png)
 
