@@ -108,9 +108,10 @@ The findings of the first review are listed in the following table.
        of its own at the pin, driven from the nearest leaf of the SRAM's own
        clock tree, estimates clock wires on M5 and must finish its stock
        hold repair.
-     - runs/compute_tile_full_start.md: the stock hold repair after the
-       tree finished (-56.8 ps to +15.5 ps, 152 buffers), and the start has
-       no hold violation left for the tool
+     - runs/compute_tile_full_start.md: on the frozen start the stock hold
+       repair after the tree finished from -48.9 ps with 131 buffers, and
+       two hold violations at an SRAM are left for the tool (8.2 ps in
+       all, against a 211.5 um2 budget)
    * - R9
      - 65% utilization of the whole core did not fit twelve SRAMs with
        10 um halos.
@@ -118,8 +119,8 @@ The findings of the first review are listed in the following table.
      - Utilization is standard-cell area over the core less the SRAMs and
        halos; the halo is fixed at 3 um and the core derived in the tile's
        specification.
-     - runs/compute_tile_full_start.md: 70% as defined here (the floorplan
-       assumed 65%); the sign-off's figure not yet run
+     - runs/compute_tile_full_start.md: 63.1% as defined here on the
+       frozen start (target 65%), 58.5% as sign-off counts it
    * - R10
      - Fanout was not checked; a clone joins its inputs to nets at their
        limit.
