@@ -60,8 +60,8 @@ required 5 to 10%. Both hold violations are on inputs of the SRAM
 g_ram[9] (-5.83 and -2.42 ps). Standard-cell area is 7,050.6 um2, 23.0%
 above synthesis. Utilization as the tile's specification defines it is
 7,050.6 over 19,444 um2 of core less 8,270 um2 of SRAMs with halos, 63.1%
-(target 65%). Sign-off's figure, cell area over the core less the SRAMs
-without halos (4,213 um2), is 58.5% (R9).
+(target 65%). Sign-off's placement check reports 58.5% by its own
+definition, which was not read (R9).
 
 The start's hold demand is two endpoints, 8.2 ps in all, against an area
 budget of 3% of 7,050.6 um2, 211.5 um2 (R7).
