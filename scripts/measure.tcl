@@ -198,7 +198,7 @@ proc measure::violators {flag} {
 
 proc measure::check {spef tol_ff tol_pct} {
     set result [eco::parasitics::check $spef $tol_ff $tol_pct]
-    foreach field {checked short unannotated unmatched} {
+    foreach field {checked short unannotated unmatched worst} {
         if {![dict exists $result $field]} {
             error "the parasitic check gave no '$field'"
         }
@@ -415,9 +415,7 @@ proc measure::main {} {
     }
     emit nets_checked $checked
     emit nets_short [llength [dict get $result short]]
-    if {[dict exists $result worst]} {
-        emit nets_worst_ff [format %.4f [lindex [dict get $result worst] 1]]
-    }
+    emit nets_worst_ff [format %.4f [lindex [dict get $result worst] 1]]
     if {$faults > 0} {
         error "parasitic check failed on $faults nets of $corner"
     }

@@ -6,7 +6,6 @@
 # the wiring, as a small picture for the run records.
 import sys
 
-import klayout.db as db
 import klayout.lay as lay
 
 layout_file, out_file = sys.argv[1], sys.argv[2]
