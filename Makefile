@@ -56,7 +56,7 @@ baseline: start
 bars:
 	tclsh scripts/bars.tcl $(VARIANT) $(TILE_WORK)/measure/start/measure.tsv \
 	    $(TILE_WORK)/eco/measure/measure.tsv $(TILE_WORK)/eco/out/report.json \
-	    $(TILE_WORK)/measure/noise/measure.tsv
+	    $(TILE_WORK)/measure/noise/measure.tsv designs/compute_tile/eco_$(VARIANT).tcl
 
 signoff: start
 	signoff run signoff/compute_tile$(if $(filter small,$(VARIANT)),_small,).toml --only timing,layout,logic --out $(TILE_WORK)/signoff/start

@@ -245,7 +245,8 @@ femtofarads. Nothing is edited before the check passes in every scene.
 
 The tool's figures for the start (WNS, TNS, hold and electrical counts) must
 agree with the measurement script's (section 15) within
-``scene_tolerance_ps`` in every scene.
+``scene_tolerance_ps`` in every scene, and so must its figures for the
+result against the measurement of the written database, extracted afresh.
 
 7 Edits and the change list
 ===========================
@@ -489,6 +490,13 @@ capacitance, fanout, hold and setup, total negative setup slack and cell
 area, then the area spent by kind, the time of each round's decisions, and
 every violation left.
 
+The figures after, and the violations left, come from fresh scene
+sessions: ``eco_write`` writes the database as it stands, restarts every
+scene on it and the last extraction's SPEF, and times it there. Where a
+fresh figure differs from the old session's by more than
+``scene_tolerance_ps`` (or a count differs), the report's notes name the
+scene and both figures.
+
 Every violation left has one reason code from the following table. A
 violation with no reason is a defect of the tool.
 
@@ -530,6 +538,7 @@ Hold                          zero violating endpoints in every scene, apart fro
 Setup                         slow-corner TNS cut by at least 70% from the start, worst slack no worse
 Area                          cell area growth at most 3%
 Other violations              no worse than a rerun with no edits
+Agreement                     the tool's figures for the start and for the result within ``scene_tolerance_ps`` of the measurement
 Runtime                       decisions of one round in minutes at 48,000 cells, reroutes excluded
 ============================= ===========================================================================
 

@@ -130,12 +130,71 @@ proc ::eco::clock_nets {} {
     return [lsort -unique $nets]
 }
 
-proc ::eco::start_scenes {} {
+proc ::eco::start_scenes {{label ""}} {
     variable state
     set config [dict get $state config]
-    set logs [file join [work_dir] scenes round[dict get $state round]]
+    if {$label eq ""} {
+        set label round[dict get $state round]
+    }
+    set logs [file join [work_dir] scenes $label]
     file mkdir $logs
     eco::scene::start_all $config $logs
+}
+
+# Times the database as it stands in fresh scene sessions, loaded from a
+# copy written now and the last extraction's SPEF, so that the figures of
+# the result do not rest on a session's incremental state after thousands
+# of trial edits. Where the fresh figures differ from the old sessions' by
+# more than the scene tolerance, the report's notes say so. Returns the
+# database written.
+proc ::eco::fresh_scenes {} {
+    variable state
+    set config [dict get $state config]
+    set tolerance [dict get $config options scene_tolerance_ps]
+
+    # Only resizes keep every net of the last extraction; any other edit
+    # since then leaves nets that its SPEF lacks, and the live sessions'
+    # estimates stand.
+    set from [expr {[dict exists $state extracted_from] ? [dict get $state extracted_from] : 1}]
+    foreach id [eco::log::ids] {
+        if {$id < $from} continue
+        set verb [dict get [eco::edits::parse [eco::log::line $id]] verb]
+        if {$verb ne "resize"} {
+            eco::repair::note "the result's figures come from the live scene sessions:\
+                edit $id ($verb) came after the last extraction"
+            return ""
+        }
+    }
+    set old [eco::repair::summaries]
+    set file [file join [work_dir] result.odb]
+    write_db $file
+    dict set config database $file
+    dict set state config $config
+    start_scenes result
+    set new [eco::repair::summaries]
+    dict for {scene figures} $new {
+        if {![dict exists $old $scene]} {
+            continue
+        }
+        set drift {}
+        foreach key {wns tns hold_wns hold_tns} {
+            set before [dict get $old $scene $key]
+            set after [dict get $figures $key]
+            if {abs($after - $before) > $tolerance} {
+                lappend drift [format "%s %.3f in session, %.3f fresh" $key $before $after]
+            }
+        }
+        foreach key {setup_count hold_count slew_count cap_count fanout_count} {
+            if {[dict get $old $scene $key] != [dict get $figures $key]} {
+                lappend drift "$key [dict get $old $scene $key] in session, [dict get $figures $key] fresh"
+            }
+        }
+        if {[llength $drift]} {
+            set text "scene $scene: the session's figures drifted from a fresh load of the result: [join $drift {; }]"
+            eco::repair::note $text
+        }
+    }
+    return $file
 }
 
 # ----------------------------------------------------------------------------
@@ -171,6 +230,7 @@ proc ::eco_load {args} {
         break
     }
     set checksum [eco::log::init]
+    dict set ::eco::state extracted_from $eco::log::next_id
     eco::say "loaded [dict get $config design], checksum $checksum"
 
     # scenes and the parasitic check
@@ -288,6 +348,7 @@ proc ::eco_extract {args} {
     set config [eco::need config]
     set start [clock milliseconds]
     set spefs [eco::extract::all [file join [eco::work_dir] extract$round] -config $config]
+    dict set ::eco::state extracted_from $eco::log::next_id
     dict for {corner spef} $spefs {
         dict set config corners $corner spef $spef
     }
@@ -315,6 +376,7 @@ proc ::eco_write {args} {
     write_db [file join $dir eco.odb]
     write_def [file join $dir eco.def]
     write_verilog [file join $dir eco.v]
+    eco::fresh_scenes
     set data [eco::repair::report_data]
     dict set data design [dict get [eco::need config] design]
     set rounds {}

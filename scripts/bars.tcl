@@ -1,15 +1,16 @@
 # ============================================================================
 # bars.tcl              the tool's bars from measured tables
 # ============================================================================
-# Usage: tclsh scripts/bars.tcl VARIANT START.tsv ECO.tsv REPORT.json NOISE.tsv
+# Usage: tclsh scripts/bars.tcl VARIANT START.tsv ECO.tsv REPORT.json NOISE.tsv CONFIG
 # Prints one line a bar and exits 1 if a bar is missed that is not listed in
 # tests/known_misses.txt as bar/VARIANT/NAME, or if an input is missing.
+# CONFIG is the tool's configuration, which gives the scene tolerance.
 
 package require json
 
-lassign $argv variant start_file eco_file report_file noise_file
-if {[llength $argv] != 5} {
-    puts stderr "usage: bars.tcl VARIANT START.tsv ECO.tsv REPORT.json NOISE.tsv"
+lassign $argv variant start_file eco_file report_file noise_file config_file
+if {[llength $argv] != 6} {
+    puts stderr "usage: bars.tcl VARIANT START.tsv ECO.tsv REPORT.json NOISE.tsv CONFIG"
     exit 2
 }
 
@@ -38,6 +39,10 @@ proc table {file} {
     if {[dict size $rows] == 0} { fail "$file has no scene" }
     return $rows
 }
+
+source [file join [file dirname [info script]] .. eco config.tcl]
+if {[catch {eco::config::read $config_file} config]} { fail "configuration: $config" }
+set tolerance [dict get $config options scene_tolerance_ps]
 
 set start [table $start_file]
 set eco   [table $eco_file]
@@ -134,33 +139,41 @@ foreach scene [lsort [dict keys $eco]] {
 }
 bar other $other_met [expr {$other_met ? "no worse than the no-edit rerun" : [join $other "; "]}]
 
-# The tool's own figures for the start against the measurement, scene by
-# scene: slacks within the specification's 1 ps scene tolerance, counts
-# equal. Report scenes are named mode:corner.
-set agree_met 1
-set agree_text {}
-set tolerance 1.0
-foreach scene [lsort [dict keys $start]] {
-    set name [string map {/ :} $scene]
-    if {![dict exists $report scenes $name before]} {
-        fail "the report has no figures for scene $name"
-    }
-    set tool [dict get $report scenes $name before]
-    foreach {key column} {wns wns_ps tns tns_ps hold_wns hold_wns_ps hold_tns hold_tns_ps} {
-        set difference [expr {abs([dict get $tool $key] - [value $start $scene $column])}]
-        if {$difference > $tolerance} {
-            set agree_met 0
-            lappend agree_text [format "%s %s %.3f against %.3f" $scene $key [dict get $tool $key] [value $start $scene $column]]
+# The tool's own figures against the measurement, scene by scene: slacks
+# within the configuration's scene tolerance, counts equal. The start's
+# figures (bar agree) are those of its first scene sessions; the result's
+# (bar agree_after) those of its last, after every edit, against the fresh
+# extraction and measurement of the written database. Report scenes are
+# named mode:corner.
+proc agreement {side rows} {
+    global report tolerance
+    set met 1
+    set text {}
+    foreach scene [lsort [dict keys $rows]] {
+        set name [string map {/ :} $scene]
+        if {![dict exists $report scenes $name $side]} {
+            fail "the report has no $side figures for scene $name"
+        }
+        set tool [dict get $report scenes $name $side]
+        foreach {key column} {wns wns_ps tns tns_ps hold_wns hold_wns_ps hold_tns hold_tns_ps} {
+            set difference [expr {abs([dict get $tool $key] - [value $rows $scene $column])}]
+            if {$difference > $tolerance} {
+                set met 0
+                lappend text [format "%s %s %.3f against %.3f" $scene $key [dict get $tool $key] [value $rows $scene $column]]
+            }
+        }
+        foreach {key column} {setup_count setup_count hold_count hold_count slew_count slew_count cap_count cap_count} {
+            if {[dict get $tool $key] != [value $rows $scene $column]} {
+                set met 0
+                lappend text "$scene $key [dict get $tool $key] against [value $rows $scene $column]"
+            }
         }
     }
-    foreach {key column} {setup_count setup_count hold_count hold_count slew_count slew_count cap_count cap_count} {
-        if {[dict get $tool $key] != [value $start $scene $column]} {
-            set agree_met 0
-            lappend agree_text "$scene $key [dict get $tool $key] against [value $start $scene $column]"
-        }
-    }
+    set label [expr {$side eq "before" ? "start" : "result"}]
+    return [list $met [expr {$met ? "the tool's $label figures match the measurement in every scene within $tolerance ps" : [join $text "; "]}]]
 }
-bar agree $agree_met [expr {$agree_met ? "the tool's start figures match the measurement in every scene" : [join $agree_text "; "]}]
+bar agree {*}[agreement before $start]
+bar agree_after {*}[agreement after $eco]
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -67,7 +67,7 @@ The following table gives the state of each part.
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
 | Reduced tile through the stock flow | builds in CI; rebuilt with the hierarchy repair and its own SRAM clock buffers: one hold violation at the fast corner and two slew violations at the slow one (runs/compute_tile_small_start.md) |
 | Full tile through the stock flow | frozen at 690 ps (commit 5e733dc): the routed start reads -65.9 ps at the slow corner, 9.6% of the period, TNS -16.0 ns on 558 endpoints, two hold violations at an SRAM's inputs (-5.8 ps), 80 slew violations, 63.1% utilization (runs/compute_tile_full_start.md) |
-| Tool, end to end | on the rebuilt reduced tile it cleared the hold and both slew violations with two edits and met all six bars and the agreement check (`make VARIANT=small eco bars`, commits b5f2cfe and 304a696); on the full 710 ps start (outside its window) it ran end to end: slew violations 96 to 36 at the slow corner, hold and capacitance clean, area +0.02%, but setup 23 ps worse (runs/compute_tile_full_eco_710.md, known issue 3) |
+| Tool, end to end | on the rebuilt reduced tile it cleared the hold and both slew violations with two edits and met all six bars and the agreement check (`make VARIANT=small eco bars`, commits b5f2cfe and 304a696); on the full 710 ps start (outside its window) it ran end to end: slew violations 96 to 36 at the slow corner, hold and capacitance clean, area +0.02%, setup TNS cut 45% but worst slack 3.0 ps worse, all at 710 ps; its figures for the result equal the measurement's (runs/compute_tile_full_eco_710.md, known issue 3) |
 | Noise and stock post-route baseline | measured on the reduced tile; on the frozen full start the no-edit rerun moved hold by up to 0.67 ps and setup TNS by 72 ps (runs/compute_tile_full_start.md), and the stock post-route repair cut TNS by 71% (-16.0 to -4.6 ns, worst slack -65.9 to -49.8 ps), cleared hold and left 72 slew violations at the slow corner, for +0.28% area (runs/compute_tile_full_start.md) |
 | Unit tests | 25 files, 120 results at commit 304a696: 116 pass, and the 4 that fail are listed known misses (tests/known_misses.txt) |
 | Planted faults | 8 drawn (tests/faults/table.tsv): 6 caught, 2 shown equivalent and replaced |
@@ -97,12 +97,11 @@ stay in the suite and are listed in tests/known_misses.txt.
    repair); not rerun since.
 3. **Full-tile bars: not met, and not yet judged on the frozen start.**
    On the 710 ps start the tool missed the slew bar (36 violations left)
-   and the setup bar (worst slack 23 ps worse, TNS 4% worse); its own
-   figures for its result were about 20 ps optimistic against the fresh
-   measurement, cause not found (runs/compute_tile_full_eco_710.md). Its
-   run on the frozen 690 ps start could not start in this session, because
-   the no-edit rerun and the stock repair each held 17 GB in detailed
-   routing and the tool needs about 24 GB more on a 47 GB machine.
+   and the setup bar (TNS cut 45%, worst slack 3.0 ps worse), both
+   measured at 710 ps (runs/compute_tile_full_eco_710.md). Its electrical
+   fixes buffer a long net at its far end, which keeps the slow slew and
+   adds a stage to the path. An earlier reading of that run, which
+   compared it with a 690 ps measurement, was wrong.
 4. **The reduced tile carries little work.** Its start (560 ps, hierarchy
    repaired) closes setup and carries one hold violation at the fast corner
    and two slew violations at the slow one.
