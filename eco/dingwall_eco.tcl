@@ -263,6 +263,7 @@ proc ::eco_repair {args} {
     dict set ::eco::state first_edit [expr {[llength $ids] ? [lindex $ids end] + 1 : $eco::log::next_id}]
 
     set start [clock milliseconds]
+    eco::scene::spent 1
     if {[dict exists $options -mode]} {
         set result [eco::repair::round $round -mode [dict get $options -mode]]
     } else {
@@ -272,6 +273,14 @@ proc ::eco_repair {args} {
     dict set ::eco::state rounds $round decide_seconds $seconds
     dict set ::eco::state rounds $round mode [dict get $result mode]
     eco::say "round $round decided in $seconds s"
+    set split {}
+    dict for {verb figures} [eco::scene::spent] {
+        lassign $figures count milliseconds
+        lappend split [list $verb $count [expr {$milliseconds / 1000.0}]]
+    }
+    set split [lsort -real -decreasing -index 2 $split]
+    eco::say "round $round scene time by request: [join [lmap entry [lrange $split 0 7] {
+        format {%s %d x %.1f s} {*}$entry}] {, }]"
     return $result
 }
 

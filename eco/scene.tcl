@@ -182,7 +182,9 @@ proc ::eco::scene::parse {scene} {
                 fail_session $scene "bad reply header: $line"
                 return
             }
-            log_line $scene "< $number $status $length"
+            set elapsed [expr {[dict exists $sessions $scene sent]
+                ? [clock milliseconds] - [dict get $sessions $scene sent] : 0}]
+            log_line $scene "< $number $status $length $elapsed ms"
             dict set sessions $scene state payload
             dict set sessions $scene header_sequence $number
             dict set sessions $scene header_status $status
@@ -239,7 +241,10 @@ proc ::eco::scene::exchange {requests} {
 
     set pending {}
     set limit 0
+    set started [clock milliseconds]
+    set verbs {}
     foreach {scene verb arguments} $requests {
+        lappend verbs $verb
         set line "[incr sequence] [list $verb {*}$arguments]"
         if {[string first \n $line] >= 0} {
             fail_session $scene "request $sequence holds a newline"
@@ -253,6 +258,7 @@ proc ::eco::scene::exchange {requests} {
             ? [dict get $timeouts $verb] : [dict get $timeouts default]}]
         set limit [expr {max($limit, $seconds)}]
         log_line $scene "> $sequence $verb"
+        dict set sessions $scene sent [clock milliseconds]
         if {[catch {
             puts -nonewline [dict get $sessions $scene channel] "$line\n"
             flush [dict get $sessions $scene channel]
@@ -287,6 +293,7 @@ proc ::eco::scene::exchange {requests} {
         vwait ::eco::scene::wake
     }
     after cancel $timer
+    charge [lsort -unique $verbs] [expr {[clock milliseconds] - $started}]
 
     set result [dict create]
     foreach scene $pending {
@@ -297,6 +304,30 @@ proc ::eco::scene::exchange {requests} {
             dict set result $scene [list failed \
                 "ECO-0502: scene $scene: [dict get $sessions $scene failure]"]
         }
+    }
+    return $result
+}
+
+# Wall time of the exchanges by verb, so that a round's decision time can
+# be split. Returns dict verb {count ms} when asked with no arguments.
+proc ::eco::scene::charge {verbs milliseconds} {
+    variable spent
+    if {![info exists spent]} {
+        set spent [dict create]
+    }
+    set verb [join $verbs +]
+    lassign [expr {[dict exists $spent $verb] ? [dict get $spent $verb] : {0 0}}] count total
+    dict set spent $verb [list [incr count] [expr {$total + $milliseconds}]]
+}
+
+proc ::eco::scene::spent {{reset 0}} {
+    variable spent
+    if {![info exists spent]} {
+        set spent [dict create]
+    }
+    set result $spent
+    if {$reset} {
+        set spent [dict create]
     }
     return $result
 }
