@@ -319,6 +319,16 @@ parasitics. The inverse restores them, and the restored total is checked
 against the SPEF. This keeps a backed-out edit from leaving the original net
 on an estimate that hides its violation.
 
+An edited net whose driver is unchanged keeps its extracted wires. A pin
+that left the net leaves its branch, which is cut back to the remaining
+pins, and a pin that joined hangs on the node of the nearest extracted pin
+by a stub of the length class's capacitance and resistance per micron. A
+buffer placed at the far end of a long net thus still sees the long trunk.
+A new net is estimated as a trunk from its driver to the centre of its
+loads and a branch from there to each load, with the wire capacitance of
+its length class shared by length and the class's resistance per micron.
+The classes are fitted on each scene's own SPEF at load.
+
 8 Repair
 ========
 

@@ -313,10 +313,12 @@ proc ::eco::estimate::path_resistance {network root} {
 # Estimates
 # ----------------------------------------------------------------------------
 
-# A star from each driver: one branch per load, as long as the driver to
-# load distance, with the class's wire capacitance shared by length.
+# A trunk from each driver to the loads' centre, and a branch from there to
+# each load, with the class's wire capacitance shared by length. A star of
+# one branch a load gives each far load only its own share of the wire, so
+# a cluster of far loads looked fast; the trunk carries them all.
 # Returns the wire capacitance given, in fF.
-proc ::eco::estimate::estimate_net {net} {
+proc ::eco::estimate::estimate_net {net {shape trunk}} {
     variable classes
     if {[llength $classes] == 0} {
         set classes [calibrate]
@@ -327,19 +329,46 @@ proc ::eco::estimate::estimate_net {net} {
     lassign [lindex $classes [class_of $length]] count intercept slope ohms
     set wire_ff [expr {$intercept + $slope * $length}]
 
+    # loads' centre
+    set hub_x 0.0
+    set hub_y 0.0
+    foreach load $loads {
+        lassign $load pin x y
+        set hub_x [expr {$hub_x + $x / [llength $loads]}]
+        set hub_y [expr {$hub_y + $y / [llength $loads]}]
+    }
+
     foreach driver [dict get $topology drivers] {
         lassign $driver driver_pin x0 y0
+        set trunk 0.0
+        set from_x $x0
+        set from_y $y0
+        if {$shape eq "trunk" && [llength $loads] > 1} {
+            set trunk [expr {abs($hub_x - $x0) + abs($hub_y - $y0)}]
+            set from_x $hub_x
+            set from_y $hub_y
+        }
         set distances {}
-        set sum 0.0
+        set sum $trunk
         foreach load $loads {
             lassign $load pin x y
-            set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+            set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
             lappend distances $distance
             set sum [expr {$sum + $distance}]
         }
         set pins [dict create root $driver_pin]
         set caps [dict create root 0.0]
         set adjacent [dict create]
+        set branch_root root
+        if {$trunk > 0.0} {
+            set trunk_f [expr {$wire_ff * $trunk / $sum * 1.0e-15}]
+            set trunk_ohms [expr {max(1.0e-3, $ohms * $trunk)}]
+            dict set caps root [expr {$trunk_f / 2.0}]
+            dict set caps hub [expr {$trunk_f / 2.0}]
+            dict lappend adjacent root [list hub $trunk_ohms]
+            dict lappend adjacent hub [list root $trunk_ohms]
+            set branch_root hub
+        }
         set index 0
         foreach load $loads distance $distances {
             set share [expr {$sum > 0.0 ? $distance / $sum : 1.0 / [llength $loads]}]
@@ -347,10 +376,10 @@ proc ::eco::estimate::estimate_net {net} {
             set node "load$index"
             dict set pins $node [lindex $load 0]
             dict set caps $node [expr {$branch_f / 2.0}]
-            dict set caps root [expr {[dict get $caps root] + $branch_f / 2.0}]
+            dict set caps $branch_root [expr {[dict get $caps $branch_root] + $branch_f / 2.0}]
             set branch_ohms [expr {max(1.0e-3, $ohms * $distance)}]
-            dict lappend adjacent root [list $node $branch_ohms]
-            dict lappend adjacent $node [list root $branch_ohms]
+            dict lappend adjacent $branch_root [list $node $branch_ohms]
+            dict lappend adjacent $node [list $branch_root $branch_ohms]
             incr index
         }
         if {[llength $loads] == 0} {
@@ -389,7 +418,8 @@ proc ::eco::estimate::missing {names} {
 }
 
 # Gives a net back its extracted parasitics when its pins are those of its
-# record, or an estimate otherwise. Returns the wire capacitance in fF.
+# record, the record's wires adjusted to the new pins when it keeps its
+# driver, or an estimate otherwise. Returns the wire capacitance in fF.
 proc ::eco::estimate::refill {name} {
     variable spef
     set net [db_net $name]
@@ -398,7 +428,157 @@ proc ::eco::estimate::refill {name} {
         eco::parasitics::annotate $spef [list $record]
         return [loaded $name]
     }
+    if {$record ne ""} {
+        set wire_ff [from_record $net $record]
+        if {$wire_ff ne ""} {
+            return $wire_ff
+        }
+    }
     return [estimate_net $net]
+}
+
+# Place of a timer pin in um: {found x y}.
+proc ::eco::estimate::pin_place {pin} {
+    if {![llength [info commands ::sta::sta_to_db_pin]]} {
+        return {0 0.0 0.0}
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && $iterm ne ""} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        return [list 1 [microns $x] [microns $y]]
+    }
+    set bterm [[block] findBTerm [sta::get_full_name $pin]]
+    if {$bterm ne "NULL"} {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            return [list 1 [microns $x] [microns $y]]
+        }
+    }
+    return {0 0.0 0.0}
+}
+
+# The extracted wires of a net whose loads changed but whose driver did
+# not, as the router is likely to leave them: a pin that left the net
+# leaves its branch, which is cut back to the remaining pins, and a pin
+# that joined is hung on the node of the nearest extracted pin by a stub
+# of the class's capacitance and resistance per um. A buffer at the far
+# end of a long net thus keeps the long trunk, while one near the driver
+# takes the far branches away. Returns the wire capacitance in fF, or ""
+# where the record does not serve (another driver, several drivers).
+proc ::eco::estimate::from_record {net record} {
+    variable spef
+    variable classes
+    if {[llength $classes] == 0} {
+        set classes [calibrate]
+    }
+    set topology [topology $net]
+    set drivers [dict get $topology drivers]
+    if {[llength $drivers] != 1} {
+        return ""
+    }
+    set driver_name [sta::get_full_name [lindex $drivers 0 0]]
+    set joined [dict create]
+    foreach entry [concat $drivers [dict get $topology loads]] {
+        dict set joined [sta::get_full_name [lindex $entry 0]] $entry
+    }
+
+    # record pins that stay
+    set network [eco::parasitics::record_network $spef $record]
+    set caps [dict get $network caps]
+    set adjacent [dict get $network adjacent]
+    set kept [dict create]
+    set placed {}
+    set root ""
+    dict for {node pin} [dict get $network pins] {
+        set name [sta::get_full_name $pin]
+        lassign [pin_place $pin] found x y
+        if {$found} {
+            lappend placed [list $node $x $y]
+        }
+        if {[dict exists $joined $name]} {
+            dict set kept $node $pin
+            dict unset joined $name
+            if {$name eq $driver_name} {
+                set root $node
+            }
+        }
+    }
+    if {$root eq "" || [llength $placed] == 0} {
+        return ""
+    }
+
+    # stubs for the pins that joined
+    lassign [lindex $classes [class_of [half_perimeter $topology]]] count intercept slope ohms
+    set index 0
+    dict for {name entry} $joined {
+        lassign $entry pin x y
+        set nearest ""
+        set best 1.0e30
+        foreach place $placed {
+            lassign $place node node_x node_y
+            set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $node
+            }
+        }
+        set node "joined[incr index]"
+        set stub_ohms [expr {max(1.0e-3, $ohms * $best)}]
+        dict set caps $node [expr {$slope * $best * 1.0e-15}]
+        dict lappend adjacent $nearest [list $node $stub_ohms]
+        dict lappend adjacent $node [list $nearest $stub_ohms]
+        dict set kept $node $pin
+    }
+
+    # cut back branches that lead to no pin
+    set order {}
+    set parent($root) ""
+    set stack [list $root]
+    while {[llength $stack] > 0} {
+        set node [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        lappend order $node
+        foreach edge [eco::parasitics::value_of $adjacent $node {}] {
+            set other [lindex $edge 0]
+            if {![info exists parent($other)]} {
+                set parent($other) $node
+                lappend stack $other
+            }
+        }
+    }
+    set needed [dict create]
+    foreach node [dict keys $kept] {
+        while {$node ne "" && [info exists parent($node)] && ![dict exists $needed $node]} {
+            dict set needed $node 1
+            set node $parent($node)
+        }
+    }
+    set pruned_caps [dict create]
+    set pruned_adjacent [dict create]
+    set wire_ff 0.0
+    foreach node $order {
+        if {![dict exists $needed $node]} {
+            continue
+        }
+        set cap [eco::parasitics::value_of $caps $node 0.0]
+        dict set pruned_caps $node $cap
+        set wire_ff [expr {$wire_ff + $cap * 1.0e15}]
+        foreach edge [eco::parasitics::value_of $adjacent $node {}] {
+            if {[dict exists $needed [lindex $edge 0]]} {
+                dict lappend pruned_adjacent $node $edge
+            }
+        }
+    }
+    set kept [dict filter $kept script {node pin} {dict exists $needed $node}]
+    set pruned [dict create pins $kept caps $pruned_caps adjacent $pruned_adjacent]
+    foreach min_max {min max} {
+        eco::parasitics::set_model [lindex $drivers 0 0] $min_max \
+            [eco::parasitics::reduce $pruned $root $min_max]
+    }
+    return $wire_ff
 }
 
 # list of net, estimated total
