@@ -351,7 +351,8 @@ order of preference.
 Violation                Moves
 ======================== ==================================================================================
 Max slew, capacitance,   upsize the driver where sites are free; split the loads with a buffer placed on the
-fanout                   net's routed trunk
+fanout                   net's routed trunk, half-way from the driver to the moved loads where their centre
+                         lies more than twice ``site_radius_um`` from the driver, then among them
 Setup                    Vt swap to a faster footprint twin, upsize, swap equivalent pins, buffer a high-fanout
                          net, clone the driver
 Hold                     delay cell or buffer at the endpoint pin, or at a fan-in pin shared by several
