@@ -437,6 +437,20 @@ proc ::eco::estimate::refill {name} {
     return [estimate_net $net]
 }
 
+# A net that still exists, has a record, and no longer has the record's
+# pins.
+proc ::eco::estimate::off_record {name} {
+    set net [db_net $name]
+    if {$net eq "" || [$net getSigType] in {POWER GROUND}} {
+        return 0
+    }
+    set record [record_name $name]
+    if {$record eq ""} {
+        return 0
+    }
+    return [expr {[record_pins $record] ne [pin_names [topology $net]]}]
+}
+
 # Place of a timer pin in um: {found x y}.
 proc ::eco::estimate::pin_place {pin} {
     if {![llength [info commands ::sta::sta_to_db_pin]]} {

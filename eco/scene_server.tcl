@@ -122,8 +122,15 @@ proc ::eco::server::verb_edit {arguments} {
     if {[dict exists $result touched_nets]} {
         set touched [dict get $result touched_nets]
     }
-    foreach name [eco::estimate::missing $touched] {
-        eco::estimate::refill $name
+    # A net whose pins no longer match its record is estimated afresh, even
+    # where the timer still holds the record's network for it: that network
+    # keeps the branches of pins that left and leaves a joined pin without
+    # wire.
+    set missing [eco::estimate::missing $touched]
+    foreach name $touched {
+        if {$name in $missing || [eco::estimate::off_record $name]} {
+            eco::estimate::refill $name
+        }
     }
     return ok
 }

@@ -1,0 +1,38 @@
+# ===========================================================================
+# check.tcl           confirm the violations longnet must carry
+# ===========================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set case_dir $::env(CASE_OUT)
+set corner $::env(CASE_CORNER)
+set mode $::env(CASE_MODE)
+set clock_period $::env(CASE_PERIOD)
+set source_dir [file dirname [file normalize [info script]]]
+
+read_db -hier $case_dir/routed.odb
+foreach vt {RVT LVT SLVT} {
+  foreach lib [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                   OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                   SEQ_${vt}_${corner}_nldm_220123.lib] {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
+  }
+}
+
+# The case has one mode, so every mode reads the same constraints.
+read_sdc $source_dir/longnet.sdc
+read_spef -keep_capacitive_coupling $case_dir/routed.spef
+
+# ---------------------------------------------------------------------------
+# Figures
+# ---------------------------------------------------------------------------
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_count [sta::max_slew_violation_count]
+set cap_count  [sta::max_capacitance_violation_count]
+
+puts [format "CASE %s %s setup_wns %.1f hold_wns %.1f slew %d cap %d" \
+  $corner $mode $setup_wns $hold_wns $slew_count $cap_count]
+report_checks -path_delay max -format end -group_path_count 3
+report_checks -path_delay min -format end -group_path_count 3
+report_checks -path_delay max -fields {slew cap} -digits 1
+report_check_types -max_slew -max_capacitance -violators

@@ -1,0 +1,120 @@
+# ===========================================================================
+# flow.tcl            place, route and extract longnet
+# ===========================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set source_dir [file dirname [file normalize [info script]]]
+set out_dir $::env(CASE_OUT)
+set_thread_count $::env(CASE_THREADS)
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+foreach vt {RVT LVT SLVT} {
+  foreach lib [list AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz \
+                   OA_${vt}_TT_nldm_211120.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz \
+                   SEQ_${vt}_TT_nldm_220123.lib] {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Netlist and constraints
+# ---------------------------------------------------------------------------
+read_verilog $source_dir/longnet.v
+link_design -hier longnet
+
+set clock_period $::env(CASE_PERIOD)
+read_sdc $source_dir/longnet.sdc
+source $platform/setRC.tcl
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+initialize_floorplan -die_area {0 0 60 12} -core_area {1.08 1.08 58.92 10.92} \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+place_pins -hor_layers M4 -ver_layers M5
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+# Every cell is placed by script, so that en_far keeps its driver at the
+# left edge and eight of its loads about 48 um away at the right. The global
+# placer would pull them together.
+set block [ord::get_db_block]
+proc place_group {prefix first last x y} {
+  set block [ord::get_db_block]
+  for {set index $first} {$index <= $last} {incr index} {
+    set column [expr {($index - $first) % 2}]
+    set row [expr {($index - $first) / 2}]
+    set cell_x [expr {$x + 2.4 * $column}]
+    set cell_y [expr {$y + 1.08 * $row}]
+    foreach {kind offset} {g 0.0 q 1.0} {
+      set inst [$block findInst u_lane/u_${prefix}_$kind$index]
+      $inst setLocation [ord::microns_to_dbu [expr {$cell_x + $offset}]] [ord::microns_to_dbu $cell_y]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+foreach {name x y} {u_lane/u_far_drv 3.0 5.4  u_lane/u_near_drv 28.0 5.4} {
+  set inst [$block findInst $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+place_group far 0 3 5.0 4.32
+place_group far 4 11 50.0 3.24
+place_group near 0 11 24.0 2.16
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+clock_tree_synthesis -root_buf BUFx4_ASAP7_75t_R \
+  -buf_list {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set_propagated_clock [all_clocks]
+detailed_placement
+check_placement
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $out_dir/congestion.rpt
+detailed_route \
+  -output_drc $out_dir/route_drc.rpt -verbose 0
+
+# ---------------------------------------------------------------------------
+# Extraction
+# ---------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/routed.spef
+
+# ---------------------------------------------------------------------------
+# Hierarchy
+# ---------------------------------------------------------------------------
+# Split clock leaf nets and the tree builder's dummy loads are repaired as
+# on the tile's start, so that every load of the case reaches its driver.
+source [file join $source_dir .. .. .. eco hierarchy.tcl]
+lassign [eco::hierarchy::repair] - - - left
+if {[dict size $left]} {
+    error "hierarchy repair left [dict size $left] nets cut: [dict keys $left]"
+}
+
+# ---------------------------------------------------------------------------
+# Outputs
+# ---------------------------------------------------------------------------
+write_db $out_dir/routed.odb
+write_def $out_dir/routed.def
+write_verilog $out_dir/routed.v

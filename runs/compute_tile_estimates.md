@@ -24,7 +24,16 @@ buffer's input and the path lost about 50 ps.
 | Extracted wires cut back and stubbed (now) | 101.1 | -80.9 |
 | Extraction after routing the first round | 139.4 | -101.2 |
 
-The last row also carries the other edits of that round.
+The last row also carries the other edits of that round. The star row
+was read again with the tool at commit de5c12f, which gave the same
+figures.
+
+A net that crosses a module boundary carries the tool's reduced models in a
+scene (the hierarchical read loses its coupling), and the timer drops them
+when a pin leaves, so the scene estimated it afresh. A net inside one
+module keeps the record's network in the timer, with the branch of a pin
+that left and no wire to a pin that joined; such a net was not estimated
+at all. Both now take the cut-back estimate below.
 
 ## Fix
 
