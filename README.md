@@ -67,13 +67,36 @@ The following table gives the state of each part.
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
 | Reduced tile through the stock flow | builds in CI; rebuilt with the hierarchy repair and its own SRAM clock buffers: one hold violation at the fast corner and two slew violations at the slow one (runs/compute_tile_small_start.md) |
 | Full tile through the stock flow | frozen at 690 ps (commit 5e733dc): the routed start reads -65.9 ps at the slow corner, 9.6% of the period, TNS -16.0 ns on 558 endpoints, two hold violations at an SRAM's inputs (-5.8 ps), 80 slew violations, 63.1% utilization (runs/compute_tile_full_start.md) |
-| Tool, end to end | on the rebuilt reduced tile it cleared the hold and both slew violations with two edits and met all six bars and the agreement check (`make VARIANT=small eco bars`, commits b5f2cfe and 304a696); on the full 710 ps start (outside its window) it ran end to end: slew violations 96 to 36 at the slow corner, hold and capacitance clean, area +0.02%, setup TNS cut 45% but worst slack 3.0 ps worse, all at 710 ps; its figures for the result equal the measurement's (runs/compute_tile_full_eco_710.md, known issue 3) |
+| Tool, end to end | on the reduced tile it clears the hold and both slew violations and meets all eight bars, the two agreement bars included (`make VARIANT=small eco bars` at commit 57dc0d9); on the frozen full start it ran end to end in 3 h 04 min (commit de5c12f): slew violations 80 to 26 at the slow corner, hold cleared, capacitance and fanout clean, area +0.02%, TNS cut 62% but worst slack 22.8 ps worse, so the slew and setup bars are missed (runs/compute_tile_full_eco.md, known issue 3) |
 | Noise and stock post-route baseline | measured on the reduced tile; on the frozen full start the no-edit rerun moved hold by up to 0.67 ps and setup TNS by 72 ps (runs/compute_tile_full_start.md), and the stock post-route repair cut TNS by 71% (-16.0 to -4.6 ns, worst slack -65.9 to -49.8 ps), cleared hold and left 72 slew violations at the slow corner, for +0.28% area (runs/compute_tile_full_start.md) |
-| Unit tests | 25 files, 120 results at commit 304a696: 116 pass, and the 4 that fail are listed known misses (tests/known_misses.txt) |
+| Unit tests | 28 files, 146 results at commit 57dc0d9: 141 pass, and the 5 that fail are listed known misses (tests/known_misses.txt) |
 | Planted faults | 8 drawn (tests/faults/table.tsv): 6 caught, 2 shown equivalent and replaced |
 
-On the full tile the bars have been judged only on the 710 ps rehearsal
-start, where slew and setup missed; none is claimed as met at full size.
+The bars on the frozen full start, from the tool run at commit de5c12f
+and `bars.tcl` at commit 57dc0d9 (runs/compute_tile_full_eco.md), are
+given in the following table, with the no-edit rerun and the stock
+post-route repair for comparison.
+
+| Bar | Start | No-edit rerun | Stock repair | Tool | Met |
+|---|---|---|---|---|---|
+| Slew violations, SS / TT / FF | 80 / 42 / 44 | 80 / 42 / 44 | 72 / 20 / 17 | 26 / 22 / 21 | no |
+| Capacitance violations | 0 | 0 | 0 | 0 | yes |
+| Hold violators (FF worst slack) | 2 (-5.829 ps) | 2 (-5.179 ps) | 0 (1.190 ps) | 0 (1.541 ps) | yes |
+| Setup, func SS: TNS, worst slack | -16,040, -65.9 ps | -15,968, -65.9 ps | -4,644, -49.8 ps | -6,148, -88.7 ps | no (62% cut) |
+| Area | 7,050.58 um2 | same | +0.28% | +0.02% | yes |
+| Other violations | | | | no worse than the rerun | yes |
+| Agreement with the measurement, start and result | | | | within 1.0 ps, counts equal | yes |
+| Decision time a round | | | | 3,805, 2,767 and 3,483 s | no |
+
+Routing took 378 and 230 s, and the master's peak resident size was
+10.6 GB. Sign-off on the result: placement, equivalence and parasitics
+pass, antenna is not applicable on ASAP7, slack and slew equal the
+measurement's misses, routing fails on 11 corner-spacing violations next
+to edited nets (known issue 8), and the frozen check passes its ports and
+logic items and then stops on the clock tree's names (known issue 2); the
+project's own clock-tree comparison finds the tree unchanged. The tool at that commit still used the estimates and the
+far-end split that put two buffers in series on the worst path; the
+mended tool has not run at full size.
 
 ## Known issues
 
@@ -91,17 +114,27 @@ stay in the suite and are listed in tests/known_misses.txt.
    the two kit cells u_div_buf and u_sel_inv on no net. Those are the
    flow's only dont-touch cells; whether that is why global_connect left
    them was not checked.
-2. **Sign-off's frozen check stops on the clock tree's names** (a KeyError
-   on `u_tile.u_clk.clkbuf_leaf_7_u_tile.clk_core`) after failing its logic
-   item on 281 outputs of the reduced tile's result (before the hierarchy
-   repair); not rerun since.
-3. **Full-tile bars: not met, and not yet judged on the frozen start.**
-   On the 710 ps start the tool missed the slew bar (36 violations left)
-   and the setup bar (TNS cut 45%, worst slack 3.0 ps worse), both
-   measured at 710 ps (runs/compute_tile_full_eco_710.md). Its electrical
-   fixes buffer a long net at its far end, which keeps the slow slew and
-   adds a stage to the path. An earlier reading of that run, which
-   compared it with a 690 ps measurement, was wrong.
+2. **Sign-off's frozen check stops on the clock tree's names.** On the
+   full tile's result it passed its ports and logic items (no change) and
+   then failed itself on `u_clk.clkbuf_2_3_0_clk_core` (a KeyError in its
+   clock_tree item); on the reduced tile's earlier result it had stopped
+   the same way. `scripts/clock_tree_check.sh` stands in: it traces the
+   tree from the clock ports in both databases and compares every tree
+   cell's master, place and orientation and every tree net's pins. It
+   finds the full tile's tree unchanged (451 cells, 264 nets) and was seen
+   to fail on a copy with one tree cell moved by a site.
+3. **Full-tile bars: slew and setup missed.** On the frozen start the
+   tool left 26 slew violations at the slow corner (8 of them the start's
+   own, on dont-touch clock nets and the mode strap) and cut TNS by 62%
+   with the worst slack 22.8 ps worse (runs/compute_tile_full_eco.md).
+   The worst path runs through two buffers that the slew fixes placed in
+   series at the far end of a long net, judged on a star estimate that
+   made the far loads look fast. The estimates and the split were mended
+   after that run (runs/compute_tile_estimates.md) and pass the unit tests
+   and the reduced tile, but have not run at full size. On the 710 ps
+   rehearsal start the same fault gave a 45% TNS cut with the worst slack
+   3.0 ps worse (runs/compute_tile_full_eco_710.md). Two attempts have
+   missed these bars so far.
 4. **The reduced tile carries little work.** Its start (560 ps, hierarchy
    repaired) closes setup and carries one hold violation at the fast corner
    and two slew violations at the slow one.
@@ -128,21 +161,30 @@ stay in the suite and are listed in tests/known_misses.txt.
    95% GCell is refused: removed demand is counted in the route's GCell row
    and the new segments one row below (unit test congestion_delta, known
    miss).
-8. **Route-and-splice can add DRC markers that the router does not
-   report.** On a 40-buffer scratch route, KLayout found four new spacing
-   markers (M2 and M3 corner spacing, one V1) between new and held wires.
-   DRC was not run on a tool result.
+8. **Route-and-splice adds DRC violations that the router does not
+   report.** Sign-off's routing check on the full tile's result finds 11
+   corner-spacing violations (4 on M2, 7 on M3), each between a net that
+   the tool split or created and a held neighbour, where the routed start
+   passes; the tool's rounds had routed clean by the router's own count.
+   On a 40-buffer scratch route, KLayout had found four such markers
+   before. The cause was not found.
 9. **No output ports are made by edits.** A buffer or clone whose loads
    would need an output port of a module is refused, for the reason given
    in item 6.
 10. **The unfixable-hold proof rests on the timer's linear response.** It
    uses the worst hold path per fast scene and measured delay deltas, and
    runs the first test only where the worst setup path passes every point.
-11. **Decision time at full size.** A pass stops after 40 batches of 200
-   candidates or 900 s; violations not reached then are left with a reason
-   saying so. On the 710 ps full start the three rounds' decisions took
-   2,680, 3,492 and 3,699 s, the first round's setup pass stopping at
-   900 s, where the requirements ask for minutes.
+11. **Decision time at full size, and a weak setup pass.** A pass stops
+   after 40 batches of 200 candidates or 900 s; violations not reached then
+   are left with a reason saying so. On the 710 ps full start the three
+   rounds' decisions took 2,680, 3,492 and 3,699 s, the first round's setup
+   pass stopping at 900 s, where the requirements ask for minutes; no setup
+   edit of the setup pass was kept. In one scene session of the frozen
+   start (func SS), a summary took 2.3 s, a list of the setup, slew,
+   capacitance or fanout violations 0.2 to 0.6 s, a worst path 45 ms, the
+   slacks of 200 pins after an edit 0.85 s and the electrical figures of 20
+   nets 13 s. Each round now logs its scene time by request, which no
+   full-size run has yet used.
 12. **CI time.** The test command takes over an hour on this machine, most
     of it the reduced tile's stock flow, against an aim of twenty minutes.
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
@@ -151,8 +193,10 @@ stay in the suite and are listed in tests/known_misses.txt.
 14. **Sign-off only in part.** On the reduced tile's earlier start and
     result only slack, electrical, parasitics, placement, routing and
     frozen were run; equivalence, structure, crossings, DRC and the
-    function group were not. On the full tile only the slack check has run
-    (the 710 ps start).
+    function group were not. On the full tile's result placement, routing,
+    antenna, equivalence, frozen, slack, electrical and parasitics ran
+    (runs/compute_tile_full_eco.md); DRC, LVS, power, structure, crossings
+    and the function group did not, since the tool writes no GDS.
 15. **Testbench coverage, mutants and four-state runs not measured.**
 16. **The measurement's clock check cannot fire on a flat design** unless a
     clock pin is left unconnected. It was seen to fail on the reduced
@@ -170,3 +214,12 @@ stay in the suite and are listed in tests/known_misses.txt.
     proves the final netlist equal to the synthesized one. The cause was
     not found. Power and IR drop, whose workload is this bench, cannot run
     until it is mended.
+18. **Estimates of slow new nets read fast.** A new net is estimated as a
+   trunk to its loads' centre; on the frozen start's sampled nets with a
+   slow-corner slew of 60 ps or more, its load slews were a median 0.74 of
+   the extracted ones (runs/compute_tile_estimates.md). Since the cut-back
+   estimate, the clone in the fanout test case is no longer kept (known
+   miss); whether that clone would gain once routed was not measured.
+19. **Two test runs of one file clash.** The unit runner gives each test
+   file one work folder under build/tests/run and empties it at the start,
+   so two runs of the same file at once garble each other.
