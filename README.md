@@ -167,7 +167,13 @@ stay in the suite and are listed in tests/known_misses.txt.
    the tool split or created and a held neighbour, where the routed start
    passes; the tool's rounds had routed clean by the router's own count.
    On a 40-buffer scratch route, KLayout had found four such markers
-   before. The cause was not found.
+   before. The tool's scratch route holds every untouched net as special
+   wiring, which may be why the router does not see these corners; that
+   was not verified. A check of the spliced result with the router's own
+   checker (drt::check_drc, as sign-off runs it) would catch them, but in
+   the tool's session it also reports spacing faults between untouched
+   nets unless the database is first prepared as sign-off prepares it, so
+   it would have to run in a scratch session. Not built.
 9. **No output ports are made by edits.** A buffer or clone whose loads
    would need an output port of a module is refused, for the reason given
    in item 6.
