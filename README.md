@@ -229,3 +229,10 @@ stay in the suite and are listed in tests/known_misses.txt.
 19. **Two test runs of one file clash.** The unit runner gives each test
    file one work folder under build/tests/run and empties it at the start,
    so two runs of the same file at once garble each other.
+20. **Edits that extraction shows worse are undone only in extra rounds.**
+   The review of the previous round's edits after extraction runs only in
+   the extra rounds of a kit without Vt twins. On ASAP7 the second routed
+   round therefore builds on the first round's edits as they are: on the
+   frozen start four nets got a second far-end buffer in front of the
+   first round's, whose input was still over the slew limit
+   (runs/compute_tile_full_eco.md).
