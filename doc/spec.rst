@@ -66,7 +66,7 @@ the following table.
 Command                                    Function
 ========================================== =============================================================
 ``eco_load -config FILE``                  read the configuration and inputs, start the scenes, run the parasitic check
-``eco_repair``                             run the repair passes of one round
+``eco_repair [-mode MODE]``                run the repair passes of one round (normal, vt_only or extra)
 ``eco_place_route``                        place, legalize and route the edits of the round
 ``eco_extract``                            extract every corner and reload the scenes
 ``eco_write -dir DIR``                     write the change list, database, DEF, netlist and report
@@ -489,8 +489,10 @@ the master routes and extracts. The first round fixes almost everything on
 estimates; later rounds fix what extraction showed. After ``routed_rounds``
 routed rounds, a last round uses only Vt swaps to footprint twins. On a kit
 without Vt twins, up to ``extra_rounds`` further routed rounds are run, each
-with only the edits that the last extraction calls for, and an edit that
-made its violation worse on extraction is undone.
+with only the edits that the last extraction calls for, and an edit of the
+round before that made its violation worse on extraction is undone. Worse
+means a slack below the one that the edit's first target had in a scene
+just before the edit. Normal and Vt-only rounds make no such review.
 
 13 Report
 =========
