@@ -189,8 +189,15 @@ stay in the suite and are listed in tests/known_misses.txt.
    start (func SS), a summary took 2.3 s, a list of the setup, slew,
    capacitance or fanout violations 0.2 to 0.6 s, a worst path 45 ms, the
    slacks of 200 pins after an edit 0.85 s and the electrical figures of 20
-   nets 13 s. Each round now logs its scene time by request, which no
-   full-size run has yet used.
+   nets 13 s. Each round now logs its scene time by request. A second
+   full-size run, with the mended estimates and the half-way split (commit
+   72e8dd9), was stopped after its first round because it could not end
+   within the session: that round's decisions took 5,372 s, of which the
+   electrical figures of watched nets took 3,285 s in 21 requests (about
+   0.65 s a net, each read from the timer's check reports one net at a
+   time), edits 714 s, summaries 664 s and slacks 340 s. The electrical
+   and setup passes both stopped at their 900 s limit. Reading the
+   electrical figures once for all watched nets is the next step.
 12. **CI time.** The test command takes over an hour on this machine, most
     of it the reduced tile's stock flow, against an aim of twenty minutes.
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
