@@ -196,8 +196,11 @@ stay in the suite and are listed in tests/known_misses.txt.
    electrical figures of watched nets took 3,285 s in 21 requests (about
    0.65 s a net, each read from the timer's check reports one net at a
    time), edits 714 s, summaries 664 s and slacks 340 s. The electrical
-   and setup passes both stopped at their 900 s limit. Reading the
-   electrical figures once for all watched nets is the next step.
+   and setup passes both stopped at their 900 s limit. Almost all of the
+   electrical time was a design-wide lookup of the fanout limit made before
+   every check; it is now made once a session (commit e245200), and the
+   figures of 20 nets took 0.3 s instead of 13.1 s in one scene session of
+   the frozen start. No full-size round has run with it yet.
 12. **CI time.** The test command takes over an hour on this machine, most
     of it the reduced tile's stock flow, against an aim of twenty minutes.
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
