@@ -67,10 +67,10 @@ The following table gives the state of each part.
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
 | Reduced tile through the stock flow | builds in CI; rebuilt with the hierarchy repair and its own SRAM clock buffers: one hold violation at the fast corner and two slew violations at the slow one (runs/compute_tile_small_start.md) |
 | Full tile through the stock flow | frozen at 690 ps (commit 5e733dc): the routed start reads -65.9 ps at the slow corner, 9.6% of the period, TNS -16.0 ns on 558 endpoints, two hold violations at an SRAM's inputs (-5.8 ps), 80 slew violations, 63.1% utilization (runs/compute_tile_full_start.md) |
-| Tool, end to end | on the reduced tile it clears the hold and both slew violations and meets all eight bars, the two agreement bars included (`make VARIANT=small eco bars` at commit 57dc0d9); on the frozen full start it ran end to end in 3 h 04 min (commit de5c12f): slew violations 80 to 26 at the slow corner, hold cleared, capacitance and fanout clean, area +0.02%, TNS cut 62% but worst slack 22.8 ps worse, so the slew and setup bars are missed (runs/compute_tile_full_eco.md, known issue 3) |
+| Tool, end to end | on the reduced tile it clears the hold and both slew violations and meets all eight bars, the two agreement bars included (`make VARIANT=small eco bars` at commit e245200); on the frozen full start it ran end to end in 3 h 04 min (commit de5c12f): slew violations 80 to 26 at the slow corner, hold cleared, capacitance and fanout clean, area +0.02%, TNS cut 62% but worst slack 22.8 ps worse, so the slew and setup bars are missed (runs/compute_tile_full_eco.md, known issue 3) |
 | Noise and stock post-route baseline | measured on the reduced tile; on the frozen full start the no-edit rerun moved hold by up to 0.67 ps and setup TNS by 72 ps (runs/compute_tile_full_start.md), and the stock post-route repair cut TNS by 71% (-16.0 to -4.6 ns, worst slack -65.9 to -49.8 ps), cleared hold and left 72 slew violations at the slow corner, for +0.28% area (runs/compute_tile_full_start.md) |
-| Unit tests | 29 files, 152 results at commit a0734a2: 147 pass, and the 5 that fail are listed known misses (tests/known_misses.txt) |
-| Planted faults | 8 drawn (tests/faults/table.tsv): 6 caught and 2 shown equivalent and replaced, at commit a0734a2; F008 had been caught only by the clone test, which became a known miss, and is now caught by the review test |
+| Unit tests | 29 files, 152 results at commit e245200: 147 pass, and the 5 that fail are listed known misses (tests/known_misses.txt) |
+| Planted faults | 8 drawn (tests/faults/table.tsv): 6 caught and 2 shown equivalent and replaced, at commit e245200; F008 had been caught only by the clone test, which became a known miss, and is now caught by the review test |
 
 The bars on the frozen full start, from the tool run at commit de5c12f
 and `bars.tcl` at commit 57dc0d9 (runs/compute_tile_full_eco.md), are
