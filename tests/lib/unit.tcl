@@ -191,6 +191,18 @@ proc unit::case {name} {
   return $dir
 }
 
+# Builds a case through tests/cases/build_case.sh, which redoes it only
+# when its inputs changed, and returns its folder.
+proc unit::build_case {name} {
+  variable repo
+  set script [file join $repo tests cases build_case.sh]
+  set ::env(CASE_THREADS) 2
+  if {[catch {exec bash $script $name 2>@1} output]} {
+    error "building case $name failed: [one_line [join [lrange [split $output \n] end-3 end] \n]]"
+  }
+  return [case $name]
+}
+
 proc unit::liberty {corner} {
   set dir [file join [platform] lib NLDM]
   set files {}

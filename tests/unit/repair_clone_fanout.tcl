@@ -8,15 +8,6 @@ set critical_driver u_drv0
 set reason_codes {UNFIXABLE_HOLD NO_ADMISSIBLE_POINT DONT_TOUCH NO_SITE CONGESTION AREA_BUDGET
   REJECTED_IN_SCENE NO_IMPROVING_MOVE ROUTE_FAILED}
 
-proc build_case {name} {
-  set script [file join $unit::repo tests cases build_case.sh]
-  set ::env(CASE_THREADS) 2
-  if {[catch {exec bash $script $name 2>@1} output]} {
-    error "building case $name failed: [unit::one_line [join [lrange [split $output \n] end-3 end] \n]]"
-  }
-  return [unit::case $name]
-}
-
 proc fanout_limit {sdc} {
   if {![regexp {set_max_fanout +(\d+)} [unit::read_text $sdc] -> limit]} {
     error "no set_max_fanout in $sdc"
@@ -73,7 +64,7 @@ proc fanout_figures {database sdc {spef ""}} {
 # ---------------------------------------------------------------------------
 set case_dir ""
 unit::test case_builds {
-  set ::case_dir [build_case fanout]
+  set ::case_dir [unit::build_case fanout]
 }
 
 set config [file join $case_dir config.tcl]

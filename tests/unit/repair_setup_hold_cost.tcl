@@ -8,15 +8,6 @@ set flavours {R L SL}
 set long_end u_fl/D
 set short_end u_fs/D
 
-proc build_case {name} {
-  set script [file join $unit::repo tests cases build_case.sh]
-  set ::env(CASE_THREADS) 2
-  if {[catch {exec bash $script $name 2>@1} output]} {
-    error "building case $name failed: [unit::one_line [join [lrange [split $output \n] end-3 end] \n]]"
-  }
-  return [unit::case $name]
-}
-
 proc config_value {config pattern what} {
   if {![regexp $pattern [unit::read_text $config] -> value]} {
     error "no $what in $config"
@@ -58,7 +49,7 @@ proc pin_slack {slacks pin kind} {
 # ---------------------------------------------------------------------------
 set case_dir ""
 unit::test case_builds {
-  set ::case_dir [build_case holdcost]
+  set ::case_dir [unit::build_case holdcost]
 }
 
 set config [file join $case_dir config.tcl]

@@ -16,15 +16,6 @@ set match_ps 0.005
 set slack_keys {wns tns hold_wns hold_tns}
 set count_keys {setup_count hold_count slew_count cap_count}
 
-proc build_case {name} {
-  set script [file join $unit::repo tests cases build_case.sh]
-  set ::env(CASE_THREADS) 2
-  if {[catch {exec bash $script $name 2>@1} output]} {
-    error "building case $name failed: [unit::one_line [join [lrange [split $output \n] end-3 end] \n]]"
-  }
-  return [unit::case $name]
-}
-
 # Copy of a case configuration with absolute input paths and the scene
 # tolerance set, in the test's work folder.
 proc config_copy {case_dir name tolerance} {
@@ -177,8 +168,8 @@ proc plain_timing {jobs sdc period} {
 set holdcost ""
 set minitile ""
 unit::test cases_build {
-  set ::holdcost [build_case holdcost]
-  set ::minitile [build_case minitile]
+  set ::holdcost [unit::build_case holdcost]
+  set ::minitile [unit::build_case minitile]
 }
 
 set sdc ""

@@ -10,15 +10,6 @@ set stage_master BUFx2_ASAP7_75t_R
 set slow_master  HB4xp67_ASAP7_75t_R
 set review_note  "worse after extraction"
 
-proc build_case {name} {
-  set script [file join $unit::repo tests cases build_case.sh]
-  set ::env(CASE_THREADS) 2
-  if {[catch {exec bash $script $name 2>@1} output]} {
-    error "building case $name failed: [unit::one_line [join [lrange [split $output \n] end-3 end] \n]]"
-  }
-  return [unit::case $name]
-}
-
 # ---------------------------------------------------------------------------
 # Sessions
 # ---------------------------------------------------------------------------
@@ -118,7 +109,7 @@ proc master_untouched {result} {
 # ---------------------------------------------------------------------------
 set case_dir ""
 unit::test case_builds {
-  set ::case_dir [build_case holdcost]
+  set ::case_dir [unit::build_case holdcost]
 }
 
 # ---------------------------------------------------------------------------

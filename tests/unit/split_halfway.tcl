@@ -11,15 +11,6 @@ foreach index {4 5 6 7 8 9 10 11} {
   lappend far_cluster u_lane/u_far_g$index/A
 }
 
-proc build_case {name} {
-  set script [file join $unit::repo tests cases build_case.sh]
-  set ::env(CASE_THREADS) 2
-  if {[catch {exec bash $script $name 2>@1} output]} {
-    error "building case $name failed: [unit::one_line [join [lrange [split $output \n] end-3 end] \n]]"
-  }
-  return [unit::case $name]
-}
-
 # Place of a pin in database units.
 proc pin_xy {pin} {
   set split [string last / $pin]
@@ -193,7 +184,7 @@ set case_dir ""
 set at_loads {}
 set at_driver {}
 unit::test case_builds {
-  set ::case_dir [build_case longnet]
+  set ::case_dir [unit::build_case longnet]
   unit::load_case longnet SS
   set ::at_loads [rounded [mean_xy $::far_cluster]]
   lassign [pin_xy $::far_driver] x y
