@@ -27,12 +27,14 @@ done
 # ---------------------------------------------------------------------------
 # The stamp covers every file the flow reads from this project, the variant,
 # the dont-use list and the tool versions, so a new checkout with the same
-# content reuses the result while any content change reruns the flow.
+# content reuses the result while any content change reruns the flow. The
+# full tile's stamp leaves out the reduced tile's own files (*small*).
 stamp() {
     {
         echo "variant $variant"
         (cd "$root" && find designs/compute_tile/rtl designs/compute_tile/constraints designs/compute_tile/flow \
-            scripts/flow.sh eco/hierarchy.tcl -type f | LC_ALL=C sort | xargs sha256sum)
+            scripts/flow.sh eco/hierarchy.tcl -type f | { [ "$variant" = full ] && grep -v small || cat; } |
+            LC_ALL=C sort | xargs sha256sum)
         openroad -version 2>/dev/null | head -1
         yosys -V 2>/dev/null | head -1
     } | sha256sum | cut -d' ' -f1

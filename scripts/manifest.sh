@@ -25,7 +25,8 @@ cd "$root" || exit 2
 # ---------------------------------------------------------------------------
 # Everything that shapes the routed start: sources, SRAM model, constraints,
 # flow settings and the script that drives the flow. The testbench is left
-# out, because it does not change the start.
+# out, because it does not change the start, and so are the reduced tile's
+# own files (*small*).
 covered=(
     "designs/$block/rtl"
     "designs/$block/models"
@@ -41,7 +42,7 @@ listing() {
         if [ -e "$path" ]; then
             find "$path" -type f
         fi
-    done | sort | xargs -r sha256sum
+    done | grep -v small | sort | xargs -r sha256sum
 }
 
 # ---------------------------------------------------------------------------

@@ -14,12 +14,11 @@ proc tile_setting {name default} {
 }
 
 # The full tile's period leaves its routed stock start 5 to 10% short
-# (runs/compute_tile_full_start.md). The reduced tile's short wires close
-# that with margin, so its array clock is tighter.
+# (runs/compute_tile_full_start.md). The reduced tile sets its own period
+# in small.sdc, which is kept out of the full tile's freeze manifest.
+set default_period 690
 if {[current_design] eq "compute_tile_small"} {
-    set default_period 560
-} else {
-    set default_period 690
+    source [file join [file dirname [info script]] small.sdc]
 }
 set tile_mode         [tile_setting TILE_MODE func]
 set array_period      [tile_setting TILE_ARRAY_PERIOD $default_period]

@@ -52,13 +52,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export OPENROAD_HIERARCHICAL = 1
 export MACRO_PLACE_HALO      = 3 3
 export MACRO_PLACEMENT_TCL   = $(TILE_DIR)/flow/macros.tcl
-ifeq ($(TILE_VARIANT),small)
-export CORE_AREA             = 2.16 2.16 55.62 53.46
-export DIE_AREA              = 0 0 57.78 55.62
-else
 export CORE_AREA             = 2.16 2.16 131.22 152.82
 export DIE_AREA              = 0 0 133.38 154.98
-endif
 export PLACE_DENSITY         = 0.68
 
 # ---------------------------------------------------------------------------
@@ -81,3 +76,12 @@ export SKIP_REPORT_METRICS    = 1
 # ---------------------------------------------------------------------------
 export MAX_ROUTING_LAYER = M7
 export RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ---------------------------------------------------------------------------
+#  Reduced tile
+# ---------------------------------------------------------------------------
+# The reduced tile's own settings override the ones above. They are kept
+# out of the full tile's freeze manifest and flow stamp.
+ifeq ($(TILE_VARIANT),small)
+include $(TILE_DIR)/flow/small.mk
+endif

@@ -94,6 +94,11 @@ foreach {pin old_net} $::tile_sram_clock_pins {
 puts "cts_post: hung [expr {[llength $::tile_sram_clock_pins] / 2}] SRAM clock pins on register leaves through buffers of their own"
 
 # ---------------------------------------------------------------------------
+#  Clock ports and the mode strap
+# ---------------------------------------------------------------------------
+source [file join [file dirname [info script]] ports.tcl]
+
+# ---------------------------------------------------------------------------
 #  Hierarchy
 # ---------------------------------------------------------------------------
 # The timer's network is rebuilt after the joins, which drops its clocks

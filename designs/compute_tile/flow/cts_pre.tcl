@@ -6,6 +6,7 @@
 # and hung on the register tree after it is built.
 
 source [file join [file dirname [info script]] dont_use.tcl]
+source [file join [file dirname [info script]] supplies.tcl]
 
 set ::tile_sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -1,0 +1,65 @@
+# ===========================================================================
+#  ports.tcl                clock ports and the mode strap buffered at the pin
+# ===========================================================================
+# The SDC drives every input from a BUFx2. buffer_ports skips clock ports
+# and inputs under case analysis, so on the first full starts the clock
+# port's net ran to the tree's root buffer in the core's middle and div_mode
+# ran to the clock mux, both over the slew limit, and both are nets that
+# the tool may not edit. Each gets a strong buffer at its pin here, after
+# the tree is built, and the select inverter is moved beside the mux that
+# it drives. The caller legalises afterwards.
+
+proc tile_port_buffer {port master} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { error "ports.tcl: no port $port" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { error "ports.tcl: port $port is on no net" }
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    # One buffer width inside the core from the pin, so that legalising
+    # moves it little.
+    set margin [expr {round(2.0 * $dbu)}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    # insert_buffer appends a number to both names.
+    set made [insert_buffer -net [$net getName] -buffer_cell $master \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name tile_portbuf_$port -net_name tile_portnet_$port]
+    if {$made eq "" || [catch {sta::sta_to_db_inst $made} buffer] || $buffer eq "NULL"} {
+        error "ports.tcl: buffer at $port was not made"
+    }
+    set out [[$buffer findITerm Y] getNet]
+    if {$clock} { $out setSigType CLOCK }
+    set pins {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    if {$pins ne "[$buffer getName]/A"} {
+        error "ports.tcl: $port drives $pins after buffering"
+    }
+    return [$out getName]
+}
+
+set tile_port_nets {}
+foreach port {clk_array clk_bus clk_cfg div_mode} {
+    lappend tile_port_nets [tile_port_buffer $port BUFx12f_ASAP7_75t_R]
+}
+
+# The select inverter is dont-touch in the flow; it is moved, not changed.
+set tile_block [ord::get_db_block]
+foreach {name anchor} {u_clk/u_sel_inv u_clk/u_mux} {
+    set inst [$tile_block findInst $name]
+    set target [$tile_block findInst $anchor]
+    if {$inst eq "NULL" || $target eq "NULL"} { error "ports.tcl: no $name or $anchor" }
+    lassign [$target getLocation] ax ay
+    $inst setDoNotTouch 0
+    $inst setLocation [expr {$ax + [[$target getMaster] getWidth]}] $ay
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+}
+puts "ports.tcl: buffered [llength $tile_port_nets] ports ($tile_port_nets); select inverter moved beside the mux"
