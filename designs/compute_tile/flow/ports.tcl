@@ -50,8 +50,21 @@ foreach port {clk_array clk_bus clk_cfg div_mode} {
     lappend tile_port_nets [tile_port_buffer $port BUFx12f_ASAP7_75t_R]
 }
 
-# The select inverter is dont-touch in the flow; it is moved, not changed.
+# The divider stays with its clock leaf near the port, so the divided clock
+# crosses to the mux through a strong buffer beside the divided-clock
+# buffer, which is dont-touch and too weak for that wire.
 set tile_block [ord::get_db_block]
+set tile_div_buffer [$tile_block findInst u_clk/u_div_buf]
+if {$tile_div_buffer eq "NULL"} { error "ports.tcl: no u_clk/u_div_buf" }
+lassign [$tile_div_buffer getLocation] tile_x tile_y
+set tile_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tile_made [insert_buffer -load_pins [get_pins u_clk/u_mux/B1] \
+    -buffer_cell BUFx12f_ASAP7_75t_R -location [list [expr {double($tile_x) / $tile_dbu}] [expr {double($tile_y) / $tile_dbu}]] \
+    -buffer_name tile_divbuf -net_name tile_divnet]
+if {$tile_made eq ""} { error "ports.tcl: no buffer after u_clk/u_div_buf" }
+[[[sta::sta_to_db_inst $tile_made] findITerm Y] getNet] setSigType CLOCK
+
+# The select inverter is dont-touch in the flow; it is moved, not changed.
 foreach {name anchor} {u_clk/u_sel_inv u_clk/u_mux} {
     set inst [$tile_block findInst $name]
     set target [$tile_block findInst $anchor]
@@ -62,4 +75,4 @@ foreach {name anchor} {u_clk/u_sel_inv u_clk/u_mux} {
     $inst setPlacementStatus PLACED
     $inst setDoNotTouch 1
 }
-puts "ports.tcl: buffered [llength $tile_port_nets] ports ($tile_port_nets); select inverter moved beside the mux"
+puts "ports.tcl: buffered [llength $tile_port_nets] ports ($tile_port_nets); divided clock buffered; select inverter moved beside the mux"
