@@ -3,6 +3,13 @@
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
+#  Clock ports and the mode strap
+# ---------------------------------------------------------------------------
+# insert_buffer stops with EST-0104 once the database has been edited
+# directly, as the SRAM clock buffers below are, so this comes first.
+source [file join [file dirname [info script]] ports.tcl]
+
+# ---------------------------------------------------------------------------
 #  SRAM clock pins on the nearest register leaf
 # ---------------------------------------------------------------------------
 # The pins join the flat leaf net here. The hierarchy repair below gives
@@ -92,11 +99,6 @@ foreach {pin old_net} $::tile_sram_clock_pins {
     $buffer setPlacementStatus PLACED
 }
 puts "cts_post: hung [expr {[llength $::tile_sram_clock_pins] / 2}] SRAM clock pins on register leaves through buffers of their own"
-
-# ---------------------------------------------------------------------------
-#  Clock ports and the mode strap
-# ---------------------------------------------------------------------------
-source [file join [file dirname [info script]] ports.tcl]
 
 # ---------------------------------------------------------------------------
 #  Hierarchy
