@@ -211,6 +211,23 @@ alone. Port budgets are taken from the built tree. The hold margin is the
 flow's default of 0 ps, so that extraction leaves real hold violations for
 the tool.
 
+The SDC drives every input from a BUFx2, and buffer_ports leaves out the
+clock ports and div_mode, which is under case analysis. On the first full
+starts the clock port's net therefore ran from the die edge to the tree's
+root buffer in the middle of the core, and div_mode and the select
+inverter's output ran from the edge to the clock mux, at up to 163 ps of
+slew at the slow corner against the 80 ps limit. These nets are
+dont-touch for the tool. After the tree is built, the flow puts a
+BUFx12f beside each clock port and beside div_mode, moves the select
+inverter next to the mux, and drives the mux's divided-clock input
+through a BUFx12f placed beside the divided-clock buffer
+(flow/ports.tcl). The constraints are unchanged.
+
+The divided-clock buffer and the select inverter are dont-touch in the
+flow, so that its repairs keep them, and global_connect skips dont-touch
+cells (ODB-0383). Their supply pins are connected before the tree is built
+(flow/supplies.tcl).
+
 In OpenROAD's hierarchical mode the tree builder splits clock leaf nets
 into several module nets in one module, and the repair steps leave loads
 on the module net of the net they were moved from. The timer follows the
