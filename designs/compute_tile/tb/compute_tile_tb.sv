@@ -128,8 +128,16 @@ module compute_tile_tb;
   // Reference model
   // ---------------------------------------------------------------------------
 
-  logic [31:0] image [RAMS][256];
+  logic [31:0] image   [RAMS][256];
+  bit          written [RAMS][256];
   int          model_acc [ROWS][COLS];
+
+  // A word that the testbench never wrote holds whatever the SRAM and the
+  // image started with, which differ under a random start state.
+  function automatic logic [31:0] image_word(int ram, int word);
+    if (!written[ram][word]) fail($sformatf("expected value taken from unwritten word %0d of SRAM %0d", word, ram));
+    return image[ram][word];
+  endfunction
 
   function automatic void model_clear();
     foreach (model_acc[r, c]) model_acc[r][c] = 0;
@@ -142,8 +150,8 @@ module compute_tile_tb;
       int  word = k % 256;
       byte act [ROWS];
       byte wgt [COLS];
-      for (int r = 0; r < ROWS; r++) act[r] = image[bank*BANK_RAMS + r/4][word][(r%4)*8 +: 8];
-      for (int c = 0; c < COLS; c++) wgt[c] = image[bank*BANK_RAMS + ACT_RAMS + c/4][word][(c%4)*8 +: 8];
+      for (int r = 0; r < ROWS; r++) act[r] = image_word(bank*BANK_RAMS + r/4, word)[(r%4)*8 +: 8];
+      for (int c = 0; c < COLS; c++) wgt[c] = image_word(bank*BANK_RAMS + ACT_RAMS + c/4, word)[(c%4)*8 +: 8];
       foreach (model_acc[r, c]) model_acc[r][c] += int'(act[r]) * int'(wgt[c]);
     end
   endfunction
@@ -233,12 +241,15 @@ module compute_tile_tb;
   endtask
 
   task automatic sram_write(int ram, int word, logic [31:0] data);
-    if (ram < RAMS) image[ram][word] = data;
+    if (ram < RAMS) begin
+      image[ram][word]   = data;
+      written[ram][word] = 1'b1;
+    end
     bus_write(sram_address(ram, word), data);
   endtask
 
   task automatic sram_read(int ram, int word);
-    bus_read(sram_address(ram, word), (ram < RAMS) ? image[ram][word] : '0);
+    bus_read(sram_address(ram, word), (ram < RAMS) ? image_word(ram, word) : '0);
   endtask
 
   task automatic bus_wait_idle(string what);
@@ -407,7 +418,7 @@ module compute_tile_tb;
     for (int i = 0; i < count; i++) begin
       int ram  = $urandom_range(RAMS - 1);
       int word = $urandom_range(255);
-      if ($urandom_range(3) == 0) sram_write(ram, word, image[ram][word]);
+      if ($urandom_range(3) == 0) sram_write(ram, word, image_word(ram, word));
       else                        sram_read(ram, word);
     end
   endtask
@@ -446,7 +457,11 @@ module compute_tile_tb;
     end
   endtask
 
+  // The resets start released and fall 1 ps in, ahead of the first clock
+  // edge, so that every asynchronous reset sees an edge from any start state.
+  // Rises of array_busy before the reset has acted are not counted as runs.
   task automatic reset_all(bit divide);
+    #1;
     rst_array_n = 1'b0;
     rst_bus_n   = 1'b0;
     rst_cfg_n   = 1'b0;
@@ -454,6 +469,7 @@ module compute_tile_tb;
     #20ns;
     rst_cfg_n   = 1'b1;
     #3ns;
+    busy_rises  = 0;
     rst_array_n = 1'b1;
     #2ns;
     rst_bus_n   = 1'b1;
@@ -746,7 +762,11 @@ module compute_tile_tb;
     int count;
 
     reset_all(1'b0);
-    for (int word = 0; word < 4; word++) sram_write(0, word, $urandom());
+
+    // The last run reads word 0 of every SRAM in the bank
+    for (int ram = 0; ram < RAMS; ram++)
+      for (int word = 0; word < 4; word++)
+        sram_write(ram, word, $urandom());
     bus_wait_idle("setup");
 
     // Bus reset, then a write in the first ready cycle
@@ -841,9 +861,9 @@ module compute_tile_tb;
     real   period_ns;
     int    seed;
 
-    rst_array_n   = 1'b0;
-    rst_bus_n     = 1'b0;
-    rst_cfg_n     = 1'b0;
+    rst_array_n   = 1'b1;
+    rst_bus_n     = 1'b1;
+    rst_cfg_n     = 1'b1;
     div_mode      = 1'b0;
     cfg_write     = 1'b0;
     cfg_addr      = '0;
@@ -853,6 +873,7 @@ module compute_tile_tb;
     bus_req_write = 1'b0;
     bus_req_addr  = '0;
     bus_req_wdata = '0;
+    foreach (written[ram, word]) written[ram][word] = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "func";
     if ($value$plusargs("period_ns=%f", period_ns)) array_half_ps = int'(period_ns * 500.0);
