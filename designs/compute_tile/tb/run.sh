@@ -10,7 +10,9 @@ design_dir=$(cd "$(dirname "$0")/.." && pwd)
 repo_dir=$(cd "$design_dir/../.." && pwd)
 build_dir=${BENCH_BUILD_DIR:-$repo_dir/build/compute_tile/bench}
 jobs=${BENCH_JOBS:-4}
-tests=(func div reset_array reset_bus reset_cfg first_access)
+
+# shellcheck source=common.sh
+source "$design_dir/tb/common.sh"
 
 if ! command -v verilator >/dev/null 2>&1; then
   echo "verilator not found"
@@ -51,38 +53,6 @@ for top in compute_tile compute_tile_small; do
 done
 
 # -----------------------------------------------------------------------------
-# Geometry
-# -----------------------------------------------------------------------------
-
-# The testbench is told the parameters of each top as they stand in the RTL:
-# the defaults of compute_tile, and the overrides in compute_tile_small.
-default_of() {
-  sed -nE "s/^[[:space:]]*parameter int $1[[:space:]]*=[[:space:]]*([0-9]+).*/\1/p" \
-    "$design_dir/rtl/compute_tile.sv" | head -n 1
-}
-
-override_of() {
-  local value
-  value=$(grep -oE "\.$1\([0-9]+\)" "$design_dir/rtl/compute_tile_small.sv" | head -n 1 | tr -dc 0-9)
-  echo "${value:-$(default_of "$1")}"
-}
-
-declare -A geometry
-for name in ROWS COLS BANKS ACC_W; do
-  geometry[compute_tile.$name]=$(default_of "$name")
-  geometry[compute_tile_small.$name]=$(override_of "$name")
-done
-
-geometry_defines() {
-  local top=$1 name value
-  for name in ROWS COLS BANKS ACC_W; do
-    value=${geometry[$top.$name]}
-    [ -n "$value" ] || return 1
-    printf '+define+TILE_%s=%s\n' "$name" "$value"
-  done
-}
-
-# -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
 
@@ -93,7 +63,7 @@ build() {
   shift
   rm -rf "${build_dir:?}/$top"
   verilator --binary --timing -j "$jobs" --timescale 1ps/1ps \
-    -Wno-INITIALDLY -Wno-ZERODLY \
+    --x-initial unique --x-assign unique -Wno-INITIALDLY -Wno-ZERODLY \
     --top-module compute_tile_tb --Mdir "$build_dir/$top" -o sim "$@" \
     "${design_sources[@]}" "$design_dir/tb/compute_tile_tb.sv" \
     >"$build_dir/$top.build.log" 2>&1
@@ -101,12 +71,11 @@ build() {
 
 declare -A built
 for top in compute_tile compute_tile_small; do
-  if ! mapfile -t defines < <(geometry_defines "$top") || [ ${#defines[@]} -ne 4 ]; then
+  if ! mapfile -t defines < <(geometry_defines "$top") || [ ${#defines[@]} -lt 4 ]; then
     built[$top]=0
     echo "BUILD FAIL $top (parameters not found in the RTL)"
     continue
   fi
-  [ "$top" = compute_tile_small ] && defines+=(+define+SMALL_TILE)
   echo "BUILD $top ${defines[*]}"
   if build "$top" "${defines[@]}"; then
     built[$top]=1
@@ -121,27 +90,11 @@ done
 # -----------------------------------------------------------------------------
 
 for top in compute_tile compute_tile_small; do
-  for test in "${tests[@]}"; do
-    log=$build_dir/$top.$test.log
-    if [ "${built[$top]}" != 1 ]; then
-      echo "FAIL $top $test (not built)"
-      failed=$((failed + 1))
-      continue
-    fi
-    start=$EPOCHREALTIME
-    timeout 120 "$build_dir/$top/sim" +test="$test" +verilator+error+limit+1000 >"$log" 2>&1
-    status=$?
-    seconds=$(awk -v a="$start" -v b="$EPOCHREALTIME" 'BEGIN { printf "%.2f", b - a }')
-    verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -n 1)
-    figure=$(grep -E '^FIGURE ' "$log" | tr '\n' ' ')
-    if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ]; then
-      printf 'PASS %-18s %-13s %6.2f s %s\n' "$top" "$test" "$seconds" "$figure"
-      passed=$((passed + 1))
-    else
-      printf 'FAIL %-18s %-13s %6.2f s exit %d, %s\n' "$top" "$test" "$seconds" "$status" "${verdict:-no verdict}"
-      failed=$((failed + 1))
-    fi
-  done
+  if [ "${built[$top]}" = 1 ]; then
+    run_tests "$top" "$build_dir/$top/sim" "$build_dir/$top"
+  else
+    fail_tests "$top" "not built"
+  fi
 done
 
 echo "$passed passed, $failed failed"
