@@ -8,7 +8,7 @@ export NUM_CORES
 
 TILE_WORK   = build/compute_tile/$(VARIANT)
 
-.PHONY: test check bench unit manifest faults flow start measure noise baseline signoff eco bars full clean-tile
+.PHONY: test check bench gates unit manifest faults flow start measure noise baseline signoff eco bars full clean-tile
 
 # ---------------------------------------------------------------------------
 #  Test command of CI
@@ -23,6 +23,9 @@ check: bench manifest unit
 # ---------------------------------------------------------------------------
 bench:
 	designs/compute_tile/tb/run.sh
+
+gates: flow
+	designs/compute_tile/tb/gates.sh $(if $(filter full,$(VARIANT)),compute_tile,compute_tile_small)
 
 unit:
 	tests/run.sh -j 6
