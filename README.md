@@ -44,14 +44,16 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the tile's smoke testbench on both configurations, the freeze
+It runs the tile's smoke testbench on both configurations from five start
+states (zeros, all ones and three random seeds), the freeze
 manifest check, the unit tests, the reduced tile through the stock flow
 (redone only when its inputs' content changes), the measurement of its
 start, a rerun with no edits, the tool end to end with a fresh measurement
 of its result, the bar check, and the planted faults. Full-size runs are
-outside CI:
+outside CI, and so is the testbench on the reduced tile's gate netlists:
 
     make full          # flow, start, measurement, sign-off and tool run of the 48,000-cell tile
+    make gates         # testbench on the synthesized netlist and the final database
 
 ## Status
 
@@ -63,7 +65,7 @@ The following table gives the state of each part.
 | Part | State |
 |---|---|
 | Tool specification, tile specification, review table | written (doc/) |
-| Compute tile RTL and smoke testbench | 12 runs pass on both configurations (`designs/compute_tile/tb/run.sh` at commit 830a822) |
+| Compute tile RTL and smoke testbench | 60 runs pass on both configurations, six tests from five start states (`designs/compute_tile/tb/run.sh` at commit 6fe6a20); on the reduced tile the synthesized netlist and the final database pass all 30 runs each (`designs/compute_tile/tb/gates.sh` at commit cdfeeb0), and so does sign-off's gatesim check (runs/compute_tile_small_gatesim.md) |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
 | Reduced tile through the stock flow | builds in CI; rebuilt with the hierarchy repair and its own SRAM clock buffers: one hold violation at the fast corner and two slew violations at the slow one (runs/compute_tile_small_start.md) |
 | Full tile through the stock flow | frozen at 690 ps (commit 5e733dc): the routed start reads -65.9 ps at the slow corner, 9.6% of the period, TNS -16.0 ns on 558 endpoints, two hold violations at an SRAM's inputs (-5.8 ps), 80 slew violations, 63.1% utilization (runs/compute_tile_full_start.md) |
@@ -218,18 +220,18 @@ stay in the suite and are listed in tests/known_misses.txt.
     clock pin is left unconnected. It was seen to fail on the reduced
     tile's unrepaired start read hierarchically (`measure.sh -p`, 249 clock
     pins without a clock).
-17. **Gate-level simulation fails on the reduced tile.** Sign-off's
-    gatesim check (Verilator, the project's smoke bench, three random start
-    states and all ones) had been run with the bench told a 4 x 4 array for
-    the 2 x 2 reduced tile; with that mended, the final netlist passes five
-    of its six tests and fails first_access from every start ("read data
-    00000c40, expected fffff008"), and the synthesized netlist fails all six
-    from the first random start and first_access from every start ("start
-    while busy: 2 runs seen, 1 started"). The RTL passes all six at the
-    same 650 ps array clock and with random start states, and sign-off
-    proves the final netlist equal to the synthesized one. The cause was
-    not found. Power and IR drop, whose workload is this bench, cannot run
-    until it is mended.
+17. **The reduced tile's hierarchical final netlist loses a feedthrough.**
+    In 6_final.v the module `bus_if` leaves its output `bus_rsp_rdata`
+    undriven, since timing-driven placement removed the 32 buffers that
+    had joined it to `rsp_data`, and OpenROAD then writes the module
+    without the feedthrough. In Verilator every bus read of it returns zero.
+    The database keeps the connection: the timer times the path, and the
+    flat netlist of the same database passes every gate-level test. The
+    netlist written after the tool's run on the reduced tile has the same
+    gap, and the full tile's netlists do not. The gate-level runs therefore
+    take the final database through a flat netlist and refuse 6_final.v
+    (runs/compute_tile_small_gatesim.md). Neither the writer nor the
+    hierarchy repair was changed.
 18. **Estimates of slow new nets read fast.** A new net is estimated as a
    trunk to its loads' centre; on the frozen start's sampled nets with a
    slow-corner slew of 60 ps or more, its load slews were a median 0.74 of
