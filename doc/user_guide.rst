@@ -66,7 +66,7 @@ A copy of the flow's database is repaired, never the original::
     cp results/asap7/my_block/base/6_final.odb start/start.odb
     START_DB=start/start.odb START_DIR=start \
         RCX_RULES=$FLOW_HOME/platforms/asap7/rcx_patterns.rules \
-        openroad -no_init -no_splash -exit scripts/start.tcl
+        openroad -no_init -no_splash -exit /path/to/dingwall-eco/scripts/start.tcl
 
 The script prints how many clock nets it joined and how many loads it
 moved, and stops if a clock load is still cut. A data load that would need
@@ -111,8 +111,8 @@ listed in the following table.
 Check                                                            Error
 ================================================================ ==========
 every configuration command, option and file is valid            ECO-0101
-every corner has a role, Liberty and SPEF, every mode an SDC,    ECO-0103
-one corner is slow and one fast
+every corner has a role, Liberty and SPEF, every mode an SDC     ECO-0103
+one corner has the slow role and one the fast role               ECO-0103
 the database's top block is the configured design                ECO-0102
 the netlist matches the database, module by module               ECO-0102
 every load reaches its driver through the module nets            ECO-0206
@@ -266,7 +266,10 @@ The full configurations of the compute tile are kept with its design files.
 
 The tool is loaded by sourcing ``eco/dingwall_eco.tcl`` in a fresh
 openroad shell, with ``openroad`` on the PATH and every environment
-variable that the configuration names set. ``eco_run`` does a whole run and
+variable that the configuration names set. The shell must hold no design,
+because ``eco_load`` keeps a database that is already loaded instead of
+reading the configured one, while the scenes always read the configured
+one. ``eco_run`` does a whole run and
 writes the results to its folder::
 
     source /path/to/dingwall-eco/eco/dingwall_eco.tcl
@@ -399,8 +402,11 @@ becomes worse than at the start of the round, no touched net gains a slew,
 capacitance or fanout violation, the area stays within the budget and a
 hold edit leaves its setup paths no worse. REJECTED_IN_SCENE names the
 scene where a candidate failed this rule. The detail "no candidate was
-evaluated" means that the tool never reached the violation, usually
-because a repair pass stopped at its time limit (section 8.1).
+evaluated" means that the tool never worked on the violation, either
+because no round was run (a report written straight after ``eco_load``)
+or because a repair pass stopped at its time limit (section 8.1). Such a
+violation still carries REJECTED_IN_SCENE, or NO_IMPROVING_MOVE for setup,
+so the detail must be read with the code.
 
 5.3 Notes
 ---------
@@ -411,10 +417,11 @@ table.
 ===================================================================== ============================================================
 Note                                                                  Meaning
 ===================================================================== ============================================================
-no pin to measure the insertable cells on, so no buffer or delay      no input pin off the dont-touch nets had a finite setup and
-cell is inserted in round N                                           hold slack in every scene, so the round only resized
-the scenes list only negative slack, so margins apply to              a hold or slew figure with margin is not listed where it
-violations only                                                       does not violate
+no pin to measure the insertable cells on, so no buffer or delay      neither a violating endpoint off the dont-touch nets nor the
+cell is inserted in round N                                           first input pin of the design had a finite setup and hold
+                                                                      slack in every scene, so the round only resized and swapped
+the scenes list only negative slack, so margins apply to              only objects that violate are repaired, each to its margin,
+violations only                                                       and an object with a positive slack below the margin is left
 NAME pass stopped after 900 s                                         a pass reached its time limit; violations not reached are
                                                                       listed with "no candidate was evaluated"
 the result's figures come from the live scene sessions                an edit other than a resize came after the last extraction,
@@ -457,26 +464,54 @@ configuration, Liberty or scene::
 
 ``eco_replay`` returns the number of edits applied. It checks the design
 name, the checksum and every line before the first edit, and undoes what it
-applied if an edit fails, so the database is left as it was. The replay
-gives the cells, connections and placement of the result, but not its
-wires. The routed result is ``eco.odb``. A replayed copy has to be routed
-by the flow before it is extracted.
+applied if an edit fails, so the database is left as it was.
+
+The replay gives the cells, connections and placement of the result, but
+neither its wires nor its fillers. The tool clears the fillers around each
+cell that it legalizes and places new ones (``ECO_FILL_*``), and these are
+not in the change list. A resized or new cell of the replayed copy
+therefore overlaps an old filler, and ``check_placement`` fails with
+DPL-0033 until the fillers are placed again with the flow's fill cells
+(``DECAP*`` and ``FILLER*`` on ASAP7)::
+
+    remove_fillers
+    filler_placement {DECAP* FILLER*}
+    check_placement
+
+The routed result is ``eco.odb``. A replayed copy has to be routed by the
+flow before it is extracted.
 
 6.2 Comparison
 --------------
 
-A replay is correct when the replayed design has the same checksum as
-``eco.odb``. The checksum covers every instance's name, master, location,
-orientation and placement status and every net's pins, and not the wires.
-It is printed by ``eco::checksum::design`` in a session that has loaded the
-tool and the database::
+Because of the fillers, the replayed copy and ``eco.odb`` have different
+checksums whenever a routed round placed a cell. A replay is correct when both designs are the same with the
+fillers and the supply nets left out. The quick check compares the
+netlists without the physical-only cells, whose instances have no
+connections::
 
-    read_db out/eco.odb
+    diff <(grep -v '();$' replay/replayed.v) <(grep -v '();$' out/eco.v)
+
+The full check compares every instance's master, location, orientation
+and placement status and every net's pins, as the change list's checksum
+does. The script below is run once on each database, with DB and LISTING
+set in the environment, and the two listings are compared with ``diff``.
+The supply net names (VDD and VSS on the compute tile) are those of the
+block::
+
+    read_db $::env(DB)
     source /path/to/dingwall-eco/eco/dingwall_eco.tcl
-    puts [eco::checksum::design]
-
-The netlists can also be compared directly with ``diff replay/replayed.v
-out/eco.v``.
+    set listing [open $::env(LISTING) w]
+    foreach line [split [eco::checksum::listing] \n] {
+        if {[regexp {^I \S+ (\S+)} $line -> master]
+                && [[[ord::get_db] findMaster $master] getType] eq "CORE_SPACER"} {
+            continue
+        }
+        if {![regexp {^N (VDD|VSS) } $line]} {
+            puts $listing $line
+        }
+    }
+    close $listing
 
 6.3 Change list format
 ----------------------
@@ -555,16 +590,21 @@ the run started again in a fresh shell.
 -------------------
 
 Every scene session holds one database and one SPEF. The following table
-gives the figures of the two compute tile configurations.
+gives the figures of the two compute tile configurations with six scenes
+each. Memory is the peak of the master and the scene sessions together.
 
-========================== =================== ============================
-Figure                     Reduced tile        Full tile (48,000 cells)
-========================== =================== ============================
-Scenes                     6                   6
-Memory of the run          about 1 GB each     about 3 GB a scene, 10.6 GB master peak
-Decisions of one round     5 to 7 s            2,767 to 3,805 s
-Whole run                  about 2 min         3 h 04 min
-========================== =================== ============================
+========================== ============================ ==================================
+Figure                     Reduced tile, 3 cores        Full tile (48,000 cells)
+========================== ============================ ==================================
+Memory of the run          5.5 GB                       10.6 GB
+Decisions of one round     15 to 28 s                   2,767 to 3,805 s
+Whole run                  7 min 22 s                   3 h 04 min
+========================== ============================ ==================================
+
+The full tile's peak was reached in the master while it routed, and the
+master and scenes together stayed under 11.0 GB from the second round on,
+where sampling began. The reduced tile's run took 2 min 04 s when it was
+given more cores.
 
 Every scene session of a run is started at once, whatever ``threads`` is
 set to, and the sessions are closed while the router and the extractor
