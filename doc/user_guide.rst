@@ -433,15 +433,28 @@ scene S: the session's figures drifted from a fresh load              the run's 
 5.4 Checking the result
 -----------------------
 
-The report is the tool's own account. The result is judged afresh by
-extracting ``eco.odb`` in a new process and timing every scene flat, as
-the project does for the compute tile with ``scripts/start.tcl``
-(``START_HIERARCHY=check``) and ``scripts/measure.sh``. The measurement
-script is written for the compute tile's kit files and mode variables, and
-its ``MEASURE_*`` variables select the design, modes, corners, SDC,
-database and SPEF folder. Sign-off checks of placement, routing and logic
-equivalence are run on ``eco.odb`` and ``eco.v`` in the same way as on any
-routed block.
+The report is the tool's own account. The result is judged afresh from
+``eco.odb``, extracted in a new process and timed flat in every scene. For
+the compute tile this is done by ``scripts/start.tcl``, with
+``START_HIERARCHY=check`` so that a cut load stops it, and by
+``scripts/measure.sh``. The extraction is run on a copy, because the
+script writes back a database that it repairs::
+
+    cp out/eco.odb check/eco.odb
+    START_HIERARCHY=check START_DB=check/eco.odb START_DIR=check/final \
+        RCX_RULES=$FLOW_HOME/platforms/asap7/rcx_patterns.rules \
+        openroad -no_init -no_splash -exit /path/to/dingwall-eco/scripts/start.tcl
+    MEASURE_DB=check/eco.odb MEASURE_SPEF_DIR=check/final \
+        /path/to/dingwall-eco/scripts/measure.sh -j 3 small eco check/final check/measure
+
+``scripts/bars.tcl`` then compares the start's and the result's
+measurements, the report and a rerun with no edits against the bars. The
+measurement script knows the compute tile's kit files and mode variables.
+Its ``MEASURE_TOP``, ``MEASURE_MODES``, ``MEASURE_CORNERS`` and
+``MEASURE_SDC`` variables select the design, modes, corners and SDC, and a
+block on other Liberty files needs its own copy. Sign-off checks of
+placement, routing and logic equivalence are run on ``eco.odb`` and
+``eco.v`` as on any routed block.
 
 6 Replaying a change list
 =========================
@@ -553,35 +566,49 @@ table with the usual cause and what to do.
 ========== ======================================== ==================================================================
 Code       Meaning                                  Action
 ========== ======================================== ==================================================================
-ECO-0101   configuration: unknown command or        correct the line that the message names; a command used without
-           option, bad value, missing file          a required option (``eco_write`` without ``-dir``) gives it too
+ECO-0101   configuration: unknown command or        correct the line that the message names; a dont-touch pattern
+           option, bad value, missing file          that matches nothing and a command without a required option
+                                                    (``eco_write`` without ``-dir``) give it too
 ECO-0102   netlist and database disagree, or the    write the netlist again from the database that the configuration
            database holds another design            names, and check the ``design`` command
-ECO-0103   a corner or mode is incomplete, no       complete the configuration; a command run before ``eco_load``
-           slow or fast corner                      gives it too
+ECO-0103   a corner or mode is incomplete, no       complete the configuration; ``eco_repair``, ``eco_place_route``
+           slow or fast corner                      or ``eco_extract`` run before ``eco_load`` gives it too
 ECO-0201   parasitic check failed                   extract the SPEF again from the configured database; the message
-                                                    lists each corner, net and missing femtofarads
+                                                    lists each corner and net at fault
 ECO-0206   a load is cut off from its driver in     run the hierarchy repair of section 2.1, then write the netlist
            the module hierarchy                     and SPEF again
 ECO-0301   change list for another database         replay on a fresh copy of the database that the run started from
 ECO-0302   change list line does not parse or       use the change list as written; check that no edit names an
-           names a missing object                   object that the copy lacks
+           names a missing object                   object that the copy lacks; ``eco_replay`` with no database
+                                                    loaded and ``eco_write`` before ``eco_load`` give it too
 ECO-0401   legalization moved an unchanged cell     the round is undone; report it with the round's log
 ECO-0402   route failed and could not be cleared    the round is undone; see ``routeN/`` for the markers
 ECO-0403   a dont-touch wire changed                the round is undone; report it with the round's log
-ECO-0404   extraction failed                        check ``-rcx_rules`` and ``extractN/extract_1.log``
+ECO-0404   extraction failed                        check ``-rcx_rules`` of every corner and ``extractN/``
 ECO-0501   scene session failed to start or load    check that ``openroad`` is on the PATH and read the scene's log
 ECO-0502   scene protocol error or time-out         read the scene's log; the scene may have run out of memory
 ========== ======================================== ==================================================================
 
+Two errors carry no code. ``eco_repair`` with an unknown mode stops with
+"repair: unknown mode", after it has counted a new round and written its
+checkpoint. ``eco_write`` stops with a message starting "report:" when it
+cannot time the result, for example with the scenes closed after a failed
+extraction. It has then already written the change list, the database,
+the DEF and the netlist, but no report.
+
 The database on disk is never changed by a failing command, and neither
-is the loaded one by a failing ``eco_load``, ``eco_replay`` or
-``eco_place_route``. When ``eco_place_route`` fails, the database is
-restored to the round's checkpoint, the round's edits are forgotten and
-the scenes are restarted, so the run can go on to ``eco_write`` with the
-rounds before it. After any other failure during a run, the scene sessions
-may no longer match the loaded database. ``eco_close`` is then called and
-the run started again in a fresh shell.
+is the loaded one by a failing ``eco_load`` or ``eco_replay``. A failing
+``eco_load`` closes its scene sessions, except after a dont-touch pattern
+that matches nothing, which is found once the scenes have started, so
+``eco_close`` is always called after a failed load. When
+``eco_place_route`` fails, the database is restored to the round's
+checkpoint, the round's edits are forgotten and the scenes are restarted,
+so the run can go on to ``eco_write`` with the rounds before it. When
+``eco_extract`` fails, the routed round stays in the loaded database and
+the scenes stay closed, so only the change list and database can be
+written. After any other failure during a run, the scene sessions may no
+longer match the loaded database. ``eco_close`` is then called and the run
+started again in a fresh shell.
 
 8 Limits
 ========
