@@ -56,7 +56,7 @@ and the writing of the netlist and the SPEF files are done by
 ============= ====================================================================
 Variable      Meaning
 ============= ====================================================================
-START_DB      routed database; it is rewritten in place when a load is repaired
+START_DB      routed database, rewritten in place when a load is repaired
 START_DIR     folder for ``start.v`` and the SPEF files
 RCX_RULES     extraction rules of the kit
 ============= ====================================================================
@@ -183,7 +183,7 @@ because the tool extracts every corner after each route. Without it the
 load passes and the first ``eco_extract`` stops with ECO-0404.
 
 Without ``-buffer`` and ``-delay`` lists the tool only resizes and swaps.
-The choice of the last round also rests on these lists: when a listed
+The choice of the last round also rests on these lists. When a listed
 master has a Vt twin (a master of the same footprint and pin shapes), the
 kit is taken to have Vt twins and the last round swaps only twins.
 
@@ -269,8 +269,7 @@ openroad shell, with ``openroad`` on the PATH and every environment
 variable that the configuration names set. The shell must hold no design,
 because ``eco_load`` keeps a database that is already loaded instead of
 reading the configured one, while the scenes always read the configured
-one. ``eco_run`` does a whole run and
-writes the results to its folder::
+one. ``eco_run`` does a whole run and writes the results to its folder::
 
     source /path/to/dingwall-eco/eco/dingwall_eco.tcl
     if {[catch {eco_run -config my_block.tcl -dir out} message]} {
@@ -297,10 +296,11 @@ following table.
 ========================================== ================================================================
 Command                                    Function
 ========================================== ================================================================
-``eco_load -config FILE [-dir WORK]``      read the configuration and inputs, start the scenes, run the checks
-                                           of section 2.4; WORK (default ``eco_work``) holds checkpoints and logs
-``eco_repair [-mode MODE]``                decide and apply the edits of one round; MODE is normal,
-                                           vt_only or extra, and normal up to ``routed_rounds``
+``eco_load -config FILE [-dir WORK]``      read the configuration and inputs, start the scenes and run the
+                                           checks of section 2.4, with checkpoints and logs in WORK
+                                           (``eco_work`` by default)
+``eco_repair [-mode MODE]``                decide and apply the edits of one round in MODE (normal,
+                                           vt_only or extra), which is normal up to ``routed_rounds``
 ``eco_place_route``                        legalize the round's edits and route the nets that they changed
 ``eco_extract``                            extract every corner and restart the scenes on the new SPEF
 ``eco_write -dir DIR``                     write the results of section 1 and time the result afresh
@@ -323,9 +323,9 @@ sequence::
     eco_close
 
 ``eco_write`` straight after ``eco_load`` writes a report of the start with
-no edit, which lists every violation of every scene with its reason. Every
-command returns normally or raises a Tcl error whose message starts with
-``ECO-`` and a number (section 7).
+no edit, which lists every violation of every scene with its reason. A
+command that fails raises a Tcl error whose message starts with ``ECO-``
+and a number, apart from the two cases given in section 7.
 
 4.3 Work folder
 ---------------
@@ -337,7 +337,7 @@ follow a run. Its contents are listed in the following table.
 Path                               Contents
 ================================== ===================================================================
 ``roundN.odb``                     checkpoint of the database at the start of round N
-``scenes/LABEL/MODE.CORNER.log``   log of each scene session; LABEL is round0 at load, roundN after
+``scenes/LABEL/MODE.CORNER.log``   log of each scene session, LABEL being round0 at load, roundN after
                                    each extraction and result for the fresh timing of ``eco_write``
 ``routeN/``                        scratch routing of round N, with the router's logs
 ``extractN/``                      extraction of round N, one SPEF for each corner, and its log
@@ -384,9 +384,9 @@ in the following table with what can be done about each.
 ===================== ======================================================== ======================================================
 Code                  Meaning                                                  Action
 ===================== ======================================================== ======================================================
-UNFIXABLE_HOLD        proved unfixable; the proof's figures follow             none in the tool; change the constraints or the logic
+UNFIXABLE_HOLD        proved unfixable, with the figures of the proof          change the constraints or the logic
 NO_ADMISSIBLE_POINT   every point on its paths is dont-touch or at its         review the dont-touch list and the ``-delay`` list
-                      slowest allowed twin; the objects follow
+                      slowest allowed twin, with the objects named
 DONT_TOUCH            the violating object is dont-touch and no Vt twin helps  fix it in the flow, or release it from the dont-touch list
 NO_SITE               no legal site within ``site_radius_um`` of the pin       raise ``site_radius_um``, or free space in the flow
 CONGESTION            every candidate pushed a GCell over the limit            raise ``congestion_limit`` with care, or fix in the flow
@@ -422,12 +422,12 @@ cell is inserted in round N                                           first inpu
                                                                       slack in every scene, so the round only resized and swapped
 the scenes list only negative slack, so margins apply to              only objects that violate are repaired, each to its margin,
 violations only                                                       and an object with a positive slack below the margin is left
-NAME pass stopped after 900 s                                         a pass reached its time limit; violations not reached are
-                                                                      listed with "no candidate was evaluated"
+NAME pass stopped after 900 s                                         a pass reached its time limit, and violations not reached
+                                                                      are listed with "no candidate was evaluated"
 the result's figures come from the live scene sessions                an edit other than a resize came after the last extraction,
                                                                       so the result could not be timed afresh
 scene S: the session's figures drifted from a fresh load              the run's own figures and the fresh ones differ by more than
-                                                                      ``scene_tolerance_ps``; the fresh ones are reported
+                                                                      ``scene_tolerance_ps``, and the fresh ones are reported
 ===================================================================== ============================================================
 
 5.4 Checking the result
@@ -566,27 +566,27 @@ table with the usual cause and what to do.
 ========== ======================================== ==================================================================
 Code       Meaning                                  Action
 ========== ======================================== ==================================================================
-ECO-0101   configuration: unknown command or        correct the line that the message names; a dont-touch pattern
-           option, bad value, missing file          that matches nothing and a command without a required option
-                                                    (``eco_write`` without ``-dir``) give it too
+ECO-0101   configuration: unknown command or        correct the line that the message names (a dont-touch pattern
+           option, bad value, missing file          that matches nothing and a command without a required option,
+                                                    such as ``eco_write`` without ``-dir``, give it too)
 ECO-0102   netlist and database disagree, or the    write the netlist again from the database that the configuration
            database holds another design            names, and check the ``design`` command
-ECO-0103   a corner or mode is incomplete, no       complete the configuration; ``eco_repair``, ``eco_place_route``
-           slow or fast corner                      or ``eco_extract`` run before ``eco_load`` gives it too
-ECO-0201   parasitic check failed                   extract the SPEF again from the configured database; the message
-                                                    lists each corner and net at fault
+ECO-0103   a corner or mode is incomplete, no       complete the configuration (``eco_repair``, ``eco_place_route``
+           slow or fast corner                      or ``eco_extract`` run before ``eco_load`` gives it too)
+ECO-0201   parasitic check failed                   extract the SPEF again from the configured database, as the
+                                                    message lists each corner and net at fault
 ECO-0206   a load is cut off from its driver in     run the hierarchy repair of section 2.1, then write the netlist
            the module hierarchy                     and SPEF again
 ECO-0301   change list for another database         replay on a fresh copy of the database that the run started from
-ECO-0302   change list line does not parse or       use the change list as written; check that no edit names an
-           names a missing object                   object that the copy lacks; ``eco_replay`` with no database
-                                                    loaded and ``eco_write`` before ``eco_load`` give it too
-ECO-0401   legalization moved an unchanged cell     the round is undone; report it with the round's log
-ECO-0402   route failed and could not be cleared    the round is undone; see ``routeN/`` for the markers
-ECO-0403   a dont-touch wire changed                the round is undone; report it with the round's log
+ECO-0302   change list line does not parse or       replay the change list as written on the start's copy
+           names a missing object                   (``eco_replay`` with no database loaded and ``eco_write``
+                                                    before ``eco_load`` give it too)
+ECO-0401   legalization moved an unchanged cell     none, as the round is undone and the message names the cells
+ECO-0402   route failed and could not be cleared    none, as the round is undone and ``routeN/`` holds the markers
+ECO-0403   a dont-touch wire changed                none, as the round is undone and the message names the nets
 ECO-0404   extraction failed                        check ``-rcx_rules`` of every corner and ``extractN/``
 ECO-0501   scene session failed to start or load    check that ``openroad`` is on the PATH and read the scene's log
-ECO-0502   scene protocol error or time-out         read the scene's log; the scene may have run out of memory
+ECO-0502   scene protocol error or time-out         read the scene's log, since the scene may have run out of memory
 ========== ======================================== ==================================================================
 
 Two errors carry no code. ``eco_repair`` with an unknown mode stops with
@@ -624,8 +624,8 @@ each. Memory is the peak of the master and the scene sessions together.
 Figure                     Reduced tile, 3 cores        Full tile (48,000 cells)
 ========================== ============================ ==================================
 Memory of the run          5.5 GB                       10.6 GB
-Decisions of one round     15 to 28 s                   2,767 to 3,805 s
-Whole run                  7 min 22 s                   3 h 04 min
+Decisions of one round     15 to 39 s                   2,767 to 3,805 s
+Whole run                  7 to 10 min                  3 h 04 min
 ========================== ============================ ==================================
 
 The full tile's peak was reached in the master while it routed, and the
@@ -666,7 +666,17 @@ one's own.
 * **Boundary nets lose their parasitics.** OpenROAD's ``read_spef`` gives
   nets that cross a module boundary no parasitics in a hierarchical
   database. The scenes replace them with reduced models from the SPEF, so
-  the tool's figures for those nets are not the timer's full networks.
+  the tool's figures for those nets rest on a reduced model. The flat
+  measurement of section 5.4 times their full networks.
+* **Margins apply to violations only.** The scenes list only negative
+  slack, so an object whose slack is positive but below its margin is
+  never repaired, and the extraction of the last round can turn it into a
+  violation.
+* **Buffers and delay cells need one calibration pin.** The tool measures
+  the insertable cells on a violating endpoint or on the first input pin
+  of the design. Where none of them has a finite slack in every scene, no
+  buffer or delay cell is inserted. On the reduced compute tile this held
+  in every round, and its hold violation was fixed by a Vt swap.
 * **Cut loads.** Only input ports can be made by the hierarchy repair,
   because OpenROAD's Tcl interface cannot set a module port's direction. A
   cut load that needs an output port stays cut and stops the load.
