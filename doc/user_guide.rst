@@ -268,8 +268,10 @@ The tool is loaded by sourcing ``eco/dingwall_eco.tcl`` in a fresh
 openroad shell, with ``openroad`` on the PATH and every environment
 variable that the configuration names set. The shell must hold no design,
 because ``eco_load`` keeps a database that is already loaded instead of
-reading the configured one, while the scenes always read the configured
-one. ``eco_run`` does a whole run and writes the results to its folder::
+reading the configured one, while the scenes read the configured one. The
+netlist check stops the load with ECO-0102 where the two differ in cells
+or connections, but not where they differ only in placement or wires.
+``eco_run`` does a whole run and writes the results to its folder::
 
     source /path/to/dingwall-eco/eco/dingwall_eco.tcl
     if {[catch {eco_run -config my_block.tcl -dir out} message]} {
