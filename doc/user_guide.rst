@@ -377,6 +377,25 @@ database and the last extraction's SPEF. A worst slack of zero in the slew,
 capacitance and fanout rows means that nothing violates. The worst setup
 slack is reported as timed, so it is positive on a block that meets setup.
 
+The reduced compute tile starts with one hold violation at an SRAM data
+input in its FF scenes and two slew violations at an output port in its SS
+scenes. The report of its run gives the following figures, the same in
+both modes.
+
+========== ======================================== ============ ============
+Scenes     Figure                                   Before       After
+========== ======================================== ============ ============
+FF         hold violating endpoints                 1            0
+FF         worst hold slack (ps)                    -2.345       0.940
+SS         max slew violations                      2            0
+SS         worst max slew slack (ps)                -3.990       0.000
+every      standard-cell area (um2)                 954.159      954.173
+========== ======================================== ============ ============
+
+Its change list holds two resizes with their two place edits. A Vt swap of
+the buffer in front of the SRAM pin to a slower flavour cleared the hold
+violation, and an output buffer of a larger size cleared the slew.
+
 5.2 Reason codes
 ----------------
 
@@ -454,7 +473,9 @@ measurements, the report and a rerun with no edits against the bars. The
 measurement script knows the compute tile's kit files and mode variables.
 Its ``MEASURE_TOP``, ``MEASURE_MODES``, ``MEASURE_CORNERS`` and
 ``MEASURE_SDC`` variables select the design, modes, corners and SDC, and a
-block on other Liberty files needs its own copy. Sign-off checks of
+block on other Liberty files needs its own copy. On the reduced tile the
+measurement read a worst FF hold slack of 0.939 ps against the report's
+0.940 ps, and the bar check met all eight bars. Sign-off checks of
 placement, routing and logic equivalence are run on ``eco.odb`` and
 ``eco.v`` as on any routed block.
 
