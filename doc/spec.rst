@@ -449,12 +449,30 @@ path of the net that it splits. A candidate with no legal site within the
 radius is rejected with reason NO_SITE. An upsized cell grows into free
 sites beside it, so that no other cell moves.
 
-The congestion map counts the tracks used by routed wires in each GCell and
-layer. A candidate is scored by the change in demand that it makes in each
-GCell, its new segments less the routed wires that it removes, and is
-rejected (CONGESTION) where that change pushes a GCell over
-``congestion_limit``. An edit that replaces one connection with another of
-the same length adds no demand.
+The congestion map uses the global router's GCell grid as the database
+stores it, with the wider last GCell at the die's top and right edges.
+Where the database has no grid, GCells of 15 pitches of the third routing
+layer are laid from the die's corner. The capacity of a GCell is the
+number of tracks that run through it on each counted routing layer in the
+layer's preferred direction, less those taken by supply wires and vias,
+macro obstructions and pins, and routing blockages. Capacity and usage are
+summed over the horizontal layers and over the vertical layers, and
+``congestion_limit`` applies to each direction. Routed wires are counted
+as the global router counts them. A wire that crosses a GCell edge uses
+one track there, counted half in the GCell on each side.
+
+A candidate is scored by the change in demand that it makes in each
+GCell. Both sides of the change are estimated in the same way. The pins of
+each net that the edit changes are joined, before and after the edit, by
+a minimum spanning tree over their GCells, and each connection takes one
+of its two L routes. The route that runs through more of the GCells used
+by the routed wires of the changed nets is taken, because their tracks
+are freed for it, and otherwise the route whose fullest GCell is emptier.
+A connection that the edit keeps therefore cancels, and a buffer placed on
+the routed path of the net that it splits adds no demand. A candidate is
+rejected (CONGESTION) when a GCell to which it adds demand ends above
+``congestion_limit``. On nets of more than 64 pins only the connections of
+the pins that change are estimated.
 
 New and resized cells are legalized by detailed placement with every other
 cell locked. The tool checks afterwards that no unchanged cell moved.

@@ -99,6 +99,36 @@ unit::test gcell_at_route_is_congested {
   unit::check {$worst >= 0.93} "GCell at $on_route used $worst"
 }
 
+# The map must index and size GCells as OpenROAD's own grid does. The
+# global router stores each layer's track count as the GCell's capacity,
+# which this GCell, clear of obstacles, must match layer by layer.
+unit::test gcell_grid_follows_openroad {
+  init_place
+  unit::need eco::place::ix_of eco::place::iy_of eco::place::tracks_in eco::place::track_patterns
+  set grid [$block getGCellGrid]
+  unit::check {$grid ne "NULL"} "the case database has a GCell grid"
+  set lines_x [$grid getGridX]
+  set lines_y [$grid getGridY]
+  set probes [concat $points [list $on_route $off_route [list [lindex $lines_x 1] [lindex $lines_y 1]] \
+    [list [expr {[lindex $lines_x 1] - 1}] [expr {[lindex $lines_y 1] - 1}]] [list 39999 49999]]]
+  foreach point $probes {
+    lassign $point x y
+    unit::equal [eco::place::ix_of $x] [$grid getXIdx $x] "column of x $x"
+    unit::equal [eco::place::iy_of $y] [$grid getYIdx $y] "row of y $y"
+  }
+  set i [eco::place::ix_of $mid_x]
+  set j [eco::place::iy_of $mid_y]
+  foreach layer $eco::place::layers {
+    set patterns [eco::place::track_patterns $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set tracks [eco::place::tracks_in $patterns [lindex $lines_y $j] [expr {[lindex $lines_y $j+1] - 1}]]
+    } else {
+      set tracks [eco::place::tracks_in $patterns [lindex $lines_x $i] [expr {[lindex $lines_x $i+1] - 1}]]
+    }
+    unit::near $tracks [$grid getCapacity $layer $i $j] 1e-9 "tracks of [$layer getName] in GCell $i $j"
+  }
+}
+
 unit::test buffer_on_route_adds_no_demand {
   init_place
   set result [eco::place::congestion_delta [buffer_line $on_route]]

@@ -157,10 +157,13 @@ stay in the suite and are listed in tests/known_misses.txt.
    output port, other than a single-pin cell, stays cut and stops the
    load. None occurred on either tile. The netlist of a repaired database
    has not been compared with the flat netlist by an equivalence check.
-7. **R6 congestion delta not met.** A buffer on the split net's route at a
-   95% GCell is refused: removed demand is counted in the route's GCell row
-   and the new segments one row below (unit test congestion_delta, known
-   miss).
+7. **R6 shown on a test case only.** A buffer on the split net's route at
+   a 95% GCell is accepted and one five rows off the route is refused (unit
+   test congestion_delta). The refusal that this test used to show came
+   from the demand estimate, whose L routes put the removed connection in
+   the row of the load's GCell and the new one in the route's row
+   (runs/compute_tile_congestion.md). No full-size run has used the mended
+   estimate.
 8. **Route-and-splice adds DRC violations that the router does not
    report.** Sign-off's routing check on the full tile's result finds 11
    corner-spacing violations (4 on M2, 7 on M3), each between a net that
