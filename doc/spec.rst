@@ -120,6 +120,7 @@ slew_margin_pct            auto       slew and capacitance target margin (sectio
 setup_hold_cost_ps         10         hold slack that a setup edit may consume, priced (section 8.3)
 site_radius_um             10         site search radius around the pin
 congestion_limit           0.90       GCell usage above which added demand is refused
+macro_near_um              10         distance from a macro within which hold edits are reported (section 13)
 routed_rounds              2          routed rounds before the Vt-only round
 extra_rounds               3          further small routed rounds on kits without Vt twins
 parasitic_tol_ff           0.01       absolute tolerance of the parasitic check
@@ -518,8 +519,8 @@ just before the edit. Normal and Vt-only rounds make no such review.
 ``report.txt`` is for reading and ``report.json`` for tools. For each scene
 they give, before and after, the counts and worst figures of slew,
 capacitance, fanout, hold and setup, total negative setup slack and cell
-area, then the area spent by kind, the time of each round's decisions, and
-every violation left.
+area, then the area spent by kind, the time of each round's decisions,
+every violation left and the hold edits next to macros.
 
 The figures after, and the violations left, come from fresh scene
 sessions: ``eco_write`` writes the database as it stands, restarts every
@@ -544,6 +545,40 @@ REJECTED_IN_SCENE        every candidate broke the acceptance rule; the scene fo
 NO_IMPROVING_MOVE        no move improved it (setup)
 ROUTE_FAILED             its edits could not be routed clean
 ======================== ===========================================================================
+
+Hold edits next to a macro are listed with the usage of their GCell, so
+that hold fixes beside the SRAMs can be judged against
+``congestion_limit``. An edit is listed when its instance stands within
+``macro_near_um`` of a placed macro, or when it drives a macro input or
+the driver of one. Its GCell is the one under the instance's centre. The
+usage at the start comes from the map built on the routed start, and the
+usage now from the routed wires of the database as it is written. Where
+the edit's new net has not been routed, the estimate of the live map is
+given instead. ``report.txt`` lists these edits in its fifth section, with
+usage as tracks used over tracks available. In ``report.json`` they form
+the array ``macro_fixes``, beside ``macro_near_um`` and
+``congestion_limit``, and each entry has the fields of the following
+table.
+
+=============================== ====================================================================
+Field                           Meaning
+=============================== ====================================================================
+id                              number of the edit in the change list
+verb                            buffer, clone, diode or resize
+instance, master                the edit's instance and its master now
+endpoints                       hold endpoints that the edit serves
+x_um, y_um                      lower-left corner of the instance (um)
+gcell                           column and row of the GCell
+macro, distance_um              nearest placed macro and the gap to it (um)
+link                            ``drives`` (a macro input), ``feeds`` (the driver of one) or empty
+start_h_used, start_h_cap       horizontal tracks used and available at the start
+start_v_used, start_v_cap       vertical tracks used and available at the start
+start_ratio                     larger of the two usage fractions at the start
+now_h_used, now_h_cap           horizontal tracks used and available now
+now_v_used, now_v_cap           vertical tracks used and available now
+now_ratio                       larger of the two usage fractions now
+now_from                        ``routed`` or ``estimate``
+=============================== ====================================================================
 
 14 Budgets
 ==========

@@ -10,6 +10,7 @@ namespace eval ::eco::config {
         setup_hold_cost_ps  10 \
         site_radius_um      10 \
         congestion_limit    0.90 \
+        macro_near_um       10 \
         routed_rounds       2 \
         extra_rounds        3 \
         parasitic_tol_ff    0.01 \
@@ -28,6 +29,7 @@ namespace eval ::eco::config {
         setup_hold_cost_ps  number \
         site_radius_um      number \
         congestion_limit    number \
+        macro_near_um       number \
         routed_rounds       count \
         extra_rounds        count \
         parasitic_tol_ff    number \

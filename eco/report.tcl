@@ -139,6 +139,10 @@ proc eco::report::show {value} {
     return $value
 }
 
+proc eco::report::tracks {used capacity} {
+    return [format "%.1f/%.0f" $used $capacity]
+}
+
 proc eco::report::text {data scenes} {
     variable figures
     set design [dict get $data design]
@@ -226,15 +230,52 @@ proc eco::report::text {data scenes} {
     }
     append out \n
 
+    append out "5 Hold fixes next to macros\n\n"
+    if {[dict exists $data macro_fixes]} {
+        set fixes [dict get $data macro_fixes]
+        append out "Hold edits within [show [dict get $data macro_near_um]] um of a macro, or\
+                    driving a macro input or its driver, are listed below with the usage\
+                    of their GCell at the start and now, as tracks used over tracks\
+                    available in each direction. The congestion limit is\
+                    [show [dict get $data congestion_limit]].\n\n"
+        if {[llength $fixes]} {
+            append out [format "  %-5s %-40s %-18s %-9s %-24s %7s %-6s %13s %13s %13s %13s %-8s %s\n" \
+                            Edit Instance "Site (um)" GCell Macro "Gap um" Link \
+                            "Start H" "Start V" "Now H" "Now V" From Endpoints]
+            foreach fix $fixes {
+                set start_h ""
+                set start_v ""
+                if {[dict exists $fix start_h_used]} {
+                    set start_h [tracks [dict get $fix start_h_used] [dict get $fix start_h_cap]]
+                    set start_v [tracks [dict get $fix start_v_used] [dict get $fix start_v_cap]]
+                }
+                append out [format "  %-5s %-40s %-18s %-9s %-24s %7s %-6s %13s %13s %13s %13s %-8s %s\n" \
+                                [dict get $fix id] [dict get $fix instance] \
+                                [format "%.3f %.3f" [dict get $fix x_um] [dict get $fix y_um]] \
+                                [dict get $fix gcell] [dict get $fix macro] \
+                                [format %.2f [dict get $fix distance_um]] [dict get $fix link] \
+                                $start_h $start_v \
+                                [tracks [dict get $fix now_h_used] [dict get $fix now_h_cap]] \
+                                [tracks [dict get $fix now_v_used] [dict get $fix now_v_cap]] \
+                                [dict get $fix now_from] [dict get $fix endpoints]]
+            }
+        } else {
+            append out "  No hold edit stands next to a macro.\n"
+        }
+    } else {
+        append out "  Not measured: the placement and congestion maps were not built.\n"
+    }
+    append out \n
+
     if {[dict exists $data unfixable]} {
         set listed [dict get $data unfixable]
         if {[dict exists $data unfixable_limit]} {
             set limit [dict get $data unfixable_limit]
-            append out "5 Unfixable endpoints\n\nEndpoints listed as unfixable:\
+            append out "6 Unfixable endpoints\n\nEndpoints listed as unfixable:\
                         [llength $listed], of at most $limit allowed.\n\n"
         } else {
             set limit ""
-            append out "5 Unfixable endpoints\n\nEndpoints listed as unfixable:\
+            append out "6 Unfixable endpoints\n\nEndpoints listed as unfixable:\
                         [llength $listed]. No limit was given.\n\n"
         }
         if {[string is integer -strict $limit] && [llength $listed] > $limit} {
@@ -248,14 +289,14 @@ proc eco::report::text {data scenes} {
     }
 
     if {[dict exists $data margins]} {
-        append out "6 Margins\n\nThe repair targets used these margins.\n\n"
+        append out "7 Margins\n\nThe repair targets used these margins.\n\n"
         dict for {name value} [dict get $data margins] {
             append out [format "  %-24s %14s\n" $name [show $value]]
         }
         append out \n
     }
     if {[dict exists $data notes] && [llength [dict get $data notes]]} {
-        append out "7 Notes\n\n"
+        append out "8 Notes\n\n"
         foreach note [dict get $data notes] {
             append out "  $note\n"
         }
@@ -319,6 +360,12 @@ proc eco::report::json_text {data scenes} {
         lappend document unfixable [::json::write array \
             {*}[lmap entry [dict get $data unfixable] {flat_object $entry}]]
     }
+    if {[dict exists $data macro_fixes]} {
+        lappend document macro_near_um [value [dict get $data macro_near_um]] \
+            congestion_limit [value [dict get $data congestion_limit]] \
+            macro_fixes [::json::write array \
+                {*}[lmap fix [dict get $data macro_fixes] {flat_object $fix}]]
+    }
     foreach key {unfixable_limit unfixable_over edits} {
         if {[dict exists $data $key]} {
             lappend document $key [value [dict get $data $key]]
@@ -335,6 +382,36 @@ proc eco::report::json_text {data scenes} {
 }
 
 # ---------------------------------------------------------------------------
+# Hold fixes next to macros
+# ---------------------------------------------------------------------------
+
+# Adds the hold edits of repair that stand next to a macro, when the
+# session holds the placement maps and the repair registry.
+proc eco::report::add_macro_fixes {data} {
+    if {[dict exists $data macro_fixes]
+            || ![info exists ::eco::place::ready] || !$::eco::place::ready
+            || ![info exists ::eco::repair::registry]} {
+        return $data
+    }
+    set live [eco::log::ids]
+    set entries {}
+    foreach id [lsort -integer [dict keys $::eco::repair::registry]] {
+        set info [dict get $::eco::repair::registry $id]
+        if {[dict get $info kind] ne "hold" || $id ni $live} {
+            continue
+        }
+        # numbered as in the change list, which holds the surviving edits
+        set number [expr {[lsearch -exact $live $id] + 1}]
+        set endpoints [lmap key [dict get $info targets] {lindex $key 1}]
+        lappend entries [dict create id $number line [eco::log::line $id] endpoints [join $endpoints]]
+    }
+    dict set data macro_fixes [eco::place::macro_fixes $entries]
+    dict set data macro_near_um $::eco::place::near_um
+    dict set data congestion_limit $::eco::place::limit
+    return $data
+}
+
+# ---------------------------------------------------------------------------
 # Entry point
 # ---------------------------------------------------------------------------
 
@@ -342,6 +419,7 @@ proc eco::report::json_text {data scenes} {
 # data is incomplete or a violation left has no valid reason.
 proc eco::report::write {dir data} {
     set scenes [check $data]
+    set data [add_macro_fixes $data]
     if {![dict exists $data design]} {
         dict set data design [[eco::edits::block] getName]
     }
