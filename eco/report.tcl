@@ -239,7 +239,7 @@ proc eco::report::text {data scenes} {
                     available in each direction. The congestion limit is\
                     [show [dict get $data congestion_limit]].\n\n"
         if {[llength $fixes]} {
-            append out [format "  %-5s %-40s %-18s %-9s %-24s %7s %-6s %13s %13s %13s %13s %-8s %s\n" \
+            append out [format "  %-5s %-40s %-18s %-9s %-32s %7s %-6s %13s %13s %13s %13s %-8s %s\n" \
                             Edit Instance "Site (um)" GCell Macro "Gap um" Link \
                             "Start H" "Start V" "Now H" "Now V" From Endpoints]
             foreach fix $fixes {
@@ -249,7 +249,7 @@ proc eco::report::text {data scenes} {
                     set start_h [tracks [dict get $fix start_h_used] [dict get $fix start_h_cap]]
                     set start_v [tracks [dict get $fix start_v_used] [dict get $fix start_v_cap]]
                 }
-                append out [format "  %-5s %-40s %-18s %-9s %-24s %7s %-6s %13s %13s %13s %13s %-8s %s\n" \
+                append out [format "  %-5s %-40s %-18s %-9s %-32s %7s %-6s %13s %13s %13s %13s %-8s %s\n" \
                                 [dict get $fix id] [dict get $fix instance] \
                                 [format "%.3f %.3f" [dict get $fix x_um] [dict get $fix y_um]] \
                                 [dict get $fix gcell] [dict get $fix macro] \
