@@ -162,8 +162,10 @@ stay in the suite and are listed in tests/known_misses.txt.
    test congestion_delta). The refusal that this test used to show came
    from the demand estimate, whose L routes put the removed connection in
    the row of the load's GCell and the new one in the route's row
-   (runs/compute_tile_congestion.md). No full-size run has used the mended
-   estimate.
+   (runs/compute_tile_congestion.md). The report now lists every hold
+   edit next to a macro with its GCell's usage at the start and after
+   routing, but the reduced tile's only such edit is a Vt swap, and no
+   full-size run has used the mended estimate or written that section.
 8. **Route-and-splice adds DRC violations that the router does not
    report.** Sign-off's routing check on the full tile's result finds 11
    corner-spacing violations (4 on M2, 7 on M3), each between a net that

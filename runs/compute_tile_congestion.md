@@ -52,7 +52,26 @@ track counts against OpenROAD's.
 | Buffer on the route, GCell (39, 50) at 34 of 35 tracks | refused, 1.0 in (40, 50) | accepted, no GCell gains demand |
 | Buffer five rows off the route | refused | refused, above 0.90 |
 
+## Reduced tile
+
+`taskset -c 12-14 scripts/eco.sh small` and `make VARIANT=small bars` at
+commit ebc10e9, on the copied start of runs/compute_tile_small_start.md,
+ran in 6 min 33 s with a peak of 0.9 GB and met all eight bars. The
+tool made the same two edits as before. The one hold edit, a Vt swap of
+u_tile/u_mem/place2225, drives an SRAM data pin and is listed in the new
+report section:
+
+    2     u_tile/u_mem/place2225                   36.666 21.870      64 38     u_tile/u_mem/g_ram\[1\].u_sram     10.15 drives        3.0/34        3.5/36        3.0/34        3.5/36 routed   u_tile/u_mem/g_ram\[1\].u_sram/wd_in[4]
+
+A swap changes no wire, so its GCell reads the same at the start and
+now. On the reduced start, building the usage map took 1.1 s before and
+after the change, and 300 trial buffers on two-pin nets took 1.2 ms each
+to score, against 0.45 ms before, most of it reading the changed nets'
+wires.
+
 ## Not checked
 
-The mended estimate has not run at full size. Whether the router then
-keeps the buffer's wires in the freed tracks was not measured.
+The mended estimate and the report section have not run at full size,
+and the reduced tile inserts no hold buffer, so no GCell next to an SRAM
+has yet been seen to gain demand from a hold fix. Whether the router
+keeps a buffer's wires in the freed tracks was not measured.
