@@ -120,6 +120,7 @@ slew_margin_pct            auto       slew and capacitance target margin (sectio
 setup_hold_cost_ps         10         hold slack that a setup edit may consume, priced (section 8.3)
 site_radius_um             10         site search radius around the pin
 congestion_limit           0.90       GCell usage above which added demand is refused
+macro_near_um              10         distance from a macro within which hold edits are reported (section 13)
 routed_rounds              2          routed rounds before the Vt-only round
 extra_rounds               3          further small routed rounds on kits without Vt twins
 parasitic_tol_ff           0.01       absolute tolerance of the parasitic check
@@ -449,12 +450,30 @@ path of the net that it splits. A candidate with no legal site within the
 radius is rejected with reason NO_SITE. An upsized cell grows into free
 sites beside it, so that no other cell moves.
 
-The congestion map counts the tracks used by routed wires in each GCell and
-layer. A candidate is scored by the change in demand that it makes in each
-GCell, its new segments less the routed wires that it removes, and is
-rejected (CONGESTION) where that change pushes a GCell over
-``congestion_limit``. An edit that replaces one connection with another of
-the same length adds no demand.
+The congestion map uses the global router's GCell grid as the database
+stores it, with the wider last GCell at the die's top and right edges.
+Where the database has no grid, GCells of 15 pitches of the third routing
+layer are laid from the die's corner. The capacity of a GCell is the
+number of tracks that run through it on each counted routing layer in the
+layer's preferred direction, less those taken by supply wires and vias,
+macro obstructions and pins, and routing blockages. Capacity and usage are
+summed over the horizontal layers and over the vertical layers, and
+``congestion_limit`` applies to each direction. Routed wires are counted
+as the global router counts them. A wire that crosses a GCell edge uses
+one track there, counted half in the GCell on each side.
+
+A candidate is scored by the change in demand that it makes in each
+GCell. Both sides of the change are estimated in the same way. The pins of
+each net that the edit changes are joined, before and after the edit, by
+a minimum spanning tree over their GCells, and each connection takes one
+of its two L routes. The route that runs through more of the GCells used
+by the routed wires of the changed nets is taken, because their tracks
+are freed for it, and otherwise the route whose fullest GCell is emptier.
+A connection that the edit keeps therefore cancels, and a buffer placed on
+the routed path of the net that it splits adds no demand. A candidate is
+rejected (CONGESTION) when a GCell to which it adds demand ends above
+``congestion_limit``. On nets of more than 64 pins only the connections of
+the pins that change are estimated.
 
 New and resized cells are legalized by detailed placement with every other
 cell locked. The tool checks afterwards that no unchanged cell moved.
@@ -500,8 +519,8 @@ just before the edit. Normal and Vt-only rounds make no such review.
 ``report.txt`` is for reading and ``report.json`` for tools. For each scene
 they give, before and after, the counts and worst figures of slew,
 capacitance, fanout, hold and setup, total negative setup slack and cell
-area, then the area spent by kind, the time of each round's decisions, and
-every violation left.
+area, then the area spent by kind, the time of each round's decisions,
+every violation left and the hold edits next to macros.
 
 The figures after, and the violations left, come from fresh scene
 sessions: ``eco_write`` writes the database as it stands, restarts every
@@ -526,6 +545,40 @@ REJECTED_IN_SCENE        every candidate broke the acceptance rule; the scene fo
 NO_IMPROVING_MOVE        no move improved it (setup)
 ROUTE_FAILED             its edits could not be routed clean
 ======================== ===========================================================================
+
+Hold edits next to a macro are listed with the usage of their GCell, so
+that hold fixes beside the SRAMs can be judged against
+``congestion_limit``. An edit is listed when its instance stands within
+``macro_near_um`` of a placed macro, or when it drives a macro input or
+the driver of one. Its GCell is the one under the instance's centre. The
+usage at the start comes from the map built on the routed start, and the
+usage now from the routed wires of the database as it is written. Where
+the edit's new net has not been routed, the estimate of the live map is
+given instead. ``report.txt`` lists these edits in its fifth section, with
+usage as tracks used over tracks available. In ``report.json`` they form
+the array ``macro_fixes``, beside ``macro_near_um`` and
+``congestion_limit``, and each entry has the fields of the following
+table.
+
+=============================== ====================================================================
+Field                           Meaning
+=============================== ====================================================================
+id                              number of the edit in the change list
+verb                            buffer, clone, diode or resize
+instance, master                the edit's instance and its master now
+endpoints                       hold endpoints that the edit serves
+x_um, y_um                      lower-left corner of the instance (um)
+gcell                           column and row of the GCell
+macro, distance_um              nearest placed macro and the gap to it (um)
+link                            ``drives`` (a macro input), ``feeds`` (the driver of one) or empty
+start_h_used, start_h_cap       horizontal tracks used and available at the start
+start_v_used, start_v_cap       vertical tracks used and available at the start
+start_ratio                     larger of the two usage fractions at the start
+now_h_used, now_h_cap           horizontal tracks used and available now
+now_v_used, now_v_cap           vertical tracks used and available now
+now_ratio                       larger of the two usage fractions now
+now_from                        ``routed`` or ``estimate``
+=============================== ====================================================================
 
 14 Budgets
 ==========
