@@ -40,6 +40,7 @@ case $variant in
     *)     echo "measure.sh: unknown variant $variant" >&2; exit 2 ;;
 esac
 
+config=${MEASURE_CONFIG:-$root/designs/compute_tile/eco_$variant.tcl}
 modes=${MEASURE_MODES:-"func div"}
 corners=${MEASURE_CORNERS:-"SS TT FF"}
 sdc=${MEASURE_SDC:-$root/designs/compute_tile/constraints/tile.sdc}
@@ -83,6 +84,7 @@ else
     [ -n "$netlist" ] && [ -f "$netlist" ] || missing+=("netlist ${netlist:-$input/6_final.v}")
 fi
 [ -f "$sdc" ] || missing+=("$sdc")
+[ -f "$config" ] || missing+=("$config")
 [ -f "$macro_liberty" ] || missing+=("$macro_liberty")
 for corner in $corners; do
     [ -f "$spef_dir/$corner.spef" ] || missing+=("$spef_dir/$corner.spef")
@@ -109,6 +111,7 @@ run_scene() {
     MEASURE_LIBERTY="$(kit_liberty "$corner" | tr '\n' ' ')" \
     MEASURE_MACRO_LIBERTY=$macro_liberty \
     MEASURE_SDC=$sdc \
+    MEASURE_CONFIG=$config \
     MEASURE_VARS="$(mode_vars "$mode")" \
     MEASURE_SPEF=$spef_dir/$corner.spef \
     MEASURE_PLAIN_READ=$plain \
@@ -143,10 +146,54 @@ done
 wait
 
 # ---------------------------------------------------------------------------
+#  Dont-touch violators
+# ---------------------------------------------------------------------------
+# A net of any mode's clock network is dont-touch in every scene, as in the
+# tool. Each scene's violators are joined with the clock nets of all modes,
+# and those with a reason go to MODE_CORNER_dont_touch.tsv. A scene whose
+# lists are missing gets no file, so that the freeze check fails on it.
+clock_lists=()
+for scene in "${scenes[@]}"; do
+    set -- $scene
+    clock_lists+=("mode=$1" "$out/${1}_${2}_clock_nets.txt")
+done
+
+dont_touch_list() {
+    local mode=$1 corner=$2 file
+    for file in "$out/${mode}_${corner}_electrical.tsv" "${clock_lists[@]}"; do
+        case $file in
+            mode=*) ;;
+            *) [ -f "$file" ] || return 1 ;;
+        esac
+    done
+    awk -F '\t' -v OFS='\t' -v table="$out/${mode}_${corner}_electrical.tsv" '
+        FILENAME != table && FILENAME != "" {
+            if (index(" " clock[$1] " ", " " mode " ") == 0)
+                clock[$1] = clock[$1] (clock[$1] == "" ? "" : " ") mode
+            next
+        }
+        FNR == 1 {
+            if ($0 != "kind\tpin\tnet\tvalue\tlimit\treason") exit 2
+            print "pin", "net", "kind", "value", "limit", "reason"
+            seen = 1
+            next
+        }
+        NF != 6 { exit 2 }
+        {
+            reason = $6 == "-" ? "" : $6
+            if ($3 in clock)
+                reason = "clock net (" clock[$3] ")" (reason == "" ? "" : ", " reason)
+            if (reason != "")
+                print $2, $3, $1, $4, $5, reason
+        }
+        END { if (!seen) exit 2 }' "${clock_lists[@]}" "$out/${mode}_${corner}_electrical.tsv"
+}
+
+# ---------------------------------------------------------------------------
 #  Table
 # ---------------------------------------------------------------------------
 keys="wns tns setup_count hold_wns hold_tns hold_count slew_count cap_count fanout_count area nets_checked"
-header="label variant mode corner status wns_ps tns_ps setup_count hold_wns_ps hold_tns_ps hold_count slew_count cap_count fanout_count area_um2 nets_checked"
+header="label variant mode corner status wns_ps tns_ps setup_count hold_wns_ps hold_tns_ps hold_count slew_count cap_count fanout_count area_um2 nets_checked dont_touch_count"
 tsv=$out/measure.tsv
 echo "$header" | tr ' ' '\t' >"$tsv"
 
@@ -165,6 +212,17 @@ for scene in "${scenes[@]}"; do
         fi
         row+=("$value")
     done
+    list=$out/${1}_$2_dont_touch.tsv
+    rm -f "$list"
+    if [ "${status:-fail}" = ok ] && dont_touch_list "$1" "$2" >"$list.part"; then
+        mv "$list.part" "$list"
+        row+=("$(($(wc -l <"$list") - 1))")
+    else
+        rm -f "$list.part"
+        row+=(-)
+        status=fail
+        echo "measure.sh: $1/$2 has no dont-touch list" >&2
+    fi
     row[4]=${status:-fail}
     if [ "${row[4]}" != ok ]; then
         failed=$((failed + 1))

@@ -196,6 +196,124 @@ proc measure::violators {flag} {
     return [regexp -all -line {\(VIOLATED\)\s*$} $text]
 }
 
+# Rows {pin value limit} of one electrical check report, violators only.
+# Names stay on one line with -no_line_splits, so every table row must hold
+# exactly a pin, its limit, its figure, its slack and the verdict.
+proc measure::violating_pins {kind} {
+    set flag [dict get {slew -max_slew cap -max_capacitance fanout -max_fanout} $kind]
+    sta::redirect_string_begin
+    set failed [catch {report_check_types $flag -violators -no_line_splits} result]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        error "report_check_types $flag failed: $result"
+    }
+    set rows {}
+    set in_table 0
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {[string match ---* $line]} {
+            set in_table 1
+            continue
+        }
+        if {$line eq ""} {
+            set in_table 0
+            continue
+        }
+        if {!$in_table} {
+            continue
+        }
+        set fields [regexp -all -inline {\S+} $line]
+        lassign $fields pin limit value slack verdict
+        if {[llength $fields] != 5 || $verdict ne "(VIOLATED)"
+                || ![string is double -strict $limit] || ![string is double -strict $value]
+                || ![string is double -strict $slack]} {
+            error "unparsed line of the $kind check report: $line"
+        }
+        lappend rows [list $pin $value $limit]
+    }
+    return $rows
+}
+
+# Reports print names without escapes, so a bracket that belongs to an
+# instance name is escaped again for the second try.
+proc measure::find_pin {name} {
+    set pin [sta::find_pin $name]
+    set split [string last / $name]
+    if {$pin eq "NULL" && $split > 0} {
+        set instance [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]
+        set pin [sta::find_pin $instance[string range $name $split end]]
+    }
+    if {$pin eq "NULL"} {
+        error "pin $name of a check report is not in the design"
+    }
+    return $pin
+}
+
+proc measure::plain_name {object} {
+    return [string map {\\/ / \\[ [ \\] ]} [get_full_name $object]]
+}
+
+# Names of the nets of this mode's clock network. In openroad they are the
+# tool's own (find_all_clk_nets); standalone sta lacks that, so there the
+# nets of every pin that the timer counts as clock are taken.
+proc measure::clock_net_names {} {
+    set names {}
+    if {[llength [info commands sta::find_all_clk_nets]]} {
+        foreach net [sta::find_all_clk_nets] {
+            lappend names [plain_name $net]
+        }
+        return [lsort -unique $names]
+    }
+    foreach instance [sta::network_leaf_instances] {
+        set iterator [$instance pin_iterator]
+        while {[$iterator has_next]} {
+            set pin [$iterator next]
+            set net [$pin net]
+            if {$net ne "NULL" && [sta::is_clock $pin]} {
+                lappend names [plain_name $net]
+            }
+        }
+        $iterator finish
+    }
+    return [lsort -unique $names]
+}
+
+# Dont-touch reasons of a net other than the clock network, which
+# measure.sh adds over every mode: a macro pin, a pin of an instance that
+# the configuration names, or a net that the configuration names. A block
+# port alone makes no net dont-touch, because the tool may still resize
+# the cell that drives an output port or buffer the loads of an input port.
+proc measure::dont_touch_reasons {pin net_name macro_cells instance_patterns net_patterns} {
+    set reasons {}
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {[$other is_top_level_port] || ![$other is_leaf]} {
+            continue
+        }
+        set instance [$other instance]
+        set instance_name [plain_name $instance]
+        set cell [get_property $instance liberty_cell]
+        if {$cell ne "" && $cell ne "NULL" && [dict exists $macro_cells [get_name $cell]]} {
+            lappend reasons "macro pin [plain_name $other]"
+        }
+        foreach pattern $instance_patterns {
+            if {[string match $pattern $instance_name]} {
+                lappend reasons "dont-touch instance $instance_name"
+                break
+            }
+        }
+    }
+    $iterator finish
+    foreach pattern $net_patterns {
+        if {[string match $pattern $net_name]} {
+            lappend reasons "dont-touch net"
+            break
+        }
+    }
+    return [lsort -unique $reasons]
+}
+
 proc measure::check {spef tol_ff tol_pct} {
     set result [eco::parasitics::check $spef $tol_ff $tol_pct]
     foreach field {checked short unannotated unmatched worst} {
@@ -232,6 +350,9 @@ proc measure::main {} {
     set plain_read  [setting MEASURE_PLAIN_READ 0]
     set parasitics  [existing [setting MEASURE_PARASITICS \
         [file join $script_dir .. eco parasitics.tcl]] "parasitic check"]
+    set work        [setting MEASURE_WORK [pwd]]
+    source [file join $script_dir .. eco config.tcl]
+    set config      [eco::config::read [existing [setting MEASURE_CONFIG] configuration]]
     if {[llength $vars] % 2} {
         error "MEASURE_VARS is not a list of names and values"
     }
@@ -487,6 +608,46 @@ proc measure::main {} {
     emit slew_count   $slew_count
     emit cap_count    $cap_count
     emit fanout_count $fanout_count
+
+    # ------------------------------------------------------------------------
+    # Electrical violators and dont-touch reasons
+    # ------------------------------------------------------------------------
+    # Every violating pin is written with the reasons that this scene can
+    # see. Clock nets are listed on their own, because a net that carries a
+    # clock in one mode only is dont-touch in every scene, and measure.sh
+    # joins the modes.
+    set clock_file [open [file join $work ${mode}_${corner}_clock_nets.txt] w]
+    foreach name [clock_net_names] {
+        puts $clock_file $name
+    }
+    close $clock_file
+
+    set instance_patterns [dict get $config dont_touch instances]
+    set net_patterns      [dict get $config dont_touch nets]
+    set table [open [file join $work ${mode}_${corner}_electrical.tsv] w]
+    puts $table [join {kind pin net value limit reason} \t]
+    foreach {kind count} [list slew $slew_count cap $cap_count fanout $fanout_count] {
+        set rows [violating_pins $kind]
+        if {[llength $rows] != $count} {
+            error "the $kind check report lists [llength $rows] pins, the timer counts $count"
+        }
+        foreach row $rows {
+            lassign $row name value limit
+            set pin [find_pin $name]
+            set net [$pin net]
+            if {$net eq "NULL" && [$pin is_top_level_port]} {
+                set net [[$pin term] net]
+            }
+            if {$net eq "NULL"} {
+                error "violating pin $name has no net"
+            }
+            set net_name [plain_name [$net highest_connected_net]]
+            set reasons [dont_touch_reasons $pin $net_name $macro_cells $instance_patterns $net_patterns]
+            set reason [expr {[llength $reasons] ? [join $reasons ", "] : "-"}]
+            puts $table [join [list $kind $name $net_name $value $limit $reason] \t]
+        }
+    }
+    close $table
 
     # Worst paths, for the run records
     set report [file join [setting MEASURE_WORK [pwd]] ${mode}_${corner}_paths.rpt]
