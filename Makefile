@@ -30,6 +30,11 @@ unit:
 manifest:
 	scripts/manifest.sh check
 
+# The full start is frozen only with no violator on a dont-touch net.
+.PHONY: freeze
+freeze:
+	tclsh scripts/freeze.tcl designs/compute_tile/eco_full.tcl build/compute_tile/full/measure/start
+
 faults:
 	tests/faults/run.sh -j 5 -u 3 -c 2
 

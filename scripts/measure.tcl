@@ -295,7 +295,7 @@ proc measure::dont_touch_reasons {pin net_name macro_cells instance_patterns net
         set instance_name [plain_name $instance]
         set cell [get_property $instance liberty_cell]
         if {$cell ne "" && $cell ne "NULL" && [dict exists $macro_cells [get_name $cell]]} {
-            lappend reasons "macro pin [plain_name $other]"
+            lappend reasons "pin of macro $instance_name"
         }
         foreach pattern $instance_patterns {
             if {[string match $pattern $instance_name]} {
@@ -638,12 +638,16 @@ proc measure::main {} {
             if {$net eq "NULL" && [$pin is_top_level_port]} {
                 set net [[$pin term] net]
             }
+            # The tool cannot reach a pin without a net (a clock tree's
+            # dummy load), so it counts as dont-touch, as in the tool.
             if {$net eq "NULL"} {
-                error "violating pin $name has no net"
+                set net_name -
+                set reason "unconnected pin"
+            } else {
+                set net_name [plain_name [$net highest_connected_net]]
+                set reasons [dont_touch_reasons $pin $net_name $macro_cells $instance_patterns $net_patterns]
+                set reason [expr {[llength $reasons] ? [join $reasons ", "] : "-"}]
             }
-            set net_name [plain_name [$net highest_connected_net]]
-            set reasons [dont_touch_reasons $pin $net_name $macro_cells $instance_patterns $net_patterns]
-            set reason [expr {[llength $reasons] ? [join $reasons ", "] : "-"}]
             puts $table [join [list $kind $name $net_name $value $limit $reason] \t]
         }
     }
