@@ -58,10 +58,16 @@ baseline: start
 	MEASURE_DB=$(TILE_WORK)/baseline/baseline.odb MEASURE_SPEF_DIR=$(TILE_WORK)/baseline \
 	    scripts/measure.sh $(VARIANT) baseline $(TILE_WORK)/baseline $(TILE_WORK)/measure/baseline
 
+# Sign-off fails on a routing marker, which the bar then weighs against the
+# rerun's, so its exit code is left to bars.tcl.
 bars:
+	for db in eco/out/eco.odb noise/noise.odb; do \
+	    signoff run signoff/compute_tile$(if $(filter small,$(VARIANT)),_small,).toml --only routing,placement,antenna \
+	        -D final_odb=$(TILE_WORK)/$$db --out $(TILE_WORK)/signoff/$${db%%/*} || true; done
 	tclsh scripts/bars.tcl $(VARIANT) $(TILE_WORK)/measure/start/measure.tsv \
 	    $(TILE_WORK)/eco/measure/measure.tsv $(TILE_WORK)/eco/out/report.json \
-	    $(TILE_WORK)/measure/noise/measure.tsv designs/compute_tile/eco_$(VARIANT).tcl
+	    $(TILE_WORK)/measure/noise/measure.tsv designs/compute_tile/eco_$(VARIANT).tcl \
+	    $(TILE_WORK)/signoff/eco/report.json $(TILE_WORK)/signoff/noise/report.json
 
 signoff: start
 	signoff run signoff/compute_tile$(if $(filter small,$(VARIANT)),_small,).toml --only timing,layout,logic --out $(TILE_WORK)/signoff/start

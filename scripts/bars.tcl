@@ -2,15 +2,19 @@
 # bars.tcl              the tool's bars from measured tables
 # ============================================================================
 # Usage: tclsh scripts/bars.tcl VARIANT START.tsv ECO.tsv REPORT.json NOISE.tsv CONFIG
+#                                ECO_SIGNOFF.json NOISE_SIGNOFF.json
 # Prints one line a bar and exits 1 if a bar is missed that is not listed in
 # tests/known_misses.txt as bar/VARIANT/NAME, or if an input is missing.
-# CONFIG is the tool's configuration, which gives the scene tolerance.
+# CONFIG is the tool's configuration, which gives the scene tolerance. The
+# last two are sign-off's report.json of the result and of the no-edit
+# rerun, each from --only routing,placement,antenna.
 
 package require json
 
-lassign $argv variant start_file eco_file report_file noise_file config_file
-if {[llength $argv] != 6} {
-    puts stderr "usage: bars.tcl VARIANT START.tsv ECO.tsv REPORT.json NOISE.tsv CONFIG"
+lassign $argv variant start_file eco_file report_file noise_file config_file \
+    eco_signoff_file noise_signoff_file
+if {[llength $argv] != 8} {
+    puts stderr "usage: bars.tcl VARIANT START.tsv ECO.tsv REPORT.json NOISE.tsv CONFIG ECO_SIGNOFF.json NOISE_SIGNOFF.json"
     exit 2
 }
 
@@ -72,6 +76,51 @@ if {[file readable $misses_file]} {
 
 proc value {rows scene key} { return [dict get $rows $scene $key] }
 
+proc number {text what} {
+    if {![string is double -strict $text]} { fail "$what is not a number: '$text'" }
+    return $text
+}
+
+# ----------------------------------------------------------------------------
+# Sign-off reports
+# ----------------------------------------------------------------------------
+
+proc signoff_report {file} {
+    if {![file readable $file]} { fail "missing sign-off report $file" }
+    set channel [open $file r]
+    set text [read $channel]
+    close $channel
+    if {[catch {json::json2dict $text} report]} { fail "sign-off report $file does not parse: $report" }
+    if {![dict exists $report checks] || ![dict exists $report inputs]} {
+        fail "sign-off report $file has no checks or inputs"
+    }
+    return $report
+}
+
+proc signoff_database {report} {
+    set databases [lsearch -all -inline -glob [dict keys [dict get $report inputs]] *.odb]
+    if {[llength $databases] != 1} { fail "a sign-off report names [llength $databases] databases" }
+    return [lindex $databases 0]
+}
+
+proc signoff_check {report name} {
+    if {![dict exists $report checks $name]} { return "" }
+    set check [dict get $report checks $name]
+    foreach key {status items figures notes} {
+        if {![dict exists $check $key]} { return "" }
+    }
+    return $check
+}
+
+proc item_text {check name} {
+    foreach item [dict get $check items] {
+        if {[dict exists $item name] && [dict get $item name] eq $name} {
+            return [dict get $item text]
+        }
+    }
+    return ""
+}
+
 # ----------------------------------------------------------------------------
 # Bars
 # ----------------------------------------------------------------------------
@@ -123,21 +172,130 @@ set area_after  [value $eco $scene area_um2]
 set growth [expr {100.0 * ($area_after - $area_before) / $area_before}]
 bar area [expr {$growth <= 3.0}] [format "%.3f -> %.3f um2 (%+.2f%%)" $area_before $area_after $growth]
 
-# Fanout and setup outside the slow corners no worse than the no-edit rerun.
+# Other violations against the no-edit rerun. In every scene a worst
+# slack or violator count may be worse than the rerun's by no more than the
+# rerun's own shift from the start; a worst slack that stays positive is no
+# violation. Routing, placement and antenna come from sign-off, run on both
+# databases, and anything that sign-off did not judge misses the bar.
 set other_met 1
+set other_notes {}
 foreach scene [lsort [dict keys $eco]] {
-    foreach key {fanout_count} {
-        if {[value $eco $scene $key] > [value $noise $scene $key]} {
+    if {![dict exists $noise $scene]} {
+        fail "the no-edit rerun has no scene $scene"
+    }
+    foreach {key kind} {wns_ps slack hold_wns_ps slack setup_count count hold_count count fanout_count count} {
+        set before [number [value $start $scene $key] "$scene $key of the start"]
+        set rerun  [number [value $noise $scene $key] "$scene $key of the rerun"]
+        set after  [number [value $eco $scene $key] "$scene $key of the result"]
+        set allowed [expr {abs($rerun - $before)}]
+        if {$kind eq "slack"} {
+            set worse [expr {$after < 0.0 && $after < $rerun - $allowed}]
+        } else {
+            set worse [expr {$after > $rerun + $allowed}]
+        }
+        if {$worse} {
             set other_met 0
-            lappend other "$scene $key [value $noise $scene $key] -> [value $eco $scene $key]"
+            lappend other [format "%s %s %s -> %s (rerun noise %.3f)" $scene $key $rerun $after $allowed]
         }
     }
-    if {![string match */SS $scene] && [value $eco $scene setup_count] > [value $noise $scene setup_count]} {
+}
+
+set eco_signoff   [signoff_report $eco_signoff_file]
+set noise_signoff [signoff_report $noise_signoff_file]
+if {[signoff_database $eco_signoff] eq [signoff_database $noise_signoff]} {
+    fail "both sign-off reports judged [signoff_database $eco_signoff]"
+}
+
+# routing: router markers, opens, shorts and wires outside the die
+set routing {}
+set signoff_figures [dict create]
+foreach side {eco noise} {
+    set check [signoff_check [set ${side}_signoff] routing]
+    if {$check eq "" || [dict get $check status] ni {pass fail}} {
+        lappend routing "$side routing not judged by sign-off"
+        continue
+    }
+    set figures [dict create]
+    set markers ""
+    if {[dict exists $check figures router_violations value]} {
+        set markers [dict get $check figures router_violations value]
+    }
+    if {![string is integer -strict $markers]} {
+        lappend routing "$side routing gave no router_violations figure"
+        continue
+    }
+    dict set figures markers $markers
+    foreach item {opens shorts inside} {
+        set text [item_text $check $item]
+        if {[regexp {^(\d+) } $text -> count]} {
+            dict set figures $item $count
+        } else {
+            lappend routing "$side routing item $item unread: '$text'"
+        }
+    }
+    dict set signoff_figures $side $figures
+}
+if {[llength $routing]} {
+    set other_met 0
+    lappend other {*}$routing
+} else {
+    foreach key {markers opens shorts inside} {
+        set rerun [dict get $signoff_figures noise $key]
+        set after [dict get $signoff_figures eco $key]
+        if {$after > $rerun} {
+            set other_met 0
+            lappend other "routing $key $rerun -> $after"
+        }
+    }
+    lappend other_notes "routing markers [dict get $signoff_figures noise markers] -> [dict get $signoff_figures eco markers]"
+}
+
+# placement: every item of the result's check must pass
+foreach side {eco noise} {
+    set check [signoff_check [set ${side}_signoff] placement]
+    if {$check eq "" || [dict get $check status] ni {pass fail}} {
         set other_met 0
-        lappend other "$scene setup_count [value $noise $scene setup_count] -> [value $eco $scene setup_count]"
+        lappend other "$side placement not judged by sign-off"
+        continue
+    }
+    if {$side eq "eco"} {
+        set failing {}
+        foreach item [dict get $check items] {
+            if {[dict get $item status] ne "pass"} {
+                lappend failing "[dict get $item name] ([dict get $item text])"
+            }
+        }
+        if {[llength $failing]} {
+            set other_met 0
+            lappend other "placement [join $failing {, }]"
+        } else {
+            lappend other_notes "placement legal"
+        }
     }
 }
-bar other $other_met [expr {$other_met ? "no worse than the no-edit rerun" : [join $other "; "]}]
+
+# antenna: not applicable where the kit has no rules, which is no pass
+set antenna {}
+foreach side {eco noise} {
+    set check [signoff_check [set ${side}_signoff] antenna]
+    set status [expr {$check eq "" ? "missing" : [dict get $check status]}]
+    dict set antenna $side $status
+    if {$status eq "n/a"} {
+        dict set antenna ${side}_note [join [dict get $check notes] ", "]
+    }
+}
+if {[dict get $antenna eco] eq "n/a" && [dict get $antenna noise] eq "n/a"} {
+    lappend other_notes "antenna not applicable ([dict get $antenna eco_note])"
+} elseif {[dict get $antenna eco] eq "pass" && [dict get $antenna noise] in {pass fail}} {
+    lappend other_notes "antenna clean"
+} else {
+    set other_met 0
+    lappend other "antenna [dict get $antenna noise] -> [dict get $antenna eco]"
+}
+
+bar other $other_met [expr {$other_met
+    ? "no worse than the no-edit rerun in slack and violators of every scene; [join $other_notes {; }]"
+    : [join $other "; "]}]
 
 # The tool's own figures against the measurement, scene by scene: slacks
 # within the configuration's scene tolerance, counts equal. The start's
