@@ -97,6 +97,7 @@ if [ ${#missing[@]} -gt 0 ]; then
     exit 1
 fi
 mkdir -p "$out" || exit 1
+rm -f "$out"/*_electrical.tsv "$out"/*_clock_nets.txt "$out"/*_dont_touch.tsv
 
 # ---------------------------------------------------------------------------
 #  Scenes
