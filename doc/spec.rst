@@ -540,6 +540,9 @@ router runs. A round's decisions must take minutes; reroutes are excluded.
 15 Bars and measurement
 =======================
 
+15.1 Bars
+---------
+
 The bars are judged on the whole block after extraction, by tools in a fresh
 process. They are listed in the following table.
 
@@ -550,10 +553,13 @@ Max slew, max capacitance     zero violations in every scene
 Hold                          zero violating endpoints in every scene, apart from at most ten listed with a proof
 Setup                         slow-corner TNS cut by at least 70% from the start, worst slack no worse
 Area                          cell area growth at most 3%
-Other violations              no worse than a rerun with no edits
+Other violations              no worse than a rerun with no edits (section 15.4)
 Agreement                     the tool's figures for the start and for the result within ``scene_tolerance_ps`` of the measurement
 Runtime                       decisions of one round in minutes at 48,000 cells, reroutes excluded
 ============================= ===========================================================================
+
+15.2 Measurement
+----------------
 
 The measurement script (``scripts/measure.tcl``) runs in a fresh openroad
 process for each scene. It reads the scene's Liberty and the routed
@@ -566,6 +572,100 @@ no clock, then gives WNS, TNS, hold violators and worst hold, slew,
 capacitance and fanout violators and cell area. With ``-p`` it reads the
 hierarchical database plainly instead, which the parasitic check must
 reject (the hierarchical coupling loss of section 6).
+
+Every slew, capacitance and fanout violator is also written out with its
+pin, net, figure and limit, and the scene fails if the check reports list
+a different number of pins than the timer counts, or hold a line that does
+not parse. A violator is dont-touch for one of the reasons in the
+following table, which are the rules of section 8.5.
+
+======================================== =================================================================
+Reason                                   Net of the violating pin
+======================================== =================================================================
+``clock net (MODES)``                    a net of the clock network of any mode, found as the tool finds it
+``pin of macro INST``                    connects to a pin of a macro
+``dont-touch instance INST``             connects to a pin of an instance that the configuration names
+``dont-touch net``                       named by the configuration
+``unconnected pin``                      none, as at the output of a clock tree's dummy load
+======================================== =================================================================
+
+A clock net of one mode is dont-touch in every scene, so ``measure.sh``
+joins the clock nets of all modes before it writes each scene's list
+(``MODE_CORNER_dont_touch.tsv``) and counts it in the table's
+``dont_touch_count`` column. A block port alone makes no net dont-touch,
+because the tool can resize the driver of an output port or buffer the
+loads of an input port.
+
+15.3 Freeze gate
+----------------
+
+A start whose violators lie on dont-touch nets can never meet the slew and
+capacitance bars, because the tool never edits those nets. ``make freeze``
+runs ``scripts/freeze.tcl`` on the full start's measurement. It fails
+unless every scene of the configuration has a list, the list parses and
+agrees with the table's count, and no list holds a row. Only then does it
+write the freeze manifest (``scripts/manifest.sh write``). With ``-check``
+it judges a measurement and writes nothing.
+
+15.4 Other violations
+---------------------
+
+The result is compared with the no-edit rerun (section 8.6) on the figures
+in the following table. A measured slack or count may be worse than the
+rerun's by no more than the rerun's own shift from the start in the same
+scene, which is taken as its noise, and a worst slack that stays positive
+counts as no violation. Sign-off is not run on the start, so its figures
+have no noise allowance.
+
+================================ ======================================= =========================================
+Figure                           Source                                  Allowed against the rerun
+================================ ======================================= =========================================
+Worst setup and hold slack       measurement, every scene                rerun's slack less its noise
+Setup, hold and fanout violators measurement, every scene                rerun's count plus its noise
+Router markers                   sign-off routing, ``router_violations`` no more than the rerun's
+Opens, shorts, wires outside die sign-off routing items                  no more than the rerun's
+Placement legality               sign-off placement, every item          every item passes
+Antennas                         sign-off antenna                        clean, or not applicable on both
+================================ ======================================= =========================================
+
+Sign-off's routing, placement and antenna checks are run on the result's
+and on the rerun's database, and ``bars.tcl`` takes their two
+``report.json`` files after its other arguments. ``make bars`` does this
+for either size. At full size the same steps can be run by hand, each
+sign-off run in the background with its own output folder::
+
+    signoff run signoff/compute_tile.toml --only routing,placement,antenna \
+        -D final_odb=build/compute_tile/full/eco/out/eco.odb --out build/compute_tile/full/signoff/eco
+    signoff run signoff/compute_tile.toml --only routing,placement,antenna \
+        -D final_odb=build/compute_tile/full/noise/noise.odb --out build/compute_tile/full/signoff/noise
+    tclsh scripts/bars.tcl full build/compute_tile/full/measure/start/measure.tsv \
+        build/compute_tile/full/eco/measure/measure.tsv build/compute_tile/full/eco/out/report.json \
+        build/compute_tile/full/measure/noise/measure.tsv designs/compute_tile/eco_full.tcl \
+        build/compute_tile/full/signoff/eco/report.json build/compute_tile/full/signoff/noise/report.json
+
+A missing or unreadable report, a check that sign-off did not run or that
+ended in an error, a missing item or figure, or two reports of the same
+database misses the bar or stops ``bars.tcl``. Nothing that was not judged
+counts as met.
+
+15.5 Figures not obtained
+-------------------------
+
+Some figures of the other-violations bar are not obtained as such. They are
+listed in the following table.
+
+================================= ===========================================================================
+Figure                            What stands in, and why
+================================= ===========================================================================
+Antenna violations                none; ASAP7 has no antenna rules, so sign-off reports the check as not
+                                  applicable and the bar says so
+DRC of the kit's deck             none; the tool writes no GDS, so only the router's checker is run
+Spacing between supply wires      none; sign-off's routing check leaves it to the DRC deck
+Non-default rule spacing          the LEF's spacing, to which sign-off holds those nets
+Router markers at tile edges      left out by sign-off as false markers of the bare checker
+Placement violation counts        pass or fail of each sign-off item, not a count
+Hold and setup slack              the measurement script, not sign-off's slack check
+================================= ===========================================================================
 
 16 Errors
 =========
