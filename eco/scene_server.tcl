@@ -110,13 +110,20 @@ proc ::eco::server::verb_edit {arguments} {
     if {[llength $arguments] != 1} {
         error "ECO-0502: edit takes one change-list line"
     }
-    set result [eco::edits::apply [lindex $arguments 0]]
+    set line [lindex $arguments 0]
 
-    # After an edit that deletes instances, OpenSTA's incremental required-
-    # time search can read freed delays and crash on the next slack query,
-    # so the delays are invalidated and found again.
-    if {[dict exists $result removed] && [llength [dict get $result removed]]} {
+    # An instance deleted while the timer's required-time queue still holds
+    # vertices below the level of the last slack query leaves a freed pin in
+    # that queue, and the next slack query crashes. The queue is emptied
+    # first, an incremental update, rather than invalidating every delay,
+    # which costs a full delay and arrival search at the next query.
+    if {[lindex $line 0] in {unbuffer unclone undiode}} {
+        sta::find_requireds
+    }
+    if {[catch {eco::edits::apply $line} result options]} {
+        # the failed edit's own rollback may have deleted what it created
         sta::delays_invalid
+        return -options $options $result
     }
     set touched {}
     if {[dict exists $result touched_nets]} {
