@@ -360,7 +360,6 @@ proc ::eco::timing::electrical {nets} {
 # (ps), slew (ps) and net. The delays are arrival differences, so the
 # derates of the SDC are included.
 proc ::eco::timing::path {endpoint check} {
-    package require json
     switch -- $check {
         setup   {set min_max max}
         hold    {set min_max min}
@@ -376,35 +375,100 @@ proc ::eco::timing::path {endpoint check} {
         report_checks -to $target -path_delay $min_max -format json \
             -fields {slew cap net input_pins} -group_path_count 1
     }]
-    set checks [dict get [json::json2dict $text] checks]
-    if {[llength $checks] == 0} {
+    set points [report_points $text]
+    if {[llength [dict get $points source_path]] == 0} {
         return {}
     }
-    set check [lindex $checks 0]
 
-    set previous ""
-    if {[dict exists $check source_clock_path]} {
-        set clock_path [dict get $check source_clock_path]
-        if {[llength $clock_path] > 0} {
-            set previous [dict get [lindex $clock_path end] arrival]
-        }
-    }
+    set previous [dict get $points launch]
     set stages {}
-    foreach point [dict get $check source_path] {
+    foreach point [dict get $points source_path] {
         set arrival [dict get $point arrival]
         set delay [expr {$previous eq "" ? 0.0 : $arrival - $previous}]
         set previous $arrival
         set slew [expr {[dict exists $point slew] ? [dict get $point slew] : 0.0}]
         set stage_pin [find_pin [dict get $point pin]]
-        set net [pin_net_name $stage_pin]
+        set name [pin_name $stage_pin]
         set instance ""
         if {![$stage_pin is_top_level_port]} {
-            set instance [string range [pin_name $stage_pin] 0 [expr {[string last / [pin_name $stage_pin]] - 1}]]
+            set instance [string range $name 0 [expr {[string last / $name] - 1}]]
         }
-        lappend stages [list [pin_name $stage_pin] $instance \
-            [dict get $point cell] [time_ps $delay] [time_ps $slew] $net]
+        lappend stages [list $name $instance [dict get $point cell] [time_ps $delay] \
+            [time_ps $slew] [pin_net_name $stage_pin]]
     }
     return $stages
+}
+
+# Points of the first check of a JSON path report: dict of the clock
+# arrival at the launch (empty without a clock path) and the data path, a
+# list of dicts of cell, pin, arrival and slew. The report is read by line
+# patterns, because a generic JSON reader took 30 ms on a 25 kB report and
+# refuses the report of a net that crosses several module boundaries,
+# whose hier_pins list the timer writes without commas.
+proc ::eco::timing::report_points {text} {
+    set result [dict create launch "" source_path {}]
+    set first [string first {"source_path": [} $text]
+    if {$first < 0} {
+        return $result
+    }
+
+    # launch clock arrival
+    set clock_start [string first {"source_clock_path": [} $text]
+    if {$clock_start >= 0 && $clock_start < $first} {
+        set lines [split [string range $text $clock_start $first] \n]
+        set index [lindex [lsearch -all -glob $lines {*"arrival": *}] end]
+        if {$index ne ""} {
+            dict set result launch [report_field [lindex $lines $index]]
+        }
+    }
+
+    # data path points, each opened by its cell
+    set last [string length $text]
+    foreach marker {{"target_clock} {"type": }} {
+        set index [string first $marker $text $first]
+        if {$index >= 0 && $index < $last} {
+            set last $index
+        }
+    }
+    set lines [split [string range $text $first $last] \n]
+    set cells [lsearch -all -glob $lines {*"cell": *}]
+    foreach key {pin arrival slew} {
+        set found($key) [lsearch -all -glob $lines "*\"$key\": *"]
+    }
+    set points {}
+    lappend cells [llength $lines]
+    foreach from [lrange $cells 0 end-1] to [lrange $cells 1 end] {
+        set point [dict create cell [report_field [lindex $lines $from]]]
+        foreach key {pin arrival slew} {
+            while {[llength $found($key)] && [lindex $found($key) 0] < $from} {
+                set found($key) [lrange $found($key) 1 end]
+            }
+            set index [lindex $found($key) 0]
+            if {$index ne "" && $index < $to} {
+                dict set point $key [report_field [lindex $lines $index]]
+            }
+        }
+        foreach key {pin arrival} {
+            if {![dict exists $point $key]} {
+                error "ECO-0502: path report point without $key: $point"
+            }
+        }
+        lappend points $point
+    }
+    dict set result source_path $points
+    return $result
+}
+
+# Value of a "key": value line of a JSON report.
+proc ::eco::timing::report_field {line} {
+    set value [string trimright [string range $line [expr {[string first {": } $line] + 3}] end] ", "]
+    if {[string index $value 0] eq "\""} {
+        return [string map {\\\\ \\ \\\" \"} [string range $value 1 end-1]]
+    }
+    if {![string is double -strict $value]} {
+        error "ECO-0502: unparsed line of a path report: $line"
+    }
+    return $value
 }
 
 # ----------------------------------------------------------------------------
