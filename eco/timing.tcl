@@ -138,19 +138,19 @@ proc ::eco::timing::check_table {kind net violators} {
     }
     set text [capture {$command $net 1000000000 $violators 0 $scenes max}]
 
+    # The capacitance report puts a blank line after every row, so a blank
+    # line does not end a table. A header is the line above a rule.
     set rows {}
     set pending ""
     set in_table 0
-    foreach line [split $text \n] {
+    set lines [split $text \n]
+    foreach line $lines next [lrange $lines 1 end] {
         set line [string trim $line]
         if {[string match ---* $line]} {
             set in_table 1
             continue
         }
-        if {!$in_table || $line eq ""} {
-            if {$line eq ""} {
-                set in_table 0
-            }
+        if {!$in_table || $line eq "" || [string match ---* [string trim $next]]} {
             continue
         }
         set fields [regexp -all -inline {\S+} $line]
