@@ -181,6 +181,13 @@ tool (ECO-0502).
 A request that every scene must answer is written to every session before
 any reply is read.
 
+An ``edits`` request carries the steps of a whole batch in order. The
+session stops at the first step that fails and names it in the error, and
+the steps before it stay applied. The master has applied every step of a
+batch already, so a refused step means that the session no longer holds
+the master's design, and the round stops with ECO-0502 (ECO-0201 where a
+restored net is short of its SPEF total).
+
 5.3 Verbs
 ---------
 
@@ -195,11 +202,15 @@ Verb                      Arguments                         Reply
 ``check_parasitics``      tolerances                        dict: checked, short (list of net, loaded, spef, missing),
                                                             unannotated, unmatched
 ``edit``                  one change-list line              ``ok``
+``edits``                 list of steps, each ``save`` or   list of the steps' replies (``ok`` for an edit)
+                          ``restore`` with a list of nets,
+                          or ``edit`` with a line
 ``save_parasitics``       list of nets                      count saved
 ``restore_parasitics``    list of nets                      list of net, restored total
 ``estimate``              list of nets                      list of net, estimated total
 ``summary``               none                              dict: wns, tns, hold_wns, hold_tns, hold_count,
                                                             setup_count, slew_count, cap_count, fanout_count
+``setup_slack``           none                              dict: wns, tns, setup_count
 ``violations``            kind (slew, cap, fanout, hold,    list of dicts: object, value, limit, slack
                           setup), limit count
 ``slacks``                list of pins                      list of pin, setup slack, hold slack
@@ -340,6 +351,21 @@ electrical and hold pass, because setup fixes can create hold and slew
 violations. Each pass proposes a batch of candidates, applies the batch in
 every scene, times it, and backs out every edit that breaks the acceptance
 rule (section 8.3).
+
+A batch is evaluated as follows.
+
+1. The slacks of the watched pins and the electrical figures of the watched
+   nets are read in every scene, and for a setup batch also the setup
+   figures of the slow scenes (``setup_slack``).
+2. Every candidate is applied in the master, and the batch reaches each
+   scene as one ``edits`` request.
+3. The slacks and electrical figures are read again, each candidate is
+   judged on its own pins and nets, and the rejected ones are backed out
+   together in one ``edits`` request.
+4. The whole-batch rule of section 8.3 is checked on the setup figures of
+   every scene. While it fails, the newer half of the batch is backed out,
+   the older half is settled, and the newer half is applied again and
+   settled on top.
 
 8.2 Moves
 ---------

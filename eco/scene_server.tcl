@@ -6,6 +6,9 @@ namespace eval ::eco::server {
     variable home [file dirname [file normalize [info script]]]
     variable scene ""
     variable spef ""
+
+    # microseconds by step kind within one edits request
+    variable spent [dict create]
 }
 
 # ----------------------------------------------------------------------------
@@ -106,19 +109,19 @@ proc ::eco::server::verb_check_parasitics {arguments} {
     return $result
 }
 
-proc ::eco::server::verb_edit {arguments} {
-    if {[llength $arguments] != 1} {
-        error "ECO-0502: edit takes one change-list line"
-    }
-    set line [lindex $arguments 0]
-
+# Applies one change-list line and gives every net it changed either its
+# extracted parasitics back or an estimate.
+proc ::eco::server::apply_line {line} {
     # An instance deleted while the timer's required-time queue still holds
     # vertices below the level of the last slack query leaves a freed pin in
     # that queue, and the next slack query crashes. The queue is emptied
     # first, an incremental update, rather than invalidating every delay,
     # which costs a full delay and arrival search at the next query.
     if {[lindex $line 0] in {unbuffer unclone undiode}} {
+        set start [clock microseconds]
         sta::find_requireds
+        variable spent
+        dict incr spent drain [expr {[clock microseconds] - $start}]
     }
     if {[catch {eco::edits::apply $line} result options]} {
         # the failed edit's own rollback may have deleted what it created
@@ -139,7 +142,57 @@ proc ::eco::server::verb_edit {arguments} {
             eco::estimate::refill $name
         }
     }
+}
+
+proc ::eco::server::verb_edit {arguments} {
+    if {[llength $arguments] != 1} {
+        error "ECO-0502: edit takes one change-list line"
+    }
+    apply_line [lindex $arguments 0]
     return ok
+}
+
+# Steps in order, each {save NETS}, {edit LINE} or {restore NETS}, so that
+# a batch of edits costs one exchange. The first step that fails stops the
+# request, and the error names it; the steps before it stay applied.
+proc ::eco::server::verb_edits {arguments} {
+    if {[llength $arguments] != 1} {
+        error "ECO-0502: edits takes one list of steps"
+    }
+    variable spent [dict create]
+    set results {}
+    set index 0
+    foreach step [lindex $arguments 0] {
+        incr index
+        lassign $step kind argument
+        set start [clock microseconds]
+        set code [catch {
+            switch -- $kind {
+                save    { eco::estimate::save $argument }
+                edit    { apply_line $argument; list ok }
+                restore { eco::estimate::restore $argument }
+                default { error "ECO-0502: unknown step $kind" }
+            }
+        } result]
+        if {$code} {
+            regexp {^(ECO-\d+): (.*)$} $result -> number text
+            if {![info exists number]} {
+                set number ECO-0502
+                set text $result
+            }
+            error "$number: step $index of [llength [lindex $arguments 0]] ($kind): $text"
+        }
+        dict incr spent $kind [expr {[clock microseconds] - $start}]
+        lappend results $result
+    }
+
+    # time split for the scene log
+    set split {}
+    dict for {kind microseconds} $spent {
+        lappend split [format "%s %.3f s" $kind [expr {$microseconds / 1.0e6}]]
+    }
+    puts "edits: $index steps, [join $split {, }]"
+    return $results
 }
 
 proc ::eco::server::verb_save_parasitics {arguments} {
@@ -156,6 +209,10 @@ proc ::eco::server::verb_estimate {arguments} {
 
 proc ::eco::server::verb_summary {arguments} {
     return [eco::timing::summary]
+}
+
+proc ::eco::server::verb_setup_slack {arguments} {
+    return [eco::timing::setup_slack]
 }
 
 proc ::eco::server::verb_violations {arguments} {

@@ -104,6 +104,14 @@ proc ::eco::timing::summary {} {
         fanout_count [fanout_count]]
 }
 
+# Setup figures alone, for the batch rule: the slew, capacitance and
+# fanout counts of the full summary check every pin of the design.
+proc ::eco::timing::setup_slack {} {
+    sta::find_timing
+    lassign [endpoint_figures max] wns tns setup_count
+    return [dict create wns $wns tns $tns setup_count $setup_count]
+}
+
 proc ::eco::timing::fanout_count {} {
     fanout_ready
     return [sta::max_fanout_violation_count]
