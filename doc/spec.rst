@@ -471,11 +471,49 @@ markers are released and routed with them. Dont-touch nets are never
 released. After every route, every dont-touch net's wires are compared with
 the start and must match exactly (ECO-0403 otherwise).
 
+The router does not hold a routed corner to the corner spacing of special
+wiring, so its own count of violations says nothing about the held
+neighbours. After every scratch route, and once more after the splice, the
+routed nets are therefore checked with the router's checker
+(``drt::check_drc``) in a session of its own, prepared as the sign-off
+prepares a design: every net is ordinary routed wiring with no guide and no
+dont-touch flag, up to the top routing layer, and each wire is rewritten
+with one path for each segment, via and patch, because the checker misreads
+a path that goes on through a via. A marker counts when it names a routed
+net and shows at each of three check tile sizes, because the checker
+reports false markers where a tile edge parts a via from its wire. The
+markers of a scratch route's check count as the router's own, so that a
+non-dont-touch neighbour that they name is released for the next attempt.
+
+The checker reads the whole design again for every run, so the check
+session keeps only what lies near the routed wires. Supply rails are cut
+there, and a supply via array (a rail's stitching via can hold thousands of
+cuts) is replaced by its parts whose cuts lie near them, each cut in its
+own place. A cut end of a rail lies at least the margin away from every
+routed wire, which is several times the longest rule distance of the kit.
+The figures of the check are given in the following table.
+
+=============================== ==================== ==============================================
+Figure                          Value                Note
+=============================== ==================== ==============================================
+Check tile sizes                17.0, 21.3, 13.1 um  the sign-off's sizes for ASAP7
+Margin around routed wires      0.5 um               instances, signal paths and rails kept
+Margin for supply vias          0.2 um               supply vias kept
+Threads                         ``route_threads``    option of section 4
+=============================== ==================== ==============================================
+
+On another kit the sign-off's own tile sizes must be set in
+``eco::route::tile_sizes``.
+
 When a route fails, only the edits at the markers are undone, their sites
 are recorded and refused for the rest of the run, and the remaining edits
-are routed again. A failure that this does not clear, an antenna failure or
-an extraction failure restores the checkpoint in the master and restarts
-the scene sessions.
+are routed again. Markers left after the last attempt, and markers that
+only the check of the spliced design finds, are such a failure. A check
+that cannot run (no design, no report, an unread report line, a marker
+count that differs from the report) stops the route with ECO-0402. A
+failure that this does not clear, an antenna failure or an extraction
+failure restores the checkpoint in the master and restarts the scene
+sessions.
 
 The database and DEF are written straight after routing, before
 extraction.
