@@ -11,7 +11,7 @@ namespace eval ::eco {
 
 foreach file {
     config parasitics estimate timing checksum edits log changelist
-    dont_touch report budget holdproof repair place route extract load scene hierarchy
+    dont_touch report budget holdproof repair place route extract netlist load scene hierarchy
 } {
     source [file join $::eco::home $file.tcl]
 }
@@ -384,7 +384,8 @@ proc ::eco_write {args} {
     eco::changelist::write [file join $dir changes.tcl]
     write_db [file join $dir eco.odb]
     write_def [file join $dir eco.def]
-    write_verilog [file join $dir eco.v]
+    set joined [eco::netlist::write [file join $dir eco.v]]
+    eco::say "netlist written and checked against the database, $joined feedthrough assigns added"
     eco::fresh_scenes
     set data [eco::repair::report_data]
     dict set data design [dict get [eco::need config] design]

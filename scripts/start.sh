@@ -17,7 +17,7 @@ out=$root/build/compute_tile/$variant/start
 [ -f "$base/6_final.odb" ] || { echo "start.sh: $base/6_final.odb missing" >&2; exit 1; }
 
 want=$(cat "$base/6_final.odb" "$root/scripts/start.tcl" "$root/scripts/start.sh" \
-    "$root/eco/hierarchy.tcl" | sha256sum | cut -d' ' -f1)
+    "$root/eco/hierarchy.tcl" "$root/eco/netlist.tcl" | sha256sum | cut -d' ' -f1)
 if [ -f "$out/inputs.sha256" ] && [ "$(cat "$out/inputs.sha256")" = "$want" ]; then
     echo "start.sh: $variant start is up to date"
     exit 0

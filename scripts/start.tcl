@@ -4,7 +4,9 @@
 # Usage: openroad -exit scripts/start.tcl with START_DB, START_DIR and
 # RCX_RULES in the environment.
 
-source [file join [file dirname [file normalize [info script]]] .. eco hierarchy.tcl]
+set eco_dir [file join [file dirname [file normalize [info script]]] .. eco]
+source [file join $eco_dir hierarchy.tcl]
+source [file join $eco_dir netlist.tcl]
 read_db $::env(START_DB)
 
 # ---------------------------------------------------------------------------
@@ -29,14 +31,33 @@ set clock_left [eco::hierarchy::cut_clock_loads $left]
 if {[llength $clock_left]} {
     error "start.tcl: [expr {[llength $clock_left] / 2}] clock loads still cut, first [lrange $clock_left 0 1]"
 }
-if {$merged + $moved > 0} {
+
+# The tree builder's dummy loads at the top can sit on a clock net that has
+# no module net at all. The timer reaches them through the flat net, but no
+# module port carries that net, so the netlist would leave them undriven.
+# They are moved into their driver's module, as the repair above moves the
+# dummy loads of nets that have module nets.
+if {[info exists ::env(START_HIERARCHY)] && $::env(START_HIERARCHY) eq "check"} {
+    set stray [eco::netlist::stray_loads]
+    if {[llength $stray]} {
+        error "start.tcl: [llength $stray] loads lie outside their driver's module on nets without\
+               module nets, first [[lindex $stray 0 0] getName]"
+    }
+}
+lassign [eco::netlist::adopt_stray_loads] adopted unmoved
+puts "start.tcl: $adopted loads moved into their driver's module, [llength $unmoved] left"
+if {[llength $unmoved]} {
+    error "start.tcl: loads outside their driver's module that cannot be moved: [lrange $unmoved 0 4]"
+}
+if {$merged + $moved + $adopted > 0} {
     write_db $::env(START_DB)
 }
 
 # ---------------------------------------------------------------------------
 #  Netlist
 # ---------------------------------------------------------------------------
-write_verilog $::env(START_DIR)/start.v
+set joined [eco::netlist::write $::env(START_DIR)/start.v]
+puts "start.tcl: netlist written and checked against the database, $joined feedthrough assigns added"
 
 # ---------------------------------------------------------------------------
 #  Extraction
