@@ -219,7 +219,7 @@ proc ::eco_load {args} {
     if {[[ord::get_db_block] getName] ne [dict get $config design]} {
         error "ECO-0102: the database holds [[ord::get_db_block] getName], not [dict get $config design]"
     }
-    eco::load::check_netlist [dict get $config netlist] [eco::work_dir]
+    eco::load::check_netlist [dict get $config netlist]
     eco::load::check_hierarchy
 
     # Cell functions for resizing come from the slow corner's Liberty. The
