@@ -595,13 +595,15 @@ proc ::eco::netlist::bus_members {inst} {
     if {$timer eq "NULL"} {
         error "the timer has no instance [$inst getName]"
     }
+    set libraries [sta::liberty_library_iterator]
+    set liberty_read [$libraries has_next]
+    $libraries finish
     set ports [[$timer cell] port_iterator]
     while {[$ports has_next]} {
         set port [$ports next]
         if {![$port is_bus]} continue
-        # with no Liberty read, the timer refuses the lookup
-        if {[catch {$port liberty_port} liberty] || $liberty eq "NULL"
-                || [catch {$liberty member_iterator} iterator]} {
+        set liberty [expr {$liberty_read ? [$port liberty_port] : "NULL"}]
+        if {$liberty eq "NULL" || [catch {$liberty member_iterator} iterator]} {
             set iterator [$port member_iterator]
         }
         set list {}
