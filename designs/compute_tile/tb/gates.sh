@@ -95,9 +95,18 @@ for input in "${inputs[@]}"; do
     fi
   fi
 
-  # A net that is read but has no driver would simulate as a constant
-  if ! yosys -q -l "$work/check.log" -p "read_verilog -lib $cells; read_verilog -sv -lib $sram_model;
-      read_verilog $netlist; hierarchy -check -top $top; check -assert" >/dev/null 2>&1; then
+  # Fill, decap and tap cells have no Liberty function, so an instance
+  # with no connections gets an empty model.
+  physical=$work/physical.v
+  grep -E '\(\);$' "$netlist" | awk '{ print $1 }' | sort -u | while read -r cell; do
+    grep -q "^module $cell(" "$cells" || echo "module $cell (); endmodule"
+  done >"$physical"
+
+  # A net that is read but has no driver would simulate as a constant. The
+  # check runs flattened, because a module output that nothing reads may
+  # be left undriven where the flow removed the logic behind it.
+  if ! yosys -q -l "$work/check.log" -p "read_verilog -lib $cells $physical; read_verilog -sv -lib $sram_model;
+      read_verilog $netlist; hierarchy -check -top $top; flatten; check -assert" >/dev/null 2>&1; then
     undriven=$(grep -c 'has no driver' "$work/check.log")
     fail_tests "$name" "netlist check failed, $undriven nets read with no driver, see $work/check.log"
     continue
@@ -109,7 +118,7 @@ for input in "${inputs[@]}"; do
   if ! verilator --binary --timing -j "$jobs" --timescale 1ps/1ps \
       --x-initial unique --x-assign unique -Wno-INITIALDLY -Wno-ZERODLY -Wno-PINMISSING \
       --top-module compute_tile_tb --Mdir "$work/obj" -o sim "${defines[@]}" \
-      "$netlist" "$cells" "$sram_model" "$design_dir/tb/compute_tile_tb.sv" \
+      "$netlist" "$cells" "$physical" "$sram_model" "$design_dir/tb/compute_tile_tb.sv" \
       >"$work/build.log" 2>&1; then
     fail_tests "$name" "not built, see $work/build.log"
     continue
