@@ -74,15 +74,25 @@ proc ::eco::netlist::expect {word} {
 
 # Name and the text that refers to it, as declared
 proc ::eco::netlist::identifier {} {
-    variable keywords
-    set token [next]
+    variable tokens
+    variable at
+    set token [lindex $tokens $at]
+    incr at
     if {[string index $token 0] eq "\\"} {
         return [list [database_name [string range $token 1 end]] "$token "]
+    }
+    return [list [name_of $token] $token]
+}
+
+proc ::eco::netlist::name_of {token} {
+    variable keywords
+    if {[string index $token 0] eq "\\"} {
+        return [database_name [string range $token 1 end]]
     }
     if {![regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $token] || $token in $keywords} {
         syntax "expected a name, found '$token'"
     }
-    return [list $token $token]
+    return $token
 }
 
 proc ::eco::netlist::number {} {
@@ -99,21 +109,23 @@ proc ::eco::netlist::number {} {
 
 # One reference: {const VALUE}, {name NAME ""} or {name NAME INDEX}
 proc ::eco::netlist::reference {} {
-    set token [peek]
-    if {[regexp {^1'[bB]([01xXzZ])$} $token -> value]} {
-        next
-        return [list const [string tolower $value]]
-    }
+    variable tokens
+    variable at
+    set token [lindex $tokens $at]
+    incr at
     if {[string first ' $token] >= 0} {
+        if {[regexp {^1'[bB]([01xXzZ])$} $token -> value]} {
+            return [list const [string tolower $value]]
+        }
         syntax "unsupported constant '$token'"
     }
-    set name [lindex [identifier] 0]
-    if {[peek] ne "\["} {
+    set name [name_of $token]
+    if {[lindex $tokens $at] ne "\["} {
         return [list name $name ""]
     }
-    next
+    incr at
     set index [number]
-    if {[peek] eq ":"} {
+    if {[lindex $tokens $at] eq ":"} {
         syntax "part-select of $name"
     }
     expect "\]"
@@ -122,13 +134,15 @@ proc ::eco::netlist::reference {} {
 
 # A connection or either side of an assign: a list of references
 proc ::eco::netlist::expression {} {
-    if {[peek] ne "\{"} {
+    variable tokens
+    variable at
+    if {[lindex $tokens $at] ne "\{"} {
         return [list [reference]]
     }
-    next
+    incr at
     set references [list [reference]]
-    while {[peek] eq ","} {
-        next
+    while {[lindex $tokens $at] eq ","} {
+        incr at
         lappend references [reference]
     }
     expect "\}"
@@ -172,9 +186,14 @@ proc ::eco::netlist::tokens {file} {
     }
     set text [::read $channel]
     close $channel
-    set pattern {\\\S+|//[^\n]*|/\*(?:[^*]|\*+[^*/])*\*+/|[A-Za-z_][A-Za-z0-9_$]*|[0-9]*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|[0-9]+|\S}
-    set list [regexp -all -inline -- $pattern $text]
-    return [lsearch -all -inline -not -regexp $list {^/[/*]}]
+
+    # The writer puts no comments in, and the pattern that skips them takes
+    # more than twice as long, so it is used only where one may occur.
+    if {[string first "//" $text] < 0 && [string first "/*" $text] < 0} {
+        return [regexp -all -inline -- {\\\S+|[A-Za-z0-9_$']+|\S} $text]
+    }
+    set pattern {\\\S+|//[^\n]*|/\*(?:[^*]|\*+[^*/])*\*+/|[A-Za-z0-9_$']+|\S}
+    return [lsearch -all -inline -not -regexp [regexp -all -inline -- $pattern $text] {^/[/*]}]
 }
 
 # Reads a structural netlist as OpenROAD writes it. Returns a dict with
@@ -242,37 +261,42 @@ proc ::eco::netlist::parse {file} {
                     lappend assigns [list $left $right]
                 }
                 default {
-                    set cell [lindex [identifier] 0]
-                    if {[peek] eq "#"} {
-                        syntax "parameters on instance of $cell"
+                    # An instance, inline, since it makes up most of a netlist
+                    set cell [name_of $token]
+                    set name [name_of [lindex $tokens [incr at]]]
+                    if {[lindex $tokens [incr at]] ne "("} {
+                        syntax "expected '(' after instance $name of $cell"
                     }
-                    set name [lindex [identifier] 0]
-                    expect "("
                     set connections {}
-                    if {[peek] ne ")"} {
-                        while 1 {
-                            if {[peek] ne "."} {
-                                syntax "positional connection on $name"
-                            }
-                            next
-                            set pin [lindex [identifier] 0]
-                            expect "("
-                            set value {}
-                            if {[peek] ne ")"} {
-                                set value [expression]
-                            }
-                            expect ")"
-                            lappend connections $pin $value
-                            set token [next]
-                            if {$token eq ")"} break
-                            if {$token ne ","} {
-                                syntax "expected ',' or ')' after pin $pin of $name, found '$token'"
-                            }
+                    set token [lindex $tokens [incr at]]
+                    while {$token ne ")"} {
+                        if {$token ne "."} {
+                            syntax "positional connection on $name"
                         }
-                    } else {
-                        next
+                        set pin [name_of [lindex $tokens [incr at]]]
+                        if {[lindex $tokens [incr at]] ne "("} {
+                            syntax "expected '(' after pin $pin of $name"
+                        }
+                        incr at
+                        set value {}
+                        if {[lindex $tokens $at] ne ")"} {
+                            set value [expression]
+                        }
+                        if {[lindex $tokens $at] ne ")"} {
+                            syntax "expected ')' after pin $pin of $name"
+                        }
+                        lappend connections $pin $value
+                        set token [lindex $tokens [incr at]]
+                        if {$token eq ","} {
+                            set token [lindex $tokens [incr at]]
+                        } elseif {$token ne ")"} {
+                            syntax "expected ',' or ')' after pin $pin of $name, found '$token'"
+                        }
                     }
-                    expect ";"
+                    if {[lindex $tokens [incr at]] ne ";"} {
+                        syntax "expected ';' after instance $name"
+                    }
+                    incr at
                     lappend instances [list $cell $name $connections]
                 }
             }
@@ -571,8 +595,8 @@ proc ::eco::netlist::struct_minus {a b} {
 
 # Member pins of each bus port of a leaf cell, in the order in which the
 # writer lists them: the Liberty cell's where there is one, else the
-# library's. The timer's network has the bus ports; the database has only
-# their bits. A cell with no signal pins (fill, tap, decap) is "physical"
+# library's. The timer's network has the bus ports, and the database has
+# only their bits. A cell with no signal pins (fill, tap, decap) is "physical"
 # and is left out of every comparison, since writers may omit it.
 proc ::eco::netlist::bus_members {inst} {
     set result [dict create]
@@ -1020,7 +1044,7 @@ proc ::eco::netlist::summary {problems} {
 }
 
 # Module by module, then flat net by flat net. Returns {module problems,
-# flat problems}; the flat comparison runs only where the modules agree.
+# flat problems}. The flat comparison runs only where the modules agree.
 proc ::eco::netlist::problems {file} {
     set netlist [parse $file]
     set design [design $netlist]
