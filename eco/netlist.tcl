@@ -333,6 +333,26 @@ proc ::eco::netlist::declared_bits {name decl} {
 # Turns every reference into bit names. Each bit keeps the text that
 # refers to it, its kind and direction. Constants become const:0 and so on.
 proc ::eco::netlist::resolve {module ports decls instances assigns} {
+    # A name that is used but not declared is an implicit one-bit wire, as
+    # in Verilog. The writer leaves one where a pin has a flat net but no
+    # module net in its module.
+    set used {}
+    foreach instance $instances {
+        foreach {pin value} [lindex $instance 2] {
+            lappend used {*}$value
+        }
+    }
+    foreach pair $assigns {
+        lappend used {*}[lindex $pair 0] {*}[lindex $pair 1]
+    }
+    foreach item $used {
+        lassign $item kind name index
+        if {$kind eq "name" && $index eq "" && ![dict exists $decls $name]} {
+            set text [expr {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $name] ? $name : "\\[plain $name] "}]
+            dict set decls $name [dict create kind wire dir "" range {} text $text]
+        }
+    }
+
     set bits [dict create]
     dict for {name decl} $decls {
         set text [dict get $decl text]
