@@ -1,5 +1,8 @@
 # Compute tile, full size: the tool on the frozen start
 
+The start of this run is retired (runs/compute_tile_full_start.md gives
+why); the figures here are of that retired start.
+
 Run: `scripts/eco.sh full` at commit de5c12f, from a checkout of that
 commit, on the frozen 690 ps start (runs/compute_tile_full_start.md), then
 `bars.tcl` at commit 57dc0d9 against the start's measurement and the

@@ -1,5 +1,14 @@
 # Compute tile, full size: the frozen start at 690 ps
 
+This start is retired. Eight of its slow-corner slew violations lie on
+dont-touch nets (the clock port, the clock roots, the mode strap and the
+clock mux's select input), which the tool may never edit, so the slew bar
+cannot be met on it, and sign-off's grid check finds two cells' supply
+pins on no net. The flow was mended and a new start built at the same
+period (runs/compute_tile_full_start2.md). The figures below, and the tool
+runs of runs/compute_tile_full_eco.md and runs/compute_tile_estimates.md,
+are of this retired start.
+
 Run: the stock flow with TILE_ARRAY_PERIOD 690 (flow content of commit
 791893a, the synthesis and placement those stages gave the 690 ps run
 before it, which have the same inputs), then `make VARIANT=full start
@@ -136,6 +145,6 @@ violations. Its own view after the setup repair read -0.34 ps; routed and
 extracted, the same edits read -49.8 ps, the gap that the tool is built to
 close.
 
-![placement](pictures/compute_tile_full_placement.png)
+![placement](pictures/compute_tile_full_placement_retired.png)
 
 The picture is made by scripts/picture.py from the flow's GDS.
