@@ -68,16 +68,20 @@ The following table gives the state of each part.
 | Compute tile RTL and smoke testbench | 60 runs pass on both configurations, six tests from five start states (`designs/compute_tile/tb/run.sh` at commit 6fe6a20); on the reduced tile the synthesized netlist and the final database pass all 30 runs each (`designs/compute_tile/tb/gates.sh` at commit cdfeeb0), and so does sign-off's gatesim check (runs/compute_tile_small_gatesim.md) |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
 | Reduced tile through the stock flow | builds in CI; rebuilt with the hierarchy repair and its own SRAM clock buffers: one hold violation at the fast corner and two slew violations at the slow one (runs/compute_tile_small_start.md) |
-| Full tile through the stock flow | frozen at 690 ps (commit 5e733dc): the routed start reads -65.9 ps at the slow corner, 9.6% of the period, TNS -16.0 ns on 558 endpoints, two hold violations at an SRAM's inputs (-5.8 ps), 80 slew violations, 63.1% utilization (runs/compute_tile_full_start.md) |
+| Full tile through the stock flow | new start frozen at 690 ps (commit 8aec426, flow mends of commit bd04246): -64.1 ps at the slow corner, 9.3% of the period, TNS -18.8 ns on 651 endpoints, slew violations 90 / 19 / 26 at SS / TT / FF and none on a dont-touch net in any scene (freeze gate), no hold violation (FF worst +0.399 ps), 63.1% utilization (runs/compute_tile_full_start2.md). The retired start (commit 5e733dc, runs/compute_tile_full_start.md) had 8 slew violations on dont-touch nets and two cells with unconnected supplies |
 | Tool, end to end | on the reduced tile it clears the hold and both slew violations and meets all eight bars, the two agreement bars included (`make VARIANT=small eco bars` at commit e245200); on the frozen full start it ran end to end in 3 h 04 min (commit de5c12f): slew violations 80 to 26 at the slow corner, hold cleared, capacitance and fanout clean, area +0.02%, TNS cut 62% but worst slack 22.8 ps worse, so the slew and setup bars are missed (runs/compute_tile_full_eco.md, known issue 3) |
-| Noise and stock post-route baseline | measured on the reduced tile; on the frozen full start the no-edit rerun moved hold by up to 0.67 ps and setup TNS by 72 ps (runs/compute_tile_full_start.md), and the stock post-route repair cut TNS by 71% (-16.0 to -4.6 ns, worst slack -65.9 to -49.8 ps), cleared hold and left 72 slew violations at the slow corner, for +0.28% area (runs/compute_tile_full_start.md) |
-| Unit tests | 29 files, 152 results at commit e245200: 147 pass, and the 5 that fail are listed known misses (tests/known_misses.txt) |
+| Noise and stock post-route baseline | measured on the reduced tile and on the retired full start: the no-edit rerun moved hold by up to 0.67 ps and setup TNS by 72 ps, and the stock post-route repair cut TNS by 71% (-16.0 to -4.6 ns, worst slack -65.9 to -49.8 ps), cleared hold and left 72 slew violations at the slow corner, for +0.28% area (runs/compute_tile_full_start.md). On the new start both were started but had not finished when this was written |
+| Unit tests | 193 results at commit 4937780 (merged work of this round of changes): 189 pass, and the 4 that fail are listed known misses (tests/known_misses.txt); congestion_delta now passes |
 | Planted faults | 8 drawn (tests/faults/table.tsv): 6 caught and 2 shown equivalent and replaced, at commit e245200; F008 had been caught only by the clone test, which became a known miss, and is now caught by the review test |
 
-The bars on the frozen full start, from the tool run at commit de5c12f
+The bars on the retired full start, from the tool run at commit de5c12f
 and `bars.tcl` at commit 57dc0d9 (runs/compute_tile_full_eco.md), are
 given in the following table, with the no-edit rerun and the stock
-post-route repair for comparison.
+post-route repair for comparison. The other-violations row is corrected
+by the stricter bar of commit 8ac3ec5, which also compares sign-off's
+routing and placement checks and the slack of every scene
+(runs/compute_tile_freeze_gate_other_bar.md). The tool has not yet run
+on the new start.
 
 | Bar | Start | No-edit rerun | Stock repair | Tool | Met |
 |---|---|---|---|---|---|
@@ -86,7 +90,7 @@ post-route repair for comparison.
 | Hold violators (FF worst slack) | 2 (-5.829 ps) | 2 (-5.179 ps) | 0 (1.190 ps) | 0 (1.541 ps) | yes |
 | Setup, func SS: TNS, worst slack | -16,040, -65.9 ps | -15,968, -65.9 ps | -4,644, -49.8 ps | -6,148, -88.7 ps | no (62% cut) |
 | Area | 7,050.58 um2 | same | +0.28% | +0.02% | yes |
-| Other violations | | | | no worse than the rerun | yes |
+| Other violations | | | | 11 router markers where the rerun has none; func SS worst slack 22.8 ps worse | no |
 | Agreement with the measurement, start and result | | | | within 1.0 ps, counts equal | yes |
 | Decision time a round | | | | 3,805, 2,767 and 3,483 s | no |
 
@@ -105,17 +109,16 @@ mended tool has not run at full size.
 Each entry says what is missed or not built and why. Failing unit tests
 stay in the suite and are listed in tests/known_misses.txt.
 
-1. **The frozen full start took five attempts** (runs/compute_tile_full_start.md).
-   It lies at 9.6% of its period, near the top of the 5 to 10% window.
-   It has flaws that the next start must mend, because the tool may not
-   touch them: 8 of its 80 slow-corner slew violations are on clock nets
-   and the mode strap (the clock port's net to the root buffer at 130 ps,
-   the clock mux inputs u_clk/u_mux/A2 and B2 at 163 ps, and div_mode into
-   the dont-touch u_sel_inv at 152 ps, against 80 ps), so the slew bar
-   cannot be met on it; and sign-off's grid check finds the supply pins of
-   the two kit cells u_div_buf and u_sel_inv on no net. Those are the
-   flow's only dont-touch cells; whether that is why global_connect left
-   them was not checked.
+1. **The new full start carries no hold violation, and the tool has not
+   run on it.** The new start (runs/compute_tile_full_start2.md) mends the
+   retired start's flaws: no slew, capacitance or fanout violator lies on
+   a dont-touch net in any scene, and the two clock-control cells' supplies
+   are connected. Its worst fast-corner hold slack is +0.399 ps, so it gives
+   the tool no hold work at full size, where the start's requirements ask
+   for hold violations next to the SRAMs; the flow's hold margin is
+   already 0 ps and its repairs are not weakened. Its no-edit rerun, stock
+   post-route repair and sign-off were started but had not finished when
+   this was written, and the first tool run on it has not been made.
 2. **Sign-off's frozen check stops on the clock tree's names.** On the
    full tile's result it passed its ports and logic items (no change) and
    then failed itself on `u_clk.clkbuf_2_3_0_clk_core` (a KeyError in its
@@ -168,19 +171,14 @@ stay in the suite and are listed in tests/known_misses.txt.
    edit next to a macro with its GCell's usage at the start and after
    routing, but the reduced tile's only such edit is a Vt swap, and no
    full-size run has used the mended estimate or written that section.
-8. **Route-and-splice adds DRC violations that the router does not
-   report.** Sign-off's routing check on the full tile's result finds 11
-   corner-spacing violations (4 on M2, 7 on M3), each between a net that
-   the tool split or created and a held neighbour, where the routed start
-   passes; the tool's rounds had routed clean by the router's own count.
-   On a 40-buffer scratch route, KLayout had found four such markers
-   before. The tool's scratch route holds every untouched net as special
-   wiring, which may be why the router does not see these corners; that
-   was not verified. A check of the spliced result with the router's own
-   checker (drt::check_drc, as sign-off runs it) would catch them, but in
-   the tool's session it also reports spacing faults between untouched
-   nets unless the database is first prepared as sign-off prepares it, so
-   it would have to run in a scratch session. Not built.
+8. **Route-and-splice added DRC violations that the router did not
+   report.** Sign-off's routing check on the retired full result finds 11
+   corner-spacing violations (4 on M2, 7 on M3) next to edited nets. The
+   tool now checks the routed nets with the router's own checker on
+   ordinary wiring after every scratch route and again after the splice
+   (commit 617f67b, doc/spec.rst section 11); it has not yet run at full
+   size, so whether the full result now passes sign-off's routing check is
+   not known.
 9. **No output ports are made by edits.** A buffer or clone whose loads
    would need an output port of a module is refused, for the reason given
    in item 6.
@@ -225,18 +223,15 @@ stay in the suite and are listed in tests/known_misses.txt.
     clock pin is left unconnected. It was seen to fail on the reduced
     tile's unrepaired start read hierarchically (`measure.sh -p`, 249 clock
     pins without a clock).
-17. **The reduced tile's hierarchical final netlist loses a feedthrough.**
-    In 6_final.v the module `bus_if` leaves its output `bus_rsp_rdata`
-    undriven, since timing-driven placement removed the 32 buffers that
-    had joined it to `rsp_data`, and OpenROAD then writes the module
-    without the feedthrough. In Verilator every bus read of it returns zero.
-    The database keeps the connection: the timer times the path, and the
-    flat netlist of the same database passes every gate-level test. The
-    netlist written after the tool's run on the reduced tile has the same
-    gap, and the full tile's netlists do not. The gate-level runs therefore
-    take the final database through a flat netlist and refuse 6_final.v
-    (runs/compute_tile_small_gatesim.md). Neither the writer nor the
-    hierarchy repair was changed.
+17. **OpenROAD's hierarchical netlist writer drops module feedthroughs.**
+    On the reduced tile, 6_final.v leaves bus_if's output bus_rsp_rdata
+    undriven (runs/compute_tile_small_gatesim.md). The tool and the start
+    script now write netlists through their own writer, which supplies
+    each missing feedthrough and compares the written netlist with the
+    database, and eco_load's netlist check compares connectivity (commits
+    5219062 and 9749c3d, unit test netlist_feedthrough). The flow's own
+    6_final.v is not mended, so the gate-level runs take the final
+    database through a flat netlist.
 18. **Estimates of slow new nets read fast.** A new net is estimated as a
    trunk to its loads' centre; on the frozen start's sampled nets with a
    slow-corner slew of 60 ps or more, its load slews were a median 0.74 of
