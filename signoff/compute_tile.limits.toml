@@ -76,6 +76,13 @@ scheme = "synchroniser"
 from   = ["*u_req_fifo.wr_gray", "*u_req_fifo.rd_gray", "*u_rsp_fifo.wr_gray", "*u_rsp_fifo.rd_gray"]
 reason = "Gray-coded pointers of the request and response FIFOs"
 
+# A Gray pointer's top bit equals the binary pointer's, so synthesis keeps
+# one register for both and the crossing starts at the binary name.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_req_fifo.wr_bin[2]", "*u_req_fifo.rd_bin[2]", "*u_rsp_fifo.wr_bin[2]", "*u_rsp_fifo.rd_bin[2]"]
+reason = "top bit of the Gray-coded FIFO pointers, merged with the binary pointer's top bit"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["*u_req_fifo.mem*", "*u_rsp_fifo.mem*"]
