@@ -3,13 +3,21 @@
 # run.sh              plant each fault of the table and run its checks
 # ===========================================================================
 #
-# Usage: tests/faults/run.sh [-j RUNS] [-u TESTS] [-c CORES] [-s STOCK] [ID ...]
+# Usage: tests/faults/run.sh [-j RUNS] [-u TESTS] [-c CORES] [-s STOCK]
+#                            [-k KINDS] [-o OUT] [-b LOGS] [ID ...]
+#        tests/faults/run.sh -r OUT,OUT,...
 #
 #   -j RUNS   faults run side by side (default 3)
 #   -u TESTS  unit test files at once in each run (default 3)
 #   -c CORES  cores of each sign-off or flow run (default 2)
 #   -s STOCK  stock flow result of the reduced tile
 #             (default build/compute_tile/small)
+#   -k KINDS  only the rows whose last check to become ready is of one of
+#             these kinds (unit, then early and flow, then eco)
+#   -o OUT    output folder (default build/faults)
+#   -b LOGS   clean unit results from a full tests/run.sh run of this
+#             commit, with no tracked file changed (its logs folder)
+#   -r OUTS   report the rows of several runs' output folders together
 #
 # A fault counts as passed when a check that passes on a clean copy fails
 # on the planted one. Rows marked equivalent are listed and not counted.
@@ -25,19 +33,32 @@ stock=$repo/build/compute_tile/small
 runs=3
 unit_jobs=3
 cores=2
+kinds=unit,early,flow,eco
+clean_logs=
+report_only=
 
-usage() { sed -n '5,12p' "${BASH_SOURCE[0]}" >&2; exit 2; }
-while getopts "j:u:c:s:h" option; do
+usage() { sed -n '5,22p' "${BASH_SOURCE[0]}" >&2; exit 2; }
+while getopts "j:u:c:s:k:o:b:r:h" option; do
     case $option in
         j) runs=$OPTARG ;;
         u) unit_jobs=$OPTARG ;;
         c) cores=$OPTARG ;;
         s) stock=$(cd "$OPTARG" 2>/dev/null && pwd) || { echo "run.sh: no folder $OPTARG" >&2; exit 2; } ;;
+        k) kinds=$OPTARG ;;
+        o) out=$(mkdir -p "$OPTARG" && cd "$OPTARG" && pwd) || { echo "run.sh: cannot make $OPTARG" >&2; exit 2; } ;;
+        b) clean_logs=$(cd "$OPTARG" 2>/dev/null && pwd) || { echo "run.sh: no folder $OPTARG" >&2; exit 2; } ;;
+        r) report_only=$OPTARG ;;
         *) usage ;;
     esac
 done
 shift $((OPTIND - 1))
 wanted=("$@")
+for kind in ${kinds//,/ }; do
+    case $kind in
+        unit|early|flow|eco) ;;
+        *) echo "run.sh: unknown check kind $kind" >&2; exit 2 ;;
+    esac
+done
 
 for tool in tclsh git tar jq setsid timeout pkill flock; do
     command -v $tool >/dev/null || { echo "run.sh: $tool not found" >&2; exit 2; }
@@ -72,6 +93,83 @@ checks_of() {
         END { if (check != "") print check }'
 }
 
+# ---------------------------------------------------------------------------
+# Report of several runs
+# ---------------------------------------------------------------------------
+# Every row of the table must have exactly one result among the folders.
+print_results() {
+    local file=$1 id verdict kind detail passed=0 failed=0
+    while IFS=$'\t' read -r id _ verdict kind detail; do
+        [ "$id" = id ] && continue
+        if [ "${row_status[$id]}" = active ]; then
+            if [ "$verdict" = caught ]; then
+                passed=$((passed + 1))
+            else
+                failed=$((failed + 1))
+            fi
+        fi
+        printf '%-5s %-10s %-6s %-42s %s\n' "$id" "$verdict" "$kind" "${row_file[$id]}" "$detail"
+    done < "$file"
+    echo "$passed passed, $failed failed"
+    [ $failed -eq 0 ] && [ $passed -gt 0 ]
+}
+
+if [ -n "$report_only" ]; then
+    combined=$(mktemp)
+    trap 'rm -f "$combined"' EXIT
+    printf 'id\tfile\tresult\tcheck\tdetail\n' > "$combined"
+    for id in "${ids[@]}"; do
+        found=()
+        for folder in ${report_only//,/ }; do
+            line=$(awk -F'\t' -v id="$id" '$1 == id' "$folder/results.tsv" 2>/dev/null)
+            [ -n "$line" ] && found+=("$line")
+        done
+        if [ ${#found[@]} -eq 1 ]; then
+            echo "${found[0]}" >> "$combined"
+        elif [ ${#found[@]} -eq 0 ] && [ "${row_status[$id]}" = active ]; then
+            printf '%s\t%s\terror\t-\tno run reported it\n' "$id" "${row_file[$id]}" >> "$combined"
+        elif [ ${#found[@]} -gt 1 ]; then
+            printf '%s\t%s\terror\t-\treported by %d runs\n' "$id" "${row_file[$id]}" ${#found[@]} >> "$combined"
+        else
+            printf '%s\t%s\t%s\t-\tnot counted\n' "$id" "${row_file[$id]}" "${row_status[$id]}" >> "$combined"
+        fi
+    done
+    print_results "$combined"
+    exit
+fi
+
+# Rows whose last check to become ready is of a kind this run takes. Unit
+# tests need only the checkout, the early and flow checks the stock flow
+# result, and the tool run its start.
+rank_of() {
+    case $1 in
+        unit)       echo 0 ;;
+        early|flow) echo 1 ;;
+        eco)        echo 2 ;;
+        *)          echo -1 ;;
+    esac
+}
+
+taken=()
+for id in "${ids[@]}"; do
+    last=unit
+    for check in $(checks_of "${row_check[$id]}"); do
+        kind=${check%%:*}
+        [ "$(rank_of "$kind")" -ge 0 ] || { echo "run.sh: $id: unknown check $check" >&2; exit 2; }
+        [ "$(rank_of "$kind")" -gt "$(rank_of "$last")" ] && last=$kind
+    done
+    case ",$kinds," in
+        *",$last,"*) taken+=("$id") ;;
+    esac
+done
+ids=("${taken[@]}")
+if [ ${#ids[@]} -eq 0 ]; then
+    mkdir -p "$out"
+    printf 'id\tfile\tresult\tcheck\tdetail\n' > "$out/results.tsv"
+    echo "run.sh: no rows of kinds $kinds"
+    exit 0
+fi
+
 need_unit=0 need_early=0 need_eco=0
 for id in "${ids[@]}"; do
     [ "${row_status[$id]}" = active ] || continue
@@ -86,7 +184,7 @@ for id in "${ids[@]}"; do
     done
 done
 
-# One run at a time, because every run rewrites build/faults.
+# One run at a time in a folder, because every run rewrites it.
 mkdir -p "$out"
 exec 8> "$out/.lock"
 flock -n 8 || { echo "run.sh: another fault run holds $out" >&2; exit 2; }
@@ -149,13 +247,19 @@ kill_session() {
 # Each writes its outcome to a file: "pass", "fail ITEM ..." or
 # "error REASON". An error means the check could not run.
 
+# The row's own tests first, then the rest, the quickest on the clean
+# copy first, so that a fault that a short file catches stops the run soon.
 unit_order() {
     local copy=$1 first=${2#:} name
     local -a names=()
     for name in ${first//,/ }; do
         [ -f "$copy/tests/unit/$name.tcl" ] && names+=("$name")
     done
-    for name in $(ls "$copy"/tests/unit/*.tcl 2>/dev/null | xargs -n1 basename | sed 's/\.tcl$//'); do
+    for name in $(ls "$copy"/tests/unit/*.tcl 2>/dev/null | xargs -n1 basename | sed 's/\.tcl$//' |
+                  awk -v times="$base/unit.times" '
+                      BEGIN { while ((getline line < times) > 0) { split(line, f, "\t"); t[f[1]] = f[2] } }
+                      { print ($0 in t && t[$0] ~ /^[0-9]+$/ ? t[$0] : 999999) "\t" $0 }' |
+                  sort -t$'\t' -k1,1n -k2,2 | cut -f2); do
         [[ " ${names[*]} " =~ " $name " ]] || names+=("$name")
     done
     echo "${names[@]}"
@@ -182,6 +286,11 @@ check_unit() {
         fi
     done
     wait "$pid"
+    unit_outcome "$log" "$outcome" "$known"
+}
+
+unit_outcome() {
+    local log=$1 outcome=$2 known=$3 new
     if grep -qE '^FAIL setup:' "$log" || ! grep -qE '^PASS ' "$log"; then
         echo "error $(grep -m1 -E '^FAIL setup:' "$log" || echo 'no unit test passed')" > "$outcome"
         return
@@ -195,6 +304,27 @@ check_unit() {
         fi
     fi
     echo pass > "$outcome"
+}
+
+# A finished full unit run of this commit in the checkout stands for the
+# clean copy's, if no tracked file differed from the commit then or now.
+# Otherwise it returns 1, and the clean copy runs its own.
+unit_from_logs() {
+    local logs=$1 log=$2 outcome=$3 commit
+    commit=$(git -C "$repo" rev-parse HEAD 2>/dev/null)
+    if ! grep -qx "commit $commit" "$logs/source" 2>/dev/null || ! grep -qx 'changed 0' "$logs/source" ||
+       ! grep -qx 'files all' "$logs/source" || ! grep -qx finished "$logs/source"; then
+        echo "run.sh: $logs holds no finished full unit run of commit ${commit:-unknown} without changes; the clean copy runs its own"
+        return 1
+    fi
+    if [ -n "$(git -C "$repo" status --porcelain --untracked-files=no)" ]; then
+        echo "run.sh: tracked files changed after the unit run in $logs; the clean copy runs its own"
+        return 1
+    fi
+    cp "$logs/results.txt" "$log"
+    cp "$logs/times.tsv" "$base/unit.times" 2>/dev/null
+    unit_outcome "$log" "$outcome" ""
+    echo "run.sh: clean unit results taken from the run in $logs (commit $commit)"
 }
 
 early_db() {
@@ -292,13 +422,18 @@ mkdir -p "$base"
 snapshot "$base/tree" || { echo "run.sh: cannot copy the project" >&2; exit 1; }
 
 db=$(early_db)
-[ $need_unit = 1 ] && check_unit "$base/tree" "$base/unit.log" "$base/unit" &
+if [ $need_unit = 1 ]; then
+    if [ -z "$clean_logs" ] || ! unit_from_logs "$clean_logs" "$base/unit.log" "$base/unit"; then
+        check_unit "$base/tree" "$base/unit.log" "$base/unit" &
+    fi
+fi
 [ $need_early = 1 ] && check_early "$base/tree" "$db" "$base/signoff" "$base/early" &
 [ $need_eco = 1 ] && check_eco "$base/tree" "$base/eco.log" "$base/eco" &
 wait
 
 if [ $need_unit = 1 ]; then
     touch "$base/unit.failures"
+    [ -f "$base/unit.times" ] || cp "$base/tree/build/tests/logs/times.tsv" "$base/unit.times" 2>/dev/null
     echo "clean copy, unit: $(grep -c '^PASS ' "$base/unit.log") passed, $(wc -l < "$base/unit.failures") failing before any fault"
 fi
 if [ $need_early = 1 ] && [ -f "$base/early.items" ]; then
@@ -414,8 +549,6 @@ wait
 # ---------------------------------------------------------------------------
 # Results
 # ---------------------------------------------------------------------------
-passed=0
-failed=0
 results=$out/results.tsv
 printf 'id\tfile\tresult\tcheck\tdetail\n' > "$results"
 for id in "${ids[@]}"; do
@@ -423,16 +556,7 @@ for id in "${ids[@]}"; do
         result="${row_status[$id]}"$'\t-\tnot counted'
     else
         result=$(cat "$out/$id/result" 2>/dev/null || printf 'error\t-\tno result')
-        if [[ $result == caught* ]]; then
-            passed=$((passed + 1))
-        else
-            failed=$((failed + 1))
-        fi
     fi
-    IFS=$'\t' read -r verdict kind detail <<< "$result"
-    printf '%-5s %-10s %-6s %-42s %s\n' "$id" "$verdict" "$kind" "${row_file[$id]}" "$detail"
     printf '%s\t%s\t%s\n' "$id" "${row_file[$id]}" "$result" >> "$results"
 done
-
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ] && [ $passed -gt 0 ]
+print_results "$results"
