@@ -7,62 +7,103 @@ NUM_CORES  ?= $(shell nproc)
 export NUM_CORES
 
 TILE_WORK   = build/compute_tile/$(VARIANT)
+CI_WORK     = build/ci
+FAULT_WORK  = build/faults
 
-.PHONY: test check bench unit manifest faults flow start measure noise baseline signoff eco bars full clean-tile
+# The test command times every piece it runs.
+STEP        = $(if $(CI_STEPS),scripts/ci_step.sh run $(CI_WORK) $@)
+
+.PHONY: test bench unit manifest faults faults-unit faults-early faults-eco \
+        flow start start-check measure noise baseline signoff eco bars full clean-tile
 
 # ---------------------------------------------------------------------------
 #  Test command of CI
 # ---------------------------------------------------------------------------
-test: check
+# Pieces run side by side as soon as their inputs exist. The reduced tile's
+# flow, start, tool run and bars are the longest chain, and the unit tests
+# and the planted faults run beside it.
+CI_PIECES = bench manifest unit flow start start-check measure noise eco bars \
+            faults-unit faults-early faults-eco faults
 
-check: bench manifest unit
-	$(MAKE) VARIANT=small flow start measure noise eco bars faults
+test:
+	rm -rf $(CI_WORK)
+	mkdir -p $(CI_WORK)
+	$(MAKE) -k -j 12 --output-sync=target VARIANT=small CI_STEPS=1 $(CI_PIECES); \
+	    status=$$?; \
+	    scripts/ci_step.sh report $(CI_WORK) $(CI_PIECES); \
+	    report=$$?; \
+	    [ $$status -eq 0 ] && [ $$report -eq 0 ]
 
 # ---------------------------------------------------------------------------
-#  Pieces
+#  Checks without the tile
 # ---------------------------------------------------------------------------
 bench:
-	designs/compute_tile/tb/run.sh
+	$(STEP) designs/compute_tile/tb/run.sh
 
 unit:
-	tests/run.sh -j 6
+	$(STEP) tests/run.sh -j 6
 
 manifest:
-	scripts/manifest.sh check
+	$(STEP) scripts/manifest.sh check
 
-faults:
-	tests/faults/run.sh -j 5 -u 3 -c 2
-
+# ---------------------------------------------------------------------------
+#  Reduced or full tile
+# ---------------------------------------------------------------------------
 flow:
-	scripts/flow.sh $(VARIANT)
+	$(STEP) scripts/flow.sh $(VARIANT)
 
 start: flow
-	scripts/start.sh $(VARIANT)
+	$(STEP) scripts/start.sh $(VARIANT)
+
+start-check: start
+	$(STEP) scripts/start_check.sh $(VARIANT) $(TILE_WORK)/start $(TILE_WORK)/start_check
 
 measure: start
 	MEASURE_DB=$(TILE_WORK)/start/start.odb MEASURE_SPEF_DIR=$(TILE_WORK)/start \
-	    scripts/measure.sh $(VARIANT) start $(TILE_WORK)/start $(TILE_WORK)/measure/start
+	    $(STEP) scripts/measure.sh $(VARIANT) start $(TILE_WORK)/start $(TILE_WORK)/measure/start
 
 noise: start
-	scripts/noise.sh $(VARIANT)
+	$(STEP) scripts/noise.sh $(VARIANT)
 	MEASURE_DB=$(TILE_WORK)/noise/noise.odb MEASURE_SPEF_DIR=$(TILE_WORK)/noise \
-	    scripts/measure.sh $(VARIANT) noise $(TILE_WORK)/noise $(TILE_WORK)/measure/noise
+	    $(STEP) scripts/measure.sh $(VARIANT) noise $(TILE_WORK)/noise $(TILE_WORK)/measure/noise
 
 baseline: start
-	scripts/stock_eco.sh $(VARIANT) baseline
+	$(STEP) scripts/stock_eco.sh $(VARIANT) baseline
 	MEASURE_DB=$(TILE_WORK)/baseline/baseline.odb MEASURE_SPEF_DIR=$(TILE_WORK)/baseline \
-	    scripts/measure.sh $(VARIANT) baseline $(TILE_WORK)/baseline $(TILE_WORK)/measure/baseline
+	    $(STEP) scripts/measure.sh $(VARIANT) baseline $(TILE_WORK)/baseline $(TILE_WORK)/measure/baseline
 
-bars:
-	tclsh scripts/bars.tcl $(VARIANT) $(TILE_WORK)/measure/start/measure.tsv \
+eco: start
+	$(STEP) scripts/eco.sh $(VARIANT)
+
+bars: measure noise eco
+	$(STEP) tclsh scripts/bars.tcl $(VARIANT) $(TILE_WORK)/measure/start/measure.tsv \
 	    $(TILE_WORK)/eco/measure/measure.tsv $(TILE_WORK)/eco/out/report.json \
 	    $(TILE_WORK)/measure/noise/measure.tsv designs/compute_tile/eco_$(VARIANT).tcl
 
 signoff: start
-	signoff run signoff/compute_tile$(if $(filter small,$(VARIANT)),_small,).toml --only timing,layout,logic --out $(TILE_WORK)/signoff/start
+	$(STEP) signoff run signoff/compute_tile$(if $(filter small,$(VARIANT)),_small,).toml \
+	    --only timing,layout,logic --out $(TILE_WORK)/signoff/start
 
-eco: start
-	scripts/eco.sh $(VARIANT)
+# ---------------------------------------------------------------------------
+#  Planted faults
+# ---------------------------------------------------------------------------
+# Each row runs once its checks' inputs exist: unit-test rows after the
+# unit tests, whose results stand for the clean copy's, early sign-off rows
+# after the reduced tile's flow, and tool rows after its tool run, which
+# the clean copy then finds up to date.
+faults: faults-unit faults-early faults-eco
+	$(STEP) tests/faults/run.sh -r $(FAULT_WORK)/unit,$(FAULT_WORK)/early,$(FAULT_WORK)/eco
+
+faults-unit: unit
+	$(STEP) tests/faults/run.sh -k unit -o $(FAULT_WORK)/unit -b build/tests/logs -j 4 -u 3
+
+faults-early: flow
+	@[ "$(VARIANT)" = small ] || { echo "faults run on the reduced tile (VARIANT=small)" >&2; exit 2; }
+	$(STEP) tests/faults/run.sh -k early,flow -o $(FAULT_WORK)/early -j 2 -c 2
+
+faults-eco: eco
+	@[ "$(VARIANT)" = small ] || { echo "faults run on the reduced tile (VARIANT=small)" >&2; exit 2; }
+	$(STEP) tests/faults/run.sh -k eco -o $(FAULT_WORK)/eco -j 2
 
 # ---------------------------------------------------------------------------
 #  Full-size runs (outside CI)
