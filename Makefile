@@ -13,7 +13,7 @@ FAULT_WORK  = build/faults
 # The test command times every piece it runs.
 STEP        = $(if $(CI_STEPS),scripts/ci_step.sh run $(CI_WORK) $@)
 
-.PHONY: test bench unit manifest faults faults-unit faults-early faults-eco \
+.PHONY: test bench gates unit manifest faults faults-unit faults-early faults-eco \
         flow start start-check measure noise baseline signoff eco bars full clean-tile
 
 # ---------------------------------------------------------------------------
@@ -39,6 +39,12 @@ test:
 # ---------------------------------------------------------------------------
 bench:
 	$(STEP) designs/compute_tile/tb/run.sh
+
+gates: flow
+	designs/compute_tile/tb/gates.sh $(if $(filter full,$(VARIANT)),compute_tile,compute_tile_small)
+
+gates: flow
+	$(STEP) designs/compute_tile/tb/gates.sh $(if $(filter full,$(VARIANT)),compute_tile,compute_tile_small)
 
 unit:
 	$(STEP) tests/run.sh -j 6
