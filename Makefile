@@ -41,9 +41,6 @@ bench:
 	$(STEP) designs/compute_tile/tb/run.sh
 
 gates: flow
-	designs/compute_tile/tb/gates.sh $(if $(filter full,$(VARIANT)),compute_tile,compute_tile_small)
-
-gates: flow
 	$(STEP) designs/compute_tile/tb/gates.sh $(if $(filter full,$(VARIANT)),compute_tile,compute_tile_small)
 
 unit:

@@ -41,6 +41,7 @@ fi
 # failed, and counts as failed.
 clock() { printf '%d:%02d' $(($1 / 60)) $(($1 % 60)); }
 
+mkdir -p "$dir" || exit 2
 steps=$dir/steps.tsv
 [ -f "$steps" ] || : >"$steps"
 first=$(cut -f2 "$steps" | sort -n | head -1)
