@@ -13,6 +13,10 @@ FAULT_WORK  = build/faults
 # The test command times every piece it runs.
 STEP        = $(if $(CI_STEPS),scripts/ci_step.sh run $(CI_WORK) $@)
 
+# ORFS's own make must not inherit this one's job server and -k, under
+# which it ran stages out of order.
+ALONE       = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
+
 .PHONY: test bench gates unit manifest faults faults-unit faults-early faults-eco \
         flow start start-check measure noise baseline signoff eco bars full clean-tile
 
@@ -53,7 +57,7 @@ manifest:
 #  Reduced or full tile
 # ---------------------------------------------------------------------------
 flow:
-	$(STEP) scripts/flow.sh $(VARIANT)
+	$(STEP) $(ALONE) scripts/flow.sh $(VARIANT)
 
 start: flow
 	$(STEP) scripts/start.sh $(VARIANT)
@@ -102,7 +106,7 @@ faults-unit: unit
 
 faults-early: flow
 	@[ "$(VARIANT)" = small ] || { echo "faults run on the reduced tile (VARIANT=small)" >&2; exit 2; }
-	$(STEP) tests/faults/run.sh -k early,flow -o $(FAULT_WORK)/early -j 2 -c 2
+	$(STEP) $(ALONE) tests/faults/run.sh -k early,flow -o $(FAULT_WORK)/early -j 2 -c 2
 
 faults-eco: eco
 	@[ "$(VARIANT)" = small ] || { echo "faults run on the reduced tile (VARIANT=small)" >&2; exit 2; }

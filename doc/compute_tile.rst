@@ -42,8 +42,8 @@ bank holds ceil(ROWS/4) activation SRAMs and ceil(COLS/4) weight SRAMs.
 ========= ========= ======== ============================================
 Parameter Full tile Reduced  Meaning
 ========= ========= ======== ============================================
-ROWS      12        2        activation lanes
-COLS      4         2        weight lanes
+ROWS      12        1        activation lanes
+COLS      4         1        weight lanes
 BANKS     3         1        SRAM banks, 256 steps each
 ACC_W     32        32       accumulator width, wrapping
 SRAMs     12        2        fakeram7_256x32 macros
@@ -55,6 +55,11 @@ of the array is 836 cells, so ROWS x COLS = 48 cells give about 40,000 and
 the interfaces, controller and operand registers the rest. An 8 x 8 array
 would have been 60,000 cells, and the SRAM packing needs multiples of four
 lanes to fill its words, so 12 x 4 is the size nearest 48,000.
+
+The reduced tile runs in CI. One bank needs one activation and one weight
+SRAM whatever the lane counts, so two SRAMs is its least, and a single
+cell keeps its flow short. It synthesizes to 3,780 cells and 537.5 um2 of
+standard cells.
 
 3 Ports
 =======
@@ -124,7 +129,7 @@ The clocks are unrelated. The periods are listed in the following table.
 =========== ============ =====================================================
 Clock       Period (ps)  Source
 =========== ============ =====================================================
-clk_array   690          port clk_array (560 in the reduced configuration)
+clk_array   690          port clk_array (560 in the reduced configuration, section 8.4)
 clk_div     1380         u_clk/u_div_buf/Y, clk_array divided by two (div mode)
 clk_bus     700          port clk_bus
 clk_cfg     3300         port clk_cfg
@@ -243,3 +248,31 @@ routing (flow/hierarchy_join.tcl).
 The chip's static IR-drop limit is 5% of the supply. Drops of the levels
 add, so the tile, one physical level, takes 2% and the chip's grid and bumps
 above it 3%. At the typical corner (0.70 V) the tile's share is 14 mV.
+
+8.4 Reduced tile
+----------------
+
+The reduced tile exists to give the tool's every pass work in CI within
+minutes. Its core is sized by the rule of section 8.1, from 537.5 um2 of
+synthesized standard cells:
+
+* free area at 65%: 537.5 x 1.27 / 0.65 = 1,050 um2
+* two SRAMs with halo: 2 x 689 = 1,378 um2
+* core: 1,050 + 1,378 = 2,428 um2, taken as 50.544 x 48.06 um (2,429 um2)
+
+The height is one SRAM and both halos (48 um), the least that the macro
+placement accepts, so the two SRAMs stand at the left and right edges with
+their pins facing the logic between them. The array clock of 560 ps leaves
+the routed, extracted start's worst slack at func SS about 7% of the period
+below zero, inside the full tile's window, on a few multiplier-to-product
+paths of the one cell.
+
+Its flow differs from the full tile's in the settings of flow/small.mk,
+all of them in the repair steps. The last-gasp pass of the setup repair is
+left out, which keeps each repair under a minute. At a hold margin of 0 ps
+the hold repair overshoots every SRAM input by 5 to 15 ps, so the start
+had no hold violation for the tool; the reduced tile therefore repairs
+hold only to -20 ps (HOLD_SLACK_MARGIN), which leaves SRAM inputs short of
+hold after extraction. The reduced start is thus weaker
+than the best that the stock flow gives, which the full tile's start must
+be.
