@@ -53,6 +53,11 @@ unit:
 manifest:
 	$(STEP) scripts/manifest.sh check
 
+# The full start is frozen only with no violator on a dont-touch net.
+.PHONY: freeze
+freeze:
+	tclsh scripts/freeze.tcl designs/compute_tile/eco_full.tcl build/compute_tile/full/measure/start
+
 # ---------------------------------------------------------------------------
 #  Reduced or full tile
 # ---------------------------------------------------------------------------
@@ -82,10 +87,16 @@ baseline: start
 eco: start
 	$(STEP) scripts/eco.sh $(VARIANT)
 
+# Sign-off fails on a routing marker, which the bar then weighs against the
+# rerun's, so its exit code is left to bars.tcl.
 bars: measure noise eco
+	$(STEP) bash -c 'for db in eco/out/eco.odb noise/noise.odb; do \
+	    signoff run signoff/compute_tile$(if $(filter small,$(VARIANT)),_small,).toml --only routing,placement,antenna \
+	        -D final_odb=$(TILE_WORK)/$$db --out $(TILE_WORK)/signoff/$${db%%/*}; done; exit 0'
 	$(STEP) tclsh scripts/bars.tcl $(VARIANT) $(TILE_WORK)/measure/start/measure.tsv \
 	    $(TILE_WORK)/eco/measure/measure.tsv $(TILE_WORK)/eco/out/report.json \
-	    $(TILE_WORK)/measure/noise/measure.tsv designs/compute_tile/eco_$(VARIANT).tcl
+	    $(TILE_WORK)/measure/noise/measure.tsv designs/compute_tile/eco_$(VARIANT).tcl \
+	    $(TILE_WORK)/signoff/eco/report.json $(TILE_WORK)/signoff/noise/report.json
 
 signoff: start
 	$(STEP) signoff run signoff/compute_tile$(if $(filter small,$(VARIANT)),_small,).toml \
