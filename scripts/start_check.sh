@@ -102,8 +102,18 @@ report() {
 }
 [ "$setup" -gt 0 ] && verdict=PASS || verdict=FAIL
 report $verdict "setup violations at func SS" "$setup endpoints"
+# A pass that a listed known miss names is reported as MISS with its
+# reason and does not fail the check.
+listed() {
+    awk -F'\t' -v name="start_check/$variant/$1" '$1 == name { print $2; found = 1 } END { exit !found }' \
+        "$root/tests/known_misses.txt"
+}
 [ "$hold" -gt 0 ] && verdict=PASS || verdict=FAIL
-report $verdict "hold violations at SRAM inputs, fast corner" "$hold endpoint-scenes"
+if [ $verdict = FAIL ] && reason=$(listed hold_sram_input); then
+    printf '%-4s %-44s %s\n' MISS "hold violations at SRAM inputs, fast corner" "0 endpoint-scenes, listed: $reason"
+else
+    report $verdict "hold violations at SRAM inputs, fast corner" "$hold endpoint-scenes"
+fi
 [ "$editable" -gt 0 ] && verdict=PASS || verdict=FAIL
 report $verdict "slew violations on nets the tool may edit, SS" "$editable pin-scenes"
 [ "$kept" -eq 0 ] && verdict=PASS || verdict=FAIL

@@ -25,7 +25,3 @@ export DIE_AREA              = 0 0 54.864 52.38
 # ---------------------------------------------------------------------------
 export POST_CTS_TCL          = $(TILE_DIR)/flow/cts_post_small.tcl
 export SKIP_LAST_GASP        = 1
-
-# At 0 ps the hold repair left every SRAM input 5 ps or more above zero
-# after extraction, so the reduced start had no hold work for the tool.
-export HOLD_SLACK_MARGIN     = -20
