@@ -140,9 +140,19 @@ stay in the suite and are listed in tests/known_misses.txt.
    rehearsal start the same fault gave a 45% TNS cut with the worst slack
    3.0 ps worse (runs/compute_tile_full_eco_710.md). Two attempts have
    missed these bars so far.
-4. **The reduced tile carries little work.** Its start (560 ps, hierarchy
-   repaired) closes setup and carries one hold violation at the fast corner
-   and two slew violations at the slow one.
+4. **The reduced tile carries no hold work at an SRAM input.** Its
+   flow now repairs hold with the stock margin (0 ps), which the start
+   must keep. An earlier start got its SRAM-input hold violations from a
+   -20 ps hold margin, which weakened the stock repair, and that setting
+   is removed. The record of that change gives every SRAM input 5 ps or
+   more of hold slack at the fast corner after extraction with the stock
+   margin, so `scripts/start_check.sh` reports this check as a listed miss
+   (tests/known_misses.txt). No cause that would leave such a violation
+   (a fan-in with a setup-critical long path, the SRAM placement or the
+   reduced tile's constraints) has been found yet, and none of the three
+   attempts allowed has been made. The reduced flow also skips the
+   last-gasp setup pass (`SKIP_LAST_GASP`), which is a further departure
+   from the stock repair that has not been undone.
 5. **OpenROAD loses whole nets on read_spef in a hierarchical database.**
    In the OpenROAD build in use, every net that crosses a module boundary
    gets no parasitics at all from read_spef, with or without
