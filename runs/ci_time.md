@@ -3,9 +3,10 @@
 The run was `NUM_CORES=6 nice -n 10 .ci/run` from a fresh clone of commit
 04da3ea with no build folder. The machine (15 cores) also carried a full-size
 flow. The load average was 4.96 at the start and 13 to 17 during the flow.
-The run was stopped after 22 minutes, before bars and the planted-fault
-pieces after the tool run had finished. It therefore gives no total wall
-time.
+The run ended on its own after 16 min 19 s of wall time (`/usr/bin/time`),
+16 min 15 s by the step report, with exit status 2. It failed because the
+start check and the tool run failed, so bars, faults-eco and faults did not
+run, and the figure is not the time of a passing run.
 
 The pieces that finished are given in the following table, in seconds from
 the start of the run (from build/ci/steps.tsv).
@@ -23,10 +24,10 @@ the start of the run (from build/ci/steps.tsv).
 | eco         | 748   | 774  | 26   | fail   |
 | faults-early| 745   | 820  | 75   | pass   |
 | noise       | 748   | 975  | 227  | pass   |
+| bars, faults-eco, faults | - | - | - | not run |
 
 The reduced tile's stock flow takes 12 min 25 s and is the longest piece.
 With the stock hold margin the start check reports 4 setup endpoints at
 func SS, no hold violation at an SRAM input (a listed miss) and no slew
-violation at SS, so that check fails. The tool run failed in 26 s and its
-cause was not examined before the run was stopped. Bars, faults-eco and
-faults did not run.
+violation at SS, so that check fails. The tool run failed in 26 s. The cause was not
+examined.
