@@ -65,7 +65,7 @@ unit::test change_list_is_written {
   unit::check {[regexp {^eco::begin -design minitile -checksum ([0-9a-f]{64}) -version 1$} [lindex $rows 0] -> written]} \
     "first line is eco::begin with the design and a SHA-256 ([lindex $rows 0])"
   unit::equal $written $::start_checksum "checksum of the routed database"
-  unit::equal [lindex $rows end] "eco::end -edits 5" "last line"
+  unit::equal [lindex $rows end] "eco::end -edits 5 -fills 0 -result [eco::checksum::design]" "last line"
   set number 0
   foreach row [lrange $rows 1 end-1] {
     incr number
@@ -109,4 +109,109 @@ unit::test checksum_ignores_wires {
   }]
   unit::check {[regexp {SUMS (\S+) (\S+)} $output -> with_wires without_wires]} "checksums printed"
   unit::equal $without_wires $with_wires "checksum without wires"
+}
+
+# ---------------------------------------------------------------------------
+# Fillers around legalized cells
+# ---------------------------------------------------------------------------
+# The start is the case with every gap filled, as the flow leaves a block.
+# A resize to a wider master is legalized by the tool, which clears the
+# fillers around the cell and fills the gaps again, and the change list
+# must carry that, so that the replayed copy is the result exactly. The
+# designs are compared by netlist and by the checksum's listing of every
+# instance and net, because the DEF snapshot of the other tests is too slow
+# to parse with thousands of fillers.
+# The first three lines of A that B lacks.
+proc lines_missing {a b} {
+  set present [dict create]
+  foreach line $b {
+    dict set present $line 1
+  }
+  set missing {}
+  foreach line $a {
+    if {![dict exists $present $line] && [llength $missing] < 3} {
+      lappend missing $line
+    }
+  }
+  return $missing
+}
+
+set filled_start [file join [unit::work] filled.odb]
+set filled_changes [file join [unit::work] filled_changes.tcl]
+set filled_result ""
+
+unit::test legalized_resize_writes_its_fillers {
+  set result [unit::in_child [string map [list @START@ $::filled_start @CHANGES@ $::filled_changes] {
+    unit::load_case minitile TT
+    filler_placement {DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+    write_db @START@
+    unit::tool
+    unit::need eco::changelist::remember_fillers eco::changelist::filler_changes
+    eco::log::init
+    eco::changelist::remember_fillers
+    set start [eco::checksum::design]
+    eco::log::push "resize -inst u_front/u_mix/u_c5 -from XNOR2xp5_ASAP7_75t_R -to XNOR2x1_ASAP7_75t_R"
+    eco::record_places [eco::place::legalize {u_front/u_mix/u_c5}]
+    set fills [eco::changelist::filler_changes]
+    eco::changelist::write @CHANGES@ -fillers $fills
+    list $start [eco::checksum::design] [llength $fills] [unit::netlist] [eco::checksum::listing]
+  }]]
+  lassign $result start edited fills netlist listing
+  unit::check {$start ne $edited} "the resize and its legalization changed the design"
+  unit::check {$fills > 0} "filler changes written ($fills)"
+  set text [unit::read_text $::filled_changes]
+  unit::check {[regexp -line {^eco::fill remove -inst \S+$} $text]} "a filler removal in the change list"
+  unit::check {[regexp -line {^eco::fill add -inst ECO_FILL_\S+ -master } $text]} "a new filler in the change list"
+  unit::check {[regexp -line "^eco::end -edits 2 -fills $fills -result $edited\$" $text]} \
+    "eco::end gives the counts and the result's checksum"
+  set ::filled_result [list $edited $netlist $listing]
+}
+
+unit::test replayed_copy_equals_the_result_with_fillers {
+  unit::check {$::filled_result ne ""} "the change list was written by the test before"
+  lassign $::filled_result edited netlist listing
+  set result [unit::in_child [string map [list @START@ $::filled_start @CHANGES@ $::filled_changes] {
+    read_db @START@
+    unit::tool
+    eco_replay @CHANGES@
+    set overlaps [catch {check_placement} message]
+    list [eco::checksum::design] $overlaps $message [unit::netlist] [eco::checksum::listing]
+  }]]
+  lassign $result replayed failed message replayed_netlist replayed_listing
+  set old [split $listing \n]
+  set new [split $replayed_listing \n]
+  unit::equal [lines_missing $old $new] {} "instances and nets of the result missing from the replay"
+  unit::equal [lines_missing $new $old] {} "instances and nets of the replay missing from the result"
+  unit::equal $replayed $edited "checksum of the replayed copy"
+  unit::check {$replayed_netlist eq $netlist} "netlist of the replayed copy"
+  unit::equal $failed 0 "check_placement of the replayed copy ([unit::one_line $message])"
+}
+
+# A change list whose filler lines or result do not fit the database is
+# refused, and the database is left as it was.
+proc filled_replay_fails {name map pattern} {
+  set text [string map $map [unit::read_text $::filled_changes]]
+  set file [unit::write_text [file join [unit::work] $name.tcl] $text]
+  return [unit::in_child [string map [list @START@ $::filled_start @FILE@ $file @PATTERN@ $pattern] {
+    read_db @START@
+    unit::tool
+    set netlist [unit::netlist]
+    set sum [eco::checksum::design]
+    unit::fails {eco_replay @FILE@} {@PATTERN@} "replay"
+    unit::equal [eco::checksum::design] $sum "checksum after the failed replay"
+    unit::check {[unit::netlist] eq $netlist} "netlist after the failed replay"
+  }]]
+}
+
+unit::test filler_line_naming_a_missing_filler_is_refused {
+  unit::check {$::filled_result ne ""} "the change list was written by the test before"
+  set text [unit::read_text $::filled_changes]
+  unit::check {[regexp -line {^eco::fill remove -inst (\S+)$} $text -> victim]} "a removal to spoil"
+  filled_replay_fails missing_filler [list "remove -inst $victim\n" "remove -inst NO_SUCH_FILLER\n"] "ECO-0302*"
+}
+
+unit::test result_checksum_mismatch_is_refused {
+  unit::check {$::filled_result ne ""} "the change list was written by the test before"
+  lassign $::filled_result edited
+  filled_replay_fails wrong_result [list "-result $edited" "-result [string repeat 0f 32]"] "ECO-0301*"
 }
