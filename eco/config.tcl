@@ -17,10 +17,12 @@ namespace eval ::eco::config {
         scene_tolerance_ps  1.0 \
         max_unfixable       10 \
         threads             6 \
-        route_threads       15]
+        route_threads       15 \
+        rerun_hold_ps       none \
+        rerun_slew_pct      none]
 
-    # value kinds: number, auto (number or auto), count (integer >= 0),
-    # positive (integer >= 1)
+    # value kinds: number, auto (number or auto), measured (number or
+    # none), count (integer >= 0), positive (integer >= 1)
     variable kinds [dict create \
         area_budget_pct     number \
         hold_margin_ps      auto \
@@ -35,7 +37,9 @@ namespace eval ::eco::config {
         scene_tolerance_ps  number \
         max_unfixable       count \
         threads             positive \
-        route_threads       positive]
+        route_threads       positive \
+        rerun_hold_ps       measured \
+        rerun_slew_pct      measured]
 
     variable state
     variable roles {slow typical fast}
@@ -251,6 +255,9 @@ proc ::eco::config::cmd_option {args} {
         auto {
             set valid [expr {$value eq "auto" || ([string is double -strict $value] && $value >= 0)}]
         }
+        measured {
+            set valid [expr {$value eq "none" || ([string is double -strict $value] && $value >= 0)}]
+        }
         count {
             set valid [expr {[string is integer -strict $value] && $value >= 0}]
         }
@@ -355,4 +362,28 @@ proc ::eco::config::read {file} {
     set result $state
     unset state
     return $result
+}
+
+# ----------------------------------------------------------------------------
+# Checks of a loaded configuration
+# ----------------------------------------------------------------------------
+
+# Every routed round extracts every corner, so each corner needs its rules
+# before the first round starts, not after its route.
+proc ::eco::config::check_rules {config} {
+    set options [dict get $config options]
+    if {[dict get $options routed_rounds] == 0 && [dict get $options extra_rounds] == 0} {
+        return
+    }
+    set missing {}
+    dict for {name corner} [dict get $config corners] {
+        if {![dict exists $corner rcx_rules] || [dict get $corner rcx_rules] eq ""} {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing]} {
+        set which [expr {[llength $missing] == 1 ? "corner $missing has" : "corners [join $missing {, }] have"}]
+        fail 0103 "$which no rcx_rules, which every routed round needs for its extraction\
+            (set routed_rounds and extra_rounds to 0 to run without)"
+    }
 }

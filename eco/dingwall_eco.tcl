@@ -207,42 +207,64 @@ proc ::eco_load {args} {
         error "ECO-0101: eco_load needs -config FILE"
     }
     set config [eco::config::read [dict get $options -config]]
+    eco::config::check_rules $config
     set dir [expr {[dict exists $options -dir] ? [dict get $options -dir] : "eco_work"}]
+    eco::scene::close_all
     set ::eco::state [dict create config $config dir [file normalize $dir] round 0 rounds {}]
     set start [clock milliseconds]
 
-    # database and netlist
-    set block [expr {[info commands ::ord::get_db_block] ne "" ? [ord::get_db_block] : "NULL"}]
-    if {$block eq "NULL" || $block eq ""} {
-        read_db [dict get $config database]
-    }
-    if {[[ord::get_db_block] getName] ne [dict get $config design]} {
-        error "ECO-0102: the database holds [[ord::get_db_block] getName], not [dict get $config design]"
-    }
-    eco::load::check_netlist [dict get $config netlist] [eco::work_dir]
-    eco::load::check_hierarchy
+    # A failed load leaves no scene session running and no state behind,
+    # so that every later command says that eco_load has not run.
+    if {[catch {
+        # database and netlist
+        set block [expr {[info commands ::ord::get_db_block] ne "" ? [ord::get_db_block] : "NULL"}]
+        if {$block eq "NULL" || $block eq ""} {
+            read_db [dict get $config database]
+        }
+        if {[[ord::get_db_block] getName] ne [dict get $config design]} {
+            error "ECO-0102: the database holds [[ord::get_db_block] getName], not [dict get $config design]"
+        }
+        eco::load::check_netlist [dict get $config netlist] [eco::work_dir]
+        eco::load::check_hierarchy
 
-    # Cell functions for resizing come from the slow corner's Liberty. The
-    # master reads no SDC or SPEF, so it does no timing of its own.
-    dict for {corner figures} [dict get $config corners] {
-        if {[dict get $figures role] ne "slow"} continue
-        foreach file [dict get $figures liberty] { read_liberty $file }
-        break
+        # Patterns are matched before the scenes start, which take minutes.
+        foreach {kind key what} {net nets net inst instances instance} {
+            foreach pattern [dict get $config dont_touch $key] {
+                if {![eco::dont_touch::pattern_used $kind $pattern]} {
+                    error "ECO-0101: dont_touch -$key pattern '$pattern' matches no $what"
+                }
+            }
+        }
+
+        # Cell functions for resizing come from the slow corner's Liberty. The
+        # master reads no SDC or SPEF, so it does no timing of its own.
+        dict for {corner figures} [dict get $config corners] {
+            if {[dict get $figures role] ne "slow"} continue
+            foreach file [dict get $figures liberty] { read_liberty $file }
+            break
+        }
+        set checksum [eco::log::init]
+        eco::changelist::remember_fillers
+        dict set ::eco::state extracted_from $eco::log::next_id
+        eco::say "loaded [dict get $config design], checksum $checksum"
+
+        # scenes and the parasitic check
+        eco::start_scenes
+        eco::say "[llength [eco::scene::names]] scenes loaded, parasitic check passed"
+
+        # dont-touch, occupancy, repair
+        eco::dont_touch::init $config -clock_nets [eco::clock_nets]
+        eco::place::init -config $config
+        set eco::route::work_dir [file join [eco::work_dir] route]
+        eco::route::dont_touch_snapshot
+        eco::repair::init $config
+        eco::repair::set_noise [dict get $config options rerun_hold_ps] \
+            [dict get $config options rerun_slew_pct]
+    } message options]} {
+        eco::scene::close_all
+        set ::eco::state [dict create]
+        return -options $options $message
     }
-    set checksum [eco::log::init]
-    dict set ::eco::state extracted_from $eco::log::next_id
-    eco::say "loaded [dict get $config design], checksum $checksum"
-
-    # scenes and the parasitic check
-    eco::start_scenes
-    eco::say "[llength [eco::scene::names]] scenes loaded, parasitic check passed"
-
-    # dont-touch, occupancy, repair
-    eco::dont_touch::init $config -clock_nets [eco::clock_nets]
-    eco::place::init -config $config
-    set eco::route::work_dir [file join [eco::work_dir] route]
-    eco::route::dont_touch_snapshot
-    eco::repair::init $config
     dict set ::eco::state checksum $checksum
     dict set ::eco::state load_seconds [expr {([clock milliseconds] - $start) / 1000.0}]
     return $checksum
@@ -254,6 +276,10 @@ proc ::eco_load {args} {
 
 proc ::eco_repair {args} {
     set options [eco::arguments eco_repair {-mode} $args]
+    set modes {normal vt_only extra}
+    if {[dict exists $options -mode] && [dict get $options -mode] ni $modes} {
+        error "ECO-0101: eco_repair: unknown mode [dict get $options -mode] (allowed: [join $modes {, }])"
+    }
     set round [expr {[eco::need round] + 1}]
     dict set ::eco::state round $round
     set checkpoint [file join [eco::work_dir] round$round.odb]
@@ -292,6 +318,7 @@ proc ::eco_place_route {args} {
     eco::arguments eco_place_route {} $args
     set round [eco::need round]
     set config [eco::need config]
+    eco::config::check_rules $config
     set changes [eco::round_changes [eco::need first_edit]]
     if {[llength [dict get $changes nets]] == 0 && [llength [dict get $changes insts]] == 0} {
         eco::say "round $round: nothing to place or route"
@@ -355,8 +382,20 @@ proc ::eco_extract {args} {
     eco::arguments eco_extract {} $args
     set round [eco::need round]
     set config [eco::need config]
+    eco::config::check_rules $config
     set start [clock milliseconds]
-    set spefs [eco::extract::all [file join [eco::work_dir] extract$round] -config $config]
+
+    # A failed extraction undoes the routed round, as a failed route does,
+    # and the scenes come back on the SPEF they had.
+    if {[catch {eco::extract::all [file join [eco::work_dir] extract$round] -config $config} spefs options]} {
+        eco::say "round $round extraction failed ($spefs); restoring the checkpoint"
+        eco::route::restore [eco::need checkpoint]
+        eco::forget_since [eco::need first_edit]
+        dict unset ::eco::state current_db
+        eco::repair::sync
+        eco::start_scenes
+        return -options $options $spefs
+    }
     dict set ::eco::state extracted_from $eco::log::next_id
     dict for {corner spef} $spefs {
         dict set config corners $corner spef $spef
@@ -379,15 +418,20 @@ proc ::eco_write {args} {
     if {![dict exists $options -dir]} {
         error "ECO-0101: eco_write needs -dir DIR"
     }
+    set config [eco::need config]
+    if {[llength [eco::scene::names]] == 0} {
+        error "ECO-0103: eco_write needs the scene sessions, which are closed after\
+            eco_place_route until eco_extract has run"
+    }
     set dir [dict get $options -dir]
     file mkdir $dir
-    eco::changelist::write [file join $dir changes.tcl]
+    eco::changelist::write [file join $dir changes.tcl] -fillers [eco::changelist::filler_changes]
     write_db [file join $dir eco.odb]
     write_def [file join $dir eco.def]
     write_verilog [file join $dir eco.v]
     eco::fresh_scenes
     set data [eco::repair::report_data]
-    dict set data design [dict get [eco::need config] design]
+    dict set data design [dict get $config design]
     set rounds {}
     dict for {number figures} [dict get $::eco::state rounds] {
         set round [dict create round $number seconds [dict get $figures decide_seconds]]

@@ -1,7 +1,7 @@
 # ===========================================================================
 # bad_inputs.tcl      bad inputs give a clear error and change nothing
 # ===========================================================================
-# timeout: 900
+# timeout: 1800
 
 set case_dir [unit::case minitile]
 set case_src [unit::source_dir cases minitile]
@@ -46,7 +46,8 @@ unit::test missing_corner_file {
 
 unit::test spef_of_another_design {
   set other [unit::source_dir cases hier_coupling hier_coupling.spef]
-  set config [config_with other_spef "corner ff -role fast -liberty {[unit::liberty FF]} -spef $other"]
+  set config [config_with other_spef "corner ff -role fast -liberty {[unit::liberty FF]} -spef $other\
+    -rcx_rules [file join [unit::platform] rcx_patterns.rules]"]
   set message [load_fails $config "ECO-0201*" "a SPEF of another design"]
   unit::contains $message {ff} "error names the corner"
 }
@@ -117,4 +118,95 @@ unit::test eco_replay_of_another_database {
   set before [unit::snapshot]
   unit::fails {eco_replay $file} "ECO-0301*" "eco_replay of another database"
   unit::same_design $before [unit::snapshot] "design after the failed eco_replay"
+}
+
+# ---------------------------------------------------------------------------
+# Commands
+# ---------------------------------------------------------------------------
+unit::test eco_write_before_eco_load {
+  set dir [file join [unit::work] write_early]
+  set result [unit::in_child [string map [list @DIR@ $dir] {
+    unit::tool
+    set code [catch {eco_write -dir @DIR@} message]
+    list $code $message [glob -nocomplain -directory @DIR@ *]
+  }]]
+  lassign $result code message written
+  unit::check {$code != 0} "eco_write before eco_load fails"
+  unit::check {[string match "ECO-0103*" $message]} "error code ECO-0103 ([unit::one_line $message])"
+  unit::equal $written {} "files written"
+}
+
+unit::test dont_touch_pattern_matching_nothing_starts_no_session {
+  set config [unit::write_text [file join [unit::work configs] dont_touch_nothing.tcl] \
+    "[unit::read_text [config_with dont_touch_base {}]]\ndont_touch -instances {u_front/u_nothing_here}\n"]
+  set result [unit::in_child [string map [list @CONFIG@ $config] {
+    unit::tool
+    set code [catch {eco_load -config @CONFIG@} message]
+    set children {}
+    catch {set children [exec pgrep -P [pid] -f scene_server]}
+    catch {eco_close}
+    list $code $message $children
+  }]]
+  lassign $result code message children
+  unit::check {$code != 0} "eco_load fails"
+  unit::check {[string match "ECO-0101*" $message]} "error code ECO-0101 ([unit::one_line $message])"
+  unit::contains $message {u_nothing_here} "error names the pattern"
+  unit::equal $children {} "scene sessions left running"
+  unit::equal [unit::sha256 $case_dir/routed.odb] $odb_sum "routed.odb after the failed load"
+}
+
+unit::test unknown_repair_mode_changes_nothing {
+  set dir [file join [unit::work] bogus_mode]
+  file delete -force $dir
+  set result [unit::in_child [string map [list @CONFIG@ [config_with bogus_mode {}] @DIR@ $dir] {
+    unit::tool
+    eco_load -config @CONFIG@ -dir @DIR@
+    set sum [eco::checksum::design]
+    set code [catch {eco_repair -mode bogus} message]
+    set round [dict get $::eco::state round]
+    set after [eco::checksum::design]
+    set checkpoints [glob -nocomplain -directory @DIR@ round*.odb]
+    eco_close
+    list $code $message $round [expr {$after eq $sum}] $checkpoints
+  }]]
+  lassign $result code message round same checkpoints
+  unit::check {$code != 0} "eco_repair -mode bogus fails"
+  unit::check {[string match "ECO-0101*" $message]} "error code ECO-0101 ([unit::one_line $message])"
+  unit::equal $round 0 "round counter after the failed command"
+  unit::check {$same} "design unchanged"
+  unit::equal $checkpoints {} "checkpoints written"
+}
+
+# Extraction that fails after a routed round restores the round's
+# checkpoint and restarts the scenes, so that the run can still be written.
+unit::test extraction_failure_restores_the_round {
+  set dir [file join [unit::work] extract_failure]
+  file delete -force $dir
+  set result [unit::in_child [string map [list @CONFIG@ [config_with extract_failure {}] @DIR@ $dir] {
+    unit::tool
+    eco_load -config @CONFIG@ -dir @DIR@/work
+    set before [unit::snapshot]
+    eco_repair
+    lassign [unit::location u_front/u_mix/u_c6] x y
+    eco::log::push [list buffer -inst u_front/u_mix/eco_1_1 -master BUFx2_ASAP7_75t_R -net u_front/u_mix/c5 \
+      -new_net u_front/u_mix/eco_1_1_n -loads {u_front/u_mix/u_c6/A} -at [list [expr {$x + 1080}] $y]]
+    eco_place_route
+    rename ::eco::extract::all ::eco::extract::real_all
+    proc ::eco::extract::all {dir args} {
+      error "ECO-0404: extraction failed (forced by the test)" {} ECO-0404
+    }
+    set code [catch {eco_extract} message]
+    set difference [unit::difference $before [unit::snapshot]]
+    set scenes [llength [eco::scene::names]]
+    set written [catch {eco_write -dir @DIR@/out} write_message]
+    catch {eco_close}
+    list $code $message $difference $scenes $written $write_message [file exists @DIR@/out/report.txt]
+  }] 1500]
+  lassign $result code message difference scenes written write_message report
+  unit::check {$code != 0} "eco_extract fails"
+  unit::check {[string match "ECO-0404*" $message]} "error code ECO-0404 ([unit::one_line $message])"
+  unit::equal $difference "" "difference of the design from the round's start"
+  unit::check {$scenes > 0} "scene sessions running again"
+  unit::equal $written 0 "eco_write after the failure ([unit::one_line $write_message])"
+  unit::check {$report} "report written"
 }

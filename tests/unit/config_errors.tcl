@@ -17,7 +17,7 @@ proc base_lines {} {
     "database $case_dir/routed.odb" \
     "netlist $case_dir/routed.v" \
     "corner ss -role slow -liberty {$ss} -spef $case_dir/routed.spef -rcx_rules $rules" \
-    "corner ff -role fast -liberty {$ff} -spef $case_dir/routed.spef" \
+    "corner ff -role fast -liberty {$ff} -spef $case_dir/routed.spef -rcx_rules $rules" \
     "mode func -sdc $case_src/func.sdc -vars {clock_period 900}" \
     "cells -buffer {BUFx2_ASAP7_75t_R} -delay {HB1xp67_ASAP7_75t_R}" \
     "option threads 2"]
@@ -176,4 +176,50 @@ unit::test eco_load_stops_before_sessions {
   set children {}
   catch {set children [exec pgrep -P [pid] -f scene_server]}
   unit::equal $children {} "scene sessions started"
+}
+
+# Every routed round extracts each corner, so a corner without extraction
+# rules is refused at load, not after the first route.
+unit::test eco_load_refuses_corner_without_rules {
+  unit::tool
+  unit::need eco_load
+  set lines [replace_line [base_lines] "corner ff *" \
+    "corner ff -role fast -liberty {[unit::liberty FF]} -spef $case_dir/routed.spef"]
+  set file [write_config load_no_rules $lines]
+  set code [catch {eco_load -config $file} message]
+  set children {}
+  catch {set children [exec pgrep -P [pid] -f scene_server]}
+  catch {eco_close}
+  unit::check {$code != 0} "eco_load with a corner without -rcx_rules fails"
+  unit::check {[string match "ECO-0103*" $message]} "error code ECO-0103 ([unit::one_line $message])"
+  unit::contains $message {ff rcx_rules} "error names the corner and the option"
+  unit::equal $children {} "scene sessions started"
+}
+
+unit::test rules_not_needed_without_routed_rounds {
+  unit::units config.tcl
+  unit::need eco::config::check_rules
+  set lines [replace_line [base_lines] "corner ff *" \
+    "corner ff -role fast -liberty {[unit::liberty FF]} -spef $case_dir/routed.spef"]
+  set config [eco::config::read [write_config no_rounds \
+    [concat $lines [list "option routed_rounds 0" "option extra_rounds 0"]]]]
+  eco::config::check_rules $config
+  set config [eco::config::read [write_config one_round [concat $lines [list "option routed_rounds 1"]]]]
+  unit::fails {eco::config::check_rules $config} "ECO-0103*" "one routed round without rules"
+}
+
+# ---------------------------------------------------------------------------
+# Shift of a rerun with no edits
+# ---------------------------------------------------------------------------
+unit::test rerun_shift_options {
+  unit::units config.tcl
+  set options [dict get [eco::config::read [write_config good [base_lines]]] options]
+  unit::equal [dict get $options rerun_hold_ps] none "default of rerun_hold_ps"
+  unit::equal [dict get $options rerun_slew_pct] none "default of rerun_slew_pct"
+  set options [dict get [eco::config::read [write_config rerun \
+    [concat [base_lines] [list "option rerun_hold_ps 0.67" "option rerun_slew_pct 1.5"]]]] options]
+  unit::near [dict get $options rerun_hold_ps] 0.67 1e-9 "rerun_hold_ps as set"
+  unit::near [dict get $options rerun_slew_pct] 1.5 1e-9 "rerun_slew_pct as set"
+  read_fails rerun_negative [concat [base_lines] [list "option rerun_hold_ps -1"]] "ECO-0101*"
+  read_fails rerun_auto [concat [base_lines] [list "option rerun_slew_pct auto"]] "ECO-0101*"
 }
