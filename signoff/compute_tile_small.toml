@@ -3,7 +3,7 @@
 # ===========================================================================
 include = "signoff/compute_tile.limits.toml"
 design  = "designs/compute_tile_small.json"
-cells   = 6500
+cells   = 3800
 
 # The final layout defaults to the flow's. The tool's result is judged with
 # -D final_odb=FILE -D final_gds=FILE against the routed start database.

@@ -1,6 +1,6 @@
 # ===========================================================================
 #  small.sdc                reduced compute tile's settings for tile.sdc
 # ===========================================================================
-# The reduced tile's short wires close the full tile's period with margin,
-# so its array clock is tighter.
+# The one array cell's multiplier paths miss this period by about 7% after
+# routing, inside the full tile's window.
 set default_period 560

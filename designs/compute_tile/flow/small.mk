@@ -1,5 +1,31 @@
 # ===========================================================================
 #  small.mk                 ORFS settings of the reduced compute tile
 # ===========================================================================
-export CORE_AREA             = 2.16 2.16 55.62 53.46
-export DIE_AREA              = 0 0 57.78 55.62
+
+# ---------------------------------------------------------------------------
+#  Constraints
+# ---------------------------------------------------------------------------
+# Synthesis reads a copy of tile.sdc in the results folder, and tile.sdc
+# sources small.sdc from its own folder, so small.sdc is copied beside it.
+.PHONY: tile-small-sdc
+tile-small-sdc:
+	mkdir -p $(RESULTS_DIR)
+	cp $(TILE_DIR)/constraints/small.sdc $(RESULTS_DIR)/small.sdc
+
+do-yosys do-1_synth: tile-small-sdc
+
+# ---------------------------------------------------------------------------
+#  Floorplan
+# ---------------------------------------------------------------------------
+export CORE_AREA             = 2.16 2.16 52.704 50.22
+export DIE_AREA              = 0 0 54.864 52.38
+
+# ---------------------------------------------------------------------------
+#  Clock tree and repair
+# ---------------------------------------------------------------------------
+export POST_CTS_TCL          = $(TILE_DIR)/flow/cts_post_small.tcl
+export SKIP_LAST_GASP        = 1
+
+# At 0 ps the hold repair left every SRAM input 5 ps or more above zero
+# after extraction, so the reduced start had no hold work for the tool.
+export HOLD_SLACK_MARGIN     = -20

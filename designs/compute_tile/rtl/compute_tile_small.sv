@@ -1,6 +1,6 @@
 // =============================================================================
 // compute_tile_small.sv
-// Reduced compute tile, four by four with one bank
+// Reduced compute tile, one cell on one bank
 // =============================================================================
 
 module compute_tile_small (
@@ -30,7 +30,7 @@ module compute_tile_small (
   output logic        array_busy
 );
 
-  compute_tile #(.ROWS(2), .COLS(2), .BANKS(1)) u_tile (
+  compute_tile #(.ROWS(1), .COLS(1), .BANKS(1)) u_tile (
     .clk_array     (clk_array),
     .clk_bus       (clk_bus),
     .clk_cfg       (clk_cfg),
