@@ -3,12 +3,13 @@
 # draw.tcl            draw new rows into the fault table
 # ===========================================================================
 #
-# Usage: tclsh tests/faults/draw.tcl [-seed N] [-tool N] [-settings N] [-root DIR]
+# Usage: tclsh tests/faults/draw.tcl [-seed N] [-tool N] [-settings N] [-root DIR] [-since REV]
 #        tclsh tests/faults/draw.tcl -equivalent ID -note TEXT [-seed N]
 #
 # Rows are only ever appended. -equivalent marks a row whose fault was shown
 # not to change behaviour and draws a replacement from the same pool. -root
 # draws from another tree of the project, such as an export of a commit.
+# -since draws only from lines added or changed after commit REV.
 
 source [file join [file dirname [file normalize [info script]]] faults.tcl]
 
@@ -65,6 +66,20 @@ proc check_for {file block} {
 # Draw
 # ---------------------------------------------------------------------------
 
+# Line numbers that git shows as added or changed since REV, as a dict.
+proc changed_lines {file} {
+    set lines [dict create]
+    if {$::since eq ""} { return $lines }
+    set diff [exec git -C $faults::repo diff -U0 $::since -- $file]
+    foreach {- first count} [regexp -all -inline -line {^@@ [^+]*\+([0-9]+)(?:,([0-9]+))? @@} $diff] {
+        if {$count eq ""} { set count 1 }
+        for {set i 0} {$i < $count} {incr i} {
+            dict set lines [expr {$first + $i}] 1
+        }
+    }
+    return $lines
+}
+
 proc next_id {rows} {
     set last 0
     foreach row $rows {
@@ -84,6 +99,7 @@ proc candidates {pool rows} {
     set result {}
     foreach file [faults::pool_files $faults::repo $pool] {
         set records [faults::scan $faults::repo $file]
+        set changed [changed_lines $file]
         set anchors [dict create]
         foreach record $records {
             set key [list [faults::normalize [dict get $record raw]] [dict get $record block] \
@@ -93,6 +109,7 @@ proc candidates {pool rows} {
         foreach record $records {
             set text [faults::normalize [dict get $record raw]]
             if {[dict exists $taken [list $file $text]]} continue
+            if {$::since ne "" && ![dict exists $changed [dict get $record number]]} continue
             set key [list $text [dict get $record block] [dict get $record prev] [dict get $record next]]
             if {[dict get $anchors $key] > 1} continue
             set variants [faults::variants $record]
@@ -135,6 +152,7 @@ proc draw_row {pool rows seed} {
 # ---------------------------------------------------------------------------
 
 set seed 1
+set since ""
 set counts [dict create tool 0 settings 0]
 set equivalent ""
 set note ""
@@ -148,8 +166,9 @@ while {[llength $arguments]} {
         -equivalent { set equivalent $value }
         -note       { set note $value }
         -root       { set faults::repo [file normalize $value] }
+        -since      { set since $value }
         default {
-            puts stderr "usage: draw.tcl \[-seed N\] \[-tool N\] \[-settings N\] \[-root DIR\] | -equivalent ID -note TEXT"
+            puts stderr "usage: draw.tcl \[-seed N\] \[-tool N\] \[-settings N\] \[-root DIR\] \[-since REV\] | -equivalent ID -note TEXT"
             exit 2
         }
     }
