@@ -73,6 +73,18 @@ moved, and stops if a clock load is still cut. A data load that would need
 a module output port cannot be repaired (section 8.3) and stops the tool's
 load with ECO-0206.
 
+The compute tile's start is built from the checkout. The reduced tile is
+built with the command below, which runs the stock flow and then
+``scripts/start.sh``, and writes ``start.odb``, ``start.v``, ``SS.spef``,
+``TT.spef``, ``FF.spef`` and the flow's ``flow.sdc`` to
+``build/compute_tile/small/start/``. The flow takes a while even at
+reduced size, so it should be started first::
+
+    NUM_CORES=3 make VARIANT=small flow start
+
+Its configuration is ``designs/compute_tile/eco_small.tcl``, whose paths
+point into that folder.
+
 2.2 Netlist and parasitics
 --------------------------
 
@@ -256,7 +268,8 @@ corner names the same file::
 
     option route_threads 8
 
-The full configurations of the compute tile are kept with its design files.
+The full configurations of the compute tile are ``eco_small.tcl`` and
+``eco_full.tcl`` in ``designs/compute_tile/``.
 
 4 Running the tool
 ==================
@@ -584,7 +597,10 @@ its path (``u_ctrl/eco_1_2``).
 
 Each error is a Tcl error whose message starts with its code and names the
 file, corner, net or line at fault. The codes are listed in the following
-table with the usual cause and what to do.
+table with the usual cause and what to do. The configuration is checked
+line by line and stops at the first fault, so a file with several faults
+gives one ECO-0101 for each attempt. A change list whose checksum is not
+64 hex digits gives ECO-0302, not ECO-0301.
 
 ========== ======================================== ==================================================================
 Code       Meaning                                  Action
@@ -600,7 +616,8 @@ ECO-0201   parasitic check failed                   extract the SPEF again from 
                                                     message lists each corner and net at fault
 ECO-0206   a load is cut off from its driver in     run the hierarchy repair of section 2.1, then write the netlist
            the module hierarchy                     and SPEF again
-ECO-0301   change list for another database         replay on a fresh copy of the database that the run started from
+ECO-0301   change list for another design or        replay on a fresh copy of the database that the run started from
+           database
 ECO-0302   change list line does not parse or       replay the change list as written on the start's copy
            names a missing object                   (``eco_replay`` with no database loaded and ``eco_write``
                                                     before ``eco_load`` give it too)
@@ -614,7 +631,8 @@ ECO-0502   scene protocol error or time-out         read the scene's log, since 
 
 Two errors carry no code. ``eco_repair`` with an unknown mode stops with
 "repair: unknown mode", after it has counted a new round and written its
-checkpoint. ``eco_write`` stops with a message starting "report:" when it
+checkpoint. Before ``eco_load`` the same command gives ECO-0103 instead,
+whatever its mode. ``eco_write`` stops with a message starting "report:" when it
 cannot time the result, for example with the scenes closed after a failed
 extraction. It has then already written the change list, the database,
 the DEF and the netlist, but no report.
