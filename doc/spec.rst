@@ -270,18 +270,18 @@ Each edit names its instances, nets and masters by their full hierarchical
 names, and its locations in database units. The primitive edits are listed
 in the following table.
 
-================ ===================================================== ==========================================
-Edit             Arguments                                              Inverse
-================ ===================================================== ==========================================
-``resize``       ``-inst I -from M0 -to M1``                            resize back to M0
-``buffer``       ``-inst B -master M -net N -new_net N1 -loads {PINS}`` remove B, loads back on N
+================ ======================================================== ==========================================
+Edit             Arguments                                                Inverse
+================ ======================================================== ==========================================
+``resize``       ``-inst I -from M0 -to M1``                              resize back to M0
+``buffer``       ``-inst B -master M -net N -new_net N1 -loads {PINS}``   remove B, loads back on N
                  ``-at {X Y}``
-``clone``        ``-inst C -of D -master M -new_net N1 -loads {PINS}``  remove C, loads back on D's net
+``clone``        ``-inst C -of D -master M -new_net N1 -loads {PINS}``    remove C, loads back on D's net
                  ``-at {X Y}``
-``swap_pins``    ``-inst I -pins {P Q}``                                swap again
-``diode``        ``-inst A -master M -pin PIN -at {X Y}``               remove A
-``place``        ``-inst I -at {X Y} -orient O``                        place at the old location
-================ ===================================================== ==========================================
+``swap_pins``    ``-inst I -pins {P Q}``                                  swap again
+``diode``        ``-inst A -master M -pin PIN -at {X Y}``                 remove A
+``place``        ``-inst I -at {X Y} -orient O``                          place at the old location
+================ ======================================================== ==========================================
 
 ``resize`` covers Vt swaps and size changes between masters of one
 function. A ``buffer`` edit inserts B on net N and moves the listed load
