@@ -11,7 +11,8 @@ dingwall-eco design review
 
 The plan of the tool and of its test blocks was reviewed against the
 requirements before design work began, by working concrete cases through
-it. A second review of the plan added five cases (S1 to S5). Each finding
+it. A second review of the plan added five cases (S1 to S5), and a third
+review of the repair passes added T1 to T10. Each finding
 below has its failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A check named as planned is not built
 yet and is listed in the known issues of the README.
@@ -212,3 +213,137 @@ The cases of the second review are listed in the following table.
      - Dependencies between edits recorded; dependants undone newest first
        and proposed again; only surviving edits written (spec 7.3).
      - tests/unit/log_dependants
+
+4 Cases of the third review
+===========================
+
+The third review read the repair passes and their evaluation against the
+requirements, and checked each case against the tool's code where it could.
+A fix marked open is not yet in the specification. The cases are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A setup batch of two Vt swaps gains 6 ps on its own endpoints while
+       the larger input capacitance slows 40 side endpoints by 1 ps each.
+       Spec 8.1 and 8.3 give only the worst-slack rule, so a tester expects
+       the batch kept, yet the code backs it out because slow-scene TNS
+       falls (``batch_ok`` in eco/repair.tcl, confirmed). The TNS rule is
+       checked per batch only, so no candidate is judged on TNS.
+     - medium
+     - Open: state the TNS rule of setup batches in spec 8.3, and say that
+       the ``wns`` of ``setup_slack`` is the worst slack even when positive
+       (the code derives it from ``setup_count``).
+     - planned: unit test with the case above
+   * - T2
+     - Candidates are judged on one timing of the whole batch, then the
+       rejected ones are backed out and the kept ones are not judged again
+       (``evaluate`` in eco/repair.tcl, confirmed). A kept edit that passed
+       only through a rejected one's effect, such as an upsize whose input
+       net stayed within its capacitance limit because another candidate
+       split that net, keeps a new violation. Only the batch setup rule is
+       checked after the back-out, so in the final electrical pass this
+       misses the zero-capacitance bar.
+     - medium
+     - Open: read the kept candidates' pins and nets again after a back-out
+       and judge them again, or keep candidates of one batch off each
+       other's nets. Whether the batch claims already keep them apart was
+       not traced.
+     - planned: unit test with two candidates on one net
+   * - T3
+     - The bisection of spec 8.1 step 4 gives no bound on its cost. A
+       batch of N candidates that each fail alone needs 2N-1 timing
+       exchanges with every scene, and the setup pass has no stated batch
+       size, target or stop rule. Spec 14 and 15.1 state the runtime bar as
+       "minutes", so no run can fail the 10-minute bar for one round's
+       decisions at full size.
+     - medium
+     - Open: state the batch size, the setup pass's endpoint order and stop
+       rule, and the runtime bar as 10 minutes of decisions a round.
+     - full-size run records decision time per pass (``record_cost``)
+   * - T4
+     - A scene that refuses a step of an ``edits`` request stops the round
+       with ECO-0502 (spec 5.2), while section 3 says a failing command
+       leaves the database as it was. The spec does not say that the master
+       undoes the round's edits or restarts the scenes, so a refused step
+       could leave the master edited after an error. Not traced in the code.
+     - medium
+     - Open: state in spec 5.2 that the master restores the round's
+       checkpoint and restarts every scene session.
+     - planned: unit test with a scene that refuses the second step
+   * - T5
+     - A setup edit may leave a hold violation for the final hold pass
+       (spec 8.3), but the spec does not say what happens when that pass
+       cannot fix it, nor what the "hold reserve" is (spec 8.4 reserves
+       area only). A setup edit at an SRAM input cone whose hold fix finds
+       no site would leave a hold violation and miss the hold bar. The code
+       has a step for this (``clear_charged_hold``), which was not traced.
+     - medium
+     - Open: state that the setup edit charged with an unfixed hold
+       violation is undone, and define the reserve.
+     - tests/unit/repair_setup_hold_cost covers the charge, not the undo
+   * - T6
+     - A hold edit is kept when the setup paths through it end non-negative
+       on estimates (spec 8.3), with no setup margin although hold and slew
+       have one (spec 8.6). A path left at +0.5 ps that extracts 2 ps worse
+       becomes a new setup violator and counts against the other-violations
+       bar. Not checked in the code.
+     - medium
+     - Open: apply the hold margin's estimation error to the setup limit of
+       hold edits.
+     - full-size run: setup violators against the no-edit rerun
+   * - T7
+     - The review after extraction (section 12) judges an edit on its first
+       target only (``review_previous`` in eco/repair.tcl, confirmed). A
+       delay cell at a fan-in pin shared by three endpoints that helps the
+       first and extracts worse at the second is kept. An undone edit is
+       recorded under the move ``extracted``, not its own, so the same edit
+       can be proposed again in the next extra round. The refusal path was
+       not traced through ``hold_candidates``.
+     - medium
+     - Open: judge every target of the edit, and refuse the undone move for
+       its targets.
+     - tests/unit/review_previous covers one target only
+   * - T8
+     - The route check counts a marker only when it names a routed net
+       (section 11), and the route reports other markers without failing
+       (``other_markers`` in eco/route.tcl, confirmed). An upsized cell
+       whose new obstruction or pin lies under a held, not dont-touch,
+       wire gives a short between that wire and the cell that fails no
+       check, while the site search refuses only dont-touch wires
+       (section 10). The no-new-DRC bar then rests on sign-off alone.
+     - high
+     - Open: count markers that name a changed instance, and refuse sites
+       under any held wire on the pin layers.
+     - planned: unit test with a resize under a held M2 wire; sign-off
+       routing check against the no-edit rerun
+   * - T9
+     - The check session cuts rails 0.5 um from routed wires, which spec 11
+       calls several times the longest rule distance. On IHP SG13G2 the
+       installed technology LEF gives 1.64 um spacing on TopMetal1 and
+       2.0 um on TopMetal2, so a routed wire there sees a cut rail end
+       inside the rule distance. Only the tile sizes are set per kit; the
+       margin is fixed (``check_margin`` in eco/route.tcl, confirmed).
+     - medium
+     - Open: derive the margin from the kit's largest spacing rule of the
+       routed layers.
+     - planned: DMA block run
+   * - T10
+     - Spec 8.1 step 1 reads setup figures of the slow scenes only, while
+       step 4 and the first rule of 8.3 judge every scene. A hold batch that
+       moves a fast scene's setup from +0.5 to -1 ps has no baseline in the
+       spec's own steps. The code reads every scene against the round start
+       (``batch_ok`` and ``setup_slacks`` in eco/repair.tcl, confirmed), so
+       the fault is in the text only.
+     - low
+     - Open: say in spec 8.1 step 1 that every scene's setup figures are
+       read.
+     - planned: unit test with a fast-scene setup loss
