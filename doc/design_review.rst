@@ -246,18 +246,16 @@ the following table.
    * - T2
      - Candidates are judged on one timing of the whole batch, then the
        rejected ones are backed out and the kept ones are not judged again
-       (``evaluate`` in eco/repair.tcl, confirmed). A kept edit that passed
-       only through a rejected one's effect, such as an upsize whose input
-       net stayed within its capacitance limit because another candidate
-       split that net, keeps a new violation. Only the batch setup rule is
-       checked after the back-out, so in the final electrical pass this
-       misses the zero-capacitance bar.
-     - medium
+       (``evaluate`` in eco/repair.tcl, confirmed). The batch claims keep
+       two candidates off one instance or net (``inst_claims``, confirmed),
+       so only an indirect effect remains. A kept resize whose input slew
+       came from a rejected upstream upsize keeps an output slew that was
+       never timed. Only the batch setup rule is checked after the back-out,
+       so in the final electrical pass this can miss the zero-slew bar.
+     - low
      - Open: read the kept candidates' pins and nets again after a back-out
-       and judge them again, or keep candidates of one batch off each
-       other's nets. Whether the batch claims already keep them apart was
-       not traced.
-     - planned: unit test with two candidates on one net
+       and judge them again.
+     - planned: unit test with two candidates in series on one path
    * - T3
      - The bisection of spec 8.1 step 4 gives no bound on its cost. A
        batch of N candidates that each fail alone needs 2N-1 timing
@@ -283,13 +281,13 @@ the following table.
      - A setup edit may leave a hold violation for the final hold pass
        (spec 8.3), but the spec does not say what happens when that pass
        cannot fix it, nor what the "hold reserve" is (spec 8.4 reserves
-       area only). A setup edit at an SRAM input cone whose hold fix finds
-       no site would leave a hold violation and miss the hold bar. The code
-       has a step for this (``clear_charged_hold``), which was not traced.
-     - medium
-     - Open: state that the setup edit charged with an unfixed hold
-       violation is undone, and define the reserve.
-     - tests/unit/repair_setup_hold_cost covers the charge, not the undo
+       area only). The code undoes the setup edit whose charged hold pins
+       still violate (``clear_charged_hold`` in eco/repair.tcl, confirmed),
+       so the fault is in the text, and a tester cannot predict the undo.
+     - low
+     - Open: state the undo in spec 8.3 and define the reserve.
+     - tests/unit/repair_setup_hold_cost covers the charge; the undo is
+       planned
    * - T6
      - A hold edit is kept when the setup paths through it end non-negative
        on estimates (spec 8.3), with no setup margin although hold and slew
