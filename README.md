@@ -67,12 +67,12 @@ The following table gives the state of each part.
 | Tool specification, tile specification, review table | written (doc/) |
 | Compute tile RTL and smoke testbench | 60 runs pass on both configurations, six tests from five start states (`designs/compute_tile/tb/run.sh` at commit 6fe6a20); on the reduced tile the synthesized netlist and the final database pass all 30 runs each (`designs/compute_tile/tb/gates.sh` at commit cdfeeb0), and so does sign-off's gatesim check (runs/compute_tile_small_gatesim.md) |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
-| Reduced tile through the stock flow | builds in CI; rebuilt with the hierarchy repair and its own SRAM clock buffers: one hold violation at the fast corner and two slew violations at the slow one (runs/compute_tile_small_start.md) |
+| Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 560 ps (commit 9d55a82), hold repaired at the stock margin (commit 04da3ea); its flow took 745 s in a CI run beside a full-size flow (runs/ci_time.md). Its start carries 4 setup endpoints at func SS but no hold violation at an SRAM input and no slew violation (known issue 4) |
 | Full tile through the stock flow | new start frozen at 690 ps (commit 8aec426, flow mends of commit bd04246): -64.1 ps at the slow corner, 9.3% of the period, TNS -18.8 ns on 651 endpoints, slew violations 90 / 19 / 26 at SS / TT / FF and none on a dont-touch net in any scene (freeze gate), no hold violation (FF worst +0.399 ps), 63.1% utilization (runs/compute_tile_full_start2.md). The retired start (commit 5e733dc, runs/compute_tile_full_start.md) had 8 slew violations on dont-touch nets and two cells with unconnected supplies |
 | Tool, end to end | on the reduced tile it clears the hold and both slew violations and meets all eight bars, the two agreement bars included (`make VARIANT=small eco bars` at commit e245200); on the frozen full start it ran end to end in 3 h 04 min (commit de5c12f): slew violations 80 to 26 at the slow corner, hold cleared, capacitance and fanout clean, area +0.02%, TNS cut 62% but worst slack 22.8 ps worse, so the slew and setup bars are missed (runs/compute_tile_full_eco.md, known issue 3) |
-| Noise and stock post-route baseline | measured on the reduced tile and on the retired full start: the no-edit rerun moved hold by up to 0.67 ps and setup TNS by 72 ps, and the stock post-route repair cut TNS by 71% (-16.0 to -4.6 ns, worst slack -65.9 to -49.8 ps), cleared hold and left 72 slew violations at the slow corner, for +0.28% area (runs/compute_tile_full_start.md). On the new start both were started but had not finished when this was written |
-| Unit tests | 193 results at commit 4937780 (merged work of this round of changes): 189 pass, and the 4 that fail are listed known misses (tests/known_misses.txt); congestion_delta now passes |
-| Planted faults | 8 drawn (tests/faults/table.tsv): 6 caught and 2 shown equivalent and replaced, at commit e245200; F008 had been caught only by the clone test, which became a known miss, and is now caught by the review test |
+| Noise and stock post-route baseline | on the new full start (`make VARIANT=full noise baseline` at commit 958d1af): the no-edit rerun moved fast-corner hold by 0.44 ps and slow-corner TNS by 160 ps; the stock post-route repair cut TNS by 76% (-18.8 to -4.5 ns, worst slack -64.1 to -40.9 ps), left one hold violation (-0.153 ps) and 65 / 14 / 11 slew violations, for +0.29% area (runs/compute_tile_full_start2.md). The retired start's figures are in runs/compute_tile_full_start.md |
+| Unit tests | 203 of 209 pass on the merge of the change-list, bad-input and margin work (commit feba900, `tests/run.sh -j 3`), the 4 listed known misses and two feedthrough tests that commit b8bbc53 then mended (9 of 9 in that file); the whole suite has not been rerun since |
+| Planted faults | 12 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), have not yet run to a result |
 
 The bars on the retired full start, from the tool run at commit de5c12f
 and `bars.tcl` at commit 57dc0d9 (runs/compute_tile_full_eco.md), are
@@ -80,8 +80,9 @@ given in the following table, with the no-edit rerun and the stock
 post-route repair for comparison. The other-violations row is corrected
 by the stricter bar of commit 8ac3ec5, which also compares sign-off's
 routing and placement checks and the slack of every scene
-(runs/compute_tile_freeze_gate_other_bar.md). The tool has not yet run
-on the new start.
+(runs/compute_tile_freeze_gate_other_bar.md). The first tool run on the
+new start stopped in its first round (known issue 1), so these are still
+the retired start's figures.
 
 | Bar | Start | No-edit rerun | Stock repair | Tool | Met |
 |---|---|---|---|---|---|
@@ -109,16 +110,21 @@ mended tool has not run at full size.
 Each entry says what is missed or not built and why. Failing unit tests
 stay in the suite and are listed in tests/known_misses.txt.
 
-1. **The new full start carries no hold violation, and the tool has not
-   run on it.** The new start (runs/compute_tile_full_start2.md) mends the
-   retired start's flaws: no slew, capacitance or fanout violator lies on
-   a dont-touch net in any scene, and the two clock-control cells' supplies
-   are connected. Its worst fast-corner hold slack is +0.399 ps, so it gives
-   the tool no hold work at full size, where the start's requirements ask
-   for hold violations next to the SRAMs; the flow's hold margin is
-   already 0 ps and its repairs are not weakened. Its no-edit rerun, stock
-   post-route repair and sign-off were started but had not finished when
-   this was written, and the first tool run on it has not been made.
+1. **The first tool run on the new start failed, and the start carries
+   no hold violation.** `make VARIANT=full eco` at commit 958d1af stopped
+   after 11 minutes in its first round: a batch's back-out failed its
+   parasitic restore check (ECO-0201, a restored net at 0.0 fF against
+   0.082 fF in the SPEF) and the back-out of the round then found a cell
+   already at its old master (ECO-0302) (runs/compute_tile_full_start2.md).
+   The reduced tile's tool run in CI stops the same way after 26 s
+   (runs/ci_time.md). The batched edits request and its back-out came in
+   with commit 664528a; the cause was not found when this was written. The
+   new start's worst fast-corner hold slack is +0.399 ps, so it gives the
+   tool no hold work at full size, where the start's requirements ask for
+   hold violations next to the SRAMs; the flow's hold margin is already
+   0 ps and its repairs are not weakened. The start itself is mended: no
+   slew, capacitance or fanout violator lies on a dont-touch net in any
+   scene, and sign-off's grid check passes.
 2. **Sign-off's frozen check stops on the clock tree's names.** On the
    full tile's result it passed its ports and logic items (no change) and
    then failed itself on `u_clk.clkbuf_2_3_0_clk_core` (a KeyError in its
@@ -216,8 +222,11 @@ stay in the suite and are listed in tests/known_misses.txt.
    every check; it is now made once a session (commit e245200), and the
    figures of 20 nets took 0.3 s instead of 13.1 s in one scene session of
    the frozen start. No full-size round has run with it yet.
-12. **CI time.** The test command takes over an hour on this machine, most
-    of it the reduced tile's stock flow, against an aim of twenty minutes.
+12. **CI has not passed within twenty minutes.** A fresh-clone run of
+    `.ci/run` at commit 04da3ea (NUM_CORES=6, beside a full-size flow)
+    ended after 16 min 19 s with status 2, since the start check and the
+    tool run failed, so the bars and the tool-run faults did not run
+    (runs/ci_time.md). The reduced flow took 745 s of it.
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.
@@ -258,3 +267,22 @@ stay in the suite and are listed in tests/known_misses.txt.
    frozen start four nets got a second far-end buffer in front of the
    first round's, whose input was still over the slew limit
    (runs/compute_tile_full_eco.md).
+21. **The setup pass that recovers setup itself is not merged.** A
+    rewrite of the setup pass, worst path first with a review of the last
+    round's edits after every extraction, exists but has not been tested
+    or merged, so known issues 11 and 20 stand.
+22. **Open findings of the review of the repair passes** (doc/design_review.rst
+    section 4, T1 to T10): among them, the runtime bar has no number in the
+    specification (T3), the route check ignores markers that name no routed
+    net, so a resized cell under a held wire could leave a short that only
+    sign-off would see (T8), and the rule check's fixed 0.5 um margin is
+    below the top-metal spacing of IHP SG13G2 (T9). The tests that the
+    table marks as planned are not built.
+23. **The user guide was followed only in part.** The walkthrough
+    (runs/user_guide_walkthrough.md) could not build the reduced start at
+    its commit, since that flow then failed in synthesis (since mended by
+    commit 9d55a82), so the configuration, the run, the report and the
+    replay sections were not followed; the error advice was checked on ten
+    bad inputs.
+24. **Four new planted faults have not run.** F009 to F012 were drawn and
+    committed before any run, and no run has finished.

@@ -61,11 +61,88 @@ hold margin is already 0 ps and its repairs may not be weakened, so this
 start gives the tool no hold work at full size; that is a miss of the
 start's requirements, listed in the README.
 
-## Not yet run on this start
+## Rebuilt from the committed files
 
-When this record was written, the no-edit rerun, the stock post-route
-repair and sign-off (timing, layout and logic groups) had been started but
-not finished, and the tool had not run on it. Their figures are added
-here once they have run.
+The machine's build folder was lost, so `make VARIANT=full flow start
+measure` rebuilt the start from synthesis at commit a32b125, on 15 idle
+cores, in 50 minutes (14:26 to 15:16 on the run's clock). The flow's
+input stamp was 32c3b117 again, and the measurement gave the same figures
+as the table above in all six scenes, to the last digit printed.
+
+## No-edit rerun and stock post-route repair
+
+`make VARIANT=full noise baseline` on the rebuilt start (commit 958d1af,
+same scripts as the freeze). The rerun destroys no wire and routes again
+in place (detailed route 1,274 s); the stock repair ran repair_design,
+repair_timing for setup and for hold, detailed placement and an
+incremental route (1,601 s, 6,243 router violations after the first pass,
+0 at the end).
+
+| Scene, figure | Start | No-edit rerun | Stock repair |
+|---|---|---|---|
+| func SS WNS (ps) | -64.061 | -64.094 | -40.886 |
+| func SS TNS (ps) | -18,809.9 | -18,649.6 | -4,519.0 |
+| func SS setup violators | 651 | 650 | 302 |
+| FF hold WNS (ps) | 0.399 | 0.841 | -0.153 |
+| FF hold violators | 0 | 0 | 1 |
+| Slew violations SS / TT / FF | 90 / 19 / 26 | 90 / 19 / 26 | 65 / 14 / 11 |
+| Capacitance, fanout | 0, 0 | 0, 0 | 0, 0 |
+| Cell area (um2) | 7,050.17 | 7,050.17 | 7,070.29 (+0.29%) |
+
+    [INFO RSZ-0034] Found 26 slew violations.
+    [INFO RSZ-0038] Inserted 24 buffers in 26 nets.
+    [INFO RSZ-0094] Found 654 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 1783 instances: 428 up, 0 up match, 0 down, 1355 VT
+    [INFO RSZ-0043] Swapped pins on 416 instances.
+    [INFO RSZ-0049] Cloned 22 instances.
+    [INFO RSZ-0033] No hold violations found.
+
+The stock repair cut slow-corner TNS by 76% and left one hold violation
+at the fast corner (-0.153 ps) that its own hold step, run on its
+estimates before the route, did not see. The rerun's noise is 0.44 ps of
+fast-corner hold slack and 160 ps of slow-corner TNS.
+
+## Sign-off on the start
+
+`signoff run signoff/compute_tile.toml --only timing,layout,logic --out
+build/compute_tile/full/signoff/start` (sign-off 1.6d):
+
+| Check | Result |
+|---|---|
+| placement, grid, size, structure, macros, equiv, parasitics, corners, rtl, power, ir, routing, constrained, clocks, exceptions, sdc | pass |
+| antenna | not applicable (the kit has no antenna rules) |
+| crossings | fail, 9 of 11: four FIFO pointer crossings unlisted (below) |
+| electrical | fail: the start's slew violations, 90 / 19 / 26 pins |
+| slack | fail: func SS -0.064061 ns, 651 of 3,545 endpoints |
+| frozen | error in sign-off itself on the start (KeyError on u_clk.clkbuf_4_12__f_clk_core), the stop listed in the README |
+
+    PASS  grid         7 of 7 items passed, 36 s
+    fail unlisted/func: 4 crossings with no [[crossing]] entry: u_req_fifo.rd_bin[2] (clk_array)
+        to u_req_fifo.g_rd_gray_sync[2].u_sync.sync_ff[0] (clk_bus), ...
+
+A Gray pointer's top bit equals the binary pointer's, so synthesis keeps
+one register for both, and the synchronizer's source carries the binary
+name. The four names were added to the sign-off limits as synchroniser
+crossings (commit 8a1a4e9), and `signoff run ... --only crossings --out
+build/compute_tile/full/signoff/crossings` then passed 12 of 12. The
+grid check passes, where it failed on the retired start. Electrical and
+slack fail as a start must, since it carries the work for the tool.
+
+## First tool run
+
+`make VARIANT=full eco` at commit 958d1af stopped in its first round
+after 11 minutes (peak 1.9 GB in the main process). A batch's back-out
+failed its parasitic restore check in every scene, and the back-out of
+the round then found a cell already at its old master:
+
+    ECO-0201: scene func:SS: step 40 of 62 (restore): restored parasitics short of the SPEF:
+        u_array/g_row\[1\].g_col\[2\].u_cell/_0399_ restored 0.0000 fF, SPEF 0.0820 fF
+    (while backing out the round: ECO-0302: scene func:SS: step 1 of 2 (edit):
+        u_array/g_row\[10\].g_col\[1\].u_cell/_0958_ is XNOR2x1_ASAP7_75t_L, not XNOR2x2_ASAP7_75t_L
+
+The batched edits request and its back-out (commit 664528a) had run on
+the reduced tile only. The tool therefore wrote no result on the new
+start, and no bar was measured. The cause was not found when this was
+written.
 
 ![placement](pictures/compute_tile_full_placement.png)
