@@ -698,7 +698,21 @@ proc ::eco::estimate::restore {names} {
                 break
             }
         }
-        if {$match >= 0} {
+        # A net back on its record's pins takes the record itself. A saved
+        # state can hold reduced models alone, where an earlier edit of the
+        # net's cells left the timer no wire network, and its wire total
+        # would then read zero.
+        set record [record_name $name]
+        set on_record [expr {$record ne "" && [record_pins $record] eq $pins}]
+        if {$match >= 0 && $on_record} {
+            set states [lrange $states 0 [expr {$match - 1}]]
+            if {[llength $states] == 0} {
+                dict unset saved $name
+            } else {
+                dict set saved $name $states
+            }
+            set total [refill $name]
+        } elseif {$match >= 0} {
             foreach model [dict get [lindex $states $match] models] {
                 lassign $model driver_pin rise_fall min_max pi elmores
                 lassign $pi c2 rpi c1
@@ -719,8 +733,7 @@ proc ::eco::estimate::restore {names} {
         }
 
         # check against the record
-        set record [record_name $name]
-        if {$record ne "" && [record_pins $record] eq $pins} {
+        if {$on_record} {
             set expected [dict get [eco::parasitics::spef_totals $spef] $record]
             if {$expected - $total > $tol_ff + $tol_pct / 100.0 * $expected} {
                 lappend short [format "%s restored %.4f fF, SPEF %.4f fF" $name $total $expected]
