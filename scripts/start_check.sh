@@ -108,14 +108,18 @@ listed() {
     awk -F'\t' -v name="start_check/$variant/$1" '$1 == name { print $2; found = 1 } END { exit !found }' \
         "$root/tests/known_misses.txt"
 }
-[ "$hold" -gt 0 ] && verdict=PASS || verdict=FAIL
-if [ $verdict = FAIL ] && reason=$(listed hold_sram_input); then
-    printf '%-4s %-44s %s\n' MISS "hold violations at SRAM inputs, fast corner" "0 endpoint-scenes, listed: $reason"
-else
-    report $verdict "hold violations at SRAM inputs, fast corner" "$hold endpoint-scenes"
-fi
-[ "$editable" -gt 0 ] && verdict=PASS || verdict=FAIL
-report $verdict "slew violations on nets the tool may edit, SS" "$editable pin-scenes"
+work() {
+    local name=$1 what=$2 found=$3 unit=$4 reason
+    if [ "$found" -gt 0 ]; then
+        report PASS "$what" "$found $unit"
+    elif reason=$(listed "$name"); then
+        printf '%-4s %-44s %s\n' MISS "$what" "0 $unit, listed: $reason"
+    else
+        report FAIL "$what" "0 $unit"
+    fi
+}
+work hold_sram_input "hold violations at SRAM inputs, fast corner" "$hold" endpoint-scenes
+work slew_editable "slew violations on nets the tool may edit, SS" "$editable" pin-scenes
 [ "$kept" -eq 0 ] && verdict=PASS || verdict=FAIL
 report $verdict "slew violations on dont-touch nets" "$kept pin-scenes"
 if [ "$kept" -gt 0 ]; then
