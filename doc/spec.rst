@@ -336,10 +336,20 @@ The classes are fitted on each scene's own SPEF at load.
 ----------
 
 Repair runs in passes over all scenes: electrical, setup, hold, then a final
-electrical and hold pass, because setup fixes can create hold and slew
-violations. Each pass proposes a batch of candidates, applies the batch in
-every scene, times it, and backs out every edit that breaks the acceptance
-rule (section 8.3).
+electrical, setup and hold pass, because setup fixes can create hold and
+slew violations, and slew fixes can add a stage to a critical path. Each
+pass proposes a batch of candidates, applies the batch in every scene,
+times it, and backs out every edit that breaks the acceptance rule
+(section 8.3).
+
+The setup pass takes the violating endpoints worst first, each in the scene
+where it is worst, and reads its worst path there. Each endpoint puts its
+first untried candidate into the batch, unless that candidate shares a net
+or an instance with one already in it. An endpoint gets at most 12
+candidates in the first setup pass of a round and 12 more in the final
+one, and each pass ends after 40 batches or 900 s. An endpoint whose worst
+path the scene cannot report gets no moves in that round, and that is its
+reason in the report.
 
 8.2 Moves
 ---------
@@ -353,11 +363,24 @@ Violation                Moves
 Max slew, capacitance,   upsize the driver where sites are free; split the loads with a buffer placed on the
 fanout                   net's routed trunk, half-way from the driver to the moved loads where their centre
                          lies more than twice ``site_radius_um`` from the driver, then among them
-Setup                    Vt swap to a faster footprint twin, upsize, swap equivalent pins, buffer a high-fanout
-                         net, clone the driver
+Setup                    Vt swaps on the worst path: every driving stage to its fastest twin, then every stage to
+                         its nearest faster twin, then each stage alone; then upsize each stage, swap equivalent
+                         pins, buffer a high-fanout net, clone the driver
 Hold                     delay cell or buffer at the endpoint pin, or at a fan-in pin shared by several
                          violating endpoints; then Vt swap toward a slower flavour
 ======================== ==================================================================================
+
+Vt swaps come first, because a footprint twin needs no new site and no
+reroute and leaves the extracted wires exact. Single swaps and the later
+moves take the path's stages in order of falling delay. Upsizes never pick
+a delay cell or one of its twins.
+
+The order of the Vt flavours is measured at the start of each round. Every
+twin of up to three stages of the worst setup path is tried in the scenes
+alone, and the setup slack at the stage output in the slow scenes orders
+the flavours. Each later Vt trial adds a vote for its pair of flavours, and
+the votes, not the master names, decide which twin is faster. Until the
+flavours are ordered, every twin is tried.
 
 8.3 Acceptance rule
 -------------------
@@ -487,12 +510,20 @@ Every corner is extracted with the rules that the sign-off uses, and the
 scenes are reloaded with the new SPEF. The scene sessions are closed while
 the master routes and extracts. The first round fixes almost everything on
 estimates; later rounds fix what extraction showed. After ``routed_rounds``
-routed rounds, a last round uses only Vt swaps to footprint twins. On a kit
-without Vt twins, up to ``extra_rounds`` further routed rounds are run, each
-with only the edits that the last extraction calls for, and an edit of the
-round before that made its violation worse on extraction is undone. Worse
-means a slack below the one that the edit's first target had in a scene
-just before the edit. Normal and Vt-only rounds make no such review.
+routed rounds, a last round uses only Vt swaps to footprint twins. No delay
+cell can be inserted in that round, so its setup edits may spend no hold
+slack (``setup_hold_cost_ps`` counts as 0). On a kit without Vt twins, up
+to ``extra_rounds`` further routed rounds are run instead, each with only
+the edits that the last extraction calls for.
+
+Every round after the first reviews the edits of the round before on the
+new extraction, on every kit. An edit that made its violation worse is
+undone. Worse means a slack below the one that the edit's first target had
+in a scene just before the edit. The nets of an undone edit are routed
+with the round's own edits, and a restore of the round's checkpoint brings
+the undone edits back. The Vt-only round is not routed, so it undoes only
+Vt swaps and keeps the other worsened edits, which the report's notes
+count.
 
 13 Report
 =========

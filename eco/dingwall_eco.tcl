@@ -88,6 +88,11 @@ proc ::eco::round_changes {first} {
         dict set edits $id [lsort -unique $edit_nets]
         lappend nets {*}$edit_nets
     }
+
+    # edits of the round before that the review undid
+    set reviewed [eco::repair::review_changes]
+    lappend nets {*}[dict get $reviewed nets]
+    lappend insts {*}[dict get $reviewed insts]
     set nets [lsort -unique $nets]
     set insts [lsort -unique [lmap name $insts {
         expr {[eco::edits::find_inst $name] ne "" ? $name : [continue]}
@@ -338,6 +343,7 @@ proc ::eco_place_route {args} {
         eco::say "round $round failed ($message); restoring the checkpoint"
         eco::route::restore [eco::need checkpoint]
         eco::forget_since [eco::need first_edit]
+        eco::repair::review_restore
         eco::repair::sync
         eco::start_scenes
         return -options $options $message

@@ -1,5 +1,5 @@
 # ===========================================================================
-# review_previous.tcl  extra rounds undo edits whose targets got worse
+# review_previous.tcl  every round undoes edits whose targets got worse
 # ===========================================================================
 # timeout: 600
 
@@ -19,14 +19,27 @@ set review_note  "worse after extraction"
 # made worse in the scene sessions only: the dont-touch stage u_long_3 of
 # the long branch is swapped there to a slow hold buffer, which stands in
 # for an extraction that came out worse. The master never sees that swap,
-# so its netlist and the edit log stay as round 1 left them.
-proc two_rounds {name options} {
+# so its netlist and the edit log stay as round 1 left them. With RAISE
+# the 'before' figures of round 1's hold edits are raised far above any
+# slack in the master's registry, so that their target reads worse too.
+proc two_rounds {name options {raise 0}} {
   set out [unit::work $name]
   set script {
     unit::tool
     eco_load -config @CONFIG@ -dir @OUT@/eco_work
     if {[catch {
       eco_repair
+      if {@RAISE@} {
+        dict for {id info} $eco::repair::registry {
+          if {[dict get $info kind] eq "hold" && [dict exists $info before]} {
+            set raised {}
+            foreach {scene was} [dict get $info before] {
+              lappend raised $scene 1000.0
+            }
+            dict set eco::repair::registry $id before $raised
+          }
+        }
+      }
       set first [dict create]
       dict for {id info} $eco::repair::registry {
         dict set first $id [dict filter $info key kind targets round before line]
@@ -42,7 +55,7 @@ proc two_rounds {name options} {
       set second [eco_repair {*}@OPTIONS@]
       set result [dict create first $first ids_first $ids checksum_first $checksum \
                     slacks $slacks master_view $master_view mode [dict get $second mode] \
-                    ids_second [eco::log::ids] targets $eco::repair::targets]
+                    ids_second [eco::log::ids] targets $eco::repair::targets notes $eco::repair::notes]
     } message options]} {
       catch {eco_close}
       return -options $options $message
@@ -52,7 +65,7 @@ proc two_rounds {name options} {
   }
   set mapping [list @CONFIG@ [file join $::case_dir config.tcl] @OUT@ $out @STAGE@ $::slow_stage \
                  @FROM@ $::stage_master @TO@ $::slow_master @SETUP@ $::setup_end @HOLD@ $::hold_end \
-                 @OPTIONS@ [list $options]]
+                 @OPTIONS@ [list $options] @RAISE@ $raise]
   return [unit::in_child [string map $mapping $script] 300]
 }
 
@@ -161,8 +174,8 @@ unit::test extra_round_keeps_edit_not_worse {
 # Normal round
 # ---------------------------------------------------------------------------
 
-# Only an extra round reviews the previous round's edits, so a worsened
-# edit survives a normal one.
+# Every round after an extraction reviews the round before, so a normal
+# round undoes the worsened edit as an extra round does.
 set normal {}
 unit::test normal_session_runs {
   unit::check {$::case_dir ne ""} "holdcost is built"
@@ -172,14 +185,71 @@ unit::test normal_session_runs {
   master_untouched $::normal
 }
 
-unit::test normal_round_keeps_worse_edit {
+unit::test normal_round_undoes_worse_edit {
   unit::check {$::normal ne ""} "result of the normal session"
   set key [list setup $::setup_end]
   set ids [reviewed_edits $::normal $key]
   unit::check {[llength $ids] > 0} "round 1 kept a setup edit for $::setup_end with 'before' figures"
   foreach id $ids {
     unit::check {[target_worse $::normal $id]} "the slow-down took $::setup_end below the 'before' figure of edit $id"
+    unit::check {$id ni [dict get $::normal ids_second]} "edit $id ([dict get $::normal first $id line]) is undone"
+  }
+  unit::check {[llength [review_attempts $::normal $key]] > 0} "attempt '$::review_note' recorded for $key"
+}
+
+unit::test normal_round_keeps_edit_not_worse {
+  unit::check {$::normal ne ""} "result of the normal session"
+  set key [list hold $::hold_end]
+  set ids [reviewed_edits $::normal $key]
+  unit::check {[llength $ids] > 0} "round 1 kept a hold edit for $::hold_end with 'before' figures"
+  foreach id $ids {
+    unit::check {![target_worse $::normal $id]} "$::hold_end is no worse than before edit $id"
     unit::check {$id in [dict get $::normal ids_second]} "edit $id ([dict get $::normal first $id line]) stays"
   }
   unit::equal [review_attempts $::normal $key] {} "attempts '$::review_note' for $key"
+}
+
+# ---------------------------------------------------------------------------
+# Vt-only round
+# ---------------------------------------------------------------------------
+
+# The Vt-only round is not routed, so it undoes the worsened Vt swaps but
+# keeps the worsened hold buffer, whose removal would need a reroute, and
+# says so in a note.
+set vt_only {}
+unit::test vt_only_session_runs {
+  unit::check {$::case_dir ne ""} "holdcost is built"
+  set ::vt_only [two_rounds vt_only {-mode vt_only} 1]
+  puts "edits after round 2: [dict get $::vt_only ids_second]"
+  unit::equal [dict get $::vt_only mode] vt_only "mode of round 2"
+  master_untouched $::vt_only
+}
+
+unit::test vt_only_round_undoes_worse_vt_swap {
+  unit::check {$::vt_only ne ""} "result of the Vt-only session"
+  set key [list setup $::setup_end]
+  set ids [reviewed_edits $::vt_only $key]
+  unit::check {[llength $ids] > 0} "round 1 kept a setup edit for $::setup_end with 'before' figures"
+  foreach id $ids {
+    set line [dict get $::vt_only first $id line]
+    unit::check {[regexp {^resize .* -to BUFx2_ASAP7_75t_(L|SL)$} $line]} "edit $id ($line) is a Vt swap"
+    unit::check {$id ni [dict get $::vt_only ids_second]} "edit $id ($line) is undone"
+  }
+  unit::check {[llength [review_attempts $::vt_only $key]] > 0} "attempt '$::review_note' recorded for $key"
+}
+
+unit::test vt_only_round_keeps_worse_buffer {
+  unit::check {$::vt_only ne ""} "result of the Vt-only session"
+  set key [list hold $::hold_end]
+  set ids [reviewed_edits $::vt_only $key]
+  unit::check {[llength $ids] > 0} "round 1 kept a hold edit for $::hold_end with 'before' figures"
+  foreach id $ids {
+    set line [dict get $::vt_only first $id line]
+    unit::check {[target_worse $::vt_only $id]} "$::hold_end reads below the raised 'before' figure of edit $id"
+    unit::check {[string match "buffer *" $line]} "edit $id ($line) inserts a cell"
+    unit::check {$id in [dict get $::vt_only ids_second]} "edit $id ($line) stays"
+  }
+  unit::equal [review_attempts $::vt_only $key] {} "attempts '$::review_note' for $key"
+  set kept [lsearch -all -inline -glob [dict get $::vt_only notes] "*would need a reroute*"]
+  unit::check {[llength $kept] == 1} "a note counts the worsened edits kept ([dict get $::vt_only notes])"
 }
