@@ -145,4 +145,33 @@ the reduced tile only. The tool therefore wrote no result on the new
 start, and no bar was measured. The cause was not found when this was
 written.
 
+## Second tool run
+
+After the back-out fix (commit 42a4341, runs/compute_tile_small_eco2.md),
+`make VARIANT=full eco` ran again on the same start. Its first round's
+decisions took 751 s, against 3,805 s for the first round on the retired
+start, and the scene time split as follows:
+
+    round 1 scene time by request: setup_slack 151 x 147.9 s, edits 214 x 144.2 s,
+        slacks 103 x 128.0 s, violations 80 x 33.6 s, path 4978 x 29.2 s, summary 3 x 25.9 s,
+        electrical 93 x 20.8 s, area 2 x 2.9 s
+
+The route then stopped the run. The rule check after each scratch route
+found corner-spacing markers on M2 and M3 (21, then 9, then 5 after three
+attempts), and the same 5 after the splice:
+
+    {Corner Spacing} M2 {34624 67356 34627 67374} {u_array/net32124 u_array/net33074}
+    {Corner Spacing} M3 {70038 97367 70056 97370} {u_array/net34910 u_array/net37286}
+    round 1 failed (ECO-0402: 5 markers remain after routing round 1); restoring the checkpoint
+
+The markers lie between nets that the scratch routes rerouted, but no
+edit of the round touched those nets, so the tool found no edit to undo
+and the retry without the failed edits never ran. The round's failure
+ended the run after 33 min 37 s (peak 12.0 GB in the master), with no
+result written. The route step assigns a marker to an edit only through
+the nets that the edit touched. A marker between two rerouted neighbours
+has to be assigned by place as well, to the edits that caused that
+window to be routed, and a round whose route fails must end with the
+round undone and the run going on. Neither is built yet.
+
 ![placement](pictures/compute_tile_full_placement.png)
