@@ -179,6 +179,9 @@ if {![string is integer -strict $seed] || $seed < 1} {
 }
 
 if {[catch {
+    if {$since ne "" && [catch {exec git -C $faults::repo rev-parse --verify --quiet "$since^{commit}"}]} {
+        error "-since $since names no commit in $faults::repo"
+    }
     set rows [faults::read_table]
     set added {}
 
