@@ -71,8 +71,8 @@ The following table gives the state of each part.
 | Full tile through the stock flow | new start frozen at 690 ps (commit 8aec426, flow mends of commit bd04246): -64.1 ps at the slow corner, 9.3% of the period, TNS -18.8 ns on 651 endpoints, slew violations 90 / 19 / 26 at SS / TT / FF and none on a dont-touch net in any scene (freeze gate), no hold violation (FF worst +0.399 ps), 63.1% utilization (runs/compute_tile_full_start2.md). The retired start (commit 5e733dc, runs/compute_tile_full_start.md) had 8 slew violations on dont-touch nets and two cells with unconnected supplies |
 | Tool, end to end | on the reduced tile it clears the hold and both slew violations and meets all eight bars, the two agreement bars included (`make VARIANT=small eco bars` at commit e245200); on the frozen full start it ran end to end in 3 h 04 min (commit de5c12f): slew violations 80 to 26 at the slow corner, hold cleared, capacitance and fanout clean, area +0.02%, TNS cut 62% but worst slack 22.8 ps worse, so the slew and setup bars are missed (runs/compute_tile_full_eco.md, known issue 3) |
 | Noise and stock post-route baseline | on the new full start (`make VARIANT=full noise baseline` at commit 958d1af): the no-edit rerun moved fast-corner hold by 0.44 ps and slow-corner TNS by 160 ps; the stock post-route repair cut TNS by 76% (-18.8 to -4.5 ns, worst slack -64.1 to -40.9 ps), left one hold violation (-0.153 ps) and 65 / 14 / 11 slew violations, for +0.29% area (runs/compute_tile_full_start2.md). The retired start's figures are in runs/compute_tile_full_start.md |
-| Unit tests | 203 of 209 pass on the merge of the change-list, bad-input and margin work (commit feba900, `tests/run.sh -j 3`), the 4 listed known misses and two feedthrough tests that commit b8bbc53 then mended (9 of 9 in that file); the whole suite has not been rerun since |
-| Planted faults | 12 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), have not yet run to a result |
+| Unit tests | 205 of 209 pass at commit 43af15f (`tests/run.sh -j 3`), and the 4 that fail are the listed known misses |
+| Planted faults | 12 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), are all 4 caught by the unit tests (`tests/faults/run.sh -j 3 -u 2 -c 1 -b build/tests/logs F009 F010 F011 F012` at commit 43af15f, against the full unit run of that commit). F012 is caught by hierarchy_cut, not by netlist_feedthrough, the test file that its row names |
 
 The bars on the retired full start, from the tool run at commit de5c12f
 and `bars.tcl` at commit 57dc0d9 (runs/compute_tile_full_eco.md), are
@@ -284,5 +284,3 @@ stay in the suite and are listed in tests/known_misses.txt.
     commit 9d55a82), so the configuration, the run, the report and the
     replay sections were not followed; the error advice was checked on ten
     bad inputs.
-24. **Four new planted faults have not run.** F009 to F012 were drawn and
-    committed before any run, and no run has finished.
