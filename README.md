@@ -67,11 +67,11 @@ The following table gives the state of each part.
 | Tool specification, tile specification, review table | written (doc/) |
 | Compute tile RTL and smoke testbench | 60 runs pass on both configurations, six tests from five start states (`designs/compute_tile/tb/run.sh` at commit 6fe6a20); on the reduced tile the synthesized netlist and the final database pass all 30 runs each (`designs/compute_tile/tb/gates.sh` at commit cdfeeb0), and so does sign-off's gatesim check (runs/compute_tile_small_gatesim.md) |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
-| Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 560 ps (commit 9d55a82), hold repaired at the stock margin (commit 04da3ea); its flow took 745 s in a CI run beside a full-size flow (runs/ci_time.md). Its start carries 4 setup endpoints at func SS but no hold violation at an SRAM input and no slew violation (known issue 4) |
+| Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 560 ps (commit 9d55a82), hold repaired at the stock margin (commit 04da3ea); 11 min 13 s in CI. Its start carries 4 setup endpoints at func SS (-39.5 ps) but no hold violation at an SRAM input and no slew violation, both listed misses of the start check (known issue 4) |
 | Full tile through the stock flow | new start frozen at 690 ps (commit 8aec426, flow mends of commit bd04246): -64.1 ps at the slow corner, 9.3% of the period, TNS -18.8 ns on 651 endpoints, slew violations 90 / 19 / 26 at SS / TT / FF and none on a dont-touch net in any scene (freeze gate), no hold violation (FF worst +0.399 ps), 63.1% utilization (runs/compute_tile_full_start2.md). The retired start (commit 5e733dc, runs/compute_tile_full_start.md) had 8 slew violations on dont-touch nets and two cells with unconnected supplies |
-| Tool, end to end | on the reduced tile it clears the hold and both slew violations and meets all eight bars, the two agreement bars included (`make VARIANT=small eco bars` at commit e245200); on the frozen full start it ran end to end in 3 h 04 min (commit de5c12f): slew violations 80 to 26 at the slow corner, hold cleared, capacitance and fanout clean, area +0.02%, TNS cut 62% but worst slack 22.8 ps worse, so the slew and setup bars are missed (runs/compute_tile_full_eco.md, known issue 3) |
+| Tool, end to end | on the reduced tile at 560 ps the tool with the new setup pass meets 7 of 8 bars: hold, slew, capacitance and fanout clean, area +0.02%, other violations no worse than the rerun, both agreement bars, and setup missed with a 42% TNS cut and the worst slack 15.7 ps better (`make VARIANT=small eco bars` at merge 4ea0647, runs/compute_tile_small_eco2.md). On the new full start it has not yet given a result: the first run (commit 958d1af) stopped on a back-out fault, since mended, and the second (commit 42a4341) decided its first round in 751 s and then stopped on router markers that no edit touched (runs/compute_tile_full_start2.md, known issue 1). The retired start's end-to-end run is in runs/compute_tile_full_eco.md |
 | Noise and stock post-route baseline | on the new full start (`make VARIANT=full noise baseline` at commit 958d1af): the no-edit rerun moved fast-corner hold by 0.44 ps and slow-corner TNS by 160 ps; the stock post-route repair cut TNS by 76% (-18.8 to -4.5 ns, worst slack -64.1 to -40.9 ps), left one hold violation (-0.153 ps) and 65 / 14 / 11 slew violations, for +0.29% area (runs/compute_tile_full_start2.md). The retired start's figures are in runs/compute_tile_full_start.md |
-| Unit tests | 205 of 209 pass at commit 43af15f (`tests/run.sh -j 3`), and the 4 that fail are the listed known misses |
+| Unit tests | 209 of 213 pass on main with the new setup pass merged (merge 4ea0647, `tests/run.sh -j 8`), and the 4 that fail are the listed known misses; in CI at commit efb7af9 the same |
 | Planted faults | 12 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), are all 4 caught by the unit tests (`tests/faults/run.sh -j 3 -u 2 -c 1 -b build/tests/logs F009 F010 F011 F012` at commit 43af15f, against the full unit run of that commit). F012 is caught by hierarchy_cut, not by netlist_feedthrough, the test file that its row names |
 
 The bars on the retired full start, from the tool run at commit de5c12f
@@ -80,9 +80,9 @@ given in the following table, with the no-edit rerun and the stock
 post-route repair for comparison. The other-violations row is corrected
 by the stricter bar of commit 8ac3ec5, which also compares sign-off's
 routing and placement checks and the slack of every scene
-(runs/compute_tile_freeze_gate_other_bar.md). The first tool run on the
-new start stopped in its first round (known issue 1), so these are still
-the retired start's figures.
+(runs/compute_tile_freeze_gate_other_bar.md). The tool has given no
+result on the new start yet (known issue 1), so these are still the
+retired start's figures.
 
 | Bar | Start | No-edit rerun | Stock repair | Tool | Met |
 |---|---|---|---|---|---|
@@ -110,21 +110,25 @@ mended tool has not run at full size.
 Each entry says what is missed or not built and why. Failing unit tests
 stay in the suite and are listed in tests/known_misses.txt.
 
-1. **The first tool run on the new start failed, and the start carries
-   no hold violation.** `make VARIANT=full eco` at commit 958d1af stopped
-   after 11 minutes in its first round: a batch's back-out failed its
-   parasitic restore check (ECO-0201, a restored net at 0.0 fF against
-   0.082 fF in the SPEF) and the back-out of the round then found a cell
-   already at its old master (ECO-0302) (runs/compute_tile_full_start2.md).
-   The reduced tile's tool run in CI stops the same way after 26 s
-   (runs/ci_time.md). The batched edits request and its back-out came in
-   with commit 664528a; the cause was not found when this was written. The
-   new start's worst fast-corner hold slack is +0.399 ps, so it gives the
-   tool no hold work at full size, where the start's requirements ask for
-   hold violations next to the SRAMs; the flow's hold margin is already
-   0 ps and its repairs are not weakened. The start itself is mended: no
-   slew, capacitance or fanout violator lies on a dont-touch net in any
-   scene, and sign-off's grid check passes.
+1. **The tool has given no result on the new start, and the start
+   carries no hold violation.** The first run (commit 958d1af) stopped in
+   its first round on a back-out whose restore read a zero wire total
+   (ECO-0201); the cause, a kept resize that leaves the timer reduced
+   models without a wire network, is mended in commit 42a4341. The second
+   run decided its first round in 751 s and then stopped in the route: the
+   rule check left 5 corner-spacing markers on M2 and M3 after three
+   scratch routes, all between rerouted neighbours that no edit touched,
+   so no edit could be undone and the round's failure (ECO-0402) ended the
+   run (runs/compute_tile_full_start2.md). Markers must also be assigned
+   to edits by place, and a failed round must be undone without ending the
+   run; neither is built. The new setup pass was merged after that run
+   and has not run at full size. The new start's worst fast-corner hold
+   slack is +0.399 ps, so it gives the tool no hold work at full size,
+   where the start's requirements ask for hold violations next to the
+   SRAMs; the flow's hold margin is already 0 ps and its repairs are not
+   weakened. The start itself is mended: no slew, capacitance or fanout
+   violator lies on a dont-touch net in any scene, and sign-off's grid
+   check passes.
 2. **Sign-off's frozen check stops on the clock tree's names.** On the
    full tile's result it passed its ports and logic items (no change) and
    then failed itself on `u_clk.clkbuf_2_3_0_clk_core` (a KeyError in its
@@ -192,9 +196,11 @@ stay in the suite and are listed in tests/known_misses.txt.
    corner-spacing violations (4 on M2, 7 on M3) next to edited nets. The
    tool now checks the routed nets with the router's own checker on
    ordinary wiring after every scratch route and again after the splice
-   (commit 617f67b, doc/spec.rst section 11); it has not yet run at full
-   size, so whether the full result now passes sign-off's routing check is
-   not known.
+   (commit 617f67b, doc/spec.rst section 11). At full size it caught such
+   markers in the second run on the new start (21, then 9, then 5 after
+   three scratch routes), but they lay between rerouted neighbours that no
+   edit touched, so the round failed instead of undoing the edits behind
+   them (known issue 1). The router itself still leaves these corners.
 9. **No output ports are made by edits.** A buffer or clone whose loads
    would need an output port of a module is refused, for the reason given
    in item 6.
@@ -222,11 +228,11 @@ stay in the suite and are listed in tests/known_misses.txt.
    every check; it is now made once a session (commit e245200), and the
    figures of 20 nets took 0.3 s instead of 13.1 s in one scene session of
    the frozen start. No full-size round has run with it yet.
-12. **CI has not passed within twenty minutes.** A fresh-clone run of
-    `.ci/run` at commit 04da3ea (NUM_CORES=6, beside a full-size flow)
-    ended after 16 min 19 s with status 2, since the start check and the
-    tool run failed, so the bars and the tool-run faults did not run
-    (runs/ci_time.md). The reduced flow took 745 s of it.
+12. **CI fails on the reduced tile's setup bar.** A fresh-clone run of
+    `.ci/run` at commit efb7af9 (NUM_CORES=6, with an empty HOME, partly
+    beside a full-size tool run) took 15 min 23 s; 13 of its 14 pieces
+    passed and the bars failed on setup, the 42% TNS cut of known issue 21,
+    which is now listed (runs/ci_time.md).
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.
@@ -260,17 +266,23 @@ stay in the suite and are listed in tests/known_misses.txt.
 19. **Two test runs of one file clash.** The unit runner gives each test
    file one work folder under build/tests/run and empties it at the start,
    so two runs of the same file at once garble each other.
-20. **Edits that extraction shows worse are undone only in extra rounds.**
-   The review of the previous round's edits after extraction runs only in
-   the extra rounds of a kit without Vt twins. On ASAP7 the second routed
-   round therefore builds on the first round's edits as they are: on the
-   frozen start four nets got a second far-end buffer in front of the
-   first round's, whose input was still over the slew limit
-   (runs/compute_tile_full_eco.md).
-21. **The setup pass that recovers setup itself is not merged.** A
-    rewrite of the setup pass, worst path first with a review of the last
-    round's edits after every extraction, exists but has not been tested
-    or merged, so known issues 11 and 20 stand.
+20. **The review of edits after extraction has not run at full size.**
+    It had run only in the extra rounds of a kit without Vt twins, so on
+    the retired start the second routed round built on the first round's
+    edits as they were, and four nets got a second far-end buffer in
+    front of the first round's (runs/compute_tile_full_eco.md). Since
+    merge 5e053d3 every round reviews the last round's edits after
+    extraction, on every kit (unit test review_previous), but no full-size
+    round has reached extraction since.
+21. **The setup bar is missed on the reduced tile.** The setup pass now
+    works worst path first, Vt swaps before sizing, pin swaps, buffering
+    and cloning, and every round reviews the last round's edits after
+    extraction (merge 5e053d3). On the reduced tile at 560 ps it cuts TNS
+    by 42% (-104.1 to -60.0 ps) and improves the worst slack by 15.7 ps,
+    where the earlier pass cut 2% and lost 1.4 ps, but 3 endpoints still
+    fail and the bar asks for 70% (runs/compute_tile_small_eco2.md). Its
+    decisions take three times as long there, and it has not run at full
+    size.
 22. **Open findings of the review of the repair passes** (doc/design_review.rst
     section 4, T1 to T10): among them, the runtime bar has no number in the
     specification (T3), the route check ignores markers that name no routed

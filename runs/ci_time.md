@@ -1,5 +1,43 @@
-# CI time of the test command, reduced tile at the stock hold margin
+# CI time of the test command
 
+## Commit efb7af9
+
+The run was `NUM_CORES=6 nice -n 10 env HOME=/tmp/ci-empty-home .ci/run`
+from a fresh clone of commit efb7af9 with no build folder. For its first 8
+minutes a full-size tool run shared the machine (its route on 14 threads).
+It took 15 min 25 s of wall time (`/usr/bin/time`), 15 min 23 s by the
+step report, with a peak of 4.8 GB in one process, and ended with exit
+status 2 because the bars missed setup. Every other piece passed.
+
+| Piece | Start | End | Wall | Status |
+|---|---|---|---|---|
+| bench | 0:00 | 2:16 | 2:16 | pass |
+| manifest | 0:00 | 0:00 | 0:00 | pass |
+| unit | 0:00 | 5:19 | 5:19 | pass, 4 listed misses |
+| flow | 0:00 | 11:13 | 11:13 | pass |
+| start | 11:13 | 11:17 | 0:04 | pass |
+| start-check | 11:17 | 11:27 | 0:10 | pass, hold and slew work listed as missing |
+| measure | 11:17 | 11:27 | 0:10 | pass |
+| noise | 11:17 | 15:05 | 3:48 | pass |
+| eco | 11:17 | 13:32 | 2:15 | pass |
+| bars | 15:05 | 15:23 | 0:18 | fail, setup 42% cut |
+| faults-unit | 5:19 | 11:15 | 5:56 | pass |
+| faults-early | 11:13 | 12:22 | 1:09 | pass |
+| faults-eco | 13:32 | 13:32 | 0:00 | pass (F005 stops the tool at once) |
+| faults | 13:32 | 13:32 | 0:00 | pass, 9 caught, 2 equivalent, 1 deleted |
+
+The reduced tile's stock flow is the critical path (11 min 13 s), followed
+by the tool run and the rerun, which run side by side. The unit tests and
+the unit-level planted faults finish within the flow's time.
+
+    MISS bar setup: func/SS TNS -104.1 -> -60.0 ps (42% cut), WNS -39.5 -> -23.8 ps
+    bars: 7 met, 1 missed
+    wall time 15:23
+    pieces: 13 passed, 1 failed
+
+The setup bar was then listed as a known miss (commit f8240f9).
+
+## Commit 04da3ea
 The run was `NUM_CORES=6 nice -n 10 .ci/run` from a fresh clone of commit
 04da3ea with no build folder. The machine (15 cores) also carried a full-size
 flow. The load average was 4.96 at the start and 13 to 17 during the flow.
