@@ -228,11 +228,11 @@ stay in the suite and are listed in tests/known_misses.txt.
    every check; it is now made once a session (commit e245200), and the
    figures of 20 nets took 0.3 s instead of 13.1 s in one scene session of
    the frozen start. No full-size round has run with it yet.
-12. **CI fails on the reduced tile's setup bar.** A fresh-clone run of
-    `.ci/run` at commit efb7af9 (NUM_CORES=6, with an empty HOME, partly
-    beside a full-size tool run) took 15 min 23 s; 13 of its 14 pieces
-    passed and the bars failed on setup, the 42% TNS cut of known issue 21,
-    which is now listed (runs/ci_time.md).
+12. **CI passes with the reduced setup bar as a listed miss.** A
+    fresh-clone run of `.ci/run` at commit f8240f9 (NUM_CORES=6, empty
+    HOME) passed in 15 min 48 s, within the twenty-minute aim, with the
+    setup bar of known issue 21 reported as listed (runs/ci_time.md). The reduced flow, 10 min 34 s, is its
+    critical path.
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.

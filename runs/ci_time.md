@@ -1,5 +1,34 @@
 # CI time of the test command
 
+## Commit f8240f9
+
+`NUM_CORES=6 env HOME=/tmp/ci-empty-home2 .ci/run` from a fresh clone of
+commit f8240f9 with no build folder, on an otherwise idle machine apart
+from a gate-level simulation of the reduced tile, passed with exit status
+0 in 15 min 48 s of wall time (`/usr/bin/time`), 15 min 45 s by the step
+report. The reduced setup bar is reported as its listed miss.
+
+| Piece | Start | End | Wall | Status |
+|---|---|---|---|---|
+| bench | 0:00 | 2:02 | 2:02 | pass |
+| manifest | 0:00 | 0:00 | 0:00 | pass |
+| unit | 0:00 | 4:38 | 4:38 | pass, 4 listed misses |
+| flow | 0:00 | 10:34 | 10:34 | pass |
+| start | 10:34 | 10:37 | 0:03 | pass |
+| start-check | 10:37 | 10:59 | 0:22 | pass, hold and slew work listed as missing |
+| measure | 10:37 | 10:58 | 0:21 | pass |
+| noise | 10:37 | 15:22 | 4:45 | pass |
+| eco | 10:37 | 13:52 | 3:15 | pass |
+| bars | 15:22 | 15:45 | 0:23 | pass, setup a listed miss |
+| faults-unit | 4:38 | 11:35 | 6:57 | pass |
+| faults-early | 10:34 | 12:05 | 1:31 | pass |
+| faults-eco | 13:52 | 13:53 | 0:01 | pass |
+| faults | 13:53 | 13:53 | 0:00 | pass |
+
+    bars: 7 met, 1 missed
+    wall time 15:45
+    pieces: 14 passed, 0 failed
+
 ## Commit efb7af9
 
 The run was `NUM_CORES=6 nice -n 10 env HOME=/tmp/ci-empty-home .ci/run`
