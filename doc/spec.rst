@@ -329,7 +329,11 @@ Only surviving edits are written to the change list, renumbered in order.
 Before an edit changes a net, every scene saves that net's extracted
 parasitics. The inverse restores them, and the restored total is checked
 against the SPEF. This keeps a backed-out edit from leaving the original net
-on an estimate that hides its violation.
+on an estimate that hides its violation. A net that is back on the pins of
+its SPEF record is given the record itself, not the saved reduced models,
+because a state saved after an earlier edit of the net's cells can hold
+reduced models without a wire network, which the timer reads as no wire
+capacitance.
 
 An edited net whose driver is unchanged keeps its extracted wires. A pin
 that left the net leaves its branch, which is cut back to the remaining
