@@ -296,3 +296,12 @@ stay in the suite and are listed in tests/known_misses.txt.
     commit 9d55a82), so the configuration, the run, the report and the
     replay sections were not followed; the error advice was checked on ten
     bad inputs.
+24. **The back-out restore fix has no test that fails without it.** The
+    unit test backout_restore_record keeps a resize, saves the same nets
+    again, and backs out a second edit on them. It passes on the restore
+    code both before and after commit 42a4341, because on the test case
+    the timer keeps each net's wire network after a resize. The zero wire
+    total was seen only on the reduced compute tile, after two kept pin
+    swaps of one cell in two batches (runs/compute_tile_small_eco2.md),
+    and only the reduced tile's tool run, which now ends its rounds,
+    speaks for the fix.
