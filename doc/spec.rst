@@ -214,8 +214,15 @@ Verb                      Arguments                         Reply
 ==========================
 
 ``eco_load`` reads the configuration, the routed database with its module
-hierarchy and the netlist. The netlist must agree with the database, cell
-for cell and pin for pin, or the load stops with ECO-0102.
+hierarchy and the netlist. The netlist is read as structural Verilog and
+compared with the database module by module, as in section 7.4. Every
+instance must have its database cell, and every port bit and instance pin
+must share a net with the pins that share its module net in the database.
+A netlist that disagrees stops the load with ECO-0102, and so does one
+that lacks a feedthrough of the database. Where the modules agree but
+their nets, followed through the hierarchy, do not give the database's
+flat nets, the fault lies in the database's module nets, and the load
+stops with ECO-0206.
 
 Every load must also reach the driver of its flat net through the module
 nets and ports, because the scenes time the hierarchy. A load that the
@@ -328,6 +335,38 @@ A new net is estimated as a trunk from its driver to the centre of its
 loads and a branch from there to each load, with the wire capacitance of
 its length class shared by length and the class's resistance per micron.
 The classes are fitted on each scene's own SPEF at load.
+
+7.4 Netlist
+-----------
+
+``eco_write`` writes ``eco.v`` with OpenROAD's hierarchical writer and then
+completes it. That writer joins each output port to its module net by an
+``assign`` when their names differ, but writes nothing for an input port
+whose name differs from its net's. Where the flow removed the buffers of a
+feedthrough and kept the module net under the output port's name, the
+output is left undriven although the database joins the two ports. On the
+reduced tile this loses all 32 bits of ``bus_if``'s ``bus_rsp_rdata``.
+
+The written file is read back and compared with the database module by
+module. A database net that the netlist splits into parts, of which no
+more than one holds a driver, is joined by one ``assign`` from the driven
+part to an output port or wire of each other part. The statement is placed
+before the module's ``endmodule`` and names the bits as the writer does
+(``assign bus_rsp_rdata[0] = rsp_data[0];``, ``assign \h[0]  = \e[0] ;``).
+Two splits are accepted without a statement, because they lose no
+connection:
+
+* input ports that the hierarchy repair left on one module net, where the
+  parent puts all of them on one net, and
+* two module nets of one flat net, which the writer joins by their name.
+
+The completed file is read back again. It must then match the database in
+every module, and its nets, followed through the hierarchy, must give the
+database's flat nets. Otherwise it is left as ``eco.v.bad`` and the command
+stops with ECO-0104. Cells without signal pins (taps, fill, decaps) take no
+part in either comparison. The start script writes the start's netlist in
+the same way, after it has moved the tree builder's dummy loads that sit on
+nets without module nets into their driver's module.
 
 8 Repair
 ========
@@ -579,6 +618,7 @@ Code       Meaning
 ECO-0101   configuration: unknown command or option, bad value, missing file
 ECO-0102   netlist and database disagree
 ECO-0103   a corner or mode is incomplete
+ECO-0104   the written netlist does not match the database
 ECO-0201   parasitic check failed
 ECO-0206   a load is cut off from its driver in the module hierarchy
 ECO-0301   change list for another database (checksum)

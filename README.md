@@ -65,7 +65,7 @@ The following table gives the state of each part.
 | Part | State |
 |---|---|
 | Tool specification, tile specification, review table | written (doc/) |
-| Compute tile RTL and smoke testbench | 60 runs pass on both configurations, six tests from five start states (`designs/compute_tile/tb/run.sh` at commit 6fe6a20); on the reduced tile the synthesized netlist and the final database pass all 30 runs each (`designs/compute_tile/tb/gates.sh` at commit cdfeeb0), and so does sign-off's gatesim check (runs/compute_tile_small_gatesim.md) |
+| Compute tile RTL and smoke testbench | 60 runs pass on both configurations, six tests from five start states (`designs/compute_tile/tb/run.sh` at commit 6fe6a20); on the reduced tile the synthesized netlist and the final database pass all 30 runs each (`designs/compute_tile/tb/gates.sh` at commit cdfeeb0), and so does sign-off's gatesim check (runs/compute_tile_small_gatesim.md); the hierarchical `start.v` and `eco.v` that the start script and the tool write pass all 30 runs each (`gates.sh` at commit 03f4cde, runs/compute_tile_small_netlist.md) |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
 | Reduced tile through the stock flow | builds in CI; rebuilt with the hierarchy repair and its own SRAM clock buffers: one hold violation at the fast corner and two slew violations at the slow one (runs/compute_tile_small_start.md) |
 | Full tile through the stock flow | frozen at 690 ps (commit 5e733dc): the routed start reads -65.9 ps at the slow corner, 9.6% of the period, TNS -16.0 ns on 558 endpoints, two hold violations at an SRAM's inputs (-5.8 ps), 80 slew violations, 63.1% utilization (runs/compute_tile_full_start.md) |
@@ -220,18 +220,21 @@ stay in the suite and are listed in tests/known_misses.txt.
     clock pin is left unconnected. It was seen to fail on the reduced
     tile's unrepaired start read hierarchically (`measure.sh -p`, 249 clock
     pins without a clock).
-17. **The reduced tile's hierarchical final netlist loses a feedthrough.**
-    In 6_final.v the module `bus_if` leaves its output `bus_rsp_rdata`
+17. **The flow's hierarchical final netlist loses a feedthrough.** In
+    6_final.v the module `bus_if` leaves its output `bus_rsp_rdata`
     undriven, since timing-driven placement removed the 32 buffers that
-    had joined it to `rsp_data`, and OpenROAD then writes the module
-    without the feedthrough. In Verilator every bus read of it returns zero.
-    The database keeps the connection: the timer times the path, and the
-    flat netlist of the same database passes every gate-level test. The
-    netlist written after the tool's run on the reduced tile has the same
-    gap, and the full tile's netlists do not. The gate-level runs therefore
-    take the final database through a flat netlist and refuse 6_final.v
-    (runs/compute_tile_small_gatesim.md). Neither the writer nor the
-    hierarchy repair was changed.
+    had joined it to `rsp_data`, and OpenROAD's writer gives an input port
+    no statement when its module net carries an output's name. The
+    netlists that the project writes keep the feedthrough. The start
+    script and `eco_write` write through the tool's own netlist writer,
+    which adds the missing assigns and checks the file against the
+    database, and `eco_load` refuses a netlist with the gap. The reduced
+    tile's `start.v` and `eco.v` pass all 30 gate-level runs each as
+    hierarchical netlists (`gates.sh` at commit 03f4cde,
+    runs/compute_tile_small_netlist.md). 6_final.v comes from the frozen
+    flow and is still refused (34 nets read with no driver), so the
+    gate-level runs of the final database still take its flat netlist. No
+    full-size netlist has been written the new way.
 18. **Estimates of slow new nets read fast.** A new net is estimated as a
    trunk to its loads' centre; on the frozen start's sampled nets with a
    slow-corner slew of 60 ps or more, its load slews were a median 0.74 of
