@@ -261,8 +261,9 @@ stay in the suite and are listed in tests/known_misses.txt.
     hierarchical netlists (`gates.sh` at commit 03f4cde,
     runs/compute_tile_small_netlist.md). 6_final.v comes from the frozen
     flow and is still refused (34 nets read with no driver), so the
-    gate-level runs of the final database still take its flat netlist. No
-    full-size netlist has been written the new way.
+    gate-level runs of the final database still take its flat netlist. The
+    new full start's start.v was written the new way (`make VARIANT=full
+    start`), but no full-size netlist has been simulated.
 18. **Estimates of slow new nets read fast.** A new net is estimated as a
    trunk to its loads' centre; on the frozen start's sampled nets with a
    slow-corner slew of 60 ps or more, its load slews were a median 0.74 of
