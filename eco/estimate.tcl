@@ -698,21 +698,22 @@ proc ::eco::estimate::restore {names} {
                 break
             }
         }
+        if {$match >= 0} {
+            set kept [lrange $states 0 [expr {$match - 1}]]
+            if {[llength $kept] == 0} {
+                dict unset saved $name
+            } else {
+                dict set saved $name $kept
+            }
+        }
+
         # A net back on its record's pins takes the record itself. A saved
         # state can hold reduced models alone, where an earlier edit of the
         # net's cells left the timer no wire network, and its wire total
         # would then read zero.
         set record [record_name $name]
         set on_record [expr {$record ne "" && [record_pins $record] eq $pins}]
-        if {$match >= 0 && $on_record} {
-            set states [lrange $states 0 [expr {$match - 1}]]
-            if {[llength $states] == 0} {
-                dict unset saved $name
-            } else {
-                dict set saved $name $states
-            }
-            set total [refill $name]
-        } elseif {$match >= 0} {
+        if {$match >= 0 && !$on_record} {
             foreach model [dict get [lindex $states $match] models] {
                 lassign $model driver_pin rise_fall min_max pi elmores
                 lassign $pi c2 rpi c1
@@ -720,12 +721,6 @@ proc ::eco::estimate::restore {names} {
                 foreach {load_pin elmore} $elmores {
                     sta::set_elmore_cmd $driver_pin $load_pin $rise_fall $min_max $elmore
                 }
-            }
-            set states [lrange $states 0 [expr {$match - 1}]]
-            if {[llength $states] == 0} {
-                dict unset saved $name
-            } else {
-                dict set saved $name $states
             }
             set total [loaded $name]
         } else {
