@@ -129,6 +129,7 @@ scene_tolerance_ps         1.0        tool against measurement script on the sta
 max_unfixable              10         endpoints that may be listed unfixable
 threads                    6          scene sessions run at once
 route_threads              15         router threads
+decision_seconds           540        decision time of one round (section 8.1)
 ========================== ========== ============================================================
 
 An unknown command or option, a missing file, a corner without SPEF or
@@ -402,7 +403,14 @@ where it is worst, and reads its worst path there. Each endpoint puts its
 first untried candidate into the batch, unless that candidate shares a net
 or an instance with one already in it. An endpoint gets at most 12
 candidates in the first setup pass of a round and 12 more in the final
-one, and each pass ends after 40 batches or 900 s. An endpoint whose worst
+one, and each pass ends after 40 batches or 900 s.
+A round's decisions are also held to ``decision_seconds``. Each pass stops
+once the round has spent its cumulative share of that time, which is 20%
+at the end of the electrical pass, 50% after setup, 70% after hold, then
+78%, 88% and 95% after the final electrical, setup and hold passes, so
+that time an early pass leaves goes to the later ones. A batch already
+being evaluated runs to its end, so the default of 540 s leaves a minute
+below the runtime bar of ten minutes. An endpoint whose worst
 path the scene cannot report gets no moves in that round, and that is its
 reason in the report.
 
@@ -619,12 +627,23 @@ On another kit the sign-off's own tile sizes must be set in
 When a route fails, only the edits at the markers are undone, their sites
 are recorded and refused for the rest of the run, and the remaining edits
 are routed again. Markers left after the last attempt, and markers that
-only the check of the spliced design finds, are such a failure. A check
-that cannot run (no design, no report, an unread report line, a marker
-count that differs from the report) stops the route with ECO-0402. A
-failure that this does not clear, an antenna failure or an extraction
+only the check of the spliced design finds, are such a failure. A marker
+that names a net of an edit goes to that edit. A marker that names only
+released neighbours goes to every edit with a pin within the window margin
+(5 um) of it, or to the nearest edit when none is that close, because
+releasing that edit's nets is what rerouted the neighbours. Before the
+remaining edits are routed again, every neighbour released by the failed
+route gets back the wires that it had before that route, and the nets of
+the undone edits are routed with the remaining ones. This is repeated up
+to three times in a round.
+
+A check that cannot run (no design, no report, an unread report line, a
+marker count that differs from the report) stops the route with ECO-0402.
+A failure that this does not clear, an antenna failure or an extraction
 failure restores the checkpoint in the master and restarts the scene
-sessions.
+sessions. Within ``eco_run``, a round whose route fails with ECO-0402 is
+undone whole in this way, its repairs are lost, and the run goes on with
+the next round from the checkpoint.
 
 The database and DEF are written straight after routing, before
 extraction.
@@ -746,7 +765,7 @@ Setup                         slow-corner TNS cut by at least 70% from the start
 Area                          cell area growth at most 3%
 Other violations              no worse than a rerun with no edits (section 15.4)
 Agreement                     the tool's figures for the start and for the result within ``scene_tolerance_ps`` of the measurement
-Runtime                       decisions of one round in minutes at 48,000 cells, reroutes excluded
+Runtime                       decisions of one round at most 10 minutes at 48,000 cells, reroutes excluded
 ============================= ===========================================================================
 
 15.2 Measurement

@@ -19,6 +19,7 @@ namespace eval ::eco::config {
         max_unfixable       10 \
         threads             6 \
         route_threads       15 \
+        decision_seconds    540 \
         rerun_hold_ps       none \
         rerun_slew_pct      none]
 
@@ -40,6 +41,7 @@ namespace eval ::eco::config {
         max_unfixable       count \
         threads             positive \
         route_threads       positive \
+        decision_seconds    positive \
         rerun_hold_ps       measured \
         rerun_slew_pct      measured]
 

@@ -331,6 +331,7 @@ proc ::eco_place_route {args} {
     }
     set start [clock milliseconds]
     set routing [file join [eco::work_dir] route$round]
+    set route_retries 3
 
     # The router needs the memory that the scene sessions hold.
     eco::scene::close_all
@@ -340,9 +341,18 @@ proc ::eco_place_route {args} {
         set result [eco::route::route [dict get $changes nets] -dir $routing -threads $threads \
                         -edits [dict get $changes edits] -write [file join $routing routed]]
 
-        # Edits at the remaining markers are undone and routed again without.
-        if {[dict get $result status] ne "clean" && [llength [dict get $result failed_edits]] > 0} {
+        # Edits at the remaining markers are undone, the neighbours that the
+        # failed route released get their wires from before it back, and
+        # the rest is routed again.
+        set retry 0
+        set routed [file join $routing routed.odb]
+        while {[dict get $result status] ne "clean" && [llength [dict get $result failed_edits]] > 0
+                   && $retry < $route_retries} {
+            incr retry
             set failed [dict get $result failed_edits]
+            eco::say "round $round route: [llength [dict get $result markers]] markers,\
+                undoing [llength $failed] edits ([llength [eco::route::field $result placed_edits]] found by place)"
+            set before [dict get $changes edits]
             foreach id [lsort -integer -decreasing $failed] {
                 if {$id in [eco::log::ids]} { eco::log::undo $id }
             }
@@ -352,12 +362,30 @@ proc ::eco_place_route {args} {
                 eco::place::refuse {*}$box
             }
             set changes [eco::round_changes [eco::need first_edit]]
+            set undone {}
+            dict for {id nets} $before {
+                if {$id ni [eco::log::ids]} {
+                    foreach name $nets {
+                        if {[eco::edits::find_net $name] ne ""} { lappend undone $name }
+                    }
+                }
+            }
+            set nets [lsort -unique [concat [dict get $changes nets] $undone]]
+            set flat_nets [lmap name $nets {
+                set net [eco::edits::find_net $name]
+                expr {$net eq "" ? $name : [$net getName]}
+            }]
+            set neighbours [lmap name [dict get $result released] {
+                expr {$name in $flat_nets ? [continue] : $name}
+            }]
+            if {[llength $neighbours] && [eco::route::field $result def_in] ne ""} {
+                eco::route::splice [dict get $result def_in] $neighbours
+            }
             eco::record_places [eco::place::legalize [dict get $changes insts]]
-            set result [eco::route::route [dict get $changes nets] -dir ${routing}_retry -threads $threads \
-                            -write [file join ${routing}_retry routed]]
-            set routed [file join ${routing}_retry routed.odb]
-        } else {
-            set routed [file join $routing routed.odb]
+            set again ${routing}_retry$retry
+            set result [eco::route::route $nets -dir $again -threads $threads \
+                            -edits [dict get $changes edits] -write [file join $again routed]]
+            set routed [file join $again routed.odb]
         }
         if {[dict get $result status] ne "clean"} {
             error "ECO-0402: [llength [dict get $result markers]] markers remain after routing round $round"
@@ -480,9 +508,17 @@ proc ::eco_run {args} {
     eco_load -config [dict get $options -config] -dir [file join $dir work]
     set config [eco::need config]
     set routed [dict get $config options routed_rounds]
+    # A round whose route still fails after its retries is undone whole,
+    # and the run goes on from the checkpoint with the next round.
     for {set round 1} {$round <= $routed} {incr round} {
         eco_repair
-        eco_place_route
+        if {[catch {eco_place_route} message options]} {
+            if {![string match "ECO-0402:*" $message]} {
+                return -options $options $message
+            }
+            eco::say "round $round undone: $message"
+            continue
+        }
         eco_extract
     }
     # With Vt twins the last round swaps only twins, on the final extracted

@@ -329,6 +329,19 @@ proc agreement {side rows} {
 bar agree {*}[agreement before $start]
 bar agree_after {*}[agreement after $eco]
 
+# Decision time of each round, from the tool's report
+if {![dict exists $report rounds] || [llength [dict get $report rounds]] == 0} {
+    fail "$report_file lists no round"
+}
+set round_text {}
+set slowest 0.0
+foreach round [dict get $report rounds] {
+    set seconds [number [dict get $round seconds] "round [dict get $round round] decision time"]
+    set slowest [expr {max($slowest, $seconds)}]
+    lappend round_text [format "round %s %.0f s" [dict get $round round] $seconds]
+}
+bar runtime [expr {$slowest <= 600.0}] "[join $round_text {, }] (at most 600 s a round)"
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------

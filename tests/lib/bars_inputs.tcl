@@ -78,7 +78,8 @@ proc write_report {path before after {without_after {}}} {
     lappend members "\"[string map {/ :} $scene]\": {[join $sides {, }]}"
   }
   unit::write_text $path "{\"design\": \"unit\", \"scenes\": {[join $members {, }]},\
-    \"violations\": \[\], \"unfixable\": \[\], \"unfixable_limit\": 10, \"notes\": \[\]}\n"
+    \"violations\": \[\], \"unfixable\": \[\], \"unfixable_limit\": 10, \"notes\": \[\],\
+    \"rounds\": \[{\"round\": 1, \"mode\": \"normal\", \"seconds\": 12.5}\]}\n"
 }
 
 # Configuration in the form of the tile's, on empty stand-in inputs,
