@@ -11,8 +11,9 @@ dingwall-eco design review
 
 The plan of the tool and of its test blocks was reviewed against the
 requirements before design work began, by working concrete cases through
-it. A second review of the plan added five cases (S1 to S5), and a third
-review of the repair passes added T1 to T10. Each finding
+it. A second review of the plan added five cases (S1 to S5), a third
+review of the repair passes added T1 to T10, and a fourth, of the round's
+time limit and of route failures, added T11 to T25. Each finding
 below has its failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A check named as planned is not built
 yet and is listed in the known issues of the README.
@@ -219,8 +220,11 @@ The cases of the second review are listed in the following table.
 
 The third review read the repair passes and their evaluation against the
 requirements, and checked each case against the tool's code where it could.
-A fix marked open is not yet in the specification. The cases are listed in
-the following table.
+Cases T11 to T25 come from the time limit of spec 8.1 and the route
+failure rules of spec 11, read against the requirements and the rest of
+the specification only, and none of them was traced in the code. A fix
+marked open is not yet in the specification. The cases are listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -345,3 +349,244 @@ the following table.
      - Open: say in spec 8.1 step 1 that every scene's setup figures are
        read.
      - planned: unit test with a fast-scene setup loss
+   * - T11
+     - Spec 11 gives ECO-0402 both to a check that cannot run (no design,
+       no report, an unread report line) and to markers that could not be
+       cleared, and ``eco_run`` goes on after a round that fails with
+       ECO-0402. With the checker missing or its report unreadable, each
+       routed round is restored and passed over, the Vt-only round runs,
+       and a result without routed repairs is written. No error and no
+       report entry is stated for this, so a check that cannot run ends as
+       a silently lost round. Nothing changes between the rounds, so the
+       second routed round meets the same fault.
+     - high
+     - Open: give a check that cannot run its own code and stop ``eco_run``
+       on it. Go on only after markers that the retries did not clear, and
+       list every round undone in the report with its cause and the edits
+       lost.
+     - None yet. A unit test that removes the checker's report before the
+       second check would show it.
+   * - T12
+     - Spec 11 sends a marker that names only released neighbours to every
+       edit with a pin within 5 um of it, else to the nearest edit. Edit E1
+       at (100, 100) um makes neighbour A, a 200 um net, be released and
+       rerouted, and A's new wire gives a marker at (280, 100) um, 3 um from
+       an unrelated resize E2. E2 is undone and its site refused for the
+       run, A gets its old wires back, and the next attempt releases A
+       again for E1, so the marker returns and goes to another innocent
+       edit. After three retries the round is lost. In a cluster of hold
+       cells at an SRAM edge one marker undoes every cell within 5 um. The
+       5 um has no derivation.
+     - high
+     - Open: send such a marker to the edits whose markers released the
+       named neighbours, following the chain of releases, which the route
+       already knows. Drop the 5 um window or derive it.
+     - None yet. A unit test with a long released neighbour and a second
+       edit near its far end would show it.
+   * - T13
+     - Spec 11 sends a marker either to an edit whose net it names or, by
+       place, when it names only released neighbours. A marker between a
+       released neighbour and a held net, which is the corner spacing case
+       that spec 11 itself describes, fits neither rule after the last
+       attempt. Nor does a marker on a net of an undone edit, which is
+       routed with the remaining edits but belongs to no edit, and the same
+       holds for the nets of edits undone by the review of section 12. Such
+       a marker undoes nothing, the retry routes the same nets from the
+       same wires and can give the same marker, and the round is lost after
+       three retries without progress.
+     - medium
+     - Open: give the nets of an undone edit their checkpoint wires back
+       where their pins are those of the checkpoint, attribute every other
+       marker by the release chain of T12, and end the retries at once when
+       a retry undoes no edit.
+     - None yet. A unit test with a released neighbour that crosses a held
+       net's corner would show it.
+   * - T14
+     - Spec 11 releases the non-dont-touch neighbours named by a scratch
+       route's markers for the next attempt, but gives no count of attempts
+       and no limit on the nets released. Each attempt can release the
+       neighbours of nets released before, so a failing spot at an SRAM
+       halo grows toward a reroute of the whole area, which moves nets that
+       nobody edited. Released neighbours are not edits, so the review of
+       section 12 never judges their new wires, and a detour of a long
+       released net in the last routed round can leave a new slew or
+       capacitance violation that only the Vt-only round can address.
+     - medium
+     - Open: state the number of release attempts and a limit on released
+       nets, or release only neighbours named together with a changed net.
+       Time released neighbours as touched nets in the next review.
+     - None yet. The full-size run could record the released nets of each
+       round.
+   * - T15
+     - Undoing an edit after routing breaks the joint judgement of spec
+       8.3. In the final setup pass of the last routed round, Vt swap S
+       gains 8 ps at the slow corner and takes hold endpoint P from +3 to
+       -5 ps at the fast corner, charged to the hold reserve. The final hold
+       pass adds delay cell H at P. H's wire fails beside an SRAM halo, H is
+       undone, and S stays. P is then a hold violation made by the tool. The
+       review of section 12 keeps S, because S did not worsen its own
+       target, and the Vt-only round can only slow a stage at P. A hold
+       edit kept only because a setup swap cleared its setup path has the
+       same fault the other way.
+     - high
+     - Open: when an edit is undone after routing, also undo the edits
+       charged to its pins (S above) and the edits whose acceptance relied
+       on it, or time the remaining edits in the scenes before the next
+       route attempt.
+     - None yet. A unit test on tests/cases/holdcost with the hold cell's
+       site made unroutable would show it.
+   * - T16
+     - Spec 11 undoes an edit at a marker and refuses its site, but nothing
+       proposes another fix for its violation in that round. In the last
+       routed round a hold delay cell beside an SRAM whose wire fails is
+       undone, and the Vt-only round that follows can neither insert a cell
+       nor reroute. The endpoint is left with ROUTE_FAILED, which is not a
+       proof under the hold bar, although another site within
+       ``site_radius_um`` might route. The first release has to fix hold in
+       these congested regions next to the SRAMs.
+     - high
+     - Open: after the last routed round, run one further small routed
+       round for violations whose edits a route undid, as ``extra_rounds``
+       does on kits without twins, or propose the next site before the
+       retry.
+     - None yet. The full-size run could count ROUTE_FAILED endpoints of
+       the last routed round.
+   * - T17
+     - The checkpoint is the database at the start of the round, and a
+       failed route, antenna check or extraction restores it (spec 11).
+       When ``eco_place_route`` fails after a successful ``eco_repair``, the
+       repairs are lost too, although sections 3 and 16 say that a failing
+       command leaves the database as it was before the command. The
+       checkpoint also holds no SPEF. After an extraction failure at the
+       second corner, the spec does not say which SPEF the restarted scenes
+       read, and the first corner's new SPEF names nets that the restored
+       database lacks, so the parasitic check stops the run with ECO-0201.
+     - medium
+     - Open: take a checkpoint before placement as well, or state the
+       exception in section 3, and keep each corner's SPEF of the round's
+       start with the checkpoint.
+     - None yet. A unit test that fails extraction at the second corner
+       would show it.
+   * - T18
+     - Spec 11 repeats the retry up to three times, then says "a failure
+       that this does not clear" restores the checkpoint, where "this" can
+       be read as the check that cannot run of the sentence before. The
+       spec does not say that markers left after the third retry raise
+       ECO-0402, whether sites refused during a round undone whole stay
+       refused after the restore, or which round the review of section 12
+       judges after an undone round, whose edits no longer exist.
+     - low
+     - Open: state that markers left after the third retry raise ECO-0402,
+       that refused sites outlive the restore, and that the review then
+       judges the last round that was kept.
+     - None yet. A unit test with a marker that no retry clears would show
+       it.
+   * - T19
+     - Undoing an edit at a marker undoes its dependants (spec 7.3), but
+       spec 11 does not say whether their sites are refused, whether they
+       are proposed again as after a displacement (spec 8.4), or which
+       reason their violations get. A resize has no new site, so refusing
+       its site either refuses the cell's own place for the run, which
+       then bars a later Vt swap there that needs no wire, or refuses
+       nothing. The count of three retries has no derivation against a
+       reroute of tens of minutes at full size, which makes four routes and
+       eight checks a round possible.
+     - medium
+     - Open: state what an undone resize and an undone dependant refuse,
+       how their violations are reported, and derive the retry count from
+       the route and check time of the full tile.
+     - None yet. The full-size run could record the routes and checks of
+       each round.
+   * - T20
+     - Spec 8.1 lets the final hold pass start a batch up to 95% of
+       ``decision_seconds`` (513 s at the default) and run it to its end,
+       and says this leaves a minute below the bar. The bar is met only if
+       the longest batch plus the work after the last pass takes under
+       87 s at 48,000 cells, and the spec bounds neither. A batch holds one
+       candidate for each violating endpoint or net with no size limit, its
+       bisection can take 2N-1 timing exchanges with every scene (T3), and
+       a displacement proposes dependants again (spec 8.4). The shares of
+       20, 50, 70, 78, 88 and 95% and the 540 s come with no measured pass
+       times, and "a minute" is 600 s less 540 s, not less 513 s.
+       ``decision_seconds`` has no allowed range, so 700 loads without
+       error and breaks the bar.
+     - medium
+     - Open: bound the batch, or stop the bisection at the limit and back
+       out the unsettled half. Derive the shares and the default from pass
+       and batch times measured on the full tile, and refuse a value above
+       the bar less the longest batch.
+     - None yet. The full-size run could record the longest batch of each
+       pass.
+   * - T21
+     - Neither spec 8.1 nor 15.1 says where the decision time of a round
+       starts and stops. The Vt flavour trials (spec 8.2), the review of
+       the round before (section 12), the reserve estimate (spec 8.4), the
+       unfixable-hold program (section 9), site search, congestion scoring,
+       legalization and the scene reload after extraction lie outside the
+       six passes. If the trials and the review count and take 110 s at
+       full size, the electrical pass starts with its 20% (108 s) spent,
+       and the spec does not say whether such a pass runs one batch or
+       none. The runtime bar is read from the tool's own report, so the
+       figure judged depends on this choice.
+     - medium
+     - Open: list what the decision time includes and excludes, start it
+       when the scenes have reloaded, and let every pass run at least one
+       batch.
+     - None yet. The report's round times could be split by step.
+   * - T22
+     - The final setup pass may leave hold violations of up to
+       ``setup_hold_cost_ps`` (10 ps) for the final hold pass (spec 8.3),
+       which gets 7% of ``decision_seconds`` (38 s at the default), and less
+       when the final setup pass overran. When time stops the final hold
+       pass, the rule that no new hold violation remains after it has no
+       stated means (T5 notes an undo in the code that the spec lacks). In
+       the last routed round only the Vt-only round follows, so hold
+       violators made by the tool's own setup edits miss the hold bar.
+     - high
+     - Open: state that at the end of every round, outside the time limit,
+       setup edits whose charged hold pins still violate are undone, and
+       charge no hold in the final setup pass when the hold share left is
+       below a derived figure.
+     - None yet. A unit test with ``decision_seconds`` set so that the
+       final hold pass gets no batch would show it.
+   * - T23
+     - Spec 8.1 says that an endpoint whose worst path a scene cannot report
+       has that as its reason in the report, but section 13's code table has
+       no such code, and none for a violation that a pass did not reach
+       before its time share ran out, or whose repair was lost with a round
+       undone whole. Section 13 calls a violation without a reason a defect
+       of the tool, so these cases are either defects or misreported.
+     - medium
+     - Open: add codes for an unreported path, for a pass stopped by the
+       time limit and for a round undone whole, and list in the report
+       which passes the limit stopped.
+     - None yet. A unit test with an endpoint that has no reported path
+       would show it.
+   * - T24
+     - A stop on wall-clock time makes the edits depend on machine load and
+       on ``threads``. The same inputs at 6 and at 3 threads, or on a busy
+       host, stop a pass after different batches and give different change
+       lists and figures, so a release run from a clean checkout can miss a
+       bar that an earlier run met. The rerun with no edits, which section
+       15.4 takes as the noise, does not measure this spread.
+     - medium
+     - Open: stop passes on a count of timing exchanges derived for the full
+       tile, keep the clock limit as a guard, and flag in the report when
+       the guard fires.
+     - None yet. Two runs of the reduced tile at different ``threads`` with
+       a low ``decision_seconds`` would show it.
+   * - T25
+     - Spec 8.1 keeps "each pass ends after 40 batches or 900 s" beside the
+       new shares. At the default no pass can reach 900 s, because the
+       round stops at 513 s, and a pass that did would break the bar on its
+       own. The sentence stands in the setup paragraph, so whether the 40
+       batches bind the electrical and hold passes is unclear. The 12
+       candidates an endpoint gets in each setup pass have no derivation.
+       With two group swaps first and single swaps in order of falling
+       delay next, a path with ten stages that have faster twins reaches no
+       upsize in the first setup pass.
+     - low
+     - Open: drop the 900 s limit, state which passes the 40 batches bind,
+       and derive the 12 candidates from the move order of spec 8.2 and the
+       depth of the tile's worst paths.
+     - None yet.
