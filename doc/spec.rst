@@ -405,10 +405,12 @@ or an instance with one already in it. An endpoint gets at most 12
 candidates in the first setup pass of a round and 12 more in the final
 one, and each pass ends after 40 batches or 900 s.
 A round's decisions are also held to ``decision_seconds``. Each pass stops
-once the round has spent its cumulative share of that time, which is 20%
-at the end of the electrical pass, 50% after setup, 70% after hold, then
-78%, 88% and 95% after the final electrical, setup and hold passes, so
-that time an early pass leaves goes to the later ones. A batch already
+once the round has spent its cumulative share of that time, which is 15%
+at the end of the electrical pass, 40% after setup, 60% after hold, then
+68%, 76% and 95% after the final electrical, setup and hold passes, so
+that time an early pass leaves goes to the later ones. The final hold
+pass gets the largest late share because hold is a bar with no
+allowance, and it must also clear what the final setup pass charged. A batch already
 being evaluated runs to its end, so the default of 540 s leaves a minute
 below the runtime bar of ten minutes. An endpoint whose worst
 path the scene cannot report gets no moves in that round, and that is its
@@ -641,9 +643,10 @@ A check that cannot run (no design, no report, an unread report line, a
 marker count that differs from the report) stops the route with ECO-0402.
 A failure that this does not clear, an antenna failure or an extraction
 failure restores the checkpoint in the master and restarts the scene
-sessions. Within ``eco_run``, a round whose route fails with ECO-0402 is
+sessions. Within ``eco_run``, a round whose markers remain after the retries is
 undone whole in this way, its repairs are lost, and the run goes on with
-the next round from the checkpoint.
+the next round from the checkpoint. Any other ECO-0402, such as a check
+that cannot run, stops the run.
 
 The database and DEF are written straight after routing, before
 extraction.

@@ -513,7 +513,9 @@ proc ::eco_run {args} {
     for {set round 1} {$round <= $routed} {incr round} {
         eco_repair
         if {[catch {eco_place_route} message options]} {
-            if {![string match "ECO-0402:*" $message]} {
+            # Only markers left after the retries undo a round and let the
+            # run go on; a check that could not run stops it.
+            if {![regexp {^ECO-0402: \d+ markers remain after routing round} $message]} {
                 return -options $options $message
             }
             eco::say "round $round undone: $message"
