@@ -360,10 +360,10 @@ following table.
        a silently lost round. Nothing changes between the rounds, so the
        second routed round meets the same fault.
      - high
-     - Open: give a check that cannot run its own code and stop ``eco_run``
-       on it. Go on only after markers that the retries did not clear, and
-       list every round undone in the report with its cause and the edits
-       lost.
+     - Partly mended: ``eco_run`` now goes on only after markers that the
+       retries did not clear (spec 11), and any other ECO-0402 stops it.
+       Open: a code of its own for a check that cannot run, and the report
+       listing each round undone with its cause and the edits lost.
      - None yet. A unit test that removes the checker's report before the
        second check would show it.
    * - T12
@@ -543,7 +543,9 @@ following table.
        the last routed round only the Vt-only round follows, so hold
        violators made by the tool's own setup edits miss the hold bar.
      - high
-     - Open: state that at the end of every round, outside the time limit,
+     - Partly mended: the final hold pass now gets 19% of
+       ``decision_seconds`` (103 s at the default, spec 8.1). Open: state
+       that at the end of every round, outside the time limit,
        setup edits whose charged hold pins still violate are undone, and
        charge no hold in the final setup pass when the hold share left is
        below a derived figure.
