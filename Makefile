@@ -18,7 +18,7 @@ STEP        = $(if $(CI_STEPS),scripts/ci_step.sh run $(CI_WORK) $@)
 ALONE       = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
 
 .PHONY: test bench gates unit manifest faults faults-unit faults-early faults-eco \
-        flow start start-check measure noise baseline signoff eco bars full clean-tile
+        flow start start-check measure noise baseline signoff eco replay bars full clean-tile
 
 # ---------------------------------------------------------------------------
 #  Test command of CI
@@ -26,7 +26,7 @@ ALONE       = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
 # Pieces run side by side as soon as their inputs exist. The reduced tile's
 # flow, start, tool run and bars are the longest chain, and the unit tests
 # and the planted faults run beside it.
-CI_PIECES = bench manifest unit flow start start-check measure noise eco bars \
+CI_PIECES = bench manifest unit flow start start-check measure noise eco replay bars \
             faults-unit faults-early faults-eco faults
 
 test:
@@ -87,6 +87,12 @@ baseline: start
 eco: start
 	$(STEP) scripts/eco.sh $(VARIANT)
 
+# The change list, replayed on a fresh copy of the start, must give the
+# result's netlist and placement.
+replay: eco
+	$(STEP) scripts/replay_check.sh $(TILE_WORK)/start/start.odb $(TILE_WORK)/eco/out/eco.odb \
+	    $(TILE_WORK)/eco/out/changes.tcl $(TILE_WORK)/replay
+
 # Sign-off fails on a routing marker, which the bar then weighs against the
 # rerun's, so its exit code is left to bars.tcl.
 bars: measure noise eco
@@ -127,7 +133,7 @@ faults-eco: eco
 #  Full-size runs (outside CI)
 # ---------------------------------------------------------------------------
 full:
-	$(MAKE) VARIANT=full flow start measure noise baseline signoff eco bars
+	$(MAKE) VARIANT=full flow start measure noise baseline signoff eco replay bars
 
 clean-tile:
 	rm -rf $(TILE_WORK)
