@@ -475,6 +475,23 @@ proc unit::build_small_case {name} {
   return $out
 }
 
+# Writes a copy of a built case's configuration into the work folder, with
+# its files named by full path and each option of OPTIONS set (name value
+# pairs), and returns its path.
+proc unit::case_config {case label options} {
+  set dir [case $case]
+  set text [string map [list "database routed.odb" "database $dir/routed.odb" \
+    "netlist  routed.v" "netlist  $dir/routed.v" "-spef routed.spef" "-spef $dir/routed.spef"] \
+    [read_text [file join $dir config.tcl]]]
+  foreach {name value} $options {
+    set line "option $name $value"
+    if {[regsub -line "^option +$name +.*\$" $text $line text] == 0} {
+      append text "$line\n"
+    }
+  }
+  return [write_text [file join [work config_$label] config.tcl] $text]
+}
+
 # Writes a tool configuration from a case template.
 proc unit::config_from {template out_dir mapping} {
   set text [string map $mapping [read_text $template]]
