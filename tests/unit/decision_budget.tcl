@@ -1,0 +1,106 @@
+# ===========================================================================
+# decision_budget.tcl  a round's passes held to decision_seconds
+# ===========================================================================
+# timeout: 1500
+
+set case_dir [unit::case minitile]
+package require json
+
+# Cumulative share of the round's decision time at which each pass stops.
+# The hold pass after the proof may run to the round's whole time.
+set shares {electrical 15 setup 40 hold 60 final_electrical 68 final_setup 76 final_hold 95
+  after_proof 100}
+
+# One repair round on the case and its written result, with OPTIONS set.
+# Returns {round_figures notes report_notes}.
+proc budget_round {label options} {
+  set config [unit::case_config minitile $label [concat {threads 3 route_threads 3} $options]]
+  set out [file join [unit::work] $label]
+  set result [unit::in_child [string map [list @CONFIG@ $config @OUT@ $out] {
+    unit::tool
+    unit::need eco_load eco_repair eco_write eco_close
+    eco_load -config @CONFIG@ -dir @OUT@/work
+    set figures [eco_repair]
+    dict set figures decide_seconds [dict get $::eco::state rounds 1 decide_seconds]
+    set notes $::eco::repair::notes
+    eco_write -dir @OUT@
+    catch {eco_close}
+    list $figures $notes
+  }] 1200]
+  set report [json::json2dict [unit::read_text [file join $out report.json]]]
+  return [concat $result [list [dict get $report notes]]]
+}
+
+# Passes that a note says were stopped by the budget, as label -> percent.
+proc budget_stops {notes} {
+  set stops [dict create]
+  foreach note $notes {
+    if {[regexp {(\w+) pass stopped at (\d+)% of} $note -> label percent]} {
+      dict set stops $label $percent
+    }
+  }
+  return $stops
+}
+
+proc tight {} {
+  if {![info exists ::tight]} {
+    set ::tight [budget_round tight {decision_seconds 2}]
+  }
+  return $::tight
+}
+
+# ---------------------------------------------------------------------------
+# Tests
+# ---------------------------------------------------------------------------
+unit::test passes_stop_at_their_shares {
+  lassign [tight] figures notes
+  set stops [budget_stops $notes]
+  unit::check {[dict exists $stops setup]} "the first setup pass is stopped by the budget ($notes)"
+  dict for {label percent} $stops {
+    unit::check {[dict exists $::shares $label]} "pass $label has a share ($notes)"
+    unit::equal $percent [dict get $::shares $label] "share at which pass $label stopped"
+  }
+  foreach note $notes {
+    if {[string match "*pass stopped at*" $note]} {
+      unit::contains $note {"2 s"} "the note gives the round's decision time"
+    }
+  }
+}
+
+unit::test report_gives_the_stops {
+  lassign [tight] figures notes report_notes
+  set stops [budget_stops $notes]
+  unit::check {[dict size $stops] > 0} "some pass was stopped by the budget"
+  unit::equal [budget_stops $report_notes] $stops "passes stopped, as report.json's notes give them"
+}
+
+# A pass that runs past its share finishes only the batch in hand, so the
+# round may exceed the budget by about its longest pass. The hold proof,
+# timed together with the hold pass after it, is part of the round's
+# decisions but has no share of its own, so it sets no allowance.
+unit::test round_stays_near_the_budget {
+  lassign [tight] figures
+  set longest 0.0
+  set text {}
+  dict for {label pass} [dict get $figures passes] {
+    if {[dict exists $pass seconds]} {
+      lappend text "$label [dict get $pass seconds] s"
+      if {[dict exists $::shares $label]} {
+        set longest [expr {max($longest, [dict get $pass seconds])}]
+      }
+    }
+  }
+  set seconds [dict get $figures decide_seconds]
+  set limit [format %.2f [expr {2.0 + $longest + 1.0}]]
+  unit::check {$seconds <= $limit} \
+    "round decided in $seconds s, at most $limit s (budget 2 s, longest pass $longest s, 1 s slack; [join $text {, }])"
+}
+
+unit::test ample_budget_stops_no_pass {
+  lassign [budget_round ample {}] figures notes
+  unit::equal [budget_stops $notes] {} "passes stopped by the default budget"
+  lassign [tight] tight_figures
+  unit::check {[dict get $tight_figures evaluated] < [dict get $figures evaluated]} \
+    "the 2 s round evaluates fewer candidates ([dict get $tight_figures evaluated]) than the default\
+     one ([dict get $figures evaluated])"
+}
