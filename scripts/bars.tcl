@@ -338,7 +338,7 @@ set slowest 0.0
 foreach round [dict get $report rounds] {
     set seconds [number [dict get $round seconds] "round [dict get $round round] decision time"]
     set slowest [expr {max($slowest, $seconds)}]
-    lappend round_text [format "round %s %.0f s" [dict get $round round] $seconds]
+    lappend round_text [format "round %s %.1f s" [dict get $round round] $seconds]
 }
 bar runtime [expr {$slowest <= 600.0}] "[join $round_text {, }] (at most 600 s a round)"
 
