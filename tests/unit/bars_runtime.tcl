@@ -63,7 +63,7 @@ unit::test just_above_the_limit_misses {
 unit::test one_slow_round_misses {
   set result [runtime one_slow {120.0 751.0 80.0}]
   set line [expect $result runtime MISS]
-  unit::contains $line {"round 2 751 s"} "the missed bar names the slow round"
+  unit::contains $line {"round 2 751.0 s"} "the missed bar names the slow round"
   unit::equal [dict get $result code] 1 "exit code with the runtime bar missed"
 }
 
