@@ -3,13 +3,16 @@
 # draw.tcl            draw new rows into the fault table
 # ===========================================================================
 #
-# Usage: tclsh tests/faults/draw.tcl [-seed N] [-tool N] [-settings N] [-root DIR] [-since REV]
+# Usage: tclsh tests/faults/draw.tcl [-seed N] [-tool N] [-settings N] [-checks N]
+#                                    [-root DIR] [-since REV] [-files PATTERNS]
 #        tclsh tests/faults/draw.tcl -equivalent ID -note TEXT [-seed N]
 #
 # Rows are only ever appended. -equivalent marks a row whose fault was shown
 # not to change behaviour and draws a replacement from the same pool. -root
 # draws from another tree of the project, such as an export of a commit.
-# -since draws only from lines added or changed after commit REV.
+# -since draws only from lines added or changed after commit REV, and
+# -files only from the pool files that match one of the comma-separated
+# glob patterns, such as eco/route.tcl,scripts/bars.tcl.
 
 source [file join [file dirname [file normalize [info script]]] faults.tcl]
 
@@ -66,6 +69,15 @@ proc check_for {file block} {
 # Draw
 # ---------------------------------------------------------------------------
 
+# 1 when FILE is one that -files allows.
+proc selected {file} {
+    if {$::patterns eq ""} { return 1 }
+    foreach pattern $::patterns {
+        if {[string match $pattern $file]} { return 1 }
+    }
+    return 0
+}
+
 # Line numbers that git shows as added or changed since REV, as a dict.
 proc changed_lines {file} {
     set lines [dict create]
@@ -98,6 +110,7 @@ proc candidates {pool rows} {
     }
     set result {}
     foreach file [faults::pool_files $faults::repo $pool] {
+        if {![selected $file]} continue
         set records [faults::scan $faults::repo $file]
         set changed [changed_lines $file]
         set anchors [dict create]
@@ -153,7 +166,8 @@ proc draw_row {pool rows seed} {
 
 set seed 1
 set since ""
-set counts [dict create tool 0 settings 0]
+set patterns {}
+set counts [dict create tool 0 settings 0 checks 0]
 set equivalent ""
 set note ""
 set arguments $argv
@@ -163,12 +177,14 @@ while {[llength $arguments]} {
         -seed       { set seed $value }
         -tool       { dict set counts tool $value }
         -settings   { dict set counts settings $value }
+        -checks     { dict set counts checks $value }
         -equivalent { set equivalent $value }
         -note       { set note $value }
         -root       { set faults::repo [file normalize $value] }
         -since      { set since $value }
+        -files      { set patterns [split $value ,] }
         default {
-            puts stderr "usage: draw.tcl \[-seed N\] \[-tool N\] \[-settings N\] \[-root DIR\] \[-since REV\] | -equivalent ID -note TEXT"
+            puts stderr "usage: draw.tcl \[-seed N\] \[-tool N\] \[-settings N\] \[-checks N\] \[-root DIR\] \[-since REV\] \[-files PATTERNS\] | -equivalent ID -note TEXT"
             exit 2
         }
     }
@@ -181,6 +197,17 @@ if {![string is integer -strict $seed] || $seed < 1} {
 if {[catch {
     if {$since ne "" && [catch {exec git -C $faults::repo rev-parse --verify --quiet "$since^{commit}"}]} {
         error "-since $since names no commit in $faults::repo"
+    }
+    foreach pattern $patterns {
+        set matched 0
+        foreach pool [dict keys $counts] {
+            foreach file [faults::pool_files $faults::repo $pool] {
+                if {[string match $pattern $file]} { set matched 1 }
+            }
+        }
+        if {!$matched} {
+            error "-files $pattern matches no file of any pool in $faults::repo"
+        }
     }
     set rows [faults::read_table]
     set added {}
@@ -206,7 +233,7 @@ if {[catch {
         dict set counts $pool 1
     }
 
-    foreach pool {tool settings} {
+    foreach pool {tool settings checks} {
         for {set k 0} {$k < [dict get $counts $pool]} {incr k} {
             set row [draw_row $pool $rows $seed]
             lappend rows $row

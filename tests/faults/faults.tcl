@@ -19,6 +19,10 @@ namespace eval faults {
             designs/compute_tile/flow/config.mk
             designs/compute_tile/flow/dont_use.txt
             designs/compute_tile/eco_small.tcl
+        } \
+        checks   {
+            scripts/bars.tcl
+            scripts/freeze.tcl
         }]
 }
 
