@@ -297,12 +297,14 @@ stay in the suite and are listed in tests/known_misses.txt.
     sign-off would see (T8), and the rule check's fixed 0.5 um margin is
     below the top-metal spacing of IHP SG13G2 (T9). The tests that the
     table marks as planned are not built.
-23. **The user guide was followed only in part.** The walkthrough
-    (runs/user_guide_walkthrough.md) could not build the reduced start at
-    its commit, since that flow then failed in synthesis (since mended by
-    commit 9d55a82), so the configuration, the run, the report and the
-    replay sections were not followed; the error advice was checked on ten
-    bad inputs.
+23. **The user guide's bar check was not followed.** The second
+    walkthrough (runs/user_guide_walkthrough.md, commit 50e14f8) wrote a
+    configuration from the guide, ran the tool, read the report, measured
+    the result, replayed the change list on a fresh start and tried 34 bad
+    inputs and commands, and the guide was mended where it was wrong or silent. The bar
+    check and sign-off of its section 5.4, the memory figure of section
+    8.1, and the route, legalization, netlist-writer, cut-load and scene
+    errors were not followed.
 24. **The back-out restore fix has no test that fails without it.** The
     unit test backout_restore_record keeps a resize, saves the same nets
     again, and backs out a second edit on them. It passes on the restore
@@ -312,3 +314,17 @@ stay in the suite and are listed in tests/known_misses.txt.
     swaps of one cell in two batches (runs/compute_tile_small_eco2.md),
     and only the reduced tile's tool run, which now ends its rounds,
     speaks for the fix.
+25. **Findings of the second user guide walkthrough, not mended in the
+    tool.** A `cells -buffer` or `-delay` master that is not in the
+    database passes `eco_load` and stops the first `eco_repair` with
+    ECO-0302, and empty lists stop it with the uncoded error "repair: the
+    configuration allows no buffer or delay cell". Both leave the design
+    untouched, but neither is the configuration error (ECO-0101) at load
+    that bad input should give. A round undone after a failed route or
+    extraction leaves no note in the report, which keeps the round's
+    decision time and the reasons of its undone attempts. The reduced
+    tile's run kept three pin swaps of the same two pins of one cell in
+    round 2, which cancel to one. The specification's option table has no
+    `rerun_hold_ps` or `rerun_slew_pct`, and it gives `threads` as the
+    sessions run at once, where the tool starts every session and loads
+    `threads` of them at a time.
