@@ -300,11 +300,11 @@ stay in the suite and are listed in tests/known_misses.txt.
 23. **The user guide's bar check was not followed.** The second
     walkthrough (runs/user_guide_walkthrough.md, commit 50e14f8) wrote a
     configuration from the guide, ran the tool, read the report, measured
-    the result, replayed the change list on a fresh start and tried 34 bad
-    inputs and commands, and the guide was mended where it was wrong or silent. The bar
-    check and sign-off of its section 5.4, the memory figure of section
-    8.1, and the route, legalization, netlist-writer, cut-load and scene
-    errors were not followed.
+    the result, replayed the change list on a fresh start and tried 34
+    bad inputs and commands, and the guide was mended where it was wrong
+    or silent. The bar check and sign-off of its section 5.4, the memory
+    figure of section 8.1, and the route, legalization, netlist-writer,
+    cut-load and scene errors were not followed.
 24. **The back-out restore fix has no test that fails without it.** The
     unit test backout_restore_record keeps a resize, saves the same nets
     again, and backs out a second edit on them. It passes on the restore
