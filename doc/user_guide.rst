@@ -85,9 +85,9 @@ reduced size, so it should be started first::
     NUM_CORES=3 make VARIANT=small flow start
 
 Its configuration is ``designs/compute_tile/eco_small.tcl``, whose paths
-point into that folder. The folder is written again by every ``make``
-of the start, so a start that is to be kept for a replay is copied
-elsewhere first.
+point into that folder. The folder is deleted and written again whenever
+the flow's database or the start script changes, so a start that is to
+be kept for a replay is copied elsewhere first.
 
 2.2 Netlist and parasitics
 --------------------------
