@@ -122,6 +122,19 @@ unit::test marker_naming_an_edit_net_goes_by_name {
   unit::equal [dict get $result placed_edits] {} "edits found by place"
 }
 
+# A retry after every edit of a round was undone routes the undone nets
+# with no edit left, and a marker there must come back as a marker.
+unit::test marker_with_no_edit_left_is_returned {
+  init_router
+  lassign [eco::route::pin_box $upper_net] x0 y0 x1 y1
+  set ::forced [list [list short M2 [box_at $x0 [expr {$y1 + 3000}]] [list $neighbour]] [list $neighbour]]
+  set result [eco::route::route [list $lower_net $upper_net] -dir [unit::work no_edit] -edits {}]
+  unit::equal [dict get $result status] markers "status"
+  unit::equal [dict get $result failed_edits] {} "failed edits"
+  unit::equal [dict get $result placed_edits] {} "edits found by place"
+  unit::equal [llength [dict get $result markers]] 1 "markers returned"
+}
+
 # ---------------------------------------------------------------------------
 # Round after such a failure
 # ---------------------------------------------------------------------------
