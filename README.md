@@ -328,3 +328,14 @@ stay in the suite and are listed in tests/known_misses.txt.
     `rerun_hold_ps` or `rerun_slew_pct`, and it gives `threads` as the
     sessions run at once, where the tool starts every session and loads
     `threads` of them at a time.
+26. **An undo after the maps were rebuilt can take off more demand than
+    its edits added.** Since commit 30e22dc the undo of an earlier round's
+    edit reads the congestion demand of every victim before any of them is
+    undone. A victim whose output net a later victim split again is then
+    read with that later split in place, so its demand holds a route that
+    its push never added. On the test case, undoing a buffer with a second
+    buffer on its output net leaves two GCells 1.0 and 0.5 tracks below the
+    rebuilt usage (unit test undo_after_map_rebuilt, a known miss). The map
+    then reads a little emptier than it is near such chains. Reading each
+    victim's demand just before its own inverse is applied would avoid
+    this, and is not built.
