@@ -72,7 +72,7 @@ The following table gives the state of each part.
 | Tool, end to end | on the reduced tile at 560 ps the tool with the new setup pass meets 7 of 8 bars: hold, slew, capacitance and fanout clean, area +0.02%, other violations no worse than the rerun, both agreement bars, and setup missed with a 42% TNS cut and the worst slack 15.7 ps better (`make VARIANT=small eco bars` at merge 4ea0647, runs/compute_tile_small_eco2.md). On the new full start it has not yet given a result: the first run (commit 958d1af) stopped on a back-out fault, since mended, and the second (commit 42a4341) decided its first round in 751 s and then stopped on router markers that no edit touched (runs/compute_tile_full_start2.md, known issue 1). The retired start's end-to-end run is in runs/compute_tile_full_eco.md |
 | Noise and stock post-route baseline | on the new full start (`make VARIANT=full noise baseline` at commit 958d1af): the no-edit rerun moved fast-corner hold by 0.44 ps and slow-corner TNS by 160 ps; the stock post-route repair cut TNS by 76% (-18.8 to -4.5 ns, worst slack -64.1 to -40.9 ps), left one hold violation (-0.153 ps) and 65 / 14 / 11 slew violations, for +0.29% area (runs/compute_tile_full_start2.md). The retired start's figures are in runs/compute_tile_full_start.md |
 | Unit tests | 209 of 213 pass on main with the new setup pass merged (merge 4ea0647, `tests/run.sh -j 8`), and the 4 that fail are the listed known misses; in CI at commit efb7af9 the same |
-| Planted faults | 17 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), are all 4 caught by the unit tests (`tests/faults/run.sh -j 3 -u 2 -c 1 -b build/tests/logs F009 F010 F011 F012` at commit 43af15f, against the full unit run of that commit). F012 is caught by hierarchy_cut, not by netlist_feedthrough, the test file that its row names. F013 to F017, drawn with `draw.tcl -seed 1 -tool 4 -checks 1 -since 41ecf22 -files eco/route.tcl,eco/dingwall_eco.tcl,eco/repair.tcl,scripts/bars.tcl` over the route failure handling, the pass shares of decision time and the runtime bar (commit 710eada), were run by `tests/faults/run.sh -j 2 -u 3 -c 1 -b build/tests/logs` at that commit. F013 and F017 are caught, and F014, F015 and F016 are missed by the unit tests and listed in tests/known_misses.txt, so the planted-fault step of CI fails |
+| Planted faults | 17 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), are all 4 caught by the unit tests (`tests/faults/run.sh -j 3 -u 2 -c 1 -b build/tests/logs F009 F010 F011 F012` at commit 43af15f, against the full unit run of that commit). F012 is caught by hierarchy_cut, not by netlist_feedthrough, the test file that its row names. F013 to F017, drawn with `draw.tcl -seed 1 -tool 4 -checks 1 -since 41ecf22 -files eco/route.tcl,eco/dingwall_eco.tcl,eco/repair.tcl,scripts/bars.tcl` over the route failure handling, the pass shares of decision time and the runtime bar (commit 710eada), are all 5 caught: F013 and F017 at that commit (`tests/faults/run.sh -j 2 -u 3 -c 1 -b build/tests/logs`), and F014, F015 and F016, which the suite then missed, once the unit tests of the route failures and the decision budget were in it (`tests/faults/run.sh -j 3 -u 3 F014 F015 F016` at commit 0a4b0ac) |
 
 The bars on the retired full start, from the tool run at commit de5c12f
 and `bars.tcl` at commit 57dc0d9 (runs/compute_tile_full_eco.md), are
@@ -290,13 +290,20 @@ stay in the suite and are listed in tests/known_misses.txt.
     fail and the bar asks for 70% (runs/compute_tile_small_eco2.md). Its
     decisions take three times as long there, and it has not run at full
     size.
-22. **Open findings of the review of the repair passes** (doc/design_review.rst
-    section 4, T1 to T10): among them, the runtime bar has no number in the
-    specification (T3), the route check ignores markers that name no routed
-    net, so a resized cell under a held wire could leave a short that only
-    sign-off would see (T8), and the rule check's fixed 0.5 um margin is
-    below the top-metal spacing of IHP SG13G2 (T9). The tests that the
-    table marks as planned are not built.
+22. **Open findings of the reviews of the repair passes and the routing**
+    (doc/design_review.rst section 4, T1 to T25): among them, the route
+    check ignores markers that name no routed net, so a resized cell under
+    a held wire could leave a short that only sign-off would see (T8), the
+    rule check's fixed 0.5 um margin is below the top-metal spacing of IHP
+    SG13G2 (T9), a marker on a long released neighbour can be given to an
+    unrelated edit within 5 um of it (T12), an edit undone after routing
+    leaves a setup edit charged to its pin in place (T15) and gets no other
+    fix (T16), a round undone whole is not reported (T11, T23), the hold
+    proof runs outside the round's decision time (T21, unit test
+    decision_budget, a known miss), and stopping passes on wall-clock time
+    makes the change list depend on the machine's load (T24). The runtime
+    bar now has its number (T3). T11 and T22 are mended in part. The tests
+    that the table marks as planned are not built.
 23. **The user guide's bar check was not followed.** The second
     walkthrough (runs/user_guide_walkthrough.md, commit 50e14f8) wrote a
     configuration from the guide, ran the tool, read the report, measured
