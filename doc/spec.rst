@@ -127,9 +127,11 @@ parasitic_tol_ff           0.01       absolute tolerance of the parasitic check
 parasitic_tol_pct          0.1        relative tolerance of the parasitic check
 scene_tolerance_ps         1.0        tool against measurement script on the start
 max_unfixable              10         endpoints that may be listed unfixable
-threads                    6          scene sessions run at once
+threads                    6          scene sessions that load their design at once (every session is started)
 route_threads              15         router threads
 decision_seconds           540        decision time of one round (section 8.1)
+rerun_hold_ps              none       hold shift measured in a rerun with no edits, in ps (section 8.6)
+rerun_slew_pct             none       slew shift measured in a rerun with no edits, in percent (section 8.6)
 ========================== ========== ============================================================
 
 An unknown command or option, a missing file, a corner without SPEF or
@@ -504,10 +506,11 @@ the driver of the SRAM pin net.
 
 Hold and slew are repaired to target margins so that the reroute and
 extraction of the last round do not undo them. With ``auto``, the hold
-margin is the larger of the shift measured in a rerun with no edits and the
+margin is the larger of the shift measured in a rerun with no edits (option
+``rerun_hold_ps``; with ``none`` only the estimate error counts) and the
 95th percentile of the estimated-to-extracted delay error of edited nets in
 the previous round (at least 2 ps before the first extraction). The slew
-margin is set the same way from slew.
+margin is set the same way from slew, with ``rerun_slew_pct``.
 
 9 Unfixable hold
 ================
