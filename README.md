@@ -191,43 +191,37 @@ stay in the suite and are listed in tests/known_misses.txt.
    edit next to a macro with its GCell's usage at the start and after
    routing, but the reduced tile's only such edit is a Vt swap, and no
    full-size run has used the mended estimate or written that section.
-8. **Route-and-splice added DRC violations that the router did not
-   report.** Sign-off's routing check on the retired full result finds 11
-   corner-spacing violations (4 on M2, 7 on M3) next to edited nets. The
-   tool now checks the routed nets with the router's own checker on
-   ordinary wiring after every scratch route and again after the splice
-   (commit 617f67b, doc/spec.rst section 11). At full size it caught such
-   markers in the second run on the new start (21, then 9, then 5 after
-   three scratch routes), but they lay between rerouted neighbours that no
-   edit touched, so the round failed instead of undoing the edits behind
-   them (known issue 1). The router itself still leaves these corners.
+8. **Route-and-splice adds corner-spacing markers, and the cause is not
+   mended.** Sign-off's routing check on the retired full result found 11
+   corner-spacing violations next to edited nets. The tool checks the
+   routed nets with the router's own checker on ordinary wiring after
+   every scratch route and after the splice, and a marker that names only
+   released neighbours now goes to the edits near it, whose undo and a
+   retry cleared every routed round of the third and fourth runs on the
+   new start (runs/compute_tile_full_eco3.md). The cause lies in the
+   scratch session: it holds every untouched net as special wiring, to
+   which the router keeps no corner spacing, so each release of a
+   neighbour moves the conflict one net further out (9, 5, then 3 markers
+   over three attempts). Holding neighbours as ordinary fixed wiring would
+   mend it, and is not built. Each retry costs a full-die route of about
+   20 minutes at full size.
 9. **No output ports are made by edits.** A buffer or clone whose loads
    would need an output port of a module is refused, for the reason given
    in item 6.
 10. **The unfixable-hold proof rests on the timer's linear response.** It
    uses the worst hold path per fast scene and measured delay deltas, and
    runs the first test only where the worst setup path passes every point.
-11. **Decision time at full size, and a weak setup pass.** A pass stops
-   after 40 batches of 200 candidates or 900 s; violations not reached then
-   are left with a reason saying so. On the 710 ps full start the three
-   rounds' decisions took 2,680, 3,492 and 3,699 s, the first round's setup
-   pass stopping at 900 s, where the requirements ask for minutes; no setup
-   edit of the setup pass was kept. In one scene session of the frozen
-   start (func SS), a summary took 2.3 s, a list of the setup, slew,
-   capacitance or fanout violations 0.2 to 0.6 s, a worst path 45 ms, the
-   slacks of 200 pins after an edit 0.85 s and the electrical figures of 20
-   nets 13 s. Each round now logs its scene time by request. A second
-   full-size run, with the mended estimates and the half-way split (commit
-   72e8dd9), was stopped after its first round because it could not end
-   within the session: that round's decisions took 5,372 s, of which the
-   electrical figures of watched nets took 3,285 s in 21 requests (about
-   0.65 s a net, each read from the timer's check reports one net at a
-   time), edits 714 s, summaries 664 s and slacks 340 s. The electrical
-   and setup passes both stopped at their 900 s limit. Almost all of the
-   electrical time was a design-wide lookup of the fanout limit made before
-   every check; it is now made once a session (commit e245200), and the
-   figures of 20 nets took 0.3 s instead of 13.1 s in one scene session of
-   the frozen start. No full-size round has run with it yet.
+11. **Decision time is held by a budget, not by faster decisions.** Each
+   round's passes stop at their shares of `decision_seconds` (540 s), so
+   the full tile's rounds decided in 456.5 s (third run) and 442.5 and
+   433.8 s (fourth run, rounds 1 and 2), against 751 s for the first round
+   of the second run and 2,680 to 3,805 s on the retired start
+   (runs/compute_tile_full_eco3.md). In those rounds the electrical, setup
+   and final setup passes each stopped at their share, so violations that
+   they did not reach are left for the next round. The scene requests
+   themselves are as slow as before: in the fourth run's first round,
+   105 edit requests took 124 s, 35 slack reads 64 s and 48 setup-slack
+   reads 61 s. The hold proof is outside the budget (review finding T21).
 12. **CI passes with the reduced setup bar as a listed miss.** A
     fresh-clone run of `.ci/run` at commit f8240f9 (NUM_CORES=6, empty
     HOME) passed in 15 min 48 s, within the twenty-minute aim, with the
@@ -331,10 +325,7 @@ stay in the suite and are listed in tests/known_misses.txt.
     extraction leaves no note in the report, which keeps the round's
     decision time and the reasons of its undone attempts. The reduced
     tile's run kept three pin swaps of the same two pins of one cell in
-    round 2, which cancel to one. The specification's option table has no
-    `rerun_hold_ps` or `rerun_slew_pct`, and it gives `threads` as the
-    sessions run at once, where the tool starts every session and loads
-    `threads` of them at a time.
+    round 2, which cancel to one.
 26. **An undo after the maps were rebuilt can take off more demand than
     its edits added.** Since commit 30e22dc the undo of an earlier round's
     edit reads the congestion demand of every victim before any of them is
