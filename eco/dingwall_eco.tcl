@@ -345,6 +345,7 @@ proc ::eco_place_route {args} {
         # failed route released get their wires from before it back, and
         # the rest is routed again.
         set retry 0
+        set undone {}
         set routed [file join $routing routed.odb]
         while {[dict get $result status] ne "clean" && [llength [dict get $result failed_edits]] > 0
                    && $retry < $route_retries} {
@@ -361,8 +362,10 @@ proc ::eco_place_route {args} {
                 lassign $marker type layer box
                 eco::place::refuse {*}$box
             }
+            # The nets of edits undone in earlier retries are routed again
+            # too, because their last wires were laid around neighbours
+            # that now get their old wires back.
             set changes [eco::round_changes [eco::need first_edit]]
-            set undone {}
             dict for {id nets} $before {
                 if {$id ni [eco::log::ids]} {
                     foreach name $nets {
@@ -370,6 +373,9 @@ proc ::eco_place_route {args} {
                     }
                 }
             }
+            set undone [lmap name [lsort -unique $undone] {
+                expr {[eco::edits::find_net $name] ne "" ? $name : [continue]}
+            }]
             set nets [lsort -unique [concat [dict get $changes nets] $undone]]
             set flat_nets [lmap name $nets {
                 set net [eco::edits::find_net $name]

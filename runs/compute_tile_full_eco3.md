@@ -65,3 +65,66 @@ dependants read that buffer's demand only after the buffer had been
 removed. Commit 30e22dc reads each victim's demand before the undo. The
 rerun of the tool emptied this run's work folder, so only the log lines
 quoted here remain.
+
+## Fourth run (commit 30e22dc)
+
+`make VARIANT=full NUM_CORES=15 eco` in a fresh checkout of commit
+30e22dc ran end to end in 1 h 29 min 35 s, with a peak resident size of
+9.0 GB in the master. The round times, from the report, are given in the
+following table.
+
+| Round | Mode | Decisions (s) | Route (s) | Extraction (s) |
+|---|---|---|---|---|
+| 1 | normal | 442.5 | 2,614.7 | 222.6 |
+| 2 | normal | 433.8 | 974.8 | 121.0 |
+| 3 | Vt only | 168.1 | | |
+
+Round 1's route met markers again (5 after the first route, 1 after the
+first retry) and was clean after the second retry:
+
+    dingwall-eco: round 1 route: 5 markers, undoing 5 edits (4 found by place)
+    dingwall-eco: round 1 route: 1 markers, undoing 1 edits (1 found by place)
+
+Round 2 routed clean at the first try, and its review of round 1's edits
+ran at full size without fault. The change list holds 12,660 lines: 4,199
+resizes, of which 4,198 are Vt swaps, 8 buffers, and 8,453 place records
+of the legalizer.
+
+The result was extracted afresh and measured in a process of its own
+(`scripts/eco.sh`), and sign-off ran on it with `signoff run
+signoff/compute_tile.toml --only equiv,parasitics,slack,electrical,frozen
+-D final_odb=build/compute_tile/full/eco/out/eco.odb`. Sign-off's setup,
+hold and slew figures equal the measurement's to every digit it prints. The figures against the start, the
+no-edit rerun of this session and the stock post-route repair (commit
+958d1af, runs/compute_tile_full_start2.md) are given in the following table.
+
+| Figure | Start | No-edit rerun | Stock repair | Tool |
+|---|---|---|---|---|
+| func SS worst setup slack (ps) | -64.061 | -64.094 | -40.886 | -19.326 |
+| func SS TNS (ps) | -18,809.9 | -18,649.6 | -4,519 | -134.7 |
+| func SS setup endpoints | 651 | 650 | | 16 |
+| FF worst hold slack (ps) | +0.399 | +0.841 | -0.153 | +0.404 |
+| Slew violations, SS / TT / FF | 90 / 19 / 26 | 90 / 19 / 26 | 65 / 14 / 11 | 6 / 5 / 5 |
+| Capacitance violations | 0 | 0 | | 0 |
+| Standard-cell area (um2) | 7,050.1736 | 7,050.1736 | +0.29% | 7,050.7714 (+0.008%) |
+
+The TNS is cut by 99.3% and the worst slack improves by 44.7 ps, so the
+setup bar is met, and the tool beats the stock repair on every row. No
+hold violation is left, as none was there. The slew bar is missed: six
+pins on four nets in array cells (6, 3) and (5, 3), among them the input
+of the tool's own buffer `eco_1_454`, stay over the 80 ps limit by up to
+21 ps, each with the reason REJECTED_IN_SCENE (every candidate was
+refused by the acceptance rule in func SS):
+
+    fail slew/func/SS: 6 pins over; worst u_array/g_row[6].g_col[3].u_cell/place32975/A 0.09516 ns (at most 0.08), ...
+    fail setup/func/SS: -0.019326 ns (at least 0), u_array/wgt_q[3][4]$_DFFE_PP_/Q to
+        u_array/g_row[2].g_col[3].u_cell/product[15]$_DFF_P_/D; 16 of 3545 endpoints miss, by 0.1347 ns in all
+
+Sign-off's equivalence (6 of 6 items) and parasitics (3 of 3) pass.
+Its frozen check passed its port and logic items and then failed itself
+on the clock tree's names (KeyError on `u_clk.clkbuf_4_12__f_clk_core`),
+as on the start, so `scripts/clock_tree_check.sh` stood in: the tree
+traced from the three clock ports is unchanged (454 cells, 267 nets).
+The edited instances are drawn in red below (`scripts/edit_picture.py`).
+
+![edited instances](pictures/compute_tile_full_edits.png)
