@@ -69,67 +69,65 @@ The following table gives the state of each part.
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
 | Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 560 ps (commit 9d55a82), hold repaired at the stock margin (commit 04da3ea); 11 min 13 s in CI. Its start carries 4 setup endpoints at func SS (-39.5 ps) but no hold violation at an SRAM input and no slew violation, both listed misses of the start check (known issue 4) |
 | Full tile through the stock flow | new start frozen at 690 ps (commit 8aec426, flow mends of commit bd04246): -64.1 ps at the slow corner, 9.3% of the period, TNS -18.8 ns on 651 endpoints, slew violations 90 / 19 / 26 at SS / TT / FF and none on a dont-touch net in any scene (freeze gate), no hold violation (FF worst +0.399 ps), 63.1% utilization (runs/compute_tile_full_start2.md). The retired start (commit 5e733dc, runs/compute_tile_full_start.md) had 8 slew violations on dont-touch nets and two cells with unconnected supplies |
-| Tool, end to end | on the reduced tile at 560 ps the tool with the new setup pass meets 7 of 8 bars: hold, slew, capacitance and fanout clean, area +0.02%, other violations no worse than the rerun, both agreement bars, and setup missed with a 42% TNS cut and the worst slack 15.7 ps better (`make VARIANT=small eco bars` at merge 4ea0647, runs/compute_tile_small_eco2.md). On the new full start it has not yet given a result: the first run (commit 958d1af) stopped on a back-out fault, since mended, and the second (commit 42a4341) decided its first round in 751 s and then stopped on router markers that no edit touched (runs/compute_tile_full_start2.md, known issue 1). The retired start's end-to-end run is in runs/compute_tile_full_eco.md |
-| Noise and stock post-route baseline | on the new full start (`make VARIANT=full noise baseline` at commit 958d1af): the no-edit rerun moved fast-corner hold by 0.44 ps and slow-corner TNS by 160 ps; the stock post-route repair cut TNS by 76% (-18.8 to -4.5 ns, worst slack -64.1 to -40.9 ps), left one hold violation (-0.153 ps) and 65 / 14 / 11 slew violations, for +0.29% area (runs/compute_tile_full_start2.md). The retired start's figures are in runs/compute_tile_full_start.md |
-| Unit tests | 209 of 213 pass on main with the new setup pass merged (merge 4ea0647, `tests/run.sh -j 8`), and the 4 that fail are the listed known misses; in CI at commit efb7af9 the same |
+| Tool, end to end | on the new full start, the fourth run (commit 30e22dc, `make VARIANT=full eco replay bars`, runs/compute_tile_full_eco3.md) ended in 1 h 30 min and met 7 of 9 bars: setup TNS cut 99.3% with the worst slack 44.7 ps better, hold and capacitance clean, area +0.008%, both agreement bars, and decisions of 442.5, 433.8 and 168.1 s a round; slew (6 / 5 / 5 pins left) and other violations (sign-off's routing check finds 15 markers with 2 shorts from the route retries) are missed. Its change list replays to the same netlist and placement. The shorts' cause is mended in commit db45ccd, not yet run at full size. On the reduced tile at 560 ps the tool meets 7 of 8 bars and misses setup with a 42% TNS cut (runs/compute_tile_small_eco2.md, figures again at commit 30e22dc) |
+| Noise and stock post-route baseline | on the new full start (`make VARIANT=full noise baseline` at commit 958d1af): the no-edit rerun moved fast-corner hold by 0.44 ps and slow-corner TNS by 160 ps; the stock post-route repair cut TNS by 76% (-18.8 to -4.5 ns, worst slack -64.1 to -40.9 ps), left one hold violation (-0.153 ps) and 65 / 14 / 11 slew violations, for +0.29% area (runs/compute_tile_full_start2.md). The retired start's figures are in runs/compute_tile_full_start.md. Both were run again at commit 30e22dc on a replaced machine with the same figures, and sign-off on the start (`make VARIANT=full signoff`, signoff 1.6d) passed 17 checks, routing, grid and crossings among them, with slack and electrical failing as a start must and frozen stopping on the clock tree (known issue 2) |
+| Unit tests | 232 of 238 pass in CI's run at commit b263595, and the 6 that fail are the listed known misses (tests/known_misses.txt) |
 | Planted faults | 17 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), are all 4 caught by the unit tests (`tests/faults/run.sh -j 3 -u 2 -c 1 -b build/tests/logs F009 F010 F011 F012` at commit 43af15f, against the full unit run of that commit). F012 is caught by hierarchy_cut, not by netlist_feedthrough, the test file that its row names. F013 to F017, drawn with `draw.tcl -seed 1 -tool 4 -checks 1 -since 41ecf22 -files eco/route.tcl,eco/dingwall_eco.tcl,eco/repair.tcl,scripts/bars.tcl` over the route failure handling, the pass shares of decision time and the runtime bar (commit 710eada), are all 5 caught: F013 and F017 at that commit (`tests/faults/run.sh -j 2 -u 3 -c 1 -b build/tests/logs`), and F014, F015 and F016, which the suite then missed, once the unit tests of the route failures and the decision budget were in it (`tests/faults/run.sh -j 3 -u 3 F014 F015 F016` at commit 0a4b0ac) |
 
-The bars on the retired full start, from the tool run at commit de5c12f
-and `bars.tcl` at commit 57dc0d9 (runs/compute_tile_full_eco.md), are
+The bars on the new full start, from the tool run at commit 30e22dc
+and `bars.tcl` at the same commit (runs/compute_tile_full_eco3.md), are
 given in the following table, with the no-edit rerun and the stock
-post-route repair for comparison. The other-violations row is corrected
-by the stricter bar of commit 8ac3ec5, which also compares sign-off's
-routing and placement checks and the slack of every scene
-(runs/compute_tile_freeze_gate_other_bar.md). The tool has given no
-result on the new start yet (known issue 1), so these are still the
-retired start's figures.
+post-route repair of the same start for comparison. Sign-off's slack and
+electrical checks on the result give the same figures as the
+measurement.
 
 | Bar | Start | No-edit rerun | Stock repair | Tool | Met |
 |---|---|---|---|---|---|
-| Slew violations, SS / TT / FF | 80 / 42 / 44 | 80 / 42 / 44 | 72 / 20 / 17 | 26 / 22 / 21 | no |
+| Slew violations, SS / TT / FF | 90 / 19 / 26 | 90 / 19 / 26 | 65 / 14 / 11 | 6 / 5 / 5 | no |
 | Capacitance violations | 0 | 0 | 0 | 0 | yes |
-| Hold violators (FF worst slack) | 2 (-5.829 ps) | 2 (-5.179 ps) | 0 (1.190 ps) | 0 (1.541 ps) | yes |
-| Setup, func SS: TNS, worst slack | -16,040, -65.9 ps | -15,968, -65.9 ps | -4,644, -49.8 ps | -6,148, -88.7 ps | no (62% cut) |
-| Area | 7,050.58 um2 | same | +0.28% | +0.02% | yes |
-| Other violations | | | | 11 router markers where the rerun has none; func SS worst slack 22.8 ps worse | no |
+| Hold violators (FF worst slack) | 0 (+0.399 ps) | 0 (+0.841 ps) | 1 (-0.153 ps) | 0 (+0.404 ps) | yes |
+| Setup, func SS: TNS, worst slack | -18,809.9, -64.1 ps | -18,649.6, -64.1 ps | -4,519.0, -40.9 ps | -134.7, -19.3 ps | yes (99.3% cut) |
+| Area | 7,050.17 um2 | same | +0.29% | +0.008% | yes |
+| Other violations | | | | sign-off routing: 15 markers, 2 shorts, where the rerun has none | no |
 | Agreement with the measurement, start and result | | | | within 1.0 ps, counts equal | yes |
-| Decision time a round | | | | 3,805, 2,767 and 3,483 s | no |
+| Decision time a round | | | | 442.5, 433.8 and 168.1 s | yes |
 
-Routing took 378 and 230 s, and the master's peak resident size was
-10.6 GB. Sign-off on the result: placement, equivalence and parasitics
-pass, antenna is not applicable on ASAP7, slack and slew equal the
-measurement's misses, routing fails on 11 corner-spacing violations next
-to edited nets (known issue 8), and the frozen check passes its ports and
-logic items and then stops on the clock tree's names (known issue 2); the
-project's own clock-tree comparison finds the tree unchanged. The tool at that commit still used the estimates and the
-far-end split that put two buffers in series on the worst path; the
-mended tool has not run at full size.
+Routing took 2,615 s in round 1 (two retries) and 975 s in round 2, and
+the master's peak resident size was 9.0 GB. Sign-off on the result:
+placement, equivalence and parasitics pass, antenna is not applicable on
+ASAP7, slack and electrical fail with the measurement's figures, routing
+fails as above, and the frozen check passes its ports and logic items and
+then stops on the clock tree's names (known issue 2), where the project's
+own clock-tree comparison finds the tree unchanged (454 cells, 267 nets).
+The retired start's bars are in runs/compute_tile_full_eco.md.
+
+![edited instances of the full tile](runs/pictures/compute_tile_full_edits.png)
 
 ## Known issues
 
 Each entry says what is missed or not built and why. Failing unit tests
 stay in the suite and are listed in tests/known_misses.txt.
 
-1. **The tool has given no result on the new start, and the start
-   carries no hold violation.** The first run (commit 958d1af) stopped in
-   its first round on a back-out whose restore read a zero wire total
-   (ECO-0201); the cause, a kept resize that leaves the timer reduced
-   models without a wire network, is mended in commit 42a4341. The second
-   run decided its first round in 751 s and then stopped in the route: the
-   rule check left 5 corner-spacing markers on M2 and M3 after three
-   scratch routes, all between rerouted neighbours that no edit touched,
-   so no edit could be undone and the round's failure (ECO-0402) ended the
-   run (runs/compute_tile_full_start2.md). Markers must also be assigned
-   to edits by place, and a failed round must be undone without ending the
-   run; neither is built. The new setup pass was merged after that run
-   and has not run at full size. The new start's worst fast-corner hold
-   slack is +0.399 ps, so it gives the tool no hold work at full size,
-   where the start's requirements ask for hold violations next to the
-   SRAMs; the flow's hold margin is already 0 ps and its repairs are not
-   weakened. The start itself is mended: no slew, capacitance or fanout
-   violator lies on a dont-touch net in any scene, and sign-off's grid
-   check passes.
-2. **Sign-off's frozen check stops on the clock tree's names.** On the
+1. **Full-tile bars: slew and other violations missed, and no hold work
+   at full size.** The fourth run on the new start (commit 30e22dc) left
+   six slew violations at the slow corner on four nets of array cells
+   (6, 3) and (5, 3), one of them the input of its own buffer
+   `eco_1_454`, each refused by the acceptance rule in func SS
+   (REJECTED_IN_SCENE). Its route retries left two shorts and 13 more
+   markers that sign-off's routing check found: the second retry gave
+   released neighbours their old wires back while a net of an edit undone
+   in the first retry kept wires laid around them, and no check looked at
+   either net. Commit db45ccd routes those nets again; the fifth run with
+   it had not ended when this was written. The start's worst fast-corner
+   hold slack is +0.399 ps, so it gives the tool no hold work at full
+   size, where the start's requirements ask for hold violations next to
+   the SRAMs; the flow's hold margin is already 0 ps and its repairs are
+   not weakened. The tool's runs on this start so far: a back-out fault
+   (first run), router markers that no edit touched (second), a crash in
+   round 2's review (third, mended in commit 30e22dc), and the fourth.
+2. **Sign-off's frozen check stops on the clock tree's names.** Signoff
+   1.6d still stops this way on the new start and on the fourth run's
+   result (KeyError on `u_clk.clkbuf_4_12__f_clk_core`). On the
    full tile's result it passed its ports and logic items (no change) and
    then failed itself on `u_clk.clkbuf_2_3_0_clk_core` (a KeyError in its
    clock_tree item); on the reduced tile's earlier result it had stopped
@@ -138,18 +136,12 @@ stay in the suite and are listed in tests/known_misses.txt.
    cell's master, place and orientation and every tree net's pins. It
    finds the full tile's tree unchanged (451 cells, 264 nets) and was seen
    to fail on a copy with one tree cell moved by a site.
-3. **Full-tile bars: slew and setup missed.** On the frozen start the
-   tool left 26 slew violations at the slow corner (8 of them the start's
-   own, on dont-touch clock nets and the mode strap) and cut TNS by 62%
-   with the worst slack 22.8 ps worse (runs/compute_tile_full_eco.md).
-   The worst path runs through two buffers that the slew fixes placed in
-   series at the far end of a long net, judged on a star estimate that
-   made the far loads look fast. The estimates and the split were mended
-   after that run (runs/compute_tile_estimates.md) and pass the unit tests
-   and the reduced tile, but have not run at full size. On the 710 ps
-   rehearsal start the same fault gave a 45% TNS cut with the worst slack
-   3.0 ps worse (runs/compute_tile_full_eco_710.md). Two attempts have
-   missed these bars so far.
+3. **The retired start's slew and setup misses.** On the retired start
+   the tool left 26 slew violations and cut TNS by 62% with the worst
+   slack 22.8 ps worse (runs/compute_tile_full_eco.md), through two buffers
+   in series at the far end of a long net. On the new start, with the
+   mended estimates and the new setup pass, the setup bar is met (known
+   issue 1 gives the slew figures).
 4. **The reduced tile carries no hold work at an SRAM input.** Its
    flow now repairs hold with the stock margin (0 ps), which the start
    must keep. An earlier start got its SRAM-input hold violations from a
@@ -222,11 +214,13 @@ stay in the suite and are listed in tests/known_misses.txt.
    themselves are as slow as before: in the fourth run's first round,
    105 edit requests took 124 s, 35 slack reads 64 s and 48 setup-slack
    reads 61 s. The hold proof is outside the budget (review finding T21).
-12. **CI passes with the reduced setup bar as a listed miss.** A
-    fresh-clone run of `.ci/run` at commit f8240f9 (NUM_CORES=6, empty
-    HOME) passed in 15 min 48 s, within the twenty-minute aim, with the
-    setup bar of known issue 21 reported as listed (runs/ci_time.md). The reduced flow, 10 min 34 s, is its
-    critical path.
+12. **CI's time was last measured at commit f8240f9.** A fresh-clone run
+    of `.ci/run` there (NUM_CORES=6, empty HOME) passed in 15 min 48 s,
+    within the twenty-minute aim (runs/ci_time.md). A fresh-clone run at
+    commit b263595 passed all 15 pieces, the new replay check among them,
+    but took 54 min 56 s at nice 19 beside a full-size tool run, so it
+    says nothing of the time. The reduced setup bar (known issue 21) is a
+    listed miss in both.
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.
@@ -267,14 +261,11 @@ stay in the suite and are listed in tests/known_misses.txt.
 19. **Two test runs of one file clash.** The unit runner gives each test
    file one work folder under build/tests/run and empties it at the start,
    so two runs of the same file at once garble each other.
-20. **The review of edits after extraction has not run at full size.**
-    It had run only in the extra rounds of a kit without Vt twins, so on
-    the retired start the second routed round built on the first round's
-    edits as they were, and four nets got a second far-end buffer in
-    front of the first round's (runs/compute_tile_full_eco.md). Since
-    merge 5e053d3 every round reviews the last round's edits after
-    extraction, on every kit (unit test review_previous), but no full-size
-    round has reached extraction since.
+20. **The review of edits after extraction ran at full size once.** In
+    the third run on the new start it stopped round 2 on an undone buffer
+    whose congestion demand it read too late, mended in commit 30e22dc
+    (unit test undo_after_map_rebuilt). In the fourth run round 2's review
+    ran without fault. Which edits it undid was not read from that run.
 21. **The setup bar is missed on the reduced tile.** The setup pass now
     works worst path first, Vt swaps before sizing, pin swaps, buffering
     and cloning, and every round reviews the last round's edits after

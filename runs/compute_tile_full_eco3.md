@@ -95,18 +95,19 @@ The result was extracted afresh and measured in a process of its own
 signoff/compute_tile.toml --only equiv,parasitics,slack,electrical,frozen
 -D final_odb=build/compute_tile/full/eco/out/eco.odb`. Sign-off's setup,
 hold and slew figures equal the measurement's to every digit it prints. The figures against the start, the
-no-edit rerun of this session and the stock post-route repair (commit
-958d1af, runs/compute_tile_full_start2.md) are given in the following table.
+no-edit rerun and the stock post-route repair, both run again in this
+session with `make VARIANT=full noise baseline` and equal to their
+earlier figures (runs/compute_tile_full_start2.md), are given in the following table.
 
 | Figure | Start | No-edit rerun | Stock repair | Tool |
 |---|---|---|---|---|
 | func SS worst setup slack (ps) | -64.061 | -64.094 | -40.886 | -19.326 |
 | func SS TNS (ps) | -18,809.9 | -18,649.6 | -4,519 | -134.7 |
-| func SS setup endpoints | 651 | 650 | | 16 |
-| FF worst hold slack (ps) | +0.399 | +0.841 | -0.153 | +0.404 |
+| func SS setup endpoints | 651 | 650 | 302 | 16 |
+| FF worst hold slack (ps) | +0.399 | +0.841 | -0.153 (1 endpoint) | +0.404 |
 | Slew violations, SS / TT / FF | 90 / 19 / 26 | 90 / 19 / 26 | 65 / 14 / 11 | 6 / 5 / 5 |
-| Capacitance violations | 0 | 0 | | 0 |
-| Standard-cell area (um2) | 7,050.1736 | 7,050.1736 | +0.29% | 7,050.7714 (+0.008%) |
+| Capacitance violations | 0 | 0 | 0 | 0 |
+| Standard-cell area (um2) | 7,050.1736 | 7,050.1736 | 7,070.2940 (+0.29%) | 7,050.7714 (+0.008%) |
 
 The TNS is cut by 99.3% and the worst slack improves by 44.7 ps, so the
 setup bar is met, and the tool beats the stock repair on every row. No
@@ -128,3 +129,38 @@ traced from the three clock ports is unchanged (454 cells, 267 nets).
 The edited instances are drawn in red below (`scripts/edit_picture.py`).
 
 ![edited instances](pictures/compute_tile_full_edits.png)
+
+The change list replays on a fresh copy of the start (`make VARIANT=full
+replay`, `scripts/replay_check.sh`): 12,660 edits applied in about six
+minutes, and the 189,950 instance and net lines of the replayed design
+equal the result's.
+
+`make VARIANT=full bars` then ran sign-off's routing, placement and
+antenna checks on the result and on the no-edit rerun, and `bars.tcl`:
+
+    MISS bar slew: div/FF 5, div/SS 6, div/TT 5, func/FF 5, func/SS 6, func/TT 5
+    PASS bar cap / hold (listed unfixable 0) / area (+0.01%)
+    PASS bar setup: func/SS TNS -18809.9 -> -134.7 ps (99% cut), WNS -64.1 -> -19.3 ps
+    MISS bar other: routing markers 0 -> 15; routing shorts 0 -> 2
+    PASS bar agree / agree_after (within 1.0 ps in every scene)
+    PASS bar runtime: round 1 442.5 s, round 2 433.8 s, round 3 168.1 s (at most 600 s a round)
+    bars: 7 met, 2 missed
+
+Sign-off's routing check found 15 rule markers, among them two shorts, all
+between two pairs of nets of round 1's route:
+
+    fail shorts: 2 shorts: u_array/net34662 to u_array/net35223 on M2 at 24.345 77.535 um,
+        u_array/_0454_ to u_array/net33074 on M3 at 34.965 64.261 um
+
+The scratch route inputs show the cause. `u_array/_0454_` was routed in
+the first route and in the first retry, where `u_array/net33074` was
+released as its neighbour and rerouted around it. The second retry gave
+the first retry's released neighbours their wires from before it, but
+routed only the nets of the edits still kept and of the edit that it
+undid itself. `_0454_`, whose edit the first retry had undone, kept the
+wires laid around the moved neighbour, and the neighbour's old wires
+now crossed them. Neither net was routed in the second retry, so its
+rule check, which counts markers on routed nets only, did not see them.
+Commit db45ccd routes the nets of the edits undone in every earlier
+retry again. A fifth run with it was started after this record was
+written.
