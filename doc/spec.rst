@@ -639,8 +639,9 @@ released neighbours goes to every edit with a pin within the window margin
 releasing that edit's nets is what rerouted the neighbours. Before the
 remaining edits are routed again, every neighbour released by the failed
 route gets back the wires that it had before that route, and the nets of
-the undone edits are routed with the remaining ones. This is repeated up
-to three times in a round.
+every edit undone in the round so far are routed with the remaining ones,
+because their last wires may have been laid around a neighbour that now
+has its old wires again. This is repeated up to three times in a round.
 
 A check that cannot run (no design, no report, an unread report line, a
 marker count that differs from the report) stops the route with ECO-0402.
