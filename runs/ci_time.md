@@ -98,3 +98,27 @@ With the stock hold margin the start check reports 4 setup endpoints at
 func SS, no hold violation at an SRAM input (a listed miss) and no slew
 violation at SS, so that check fails. The tool run failed in 26 s. The cause was not
 examined.
+
+## Commit b263595
+
+`CI=true NUM_CORES=6 HOME=(empty) .ci/run` from a fresh clone of commit
+b263595, at nice 19 beside the full-size tool run and the full tile's
+no-edit rerun and stock repair, passed with exit status 0. All 15 pieces
+passed, the new replay check among them, and the unit tests' 6 failures
+are the listed known misses. Its wall time of 54 min 56 s says nothing of
+CI's own time, because the machine's cores were taken by the other runs
+(the reduced flow alone took 43 min 40 s, against 10 min 34 s at commit
+f8240f9).
+
+| Piece | Start | End | Wall | Status |
+|---|---|---|---|---|
+| unit | 0:00 | 17:39 | 17:39 | pass, 232 of 238, 6 listed misses |
+| flow | 0:00 | 43:40 | 43:40 | pass |
+| eco | 43:45 | 50:07 | 6:22 | pass |
+| replay | 50:07 | 50:12 | 0:05 | pass |
+| bars | 54:15 | 54:56 | 0:41 | pass, setup a listed miss |
+| faults-unit | 17:39 | 34:03 | 16:24 | pass |
+
+    PASS bar runtime: round 1 54.6 s, round 2 50.5 s, round 3 6.4 s (at most 600 s a round)
+    bars: 8 met, 1 missed
+    pieces: 15 passed, 0 failed
