@@ -162,5 +162,16 @@ wires laid around the moved neighbour, and the neighbour's old wires
 now crossed them. Neither net was routed in the second retry, so its
 rule check, which counts markers on routed nets only, did not see them.
 Commit db45ccd routes the nets of the edits undone in every earlier
-retry again. A fifth run with it was started after this record was
-written.
+retry again.
+
+## Fifth run (commit db45ccd)
+
+`make VARIANT=full NUM_CORES=15 eco` in the same checkout, moved to
+commit db45ccd, started at 01:06 and could not end within the session.
+Round 1 decided in 454.6 s, and its route met the same markers as the
+fourth run's (5 after the first route, 1 after the first retry). The
+second retry now routes `u_array/_0454_` and `u_array/net34662` again,
+which the fourth run's second retry had left with their old wires; its
+first scratch route's check found 7 corner-spacing markers, and the run
+was still in that retry's second attempt when this record was written.
+No figure of this run is used elsewhere.
