@@ -167,7 +167,7 @@ retry again.
 ## Fifth run (commit db45ccd)
 
 `make VARIANT=full NUM_CORES=15 eco` in the same checkout, moved to
-commit db45ccd, started at 01:06 and could not end within the session.
+commit db45ccd, could not end within the session.
 Round 1 decided in 454.6 s, and its route met the same markers as the
 fourth run's (5 after the first route, 1 after the first retry). The
 second retry now routes `u_array/_0454_` and `u_array/net34662` again,
