@@ -171,7 +171,8 @@ commit db45ccd, could not end within the session.
 Round 1 decided in 454.6 s, and its route met the same markers as the
 fourth run's (5 after the first route, 1 after the first retry). The
 second retry now routes `u_array/_0454_` and `u_array/net34662` again,
-which the fourth run's second retry had left with their old wires; its
-first scratch route's check found 7 corner-spacing markers, and the run
-was still in that retry's second attempt when this record was written.
-No figure of this run is used elsewhere.
+which the fourth run's second retry had left with their old wires. Its
+checks found 7, 1 and 1 corner-spacing markers over three attempts and 1
+after the splice, so a third and last retry followed, undoing one more
+edit. The run was in that retry when this record was written. No figure
+of this run is used elsewhere.
