@@ -117,8 +117,10 @@ stay in the suite and are listed in tests/known_misses.txt.
    markers that sign-off's routing check found: the second retry gave
    released neighbours their old wires back while a net of an edit undone
    in the first retry kept wires laid around them, and no check looked at
-   either net. Commit db45ccd routes those nets again; the fifth run with
-   it had not ended when this was written. The start's worst fast-corner
+   either net. Commit db45ccd routes those nets again. In the fifth run,
+   with it, round 1's three retries each left one corner-spacing marker,
+   so that round was undone whole and the run went on with round 2; it
+   had not ended when the session did (runs/compute_tile_full_eco3.md). The start's worst fast-corner
    hold slack is +0.399 ps, so it gives the tool no hold work at full
    size, where the start's requirements ask for hold violations next to
    the SRAMs; the flow's hold margin is already 0 ps and its repairs are
@@ -195,7 +197,8 @@ stay in the suite and are listed in tests/known_misses.txt.
    which the router keeps no corner spacing, so each release of a
    neighbour moves the conflict one net further out (9, 5, then 3 markers
    over three attempts). Holding neighbours as ordinary fixed wiring would
-   mend it, and is not built. Each retry costs a full-die route of about
+   mend it, and is not built. In the fifth run one marker survived three
+   retries, and round 1 was undone whole. Each retry costs a full-die route of about
    20 minutes at full size.
 9. **No output ports are made by edits.** A buffer or clone whose loads
    would need an output port of a module is refused, for the reason given

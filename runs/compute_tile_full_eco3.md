@@ -174,5 +174,14 @@ second retry now routes `u_array/_0454_` and `u_array/net34662` again,
 which the fourth run's second retry had left with their old wires. Its
 checks found 7, 1 and 1 corner-spacing markers over three attempts and 1
 after the splice, so a third and last retry followed, undoing one more
-edit. The run was in that retry when this record was written. No figure
-of this run is used elsewhere.
+edit. Its checks gave the same counts, and the round was undone whole:
+
+    dingwall-eco: round 1 failed (ECO-0402: 1 markers remain after routing round 1); restoring the checkpoint
+    dingwall-eco: round 1 undone: ECO-0402: 1 markers remain after routing round 1
+
+The run then went on with round 2 from the checkpoint, as specified, and
+was deciding that round when the session ended. So the route retries,
+now free of the shorts' cause, can still lose a whole round of about
+4,000 edits to one marker: the corner-spacing conflict with held
+neighbours (known issue 8) moves with each release and is not cleared
+by undoing the edits near it. No figure of this run is used elsewhere.
