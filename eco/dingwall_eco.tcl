@@ -368,9 +368,7 @@ proc ::eco_place_route {args} {
             set changes [eco::round_changes [eco::need first_edit]]
             dict for {id nets} $before {
                 if {$id ni [eco::log::ids]} {
-                    foreach name $nets {
-                        if {[eco::edits::find_net $name] ne ""} { lappend undone $name }
-                    }
+                    lappend undone {*}$nets
                 }
             }
             set undone [lmap name [lsort -unique $undone] {
