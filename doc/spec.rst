@@ -118,6 +118,7 @@ area_budget_pct            3.0        cell area growth allowed, of the start's s
 hold_margin_ps             auto       hold target margin (section 8.6)
 slew_margin_pct            auto       slew and capacitance target margin (section 8.6)
 setup_hold_cost_ps         10         hold slack that a setup edit may consume, priced (section 8.3)
+electrical_setup_cost_ps   5          setup slack that an electrical edit may consume (section 8.3)
 site_radius_um             10         site search radius around the pin
 congestion_limit           0.90       GCell usage above which added demand is refused
 macro_near_um              10         distance from a macro within which hold edits are reported (section 13)
@@ -444,7 +445,8 @@ Violation                Moves
 ======================== ==================================================================================
 Max slew, capacitance,   upsize the driver where sites are free; split the loads with a buffer placed on the
 fanout                   net's routed trunk, half-way from the driver to the moved loads where their centre
-                         lies more than twice ``site_radius_um`` from the driver, then among them
+                         lies more than twice ``site_radius_um`` from the driver, then among them; with the
+                         three largest buffers, also move every far load of the farthest load's module
 Setup                    Vt swaps on the worst path: every driving stage to its fastest twin, then every stage to
                          its nearest faster twin, then each stage alone; then upsize each stage, swap equivalent
                          pins, buffer a high-fanout net, clone the driver
@@ -477,6 +479,12 @@ An edit is kept only if all of the following hold in every scene at once.
 * The area stays within the budget (section 8.4).
 * A hold edit leaves every setup path through it with non-negative slack at
   the slow corners, or no worse than it was.
+* An electrical edit may take up to ``electrical_setup_cost_ps`` of setup
+  slack from a path through it at the slow corners, but the path may not
+  end below the scene's worst slack at the start of the round. The slew,
+  capacitance and fanout bars are absolute, while the setup bar asks for a
+  share of the total negative slack, so a fix on a critical net that costs
+  a few picoseconds is worth keeping.
 * A setup edit may consume hold slack on paths through it down to
   ``-setup_hold_cost_ps`` of violation. That cost is charged against the
   hold reserve. After the final hold pass no new hold violation remains.
@@ -608,6 +616,13 @@ net and shows at each of three check tile sizes, because the checker
 reports false markers where a tile edge parts a via from its wire. The
 markers of a scratch route's check count as the router's own, so that a
 non-dont-touch neighbour that they name is released for the next attempt.
+A corner-spacing marker releases nobody. Releasing the neighbour would only
+move the conflict to that neighbour's own held neighbours, so the next
+attempt routes the same nets with a routing obstruction over the marker,
+grown by its layer's minimum spacing on every side, and the router keeps
+the routed corner clear of it. Keep-outs gather over the attempts of a
+window, and markers left after its last attempt are a route failure, as
+described below.
 
 The checker reads the whole design again for every run, so the check
 session keeps only what lies near the routed wires. Supply rails are cut

@@ -4,46 +4,48 @@
 
 namespace eval ::eco::config {
     variable defaults [dict create \
-        area_budget_pct     3.0 \
-        hold_margin_ps      auto \
-        slew_margin_pct     auto \
-        setup_hold_cost_ps  10 \
-        site_radius_um      10 \
-        congestion_limit    0.90 \
-        macro_near_um       10 \
-        routed_rounds       2 \
-        extra_rounds        3 \
-        parasitic_tol_ff    0.01 \
-        parasitic_tol_pct   0.1 \
-        scene_tolerance_ps  1.0 \
-        max_unfixable       10 \
-        threads             6 \
-        route_threads       15 \
-        decision_seconds    540 \
-        rerun_hold_ps       none \
-        rerun_slew_pct      none]
+        area_budget_pct          3.0 \
+        hold_margin_ps           auto \
+        slew_margin_pct          auto \
+        setup_hold_cost_ps       10 \
+        electrical_setup_cost_ps 5 \
+        site_radius_um           10 \
+        congestion_limit         0.90 \
+        macro_near_um            10 \
+        routed_rounds            2 \
+        extra_rounds             3 \
+        parasitic_tol_ff         0.01 \
+        parasitic_tol_pct        0.1 \
+        scene_tolerance_ps       1.0 \
+        max_unfixable            10 \
+        threads                  6 \
+        route_threads            15 \
+        decision_seconds         540 \
+        rerun_hold_ps            none \
+        rerun_slew_pct           none]
 
     # value kinds: number, auto (number or auto), measured (number or
     # none), count (integer >= 0), positive (integer >= 1)
     variable kinds [dict create \
-        area_budget_pct     number \
-        hold_margin_ps      auto \
-        slew_margin_pct     auto \
-        setup_hold_cost_ps  number \
-        site_radius_um      number \
-        congestion_limit    number \
-        macro_near_um       number \
-        routed_rounds       count \
-        extra_rounds        count \
-        parasitic_tol_ff    number \
-        parasitic_tol_pct   number \
-        scene_tolerance_ps  number \
-        max_unfixable       count \
-        threads             positive \
-        route_threads       positive \
-        decision_seconds    positive \
-        rerun_hold_ps       measured \
-        rerun_slew_pct      measured]
+        area_budget_pct          number \
+        hold_margin_ps           auto \
+        slew_margin_pct          auto \
+        setup_hold_cost_ps       number \
+        electrical_setup_cost_ps number \
+        site_radius_um           number \
+        congestion_limit         number \
+        macro_near_um            number \
+        routed_rounds            count \
+        extra_rounds             count \
+        parasitic_tol_ff         number \
+        parasitic_tol_pct        number \
+        scene_tolerance_ps       number \
+        max_unfixable            count \
+        threads                  positive \
+        route_threads            positive \
+        decision_seconds         positive \
+        rerun_hold_ps            measured \
+        rerun_slew_pct           measured]
 
     variable state
     variable roles {slow typical fast}
