@@ -616,13 +616,15 @@ net and shows at each of three check tile sizes, because the checker
 reports false markers where a tile edge parts a via from its wire. The
 markers of a scratch route's check count as the router's own, so that a
 non-dont-touch neighbour that they name is released for the next attempt.
-A corner-spacing marker releases nobody. Releasing the neighbour would only
-move the conflict to that neighbour's own held neighbours, so the next
-attempt routes the same nets with a routing obstruction over the marker,
-grown by its layer's minimum spacing on every side, and the router keeps
-the routed corner clear of it. Keep-outs gather over the attempts of a
-window, and markers left after its last attempt are a route failure, as
-described below.
+A neighbour named by a corner-spacing marker is not released, because
+releasing it only moves the conflict to that neighbour's own held
+neighbours. The next attempt routes the same nets with that neighbour's
+wires read as ordinary wiring marked FIXED, which the router keeps and
+holds its routes to by every rule, corner spacing included. Only such
+neighbours are held this way, because the router computes pin access for
+every pin of a fixed net, which takes minutes when every net of a full die
+is fixed. They gather over the attempts of a window, and markers left after
+its last attempt are a route failure, as described below.
 
 The checker reads the whole design again for every run, so the check
 session keeps only what lies near the routed wires. Supply rails are cut
