@@ -701,7 +701,10 @@ count.
 they give, before and after, the counts and worst figures of slew,
 capacitance, fanout, hold and setup, total negative setup slack and cell
 area, then the area spent by kind, the time of each round's decisions,
-every violation left and the hold edits next to macros.
+every violation left and the hold edits next to macros. For each round
+whose edits were extracted, the report gives the count, median and 95th
+percentile of the estimated-to-extracted error at the loads of its edited
+nets, hold slack in ps and slew in percent of the limit (section 8.6).
 
 The figures after, and the violations left, come from fresh scene
 sessions: ``eco_write`` writes the database as it stands, restarts every

@@ -475,7 +475,10 @@ Section                     JSON key        Contents
 6 Unfixable endpoints       unfixable       endpoints listed as unfixable, with the figures of their
                                             proof
 7 Margins                   margins         hold margin (ps) and slew margin (%) of the last round
-8 Notes                     notes           events of the run that change how the figures are read
+8 Estimate errors           estimate_errors for each round's edited nets, the count, median and 95th
+                                            percentile of the estimated-to-extracted error, hold
+                                            slack in ps and slew in percent of the limit
+9 Notes                     notes           events of the run that change how the figures are read
 =========================== =============== ==========================================================
 
 Object names in the report and in the change list are written as the

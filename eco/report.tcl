@@ -295,8 +295,26 @@ proc eco::report::text {data scenes} {
         }
         append out \n
     }
+    if {[dict exists $data estimate_errors] && [llength [dict get $data estimate_errors]]} {
+        append out "8 Estimate errors\n\nThe absolute difference between the estimated and the\
+                    extracted figures at the loads of each round's edited nets, hold slack in ps\
+                    and slew in percent of the limit, is listed below.\n\n"
+        append out [format "  %-6s %8s %10s %10s %8s %10s %10s\n" Round Hold Median P95 Slew Median P95]
+        foreach entry [dict get $data estimate_errors] {
+            set row [list [dict get $entry round]]
+            foreach name {hold slew_pct} {
+                lappend row [dict get $entry ${name}_count]
+                foreach stat {median p95} {
+                    lappend row [expr {[dict exists $entry ${name}_$stat]
+                                       ? [show [dict get $entry ${name}_$stat]] : "-"}]
+                }
+            }
+            append out [format "  %-6s %8s %10s %10s %8s %10s %10s\n" {*}$row]
+        }
+        append out \n
+    }
     if {[dict exists $data notes] && [llength [dict get $data notes]]} {
-        append out "8 Notes\n\n"
+        append out "9 Notes\n\n"
         foreach note [dict get $data notes] {
             append out "  $note\n"
         }
@@ -373,6 +391,10 @@ proc eco::report::json_text {data scenes} {
     }
     if {[dict exists $data margins]} {
         lappend document margins [flat_object [dict get $data margins]]
+    }
+    if {[dict exists $data estimate_errors]} {
+        lappend document estimate_errors [::json::write array \
+            {*}[lmap entry [dict get $data estimate_errors] {flat_object $entry}]]
     }
     if {[dict exists $data notes]} {
         lappend document notes [::json::write array \
