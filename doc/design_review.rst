@@ -13,7 +13,9 @@ The plan of the tool and of its test blocks was reviewed against the
 requirements before design work began, by working concrete cases through
 it. A second review of the plan added five cases (S1 to S5), a third
 review of the repair passes added T1 to T10, and a fourth, of the round's
-time limit and of route failures, added T11 to T25. Each finding
+time limit and of route failures, added T11 to T25. A fifth, of the
+changed electrical moves and setup allowance, the corner-spacing rule of
+routing and the report's estimate errors, added T26 to T38. Each finding
 below has its failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A check named as planned is not built
 yet and is listed in the known issues of the README.
@@ -222,8 +224,11 @@ The third review read the repair passes and their evaluation against the
 requirements, and checked each case against the tool's code where it could.
 Cases T11 to T25 come from the time limit of spec 8.1 and the route
 failure rules of spec 11, read against the requirements and the rest of
-the specification only, and none of them was traced in the code. A fix
-marked open is not yet in the specification. The cases are listed in the
+the specification only, and none of them was traced in the code. Cases
+T26 to T38 come from the far-module move of spec 8.2, the setup allowance
+of electrical edits in spec 8.3, the corner-spacing neighbours of spec 11
+and the estimate errors of section 13, read in the same way and not traced
+in the code either. A fix marked open is not yet in the specification. The cases are listed in the
 following table.
 
 .. list-table::
@@ -592,3 +597,232 @@ following table.
        and derive the 12 candidates from the move order of spec 8.2 and the
        depth of the tile's worst paths.
      - None yet.
+   * - T26
+     - Spec 8.3 lets an electrical edit take up to
+       ``electrical_setup_cost_ps`` (5 ps) from a path through it, with no
+       exception for paths with slack to spare. Upsizing a slew-violating
+       driver from BUFx2 to BUFx12f raises its input capacitance from 0.51
+       to 2.18 fF, and the BUFx2 upstream slows by about 6 ps at SS (its
+       delay rises 3.7 ps per fF at light load in the installed Liberty).
+       Read as written, the upsize is rejected even where every path
+       through it has +150 ps, and the slew violation is left as
+       REJECTED_IN_SCENE. A path through the upstream driver's other loads
+       does not pass through the edit, so its 6 ps loss is bounded only by
+       the scene's worst slack.
+     - medium
+     - Open: apply the allowance only to paths that end below zero after
+       the edit, let other paths lose slack down to zero as the first rule
+       does, and count every path through the driver of each input net of
+       the edit as a path through it.
+     - planned: unit test with an upsize whose upstream side path and a
+       positive path through it each lose 6 ps
+   * - T27
+     - An electrical batch holds candidates on different nets, and nothing
+       keeps two of them off one path. Spec 8.1 step 3 judges each
+       candidate on its own pins from one timing of the whole batch. Path P
+       ends at -20 ps (scene worst -40 ps) and runs through slew-violating
+       nets A and B. Alone, the fix on A and the fix on B each cost P 4 ps.
+       Together P loses 8 ps, both candidates read 8 ps at their pins, and
+       both are rejected although each alone is allowed. If the fix on A
+       instead gains 6 ps and the fix on B costs 9 ps, both read 3 ps and
+       are kept. When A is then backed out for a new capacitance violation
+       on its input net, B keeps a 9 ps cost that was never judged.
+     - medium
+     - Open: admit at most one electrical candidate per violating setup
+       path in a batch, or settle the setup cost by the bisection of step
+       4, and judge the kept candidates again after a back-out (T2).
+     - planned: unit test with two slew fixes in series on one path
+   * - T28
+     - The allowance is per path and per edit, with no sum. A fix on a net
+       whose fan-out reaches 100 violating endpoints may cost each of them
+       5 ps, which is 500 ps of slow-corner TNS in one edit, and three such
+       fixes in series cost one path 15 ps while each stays within its own
+       allowance. Spec 8.1 step 1 reads setup figures for setup batches
+       only, so no rule looks at TNS in an electrical batch. What the final
+       electrical pass of the last routed round spends must be won back by
+       the final setup pass, which has 8% of ``decision_seconds`` (43 s at
+       the default), or by the Vt-only round, and otherwise counts against
+       the 70% cut of the setup bar.
+     - medium
+     - Open: read the setup figures in electrical batches too, cap the TNS
+       that electrical edits spend in a round at a stated share of the
+       start's TNS, and hold each path to ``electrical_setup_cost_ps`` over
+       the whole round.
+     - planned: unit test with one slew net in the fan-in of many
+       violating endpoints. The full-size run could record the TNS spent
+       by electrical edits.
+   * - T29
+     - The allowance stops a path at the scene's worst slack at the start
+       of the round, on estimates and with no setup margin (spec 8.6 gives
+       margins for hold and slew only, as in T6). In the last routed round
+       a fix on a critical net takes a path from -48 to -50 ps, the start's
+       worst slack. Its new buffer net extracts 2 ps slow, the worst slack
+       ends at -52 ps and misses the setup bar, and the Vt-only round may
+       not find the 2 ps. In round 2 the bound is the worst slack after
+       round 1's extraction, which can already lie below the start of the
+       run (-51 against -50 ps), so the rule lets paths sink to a figure
+       that misses the bar.
+     - high
+     - Open: bound every setup loss by the higher of the round's and the
+       run's starting worst slack, raised by a setup margin taken from the
+       estimate error of section 13.
+     - planned: unit test with an electrical fix on the worst path. The
+       full-size run records the worst slack of each round.
+   * - T30
+     - Spec 8.3 gives electrical edits a setup allowance and no hold rule,
+       and the final hold pass is bound to clear only what setup edits
+       charged. In the Vt-only round a slew violation found on the final
+       extraction is fixed by swapping its driver to the SLVT twin, and a
+       hold endpoint behind it goes from +2 to -3 ps at FF. Setup edits in
+       that round may spend no hold, but nothing binds this swap, and the
+       hold pass there can only slow a stage by a twin. That fails when the
+       stages are already at their slowest flavour, or when slowing the
+       driver brings the slew violation back. The far-module move of spec
+       8.2 can do the same in a routed round, because a buffer half-way
+       along a long wire can make the far loads arrive earlier.
+     - medium
+     - Open: hold electrical edits to the hold rule of setup edits, with no
+       hold spending in the Vt-only round.
+     - planned: unit test with a slew fix by Vt swap on a path with +2 ps
+       of hold
+   * - T31
+     - Spec 7.1 creates a new cell in the module of its first load pin and
+       refuses an edit that would need an output port. A net of u_array
+       fans out to the array rows. The split's moved loads lie in
+       u_array/g_row[6].u_mac, and the farthest load, with 30 far loads of
+       its module, lies in u_array/g_row[7].u_mac. No load sits in u_array,
+       so listing the loads from the enclosing module first cannot help,
+       and a cell in either row module would need an output port to reach
+       the other. The new option of spec 8.2 is therefore refused, or split
+       back into buffers of one module each, on any net whose loads lie in
+       sibling modules, which is the usual shape of a net that fans out
+       across the rows, and the specification says neither.
+     - medium
+     - Open: create the new cell in the lowest module that holds every
+       moved load, with input ports down to each load, and state it in
+       spec 7.1.
+     - planned: unit test on a net whose far loads lie in two sibling
+       modules
+   * - T32
+     - Spec 8.2 does not define a far load (beyond the buffer, beyond twice
+       ``site_radius_um`` from the driver, or beyond the moved loads'
+       centre), nor whether the farthest load's module includes its
+       submodules. Where the farthest load is a block output port, its
+       module is the top, and a block port may not be a load of a new cell.
+       The three largest buffers are BUFx24, BUFx16f and BUFx12f by area,
+       but by drive the third is BUFx12 or BUFx12f, with the same maximum
+       capacitance of 368.64 fF. The option also ignores the fanout limit.
+       With a limit of 32 and 48 far loads in the farthest module, each of
+       its three candidates gives the new net a fanout violation and is
+       rejected, at the cost of an electrical batch each.
+     - low
+     - Open: define far loads and the module, take the farthest load that
+       may be moved, rank the configured buffers by area, and cap the moved
+       loads at the fanout limit.
+     - planned
+   * - T33
+     - Spec 11 holds a neighbour named by a corner-spacing marker as FIXED
+       ordinary wiring, in a paragraph on non-dont-touch neighbours, and
+       never releases a dont-touch net. A hold delay cell upstream of an
+       SRAM pin net's driver routes its output beside a clock net, and the
+       check gives a corner-spacing marker between the two (M2 and M3 carry
+       a 0.02 um convex-corner rule in the installed ASAP7 technology LEF).
+       If the hold does not cover dont-touch nets, the clock net stays
+       special wiring, whose corners the router does not respect, so every
+       attempt gives the same marker and the cell is undone with
+       ROUTE_FAILED and its site refused. Clock nets and SRAM pin nets are
+       the dont-touch nets beside the SRAM-edge hold fixes that the first
+       release must make.
+     - high
+     - Open: in the scratch session only, hold every net named by a
+       corner-spacing marker as FIXED ordinary wiring with its non-default
+       rule, dont-touch nets included, never splice it, and keep the
+       ECO-0403 comparison in the master.
+     - planned: unit test with a new net whose route makes a
+       corner-spacing marker with a clock wire
+   * - T34
+     - Holding the neighbour can leave the changed net no clean route where
+       releasing it found one. The site search refuses only sites under
+       dont-touch wires (section 10), so a delay cell can be placed with its
+       output pin under the end of the M2 wire of neighbour H, an ordinary
+       signal net. The pin's only access via lies within 0.02 um of H's
+       convex corner, and the check gives a corner-spacing marker. In the
+       next attempt H is FIXED, the router cannot move it, and no other
+       access exists, so the marker stays through the last attempt and the
+       cell is undone with ROUTE_FAILED. Releasing H would have moved its
+       wire end by one track. The stated reason, that a release only moves
+       the conflict to H's own held neighbours, does not hold where H has
+       free tracks.
+     - medium
+     - Open: release the neighbour when the marker lies at an access point
+       of a changed pin or comes back with the neighbour FIXED, and refuse
+       sites whose pin access lies within the corner rule of a held wire.
+     - planned: unit test with a cell placed under a held wire end
+   * - T35
+     - Spec 11 gives no precedence when one neighbour is named by a
+       corner-spacing marker and by another marker of the same check, for
+       example a corner marker at the changed net's via and a parallel-run
+       marker 0.3 um along it. The first rule releases it and the new one
+       holds it. Nor does it say which wires a held neighbour keeps when an
+       earlier attempt released it. With that attempt's wires it keeps
+       wires that no check has passed, and with its wires from before the
+       route it brings back the marker that released it. The attempts of a
+       window are not defined (the only other window is the 5 um margin of
+       marker attribution), so the attempts before a route failure, and
+       whether held neighbours stay held in the retry after an undo, cannot
+       be tested.
+     - low
+     - Open: let the corner-spacing hold win, hold a neighbour with the
+       wires of its last checked state, state the number of attempts in a
+       window, and carry the held nets into the retries.
+     - planned
+   * - T36
+     - Section 13 gives the error at the loads of every edited net, while
+       spec 8.6 takes the hold margin from the 95th percentile of the delay
+       error of edited nets. In round 1, ten hold delay cells with one load
+       each extract 3 ps short of their estimated hold slack, and two
+       buffers of the far-module move take 95 loads each, whose kept trunks
+       extract within 0.5 ps. Counted by load, the 200 values have their
+       95th percentile (rank 190) at 0.5 ps. With ``rerun_hold_ps`` below
+       1 ps, round 2 repairs hold to a margin under 1 ps, and its delay
+       cells, which err as round 1's did, end about 2 ps below zero. Counted
+       by net, the 12 values give 3 ps. The figure that feeds the margin is
+       not named, and moves with many loads hide the error of the moves on
+       which hold depends.
+     - high
+     - Open: take the hold margin from hold edits only, one value for each
+       edit at its worst load, and report that figure beside the pooled
+       one.
+     - planned: unit test on the margin with the sample above
+   * - T37
+     - Neither spec 8.6 nor section 13 gives the sign of the error, the
+       scenes it is taken in or the percentile method. Of 100 loads, 90
+       extract 2 ps better than estimated and 10 extract 3 ps worse. Taken
+       as extracted less estimated slack, the 95th percentile is +2 ps, the
+       margin is 2 ps and the 10 loads end at -1 ps. Taken as estimated
+       less extracted, or as a magnitude, it is 3 ps. For the six loads of
+       a small extra round on a kit without twins (0.2, 0.3, 0.5, 0.6, 0.8
+       and 4.0 ps), the nearest rank gives 4.0 ps and linear interpolation
+       3.2 ps. A round with no edited net gives no sample, and with
+       ``rerun_hold_ps`` at none the margin then has no source, which spec
+       8.6 does not treat as a failure.
+     - medium
+     - Open: take the error as estimated less extracted hold slack (slew
+       the other way round) in every fast scene, use the nearest rank, and
+       keep the 2 ps floor when a round gives fewer than 20 values.
+     - planned: unit test on the margin with these samples
+   * - T38
+     - Neither section says when the estimate is read. If it is the figure
+       at which an edit was accepted, later edits of the round enter the
+       error. A delay cell of the first hold pass is accepted at +3 ps of
+       hold at its load L. The final setup pass charges 8 ps of hold at L,
+       as ``setup_hold_cost_ps`` allows, and the final hold pass brings L
+       back to +1 ps. An exact estimate then shows 2 ps of error, which
+       raises the 95th percentile and with it the next round's margin, so
+       every hold fix of that round costs more area and setup. Legalization
+       also moves new cells after their acceptance.
+     - medium
+     - Open: read the estimated figures of every load once, after
+       legalization and just before the route, in the scenes that are read
+       after extraction.
+     - planned
