@@ -279,7 +279,7 @@ stay in the suite and are listed in tests/known_misses.txt.
     decisions take three times as long there, and it has not run at full
     size.
 22. **Open findings of the reviews of the repair passes and the routing**
-    (doc/design_review.rst section 4, T1 to T25): among them, the route
+    (doc/design_review.rst section 4, T1 to T38): among them, the route
     check ignores markers that name no routed net, so a resized cell under
     a held wire could leave a short that only sign-off would see (T8), the
     rule check's fixed 0.5 um margin is below the top-metal spacing of IHP
@@ -290,8 +290,12 @@ stay in the suite and are listed in tests/known_misses.txt.
     proof runs outside the round's decision time (T21, unit test
     decision_budget, a known miss), and stopping passes on wall-clock time
     makes the change list depend on the machine's load (T24). The runtime
-    bar now has its number (T3). T11 and T22 are mended in part. The tests
-    that the table marks as planned are not built.
+    bar now has its number (T3). T11 and T22 are mended in part. The
+    electrical setup allowance has no margin against extraction (T29), a
+    corner-spacing marker with a dont-touch net has no stated treatment
+    (T33), and the hold margin pools the loads of every edited net, so
+    buffers with many loads can hide the error of delay cells (T36). The
+    tests that the table marks as planned are not built.
 23. **The user guide's bar check was not followed.** The second
     walkthrough (runs/user_guide_walkthrough.md, commit 50e14f8) wrote a
     configuration from the guide, ran the tool, read the report, measured
