@@ -610,10 +610,10 @@ following table.
        does not pass through the edit, so its 6 ps loss is bounded only by
        the scene's worst slack.
      - medium
-     - Open: apply the allowance only to paths that end below zero after
-       the edit, let other paths lose slack down to zero as the first rule
-       does, and count every path through the driver of each input net of
-       the edit as a path through it.
+     - Mended in part: spec 8.3 now says that a path that stays at zero or
+       above is not limited, and the allowance applies only below zero
+       (the code already did this). Paths through the upstream driver's
+       other loads are still bounded only by the batch rule.
      - planned: unit test with an upsize whose upstream side path and a
        positive path through it each lose 6 ps
    * - T27
@@ -734,10 +734,11 @@ following table.
        the dont-touch nets beside the SRAM-edge hold fixes that the first
        release must make.
      - high
-     - Open: in the scratch session only, hold every net named by a
-       corner-spacing marker as FIXED ordinary wiring with its non-default
-       rule, dont-touch nets included, never splice it, and keep the
-       ECO-0403 comparison in the master.
+     - Mended in the specification: spec 11 now names dont-touch nets
+       among the neighbours held as FIXED ordinary wiring, with their
+       non-default rule, never spliced, and ECO-0403 still compares them in
+       the master (the code already held every net that such a marker
+       names).
      - planned: unit test with a new net whose route makes a
        corner-spacing marker with a clock wire
    * - T34

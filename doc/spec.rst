@@ -479,9 +479,11 @@ An edit is kept only if all of the following hold in every scene at once.
 * The area stays within the budget (section 8.4).
 * A hold edit leaves every setup path through it with non-negative slack at
   the slow corners, or no worse than it was.
-* An electrical edit may take up to ``electrical_setup_cost_ps`` of setup
-  slack from a path through it at the slow corners, but the path may not
-  end below the scene's worst slack at the start of the round. The slew,
+* An electrical edit may leave a setup path through it at the slow
+  corners below zero, or below its own slack where that was negative
+  already, by up to ``electrical_setup_cost_ps``, but never below the
+  scene's worst slack at the start of the round. A path that stays at zero
+  or above is not limited. The slew,
   capacitance and fanout bars are absolute, while the setup bar asks for a
   share of the total negative slack, so a fix on a critical net that costs
   a few picoseconds is worth keeping.
@@ -616,11 +618,14 @@ net and shows at each of three check tile sizes, because the checker
 reports false markers where a tile edge parts a via from its wire. The
 markers of a scratch route's check count as the router's own, so that a
 non-dont-touch neighbour that they name is released for the next attempt.
-A neighbour named by a corner-spacing marker is not released, because
+A neighbour named by a corner-spacing marker, a dont-touch net included,
+is not released, because
 releasing it only moves the conflict to that neighbour's own held
 neighbours. The next attempt routes the same nets with that neighbour's
 wires read as ordinary wiring marked FIXED, which the router keeps and
-holds its routes to by every rule, corner spacing included. Only such
+holds its routes to by every rule, corner spacing included. Its wires are
+never spliced, so a dont-touch net keeps its own and the comparison with
+the start still holds. Only such
 neighbours are held this way, because the router computes pin access for
 every pin of a fixed net, which takes minutes when every net of a full die
 is fixed. They gather over the attempts of a window, and markers left after
