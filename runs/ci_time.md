@@ -1,5 +1,32 @@
 # CI time of the test command
 
+## Commit cc64b78
+
+`NUM_CORES=6 env HOME=/tmp/ci-empty-home7 .ci/run` from a fresh clone of
+commit cc64b78 with no build folder passed with exit status 0 in 36 min
+55 s of wall time (`/usr/bin/time`), 36 min 51 s by the step report, with
+a peak of 4.8 GB in one process. The machine was not idle: two full-die
+scratch routes of 12 to 14 threads, their rule checks and a reduced-tile
+flow at 3 cores ran beside it, and the load average reached 56 on 15
+cores. The reduced flow took 27 min 47 s against 10 min 34 s at commit
+f8240f9, so this figure says nothing of CI's own time, which was last
+measured at f8240f9 (15 min 48 s, below).
+
+| Piece | Start | End | Wall | Status |
+|---|---|---|---|---|
+| bench | 0:00 | 4:01 | 4:01 | pass |
+| unit | 0:00 | 12:01 | 12:01 | pass, 6 listed misses |
+| flow | 0:00 | 27:47 | 27:47 | pass |
+| start-check | 27:55 | 28:32 | 0:37 | pass |
+| eco | 27:55 | 33:16 | 5:21 | pass |
+| replay | 33:16 | 33:21 | 0:05 | pass |
+| noise | 27:55 | 36:20 | 8:25 | pass |
+| bars | 36:20 | 36:51 | 0:31 | pass, setup a listed miss |
+| faults-unit | 12:01 | 28:37 | 16:36 | pass |
+
+    bars: 8 met, 1 missed
+    pieces: 15 passed, 0 failed
+
 ## Commit f8240f9
 
 `NUM_CORES=6 env HOME=/tmp/ci-empty-home2 .ci/run` from a fresh clone of
