@@ -473,17 +473,19 @@ An edit is kept only if all of the following hold in every scene at once.
 
 * No scene's worst negative setup slack becomes worse than it was at the
   start of the round. A scene whose worst slack is positive may lose slack
-  but may not go negative.
+  but may not go negative. An electrical batch may make it worse by up to
+  ``electrical_setup_cost_ps``, but never worse than at the start of the
+  run.
 * No new slew, capacitance or fanout violation appears on any net that the
   edit touches, the input nets of a cloned driver included.
 * The area stays within the budget (section 8.4).
 * A hold edit leaves every setup path through it with non-negative slack at
   the slow corners, or no worse than it was.
-* An electrical edit may leave a setup path through it at the slow
-  corners below zero, or below its own slack where that was negative
-  already, by up to ``electrical_setup_cost_ps``, but never below the
-  scene's worst slack at the start of the round. A path that stays at zero
-  or above is not limited. The slew,
+* An electrical edit may leave the setup paths through its driver at the
+  slow corners below zero, or below their own slack where that was
+  negative already, by up to ``electrical_setup_cost_ps``, but never below
+  the scene's worst negative slack at the start of the run (zero where the
+  scene had none). A path that stays at zero or above is not limited. The slew,
   capacitance and fanout bars are absolute, while the setup bar asks for a
   share of the total negative slack, so a fix on a critical net that costs
   a few picoseconds is worth keeping.
