@@ -1,0 +1,249 @@
+# ===========================================================================
+# route_corner_spacing.tcl   corner-spacing neighbours held as fixed wiring
+# ===========================================================================
+# timeout: 600
+
+set case_dir [unit::case minitile]
+
+# ---------------------------------------------------------------------------
+# Attempts of a window
+# ---------------------------------------------------------------------------
+# The route runs on the case with one stand-in edit on an existing net.
+# Its scratch route and rule check are replaced. Every scratch route
+# comes back clean with the design as it was, and records what it was
+# given. Each window check answers with the next entry of ::replies, so
+# that only the treatment of the neighbours that its markers name is
+# judged. The check of the spliced design finds nothing.
+
+set routed_net u_front/u_mix/c9
+set edits [dict create 7 [list $routed_net]]
+
+proc init_router {} {
+  if {[ord::get_db_block] in {"" NULL}} {
+    unit::load_case minitile TT
+    set ::clock_period 900
+    read_sdc [unit::source_dir cases minitile func.sdc]
+  }
+  if {[namespace which -command ::eco::route::real_scratch_route] ne ""} {
+    return
+  }
+  unit::units config.tcl checksum.tcl edits.tcl dont_touch.tcl place.tcl route.tcl
+  unit::need eco::dont_touch::init eco::route::route eco::route::route_window eco::route::scratch_route \
+    eco::route::check eco::route::windows eco::route::net_inside eco::route::dont_touch_names
+  set config [unit::case_config minitile corner {}]
+  eco::dont_touch::init [eco::config::read $config]
+  cd [unit::work]
+
+  rename ::eco::route::scratch_route ::eco::route::real_scratch_route
+  proc ::eco::route::scratch_route {folder attempt lefs def_in routed dont_touch mode area {fixed {}}} {
+    lappend ::attempts [dict create tag $attempt routed [lsort $routed] fixed [lsort $fixed] mode $mode]
+    return [dict create status ok message "" markers {} neighbours {} def_out $def_in log "" ms {}]
+  }
+  rename ::eco::route::check ::eco::route::real_check
+  proc ::eco::route::check {folder tag lefs def_file routed_def nets} {
+    if {$tag eq "spliced"} {
+      return {}
+    }
+    if {[llength $::replies] == 0} {
+      return {}
+    }
+    set markers [lindex $::replies 0]
+    if {!$::repeat} {
+      set ::replies [lrange $::replies 1 end]
+    }
+    return $markers
+  }
+}
+
+# Untouched signal nets with wires whose pins lie inside the window of
+# the routed net, so that a marker may release them.
+proc window_neighbours {count} {
+  set margin [expr {round(5.0 * [unit::dbu])}]
+  lassign [lindex [eco::route::windows [list $::routed_net] $margin] 0] box
+  unit::check {$box ne ""} "the routed net has a window of its own"
+  set dont_touch [eco::route::dont_touch_names]
+  set found {}
+  foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[unit::block] getNets]] {
+    set name [$net getName]
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || $name eq $::routed_net
+        || $name in $dont_touch || ![eco::route::net_inside $name $box]} {
+      continue
+    }
+    lappend found $name
+    if {[llength $found] == $count} {
+      return $found
+    }
+  }
+  error "fewer than $count untouched nets inside the window of $::routed_net"
+}
+
+proc marker {type neighbour} {
+  return [list $type M2 {30000 30000 30100 30100} [lsort [list $::routed_net $neighbour]]]
+}
+
+# Runs the route with the check answers REPLIES, the last repeated when
+# REPEAT is set, and returns the route result.
+proc forced_route {label replies {repeat 0}} {
+  set ::attempts {}
+  set ::replies $replies
+  set ::repeat $repeat
+  return [eco::route::route [list $::routed_net] -dir [unit::work $label] -edits $::edits]
+}
+
+proc attempt_field {index key} {
+  return [dict get [lindex $::attempts $index] $key]
+}
+
+set neighbours {}
+unit::test case_has_window_neighbours {
+  init_router
+  set ::neighbours [window_neighbours 2]
+  puts "routed net $::routed_net, neighbours $::neighbours"
+}
+
+unit::test corner_marker_holds_its_neighbour_fixed {
+  unit::check {[llength $::neighbours] == 2} "neighbours found"
+  set held [lindex $::neighbours 0]
+  set result [forced_route corner [list [list [marker "Corner Spacing" $held]]]]
+  unit::check {[llength $::attempts] >= 2} "a second attempt follows the marker ([llength $::attempts] attempts)"
+  unit::equal [attempt_field 0 fixed] {} "fixed wiring of the first attempt"
+  unit::equal [attempt_field 1 routed] [attempt_field 0 routed] "nets routed by the second attempt"
+  unit::check {$held ni [attempt_field 1 routed]} "the second attempt does not route $held"
+  unit::equal [attempt_field 1 fixed] [list $held] "fixed wiring of the second attempt"
+  unit::check {$held ni [dict get $result released]} "$held is not released ([dict get $result released])"
+  unit::equal [dict get $result status] clean "status"
+}
+
+unit::test other_marker_releases_its_neighbour {
+  unit::check {[llength $::neighbours] == 2} "neighbours found"
+  set released [lindex $::neighbours 0]
+  set result [forced_route metal [list [list [marker "Metal Spacing" $released]]]]
+  unit::check {[llength $::attempts] >= 2} "a second attempt follows the marker ([llength $::attempts] attempts)"
+  unit::check {$released in [attempt_field 1 routed]} "the second attempt routes $released ([attempt_field 1 routed])"
+  unit::equal [attempt_field 1 fixed] {} "fixed wiring of the second attempt"
+  unit::check {$released in [dict get $result released]} "$released is released ([dict get $result released])"
+}
+
+unit::test both_kinds_in_one_check {
+  unit::check {[llength $::neighbours] == 2} "neighbours found"
+  lassign $::neighbours held released
+  set result [forced_route mixed [list [list [marker "Corner Spacing" $held] [marker "Short" $released]]]]
+  unit::check {[llength $::attempts] >= 2} "a second attempt follows the markers ([llength $::attempts] attempts)"
+  unit::equal [attempt_field 1 routed] [lsort [list $::routed_net $released]] "nets routed by the second attempt"
+  unit::equal [attempt_field 1 fixed] [list $held] "fixed wiring of the second attempt"
+  unit::check {$held ni [dict get $result released]} "$held is not released ([dict get $result released])"
+}
+
+unit::test fixed_neighbours_gather_over_the_attempts {
+  unit::check {[llength $::neighbours] == 2} "neighbours found"
+  lassign $::neighbours first second
+  set result [forced_route gather [list [list [marker "Corner Spacing" $first]] \
+    [list [marker "Corner Spacing" $second]]]]
+  unit::equal [llength $::attempts] 3 "attempts"
+  unit::equal [attempt_field 1 fixed] [list $first] "fixed wiring of the second attempt"
+  unit::equal [attempt_field 2 fixed] [lsort [list $first $second]] "fixed wiring of the third attempt"
+  foreach index {1 2} {
+    unit::equal [attempt_field $index routed] [list $::routed_net] "nets routed by attempt [expr {$index + 1}]"
+  }
+  unit::equal [dict get $result released] {} "released nets"
+  unit::equal [dict get $result status] clean "status"
+}
+
+unit::test corner_marker_left_after_the_last_attempt_fails {
+  unit::check {[llength $::neighbours] == 2} "neighbours found"
+  set held [lindex $::neighbours 0]
+  set result [forced_route stays [list [list [marker "Corner Spacing" $held]]] 1]
+  unit::equal [llength $::attempts] 3 "attempts"
+  foreach attempt [lrange $::attempts 1 end] {
+    unit::equal [dict get $attempt fixed] [list $held] "fixed wiring of [dict get $attempt tag]"
+    unit::equal [dict get $attempt routed] [list $::routed_net] "nets routed by [dict get $attempt tag]"
+  }
+  unit::equal [dict get $result status] markers "status"
+  unit::equal [dict get $result failed_edits] 7 "failed edits"
+  unit::check {$held ni [dict get $result released]} "$held is not released ([dict get $result released])"
+}
+
+# ---------------------------------------------------------------------------
+# Wiring written back as fixed
+# ---------------------------------------------------------------------------
+# Every routed signal net of the case is given its own DEF routing again
+# through the scratch session's helper. The routing that write_def gives
+# afterwards must be the original with each ROUTED keyword turned into
+# FIXED. A net whose statements lose their last path must come out
+# different, or the comparison could not see a lost wire.
+
+set fixed_outcome ""
+unit::test fixed_wiring_is_written_back_unchanged {
+  set ::fixed_outcome [unit::in_child {
+    unit::load_case minitile TT
+    unit::units route.tcl
+    unit::need eco::route::fix_net eco::route::parse_routing eco::route::def_routing
+    proc routing_records {} {
+      set path [file join [unit::work fixed] design_[clock clicks].def]
+      write_def $path
+      return [eco::route::def_routing $path *]
+    }
+    set block [unit::block]
+    set before [routing_records]
+    set nets {}
+    dict for {name text} $before {
+      set net [$block findNet $name]
+      if {$text eq "" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
+      }
+      lappend nets $name
+    }
+
+    # the planted loss goes to the first net of several paths
+    set cut ""
+    foreach name $nets {
+      if {[llength [eco::route::parse_routing [dict get $before $name]]] > 2} {
+        set cut $name
+        break
+      }
+    }
+    foreach name $nets {
+      set statements [eco::route::parse_routing [dict get $before $name]]
+      if {$name eq $cut} {
+        set statements [lrange $statements 0 end-1]
+      }
+      eco::route::fix_net [$block findNet $name] $statements
+    }
+    set after [routing_records]
+    set results {}
+    foreach name $nets {
+      lappend results $name [dict get $before $name] [expr {[dict exists $after $name] ? [dict get $after $name] : ""}]
+    }
+    list $cut $results
+  } 600]
+  lassign $::fixed_outcome cut results
+  set count 0
+  set differing {}
+  foreach {name before after} $results {
+    if {$name eq $cut} {
+      continue
+    }
+    incr count
+    set expected [string map {"+ ROUTED " "+ FIXED "} $before]
+    if {$after ne $expected} {
+      lappend differing $name
+      if {[llength $differing] == 1} {
+        puts "first difference, $name:\n  expected $expected\n  written  $after"
+      }
+    }
+  }
+  puts "$count nets written back as fixed wiring, [llength $differing] differ"
+  unit::check {$count > 50} "routed nets of the case ($count)"
+  unit::equal [llength $differing] 0 "nets whose fixed wiring differs from their routing ([lrange $differing 0 4])"
+}
+
+unit::test comparison_sees_a_lost_path {
+  unit::check {$::fixed_outcome ne ""} "the write-back ran"
+  lassign $::fixed_outcome cut results
+  unit::check {$cut ne ""} "a net of more than two paths was cut"
+  set index [lsearch -exact $results $cut]
+  lassign [lrange $results $index [expr {$index + 2}]] name before after
+  unit::check {$after ne [string map {"+ ROUTED " "+ FIXED "} $before]} \
+    "the net $cut that lost its last path differs from its routing"
+  unit::check {[string first "FIXED" $after] >= 0} "the cut net is written as FIXED ($after)"
+}
