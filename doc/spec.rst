@@ -446,7 +446,8 @@ Violation                Moves
 Max slew, capacitance,   upsize the driver where sites are free; split the loads with a buffer placed on the
 fanout                   net's routed trunk, half-way from the driver to the moved loads where their centre
                          lies more than twice ``site_radius_um`` from the driver, then among them; with the
-                         three largest buffers, also move every far load of the farthest load's module
+                         three largest buffers, also move every load of the farthest load's module that lies
+                         more than twice ``site_radius_um`` from the driver
 Setup                    Vt swaps on the worst path: every driving stage to its fastest twin, then every stage to
                          its nearest faster twin, then each stage alone; then upsize each stage, swap equivalent
                          pins, buffer a high-fanout net, clone the driver

@@ -145,12 +145,14 @@ proc ::eco::estimate::record_name {name} {
     return ""
 }
 
-# Pins of the record, as sorted timer names.
+# Pins of the record, as sorted timer names. A pin of an instance removed
+# since the extraction keeps its node name, so that the record no longer
+# matches the net.
 proc ::eco::estimate::record_pins {record} {
     variable spef
     set names {}
-    dict for {node pin} [dict get [eco::parasitics::record_network $spef $record] pins] {
-        lappend names [sta::get_full_name $pin]
+    dict for {node pin} [dict get [eco::parasitics::record_network $spef $record 1] pins] {
+        lappend names [expr {$pin eq "" ? "removed:$node" : [sta::get_full_name $pin]}]
     }
     return [lsort $names]
 }
@@ -499,14 +501,17 @@ proc ::eco::estimate::from_record {net record} {
         dict set joined [sta::get_full_name [lindex $entry 0]] $entry
     }
 
-    # record pins that stay
-    set network [eco::parasitics::record_network $spef $record]
+    # record pins that stay; a removed instance's pin leaves its branch
+    set network [eco::parasitics::record_network $spef $record 1]
     set caps [dict get $network caps]
     set adjacent [dict get $network adjacent]
     set kept [dict create]
     set placed {}
     set root ""
     dict for {node pin} [dict get $network pins] {
+        if {$pin eq ""} {
+            continue
+        }
         set name [sta::get_full_name $pin]
         lassign [pin_place $pin] found x y
         if {$found} {

@@ -585,8 +585,10 @@ proc ::eco::parasitics::unit_scale {text kind} {
 }
 
 # Network of one record: node capacitance in F, resistors in ohm, and the
-# timer pin of every connection node.
-proc ::eco::parasitics::record_network {file net} {
+# timer pin of every connection node. With LENIENT, a connection whose pin
+# is no longer in the netlist (an instance removed since the extraction)
+# maps to "" instead of stopping.
+proc ::eco::parasitics::record_network {file net {lenient 0}} {
     set key [scan $file]
     set text [records $file [list $net]]
     set bus [spef_info $file bus]
@@ -622,7 +624,7 @@ proc ::eco::parasitics::record_network {file net} {
                 }
                 set node [lindex $fields 1]
                 set pin [resolve_pin $node $delimiter $bus name_map]
-                if {$pin eq ""} {
+                if {$pin eq "" && !$lenient} {
                     error "ECO-0201: $file: pin $node of net $net is not in the netlist"
                 }
                 dict set pins $node $pin

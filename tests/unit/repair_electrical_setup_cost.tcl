@@ -36,6 +36,8 @@ proc verdict {kind was now worst {options {}}} {
   set ::eco::repair::round_start [dict create \
     $::slow_scene [dict create wns $worst negative_wns $negative setup_count [expr {$worst < 0 ? 1 : 0}]] \
     $::fast_scene [dict create wns 50.0 negative_wns 0.0 setup_count 0]]
+  # the first round: the run starts where the round does
+  set ::eco::repair::start $::eco::repair::round_start
   set goal [expr {$kind eq "hold" ? [list pin u_end/D hold] : [list net n_slow]}]
   set candidate [dict create kind $kind move test targets [list [list $kind n_slow]] lines {} sites {} \
     area 0.1 claims {} watch [dict create goal $goal nets {n_slow} setup {u_mid/A} hold {}]]
@@ -70,14 +72,18 @@ unit::test positive_path_may_lose_up_to_the_allowance {
   unit::equal [verdict electrical 20.0 16.0 -30.0] ok "path 20 to 16 ps, worst slack -30 ps"
 }
 
-unit::test positive_path_cost_beyond_the_allowance_is_refused {
-  unit::equal [verdict electrical 20.0 14.0 -30.0] REJECTED_IN_SCENE "path 20 to 14 ps, worst slack -30 ps"
-  unit::equal [verdict electrical 20.0 -4.0 -30.0] REJECTED_IN_SCENE "path 20 to -4 ps, worst slack -30 ps"
+# A path that stays at zero or above is not limited, and one with positive
+# slack may end up to the allowance below zero.
+unit::test positive_path_is_limited_only_below_zero {
+  unit::equal [verdict electrical 20.0 14.0 -30.0] ok "path 20 to 14 ps, worst slack -30 ps"
+  unit::equal [verdict electrical 20.0 -4.0 -30.0] ok "path 20 to -4 ps, worst slack -30 ps"
+  unit::equal [verdict electrical 20.0 -6.0 -30.0] REJECTED_IN_SCENE "path 20 to -6 ps, worst slack -30 ps"
 }
 
-unit::test path_may_not_end_below_a_positive_worst_slack {
-  unit::equal [verdict electrical 8.0 4.0 5.0] REJECTED_IN_SCENE "path 8 to 4 ps, worst slack 5 ps"
-  unit::equal [verdict electrical 9.0 6.0 5.0] ok "path 9 to 6 ps, worst slack 5 ps"
+# A scene with no negative slack at the start has zero as its floor.
+unit::test path_may_not_end_below_zero_where_the_scene_had_no_violation {
+  unit::equal [verdict electrical 8.0 4.0 5.0] ok "path 8 to 4 ps, worst slack 5 ps"
+  unit::equal [verdict electrical 8.0 -1.0 5.0] REJECTED_IN_SCENE "path 8 to -1 ps, worst slack 5 ps"
 }
 
 unit::test option_sets_the_allowance {

@@ -15,9 +15,10 @@ set buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_
 # Returns moves (each {master loads} for a one-buffer candidate on NET),
 # the driver and every load as {pin module x y} in um, the masters' areas
 # and the site radius.
-proc candidates_of {case net sdc_name} {
+proc candidates_of {case net sdc_name {extra ""}} {
   set dir [unit::build_case $case]
   set text [unit::read_text [file join $dir config.tcl]]
+  append text \n$extra\n
   foreach file {routed.odb routed.v routed.spef} {
     set text [string map [list " $file" " [file join $dir $file]"] $text]
   }
@@ -201,7 +202,9 @@ unit::test loads_beside_the_driver_stay {
 
 set minitile ""
 unit::test minitile_candidates {
-  set ::minitile [candidates_of minitile en_n func.sdc]
+  # Every load of minitile lies within 6 um of the driver, so the site
+  # radius is cut to 1 um to put some beyond twice the radius.
+  set ::minitile [candidates_of minitile en_n func.sdc "option site_radius_um 1"]
   lassign [farthest_module $::minitile] farthest module rows
   puts "farthest load $farthest in $module, [llength $rows] loads there"
   foreach move [dict get $::minitile moves] {
