@@ -18,7 +18,8 @@ STEP        = $(if $(CI_STEPS),scripts/ci_step.sh run $(CI_WORK) $@)
 ALONE       = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
 
 .PHONY: test bench gates unit manifest faults faults-unit faults-early faults-eco \
-        flow start start-check measure noise baseline signoff eco replay bars full clean-tile
+        flow start start-check measure noise baseline signoff eco replay bars full release \
+        signoff-result clean-tile
 
 # ---------------------------------------------------------------------------
 #  Test command of CI
@@ -133,7 +134,22 @@ faults-eco: eco
 #  Full-size runs (outside CI)
 # ---------------------------------------------------------------------------
 full:
-	$(MAKE) VARIANT=full flow start measure noise baseline signoff eco replay bars
+	$(MAKE) VARIANT=full flow start measure noise baseline signoff eco replay bars signoff-result
+
+# The tool's release run on the frozen full start: the run, its replay,
+# the bars, and the sign-off checks that bear on an edited design, each in
+# a fresh process. The start's own stages are taken as built.
+release:
+	$(MAKE) VARIANT=full eco replay bars signoff-result
+
+# Sign-off fails slack and electrical where violations are left, which
+# the run record reads from its report, so its exit code is not used.
+signoff-result: eco
+	$(STEP) signoff run signoff/compute_tile$(if $(filter small,$(VARIANT)),_small,).toml \
+	    --only equiv,parasitics,slack,electrical,frozen -D final_odb=$(TILE_WORK)/eco/out/eco.odb \
+	    --out $(TILE_WORK)/signoff/eco_rest; exit 0
+	$(STEP) scripts/clock_tree_check.sh $(TILE_WORK)/start/start.odb $(TILE_WORK)/eco/out/eco.odb \
+	    $(TILE_WORK)/clock_tree/eco
 
 clean-tile:
 	rm -rf $(TILE_WORK)
