@@ -185,3 +185,45 @@ now free of the shorts' cause, can still lose a whole round of about
 4,000 edits to one marker: the corner-spacing conflict with held
 neighbours (known issue 8) moves with each release and is not cleared
 by undoing the edits near it. No figure of this run is used elsewhere.
+
+## Sixth run (commit 5e16f46)
+
+The inputs of the fifth run's last retry were kept (build
+folder, `eco_run5`), so the cause of its markers could be tried directly
+on one scratch route: the 17 nets of its first attempt, with the seven
+corner-spacing markers that the rule check had found.
+
+| Held neighbours named by the markers | Markers in the rule check | Scratch route time |
+|---|---|---|
+| as special wiring, released in the next attempt (as before) | 7 | 4 min |
+| every net of the die as ordinary wiring marked FIXED | not reached: pin access over every pin of a fixed net took 9 min 46 s | - |
+| only the 7 neighbours as ordinary wiring marked FIXED | 1 (a new neighbour, `u_array/net29790`) | 4 min 36 s |
+| routing obstructions over the markers, grown by the layer spacing | the router kept 9 violations after 6 iterations (end-of-line keep-out, shorts at the pins) | stopped |
+
+Holding only the named neighbours as fixed ordinary wiring clears their
+markers, so commit 969e303 does that in the next attempt, and the held
+neighbours gather over a window's attempts (doc/spec.rst section 11).
+Commits f5ea6ad and 5e16f46 add the electrical setup allowance and the
+far-module buffer move.
+
+`make VARIANT=full NUM_CORES=15 eco replay bars` from a checkout of
+commit 5e16f46: round 1 decided in 429.8 s, and its route needed two
+attempts, the second with six neighbours held as fixed wiring:
+
+| Route of round 1 | Attempt 1 | Attempt 2 | Spliced design |
+|---|---|---|---|
+| markers in the rule check | 7 corner spacing | 0 | 0 |
+
+Round 1 thus routed clean in about 13 minutes, without a retry, where the
+fourth run's took 44 minutes and two retries. Round 2 then stopped in the
+review of round 1's edits, while undoing a round-1 buffer:
+
+    ECO-0201: scene func:SS: step 2 of 3 (edit): .../extract1/SS.spef: pin *189957:A of net
+        u_array/net34852 is not in the netlist
+
+The undo gave the net that the buffer had split its extracted parasitics
+back, and the extraction's record of that net still named the removed
+buffer's input. Commit 9487c8d treats such a record as no longer matching
+the net (its wires are then cut back to the remaining pins, or estimated),
+instead of stopping. The run's log stays in the build folder
+(`eco_run6`); none of its figures is used elsewhere.
