@@ -203,7 +203,7 @@ corner-spacing markers that the rule check had found.
 Holding only the named neighbours as fixed ordinary wiring clears their
 markers, so commit 969e303 does that in the next attempt, and the held
 neighbours gather over a window's attempts (doc/spec.rst section 11).
-Commits f5ea6ad and 5e16f46 add the electrical setup allowance and the
+Commit f5ea6ad adds the electrical setup allowance and the
 far-module buffer move.
 
 `make VARIANT=full NUM_CORES=15 eco replay bars` from a checkout of
