@@ -24,4 +24,3 @@ export DIE_AREA              = 0 0 54.864 52.38
 #  Clock tree and repair
 # ---------------------------------------------------------------------------
 export POST_CTS_TCL          = $(TILE_DIR)/flow/cts_post_small.tcl
-export SKIP_LAST_GASP        = 1
