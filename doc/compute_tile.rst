@@ -267,12 +267,10 @@ the routed, extracted start's worst slack at func SS about 7% of the period
 below zero, inside the full tile's window, on a few multiplier-to-product
 paths of the one cell.
 
-Its flow differs from the full tile's in the settings of flow/small.mk,
-all of them in the repair steps. The last-gasp pass of the setup repair is
-left out, which keeps each repair under a minute. At a hold margin of 0 ps
-the hold repair overshoots every SRAM input by 5 to 15 ps, so the start
-had no hold violation for the tool; the reduced tile therefore repairs
-hold only to -20 ps (HOLD_SLACK_MARGIN), which leaves SRAM inputs short of
-hold after extraction. The reduced start is thus weaker
-than the best that the stock flow gives, which the full tile's start must
-be.
+Its flow differs from the full tile's only in the floorplan and in the
+tree step's script, which runs the full tile's port edits under the
+reduced tile's hierarchy (flow/small.mk). Every repair step runs as in the
+stock flow, with a hold margin of 0 ps. Every SRAM input is driven
+straight from a register, and the hold repair leaves the closest one about
+5 ps above zero on its estimates, so the routed, extracted start has no
+hold violation at an SRAM input.

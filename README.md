@@ -67,7 +67,7 @@ The following table gives the state of each part.
 | Tool specification, tile specification, review table | written (doc/) |
 | Compute tile RTL and smoke testbench | 60 runs pass on both configurations, six tests from five start states (`designs/compute_tile/tb/run.sh` at commit 6fe6a20); on the reduced tile the synthesized netlist and the final database pass all 30 runs each (`designs/compute_tile/tb/gates.sh` at commit cdfeeb0, and again on the 560 ps reduced tile through `make VARIANT=small gates` at commit 42a4341), and so does sign-off's gatesim check (runs/compute_tile_small_gatesim.md); the hierarchical `start.v` and `eco.v` that the start script and the tool write pass all 30 runs each (`gates.sh` at commit 03f4cde, runs/compute_tile_small_netlist.md) |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
-| Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 560 ps (commit 9d55a82), hold repaired at the stock margin (commit 04da3ea); 11 min 13 s in CI. Its start carries 4 setup endpoints at func SS (-39.5 ps) but no hold violation at an SRAM input and no slew violation, both listed misses of the start check (known issue 4) |
+| Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 560 ps (commit 9d55a82), hold repaired at the stock margin (commit 04da3ea), last-gasp setup pass back on (commit 348b1e6); 11 min 13 s in CI before the last-gasp pass, which adds about 17 s. Its start carries 4 setup endpoints at func SS (-39.5 ps) but no hold violation at an SRAM input (+3.09 ps worst at FF) and no slew violation, both listed misses of the start check (known issue 4) |
 | Full tile through the stock flow | new start frozen at 690 ps (commit 8aec426, flow mends of commit bd04246): -64.1 ps at the slow corner, 9.3% of the period, TNS -18.8 ns on 651 endpoints, slew violations 90 / 19 / 26 at SS / TT / FF and none on a dont-touch net in any scene (freeze gate), no hold violation (FF worst +0.399 ps), 63.1% utilization (runs/compute_tile_full_start2.md). The retired start (commit 5e733dc, runs/compute_tile_full_start.md) had 8 slew violations on dont-touch nets and two cells with unconnected supplies |
 | Tool, end to end | on the new full start, the fourth run (commit 30e22dc, `make VARIANT=full eco replay bars`, runs/compute_tile_full_eco3.md) ended in 1 h 30 min and met 7 of 9 bars: setup TNS cut 99.3% with the worst slack 44.7 ps better, hold and capacitance clean, area +0.008%, both agreement bars, and decisions of 442.5, 433.8 and 168.1 s a round; slew (6 / 5 / 5 pins left) and other violations (sign-off's routing check finds 15 markers with 2 shorts from the route retries) are missed. Its change list replays to the same netlist and placement. The shorts' cause is mended in commit db45ccd, not yet run at full size. On the reduced tile at 560 ps the tool meets 7 of 8 bars and misses setup with a 42% TNS cut (runs/compute_tile_small_eco2.md, figures again at commit 30e22dc) |
 | Noise and stock post-route baseline | on the new full start (`make VARIANT=full noise baseline` at commit 958d1af): the no-edit rerun moved fast-corner hold by 0.44 ps and slow-corner TNS by 160 ps; the stock post-route repair cut TNS by 76% (-18.8 to -4.5 ns, worst slack -64.1 to -40.9 ps), left one hold violation (-0.153 ps) and 65 / 14 / 11 slew violations, for +0.29% area (runs/compute_tile_full_start2.md). The retired start's figures are in runs/compute_tile_full_start.md. Both were run again at commit 30e22dc on a replaced machine with the same figures, and sign-off on the start (`make VARIANT=full signoff`, signoff 1.6d) passed 17 checks, routing, grid and crossings among them, with slack and electrical failing as a start must and frozen stopping on the clock tree (known issue 2) |
@@ -144,19 +144,22 @@ stay in the suite and are listed in tests/known_misses.txt.
    in series at the far end of a long net. On the new start, with the
    mended estimates and the new setup pass, the setup bar is met (known
    issue 1 gives the slew figures).
-4. **The reduced tile carries no hold work at an SRAM input.** Its
-   flow now repairs hold with the stock margin (0 ps), which the start
-   must keep. An earlier start got its SRAM-input hold violations from a
-   -20 ps hold margin, which weakened the stock repair, and that setting
-   is removed. The record of that change gives every SRAM input 5 ps or
-   more of hold slack at the fast corner after extraction with the stock
-   margin, so `scripts/start_check.sh` reports this check as a listed miss
-   (tests/known_misses.txt). No cause that would leave such a violation
-   (a fan-in with a setup-critical long path, the SRAM placement or the
-   reduced tile's constraints) has been found yet, and none of the three
-   attempts allowed has been made. The reduced flow also skips the
-   last-gasp setup pass (`SKIP_LAST_GASP`), which is a further departure
-   from the stock repair that has not been undone.
+4. **The reduced tile carries no hold work at an SRAM input, and this
+   target is not met.** Its flow repairs hold with the stock margin
+   (0 ps) and, since commit 348b1e6, runs the stock last-gasp setup pass
+   as well. Three attempts to find a legitimate cause missed, each one
+   flow run (run record "Reduced compute tile: hold at the SRAM inputs"):
+   the last-gasp pass back on (+3.09 ps worst at FF), two banks in a
+   79.9 um core (+0.23 ps, the best figure, with setup at only 2.7% of
+   the period) and three banks in a 109.1 um core (+1.48 ps, with no
+   setup violation left at 560 ps). Both bank changes were undone. Every
+   SRAM input is driven straight from a register, the stock hold repair
+   leaves the closest one about 5 ps above zero on its estimates, and
+   extraction moves these slacks by a few ps either way.
+   `scripts/start_check.sh` reports the check as a listed miss
+   (tests/known_misses.txt). A violation that the stock repair must leave
+   needs an SRAM input fed through logic that also carries a
+   setup-critical path, which is a change to the full tile's frozen RTL.
 5. **OpenROAD loses whole nets on read_spef in a hierarchical database.**
    In the OpenROAD build in use, every net that crosses a module boundary
    gets no parasitics at all from read_spef, with or without
