@@ -77,8 +77,8 @@ wall time is that of the flow and start.
 | 2, two banks | +0.23 | 0 | 1, -14.9, -14.9 | 0 | 21 min 7 s |
 | 3, three banks | +1.48 | 0 | 0 | 53 | 27 min 11 s |
 
-The div mode gives the same hold figures, and no run has a hold violation
-anywhere. Attempt 2 left the worst setup slack at 2.7% of the period,
+The start check finds no hold violation in any scene of any run, the
+div mode included. Attempt 2 left the worst setup slack at 2.7% of the period,
 outside the 5 to 10% window. Attempt 3 met setup at 560 ps and failed the
 start check on it. Its 53 slew violations are all on one net of the
 request FIFO (-22.7 ps), which would have given the electrical pass work.
@@ -90,8 +90,8 @@ the start check fails its hold item and exits with 1.
 
 ## What was not done
 
-The start of the table is the shared build of the same stamp, copied
-rather than rebuilt. Attempts 2 and 3 were not run again at a period that
+The start of the table is an earlier build of the same flow stamp,
+copied rather than rebuilt. Attempts 2 and 3 were not run again at a period that
 would put their setup in the window, and their RTL change was not run on
 the smoke testbench, because both are undone. The tool, the measurement
 and sign-off were not run on any of these starts. One cause that would
