@@ -235,28 +235,29 @@ still change to a Vt twin.
 The options are listed in the following table with their defaults.
 Numbers must not be negative, and counts are whole numbers.
 
-===================== ========== ==================================================================
-Option                Default    Meaning
-===================== ========== ==================================================================
-area_budget_pct       3.0        cell area growth allowed, in percent of the start's standard-cell area
-hold_margin_ps        auto       hold repair target above zero slack, in ps
-slew_margin_pct       auto       slew and capacitance target below the limit, in percent
-rerun_hold_ps         none       hold slack shift of a rerun with no edits, in ps, taken into ``auto``
-rerun_slew_pct        none       slew shift of a rerun with no edits, in percent, taken into ``auto``
-setup_hold_cost_ps    10         hold violation that a setup edit may create and charge to the hold repair
-site_radius_um        10         search radius for a legal site around the pin
-congestion_limit      0.90       GCell usage above which added routing demand is refused, in (0, 1]
-macro_near_um         10         distance from a macro within which hold edits are reported (section 5.1)
-routed_rounds         2          routed rounds before the last round
-extra_rounds          3          further small routed rounds, used only on a kit without Vt twins
-parasitic_tol_ff      0.01       absolute tolerance of the parasitic check, in fF
-parasitic_tol_pct     0.1        relative tolerance of the parasitic check, in percent
-scene_tolerance_ps    1.0        largest drift between the run's figures and a fresh timing of the result
-max_unfixable         10         hold endpoints that may be listed as unfixable
-threads               6          scene sessions that load their inputs at once
-route_threads         15         router threads
-decision_seconds      540        decision time of one round, in s, shared out between the passes
-===================== ========== ==================================================================
+======================== ========== ==================================================================
+Option                   Default    Meaning
+======================== ========== ==================================================================
+area_budget_pct          3.0        cell area growth allowed, in percent of the start's standard-cell area
+hold_margin_ps           auto       hold repair target above zero slack, in ps
+slew_margin_pct          auto       slew and capacitance target below the limit, in percent
+rerun_hold_ps            none       hold slack shift of a rerun with no edits, in ps, taken into ``auto``
+rerun_slew_pct           none       slew shift of a rerun with no edits, in percent, taken into ``auto``
+setup_hold_cost_ps       10         hold violation that a setup edit may create and charge to the hold repair
+electrical_setup_cost_ps 5          setup slack below zero that a slew, capacitance or fanout fix may cost a path
+site_radius_um           10         search radius for a legal site around the pin
+congestion_limit         0.90       GCell usage above which added routing demand is refused, in (0, 1]
+macro_near_um            10         distance from a macro within which hold edits are reported (section 5.1)
+routed_rounds            2          routed rounds before the last round
+extra_rounds             3          further small routed rounds, used only on a kit without Vt twins
+parasitic_tol_ff         0.01       absolute tolerance of the parasitic check, in fF
+parasitic_tol_pct        0.1        relative tolerance of the parasitic check, in percent
+scene_tolerance_ps       1.0        largest drift between the run's figures and a fresh timing of the result
+max_unfixable            10         hold endpoints that may be listed as unfixable
+threads                  6          scene sessions that load their inputs at once
+route_threads            15         router threads
+decision_seconds         540        decision time of one round, in s, shared out between the passes
+======================== ========== ==================================================================
 
 ``threads``, ``route_threads`` and ``decision_seconds`` are whole numbers
 of at least 1. ``rerun_hold_ps`` and ``rerun_slew_pct`` take a number or
@@ -895,8 +896,9 @@ one's own.
   failed route or extraction, the shell says so, but the report does not.
   Its decision time stays in section 3 of the report, and the violations
   that the round worked on keep the reasons of its undone attempts.
-* **Decision time at full size.** At 48,000 cells a round's decisions
-  have taken about an hour, and passes have stopped at their time limit.
-  The ``decision_seconds`` limit has not yet run at full size.
+* **Decision time at full size.** At 48,000 cells each pass of a round
+  stops at its share of ``decision_seconds``, so violations that a pass
+  did not reach are left for the next round. The full tile's rounds
+  decided in 426 to 442 s with the default 540 s.
 * **The unfixable-hold proof is linear.** It uses the timer's measured
   delay changes and the worst hold path of each fast scene.
