@@ -430,6 +430,7 @@ proc ::eco_extract {args} {
         eco::route::restore [eco::need checkpoint]
         eco::forget_since [eco::need first_edit]
         dict unset ::eco::state current_db
+        eco::repair::review_restore
         eco::repair::sync
         eco::start_scenes
         return -options $options $spefs
