@@ -1,0 +1,95 @@
+# Compute tile, full size: release run
+
+The release run is `make NUM_CORES=15 release` in a fresh clone of commit
+e242144, with build/ linked to the cache that holds the frozen full start
+(flow input stamp 32c3b117, runs/compute_tile_full_start2.md). The
+target runs the tool (`scripts/eco.sh`, which extracts and measures the
+result afresh in processes of their own), the replay of the change list
+on a fresh copy of the start, the measurement of the start and the no-edit
+rerun, sign-off's routing, placement and antenna checks on the result and
+the rerun, `bars.tcl`, and sign-off's equivalence, parasitics, slack,
+electrical and frozen checks on the result with the project's clock-tree
+comparison. The no-edit rerun was run again by the target, because
+eco/parasitics.tcl, one of its inputs, had changed.
+
+## Tool run
+
+The run ended in 1 h 27 min 40 s with a peak resident size of 6.4 GB in
+the master. The round times, from the report, are given in the following
+table.
+
+| Round | Mode | Decisions (s) | Route (s) | Extraction (s) | Outcome |
+|---|---|---|---|---|---|
+| 1 | normal | 425.8 | 745.5 | 139.3 | routed clean, kept |
+| 2 | normal | 419.3 | 2,573 with three retries | - | one marker left, undone whole |
+| 3 | Vt only | 373.5 | - | - | kept |
+
+Round 1's ten changed nets formed three windows. In the first, the rule
+check after the first attempt found two corner-spacing markers
+(`u_array/_0454_` against `u_array/net29790`, `u_array/eco_1_354_n`
+against `u_array/net33074`). The second attempt held those two
+neighbours as fixed ordinary wiring, but both run past the window's edge,
+where the scratch session can hold a net only as special wiring, so the
+same two markers came back. The third attempt, on the whole die with the
+two neighbours fixed, was clean, and so were the other two windows and
+the spliced design. Round 1 routed in 12 min 25 s, against 43 min 35 s
+with two retries in the fourth run.
+
+Round 2 failed the same way in its window, and its whole-die attempt then
+left one marker between `u_array/net34662`, the net of an edit undone in
+its first retry and routed again in each later one, and the held net
+`u_array/net35223`, at the place where the fifth run's checks had found
+it. Three retries each undid one more edit near it without clearing it,
+so round 2 was undone whole and its electrical repairs were lost:
+
+    dingwall-eco: round 2 failed (ECO-0402: 1 markers remain after routing round 2); restoring the checkpoint
+    dingwall-eco: round 2 undone: ECO-0402: 1 markers remain after routing round 2
+
+Commit 8610410, after the release, routes every attempt that holds fixed
+neighbours on the whole die, which would have cleared both windows at
+their second attempt; it has not run at full size.
+
+The change list holds 6,905 edits: 4,282 resizes (Vt swaps among them), 4
+buffers and 2,619 place records of the legalizer, with 77,416 filler
+lines. It replays on a fresh copy of the start:
+
+    replay_check.sh: PASS, 189948 instance and net lines agree
+
+## Figures
+
+The result was measured in a process of its own after a fresh extraction.
+The figures against the start, the no-edit rerun and the stock post-route
+repair (runs/compute_tile_full_start2.md) are given in the following
+table.
+
+| Figure | Start | No-edit rerun | Stock repair | Tool |
+|---|---|---|---|---|
+| func SS worst setup slack (ps) | -64.061 | -64.094 | -40.886 | -18.559 |
+| func SS TNS (ps) | -18,809.9 | -18,649.6 | -4,519.0 | -105.0 |
+| func SS setup endpoints | 651 | 650 | 302 | 14 |
+| FF worst hold slack (ps) | +0.399 | +0.841 | -0.153 (1 endpoint) | +0.414 |
+| Slew violations, SS / TT / FF | 90 / 19 / 26 | 90 / 19 / 26 | 65 / 14 / 11 | 20 / 10 / 17 |
+| Capacitance violations | 0 | 0 | 0 | 0 |
+| Standard-cell area (um2) | 7,050.1736 | 7,050.1736 | 7,070.2940 (+0.29%) | 7,050.4798 (+0.004%) |
+
+The TNS is cut by 99.4% and the worst slack improves by 45.5 ps. The
+slew bar is missed with 20 pins at the slow corner: 7 refused for want of
+a legal site (NO_SITE), 7 whose fixes were lost with round 2
+(ROUTE_FAILED), and 6 refused in func SS (REJECTED_IN_SCENE): the 5 loads
+of `u_array/net34368` in and around array cells (6, 3) and (5, 3), whose
+driver is already the largest buffer, and `u_array/_3403_/C`. The
+worst of these, 25.3 ps over the limit, was not improved at all. In the
+fourth run (commit 30e22dc), whose round 2 was kept, 6 / 5 / 5 pins were
+left; that is the best figure of the slew bar so far.
+
+The report's estimate errors of round 1, over 222,162 load-pin figures of
+hold and setup slack and 38,688 of slew, have a median of 0.005 ps and a
+95th percentile of 0.225 ps, and 0.0% and 0.0% of the slew limit. The row
+it gives for round 2 compares that undone round's estimates with the
+checkpoint's extraction (median 6.9 ps, 95th percentile 41.7 ps) and is
+wrong. Those figures also set the Vt-only round's hold margin to 41.7 ps.
+Commit 1b21082, after the release, drops an undone round's estimates.
+
+![edited instances of the release run](pictures/compute_tile_full_edits.png)
+
+The edited instances are drawn in red (`scripts/edit_picture.py`).
