@@ -247,3 +247,67 @@ unit::test comparison_sees_a_lost_path {
     "the net $cut that lost its last path differs from its routing"
   unit::check {[string first "FIXED" $after] >= 0} "the cut net is written as FIXED ($after)"
 }
+
+# ---------------------------------------------------------------------------
+# Scratch route against a held neighbour
+# ---------------------------------------------------------------------------
+# One scratch route of the routed net in its own window, with a window
+# neighbour named as fixed wiring, as the attempt after a corner-spacing
+# marker gives it. The neighbour is one whose wires lie wholly inside the
+# window, and it must come out of the routed DEF as ordinary wiring
+# marked FIXED, its wires as they were.
+
+unit::test window_attempt_keeps_the_held_neighbour_fixed {
+  unit::check {[llength $::neighbours] == 2} "neighbours found"
+  set mapping [list @NET@ [list $::routed_net] @CANDIDATES@ [list $::neighbours]]
+  set outcome [unit::in_child [string map $mapping {
+    unit::load_case minitile TT
+    set ::clock_period 900
+    read_sdc [unit::source_dir cases minitile func.sdc]
+    unit::units config.tcl checksum.tcl edits.tcl dont_touch.tcl place.tcl route.tcl
+    unit::need eco::dont_touch::init eco::route::scratch_route eco::route::write_libraries \
+      eco::route::windows eco::route::def_routing eco::route::dont_touch_names
+    eco::dont_touch::init [eco::config::read [unit::case_config minitile scratch {}]]
+    set ::eco::place::bottom_layer M2
+    set ::eco::place::top_layer M7
+    set ::eco::route::threads 1
+
+    set folder [unit::work scratch]
+    set lefs [eco::route::write_libraries $folder]
+    set def_in [file join $folder design.def]
+    write_def $def_in
+    lassign [lindex [eco::route::windows [list @NET@] [expr {round(5.0 * [unit::dbu])}]] 0] area
+    lassign $area x0 y0 x1 y1
+
+    # a neighbour whose every routing point lies in the window
+    set held ""
+    dict for {name text} [eco::route::def_routing $def_in @CANDIDATES@] {
+      set inside [expr {$text ne ""}]
+      foreach {- x y} [regexp -all -inline {\( (-?\d+|\*) (-?\d+|\*)} $text] {
+        if {($x ne "*" && ($x < $x0 || $x > $x1)) || ($y ne "*" && ($y < $y0 || $y > $y1))} {
+          set inside 0
+        }
+      }
+      if {$inside} {
+        set held $name
+        set before $text
+        break
+      }
+    }
+    if {$held eq ""} {
+      error "no neighbour of @CANDIDATES@ is routed wholly inside the window $area"
+    }
+
+    set result [eco::route::scratch_route $folder 1 $lefs $def_in [list @NET@] \
+      [eco::route::dont_touch_names] sources $area [list $held]]
+    set after ""
+    if {[dict get $result status] eq "ok"} {
+      set after [dict get [eco::route::def_routing [dict get $result def_out] [list $held]] $held]
+    }
+    list $held [dict get $result status] [dict get $result message] $before $after
+  }] 600]
+  lassign $outcome held status message before after
+  puts "held $held, scratch route $status $message"
+  unit::equal $status ok "status of the scratch route ($message)"
+  unit::equal $after [string map {"+ ROUTED " "+ FIXED "} $before] "routing of $held in the routed DEF"
+}
