@@ -72,7 +72,7 @@ The following table gives the state of each part.
 | Tool, end to end | on the new full start, the fourth run (commit 30e22dc, `make VARIANT=full eco replay bars`, runs/compute_tile_full_eco3.md) ended in 1 h 30 min and met 7 of 9 bars: setup TNS cut 99.3% with the worst slack 44.7 ps better, hold and capacitance clean, area +0.008%, both agreement bars, and decisions of 442.5, 433.8 and 168.1 s a round; slew (6 / 5 / 5 pins left) and other violations (sign-off's routing check finds 15 markers with 2 shorts from the route retries) are missed. Its change list replays to the same netlist and placement. The shorts' cause is mended in commit db45ccd, not yet run at full size. On the reduced tile at 560 ps the tool meets 7 of 8 bars and misses setup with a 42% TNS cut (runs/compute_tile_small_eco2.md, figures again at commit 30e22dc) |
 | Noise and stock post-route baseline | on the new full start (`make VARIANT=full noise baseline` at commit 958d1af): the no-edit rerun moved fast-corner hold by 0.44 ps and slow-corner TNS by 160 ps; the stock post-route repair cut TNS by 76% (-18.8 to -4.5 ns, worst slack -64.1 to -40.9 ps), left one hold violation (-0.153 ps) and 65 / 14 / 11 slew violations, for +0.29% area (runs/compute_tile_full_start2.md). The retired start's figures are in runs/compute_tile_full_start.md. Both were run again at commit 30e22dc on a replaced machine with the same figures, and sign-off on the start (`make VARIANT=full signoff`, signoff 1.6d) passed 17 checks, routing, grid and crossings among them, with slack and electrical failing as a start must and frozen stopping on the clock tree (known issue 2) |
 | Unit tests | 232 of 238 pass in CI's run at commit b263595, and the 6 that fail are the listed known misses (tests/known_misses.txt) |
-| Planted faults | 17 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), are all 4 caught by the unit tests (`tests/faults/run.sh -j 3 -u 2 -c 1 -b build/tests/logs F009 F010 F011 F012` at commit 43af15f, against the full unit run of that commit). F012 is caught by hierarchy_cut, not by netlist_feedthrough, the test file that its row names. F013 to F017, drawn with `draw.tcl -seed 1 -tool 4 -checks 1 -since 41ecf22 -files eco/route.tcl,eco/dingwall_eco.tcl,eco/repair.tcl,scripts/bars.tcl` over the route failure handling, the pass shares of decision time and the runtime bar (commit 710eada), are all 5 caught: F013 and F017 at that commit (`tests/faults/run.sh -j 2 -u 3 -c 1 -b build/tests/logs`), and F014, F015 and F016, which the suite then missed, once the unit tests of the route failures and the decision budget were in it (`tests/faults/run.sh -j 3 -u 3 F014 F015 F016` at commit 0a4b0ac) |
+| Planted faults | 23 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), are all 4 caught by the unit tests (`tests/faults/run.sh -j 3 -u 2 -c 1 -b build/tests/logs F009 F010 F011 F012` at commit 43af15f, against the full unit run of that commit). F012 is caught by hierarchy_cut, not by netlist_feedthrough, the test file that its row names. F013 to F017, drawn with `draw.tcl -seed 1 -tool 4 -checks 1 -since 41ecf22 -files eco/route.tcl,eco/dingwall_eco.tcl,eco/repair.tcl,scripts/bars.tcl` over the route failure handling, the pass shares of decision time and the runtime bar (commit 710eada), are all 5 caught: F013 and F017 at that commit (`tests/faults/run.sh -j 2 -u 3 -c 1 -b build/tests/logs`), and F014, F015 and F016, which the suite then missed, once the unit tests of the route failures and the decision budget were in it (`tests/faults/run.sh -j 3 -u 3 F014 F015 F016` at commit 0a4b0ac). F018 to F022, drawn with `draw.tcl -seed 1 -tool 5 -since cc64b78 -files eco/route.tcl,eco/repair.tcl,eco/estimate.tcl,eco/parasitics.tcl,eco/report.tcl` over the corner-spacing neighbours held as fixed wiring, the report's estimate errors and the electrical setup allowance (commit cc4839f), gave 4 caught by route_corner_spacing and report_estimate_errors (`tests/faults/run.sh -j 3 -u 1 -c 1 -b build/tests/logs` at that commit). F021 was missed and is shown equivalent, because the run start that it reads holds every scene before any rule reads it. F023, drawn in its place (commit ac1e7a9), is caught by route_rule_check at that commit (`tests/faults/run.sh -j 1 -u 2 F023`) |
 
 The bars on the new full start, from the tool run at commit 30e22dc
 and `bars.tcl` at the same commit (runs/compute_tile_full_eco3.md), are
