@@ -53,6 +53,7 @@ of its result, the bar check, and the planted faults. Full-size runs are
 outside CI, and so is the testbench on the reduced tile's gate netlists:
 
     make full          # flow, start, measurement, sign-off and tool run of the 48,000-cell tile
+    make release       # the tool's run on the built full start, replay, bars and sign-off of the result
     make gates         # testbench on the synthesized netlist and the final database
 
 ## Status
@@ -69,64 +70,86 @@ The following table gives the state of each part.
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
 | Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 560 ps (commit 9d55a82), hold repaired at the stock margin (commit 04da3ea), last-gasp setup pass back on (commit 348b1e6); 11 min 13 s in CI before the last-gasp pass, which adds about 17 s. Its start carries 4 setup endpoints at func SS (-39.5 ps) but no hold violation at an SRAM input (+3.09 ps worst at FF) and no slew violation, both listed misses of the start check (known issue 4) |
 | Full tile through the stock flow | new start frozen at 690 ps (commit 8aec426, flow mends of commit bd04246): -64.1 ps at the slow corner, 9.3% of the period, TNS -18.8 ns on 651 endpoints, slew violations 90 / 19 / 26 at SS / TT / FF and none on a dont-touch net in any scene (freeze gate), no hold violation (FF worst +0.399 ps), 63.1% utilization (runs/compute_tile_full_start2.md). The retired start (commit 5e733dc, runs/compute_tile_full_start.md) had 8 slew violations on dont-touch nets and two cells with unconnected supplies |
-| Tool, end to end | on the new full start, the fourth run (commit 30e22dc, `make VARIANT=full eco replay bars`, runs/compute_tile_full_eco3.md) ended in 1 h 30 min and met 7 of 9 bars: setup TNS cut 99.3% with the worst slack 44.7 ps better, hold and capacitance clean, area +0.008%, both agreement bars, and decisions of 442.5, 433.8 and 168.1 s a round; slew (6 / 5 / 5 pins left) and other violations (sign-off's routing check finds 15 markers with 2 shorts from the route retries) are missed. Its change list replays to the same netlist and placement. The shorts' cause is mended in commit db45ccd, not yet run at full size. On the reduced tile at 560 ps the tool meets 7 of 8 bars and misses setup with a 42% TNS cut (runs/compute_tile_small_eco2.md, figures again at commit 30e22dc) |
+| Tool, end to end | release 1.0 (commit e242144, `make release`, runs/compute_tile_full_release.md): 1 h 28 min, setup TNS cut 99.4% with the worst slack 45.5 ps better, hold and capacitance clean, area +0.004%, decisions of 425.8, 419.3 and 373.5 s a round, and the change list replays to the same netlist and placement; the slew bar is missed (20 / 10 / 17 pins left, best figure 6 / 5 / 5 in the fourth run at commit 30e22dc, runs/compute_tile_full_eco3.md). Round 2 was undone whole after one routing marker survived its retries. On the reduced tile at 560 ps the tool meets 7 of 8 bars and misses setup with a 42% TNS cut (runs/compute_tile_small_eco2.md, figures at commit 30e22dc, before the reduced flow's last-gasp pass was restored) |
 | Noise and stock post-route baseline | on the new full start (`make VARIANT=full noise baseline` at commit 958d1af): the no-edit rerun moved fast-corner hold by 0.44 ps and slow-corner TNS by 160 ps; the stock post-route repair cut TNS by 76% (-18.8 to -4.5 ns, worst slack -64.1 to -40.9 ps), left one hold violation (-0.153 ps) and 65 / 14 / 11 slew violations, for +0.29% area (runs/compute_tile_full_start2.md). The retired start's figures are in runs/compute_tile_full_start.md. Both were run again at commit 30e22dc on a replaced machine with the same figures, and sign-off on the start (`make VARIANT=full signoff`, signoff 1.6d) passed 17 checks, routing, grid and crossings among them, with slack and electrical failing as a start must and frozen stopping on the clock tree (known issue 2) |
-| Unit tests | 232 of 238 pass in CI's run at commit b263595, and the 6 that fail are the listed known misses (tests/known_misses.txt) |
+| Unit tests | 272 of 281 pass in a full unit run at commit ac1e7a9 of the planted-fault branch, and 268 of 277 at commit 9487c8d (`tests/run.sh -j 10`); the 9 that fail are the listed known misses (tests/known_misses.txt), and later commits ran the test files that bear on them |
 | Planted faults | 23 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), are all 4 caught by the unit tests (`tests/faults/run.sh -j 3 -u 2 -c 1 -b build/tests/logs F009 F010 F011 F012` at commit 43af15f, against the full unit run of that commit). F012 is caught by hierarchy_cut, not by netlist_feedthrough, the test file that its row names. F013 to F017, drawn with `draw.tcl -seed 1 -tool 4 -checks 1 -since 41ecf22 -files eco/route.tcl,eco/dingwall_eco.tcl,eco/repair.tcl,scripts/bars.tcl` over the route failure handling, the pass shares of decision time and the runtime bar (commit 710eada), are all 5 caught: F013 and F017 at that commit (`tests/faults/run.sh -j 2 -u 3 -c 1 -b build/tests/logs`), and F014, F015 and F016, which the suite then missed, once the unit tests of the route failures and the decision budget were in it (`tests/faults/run.sh -j 3 -u 3 F014 F015 F016` at commit 0a4b0ac). F018 to F022, drawn with `draw.tcl -seed 1 -tool 5 -since cc64b78 -files eco/route.tcl,eco/repair.tcl,eco/estimate.tcl,eco/parasitics.tcl,eco/report.tcl` over the corner-spacing neighbours held as fixed wiring, the report's estimate errors and the electrical setup allowance (commit cc4839f), gave 4 caught by route_corner_spacing and report_estimate_errors (`tests/faults/run.sh -j 3 -u 1 -c 1 -b build/tests/logs` at that commit). F021 was missed and is shown equivalent, because the run start that it reads holds every scene before any rule reads it. F023, drawn in its place (commit ac1e7a9), is caught by route_rule_check at that commit (`tests/faults/run.sh -j 1 -u 2 F023`) |
 
-The bars on the new full start, from the tool run at commit 30e22dc
-and `bars.tcl` at the same commit (runs/compute_tile_full_eco3.md), are
-given in the following table, with the no-edit rerun and the stock
-post-route repair of the same start for comparison. Sign-off's slack and
-electrical checks on the result give the same figures as the
-measurement.
+## Release 1.0
 
-| Bar | Start | No-edit rerun | Stock repair | Tool | Met |
+Release 1.0 is commit e242144. Its run on the frozen full start is `make
+NUM_CORES=15 release` in a fresh clone of that commit, with build/ linked
+to the cache that holds the start (runs/compute_tile_full_release.md).
+The target ran the tool, which extracts and measures its result in
+processes of their own, and replayed the change list on a fresh copy of
+the start. It then began the no-edit rerun again, whose inputs had
+changed in a procedure that the rerun does not use in that way, and was
+stopped after 45 minutes of it to land within the session. Its remaining
+steps ran by hand with the same commands: sign-off's routing, placement
+and antenna checks on the result, `bars.tcl` against the no-edit rerun of
+commit 30e22dc, and sign-off's equivalence, parasitics, slack, electrical
+and frozen checks on the result. The bars are given in the following
+table, with the no-edit rerun and the stock post-route repair of the same
+start for comparison.
+
+| Bar | Start | No-edit rerun | Stock repair | Release run | Met |
 |---|---|---|---|---|---|
-| Slew violations, SS / TT / FF | 90 / 19 / 26 | 90 / 19 / 26 | 65 / 14 / 11 | 6 / 5 / 5 | no |
+| Slew violations, SS / TT / FF | 90 / 19 / 26 | 90 / 19 / 26 | 65 / 14 / 11 | 20 / 10 / 17 | no (best 6 / 5 / 5, commit 30e22dc) |
 | Capacitance violations | 0 | 0 | 0 | 0 | yes |
-| Hold violators (FF worst slack) | 0 (+0.399 ps) | 0 (+0.841 ps) | 1 (-0.153 ps) | 0 (+0.404 ps) | yes |
-| Setup, func SS: TNS, worst slack | -18,809.9, -64.1 ps | -18,649.6, -64.1 ps | -4,519.0, -40.9 ps | -134.7, -19.3 ps | yes (99.3% cut) |
-| Area | 7,050.17 um2 | same | +0.29% | +0.008% | yes |
-| Other violations | | | | sign-off routing: 15 markers, 2 shorts, where the rerun has none | no |
+| Hold violators (FF worst slack) | 0 (+0.399 ps) | 0 (+0.841 ps) | 1 (-0.153 ps) | 0 (+0.414 ps) | yes, with no hold work at full size |
+| Setup, func SS: TNS, worst slack | -18,809.9, -64.1 ps | -18,649.6, -64.1 ps | -4,519.0, -40.9 ps | -105.0, -18.6 ps | yes (99.4% cut) |
+| Area | 7,050.17 um2 | same | +0.29% | +0.004% | yes |
+| Other violations | | | | no worse than the rerun in any scene; sign-off routing 0 markers, placement legal | yes |
 | Agreement with the measurement, start and result | | | | within 1.0 ps, counts equal | yes |
-| Decision time a round | | | | 442.5, 433.8 and 168.1 s | yes |
+| Decision time a round | | | | 425.8, 419.3 and 373.5 s | yes |
 
-Routing took 2,615 s in round 1 (two retries) and 975 s in round 2, and
-the master's peak resident size was 9.0 GB. Sign-off on the result:
-placement, equivalence and parasitics pass, antenna is not applicable on
-ASAP7, slack and electrical fail with the measurement's figures, routing
-fails as above, and the frozen check passes its ports and logic items and
-then stops on the clock tree's names (known issue 2), where the project's
-own clock-tree comparison finds the tree unchanged (454 cells, 267 nets).
-The retired start's bars are in runs/compute_tile_full_eco.md.
+Sign-off on the result (signoff 1.6d): routing (4 of 4 items, no marker),
+placement (4 of 4), equivalence (6 of 6) and parasitics (3 of 3) pass,
+antenna is not applicable on ASAP7, slack and electrical fail with the
+measurement's figures (14 setup endpoints at -18.559 ps worst, slew 20 /
+10 / 17), and the frozen check passes 2 of 3 items and then stops on the
+clock tree's names (known issue 2), where `scripts/clock_tree_check.sh`
+finds the tree unchanged (454 cells, 267 nets). Sign-off's lock, design,
+bench, DRC, LVS, power and the function group were not run on the result,
+since the tool writes no GDS. `bars.tcl` gives 8 of 9 bars met:
 
-![edited instances of the full tile](runs/pictures/compute_tile_full_edits.png)
+    MISS bar slew: div/FF 17, div/SS 20, div/TT 10, func/FF 17, func/SS 20, func/TT 10
+    PASS bar setup: func/SS TNS -18809.9 -> -105.0 ps (99% cut), WNS -64.1 -> -18.6 ps
+    PASS bar other: no worse than the no-edit rerun in slack and violators of every scene; routing markers 0 -> 0; placement legal
+    PASS bar runtime: round 1 425.8 s, round 2 419.3 s, round 3 373.5 s (at most 600 s a round)
+    bars: 8 met, 1 missed
+
+Met: capacitance, hold (with no hold work), setup, area, decision time and
+the replay. Open: the slew bar, missed after three attempts (known issue
+1), hold work at full size and next to the SRAMs (known issues 1 and 4),
+CI's time on an idle machine (known issue 12), and the other items of the
+known issues below.
+
+![edited instances of the full tile in the release run](runs/pictures/compute_tile_full_edits.png)
 
 ## Known issues
 
 Each entry says what is missed or not built and why. Failing unit tests
 stay in the suite and are listed in tests/known_misses.txt.
 
-1. **Full-tile bars: slew and other violations missed, and no hold work
-   at full size.** The fourth run on the new start (commit 30e22dc) left
-   six slew violations at the slow corner on four nets of array cells
-   (6, 3) and (5, 3), one of them the input of its own buffer
-   `eco_1_454`, each refused by the acceptance rule in func SS
-   (REJECTED_IN_SCENE). Its route retries left two shorts and 13 more
-   markers that sign-off's routing check found: the second retry gave
-   released neighbours their old wires back while a net of an edit undone
-   in the first retry kept wires laid around them, and no check looked at
-   either net. Commit db45ccd routes those nets again. In the fifth run,
-   with it, round 1's three retries each left one corner-spacing marker,
-   so that round was undone whole and the run went on with round 2; it
-   had not ended when the session did (runs/compute_tile_full_eco3.md). The start's worst fast-corner
-   hold slack is +0.399 ps, so it gives the tool no hold work at full
-   size, where the start's requirements ask for hold violations next to
-   the SRAMs; the flow's hold margin is already 0 ps and its repairs are
-   not weakened. The tool's runs on this start so far: a back-out fault
-   (first run), router markers that no edit touched (second), a crash in
-   round 2's review (third, mended in commit 30e22dc), and the fourth.
+1. **The slew bar is missed at full size after three attempts, and there
+   is no hold work at full size.** The fourth run (commit 30e22dc) left 6
+   / 5 / 5 slew violations at SS / TT / FF, the best figure so far, and the
+   release run (commit e242144) 20 / 10 / 17, because its round 2, which
+   held the electrical repairs that the fourth run's round 2 had kept, was
+   undone whole after a routing marker survived its retries (item 8). The
+   sixth run (commit 5e16f46, with the far-module buffer move and an
+   electrical setup allowance) stopped in round 2 on the fault mended in
+   commit 9487c8d. In every run the worst pins are the loads of
+   `u_array/net34368` in array cells (6, 3) and (5, 3): its driver is
+   already the largest buffer (BUFx24, SLVT), its loads lie on the worst
+   setup paths of the block, and every buffer split of it was refused in
+   func SS by the batch rule, which in round 1 lets no edit take the worst
+   slack below the run's start. The release run also left 7 pins without a
+   legal site (NO_SITE). The start's worst fast-corner hold slack is
+   +0.399 ps, so the tool has no hold work at full size, where the
+   requirements ask for hold fixes next to the SRAMs (item 4 gives the
+   reduced tile's attempts).
 2. **Sign-off's frozen check stops on the clock tree's names.** Signoff
    1.6d still stops this way on the new start and on the fourth run's
    result (KeyError on `u_clk.clkbuf_4_12__f_clk_core`). On the
@@ -188,21 +211,23 @@ stay in the suite and are listed in tests/known_misses.txt.
    edit next to a macro with its GCell's usage at the start and after
    routing, but the reduced tile's only such edit is a Vt swap, and no
    full-size run has used the mended estimate or written that section.
-8. **Route-and-splice adds corner-spacing markers, and the cause is not
-   mended.** Sign-off's routing check on the retired full result found 11
-   corner-spacing violations next to edited nets. The tool checks the
-   routed nets with the router's own checker on ordinary wiring after
-   every scratch route and after the splice, and a marker that names only
-   released neighbours now goes to the edits near it, whose undo and a
-   retry cleared every routed round of the third and fourth runs on the
-   new start (runs/compute_tile_full_eco3.md). The cause lies in the
-   scratch session: it holds every untouched net as special wiring, to
-   which the router keeps no corner spacing, so each release of a
-   neighbour moves the conflict one net further out (9, 5, then 3 markers
-   over three attempts). Holding neighbours as ordinary fixed wiring would
-   mend it, and is not built. In the fifth run one marker survived three
-   retries, and round 1 was undone whole. Each retry costs a full-die route of about
-   20 minutes at full size.
+8. **Route-and-splice: corner spacing mended, a retry that cannot clear
+   one marker.** The scratch session holds untouched nets as special
+   wiring, to which the router keeps no corner spacing, so releasing a
+   neighbour named by a corner-spacing marker only moved the conflict one
+   net further out. Since commit 969e303 such a neighbour is held as
+   ordinary wiring marked FIXED in the next attempt (doc/spec.rst section
+   11); holding every net that way costs minutes of pin access at full
+   size. In the release run this cleared round 1 in three attempts with no
+   retry (12 min 25 s of routing, against 43 min 35 s and two retries in
+   the fourth run), but in a window the held neighbours ran past its edge
+   and stayed special wiring, so the second attempt repeated the markers.
+   Commit 8610410, after the release, routes such an attempt on the whole
+   die, which cleared that window at its second attempt in a run stopped
+   after round 1 (item 28). Round 2 of the release run then left
+   one marker between the net of an edit undone in its first retry, which
+   every later retry routes again, and a held net, and undoing the edits
+   near it did not clear it, so the round was undone whole.
 9. **No output ports are made by edits.** A buffer or clone whose loads
    would need an output port of a module is refused, for the reason given
    in item 6.
@@ -211,22 +236,24 @@ stay in the suite and are listed in tests/known_misses.txt.
    runs the first test only where the worst setup path passes every point.
 11. **Decision time is held by a budget, not by faster decisions.** Each
    round's passes stop at their shares of `decision_seconds` (540 s), so
-   the full tile's rounds decided in 456.5 s (third run) and 442.5 and
-   433.8 s (fourth run, rounds 1 and 2), against 751 s for the first round
-   of the second run and 2,680 to 3,805 s on the retired start
-   (runs/compute_tile_full_eco3.md). In those rounds the electrical, setup
-   and final setup passes each stopped at their share, so violations that
-   they did not reach are left for the next round. The scene requests
-   themselves are as slow as before: in the fourth run's first round,
-   105 edit requests took 124 s, 35 slack reads 64 s and 48 setup-slack
-   reads 61 s. The hold proof is outside the budget (review finding T21).
-12. **CI's time was last measured at commit f8240f9.** A fresh-clone run
-    of `.ci/run` there (NUM_CORES=6, empty HOME) passed in 15 min 48 s,
-    within the twenty-minute aim (runs/ci_time.md). A fresh-clone run at
-    commit b263595 passed all 15 pieces, the new replay check among them,
-    but took 54 min 56 s at nice 19 beside a full-size tool run, so it
-    says nothing of the time. The reduced setup bar (known issue 21) is a
-    listed miss in both.
+   the release run's rounds decided in 425.8, 419.3 and 373.5 s, against
+   2,680 to 3,805 s on the retired start (runs/compute_tile_full_eco3.md).
+   The electrical, setup and final setup passes stopped at their shares,
+   so violations that they did not reach are left for the next round. The
+   scene requests themselves are as slow as before: in the release run's
+   first round, 62 edit requests took 132 s and 47 slack reads 105 s. The
+   hold proof is outside the budget (review finding T21), and stopping on
+   wall-clock time makes the decisions depend on the machine's load (T24).
+12. **CI's time was last measured on an idle machine at commit f8240f9.**
+    A fresh-clone run of `.ci/run` there (NUM_CORES=6, empty HOME) passed
+    in 15 min 48 s (runs/ci_time.md). Fresh-clone runs at commits b263595
+    and cc64b78 passed all 15 pieces but took 54 min 56 s and 36 min 55 s
+    beside full-size runs and scratch routes (load up to 56 on 15 cores),
+    so they say nothing of CI's own time. The test suite has grown since
+    f8240f9 (277 unit tests against 238, the replay check, the reduced
+    flow's last-gasp pass), and whether CI still ends within twenty
+    minutes on an idle machine is not known. The reduced setup bar (item
+    21) is a listed miss.
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.
@@ -267,11 +294,13 @@ stay in the suite and are listed in tests/known_misses.txt.
 19. **Two test runs of one file clash.** The unit runner gives each test
    file one work folder under build/tests/run and empties it at the start,
    so two runs of the same file at once garble each other.
-20. **The review of edits after extraction ran at full size once.** In
-    the third run on the new start it stopped round 2 on an undone buffer
-    whose congestion demand it read too late, mended in commit 30e22dc
-    (unit test undo_after_map_rebuilt). In the fourth run round 2's review
-    ran without fault. Which edits it undid was not read from that run.
+20. **The review of edits after extraction at full size.** In the sixth
+    run it stopped round 2 while undoing a round-1 buffer, because the
+    extraction's record of the net that the buffer had split still named
+    the buffer's input (ECO-0201); commit 9487c8d treats such a record as
+    no longer matching the net (unit test undo_after_extraction, which
+    fails on the commit before). In the release run the review undid 4
+    edits of round 1 without fault. Which edits it undid was not read.
 21. **The setup bar is missed on the reduced tile.** The setup pass now
     works worst path first, Vt swaps before sizing, pin swaps, buffering
     and cloning, and every round reviews the last round's edits after
@@ -294,11 +323,11 @@ stay in the suite and are listed in tests/known_misses.txt.
     decision_budget, a known miss), and stopping passes on wall-clock time
     makes the change list depend on the machine's load (T24). The runtime
     bar now has its number (T3). T11 and T22 are mended in part. The
-    electrical setup allowance has no margin against extraction (T29), a
-    corner-spacing marker with a dont-touch net has no stated treatment
-    (T33), and the hold margin pools the loads of every edited net, so
-    buffers with many loads can hide the error of delay cells (T36). The
-    tests that the table marks as planned are not built.
+    electrical setup allowance has no margin against extraction (T29) and
+    no total in a round (T28), and the hold margin pools the loads of
+    every edited net, so buffers with many loads can hide the error of
+    delay cells (T36). T26 is mended in part and T33 in the specification.
+    The tests that the table marks as planned are not built.
 23. **The user guide's bar check was not followed.** The second
     walkthrough (runs/user_guide_walkthrough.md, commit 50e14f8) wrote a
     configuration from the guide, ran the tool, read the report, measured
@@ -338,3 +367,20 @@ stay in the suite and are listed in tests/known_misses.txt.
     then reads a little emptier than it is near such chains. Reading each
     victim's demand just before its own inverse is applied would avoid
     this, and is not built.
+27. **The report's estimate errors are not clean.** They put the setup and
+    the hold slack error of every load pin in one list, which also feeds
+    the auto hold margin, and they leave out the loads of a buffer's new
+    net (unit test report_estimate_errors, two listed misses). The release
+    run's report gives round 1 a median of 0.005 ps and a 95th percentile
+    of 0.225 ps over 222,162 figures, and a row for its undone round 2
+    that compares that round's estimates with the checkpoint's extraction
+    (95th percentile 41.7 ps), which also set the Vt-only round's hold
+    margin to 41.7 ps. Commit 1b21082, after the release, drops an undone
+    round's estimates; it has not run at full size.
+28. **Commits after the release change the tool and have not run at full
+    size.** Commit 8610410 (whole-die attempts with fixed neighbours) and
+    commit 1b21082 (undone round's estimates dropped) change eco/ after
+    release 1.0 (commit e242144); the unit tests that bear on them pass. A
+    run at commit 8610410 routed round 1's first window clean at its second
+    attempt, where the release run needed three, and was stopped by hand
+    after round 1 (runs/compute_tile_full_release.md).

@@ -9,8 +9,16 @@ on a fresh copy of the start, the measurement of the start and the no-edit
 rerun, sign-off's routing, placement and antenna checks on the result and
 the rerun, `bars.tcl`, and sign-off's equivalence, parasitics, slack,
 electrical and frozen checks on the result with the project's clock-tree
-comparison. The no-edit rerun was run again by the target, because
-eco/parasitics.tcl, one of its inputs, had changed.
+comparison. The target ran the tool and the replay, and then began the
+no-edit rerun again, because eco/parasitics.tcl, one of its inputs, had
+changed (in a procedure that the rerun does not call with the changed
+option). The rerun's detailed route ran on four threads and had not
+ended its second iteration after 45 minutes, so the target was stopped
+there to land within the session, and its remaining steps were run by
+hand with the same commands: sign-off's routing, placement and antenna
+checks on the result, `bars.tcl` against the no-edit rerun of commit
+30e22dc (whose figures equalled the one before it, runs/compute_tile_full_start2.md),
+sign-off's other checks on the result, and the clock-tree comparison.
 
 ## Tool run
 
@@ -96,3 +104,36 @@ Commit 1b21082, after the release, drops an undone round's estimates.
 ![edited instances of the release run](pictures/compute_tile_full_edits.png)
 
 The edited instances are drawn in red (`scripts/edit_picture.py`).
+
+## Sign-off and bars
+
+Sign-off (signoff 1.6d) on the result, in processes of their own:
+
+    PASS  routing      4 of 4 items passed, 333 s
+    PASS  placement    4 of 4 items passed, 44 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 129 s
+    PASS  parasitics   3 of 3 items passed, 203 s
+    FAIL  slack        47 of 48 items passed: setup/func/SS -0.018559 ns; 14 of 3545 endpoints miss, by 0.105 ns in all
+    FAIL  electrical   7 of 13 items passed: slew 20 / 10 / 17 pins over at SS / TT / FF in each mode
+    ERROR frozen       2 of 3 items passed: signoff itself failed (KeyError('u_clk.clkbuf_4_12__f_clk_core'))
+
+Sign-off's slack and electrical figures equal the measurement's. Where
+the frozen check stops on the clock tree's names, as on the start,
+`scripts/clock_tree_check.sh` stands in and finds the tree unchanged (454
+cells, 267 nets). The routing check finds no marker, where the fourth
+run's result had 15. `bars.tcl`:
+
+    MISS bar slew: div/FF 17, div/SS 20, div/TT 10, func/FF 17, func/SS 20, func/TT 10
+    PASS bar cap: 0 in every scene
+    PASS bar hold: 0 in every scene; listed unfixable 0
+    PASS bar setup: func/SS TNS -18809.9 -> -105.0 ps (99% cut), WNS -64.1 -> -18.6 ps
+    PASS bar area: 7050.174 -> 7050.480 um2 (+0.00%)
+    PASS bar other: no worse than the no-edit rerun in slack and violators of every scene; routing markers 0 -> 0; placement legal
+    PASS bar agree / agree_after: within 1.0 ps in every scene
+    PASS bar runtime: round 1 425.8 s, round 2 419.3 s, round 3 373.5 s (at most 600 s a round)
+    bars: 8 met, 1 missed
+
+Not run on the result: sign-off's lock, design, bench, DRC, LVS, power,
+IR and the function group (the tool writes no GDS), and the gate-level
+testbench on the result's netlist.
