@@ -151,16 +151,16 @@ stay in the suite and are listed in tests/known_misses.txt.
    requirements ask for hold fixes next to the SRAMs (item 4 gives the
    reduced tile's attempts).
 2. **Sign-off's frozen check stops on the clock tree's names.** Signoff
-   1.6d still stops this way on the new start and on the fourth run's
-   result (KeyError on `u_clk.clkbuf_4_12__f_clk_core`). On the
-   full tile's result it passed its ports and logic items (no change) and
-   then failed itself on `u_clk.clkbuf_2_3_0_clk_core` (a KeyError in its
-   clock_tree item); on the reduced tile's earlier result it had stopped
+   1.6d stops this way on the new start and on the fourth and release
+   runs' results (KeyError on `u_clk.clkbuf_4_12__f_clk_core`), after
+   passing 2 of its 3 items; on the retired start's result it stopped on
+   `u_clk.clkbuf_2_3_0_clk_core`, and on the reduced tile's earlier result
    the same way. `scripts/clock_tree_check.sh` stands in: it traces the
    tree from the clock ports in both databases and compares every tree
    cell's master, place and orientation and every tree net's pins. It
-   finds the full tile's tree unchanged (451 cells, 264 nets) and was seen
-   to fail on a copy with one tree cell moved by a site.
+   finds the new start's tree unchanged in the release run (454 cells, 267
+   nets; 451 and 264 on the retired start) and was seen to fail on a copy
+   with one tree cell moved by a site.
 3. **The retired start's slew and setup misses.** On the retired start
    the tool left 26 slew violations and cut TNS by 62% with the worst
    slack 22.8 ps worse (runs/compute_tile_full_eco.md), through two buffers
