@@ -222,9 +222,11 @@ stay in the suite and are listed in tests/known_misses.txt.
    retry (12 min 25 s of routing, against 43 min 35 s and two retries in
    the fourth run), but in a window the held neighbours ran past its edge
    and stayed special wiring, so the second attempt repeated the markers.
-   Commit 8610410, after the release, routes such an attempt on the whole
+   Commit 8610410, after the release, routed such an attempt on the whole
    die, which cleared that window at its second attempt in a run stopped
-   after round 1 (item 28). Round 2 of the release run then left
+   after round 1, but it made the unit test route_rule_check give a
+   planted spacing fault to two edits instead of one, so it was reverted
+   (commit defb35b) and the window limitation stays open. Round 2 of the release run then left
    one marker between the net of an edit undone in its first retry, which
    every later retry routes again, and a held net, and undoing the edits
    near it did not clear it, so the round was undone whole.
@@ -377,10 +379,7 @@ stay in the suite and are listed in tests/known_misses.txt.
     (95th percentile 41.7 ps), which also set the Vt-only round's hold
     margin to 41.7 ps. Commit 1b21082, after the release, drops an undone
     round's estimates; it has not run at full size.
-28. **Commits after the release change the tool and have not run at full
-    size.** Commit 8610410 (whole-die attempts with fixed neighbours) and
-    commit 1b21082 (undone round's estimates dropped) change eco/ after
-    release 1.0 (commit e242144); the unit tests that bear on them pass. A
-    run at commit 8610410 routed round 1's first window clean at its second
-    attempt, where the release run needed three, and was stopped by hand
-    after round 1 (runs/compute_tile_full_release.md).
+28. **A commit after the release changes the tool and has not run at
+    full size.** Commit 1b21082 (an undone round's estimates dropped)
+    changes eco/ after release 1.0 (commit e242144); the unit tests that
+    bear on it pass. Commit 8610410 was reverted (item 8).
