@@ -1,5 +1,32 @@
 # CI time of the test command
 
+## Commit 22a543d
+
+`NUM_CORES=6 env HOME=/tmp/ci-empty-home9 .ci/run` from a fresh clone of
+commit 22a543d with no build folder, on a machine idle apart from two runs
+of one unit test file at nice 15, was stopped by hand after 30 min 10 s,
+once its unit piece had failed. The unit test route_rule_check failed
+outside the listed misses (a regression of commit 8610410, reverted in
+defb35b). The pieces that had ended are given in the following table, in
+seconds from the start (build/ci/steps.tsv).
+
+| Piece | Start | End | Wall | Status |
+|---|---|---|---|---|
+| bench | 0 | 256 | 256 | pass |
+| unit | 0 | 836 | 836 | fail, route_rule_check |
+| flow | 0 | 1281 | 1281 | pass |
+| start | 1282 | 1290 | 8 | pass |
+| start-check | 1290 | 1317 | 27 | pass |
+| measure | 1290 | 1319 | 29 | pass |
+| faults-early | 1282 | 1457 | 175 | pass |
+| eco | 1290 | 1738 | 448 | pass |
+| replay | 1738 | 1743 | 5 | pass |
+
+The reduced flow took 21 min 21 s against 10 min 34 s at commit f8240f9,
+while the unit tests (277 against 238) and the unit-level planted faults
+(23 rows against 12) ran beside it on the same six cores, so CI no longer
+ends within twenty minutes on this machine.
+
 ## Commit cc64b78
 
 `NUM_CORES=6 env HOME=/tmp/ci-empty-home7 .ci/run` from a fresh clone of

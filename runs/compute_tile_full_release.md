@@ -53,12 +53,14 @@ so round 2 was undone whole and its electrical repairs were lost:
     dingwall-eco: round 2 failed (ECO-0402: 1 markers remain after routing round 2); restoring the checkpoint
     dingwall-eco: round 2 undone: ECO-0402: 1 markers remain after routing round 2
 
-Commit 8610410, after the release, routes every attempt that holds fixed
+Commit 8610410, after the release, routed every attempt that holds fixed
 neighbours on the whole die. A run of `scripts/eco.sh full` at that
 commit, started beside the release run's later steps, routed round 1's
 first window clean at its second attempt (two markers, then none, with
 the two neighbours fixed on the whole die), and was then stopped by hand
-to free the machine; no other figure of it was taken.
+to free the machine; no other figure of it was taken. The commit was
+reverted (defb35b) because the unit test route_rule_check then gave its
+planted spacing fault to two edits instead of one.
 
 The change list holds 6,905 edits: 4,282 resizes (Vt swaps among them), 4
 buffers and 2,619 place records of the legalizer, with 77,416 filler
