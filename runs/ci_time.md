@@ -4,7 +4,7 @@
 
 `NUM_CORES=6 env HOME=/tmp/ci-empty-home9 .ci/run` from a fresh clone of
 commit 22a543d with no build folder, on a machine idle apart from two runs
-of one unit test file at nice 15, was stopped by hand after 30 min 10 s,
+of one unit test file at nice 15, was stopped by hand after about 30 minutes,
 once its unit piece had failed. The unit test route_rule_check failed
 outside the listed misses (a regression of commit 8610410, reverted in
 defb35b). The pieces that had ended are given in the following table, in
