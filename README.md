@@ -246,16 +246,16 @@ stay in the suite and are listed in tests/known_misses.txt.
    first round, 62 edit requests took 132 s and 47 slack reads 105 s. The
    hold proof is outside the budget (review finding T21), and stopping on
    wall-clock time makes the decisions depend on the machine's load (T24).
-12. **CI's time was last measured on an idle machine at commit f8240f9.**
-    A fresh-clone run of `.ci/run` there (NUM_CORES=6, empty HOME) passed
-    in 15 min 48 s (runs/ci_time.md). Fresh-clone runs at commits b263595
-    and cc64b78 passed all 15 pieces but took 54 min 56 s and 36 min 55 s
-    beside full-size runs and scratch routes (load up to 56 on 15 cores),
-    so they say nothing of CI's own time. The test suite has grown since
-    f8240f9 (277 unit tests against 238, the replay check, the reduced
-    flow's last-gasp pass), and whether CI still ends within twenty
-    minutes on an idle machine is not known. The reduced setup bar (item
-    21) is a listed miss.
+12. **CI no longer ends within twenty minutes.** A fresh-clone run of
+    `.ci/run` at commit f8240f9 (NUM_CORES=6, empty HOME, idle machine)
+    passed in 15 min 48 s. At commit 22a543d, on a machine idle apart from
+    one unit test file at a time, the reduced flow alone took 21 min 21 s,
+    because the unit tests (277 against 238) and the unit-level planted
+    faults (23 rows against 12) now run beside it on the same six cores
+    (runs/ci_time.md); that run was stopped after its unit piece failed on
+    the regression of item 8. Splitting the cores between the flow and the
+    tests, or fewer fault rows per run, has not been tried. The reduced
+    setup bar (item 21) is a listed miss.
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.
