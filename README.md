@@ -119,11 +119,13 @@ since the tool writes no GDS. `bars.tcl` gives 8 of 9 bars met:
     PASS bar runtime: round 1 425.8 s, round 2 419.3 s, round 3 373.5 s (at most 600 s a round)
     bars: 8 met, 1 missed
 
-Met: capacitance, hold (with no hold work), setup, area, decision time and
-the replay. Open: the slew bar, missed after three attempts (known issue
-1), hold work at full size and next to the SRAMs (known issues 1 and 4),
-CI's time on an idle machine (known issue 12), and the other items of the
-known issues below.
+Met: capacitance, hold (with no hold work), setup, area, other
+violations, agreement, decision time, the replay and the routing,
+placement, equivalence and parasitics checks of sign-off. Open: the slew
+bar, missed after three attempts (known issue 1), hold work at full size
+and next to the SRAMs (known issues 1 and 4), a one-target pass of `make
+release` from start to end, CI within twenty minutes (known issue 12),
+and the other items of the known issues below.
 
 ![edited instances of the full tile in the release run](runs/pictures/compute_tile_full_edits.png)
 
