@@ -250,14 +250,13 @@ stay in the suite and are listed in tests/known_misses.txt.
    wall-clock time makes the decisions depend on the machine's load (T24).
 12. **CI no longer ends within twenty minutes.** A fresh-clone run of
     `.ci/run` at commit f8240f9 (NUM_CORES=6, empty HOME, idle machine)
-    passed in 15 min 48 s. At commit 22a543d, on a machine idle apart from
-    one unit test file at a time, the reduced flow alone took 21 min 21 s,
-    because the unit tests (277 against 238) and the unit-level planted
-    faults (23 rows against 12) now run beside it on the same six cores
-    (runs/ci_time.md); that run was stopped after its unit piece failed on
-    the regression of item 8. Splitting the cores between the flow and the
+    passed in 15 min 48 s. At commit 21a7f0b, on an idle machine, it
+    passed all 15 pieces in 42 min 16 s, with the reduced flow taking 25
+    min 48 s because the unit tests (277 against 238) and the unit-level
+    planted faults (23 rows against 12) now run beside it on the same six
+    cores (runs/ci_time.md). Splitting the cores between the flow and the
     tests, or fewer fault rows per run, has not been tried. The reduced
-    setup bar (item 21) is a listed miss.
+    setup bar (item 21, 39% cut in that run) is a listed miss.
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.

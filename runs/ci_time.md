@@ -1,5 +1,37 @@
 # CI time of the test command
 
+## Commit 21a7f0b
+
+`NUM_CORES=6 env HOME=/tmp/ci-empty-home10 .ci/run` from a fresh clone of
+commit 21a7f0b with no build folder, on an otherwise idle machine, passed
+all 15 pieces with exit status 0 in 42 min 16 s of wall time
+(`/usr/bin/time`), 42 min 12 s by the step report. The reduced setup bar
+and the start check's SRAM-input hold and editable-slew items are
+reported as their listed misses.
+
+| Piece | Start | End | Wall | Status |
+|---|---|---|---|---|
+| bench | 0:00 | 4:16 | 4:16 | pass |
+| unit | 0:00 | 14:24 | 14:24 | pass, 9 listed misses |
+| flow | 0:00 | 25:48 | 25:48 | pass |
+| start-check | 25:55 | 27:43 | 1:48 | pass, two listed misses |
+| measure | 25:55 | 27:56 | 2:01 | pass |
+| faults-unit | 14:24 | 34:41 | 20:17 | pass |
+| faults-early | 25:48 | 33:24 | 7:36 | pass |
+| eco | 25:55 | 39:25 | 13:30 | pass |
+| replay | 39:25 | 39:30 | 0:05 | pass |
+| noise | 25:55 | 41:21 | 15:26 | pass |
+| bars | 41:21 | 42:12 | 0:51 | pass, setup a listed miss |
+
+    MISS bar setup: func/SS TNS -104.4 -> -63.3 ps (39% cut), WNS -39.5 -> -22.8 ps
+    bars: 8 met, 1 missed
+    pieces: 15 passed, 0 failed
+
+The reduced flow is the critical path at 25 min 48 s, against 10 min 34 s
+at commit f8240f9, because the unit tests and the unit-level planted
+faults, both grown, run beside it on the same six cores. CI misses its
+twenty-minute aim.
+
 ## Commit 22a543d
 
 `NUM_CORES=6 env HOME=/tmp/ci-empty-home9 .ci/run` from a fresh clone of
