@@ -117,6 +117,18 @@ proc ::eco::forget_since {first} {
     set eco::log::live $kept
 }
 
+# Undoes the current round after a failed route or extraction: the
+# database goes back to the round's checkpoint, the round's edits leave
+# the log, the review's undone edits of the round before come back, and
+# the scenes start again on it.
+proc ::eco::undo_round {} {
+    eco::route::restore [eco::need checkpoint]
+    eco::forget_since [eco::need first_edit]
+    eco::repair::review_restore
+    eco::repair::sync
+    eco::start_scenes
+}
+
 # Where legalization put each new or resized cell goes into the change list
 # as a place edit, so that a replay puts it there too.
 proc ::eco::record_places {places} {
@@ -400,11 +412,7 @@ proc ::eco_place_route {args} {
         }
     } message options]} {
         eco::say "round $round failed ($message); restoring the checkpoint"
-        eco::route::restore [eco::need checkpoint]
-        eco::forget_since [eco::need first_edit]
-        eco::repair::review_restore
-        eco::repair::sync
-        eco::start_scenes
+        eco::undo_round
         return -options $options $message
     }
     dict set ::eco::state current_db $routed
@@ -427,12 +435,8 @@ proc ::eco_extract {args} {
     # and the scenes come back on the SPEF they had.
     if {[catch {eco::extract::all [file join [eco::work_dir] extract$round] -config $config} spefs options]} {
         eco::say "round $round extraction failed ($spefs); restoring the checkpoint"
-        eco::route::restore [eco::need checkpoint]
-        eco::forget_since [eco::need first_edit]
         dict unset ::eco::state current_db
-        eco::repair::review_restore
-        eco::repair::sync
-        eco::start_scenes
+        eco::undo_round
         return -options $options $spefs
     }
     dict set ::eco::state extracted_from $eco::log::next_id
