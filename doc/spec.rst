@@ -631,8 +631,10 @@ never spliced, so a dont-touch net keeps its own and the comparison with
 the start still holds. Only such
 neighbours are held this way, because the router computes pin access for
 every pin of a fixed net, which takes minutes when every net of a full die
-is fixed. They gather over the attempts of a window, and markers left after
-its last attempt are a route failure, as described below.
+is fixed. They gather over the attempts of a window, and an attempt with
+such neighbours sees the whole die, because a neighbour that crosses the
+window's edge could only be held as special wiring in the window. Markers
+left after the last attempt are a route failure, as described below.
 
 The checker reads the whole design again for every run, so the check
 session keeps only what lies near the routed wires. Supply rails are cut
