@@ -26,13 +26,14 @@ unit::test planted_spacing_fault_fails_the_route {
       if {$::planted ne "" || $::target ni $nets} {
         return [::eco::route::real_splice $def_file $nets]
       }
-      # The neighbour is the longest horizontal M2 segment of another
-      # net within 3 um of the target's first point.
+      # The neighbour is the longest horizontal M2 segment of a held net
+      # within 3 um of the target's first point. A routed net of another
+      # edit would take that edit down with it.
       set records [::eco::route::def_routing $def_file *]
       regexp {\( (-?\d+) (-?\d+)} [dict get $records $::target] -> tx ty
       set best ""
       dict for {name text} $records {
-        if {$name eq $::target} continue
+        if {$name in $nets} continue
         foreach {- x0 y x1} [regexp -all -inline {M2 \( (-?\d+) (-?\d+) \) \( (-?\d+) \* \)} $text] {
           set left [expr {min($x0, $x1)}]
           set length [expr {abs($x1 - $x0)}]
