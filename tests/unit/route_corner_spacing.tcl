@@ -1,7 +1,7 @@
 # ===========================================================================
 # route_corner_spacing.tcl   corner-spacing neighbours held as fixed wiring
 # ===========================================================================
-# timeout: 600
+# timeout: 900
 
 set case_dir [unit::case minitile]
 
@@ -36,7 +36,8 @@ proc init_router {} {
 
   rename ::eco::route::scratch_route ::eco::route::real_scratch_route
   proc ::eco::route::scratch_route {folder attempt lefs def_in routed dont_touch mode area {fixed {}}} {
-    lappend ::attempts [dict create tag $attempt routed [lsort $routed] fixed [lsort $fixed] mode $mode]
+    lappend ::attempts [dict create tag $attempt routed [lsort $routed] fixed [lsort $fixed] mode $mode \
+                          area $area def [file tail $def_in]]
     return [dict create status ok message "" markers {} neighbours {} def_out $def_in log "" ms {}]
   }
   rename ::eco::route::check ::eco::route::real_check
@@ -81,13 +82,17 @@ proc marker {type neighbour} {
   return [list $type M2 {30000 30000 30100 30100} [lsort [list $::routed_net $neighbour]]]
 }
 
-# Runs the route with the check answers REPLIES, the last repeated when
-# REPEAT is set, and returns the route result.
-proc forced_route {label replies {repeat 0}} {
+# Runs the route of NETS with the check answers REPLIES, the last
+# repeated when REPEAT is set, and returns the route result.
+proc stubbed_route {label nets edits replies repeat args} {
   set ::attempts {}
   set ::replies $replies
   set ::repeat $repeat
-  return [eco::route::route [list $::routed_net] -dir [unit::work $label] -edits $::edits]
+  return [eco::route::route $nets -dir [unit::work $label] -edits $edits {*}$args]
+}
+
+proc forced_route {label replies {repeat 0}} {
+  return [stubbed_route $label [list $::routed_net] $::edits $replies $repeat]
 }
 
 proc attempt_field {index key} {
@@ -161,6 +166,114 @@ unit::test corner_marker_left_after_the_last_attempt_fails {
   unit::equal [dict get $result status] markers "status"
   unit::equal [dict get $result failed_edits] 7 "failed edits"
   unit::check {$held ni [dict get $result released]} "$held is not released ([dict get $result released])"
+}
+
+# ---------------------------------------------------------------------------
+# Attempts on the whole die
+# ---------------------------------------------------------------------------
+# An attempt with held neighbours sees the whole die, from a design
+# written for it, and is not the fallback (mode sources). Attempts
+# without held neighbours keep their window until the fallback, and the
+# held neighbours of one window never reach another.
+
+proc window_box {net margin_um} {
+  set entry [lindex [eco::route::windows [list $net] [expr {round($margin_um * [unit::dbu])}]] 0]
+  unit::equal [lindex $entry 1] [list $net] "nets of the window of $net"
+  unit::check {[lindex $entry 0] ne ""} "$net has a window smaller than the die"
+  return [lindex $entry 0]
+}
+
+unit::test corner_marker_attempt_sees_the_whole_die {
+  unit::check {[llength $::neighbours] == 2} "neighbours found"
+  set held [lindex $::neighbours 0]
+  set window [window_box $::routed_net 5.0]
+  set result [forced_route whole [list [list [marker "Corner Spacing" $held]]]]
+  unit::equal [llength $::attempts] 2 "attempts"
+  unit::equal [attempt_field 0 area] $window "area of the first attempt"
+  unit::equal [attempt_field 1 area] "" "area of the second attempt"
+  unit::equal [attempt_field 1 mode] sources "mode of the second attempt"
+  unit::equal [attempt_field 1 fixed] [list $held] "fixed wiring of the second attempt"
+  unit::check {[attempt_field 1 def] ne [attempt_field 0 def]} \
+    "the second attempt reads a design written for it ([attempt_field 1 def])"
+  unit::equal [dict get $result status] clean "status"
+}
+
+unit::test held_attempts_before_the_fallback_see_the_whole_die {
+  unit::check {[llength $::neighbours] == 2} "neighbours found"
+  lassign $::neighbours first second
+  set window [window_box $::routed_net 5.0]
+  set result [stubbed_route gather_whole [list $::routed_net] $::edits \
+    [list [list [marker "Corner Spacing" $first]] [list [marker "Corner Spacing" $second]]] 0 -attempts 4]
+  unit::equal [llength $::attempts] 3 "attempts"
+  unit::equal [attempt_field 0 area] $window "area of the first attempt"
+  foreach index {1 2} {
+    unit::equal [attempt_field $index area] "" "area of attempt [expr {$index + 1}]"
+    unit::equal [attempt_field $index mode] sources "mode of attempt [expr {$index + 1}]"
+  }
+  unit::equal [attempt_field 2 fixed] [lsort [list $first $second]] "fixed wiring of the third attempt"
+  unit::equal [dict get $result status] clean "status"
+}
+
+unit::test attempts_without_held_neighbours_keep_their_window {
+  unit::check {[llength $::neighbours] == 2} "neighbours found"
+  lassign $::neighbours first second
+  set window [window_box $::routed_net 5.0]
+
+  # clean at once
+  forced_route alone {}
+  unit::equal [llength $::attempts] 1 "attempts of a clean route"
+  unit::equal [attempt_field 0 area] $window "area of the clean attempt"
+
+  # released neighbours, then the fallback
+  set result [forced_route released [list [list [marker "Metal Spacing" $first]] \
+    [list [marker "Metal Spacing" $second]]]]
+  unit::equal [llength $::attempts] 3 "attempts"
+  foreach index {0 1} {
+    unit::equal [attempt_field $index area] $window "area of attempt [expr {$index + 1}]"
+    unit::equal [attempt_field $index fixed] {} "fixed wiring of attempt [expr {$index + 1}]"
+  }
+  unit::equal [attempt_field 1 routed] [lsort [list $::routed_net $first]] "nets routed by the second attempt"
+  unit::equal [attempt_field 2 area] "" "area of the fallback"
+  unit::equal [attempt_field 2 mode] window "mode of the fallback"
+  unit::equal [attempt_field 2 fixed] {} "fixed wiring of the fallback"
+}
+
+# With a margin of 1 um the routed net and another net of the case get
+# windows of their own. The held neighbour of the first window must not
+# take the second window's attempt to the whole die.
+unit::test held_neighbours_stay_with_their_window {
+  unit::check {[llength $::neighbours] == 2} "neighbours found"
+  set held [lindex $::neighbours 0]
+  set margin [expr {round(1.0 * [unit::dbu])}]
+  set dont_touch [eco::route::dont_touch_names]
+  set windows {}
+  foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[unit::block] getNets]] {
+    set name [$net getName]
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || $name in [concat $::routed_net $held]
+        || $name in $dont_touch} {
+      continue
+    }
+    set windows [eco::route::windows [lsort [list $::routed_net $name]] $margin]
+    if {[llength $windows] == 2 && "" ni [lmap entry $windows {lindex $entry 0}]} {
+      break
+    }
+    set windows {}
+  }
+  unit::check {[llength $windows] == 2} "a net of the case has a window apart from $::routed_net"
+  lassign [lindex $windows 0] first_box first_nets
+  lassign [lindex $windows 1] second_box second_nets
+  puts "windows $first_nets $first_box and $second_nets $second_box, held $held"
+
+  set corner [list "Corner Spacing" M2 {30000 30000 30100 30100} [lsort [concat $first_nets $held]]]
+  set result [stubbed_route two_windows [lsort [concat $first_nets $second_nets]] \
+    [dict create 7 $first_nets 8 $second_nets] [list [list $corner]] 0 -margin 1.0]
+  unit::equal [lmap attempt $::attempts {dict get $attempt tag}] {1_1 1_2 2_1} "attempts"
+  unit::equal [attempt_field 0 area] $first_box "area of the first window's first attempt"
+  unit::equal [attempt_field 1 area] "" "area of the first window's second attempt"
+  unit::equal [attempt_field 1 fixed] [list $held] "fixed wiring of the first window's second attempt"
+  unit::equal [attempt_field 2 area] $second_box "area of the second window's attempt"
+  unit::equal [attempt_field 2 fixed] {} "fixed wiring of the second window's attempt"
+  unit::equal [dict get $result status] clean "status"
 }
 
 # ---------------------------------------------------------------------------
@@ -310,4 +423,152 @@ unit::test window_attempt_keeps_the_held_neighbour_fixed {
   puts "held $held, scratch route $status $message"
   unit::equal $status ok "status of the scratch route ($message)"
   unit::equal $after [string map {"+ ROUTED " "+ FIXED "} $before] "routing of $held in the routed DEF"
+}
+
+# ---------------------------------------------------------------------------
+# Whole-die attempt against held neighbours
+# ---------------------------------------------------------------------------
+# The routed net is routed with real scratch sessions. The check of its
+# first attempt names two neighbours whose wires cross the window's edge
+# in corner-spacing markers, one of them dont-touch, and every other check
+# finds nothing. The second attempt must see the whole die and give both
+# neighbours back as ordinary wiring marked FIXED, their wires as they
+# were. Neither may be spliced, so the database keeps their wires exactly.
+
+set held_outcome ""
+unit::test crossing_neighbours_held_on_the_whole_die {
+  set ::held_outcome [unit::in_child [string map [list @NET@ [list $::routed_net]] {
+    unit::load_case minitile TT
+    set ::clock_period 900
+    read_sdc [unit::source_dir cases minitile func.sdc]
+    unit::units config.tcl checksum.tcl edits.tcl dont_touch.tcl place.tcl route.tcl
+    unit::need eco::dont_touch::init eco::route::route eco::route::scratch_route eco::route::check \
+      eco::route::splice eco::route::windows eco::route::def_routing eco::route::text_meets \
+      eco::route::text_inside eco::route::dont_touch_names eco::route::dont_touch_snapshot
+    eco::dont_touch::init [eco::config::read [unit::case_config minitile held {}]]
+    set ::eco::place::bottom_layer M2
+    set ::eco::place::top_layer M7
+    set ::eco::route::threads 1
+
+    set start [file join [unit::work held] start.def]
+    write_def $start
+    set records [eco::route::def_routing $start *]
+    lassign [lindex [eco::route::windows [list @NET@] [expr {round(5.0 * [unit::dbu])}]] 0] window
+    if {$window eq ""} {
+      error "@NET@ has no window of its own"
+    }
+
+    # first ordinary and first dont-touch net whose wires cross the edge
+    set dont_touch [eco::route::dont_touch_names]
+    set plain ""
+    set kept ""
+    dict for {name text} $records {
+      set net [[unit::block] findNet $name]
+      if {$text eq "" || $name eq "@NET@" || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}
+          || [$net isSpecial] || ![eco::route::text_meets $text $window]
+          || [eco::route::text_inside $text $window]} {
+        continue
+      }
+      if {$name in $dont_touch} {
+        if {$kept eq ""} {
+          set kept $name
+        }
+      } elseif {$plain eq ""} {
+        set plain $name
+      }
+    }
+    if {$plain eq "" || $kept eq ""} {
+      error "no ordinary and dont-touch pair crosses the window $window (found '$plain' '$kept')"
+    }
+    set ::held [lsort [list $plain $kept]]
+    eco::route::dont_touch_snapshot -def $start
+
+    # record each attempt and splice, answer the first check only
+    rename ::eco::route::scratch_route ::eco::route::real_scratch_route
+    proc ::eco::route::scratch_route {folder attempt lefs def_in routed dont_touch mode area {fixed {}}} {
+      set result [::eco::route::real_scratch_route $folder $attempt $lefs $def_in $routed $dont_touch \
+                      $mode $area $fixed]
+      lappend ::attempts [dict create tag $attempt area $area fixed [lsort $fixed] \
+                              status [dict get $result status] message [dict get $result message] \
+                              def_out [dict get $result def_out]]
+      return $result
+    }
+    rename ::eco::route::check ::eco::route::real_check
+    proc ::eco::route::check {folder tag lefs def_file routed_def nets} {
+      if {$tag ne "1_1"} {
+        return {}
+      }
+      return [lmap name $::held {list "Corner Spacing" M2 {30000 30000 30100 30100} [lsort [list @NET@ $name]]}]
+    }
+    rename ::eco::route::splice ::eco::route::real_splice
+    proc ::eco::route::splice {def_file nets} {
+      lappend ::spliced $nets
+      return [::eco::route::real_splice $def_file $nets]
+    }
+    set ::attempts {}
+    set ::spliced {}
+    set result [eco::route::route [list @NET@] -dir [unit::work held route] -edits [dict create 7 [list @NET@]]]
+
+    # held wiring in the second attempt's design and in the database after
+    set written {}
+    set special {}
+    if {[llength $::attempts] >= 2 && [file exists [dict get [lindex $::attempts 1] def_out]]} {
+      set def_out [dict get [lindex $::attempts 1] def_out]
+      set written [eco::route::def_routing $def_out $::held]
+      set text [eco::route::read_text $def_out]
+      set first [string first "\nSPECIALNETS " $text]
+      set last [string first "\nEND SPECIALNETS" $text]
+      if {$first < 0 || $last < 0} {
+        error "$def_out has no SPECIALNETS section"
+      }
+      foreach {- name} [regexp -all -inline -line {^\s*- (\S+)} [string range $text $first $last]] {
+        if {$name in $::held} {
+          lappend special $name
+        }
+      }
+    }
+    set after [file join [unit::work held] after.def]
+    write_def $after
+    list $window $::held [eco::route::def_routing $start $::held] $::attempts $::spliced \
+      [dict get $result status] [dict get $result released] $written $special \
+      [eco::route::def_routing $after $::held]
+  }] 900]
+  lassign $::held_outcome window held before attempts spliced status released
+  puts "window $window, held $held"
+  foreach attempt $attempts {
+    puts "attempt [dict get $attempt tag]: area {[dict get $attempt area]} fixed {[dict get $attempt fixed]}\
+          [dict get $attempt status] [dict get $attempt message]"
+  }
+  unit::check {[llength $attempts] >= 2} "a second attempt follows the markers ([llength $attempts] attempts)"
+  unit::equal [dict get [lindex $attempts 0] area] $window "area of the first attempt"
+  unit::equal [dict get [lindex $attempts 1] area] "" "area of the second attempt"
+  unit::equal [dict get [lindex $attempts 1] fixed] $held "fixed wiring of the second attempt"
+  unit::equal [dict get [lindex $attempts 1] status] ok "status of the second attempt"
+  unit::equal $status clean "status of the route"
+  unit::equal $released {} "released nets"
+}
+
+unit::test held_neighbours_come_back_fixed_and_unchanged {
+  unit::check {$::held_outcome ne ""} "the route ran"
+  lassign $::held_outcome window held before attempts spliced status released written special
+  foreach name $held {
+    unit::check {[dict exists $written $name]} "$name is in the second attempt's NETS section"
+    unit::equal [dict get $written $name] [string map {"+ ROUTED " "+ FIXED "} [dict get $before $name]] \
+      "routing of $name written by the second attempt"
+  }
+  unit::equal $special {} "held neighbours among the special nets of the second attempt"
+}
+
+unit::test held_neighbours_are_not_spliced {
+  unit::check {$::held_outcome ne ""} "the route ran"
+  lassign $::held_outcome window held before attempts spliced status released written special after
+  unit::check {[llength $spliced] >= 1} "the route spliced"
+  foreach nets $spliced {
+    foreach name $held {
+      unit::check {$name ni $nets} "$name is not spliced ($nets)"
+    }
+  }
+  foreach name $held {
+    unit::equal [dict get $after $name] [dict get $before $name] "routing of $name in the database after the route"
+  }
 }
