@@ -168,6 +168,22 @@ unit::test corner_marker_left_after_the_last_attempt_fails {
   unit::check {$held ni [dict get $result released]} "$held is not released ([dict get $result released])"
 }
 
+# A held neighbour stays held when a later check names it in a marker of
+# another kind, because its wires are never spliced.
+unit::test held_neighbour_stays_held_after_another_marker {
+  unit::check {[llength $::neighbours] == 2} "neighbours found"
+  set held [lindex $::neighbours 0]
+  set result [forced_route held_then_metal [list [list [marker "Corner Spacing" $held]] \
+    [list [marker "Metal Spacing" $held]]]]
+  unit::check {[llength $::attempts] >= 2} "a second attempt follows the marker ([llength $::attempts] attempts)"
+  foreach attempt [lrange $::attempts 1 end] {
+    unit::check {$held ni [dict get $attempt routed]} \
+      "attempt [dict get $attempt tag] does not route $held ([dict get $attempt routed])"
+    unit::equal [dict get $attempt fixed] [list $held] "fixed wiring of [dict get $attempt tag]"
+  }
+  unit::check {$held ni [dict get $result released]} "$held is not released ([dict get $result released])"
+}
+
 # ---------------------------------------------------------------------------
 # Attempts on the whole die
 # ---------------------------------------------------------------------------

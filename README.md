@@ -384,3 +384,11 @@ stay in the suite and are listed in tests/known_misses.txt.
     full size.** Commit 1b21082 (an undone round's estimates dropped)
     changes eco/ after release 1.0 (commit e242144); the unit tests that
     bear on it pass. Commit 8610410 was reverted (item 8).
+29. **A held neighbour can still be released.** A neighbour held as
+    ordinary wiring marked FIXED after a corner-spacing marker is released
+    and routed in a later attempt of its window, and then spliced, when a
+    later check names it in a marker of another kind. The attempts add
+    such a net to the nets to release without looking at the held ones.
+    The unit test route_corner_spacing shows it with a stand-in check
+    (a listed miss). Whether a full-size run has met this case was not
+    checked.
