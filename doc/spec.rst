@@ -521,9 +521,16 @@ Hold and slew are repaired to target margins so that the reroute and
 extraction of the last round do not undo them. With ``auto``, the hold
 margin is the larger of the shift measured in a rerun with no edits (option
 ``rerun_hold_ps``; with ``none`` only the estimate error counts) and the
-95th percentile of the estimated-to-extracted delay error of edited nets in
-the previous round (at least 2 ps before the first extraction). The slew
-margin is set the same way from slew, with ``rerun_slew_pct``.
+95th percentile of the estimated-to-extracted hold slack error of edited
+nets in the previous round (at least 2 ps before the first extraction). The
+slew margin is set the same way from slew, with ``rerun_slew_pct``.
+
+The edited nets of a round are the nets that its surviving edits changed,
+the new net of each buffer or clone included. Their load pins are timed at the end of the round's
+repair and again after its extraction, and every pin with a hold check
+gives one hold error in each scene. The setup slack error at the same pins
+is kept apart and sets no margin, because a setup error says nothing about
+how far a hold fix may fall short.
 
 9 Unfixable hold
 ================
@@ -714,7 +721,8 @@ area, then the area spent by kind, the time of each round's decisions,
 every violation left and the hold edits next to macros. For each round
 whose edits were extracted, the report gives the count, median and 95th
 percentile of the estimated-to-extracted error at the loads of its edited
-nets, hold slack in ps and slew in percent of the limit (section 8.6).
+nets, hold and setup slack each in ps and slew in percent of the limit
+(section 8.6).
 
 The figures after, and the violations left, come from fresh scene
 sessions: ``eco_write`` writes the database as it stands, restarts every

@@ -264,14 +264,14 @@ of at least 1. ``rerun_hold_ps`` and ``rerun_slew_pct`` take a number or
 ``none``.
 
 With ``auto``, the hold margin is the larger of ``rerun_hold_ps`` and the
-95th percentile of the error between the estimated and the extracted
-slack of the loads of nets edited in the previous round. Before the first
-extraction the second figure is 2 ps. Without ``rerun_hold_ps`` only the
-estimate error counts, and the report's notes say so. The slew margin is
-found the same way from ``rerun_slew_pct``, with 2% before the first
-extraction. The tool does not measure the rerun shift itself. It is
-taken from a reroute and extraction of the start with no edits, timed
-against the start (section 5.4).
+95th percentile of the error between the estimated and the extracted hold
+slack of the loads of nets edited in the previous round, new nets
+included. Before the first extraction the second figure is 2 ps. Without
+``rerun_hold_ps`` only the estimate error counts, and the report's notes
+say so. The slew margin is found the same way from ``rerun_slew_pct``,
+with 2% before the first extraction. The tool does not measure the rerun
+shift itself. It is taken from a reroute and extraction of the start with
+no edits, timed against the start (section 5.4).
 
 Each round's decisions are held to ``decision_seconds`` by shares of it
 that the passes use up in turn: 20% by the end of the electrical pass,
@@ -478,7 +478,7 @@ Section                     JSON key        Contents
 7 Margins                   margins         hold margin (ps) and slew margin (%) of the last round
 8 Estimate errors           estimate_errors for each round's edited nets, the count, median and 95th
                                             percentile of the estimated-to-extracted error, hold
-                                            slack in ps and slew in percent of the limit
+                                            and setup slack in ps and slew in percent of the limit
 9 Notes                     notes           events of the run that change how the figures are read
 =========================== =============== ==========================================================
 

@@ -297,19 +297,21 @@ proc eco::report::text {data scenes} {
     }
     if {[dict exists $data estimate_errors] && [llength [dict get $data estimate_errors]]} {
         append out "8 Estimate errors\n\nThe absolute difference between the estimated and the\
-                    extracted figures at the loads of each round's edited nets, hold slack in ps\
-                    and slew in percent of the limit, is listed below.\n\n"
-        append out [format "  %-6s %8s %10s %10s %8s %10s %10s\n" Round Hold Median P95 Slew Median P95]
+                    extracted figures at the loads of each round's edited nets, hold and setup\
+                    slack in ps and slew in percent of the limit, is listed below. Only the hold\
+                    and slew figures set the margins.\n\n"
+        set columns "  %-6s %8s %10s %10s %8s %10s %10s %8s %10s %10s\n"
+        append out [format $columns Round Hold Median P95 Setup Median P95 Slew Median P95]
         foreach entry [dict get $data estimate_errors] {
             set row [list [dict get $entry round]]
-            foreach name {hold slew_pct} {
-                lappend row [dict get $entry ${name}_count]
+            foreach name {hold setup slew_pct} {
+                lappend row [expr {[dict exists $entry ${name}_count] ? [dict get $entry ${name}_count] : "-"}]
                 foreach stat {median p95} {
                     lappend row [expr {[dict exists $entry ${name}_$stat]
                                        ? [show [dict get $entry ${name}_$stat]] : "-"}]
                 }
             }
-            append out [format "  %-6s %8s %10s %10s %8s %10s %10s\n" {*}$row]
+            append out [format $columns {*}$row]
         }
         append out \n
     }
