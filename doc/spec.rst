@@ -600,6 +600,13 @@ rejected (CONGESTION) when a GCell to which it adds demand ends above
 ``congestion_limit``. On nets of more than 64 pins only the connections of
 the pins that change are estimated.
 
+An undone edit takes off the demand that it added. The maps are built
+again after every routed round and keep no demand of earlier edits, so the
+demand of such an edit is estimated again in the same way. Edits are
+undone newest first, and each one's demand is estimated just before its
+own inverse is applied. A buffer on the new net of an earlier buffer is
+then already gone, and its route is not taken off twice.
+
 New and resized cells are legalized by detailed placement with every other
 cell locked. The tool checks afterwards that no unchanged cell moved.
 
