@@ -359,28 +359,34 @@ stay in the suite and are listed in tests/known_misses.txt.
     decision time and the reasons of its undone attempts. The reduced
     tile's run kept three pin swaps of the same two pins of one cell in
     round 2, which cancel to one.
-26. **An undo after the maps were rebuilt can take off more demand than
-    its edits added.** Since commit 30e22dc the undo of an earlier round's
-    edit reads the congestion demand of every victim before any of them is
-    undone. A victim whose output net a later victim split again is then
-    read with that later split in place, so its demand holds a route that
-    its push never added. On the test case, undoing a buffer with a second
-    buffer on its output net leaves two GCells 1.0 and 0.5 tracks below the
-    rebuilt usage (unit test undo_after_map_rebuilt, a known miss). The map
-    then reads a little emptier than it is near such chains. Reading each
-    victim's demand just before its own inverse is applied would avoid
-    this, and is not built.
-27. **The report's estimate errors are not clean.** They put the setup and
-    the hold slack error of every load pin in one list, which also feeds
-    the auto hold margin, and they leave out the loads of a buffer's new
-    net (unit test report_estimate_errors, two listed misses). The release
-    run's report gives round 1 a median of 0.005 ps and a 95th percentile
-    of 0.225 ps over 222,162 figures, and a row for its undone round 2
-    that compares that round's estimates with the checkpoint's extraction
-    (95th percentile 41.7 ps), which also set the Vt-only round's hold
-    margin to 41.7 ps. Commit 1b21082, after the release, drops an undone
-    round's estimates; it has not run at full size.
-28. **A commit after the release changes the tool and has not run at
-    full size.** Commit 1b21082 (an undone round's estimates dropped)
-    changes eco/ after release 1.0 (commit e242144); the unit tests that
-    bear on it pass. Commit 8610410 was reverted (item 8).
+26. **An undo after the maps were rebuilt is mended on the test case
+    only.** From commit 30e22dc the undo of an earlier round's edit read
+    the congestion demand of every victim before any of them was undone,
+    so a victim whose output net a later victim split again was read with
+    that split in place. On the test case, undoing a buffer with a second
+    buffer on its output net left two GCells 1.0 and 0.5 tracks below the
+    rebuilt usage. Since commit 407652e each victim's demand is read just
+    before its own inverse is applied, after its dependants are undone
+    (tool specification, section 10), and unit test undo_after_map_rebuilt
+    passes. No full-size run has used it.
+27. **The report's estimate errors are mended on the test case only.**
+    Until commit 652f429 they put the setup and the hold slack error of
+    every load pin in one list, which also fed the auto hold margin, and
+    left out the loads of a buffer's new net. Since that commit the hold
+    and setup errors are kept apart, only the hold errors set the margin,
+    and the new net of a buffer or clone counts among the edited nets
+    (tool specification, sections 8.6 and 13). On the holdcost case round 1 now
+    gives 12 hold errors at 6 pins, the hold endpoint behind the hold
+    buffer included, where it gave 20 pooled errors at 5 pins (unit test
+    report_estimate_errors). The release run's report, made before both
+    changes, gives round 1 a median of 0.005 ps and a 95th percentile of
+    0.225 ps over 222,162 pooled figures, and a row for its undone round
+    2 that compares that round's estimates with the checkpoint's
+    extraction (95th percentile 41.7 ps), which also set the Vt-only
+    round's hold margin to 41.7 ps. Commit 1b21082 drops an undone
+    round's estimates. None of these commits has run at full size.
+28. **Commits after the release change the tool and have not run at
+    full size.** Commits 1b21082 (an undone round's estimates dropped),
+    652f429 (estimate errors) and 407652e (undo demand) change eco/ after
+    release 1.0 (commit e242144); the unit tests that bear on them pass,
+    apart from their listed misses. Commit 8610410 was reverted (item 8).
