@@ -534,10 +534,14 @@ following table.
        none. The runtime bar is read from the tool's own report, so the
        figure judged depends on this choice.
      - medium
-     - Open: list what the decision time includes and excludes, start it
-       when the scenes have reloaded, and let every pass run at least one
-       batch.
-     - None yet. The report's round times could be split by step.
+     - Partly mended: the unfixable-hold program and the hold pass after
+       it now stop once the round has spent the whole of
+       ``decision_seconds``, the endpoint in hand proved to its end (spec
+       8.1). Open: list what else the decision time includes and excludes,
+       start it when the scenes have reloaded, and let every pass run at
+       least one batch.
+     - Unit test decision_budget for the program's stop. None yet for the
+       rest; the report's round times could be split by step.
    * - T22
      - The final setup pass may leave hold violations of up to
        ``setup_hold_cost_ps`` (10 ps) for the final hold pass (spec 8.3),

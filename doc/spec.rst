@@ -413,8 +413,13 @@ at the end of the electrical pass, 40% after setup, 60% after hold, then
 68%, 76% and 95% after the final electrical, setup and hold passes, so
 that time an early pass leaves goes to the later ones. The final hold
 pass gets the largest late share because hold is a bar with no
-allowance, and it must also clear what the final setup pass charged. A batch already
-being evaluated runs to its end, so the default of 540 s leaves a minute
+allowance, and it must also clear what the final setup pass charged.
+The hold proof of section 9 and the hold pass after it stop once the round
+has spent the whole of ``decision_seconds``. The proof takes the violating
+endpoints worst first, one at a time, and an endpoint that it did not
+reach is not listed as unfixable and keeps the reason of its attempts. A
+batch already being evaluated, or the endpoint in hand of the proof, runs
+to its end, so the default of 540 s leaves a minute
 below the runtime bar of ten minutes. An endpoint whose worst
 path the scene cannot report gets no moves in that round, and that is its
 reason in the report.

@@ -274,11 +274,13 @@ shift itself. It is taken from a reroute and extraction of the start with
 no edits, timed against the start (section 5.4).
 
 Each round's decisions are held to ``decision_seconds`` by shares of it
-that the passes use up in turn: 20% by the end of the electrical pass,
-50% after setup, 70% after hold, then 78%, 88% and 95% after the final
-electrical, setup and hold passes. A pass that reaches its share stops,
-and a batch already being evaluated runs to its end, so a round can
-overrun the figure by one batch. Routing and extraction are not counted.
+that the passes use up in turn: 15% by the end of the electrical pass,
+40% after setup, 60% after hold, then 68%, 76% and 95% after the final
+electrical, setup and hold passes. The unfixable-hold proof and the hold
+pass after it may run to the whole figure. A pass that reaches its share
+stops, and a batch already being evaluated, or the endpoint that the
+proof is working on, runs to its end, so a round can overrun the figure
+by one batch. Routing and extraction are not counted.
 
 3.4 Example
 -----------
@@ -570,6 +572,9 @@ rerun_hold_ps), and the same for rerun_slew_pct                       no rerun s
 NAME pass stopped after 900 s                                         a pass reached its time limit, and violations not reached
                                                                       are listed with "no candidate was evaluated"
 round N: NAME pass stopped at P% of the round's S s of decisions      the same, at the pass's share of ``decision_seconds``
+round N: hold proof stopped at 100% of the round's S s of decisions,  the round's decision time was spent before the proof reached
+after K of M endpoints                                                every hold endpoint left, and those not reached are not listed
+                                                                      as unfixable
 edits of round N kept in round M although worse after                 the Vt-only round keeps edits other than Vt swaps that the
 extraction, because undoing them would need a reroute: K              last extraction showed to be worse (section 4.1)
 edits of round N undone in round M, worse after extraction: K         the review undid K edits of the round before
