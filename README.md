@@ -246,7 +246,15 @@ stay in the suite and are listed in tests/known_misses.txt.
    so violations that they did not reach are left for the next round. The
    scene requests themselves are as slow as before: in the release run's
    first round, 62 edit requests took 132 s and 47 slack reads 105 s. The
-   hold proof is outside the budget (review finding T21), and stopping on
+   hold proof was outside the budget until commit 3ca9206 (review finding
+   T21). It now proves one endpoint at a time and stops, like the hold
+   pass after it, once the round has spent the whole of
+   `decision_seconds`, so the endpoints that it did not reach are not
+   listed as unfixable. On the test case with a 2 s budget the round now
+   decides in 2.9 s, against 6.1 to 9.7 s before (unit test
+   decision_budget). That commit has not run at full size, where the
+   proof's time was not measured, so whether what the passes leave of the
+   budget (at least 5%) is enough for the proof is not known. Stopping on
    wall-clock time makes the decisions depend on the machine's load (T24).
 12. **CI no longer ends within twenty minutes.** A fresh-clone run of
     `.ci/run` at commit f8240f9 (NUM_CORES=6, empty HOME, idle machine)
@@ -321,11 +329,11 @@ stay in the suite and are listed in tests/known_misses.txt.
     SG13G2 (T9), a marker on a long released neighbour can be given to an
     unrelated edit within 5 um of it (T12), an edit undone after routing
     leaves a setup edit charged to its pin in place (T15) and gets no other
-    fix (T16), a round undone whole is not reported (T11, T23), the hold
-    proof runs outside the round's decision time (T21, unit test
-    decision_budget, a known miss), and stopping passes on wall-clock time
-    makes the change list depend on the machine's load (T24). The runtime
-    bar now has its number (T3). T11 and T22 are mended in part. The
+    fix (T16), a round undone whole is not reported (T11, T23), and
+    stopping passes on wall-clock time makes the change list depend on the
+    machine's load (T24). The runtime bar now has its number (T3). T11,
+    T21 and T22 are mended in part, T21 by holding the hold proof to the
+    round's decision time (commit 3ca9206, item 11). The
     electrical setup allowance has no margin against extraction (T29) and
     no total in a round (T28), and the hold margin pools the loads of
     every edited net, so buffers with many loads can hide the error of
@@ -367,16 +375,16 @@ stay in the suite and are listed in tests/known_misses.txt.
     buffer on its output net left two GCells 1.0 and 0.5 tracks below the
     rebuilt usage. Since commit 407652e each victim's demand is read just
     before its own inverse is applied, after its dependants are undone
-    (tool specification, section 10), and unit test undo_after_map_rebuilt
-    passes. No full-size run has used it.
+    (tool specification, section 10), and unit test
+    undo_after_map_rebuilt passes. No full-size run has used it.
 27. **The report's estimate errors are mended on the test case only.**
     Until commit 652f429 they put the setup and the hold slack error of
     every load pin in one list, which also fed the auto hold margin, and
     left out the loads of a buffer's new net. Since that commit the hold
     and setup errors are kept apart, only the hold errors set the margin,
     and the new net of a buffer or clone counts among the edited nets
-    (tool specification, sections 8.6 and 13). On the holdcost case round 1 now
-    gives 12 hold errors at 6 pins, the hold endpoint behind the hold
+    (tool specification, sections 8.6 and 13). On the holdcost case round
+    1 now gives 12 hold errors at 6 pins, the hold endpoint behind the hold
     buffer included, where it gave 20 pooled errors at 5 pins (unit test
     report_estimate_errors). The release run's report, made before both
     changes, gives round 1 a median of 0.005 ps and a 95th percentile of
@@ -387,6 +395,7 @@ stay in the suite and are listed in tests/known_misses.txt.
     round's estimates. None of these commits has run at full size.
 28. **Commits after the release change the tool and have not run at
     full size.** Commits 1b21082 (an undone round's estimates dropped),
-    652f429 (estimate errors) and 407652e (undo demand) change eco/ after
+    652f429 (estimate errors), 407652e (undo demand) and 3ca9206 (the hold
+    proof held to the decision time) change eco/ after
     release 1.0 (commit e242144); the unit tests that bear on them pass,
     apart from their listed misses. Commit 8610410 was reverted (item 8).
