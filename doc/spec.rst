@@ -413,8 +413,13 @@ at the end of the electrical pass, 40% after setup, 60% after hold, then
 68%, 76% and 95% after the final electrical, setup and hold passes, so
 that time an early pass leaves goes to the later ones. The final hold
 pass gets the largest late share because hold is a bar with no
-allowance, and it must also clear what the final setup pass charged. A batch already
-being evaluated runs to its end, so the default of 540 s leaves a minute
+allowance, and it must also clear what the final setup pass charged.
+The hold proof of section 9 and the hold pass after it stop once the round
+has spent the whole of ``decision_seconds``. The proof takes the violating
+endpoints worst first, one at a time, and an endpoint that it did not
+reach is not listed as unfixable and keeps the reason of its attempts. A
+batch already being evaluated, or the endpoint in hand of the proof, runs
+to its end, so the default of 540 s leaves a minute
 below the runtime bar of ten minutes. An endpoint whose worst
 path the scene cannot report gets no moves in that round, and that is its
 reason in the report.
@@ -521,9 +526,16 @@ Hold and slew are repaired to target margins so that the reroute and
 extraction of the last round do not undo them. With ``auto``, the hold
 margin is the larger of the shift measured in a rerun with no edits (option
 ``rerun_hold_ps``; with ``none`` only the estimate error counts) and the
-95th percentile of the estimated-to-extracted delay error of edited nets in
-the previous round (at least 2 ps before the first extraction). The slew
-margin is set the same way from slew, with ``rerun_slew_pct``.
+95th percentile of the estimated-to-extracted hold slack error of edited
+nets in the previous round (at least 2 ps before the first extraction). The
+slew margin is set the same way from slew, with ``rerun_slew_pct``.
+
+The edited nets of a round are the nets that its surviving edits changed,
+the new net of each buffer or clone included. Their load pins are timed at the end of the round's
+repair and again after its extraction, and every pin with a hold check
+gives one hold error in each scene. The setup slack error at the same pins
+is kept apart and sets no margin, because a setup error says nothing about
+how far a hold fix may fall short.
 
 9 Unfixable hold
 ================
@@ -592,6 +604,13 @@ the routed path of the net that it splits adds no demand. A candidate is
 rejected (CONGESTION) when a GCell to which it adds demand ends above
 ``congestion_limit``. On nets of more than 64 pins only the connections of
 the pins that change are estimated.
+
+An undone edit takes off the demand that it added. The maps are built
+again after every routed round and keep no demand of earlier edits, so the
+demand of such an edit is estimated again in the same way. Edits are
+undone newest first, and each one's demand is estimated just before its
+own inverse is applied. A buffer on the new net of an earlier buffer is
+then already gone, and its route is not taken off twice.
 
 New and resized cells are legalized by detailed placement with every other
 cell locked. The tool checks afterwards that no unchanged cell moved.
@@ -714,7 +733,8 @@ area, then the area spent by kind, the time of each round's decisions,
 every violation left and the hold edits next to macros. For each round
 whose edits were extracted, the report gives the count, median and 95th
 percentile of the estimated-to-extracted error at the loads of its edited
-nets, hold slack in ps and slew in percent of the limit (section 8.6).
+nets, hold and setup slack each in ps and slew in percent of the limit
+(section 8.6).
 
 The figures after, and the violations left, come from fresh scene
 sessions: ``eco_write`` writes the database as it stands, restarts every
