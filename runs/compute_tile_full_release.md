@@ -1,16 +1,108 @@
-# Compute tile, full size: release run
+# Compute tile, full size: release runs
 
-The release run is `make NUM_CORES=15 release` in a fresh clone of commit
-e242144, with build/ linked to the cache that holds the frozen full start
-(flow input stamp 32c3b117, runs/compute_tile_full_start2.md). The
-target runs the tool (`scripts/eco.sh`, which extracts and measures the
-result afresh in processes of their own), the replay of the change list
-on a fresh copy of the start, the measurement of the start and the no-edit
-rerun, sign-off's routing, placement and antenna checks on the result and
-the rerun, `bars.tcl`, and sign-off's equivalence, parasitics, slack,
-electrical and frozen checks on the result with the project's clock-tree
-comparison. The target ran the tool and the replay, and then began the
-no-edit rerun again, because eco/parasitics.tcl, one of its inputs, had
+Each release run is `make NUM_CORES=15 release` in a fresh clone of the
+commit it names, with build/ linked to the cache that holds the frozen
+full start (flow input stamp 32c3b117, runs/compute_tile_full_start2.md).
+The target runs the tool (`scripts/eco.sh`, which extracts and measures
+the result afresh in processes of their own), the replay of the change
+list on a fresh copy of the start, the measurement of the start and the
+no-edit rerun, sign-off's routing, placement and antenna checks on the
+result and the rerun, `bars.tcl`, and sign-off's equivalence, parasitics,
+slack, electrical and frozen checks on the result with the project's
+clock-tree comparison.
+
+## Run at commit 3f6db5f
+
+The target ran from start to end in 1 h 21 min 55 s with exit status 0.
+The no-edit rerun had been started at commit 670b97c just before, since
+its inputs had changed since commit 30e22dc; it gave the same figures,
+and the target found it up to date. The tool ran for 56 min 43 s with a peak
+resident size of 6.4 GB in the master; the largest process of the whole
+target reached 7.8 GB. The machine was shared: the no-edit rerun on six
+threads ran during the tool's first round, and unit tests and
+reduced-tile runs of up to eleven cores in all ran throughout.
+
+The round times, from the report, are given in the following table.
+
+| Round | Mode | Decisions (s) | Route (s) | Extraction (s) | Outcome |
+|---|---|---|---|---|---|
+| 1 | normal | 435.9 | 780.7 | 160.1 | routed clean, kept |
+| 2 | normal | 446.1 | 829.6 | 122.4 | routed clean, kept |
+| 3 | Vt only | 194.4 | - | - | kept, 19 edits of round 2 undone as worse after extraction |
+
+This commit routes every attempt that holds corner-spacing neighbours as
+fixed wiring on the whole die. In round 1 the first window's first
+attempt left the same two corner-spacing markers as in the run at commit
+e242144 (`u_array/_0454_` against `u_array/net29790`,
+`u_array/eco_1_354_n` against `u_array/net33074`), and the second
+attempt, on the whole die with those two neighbours fixed, was clean in
+4 min 14 s. In round 2 the first window needed three attempts: two
+neighbours fixed after the first, and `u_array/net35223` as well after
+the second, which had left the marker against `u_array/net34662` that
+undid round 2 at commit e242144. The third attempt and the check of the
+spliced design were clean, so neither round needed a retry.
+
+The change list holds 4,287 resizes (Vt swaps among them), 8 buffers and
+3,791 place records of the legalizer, with 83,952 filler lines. It
+replays on a fresh copy of the start:
+
+    replay_check.sh: PASS, 189956 instance and net lines agree
+
+The measured figures against the start, the no-edit rerun and the stock
+post-route repair are given in the following table.
+
+| Figure | Start | No-edit rerun | Stock repair | Tool |
+|---|---|---|---|---|
+| func SS worst setup slack (ps) | -64.061 | -64.094 | -40.886 | -19.330 |
+| func SS TNS (ps) | -18,809.9 | -18,649.6 | -4,519.0 | -98.3 |
+| func SS setup endpoints | 651 | 650 | 302 | 14 |
+| FF worst hold slack (ps) | +0.399 | +0.841 | -0.153 (1 endpoint) | +0.415 |
+| Slew violations, SS / TT / FF | 90 / 19 / 26 | 90 / 19 / 26 | 65 / 14 / 11 | 13 / 6 / 8 |
+| Capacitance violations | 0 | 0 | 0 | 0 |
+| Standard-cell area (um2) | 7,050.1736 | 7,050.1736 | 7,070.2940 (+0.29%) | 7,050.7714 (+0.008%) |
+
+The slew pins left at the slow corner are 7 refused for want of a legal
+site (NO_SITE, 0.7 to 4.6 ps over the limit, upsizing being the first
+move tried), the loads of `u_array/net34368` in array cells (6, 3) and
+(5, 3) and `u_array/place32974/A`, refused in func SS (15.4 to 25.3 ps
+over), and two pins within 0.8 ps of the limit. The worst pin is the same
+as at commit e242144 and is not improved. The report's estimate errors
+(load-pin hold and setup slack pooled, since this commit predates their
+split) are a median of 0.004 ps and a 95th percentile of 0.235 ps over
+173,646 figures in round 1, and 0.021 and 0.609 ps over 153,444 in round
+2; the slew errors are 0.0% of the limit at both. The Vt-only round took
+its hold margin, 0.609 ps, from round 2.
+
+`bars.tcl` gives 8 of 9 bars met:
+
+    MISS bar slew: div/FF 8, div/SS 13, div/TT 6, func/FF 8, func/SS 13, func/TT 6
+    PASS bar hold: div/FF 0, div/SS 0, div/TT 0, func/FF 0, func/SS 0, func/TT 0; listed unfixable 0
+    PASS bar setup: div/SS TNS 0.0 -> 0.0 ps (100% cut), WNS 50.4 -> 50.4 ps; func/SS TNS -18809.9 -> -98.3 ps (99% cut), WNS -64.1 -> -19.3 ps
+    PASS bar area: 7050.174 -> 7050.771 um2 (+0.01%)
+    PASS bar other: no worse than the no-edit rerun in slack and violators of every scene; routing markers 0 -> 0; placement legal; antenna not applicable (the kit has no antenna rules)
+    PASS bar runtime: round 1 435.9 s, round 2 446.1 s, round 3 194.4 s (at most 600 s a round)
+    bars: 8 met, 1 missed
+
+Sign-off (signoff 1.6d) on the result, each check in a process of its
+own:
+
+    PASS  routing      4 of 4 items passed, 311 s
+    PASS  placement    4 of 4 items passed, 32 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 103 s
+    PASS  parasitics   3 of 3 items passed, 179 s
+    FAIL  slack        47 of 48 items passed: setup/func/SS -0.01933 ns; 14 of 3545 endpoints miss, by 0.09826 ns in all
+    FAIL  electrical   7 of 13 items passed: slew 13 / 6 / 8 pins over at SS / TT / FF in each mode
+    ERROR frozen       2 of 3 items passed: signoff itself failed (KeyError('u_clk.clkbuf_4_12__f_clk_core'))
+    clock_tree_check.sh: clock tree unchanged (454 cells, 267 nets)
+
+Sign-off's lock, design, bench, DRC, LVS, power and function checks were
+not run on the result, since the tool writes no GDS.
+
+## Run at commit e242144 (release 1.0)
+
+At commit e242144 the target ran the tool and the replay, and then
+began the no-edit rerun again, because eco/parasitics.tcl, one of its inputs, had
 changed (in a procedure that the rerun does not call with the changed
 option). The rerun's detailed route ran on four threads and had not
 ended its second iteration after 45 minutes, so the target was stopped
@@ -20,7 +112,7 @@ checks on the result, `bars.tcl` against the no-edit rerun of commit
 30e22dc (whose figures equalled the one before it, runs/compute_tile_full_start2.md),
 sign-off's other checks on the result, and the clock-tree comparison.
 
-## Tool run
+### Tool run
 
 The run ended in 1 h 27 min 40 s with a peak resident size of 6.4 GB in
 the master. The round times, from the report, are given in the following
@@ -68,7 +160,7 @@ lines. It replays on a fresh copy of the start:
 
     replay_check.sh: PASS, 189948 instance and net lines agree
 
-## Figures
+### Figures
 
 The result was measured in a process of its own after a fresh extraction.
 The figures against the start, the no-edit rerun and the stock post-route
@@ -107,7 +199,7 @@ Commit 1b21082, after the release, drops an undone round's estimates.
 
 The edited instances are drawn in red (`scripts/edit_picture.py`).
 
-## Sign-off and bars
+### Sign-off and bars
 
 Sign-off (signoff 1.6d) on the result, in processes of their own:
 
