@@ -213,25 +213,23 @@ stay in the suite and are listed in tests/known_misses.txt.
    edit next to a macro with its GCell's usage at the start and after
    routing, but the reduced tile's only such edit is a Vt swap, and no
    full-size run has used the mended estimate or written that section.
-8. **Route-and-splice: corner spacing mended, a retry that cannot clear
-   one marker.** The scratch session holds untouched nets as special
+8. **Route-and-splice: corner spacing mended, at the cost of whole-die
+   attempts.** The scratch session holds untouched nets as special
    wiring, to which the router keeps no corner spacing, so releasing a
    neighbour named by a corner-spacing marker only moved the conflict one
    net further out. Since commit 969e303 such a neighbour is held as
-   ordinary wiring marked FIXED in the next attempt (doc/spec.rst section
-   11); holding every net that way costs minutes of pin access at full
-   size. In the release run this cleared round 1 in three attempts with no
-   retry (12 min 25 s of routing, against 43 min 35 s and two retries in
-   the fourth run), but in a window the held neighbours ran past its edge
-   and stayed special wiring, so the second attempt repeated the markers.
-   Commit 8610410, after the release, routed such an attempt on the whole
-   die, which cleared that window at its second attempt in a run stopped
-   after round 1, but it made the unit test route_rule_check give a
-   planted spacing fault to two edits instead of one, so it was reverted
-   (commit defb35b) and the window limitation stays open. Round 2 of the release run then left
-   one marker between the net of an edit undone in its first retry, which
-   every later retry routes again, and a held net, and undoing the edits
-   near it did not clear it, so the round was undone whole.
+   ordinary wiring marked FIXED in the next attempt (tool specification,
+   section 11), and since commit 0995262 that attempt sees the whole die,
+   because in a window a held neighbour that crosses the edge could only
+   stay special wiring. The unit test route_rule_check had failed with the
+   whole-die attempt (commit 8610410, then reverted) because its planted
+   fault landed beside a routed net of another edit, so that the marker
+   rightly failed both edits; the test now plants beside a held net
+   (commit 3f6db5f). In the release run at commit 3f6db5f both routed
+   rounds were clean with no retry, round 2 at the third attempt of its
+   first window, where the run at commit e242144 had been undone whole on
+   one marker. Each whole-die attempt took 3 to 4 minutes at full size,
+   and holding every net this way would cost minutes of pin access.
 9. **No output ports are made by edits.** A buffer or clone whose loads
    would need an output port of a module is refused, for the reason given
    in item 6.
@@ -322,7 +320,7 @@ stay in the suite and are listed in tests/known_misses.txt.
     decisions take three times as long there, and it has not run at full
     size.
 22. **Open findings of the reviews of the repair passes and the routing**
-    (doc/design_review.rst section 4, T1 to T38): among them, the route
+    (design review, section 4, T1 to T38): among them, the route
     check ignores markers that name no routed net, so a resized cell under
     a held wire could leave a short that only sign-off would see (T8), the
     rule check's fixed 0.5 um margin is below the top-metal spacing of IHP

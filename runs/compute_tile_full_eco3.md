@@ -16,7 +16,7 @@ The tool now holds a round's decisions to `decision_seconds` (540 s)
 by pass shares, gives a route marker that names only released
 neighbours to the edits by place, gives those neighbours their wires
 back, retries up to three times, and goes on after a round whose markers
-remain (doc/spec.rst sections 8.1 and 11).
+remain (tool specification, sections 8.1 and 11).
 
 Round 1 decided in 456.5 s. The electrical, setup and final setup passes
 each stopped at their share:
@@ -202,7 +202,7 @@ corner-spacing markers that the rule check had found.
 
 Holding only the named neighbours as fixed ordinary wiring clears their
 markers, so commit 969e303 does that in the next attempt, and the held
-neighbours gather over a window's attempts (doc/spec.rst section 11).
+neighbours gather over a window's attempts (tool specification, section 11).
 Commit f5ea6ad adds the electrical setup allowance and the
 far-module buffer move.
 

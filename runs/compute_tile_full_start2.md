@@ -16,7 +16,7 @@ cells before the tree (global_connect had skipped them, ODB-0383), puts a
 BUFx12f beside each clock port and beside div_mode after the tree, moves
 the select inverter beside the clock mux, and drives the mux's
 divided-clock input through a BUFx12f beside the divided-clock buffer
-(doc/compute_tile.rst section 8.2). On the retired start's tree database
+(compute tile specification, section 8.2). On the retired start's tree database
 the placement estimate of these nets went from nine slew violations, up
 to 186 ps, to none.
 
