@@ -24,6 +24,14 @@ command -v openroad >/dev/null || fail "openroad not on PATH"
 platform=$FLOW_HOME/platforms/asap7
 source "$source_dir/case.sh"
 
+# Kit Liberty of one Vt flavour and corner. No case holds an AO or OA
+# cell, and those two libraries take about nine tenths of the read time
+# of a corner, so the cases and the tool runs on them leave them out.
+case_liberty() {
+  local vt=$1 corner=$2
+  echo "INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib"
+}
+
 # ---------------------------------------------------------------------------
 # Input checksums
 # ---------------------------------------------------------------------------
@@ -45,9 +53,7 @@ trap 'rm -f "$inputs"' EXIT
   done
   for corner in SS TT FF; do
     for vt in RVT LVT SLVT; do
-      for lib in AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                 OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                 SEQ_${vt}_${corner}_nldm_220123.lib; do
+      for lib in $(case_liberty $vt $corner); do
         [[ -f $platform/lib/NLDM/asap7sc7p5t_$lib ]] || fail "missing Liberty $lib"
         echo "$(sha256sum < "$platform/lib/NLDM/asap7sc7p5t_$lib" | cut -d' ' -f1)  lib/$lib"
       done
@@ -115,9 +121,7 @@ done <<< "$CASE_EXPECT"
 libs() {
   local corner=$1 vt lib list=""
   for vt in RVT LVT SLVT; do
-    for lib in AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-               OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-               SEQ_${vt}_${corner}_nldm_220123.lib; do
+    for lib in $(case_liberty $vt $corner); do
       list+="$platform/lib/NLDM/asap7sc7p5t_$lib "
     done
   done

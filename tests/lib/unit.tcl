@@ -203,12 +203,13 @@ proc unit::build_case {name} {
   return [case $name]
 }
 
+# The cases' Liberty, as tests/cases/build_case.sh lists it, without the
+# AO and OA libraries, whose cells no case holds.
 proc unit::liberty {corner} {
   set dir [file join [platform] lib NLDM]
   set files {}
   foreach vt {RVT LVT SLVT} {
-    foreach lib [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                     OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+    foreach lib [list INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
                      SEQ_${vt}_${corner}_nldm_220123.lib] {
       lappend files [file join $dir asap7sc7p5t_$lib]
     }

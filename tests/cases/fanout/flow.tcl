@@ -16,8 +16,7 @@ foreach vt {R L SL} {
 }
 
 foreach vt {RVT LVT SLVT} {
-  foreach lib [list AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz \
-                   OA_${vt}_TT_nldm_211120.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz \
+  foreach lib [list INVBUF_${vt}_TT_nldm_220122.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz \
                    SEQ_${vt}_TT_nldm_220123.lib] {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
   }

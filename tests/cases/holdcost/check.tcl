@@ -11,8 +11,7 @@ set source_dir [file dirname [file normalize [info script]]]
 
 read_db -hier $case_dir/routed.odb
 foreach vt {RVT LVT SLVT} {
-  foreach lib [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                   OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+  foreach lib [list INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
                    SEQ_${vt}_${corner}_nldm_220123.lib] {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
   }
