@@ -24,3 +24,8 @@ export DIE_AREA              = 0 0 54.864 52.38
 #  Clock tree and repair
 # ---------------------------------------------------------------------------
 export POST_CTS_TCL          = $(TILE_DIR)/flow/cts_post_small.tcl
+
+# ---------------------------------------------------------------------------
+#  Route
+# ---------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(TILE_DIR)/flow/grt_pre_small.tcl
