@@ -25,8 +25,16 @@ ALONE       = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
 #  Test command of CI
 # ---------------------------------------------------------------------------
 # Pieces run side by side as soon as their inputs exist. The reduced tile's
-# flow, start, tool run and bars are the longest chain, and the unit tests
-# and the planted faults run beside it.
+# flow, start, rerun, tool run and bars are the longest chain and run at
+# normal priority on every core. The testbench, the unit tests and the
+# planted faults run beside it at a lower priority and take the cores that
+# the chain leaves idle, since at one priority they had slowed the chain
+# from 15 to over 35 minutes.
+SIDE_NICE   ?= 15
+SIDE         = nice -n $(SIDE_NICE)
+UNIT_JOBS   ?= $(shell echo $$(( $(NUM_CORES) * 2 / 3 > 2 ? $(NUM_CORES) * 2 / 3 : 2 )))
+FAULT_RUNS  ?= $(shell echo $$(( $(NUM_CORES) / 4 > 1 ? $(NUM_CORES) / 4 : 1 )))
+
 CI_PIECES = bench manifest unit flow start start-check measure noise eco replay bars \
             faults-unit faults-early faults-eco faults
 
@@ -43,13 +51,13 @@ test:
 #  Checks without the tile
 # ---------------------------------------------------------------------------
 bench:
-	$(STEP) designs/compute_tile/tb/run.sh
+	$(STEP) $(SIDE) designs/compute_tile/tb/run.sh
 
 gates: flow
 	$(STEP) designs/compute_tile/tb/gates.sh $(if $(filter full,$(VARIANT)),compute_tile,compute_tile_small)
 
 unit:
-	$(STEP) tests/run.sh -j 6
+	$(STEP) $(SIDE) tests/run.sh -j $(UNIT_JOBS)
 
 manifest:
 	$(STEP) scripts/manifest.sh check
@@ -76,12 +84,12 @@ measure: start
 	    $(STEP) scripts/measure.sh $(VARIANT) start $(TILE_WORK)/start $(TILE_WORK)/measure/start
 
 noise: start
-	$(STEP) scripts/noise.sh $(VARIANT)
+	STOCK_THREADS=$(NUM_CORES) $(STEP) scripts/noise.sh $(VARIANT)
 	MEASURE_DB=$(TILE_WORK)/noise/noise.odb MEASURE_SPEF_DIR=$(TILE_WORK)/noise \
 	    $(STEP) scripts/measure.sh $(VARIANT) noise $(TILE_WORK)/noise $(TILE_WORK)/measure/noise
 
 baseline: start
-	$(STEP) scripts/stock_eco.sh $(VARIANT) baseline
+	STOCK_THREADS=$(NUM_CORES) $(STEP) scripts/stock_eco.sh $(VARIANT) baseline
 	MEASURE_DB=$(TILE_WORK)/baseline/baseline.odb MEASURE_SPEF_DIR=$(TILE_WORK)/baseline \
 	    $(STEP) scripts/measure.sh $(VARIANT) baseline $(TILE_WORK)/baseline $(TILE_WORK)/measure/baseline
 
@@ -120,15 +128,15 @@ faults: faults-unit faults-early faults-eco
 	$(STEP) tests/faults/run.sh -r $(FAULT_WORK)/unit,$(FAULT_WORK)/early,$(FAULT_WORK)/eco
 
 faults-unit: unit
-	$(STEP) tests/faults/run.sh -k unit -o $(FAULT_WORK)/unit -b build/tests/logs -j 4 -u 3
+	$(STEP) $(SIDE) tests/faults/run.sh -k unit -o $(FAULT_WORK)/unit -b build/tests/logs -j $(FAULT_RUNS) -u 3
 
 faults-early: flow
 	@[ "$(VARIANT)" = small ] || { echo "faults run on the reduced tile (VARIANT=small)" >&2; exit 2; }
-	$(STEP) $(ALONE) tests/faults/run.sh -k early,flow -o $(FAULT_WORK)/early -j 2 -c 2
+	$(STEP) $(SIDE) $(ALONE) tests/faults/run.sh -k early,flow -o $(FAULT_WORK)/early -j 2 -c 2
 
 faults-eco: eco
 	@[ "$(VARIANT)" = small ] || { echo "faults run on the reduced tile (VARIANT=small)" >&2; exit 2; }
-	$(STEP) tests/faults/run.sh -k eco -o $(FAULT_WORK)/eco -j 2
+	$(STEP) $(SIDE) tests/faults/run.sh -k eco -o $(FAULT_WORK)/eco -j 2
 
 # ---------------------------------------------------------------------------
 #  Full-size runs (outside CI)
