@@ -195,19 +195,25 @@ flock -n 8 || { echo "run.sh: another fault run holds $out" >&2; exit 2; }
 # The tracked files are taken from the checkout once, into the clean
 # copy, and every planted copy starts from that snapshot. The stock flow
 # result is linked in, entry by entry, so that a copy's own outputs land
-# in the copy. The unit test case comes from the clean copy.
+# in the copy. The unit test cases come from the clean copy.
 snapshot() {
-    local copy=$1
+    local copy=$1 case
     rm -rf "$copy"
     mkdir -p "$copy/build"
     git -C "$repo" ls-files -z |
         tar -C "$repo" --null --ignore-failed-read -T - -cf - 2>/dev/null |
         tar -C "$copy" -xf - || return 1
     link_stock "$copy"
-    if [ -d "$repo/build/tests/cases/minitile" ]; then
+
+    # Every built case is taken, under its build lock, so that no copy
+    # builds it again. A case whose inputs the fault changes is rebuilt in
+    # the copy, since its stamp then differs.
+    for case in "$repo"/build/tests/cases/*/; do
+        [ -d "$case" ] || continue
+        case=${case%/}
         mkdir -p "$copy/build/tests/cases"
-        cp -a "$repo/build/tests/cases/minitile" "$copy/build/tests/cases/"
-    fi
+        flock "$case.lock" cp -a "$case" "$copy/build/tests/cases/" || return 1
+    done
 }
 
 make_copy() {
@@ -247,20 +253,25 @@ kill_session() {
 # Each writes its outcome to a file: "pass", "fail ITEM ..." or
 # "error REASON". An error means the check could not run.
 
-# The row's own tests first, then the rest, the quickest on the clean
-# copy first, so that a fault that a short file catches stops the run soon.
+# The row's own tests first, then the rest, each group the quickest on the
+# clean copy first, so that a fault that a short file catches stops the
+# run soon.
 unit_order() {
     local copy=$1 first=${2#:} name
-    local -a names=()
+    local -a own=() quickest=() names=()
     for name in ${first//,/ }; do
-        [ -f "$copy/tests/unit/$name.tcl" ] && names+=("$name")
+        [ -f "$copy/tests/unit/$name.tcl" ] && own+=("$name")
     done
-    for name in $(ls "$copy"/tests/unit/*.tcl 2>/dev/null | xargs -n1 basename | sed 's/\.tcl$//' |
-                  awk -v times="$base/unit.times" '
-                      BEGIN { while ((getline line < times) > 0) { split(line, f, "\t"); t[f[1]] = f[2] } }
-                      { print ($0 in t && t[$0] ~ /^[0-9]+$/ ? t[$0] : 999999) "\t" $0 }' |
-                  sort -t$'\t' -k1,1n -k2,2 | cut -f2); do
-        [[ " ${names[*]} " =~ " $name " ]] || names+=("$name")
+    mapfile -t quickest < <(ls "$copy"/tests/unit/*.tcl 2>/dev/null | xargs -n1 basename | sed 's/\.tcl$//' |
+        awk -v times="$base/unit.times" '
+            BEGIN { while ((getline line < times) > 0) { split(line, f, "\t"); t[f[1]] = f[2] } }
+            { print ($0 in t && t[$0] ~ /^[0-9]+$/ ? t[$0] : 999999) "\t" $0 }' |
+        sort -t$'\t' -k1,1n -k2,2 | cut -f2)
+    for name in "${quickest[@]}"; do
+        [[ " ${own[*]} " =~ " $name " ]] && names+=("$name")
+    done
+    for name in "${quickest[@]}"; do
+        [[ " ${own[*]} " =~ " $name " ]] || names+=("$name")
     done
     echo "${names[@]}"
 }
@@ -421,24 +432,32 @@ rm -rf "$base"
 mkdir -p "$base"
 snapshot "$base/tree" || { echo "run.sh: cannot copy the project" >&2; exit 1; }
 
+# The clean unit results are needed before any row starts, since a row's
+# unit tests stop at its first failure that the clean copy does not show.
+# The clean early and tool checks run beside the rows, which wait for them
+# only to judge.
 db=$(early_db)
 if [ $need_unit = 1 ]; then
     if [ -z "$clean_logs" ] || ! unit_from_logs "$clean_logs" "$base/unit.log" "$base/unit"; then
-        check_unit "$base/tree" "$base/unit.log" "$base/unit" &
+        check_unit "$base/tree" "$base/unit.log" "$base/unit"
     fi
-fi
-[ $need_early = 1 ] && check_early "$base/tree" "$db" "$base/signoff" "$base/early" &
-[ $need_eco = 1 ] && check_eco "$base/tree" "$base/eco.log" "$base/eco" &
-wait
-
-if [ $need_unit = 1 ]; then
     touch "$base/unit.failures"
     [ -f "$base/unit.times" ] || cp "$base/tree/build/tests/logs/times.tsv" "$base/unit.times" 2>/dev/null
     echo "clean copy, unit: $(grep -c '^PASS ' "$base/unit.log") passed, $(wc -l < "$base/unit.failures") failing before any fault"
 fi
-if [ $need_early = 1 ] && [ -f "$base/early.items" ]; then
-    echo "clean copy, early: $(awk -F'\t' '$2 == "pass"' "$base/early.items" | wc -l) items pass, $(awk -F'\t' '$2 != "pass" && $2 != "n/a"' "$base/early.items" | wc -l) do not"
+clean_jobs=()
+if [ $need_early = 1 ]; then
+    { check_early "$base/tree" "$db" "$base/signoff" "$base/early"; touch "$base/early.done"; } &
+    clean_jobs+=($!)
 fi
+if [ $need_eco = 1 ]; then
+    { check_eco "$base/tree" "$base/eco.log" "$base/eco"; touch "$base/eco.done"; } &
+    clean_jobs+=($!)
+fi
+
+wait_clean() {
+    while [ ! -f "$base/$1.done" ]; do sleep 5; done
+}
 
 # ---------------------------------------------------------------------------
 # Faults
@@ -502,6 +521,7 @@ run_fault() {
                 ;;
             early)
                 check_early "$copy" "$db" "$dir/signoff" "$dir/early"
+                wait_clean early
                 verdict=$(judge early "$dir/early" "$base/early")
                 ;;
             flow)
@@ -509,11 +529,13 @@ run_fault() {
                 if [[ $(cat "$dir/flow.outcome") == fail* ]]; then
                     verdict="caught $(cut -d' ' -f2- "$dir/flow.outcome")"
                 else
+                    wait_clean early
                     verdict=$(judge early "$dir/flow.outcome" "$base/early")
                 fi
                 ;;
             eco)
                 check_eco "$copy" "$dir/eco.log" "$dir/eco"
+                wait_clean eco
                 verdict=$(judge eco "$dir/eco" "$base/eco")
                 ;;
         esac
@@ -537,14 +559,18 @@ for id in "${ids[@]}"; do
         rm -rf "${out:?}/$id"
         continue
     fi
-    if [ $running -ge "$runs" ]; then
-        wait -n
-        running=$((running - 1))
-    fi
+    while [ $running -ge "$runs" ]; do
+        wait -n -p finished
+        [[ " ${clean_jobs[*]} " == *" $finished "* ]] || running=$((running - 1))
+    done
     run_fault "$id" &
     running=$((running + 1))
 done
 wait
+
+if [ $need_early = 1 ] && [ -f "$base/early.items" ]; then
+    echo "clean copy, early: $(awk -F'\t' '$2 == "pass"' "$base/early.items" | wc -l) items pass, $(awk -F'\t' '$2 != "pass" && $2 != "n/a"' "$base/early.items" | wc -l) do not"
+fi
 
 # ---------------------------------------------------------------------------
 # Results
