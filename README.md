@@ -49,8 +49,12 @@ states (zeros, all ones and three random seeds), the freeze
 manifest check, the unit tests, the reduced tile through the stock flow
 (redone only when its inputs' content changes), the measurement of its
 start, a rerun with no edits, the tool end to end with a fresh measurement
-of its result, the bar check, and the planted faults. Full-size runs are
-outside CI, and so is the testbench on the reduced tile's gate netlists:
+of its result, the bar check, and the planted faults. The reduced tile's
+chain runs at normal priority on NUM_CORES threads (all cores unless
+given). The testbench, the unit tests (on two thirds of NUM_CORES) and
+the planted faults run beside it at nice 15, which `SIDE_NICE` sets.
+Full-size runs are outside CI, and so is the testbench on the reduced
+tile's gate netlists:
 
     make full          # flow, start, measurement, sign-off and tool run of the 48,000-cell tile
     make release       # the tool's run on the built full start, replay, bars and sign-off of the result
@@ -68,7 +72,7 @@ The following table gives the state of each part.
 | Tool specification, tile specification, review table | written (doc/) |
 | Compute tile RTL and smoke testbench | 60 runs pass on both configurations, six tests from five start states (`designs/compute_tile/tb/run.sh` at commit 6fe6a20); on the reduced tile the synthesized netlist and the final database pass all 30 runs each (`designs/compute_tile/tb/gates.sh` at commit cdfeeb0, and again on the 560 ps reduced tile through `make VARIANT=small gates` at commit 42a4341), and so does sign-off's gatesim check (runs/compute_tile_small_gatesim.md); the hierarchical `start.v` and `eco.v` that the start script and the tool write pass all 30 runs each (`gates.sh` at commit 03f4cde, runs/compute_tile_small_netlist.md) |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
-| Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 560 ps (commit 9d55a82), hold repaired at the stock margin (commit 04da3ea), last-gasp setup pass back on (commit 348b1e6); 11 min 13 s in CI before the last-gasp pass, which adds about 17 s. Its start carries 4 setup endpoints at func SS (-39.5 ps) but no hold violation at an SRAM input (+3.09 ps worst at FF) and no slew violation, both listed misses of the start check (known issue 4) |
+| Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 560 ps (commit 9d55a82), hold repaired at the stock margin (commit 04da3ea), last-gasp setup pass back on (commit 348b1e6), more global-route room on M2 and M3 (commit 16eb74c); 12 min 51 s on five cores at that commit. Its start carries 4 setup endpoints at func SS (-35.1 ps) but no hold violation at an SRAM input (+3.69 ps worst at FF) and no slew violation, both listed misses of the start check (known issue 4) |
 | Full tile through the stock flow | new start frozen at 690 ps (commit 8aec426, flow mends of commit bd04246): -64.1 ps at the slow corner, 9.3% of the period, TNS -18.8 ns on 651 endpoints, slew violations 90 / 19 / 26 at SS / TT / FF and none on a dont-touch net in any scene (freeze gate), no hold violation (FF worst +0.399 ps), 63.1% utilization (runs/compute_tile_full_start2.md). The retired start (commit 5e733dc, runs/compute_tile_full_start.md) had 8 slew violations on dont-touch nets and two cells with unconnected supplies |
 | Tool, end to end | release 1.0 (commit e242144, `make release`, runs/compute_tile_full_release.md): 1 h 28 min, setup TNS cut 99.4% with the worst slack 45.5 ps better, hold and capacitance clean, area +0.004%, decisions of 425.8, 419.3 and 373.5 s a round, and the change list replays to the same netlist and placement; the slew bar is missed (20 / 10 / 17 pins left, best figure 6 / 5 / 5 in the fourth run at commit 30e22dc, runs/compute_tile_full_eco3.md). Round 2 was undone whole after one routing marker survived its retries. On the reduced tile at 560 ps the tool meets 7 of 8 bars and misses setup with a 42% TNS cut (runs/compute_tile_small_eco2.md, figures at commit 30e22dc, before the reduced flow's last-gasp pass was restored) |
 | Noise and stock post-route baseline | on the new full start (`make VARIANT=full noise baseline` at commit 958d1af): the no-edit rerun moved fast-corner hold by 0.44 ps and slow-corner TNS by 160 ps; the stock post-route repair cut TNS by 76% (-18.8 to -4.5 ns, worst slack -64.1 to -40.9 ps), left one hold violation (-0.153 ps) and 65 / 14 / 11 slew violations, for +0.29% area (runs/compute_tile_full_start2.md). The retired start's figures are in runs/compute_tile_full_start.md. Both were run again at commit 30e22dc on a replaced machine with the same figures, and sign-off on the start (`make VARIANT=full signoff`, signoff 1.6d) passed 17 checks, routing, grid and crossings among them, with slack and electrical failing as a start must and frozen stopping on the clock tree (known issue 2) |
@@ -177,7 +181,8 @@ stay in the suite and are listed in tests/known_misses.txt.
    the last-gasp pass back on (+3.09 ps worst at FF), two banks in a
    79.9 um core (+0.23 ps, the best figure, with setup at only 2.7% of
    the period) and three banks in a 109.1 um core (+1.48 ps, with no
-   setup violation left at 560 ps). Both bank changes were undone. Every
+   setup violation left at 560 ps). Both bank changes were undone. With
+   the global-route room of commit 16eb74c the worst is +3.69 ps. Every
    SRAM input is driven straight from a register, the stock hold repair
    leaves the closest one about 5 ps above zero on its estimates, and
    extraction moves these slacks by a few ps either way.
@@ -248,15 +253,17 @@ stay in the suite and are listed in tests/known_misses.txt.
    first round, 62 edit requests took 132 s and 47 slack reads 105 s. The
    hold proof is outside the budget (review finding T21), and stopping on
    wall-clock time makes the decisions depend on the machine's load (T24).
-12. **CI no longer ends within twenty minutes.** A fresh-clone run of
-    `.ci/run` at commit f8240f9 (NUM_CORES=6, empty HOME, idle machine)
-    passed in 15 min 48 s. At commit 21a7f0b, on an idle machine, it
-    passed all 15 pieces in 42 min 16 s, with the reduced flow taking 25
-    min 48 s because the unit tests (277 against 238) and the unit-level
-    planted faults (23 rows against 12) now run beside it on the same six
-    cores (runs/ci_time.md). Splitting the cores between the flow and the
-    tests, or fewer fault rows per run, has not been tried. The reduced
-    setup bar (item 21, 39% cut in that run) is a listed miss.
+12. **CI time within twenty minutes not yet shown.** A fresh-clone run of
+    `.ci/run` at commit 21a7f0b (NUM_CORES=6, idle machine) passed all 15
+    pieces in 42 min 16 s, and one at 670b97c (NUM_CORES=15, partly loaded
+    machine) in 37 min 31 s, because the unit tests and planted faults ran
+    at the chain's priority. From commit a7f1670 they run at a lower
+    priority, the unit cases read no AO or OA Liberty, fault copies share
+    the built cases and the rerun routes on NUM_CORES threads. All pieces
+    then took about 13,500 CPU s, measured one at a time on five cores,
+    and the chain is estimated at 15 to 17 min on 15 idle cores
+    (runs/ci_time.md). No full `.ci/run` has been run since. The reduced
+    setup bar (item 21, 36% cut in the last run) is a listed miss.
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.

@@ -1,5 +1,112 @@
 # CI time of the test command
 
+## Commit a7f1670
+
+The fresh-clone run at commit 670b97c took 37 min 31 s with NUM_CORES=15
+on a partly loaded machine, 17,658 CPU seconds over the run. Its chain of
+flow, rerun or tool run and bars was 37 min long, and every piece ran at
+one priority, so the unit tests and fault rows (up to 18 test files at
+once, each with six scene sessions) held the reduced flow to 20 min and
+its detailed route to 4.3 cores of 15. Three causes were found.
+
+1. Every unit test case read the kit's AO and OA Liberty, about nine
+   tenths of a corner's read time (11.6 s a corner, 1.1 to 2.0 s for each
+   AO or OA file), although no case holds such a cell. A load of minitile
+   reads four corners' worth (the master and six scene sessions), and
+   bad_inputs alone loads it eight times.
+2. Each planted-fault copy took only minitile from the clean copy, so
+   fanout, holdcost and longnet were built again in every row that ran
+   their tests (F010 spent 439 s in repair_clone_fanout against 255 s in
+   the clean run). A row's own tests ran in table order, so F010 ran
+   bad_inputs (530 s) before route_rule_check, which catches it. The clean
+   copy's early sign-off ran before the row's own, one after the other.
+3. The no-edit rerun routed on 4 threads whatever NUM_CORES was.
+
+The fixes are the following. The unit cases and `unit::liberty` read
+INVBUF, SIMPLE and SEQ of each Vt and the SRAM (commit 1daa6ee). Fault
+copies take every built case under its build lock, a row's own tests run
+quickest first, and the clean early and tool checks run beside the rows
+(a7f1670). In the test command the testbench, unit tests and fault pieces
+run at nice 15 (SIDE_NICE), the unit tests on two thirds of NUM_CORES and
+the fault rows on a quarter, and the rerun routes on NUM_CORES threads
+(825a8a9). The reduced tile's global route gives M2 0.6 and M3 0.5 of
+their room (M4 to M7 0.2, against the platform's 0.25 everywhere), in
+grt_pre_small.tcl, which the full tile does not read (16eb74c).
+
+CPU seconds were measured with a cpuacct group around each piece, since
+the scene sessions outlive their parent and escape `/usr/bin/time`. The
+machine was shared, the pieces ran one at a time with NUM_CORES=5 (unit
+tests -j 5, fault rows -j 2 -u 3), and the load average was 3 to 7 during
+the tile's chain and up to 25 during the unit and fault pieces. Wall times
+are therefore those of five cores, not of CI. The following table gives
+each piece's CPU and wall time against the run at 670b97c.
+
+| Piece | CPU s before | CPU s now | Wall now (5 cores) | Wall before (CI, 15 cores) |
+|---|---|---|---|---|
+| bench | - | 240 | 3:21 | 3:48 |
+| unit | 6,043 | 3,069 | 7:10 | 13:23 |
+| flow | 3,476 (loaded) | 2,073 | 12:51 | 20:01 |
+| start | - | 5 | 0:05 | 0:08 |
+| start-check | - | 78 | 0:14 | 1:39 |
+| measure | - | 77 | 0:14 | 1:43 |
+| noise | 1,220 in its route | 1,444 | 6:15 | 16:44 |
+| eco | 1,075 in the tool | 927, 764 in the tool | 4:29 | 15:18 |
+| replay | - | 2 | 0:03 | 0:04 |
+| bars | - | 248 | 1:00 | 0:38 |
+| faults-unit | - | 5,151 | 9:18 | 19:09 |
+| faults-early | - | 204 | 1:10 | 8:14 |
+| faults-eco | - | 1 | 0:01 | 0:01 |
+
+The before figures of unit are the tests of 670b97c run the same way; the
+flow's are the sum of its stage logs in the loaded run, and the tool's its
+`/usr/bin/time`. Pieces marked "-" were not measured before. All pieces
+together now take about 13,500 CPU s, 75% of 15 cores over 20 minutes.
+
+The unit run gives the same 274 passes and 8 listed misses, and minitile,
+fanout, holdcost and longnet build to the same DEF, netlist and SPEF with
+the shorter Liberty list. The files that cost most were these (CPU s,
+-j 5, before and after): run_continues_after_route_failure 756 and 475,
+bad_inputs 669 and 361, result_figures 466 and 211, route_rule_check 358
+and 323, repair_clone_fanout 300 and 105, route_restore 294 and 188. All
+17 unit fault rows are caught, F007 now by bad_inputs (the quickest of its
+own tests) instead of replay; the slowest rows are F010 (248 s), F014
+(222 s) and F015 (188 s), which run 29 to 41 files before the catching
+one. F006 and F005 are caught as before.
+
+The detailed route of the reduced tile was compared on the placement of
+the 670b97c run, five threads each:
+
+| Detailed route | Stock adjustment | M2 0.6, M3 0.5 |
+|---|---|---|
+| Violations after passes 0, 1, 2 | 957, 108, 59 | 822, 65, 27 |
+| CPU of the route | 28:48 | 25:11 |
+| Wall | 7:05 | 6:04 |
+
+Cell padding of one site in detailed placement on top of this gave 26:07
+and was not taken. Passes 0 and 1 reroute every net whatever the count,
+so they set a floor of about 20 minutes of CPU. The flow rerun with the
+change (`make VARIANT=small flow start start-check measure noise eco
+replay bars`, NUM_CORES=5) gave the start and bars below.
+
+| Figure | 670b97c | a7f1670 |
+|---|---|---|
+| Setup at func SS | 4 endpoints, WNS -39.5 ps, TNS -104.4 ps | 4 endpoints, WNS -35.1 ps, TNS -93.5 ps |
+| Worst hold (FF) | +3.09 ps | +3.69 ps |
+| Slew and capacitance violations | 0 | 0 |
+| Cell area | 581.26 um2 | 581.41 um2 |
+| Bar setup (listed miss) | 39% TNS cut, WNS -22.8 ps | 36% TNS cut, WNS -23.4 ps |
+| Other bars | 8 met | 8 met |
+
+The start check gives the same results: setup passes with 4 endpoints,
+and the SRAM-input hold and editable-slew items stay listed misses.
+
+A full `.ci/run` was not run at this commit. From the figures above, on an
+idle machine with NUM_CORES=15 the chain should take about 9 to 10 min of
+flow (detailed route about 3 min on 15 threads), about 5 min for the tool
+run and its measurement beside a rerun of about 3 min, and 1 min of bars,
+so 15 to 17 min, with the unit tests and fault rows done within it at the
+lower priority. Its wall time is to be measured on an idle machine.
+
 ## Commit 21a7f0b
 
 `NUM_CORES=6 env HOME=/tmp/ci-empty-home10 .ci/run` from a fresh clone of
