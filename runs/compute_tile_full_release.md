@@ -11,7 +11,64 @@ result and the rerun, `bars.tcl`, and sign-off's equivalence, parasitics,
 slack, electrical and frozen checks on the result with the project's
 clock-tree comparison.
 
-## Run at commit 3f6db5f
+## Run at commit bfd50ec, after release 1.1
+
+The same target ran in a fresh clone of commit bfd50ec, which adds to
+release 1.1 (commit 3f6db5f) the held neighbour that no later marker
+releases, the hold and setup estimate errors kept apart with only the
+hold errors setting the hold margin, the undo that reads each edit's
+congestion demand just before its own inverse, and the hold proof held
+to the round's decision time. It passed from start to end in 1 h 16 min
+43 s with exit status 0, the tool taking 55 min 2 s with a peak resident
+size of 8.6 GB. The machine was shared with reduced-tile runs of up to
+five cores.
+
+| Round | Mode | Decisions (s) | Route (s) | Extraction (s) | Outcome |
+|---|---|---|---|---|---|
+| 1 | normal | 424.4 | 513.4 | 127.9 | routed clean, kept |
+| 2 | normal | 376.1 | 1,283.2 | 93.3 | routed clean, kept; 26 edits of round 1 undone as worse after extraction |
+| 3 | Vt only | 84.4 | - | - | kept; 23 edits of round 2 undone, 4 kept that would need a reroute |
+
+Both routed rounds were clean with no retry. Round 2's three windows
+needed three, two and one attempts, the first holding eight neighbours
+on the whole die at its last attempt. The change list (4,325 resizes, 9
+buffers, 9 pin swaps and 4,303 place records) replays to the same
+netlist and placement (189,952 lines).
+
+| Figure | Release 1.1 (3f6db5f) | bfd50ec |
+|---|---|---|
+| func SS worst setup slack (ps) | -19.330 | -16.201 |
+| func SS TNS (ps) | -98.3 | -86.0 |
+| func SS setup endpoints | 14 | 15 |
+| FF worst hold slack (ps) | +0.415 | +0.417 |
+| Slew violations, SS / TT / FF | 13 / 6 / 8 | 19 / 13 / 15 |
+| Standard-cell area (um2) | 7,050.7714 | 7,050.9463 |
+
+`bars.tcl` gives the same 8 of 9 bars, with slew missed. The slew pins
+left at the slow corner are the loads of `u_array/net34368` and two other
+pins refused in func SS as before, and 13 pins refused for want of a
+legal site, against 7 in release 1.1; six of them also violate at TT,
+and one is the input of a buffer added in round 2. Round 2 undid 26 of
+round 1's edits as worse after extraction, where release 1.1 undid none
+of them. Which edits those were, whether they had fixed the pins now left,
+and whether the difference comes from this commit's changes or from the
+wall-clock budget's dependence on the machine's load (review finding
+T24) was not established. The report's estimate errors, now
+kept apart, are given below.
+
+| Round | Hold: count, median, p95 (ps) | Setup: count, median, p95 (ps) | Slew: count, median, p95 (% of limit) |
+|---|---|---|---|
+| 1 | 141,042, 0.007, 0.175 | 141,060, 0.037, 1.176 | 51,054, 0.0, 0.012 |
+| 2 | 33,882, 0.003, 0.157 | 33,882, 0.006, 1.093 | 10,626, 0.0, 0.013 |
+
+The Vt-only round's hold margin was 0.157 ps, against 0.609 ps from the
+pooled figures at commit 3f6db5f. Sign-off on the result: routing (247
+s), placement, equivalence and parasitics pass; slack (15 endpoints,
+-16.2 ps worst), electrical (slew 19 / 13 / 15) and frozen (the same
+KeyError) are open under the pending list; the clock tree is unchanged
+(454 cells, 267 nets).
+
+## Run at commit 3f6db5f (release 1.1)
 
 The target ran from start to end in 1 h 21 min 55 s with exit status 0.
 The no-edit rerun had been started at commit 670b97c just before, since
@@ -72,6 +129,10 @@ split) are a median of 0.004 ps and a 95th percentile of 0.235 ps over
 173,646 figures in round 1, and 0.021 and 0.609 ps over 153,444 in round
 2; the slew errors are 0.0% of the limit at both. The Vt-only round took
 its hold margin, 0.609 ps, from round 2.
+
+![edited instances of release 1.1](pictures/compute_tile_full_edits.png)
+
+The 4,290 edited instances are drawn in red (`scripts/edit_picture.py`).
 
 `bars.tcl` gives 8 of 9 bars met:
 
@@ -195,9 +256,7 @@ checkpoint's extraction (median 6.9 ps, 95th percentile 41.7 ps) and is
 wrong. Those figures also set the Vt-only round's hold margin to 41.7 ps.
 Commit 1b21082, after the release, drops an undone round's estimates.
 
-![edited instances of the release run](pictures/compute_tile_full_edits.png)
-
-The edited instances are drawn in red (`scripts/edit_picture.py`).
+The picture of this run's edited instances was replaced by release 1.1's.
 
 ### Sign-off and bars
 
