@@ -74,64 +74,74 @@ The following table gives the state of each part.
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
 | Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 560 ps (commit 9d55a82), hold repaired at the stock margin (commit 04da3ea), last-gasp setup pass back on (commit 348b1e6), more global-route room on M2 and M3 (commit 16eb74c); 12 min 51 s on five cores at that commit. Its start carries 4 setup endpoints at func SS (-35.1 ps) but no hold violation at an SRAM input (+3.69 ps worst at FF) and no slew violation, both listed misses of the start check (known issue 4) |
 | Full tile through the stock flow | new start frozen at 690 ps (commit 8aec426, flow mends of commit bd04246): -64.1 ps at the slow corner, 9.3% of the period, TNS -18.8 ns on 651 endpoints, slew violations 90 / 19 / 26 at SS / TT / FF and none on a dont-touch net in any scene (freeze gate), no hold violation (FF worst +0.399 ps), 63.1% utilization (runs/compute_tile_full_start2.md). The retired start (commit 5e733dc, runs/compute_tile_full_start.md) had 8 slew violations on dont-touch nets and two cells with unconnected supplies |
-| Tool, end to end | release 1.0 (commit e242144, `make release`, runs/compute_tile_full_release.md): 1 h 28 min, setup TNS cut 99.4% with the worst slack 45.5 ps better, hold and capacitance clean, area +0.004%, decisions of 425.8, 419.3 and 373.5 s a round, and the change list replays to the same netlist and placement; the slew bar is missed (20 / 10 / 17 pins left, best figure 6 / 5 / 5 in the fourth run at commit 30e22dc, runs/compute_tile_full_eco3.md). Round 2 was undone whole after one routing marker survived its retries. On the reduced tile at 560 ps the tool meets 7 of 8 bars and misses setup with a 42% TNS cut (runs/compute_tile_small_eco2.md, figures at commit 30e22dc, before the reduced flow's last-gasp pass was restored) |
+| Tool, end to end | release 1.1 (commit 3f6db5f, one pass of `make release`, runs/compute_tile_full_release.md): 1 h 22 min, setup TNS cut 99.5% with the worst slack 44.8 ps better, hold and capacitance clean, area +0.008%, decisions of 435.9, 446.1 and 194.4 s a round, both routed rounds clean, and the change list replays to the same netlist and placement; the slew bar is missed (13 / 6 / 8 pins left, best figure 6 / 5 / 5 in the fourth run at commit 30e22dc, runs/compute_tile_full_eco3.md). The run at commit bfd50ec, after the release, met the same bars with slew 19 / 13 / 15. On the reduced tile at 560 ps the tool meets 7 of 8 bars and misses setup with a 42% TNS cut (runs/compute_tile_small_eco2.md, figures at commit 30e22dc, before the reduced flow's last-gasp pass was restored) |
 | Noise and stock post-route baseline | on the new full start (`make VARIANT=full noise baseline` at commit 958d1af): the no-edit rerun moved fast-corner hold by 0.44 ps and slow-corner TNS by 160 ps; the stock post-route repair cut TNS by 76% (-18.8 to -4.5 ns, worst slack -64.1 to -40.9 ps), left one hold violation (-0.153 ps) and 65 / 14 / 11 slew violations, for +0.29% area (runs/compute_tile_full_start2.md). The retired start's figures are in runs/compute_tile_full_start.md. Both were run again at commit 30e22dc on a replaced machine with the same figures, and sign-off on the start (`make VARIANT=full signoff`, signoff 1.6d) passed 17 checks, routing, grid and crossings among them, with slack and electrical failing as a start must and frozen stopping on the clock tree (known issue 2) |
-| Unit tests | 272 of 281 pass in a full unit run at commit ac1e7a9 of the planted-fault branch, and 268 of 277 at commit 9487c8d (`tests/run.sh -j 10`); the 9 that fail are the listed known misses (tests/known_misses.txt), and later commits ran the test files that bear on them |
+| Unit tests | 286 of 290 pass in a full unit run at commit bfd50ec (`tests/run.sh -j 5`); the 4 that fail are the listed known misses (tests/known_misses.txt), and later commits ran the test files that bear on them |
 | Planted faults | 23 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), are all 4 caught by the unit tests (`tests/faults/run.sh -j 3 -u 2 -c 1 -b build/tests/logs F009 F010 F011 F012` at commit 43af15f, against the full unit run of that commit). F012 is caught by hierarchy_cut, not by netlist_feedthrough, the test file that its row names. F013 to F017, drawn with `draw.tcl -seed 1 -tool 4 -checks 1 -since 41ecf22 -files eco/route.tcl,eco/dingwall_eco.tcl,eco/repair.tcl,scripts/bars.tcl` over the route failure handling, the pass shares of decision time and the runtime bar (commit 710eada), are all 5 caught: F013 and F017 at that commit (`tests/faults/run.sh -j 2 -u 3 -c 1 -b build/tests/logs`), and F014, F015 and F016, which the suite then missed, once the unit tests of the route failures and the decision budget were in it (`tests/faults/run.sh -j 3 -u 3 F014 F015 F016` at commit 0a4b0ac). F018 to F022, drawn with `draw.tcl -seed 1 -tool 5 -since cc64b78 -files eco/route.tcl,eco/repair.tcl,eco/estimate.tcl,eco/parasitics.tcl,eco/report.tcl` over the corner-spacing neighbours held as fixed wiring, the report's estimate errors and the electrical setup allowance (commit cc4839f), gave 4 caught by route_corner_spacing and report_estimate_errors (`tests/faults/run.sh -j 3 -u 1 -c 1 -b build/tests/logs` at that commit). F021 was missed and is shown equivalent, because the run start that it reads holds every scene before any rule reads it. F023, drawn in its place (commit ac1e7a9), is caught by route_rule_check at that commit (`tests/faults/run.sh -j 1 -u 2 F023`) |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit e242144. Its run on the frozen full start is `make
+Release 1.1 is commit 3f6db5f. Its run on the frozen full start is `make
 NUM_CORES=15 release` in a fresh clone of that commit, with build/ linked
-to the cache that holds the start (runs/compute_tile_full_release.md).
-The target ran the tool, which extracts and measures its result in
-processes of their own, and replayed the change list on a fresh copy of
-the start. It then began the no-edit rerun again, whose inputs had
-changed in a procedure that the rerun does not use in that way, and was
-stopped after 45 minutes of it to land within the session. Its remaining
-steps ran by hand with the same commands: sign-off's routing, placement
-and antenna checks on the result, `bars.tcl` against the no-edit rerun of
-commit 30e22dc, and sign-off's equivalence, parasitics, slack, electrical
-and frozen checks on the result. The bars are given in the following
-table, with the no-edit rerun and the stock post-route repair of the same
-start for comparison.
+to the cache that holds the start, and it passed from start to end in one
+target in 1 h 21 min 55 s (runs/compute_tile_full_release.md). The target
+ran the tool, which extracts and measures its result in processes of
+their own, replayed the change list on a fresh copy of the start, found
+the no-edit rerun up to date, ran sign-off's routing, placement and
+antenna checks on the result and the rerun, `bars.tcl`, sign-off's
+equivalence, parasitics, slack, electrical and frozen checks on the
+result, and the project's clock-tree comparison. The bars are given in
+the following table, with the no-edit rerun and the stock post-route
+repair of the same start for comparison.
 
-| Bar | Start | No-edit rerun | Stock repair | Release run | Met |
+| Bar | Start | No-edit rerun | Stock repair | Release 1.1 | Met |
 |---|---|---|---|---|---|
-| Slew violations, SS / TT / FF | 90 / 19 / 26 | 90 / 19 / 26 | 65 / 14 / 11 | 20 / 10 / 17 | no (best 6 / 5 / 5, commit 30e22dc) |
+| Slew violations, SS / TT / FF | 90 / 19 / 26 | 90 / 19 / 26 | 65 / 14 / 11 | 13 / 6 / 8 | no (best 6 / 5 / 5, commit 30e22dc) |
 | Capacitance violations | 0 | 0 | 0 | 0 | yes |
-| Hold violators (FF worst slack) | 0 (+0.399 ps) | 0 (+0.841 ps) | 1 (-0.153 ps) | 0 (+0.414 ps) | yes, with no hold work at full size |
-| Setup, func SS: TNS, worst slack | -18,809.9, -64.1 ps | -18,649.6, -64.1 ps | -4,519.0, -40.9 ps | -105.0, -18.6 ps | yes (99.4% cut) |
-| Area | 7,050.17 um2 | same | +0.29% | +0.004% | yes |
+| Hold violators (FF worst slack) | 0 (+0.399 ps) | 0 (+0.841 ps) | 1 (-0.153 ps) | 0 (+0.415 ps) | yes, with no hold work at full size |
+| Setup, func SS: TNS, worst slack | -18,809.9, -64.1 ps | -18,649.6, -64.1 ps | -4,519.0, -40.9 ps | -98.3, -19.3 ps | yes (99.5% cut) |
+| Area | 7,050.17 um2 | same | +0.29% | +0.008% | yes |
 | Other violations | | | | no worse than the rerun in any scene; sign-off routing 0 markers, placement legal | yes |
 | Agreement with the measurement, start and result | | | | within 1.0 ps, counts equal | yes |
-| Decision time a round | | | | 425.8, 419.3 and 373.5 s | yes |
+| Decision time a round | | | | 435.9, 446.1 and 194.4 s | yes |
 
-Sign-off on the result (signoff 1.6d): routing (4 of 4 items, no marker),
-placement (4 of 4), equivalence (6 of 6) and parasitics (3 of 3) pass,
-antenna is not applicable on ASAP7, slack and electrical fail with the
-measurement's figures (14 setup endpoints at -18.559 ps worst, slew 20 /
-10 / 17), and the frozen check passes 2 of 3 items and then stops on the
-clock tree's names (known issue 2), where `scripts/clock_tree_check.sh`
-finds the tree unchanged (454 cells, 267 nets). Sign-off's lock, design,
-bench, DRC, LVS, power and the function group were not run on the result,
-since the tool writes no GDS. `bars.tcl` gives 8 of 9 bars met:
+Both routed rounds were clean with no retry, because an attempt that
+holds corner-spacing neighbours as fixed wiring now sees the whole die
+(known issue 8). Sign-off on the result (signoff 1.6d): routing (4 of 4
+items, no marker), placement (4 of 4), equivalence (6 of 6) and
+parasitics (3 of 3) pass, antenna is not applicable on ASAP7, slack and
+electrical fail with the measurement's figures (14 setup endpoints at
+-19.3 ps worst, slew 13 / 6 / 8), and the frozen check passes 2 of 3
+items and then stops on the clock tree's names (known issue 2), where
+`scripts/clock_tree_check.sh` finds the tree unchanged (454 cells, 267
+nets). These three are listed in signoff/pending, so later sign-off runs
+report them as open. Sign-off's lock, design, bench, DRC, LVS, power and
+function checks were not run on the result, since the tool writes no
+GDS. The change list replays on a fresh copy of the start to the same
+netlist and placement (189,956 lines). `bars.tcl` gives 8 of 9 bars met:
 
-    MISS bar slew: div/FF 17, div/SS 20, div/TT 10, func/FF 17, func/SS 20, func/TT 10
-    PASS bar setup: func/SS TNS -18809.9 -> -105.0 ps (99% cut), WNS -64.1 -> -18.6 ps
-    PASS bar other: no worse than the no-edit rerun in slack and violators of every scene; routing markers 0 -> 0; placement legal
-    PASS bar runtime: round 1 425.8 s, round 2 419.3 s, round 3 373.5 s (at most 600 s a round)
+    MISS bar slew: div/FF 8, div/SS 13, div/TT 6, func/FF 8, func/SS 13, func/TT 6
+    PASS bar setup: div/SS TNS 0.0 -> 0.0 ps (100% cut), WNS 50.4 -> 50.4 ps; func/SS TNS -18809.9 -> -98.3 ps (99% cut), WNS -64.1 -> -19.3 ps
+    PASS bar other: no worse than the no-edit rerun in slack and violators of every scene; routing markers 0 -> 0; placement legal; antenna not applicable (the kit has no antenna rules)
+    PASS bar runtime: round 1 435.9 s, round 2 446.1 s, round 3 194.4 s (at most 600 s a round)
     bars: 8 met, 1 missed
 
-Met: capacitance, hold (with no hold work), setup, area, other
-violations, agreement, decision time, the replay and the routing,
-placement, equivalence and parasitics checks of sign-off. Open: the slew
-bar, missed after three attempts (known issue 1), hold work at full size
-and next to the SRAMs (known issues 1 and 4), a one-target pass of `make
-release` from start to end, CI within twenty minutes (known issue 12),
-and the other items of the known issues below.
+The same target at commit bfd50ec, after the release, also passed from
+start to end (1 h 16 min 43 s) with the same bars met: setup TNS -86.0
+ps and worst slack -16.2 ps, hold clean, area +0.011%, slew 19 / 13 / 15
+(known issue 1). Release 1.0 (commit e242144) met the same 8 bars with
+slew 20 / 10 / 17, but its round 2 was undone whole on one routing marker
+and its target was finished by hand.
 
-![edited instances of the full tile in the release run](runs/pictures/compute_tile_full_edits.png)
+Met: capacitance, hold (with no hold work), setup, area, other
+violations, agreement, decision time, the replay, a one-target run of
+`make release`, and the routing, placement, equivalence and parasitics
+checks of sign-off. Open: the slew bar, missed after three attempts
+(known issue 1), hold work at full size and next to the SRAMs (known
+issues 1 and 4), CI within twenty minutes (known issue 12), and the
+other items of the known issues below.
+
+![edited instances of the full tile in release 1.1](runs/pictures/compute_tile_full_edits.png)
 
 ## Known issues
 
@@ -140,22 +150,24 @@ stay in the suite and are listed in tests/known_misses.txt.
 
 1. **The slew bar is missed at full size after three attempts, and there
    is no hold work at full size.** The fourth run (commit 30e22dc) left 6
-   / 5 / 5 slew violations at SS / TT / FF, the best figure so far, and the
-   release run (commit e242144) 20 / 10 / 17, because its round 2, which
-   held the electrical repairs that the fourth run's round 2 had kept, was
-   undone whole after a routing marker survived its retries (item 8). The
-   sixth run (commit 5e16f46, with the far-module buffer move and an
-   electrical setup allowance) stopped in round 2 on the fault mended in
-   commit 9487c8d. In every run the worst pins are the loads of
-   `u_array/net34368` in array cells (6, 3) and (5, 3): its driver is
+   / 5 / 5 slew violations at SS / TT / FF, the best figure so far. Release
+   1.0 (commit e242144) left 20 / 10 / 17, because its round 2 was undone
+   whole on one routing marker (item 8). Release 1.1 (commit 3f6db5f),
+   whose routed rounds were both clean, left 13 / 6 / 8, and the run at
+   commit bfd50ec 19 / 13 / 15, with 13 pins at the slow corner refused
+   for want of a legal site (NO_SITE) against 7, after its round 2 had
+   undone 26 of round 1's edits as worse after extraction; why that run
+   differs was not established. In every run the worst pins are the loads
+   of `u_array/net34368` in array cells (6, 3) and (5, 3): its driver is
    already the largest buffer (BUFx24, SLVT), its loads lie on the worst
    setup paths of the block, and every buffer split of it was refused in
-   func SS by the batch rule, which in round 1 lets no edit take the worst
-   slack below the run's start. The release run also left 7 pins without a
-   legal site (NO_SITE). The start's worst fast-corner hold slack is
-   +0.399 ps, so the tool has no hold work at full size, where the
-   requirements ask for hold fixes next to the SRAMs (item 4 gives the
-   reduced tile's attempts).
+   func SS by the batch rule, which lets no edit take the worst slack
+   below the run's start by more than the electrical setup allowance. The
+   report gives a NO_SITE pin the outcome of its first move, an upsize,
+   so which of its other moves were tried cannot be read from it. The
+   start's worst fast-corner hold slack is +0.399 ps, so the tool has no
+   hold work at full size, where the requirements ask for hold fixes next
+   to the SRAMs (item 4 gives the reduced tile's attempts).
 2. **Sign-off's frozen check stops on the clock tree's names.** Signoff
    1.6d stops this way on the new start and on the fourth and release
    runs' results (KeyError on `u_clk.clkbuf_4_12__f_clk_core`), after
@@ -243,21 +255,22 @@ stay in the suite and are listed in tests/known_misses.txt.
    runs the first test only where the worst setup path passes every point.
 11. **Decision time is held by a budget, not by faster decisions.** Each
    round's passes stop at their shares of `decision_seconds` (540 s), so
-   the release run's rounds decided in 425.8, 419.3 and 373.5 s, against
+   release 1.1's rounds decided in 435.9, 446.1 and 194.4 s, against
    2,680 to 3,805 s on the retired start (runs/compute_tile_full_eco3.md).
    The electrical, setup and final setup passes stopped at their shares,
    so violations that they did not reach are left for the next round. The
-   scene requests themselves are as slow as before: in the release run's
-   first round, 62 edit requests took 132 s and 47 slack reads 105 s. The
+   scene requests themselves are as slow as before: in release 1.1's
+   first round, 60 edit requests took 142 s and 45 slack reads 109 s. The
    hold proof was outside the budget until commit 3ca9206 (review finding
    T21). It now proves one endpoint at a time and stops, like the hold
    pass after it, once the round has spent the whole of
    `decision_seconds`, so the endpoints that it did not reach are not
    listed as unfixable. On the test case with a 2 s budget the round now
    decides in 2.9 s, against 6.1 to 9.7 s before (unit test
-   decision_budget). That commit has not run at full size, where the
-   proof's time was not measured, so whether what the passes leave of the
-   budget (at least 5%) is enough for the proof is not known. Stopping on
+   decision_budget). At full size the start has no hold violation, so the
+   run at commit bfd50ec, which has this change, ran no proof, and whether
+   what the passes leave of the budget (at least 5%) is enough for the
+   proof is not known. Stopping on
    wall-clock time makes the decisions depend on the machine's load (T24).
 12. **CI time within twenty minutes not yet shown.** A fresh-clone run of
     `.ci/run` at commit 21a7f0b (NUM_CORES=6, idle machine) passed all 15
@@ -372,8 +385,8 @@ stay in the suite and are listed in tests/known_misses.txt.
     decision time and the reasons of its undone attempts. The reduced
     tile's run kept three pin swaps of the same two pins of one cell in
     round 2, which cancel to one.
-26. **An undo after the maps were rebuilt is mended on the test case
-    only.** From commit 30e22dc the undo of an earlier round's edit read
+26. **An undo after the maps were rebuilt: mended, shown on the test
+    case.** From commit 30e22dc the undo of an earlier round's edit read
     the congestion demand of every victim before any of them was undone,
     so a victim whose output net a later victim split again was read with
     that split in place. On the test case, undoing a buffer with a second
@@ -381,29 +394,29 @@ stay in the suite and are listed in tests/known_misses.txt.
     rebuilt usage. Since commit 407652e each victim's demand is read just
     before its own inverse is applied, after its dependants are undone
     (tool specification, section 10), and unit test
-    undo_after_map_rebuilt passes. No full-size run has used it.
-27. **The report's estimate errors are mended on the test case only.**
+    undo_after_map_rebuilt passes. The run at commit bfd50ec used it, but
+    its congestion maps were not compared with a rebuilt map.
+27. **The report's estimate errors: mended, and run at full size once.**
     Until commit 652f429 they put the setup and the hold slack error of
     every load pin in one list, which also fed the auto hold margin, and
     left out the loads of a buffer's new net. Since that commit the hold
     and setup errors are kept apart, only the hold errors set the margin,
     and the new net of a buffer or clone counts among the edited nets
-    (tool specification, sections 8.6 and 13). On the holdcost case round
-    1 now gives 12 hold errors at 6 pins, the hold endpoint behind the hold
-    buffer included, where it gave 20 pooled errors at 5 pins (unit test
-    report_estimate_errors). The release run's report, made before both
-    changes, gives round 1 a median of 0.005 ps and a 95th percentile of
-    0.225 ps over 222,162 pooled figures, and a row for its undone round
-    2 that compares that round's estimates with the checkpoint's
-    extraction (95th percentile 41.7 ps), which also set the Vt-only
-    round's hold margin to 41.7 ps. Commit 1b21082 drops an undone
-    round's estimates. None of these commits has run at full size.
-28. **Commits after the release change the tool and have not run at
-    full size.** Commits 1b21082 (an undone round's estimates dropped),
-    652f429 (estimate errors), 407652e (undo demand) and 3ca9206 (the hold
-    proof held to the decision time) change eco/ after
-    release 1.0 (commit e242144); the unit tests that bear on them pass,
-    apart from their listed misses. Commit 2164297 keeps a neighbour held
-    as fixed wiring from being released by a later marker of another kind
-    (unit test route_corner_spacing), as the routing section of the tool
-    specification requires.
+    (tool specification, sections 8.6 and 13; unit test
+    report_estimate_errors). In the run at commit bfd50ec round 1's hold
+    errors have a median of 0.007 ps and a 95th percentile of 0.175 ps
+    over 141,042 figures, its setup errors 0.037 and 1.176 ps, and its
+    slew errors 0.0% and 0.012% of the limit; the Vt-only round's hold
+    margin was 0.157 ps. Release 1.1's report, made before the change,
+    pools hold and setup (0.004 and 0.235 ps in round 1), and release
+    1.0's gave its undone round 2 a row that set a hold margin of 41.7 ps,
+    which commit 1b21082 mended.
+28. **Commits after release 1.1.** Commits 652f429 (estimate errors),
+    407652e (undo demand), 3ca9206 (the hold proof held to the decision
+    time) and 2164297 (a neighbour held as fixed wiring is never released
+    by a later marker of another kind, as the routing section of the tool
+    specification requires) change eco/ after release 1.1 (commit
+    3f6db5f). The release target ran at commit bfd50ec, which holds all
+    four, with the figures of item 1 and the same bars met. The CI changes
+    merged after it change the reduced tile's flow and the unit test
+    cases, not the tool.
