@@ -272,17 +272,19 @@ stay in the suite and are listed in tests/known_misses.txt.
    what the passes leave of the budget (at least 5%) is enough for the
    proof is not known. Stopping on
    wall-clock time makes the decisions depend on the machine's load (T24).
-12. **CI time within twenty minutes not yet shown.** A fresh-clone run of
-    `.ci/run` at commit 21a7f0b (NUM_CORES=6, idle machine) passed all 15
-    pieces in 42 min 16 s, and one at 670b97c (NUM_CORES=15, partly loaded
-    machine) in 37 min 31 s, because the unit tests and planted faults ran
-    at the chain's priority. From commit a7f1670 they run at a lower
-    priority, the unit cases read no AO or OA Liberty, fault copies share
-    the built cases and the rerun routes on NUM_CORES threads. All pieces
-    then took about 13,500 CPU s, measured one at a time on five cores,
-    and the chain is estimated at 15 to 17 min on 15 idle cores
-    (runs/ci_time.md). No full `.ci/run` has been run since. The reduced
-    setup bar (item 21, 36% cut in the last run) is a listed miss.
+12. **CI misses twenty minutes by two.** A fresh-clone run of `.ci/run`
+    at commit 7cedf6e (NUM_CORES=15, empty HOME, idle machine) passed all
+    15 pieces in 22 min 0 s, against 37 min 31 s at commit 670b97c on a
+    partly loaded machine and 42 min 16 s at commit 21a7f0b with
+    NUM_CORES=6 (runs/ci_time.md). Since commit a7f1670 the testbench,
+    unit tests and planted faults run at a lower priority, the unit cases
+    read no AO or OA Liberty, fault copies share the built cases and the
+    rerun routes on NUM_CORES threads, which took the unit tests from 13
+    to 5 minutes and the fault rows from 19 to 8.5. The reduced flow, the
+    first piece of the chain, still took 16 minutes with the side pieces
+    beside it, against about 13 alone on five cores, and the tool run and
+    bars after it another 6. The reduced setup bar (item 21, 36% cut in
+    that run) is a listed miss.
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.

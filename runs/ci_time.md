@@ -1,5 +1,45 @@
 # CI time of the test command
 
+## Commit 7cedf6e
+
+`env HOME=/tmp/ci-home-s8b .ci/run` (NUM_CORES=15 by default) from a fresh
+clone of commit 7cedf6e, which merges the changes of commit a7f1670 and
+before it, with no build folder, on an otherwise idle machine (load
+average 0.00 at the start), passed all 15 pieces with exit status 0 in
+22 min 0 s of wall time (`/usr/bin/time`), 21 min 56 s by the step
+report, with 12,071 CPU seconds over the run (9.1 cores busy on average)
+and a peak of 5.6 GB in one process. It misses the twenty-minute aim by
+two minutes. The reduced setup bar and the start check's SRAM-input hold
+and editable-slew items are reported as their listed misses.
+
+| Piece | Start | End | Wall | Status |
+|---|---|---|---|---|
+| bench | 0:00 | 4:47 | 4:47 | pass |
+| unit | 0:00 | 5:04 | 5:04 | pass, listed misses only |
+| faults-unit | 5:04 | 13:33 | 8:29 | pass |
+| flow | 0:00 | 16:00 | 16:00 | pass |
+| start-check | 16:06 | 16:23 | 0:17 | pass, two listed misses |
+| measure | 16:06 | 16:24 | 0:18 | pass |
+| faults-early | 16:00 | 18:11 | 2:11 | pass |
+| noise | 16:06 | 20:48 | 4:42 | pass |
+| eco | 16:06 | 21:29 | 5:23 | pass |
+| replay | 21:29 | 21:32 | 0:03 | pass |
+| bars | 21:29 | 21:56 | 0:27 | pass, setup a listed miss |
+
+    MISS bar setup: div/SS TNS 0.0 -> 0.0 ps (100% cut), WNS 39.9 -> 39.9 ps; func/SS TNS -93.5 -> -59.9 ps (36% cut), WNS -35.1 -> -23.4 ps
+    bars: 8 met, 1 missed
+    pieces: 15 passed, 0 failed
+
+The unit tests fell from 13 min 23 s to 5 min 4 s and the fault rows from
+19 min 9 s to 8 min 29 s, and the reduced flow, the chain's first piece,
+from 20 min 1 s to 16 min 0 s. The flow still took about three minutes
+more than it did alone on five cores (12 min 51 s, below), because the
+testbench, unit tests and fault rows ran beside it for its first 13.5
+minutes; running them at nice 15 did not keep that cost off the flow.
+The chain after the flow (tool run 5 min 23 s, bars 27 s) then ends at
+22 minutes. This is the first of the attempts at the aim since it was
+missed; later side pieces, or fewer cores for them, were not tried.
+
 ## Commit a7f1670
 
 The fresh-clone run at commit 670b97c took 37 min 31 s with NUM_CORES=15
