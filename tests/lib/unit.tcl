@@ -218,6 +218,15 @@ proc unit::liberty {corner} {
   return $files
 }
 
+# One library of the cases' Liberty by name, such as INVBUF_RVT.
+proc unit::liberty_file {corner library} {
+  set file [lsearch -inline -glob [liberty $corner] *_${library}_${corner}_*]
+  if {$file eq ""} {
+    error "no Liberty $library at $corner among the cases' libraries"
+  }
+  return $file
+}
+
 proc unit::lefs {} {
   set dir [file join [platform] lef]
   return [list $dir/asap7_tech_1x_201209.lef $dir/asap7sc7p5t_28_R_1x_220121a.lef \

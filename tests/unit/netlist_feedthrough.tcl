@@ -42,7 +42,7 @@ proc config_for {name netlist {database routed.odb}} {
   file copy -force [file join $::case_dir routed.spef] $out
   return [unit::config_from [file join $::case_src config.tcl.in] $out [list \
     @DATABASE@ $database @NETLIST@ $netlist @SOURCE@ $::case_src \
-    @LIB_SS@ [lindex [unit::liberty SS] 1] @LIB_FF@ [lindex [unit::liberty FF] 1]]]
+    @LIB_SS@ [unit::liberty_file SS INVBUF_RVT] @LIB_FF@ [unit::liberty_file FF INVBUF_RVT]]]
 }
 
 proc load_fails {config pattern what} {

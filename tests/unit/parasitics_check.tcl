@@ -11,7 +11,7 @@ proc link_names {} {
   foreach lef [lrange [unit::lefs] 0 1] {
     read_lef $lef
   }
-  read_liberty [lindex [unit::liberty FF] 1]
+  read_liberty [unit::liberty_file FF INVBUF_RVT]
   read_verilog [file join $names_src names.v]
   link_design -hier names
 }
@@ -21,7 +21,7 @@ proc check_in_child {spef_file} {
   set output [unit::openroad [string map [list @SRC@ $::names_src @SPEF@ $spef_file] {
     unit::units parasitics.tcl
     foreach lef [lrange [unit::lefs] 0 1] { read_lef $lef }
-    read_liberty [lindex [unit::liberty FF] 1]
+    read_liberty [unit::liberty_file FF INVBUF_RVT]
     read_verilog @SRC@/names.v
     link_design -hier names
     read_spef -keep_capacitive_coupling @SPEF@
@@ -105,7 +105,7 @@ unit::test loaded_net_without_parasitics {
 proc names_config {spef_file} {
   set out [unit::build_small_case names]
   return [unit::config_from [file join $::names_src config.tcl.in] $out [list \
-    @LIB_SS@ [lindex [unit::liberty SS] 1] @LIB_FF@ [lindex [unit::liberty FF] 1] \
+    @LIB_SS@ [unit::liberty_file SS INVBUF_RVT] @LIB_FF@ [unit::liberty_file FF INVBUF_RVT] \
     @SPEF@ $spef_file @SOURCE@ $::names_src]]
 }
 

@@ -11,7 +11,7 @@ proc link_reference {} {
   foreach lef [lrange [unit::lefs] 0 1] {
     read_lef $lef
   }
-  read_liberty [lindex [unit::liberty FF] 1]
+  read_liberty [unit::liberty_file FF INVBUF_RVT]
   read_verilog [file join $case_src hier_coupling.v]
   link_design -hier hier_coupling
 }
@@ -24,7 +24,7 @@ proc link_reference {} {
 unit::test reference_plain_read_gives_2fF {
   set output [unit::openroad [string map [list @SPEF@ $spef @CASE@ $case_src] {
     foreach lef [lrange [unit::lefs] 0 1] { read_lef $lef }
-    read_liberty [lindex [unit::liberty FF] 1]
+    read_liberty [unit::liberty_file FF INVBUF_RVT]
     read_verilog @CASE@/hier_coupling.v
     link_design -hier hier_coupling
     read_spef @SPEF@
@@ -45,7 +45,7 @@ proc sta_wire_cap {keep} {
   global case_src spef
   set option [expr {$keep ? "-keep_capacitive_coupling" : ""}]
   set script [unit::write_text [file join [unit::work child] sta_$keep.tcl] [string map \
-    [list @LIB@ [lindex [unit::liberty FF] 1] @CASE@ $case_src @SPEF@ $spef @OPTION@ $option] {
+    [list @LIB@ [unit::liberty_file FF INVBUF_RVT] @CASE@ $case_src @SPEF@ $spef @OPTION@ $option] {
     read_liberty @LIB@
     read_verilog @CASE@/hier_coupling.v
     link_design hier_coupling
@@ -100,7 +100,7 @@ unit::test check_stops_plain_read {
   set output [unit::openroad [string map [list @SPEF@ $spef @CASE@ $case_src] {
     unit::units parasitics.tcl
     foreach lef [lrange [unit::lefs] 0 1] { read_lef $lef }
-    read_liberty [lindex [unit::liberty FF] 1]
+    read_liberty [unit::liberty_file FF INVBUF_RVT]
     read_verilog @CASE@/hier_coupling.v
     link_design -hier hier_coupling
     read_spef @SPEF@
@@ -124,7 +124,7 @@ unit::test check_stops_plain_read {
 unit::test tool_load_passes_check {
   set out [unit::build_small_case hier_coupling]
   set config [unit::config_from [file join $case_src config.tcl.in] $out [list \
-    @LIB_SS@ [lindex [unit::liberty SS] 1] @LIB_FF@ [lindex [unit::liberty FF] 1] \
+    @LIB_SS@ [unit::liberty_file SS INVBUF_RVT] @LIB_FF@ [unit::liberty_file FF INVBUF_RVT] \
     @SPEF@ $spef @SOURCE@ $case_src]]
   unit::in_child [string map [list @CONFIG@ $config] {
     unit::tool
