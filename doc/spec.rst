@@ -217,7 +217,7 @@ Verb                      Arguments                         Reply
                                                             setup_count, slew_count, cap_count, fanout_count
 ``setup_slack``           none                              dict: wns, tns, setup_count
 ``violations``            kind (slew, cap, fanout, hold,    list of dicts: object, value, limit, slack
-                          setup), limit count
+                          setup), limit count, threshold
 ``slacks``                list of pins                      list of pin, setup slack, hold slack
 ``electrical``            list of nets                      list of net, worst slew slack, cap slack, fanout slack
 ``path``                  endpoint pin, setup or hold       list of stages: pin, cell, master, delay, slew, net
@@ -225,6 +225,12 @@ Verb                      Arguments                         Reply
 ``clock_nets``            none                              names of the nets of the mode's clock network
 ``quit``                  none                              ``ok``, then the session exits
 ========================= ================================= =======================================================
+
+``violations`` lists the objects whose slack lies below the threshold, worst
+first. The threshold is 0 when it is not given, so that only true
+violations are listed. A threshold above 0 (ps for slew, setup and hold, fF
+for capacitance) also lists the objects that meet their limit by less than
+it, which is how repair holds the margins of section 8.6.
 
 6 Load and parasitic check
 ==========================
@@ -523,7 +529,8 @@ the driver of the SRAM pin net.
 -----------
 
 Hold and slew are repaired to target margins so that the reroute and
-extraction of the last round do not undo them. With ``auto``, the hold
+extraction of the last round do not undo them. An endpoint or pin that
+meets its limit by less than the margin is repaired like a violation. With ``auto``, the hold
 margin is the larger of the shift measured in a rerun with no edits (option
 ``rerun_hold_ps``; with ``none`` only the estimate error counts) and the
 95th percentile of the estimated-to-extracted hold slack error of edited

@@ -565,8 +565,6 @@ Note                                                                  Meaning
 no pin to measure the insertable cells on, so no buffer or delay      neither a violating endpoint off the dont-touch nets nor the
 cell is inserted in round N                                           first input pin of the design had a finite setup and hold
                                                                       slack in every scene, so the round only resized and swapped
-the scenes list only negative slack, so margins apply to              only objects that violate are repaired, each to its margin,
-violations only                                                       and an object with a positive slack below the margin is left
 the shift of a rerun with no edits was not given (option              the ``auto`` margin covers only the estimate error, because
 rerun_hold_ps), and the same for rerun_slew_pct                       no rerun shift was given (section 3.3)
 NAME pass stopped after 900 s                                         a pass reached its time limit, and violations not reached
@@ -867,10 +865,6 @@ one's own.
   database. The scenes replace them with reduced models from the SPEF, so
   the tool's figures for those nets rest on a reduced model. The flat
   measurement of section 5.4 times their full networks.
-* **Margins apply to violations only.** The scenes list only negative
-  slack, so an object whose slack is positive but below its margin is
-  never repaired, and the extraction of the last round can turn it into a
-  violation.
 * **Buffers and delay cells need one calibration pin.** The tool measures
   the insertable cells on a violating endpoint or on the first input pin
   of the design. Where none of them has a finite slack in every scene, no

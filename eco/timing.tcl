@@ -135,7 +135,7 @@ proc ::eco::timing::fanout_ready {} {
 # Runs one of the timer's check reports and reads its table back. Returns
 # a list of {pin limit value slack} in the report's user units. A long pin
 # name is printed on a line of its own, with its figures on the next.
-proc ::eco::timing::check_table {kind net violators} {
+proc ::eco::timing::check_table {kind net violators {count 1000000000}} {
     fanout_ready
     set scenes [sta::scenes]
     switch -- $kind {
@@ -144,7 +144,7 @@ proc ::eco::timing::check_table {kind net violators} {
         fanout {set command sta::report_fanout_checks}
         default {error "ECO-0502: unknown check $kind"}
     }
-    set text [capture {$command $net 1000000000 $violators 0 $scenes max}]
+    set text [capture {$command $net $count $violators 0 $scenes max}]
 
     # The capacitance report puts a blank line after every row, so a blank
     # line does not end a table. A header is the line above a rule.
@@ -219,12 +219,22 @@ proc ::eco::timing::path_ends {min_max count {slack_max 0.0}} {
 
 # Worst violators of one kind, worst first: list of dicts object, value,
 # limit and slack. For setup and hold the value is the data arrival and
-# the limit the required time.
-proc ::eco::timing::violations {kind {limit 1000000}} {
+# the limit the required time. With a THRESHOLD above zero (ps for slew,
+# setup and hold, fF for capacitance) every object whose slack lies below
+# it is listed, so that repair can hold a margin.
+proc ::eco::timing::violations {kind {limit 1000000} {threshold 0.0}} {
+    variable ps
+    if {![string is double -strict $threshold] || $threshold < 0.0} {
+        error "ECO-0502: violation threshold must be a number of zero or more, not '$threshold'"
+    }
     set result {}
     switch -- $kind {
         slew - cap - fanout {
-            set rows [check_table $kind NULL 1]
+            if {$threshold > 0.0} {
+                set rows [near_violators $kind $threshold]
+            } else {
+                set rows [check_table $kind NULL 1]
+            }
             set rows [lsort -real -index 3 $rows]
             foreach row [lrange $rows 0 [expr {$limit - 1}]] {
                 lassign $row pin bound value slack
@@ -236,9 +246,10 @@ proc ::eco::timing::violations {kind {limit 1000000}} {
         }
         setup - hold {
             set min_max [expr {$kind eq "setup" ? "max" : "min"}]
-            foreach end [path_ends $min_max $limit] {
+            set slack_max [expr {$threshold / $ps}]
+            foreach end [path_ends $min_max $limit $slack_max] {
                 set slack [$end slack]
-                if {$slack >= 0.0} {
+                if {$slack >= $slack_max} {
                     continue
                 }
                 lappend result [dict create object [pin_name [$end pin]] \
@@ -252,6 +263,26 @@ proc ::eco::timing::violations {kind {limit 1000000}} {
         }
     }
     return $result
+}
+
+# Rows of the check report whose slack lies below THRESHOLD (in ps or fF).
+# The report gives the worst pins first, so it is asked for twice as many
+# each time until its last row is clear of the threshold.
+proc ::eco::timing::near_violators {kind threshold} {
+    set count 2000
+    while 1 {
+        set rows [check_table $kind NULL 0 $count]
+        set near {}
+        foreach row $rows {
+            if {[convert $kind [lindex $row 3]] < $threshold} {
+                lappend near $row
+            }
+        }
+        if {[llength $rows] < $count || [llength $near] < [llength $rows]} {
+            return $near
+        }
+        set count [expr {$count * 2}]
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -107,3 +107,8 @@ dont_touch -instances {*u_clk/u_div_buf *u_clk/u_sel_inv *u_clk/u_mux}
 option threads         6
 option route_threads   14
 option site_radius_um  10
+
+# Fast-corner hold slack moved by 0.44 ps in the no-edit rerun of the start
+# (run record of the full tile's new start), so every round keeps at least
+# that much hold margin.
+option rerun_hold_ps   0.44
