@@ -1,7 +1,7 @@
 # ===========================================================================
 # scene_threshold.tcl  violations threshold and repair to the margins
 # ===========================================================================
-# timeout: 3600
+# timeout: 900
 
 # Thresholds in ps for hold, setup and slew, in fF for capacitance. Each
 # splits the minitile start's figures in some scene, which the tests check
@@ -78,7 +78,7 @@ for item in report["violations"]:
   }
 }
 
-proc in_scenes {label options script {limit 1500}} {
+proc in_scenes {label options script {limit 600}} {
   set config [unit::case_config minitile $label [concat {threads 3 route_threads 3} $options]]
   set body [string map [list @CONFIG@ $config @OUT@ [unit::work $label]] {
     unit::tool
