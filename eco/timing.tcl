@@ -224,8 +224,9 @@ proc ::eco::timing::path_ends {min_max count {slack_max 0.0}} {
 # it is listed, so that repair can hold a margin.
 proc ::eco::timing::violations {kind {limit 1000000} {threshold 0.0}} {
     variable ps
-    if {![string is double -strict $threshold] || $threshold < 0.0} {
-        error "ECO-0502: violation threshold must be a number of zero or more, not '$threshold'"
+    # nan compares false both ways, so the test is written to refuse it
+    if {![string is double -strict $threshold] || !($threshold >= 0.0 && $threshold < 1.0e30)} {
+        error "ECO-0502: violation threshold must be a finite number of zero or more, not '$threshold'"
     }
     set result {}
     switch -- $kind {
