@@ -229,7 +229,7 @@ Verb                      Arguments                         Reply
 ``violations`` lists the objects whose slack lies below the threshold, worst
 first. The threshold is 0 when it is not given, so that only true
 violations are listed. A threshold above 0 (ps for slew, setup and hold, fF
-for capacitance) also lists the objects that meet their limit by less than
+for capacitance, loads for fanout) also lists the objects that meet their limit by less than
 it, which is how repair holds the margins of section 8.6.
 
 6 Load and parasitic check
