@@ -7,6 +7,7 @@ NUM_CORES  ?= $(shell nproc)
 export NUM_CORES
 
 TILE_WORK   = build/compute_tile/$(VARIANT)
+SIGNOFF_CONFIG = signoff/compute_tile$(if $(filter small,$(VARIANT)),_small,).toml
 CI_WORK     = build/ci
 FAULT_WORK  = build/faults
 
@@ -83,10 +84,14 @@ measure: start
 	MEASURE_DB=$(TILE_WORK)/start/start.odb MEASURE_SPEF_DIR=$(TILE_WORK)/start \
 	    $(STEP) scripts/measure.sh $(VARIANT) start $(TILE_WORK)/start $(TILE_WORK)/measure/start
 
+# Sign-off's layout checks of the rerun, which the bars weigh the result
+# against, run here so that they overlap the tool run.
 noise: start
 	STOCK_THREADS=$(NUM_CORES) $(STEP) scripts/noise.sh $(VARIANT)
 	MEASURE_DB=$(TILE_WORK)/noise/noise.odb MEASURE_SPEF_DIR=$(TILE_WORK)/noise \
 	    $(STEP) scripts/measure.sh $(VARIANT) noise $(TILE_WORK)/noise $(TILE_WORK)/measure/noise
+	$(STEP) bash -c 'signoff run $(SIGNOFF_CONFIG) --only routing,placement,antenna \
+	    -D final_odb=$(TILE_WORK)/noise/noise.odb --out $(TILE_WORK)/signoff/noise; exit 0'
 
 baseline: start
 	STOCK_THREADS=$(NUM_CORES) $(STEP) scripts/stock_eco.sh $(VARIANT) baseline
@@ -105,16 +110,15 @@ replay: eco
 # Sign-off fails on a routing marker, which the bar then weighs against the
 # rerun's, so its exit code is left to bars.tcl.
 bars: measure noise eco
-	$(STEP) bash -c 'for db in eco/out/eco.odb noise/noise.odb; do \
-	    signoff run signoff/compute_tile$(if $(filter small,$(VARIANT)),_small,).toml --only routing,placement,antenna \
-	        -D final_odb=$(TILE_WORK)/$$db --out $(TILE_WORK)/signoff/$${db%%/*}; done; exit 0'
+	$(STEP) bash -c 'signoff run $(SIGNOFF_CONFIG) --only routing,placement,antenna \
+	    -D final_odb=$(TILE_WORK)/eco/out/eco.odb --out $(TILE_WORK)/signoff/eco; exit 0'
 	$(STEP) tclsh scripts/bars.tcl $(VARIANT) $(TILE_WORK)/measure/start/measure.tsv \
 	    $(TILE_WORK)/eco/measure/measure.tsv $(TILE_WORK)/eco/out/report.json \
 	    $(TILE_WORK)/measure/noise/measure.tsv designs/compute_tile/eco_$(VARIANT).tcl \
 	    $(TILE_WORK)/signoff/eco/report.json $(TILE_WORK)/signoff/noise/report.json
 
 signoff: start
-	$(STEP) signoff run signoff/compute_tile$(if $(filter small,$(VARIANT)),_small,).toml \
+	$(STEP) signoff run $(SIGNOFF_CONFIG) \
 	    --only timing,layout,logic --out $(TILE_WORK)/signoff/start
 
 # ---------------------------------------------------------------------------
@@ -153,7 +157,7 @@ release:
 # Sign-off fails slack and electrical where violations are left, which
 # the run record reads from its report, so its exit code is not used.
 signoff-result: eco
-	$(STEP) signoff run signoff/compute_tile$(if $(filter small,$(VARIANT)),_small,).toml \
+	$(STEP) signoff run $(SIGNOFF_CONFIG) \
 	    --only equiv,parasitics,slack,electrical,frozen -D final_odb=$(TILE_WORK)/eco/out/eco.odb \
 	    --out $(TILE_WORK)/signoff/eco_rest; exit 0
 	$(STEP) scripts/clock_tree_check.sh $(TILE_WORK)/start/start.odb $(TILE_WORK)/eco/out/eco.odb \

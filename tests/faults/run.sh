@@ -253,9 +253,9 @@ kill_session() {
 # Each writes its outcome to a file: "pass", "fail ITEM ..." or
 # "error REASON". An error means the check could not run.
 
-# The row's own tests first, then the rest, each group the quickest on the
-# clean copy first, so that a fault that a short file catches stops the
-# run soon.
+# The row's own tests first, in the table's order, which puts the file
+# that caught the row last time first, then the rest, the quickest on the
+# clean copy first, so that a caught fault stops the run soon.
 unit_order() {
     local copy=$1 first=${2#:} name
     local -a own=() quickest=() names=()
@@ -267,9 +267,7 @@ unit_order() {
             BEGIN { while ((getline line < times) > 0) { split(line, f, "\t"); t[f[1]] = f[2] } }
             { print ($0 in t && t[$0] ~ /^[0-9]+$/ ? t[$0] : 999999) "\t" $0 }' |
         sort -t$'\t' -k1,1n -k2,2 | cut -f2)
-    for name in "${quickest[@]}"; do
-        [[ " ${own[*]} " =~ " $name " ]] && names+=("$name")
-    done
+    names=("${own[@]}")
     for name in "${quickest[@]}"; do
         [[ " ${own[*]} " =~ " $name " ]] || names+=("$name")
     done
