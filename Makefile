@@ -28,11 +28,12 @@ ALONE       = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
 # Pieces run side by side as soon as their inputs exist. The reduced tile's
 # flow, start, rerun, tool run and bars are the longest chain and run at
 # normal priority on every core. The testbench, the unit tests and the
-# planted faults run beside it at a lower priority and take the cores that
-# the chain leaves idle, since at one priority they had slowed the chain
-# from 15 to over 35 minutes.
+# planted faults run beside it at a lower priority on the last SIDE_CORES
+# cores, since at one priority they had slowed the chain from 15 to over
+# 35 minutes, and at nice 15 on every core the flow from 11 to 16.
 SIDE_NICE   ?= 15
-SIDE         = nice -n $(SIDE_NICE)
+SIDE_CORES  ?= $(shell echo $$(( $(NUM_CORES) / 2 > 1 ? $(NUM_CORES) / 2 : 1 )))
+SIDE         = SIDE_NICE=$(SIDE_NICE) SIDE_CORES=$(SIDE_CORES) scripts/side.sh
 UNIT_JOBS   ?= $(shell echo $$(( $(NUM_CORES) * 2 / 3 > 2 ? $(NUM_CORES) * 2 / 3 : 2 )))
 FAULT_RUNS  ?= $(shell echo $$(( $(NUM_CORES) / 4 > 1 ? $(NUM_CORES) / 4 : 1 )))
 
