@@ -20,17 +20,18 @@ fail() { echo "build_case: $name: $*" >&2; exit 1; }
 
 [[ -f $source_dir/case.sh ]] || fail "no case.sh in $source_dir"
 command -v openroad >/dev/null || fail "openroad not on PATH"
+command -v tclsh >/dev/null || fail "tclsh not on PATH"
 [[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set"
 platform=$FLOW_HOME/platforms/asap7
 source "$source_dir/case.sh"
 
-# Kit Liberty of one Vt flavour and corner. No case holds an AO or OA
-# cell, and those two libraries take about nine tenths of the read time
-# of a corner, so the cases and the tool runs on them leave them out.
-case_liberty() {
-  local vt=$1 corner=$2
-  echo "INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib"
-}
+# Liberty of each corner, as the case scripts read it
+declare -A liberty
+for corner in SS TT FF; do
+  liberty[$corner]=$(tclsh "$repo/tests/cases/liberty.tcl" $corner) \
+    || fail "tests/cases/liberty.tcl gave no Liberty for $corner"
+  [[ -n ${liberty[$corner]} ]] || fail "tests/cases/liberty.tcl listed no Liberty for $corner"
+done
 
 # ---------------------------------------------------------------------------
 # Input checksums
@@ -46,17 +47,16 @@ inputs=$(mktemp)
 trap 'rm -f "$inputs"' EXIT
 {
   (cd "$source_dir" && find . -type f | LC_ALL=C sort | xargs sha256sum)
-  sha256sum "$repo/tests/cases/build_case.sh" "$repo/eco/hierarchy.tcl" | sed "s|$repo/||"
+  sha256sum "$repo/tests/cases/build_case.sh" "$repo/tests/cases/liberty.tcl" "$repo/eco/hierarchy.tcl" \
+    | sed "s|$repo/||"
   for file in $CASE_PLATFORM_FILES; do
     [[ -f $platform/$file ]] || fail "missing platform file $file"
     sha256sum "$platform/$file" | sed "s|$platform/|platform/|"
   done
   for corner in SS TT FF; do
-    for vt in RVT LVT SLVT; do
-      for lib in $(case_liberty $vt $corner); do
-        [[ -f $platform/lib/NLDM/asap7sc7p5t_$lib ]] || fail "missing Liberty $lib"
-        echo "$(sha256sum < "$platform/lib/NLDM/asap7sc7p5t_$lib" | cut -d' ' -f1)  lib/$lib"
-      done
+    for file in ${liberty[$corner]}; do
+      [[ -f $file ]] || fail "missing Liberty $file"
+      echo "$(sha256sum < "$file" | cut -d' ' -f1)  ${file#"$platform/"}"
     done
   done
   echo "openroad $(openroad -version 2>/dev/null | head -1)"
@@ -119,13 +119,7 @@ done <<< "$CASE_EXPECT"
 # Tool configuration
 # ---------------------------------------------------------------------------
 libs() {
-  local corner=$1 vt lib list=""
-  for vt in RVT LVT SLVT; do
-    for lib in $(case_liberty $vt $corner); do
-      list+="$platform/lib/NLDM/asap7sc7p5t_$lib "
-    done
-  done
-  echo "$list$platform/lib/NLDM/fakeram7_256x32.lib"
+  echo "${liberty[$1]//$'\n'/ }"
 }
 sed -e "s|@PLATFORM@|$platform|g" -e "s|@SOURCE@|$source_dir|g" -e "s|@PERIOD@|$CASE_PERIOD|g" \
     -e "s|@LIBS_SS@|$(libs SS)|" -e "s|@LIBS_TT@|$(libs TT)|" -e "s|@LIBS_FF@|$(libs FF)|" \

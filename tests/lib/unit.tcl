@@ -11,6 +11,8 @@ namespace eval unit {
   variable count 0
 }
 
+source [file join $unit::repo tests cases liberty.tcl]
+
 # ---------------------------------------------------------------------------
 # Test framing
 # ---------------------------------------------------------------------------
@@ -203,28 +205,14 @@ proc unit::build_case {name} {
   return [case $name]
 }
 
-# The cases' Liberty, as tests/cases/build_case.sh lists it, without the
-# AO and OA libraries, whose cells no case holds.
+# Cases' Liberty of one corner
 proc unit::liberty {corner} {
-  set dir [file join [platform] lib NLDM]
-  set files {}
-  foreach vt {RVT LVT SLVT} {
-    foreach lib [list INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                     SEQ_${vt}_${corner}_nldm_220123.lib] {
-      lappend files [file join $dir asap7sc7p5t_$lib]
-    }
-  }
-  lappend files [file join $dir fakeram7_256x32.lib]
-  return $files
+  return [case_liberty::files $corner]
 }
 
-# One library of the cases' Liberty by name, such as INVBUF_RVT.
+# One cell library, such as INVBUF_RVT
 proc unit::liberty_file {corner library} {
-  set file [lsearch -inline -glob [liberty $corner] *_${library}_${corner}_*]
-  if {$file eq ""} {
-    error "no Liberty $library at $corner among the cases' libraries"
-  }
-  return $file
+  return [case_liberty::library $corner $library]
 }
 
 proc unit::lefs {} {

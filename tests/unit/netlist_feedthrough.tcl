@@ -67,10 +67,10 @@ proc undriven {netlist} {
   if {[auto_execok yosys] eq ""} {
     error "yosys not found"
   }
-  set liberty [file join [unit::platform] lib NLDM]
+  set buffers [unit::liberty_file TT INVBUF_RVT]
+  set gates [unit::liberty_file TT SIMPLE_RVT]
   set log [file join [unit::work yosys] [file rootname [file tail $netlist]].log]
-  catch {exec yosys -q -l $log -p "read_liberty -lib $liberty/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz;\
-      read_liberty -lib $liberty/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz; read_verilog $netlist;\
+  catch {exec yosys -q -l $log -p "read_liberty -lib $buffers; read_liberty -lib $gates; read_verilog $netlist;\
       hierarchy -check -top feedthrough; flatten; check" 2>@1}
   if {![file exists $log] || ![string match "*End of script*" [unit::read_text $log]]} {
     error "yosys did not finish on $netlist, see $log"

@@ -15,11 +15,9 @@ foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-foreach vt {RVT LVT SLVT} {
-  foreach lib [list INVBUF_${vt}_TT_nldm_220122.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz \
-                   SEQ_${vt}_TT_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
-  }
+source [file join $source_dir .. liberty.tcl]
+foreach file [case_liberty::cells TT] {
+  read_liberty $file
 }
 
 # ---------------------------------------------------------------------------

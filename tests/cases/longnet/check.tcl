@@ -2,7 +2,6 @@
 # check.tcl           confirm the violations longnet must carry
 # ===========================================================================
 
-set platform $::env(FLOW_HOME)/platforms/asap7
 set case_dir $::env(CASE_OUT)
 set corner $::env(CASE_CORNER)
 set mode $::env(CASE_MODE)
@@ -10,11 +9,9 @@ set clock_period $::env(CASE_PERIOD)
 set source_dir [file dirname [file normalize [info script]]]
 
 read_db -hier $case_dir/routed.odb
-foreach vt {RVT LVT SLVT} {
-  foreach lib [list INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                   SEQ_${vt}_${corner}_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
-  }
+source [file join $source_dir .. liberty.tcl]
+foreach file [case_liberty::cells $corner] {
+  read_liberty $file
 }
 
 # The case has one mode, so every mode reads the same constraints.

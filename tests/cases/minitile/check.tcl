@@ -2,7 +2,6 @@
 # check.tcl           confirm the violations minitile must carry
 # ===========================================================================
 
-set platform $::env(FLOW_HOME)/platforms/asap7
 set case_dir $::env(CASE_OUT)
 set corner $::env(CASE_CORNER)
 set mode $::env(CASE_MODE)
@@ -10,13 +9,10 @@ set clock_period $::env(CASE_PERIOD)
 set source_dir [file dirname [file normalize [info script]]]
 
 read_db -hier $case_dir/routed.odb
-foreach vt {RVT LVT SLVT} {
-  foreach lib [list INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                   SEQ_${vt}_${corner}_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
-  }
+source [file join $source_dir .. liberty.tcl]
+foreach file [case_liberty::files $corner] {
+  read_liberty $file
 }
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 read_sdc $source_dir/$mode.sdc
 read_spef -keep_capacitive_coupling $case_dir/routed.spef
 

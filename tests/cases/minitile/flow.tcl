@@ -16,13 +16,10 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/fakeram7_256x32.lef
 
-foreach vt {RVT LVT SLVT} {
-  foreach lib [list INVBUF_${vt}_TT_nldm_220122.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz \
-                   SEQ_${vt}_TT_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
-  }
+source [file join $source_dir .. liberty.tcl]
+foreach file [case_liberty::files TT] {
+  read_liberty $file
 }
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 
 # ---------------------------------------------------------------------------
 # Netlist and constraints

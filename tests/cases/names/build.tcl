@@ -9,7 +9,8 @@ set out_dir $::env(CASE_OUT)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+source [file join $source_dir .. liberty.tcl]
+read_liberty [case_liberty::library TT INVBUF_RVT]
 read_verilog $source_dir/names.v
 link_design -hier names
 
