@@ -51,8 +51,9 @@ manifest check, the unit tests, the reduced tile through the stock flow
 start, a rerun with no edits, the tool end to end with a fresh measurement
 of its result, the bar check, and the planted faults. The reduced tile's
 chain runs at normal priority on NUM_CORES threads (all cores unless
-given). The testbench, the unit tests (on two thirds of NUM_CORES) and
-the planted faults run beside it at nice 15, which `SIDE_NICE` sets.
+given). The testbench, the unit tests (two thirds of NUM_CORES jobs) and
+the planted faults run beside it at nice 15 (`SIDE_NICE`) on the last
+half of the cores (`SIDE_CORES`).
 Full-size runs are outside CI, and so is the testbench on the reduced
 tile's gate netlists:
 
