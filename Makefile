@@ -33,7 +33,7 @@ ALONE       = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
 # 35 minutes, and at nice 15 on every core the flow from 11 to 16.
 SIDE_NICE   ?= 15
 SIDE_CORES  ?= $(shell echo $$(( $(NUM_CORES) / 2 > 1 ? $(NUM_CORES) / 2 : 1 )))
-SIDE         = SIDE_NICE=$(SIDE_NICE) SIDE_CORES=$(SIDE_CORES) scripts/side.sh
+SIDE         = env SIDE_NICE=$(SIDE_NICE) SIDE_CORES=$(SIDE_CORES) scripts/side.sh
 UNIT_JOBS   ?= $(shell echo $$(( $(NUM_CORES) * 2 / 3 > 2 ? $(NUM_CORES) * 2 / 3 : 2 )))
 FAULT_RUNS  ?= $(shell echo $$(( $(NUM_CORES) / 4 > 1 ? $(NUM_CORES) / 4 : 1 )))
 
