@@ -34,8 +34,10 @@ ALONE       = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
 SIDE_NICE   ?= 15
 SIDE_CORES  ?= $(shell echo $$(( $(NUM_CORES) / 2 > 1 ? $(NUM_CORES) / 2 : 1 )))
 SIDE         = env SIDE_NICE=$(SIDE_NICE) SIDE_CORES=$(SIDE_CORES) scripts/side.sh
-UNIT_JOBS   ?= $(shell echo $$(( $(NUM_CORES) * 2 / 3 > 2 ? $(NUM_CORES) * 2 / 3 : 2 )))
-FAULT_RUNS  ?= $(shell echo $$(( $(NUM_CORES) / 4 > 1 ? $(NUM_CORES) / 4 : 1 )))
+# One unit test file a side core, since ten on seven cores held
+# decision_budget's round 3.8 s against its 3 s bound.
+UNIT_JOBS   ?= $(SIDE_CORES)
+FAULT_RUNS  ?= $(shell echo $$(( $(SIDE_CORES) / 3 > 1 ? $(SIDE_CORES) / 3 : 1 )))
 
 CI_PIECES = bench manifest unit flow start start-check measure noise eco replay bars \
             faults-unit faults-early faults-eco faults
