@@ -51,7 +51,7 @@ manifest check, the unit tests, the reduced tile through the stock flow
 start, a rerun with no edits, the tool end to end with a fresh measurement
 of its result, the bar check, and the planted faults. The reduced tile's
 chain runs at normal priority on NUM_CORES threads (all cores unless
-given). The testbench, the unit tests (two thirds of NUM_CORES jobs) and
+given). The testbench, the unit tests (one job a side core) and
 the planted faults run beside it at nice 15 (`SIDE_NICE`) on the last
 half of the cores (`SIDE_CORES`).
 Full-size runs are outside CI, and so is the testbench on the reduced
@@ -73,11 +73,11 @@ The following table gives the state of each part.
 | Tool specification, tile specification, review table | written (doc/) |
 | Compute tile RTL and smoke testbench | 60 runs pass on both configurations, six tests from five start states (`designs/compute_tile/tb/run.sh` at commit 6fe6a20); on the reduced tile the synthesized netlist and the final database pass all 30 runs each (`designs/compute_tile/tb/gates.sh` at commit cdfeeb0, and again on the 560 ps reduced tile through `make VARIANT=small gates` at commit 42a4341), and so does sign-off's gatesim check (runs/compute_tile_small_gatesim.md); the hierarchical `start.v` and `eco.v` that the start script and the tool write pass all 30 runs each (`gates.sh` at commit 03f4cde, runs/compute_tile_small_netlist.md) |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
-| Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 560 ps (commit 9d55a82), hold repaired at the stock margin (commit 04da3ea), last-gasp setup pass back on (commit 348b1e6), more global-route room on M2 and M3 (commit 16eb74c); 16 min 0 s in CI at commit 7cedf6e beside the side pieces (runs/ci_time.md). Its start carries 4 setup endpoints at func SS (-35.1 ps, TNS -93.5 ps) but no hold violation at an SRAM input (+3.69 ps worst at FF) and no slew violation, both listed misses of the start check (known issue 4) |
+| Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 560 ps (commit 9d55a82), hold repaired at the stock margin (commit 04da3ea), last-gasp setup pass back on (commit 348b1e6), more global-route room on M2 and M3 (commit 16eb74c); 13 min 35 s in CI at commit f7518f5 beside the side pieces, 10 min 57 s alone on 15 idle cores (runs/ci_time.md). Its start carries 4 setup endpoints at func SS (-35.1 ps, TNS -93.5 ps) but no hold violation at an SRAM input (+3.69 ps worst at FF) and no slew violation, both listed misses of the start check (known issue 4) |
 | Full tile through the stock flow | new start frozen at 690 ps (commit 8aec426, flow mends of commit bd04246): -64.1 ps at the slow corner, 9.3% of the period, TNS -18.8 ns on 651 endpoints, slew violations 90 / 19 / 26 at SS / TT / FF and none on a dont-touch net in any scene (freeze gate), no hold violation (FF worst +0.399 ps), 63.1% utilization (runs/compute_tile_full_start2.md). The retired start (commit 5e733dc, runs/compute_tile_full_start.md) had 8 slew violations on dont-touch nets and two cells with unconnected supplies |
-| Tool, end to end | release 1.1 (commit 3f6db5f, one pass of `make release`, runs/compute_tile_full_release.md): 1 h 22 min, setup TNS cut 99.5% with the worst slack 44.8 ps better, hold and capacitance clean, area +0.008%, decisions of 435.9, 446.1 and 194.4 s a round, both routed rounds clean, and the change list replays to the same netlist and placement; the slew bar is missed (13 / 6 / 8 pins left, best figure 6 / 5 / 5 in the fourth run at commit 30e22dc, runs/compute_tile_full_eco3.md). The run at commit bfd50ec, after the release, met the same bars with slew 19 / 13 / 15. On the reduced tile at 560 ps the tool meets 7 of 8 bars and misses setup with a 42% TNS cut (runs/compute_tile_small_eco2.md, figures at commit 30e22dc, before the reduced flow's last-gasp pass was restored) |
+| Tool, end to end | release 1.1 (commit 3f6db5f, one pass of `make release`, runs/compute_tile_full_release.md): 1 h 22 min, setup TNS cut 99.5% with the worst slack 44.8 ps better, hold and capacitance clean, area +0.008%, decisions of 435.9, 446.1 and 194.4 s a round, both routed rounds clean, and the change list replays to the same netlist and placement; the slew bar is missed (13 / 6 / 8 pins left, best figure 6 / 5 / 5 in the fourth run at commit 30e22dc, runs/compute_tile_full_eco3.md). The run at commit bfd50ec, after the release, met the same bars with slew 19 / 13 / 15, and the run at commit ea63d18, which repairs hold to its margin, met them with slew 16 / 10 / 11 and six hold edits next to the SRAMs (runs/compute_tile_full_margins.md). On the reduced tile at 560 ps the tool meets 7 of 8 bars and misses setup with a 42% TNS cut (runs/compute_tile_small_eco2.md, figures at commit 30e22dc, before the reduced flow's last-gasp pass was restored) |
 | Noise and stock post-route baseline | on the new full start (`make VARIANT=full noise baseline` at commit 958d1af): the no-edit rerun moved fast-corner hold by 0.44 ps and slow-corner TNS by 160 ps; the stock post-route repair cut TNS by 76% (-18.8 to -4.5 ns, worst slack -64.1 to -40.9 ps), left one hold violation (-0.153 ps) and 65 / 14 / 11 slew violations, for +0.29% area (runs/compute_tile_full_start2.md). The retired start's figures are in runs/compute_tile_full_start.md. Both were run again at commit 30e22dc on a replaced machine with the same figures, and the no-edit rerun again at commit 670b97c with the same figures, and sign-off on the start (`make VARIANT=full signoff`, signoff 1.6d) passed 17 checks, routing, grid and crossings among them, with slack and electrical failing as a start must and frozen stopping on the clock tree (known issue 2) |
-| Unit tests | 286 of 290 pass in a full unit run at commit bfd50ec (`tests/run.sh -j 5`); the 4 that fail are the listed known misses (tests/known_misses.txt), and later commits ran the test files that bear on them |
+| Unit tests | 305 of 310 pass in the unit piece of the CI run at commit f7518f5 (`tests/run.sh -j 7`); the 5 that fail are the listed known misses (tests/known_misses.txt) |
 | Planted faults | 23 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), are all 4 caught by the unit tests (`tests/faults/run.sh -j 3 -u 2 -c 1 -b build/tests/logs F009 F010 F011 F012` at commit 43af15f, against the full unit run of that commit). F012 is caught by hierarchy_cut, not by netlist_feedthrough, the test file that its row names. F013 to F017, drawn with `draw.tcl -seed 1 -tool 4 -checks 1 -since 41ecf22 -files eco/route.tcl,eco/dingwall_eco.tcl,eco/repair.tcl,scripts/bars.tcl` over the route failure handling, the pass shares of decision time and the runtime bar (commit 710eada), are all 5 caught: F013 and F017 at that commit (`tests/faults/run.sh -j 2 -u 3 -c 1 -b build/tests/logs`), and F014, F015 and F016, which the suite then missed, once the unit tests of the route failures and the decision budget were in it (`tests/faults/run.sh -j 3 -u 3 F014 F015 F016` at commit 0a4b0ac). F018 to F022, drawn with `draw.tcl -seed 1 -tool 5 -since cc64b78 -files eco/route.tcl,eco/repair.tcl,eco/estimate.tcl,eco/parasitics.tcl,eco/report.tcl` over the corner-spacing neighbours held as fixed wiring, the report's estimate errors and the electrical setup allowance (commit cc4839f), gave 4 caught by route_corner_spacing and report_estimate_errors (`tests/faults/run.sh -j 3 -u 1 -c 1 -b build/tests/logs` at that commit). F021 was missed and is shown equivalent, because the run start that it reads holds every scene before any rule reads it. F023, drawn in its place (commit ac1e7a9), is caught by route_rule_check at that commit (`tests/faults/run.sh -j 1 -u 2 F023`) |
 
 ## Release 1.1
@@ -130,17 +130,26 @@ netlist and placement (189,956 lines). `bars.tcl` gives 8 of 9 bars met:
 The same target at commit bfd50ec, after the release, also passed from
 start to end (1 h 16 min 43 s) with the same bars met: setup TNS -86.0
 ps and worst slack -16.2 ps, hold clean, area +0.011%, slew 19 / 13 / 15
-(known issue 1). Release 1.0 (commit e242144) met the same 8 bars with
-slew 20 / 10 / 17, but its round 2 was undone whole on one routing marker
+(known issue 1). From commit ea63d18 the scenes list endpoints and pins that meet their
+limit by less than the repair margin, so that the tool repairs hold to
+its margin (tool specification, section 8.6). The same target at that
+commit passed from start to end in 1 h 6 min 33 s and met the same 8
+bars: setup TNS -86.4 ps and worst slack -16.2 ps, slew 16 / 10 / 11,
+area +0.02%, and fast-corner hold +2.879 ps after six hold edits next to
+the SRAMs, each a delay cell on the input of the buffer that drives an
+SRAM pin net (runs/compute_tile_full_margins.md). Release 1.0 (commit
+e242144) met the same 8 bars with slew 20 / 10 / 17, but its round 2 was undone whole on one routing marker
 and its target was finished by hand.
 
-Met: capacitance, hold (with no hold work), setup, area, other
+Met: capacitance, hold (with no hold work in release 1.1, six hold edits
+next to the SRAMs at commit ea63d18), setup, area, other
 violations, agreement, decision time, the replay, a one-target run of
 `make release`, and the routing, placement, equivalence and parasitics
 checks of sign-off. Open: the slew bar, missed after three attempts
-(known issue 1), hold work at full size and next to the SRAMs (known
-issues 1 and 4), CI within twenty minutes (known issue 12), and the
-other items of the known issues below.
+(known issue 1), a start that carries hold violations next to the SRAMs
+(known issues 1 and 4), and the other items of the known issues below.
+CI now runs within twenty minutes, with 45 s to spare in one run (known
+issue 12).
 
 ![edited instances of the full tile in release 1.1](runs/pictures/compute_tile_full_edits.png)
 
@@ -149,30 +158,44 @@ other items of the known issues below.
 Each entry says what is missed or not built and why. Failing unit tests
 stay in the suite and are listed in tests/known_misses.txt.
 
-1. **The slew bar is missed at full size after three attempts, and there
-   is no hold work at full size.** The fourth run (commit 30e22dc) left 6
-   / 5 / 5 slew violations at SS / TT / FF, the best figure so far. Release
-   1.0 (commit e242144) left 20 / 10 / 17, because its round 2 was undone
-   whole on one routing marker (item 8). Release 1.1 (commit 3f6db5f),
-   whose routed rounds were both clean, left 13 / 6 / 8, and the run at
-   commit bfd50ec 19 / 13 / 15, with 13 pins at the slow corner refused
-   for want of a legal site (NO_SITE) against 7, after its round 2 had
-   undone 26 of round 1's edits as worse after extraction; why that run
-   differs was not established. In every run the worst pins are the loads
-   of `u_array/net34368` in array cells (6, 3) and (5, 3): its driver is
-   already the largest buffer (BUFx24, SLVT), its loads lie on the worst
-   setup paths of the block, and every buffer split of it was refused in
-   func SS by the batch rule, which lets no edit take the worst slack
-   below the run's start by more than the electrical setup allowance. The
-   report gives a NO_SITE pin the outcome of its first move, an upsize,
-   so which of its other moves were tried cannot be read from it. The
-   start's worst fast-corner hold slack is +0.399 ps, so the tool has no
-   hold work at full size, where the requirements ask for hold fixes next
-   to the SRAMs (item 4 gives the reduced tile's attempts).
+1. **The slew bar is missed at full size after three attempts, and the
+   full start carries no hold violation.** The fourth run (commit 30e22dc)
+   left 6 / 5 / 5 slew violations at SS / TT / FF, the best figure so far.
+   Release 1.0 (commit e242144) left 20 / 10 / 17, because its round 2 was
+   undone whole on one routing marker (item 8). Release 1.1 (commit
+   3f6db5f), whose routed rounds were both clean, left 13 / 6 / 8, the run
+   at commit bfd50ec 19 / 13 / 15 and the run at commit ea63d18 16 / 10 /
+   11. In the last two, 13 and 20 of the slow corner's pin-scenes were
+   refused for want of a legal site (NO_SITE) against 7, and round 2 undid
+   26 and 27 of round 1's edits as worse after extraction against 4. Why
+   these runs differ from release 1.1 was not established. In every run
+   the worst pins are the loads of `u_array/net34368` in array cells (6,
+   3) and (5, 3): its driver is already the largest buffer (BUFx24, SLVT),
+   its loads lie on the worst setup paths of the block, and every buffer
+   split of it was refused in func SS by the batch rule, which lets no
+   edit take the worst slack below the round's start by more than the
+   electrical setup allowance (5 ps). The report gives a NO_SITE pin the
+   outcome of its first move, an upsize into the free sites beside the
+   cell, so which of its other moves were tried cannot be read from it.
+   The tile's issue list also asks that the start carry hold violations
+   next to the SRAMs after extraction. The frozen start's worst
+   fast-corner hold slack is +0.401 ps, at an SRAM write-data pin, because
+   the stock hold repair brings every SRAM input to zero on its estimates
+   and the detailed route and extraction then added a little delay to
+   each. No full start has been built to carry one (item 4 gives the
+   reduced tile's three attempts), so this is missed with no attempt at
+   full size. Since commit ea63d18 the tool repairs hold to its margin,
+   and its run on the frozen start made six hold edits next to the SRAMs,
+   2.6 to 8.6 um from them in GCells 3% to 26% used, so the requirement's
+   hold fixes in congested regions next to the SRAMs are shown next to
+   the SRAMs but not in congestion.
 2. **Sign-off's frozen check stops on the clock tree's names.** Signoff
    1.6d stops this way on the new start and on the fourth and release
    runs' results (KeyError on `u_clk.clkbuf_4_12__f_clk_core`), after
-   passing 2 of its 3 items; on the retired start's result it stopped on
+   passing 2 of its 3 items, and again when run once more on release 1.1's
+   result and in the run at commit ea63d18. Its traceback shows the lookup of
+   that name in the placements that the check reads from the database
+   failing; on the retired start's result it stopped on
    `u_clk.clkbuf_2_3_0_clk_core`, and on the reduced tile's earlier result
    the same way. `scripts/clock_tree_check.sh` stands in: it traces the
    tree from the clock ports in both databases and compares every tree
@@ -269,23 +292,25 @@ stay in the suite and are listed in tests/known_misses.txt.
    listed as unfixable. On the test case with a 2 s budget the round now
    decides in 2.9 s, against 6.1 to 9.7 s before (unit test
    decision_budget). At full size the start has no hold violation, so the
-   run at commit bfd50ec, which has this change, ran no proof, and whether
+   runs at commits bfd50ec and ea63d18, which have this change, ran no
+   proof, and whether
    what the passes leave of the budget (at least 5%) is enough for the
    proof is not known. Stopping on
    wall-clock time makes the decisions depend on the machine's load (T24).
-12. **CI misses twenty minutes by two.** A fresh-clone run of `.ci/run`
-    at commit 7cedf6e (NUM_CORES=15, empty HOME, idle machine) passed all
-    15 pieces in 22 min 0 s, against 37 min 31 s at commit 670b97c on a
-    partly loaded machine and 42 min 16 s at commit 21a7f0b with
-    NUM_CORES=6 (runs/ci_time.md). Since commit a7f1670 the testbench,
-    unit tests and planted faults run at a lower priority, the unit cases
-    read no AO or OA Liberty, fault copies share the built cases and the
-    rerun routes on NUM_CORES threads, which took the unit tests from 13
-    to 5 minutes and the fault rows from 19 to 8.5. The reduced flow, the
-    first piece of the chain, still took 16 minutes with the side pieces
-    beside it, against about 13 alone on five cores, and the tool run and
-    bars after it another 6. The reduced setup bar (item 21, 36% cut in
-    that run) is a listed miss.
+12. **CI meets twenty minutes with little to spare.** A fresh-clone run
+    of `.ci/run` at commit f7518f5 (NUM_CORES=15, empty HOME, idle
+    machine) passed all 15 pieces in 19 min 18 s, the reduced flow taking
+    13 min 35 s and the tool run and bars 5 min 32 s after it
+    (runs/ci_time.md). CI's own run of commit 4cf543b took 1,096 s, and a
+    fresh-clone run of that commit here 23 min 22 s. The side pieces now
+    run on half of the cores, one unit test file a core, and each fault
+    row runs the test file that caught it first. The margin is 45 s in
+    one run, and the chain of flow, tool run and bars alone is about 17
+    minutes on an idle machine, so a loaded or slower machine will miss
+    the aim. The unit test decision_budget bounds a round's wall time, so
+    it fails when its cores are overloaded, as it did with ten test files
+    on seven cores (run at commit 25335ff). The reduced setup bar (item
+    21, 36% cut) is a listed miss.
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.
@@ -420,6 +445,16 @@ stay in the suite and are listed in tests/known_misses.txt.
     by a later marker of another kind, as the routing section of the tool
     specification requires) change eco/ after release 1.1 (commit
     3f6db5f). The release target ran at commit bfd50ec, which holds all
-    four, with the figures of item 1 and the same bars met. The CI changes
-    merged after it change the reduced tile's flow and the unit test
-    cases, not the tool.
+    four, with the figures of item 1 and the same bars met. Commit ea63d18
+    (repair to the margins) changes the scenes' violation lists, and the
+    release target ran at that commit with the same bars met (item 1).
+    Commit 728dba5 after it refuses a nan or infinite threshold and was
+    not run at full size.
+29. **Margins reach hold and slew, not capacitance.** The electrical pass
+    asks for capacitance violations with no threshold, although the
+    option table gives `slew_margin_pct` as the slew and capacitance
+    margin (known miss of unit test scene_threshold). The slew threshold
+    is the margin of the smallest slew limit among the pins that violate
+    when the round starts, so a start with no slew violation gets no slew
+    margin, and pins with larger limits get less than the margin asks.
+    Neither start has a capacitance violation.

@@ -1,5 +1,66 @@
 # CI time of the test command
 
+## Commit f7518f5
+
+`env -i ... HOME=/tmp/ci-home-s9d .ci/run` (NUM_CORES=15) from a fresh
+clone, with no build folder, on an idle machine (load average 0.03 at the
+start), passed all 15 pieces with exit status 0 in 19 min 18 s of wall
+time (`/usr/bin/time`), 19 min 15 s by the step report, with 9,122 CPU
+seconds. The reduced setup bar and the start check's SRAM-input hold and
+editable-slew items are reported as their listed misses, and the unit
+tests give 305 passes and the 5 listed misses.
+
+| Piece | Start | End | Wall | Status |
+|---|---|---|---|---|
+| bench | 0:00 | 6:01 | 6:01 | pass |
+| unit | 0:00 | 8:00 | 8:00 | pass, listed misses only |
+| faults-unit | 8:00 | 11:54 | 3:54 | pass |
+| flow | 0:00 | 13:35 | 13:35 | pass |
+| start-check | 13:43 | 14:04 | 0:21 | pass, two listed misses |
+| measure | 13:43 | 14:06 | 0:23 | pass |
+| faults-early | 13:35 | 16:02 | 2:27 | pass |
+| noise | 13:43 | 18:44 | 5:01 | pass |
+| eco | 13:43 | 19:02 | 5:19 | pass |
+| replay | 19:02 | 19:05 | 0:03 | pass |
+| bars | 19:02 | 19:15 | 0:13 | pass, setup a listed miss |
+
+    bars: 8 met, 1 missed
+    pieces: 15 passed, 0 failed
+
+This is the second attempt at the aim since it was missed, and it meets
+it with 45 s to spare, in one run. The first, at commit 25335ff with the
+side pieces on their own cores but ten unit test files on them, ended its
+chain at 20 min 0 s, and its unit piece failed
+decision_budget/round_stays_near_the_budget, whose 2 s round took 3.8 s
+against a bound of 3 s on the loaded cores (the fault rows then did not
+run). One unit test file a side core took that test back inside its
+bound.
+
+Three causes were found from a fresh-clone run at commit 4cf543b, which
+passed all 15 pieces in 23 min 22 s on an idle machine, and from the
+reduced flow run alone.
+
+1. The reduced flow took 10 min 57 s alone on 15 idle cores (`make
+   VARIANT=small flow`) against 15 min 55 s in that CI run, where the
+   side pieces ran beside it at nice 15 on every core. Its detailed route
+   took 3 min 54 s against 6 min 13 s, and the global route with its
+   repair 57 s against 2 min 7 s. The testbench, unit tests and fault
+   rows now run on the last SIDE_CORES cores (half of NUM_CORES, by
+   `scripts/side.sh`), one unit test file a side core, so the flow's
+   threaded stages keep the first cores (13 min 35 s in the run above).
+2. Four fault rows ran 29 to 41 test files before the one that catches
+   them (F010 243 s, F014 291 s, F015 251 s, F016 246 s), because a row's
+   own tests ran quickest first. Each row now names the file that caught
+   it first and runs its own tests in that order, which took the fault
+   rows from 8 min 17 s to 3 min 54 s.
+3. The rerun's layout sign-off ran inside the bars piece, after the tool
+   run. It now runs in the rerun's piece, beside the tool run.
+
+The tool run itself was not made faster: it took 5 min 19 s in the run
+above, and in the run at commit 25335ff (5 min 41 s) about 1.5 min went
+to loading the six scene sessions three times, 1.5 min to decisions and
+2 min to routing.
+
 ## Commit 7cedf6e
 
 `env HOME=/tmp/ci-home-s8b .ci/run` (NUM_CORES=15 by default) from a fresh
