@@ -228,7 +228,8 @@ the specification only, and none of them was traced in the code. Cases
 T26 to T38 come from the far-module move of spec 8.2, the setup allowance
 of electrical edits in spec 8.3, the corner-spacing neighbours of spec 11
 and the estimate errors of section 13, read in the same way and not traced
-in the code either. A fix marked open is not yet in the specification. The cases are listed in the
+in the code either. T39 was found from a full-size run, not by a review.
+A fix marked open is not yet in the specification. The cases are listed in the
 following table.
 
 .. list-table::
@@ -831,3 +832,16 @@ following table.
        legalization and just before the route, in the scenes that are read
        after extraction.
      - planned
+   * - T39
+     - Spec 8.6 repairs hold and slew to margins, but the scenes listed
+       only objects with negative slack, so the margins applied to
+       violations only. The frozen full start has its worst fast-corner
+       hold slack at +0.401 ps on an SRAM write-data pin, below the 2 ps
+       margin of round 1, and release 1.1 made no hold edit, although
+       extraction can move such a pin below zero.
+     - high
+     - Fixed in spec 5.3 and 8.6: ``violations`` takes a threshold and
+       lists every object that meets its limit by less than it (commit
+       ea63d18). Capacitance still gets no margin.
+     - unit test scene_threshold (capacitance a listed miss); full-size
+       run at commit ea63d18, six hold edits next to the SRAMs
