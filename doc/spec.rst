@@ -767,6 +767,14 @@ NO_IMPROVING_MOVE        no move improved it (setup)
 ROUTE_FAILED             its edits could not be routed clean
 ======================== ===========================================================================
 
+Where the moves for one violation met different outcomes, DONT_TOUCH
+stands if any move met it, and otherwise REJECTED_IN_SCENE if any
+candidate was refused in a scene. NO_SITE and CONGESTION stand only where
+every move met them. The detail of a slew, capacitance, fanout or hold
+violation ends with the moves tried and the outcome of each, in the order
+tried (``tried: upsize NO_SITE, buffer REJECTED_IN_SCENE func:SS``),
+repeats counted and at most eight entries given.
+
 Hold edits next to a macro are listed with the usage of their GCell, so
 that hold fixes beside the SRAMs can be judged against
 ``congestion_limit``. An edit is listed when its instance stands within
