@@ -767,10 +767,12 @@ NO_IMPROVING_MOVE        no move improved it (setup)
 ROUTE_FAILED             its edits could not be routed clean
 ======================== ===========================================================================
 
-Where the moves for one violation met different outcomes, DONT_TOUCH
-stands if any move met it, and otherwise REJECTED_IN_SCENE if any
-candidate was refused in a scene. NO_SITE and CONGESTION stand only where
-every move met them. The detail of a slew, capacitance, fanout or hold
+ROUTE_FAILED stands wherever an edit for the violation failed to route.
+Otherwise, where the moves for one violation met different outcomes,
+DONT_TOUCH stands if any move met it, then REJECTED_IN_SCENE if any
+candidate was refused in a scene, then AREA_BUDGET if any move found the
+budget spent. NO_SITE and CONGESTION stand only where every move met them.
+A setup violation whose moves found the budget spent is given AREA_BUDGET. The detail of a slew, capacitance, fanout or hold
 violation ends with the moves tried and the outcome of each, in the order
 tried (``tried: upsize NO_SITE, buffer REJECTED_IN_SCENE func:SS``),
 repeats counted and at most eight entries given.
