@@ -253,6 +253,10 @@ proc tried_part {detail} {
   return $moves
 }
 
+proc has_tried {detail} {
+  return [regexp {(?:^|\s)tried:} $detail]
+}
+
 # pattern matching text as given
 proc literal {text} {
   return [regsub -all {[][{}()*+?.\\^$|]} $text {\\&}]
@@ -372,7 +376,7 @@ unit::test violation_without_attempt_keeps_its_code {
   foreach row [rows_where kind setup] {
     set where "[dict get $row scene] setup [dict get $row object]"
     unit::equal [dict get $row reason] NO_IMPROVING_MOVE "reason of $where"
-    unit::equal [tried_part [dict get $row detail]] "" "moves tried of $where"
+    unit::check {![has_tried [dict get $row detail]]} "no moves tried in the detail of $where, got '[dict get $row detail]'"
   }
   set nets [list [dict get $::outcome first net] [dict get $::outcome second net]]
   set untried 0
@@ -385,7 +389,7 @@ unit::test violation_without_attempt_keeps_its_code {
     incr untried
     set where "[dict get $row scene] [dict get $row kind] [dict get $row object]"
     unit::check {[dict get $row reason] in $::table_codes} "reason of $where is a code of the table, got '[dict get $row reason]'"
-    unit::equal [tried_part [dict get $row detail]] "" "moves tried of $where"
+    unit::check {![has_tried [dict get $row detail]]} "no moves tried in the detail of $where, got '[dict get $row detail]'"
   }
   unit::check {$untried > 0} "violations of other kinds than setup left with no attempt"
 }
