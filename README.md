@@ -458,12 +458,9 @@ stay in the suite and are listed in tests/known_misses.txt.
     when the round starts, so a start with no slew violation gets no slew
     margin, and pins with larger limits get less than the margin asks.
     Neither start has a capacitance violation.
-30. **Reasons of violations whose moves met mixed outcomes.** The report
-    gives AREA_BUDGET wherever any move met the area budget, also where
-    another move met DONT_TOUCH or was refused in a scene, and gives the
-    first move's code where the moves met only NO_SITE and CONGESTION.
-    The rule after the reason table of the tool specification (section 13,
-    Report) lets DONT_TOUCH stand first and REJECTED_IN_SCENE next, and
-    NO_SITE or CONGESTION only where every move met them. That rule gives
-    no code for a mix of NO_SITE and CONGESTION alone. These are known
-    misses of unit test report_moves_tried.
+30. **No reason code for a mix of NO_SITE and CONGESTION.** Where a
+    violation's moves met only NO_SITE and CONGESTION, the report gives
+    the first move's code, although the rule after the reason table of the
+    tool specification (section 13, Report) lets either stand only where
+    every move met it, and the table has no code for that mix (known miss
+    of unit test report_moves_tried).
