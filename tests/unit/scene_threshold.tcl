@@ -11,6 +11,10 @@ set tolerances {hold 0.001 setup 0.001 slew 0.011 cap 0.011}
 set hold_margin 15.0
 set bad_thresholds {-5 -0.001 abc {} 12ps nan}
 
+# Thresholds below every slack of 0 or more in the case, so that each list
+# holds the true violations only, and none at all in a scene without them.
+set small_thresholds {hold 0.01 setup 0.01 slew 0.01 cap 0.001}
+
 # ---------------------------------------------------------------------------
 # Child session helpers
 # ---------------------------------------------------------------------------
@@ -98,7 +102,8 @@ proc in_scenes {label options script {limit 600}} {
 # ---------------------------------------------------------------------------
 set queries ""
 unit::test queries_on_the_start_run {
-  set script [string map [list @THRESHOLDS@ $::thresholds @BAD@ [list $::bad_thresholds]] {
+  set script [string map [list @THRESHOLDS@ $::thresholds @SMALL@ $::small_thresholds \
+    @BAD@ [list $::bad_thresholds]] {
     set lists [dict create]
     foreach {kind threshold} {@THRESHOLDS@} {
       dict set lists $kind given [eco::scene::broadcast violations $kind 100000 $threshold]
@@ -106,6 +111,16 @@ unit::test queries_on_the_start_run {
       dict set lists $kind default [eco::scene::broadcast violations $kind 100000]
     }
     set capped [eco::scene::broadcast violations hold 3 [dict get {@THRESHOLDS@} hold]]
+
+    # small thresholds, kept apart so that a failure leaves the rest
+    set small [dict create]
+    foreach {kind threshold} {@SMALL@} {
+      set code [catch {eco::scene::broadcast violations $kind 100000 $threshold} reply]
+      dict set small $kind [list $code $reply]
+      if {$code == 0} {
+        dict set lists $kind small $reply
+      }
+    }
 
     # timer figures of every endpoint and listed object
     set objects [endpoints]
@@ -143,7 +158,7 @@ unit::test queries_on_the_start_run {
     set after_bad [eco::scene::broadcast violations hold 100000 0]
 
     dict create scenes [eco::scene::names] endpoints [endpoints] lists $lists capped $capped \
-      slacks $slacks electrical $electrical nets $nets bad $bad after_bad $after_bad
+      small $small slacks $slacks electrical $electrical nets $nets bad $bad after_bad $after_bad
   }]
   set ::queries [in_scenes queries {} $script 900]
   puts "scenes [dict get $::queries scenes], [llength [dict get $::queries endpoints]] endpoints"
@@ -377,6 +392,45 @@ unit::test cap_threshold_adds_pins_within_it {
   lassign [check_electrical_list cap given $threshold] within above
   unit::check {$within > 0} "some driver lies between 0 and $threshold fF of its limit in some scene"
   unit::check {$above > 0} "some net lies at or above $threshold fF of its limit"
+}
+
+# ---------------------------------------------------------------------------
+# Thresholds below every met slack
+# ---------------------------------------------------------------------------
+# Checks the list of one kind at its small threshold against the timer and
+# returns the scenes where it is empty.
+proc check_small_list {kind} {
+  need_queries
+  set threshold [dict get $::small_thresholds $kind]
+  lassign [dict get $::queries small $kind] code reply
+  unit::check {$code == 0} "$kind list at threshold $threshold failed: [unit::one_line $reply]"
+  if {$kind in {hold setup}} {
+    lassign [check_timing_list $kind small $threshold] within above
+  } else {
+    lassign [check_electrical_list $kind small $threshold] within above
+  }
+  unit::equal $within 0 "listed $kind objects with a slack of 0 or more at threshold $threshold"
+  set empty {}
+  foreach scene [dict get $::queries scenes] {
+    if {[llength [dict get $::queries lists $kind small $scene]] == 0} {
+      lappend empty $scene
+    }
+  }
+  puts "$kind below $threshold: empty in [expr {[llength $empty] ? [join $empty {, }] : {no scene}}]"
+  return $empty
+}
+
+unit::test small_timing_threshold_lists_only_violations {
+  foreach kind {hold setup} {
+    set empty [check_small_list $kind]
+    unit::check {[llength $empty] > 0} "some scene lists no $kind endpoint at the small threshold"
+  }
+}
+
+unit::test small_electrical_threshold_lists_only_violations {
+  check_small_list slew
+  set empty [check_small_list cap]
+  unit::check {[llength $empty] > 0} "some scene lists no capacitance pin at the small threshold"
 }
 
 # ---------------------------------------------------------------------------
