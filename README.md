@@ -470,4 +470,6 @@ stay in the suite and are listed in tests/known_misses.txt.
     threshold. No unit test case has that many pins (minitile has about
     1,200 pin connections), so no unit test runs the doubling.
     Planted fault F028 would repeat rows there, and the unit tests catch
-    it only where a list is empty.
+    it only where a list is empty. The fault pools hold no shell script, so
+    scripts/side.sh, which keeps the side pieces of CI on their cores, has
+    no planted fault.
