@@ -77,3 +77,22 @@ The run's tool commit is ea63d18. The commit after it (728dba5) only
 refuses a nan or infinite threshold and was not run at full size. The
 capacitance margin is not applied (known miss of the unit test
 scene_threshold), but the start has no capacitance violation.
+
+## Moves tried by the pins left (commit cefe480)
+
+The same target at commit cefe480, whose report lists every move tried
+for a violation left and gives NO_SITE only where every move met it,
+passed from start to end in 1 h 18 min 0 s with the same 8 bars met:
+setup TNS -83.8 ps and worst slack -15.8 ps, fast-corner hold +2.825 ps,
+area +0.01%, slew 13 / 7 / 15, replay equal and the clock tree unchanged.
+Every slow-corner slew pin left is now REJECTED_IN_SCENE in func SS. The
+pins that earlier runs gave as NO_SITE found no site for their driver's
+upsizes, and their buffer moves (half-way and split) were refused by the
+acceptance rule in func SS:
+
+    func:SS  slew  u_array/_2586_/A  -3.030  REJECTED_IN_SCENE  func:SS; tried: upsize:BUFx6f_ASAP7_75t_SL NO_SITE,
+        upsize:BUFx8_ASAP7_75t_SL NO_SITE, halfway:BUFx2_ASAP7_75t_R REJECTED_IN_SCENE func:SS, split:BUF...
+
+So the slew left at full size is held by the setup allowance of
+electrical edits (5 ps) on paths near the worst slack, not by the want of
+sites.
