@@ -174,10 +174,12 @@ stay in the suite and are listed in tests/known_misses.txt.
    its loads lie on the worst setup paths of the block, and every buffer
    split of it was refused in func SS by the batch rule, which lets no
    edit take the worst slack below the round's start by more than the
-   electrical setup allowance (5 ps). The report gives a NO_SITE pin the
-   outcome of its first move, an upsize into the free sites beside the
-   cell, so which of its other moves were tried cannot be read from it.
-   The tile's issue list also asks that the start carry hold violations
+   electrical setup allowance (5 ps). Since commit cefe480 the report lists
+   every move tried, and in the run at that commit (slew 13 / 7 / 15,
+   runs/compute_tile_full_margins.md) every slow-corner pin left had its
+   buffer moves refused in func SS, its upsizes alone finding no site, so
+   the slew left is held by the setup allowance near the worst slack.
+   The start's requirements also ask that it carry hold violations
    next to the SRAMs after extraction. The frozen start's worst
    fast-corner hold slack is +0.401 ps, at an SRAM write-data pin, because
    the stock hold repair brings every SRAM input to zero on its estimates
