@@ -302,6 +302,19 @@ proc unit::pin_net {inst_name term} {
   return [$net getName]
 }
 
+# Flat net of a pin (INST/TERM) or a block port.
+proc unit::object_net {object} {
+  set cut [string last / $object]
+  if {$cut < 0} {
+    set bterm [[unit::block] findBTerm $object]
+    if {$bterm eq "NULL" || $bterm eq ""} {
+      error "no pin or port $object"
+    }
+    return [[$bterm getNet] getName]
+  }
+  return [unit::pin_net [string range $object 0 [expr {$cut - 1}]] [string range $object [expr {$cut + 1}] end]]
+}
+
 # ---------------------------------------------------------------------------
 # Netlist and placement snapshots
 # ---------------------------------------------------------------------------

@@ -55,18 +55,6 @@ set hold_outcomes [dict create \
 # site search and acceptance, and the hold pass records the outcomes
 # above. eco_write then gives the report that the tests read.
 set child_script {
-  proc object_net {object} {
-    set cut [string last / $object]
-    if {$cut < 0} {
-      set bterm [[unit::block] findBTerm $object]
-      if {$bterm eq "NULL" || $bterm eq ""} {
-        error "no pin or port $object"
-      }
-      return [[$bterm getNet] getName]
-    }
-    return [unit::pin_net [string range $object 0 [expr {$cut - 1}]] [string range $object [expr {$cut + 1}] end]]
-  }
-
   proc first_move {candidates pattern} {
     foreach candidate $candidates {
       if {[string match $pattern [dict get $candidate move]] && [dict get $candidate area] > 0} {
@@ -186,7 +174,7 @@ for item in json.load(open(sys.argv[1]))["violations"]:
 } @OUT@/result/report.json]
     foreach line [split [string trim $text] \n] {
       lassign [split $line \t] scene kind object reason detail
-      set net [expr {$kind in {slew cap fanout} ? [object_net $object] : ""}]
+      set net [expr {$kind in {slew cap fanout} ? [unit::object_net $object] : ""}]
       lappend rows [dict create scene $scene kind $kind object $object net $net reason $reason detail $detail]
     }
     set outcome [dict create rows $rows first $::result_first second $::result_second scenes [eco::scene::names]]

@@ -56,18 +56,6 @@ set child_helpers {
     return $nets
   }
 
-  # Flat net of a pin (INST/TERM) or a block port.
-  proc object_net {object} {
-    set cut [string last / $object]
-    if {$cut < 0} {
-      set bterm [[unit::block] findBTerm $object]
-      if {$bterm eq "NULL" || $bterm eq ""} {
-        error "no pin or port $object"
-      }
-      return [[$bterm getNet] getName]
-    }
-    return [unit::pin_net [string range $object 0 [expr {$cut - 1}]] [string range $object [expr {$cut + 1}] end]]
-  }
 
   proc parse_report {path} {
     if {[catch {exec python3 -c {
@@ -135,7 +123,7 @@ unit::test queries_on_the_start_run {
                 lappend objects $object
               }
             } else {
-              dict set nets $object [object_net $object]
+              dict set nets $object [unit::object_net $object]
             }
           }
         }
