@@ -119,6 +119,8 @@ hold_margin_ps             auto       hold target margin (section 8.6)
 slew_margin_pct            auto       slew and capacitance target margin (section 8.6)
 setup_hold_cost_ps         10         hold slack that a setup edit may consume, priced (section 8.3)
 electrical_setup_cost_ps   5          setup slack that an electrical edit may consume (section 8.3)
+electrical_tns_cost_pct    5          total negative slack that last-resort electrical edits may consume
+                                      in a round, in percent of the run start's (section 8.3)
 site_radius_um             10         site search radius around the pin
 congestion_limit           0.90       GCell usage above which added demand is refused
 macro_near_um              10         distance from a macro within which hold edits are reported (section 13)
@@ -413,6 +415,17 @@ first untried candidate into the batch, unless that candidate shares a net
 or an instance with one already in it. An endpoint gets at most 12
 candidates in the first setup pass of a round and 12 more in the final
 one, and each pass ends after 40 batches or 900 s.
+
+The electrical passes take each violating net once, at its worst violation
+over the scenes, worst first, and a net gets at most 6 candidates a round.
+Once the final electrical pass has no untried candidate left, it tries
+again, as last-resort edits, the moves of each net that the setup part of
+the acceptance rule refused in this round, at most 3 more a net, under the
+last-resort limits of section 8.3. The slew, capacitance and fanout bars
+are absolute and the setup bar is relative to the start, so a fix that
+costs a critical path more than ``electrical_setup_cost_ps`` is worth
+keeping, and the final setup pass that follows can win the slack back.
+
 A round's decisions are also held to ``decision_seconds``. Each pass stops
 once the round has spent its cumulative share of that time, which is 15%
 at the end of the electrical pass, 40% after setup, 60% after hold, then
@@ -501,6 +514,15 @@ An edit is kept only if all of the following hold in every scene at once.
   capacitance and fanout bars are absolute, while the setup bar asks for a
   share of the total negative slack, so a fix on a critical net that costs
   a few picoseconds is worth keeping.
+* A last-resort electrical edit (section 8.1) may leave the setup paths
+  through its driver at the slow corners down to the scene's worst
+  negative slack at the start of the run, or no worse than they were where
+  they lay below it already, and its batch may not take a scene's worst
+  negative slack below the run start's. In each slow scene, the
+  last-resort batches of a round may together lower the total negative
+  slack by at most ``electrical_tns_cost_pct`` of the scene's total at the
+  start of the run, counted from the total when the first of them was
+  tried.
 * A setup edit may consume hold slack on paths through it down to
   ``-setup_hold_cost_ps`` of violation. That cost is charged against the
   hold reserve. After the final hold pass no new hold violation remains.
@@ -772,10 +794,12 @@ Otherwise, where the moves for one violation met different outcomes,
 DONT_TOUCH stands if any move met it, then REJECTED_IN_SCENE if any
 candidate was refused in a scene, then AREA_BUDGET if any move found the
 budget spent. NO_SITE and CONGESTION stand only where every move met them.
-A setup violation whose moves found the budget spent is given AREA_BUDGET. The detail of a slew, capacitance, fanout or hold
-violation ends with the moves tried and the outcome of each, in the order
-tried (``tried: upsize NO_SITE, buffer REJECTED_IN_SCENE func:SS``),
-repeats counted and at most eight entries given.
+A setup violation whose moves found the budget spent is given AREA_BUDGET.
+The detail of a slew, capacitance, fanout or hold violation ends with
+the moves tried and the outcome of each, in the order tried (``tried:
+upsize NO_SITE, buffer REJECTED_IN_SCENE func:SS``), repeats counted and
+at most eight entries given. A last-resort edit is named by its move with
+``last_resort:`` in front (``last_resort:split:BUFx2``).
 
 Hold edits next to a macro are listed with the usage of their GCell, so
 that hold fixes beside the SRAMs can be judged against

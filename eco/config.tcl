@@ -9,6 +9,7 @@ namespace eval ::eco::config {
         slew_margin_pct          auto \
         setup_hold_cost_ps       10 \
         electrical_setup_cost_ps 5 \
+        electrical_tns_cost_pct  5 \
         site_radius_um           10 \
         congestion_limit         0.90 \
         macro_near_um            10 \
@@ -32,6 +33,7 @@ namespace eval ::eco::config {
         slew_margin_pct          auto \
         setup_hold_cost_ps       number \
         electrical_setup_cost_ps number \
+        electrical_tns_cost_pct  number \
         site_radius_um           number \
         congestion_limit         number \
         macro_near_um            number \
