@@ -1,5 +1,35 @@
 # CI time of the test command
 
+## Commit 1daab68, replaced machine
+
+`env -i ... HOME=/tmp/ci-home-10 .ci/run` (NUM_CORES=15) from a fresh
+clone, with no build folder, on an idle machine that had just been
+replaced (15 cores, load average 0.00 at the start), passed all 15
+pieces with exit status 0 in 11 min 25 s of wall time (`/usr/bin/time`),
+11 min 22 s by the step report, with 5,324 CPU seconds. The unit tests
+gave 316 passes and the 6 listed misses, decision_budget among the
+passes.
+
+| Piece | Start | End | Wall | Status |
+|---|---|---|---|---|
+| bench | 0:00 | 4:25 | 4:25 | pass |
+| unit | 0:00 | 5:51 | 5:51 | pass, listed misses only |
+| faults-unit | 5:51 | 8:38 | 2:47 | pass |
+| flow | 0:00 | 7:53 | 7:53 | pass |
+| start-check | 7:57 | 8:13 | 0:16 | pass, two listed misses |
+| measure | 7:57 | 8:12 | 0:15 | pass |
+| faults-early | 7:53 | 9:33 | 1:40 | pass |
+| noise | 7:57 | 10:41 | 2:44 | pass |
+| eco | 7:57 | 11:13 | 3:16 | pass |
+| replay | 11:13 | 11:15 | 0:02 | pass |
+| bars | 11:13 | 11:22 | 0:09 | pass, setup a listed miss |
+
+The same test command took 19 min 18 s at commit f7518f5 on the machine
+that this one replaced. Every piece is shorter in about the same ratio
+(flow 13:35 to 7:53, unit 8:00 to 5:51), so the gain is the machine's,
+not the project's, and the margin of the earlier machine still stands as
+the one to plan for.
+
 ## Commit f7518f5
 
 `env -i ... HOME=/tmp/ci-home-s9d .ci/run` (NUM_CORES=15) from a fresh
