@@ -309,7 +309,10 @@ stay in the suite and are listed in tests/known_misses.txt.
     row runs the test file that caught it first. The margin is 45 s in
     one run, and the chain of flow, tool run and bars alone is about 17
     minutes on an idle machine, so a loaded or slower machine will miss
-    the aim. The unit test decision_budget bounds a round's wall time, so
+    the aim. On the machine that replaced it, the same command at commit
+    1daab68 passed in 11 min 25 s with every piece shorter in about the
+    same ratio (flow 7 min 53 s), so the gain is the machine's. The unit
+    test decision_budget bounds a round's wall time, so
     it fails when its cores are overloaded, as it did with ten test files
     on seven cores (run at commit 25335ff). The reduced setup bar (item
     21, 36% cut) is a listed miss.
