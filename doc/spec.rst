@@ -120,7 +120,7 @@ slew_margin_pct            auto       slew and capacitance target margin (sectio
 setup_hold_cost_ps         10         hold slack that a setup edit may consume, priced (section 8.3)
 electrical_setup_cost_ps   5          setup slack that an electrical edit may consume (section 8.3)
 electrical_tns_cost_pct    5          total negative slack that last-resort electrical edits may consume
-                                      in a round, in percent of the run start's (section 8.3)
+                                      over the run, in percent of the run start's (section 8.3)
 site_radius_um             10         site search radius around the pin
 congestion_limit           0.90       GCell usage above which added demand is refused
 macro_near_um              10         distance from a macro within which hold edits are reported (section 13)
@@ -497,7 +497,8 @@ flavours are ordered, every twin is tried.
 An edit is kept only if all of the following hold in every scene at once.
 
 * No scene's worst negative setup slack becomes worse than it was at the
-  start of the round. A scene whose worst slack is positive may lose slack
+  start of the round, or, once last-resort edits have taken it lower, than
+  they left it. A scene whose worst slack is positive may lose slack
   but may not go negative. An electrical batch may make it worse by up to
   ``electrical_setup_cost_ps``, but never worse than at the start of the
   run.
@@ -515,14 +516,21 @@ An edit is kept only if all of the following hold in every scene at once.
   share of the total negative slack, so a fix on a critical net that costs
   a few picoseconds is worth keeping.
 * A last-resort electrical edit (section 8.1) may leave the setup paths
-  through its driver at the slow corners down to the scene's worst
-  negative slack at the start of the run, or no worse than they were where
-  they lay below it already, and its batch may not take a scene's worst
-  negative slack below the run start's. In each slow scene, the
-  last-resort batches of a round may together lower the total negative
-  slack by at most ``electrical_tns_cost_pct`` of the scene's total at the
-  start of the run, counted from the total when the first of them was
-  tried.
+  through its driver at the slow corners down to the last-resort floor,
+  or no worse than they were where they lay below it already, and its
+  batch may not take a slow scene's worst negative slack below that
+  floor. The floor is the scene's worst negative slack at the start of the
+  run, raised by the setup estimate error (the 95th percentile of the
+  previous round's setup slack error at edited pins, section 8.6, at
+  least 2 ps) and by ``scene_tolerance_ps``, because the new nets are
+  timed on estimates until the extraction. In each slow scene the
+  last-resort batches of the whole run may together lower the total
+  negative slack by at most ``electrical_tns_cost_pct`` of the scene's
+  total at the start of the run, and never below a quarter of that total,
+  which keeps the setup bar's 70% cut (section 15.1) with five points of
+  the start's total for the noise of extraction and rerun. In a typical or fast
+  scene a last-resort batch may add no setup violator and lose no total
+  negative slack.
 * A setup edit may consume hold slack on paths through it down to
   ``-setup_hold_cost_ps`` of violation. That cost is charged against the
   hold reserve. After the final hold pass no new hold violation remains.
@@ -564,7 +572,8 @@ the new net of each buffer or clone included. Their load pins are timed at the e
 repair and again after its extraction, and every pin with a hold check
 gives one hold error in each scene. The setup slack error at the same pins
 is kept apart and sets no margin, because a setup error says nothing about
-how far a hold fix may fall short.
+how far a hold fix may fall short. It sets only the last-resort floor of
+section 8.3.
 
 9 Unfixable hold
 ================
