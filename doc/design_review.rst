@@ -15,7 +15,8 @@ it. A second review of the plan added five cases (S1 to S5), a third
 review of the repair passes added T1 to T10, and a fourth, of the round's
 time limit and of route failures, added T11 to T25. A fifth, of the
 changed electrical moves and setup allowance, the corner-spacing rule of
-routing and the report's estimate errors, added T26 to T38. Each finding
+routing and the report's estimate errors, added T26 to T38, and a sixth,
+of the last-resort electrical edits, T40 to T44. Each finding
 below has its failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A check named as planned is not built
 yet and is listed in the known issues of the README.
@@ -229,6 +230,9 @@ T26 to T38 come from the far-module move of spec 8.2, the setup allowance
 of electrical edits in spec 8.3, the corner-spacing neighbours of spec 11
 and the estimate errors of section 13, read in the same way and not traced
 in the code either. T39 was found from a full-size run, not by a review.
+Cases T40 to T44 come from a sixth review, of the last-resort electrical
+edits of spec 8.1 and 8.3, read against the requirements and sections 3
+and 8 only.
 A fix marked open is not yet in the specification. The cases are listed in the
 following table.
 
@@ -845,3 +849,57 @@ following table.
        ea63d18). Capacitance still gets no margin.
      - unit test scene_threshold (capacitance a listed miss); full-size
        run at commit ea63d18, six hold edits next to the SRAMs
+   * - T40
+     - A last-resort split takes path P in func SS from -20 to -45 ps in a
+       round that started at -30 ps, above the run start's -50 ps. The
+       first bullet of spec 8.3 then compares every later setup and hold
+       batch with the round start's -30 ps, so a Vt swap that brings P to
+       -38 ps is refused, every later batch fails the whole-batch rule and
+       is halved to nothing, and the final hold pass keeps none of its
+       edits.
+     - high
+     - Fixed in spec 8.3: once last-resort edits have lowered a scene's
+       worst slack, later batches are held to the worst slack that they
+       left.
+     - unit test repair_last_resort (planned); full-size run
+   * - T41
+     - The last-resort floor was the run start's worst slack itself. Sixty
+       paths taken to between -50.0 and -45 ps on estimated new nets read
+       -52 ps after the last extraction, and no later round repairs it, so
+       the setup bar's worst slack is missed.
+     - high
+     - Fixed in spec 8.3 and 8.6: the floor is raised by the 95th
+       percentile of the previous round's setup estimate error (at least
+       2 ps) and by ``scene_tolerance_ps``. The next round does not review
+       the setup paths that last-resort edits lowered.
+     - unit test repair_last_resort (planned); full-size run
+   * - T42
+     - The last-resort budget of 5% of the start's total negative slack was
+       given afresh in every round, so a kit with three extra rounds could
+       spend 25%. On a block at a 71% cut after the last setup pass, 5%
+       takes it to 66%.
+     - medium
+     - Fixed in spec 8.3: the budget is spent over the whole run, and
+       last-resort edits never take a slow scene below a 75% cut of its
+       start's total.
+     - unit test repair_last_resort (planned)
+   * - T43
+     - Typical and fast scenes were not limited. A split that costs 28 ps
+       at TT on 25 paths with +20 to +28 ps of slack adds about 20 setup
+       violators at TT, against the no-edit rerun's count plus noise of
+       the other-violations bar.
+     - medium
+     - Fixed in spec 8.3: in a typical or fast scene a last-resort batch
+       adds no setup violator and loses no total negative slack.
+     - unit test repair_last_resort (planned)
+   * - T44
+     - A last-resort upsize speeds up its driver at FF and takes 15 hold
+       endpoints from +2 ps to -1 ps. The final hold pass needs 15 delay
+       cells that the hold reserve did not plan for, and the setup edits
+       that they displace are not counted against the last-resort budget.
+       The same holds for ordinary electrical upsizes.
+     - low
+     - Open: hold last-resort edits to the hold limit of setup edits and
+       charge them to the hold reserve. Last-resort moves are only the
+       moves that the setup rule refused, which are mostly buffers.
+     - planned
