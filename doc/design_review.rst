@@ -861,7 +861,7 @@ following table.
      - Fixed in spec 8.3: once last-resort edits have lowered a scene's
        worst slack, later batches are held to the worst slack that they
        left.
-     - unit test repair_last_resort (planned); full-size run
+     - unit test repair_last_resort; full-size run
    * - T41
      - The last-resort floor was the run start's worst slack itself. Sixty
        paths taken to between -50.0 and -45 ps on estimated new nets read
@@ -872,7 +872,7 @@ following table.
        percentile of the previous round's setup estimate error (at least
        2 ps) and by ``scene_tolerance_ps``. The next round does not review
        the setup paths that last-resort edits lowered.
-     - unit test repair_last_resort (planned); full-size run
+     - unit test repair_last_resort; full-size run
    * - T42
      - The last-resort budget of 5% of the start's total negative slack was
        given afresh in every round, so a kit with three extra rounds could
@@ -882,7 +882,7 @@ following table.
      - Fixed in spec 8.3: the budget is spent over the whole run, and
        last-resort edits never take a slow scene below a 75% cut of its
        start's total.
-     - unit test repair_last_resort (planned)
+     - unit test repair_last_resort
    * - T43
      - Typical and fast scenes were not limited. A split that costs 28 ps
        at TT on 25 paths with +20 to +28 ps of slack adds about 20 setup
@@ -891,7 +891,7 @@ following table.
      - medium
      - Fixed in spec 8.3: in a typical or fast scene a last-resort batch
        adds no setup violator and loses no total negative slack.
-     - unit test repair_last_resort (planned)
+     - unit test repair_last_resort
    * - T44
      - A last-resort upsize speeds up its driver at FF and takes 15 hold
        endpoints from +2 ps to -1 ps. The final hold pass needs 15 delay
