@@ -15,10 +15,18 @@ test block of dingwall-eco. A bus interface loads the SRAMs and reads the
 results, configuration registers start a run, and a clock mux runs the
 array from the array clock or from that clock divided by two.
 
-The array is output stationary. A run of LEN steps reads word k of every
-SRAM of bank k/256 at step k, splits the activation words into ROWS signed
-bytes a[r] and the weight words into COLS signed bytes w[c], and every cell
-adds a[r] * w[c] into its accumulator. Byte b of SRAM j is lane 4j + b.
+The array is output stationary. A run of LEN steps reads word index
+BASE + k at step k, that is word (BASE + k) mod 256 of every SRAM of bank
+(BASE + k)/256. It splits the activation words into ROWS signed bytes a[r]
+and the weight words into COLS signed bytes w[c], and every cell adds
+a[r] * w[c] into its accumulator. Byte b of SRAM j is lane 4j + b. The word
+index wraps at 1024 (512 in the reduced tile), and an index in a bank at
+or above BANKS gives zero operands.
+
+The controller forms the word index with an adder in the cycle in which
+the SRAMs sample it, and stops issuing when the formed index equals
+BASE + LEN - 1. A bus access goes through the same adder with its own word
+as the base and a step of zero.
 
 The units are listed in the following table.
 
@@ -116,10 +124,12 @@ Address Name     Reset  Fields
 0       CTRL     0      bit 0 start (write 1), bit 1 clear accumulators at start
 1       LEN      1      run length, 1 to BANKS x 256
 2       STATUS   0      bit 0 busy, bit 1 done (set at the end of a run, cleared by start)
+3       BASE     0      word index of a run's first step, 0 to BANKS x 256 - 1
 ======= ======== ====== =======================================================
 
-Software writes LEN and CTRL.clear before the start, in earlier clk_cfg
-cycles. A start while busy is ignored.
+A write of LEN or BASE outside its range is dropped. Software writes LEN,
+BASE and CTRL.clear before the start, in earlier clk_cfg cycles. A start
+while busy is ignored.
 
 5 Clocks and modes
 ==================
@@ -179,7 +189,7 @@ request FIFO pointers               Gray, 2 flops    min of bus and array period
 response FIFO pointers              Gray, 2 flops    min of bus and array periods
 FIFO words                          qualified        the Gray pointer that follows them
 start toggle, done toggle           toggle, 2 flops  array period
-LEN and CTRL.clear bits             quasi-static     array period; stable before the start arrives
+LEN, BASE and CTRL.clear bits       quasi-static     array period; stable before the start arrives
 resets into reset synchronizers     reset            500 ps
 =================================== ================ ==============================================
 
