@@ -272,15 +272,25 @@ synthesized standard cells:
 
 The height is one SRAM and both halos (48 um), the least that the macro
 placement accepts, so the two SRAMs stand at the left and right edges with
-their pins facing the logic between them. The array clock of 560 ps leaves
-the routed, extracted start's worst slack at func SS about 7% of the period
-below zero, inside the full tile's window, on a few multiplier-to-product
-paths of the one cell.
+their pins facing the logic between them. The array clock of 560 ps was
+set when every SRAM input was driven straight from a register, and it then
+left the routed, extracted start's worst slack at func SS about 7% of the
+period below zero, on a few multiplier-to-product paths of the one cell.
+With the word adder of section 1 the start meets setup at 560 ps (+8.0 ps
+worst at func SS), and the period has not been derived again.
 
 Its flow differs from the full tile's only in the floorplan and in the
 tree step's script, which runs the full tile's port edits under the
 reduced tile's hierarchy (flow/small.mk). Every repair step runs as in the
-stock flow, with a hold margin of 0 ps. Every SRAM input is driven
-straight from a register, and the hold repair leaves the closest one about
-5 ps above zero on its estimates, so the routed, extracted start has no
-hold violation at an SRAM input.
+stock flow, with a hold margin of 0 ps.
+
+The stock hold repair adds a buffer on an endpoint's worst hold path only
+at a driver whose failing loads keep more setup slack than the hold
+deficit and than the hold buffer's own slow-corner delay into the
+endpoint's net. For HB4xp67 into an SRAM pin that delay is about 130 ps
+rising and 150 ps falling. The base and step registers and the word
+adder's first gates lie on the end-of-run path with too little setup slack
+for a hold buffer, so the repair pads an address path only further on,
+where the propagate term enters the sum gate. On the routed, extracted
+start one address pin is 1.3 ps short of hold at the fast corner, where
+the repair had left 0.3 ps on its estimates.
