@@ -67,7 +67,6 @@ module compute_tile #(
   logic              rsp_empty;
 
   logic [LEN_W-1:0]  len;
-  logic [LEN_W-1:0]  run_base;
   logic              clear;
   logic              start_toggle;
   logic              done_toggle;
@@ -209,7 +208,6 @@ module compute_tile #(
     .array_busy   (array_busy),
     .done_toggle  (done_toggle),
     .len          (len),
-    .base         (run_base),
     .clear        (clear),
     .start_toggle (start_toggle)
   );
@@ -239,7 +237,6 @@ module compute_tile #(
     .rsp_data     (rsp_wr_data),
     .start_toggle (start_toggle),
     .len          (len),
-    .base         (run_base),
     .clear        (clear),
     .done_toggle  (done_toggle),
     .busy         (array_busy),

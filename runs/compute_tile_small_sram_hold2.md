@@ -7,6 +7,11 @@ running a full-size flow beside them. The change gives the start a hold
 violation at one SRAM address pin after extraction, and it takes away the
 start's setup violations, so the start check now fails on setup.
 
+The change is undone on the main line in the commit after the merge of
+commit 42447dd, because the reduced start then misses its setup window
+and the RTL is one of the full start's frozen inputs. Its commits stay in
+the history (6816e77 to 42447dd), so the run can be repeated from them.
+
 ## 1. Cause
 
 The stock hold repair (OpenROAD `repair_timing` without
