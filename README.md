@@ -225,9 +225,17 @@ stay in the suite and are listed in tests/known_misses.txt.
    leaves the closest one about 5 ps above zero on its estimates, and
    extraction moves these slacks by a few ps either way.
    `scripts/start_check.sh` reports the check as a listed miss
-   (tests/known_misses.txt). A violation that the stock repair must leave
-   needs an SRAM input fed through logic that also carries a
-   setup-critical path, which is a change to the full tile's frozen RTL.
+   (tests/known_misses.txt). A fourth attempt fed the SRAM address from
+   an adder (a run's base word plus its step) in the cycle in which the
+   SRAMs sample it, commits 6816e77 to 42447dd (run record "Reduced
+   compute tile: hold at the SRAM inputs, design change"). The stock hold
+   repair adds a buffer at a driver only where the failing loads keep
+   more setup slack than the buffer's slow-corner delay (about 150 ps),
+   and every address path kept one such driver, so the start got one
+   address pin at -1.28 ps at FF, a 0.3 ps repair remainder that
+   extraction took off, and lost its setup violations (+7.95 ps at 560
+   ps). The change was undone (commit 7c2ee1f), since the start misses its
+   setup window and the RTL is a frozen input of the full start.
 5. **OpenROAD loses whole nets on read_spef in a hierarchical database.**
    In the OpenROAD build in use, every net that crosses a module boundary
    gets no parasitics at all from read_spef, with or without
