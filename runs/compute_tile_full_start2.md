@@ -69,6 +69,18 @@ cores, in 50 minutes (14:26 to 15:16 on the run's clock). The flow's
 input stamp was 32c3b117 again, and the measurement gave the same figures
 as the table above in all six scenes, to the last digit printed.
 
+The machine was replaced again, with an empty build folder, and `make
+NUM_CORES=15 VARIANT=full flow start measure noise` at commit 2e18758
+rebuilt the start in 52.5 minutes of ORFS stages (3,152 s, detailed route
+808 s) and ran the no-edit rerun after it, 69 minutes in all (02:30 to
+03:39 on the run's clock) beside test runs at nice on up to four cores.
+The input stamp was 32c3b117 again. The start's measurement gave the
+figures of the table above to the last digit printed (func SS -64.061 ps
+and -18,809.859 ps on 651 endpoints, FF hold +0.399 ps, slew 90 / 19 /
+26), and the rerun those of the table below (func SS -64.094 ps and
+-18,649.576 ps, FF hold +0.841 ps), with sign-off's routing and placement
+checks passing on it.
+
 ## No-edit rerun and stock post-route repair
 
 `make VARIANT=full noise baseline` on the rebuilt start (commit 958d1af,
