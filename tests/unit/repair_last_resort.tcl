@@ -503,6 +503,132 @@ unit::test later_batches_keep_the_round_start_without_last_resort_edits {
 }
 
 # ---------------------------------------------------------------------------
+# Last-resort candidates of one net
+# ---------------------------------------------------------------------------
+# The final electrical pass runs on two nets that stay in violation all
+# round. n_four has four moves and n_five five. The scenes are replaced by
+# verdicts: every move of n_four and four moves of n_five are refused by
+# the setup part of the rule, n_five's vt move finds no site, and no
+# candidate is kept. Each net may take at most 6 ordinary candidates and 3
+# last-resort ones in the round, the last-resort ones being moves of its
+# own that the setup part refused.
+
+set net_moves [dict create \
+  n_four {upsize:BUFx3_ASAP7_75t_R upsize:BUFx4_ASAP7_75t_R split:BUFx2_ASAP7_75t_R split:BUFx4_ASAP7_75t_R} \
+  n_five {upsize:BUFx3_ASAP7_75t_R vt:BUFx2_ASAP7_75t_L split:BUFx2_ASAP7_75t_R split:BUFx3_ASAP7_75t_R \
+          split:BUFx4_ASAP7_75t_R}]
+set setup_refused [dict create \
+  n_four [dict get $net_moves n_four] \
+  n_five {upsize:BUFx3_ASAP7_75t_R split:BUFx2_ASAP7_75t_R split:BUFx3_ASAP7_75t_R split:BUFx4_ASAP7_75t_R}]
+
+proc stub_electrical_nets {} {
+  unit::need eco::repair::electrical_pass eco::repair::target_key eco::repair::mark_tried \
+    eco::repair::attempt eco::repair::floor_refused
+  set ::candidates_tried {}
+
+  proc ::eco::repair::electrical_order {} {
+    set order {}
+    foreach net [dict keys $::net_moves] {
+      set violation [dict create kind slew object $net net $net slack -10.0]
+      lappend order [list [eco::repair::target_key electrical $net] $violation -10.0]
+    }
+    return $order
+  }
+
+  proc ::eco::repair::electrical_candidates {violation} {
+    set net [dict get $violation net]
+    set key [eco::repair::target_key electrical $net]
+    set result {}
+    foreach move [dict get $::net_moves $net] {
+      lappend result [dict create kind electrical move $move targets [list $key] lines {} sites {} \
+        area 0.1 claims [list net:$net] watch [dict create goal [list net $net] nets [list $net] setup {} hold {}]]
+    }
+    return $result
+  }
+
+  # Verdicts stand in for the scenes. Every candidate is marked tried and
+  # refused the way evaluate records it, and none is kept.
+  proc ::eco::repair::evaluate {candidates pass} {
+    foreach candidate $candidates {
+      set move [dict get $candidate move]
+      foreach key [dict get $candidate targets] {
+        set net [lindex $key 1]
+        lappend ::candidates_tried [list $pass $net $move]
+        eco::repair::mark_tried $key $move
+        if {$pass eq "last_resort" || $move in [dict get $::setup_refused $net]} {
+          eco::repair::attempt $key $move REJECTED_IN_SCENE "setup slack below the floor"
+          if {$pass ne "last_resort"} {
+            eco::repair::floor_refused $key $move
+          }
+        } else {
+          eco::repair::attempt $key $move NO_SITE ""
+        }
+      }
+    }
+    return {}
+  }
+}
+
+# Moves that the pass tried on NET in PASS, in order
+proc moves_tried {net pass} {
+  set moves {}
+  foreach entry $::candidates_tried {
+    lassign $entry entry_pass entry_net move
+    if {$entry_pass eq $pass && $entry_net eq $net} {
+      lappend moves $move
+    }
+  }
+  return $moves
+}
+
+unit::test net_with_four_setup_refusals_gets_three_last_resort_candidates {
+  last_resort_round
+  stub_electrical_nets
+  eco::repair::electrical_pass final_electrical
+
+  dict for {net moves} $net_moves {
+    set ordinary [moves_tried $net electrical]
+    set last [moves_tried $net last_resort]
+    puts "$net: ordinary $ordinary, last resort $last"
+    unit::equal [lsort $ordinary] [lsort $moves] "$net tries each of its [llength $moves] moves once"
+    unit::equal [llength $last] 3 "last-resort candidates on $net, with 4 setup refusals"
+    unit::equal [llength [lsort -unique $last]] [llength $last] "$net repeats no last-resort move"
+    foreach move $last {
+      set plain [string range $move [string length last_resort:] end]
+      unit::check {[string match last_resort:* $move] && $plain in [dict get $setup_refused $net]} \
+        "$move on $net repeats a move refused there for its setup cost"
+    }
+  }
+}
+
+# Both nets come to the final electrical pass with every move tried and 3
+# last-resort moves already spent on each, so n_four has 7 candidates this
+# round and n_five 8. One setup refusal is left untried on each net, and
+# neither may be tried again.
+unit::test net_with_three_last_resort_moves_gets_no_more {
+  last_resort_round
+  stub_electrical_nets
+  dict for {net moves} $net_moves {
+    set key [eco::repair::target_key electrical $net]
+    foreach move $moves {
+      eco::repair::mark_tried $key $move
+      if {$move in [dict get $setup_refused $net]} {
+        eco::repair::floor_refused $key $move
+      }
+    }
+    foreach move [lrange [dict get $setup_refused $net] 0 2] {
+      eco::repair::mark_tried $key last_resort:$move
+    }
+  }
+  eco::repair::electrical_pass final_electrical
+
+  dict for {net moves} $net_moves {
+    unit::equal [moves_tried $net electrical] {} "ordinary candidates on $net with every move tried"
+    unit::equal [moves_tried $net last_resort] {} "last-resort candidates on $net after 3 were tried"
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Repair round on the fanout case
 # ---------------------------------------------------------------------------
 # The case and constraints are those of the electrical setup cost test:
