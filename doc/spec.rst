@@ -479,6 +479,12 @@ Hold                     delay cell or buffer at the endpoint pin, or at a fan-i
                          violating endpoints; then Vt swap toward a slower flavour
 ======================== ==================================================================================
 
+A split tries one buffer of each size first, smallest first, each in its
+fastest flavour by the measured order of the Vt flavours (below), and the
+other flavours after them, so that the attempt limit of a heavy net is not
+spent on the flavours of one weak buffer. The three largest buffers of the
+module move are the three largest sizes.
+
 Vt swaps come first, because a footprint twin needs no new site and no
 reroute and leaves the extracted wires exact. Single swaps and the later
 moves take the path's stages in order of falling delay. Upsizes never pick
