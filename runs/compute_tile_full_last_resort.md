@@ -1,0 +1,90 @@
+# Compute tile, full size: last-resort electrical edits
+
+Runs: `make NUM_CORES=15 release` in fresh clones of the commits named
+below, with build/ linked to the cache that holds the frozen start
+(commit 8aec426, flow stamp 32c3b117, rebuilt on this machine the same
+day with the frozen figures, runs/compute_tile_full_start2.md). A flow
+run of another branch ran beside them at nice 19 on up to eight cores.
+
+## Cause and change
+
+In the run at commit cefe480 every slow-corner slew pin left had its
+buffer moves refused in func SS by the acceptance rule, which let an
+electrical edit take a setup path at most 5 ps below its slack
+(`electrical_setup_cost_ps`). The slew bar is absolute and the setup bar
+asks for a 70% cut of the start's total negative slack, which the tool
+exceeds by far (-18,809.9 to -83.8 ps in that run). From commit 2e18758
+the final electrical pass tries the refused moves again as last-resort
+edits once it has no ordinary move left (tool specification, sections
+8.1 and 8.3). A review of the rule by working cases through it found
+that a last-resort edit which lowers the worst slack then blocked every
+later setup and hold batch of the round, that its floor had no room for
+the estimate error of its new nets, and that the budget was given afresh
+in every round and did not limit typical and fast scenes (design review
+T40 to T43). The rule was mended before the run (commits ecdaeb7 to
+b33e3b5): the floor is the run start's worst slack raised by the setup
+estimate error and `scene_tolerance_ps`, later batches are held to what
+the last-resort edits left, the budget of 5% of the start's total
+(`electrical_tns_cost_pct`) is spent over the run and never below a 75%
+cut, and typical and fast scenes get no new setup violator.
+
+## First run (commit ce05538)
+
+The target passed from start to end in 54 min 49 s. The measurement of
+the result against the two runs before it on the same start is given in
+the following table.
+
+| Figure | Start | ea63d18 | cefe480 | ce05538 |
+|---|---|---|---|---|
+| Slew violations SS / TT / FF | 90 / 19 / 26 | 16 / 10 / 11 | 13 / 7 / 15 | 7 / 5 / 8 |
+| func SS TNS, WNS (ps) | -18,809.9, -64.1 | -86.4, -16.2 | -83.8, -15.8 | -91.0, -15.8 |
+| func SS setup endpoints | 651 | 15 | | 16 |
+| FF worst hold slack (ps) | +0.399 | +2.879 | +2.825 | +2.879 |
+| Cell area | 7,050.17 um2 | +0.02% | +0.01% | +0.02% |
+| Decisions a round (s) | | 433.6, 371.8, 46.9 | | 420.1, 250.5, 50.3 |
+
+    eco: round 1: last-resort electrical edits kept: 6 of 18
+    eco: edits of round 1 undone in round 2, worse after extraction: 51
+    eco: round 2: last-resort electrical edits kept: 2 of 6
+    MISS bar slew: div/FF 8, div/SS 7, div/TT 5, func/FF 8, func/SS 7, func/TT 5
+    PASS bar setup: ... func/SS TNS -18809.9 -> -91.0 ps (100% cut), WNS -64.1 -> -15.8 ps
+    bars: 8 met, 1 missed
+
+The replay gave the same netlist and placement (189,970 lines), sign-off's
+routing check found no marker on the result, frozen stopped on the clock
+tree's names as before (README, known issue 2), and
+`scripts/clock_tree_check.sh` found the tree unchanged (454 cells, 267
+nets). The last-resort edits cost about 7 ps of total negative slack
+against the run at commit cefe480 and left the worst slack where it was.
+
+Five of the seven slow-corner pins left are loads in array cells (5, 3)
+and (6, 3), with -19.97 to -27.85 ps of slew slack, one of them the input
+of a buffer added in round 2 (`eco_2_17414/A`). The report gives every
+move tried for them:
+
+    func:SS  slew  u_array/g_row\[6\].g_col\[3\].u_cell/place32975/A  -27.850  REJECTED_IN_SCENE
+        func:SS worse after extraction; tried: extracted REJECTED_IN_SCENE,
+        halfway:BUFx2_ASAP7_75t_R REJECTED_IN_SCENE func:SS, split:BUFx2_ASAP7_75t_R ...,
+        halfway:BUFx2_ASAP7_75t_L ..., halfway:BUFx2_ASAP7_75t_SL ..., split:BUFx2_ASAP7_75t_SL ...,
+        last_resort:halfway:BUFx2_ASAP7_75t_R REJECTED_IN_SCENE func:SS,
+        last_resort:split:BUFx2_ASAP7_75t_R REJECTED_IN_SCENE func:SS, and 1 more
+
+Every buffer tried on these nets was a BUFx2, in its three flavours. The
+split moves took the allowed buffers in order of area, so the three
+flavours of the smallest buffer used up the limit of 6 moves a round and
+no stronger buffer was tried, and the last-resort edits repeated the same
+weak moves. The two other pins are `u_array/_3403_/C` (-0.74 ps, no
+candidate evaluated) and `u_mem/_1726_/A2` (-0.000 ps, its Vt swap
+refused).
+
+Round 2 undid 51 of round 1's edits as worse after extraction, against
+26 and 27 in the runs at commits bfd50ec and ea63d18 and 4 in release 1.1.
+Which of them were last-resort edits was not read.
+
+## Second change
+
+From commit a9343d7 a split tries one buffer of each size first, smallest
+first and in its fastest flavour, then the other flavours, and the move
+that takes every far load of a module uses the three largest sizes rather
+than the three flavours of the largest one (tool specification, section
+8.2).
