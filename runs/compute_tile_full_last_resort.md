@@ -21,8 +21,8 @@ that a last-resort edit which lowers the worst slack then blocked every
 later setup and hold batch of the round, that its floor had no room for
 the estimate error of its new nets, and that the budget was given afresh
 in every round and did not limit typical and fast scenes (design review
-T40 to T43). The rule was mended before the run (commits ecdaeb7 to
-b33e3b5): the floor is the run start's worst slack raised by the setup
+T40 to T43). The rule was mended before the run (commits ecdaeb7, c565657 and
+634faee): the floor is the run start's worst slack raised by the setup
 estimate error and `scene_tolerance_ps`, later batches are held to what
 the last-resort edits left, the budget of 5% of the start's total
 (`electrical_tns_cost_pct`) is spent over the run and never below a 75%
