@@ -42,8 +42,8 @@ the adder's structure. The stock hold repair after global routing found
         final |       3 |       8 |            0 |    +0.0% |   0.107 |   0.000 | u_mem/g_ram[11].u_sram/wd_in[4]
     [INFO RSZ-0032] Inserted 8 hold buffers.
 
-Detailed routing and extraction then took up to 7.8 ps off the long
-shared write-data nets, against at most about 5 ps on the frozen start.
+Detailed routing and extraction then took up to 7.8 ps off these
+endpoints. The same shift on the frozen start was not measured.
 
 The start fails the freeze gate on one net. `u_mem/net26551` drives
 `addr_in[6]` of SRAM 7 and three buffers of the stock repair's address
@@ -55,7 +55,7 @@ at SS and 0.20 ps at TT.
 
 The start was not frozen. The net on the macro pin needs a flow mend
 before a freeze, as the clock and strap nets did (tile specification,
-section 8), and the reduced tile with the same RTL lost its setup
+section 8.2), and the reduced tile with the same RTL lost its setup
 violations, so its period needs deriving again. The utilization as the
 tile specification defines it, the Vt mix, the no-edit rerun, the stock
 post-route repair, sign-off and the tool were not run on this start.
