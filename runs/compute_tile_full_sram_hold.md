@@ -42,8 +42,8 @@ the adder's structure. The stock hold repair after global routing found
         final |       3 |       8 |            0 |    +0.0% |   0.107 |   0.000 | u_mem/g_ram[11].u_sram/wd_in[4]
     [INFO RSZ-0032] Inserted 8 hold buffers.
 
-Detailed routing and extraction then took up to 7.8 ps off these
-endpoints. The same shift on the frozen start was not measured.
+Since the repair left no endpoint below +0.107 ps, detailed routing and
+extraction took at least 7.8 ps off the worst of them. The same shift on the frozen start was not measured.
 
 The start fails the freeze gate on one net. `u_mem/net26551` drives
 `addr_in[6]` of SRAM 7 and three buffers of the stock repair's address
