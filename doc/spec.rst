@@ -467,8 +467,9 @@ order of preference.
 ======================== ==================================================================================
 Violation                Moves
 ======================== ==================================================================================
-Max slew, capacitance,   upsize the driver where sites are free; split the loads with a buffer placed on the
-fanout                   net's routed trunk, half-way from the driver to the moved loads where their centre
+Max slew, capacitance,   upsize the driver where sites are free; clone the driver among the moved loads, which
+fanout                   then hang on the clone and lose no stage; split the loads with a buffer placed on the
+                         net's routed trunk, half-way from the driver to the moved loads where their centre
                          lies more than twice ``site_radius_um`` from the driver, then among them; with the
                          three largest buffers, also move every load of the farthest load's module that lies
                          more than twice ``site_radius_um`` from the driver

@@ -263,8 +263,13 @@ unit::test far_loads_get_halfway_first {
   unit::check {[dict exists $::session candidates $::far_net]} "candidates of $::far_net"
   set moves [dict get $::session candidates $::far_net moves]
   set radius [dict get $::session candidates $::far_net radius]
+
+  # a clone of the driver comes before any buffer (tool specification, 8.2)
+  if {[string match clone:* [lindex $moves 0 0]]} {
+    set moves [lrange $moves 1 end]
+  }
   lassign [lindex $moves 0] move lines sites
-  unit::check {[string match halfway:* $move]} "first candidate of $::far_net is a half-way buffer, got $move"
+  unit::check {[string match halfway:* $move]} "first buffer candidate of $::far_net is a half-way buffer, got $move"
   set master [string range $move [string length halfway:] end]
   unit::equal [lindex $moves 1 0] split:$master "candidate after $move"
 
