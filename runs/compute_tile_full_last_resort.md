@@ -88,3 +88,34 @@ first and in its fastest flavour, then the other flavours, and the move
 that takes every far load of a module uses the three largest sizes rather
 than the three flavours of the largest one (tool specification, section
 8.2).
+
+## Second run (commit a9343d7)
+
+The target passed in 55 min 31 s with the same 8 bars met and slew 7 / 6
+/ 8 (SS / TT / FF). The setup figures are worse than in the first run
+(TNS -103.0 ps, a 99% cut, and worst slack -19.8 ps against -15.8 ps),
+hold is +2.879 ps, area +0.02%, and the decisions took 418.6, 227.1 and
+44.8 s. The replay was equal (189,970 lines), sign-off routing found no
+marker and the clock tree was unchanged.
+
+    eco: round 1: last-resort electrical edits kept: 5 of 6
+    eco: edits of round 1 undone in round 2, worse after extraction: 10
+    eco: round 2: last-resort electrical edits kept: 4 of 6
+    MISS bar slew: div/FF 8, div/SS 7, div/TT 6, func/FF 8, func/SS 7, func/TT 6
+
+The loads in array cells (5, 3) and (6, 3) now had BUFx2, BUFx3 and
+BUFx4 tried, each half-way and as a split, and every one was refused in
+func SS, the last-resort edits included. Two new pins in cell (5, 1),
+at -4.0 and -3.9 ps, found no site for their driver's upsizes and had
+their BUFx2 and BUFx3 splits refused in func SS. The report does not say
+which part of the acceptance rule refused a buffer, its setup cost or a
+new slew violation on its own net, so the cause is read from the moves
+alone: these loads lie on the block's worst setup paths, and every move
+tried adds a stage to them.
+
+## Third change
+
+From commit 54bdc04 an electrical violation tries a clone of its driver
+among the moved loads before any buffer, since the loads then hang on a
+copy of their driver and their paths gain no stage (tool specification,
+section 8.2).
