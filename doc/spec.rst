@@ -421,7 +421,10 @@ over the scenes, worst first, and a net gets at most 6 candidates a round.
 Once the final electrical pass has no untried candidate left, it tries
 again, as last-resort edits, the moves of each net that the setup part of
 the acceptance rule refused in this round, at most 3 more a net, under the
-last-resort limits of section 8.3. The slew, capacitance and fanout bars
+last-resort limits of section 8.3. In a later round, the moves that
+failed for a net in the round before come after its other moves, so that
+the limit does not hold a net to the same six moves in every round. The
+slew, capacitance and fanout bars
 are absolute and the setup bar is relative to the start, so a fix that
 costs a critical path more than ``electrical_setup_cost_ps`` is worth
 keeping, and the final setup pass that follows can win the slack back.
@@ -467,12 +470,13 @@ order of preference.
 ======================== ==================================================================================
 Violation                Moves
 ======================== ==================================================================================
-Max slew, capacitance,   upsize the driver where sites are free; clone the driver among the moved loads, which
-fanout                   then hang on the clone and lose no stage; split the loads with a buffer placed on the
-                         net's routed trunk, half-way from the driver to the moved loads where their centre
-                         lies more than twice ``site_radius_um`` from the driver, then among them; with the
-                         three largest buffers, also move every load of the farthest load's module that lies
-                         more than twice ``site_radius_um`` from the driver
+Max slew, capacitance,   upsize the driver where sites are free; clone the driver where none of its nets is
+fanout                   dont-touch, the moved loads then hanging on the clone with no stage added, placed
+                         half-way to them where they lie far off (as below), else at their centre; split the
+                         loads with a buffer placed on the net's routed trunk, half-way from the driver to the
+                         moved loads where their centre lies more than twice ``site_radius_um`` from the
+                         driver, then among them; with the three largest buffers, also move every load of the
+                         farthest load's module that lies more than twice ``site_radius_um`` from the driver
 Setup                    Vt swaps on the worst path: every driving stage to its fastest twin, then every stage to
                          its nearest faster twin, then each stage alone; then upsize each stage, swap equivalent
                          pins, buffer a high-fanout net, clone the driver
@@ -480,11 +484,12 @@ Hold                     delay cell or buffer at the endpoint pin, or at a fan-i
                          violating endpoints; then Vt swap toward a slower flavour
 ======================== ==================================================================================
 
-A split tries one buffer of each size first, smallest first, each in its
-fastest flavour by the measured order of the Vt flavours (below), and the
-other flavours after them, so that the attempt limit of a heavy net is not
-spent on the flavours of one weak buffer. The three largest buffers of the
-module move are the three largest sizes.
+A split tries one buffer of each size, smallest first, each in its
+fastest flavour by the measured order of the Vt flavours (below). A slower
+twin has the same footprint and drives no better, so it is not tried, and
+the attempt limit of a heavy net is not spent on the flavours of one weak
+buffer. The three largest buffers of the module move are the three largest
+sizes.
 
 Vt swaps come first, because a footprint twin needs no new site and no
 reroute and leaves the extracted wires exact. Single swaps and the later
@@ -509,13 +514,16 @@ An edit is kept only if all of the following hold in every scene at once.
   but may not go negative. An electrical batch may make it worse by up to
   ``electrical_setup_cost_ps``, but never worse than at the start of the
   run.
+* The edit improves its own target, the net's worst electrical slack or
+  the endpoint's slack, in every scene where it violates.
 * No new slew, capacitance or fanout violation appears on any net that the
   edit touches, the input nets of a cloned driver included.
 * The area stays within the budget (section 8.4).
 * A hold edit leaves every setup path through it with non-negative slack at
   the slow corners, or no worse than it was.
-* An electrical edit may leave the setup paths through its driver at the
-  slow corners below zero, or below their own slack where that was
+* An electrical edit may leave the setup paths through its driver (and,
+  for a clone, through the drivers of its input nets) at the slow corners
+  below zero, or below their own slack where that was
   negative already, by up to ``electrical_setup_cost_ps``, but never below
   the scene's worst negative slack at the start of the run (zero where the
   scene had none). A path that stays at zero or above is not limited. The slew,
