@@ -15,8 +15,9 @@ it. A second review of the plan added five cases (S1 to S5), a third
 review of the repair passes added T1 to T10, and a fourth, of the round's
 time limit and of route failures, added T11 to T25. A fifth, of the
 changed electrical moves and setup allowance, the corner-spacing rule of
-routing and the report's estimate errors, added T26 to T38, and a sixth,
-of the last-resort electrical edits, T40 to T44. Each finding
+routing and the report's estimate errors, added T26 to T38, a sixth,
+of the last-resort electrical edits, T40 to T44, and a seventh, of the
+electrical clone and the order of split buffers, T45 to T48. Each finding
 below has its failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A check named as planned is not built
 yet and is listed in the known issues of the README.
@@ -232,7 +233,8 @@ and the estimate errors of section 13, read in the same way and not traced
 in the code either. T39 was found from a full-size run, not by a review.
 Cases T40 to T44 come from a sixth review, of the last-resort electrical
 edits of spec 8.1 and 8.3, read against the requirements and sections 3
-and 8 only.
+and 8 only, and T45 to T48 from a seventh, of the clone move and the order
+of split buffers in spec 8.2, read in the same way.
 A fix marked open is not yet in the specification. The cases are listed in the
 following table.
 
@@ -903,3 +905,43 @@ following table.
        charge them to the hold reserve. Last-resort moves are only the
        moves that the setup rule refused, which are mostly buffers.
      - planned
+   * - T45
+     - With the limit of 6 candidates a net, a driver with two upsizes and
+       a clone reaches only BUFx2 and BUFx3 splits, and the slower
+       flavours and the module move come after position 15, so a net whose
+       far module of 8 loads (11.7 fF) fits BUFx3 while its far half (49
+       fF) fits no buffer is never given the one move that meets its
+       limit, in any round.
+     - high
+     - Fixed in spec 8.1 and 8.2: slower flavours are not tried for a
+       split, and a later round puts the moves that failed in the round
+       before after the others. The module move still comes after every
+       size.
+     - unit test split_halfway (order); full-size run at commit bc26027
+   * - T46
+     - A clone of a flip-flop joins the clock net, and a clone of a buffer
+       fed from an SRAM output joins a macro-pin net, both dont-touch.
+     - high
+     - The clone is proposed only where none of the driver's nets is
+       dont-touch, which spec 8.2 now states.
+     - planned: unit test of the clone's dont-touch guard
+   * - T47
+     - A clone placed among loads 110 um away hangs a 110 um stub on the
+       net before it, which no driver keeps within the slew limit, and a
+       40 um stub adds 24 ps to a side path of that net, which the
+       electrical allowance did not watch.
+     - medium
+     - Fixed in spec 8.2 and 8.3: the clone is placed half-way to far
+       loads, and its setup cost is judged on the paths through the
+       drivers of its input nets too. A stub that still violates is
+       refused by the rule on new violations.
+     - planned: unit test of the clone's place and watched paths
+   * - T48
+     - A clone that takes one near load of 1.1 fF leaves the far-load slew
+       at 94 ps, and spec 8.3 did not ask an electrical edit to improve
+       its target.
+     - medium
+     - The acceptance rule already required it; spec 8.3 now states that
+       an edit improves its own target in every scene where it violates.
+       A driver with no load in its module gets no clone.
+     - unit test repair_electrical_setup_cost (goal rule); planned: clone case
