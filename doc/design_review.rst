@@ -917,7 +917,8 @@ following table.
        split, and a later round puts the moves that failed in the round
        before after the others. The module move still comes after every
        size.
-     - unit test split_halfway (order); full-size run at commit bc26027
+     - planned: unit test of the split order and the later-round order;
+       full-size run at commit bc26027
    * - T46
      - A clone of a flip-flop joins the clock net, and a clone of a buffer
        fed from an SRAM output joins a macro-pin net, both dont-touch.
