@@ -414,3 +414,76 @@ unit::test moves_failed_before_come_last {
     "the other moves first, in their order of preference"
   unit::equal [lsort [lrange $generated [llength $others] end]] [lsort $failed] "the failed moves after them"
 }
+
+# ---------------------------------------------------------------------------
+# Goal rule on given figures
+# ---------------------------------------------------------------------------
+# One slow and one fast scene. The edit's net n_slow has its electrical
+# slacks {slew cap fanout} in ps and fF before and after, and the one
+# setup path through the edit keeps its slack, so only the goal decides.
+
+set slow_scene func:ss
+set fast_scene func:ff
+
+proc goal_verdict {slow_before slow_after fast_before fast_after} {
+  unit::units budget.tcl repair.tcl
+  unit::need eco::repair::init eco::repair::judge
+  namespace eval ::eco::scene {}
+  proc ::eco::scene::names {} {
+    return [list $::slow_scene $::fast_scene]
+  }
+  proc ::eco::scene::role {scene} {
+    return [expr {$scene eq $::slow_scene ? "slow" : "fast"}]
+  }
+  eco::repair::init [dict create options {}]
+  set ::eco::repair::round_start [dict create \
+    $::slow_scene [dict create wns -30.0 negative_wns -30.0 setup_count 1] \
+    $::fast_scene [dict create wns 50.0 negative_wns 0.0 setup_count 0]]
+  set ::eco::repair::start $::eco::repair::round_start
+
+  set candidate [dict create kind electrical move split:BUFx2_ASAP7_75t_R targets {{electrical n_slow}} \
+    lines {} sites {} area 0.1 claims {} \
+    watch [dict create goal {net n_slow} nets {n_slow} setup {u_mid/A} hold {}]]
+  set slacks [dict create $::slow_scene [dict create u_mid/A {-10.0 40.0}] \
+    $::fast_scene [dict create u_mid/A {120.0 40.0}]]
+  set before [dict create $::slow_scene [dict create n_slow $slow_before] $::fast_scene [dict create n_slow $fast_before]]
+  set after [dict create $::slow_scene [dict create n_slow $slow_after] $::fast_scene [dict create n_slow $fast_after]]
+  return [dict get [eco::repair::judge $candidate $slacks $slacks $before $after] code]
+}
+
+unit::test edit_that_improves_its_net_is_kept {
+  unit::equal [goal_verdict {-10.0 3.0 2.0} {-4.0 3.0 2.0} {-2.0 3.0 2.0} {1.0 3.0 2.0}] ok \
+    "slew slack -10 to -4 ps at SS and -2 to +1 ps at FF"
+}
+
+unit::test edit_that_leaves_its_net_as_it_was_is_refused {
+  unit::equal [goal_verdict {-10.0 3.0 2.0} {-10.0 3.0 2.0} {4.0 3.0 2.0} {4.0 3.0 2.0}] REJECTED_IN_SCENE \
+    "slew slack -10 ps at SS before and after"
+}
+
+unit::test edit_that_worsens_its_net_is_refused {
+  unit::equal [goal_verdict {-10.0 3.0 2.0} {-12.0 3.0 2.0} {4.0 3.0 2.0} {4.0 3.0 2.0}] REJECTED_IN_SCENE \
+    "slew slack -10 to -12 ps at SS"
+}
+
+# A gain at SS does not pay for a scene where the net still violates and
+# gains nothing.
+unit::test edit_must_improve_every_violating_scene {
+  unit::equal [goal_verdict {-10.0 3.0 2.0} {-4.0 3.0 2.0} {-2.0 3.0 2.0} {-2.0 3.0 2.0}] REJECTED_IN_SCENE \
+    "slew slack -10 to -4 ps at SS, -2 ps at FF before and after"
+}
+
+# The target is the net's worst slack of any kind, so a gain on a lesser
+# violation of the same net does not count.
+unit::test target_is_the_worst_slack_of_the_net {
+  unit::equal [goal_verdict {-10.0 -6.0 2.0} {-10.0 -2.0 2.0} {4.0 3.0 2.0} {4.0 3.0 2.0}] REJECTED_IN_SCENE \
+    "slew -10 ps kept and capacitance -6 to -2 fF at SS"
+  unit::equal [goal_verdict {-10.0 -6.0 2.0} {-3.0 -5.0 2.0} {4.0 3.0 2.0} {4.0 3.0 2.0}] ok \
+    "slew -10 to -3 ps and capacitance -6 to -5 fF at SS"
+}
+
+# A scene where the net does not violate need not gain.
+unit::test scene_without_violation_need_not_gain {
+  unit::equal [goal_verdict {-10.0 3.0 2.0} {-4.0 3.0 2.0} {6.0 3.0 2.0} {5.0 3.0 2.0}] ok \
+    "slew slack -10 to -4 ps at SS, +6 to +5 ps at FF"
+}
