@@ -917,15 +917,16 @@ following table.
        split, and a later round puts the moves that failed in the round
        before after the others. The module move still comes after every
        size.
-     - planned: unit test of the split order and the later-round order;
-       full-size run at commit bc26027
+     - unit test repair_electrical_order; full-size run at commit bc26027.
+       The driver's faster Vt twins come before the clone and also count
+       against the limit.
    * - T46
      - A clone of a flip-flop joins the clock net, and a clone of a buffer
        fed from an SRAM output joins a macro-pin net, both dont-touch.
      - high
      - The clone is proposed only where none of the driver's nets is
        dont-touch, which spec 8.2 now states.
-     - planned: unit test of the clone's dont-touch guard
+     - unit test repair_electrical_order
    * - T47
      - A clone placed among loads 110 um away hangs a 110 um stub on the
        net before it, which no driver keeps within the slew limit, and a
@@ -936,7 +937,7 @@ following table.
        loads, and its setup cost is judged on the paths through the
        drivers of its input nets too. A stub that still violates is
        refused by the rule on new violations.
-     - planned: unit test of the clone's place and watched paths
+     - unit test repair_electrical_order
    * - T48
      - A clone that takes one near load of 1.1 fF leaves the far-load slew
        at 94 ps, and spec 8.3 did not ask an electrical edit to improve
@@ -945,4 +946,5 @@ following table.
      - The acceptance rule already required it; spec 8.3 now states that
        an edit improves its own target in every scene where it violates.
        A driver with no load in its module gets no clone.
-     - unit test repair_electrical_setup_cost (goal rule); planned: clone case
+     - unit test repair_electrical_order (goal rule on given figures); a
+       round on a case with such a clone is not run

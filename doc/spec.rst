@@ -470,8 +470,9 @@ order of preference.
 ======================== ==================================================================================
 Violation                Moves
 ======================== ==================================================================================
-Max slew, capacitance,   upsize the driver where sites are free; clone the driver where none of its nets is
-fanout                   dont-touch, the moved loads then hanging on the clone with no stage added, placed
+Max slew, capacitance,   upsize the driver where sites are free, then swap it to a faster twin; clone the
+fanout                   driver where none of its nets is dont-touch, the moved loads then hanging on the
+                         clone with no stage added, placed
                          half-way to them where they lie far off (as below), else at their centre; split the
                          loads with a buffer placed on the net's routed trunk, half-way from the driver to the
                          moved loads where their centre lies more than twice ``site_radius_um`` from the
