@@ -472,12 +472,12 @@ Violation                Moves
 ======================== ==================================================================================
 Max slew, capacitance,   upsize the driver where sites are free, then swap it to a faster twin; clone the
 fanout                   driver where none of its nets is dont-touch, the moved loads then hanging on the
-                         clone with no stage added, placed
-                         half-way to them where they lie far off (as below), else at their centre; split the
-                         loads with a buffer placed on the net's routed trunk, half-way from the driver to the
-                         moved loads where their centre lies more than twice ``site_radius_um`` from the
-                         driver, then among them; with the three largest buffers, also move every load of the
-                         farthest load's module that lies more than twice ``site_radius_um`` from the driver
+                         clone with no stage added, placed half-way to them where they lie far off (as
+                         below), else at their centre; split the loads with a buffer placed on the net's
+                         routed trunk, half-way from the driver to the moved loads where their centre lies
+                         more than twice ``site_radius_um`` from the driver, then among them; with the three
+                         largest buffers, also move every load of the farthest load's module that lies more
+                         than twice ``site_radius_um`` from the driver
 Setup                    Vt swaps on the worst path: every driving stage to its fastest twin, then every stage to
                          its nearest faster twin, then each stage alone; then upsize each stage, swap equivalent
                          pins, buffer a high-fanout net, clone the driver
