@@ -118,4 +118,58 @@ tried adds a stage to them.
 From commit 54bdc04 an electrical violation tries a clone of its driver
 among the moved loads before any buffer, since the loads then hang on a
 copy of their driver and their paths gain no stage (tool specification,
-section 8.2).
+section 8.2). A review of the move by working cases through it (design
+review T45 to T48) found that the slower flavours and the module move
+could never be reached under the limit of 6 candidates a net, that a
+clone far from its driver hangs a long stub on the net before it, whose
+side paths were not watched, and that the clone's dont-touch guard and
+the rule that an edit must improve its target were not written down.
+Commit bc26027 tries only the fastest flavour of each size, places a
+clone half-way to far loads, watches the paths through the drivers of its
+input nets, and puts the moves that failed for a net in the round before
+after its other moves. A run at commit 54bdc04 was stopped after 4
+minutes to take these in.
+
+## Third run (commit bc26027)
+
+The target passed in 1 h 8 min 59 s with the same 8 bars met and slew
+1 / 0 / 4 (SS / TT / FF), the best figure so far. The figures are given
+in the following table.
+
+| Figure | Start | ce05538 | a9343d7 | bc26027 |
+|---|---|---|---|---|
+| Slew violations SS / TT / FF | 90 / 19 / 26 | 7 / 5 / 8 | 7 / 6 / 8 | 1 / 0 / 4 |
+| func SS TNS, WNS (ps) | -18,809.9, -64.1 | -91.0, -15.8 | -103.0, -19.8 | -131.0, -16.8 |
+| FF worst hold slack (ps) | +0.399 | +2.879 | +2.879 | +2.878 |
+| Cell area | 7,050.17 um2 | +0.02% | +0.02% | +0.05% |
+| Decisions a round (s) | | 420.1, 250.5, 50.3 | 418.6, 227.1, 44.8 | 426.7, 278.4, 50.1 |
+
+    eco: round 1: last-resort electrical edits kept: 5 of 5
+    eco: edits of round 1 undone in round 2, worse after extraction: 39
+    eco: round 2: last-resort electrical edits kept: 2 of 2
+    MISS bar slew: div/FF 4, div/SS 1, div/TT 0, func/FF 4, func/SS 1, func/TT 0
+    PASS bar setup: ... func/SS TNS -18809.9 -> -131.0 ps (99% cut), WNS -64.1 -> -16.8 ps
+
+The change list holds 8 clones, among them a BUFx24 copy of the driver
+of the loads in array cells (5, 3) and (6, 3) that every earlier run left
+violating. The replay gave the same netlist and placement (189,971
+lines), sign-off's routing (no marker), placement, equivalence and
+parasitics checks passed, frozen stopped on the clock tree's names as
+before, and `scripts/clock_tree_check.sh` found the tree unchanged.
+
+The pins left are one slow-corner pin, `u_array/_3403_/C` at -0.75 ps,
+for which no candidate was evaluated in any round, and four fast-corner
+pins of one net in array cell (5, 0), from -0.52 to -3.76 ps, made worse
+after extraction by round 2's edits, whose round-3 moves stopped after a
+half-way BUFx3 refused in func SS. Round 3 is the Vt-only round, which
+tries no buffer or clone. The last-resort edits and clones cost 40 ps of
+total negative slack against the first run, still a 99% cut.
+
+## Not checked
+
+Which part of the acceptance rule refused each buffer is not in the
+report, so the refusals in func SS above are read from the moves alone.
+Which of the 39 to 51 edits that round 2 undid were last-resort edits was
+not read. The runs were made once each, beside a nice-19 flow in the
+first run, and the decision figures vary by some tens of seconds between
+runs of the same code.
