@@ -4,7 +4,8 @@ Runs: `make NUM_CORES=15 release` in fresh clones of the commits named
 below, with build/ linked to the cache that holds the frozen start
 (commit 8aec426, flow stamp 32c3b117, rebuilt on this machine the same
 day with the frozen figures, runs/compute_tile_full_start2.md). A flow
-run of another branch ran beside them at nice 19 on up to eight cores.
+run of another branch ran beside the first run and part of the second at
+nice 19 on up to eight cores.
 
 ## Cause and change
 
@@ -170,6 +171,5 @@ total negative slack against the first run, still a 99% cut.
 Which part of the acceptance rule refused each buffer is not in the
 report, so the refusals in func SS above are read from the moves alone.
 Which of the 39 to 51 edits that round 2 undid were last-resort edits was
-not read. The runs were made once each, beside a nice-19 flow in the
-first run, and the decision figures vary by some tens of seconds between
+not read. Each run was made once, and the decision figures vary by some tens of seconds between
 runs of the same code.
