@@ -146,10 +146,10 @@ next to the SRAMs at commit ea63d18), setup, area, other
 violations, agreement, decision time, the replay, a one-target run of
 `make release`, and the routing, placement, equivalence and parasitics
 checks of sign-off. Open: the slew bar, missed after three attempts
-(known issue 1), a start that carries hold violations next to the SRAMs
-(known issues 1 and 4), and the other items of the known issues below.
-CI now runs within twenty minutes, with 45 s to spare in one run (known
-issue 12).
+(known issue 1; 1 / 0 / 4 pins left at commit bc26027, after the release),
+a frozen start that carries hold violations next to the SRAMs (known
+issues 1 and 4), and the other items of the known issues below. CI runs
+within twenty minutes (known issue 12).
 
 ![edited instances of the full tile in release 1.1](runs/pictures/compute_tile_full_edits.png)
 
