@@ -480,7 +480,9 @@ stay in the suite and are listed in tests/known_misses.txt.
     (repair to the margins) changes the scenes' violation lists, and the
     release target ran at that commit with the same bars met (item 1).
     Commit 728dba5 after it refuses a nan or infinite threshold and was
-    not run at full size.
+    not run at full size. The release target then ran at commits cefe480,
+    ce05538, a9343d7 and bc26027 (items 1 and 32). The commits after
+    bc26027 change documents, tests and the known-miss text only.
 29. **Margins reach hold and slew, not capacitance.** The electrical pass
     asks for capacitance violations with no threshold, although the
     option table gives `slew_margin_pct` as the slew and capacitance
@@ -504,3 +506,18 @@ stay in the suite and are listed in tests/known_misses.txt.
     it only where a list is empty. The fault pools hold no shell script, so
     scripts/side.sh, which keeps the side pieces of CI on their cores, has
     no planted fault.
+32. **Open points of the electrical repair at full size.** The report
+    gives REJECTED_IN_SCENE with the scene for a refused edit but not
+    which part of the acceptance rule refused it, its setup cost or a new
+    violation on its own net, so the refusals of the last slew nets were
+    read from the moves tried. The review of the last round's edits
+    undoes an edit whose target is worse after extraction than before it,
+    whatever made it worse, and round 2 undid 39 to 51 of round 1's edits
+    in the runs at commits ce05538 and bc26027 against 10 at commit
+    a9343d7; which of them other edits of the round had made worse was
+    not read. The Vt-only round tries no buffer or clone, so a net made
+    worse by round 2's edits keeps its violation (four fast-corner pins
+    at commit bc26027). The hold cost of a last-resort edit is neither
+    limited nor charged to the hold reserve (design review T44, open),
+    and the module move still comes after every buffer size under the
+    limit of 6 candidates a net (T45).
