@@ -1,5 +1,30 @@
 # CI time of the test command
 
+## Commit 9a07dae
+
+`env -i ... HOME=/tmp/ci-home-11 .ci/run` (NUM_CORES=15) from a fresh
+clone with no build folder, on an idle machine (load average 3.4 at the
+start, from a tool run that had just ended), passed all 15 pieces with
+exit status 0 in 10 min 60 s of wall time (`/usr/bin/time`), 10 min 56 s
+by the step report, with 4,994 CPU seconds. The unit tests gave 384
+passes and the 6 listed misses; they now hold the tests of the
+last-resort edits and of the electrical move order (68 more than at
+commit 1daab68).
+
+| Piece | Start | End | Wall | Status |
+|---|---|---|---|---|
+| bench | 0:00 | 4:24 | 4:24 | pass |
+| unit | 0:00 | 6:01 | 6:01 | pass, listed misses only |
+| faults-unit | 6:01 | 8:56 | 2:55 | pass |
+| flow | 0:00 | 7:28 | 7:28 | pass |
+| start-check | 7:31 | 7:46 | 0:15 | pass, two listed misses |
+| measure | 7:31 | 7:48 | 0:17 | pass |
+| faults-early | 7:28 | 9:12 | 1:44 | pass |
+| noise | 7:31 | 10:15 | 2:44 | pass |
+| eco | 7:31 | 10:47 | 3:16 | pass |
+| replay | 10:47 | 10:49 | 0:02 | pass |
+| bars | 10:47 | 10:56 | 0:09 | pass, setup a listed miss |
+
 ## Commit 1daab68, replaced machine
 
 `env -i ... HOME=/tmp/ci-home-10 .ci/run` (NUM_CORES=15) from a fresh
