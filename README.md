@@ -338,7 +338,7 @@ stay in the suite and are listed in tests/known_misses.txt.
     the aim. On the machine that replaced it, the same command at commit
     1daab68 passed in 11 min 25 s with every piece shorter in about the
     same ratio (flow 7 min 53 s), so the gain is the machine's, and at
-    commit 9a07dae, with 68 more unit tests, in 10 min 60 s. The unit
+    commit 9a07dae, with 68 more unit tests, in 11 min 0 s. The unit
     test decision_budget bounds a round's wall time, so
     it fails when its cores are overloaded, as it did with ten test files
     on seven cores (run at commit 25335ff). The reduced setup bar (item

@@ -5,7 +5,7 @@
 `env -i ... HOME=/tmp/ci-home-11 .ci/run` (NUM_CORES=15) from a fresh
 clone with no build folder, on an idle machine (load average 3.4 at the
 start, from a tool run that had just ended), passed all 15 pieces with
-exit status 0 in 10 min 60 s of wall time (`/usr/bin/time`), 10 min 56 s
+exit status 0 in 11 min 0 s of wall time (`/usr/bin/time`), 10 min 56 s
 by the step report, with 4,994 CPU seconds. The unit tests gave 384
 passes and the 6 listed misses; they now hold the tests of the
 last-resort edits and of the electrical move order (68 more than at
