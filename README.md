@@ -325,9 +325,10 @@ stay in the suite and are listed in tests/known_misses.txt.
    what the passes leave of the budget (at least 5%) is enough for the
    proof is not known. Stopping on
    wall-clock time makes the decisions depend on the machine's load (T24).
-12. **CI meets twenty minutes with little to spare.** A fresh-clone run
-    of `.ci/run` at commit f7518f5 (NUM_CORES=15, empty HOME, idle
-    machine) passed all 15 pieces in 19 min 18 s, the reduced flow taking
+12. **CI meets twenty minutes, with little to spare on a slower
+    machine.** A fresh-clone run of `.ci/run` at commit f7518f5
+    (NUM_CORES=15, empty HOME, idle machine) on the machine before the
+    current one passed all 15 pieces in 19 min 18 s, the reduced flow taking
     13 min 35 s and the tool run and bars 5 min 32 s after it
     (runs/ci_time.md). CI's own run of commit 4cf543b took 1,096 s, and a
     fresh-clone run of that commit here 23 min 22 s. The side pieces now
