@@ -421,13 +421,13 @@ over the scenes, worst first, and a net gets at most 6 candidates a round.
 Once the final electrical pass has no untried candidate left, it tries
 again, as last-resort edits, the moves of each net that the setup part of
 the acceptance rule refused in this round, at most 3 more a net, under the
-last-resort limits of section 8.3. In a later round, the moves that
-failed for a net in the round before come after its other moves, so that
-the limit does not hold a net to the same six moves in every round. The
-slew, capacitance and fanout bars
-are absolute and the setup bar is relative to the start, so a fix that
-costs a critical path more than ``electrical_setup_cost_ps`` is worth
-keeping, and the final setup pass that follows can win the slack back.
+last-resort limits of section 8.3. In a later round, the moves that failed
+for a net in the round before come after its other moves, so that the
+limit does not hold a net to the same six moves in every round. The slew,
+capacitance and fanout bars are absolute and the setup bar is relative to
+the start, so a fix that costs a critical path more than
+``electrical_setup_cost_ps`` is worth keeping, and the final setup pass
+that follows can win the slack back.
 
 A round's decisions are also held to ``decision_seconds``. Each pass stops
 once the round has spent its cumulative share of that time, which is 15%
@@ -535,18 +535,18 @@ An edit is kept only if all of the following hold in every scene at once.
   through its driver at the slow corners down to the last-resort floor,
   or no worse than they were where they lay below it already, and its
   batch may not take a slow scene's worst negative slack below that
-  floor. The floor is the scene's worst negative slack at the start of the
-  run, raised by the setup estimate error (the 95th percentile of the
-  previous round's setup slack error at edited pins, section 8.6, at
+  floor. The floor is the scene's worst negative slack at the start of
+  the run, raised by the setup estimate error (the 95th percentile of
+  the previous round's setup slack error at edited pins, section 8.6, at
   least 2 ps) and by ``scene_tolerance_ps``, because the new nets are
   timed on estimates until the extraction. In each slow scene the
   last-resort batches of the whole run may together lower the total
   negative slack by at most ``electrical_tns_cost_pct`` of the scene's
-  total at the start of the run, and never below a quarter of that total,
-  which keeps the setup bar's 70% cut (section 15.1) with five points of
-  the start's total for the noise of extraction and rerun. In a typical or fast
-  scene a last-resort batch may add no setup violator and lose no total
-  negative slack.
+  total at the start of the run, and never below a quarter of that
+  total, which keeps the setup bar's 70% cut (section 15.1) with five
+  points of the start's total for the noise of extraction and rerun. In
+  a typical or fast scene a last-resort batch may add no setup violator
+  and lose no total negative slack.
 * A setup edit may consume hold slack on paths through it down to
   ``-setup_hold_cost_ps`` of violation. That cost is charged against the
   hold reserve. After the final hold pass no new hold violation remains.
