@@ -485,7 +485,9 @@ Hold                     delay cell or buffer at the endpoint pin, or at a fan-i
                          violating endpoints; then Vt swap toward a slower flavour
 ======================== ==================================================================================
 
-A split tries one buffer of each size, smallest first, each in its
+A net with a single load gets no clone, and its split is a repeater,
+half-way to the load where it lies far off. A split tries one buffer of
+each size, smallest first, each in its
 fastest flavour by the measured order of the Vt flavours (below). A slower
 twin has the same footprint and drives no better, so it is not tried, and
 the attempt limit of a heavy net is not spent on the flavours of one weak
