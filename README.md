@@ -162,7 +162,9 @@ stay in the suite and are listed in tests/known_misses.txt.
    full start carries no hold violation.** The run at commit bc26027 left
    1 / 0 / 4 slew violations at SS / TT / FF, the best figure so far
    (runs/compute_tile_full_last_resort.md): one slow-corner pin at -0.75
-   ps that no candidate reached in any round, and four fast-corner pins
+   ps that no candidate reached in any round, on a single-load net whose
+   driver had no larger size or faster twin (commit a13c294 gives such a
+   net a repeater, not run at full size), and four fast-corner pins
    of one net in array cell (5, 0), at -0.52 to -3.76 ps, made worse
    after extraction by round 2's edits and left to the Vt-only round 3,
    which tries no buffer. It came from three changes after the run at
@@ -483,8 +485,11 @@ stay in the suite and are listed in tests/known_misses.txt.
     release target ran at that commit with the same bars met (item 1).
     Commit 728dba5 after it refuses a nan or infinite threshold and was
     not run at full size. The release target then ran at commits cefe480,
-    ce05538, a9343d7 and bc26027 (items 1 and 32). The commits after
-    bc26027 change documents, tests and the known-miss text only.
+    ce05538, a9343d7 and bc26027 (items 1 and 32). After bc26027, commit
+    a13c294 gives a single-load net a repeater, for the one slow-corner
+    pin that no candidate reached, and was not run at full size; the
+    other commits after it change documents, tests and the known-miss
+    text only.
 29. **Margins reach hold and slew, not capacitance.** The electrical pass
     asks for capacitance violations with no threshold, although the
     option table gives `slew_margin_pct` as the slew and capacitance
