@@ -1,5 +1,5 @@
 # ===========================================================================
-# repair_electrical_order.tcl   electrical move order and the driver clone
+# repair_electrical_order.tcl   electrical move order, clone and repeater
 # ===========================================================================
 # timeout: 1800
 
@@ -252,6 +252,23 @@ unit::test longnet_candidates {
   }
 }
 
+# single_load: far_one has its one load about 47 um from its driver,
+# near_one has its one load beside its own, and pair has two loads beside
+# theirs. Each driver is the weakest inverter, with no other size or
+# flavour, and each net breaks the 80 ps slew limit at SS.
+set single ""
+unit::test single_load_candidates {
+  set config [case_config single_load plain "" "" ""]
+  set ::single [candidates single_load plain $config {
+    {far far_one {}}
+    {near near_one {}}
+    {pair pair {}}
+  }]
+  foreach label {far near pair} {
+    puts "$label: [moves [dict get $::single $label rows]]"
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Order of the moves
 # ---------------------------------------------------------------------------
@@ -371,6 +388,115 @@ unit::test clone_goes_among_near_loads {
   set radius [dict get $::longnet radius]
   unit::check {$reach < 2.0 * $radius} "moved loads lie within twice the site radius ($reach um, radius $radius um)"
   unit::check {$to_centre < 1.0} "site request within 1 um of the moved loads' centre ($to_centre um)"
+}
+
+# ---------------------------------------------------------------------------
+# Single load
+# ---------------------------------------------------------------------------
+unit::test single_load_nets_violate_at_ss {
+  set log [file join [unit::case single_load] check_SS_func.log]
+  unit::check {[file exists $log]} "check log of the single_load case at SS"
+  set text [unit::read_text $log]
+  foreach pin {u_far_drv/Y u_near_drv/Y u_pair_drv/Y} {
+    unit::check {[regexp -line "^$pin\\s+80\\.00\\s+\\S+\\s+-\\S+ \\(VIOLATED\\)" $text]} \
+      "$pin breaks the 80 ps slew limit at SS"
+  }
+}
+
+# Checks that every buffer move of a single-load net takes its one load.
+proc check_repeaters {entry load} {
+  set buffers 0
+  foreach row [dict get $entry rows] {
+    if {[kind_of [dict get $row move]] ni {split halfway split_all}} {
+      continue
+    }
+    incr buffers
+    set line [lindex [dict get $row lines] 0]
+    unit::equal [lindex $line 0] buffer "verb of [dict get $row move]"
+    unit::equal [option_of $line -net] [dict get $entry net] "net split by [dict get $row move]"
+    unit::equal [option_of $line -loads] [list $load] "loads moved by [dict get $row move]"
+  }
+  unit::check {$buffers > 0} "[dict get $entry net] is offered a buffer: [moves [dict get $entry rows]]"
+}
+
+unit::test no_clone_of_a_far_single_load_driver {
+  unit::check {$::single ne ""} "candidates of the single_load case"
+  set order [moves [dict get $::single far rows]]
+  unit::equal [lsearch -all -inline -glob $order clone:*] "" "clone moves of u_far_drv on far_one"
+}
+
+unit::test far_single_load_gets_a_halfway_repeater {
+  unit::check {$::single ne ""} "candidates of the single_load case"
+  set entry [dict get $::single far]
+  check_repeaters $entry u_far_g/A
+  set row [row_of [dict get $entry rows] halfway:*]
+
+  set places [dict get $entry places]
+  set driver_xy [dict get $places u_far_drv/Y]
+  set load_xy [dict get $places u_far_g/A]
+  set dbu [dict get $::single dbu]
+  set radius [dict get $::single radius]
+  set reach [distance_um $driver_xy $load_xy $dbu]
+  unit::check {$reach > 2.0 * $radius} "the load lies beyond twice the site radius ($reach um, radius $radius um)"
+
+  lassign [lindex [dict get $row sites] 0] master x y along
+  unit::equal $master [master_of_move [dict get $row move]] "master of the site request"
+  unit::equal $along far_one "routed net the site request follows"
+  set midpoint [mean_xy {u_far_drv/Y u_far_g/A} $places]
+  set to_midpoint [distance_um [list $x $y] $midpoint $dbu]
+  puts [format "far_one: load %.1f um from the driver, site request of %s %.2f um from the half-way point" \
+    $reach [dict get $row move] $to_midpoint]
+  unit::check {$to_midpoint < 1.0} "site request within 1 um of the half-way point ($to_midpoint um)"
+}
+
+unit::test no_clone_of_a_near_single_load_driver {
+  unit::check {$::single ne ""} "candidates of the single_load case"
+  set order [moves [dict get $::single near rows]]
+  unit::equal [lsearch -all -inline -glob $order clone:*] "" "clone moves of u_near_drv on near_one"
+}
+
+# The load lies about 2 um from its driver, so a site request within 0.5 um
+# of the load is nearer to it than to the half-way point.
+unit::test near_single_load_gets_a_split_at_its_load {
+  unit::check {$::single ne ""} "candidates of the single_load case"
+  set entry [dict get $::single near]
+  check_repeaters $entry u_near_g/A
+  set order [moves [dict get $entry rows]]
+  unit::check {[llength [lsearch -all -glob $order split:*]] > 0} "near_one is offered a split: $order"
+  unit::equal [lsearch -all -inline -glob $order halfway:*] "" "half-way moves of near_one"
+
+  set places [dict get $entry places]
+  set dbu [dict get $::single dbu]
+  set radius [dict get $::single radius]
+  set load_xy [dict get $places u_near_g/A]
+  set reach [distance_um [dict get $places u_near_drv/Y] $load_xy $dbu]
+  unit::check {$reach < 2.0 * $radius} "the load lies within twice the site radius ($reach um, radius $radius um)"
+  foreach row [dict get $entry rows] {
+    if {[kind_of [dict get $row move]] ne "split"} {
+      continue
+    }
+    lassign [lindex [dict get $row sites] 0] master x y
+    set to_load [distance_um [list $x $y] $load_xy $dbu]
+    puts [format "near_one: site request of %s %.2f um from the load, which is %.1f um from the driver" \
+      [dict get $row move] $to_load $reach]
+    unit::check {$to_load < 0.5} "site request of [dict get $row move] within 0.5 um of the load ($to_load um)"
+  }
+}
+
+unit::test nets_of_several_loads_keep_their_clone {
+  unit::check {$::single ne "" && $::longnet ne "" && $::fanout ne ""} "candidates of the single_load, longnet and fanout cases"
+  foreach {data label driver} {
+    single  pair  u_pair_drv
+    longnet far   u_lane/u_far_drv
+    longnet near  u_lane/u_near_drv
+    fanout  drive u_drv0
+  } {
+    set entry [dict get [set ::$data] $label]
+    set clones [lsearch -all -inline -glob [moves [dict get $entry rows]] clone:*]
+    unit::equal [llength $clones] 1 "clone moves of $driver on [dict get $entry net]"
+    set line [lindex [dict get [row_of [dict get $entry rows] clone:*] lines] 0]
+    unit::equal [option_of $line -of] $driver "instance copied on [dict get $entry net]"
+  }
 }
 
 # ---------------------------------------------------------------------------
