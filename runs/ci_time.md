@@ -1,5 +1,15 @@
 # CI time of the test command
 
+## Commit f44cee8
+
+The same command from a fresh clone at commit f44cee8, the last commit of
+the tool and its tests in this record, on an idle machine (load average
+1.5 at the start), passed all 15 pieces with exit status 0 in 10 min 44 s
+of wall time, 10 min 42 s by the step report, with 5,008 CPU seconds.
+The unit tests gave 391 passes and the 6 listed misses. Piece times were
+within 30 s of those of commit 9a07dae below (flow 7:20, unit 5:49, tool
+run 3:09, bars ending at 10:42).
+
 ## Commit 9a07dae
 
 `env -i ... HOME=/tmp/ci-home-11 .ci/run` (NUM_CORES=15) from a fresh
