@@ -315,6 +315,12 @@ proc unit::object_net {object} {
   return [unit::pin_net [string range $object 0 [expr {$cut - 1}]] [string range $object [expr {$cut + 1}] end]]
 }
 
+# Value that follows NAME (such as -loads) in an edit line, "" if absent.
+proc unit::edit_option {line name} {
+  set index [lsearch -exact $line $name]
+  return [expr {$index < 0 ? "" : [lindex $line [expr {$index + 1}]]}]
+}
+
 # ---------------------------------------------------------------------------
 # Netlist and placement snapshots
 # ---------------------------------------------------------------------------

@@ -22,25 +22,20 @@ unit::test repair_round_runs {
   unit::check {[llength $::lines] > 0} "repair made edits on a case with violations"
 }
 
-proc option_of {line name} {
-  set index [lsearch -exact $line $name]
-  return [expr {$index < 0 ? "" : [lindex $line [expr {$index + 1}]]}]
-}
-
 # Every edit that touches a dont-touch object must be a resize to a twin.
 unit::test only_vt_twins_on_dont_touch_objects {
   unit::check {$::lines ne ""} "edits from the repair round"
   unit::need eco::dont_touch::inst eco::dont_touch::net eco::dont_touch::twins
   foreach line $::lines {
     set verb [lindex $line 0]
-    set inst [option_of $line -inst]
+    set inst [unit::edit_option $line -inst]
     switch -- $verb {
       resize {
         if {[eco::dont_touch::inst $inst] ne ""} {
           error "dont-touch instance resized: $line"
         }
-        set from [option_of $line -from]
-        set to [option_of $line -to]
+        set from [unit::edit_option $line -from]
+        set to [unit::edit_option $line -to]
         foreach iterm [[unit::inst $inst] getITerms] {
           set net [$iterm getNet]
           if {$net ne "NULL" && $net ne "" && [eco::dont_touch::net [$net getName]] ne ""} {
@@ -49,11 +44,11 @@ unit::test only_vt_twins_on_dont_touch_objects {
         }
       }
       buffer {
-        set net [option_of $line -net]
+        set net [unit::edit_option $line -net]
         unit::equal [eco::dont_touch::net $net] "" "dont-touch reason of the buffered net in '$line'"
       }
       clone {
-        set driver [option_of $line -of]
+        set driver [unit::edit_option $line -of]
         unit::equal [eco::dont_touch::inst $driver] "" "dont-touch reason of the cloned driver in '$line'"
       }
       swap_pins - place - diode {

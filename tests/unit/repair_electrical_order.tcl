@@ -52,11 +52,6 @@ proc fastest_of {size} {
   return $best
 }
 
-proc option_of {line name} {
-  set index [lsearch -exact $line $name]
-  return [expr {$index < 0 ? "" : [lindex $line [expr {$index + 1}]]}]
-}
-
 proc moves {rows} {
   return [lmap row $rows {dict get $row move}]
 }
@@ -355,8 +350,8 @@ proc clone_place {data label driver} {
   set row [row_of [dict get $entry rows] clone:*]
   set line [lindex [dict get $row lines] 0]
   unit::equal [lindex $line 0] clone "verb of [dict get $row move]"
-  unit::equal [option_of $line -of] [file dirname $driver] "instance copied by [dict get $row move]"
-  set moved [option_of $line -loads]
+  unit::equal [unit::edit_option $line -of] [file dirname $driver] "instance copied by [dict get $row move]"
+  set moved [unit::edit_option $line -loads]
   unit::check {[llength $moved] > 0} "the clone of [dict get $entry net] takes loads"
   set places [dict get $entry places]
   set centre [mean_xy $moved $places]
@@ -413,8 +408,8 @@ proc check_repeaters {entry load} {
     incr buffers
     set line [lindex [dict get $row lines] 0]
     unit::equal [lindex $line 0] buffer "verb of [dict get $row move]"
-    unit::equal [option_of $line -net] [dict get $entry net] "net split by [dict get $row move]"
-    unit::equal [option_of $line -loads] [list $load] "loads moved by [dict get $row move]"
+    unit::equal [unit::edit_option $line -net] [dict get $entry net] "net split by [dict get $row move]"
+    unit::equal [unit::edit_option $line -loads] [list $load] "loads moved by [dict get $row move]"
   }
   unit::check {$buffers > 0} "[dict get $entry net] is offered a buffer: [moves [dict get $entry rows]]"
 }
@@ -495,7 +490,7 @@ unit::test nets_of_several_loads_keep_their_clone {
     set clones [lsearch -all -inline -glob [moves [dict get $entry rows]] clone:*]
     unit::equal [llength $clones] 1 "clone moves of $driver on [dict get $entry net]"
     set line [lindex [dict get [row_of [dict get $entry rows] clone:*] lines] 0]
-    unit::equal [option_of $line -of] $driver "instance copied on [dict get $entry net]"
+    unit::equal [unit::edit_option $line -of] $driver "instance copied on [dict get $entry net]"
   }
 }
 

@@ -47,11 +47,6 @@ proc rounded {xy} {
   return [lmap value $xy {expr {round($value)}}]
 }
 
-proc option_of {line name} {
-  set index [lsearch -exact $line $name]
-  return [expr {$index < 0 ? "" : [lindex $line [expr {$index + 1}]]}]
-}
-
 # ---------------------------------------------------------------------------
 # SPEF path capacitance
 # ---------------------------------------------------------------------------
@@ -276,8 +271,8 @@ unit::test far_loads_get_halfway_first {
   unit::equal [llength $lines] 1 "edits of $move"
   set line [lindex $lines 0]
   unit::equal [lindex $line 0] buffer "verb of $move"
-  unit::equal [option_of $line -net] $::far_net "net split by $move"
-  set moved [option_of $line -loads]
+  unit::equal [unit::edit_option $line -net] $::far_net "net split by $move"
+  set moved [unit::edit_option $line -loads]
   unit::check {[llength $moved] > 0 && [llength [unit::minus $moved $::far_cluster]] == 0} \
     "$move moves only loads of the far cluster: $moved"
 
@@ -306,7 +301,7 @@ unit::test near_loads_get_no_halfway {
 
   set driver_xy [pin_xy u_lane/u_near_drv/Y]
   foreach split $splits {
-    set moved [option_of [lindex $split 1 0] -loads]
+    set moved [unit::edit_option [lindex $split 1 0] -loads]
     set reach [distance_um $driver_xy [mean_xy $moved]]
     unit::check {$reach < 2.0 * $radius} \
       "moved loads of [lindex $split 0] lie within twice the site radius ($reach um)"
