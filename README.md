@@ -488,9 +488,10 @@ stay in the suite and are listed in tests/known_misses.txt.
     not run at full size. The release target then ran at commits cefe480,
     ce05538, a9343d7 and bc26027 (items 1 and 32). After bc26027, commit
     a13c294 gives a single-load net a repeater, for the one slow-corner
-    pin that no candidate reached, and was not run at full size; the
-    other commits after it change documents, tests and the known-miss
-    text only.
+    pin that no candidate reached, and was not run at full size, and
+    commit 7aadfc1 puts three copies of one loop of the repair into a
+    helper with the same unit results; the other commits after it change
+    documents, tests and the known-miss text only.
 29. **Margins reach hold and slew, not capacitance.** The electrical pass
     asks for capacitance violations with no threshold, although the
     option table gives `slew_margin_pct` as the slew and capacitance
