@@ -15,10 +15,18 @@ test block of dingwall-eco. A bus interface loads the SRAMs and reads the
 results, configuration registers start a run, and a clock mux runs the
 array from the array clock or from that clock divided by two.
 
-The array is output stationary. A run of LEN steps reads word k of every
-SRAM of bank k/256 at step k, splits the activation words into ROWS signed
-bytes a[r] and the weight words into COLS signed bytes w[c], and every cell
-adds a[r] * w[c] into its accumulator. Byte b of SRAM j is lane 4j + b.
+The array is output stationary. A run of LEN steps reads word index
+BASE + k at step k, that is word (BASE + k) mod 256 of every SRAM of bank
+(BASE + k)/256. It splits the activation words into ROWS signed bytes a[r]
+and the weight words into COLS signed bytes w[c], and every cell adds
+a[r] * w[c] into its accumulator. Byte b of SRAM j is lane 4j + b. The word
+index wraps at 1024 (512 in the reduced tile), and an index in a bank at
+or above BANKS gives zero operands.
+
+The controller forms the word index with an adder in the cycle in which
+the SRAMs sample it, and stops issuing when the formed index equals
+BASE + LEN - 1. A bus access goes through the same adder with its own word
+as the base and a step of zero.
 
 The units are listed in the following table.
 
@@ -116,10 +124,12 @@ Address Name     Reset  Fields
 0       CTRL     0      bit 0 start (write 1), bit 1 clear accumulators at start
 1       LEN      1      run length, 1 to BANKS x 256
 2       STATUS   0      bit 0 busy, bit 1 done (set at the end of a run, cleared by start)
+3       BASE     0      word index of a run's first step, 0 to BANKS x 256 - 1
 ======= ======== ====== =======================================================
 
-Software writes LEN and CTRL.clear before the start, in earlier clk_cfg
-cycles. A start while busy is ignored.
+A write of LEN or BASE outside its range is dropped. Software writes LEN,
+BASE and CTRL.clear before the start, in earlier clk_cfg cycles. A start
+while busy is ignored.
 
 5 Clocks and modes
 ==================
@@ -179,7 +189,7 @@ request FIFO pointers               Gray, 2 flops    min of bus and array period
 response FIFO pointers              Gray, 2 flops    min of bus and array periods
 FIFO words                          qualified        the Gray pointer that follows them
 start toggle, done toggle           toggle, 2 flops  array period
-LEN and CTRL.clear bits             quasi-static     array period; stable before the start arrives
+LEN, BASE and CTRL.clear bits       quasi-static     array period; stable before the start arrives
 resets into reset synchronizers     reset            500 ps
 =================================== ================ ==============================================
 
@@ -262,15 +272,25 @@ synthesized standard cells:
 
 The height is one SRAM and both halos (48 um), the least that the macro
 placement accepts, so the two SRAMs stand at the left and right edges with
-their pins facing the logic between them. The array clock of 560 ps leaves
-the routed, extracted start's worst slack at func SS about 7% of the period
-below zero, inside the full tile's window, on a few multiplier-to-product
-paths of the one cell.
+their pins facing the logic between them. The array clock of 560 ps was
+set when every SRAM input was driven straight from a register, and it then
+left the routed, extracted start's worst slack at func SS about 7% of the
+period below zero, on a few multiplier-to-product paths of the one cell.
+With the word adder of section 1 the start meets setup at 560 ps (+8.0 ps
+worst at func SS), and the period has not been derived again.
 
 Its flow differs from the full tile's only in the floorplan and in the
 tree step's script, which runs the full tile's port edits under the
 reduced tile's hierarchy (flow/small.mk). Every repair step runs as in the
-stock flow, with a hold margin of 0 ps. Every SRAM input is driven
-straight from a register, and the hold repair leaves the closest one about
-5 ps above zero on its estimates, so the routed, extracted start has no
-hold violation at an SRAM input.
+stock flow, with a hold margin of 0 ps.
+
+The stock hold repair adds a buffer on an endpoint's worst hold path only
+at a driver whose failing loads keep more setup slack than the hold
+deficit and than the hold buffer's own slow-corner delay into the
+endpoint's net. For HB4xp67 into an SRAM pin that delay is about 130 ps
+rising and 150 ps falling. The base and step registers and the word
+adder's first gates lie on the end-of-run path with too little setup slack
+for a hold buffer, so the repair pads an address path only further on,
+where the propagate term enters the sum gate. On the routed, extracted
+start one address pin is 1.3 ps short of hold at the fast corner, where
+the repair had left 0.3 ps on its estimates.

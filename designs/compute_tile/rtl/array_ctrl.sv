@@ -30,6 +30,7 @@ module array_ctrl #(
   // Configuration domain, asynchronous
   input  logic              start_toggle,
   input  logic [LEN_W-1:0]  len,
+  input  logic [LEN_W-1:0]  base,
   input  logic              clear,
   output logic              done_toggle,
   output logic              busy,
@@ -56,17 +57,19 @@ module array_ctrl #(
   logic             start_seen;
   logic             start_req;
   logic [LEN_W-1:0] len_sync;
+  logic [LEN_W-1:0] base_sync;
   logic             clear_sync;
 
   logic             arm;
   logic             issuing;
   logic [LEN_W-1:0] step;
-  logic [LEN_W-1:0] last_step;
-  logic [BANK_W-1:0] step_bank;
+  logic [LEN_W-1:0] word_base;
+  logic [LEN_W-1:0] word;
+  logic [LEN_W-1:0] last_word;
+  logic             word_last;
+  logic [BANK_W-1:0] word_bank;
   logic [RAMS-1:0]  bank_mask;
-  logic             issue_valid;
-  logic             issue_last;
-  logic [BANK_W-1:0] issue_bank;
+  logic [RAMS-1:0]  bus_ce;
   logic             read_valid;
   logic             read_last;
   logic             operand_last;
@@ -105,6 +108,10 @@ module array_ctrl #(
     sync_bit u_sync (.clk(clk), .rst_n(rst_n), .d(len[i]), .q(len_sync[i]));
   end
 
+  for (genvar i = 0; i < LEN_W; i++) begin : g_base_sync
+    sync_bit u_sync (.clk(clk), .rst_n(rst_n), .d(base[i]), .q(base_sync[i]));
+  end
+
   sync_bit u_clear_sync (.clk(clk), .rst_n(rst_n), .d(clear), .q(clear_sync));
 
   // The done toggle shares the start detector's reset so that a reset of
@@ -135,7 +142,8 @@ module array_ctrl #(
       issuing   <= 1'b0;
       mac_clear <= 1'b0;
       step      <= '0;
-      last_step <= '0;
+      word_base <= '0;
+      last_word <= '0;
     end else begin
       arm       <= start_req & ~busy;
       mac_clear <= arm & clear_sync;
@@ -143,45 +151,56 @@ module array_ctrl #(
       if (start_req && !busy) busy <= 1'b1;
       else if (run_end)       busy <= 1'b0;
 
+      // The step returns to zero after the last word, so that a bus access
+      // addresses the SRAMs through the same adder with its own word as base.
       if (arm) begin
         issuing   <= 1'b1;
         step      <= '0;
-        last_step <= len_sync - LEN_W'(1);
+        word_base <= base_sync;
+        last_word <= base_sync + len_sync - LEN_W'(1);
       end else if (issuing) begin
         step <= step + LEN_W'(1);
-        if (step == last_step) issuing <= 1'b0;
+        if (word_last) begin
+          issuing <= 1'b0;
+          step    <= '0;
+        end
+      end else if (req_pop) begin
+        word_base <= LEN_W'(req_addr[7:0]);
       end
     end
   end
 
-  assign step_bank = step[8 +: BANK_W];
+  // ---------------------------------------------------------------------------
+  // Word address
+  // ---------------------------------------------------------------------------
+
+  // The word goes to the SRAMs in the cycle it is formed, and the run ends
+  // on the word itself rather than on the step count.
+  assign word      = word_base + step;
+  assign word_last = (word == last_word);
+  assign word_bank = word[8 +: BANK_W];
 
   always_comb begin
-    for (int i = 0; i < RAMS; i++) bank_mask[i] = (step_bank == BANK_W'(i / BANK_RAMS));
+    for (int i = 0; i < RAMS; i++) bank_mask[i] = (word_bank == BANK_W'(i / BANK_RAMS));
   end
 
-  // Last-step tag, one flop per pipeline stage
+  // Last-word tag, one flop per pipeline stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid  <= 1'b0;
-      issue_last   <= 1'b0;
       read_valid   <= 1'b0;
       read_last    <= 1'b0;
       operand_last <= 1'b0;
       product_last <= 1'b0;
     end else begin
-      issue_valid  <= issuing;
-      issue_last   <= issuing && (step == last_step);
-      read_valid   <= issue_valid;
-      read_last    <= issue_last;
+      read_valid   <= issuing;
+      read_last    <= issuing && word_last;
       operand_last <= read_last;
       product_last <= operand_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    issue_bank <= step_bank;
-    bank_sel   <= issue_bank;
+    bank_sel <= word_bank;
   end
 
   assign mac_load = read_valid;
@@ -208,30 +227,29 @@ module array_ctrl #(
   // SRAM port
   // ---------------------------------------------------------------------------
 
+  // A run enables its bank in the cycle the word is formed. A bus access
+  // is registered from the request and reaches the SRAM a cycle after the
+  // pop, with its word as the adder's base.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sram_ce <= '0;
+      bus_ce  <= '0;
       sram_we <= 1'b0;
     end else begin
-      sram_ce <= '0;
+      bus_ce  <= '0;
       sram_we <= 1'b0;
-      if (issuing) begin
-        sram_ce <= bank_mask;
-      end else if (req_pop && !req_result && req_in_range) begin
-        sram_ce <= RAMS'(1) << req_ram;
+      if (req_pop && !req_result && req_in_range) begin
+        bus_ce  <= RAMS'(1) << req_ram;
         sram_we <= req_write;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issuing) begin
-      sram_addr <= step[7:0];
-    end else if (req_pop) begin
-      sram_addr  <= req_addr[7:0];
-      sram_wdata <= req_wdata;
-    end
+    if (req_pop) sram_wdata <= req_wdata;
   end
+
+  assign sram_ce   = ({RAMS{issuing}} & bank_mask) | bus_ce;
+  assign sram_addr = word[7:0];
 
   // ---------------------------------------------------------------------------
   // Read responses

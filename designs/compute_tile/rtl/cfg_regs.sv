@@ -24,6 +24,7 @@ module cfg_regs #(
 
   // To the array domain, quasi-static
   output logic [LEN_W-1:0] len,
+  output logic [LEN_W-1:0] base,
   output logic             clear,
   output logic             start_toggle
 );
@@ -31,6 +32,7 @@ module cfg_regs #(
   localparam logic [3:0] ADDR_CTRL   = 4'd0;
   localparam logic [3:0] ADDR_LEN    = 4'd1;
   localparam logic [3:0] ADDR_STATUS = 4'd2;
+  localparam logic [3:0] ADDR_BASE   = 4'd3;
 
   logic ready_sync;
   logic busy_sync;
@@ -42,6 +44,7 @@ module cfg_regs #(
   logic ctrl_write;
   logic start;
   logic len_write;
+  logic base_write;
 
   // ---------------------------------------------------------------------------
   // Synchronizers
@@ -61,18 +64,21 @@ module cfg_regs #(
   assign ctrl_write = write_en && (cfg_addr == ADDR_CTRL);
   assign start      = ctrl_write & cfg_wdata[0];
 
-  // Out-of-range lengths are dropped and the register keeps its value
+  // Out-of-range values are dropped and the register keeps its value
   assign len_write  = write_en && (cfg_addr == ADDR_LEN) &&
                       (cfg_wdata >= 32'd1) && (cfg_wdata <= 32'(LEN_MAX));
+  assign base_write = write_en && (cfg_addr == ADDR_BASE) && (cfg_wdata < 32'(LEN_MAX));
 
   always_ff @(posedge clk_cfg or negedge rst_n) begin
     if (!rst_n) begin
       len   <= LEN_W'(1);
+      base  <= '0;
       clear <= 1'b0;
       done  <= 1'b0;
     end else begin
       if (ctrl_write) clear <= cfg_wdata[1];
       if (len_write)  len   <= cfg_wdata[LEN_W-1:0];
+      if (base_write) base  <= cfg_wdata[LEN_W-1:0];
 
       if (start)                      done <= 1'b0;
       else if (done_sync ^ done_seen) done <= 1'b1;
@@ -103,6 +109,7 @@ module cfg_regs #(
         ADDR_CTRL:   cfg_rdata <= {30'd0, clear, 1'b0};
         ADDR_LEN:    cfg_rdata <= 32'(len);
         ADDR_STATUS: cfg_rdata <= {30'd0, done, busy_sync};
+        ADDR_BASE:   cfg_rdata <= 32'(base);
         default:     cfg_rdata <= '0;
       endcase
     end

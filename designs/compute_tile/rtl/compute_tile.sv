@@ -67,6 +67,7 @@ module compute_tile #(
   logic              rsp_empty;
 
   logic [LEN_W-1:0]  len;
+  logic [LEN_W-1:0]  run_base;
   logic              clear;
   logic              start_toggle;
   logic              done_toggle;
@@ -208,6 +209,7 @@ module compute_tile #(
     .array_busy   (array_busy),
     .done_toggle  (done_toggle),
     .len          (len),
+    .base         (run_base),
     .clear        (clear),
     .start_toggle (start_toggle)
   );
@@ -237,6 +239,7 @@ module compute_tile #(
     .rsp_data     (rsp_wr_data),
     .start_toggle (start_toggle),
     .len          (len),
+    .base         (run_base),
     .clear        (clear),
     .done_toggle  (done_toggle),
     .busy         (array_busy),

@@ -19,11 +19,13 @@ module compute_tile_tb;
   localparam int BANK_RAMS = ACT_RAMS + (COLS + 3) / 4;
   localparam int RAMS      = BANKS * BANK_RAMS;
   localparam int LEN_MAX   = BANKS * 256;
+  localparam int WORDS     = 1 << $clog2(LEN_MAX + 1);
   localparam int LEN_SHORT = (BANKS > 1) ? 300 : 100;
 
   localparam logic [3:0] REG_CTRL   = 4'd0;
   localparam logic [3:0] REG_LEN    = 4'd1;
   localparam logic [3:0] REG_STATUS = 4'd2;
+  localparam logic [3:0] REG_BASE   = 4'd3;
 
   localparam int BUS_HALF_PS = 350;
   localparam int CFG_HALF_PS = 1650;
@@ -143,15 +145,20 @@ module compute_tile_tb;
     foreach (model_acc[r, c]) model_acc[r][c] = 0;
   endfunction
 
-  function automatic void model_run(int len, bit clear);
+  // Word indices wrap at the index width, and one past the last bank reads
+  // zeros
+  function automatic void model_run(int base, int len, bit clear);
     if (clear) model_clear();
     for (int k = 0; k < len; k++) begin
-      int  bank = k / 256;
-      int  word = k % 256;
+      int  index = (base + k) % WORDS;
+      int  bank  = index / 256;
+      int  word  = index % 256;
       byte act [ROWS];
       byte wgt [COLS];
-      for (int r = 0; r < ROWS; r++) act[r] = image_word(bank*BANK_RAMS + r/4, word)[(r%4)*8 +: 8];
-      for (int c = 0; c < COLS; c++) wgt[c] = image_word(bank*BANK_RAMS + ACT_RAMS + c/4, word)[(c%4)*8 +: 8];
+      for (int r = 0; r < ROWS; r++)
+        act[r] = (bank < BANKS) ? image_word(bank*BANK_RAMS + r/4, word)[(r%4)*8 +: 8] : 8'd0;
+      for (int c = 0; c < COLS; c++)
+        wgt[c] = (bank < BANKS) ? image_word(bank*BANK_RAMS + ACT_RAMS + c/4, word)[(c%4)*8 +: 8] : 8'd0;
       foreach (model_acc[r, c]) model_acc[r][c] += int'(act[r]) * int'(wgt[c]);
     end
   endfunction
@@ -336,11 +343,12 @@ module compute_tile_tb;
     if (array_busy) busy_cycles++;
   end
 
-  task automatic start_run(int len, bit clear);
+  task automatic start_run(int len, bit clear, int base = 0);
+    cfg_wr(REG_BASE, 32'(base));
     cfg_wr(REG_LEN, 32'(len));
     cfg_wr(REG_CTRL, {30'd0, clear, 1'b1});
     runs_started++;
-    model_run(len, clear);
+    model_run(base, len, clear);
   endtask
 
   task automatic wait_busy(logic level, string what);
@@ -513,6 +521,7 @@ module compute_tile_tb;
     cfg_expect(REG_LEN, 32'd1, "reset value");
     cfg_expect(REG_CTRL, 32'd0, "reset value");
     cfg_expect(REG_STATUS, 32'd0, "reset value");
+    cfg_expect(REG_BASE, 32'd0, "reset value");
 
     // Load and read back
     fill_images();
@@ -534,6 +543,8 @@ module compute_tile_tb;
     cfg_wr(REG_LEN, 32'd0);
     cfg_wr(REG_LEN, 32'(LEN_MAX + 1));
     cfg_expect(REG_LEN, 32'd1, "out-of-range length");
+    cfg_wr(REG_BASE, 32'(LEN_MAX));
+    cfg_expect(REG_BASE, 32'd0, "out-of-range base");
 
     // Full run with clear, and a second start while busy that must be ignored
     busy_cycles = 0;
@@ -563,6 +574,16 @@ module compute_tile_tb;
     wait_done("single step run");
     cfg_expect(REG_CTRL, 32'd2, "clear setting");
     check_results("single step run");
+
+    // Runs from a base word: across a bank boundary, past the last bank, and
+    // wrapping at the index width
+    start_run(LEN_SHORT, 1'b1, 200);
+    wait_done("run from word 200");
+    cfg_expect(REG_BASE, 32'd200, "base kept");
+    check_results("run from word 200");
+    start_run(LEN_MAX, 1'b1, LEN_MAX - 7);
+    wait_done("run from the last bank's end");
+    check_results("run from the last bank's end");
     check_run_count("func");
   endtask
 
@@ -708,13 +729,14 @@ module compute_tile_tb;
     wait_ready("idle cfg reset");
     repeat (20) @(posedge clk_cfg);
     cfg_expect(REG_LEN, 32'd1, "LEN reset");
+    cfg_expect(REG_BASE, 32'd0, "BASE reset");
     cfg_expect(REG_CTRL, 32'd0, "CTRL reset");
     cfg_expect(REG_STATUS, 32'd0, "done cleared, no spurious done");
     check_run_count("no spurious start after idle cfg reset");
     check_results("results kept across cfg reset");
 
     // Reset in the middle of a run
-    start_run(LEN_MAX, 1'b1);
+    start_run(LEN_MAX, 1'b1, 100);
     wait_busy(1'b1, "run before reset");
     mixed_traffic(40);
     #(quarter_run_ps());
@@ -833,7 +855,8 @@ module compute_tile_tb;
     check_first_cfg_cycle("cfg write after rst_cfg_n");
     cfg_expect(REG_LEN, 32'd123, "first cfg write after rst_cfg_n");
 
-    // Cfg reset, then a start in the first cfg_ready cycle. LEN is back to 1.
+    // Cfg reset, then a start in the first cfg_ready cycle. LEN is back to 1
+    // and BASE to 0.
     @(negedge clk_cfg);
     rst_cfg_n = 1'b0;
     #10ns;
@@ -846,7 +869,7 @@ module compute_tile_tb;
     join
     check_first_cfg_cycle("start after rst_cfg_n");
     runs_started++;
-    model_run(1, 1'b1);
+    model_run(0, 1, 1'b1);
     wait_done("start after rst_cfg_n");
     check_run_count("start after rst_cfg_n");
     check_results("start after rst_cfg_n");
