@@ -268,7 +268,7 @@ unit::test slew_upsize_without_site_and_buffer_refused_is_rejected_in_scene {
   set codes [lmap attempt [dict get $first attempts] {lindex $attempt 1}]
   unit::equal $codes {NO_SITE REJECTED_IN_SCENE} "outcomes recorded for $upsize and $split"
 
-  set pattern "^[literal $upsize] NO_SITE, [literal $split] REJECTED_IN_SCENE [scene_pattern]\$"
+  set pattern "^[literal $upsize] NO_SITE, [literal $split] REJECTED_IN_SCENE [scene_pattern] \[a-z_\]+\$"
   foreach row [rows_where net [dict get $first net]] {
     set where "[dict get $row scene] [dict get $row kind] [dict get $row object]"
     unit::equal [dict get $row reason] REJECTED_IN_SCENE "reason of $where"

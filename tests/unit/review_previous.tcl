@@ -8,7 +8,7 @@ set hold_end     u_fs/D
 set slow_stage   u_long_3
 set stage_master BUFx2_ASAP7_75t_R
 set slow_master  HB4xp67_ASAP7_75t_R
-set review_note  "worse after extraction"
+set review_note  "extraction worse after extraction"
 
 # ---------------------------------------------------------------------------
 # Sessions
