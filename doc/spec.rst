@@ -811,7 +811,7 @@ DONT_TOUCH               the violating object is dont-touch and no Vt twin helps
 NO_SITE                  no legal site within the radius for any candidate
 CONGESTION               every candidate pushed a GCell over the limit
 AREA_BUDGET              the budget was spent
-REJECTED_IN_SCENE        every candidate broke the acceptance rule; the scene follows
+REJECTED_IN_SCENE        every candidate broke the acceptance rule; the scene and the rule follow
 NO_IMPROVING_MOVE        no move improved it (setup)
 ROUTE_FAILED             its edits could not be routed clean
 ======================== ===========================================================================
@@ -822,11 +822,46 @@ DONT_TOUCH stands if any move met it, then REJECTED_IN_SCENE if any
 candidate was refused in a scene, then AREA_BUDGET if any move found the
 budget spent. NO_SITE and CONGESTION stand only where every move met them.
 A setup violation whose moves found the budget spent is given AREA_BUDGET.
+
+The detail of REJECTED_IN_SCENE is a scene, a space and the token of the
+rule that refused a candidate there (``func:SS setup_floor``). A refusal
+that belongs to no one scene gives the scene of the violation, the token
+and, for most, a short text (``func:SS extraction worse after
+extraction``). A setup violation keeps NO_IMPROVING_MOVE with only the
+scene, or that text, as its detail. Each token names a part of the
+acceptance rule (section 8.3) or another check that refuses an edit, as
+listed in the following table.
+
+==================== ===================================================================================
+Token                Rule that refused the edit
+==================== ===================================================================================
+new_electrical       a net that the edit touches gained a slew, capacitance or fanout violation
+no_gain              the edit did not improve its own target in a scene where it violates
+setup_floor          a hold or electrical edit took a setup path through it below its floor (section
+                     8.3), or no delay chain fits within the setup slack at the hold pin
+last_resort_floor    a last-resort edit, or its batch, went below the last-resort floor
+hold_cost            a setup edit took a hold path through it below ``-setup_hold_cost_ps``
+hold_charge          a setup edit whose hold cost the final hold pass did not recover was undone
+batch_wns            the batch took a scene's worst negative setup slack below its limit
+batch_tns            a setup batch lowered the total negative slack of a slow scene
+tns_budget           a last-resort batch spent more than the run's ``electrical_tns_cost_pct``
+new_violator         a last-resort batch added a setup violator or lost total negative slack in a
+                     typical or fast scene
+extraction           the review of the next round (section 12) found the edit worse after extraction
+plan                 the hold proof's plan (section 9) needs delay cells, or a resize beyond the Vt
+                     twins, in the Vt-only round, or more delay at a point than the longest chain gives
+chain_limit          no delay chain of up to four cells covers the hold need at the pin
+database             the database refused an edit line (ECO-0302)
+no_candidate         no candidate was evaluated
+==================== ===================================================================================
+
 The detail of a slew, capacitance, fanout or hold violation ends with
 the moves tried and the outcome of each, in the order tried (``tried:
-upsize NO_SITE, buffer REJECTED_IN_SCENE func:SS``), repeats counted and
-at most eight entries given. A last-resort edit is named by its move with
-``last_resort:`` in front (``last_resort:split:BUFx2``).
+upsize NO_SITE, buffer REJECTED_IN_SCENE func:SS setup_floor``). The
+detail of a REJECTED_IN_SCENE entry is given there only where it starts
+with a scene. Repeats are counted and at most eight entries given. A
+last-resort edit is named by its move with ``last_resort:`` in front
+(``last_resort:split:BUFx2``).
 
 Hold edits next to a macro are listed with the usage of their GCell, so
 that hold fixes beside the SRAMs can be judged against
