@@ -542,7 +542,9 @@ An edit is kept only if, in every scene at once, no worst setup slack
 becomes worse than at the start of the round, no touched net gains a slew,
 capacitance or fanout violation, the area stays within the budget and a
 hold edit leaves its setup paths no worse. REJECTED_IN_SCENE names the
-scene where a candidate failed this rule. NO_IMPROVING_MOVE names such a
+scene where a candidate failed this rule and then the part that failed
+(``func:SS setup_floor``), whose tokens are listed in the tool
+specification, section 13. NO_IMPROVING_MOVE names such a
 scene in its detail when a candidate of the endpoint was rejected there,
 and has an empty detail when no candidate of it broke the rule. In the
 run of section 5.1 one of the three endpoints left names func:SS. The
