@@ -238,6 +238,18 @@ inverter next to the mux, and drives the mux's divided-clock input
 through a BUFx12f placed beside the divided-clock buffer
 (flow/ports.tcl). The constraints are unchanged.
 
+Nets on an SRAM signal pin are dont-touch for the tool too. The repair
+after global routing meets their limits on its estimates, and extraction
+adds a little: on the first full start with the word adder of section 1,
+one SRAM address net was 4.09 ps over the slew limit at SS. Before
+detailed routing the flow therefore runs repair_design once more on the
+nets on SRAM signal pins alone, every other net held dont-touch for the
+step, with a slew and capacitance margin of 20%, four times that miss.
+The new cells are legalised and routed globally in the same step
+(flow/macro_nets.tcl). On that start's global route the step found 32
+violations within the margin among 808 nets, resized 19 cells and
+inserted 23 buffers on 13 nets.
+
 The divided-clock buffer and the select inverter are dont-touch in the
 flow, so that its repairs keep them, and global_connect skips dont-touch
 cells (ODB-0383). Their supply pins are connected before the tree is built
@@ -272,12 +284,19 @@ synthesized standard cells:
 
 The height is one SRAM and both halos (48 um), the least that the macro
 placement accepts, so the two SRAMs stand at the left and right edges with
-their pins facing the logic between them. The array clock of 560 ps was
-set when every SRAM input was driven straight from a register, and it then
-left the routed, extracted start's worst slack at func SS about 7% of the
-period below zero, on a few multiplier-to-product paths of the one cell.
-With the word adder of section 1 the start meets setup at 560 ps (+8.0 ps
-worst at func SS), and the period has not been derived again.
+their pins facing the logic between them.
+
+The array clock of 560 ps was set when every SRAM input was driven
+straight from a register, and it then left the routed, extracted start's
+worst slack at func SS about 7% of the period below zero. With the word
+adder of section 1 the start met setup at 560 ps, +7.95 ps worst at func
+SS, so its longest path took about 552 ps. The period was derived again
+from that path as 552 / 1.07, about 516 ps, for a worst slack 7% below
+zero, and set to 515 ps. The flow's repairs then worked harder, and the
+routed, extracted start at 515 ps has 3 setup endpoints at func SS, the
+worst at -12.6 ps (2.5% of the period). The reduced tile needs setup
+violations for the tool's setup pass, and the full tile's window of 5 to
+10% is not required of it.
 
 Its flow differs from the full tile's only in the floorplan and in the
 tree step's script, which runs the full tile's port edits under the
@@ -291,6 +310,9 @@ endpoint's net. For HB4xp67 into an SRAM pin that delay is about 130 ps
 rising and 150 ps falling. The base and step registers and the word
 adder's first gates lie on the end-of-run path with too little setup slack
 for a hold buffer, so the repair pads an address path only further on,
-where the propagate term enters the sum gate. On the routed, extracted
-start one address pin is 1.3 ps short of hold at the fast corner, where
-the repair had left 0.3 ps on its estimates.
+where the propagate term enters the sum gate. At 560 ps one address pin
+of the routed, extracted start was 1.3 ps short of hold at the fast
+corner, where the repair had left 0.3 ps on its estimates. At 515 ps the
+start has no hold violation, its worst fast-corner hold slack being
++1.02 ps, so the reduced tile still carries no hold work at an SRAM
+input.
