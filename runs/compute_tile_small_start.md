@@ -55,6 +55,6 @@ electrical pass, but still no setup repair. Sign-off on the start gives
 the same slack and slew as the measurement; its gate-level simulation
 fails on both netlists (README, known issues).
 
-![placement](pictures/compute_tile_small_placement.png)
+![placement](pictures/compute_tile_small_placement_560.png)
 
 The picture is made by scripts/picture.py from the flow's GDS.
