@@ -670,6 +670,11 @@ then already gone, and its route is not taken off twice.
 
 New and resized cells are legalized by detailed placement with every other
 cell locked. The tool checks afterwards that no unchanged cell moved.
+Fillers near the new and resized cells are removed before legalization,
+and the gaps are filled again afterwards with the removed filler masters
+and every other filler master placed in the block, so that a gap of any
+width that the block's fillers can fill is filled. A gap that none of them
+fits fails the round (DPL-0002), and the round is restored.
 
 11 Routing, checkpoint and restore
 ==================================
