@@ -186,4 +186,4 @@ has to be assigned by place as well, to the edits that caused that
 window to be routed, and a round whose route fails must end with the
 round undone and the run going on. Neither is built yet.
 
-![placement](pictures/compute_tile_full_placement.png)
+![placement](pictures/compute_tile_full_placement_8aec426.png)
