@@ -90,8 +90,8 @@ reason = "FIFO words, read only once the synchronized write pointer shows them"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*u_cfg.start_toggle", "*u_cfg.clear", "*u_cfg.len"]
-reason = "start toggle and quasi-static settings from clk_cfg, taken one cycle after the start"
+from   = ["*u_cfg.start_toggle", "*u_cfg.clear", "*u_cfg.len", "*u_cfg.base"]
+reason = "start toggle and quasi-static settings (LEN, BASE, CTRL.clear) from clk_cfg, taken one cycle after the start"
 
 [[crossing]]
 scheme = "synchroniser"
