@@ -71,18 +71,54 @@ The following table gives the state of each part.
 | Part | State |
 |---|---|
 | Tool specification, tile specification, review table | written (doc/) |
-| Compute tile RTL and smoke testbench | 60 runs pass on both configurations, six tests from five start states (`designs/compute_tile/tb/run.sh` at commit 6fe6a20); on the reduced tile the synthesized netlist and the final database pass all 30 runs each (`designs/compute_tile/tb/gates.sh` at commit cdfeeb0, and again on the 560 ps reduced tile through `make VARIANT=small gates` at commit 42a4341), and so does sign-off's gatesim check (runs/compute_tile_small_gatesim.md); the hierarchical `start.v` and `eco.v` that the start script and the tool write pass all 30 runs each (`gates.sh` at commit 03f4cde, runs/compute_tile_small_netlist.md) |
+| Compute tile RTL and smoke testbench | with the word adder (a run starts at the BASE register's word), 60 runs pass on both configurations, six tests from five start states (`designs/compute_tile/tb/run.sh` at commit 0966002); on the reduced tile at 515 ps the synthesized netlist and the final database pass all 30 runs each (`make VARIANT=small gates`) and sign-off's gatesim check passes 12 of 12 items (runs/compute_tile_small_start3.md). Before the word adder the same held at commits cdfeeb0 and 42a4341 (runs/compute_tile_small_gatesim.md), and the hierarchical `start.v` and `eco.v` that the start script and the tool write passed all 30 runs each (`gates.sh` at commit 03f4cde, runs/compute_tile_small_netlist.md), which was not repeated on the word adder start |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
-| Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 560 ps (commit 9d55a82), hold repaired at the stock margin (commit 04da3ea), last-gasp setup pass back on (commit 348b1e6), more global-route room on M2 and M3 (commit 16eb74c); 13 min 35 s in CI at commit f7518f5 beside the side pieces, 10 min 57 s alone on 15 idle cores (runs/ci_time.md). Its start carries 4 setup endpoints at func SS (-35.1 ps, TNS -93.5 ps) but no hold violation at an SRAM input (+3.69 ps worst at FF) and no slew violation, both listed misses of the start check (known issue 4) |
-| Full tile through the stock flow | new start frozen at 690 ps (commit 8aec426, flow mends of commit bd04246): -64.1 ps at the slow corner, 9.3% of the period, TNS -18.8 ns on 651 endpoints, slew violations 90 / 19 / 26 at SS / TT / FF and none on a dont-touch net in any scene (freeze gate), no hold violation (FF worst +0.399 ps), 63.1% utilization (runs/compute_tile_full_start2.md). The retired start (commit 5e733dc, runs/compute_tile_full_start.md) had 8 slew violations on dont-touch nets and two cells with unconnected supplies. The same flow on the word adder RTL of commit 42447dd (not on the main line) gave a start with 11 SRAM-input hold violators at FF (-7.65 ps worst), setup at 9.8% of the period and editable slew, which fails the freeze gate on one SRAM address net (-4.09 ps of slew at SS) and was not frozen (runs/compute_tile_full_sram_hold.md) |
-| Tool, end to end | release 1.1 (commit 3f6db5f, one pass of `make release`, runs/compute_tile_full_release.md): 1 h 22 min, setup TNS cut 99.5% with the worst slack 44.8 ps better, hold and capacitance clean, area +0.008%, decisions of 435.9, 446.1 and 194.4 s a round, both routed rounds clean, and the change list replays to the same netlist and placement; the slew bar is missed (13 / 6 / 8 pins left, best figure 6 / 5 / 5 in the fourth run at commit 30e22dc, runs/compute_tile_full_eco3.md). The run at commit bfd50ec, after the release, met the same bars with slew 19 / 13 / 15, and the run at commit ea63d18, which repairs hold to its margin, met them with slew 16 / 10 / 11 and six hold edits next to the SRAMs (runs/compute_tile_full_margins.md). With last-resort electrical edits, buffers of every size and a clone of the driver before any buffer, the run at commit bc26027 (one pass of `make release`, 1 h 9 min) met the same 8 bars with slew 1 / 0 / 4, the best figure so far, TNS -131.0 ps (99% cut), worst slack -16.8 ps, hold +2.878 ps and area +0.05% (runs/compute_tile_full_last_resort.md). On the reduced tile at 560 ps the tool meets 7 of 8 bars and misses setup with a 42% TNS cut (runs/compute_tile_small_eco2.md, figures at commit 30e22dc, before the reduced flow's last-gasp pass was restored) |
-| Noise and stock post-route baseline | on the new full start (`make VARIANT=full noise baseline` at commit 958d1af): the no-edit rerun moved fast-corner hold by 0.44 ps and slow-corner TNS by 160 ps; the stock post-route repair cut TNS by 76% (-18.8 to -4.5 ns, worst slack -64.1 to -40.9 ps), left one hold violation (-0.153 ps) and 65 / 14 / 11 slew violations, for +0.29% area (runs/compute_tile_full_start2.md). The retired start's figures are in runs/compute_tile_full_start.md. Both were run again at commit 30e22dc on a replaced machine with the same figures, and the no-edit rerun again at commit 670b97c with the same figures, and sign-off on the start (`make VARIANT=full signoff`, signoff 1.6d) passed 17 checks, routing, grid and crossings among them, with slack and electrical failing as a start must and frozen stopping on the clock tree (known issue 2) |
-| Unit tests | 391 of 397 pass in the unit piece of the CI run at commit f44cee8 (`tests/run.sh -j 7`); the 6 that fail are the listed known misses (tests/known_misses.txt) |
+| Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core (commit 9d55a82), hold repaired at the stock margin, last-gasp setup pass on, more global-route room on M2 and M3 (commit 16eb74c), the word adder RTL and the repair of SRAM pin nets, at 515 ps derived again for setup (commit 0966002, runs/compute_tile_small_start3.md). Its start carries 3 setup endpoints at func SS (-12.6 ps, TNS -34.9 ps) but no hold violation at an SRAM input (+1.02 ps worst hold at FF) and no slew violation, both listed misses of the start check (known issue 4). The 560 ps start before the word adder is in runs/compute_tile_small_start.md |
+| Full tile through the stock flow | word adder start frozen at 690 ps (commit 6511a7b, flow content of commit 1a0c7bc, stamp 842a4749, runs/compute_tile_full_start3.md): -63.2 ps at the slow corner, 9.2% of the period, TNS -19.6 ns on 732 endpoints, 11 SRAM-input hold violators at FF (-7.70 ps worst), slew violations 81 / 41 / 47 at SS / TT / FF and none on a dont-touch net in any scene (freeze gate), 63.4% utilization, 58.5% of the logic area in RVT cells. The start of commit 8aec426 (runs/compute_tile_full_start2.md) was retired because it carries no hold violation (FF worst +0.399 ps); every tool figure before commit fec64cb comes from it. The start of commit 5e733dc (runs/compute_tile_full_start.md) was retired for 8 slew violations on dont-touch nets and two cells with unconnected supplies |
+| Tool, end to end | on the word adder start, the first run (commit fec64cb, `make VARIANT=full eco` then `make release`, runs/compute_tile_full_start3.md) met all 9 bars: slew 0 / 0 / 0, capacitance 0, hold clean (+2.189 ps at FF after 8 hold edits next to the SRAMs), setup TNS -19,592.0 to -117.2 ps (99% cut) and worst slack -63.2 to -16.9 ps, area +0.04%, decisions of 379.1, 146.3 and 43.2 s a round, routing 0 markers, the change list replays to the same netlist and placement, and the clock tree is unchanged. On the start of commit 8aec426: release 1.1 (commit 3f6db5f, runs/compute_tile_full_release.md) met 8 of 9 bars with slew 13 / 6 / 8, and the best of the later runs, at commit bc26027, met the same 8 with slew 1 / 0 / 4 (runs/compute_tile_full_last_resort.md; the runs between them in known issue 1). On the reduced word adder start at 515 ps the tool meets 8 of 9 bars and misses setup, with no improving move for its 3 endpoints (0% TNS cut, known issue 21); at 560 ps before the word adder it cut 42% (runs/compute_tile_small_eco2.md) |
+| Noise and stock post-route baseline | on the word adder start (`make VARIANT=full noise baseline`, runs/compute_tile_full_start3.md): the no-edit rerun moved fast-corner hold by 0.01 ps and slow-corner TNS by 20 ps; the stock post-route repair cut TNS by 71% (-19.6 to -5.6 ns) but left the worst slack 5.0 ps worse (-68.2 ps), cleared hold and left 48 / 10 / 9 slew violations, for +0.28% area. Sign-off on the start (`make VARIANT=full signoff`, signoff 1.6d) passed 16 checks, grid among them, and crossings once the BASE bits were listed (12 of 12), with slack and electrical open as a start must be and frozen stopping on the clock tree (known issue 2). The figures of the earlier starts are in their run records |
+| Unit tests | 431 of 437 pass in the unit piece of the CI run at commit 5a40a54 (`tests/run.sh`, one file a side core); the 6 that fail are the listed known misses (tests/known_misses.txt) |
 | Planted faults | 32 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), are all 4 caught by the unit tests (`tests/faults/run.sh -j 3 -u 2 -c 1 -b build/tests/logs F009 F010 F011 F012` at commit 43af15f, against the full unit run of that commit). F012 is caught by hierarchy_cut, not by netlist_feedthrough, the test file that its row names. F013 to F017, drawn with `draw.tcl -seed 1 -tool 4 -checks 1 -since 41ecf22 -files eco/route.tcl,eco/dingwall_eco.tcl,eco/repair.tcl,scripts/bars.tcl` over the route failure handling, the pass shares of decision time and the runtime bar (commit 710eada), are all 5 caught: F013 and F017 at that commit (`tests/faults/run.sh -j 2 -u 3 -c 1 -b build/tests/logs`), and F014, F015 and F016, which the suite then missed, once the unit tests of the route failures and the decision budget were in it (`tests/faults/run.sh -j 3 -u 3 F014 F015 F016` at commit 0a4b0ac). F018 to F022, drawn with `draw.tcl -seed 1 -tool 5 -since cc64b78 -files eco/route.tcl,eco/repair.tcl,eco/estimate.tcl,eco/parasitics.tcl,eco/report.tcl` over the corner-spacing neighbours held as fixed wiring, the report's estimate errors and the electrical setup allowance (commit cc4839f), gave 4 caught by route_corner_spacing and report_estimate_errors (`tests/faults/run.sh -j 3 -u 1 -c 1 -b build/tests/logs` at that commit). F021 was missed and is shown equivalent, because the run start that it reads holds every scene before any rule reads it. F023, drawn in its place (commit ac1e7a9), is caught by route_rule_check at that commit (`tests/faults/run.sh -j 1 -u 2 F023`). F024 to F027, drawn with `draw.tcl -seed 1 -tool 4 -since 4cf543b -files eco/timing.tcl,eco/repair.tcl` over the violations threshold (commit ef5cb29), gave 3 caught by scene_threshold (`tests/faults/run.sh -j 3 -u 1 -c 1 -b build/tests/logs` at commit b04d668). F027, which doubles the violations verb's default count, was missed and is shown equivalent, because the repair always sends its own count and the start check's lists, at most one entry a pin, reach a million entries only on a block of over a million pins (more than 21 pins a cell on the full tile). F028, drawn in its place (commit 4830b3d), is caught by scene_threshold at that commit (`tests/faults/run.sh -j 1 -u 3 -c 1 F028`). F029 to F032, drawn with `draw.tcl -seed 1 -tool 4 -since 1daab68 -files eco/repair.tcl` over the last-resort electrical edits (commit 0859681), gave 3 caught by repair_last_resort at commit 00c24b8 (`tests/faults/run.sh -j 1 -u 2 -c 1 F029 F030 F031 F032`). F029, which lets a net take a fourth last-resort edit, was missed, because the one unit case with last-resort edits gave each net a single move, and is caught since the tests of commit 56bf625 bind the limit (`tests/faults/run.sh -j 1 -u 1 -c 1 F029`) |
+
+## First run on the word adder start
+
+The full start frozen at commit 6511a7b carries setup, slew and hold
+work, the hold violations at SRAM inputs. The tool at commit fec64cb met
+every bar on it in its first run (`make NUM_CORES=15 VARIANT=full eco`,
+34 min, then `make NUM_CORES=15 release`, which found the tool run and
+the rerun up to date and stopped once on the slew bar's listed miss, then
+passed in 12 min 34 s with that entry removed;
+runs/compute_tile_full_start3.md). The bars are given in the following
+table, with the no-edit rerun and the stock post-route repair of the same
+start.
+
+| Bar | Start | No-edit rerun | Stock repair | Tool | Met |
+|---|---|---|---|---|---|
+| Slew violations, SS / TT / FF | 81 / 41 / 47 | 81 / 41 / 47 | 48 / 10 / 9 | 0 / 0 / 0 | yes |
+| Capacitance violations | 0 | 0 | 0 | 0 | yes |
+| Hold violators (FF worst slack) | 11 (-7.703 ps) | 11 (-7.712 ps) | 0 (+3.224 ps) | 0 (+2.189 ps) | yes |
+| Setup, func SS: TNS, worst slack | -19,592.0, -63.2 ps | -19,611.9, -63.2 ps | -5,642.0, -68.2 ps | -117.2, -16.9 ps | yes (99% cut) |
+| Area | 7,083.62 um2 | same | +0.28% | +0.04% | yes |
+| Other violations | | | | no worse than the rerun; routing 0 markers, placement legal | yes |
+| Agreement with the measurement, start and result | | | | within 1.0 ps, counts equal | yes |
+| Decision time a round | | | | 379.1, 146.3 and 43.2 s | yes |
+
+Sign-off on the result: equivalence, parasitics, routing, placement and
+electrical pass; slack is open with 16 endpoints at -16.9 ps (the bar
+asks a 70% cut, not zero); frozen stops on the clock tree's names (known
+issue 2), where `scripts/clock_tree_check.sh` finds the tree unchanged
+(442 cells, 259 nets). The eight hold edits next to the SRAMs lie 2.2 to
+12.0 um from them in GCells at most 24% used, so hold fixes in congested
+regions next to the SRAMs are not shown (known issue 1). This is one
+run; the slew bar that it met was missed on the earlier start (known
+issue 1).
+
+![placement of the word adder start](runs/pictures/compute_tile_full_placement.png)
 
 ## Release 1.1
 
-Release 1.1 is commit 3f6db5f. Its run on the frozen full start is `make
+Release 1.1 is commit 3f6db5f, run on the full start of commit 8aec426,
+which has since been retired. Its run on that start is `make
 NUM_CORES=15 release` in a fresh clone of that commit, with build/ linked
 to the cache that holds the start, and it passed from start to end in one
 target in 1 h 21 min 55 s (runs/compute_tile_full_release.md). The target
@@ -141,15 +177,16 @@ SRAM pin net (runs/compute_tile_full_margins.md). Release 1.0 (commit
 e242144) met the same 8 bars with slew 20 / 10 / 17, but its round 2 was undone whole on one routing marker
 and its target was finished by hand.
 
-Met: capacitance, hold (with no hold work in release 1.1, six hold edits
-next to the SRAMs at commit ea63d18), setup, area, other
-violations, agreement, decision time, the replay, a one-target run of
-`make release`, and the routing, placement, equivalence and parasitics
-checks of sign-off. Open: the slew bar, missed after three attempts
-(known issue 1; 1 / 0 / 4 pins left at commit bc26027, after the release),
-a frozen start that carries hold violations next to the SRAMs (known
-issues 1 and 4), and the other items of the known issues below. CI runs
-within twenty minutes (known issue 12).
+Met on the word adder start at commit fec64cb: every bar, the replay,
+and the routing, placement, equivalence, parasitics and electrical checks
+of sign-off. Met in release 1.1 on the start of commit 8aec426:
+capacitance, hold (with no hold work there), setup, area, other
+violations, agreement, decision time, the replay and a one-target run of
+`make release`; its slew bar was missed after three attempts (known issue
+1; 1 / 0 / 4 pins left at commit bc26027). Open: hold fixes in congested
+GCells next to the SRAMs, hold and slew work on the reduced tile (known
+issue 4), the reduced setup bar (known issue 21), and the other items of
+the known issues below. CI runs within twenty minutes (known issue 12).
 
 ![edited instances of the full tile in release 1.1](runs/pictures/compute_tile_full_edits.png)
 
@@ -158,77 +195,59 @@ within twenty minutes (known issue 12).
 Each entry says what is missed or not built and why. Failing unit tests
 stay in the suite and are listed in tests/known_misses.txt.
 
-1. **The slew bar is missed at full size after three attempts, and the
-   full start carries no hold violation.** The run at commit bc26027 left
-   1 / 0 / 4 slew violations at SS / TT / FF, the best figure so far
+1. **The slew bar was missed on the earlier full start, and hold fixes in
+   congested regions are not shown.** On the word adder start the first
+   run (commit fec64cb) met the slew bar with 0 / 0 / 0
+   (runs/compute_tile_full_start3.md), but it is one run, and whether
+   this start's slew nets are easier than the earlier start's was not
+   compared. On the start of commit 8aec426 the bar was missed after
+   three attempts. The run at commit bc26027 left 1 / 0 / 4 slew
+   violations at SS / TT / FF, the best figure there
    (runs/compute_tile_full_last_resort.md): one slow-corner pin at -0.75
-   ps that no candidate reached in any round, on a single-load net whose
-   driver had no larger size or faster twin (commit a13c294 gives such a
-   net a repeater, not run at full size), and four fast-corner pins
-   of one net in array cell (5, 0), at -0.52 to -3.76 ps, made worse
-   after extraction by round 2's edits and left to the Vt-only round 3,
-   which tries no buffer. It came from three changes after the run at
-   commit cefe480: last-resort electrical edits that may spend setup
-   slack down to the run start's worst slack (7 / 5 / 8 at commit
-   ce05538), splits that try one buffer of each size (7 / 6 / 8 at commit
-   a9343d7), and a clone of the driver before any buffer (commit
-   bc26027). The history of the bar follows. The fourth run (commit
-   30e22dc) left 6 / 5 / 5.
-   Release 1.0 (commit e242144) left 20 / 10 / 17, because its round 2 was
-   undone whole on one routing marker (item 8). Release 1.1 (commit
-   3f6db5f), whose routed rounds were both clean, left 13 / 6 / 8, the run
-   at commit bfd50ec 19 / 13 / 15 and the run at commit ea63d18 16 / 10 /
-   11. In the last two, 13 and 20 of the slow corner's pin-scenes were
-   refused for want of a legal site (NO_SITE) against 7, and round 2 undid
-   26 and 27 of round 1's edits as worse after extraction against 4. Why
-   these runs differ from release 1.1 was not established. In every run
-   the worst pins are the loads of `u_array/net34368` in array cells (6,
-   3) and (5, 3): its driver is already the largest buffer (BUFx24, SLVT),
-   its loads lie on the worst setup paths of the block, and every buffer
-   split of it was refused in func SS by the batch rule, which lets no
-   edit take the worst slack below the round's start by more than the
-   electrical setup allowance (5 ps). Since commit cefe480 the report lists
-   every move tried, and in the run at that commit (slew 13 / 7 / 15,
-   runs/compute_tile_full_margins.md) every slow-corner pin left had its
-   buffer moves refused in func SS, its upsizes alone finding no site, so
-   the slew left is held by the setup allowance near the worst slack,
-   which led to the changes above.
-   The start's requirements also ask that it carry hold violations
-   next to the SRAMs after extraction. The frozen start's worst
-   fast-corner hold slack is +0.401 ps, at an SRAM write-data pin, because
-   the stock hold repair brings every SRAM input to zero on its estimates
-   and the detailed route and extraction then added a little delay to
-   each. The first full-size attempt, the word adder RTL of commit
-   42447dd through the same flow (runs/compute_tile_full_sram_hold.md),
-   gave a start with 11 SRAM-input hold violators at FF (-7.65 ps worst,
-   mostly write-data pins that extraction took at least 7.8 ps off), setup
-   at 9.8% of the period and editable slew, but one SRAM address net,
-   dont-touch since it reaches a macro pin, is 4.09 ps over its slew
-   limit at SS, so the start fails the freeze gate and was not frozen.
-   It needs a flow mend for that net, and the reduced tile with the same
-   RTL a new period, before a freeze. Since commit ea63d18 the tool repairs hold to its margin,
-   and its run on the frozen start made six hold edits next to the SRAMs,
-   2.6 to 8.6 um from them in GCells 3% to 26% used, so the requirement's
-   hold fixes in congested regions next to the SRAMs are shown next to
-   the SRAMs but not in congestion.
+   ps that no candidate reached, on a single-load net whose driver had no
+   larger size or faster twin (commit a13c294 since gives such a net a
+   repeater, and is part of commit fec64cb), and four fast-corner pins of
+   one net in array cell (5, 0), made worse after extraction by round 2's
+   edits and left to the Vt-only round 3, which tries no buffer. It came
+   from three changes after the run at commit cefe480: last-resort
+   electrical edits that may spend setup slack down to the run start's
+   worst slack (7 / 5 / 8 at commit ce05538), splits that try one buffer
+   of each size (7 / 6 / 8 at commit a9343d7), and a clone of the driver
+   before any buffer (commit bc26027). Earlier, release 1.0 (commit
+   e242144) left 20 / 10 / 17, its round 2 undone whole on one routing
+   marker (item 8), release 1.1 (commit 3f6db5f) 13 / 6 / 8, the fourth
+   run (commit 30e22dc) 6 / 5 / 5, and the runs at commits bfd50ec and
+   ea63d18 19 / 13 / 15 and 16 / 10 / 11. In every run there the worst
+   pins were the loads of `u_array/net34368` in array cells (6, 3) and
+   (5, 3), a BUFx24 SLVT net on the worst setup paths whose buffer splits
+   were refused in func SS by the batch rule on the worst slack.
+   The requirements ask for hold fixes in congested regions next to the
+   SRAMs. The word adder start's SRAM-input hold violations were fixed by
+   eight edits 2.2 to 12.0 um from SRAMs 8 and 4, in GCells at most 24%
+   used, and the six hold edits of the run at commit ea63d18 on the
+   earlier start lay in GCells 3% to 26% used. Neither start has a hold
+   violation in a congested GCell next to an SRAM.
 2. **Sign-off's frozen check stops on the clock tree's names.** Signoff
-   1.6d stops this way on the new start and on the fourth and release
+   1.6d stops this way on the start of commit 8aec426 and on the fourth and release
    runs' results (KeyError on `u_clk.clkbuf_4_12__f_clk_core`), after
    passing 2 of its 3 items, and again when run once more on release 1.1's
-   result and in the run at commit ea63d18. Its traceback shows the lookup of
+   result and in the run at commit ea63d18, and on the word adder start's
+   first result (KeyError on `u_clk.clkbuf_leaf_170_clk_core`). Its traceback shows the lookup of
    that name in the placements that the check reads from the database
    failing; on the retired start's result it stopped on
    `u_clk.clkbuf_2_3_0_clk_core`, and on the reduced tile's earlier result
    the same way. `scripts/clock_tree_check.sh` stands in: it traces the
    tree from the clock ports in both databases and compares every tree
    cell's master, place and orientation and every tree net's pins. It
-   finds the new start's tree unchanged in the release run (454 cells, 267
-   nets; 451 and 264 on the retired start) and was seen to fail on a copy
+   finds the tree unchanged in the release run on the start of commit
+   8aec426 (454 cells, 267 nets; 451 and 264 on the start of commit
+   5e733dc) and in the first run on the word adder start (442 cells, 259
+   nets) and was seen to fail on a copy
    with one tree cell moved by a site.
-3. **The retired start's slew and setup misses.** On the retired start
-   the tool left 26 slew violations and cut TNS by 62% with the worst
+3. **The first retired start's slew and setup misses.** On the start of
+   commit 5e733dc the tool left 26 slew violations and cut TNS by 62% with the worst
    slack 22.8 ps worse (runs/compute_tile_full_eco.md), through two buffers
-   in series at the far end of a long net. On the new start, with the
+   in series at the far end of a long net. On the later starts, with the
    mended estimates and the new setup pass, the setup bar is met (known
    issue 1 gives the slew figures).
 4. **The reduced tile carries no hold work at an SRAM input, and this
@@ -254,8 +273,15 @@ stay in the suite and are listed in tests/known_misses.txt.
    and every address path kept one such driver, so the start got one
    address pin at -1.28 ps at FF, a 0.3 ps repair remainder that
    extraction took off, and lost its setup violations (+7.95 ps at 560
-   ps). The change was undone (commit 7c2ee1f), since the start misses its
-   setup window and the RTL is a frozen input of the full start.
+   ps). The change was undone (commit 7c2ee1f), since the start then
+   missed its setup window. It was taken back (commit 1a0c7bc) for the
+   full start, which it gives SRAM-input hold violations, and the reduced
+   period was derived again for setup, at 515 ps (tile specification,
+   section 8.4). The reduced start at 515 ps has 3 setup endpoints but no
+   hold violation (+1.02 ps worst at FF), so the miss stands, with the
+   best figure of -1.28 ps at 560 ps. It has no slew violation either
+   (listed miss of the start check), so the tool's electrical pass has no
+   work on it in CI.
 5. **OpenROAD loses whole nets on read_spef in a hierarchical database.**
    In the OpenROAD build in use, every net that crosses a module boundary
    gets no parasitics at all from read_spef, with or without
@@ -342,7 +368,9 @@ stay in the suite and are listed in tests/known_misses.txt.
     1daab68 passed in 11 min 25 s with every piece shorter in about the
     same ratio (flow 7 min 53 s), so the gain is the machine's, and at
     commit 9a07dae, with 68 more unit tests, in 11 min 0 s, and at commit
-    f44cee8 in 10 min 44 s. The unit
+    f44cee8 in 10 min 44 s. With the word adder as the reduced tile, at
+    515 ps, and 40 more unit tests, it passed at commit 5a40a54 in 11 min
+    26 s (flow 8 min 30 s). The unit
     test decision_budget bounds a round's wall time, so
     it fails when its cores are overloaded, as it did with ten test files
     on seven cores (run at commit 25335ff). The reduced setup bar (item
@@ -376,10 +404,10 @@ stay in the suite and are listed in tests/known_misses.txt.
     runs/compute_tile_small_netlist.md). 6_final.v comes from the frozen
     flow and is still refused (34 nets read with no driver), so the
     gate-level runs of the final database still take its flat netlist. The
-    new full start's start.v was written the new way (`make VARIANT=full
+    full starts' start.v was written the new way (`make VARIANT=full
     start`), but no full-size netlist has been simulated.
 18. **Estimates of slow new nets read fast.** A new net is estimated as a
-   trunk to its loads' centre; on the frozen start's sampled nets with a
+   trunk to its loads' centre; on the sampled nets of the start of commit 8aec426 with a
    slow-corner slew of 60 ps or more, its load slews were a median 0.74 of
    the extracted ones (runs/compute_tile_estimates.md). Since the cut-back
    estimate, the clone in the fanout test case is no longer kept (known
@@ -394,15 +422,15 @@ stay in the suite and are listed in tests/known_misses.txt.
     no longer matching the net (unit test undo_after_extraction, which
     fails on the commit before). In the release run the review undid 4
     edits of round 1 without fault. Which edits it undid was not read.
-21. **The setup bar is missed on the reduced tile.** The setup pass now
-    works worst path first, Vt swaps before sizing, pin swaps, buffering
-    and cloning, and every round reviews the last round's edits after
-    extraction (merge 5e053d3). On the reduced tile at 560 ps it cuts TNS
-    by 42% (-104.1 to -60.0 ps) and improves the worst slack by 15.7 ps,
-    where the earlier pass cut 2% and lost 1.4 ps, but 3 endpoints still
-    fail and the bar asks for 70% (runs/compute_tile_small_eco2.md). Its
-    decisions take three times as long there, and it has not run at full
-    size.
+21. **The setup bar is missed on the reduced tile.** On the word adder
+    start at 515 ps the tool finds no improving move for the 3 endpoints
+    at func SS (-12.6 ps, TNS -34.9 ps), product registers whose paths the
+    flow's repairs at the tighter period had already sized, so the cut is
+    0% against the 70% asked (CI run at commit 5a40a54,
+    NO_IMPROVING_MOVE with no candidate refused). On the 560 ps start
+    before the word adder the setup pass, worst path first, cut 42%
+    (-104.1 to -60.0 ps, runs/compute_tile_small_eco2.md). At full size
+    the same pass cuts 99%.
 22. **Open findings of the reviews of the repair passes and the routing**
     (design review, section 4, T1 to T38): among them, the route
     check ignores markers that name no routed net, so a resized cell under
@@ -490,8 +518,15 @@ stay in the suite and are listed in tests/known_misses.txt.
     a13c294 gives a single-load net a repeater, for the one slow-corner
     pin that no candidate reached, and was not run at full size, and
     commit 7aadfc1 puts three copies of one loop of the repair into a
-    helper with the same unit results; the other commits after it change
-    documents, tests and the known-miss text only.
+    helper with the same unit results. The release target then ran on
+    the word adder start at commit fec64cb, which holds both and the
+    refusal rule in the report (commit e43c120), with every bar met
+    (runs/compute_tile_full_start3.md). Commit 16a1562 after it fills the
+    gaps around legalized edits with every filler master of the block,
+    which the reduced word adder start needed (its round 1 stopped on
+    DPL-0002 before it), and was run in CI but not at full size; the other
+    commits after fec64cb change documents, tests, sign-off limits and
+    the known-miss text only.
 29. **Margins reach hold and slew, not capacitance.** The electrical pass
     asks for capacitance violations with no threshold, although the
     option table gives `slew_margin_pct` as the slew and capacitance
@@ -515,11 +550,10 @@ stay in the suite and are listed in tests/known_misses.txt.
     it only where a list is empty. The fault pools hold no shell script, so
     scripts/side.sh, which keeps the side pieces of CI on their cores, has
     no planted fault.
-32. **Open points of the electrical repair at full size.** The report
-    gives REJECTED_IN_SCENE with the scene for a refused edit but not
-    which part of the acceptance rule refused it, its setup cost or a new
-    violation on its own net, so the refusals of the last slew nets were
-    read from the moves tried. The review of the last round's edits
+32. **Open points of the electrical repair at full size.** Since commit
+    e43c120 the report gives a refused edit's scene and the part of the
+    acceptance rule that refused it (tool specification, section 13), but
+    not its setup cost. The review of the last round's edits
     undoes an edit whose target is worse after extraction than before it,
     whatever made it worse, and round 2 undid 39 to 51 of round 1's edits
     in the runs at commits ce05538 and bc26027 against 10 at commit

@@ -1,5 +1,41 @@
 # CI time of the test command
 
+## Commit 5a40a54, word adder start
+
+`env -i ... HOME=/tmp/ci-home-5 .ci/run` (NUM_CORES=15) from a fresh clone
+of commit 5a40a54 with an empty build folder, on an idle machine (load
+average 0.9 at the start), passed all 15 pieces with exit status 0 in
+11 min 26 s of wall time (`/usr/bin/time`), 11 min 24 s by the step
+report, with 4,946 CPU seconds of user time. The reduced tile is now the
+word adder at 515 ps with the repair of SRAM pin nets. The unit tests gave
+431 passes and the 6 listed misses; they now hold the tests of the
+refusal rule tokens and of the filler refill (40 more than at commit
+f44cee8).
+
+| Piece | Start | End | Wall | Status |
+|---|---|---|---|---|
+| bench | 0:00 | 5:18 | 5:18 | pass |
+| unit | 0:00 | 5:46 | 5:46 | pass, listed misses only |
+| faults-unit | 5:46 | 8:59 | 3:13 | pass |
+| flow | 0:00 | 8:30 | 8:30 | pass |
+| start-check | 8:35 | 8:45 | 0:10 | pass, two listed misses |
+| measure | 8:35 | 8:48 | 0:13 | pass |
+| faults-early | 8:30 | 10:06 | 1:36 | pass |
+| noise | 8:35 | 11:15 | 2:40 | pass |
+| eco | 8:35 | 11:02 | 2:27 | pass |
+| replay | 11:02 | 11:05 | 0:03 | pass |
+| bars | 11:15 | 11:24 | 0:09 | pass, setup a listed miss |
+
+    PASS bar runtime: round 1 30.1 s, round 2 19.8 s, round 3 3.5 s (at most 600 s a round)
+    MISS bar setup: ... func/SS TNS -34.9 -> -34.9 ps (0% cut), WNS -12.6 -> -12.6 ps (known miss: ...)
+    pieces: 15 passed, 0 failed
+
+A run of the same pieces at commit c3cb7bf, at nice 19 beside the full
+tile's tool run, failed in the tool run: its round 1 stopped on DPL-0002,
+a three-site gap that the removed fillers' masters could not fill. Commit
+16a1562 fills such gaps with every filler master of the block, and the
+tool run and bars then passed on that start.
+
 ## Commit f44cee8
 
 The same command from a fresh clone at commit f44cee8, the last commit of
