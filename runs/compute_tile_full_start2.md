@@ -1,4 +1,9 @@
-# Compute tile, full size: the new start at 690 ps
+# Compute tile, full size: the start of commit 8aec426 at 690 ps
+
+This start was retired at commit 6511a7b, because it carries no hold
+violation next to the SRAMs; the word adder start replaced it
+(runs/compute_tile_full_start3.md). Its figures below stand for the runs
+made on it.
 
 Run: `scripts/flow.sh full` with the flow content of commit bd04246 (input
 stamp 32c3b117), from a checkout of that commit, then `make VARIANT=full
