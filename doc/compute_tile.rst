@@ -139,7 +139,7 @@ The clocks are unrelated. The periods are listed in the following table.
 =========== ============ =====================================================
 Clock       Period (ps)  Source
 =========== ============ =====================================================
-clk_array   690          port clk_array (560 in the reduced configuration, section 8.4)
+clk_array   690          port clk_array (515 in the reduced configuration, section 8.4)
 clk_div     1380         u_clk/u_div_buf/Y, clk_array divided by two (div mode)
 clk_bus     700          port clk_bus
 clk_cfg     3300         port clk_cfg

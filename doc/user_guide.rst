@@ -515,6 +515,12 @@ Three of the pin swaps exchange the same two pins of one cell in turn, so
 together they amount to one. The three endpoints left carry
 NO_IMPROVING_MOVE.
 
+That start predates the word adder. On the reduced start of the word
+adder at 515 ps, three product-register endpoints fail setup in func:SS
+(-12.6 ps worst), and the tool finds no improving move for them, so the
+run makes no setup edit and the three carry NO_IMPROVING_MOVE with an
+empty detail.
+
 5.2 Reason codes
 ----------------
 
