@@ -71,7 +71,7 @@ The following table gives the state of each part.
 | Part | State |
 |---|---|
 | Tool specification, tile specification, review table | written (doc/) |
-| Compute tile RTL and smoke testbench | with the word adder (a run starts at the BASE register's word), 60 runs pass on both configurations, six tests from five start states (`designs/compute_tile/tb/run.sh` at commit 0966002); on the reduced tile at 515 ps the synthesized netlist and the final database pass all 30 runs each (`make VARIANT=small gates`) and sign-off's gatesim check passes 12 of 12 items (runs/compute_tile_small_start3.md). Before the word adder the same held at commits cdfeeb0 and 42a4341 (runs/compute_tile_small_gatesim.md), and the hierarchical `start.v` and `eco.v` that the start script and the tool write passed all 30 runs each (`gates.sh` at commit 03f4cde, runs/compute_tile_small_netlist.md), which was not repeated on the word adder start |
+| Compute tile RTL and smoke testbench | with the word adder (a run starts at the BASE register's word), 60 runs pass on both configurations, six tests from five start states (`designs/compute_tile/tb/run.sh` at commit 0966002); on the reduced tile at 515 ps the synthesized netlist and the final database pass all 30 runs each (`make VARIANT=small gates`) and sign-off's gatesim check passes 12 of 12 items (runs/compute_tile_small_start3.md). Before the word adder the same held at commits cdfeeb0 and 42a4341 (runs/compute_tile_small_gatesim.md), and the hierarchical `start.v` and `eco.v` that the start script and the tool write passed all 30 runs each (`gates.sh` at commit 03f4cde, runs/compute_tile_small_netlist.md), and so do the reduced word adder start's `start.v` and the tool's `eco.v` from the CI run at commit 5a40a54 (60 of 60) |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
 | Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core (commit 9d55a82), hold repaired at the stock margin, last-gasp setup pass on, more global-route room on M2 and M3 (commit 16eb74c), the word adder RTL and the repair of SRAM pin nets, at 515 ps derived again for setup (commit 0966002, runs/compute_tile_small_start3.md). Its start carries 3 setup endpoints at func SS (-12.6 ps, TNS -34.9 ps) but no hold violation at an SRAM input (+1.02 ps worst hold at FF) and no slew violation, both listed misses of the start check (known issue 4). The 560 ps start before the word adder is in runs/compute_tile_small_start.md |
 | Full tile through the stock flow | word adder start frozen at 690 ps (commit 6511a7b, flow content of commit 1a0c7bc, stamp 842a4749, runs/compute_tile_full_start3.md): -63.2 ps at the slow corner, 9.2% of the period, TNS -19.6 ns on 732 endpoints, 11 SRAM-input hold violators at FF (-7.70 ps worst), slew violations 81 / 41 / 47 at SS / TT / FF and none on a dont-touch net in any scene (freeze gate), 63.4% utilization, 58.5% of the logic area in RVT cells. The start of commit 8aec426 (runs/compute_tile_full_start2.md) was retired because it carries no hold violation (FF worst +0.399 ps); every tool figure before commit fec64cb comes from it. The start of commit 5e733dc (runs/compute_tile_full_start.md) was retired for 8 slew violations on dont-touch nets and two cells with unconnected supplies |

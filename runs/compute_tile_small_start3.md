@@ -48,6 +48,9 @@ states on the synthesized netlist and on the final database), and
 sign-off's gatesim check passed 12 of 12 items in 45 s. The smoke
 testbench on the RTL passed 60 of 60 runs on both configurations
 (`designs/compute_tile/tb/run.sh`).
+The hierarchical `start.v` of this start and the tool's `eco.v`, both
+from the CI run at commit 5a40a54 (fresh clone), passed 60 of 60 runs
+(`designs/compute_tile/tb/gates.sh compute_tile_small start.v eco.v`).
 
 ![placement](pictures/compute_tile_small_placement.png)
 
