@@ -110,8 +110,11 @@ issue 2), where `scripts/clock_tree_check.sh` finds the tree unchanged
 (442 cells, 259 nets). The eight hold edits next to the SRAMs lie 2.2 to
 12.0 um from them in GCells at most 24% used, so hold fixes in congested
 regions next to the SRAMs are not shown (known issue 1). This is one
-run; the slew bar that it met was missed on the earlier start (known
-issue 1).
+run, and a second pass of `make NUM_CORES=15 release` at commit 601ca05,
+with the filler refill of commit 16a1562, met all 9 bars again in one
+target in 48 min 50 s (TNS -116.5 ps, worst slack -17.2 ps, area +0.04%,
+decisions of 420.8, 178.5 and 31.0 s). The slew bar that these runs met
+was missed on the earlier start (known issue 1).
 
 ![placement of the word adder start](runs/pictures/compute_tile_full_placement.png)
 
@@ -197,8 +200,9 @@ stay in the suite and are listed in tests/known_misses.txt.
 
 1. **The slew bar was missed on the earlier full start, and hold fixes in
    congested regions are not shown.** On the word adder start the first
-   run (commit fec64cb) met the slew bar with 0 / 0 / 0
-   (runs/compute_tile_full_start3.md), but it is one run, and whether
+   run (commit fec64cb) met the slew bar with 0 / 0 / 0, and the release
+   target at commit 601ca05 again (runs/compute_tile_full_start3.md), but
+   these are two runs on one start, and whether
    this start's slew nets are easier than the earlier start's was not
    compared. On the start of commit 8aec426 the bar was missed after
    three attempts. The run at commit bc26027 left 1 / 0 / 4 slew
@@ -524,9 +528,9 @@ stay in the suite and are listed in tests/known_misses.txt.
     (runs/compute_tile_full_start3.md). Commit 16a1562 after it fills the
     gaps around legalized edits with every filler master of the block,
     which the reduced word adder start needed (its round 1 stopped on
-    DPL-0002 before it), and was run in CI but not at full size; the other
-    commits after fec64cb change documents, tests, sign-off limits and
-    the known-miss text only.
+    DPL-0002 before it); the release target ran at commit 601ca05, which
+    holds it, with every bar met. The other commits after fec64cb change
+    documents, tests, sign-off limits and the known-miss text only.
 29. **Margins reach hold and slew, not capacitance.** The electrical pass
     asks for capacitance violations with no threshold, although the
     option table gives `slew_margin_pct` as the slew and capacitance

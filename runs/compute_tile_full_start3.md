@@ -206,3 +206,25 @@ this commit.
 
 The picture is made by scripts/picture.py from the flow's GDS. The start
 of commit 8aec426 is drawn in pictures/compute_tile_full_placement_8aec426.png.
+
+## Release target at commit 601ca05
+
+`make NUM_CORES=15 release` in the same checkout, moved to commit 601ca05
+(the filler refill of commit 16a1562 and the later documents), with the
+first run's results moved aside, passed from start to end in one target
+in 48 min 50 s: tool run, replay (191,307 lines agree), bars, and sign-off
+of the result. It met all 9 bars again.
+
+    PASS bar slew: div/FF 0, div/SS 0, div/TT 0, func/FF 0, func/SS 0, func/TT 0
+    PASS bar setup: div/SS TNS 0.0 -> 0.0 ps (100% cut), WNS 73.1 -> 73.1 ps; func/SS TNS -19592.0 -> -116.5 ps (99% cut), WNS -63.2 -> -17.2 ps
+    PASS bar area: 7083.620 -> 7086.536 um2 (+0.04%)
+    PASS bar runtime: round 1 420.8 s, round 2 178.5 s, round 3 31.0 s (at most 600 s a round)
+    bars: 9 met, 0 missed
+
+Fast-corner hold ended at +2.188 ps. Sign-off on the result passed
+equivalence (6 of 6), electrical (13 of 13), parasitics (3 of 3), routing
+and placement, with slack open (16 endpoints) and frozen stopping on the
+clock tree's names, where `scripts/clock_tree_check.sh` finds the tree
+unchanged (442 cells, 259 nets). The run differs from the first in
+electrical area (2.274 against 2.129 um2) and in the worst slack (-17.2
+against -16.9 ps); which edits differ was not read.
