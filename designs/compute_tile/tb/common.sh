@@ -5,7 +5,8 @@
 # Sourced by run.sh and gates.sh, which set design_dir and count passed and
 # failed.
 
-tests=(func div reset_array reset_bus reset_cfg first_access)
+tests=(func div reset_array reset_bus reset_cfg first_access busy_start late_start status_busy
+       reset_start settings_held phase)
 
 # -----------------------------------------------------------------------------
 # Start states

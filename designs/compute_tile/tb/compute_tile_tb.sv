@@ -27,8 +27,6 @@ module compute_tile_tb;
   localparam logic [3:0] REG_STATUS = 4'd2;
   localparam logic [3:0] REG_BASE   = 4'd3;
 
-  localparam int BUS_HALF_PS = 350;
-  localparam int CFG_HALF_PS = 1650;
   localparam int WAIT_LIMIT  = 20000;
 
   // ---------------------------------------------------------------------------
@@ -59,6 +57,7 @@ module compute_tile_tb;
   logic        cfg_ready;
 
   logic        array_busy;
+  logic        array_phase;
 
 `ifdef SMALL_TILE
   compute_tile_small dut (.*);
@@ -81,14 +80,19 @@ module compute_tile_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
-  int array_half_ps = 250;
-  int array_drift   = 0;
-  int bus_drift     = 0;
-  int cfg_drift     = 0;
+  int      array_half_ps  = 250;
+  int      bus_half_ps    = 350;
+  int      cfg_half_ps    = 1650;
+  bit      jitter         = 1'b1;
+  int      cfg_stretch_ps = 0;
+  realtime cfg_next_rise;
+  int      array_drift    = 0;
+  int      bus_drift      = 0;
+  int      cfg_drift      = 0;
 
   // Each half period wanders slowly within 1% of its nominal value and every
   // edge gets up to another 1% of random jitter, so the three domains keep
-  // sliding past each other.
+  // sliding past each other. Tests that aim at one edge turn both off.
   function automatic int wander(int drift_ps, int half_ps);
     int limit = (half_ps + 99) / 100;
     int next  = drift_ps + int'($urandom_range(2)) - 1;
@@ -99,6 +103,7 @@ module compute_tile_tb;
 
   function automatic int edge_delay(int half_ps, int drift_ps);
     int limit = (half_ps + 99) / 100;
+    if (!jitter) return half_ps;
     return half_ps + drift_ps + int'($urandom_range(2 * limit)) - limit;
   endfunction
 
@@ -113,18 +118,34 @@ module compute_tile_tb;
   initial begin : gen_clk_bus
     #1;
     forever begin
-      bus_drift = wander(bus_drift, BUS_HALF_PS);
-      #(edge_delay(BUS_HALF_PS, bus_drift)) clk_bus = ~clk_bus;
+      bus_drift = wander(bus_drift, bus_half_ps);
+      #(edge_delay(bus_half_ps, bus_drift)) clk_bus = ~clk_bus;
     end
   end
 
+  // A stretch lengthens one low phase of clk_cfg, which sets the time of
+  // the rising edges after it
   initial begin : gen_clk_cfg
+    int delay;
     #1;
     forever begin
-      cfg_drift = wander(cfg_drift, CFG_HALF_PS);
-      #(edge_delay(CFG_HALF_PS, cfg_drift)) clk_cfg = ~clk_cfg;
+      cfg_drift = wander(cfg_drift, cfg_half_ps);
+      delay     = edge_delay(cfg_half_ps, cfg_drift);
+      if (!clk_cfg) begin
+        delay          += cfg_stretch_ps;
+        cfg_stretch_ps  = 0;
+        cfg_next_rise   = $realtime + delay;
+      end
+      #(delay) clk_cfg = ~clk_cfg;
     end
   end
+
+  task automatic set_clocks(int array_ps, int bus_ps, int cfg_ps, bit wander_on);
+    array_half_ps = array_ps / 2;
+    bus_half_ps   = bus_ps / 2;
+    cfg_half_ps   = cfg_ps / 2;
+    jitter        = wander_on;
+  endtask
 
   // ---------------------------------------------------------------------------
   // Reference model
@@ -330,14 +351,156 @@ module compute_tile_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Configuration port, one edge at a time
+  // ---------------------------------------------------------------------------
+
+  realtime     drive_time     = -1;
+  realtime     cfg_ready_fall = -1;
+  realtime     step_edge;
+  bit          step_taken;
+  logic        step_busy;
+  logic [31:0] step_rdata;
+
+  always @(negedge cfg_ready) cfg_ready_fall = $realtime;
+
+  // The port is driven 1 ps after a falling edge, when the generator has
+  // already set the time of the next rising edge
+  task automatic cfg_drive_point();
+    if ($realtime == drive_time) return;
+    @(negedge clk_cfg);
+    #1;
+    drive_time = $realtime;
+  endtask
+
+  // A write is taken at the rising edge E if cfg_ready stood high from the
+  // drive to E, and the read presented at E is picked up at the next falling
+  // edge. An aim given here moves the later rising edges (jitter off).
+  task automatic cfg_cycle(bit write, logic [3:0] addr, logic [31:0] data = '0, realtime aim = 0);
+    bit      ready;
+    realtime driven;
+    cfg_drive_point();
+    cfg_write = write;
+    cfg_addr  = addr;
+    cfg_wdata = data;
+    ready     = cfg_ready;
+    driven    = $realtime;
+    @(posedge clk_cfg);
+    step_edge  = $realtime;
+    step_taken = write && ready && cfg_ready_fall < driven;
+    step_busy  = array_busy;
+    if (aim > 0) begin
+      #1;
+      cfg_aim(aim);
+    end
+    @(negedge clk_cfg);
+    step_rdata = cfg_rdata;
+    cfg_write  = 1'b0;
+    #1;
+    drive_time = $realtime;
+  endtask
+
+  // Lengthens the coming low phase so that a later rising edge falls at
+  // target. Called in a high phase, just after the rising edge step_edge.
+  task automatic cfg_aim(realtime target);
+    realtime next = step_edge + 2 * cfg_half_ps;
+    if (jitter) fail("cfg_aim called with the clock jitter on");
+    if (target < next) begin
+      fail($sformatf("cannot aim a clk_cfg edge at %0t, the next one is at %0t", target, next));
+      return;
+    end
+    cfg_stretch_ps = int'(target - next) % (2 * cfg_half_ps);
+  endtask
+
+  // Reads of STATUS after a start, or after a cfg reset during a run, show
+  // busy 1 done 0 until they show busy 0 with the expected done, and keep
+  // that. Each kind of departure is reported once a sequence.
+  bit    status_idle;
+  bit    status_done;
+  bit    status_busy_first;
+  bit    status_reported [string];
+  int    status_reads;
+  string status_what;
+
+  function automatic void status_begin(bit done, bit busy_first, string what);
+    status_idle       = 1'b0;
+    status_done       = done;
+    status_busy_first = busy_first;
+    status_reads      = 0;
+    status_what       = what;
+    status_reported.delete();
+  endfunction
+
+  function automatic void status_next(logic [31:0] value);
+    string problem = "";
+    if ($isunknown(value))
+      problem = "unknown bits";
+    else if (value[31:2] !== '0)
+      problem = "reserved bits set";
+    else if (status_reads == 0 && status_busy_first && value[0] !== 1'b1)
+      problem = "expected busy 1 at the first read";
+    else if (!status_idle && value[1:0] === 2'b01)
+      problem = "";
+    else if (value[0] === 1'b0) begin
+      status_idle = 1'b1;
+      if (value[1] !== status_done) problem = $sformatf("expected done %0d with busy 0", status_done);
+    end else if (status_idle)
+      problem = "busy again after busy 0 without a start";
+    else
+      problem = "done set while busy";
+    status_reads++;
+    if (problem != "" && !status_reported.exists(problem)) begin
+      status_reported[problem] = 1'b1;
+      fail($sformatf("%s: STATUS read %0d reads busy %0b done %0b, %s", status_what, status_reads,
+                     value[0], value[1], problem));
+    end
+  endfunction
+
+  // STATUS every cycle until it reads busy 0, then extra reads more
+  task automatic status_poll(int extra);
+    int guard = 0;
+    while (!status_idle) begin
+      cfg_cycle(1'b0, REG_STATUS);
+      status_next(step_rdata);
+      guard++;
+      if (guard > WAIT_LIMIT / 10) begin
+        fail($sformatf("%s: STATUS never read busy 0", status_what));
+        return;
+      end
+    end
+    repeat (extra) begin
+      cfg_cycle(1'b0, REG_STATUS);
+      status_next(step_rdata);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
 
-  int  runs_started = 0;
-  int  busy_rises   = 0;
-  int  busy_cycles  = 0;
+  int      runs_started    = 0;
+  int      busy_rises      = 0;
+  int      busy_cycles     = 0;
+  realtime busy_rise_time  = 0;
+  realtime busy_fall_time  = 0;
+  int      run_cycles      = 0;
+  int      last_run_cycles = 0;
 
-  always @(posedge array_busy) busy_rises++;
+  // array_busy changes on rising clk_array edges, so it is counted on the
+  // falling ones
+  always @(posedge array_busy) begin
+    busy_rises++;
+    busy_rise_time = $realtime;
+    run_cycles     = 0;
+  end
+
+  always @(negedge array_busy) begin
+    busy_fall_time  = $realtime;
+    last_run_cycles = run_cycles;
+  end
+
+  always @(negedge clk_array) begin
+    if (array_busy) run_cycles++;
+  end
 
   always @(posedge clk_array) begin
     if (array_busy) busy_cycles++;
@@ -468,13 +631,19 @@ module compute_tile_tb;
   // The resets start released and fall 1 ps in, ahead of the first clock
   // edge, so that every asynchronous reset sees an edge from any start state.
   // Rises of array_busy before the reset has acted are not counted as runs.
+  // A synchronized reset that starts low sees no falling edge, and its flops
+  // are then cleared only by a clock edge in simulation. The divider is held
+  // in reset, so the array is clocked in the func mode for the first half of
+  // the reset and div_mode is set after that, while the array is in reset.
   task automatic reset_all(bit divide);
     #1;
     rst_array_n = 1'b0;
     rst_bus_n   = 1'b0;
     rst_cfg_n   = 1'b0;
+    div_mode    = 1'b0;
+    #10ns;
     div_mode    = divide;
-    #20ns;
+    #10ns;
     rst_cfg_n   = 1'b1;
     #3ns;
     busy_rises  = 0;
@@ -507,6 +676,103 @@ module compute_tile_tb;
   task automatic check_dropped(string what);
     if (dropped_reads == 0) fail($sformatf("%s: no read was outstanding at the reset", what));
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Array phase
+  // ---------------------------------------------------------------------------
+
+  // Every clk_array cycle is sampled at its falling edge. In the div mode
+  // array_phase must be high exactly in the cycles that end on a rising
+  // clk_div edge, and array_busy may change only at the end of such a
+  // cycle. The divider starts at an unknown point after an array reset, so
+  // checking starts after the first rising clk_div edge. A netlist has no
+  // clk_div to probe, so there the first falling array_phase stands in.
+  int   phase_checks = 0;
+  int   phase_errors = 0;
+  bit   phase_armed  = 1'b0;
+  bit   phase_reset  = 1'b1;
+  logic phase_prev;
+  logic busy_prev;
+  logic div_prev;
+  logic div_now;
+
+`ifdef BENCH_RTL
+`ifdef SMALL_TILE
+  assign div_now = dut.u_tile.u_clk.clk_div;
+`else
+  assign div_now = dut.u_clk.clk_div;
+`endif
+`endif
+
+  function automatic void phase_fail(string message);
+    phase_errors++;
+    if (phase_errors <= 5) fail(message);
+  endfunction
+
+  always @(negedge rst_array_n) phase_reset = 1'b1;
+
+  always @(negedge clk_array) begin
+    bit edge_found;
+    if (!rst_array_n) begin
+      phase_reset = 1'b1;
+    end else if (!div_mode) begin
+      phase_checks++;
+      if (array_phase !== 1'b1) phase_fail($sformatf("array_phase %b in the func mode", array_phase));
+    end else if (phase_reset) begin
+      phase_reset = 1'b0;
+      phase_armed = 1'b0;
+    end else begin
+`ifdef BENCH_RTL
+      edge_found = (div_prev === 1'b0 && div_now === 1'b1);
+      if (phase_armed) begin
+        phase_checks++;
+        if (phase_prev !== edge_found && edge_found)
+          phase_fail($sformatf("array_phase %b in a clk_array cycle that ends on a rising clk_div edge", phase_prev));
+        else if (phase_prev !== edge_found)
+          phase_fail($sformatf("array_phase %b in a clk_array cycle that ends on no rising clk_div edge", phase_prev));
+        if (array_busy !== busy_prev && !edge_found)
+          phase_fail("array_busy changed at a clk_array edge that is not a rising clk_div edge");
+      end
+`else
+      edge_found = (phase_prev === 1'b1 && array_phase === 1'b0);
+      if (phase_armed) begin
+        phase_checks++;
+        if (array_phase === phase_prev || $isunknown(array_phase))
+          phase_fail($sformatf("array_phase %b in two clk_array cycles in a row", array_phase));
+      end
+`endif
+      if (phase_armed && array_busy !== busy_prev && phase_prev !== 1'b1)
+        phase_fail("array_busy changed at the end of a clk_array cycle with array_phase low");
+      if (edge_found) phase_armed = 1'b1;
+    end
+    phase_prev = array_phase;
+    busy_prev  = array_busy;
+    div_prev   = div_now;
+  end
+
+  task automatic check_phase(string what);
+    if (phase_errors > 5) fail($sformatf("%0d more array_phase errors", phase_errors - 5));
+    if (phase_checks == 0) fail($sformatf("%s: array_phase never checked", what));
+  endtask
+
+  // A receiver on clk_array that samples array_busy only at the end of a
+  // cycle with array_phase high
+  logic phase_sample;
+  logic busy_sample;
+  logic busy_received  = 1'b0;
+  int   received_rises = 0;
+
+  always @(negedge clk_array) begin
+    phase_sample = array_phase;
+    busy_sample  = array_busy;
+  end
+
+  always @(posedge clk_array) begin
+    if (phase_sample === 1'b1) begin
+      if (busy_sample === 1'b1 && busy_received !== 1'b1) received_rises++;
+      busy_received = busy_sample;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Tests
@@ -735,7 +1001,8 @@ module compute_tile_tb;
     check_run_count("no spurious start after idle cfg reset");
     check_results("results kept across cfg reset");
 
-    // Reset in the middle of a run
+    // Reset in the middle of a run. The run goes on, but its done is not
+    // reported, because the reset side did not take its start.
     start_run(LEN_MAX, 1'b1, 100);
     wait_busy(1'b1, "run before reset");
     mixed_traffic(40);
@@ -748,7 +1015,9 @@ module compute_tile_tb;
     if (!array_busy) fail("run stopped by rst_cfg_n");
     cfg_expect(REG_LEN, 32'd1, "LEN reset mid-run");
     cfg_expect(REG_CTRL, 32'd0, "CTRL reset mid-run");
-    wait_done("run across cfg reset");
+    wait_busy(1'b0, "run across cfg reset");
+    status_begin(1'b0, 1'b0, "run across cfg reset");
+    status_poll(4);
     check_run_count("no spurious start after mid-run cfg reset");
     bus_wait_idle("traffic across mid-run cfg reset");
     check_results("run across cfg reset");
@@ -876,6 +1145,346 @@ module compute_tile_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Start and settings rules
+  // ---------------------------------------------------------------------------
+
+  realtime busy_falls [$];
+
+  always @(negedge array_busy) busy_falls.push_back($realtime);
+
+  // A start on the next clk_cfg edge that must be taken. The STATUS reads
+  // after it are checked as one sequence.
+  task automatic taken_start(int len, int base, bit clear, string what);
+    cfg_cycle(1'b1, REG_CTRL, {30'd0, clear, 1'b1});
+    if (!step_taken) fail($sformatf("%s: start not taken, cfg_ready low", what));
+    runs_started++;
+    model_run(base, len, clear);
+    status_begin(1'b1, 1'b1, what);
+  endtask
+
+  // STATUS every cycle until a run has come and gone on array_busy, and
+  // until STATUS reads busy 0
+  task automatic run_poll(int rises, string what);
+    int guard = 0;
+    while (busy_rises == rises || array_busy) begin
+      cfg_cycle(1'b0, REG_STATUS);
+      status_next(step_rdata);
+      guard++;
+      if (guard > WAIT_LIMIT / 10) begin
+        fail($sformatf("%s: no run seen", what));
+        break;
+      end
+    end
+    status_poll(0);
+    if (busy_rises != rises + 1) fail($sformatf("%s: %0d runs seen, expected 1", what, busy_rises - rises));
+  endtask
+
+  // Settings written in earlier cycles, then a start. Returns the run's
+  // time on array_busy.
+  task automatic reference_run(int len, int base, bit clear, string what, output realtime duration);
+    int rises = busy_rises;
+    cfg_wr(REG_BASE, 32'(base));
+    cfg_wr(REG_LEN, 32'(len));
+    cfg_wr(REG_CTRL, {30'd0, clear, 1'b0});
+    taken_start(len, base, clear, what);
+    run_poll(rises, what);
+    duration = busy_fall_time - busy_rise_time;
+  endtask
+
+  // A run is started, and CTRL = 1 is written again on the clk_cfg edge
+  // offset ps before the run ends, aimed from the reference duration. Jitter
+  // must be off so that the run ends when predicted. The second start must
+  // be ignored, since STATUS reads busy until the run's done is set, which
+  // is after array_busy falls. With shorten set, LEN = 1 is written while
+  // the run goes on.
+  task automatic start_before_end(int len, int base, realtime duration, int offset, bit shorten, string what);
+    int      rises = busy_rises;
+    int      guard = 0;
+    realtime end_time;
+    realtime target;
+    int      extra;
+
+    busy_falls.delete();
+    taken_start(len, base, 1'b0, what);
+    while (busy_rises == rises) begin
+      cfg_cycle(1'b0, REG_STATUS);
+      status_next(step_rdata);
+      guard++;
+      if (guard > 100) begin
+        fail($sformatf("%s: the run never started", what));
+        return;
+      end
+    end
+
+    // Aim a clk_cfg edge at offset ps before the end
+    end_time = busy_rise_time + duration;
+    target   = end_time - offset;
+    if (shorten) begin
+      cfg_cycle(1'b1, REG_LEN, 32'd1, target);
+    end else begin
+      cfg_cycle(1'b0, REG_STATUS, '0, target);
+      status_next(step_rdata);
+    end
+    while (cfg_next_rise < target) begin
+      cfg_cycle(1'b0, REG_STATUS);
+      status_next(step_rdata);
+    end
+    if (cfg_next_rise != target) fail($sformatf("%s: clk_cfg edge at %0t, aimed at %0t", what, cfg_next_rise, target));
+
+    // The start that must be ignored, then long enough for a second run
+    cfg_cycle(1'b1, REG_CTRL, 32'd1);
+    if (!step_taken) fail($sformatf("%s: second CTRL write not taken, cfg_ready low", what));
+    if (step_busy !== 1'b1) fail($sformatf("%s: array_busy low at the second start", what));
+    extra = int'((duration + 20 * array_half_ps) / (2 * cfg_half_ps)) + 4;
+    status_poll(extra);
+    if (busy_falls.size() == 0)
+      fail($sformatf("%s: run never ended", what));
+    else if (busy_falls[0] != end_time)
+      fail($sformatf("%s: run ended at %0t, expected %0t", what, busy_falls[0], end_time));
+    if (busy_rises != rises + 1)
+      fail($sformatf("%s: %0d runs after a start and a start while busy, expected 1", what, busy_rises - rises));
+  endtask
+
+  // Returns on the falling clk_cfg edge before the first rising edge with
+  // cfg_ready high
+  task automatic wait_cfg_ready(string what);
+    int guard = 0;
+    do begin
+      @(negedge clk_cfg);
+      guard++;
+      if (guard > 100) begin
+        fail($sformatf("%s: cfg_ready never rose", what));
+        return;
+      end
+    end while (!cfg_ready);
+  endtask
+
+  // Start while busy, written on the last clk_cfg edge before array_busy
+  // falls
+  task automatic test_busy_start();
+    int      len  = 67;
+    int      base = 399 % LEN_MAX;
+    int      offsets [3] = '{2500, 1500, 400};
+    realtime duration;
+
+    set_clocks(690, 700, 3300, 1'b0);
+    reset_all(1'b0);
+    fill_images();
+    reference_run(len, base, 1'b0, "reference run", duration);
+    foreach (offsets[i])
+      start_before_end(len, base, duration, offsets[i], 1'b0,
+                       $sformatf("start %0d ps before the end", offsets[i]));
+    check_run_count("busy_start");
+    check_results("busy_start");
+  endtask
+
+  // As busy_start on a slow clk_cfg, LEN = 1 written during the run, so
+  // that a wrongly taken start would end within one clk_cfg cycle
+  task automatic test_late_start();
+    int      len  = (LEN_MAX >= 768) ? 753 : LEN_MAX - 3;
+    int      base = 399 % LEN_MAX;
+    int      offsets [2] = '{2500, 1000};
+    realtime duration;
+
+    set_clocks(690, 700, 27600, 1'b0);
+    reset_all(1'b0);
+    fill_images();
+    reference_run(len, base, 1'b0, "reference run", duration);
+    foreach (offsets[i]) begin
+      cfg_wr(REG_LEN, 32'(len));
+      start_before_end(len, base, duration, offsets[i], 1'b1,
+                       $sformatf("start %0d ps before the end", offsets[i]));
+      cfg_expect(REG_LEN, 32'd1, "LEN written during the run");
+    end
+    check_run_count("late_start");
+    check_results("late_start");
+  endtask
+
+  // STATUS.busy from the first read after a taken start, and the software
+  // loop that polls for busy 0 before the next start
+  task automatic test_status_busy();
+    int len;
+    int base;
+    bit clear;
+
+    set_clocks(690, 700, 3300, 1'b1);
+    reset_all(1'b0);
+    fill_images();
+
+    // Each run's results read back before the next
+    for (int i = 0; i < 3; i++) begin
+      len   = (i == 0) ? 1 : int'($urandom_range(1, LEN_SHORT));
+      base  = $urandom_range(LEN_MAX - 1);
+      clear = (i != 1);
+      cfg_wr(REG_BASE, 32'(base));
+      cfg_wr(REG_LEN, 32'(len));
+      cfg_wr(REG_CTRL, {30'd0, clear, 1'b0});
+      taken_start(len, base, clear, $sformatf("checked run %0d", i));
+      status_poll(0);
+      check_results($sformatf("checked run %0d", i));
+    end
+
+    // Start, poll until busy reads 0, start the next. Every other start
+    // comes on the edge after that read, with the settings unchanged.
+    for (int i = 0; i < 8; i++) begin
+      if (i % 2 == 0) begin
+        len   = $urandom_range(1, LEN_SHORT);
+        base  = $urandom_range(LEN_MAX - 1);
+        clear = 1'($urandom_range(1));
+        cfg_wr(REG_BASE, 32'(base));
+        cfg_wr(REG_LEN, 32'(len));
+        cfg_wr(REG_CTRL, {30'd0, clear, 1'b0});
+      end
+      taken_start(len, base, clear, $sformatf("polled run %0d", i));
+      status_poll(0);
+    end
+    check_run_count("status_busy");
+    check_results("status_busy");
+  endtask
+
+  // A cfg reset during a run, with a start held through it and taken on
+  // the first clk_cfg edge with cfg_ready high, or a STATUS read presented
+  // on that edge
+  task automatic test_reset_start();
+    int          rises;
+    int          half_periods;
+    bit          write;
+    logic [31:0] ctrl;
+    realtime     start_edge;
+    string       what;
+
+    set_clocks(690, 700, 3300, 1'b1);
+    reset_all(1'b0);
+    fill_images();
+
+    for (int i = 0; i < 8; i++) begin
+      half_periods = 1 + i / 2;
+      write        = (i % 2 == 0);
+      ctrl         = (i % 4 == 0) ? 32'd3 : 32'd1;
+      what         = $sformatf("cfg reset of %0d half periods, %s", half_periods,
+                               write ? $sformatf("CTRL = %0d held", ctrl) : "STATUS read held");
+
+      cfg_wr(REG_BASE, 32'd0);
+      cfg_wr(REG_LEN, 32'(LEN_MAX));
+      cfg_wr(REG_CTRL, 32'd2);
+      taken_start(LEN_MAX, 0, 1'b1, what);
+      wait_busy(1'b1, what);
+      #($urandom_range(1000, 20000));
+      rises = busy_rises;
+
+      // Reset at any phase of clk_cfg, the port driven from 1 ps later
+      rst_cfg_n = 1'b0;
+      #1;
+      cfg_write = write;
+      cfg_addr  = write ? REG_CTRL : REG_STATUS;
+      cfg_wdata = ctrl;
+      #(half_periods * cfg_half_ps - 1);
+      rst_cfg_n = 1'b1;
+
+      // The first edge with cfg_ready high
+      wait_cfg_ready(what);
+      @(posedge clk_cfg);
+      start_edge = $realtime;
+      if (array_busy !== 1'b1) fail($sformatf("%s: run ended before cfg_ready rose", what));
+      @(negedge clk_cfg);
+      step_rdata = cfg_rdata;
+      cfg_write  = 1'b0;
+      cfg_addr   = REG_STATUS;
+      #1;
+      drive_time = $realtime;
+
+      // busy 1 for the run that goes on, then busy 0 with done 0
+      status_begin(1'b0, 1'b1, what);
+      if (!write) status_next(step_rdata);
+      status_poll(10);
+      if (busy_fall_time < start_edge)
+        fail($sformatf("%s: run ended at %0t, before the edge at %0t", what, busy_fall_time, start_edge));
+      if (busy_rises != rises)
+        fail($sformatf("%s: %0d runs after the cfg reset, expected none", what, busy_rises - rises));
+      cfg_expect(REG_CTRL, write ? {30'd0, ctrl[1], 1'b0} : 32'd0, {what, ", CTRL.clear"});
+      cfg_expect(REG_LEN, 32'd1, {what, ", LEN reset"});
+      cfg_expect(REG_BASE, 32'd0, {what, ", BASE reset"});
+      check_results(what);
+    end
+    check_run_count("reset_start");
+  endtask
+
+  // LEN, BASE and CTRL.clear written on the three clk_cfg edges after a
+  // start, in turn first, in the div mode with clk_cfg at four clk_array
+  // periods and a random phase between the two
+  task automatic test_settings_held();
+    int      base  = 765 % LEN_MAX;
+    int      other = (base + 100) % LEN_MAX;
+    int      short_cycles;
+    int      long_cycles;
+    int      rises;
+    realtime duration;
+    string   what;
+    string   first;
+
+    set_clocks(690, 700, 2760, 1'b0);
+    reset_all(1'b1);
+    fill_images();
+    reference_run(43, base, 1'b1, "reference LEN 43", duration);
+    long_cycles = last_run_cycles;
+    reference_run(36, base, 1'b1, "reference LEN 36", duration);
+    short_cycles = last_run_cycles;
+    check_results("reference runs");
+    if (short_cycles == long_cycles) fail($sformatf("LEN 36 and LEN 43 runs both take %0d cycles", short_cycles));
+
+    for (int i = 0; i < 12; i++) begin
+      case (i % 3)
+        0:       first = "LEN";
+        1:       first = "BASE";
+        default: first = "CTRL.clear";
+      endcase
+      what = $sformatf("try %0d, %s written first", i, first);
+      @(posedge clk_cfg);
+      #1;
+      cfg_stretch_ps = $urandom_range(2 * cfg_half_ps - 1);
+      cfg_wr(REG_LEN, 32'd36);
+      cfg_wr(REG_BASE, 32'(base));
+      cfg_wr(REG_CTRL, 32'd2);
+      rises = busy_rises;
+      taken_start(36, base, 1'b1, what);
+      for (int k = 0; k < 3; k++) begin
+        case ((i + k) % 3)
+          0: cfg_cycle(1'b1, REG_LEN, 32'd43);
+          1: cfg_cycle(1'b1, REG_BASE, 32'(other));
+          default: cfg_cycle(1'b1, REG_CTRL, 32'd0);
+        endcase
+        if (!step_taken) fail($sformatf("%s: write %0d after the start not taken", what, k + 1));
+      end
+      run_poll(rises, what);
+      if (last_run_cycles != short_cycles)
+        fail($sformatf("%s: run took %0d clk_array cycles, LEN 36 takes %0d and LEN 43 %0d",
+                       what, last_run_cycles, short_cycles, long_cycles));
+      check_results(what);
+    end
+    check_run_count("settings_held");
+  endtask
+
+  // A receiver that samples array_busy only in cycles with array_phase
+  // high sees every run, the short ones too
+  task automatic test_phase();
+    int lengths [5] = '{1, 2, 3, 36, LEN_SHORT};
+    int received;
+
+    set_clocks(690, 700, 3300, 1'b1);
+    reset_all(1'b1);
+    fill_images();
+    received = received_rises;
+    foreach (lengths[i]) begin
+      start_run(lengths[i], 1'b1, $urandom_range(LEN_MAX - 1));
+      wait_done($sformatf("LEN %0d run", lengths[i]));
+      check_results($sformatf("LEN %0d run", lengths[i]));
+    end
+    if (received_rises - received != busy_rises)
+      fail($sformatf("receiver on array_phase saw %0d runs of %0d", received_rises - received, busy_rises));
+    check_run_count("phase");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -905,14 +1514,21 @@ module compute_tile_tb;
     $display("BENCH test %s, seed %0d, array half period %0d ps", test_name, seed, array_half_ps);
 
     case (test_name)
-      "func":         test_func(1'b0);
-      "div":          test_func(1'b1);
-      "reset_array":  test_reset_array();
-      "reset_bus":    test_reset_bus();
-      "reset_cfg":    test_reset_cfg();
-      "first_access": test_first_access();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "func":          test_func(1'b0);
+      "div":           test_func(1'b1);
+      "reset_array":   test_reset_array();
+      "reset_bus":     test_reset_bus();
+      "reset_cfg":     test_reset_cfg();
+      "first_access":  test_first_access();
+      "busy_start":    test_busy_start();
+      "late_start":    test_late_start();
+      "status_busy":   test_status_busy();
+      "reset_start":   test_reset_start();
+      "settings_held": test_settings_held();
+      "phase":         test_phase();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
+    check_phase(test_name);
 
     if (errors == 0) $display("BENCH PASS");
     else             $display("BENCH FAIL");

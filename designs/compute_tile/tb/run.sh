@@ -53,17 +53,33 @@ for top in compute_tile compute_tile_small; do
 done
 
 # -----------------------------------------------------------------------------
+# Reset-domain crossings
+# -----------------------------------------------------------------------------
+
+if RDC_BUILD_DIR="$build_dir/rdc" "$design_dir/tb/rdc_check.sh" >"$build_dir/rdc.log" 2>&1; then
+  echo "PASS rdc_check"
+  passed=$((passed + 1))
+else
+  echo "FAIL $(tail -n 1 "$build_dir/rdc.log") (see $build_dir/rdc.log)"
+  failed=$((failed + 1))
+fi
+
+# -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
 
 # The testbench drives on falling edges and has computed delays, which the
-# two suppressed warnings would otherwise flag.
+# two suppressed warnings would otherwise flag. BENCH_RTL lets it probe the
+# divided clock, which a netlist does not keep. Verilator inlines every
+# task into one coroutine of several megabytes, so the reduced tile took
+# 5 min 20 s to build at the default -Os and 36 s at -O0. No run takes
+# more than a second at -O0.
 build() {
   local top=$1
   shift
   rm -rf "${build_dir:?}/$top"
-  verilator --binary --timing -j "$jobs" --timescale 1ps/1ps \
-    --x-initial unique --x-assign unique -Wno-INITIALDLY -Wno-ZERODLY \
+  verilator --binary --timing -j "$jobs" -MAKEFLAGS OPT_FAST=-O0 --timescale 1ps/1ps \
+    --x-initial unique --x-assign unique -Wno-INITIALDLY -Wno-ZERODLY +define+BENCH_RTL \
     --top-module compute_tile_tb --Mdir "$build_dir/$top" -o sim "$@" \
     "${design_sources[@]}" "$design_dir/tb/compute_tile_tb.sv" \
     >"$build_dir/$top.build.log" 2>&1
