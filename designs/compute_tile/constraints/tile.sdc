@@ -97,6 +97,13 @@ set_output_delay {*}$cfg_clock -min 0   $cfg_outputs
 # ---------------------------------------------------------------------------
 #  Array status (array clock, or the divided clock in the div mode)
 # ---------------------------------------------------------------------------
+# array_phase gives the divided clock's phase at the boundary: a receiver
+# on clk_array samples array_busy at the edges that end a cycle with
+# array_phase high, which are the divided clock's rising edges.
+set phase_clock [at_mean_arrival clk_array]
+set_output_delay {*}$phase_clock -max [expr {0.3 * $array_period}] [get_ports array_phase]
+set_output_delay {*}$phase_clock -min 0 [get_ports array_phase]
+
 if {$tile_mode eq "div"} {
     set busy_clock [at_mean_arrival clk_div]
     set busy_period [expr {2 * $array_period}]

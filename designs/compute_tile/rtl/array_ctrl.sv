@@ -32,7 +32,8 @@ module array_ctrl #(
   input  logic [LEN_W-1:0]  len,
   input  logic [LEN_W-1:0]  base,
   input  logic              clear,
-  output logic              done_toggle,
+  output logic              run_started,
+  output logic              run_ended,
   output logic              busy,
 
   // SRAMs
@@ -61,6 +62,7 @@ module array_ctrl #(
   logic             clear_sync;
 
   logic             arm;
+  logic             load;
   logic             issuing;
   logic [LEN_W-1:0] step;
   logic [LEN_W-1:0] word_base;
@@ -76,6 +78,8 @@ module array_ctrl #(
   logic             product_last;
   logic             run_end;
 
+  logic             req_valid;
+  logic [48:0]      req_q;
   logic             req_write;
   // Address bit 14 is not decoded
   /* verilator lint_off UNUSEDSIGNAL */
@@ -85,7 +89,6 @@ module array_ctrl #(
   logic             req_result;
   logic [3:0]       req_ram;
   logic             req_in_range;
-  logic             read_pop;
   logic             read_busy;
 
   logic             fetch_valid;
@@ -114,17 +117,13 @@ module array_ctrl #(
 
   sync_bit u_clear_sync (.clk(clk), .rst_n(rst_n), .d(clear), .q(clear_sync));
 
-  // The done toggle shares the start detector's reset so that a reset of
-  // either domain returns both ends of both toggles to zero together.
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      start_seen  <= 1'b0;
-      start_req   <= 1'b0;
-      done_toggle <= 1'b0;
+      start_seen <= 1'b0;
+      start_req  <= 1'b0;
     end else begin
       start_seen <= start_sync;
       start_req  <= start_sync ^ start_seen;
-      if (run_end) done_toggle <= ~done_toggle;
     end
   end
 
@@ -132,28 +131,35 @@ module array_ctrl #(
   // Run sequencer
   // ---------------------------------------------------------------------------
 
-  // Settings are taken one cycle after the start is accepted. A single CTRL
-  // write can change clear and the start toggle together, and their
-  // synchronizers may resolve one cycle apart.
+  // start_req is cleared by a cfg reset at any time, so arm alone samples it
+  // and busy follows arm. The settings are loaded a cycle after arm, which
+  // also lets a bus access popped just before the start finish first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy      <= 1'b0;
-      arm       <= 1'b0;
-      issuing   <= 1'b0;
-      mac_clear <= 1'b0;
-      step      <= '0;
-      word_base <= '0;
-      last_word <= '0;
+      busy        <= 1'b0;
+      arm         <= 1'b0;
+      load        <= 1'b0;
+      issuing     <= 1'b0;
+      mac_clear   <= 1'b0;
+      run_started <= 1'b0;
+      run_ended   <= 1'b0;
+      step        <= '0;
+      word_base   <= '0;
+      last_word   <= '0;
     end else begin
-      arm       <= start_req & ~busy;
-      mac_clear <= arm & clear_sync;
+      arm       <= start_req & ~busy & ~arm;
+      load      <= arm;
+      mac_clear <= load & clear_sync;
 
-      if (start_req && !busy) busy <= 1'b1;
-      else if (run_end)       busy <= 1'b0;
+      if (arm)          busy <= 1'b1;
+      else if (run_end) busy <= 1'b0;
+
+      if (arm)     run_started <= ~run_started;
+      if (run_end) run_ended   <= ~run_ended;
 
       // The step returns to zero after the last word, so that a bus access
       // addresses the SRAMs through the same adder with its own word as base.
-      if (arm) begin
+      if (load) begin
         issuing   <= 1'b1;
         step      <= '0;
         word_base <= base_sync;
@@ -164,7 +170,7 @@ module array_ctrl #(
           issuing <= 1'b0;
           step    <= '0;
         end
-      end else if (req_pop) begin
+      end else begin
         word_base <= LEN_W'(req_addr[7:0]);
       end
     end
@@ -210,26 +216,39 @@ module array_ctrl #(
   // Bus requests
   // ---------------------------------------------------------------------------
 
-  assign {req_write, req_addr, req_wdata} = req_data;
+  // Requests wait in the FIFO during a run. A read is taken only when its
+  // response is sure of a FIFO slot, one read at a time.
+  assign read_busy = (req_valid & ~req_write) | fetch_valid | data_valid | rsp_push;
+  assign req_pop   = fifo_rst_n & ~req_empty & ~busy & ~arm &
+                     (req_data[48] | (~read_busy & ~rsp_full));
+
+  // A popped request is held for a cycle before it reaches the SRAMs. A bus
+  // reset clears the FIFO's read pointer at any time, and with it the word
+  // that the pointer selects, but req_valid with it, so the held word is
+  // used whole or not at all.
+  always_ff @(posedge clk or negedge fifo_rst_n) begin
+    if (!fifo_rst_n) req_valid <= 1'b0;
+    else             req_valid <= req_pop;
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_pop) req_q <= req_data;
+  end
+
+  assign {req_write, req_addr, req_wdata} = req_q;
 
   assign req_result   = req_addr[15];
   assign req_ram      = req_addr[13:10];
   assign req_in_range = 32'(req_ram) < RAMS;
-
-  // Requests wait in the FIFO during a run. A read is taken only when its
-  // response is sure of a FIFO slot, one read at a time.
-  assign read_busy = fetch_valid | data_valid | rsp_push;
-  assign req_pop   = fifo_rst_n & ~req_empty & ~busy &
-                     (req_write | (~read_busy & ~rsp_full));
-  assign read_pop  = req_pop & ~req_write;
 
   // ---------------------------------------------------------------------------
   // SRAM port
   // ---------------------------------------------------------------------------
 
   // A run enables its bank in the cycle the word is formed. A bus access
-  // is registered from the request and reaches the SRAM a cycle after the
-  // pop, with its word as the adder's base.
+  // is registered from the held request, with its word as the adder's base.
+  // Address and data are taken whatever req_valid is, so that a bus reset
+  // can only drop the enables, each of which is one SRAM's own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_ce  <= '0;
@@ -237,7 +256,7 @@ module array_ctrl #(
     end else begin
       bus_ce  <= '0;
       sram_we <= 1'b0;
-      if (req_pop && !req_result && req_in_range) begin
+      if (req_valid && !req_result && req_in_range) begin
         bus_ce  <= RAMS'(1) << req_ram;
         sram_we <= req_write;
       end
@@ -245,7 +264,7 @@ module array_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    if (req_pop) sram_wdata <= req_wdata;
+    sram_wdata <= req_wdata;
   end
 
   assign sram_ce   = ({RAMS{issuing}} & bank_mask) | bus_ce;
@@ -269,19 +288,17 @@ module array_ctrl #(
       data_valid  <= 1'b0;
       rsp_push    <= 1'b0;
     end else begin
-      fetch_valid <= read_pop;
+      fetch_valid <= req_valid & ~req_write;
       data_valid  <= fetch_valid;
       rsp_push    <= data_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_pop) begin
-      fetch_result <= req_result;
-      fetch_zero   <= ~req_result & ~req_in_range;
-      fetch_ram    <= req_ram;
-      result_index <= req_addr[11:0];
-    end
+    fetch_result <= req_result;
+    fetch_zero   <= ~req_result & ~req_in_range;
+    fetch_ram    <= req_ram;
+    result_index <= req_addr[11:0];
 
     data_result <= fetch_result;
     data_zero   <= fetch_zero;

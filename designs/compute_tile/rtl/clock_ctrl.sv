@@ -7,13 +7,15 @@ module clock_ctrl (
   input  logic clk_array,
   input  logic rst_array_n,
   input  logic div_mode,
-  output logic clk_core
+  output logic clk_core,
+  output logic phase
 );
 
   logic rst_div_n;
   logic div_q;
   logic clk_div;
   logic sel_n;
+  logic phase_q;
 
   reset_sync u_rst_sync (
     .clk       (clk_array),
@@ -26,6 +28,15 @@ module clock_ctrl (
     if (!rst_div_n) div_q <= 1'b0;
     else            div_q <= ~div_q;
   end
+
+  // High in the clk_array cycle that ends on a rising edge of the divided
+  // clock, so that a receiver on clk_array can sample what changes on it
+  always_ff @(posedge clk_array or negedge rst_div_n) begin
+    if (!rst_div_n) phase_q <= 1'b0;
+    else            phase_q <= div_q;
+  end
+
+  assign phase = phase_q | ~div_mode;
 
   // The mux is built from fixed cells so that the constraints can name its
   // pins. It is not glitch-free, which is why div_mode may change only while

@@ -32,7 +32,8 @@ module compute_tile #(
   output logic [31:0] cfg_rdata,
   output logic        cfg_ready,
 
-  output logic        array_busy
+  output logic        array_busy,
+  output logic        array_phase
 );
 
   localparam int RAMS    = BANKS * ((ROWS+3)/4 + (COLS+3)/4);
@@ -70,7 +71,8 @@ module compute_tile #(
   logic [LEN_W-1:0]  run_base;
   logic              clear;
   logic              start_toggle;
-  logic              done_toggle;
+  logic              run_started;
+  logic              run_ended;
 
   logic [RAMS-1:0]   sram_ce;
   logic              sram_we;
@@ -95,7 +97,8 @@ module compute_tile #(
     .clk_array   (clk_array),
     .rst_array_n (rst_array_n),
     .div_mode    (div_mode),
-    .clk_core    (clk_core)
+    .clk_core    (clk_core),
+    .phase       (array_phase)
   );
 
   // ---------------------------------------------------------------------------
@@ -206,8 +209,8 @@ module compute_tile #(
     .cfg_rdata    (cfg_rdata),
     .cfg_ready    (cfg_ready),
     .array_ready  (rst_core_link_n),
-    .array_busy   (array_busy),
-    .done_toggle  (done_toggle),
+    .run_started  (run_started),
+    .run_ended    (run_ended),
     .len          (len),
     .base         (run_base),
     .clear        (clear),
@@ -241,7 +244,8 @@ module compute_tile #(
     .len          (len),
     .base         (run_base),
     .clear        (clear),
-    .done_toggle  (done_toggle),
+    .run_started  (run_started),
+    .run_ended    (run_ended),
     .busy         (array_busy),
     .sram_ce      (sram_ce),
     .sram_we      (sram_we),

@@ -27,7 +27,8 @@ module compute_tile_small (
   output logic [31:0] cfg_rdata,
   output logic        cfg_ready,
 
-  output logic        array_busy
+  output logic        array_busy,
+  output logic        array_phase
 );
 
   compute_tile #(.ROWS(1), .COLS(1), .BANKS(1)) u_tile (
@@ -51,7 +52,8 @@ module compute_tile_small (
     .cfg_wdata     (cfg_wdata),
     .cfg_rdata     (cfg_rdata),
     .cfg_ready     (cfg_ready),
-    .array_busy    (array_busy)
+    .array_busy    (array_busy),
+    .array_phase   (array_phase)
   );
 
 endmodule
