@@ -34,11 +34,11 @@ The units are listed in the following table.
 Unit                            Clock         Function
 =============================== ============= ==================================================
 Bus interface (u_bus)           clk_bus       requests and responses, asynchronous FIFOs with Gray pointers
-Configuration registers (u_cfg) clk_cfg       CTRL, LEN and STATUS; settings into the array through synchronizers
+Configuration registers (u_cfg) clk_cfg       CTRL, LEN, STATUS and BASE; a run's settings held for the array
 Array controller (u_ctrl)       clk_core      run sequencer, SRAM access, result reads
 MAC array (u_array)             clk_core      ROWS x COLS cells, operand and product registers, ACC_W-bit accumulators
 SRAM banks (u_mem)              clk_core      BANKS banks of fakeram7_256x32
-Clock control (u_clk)           clk_array     divide-by-two flop, divided-clock buffer, clock mux
+Clock control (u_clk)           clk_array     divide-by-two flop, divided-clock buffer, clock mux, phase flop
 =============================== ============= ==================================================
 
 2 Parameters
@@ -98,7 +98,17 @@ cfg_wdata        in   32    clk_cfg        write data
 cfg_rdata        out  32    clk_cfg        registered read data of cfg_addr
 cfg_ready        out  1     clk_cfg        low while the cfg or array domain is in reset
 array_busy       out  1     clk_core       high while a run is in progress
+array_phase      out  1     clk_array      divided clock's phase (below)
 ================ ==== ===== ============== ==================================================
+
+array_busy changes on clk_array in the func mode and on the divided clock
+clk_div in the div mode, and is timed to that clock (section 5).
+array_phase gives clk_div's phase at the boundary. In the div mode it is
+high in every second clk_array cycle, exactly those that end on a rising
+edge of clk_div, so a receiver on clk_array samples array_busy at the
+edges that end a cycle with array_phase high. In the func mode it is 1.
+array_phase comes from a register on clk_array and is timed to
+clk_array.
 
 4 Address map and registers
 ===========================
@@ -113,8 +123,18 @@ addr[15] = 0      SRAM addr[13:10], word [7:0]  the SRAM word; 0 for an SRAM ind
 addr[15] = 1      accepted and dropped          acc[r][c] at addr[11:0] = r * COLS + c
 ================= ============================= ================================================
 
+The bus SRAM index is bank x (A + W) + i for a bank's activation SRAM i
+and bank x (A + W) + A + i for its weight SRAM i, where A = ceil(ROWS/4)
+and W = ceil(COLS/4). Address bits outside the listed fields are ignored
+(addr[14] and addr[9:8] of an SRAM access, addr[14:12] of an accumulator
+access). A write to an SRAM index out of range is dropped. A read of an
+accumulator index r x COLS + c at or above ROWS x COLS returns 0.
+
 The controller serves the request FIFO only while no run is in progress,
-and pops a read only when the response FIFO has room.
+and pops a read only when the response FIFO has room. A run has no fixed
+order against bus requests still in the request FIFO when its start
+arrives. Software that writes a run's operands waits for the response to
+a later read before it writes the start.
 
 The configuration registers are listed in the following table.
 
@@ -123,13 +143,30 @@ Address Name     Reset  Fields
 ======= ======== ====== =======================================================
 0       CTRL     0      bit 0 start (write 1), bit 1 clear accumulators at start
 1       LEN      1      run length, 1 to BANKS x 256
-2       STATUS   0      bit 0 busy, bit 1 done (set at the end of a run, cleared by start)
+2       STATUS   0      bit 0 busy, bit 1 done (set at the end of a run, cleared by a taken start)
 3       BASE     0      word index of a run's first step, 0 to BANKS x 256 - 1
 ======= ======== ====== =======================================================
 
-A write of LEN or BASE outside its range is dropped. Software writes LEN,
-BASE and CTRL.clear before the start, in earlier clk_cfg cycles. A start
-while busy is ignored.
+Addresses 4 to 15 read 0 and ignore writes. STATUS is read-only, and CTRL
+reads clear in bit 1 and 0 in its other bits. A write of LEN or BASE
+outside its range is dropped. A write is taken at the clk_cfg edge that
+samples cfg_write with cfg_ready high, and a read in the next cycle
+returns the written value.
+
+A start is a CTRL write with bit 0 set. It is taken or ignored at the edge
+that samples the write, against STATUS.busy as a read at that edge returns
+it. An ignored start neither clears done nor starts a run, though its
+write of CTRL.clear stands. A taken start gives exactly one run, with the
+LEN and BASE that stood when it was taken and the CTRL.clear written with
+it. These registers can be written again in the next cycle without
+reaching that run.
+
+STATUS.busy reads 1 from the first read after a taken start until the run
+ends, and the first read that shows the run's done shows busy 0. From the
+first cycle with cfg_ready high after a reset, STATUS.busy also reads 1
+while a run that this side did not start goes on. STATUS.done is set only
+by the end of a run whose start this side took, so the end of a run that
+rst_cfg_n left going is not reported.
 
 5 Clocks and modes
 ==================
@@ -160,27 +197,30 @@ below zero with mostly RVT cells.
 ========
 
 Each domain has its own active-low reset, asserted asynchronously and
-released through a two-flop reset synchronizer in its domain. No port
-accepts a transfer while the logic behind it is in reset. A reset of one
-domain alone has the effects listed in the following table.
+released through a two-flop reset synchronizer in its domain. Each reset
+is held asserted for at least one clk_cfg period. No port accepts a
+transfer while the logic behind it is in reset. A reset of one domain
+alone has the effects listed in the following table.
 
 ============= ===================================================================================
 Reset         Effect
 ============= ===================================================================================
-rst_array_n   stops a run, clears the accumulators and controller, flushes both sides of both
-              FIFOs, holds bus_req_ready and cfg_ready low; cfg registers and SRAM contents kept;
-              STATUS.busy reads 0 and STATUS.done is unchanged
-rst_bus_n     flushes both sides of both FIFOs; a run continues; a read whose response was not yet
-              delivered is lost
-rst_cfg_n     cfg registers to reset values, STATUS.done cleared; a run continues; no start and no
-              done is seen by the other side
+rst_array_n   stops a run and drops a start on its way to it, clears the accumulators and
+              controller, flushes both sides of both FIFOs, holds bus_req_ready and cfg_ready low;
+              cfg registers and SRAM contents kept; STATUS.busy reads 0 and STATUS.done is unchanged
+              once cfg_ready is high again
+rst_bus_n     flushes both sides of both FIFOs, a request popped but not yet served among them;
+              a run continues; a read whose response was not yet delivered is lost
+rst_cfg_n     cfg registers to reset values, STATUS.done cleared; a run continues and its end is
+              not reported; a start on its way to the array runs at most once
 ============= ===================================================================================
 
 7 Crossings
 ===========
 
-The crossings are listed in the following table. Each is bounded in the
-SDC by a maximum delay with clock latency ignored, and has no hold check.
+The clock-domain crossings are listed in the following table. Each is
+bounded in the SDC by a maximum delay with clock latency ignored, and has
+no hold check.
 
 =================================== ================ ==============================================
 Crossing                            Scheme           Bound
@@ -188,10 +228,38 @@ Crossing                            Scheme           Bound
 request FIFO pointers               Gray, 2 flops    min of bus and array periods
 response FIFO pointers              Gray, 2 flops    min of bus and array periods
 FIFO words                          qualified        the Gray pointer that follows them
-start toggle, done toggle           toggle, 2 flops  array period
-LEN, BASE and CTRL.clear bits       quasi-static     array period; stable before the start arrives
+start toggle                        toggle, 2 flops  array period
+run started and run ended flags     Gray, 2 flops    array period
+run settings (LEN, BASE, clear)     held, 2 flops    array period; held from the start until the next start
+array ready flags                   2 flops          array period
 resets into reset synchronizers     reset            500 ps
 =================================== ================ ==============================================
+
+A taken start loads the run settings into registers of their own on
+clk_cfg, which are held until the next taken start, so that the array
+loads them two cycles after the start arrives. The run flags toggle at a
+run's start and at its end, so that exactly one changes at a time, and
+STATUS.busy and done follow them on clk_cfg.
+
+A reset of one domain clears some registers that others sample. Each such
+reset-domain crossing that remains is listed in the following table with
+the reason why it is safe. Every other register that samples a register
+of another domain's reset is cleared by that reset too.
+
+=============================== ============ ============================================================
+Receiver                        Reset        Reason
+=============================== ============ ============================================================
+array arm flag                  rst_cfg_n    the start request enters this one register, and either value gives a whole
+                                             start or none
+held bus request                rst_bus_n    used only with its valid flag, which the same reset clears
+SRAM enables and write enable   rst_bus_n    sample the held request's valid flag, with address and data taken whatever
+                                             it is, so each SRAM is written whole or not at all
+FIFO words                      rst_bus_n,   written under a pointer that the same reset clears, and read only once a
+                                rst_array_n  later write pointer shows them
+cfg write capture               rst_array_n  cfg_ready enters this one register, and either value takes the whole write
+                                             or none
+cfg synchronizers               rst_array_n  two-flop synchronizers of the array's ready and run flags
+=============================== ============ ============================================================
 
 8 Physical design
 =================

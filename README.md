@@ -13,7 +13,7 @@ every violation left.
 The first test block is a compute tile on ASAP7: a 12 x 4 int8
 multiply-accumulate array fed from twelve SRAMs, with an array, a bus and a
 configuration clock and a second mode that runs the array from a divided
-clock. A 2 x 2 reduced configuration of the same RTL runs in CI.
+clock. A 1 x 1 reduced configuration of the same RTL runs in CI.
 
 ## Documents
 
