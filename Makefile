@@ -120,8 +120,10 @@ bars: measure noise eco
 	    $(TILE_WORK)/measure/noise/measure.tsv designs/compute_tile/eco_$(VARIANT).tcl \
 	    $(TILE_WORK)/signoff/eco/report.json $(TILE_WORK)/signoff/noise/report.json
 
+# The start's slack and electrical misses are its design, and stand in
+# signoff/pending under the stage start.
 signoff: start
-	$(STEP) signoff run $(SIGNOFF_CONFIG) \
+	$(STEP) signoff run $(SIGNOFF_CONFIG) -D stage=start \
 	    --only timing,layout,logic --out $(TILE_WORK)/signoff/start
 
 # ---------------------------------------------------------------------------
@@ -157,12 +159,12 @@ full:
 release:
 	$(MAKE) VARIANT=full eco replay bars signoff-result
 
-# Sign-off fails slack and electrical where violations are left, which
-# the run record reads from its report, so its exit code is not used.
+# What the tool is known to leave stands in signoff/pending under the
+# stage result, so any other failure stops the target.
 signoff-result: eco
-	$(STEP) signoff run $(SIGNOFF_CONFIG) \
+	$(STEP) signoff run $(SIGNOFF_CONFIG) -D stage=result \
 	    --only equiv,parasitics,slack,electrical,frozen -D final_odb=$(TILE_WORK)/eco/out/eco.odb \
-	    --out $(TILE_WORK)/signoff/eco_rest; exit 0
+	    --out $(TILE_WORK)/signoff/eco_rest
 	$(STEP) scripts/clock_tree_check.sh $(TILE_WORK)/start/start.odb $(TILE_WORK)/eco/out/eco.odb \
 	    $(TILE_WORK)/clock_tree/eco
 

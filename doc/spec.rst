@@ -926,7 +926,7 @@ Bar                           Figure
 ============================= ===========================================================================
 Max slew, max capacitance     zero violations in every scene
 Hold                          zero violating endpoints in every scene, apart from at most ten listed with a proof
-Setup                         slow-corner TNS cut by at least 70% from the start, worst slack no worse
+Setup                         slow-corner TNS cut by at least 70% from the start, worst slack no worse, compared exactly
 Area                          cell area growth at most 3%
 Other violations              no worse than a rerun with no edits (section 15.4)
 Agreement                     the tool's figures for the start and for the result within ``scene_tolerance_ps`` of the measurement

@@ -144,6 +144,8 @@ bar hold [expr {$worst_hold <= [llength $listed] && [llength $listed] <= 10}] \
     "[join $hold ", "]; listed unfixable [llength $listed]"
 
 # Slow-corner TNS cut by 70% and worst slack no worse, in every mode.
+# The worst slack is compared exactly, positive or not, since the rerun
+# noise allowance is for other violations only.
 set setup_met 1
 set setup_text {}
 foreach scene [lsort [dict keys $eco]] {
@@ -153,8 +155,8 @@ foreach scene [lsort [dict keys $eco]] {
     set wns_before [value $start $scene wns_ps]
     set wns_after  [value $eco $scene wns_ps]
     set cut [expr {$tns_before < 0 ? 100.0 * (1.0 - $tns_after / $tns_before) : ($tns_after < 0 ? -100.0 : 100.0)}]
-    if {$cut < 70.0 || $wns_after < $wns_before - 0.5} { set setup_met 0 }
-    lappend setup_text [format "%s TNS %.1f -> %.1f ps (%.0f%% cut), WNS %.1f -> %.1f ps" \
+    if {$cut < 70.0 || $wns_after < $wns_before} { set setup_met 0 }
+    lappend setup_text [format "%s TNS %.1f -> %.1f ps (%.0f%% cut), WNS %.3f -> %.3f ps" \
                             $scene $tns_before $tns_after $cut $wns_before $wns_after]
 }
 bar setup $setup_met [join $setup_text "; "]

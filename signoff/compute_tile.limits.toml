@@ -8,6 +8,14 @@ kind = "block"
 kit  = "asap7"
 
 # ---------------------------------------------------------------------------
+#  IR drop
+# ---------------------------------------------------------------------------
+# The chip's 5% is shared between its levels, whose drops add. The tile
+# takes 2% (14 mV at 0.70 V; tile specification, section 8.3).
+[limits]
+ir_drop_pct = 2
+
+# ---------------------------------------------------------------------------
 #  Timing
 # ---------------------------------------------------------------------------
 [timing]
@@ -50,9 +58,15 @@ input_ns  = [0.02, 0.99]
 name      = ["cfg_rdata", "cfg_ready"]
 output_ns = [0.0, 0.99]
 
-# array_busy is timed to the array clock, or to the divided clock in div.
+# array_busy is timed to clk_array in func. In div it is timed to clk_div,
+# whose phase array_phase gives.
 [[timing.port]]
 name       = ["array_busy"]
+output_pct = [0, 30]
+
+# array_phase is registered on clk_array in both modes.
+[[timing.port]]
+name       = ["array_phase"]
 output_pct = [0, 30]
 
 # ---------------------------------------------------------------------------
@@ -91,12 +105,12 @@ reason = "FIFO words, read only once the synchronized write pointer shows them"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["*u_cfg.start_toggle", "*u_cfg.clear", "*u_cfg.len", "*u_cfg.base"]
-reason = "start toggle and quasi-static settings (LEN, BASE, CTRL.clear) from clk_cfg, taken one cycle after the start"
+reason = "start toggle, and a run's settings (LEN, BASE, CTRL.clear) held on clk_cfg from its start until the next start, loaded two cycles after the start arrives"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*u_ctrl.done_toggle", "*u_ctrl.busy"]
-reason = "done toggle and busy flag into clk_cfg"
+from   = ["*u_ctrl.run_started", "*u_ctrl.run_ended"]
+reason = "run flags into clk_cfg, toggled at a run's start and end, so that exactly one changes at a time"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -106,11 +120,8 @@ reason = "released array resets, used as ready flags by the configuration and bu
 # ---------------------------------------------------------------------------
 #  Structure
 # ---------------------------------------------------------------------------
-[[allow]]
-what   = "constant_output"
-names  = ["cfg_rdata*"]
-reason = "register read-back bits above each register's width read as zero"
-
+# The constant read-back bits depend on the register width, so each tile's
+# own configuration lists them.
 [[allow]]
 what   = "unread_input"
 names  = ["bus_req_addr[14]"]
