@@ -102,15 +102,19 @@ report() {
 }
 [ "$setup" -gt 0 ] && verdict=PASS || verdict=FAIL
 report $verdict "setup violations at func SS" "$setup endpoints"
-# A pass that a listed known miss names is reported as MISS with its
-# reason and does not fail the check.
+# A miss that tests/known_misses.txt lists is reported as MISS with its
+# reason and does not fail the check. A pass that it lists fails, so that
+# the stale row is removed.
 listed() {
     awk -F'\t' -v name="start_check/$variant/$1" '$1 == name { print $2; found = 1 } END { exit !found }' \
         "$root/tests/known_misses.txt"
 }
 work() {
     local name=$1 what=$2 found=$3 unit=$4 reason
-    if [ "$found" -gt 0 ]; then
+    if [ "$found" -gt 0 ] && listed "$name" >/dev/null; then
+        printf '%-4s %-44s %s\n' PASS "$what" "$found $unit (listed as a known miss: remove it)"
+        status=1
+    elif [ "$found" -gt 0 ]; then
         report PASS "$what" "$found $unit"
     elif reason=$(listed "$name"); then
         printf '%-4s %-44s %s\n' MISS "$what" "0 $unit, listed: $reason"
