@@ -30,13 +30,15 @@ module clock_ctrl (
   end
 
   // High in the clk_array cycle that ends on a rising edge of the divided
-  // clock, so that a receiver on clk_array can sample what changes on it
+  // clock, so that a receiver on clk_array can sample what changes on it.
+  // The port comes straight from the flop, because the flow buffers no
+  // output that the mode's case analysis makes constant.
   always_ff @(posedge clk_array or negedge rst_div_n) begin
-    if (!rst_div_n) phase_q <= 1'b0;
-    else            phase_q <= div_q;
+    if (!rst_div_n) phase_q <= 1'b1;
+    else            phase_q <= div_q | ~div_mode;
   end
 
-  assign phase = phase_q | ~div_mode;
+  assign phase = phase_q;
 
   // The mux is built from fixed cells so that the constraints can name its
   // pins. It is not glitch-free, which is why div_mode may change only while
