@@ -366,10 +366,14 @@ worst at -12.6 ps (2.5% of the period). The reduced tile needs setup
 violations for the tool's setup pass, and the full tile's window of 5 to
 10% is not required of it.
 
-Its flow differs from the full tile's only in the floorplan and in the
-tree step's script, which runs the full tile's port edits under the
-reduced tile's hierarchy (flow/small.mk). Every repair step runs as in the
-stock flow, with a hold margin of 0 ps.
+Its flow differs from the full tile's in the floorplan, in the tree
+step's script, which runs the full tile's port edits under the reduced
+tile's hierarchy, and in the step before detailed routing, which repairs
+the nets on the ports with the same 20% margin as the nets on SRAM pins
+(flow/small.mk, flow/route_pre_small.tcl). In the reduced core the port
+buffers stand up to 13 um from their pins, and without that repair one
+port net was 3.9 ps over the slew limit at SS after extraction. Every
+repair step runs as in the stock flow, with a hold margin of 0 ps.
 
 The stock hold repair adds a buffer on an endpoint's worst hold path only
 at a driver whose failing loads keep more setup slack than the hold
