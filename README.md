@@ -45,7 +45,8 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs the tile's smoke testbench on both configurations from five start
-states (zeros, all ones and three random seeds), the freeze
+states (zeros, all ones and three random seeds) with the reset-domain
+crossing check over the synthesized netlist, the freeze
 manifest check, the unit tests, the reduced tile through the stock flow
 (redone only when its inputs' content changes), the measurement of its
 start, a rerun with no edits, the tool end to end with a fresh measurement
@@ -57,9 +58,9 @@ half of the cores (`SIDE_CORES`).
 Full-size runs are outside CI, and so is the testbench on the reduced
 tile's gate netlists:
 
-    make full          # flow, start, measurement, sign-off and tool run of the 48,000-cell tile
+    make full          # flow, start, measurement, no-edit rerun, stock repair, sign-off, tool run, replay, bars and sign-off of the 48,000-cell tile
     make release       # the tool's run on the built full start, replay, bars and sign-off of the result
-    make gates         # testbench on the synthesized netlist and the final database
+    make gates         # testbench on the synthesized netlist and the final database (VARIANT=full for the full tile)
 
 ## Status
 
@@ -71,9 +72,9 @@ The following table gives the state of each part.
 | Part | State |
 |---|---|
 | Tool specification, tile specification, review table | written (doc/) |
-| Compute tile RTL and smoke testbench | with the word adder (a run starts at the BASE register's word), 60 runs pass on both configurations, six tests from five start states (`designs/compute_tile/tb/run.sh` at commit 0966002); on the reduced tile at 515 ps the synthesized netlist and the final database pass all 30 runs each (`make VARIANT=small gates`) and sign-off's gatesim check passes 12 of 12 items (runs/compute_tile_small_start3.md). Before the word adder the same held at commits cdfeeb0 and 42a4341 (runs/compute_tile_small_gatesim.md), and the hierarchical `start.v` and `eco.v` that the start script and the tool write passed all 30 runs each (`gates.sh` at commit 03f4cde, runs/compute_tile_small_netlist.md), and so do the reduced word adder start's `start.v` and the tool's `eco.v` from the CI run at commit 5a40a54 (60 of 60) |
+| Compute tile RTL and smoke testbench | with the word adder and the register and reset mend (starts judged on clk_cfg against STATUS.busy, a run's settings held from its start, run flags, reset-domain crossings closed, array_phase; commits 57fc695 and 10d0d48): `designs/compute_tile/tb/run.sh` passes 121 of 121 at commit 10d0d48, twelve tests from five start states on both configurations and the reset-domain crossing check over the synthesized netlist (69 listed crossings a top, none unlisted). The six tests of the mend fail on the RTL before it, and the crossing check finds 264 unlisted crossings there (commit bdcf6ef). Gate level (`gates.sh`): on the reduced tile of the CI run at commit 261f5fb the synthesized netlist, the final database and the start's and the tool's `start.v` and `eco.v` pass 240 of 240; on the full tile the synthesized netlist of commit 57fc695 passes 60 of 60. Earlier gate-level figures are in runs/compute_tile_small_gatesim.md and runs/compute_tile_small_netlist.md |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
-| Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core (commit 9d55a82), hold repaired at the stock margin, last-gasp setup pass on, more global-route room on M2 and M3 (commit 16eb74c), the word adder RTL and the repair of SRAM pin nets, at 515 ps derived again for setup (commit 0966002, runs/compute_tile_small_start3.md). Its start carries 3 setup endpoints at func SS (-12.6 ps, TNS -34.9 ps) but no hold violation at an SRAM input (+1.02 ps worst hold at FF) and no slew violation, both listed misses of the start check (known issue 4). The 560 ps start before the word adder is in runs/compute_tile_small_start.md |
+| Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 515 ps (tile specification, section 8.4), with the nets on its ports repaired before detailed routing since commit e91e67e. On the mended RTL its start carries setup and SRAM-input hold work: 2 setup endpoints at func SS (-13.0 ps, TNS -22.8 ps) and 2 hold endpoints at FF (-0.651 ps) on a scratch build of commit e91e67e's flow, 5 endpoints (-20.0 ps) and 2 (-1.747 ps) in the CI run at commit 261f5fb. It has no editable slew violation (known issue 4). Earlier starts: runs/compute_tile_small_start3.md and runs/compute_tile_small_start.md |
 | Full tile through the stock flow | word adder start frozen at 690 ps (commit 6511a7b, flow content of commit 1a0c7bc, stamp 842a4749, runs/compute_tile_full_start3.md): -63.2 ps at the slow corner, 9.2% of the period, TNS -19.6 ns on 732 endpoints, 11 SRAM-input hold violators at FF (-7.70 ps worst), slew violations 81 / 41 / 47 at SS / TT / FF and none on a dont-touch net in any scene (freeze gate), 63.4% utilization, 58.5% of the logic area in RVT cells. The start of commit 8aec426 (runs/compute_tile_full_start2.md) was retired because it carries no hold violation (FF worst +0.399 ps); every tool figure before commit fec64cb comes from it. The start of commit 5e733dc (runs/compute_tile_full_start.md) was retired for 8 slew violations on dont-touch nets and two cells with unconnected supplies |
 | Tool, end to end | on the word adder start, the first run (commit fec64cb, `make VARIANT=full eco` then `make release`, runs/compute_tile_full_start3.md) met all 9 bars: slew 0 / 0 / 0, capacitance 0, hold clean (+2.189 ps at FF after 8 hold edits next to the SRAMs), setup TNS -19,592.0 to -117.2 ps (99% cut) and worst slack -63.2 to -16.9 ps, area +0.04%, decisions of 379.1, 146.3 and 43.2 s a round, routing 0 markers, the change list replays to the same netlist and placement, and the clock tree is unchanged. On the start of commit 8aec426: release 1.1 (commit 3f6db5f, runs/compute_tile_full_release.md) met 8 of 9 bars with slew 13 / 6 / 8, and the best of the later runs, at commit bc26027, met the same 8 with slew 1 / 0 / 4 (runs/compute_tile_full_last_resort.md; the runs between them in known issue 1). On the reduced word adder start at 515 ps the tool meets 8 of 9 bars and misses setup, with no improving move for its 3 endpoints (0% TNS cut, known issue 21); at 560 ps before the word adder it cut 42% (runs/compute_tile_small_eco2.md) |
 | Noise and stock post-route baseline | on the word adder start (`make VARIANT=full noise baseline`, runs/compute_tile_full_start3.md): the no-edit rerun moved fast-corner hold by 0.01 ps and slow-corner TNS by 20 ps; the stock post-route repair cut TNS by 71% (-19.6 to -5.6 ns) but left the worst slack 5.0 ps worse (-68.2 ps), cleared hold and left 48 / 10 / 9 slew violations, for +0.28% area. Sign-off on the start (`make VARIANT=full signoff`, signoff 1.6d) passed 16 checks, grid among them, and crossings once the BASE bits were listed (12 of 12), with slack and electrical open as a start must be and frozen stopping on the clock tree (known issue 2). The figures of the earlier starts are in their run records |
@@ -254,38 +255,20 @@ stay in the suite and are listed in tests/known_misses.txt.
    in series at the far end of a long net. On the later starts, with the
    mended estimates and the new setup pass, the setup bar is met (known
    issue 1 gives the slew figures).
-4. **The reduced tile carries no hold work at an SRAM input, and this
-   target is not met.** Its flow repairs hold with the stock margin
-   (0 ps) and, since commit 348b1e6, runs the stock last-gasp setup pass
-   as well. Three attempts to find a legitimate cause missed, each one
-   flow run (run record "Reduced compute tile: hold at the SRAM inputs"):
-   the last-gasp pass back on (+3.09 ps worst at FF), two banks in a
-   79.9 um core (+0.23 ps, the best figure, with setup at only 2.7% of
-   the period) and three banks in a 109.1 um core (+1.48 ps, with no
-   setup violation left at 560 ps). Both bank changes were undone. With
-   the global-route room of commit 16eb74c the worst is +3.69 ps. Every
-   SRAM input is driven straight from a register, the stock hold repair
-   leaves the closest one about 5 ps above zero on its estimates, and
-   extraction moves these slacks by a few ps either way.
-   `scripts/start_check.sh` reports the check as a listed miss
-   (tests/known_misses.txt). A fourth attempt fed the SRAM address from
-   an adder (a run's base word plus its step) in the cycle in which the
-   SRAMs sample it, commits 6816e77 to 42447dd (run record "Reduced
-   compute tile: hold at the SRAM inputs, design change"). The stock hold
-   repair adds a buffer at a driver only where the failing loads keep
-   more setup slack than the buffer's slow-corner delay (about 150 ps),
-   and every address path kept one such driver, so the start got one
-   address pin at -1.28 ps at FF, a 0.3 ps repair remainder that
-   extraction took off, and lost its setup violations (+7.95 ps at 560
-   ps). The change was undone (commit 7c2ee1f), since the start then
-   missed its setup window. It was taken back (commit 1a0c7bc) for the
-   full start, which it gives SRAM-input hold violations, and the reduced
-   period was derived again for setup, at 515 ps (tile specification,
-   section 8.4). The reduced start at 515 ps has 3 setup endpoints but no
-   hold violation (+1.02 ps worst at FF), so the miss stands, with the
-   best figure of -1.28 ps at 560 ps. It has no slew violation either
-   (listed miss of the start check), so the tool's electrical pass has no
-   work on it in CI.
+4. **The reduced tile's start has no editable slew violation.** Its nets
+   are short, and the stock repair_design meets the 80 ps limit on nearly
+   every one. The start of the CI run at commit 261f5fb had 14 editable
+   pin-scenes at SS, but the start of commit 10d0d48, whose only RTL
+   change is the phase flop, has none, and neither has the start with
+   the port-net repair of commit e91e67e (scratch build of the reduced
+   tile), so the tool's electrical pass gets no work in CI.
+   `scripts/start_check.sh` reports it as a listed miss
+   (tests/known_misses.txt). Earlier attempts to give the reduced start
+   SRAM-input hold work are in the run record "Reduced compute tile: hold
+   at the SRAM inputs" and its design-change sequel. Since the register
+   and reset mend (commit 57fc695) the reduced start has that work: 2
+   SRAM-input hold endpoints at FF, -1.747 ps at commit 261f5fb and
+   -0.651 ps at commit e91e67e, which the tool clears.
 5. **OpenROAD loses whole nets on read_spef in a hierarchical database.**
    In the OpenROAD build in use, every net that crosses a module boundary
    gets no parasitics at all from read_spef, with or without
@@ -377,8 +360,11 @@ stay in the suite and are listed in tests/known_misses.txt.
     26 s (flow 8 min 30 s). The unit
     test decision_budget bounds a round's wall time, so
     it fails when its cores are overloaded, as it did with ten test files
-    on seven cores (run at commit 25335ff). The reduced setup bar (item
-    21, 36% cut) is a listed miss.
+    on seven cores (run at commit 25335ff), and in the fresh-clone runs
+    at commits 261f5fb and 10d0d48 (5.9 s and 3.4 s against its 3 s
+    bound), which ran beside the full tile's flow on the same machine and
+    took 42 min 25 s and 28 min 33 s. No idle-machine CI time was taken
+    after the register and reset mend.
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.
@@ -426,15 +412,16 @@ stay in the suite and are listed in tests/known_misses.txt.
     no longer matching the net (unit test undo_after_extraction, which
     fails on the commit before). In the release run the review undid 4
     edits of round 1 without fault. Which edits it undid was not read.
-21. **The setup bar is missed on the reduced tile.** On the word adder
-    start at 515 ps the tool finds no improving move for the 3 endpoints
-    at func SS (-12.6 ps, TNS -34.9 ps), product registers whose paths the
-    flow's repairs at the tighter period had already sized, so the cut is
-    0% against the 70% asked (CI run at commit 5a40a54,
-    NO_IMPROVING_MOVE with no candidate refused). On the 560 ps start
-    before the word adder the setup pass, worst path first, cut 42%
-    (-104.1 to -60.0 ps, runs/compute_tile_small_eco2.md). At full size
-    the same pass cuts 99%.
+21. **The setup bar compares the worst slack exactly, and the tool lets a
+    scene with positive slack lose some.** Since commit 261f5fb the bar
+    compares the slow-corner worst slack of every mode exactly, positive
+    or not, as the requirement's "worst slack no worse" reads. The tool's
+    acceptance rule (tool specification, section 8.3) lets a scene whose
+    worst slack is positive lose slack as long as it stays at zero or
+    above. In the runs so far the div mode's worst slack stayed the same
+    (73.1 ps at full size at commit 601ca05, 10.930 ps on the reduced tile
+    at commits 10d0d48 and e91e67e), but nothing in the tool keeps it so,
+    and a result that loses any of it misses the bar.
 22. **Open findings of the reviews of the repair passes and the routing**
     (design review, section 4, T1 to T38): among them, the route
     check ignores markers that name no routed net, so a resized cell under
@@ -568,3 +555,19 @@ stay in the suite and are listed in tests/known_misses.txt.
     limited nor charged to the hold reserve (design review T44, open),
     and the module move still comes after every buffer size under the
     limit of 6 candidates a net (T45).
+33. **Reset-domain crossings that rest on one capturing flop have no
+    failure-rate figure.** Three receivers in the tile specification's
+    table of reset-domain crossings (section 7) take a signal that another
+    domain's reset clears at any time into a single flop, whose value
+    the rest of the logic follows a clock period later: the cfg write
+    capture (3.3 ns to settle), the array's arm flag and the SRAM enables
+    (690 ps each). Either value is safe, so only a late resolution could
+    do harm. No mean time between failures was computed for these flops,
+    and the netlist check (designs/compute_tile/tb/rdc_check.sh) checks
+    only that each is listed.
+34. **The full tile's flow does not repair the nets on its ports before
+    detailed routing.** The reduced tile's does since commit e91e67e, after
+    one of its port nets came out 3.9 ps over the slew limit at SS. The
+    full tile's frozen flow was left as it stands, and its starts so far
+    have no violation on a port net (freeze gate), but nothing but that
+    gate keeps it so.
