@@ -103,10 +103,11 @@ array_phase      out  1     clk_array      divided clock's phase (below)
 
 array_busy changes on clk_array in the func mode and on the divided clock
 clk_div in the div mode, and is timed to that clock (section 5).
-array_phase gives clk_div's phase at the boundary. In the div mode it is
-high in every second clk_array cycle, exactly those that end on a rising
-edge of clk_div, so a receiver on clk_array samples array_busy at the
-edges that end a cycle with array_phase high. In the func mode it is 1.
+array_phase gives clk_div's phase at the boundary. It is high in every
+second clk_array cycle, exactly those that end on a rising edge of
+clk_div, so in the div mode a receiver on clk_array samples array_busy at
+the edges that end a cycle with array_phase high. The divider runs in
+both modes, and so does array_phase, which the func mode does not need.
 array_phase comes from a register on clk_array and is timed to
 clk_array.
 

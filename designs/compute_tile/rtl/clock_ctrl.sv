@@ -31,11 +31,11 @@ module clock_ctrl (
 
   // High in the clk_array cycle that ends on a rising edge of the divided
   // clock, so that a receiver on clk_array can sample what changes on it.
-  // The port comes straight from the flop, because the flow buffers no
-  // output that the mode's case analysis makes constant.
+  // It runs in both modes and does not read div_mode, whose net to the mux
+  // is dont-touch and already long.
   always_ff @(posedge clk_array or negedge rst_div_n) begin
     if (!rst_div_n) phase_q <= 1'b1;
-    else            phase_q <= div_q | ~div_mode;
+    else            phase_q <= div_q;
   end
 
   assign phase = phase_q;

@@ -681,10 +681,10 @@ module compute_tile_tb;
   // Array phase
   // ---------------------------------------------------------------------------
 
-  // Every clk_array cycle is sampled at its falling edge. In the div mode
+  // Every clk_array cycle is sampled at its falling edge. In both modes
   // array_phase must be high exactly in the cycles that end on a rising
-  // clk_div edge, and array_busy may change only at the end of such a
-  // cycle. The divider starts at an unknown point after an array reset, so
+  // clk_div edge, and in the div mode array_busy may change only at the
+  // end of such a cycle. The divider starts at an unknown point after an array reset, so
   // checking starts after the first rising clk_div edge. A netlist has no
   // clk_div to probe, so there the first falling array_phase stands in.
   int   phase_checks = 0;
@@ -715,9 +715,6 @@ module compute_tile_tb;
     bit edge_found;
     if (!rst_array_n) begin
       phase_reset = 1'b1;
-    end else if (!div_mode) begin
-      phase_checks++;
-      if (array_phase !== 1'b1) phase_fail($sformatf("array_phase %b in the func mode", array_phase));
     end else if (phase_reset) begin
       phase_reset = 1'b0;
       phase_armed = 1'b0;
@@ -730,7 +727,7 @@ module compute_tile_tb;
           phase_fail($sformatf("array_phase %b in a clk_array cycle that ends on a rising clk_div edge", phase_prev));
         else if (phase_prev !== edge_found)
           phase_fail($sformatf("array_phase %b in a clk_array cycle that ends on no rising clk_div edge", phase_prev));
-        if (array_busy !== busy_prev && !edge_found)
+        if (div_mode && array_busy !== busy_prev && !edge_found)
           phase_fail("array_busy changed at a clk_array edge that is not a rising clk_div edge");
       end
 `else
@@ -741,7 +738,7 @@ module compute_tile_tb;
           phase_fail($sformatf("array_phase %b in two clk_array cycles in a row", array_phase));
       end
 `endif
-      if (phase_armed && array_busy !== busy_prev && phase_prev !== 1'b1)
+      if (div_mode && phase_armed && array_busy !== busy_prev && phase_prev !== 1'b1)
         phase_fail("array_busy changed at the end of a clk_array cycle with array_phase low");
       if (edge_found) phase_armed = 1'b1;
     end
