@@ -202,7 +202,7 @@ tool. Whether this start's slew nets are easier than the earlier start's
 was not compared, and the tool was not run again on the earlier start at
 this commit.
 
-![placement](pictures/compute_tile_full_placement.png)
+![placement](pictures/compute_tile_full_placement_6511a7b.png)
 
 The picture is made by scripts/picture.py from the flow's GDS. The start
 of commit 8aec426 is drawn in pictures/compute_tile_full_placement_8aec426.png.

@@ -52,7 +52,7 @@ The hierarchical `start.v` of this start and the tool's `eco.v`, both
 from the CI run at commit 5a40a54 (fresh clone), passed 60 of 60 runs
 (`designs/compute_tile/tb/gates.sh compute_tile_small start.v eco.v`).
 
-![placement](pictures/compute_tile_small_placement.png)
+![placement](pictures/compute_tile_small_placement_0966002.png)
 
 The picture is made by scripts/picture.py from the flow's GDS. The
 reduced start of 560 ps is drawn in pictures/compute_tile_small_placement_560.png.
