@@ -1,0 +1,69 @@
+# Reduced compute tile: starts of the mended register and reset RTL
+
+The reduced tile was built three times on the RTL of the register and
+reset mend: twice by `.ci/run` in fresh clones (commits 261f5fb and
+10d0d48), each beside the full tile's flow on the same machine, and once
+in a scratch checkout of commit 10d0d48 with the port-net repair of
+commit e91e67e (`make NUM_CORES=6 VARIANT=small flow start measure
+start-check`, then `noise eco replay bars`). The flow settings are those
+of tile specification section 8.4, at 515 ps.
+
+## Starts
+
+| Start | func SS WNS, TNS (ps) | Setup endpoints | FF hold WNS (ps) | Hold endpoints | Editable slew, SS | On dont-touch nets |
+|---|---|---|---|---|---|---|
+| CI, commit 261f5fb | -19.998, -54.9 | 5 | -1.747 | 2 | 7 | 0 |
+| CI, commit 10d0d48 | -13.018, -22.8 | 2 | -0.651 | 2 | 0 | 2 (cfg_ready) |
+| scratch, port-net repair | -13.018, -22.8 | 2 | -0.651 | 2 | 0 | 0 |
+
+The held bus request of the mend drives the SRAM write data and address
+from one register, and the reduced start now has SRAM-input hold work,
+which none of the starts before the mend had (README, known issue 4).
+On the start of commit 10d0d48 the cfg_ready port net was 3.9 ps over the
+slew limit at SS:
+
+    func/SS	slew	cfg_ready	cfg_ready	-3.8800	port
+    func/SS	slew	output389/Y	cfg_ready	-3.8500	port
+
+Its output buffer, an HB1xp67 after the stock repairs, stood 12.6 um from
+the pin. The port-net repair of commit e91e67e resized it and added no
+cell:
+
+    route_pre_small.tcl: 161 nets on signal ports repaired at a margin of 20%, 0 cells added
+
+The start check then passed on setup, hold and dont-touch nets, and
+reported the editable slew check as its listed miss, since neither start
+of commit 10d0d48 has an editable slew violation.
+
+## Tool runs
+
+| Run | Slew | Hold | Setup, func SS | Area | Decision time a round (s) |
+|---|---|---|---|---|---|
+| CI, commit 261f5fb | 0 / 0 / 0 | clean | TNS -54.9 to -14.8 ps (73% cut), WNS -20.0 to -8.6 ps | +0.03% | 133.2, 29.0, 13.0 |
+| CI, commit 10d0d48 | 0 / 0 / 0 | clean | TNS -22.8 to -4.6 ps (80% cut), WNS -13.0 to -3.9 ps | +0.03% | 83.2, 38.5, 10.9 |
+| scratch, port-net repair | 0 / 0 / 0 | clean | TNS -22.8 to -4.6 ps (80% cut), WNS -13.018 to -3.924 ps | +0.03% | 38.1, 30.5, 6.5 |
+
+    PASS bar setup: div/SS TNS 0.0 -> 0.0 ps (100% cut), WNS 10.930 -> 10.930 ps; func/SS TNS -22.8 -> -4.6 ps (80% cut), WNS -13.018 -> -3.924 ps
+    PASS bar area: 676.906 -> 677.081 um2 (+0.03%)
+    bars: 9 met, 0 missed
+
+All 9 bars were met in each run, the setup bar for the first time on
+the reduced tile. In the CI run of commit 261f5fb bars.tcl then failed on
+the listed known miss of the setup bar, which had passed, and the start
+check passed the two start misses that it listed without a word; both
+rows were removed and the start check fails on such a row since commit
+e6e3656. The runs of commit 10d0d48 also failed the unit test
+decision_budget (3.4 s against its 3 s bound) under the full tile's load
+(README, known issue 12).
+
+## Gate level
+
+On the CI build of commit 261f5fb, `gates.sh compute_tile_small` ran the
+testbench on the synthesized netlist, the final database, `start.v` and
+the tool's `eco.v`: 240 of 240 runs passed. The RTL changes of commits
+10d0d48 and c699680 touch only the phase flop, and the gate-level runs
+were not repeated on them.
+
+![placement](pictures/compute_tile_small_placement.png)
+
+The picture is made by scripts/picture.py from the scratch build's GDS.
