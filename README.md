@@ -573,3 +573,16 @@ stay in the suite and are listed in tests/known_misses.txt.
     full tile's frozen flow was left as it stands, and its starts so far
     have no violation on a port net (freeze gate), but nothing but that
     gate keeps it so.
+35. **The full tile of the register and reset mend is not frozen, and the
+    tool's release run, sign-off and gate-level runs on it are not done.**
+    Its two starts so far failed sign-off's port_buffers check (commit
+    57fc695) and the freeze gate on the div_mode net (commit 10d0d48),
+    and the RTL of commit c699680, which mends the second, has not been
+    laid out (runs/compute_tile_full_start4.md). Until it is, the full
+    start frozen at commit 6511a7b, whose RTL predates the mend, is the
+    one whose figures stand in the tables above, and the freeze manifest
+    no longer matches it. `make full` now keeps the start's open items
+    apart from the result's in signoff/pending and lets the result's
+    sign-off status stand, but it has not been run from a clean checkout
+    as one target, and the 2% IR-drop limit has been judged only on the
+    start of commit 57fc695, where sign-off's ir check passed 2 of 2.
