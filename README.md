@@ -585,4 +585,10 @@ stay in the suite and are listed in tests/known_misses.txt.
     apart from the result's in signoff/pending and lets the result's
     sign-off status stand, but it has not been run from a clean checkout
     as one target, and the 2% IR-drop limit has been judged only on the
-    start of commit 57fc695, where sign-off's ir check passed 2 of 2.
+    start of commit 57fc695, where sign-off's ir check passed 2 of 2 (its
+    figure was not kept). The flow's own report on the start of commit
+    10d0d48 gives a worst static drop of 5.30 mV on VDD and 5.05 mV on
+    VSS, with a worst VDD of 0.625 V and an average of 0.630 V; sign-off's
+    ir check on that start stopped, because its workload, the testbench's
+    func test of the later commit c699680, expects array_phase to toggle
+    in the func mode.
