@@ -591,4 +591,7 @@ stay in the suite and are listed in tests/known_misses.txt.
     VSS, with a worst VDD of 0.625 V and an average of 0.630 V; sign-off's
     ir check on that start stopped, because its workload, the testbench's
     func test of the later commit c699680, expects array_phase to toggle
-    in the func mode.
+    in the func mode. The mend changes the tile's register protocol and
+    adds a port, and it has had no design review of its own. The only
+    failing cases worked through it are those of the tests written from
+    its rules.
