@@ -109,7 +109,9 @@ clk_div, so in the div mode a receiver on clk_array samples array_busy at
 the edges that end a cycle with array_phase high. The divider runs in
 both modes, and so does array_phase, which the func mode does not need.
 array_phase comes from a register on clk_array and is timed to
-clk_array.
+clk_array. The array reset sets it at once, and it reads 1 while the
+divider is in reset and until the first rising edge of clk_div after it,
+while array_busy is 0.
 
 4 Address map and registers
 ===========================

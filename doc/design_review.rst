@@ -17,7 +17,8 @@ time limit and of route failures, added T11 to T25. A fifth, of the
 changed electrical moves and setup allowance, the corner-spacing rule of
 routing and the report's estimate errors, added T26 to T38, a sixth,
 of the last-resort electrical edits, T40 to T44, and a seventh, of the
-electrical clone and the order of split buffers, T45 to T48. Each finding
+electrical clone and the order of split buffers, T45 to T48. A review of
+the compute tile's register and reset mend added C1 to C3. Each finding
 below has its failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A check named as planned is not built
 yet and is listed in the known issues of the README.
@@ -948,3 +949,53 @@ following table.
        A driver with no load in its module gets no clone.
      - unit test repair_electrical_order (goal rule on given figures); a
        round on a case with such a clone is not run
+
+5 Cases of the review of the tile's register and reset mend
+============================================================
+
+The register and reset mend of the compute tile (tile specification,
+sections 3, 4, 6 and 7) was reviewed by working cases through its RTL at
+the specification's clock ratios and reset timing. The starts, STATUS.busy
+and done, the held settings, the run flags across each reset, the held bus
+request and the FIFOs gave no shown fault. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - rst_array_n falls inside the setup window of the clk_cfg edge that
+       samples a write. cfg_ready falls at once, and the tile's capture
+       flop and the master's own flop can resolve it differently: a LEN
+       write that the master counts as taken is lost, or a start that the
+       master saw refused clears done before the array reset drops it.
+     - medium
+     - None yet. An asynchronously falling cfg_ready is sampled by two
+       flops, one on each side of the port, so they can disagree in that
+       window whatever the tile does. A cfg_ready that falls on clk_cfg
+       from synchronized terms would let writes be taken for up to two
+       cycles into the reset, which the specification does not allow.
+     - open (README, known issue 33)
+   * - C2
+     - While the divider is in reset, and for the first two clk_array
+       edges after it, array_phase reads 1 and clk_div has no rising edge;
+       the phase flop is set asynchronously when rst_array_n asserts.
+     - low
+     - Tile specification section 3 now states it. array_busy is 0
+       throughout.
+     - the testbench's phase check, which starts at the first rising
+       clk_div edge after each array reset
+   * - C3
+     - rst_array_n clears bus_ce, sram_we and issuing asynchronously at the
+       SRAM pins, so a bus write in flight can meet the SRAM with its
+       enables changing inside the setup window, and the kit's SRAM view
+       gives no rule for a partial write.
+     - low
+     - None yet. The specification keeps SRAM contents across rst_array_n.
+     - not shown; open (README, known issue 33)

@@ -566,7 +566,12 @@ stay in the suite and are listed in tests/known_misses.txt.
     (690 ps each). Either value is safe, so only a late resolution could
     do harm. No mean time between failures was computed for these flops,
     and the netlist check (designs/compute_tile/tb/rdc_check.sh) checks
-    only that each is listed.
+    only that each is listed. The review of the mend (design review,
+    section 5) adds two open cases: a write that meets rst_array_n at its
+    edge can be taken by the tile and not by the master, or the other way
+    round, since both sample the falling cfg_ready (C1), and the array
+    reset clears the SRAM enables asynchronously under a bus write in
+    flight (C3).
 34. **The full tile's flow does not repair the nets on its ports before
     detailed routing.** The reduced tile's does since commit e91e67e, after
     one of its port nets came out 3.9 ps over the slew limit at SS. The
@@ -592,6 +597,6 @@ stay in the suite and are listed in tests/known_misses.txt.
     ir check on that start stopped, because its workload, the testbench's
     func test of the later commit c699680, expects array_phase to toggle
     in the func mode. The mend changes the tile's register protocol and
-    adds a port, and it has had no design review of its own. The only
-    failing cases worked through it are those of the tests written from
-    its rules.
+    adds a port. Its review (design review, section 5) worked cases through
+    the RTL and one small simulation of the clock control, but ran no
+    random reset-stress simulation.
