@@ -600,3 +600,11 @@ stay in the suite and are listed in tests/known_misses.txt.
     adds a port. Its review (design review, section 5) worked cases through
     the RTL and one small simulation of the clock control, but ran no
     random reset-stress simulation.
+36. **The setup bar is missed on the reduced tile of the current RTL.** On
+    the reduced start of commit c699680 (scratch build, 4 endpoints at
+    func SS, -12.415 ps, TNS -17.4 ps) the tool cut TNS by 67% (to -5.7
+    ps, one endpoint left at -5.700 ps) against the 70% asked, and met
+    the other 8 bars (runs/compute_tile_small_start4.md). On the three
+    earlier starts of the mended RTL it met the bar (73% and 80% cuts),
+    and on the word adder start before the mend it cut 0%. The miss is
+    listed in tests/known_misses.txt, so CI reports it without failing.

@@ -15,6 +15,7 @@ of tile specification section 8.4, at 515 ps.
 | CI, commit 261f5fb | -19.998, -54.9 | 5 | -1.747 | 2 | 7 | 0 |
 | CI, commit 10d0d48 | -13.018, -22.8 | 2 | -0.651 | 2 | 0 | 2 (cfg_ready) |
 | scratch, port-net repair | -13.018, -22.8 | 2 | -0.651 | 2 | 0 | 0 |
+| scratch, commit c699680 | -12.415, -17.4 | 4 | -0.652 | 1 | 0 | 0 |
 
 The held bus request of the mend drives the SRAM write data and address
 from one register, and the reduced start now has SRAM-input hold work,
@@ -42,13 +43,22 @@ of commit 10d0d48 has an editable slew violation.
 | CI, commit 261f5fb | 0 / 0 / 0 | clean | TNS -54.9 to -14.8 ps (73% cut), WNS -20.0 to -8.6 ps | +0.03% | 133.2, 29.0, 13.0 |
 | CI, commit 10d0d48 | 0 / 0 / 0 | clean | TNS -22.8 to -4.6 ps (80% cut), WNS -13.0 to -3.9 ps | +0.03% | 83.2, 38.5, 10.9 |
 | scratch, port-net repair | 0 / 0 / 0 | clean | TNS -22.8 to -4.6 ps (80% cut), WNS -13.018 to -3.924 ps | +0.03% | 38.1, 30.5, 6.5 |
+| scratch, commit c699680 | 0 / 0 / 0 | clean | TNS -17.4 to -5.7 ps (67% cut, missed), WNS -12.415 to -5.700 ps | +0.05% | 35.2, 28.0, 8.8 |
 
     PASS bar setup: div/SS TNS 0.0 -> 0.0 ps (100% cut), WNS 10.930 -> 10.930 ps; func/SS TNS -22.8 -> -4.6 ps (80% cut), WNS -13.018 -> -3.924 ps
     PASS bar area: 676.906 -> 677.081 um2 (+0.03%)
     bars: 9 met, 0 missed
 
-All 9 bars were met in each run, the setup bar for the first time on
-the reduced tile. In the CI run of commit 261f5fb bars.tcl then failed on
+All 9 bars were met in the first three runs, the setup bar for the first
+time on the reduced tile. On the start of commit c699680, whose phase
+flop no longer reads div_mode (`make NUM_CORES=10 VARIANT=small flow
+start start-check measure noise eco replay bars` in a scratch clone of
+commit af170a5, same flow content), the setup bar was missed with a 67%
+cut, and the other 8 were met:
+
+    MISS bar setup: div/SS TNS 0.0 -> 0.0 ps (100% cut), WNS 7.168 -> 7.168 ps; func/SS TNS -17.4 -> -5.7 ps (67% cut), WNS -12.415 -> -5.700 ps
+
+The miss is listed (tests/known_misses.txt, README known issue 36). In the CI run of commit 261f5fb bars.tcl then failed on
 the listed known miss of the setup bar, which had passed, and the start
 check passed the two start misses that it listed without a word; both
 rows were removed and the start check fails on such a row since commit
