@@ -57,8 +57,9 @@ ACC_W     32        32       accumulator width, wrapping
 SRAMs     12        2        fakeram7_256x32 macros
 ========= ========= ======== ============================================
 
-The full tile synthesizes to 46,709 cells, 5,731 um2 of standard cells and
-4,128 um2 of SRAM (RVT mapping, flow settings of section 8). A cell
+The full tile synthesized to 46,709 cells, 5,731 um2 of standard cells and
+4,128 um2 of SRAM (RVT mapping, flow settings of section 8) before the
+register and reset mend of sections 4 and 6, and to 47,225 cells after it. A cell
 of the array is 836 cells, so ROWS x COLS = 48 cells give about 40,000 and
 the interfaces, controller and operand registers the rest. An 8 x 8 array
 would have been 60,000 cells, and the SRAM packing needs multiples of four
