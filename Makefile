@@ -54,7 +54,10 @@ test:
 # ---------------------------------------------------------------------------
 #  Checks without the tile
 # ---------------------------------------------------------------------------
-bench:
+# In CI the testbench waits for the unit tests. Its builds and the
+# crossing check's synthesis beside them held decision_budget's round at
+# 3.2 s against its 3 s bound.
+bench: $(if $(CI_STEPS),unit)
 	$(STEP) $(SIDE) designs/compute_tile/tb/run.sh
 
 gates: flow
