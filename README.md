@@ -367,8 +367,11 @@ stay in the suite and are listed in tests/known_misses.txt.
     on seven cores (run at commit 25335ff), and in the fresh-clone runs
     at commits 261f5fb and 10d0d48 (5.9 s and 3.4 s against its 3 s
     bound), which ran beside the full tile's flow on the same machine and
-    took 42 min 25 s and 28 min 33 s. No idle-machine CI time was taken
-    after the register and reset mend.
+    took 42 min 25 s and 28 min 33 s, and again at commit 65040b5 on an
+    otherwise idle machine (3.175 s), where the testbench, now larger and
+    with the crossing check's synthesis, ran beside the unit tests on the
+    side cores. Since commit 2c29716 the testbench piece waits for the
+    unit tests; no CI run has measured that yet.
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.
