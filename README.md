@@ -368,7 +368,9 @@ stay in the suite and are listed in tests/known_misses.txt.
     at commits 261f5fb and 10d0d48 (5.9 s and 3.4 s against its 3 s
     bound), which ran beside the full tile's flow on the same machine and
     took 42 min 25 s and 28 min 33 s, and again at commit 65040b5 on an
-    otherwise idle machine (3.175 s), where the testbench, now larger and
+    otherwise idle machine (3.175 s; 20 min 59 s, 12 of 15 pieces passed,
+    the unit piece and the two fault pieces behind it not), where the
+    testbench, now larger and
     with the crossing check's synthesis, ran beside the unit tests on the
     side cores. Since commit 2c29716 the testbench piece waits for the
     unit tests; no CI run has measured that yet.
