@@ -45,9 +45,9 @@ proc tile_port_buffer {port master} {
     return [$out getName]
 }
 
-set tile_port_nets {}
+set tile_buffered_nets {}
 foreach port {clk_array clk_bus clk_cfg div_mode} {
-    lappend tile_port_nets [tile_port_buffer $port BUFx12f_ASAP7_75t_R]
+    lappend tile_buffered_nets [tile_port_buffer $port BUFx12f_ASAP7_75t_R]
 }
 
 # The divider stays with its clock leaf near the port, so the divided clock
@@ -64,6 +64,29 @@ set tile_made [insert_buffer -load_pins [get_pins u_clk/u_mux/B1] \
 if {$tile_made eq ""} { error "ports.tcl: no buffer after u_clk/u_div_buf" }
 [[[sta::sta_to_db_inst $tile_made] findITerm Y] getNet] setSigType CLOCK
 
+# div_mode's pin and the mux in the core's middle stand up to 95 um apart,
+# and the net between them touches the mux and the select inverter, which
+# are dont-touch: on the start of commit 10d0d48 it was 9 ps over the slew
+# limit at SS. A second buffer beside the mux takes their pins, so that the
+# long wire lies between two buffers, where repair and the tool may work.
+set tile_sel_net [$tile_block findNet [lindex $tile_buffered_nets 3]]
+set tile_sel_pins {}
+foreach iterm [$tile_sel_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {$name in {u_clk/u_mux u_clk/u_sel_inv}} {
+        lappend tile_sel_pins $name/[[$iterm getMTerm] getName]
+    }
+}
+if {[llength $tile_sel_pins] != 2} {
+    error "ports.tcl: div_mode reaches $tile_sel_pins of the mux and select inverter"
+}
+set tile_mux [$tile_block findInst u_clk/u_mux]
+lassign [$tile_mux getLocation] tile_x tile_y
+set tile_made [insert_buffer -load_pins [get_pins $tile_sel_pins] \
+    -buffer_cell BUFx4f_ASAP7_75t_R -location [list [expr {double($tile_x) / $tile_dbu}] [expr {double($tile_y) / $tile_dbu}]] \
+    -buffer_name tile_selbuf -net_name tile_selnet]
+if {$tile_made eq ""} { error "ports.tcl: no buffer before the mux select" }
+
 # The select inverter is dont-touch in the flow; it is moved, not changed.
 foreach {name anchor} {u_clk/u_sel_inv u_clk/u_mux} {
     set inst [$tile_block findInst $name]
@@ -75,4 +98,4 @@ foreach {name anchor} {u_clk/u_sel_inv u_clk/u_mux} {
     $inst setPlacementStatus PLACED
     $inst setDoNotTouch 1
 }
-puts "ports.tcl: buffered [llength $tile_port_nets] ports ($tile_port_nets); divided clock buffered; select inverter moved beside the mux"
+puts "ports.tcl: buffered [llength $tile_buffered_nets] ports ($tile_buffered_nets); divided clock and mux select buffered; select inverter moved beside the mux"

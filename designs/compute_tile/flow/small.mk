@@ -29,4 +29,3 @@ export POST_CTS_TCL          = $(TILE_DIR)/flow/cts_post_small.tcl
 #  Route
 # ---------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL  = $(TILE_DIR)/flow/grt_pre_small.tcl
-export PRE_DETAIL_ROUTE_TCL  = $(TILE_DIR)/flow/route_pre_small.tcl
