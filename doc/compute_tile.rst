@@ -307,20 +307,24 @@ slew at the slow corner against the 80 ps limit. These nets are
 dont-touch for the tool. After the tree is built, the flow puts a
 BUFx12f beside each clock port and beside div_mode, moves the select
 inverter next to the mux, and drives the mux's divided-clock input
-through a BUFx12f placed beside the divided-clock buffer
-(flow/ports.tcl). The constraints are unchanged.
+through a BUFx12f placed beside the divided-clock buffer. div_mode's
+pins of the mux and the select inverter take a BUFx4f placed beside the
+mux, so that the wire of up to 95 um from the pin runs between two
+buffers and ends on no dont-touch cell (flow/ports.tcl). The
+constraints are unchanged.
 
-Nets on an SRAM signal pin are dont-touch for the tool too. The repair
-after global routing meets their limits on its estimates, and extraction
-adds a little: on the first full start with the word adder of section 1,
-one SRAM address net was 4.09 ps over the slew limit at SS. Before
-detailed routing the flow therefore runs repair_design once more on the
-nets on SRAM signal pins alone, every other net held dont-touch for the
+Nets on an SRAM signal pin and nets on a signal port are dont-touch for
+the tool too. The repair after global routing meets their limits on its
+estimates, and extraction adds a little: on the first full start with the
+word adder of section 1, one SRAM address net was 4.09 ps over the slew
+limit at SS. Before detailed routing the flow therefore runs
+repair_design once more on the nets on SRAM signal pins alone, then on
+the nets on signal ports alone, every other net held dont-touch for each
 step, with a slew and capacitance margin of 20%, four times that miss.
 The new cells are legalised and routed globally in the same step
-(flow/macro_nets.tcl). On that start's global route the step found 32
-violations within the margin among 808 nets, resized 19 cells and
-inserted 23 buffers on 13 nets.
+(flow/macro_nets.tcl, flow/route_pre.tcl). On that start's global route
+the SRAM step found 32 violations within the margin among 808 nets,
+resized 19 cells and inserted 23 buffers on 13 nets.
 
 The divided-clock buffer and the select inverter are dont-touch in the
 flow, so that its repairs keep them, and global_connect skips dont-touch
@@ -370,14 +374,13 @@ worst at -12.6 ps (2.5% of the period). The reduced tile needs setup
 violations for the tool's setup pass, and the full tile's window of 5 to
 10% is not required of it.
 
-Its flow differs from the full tile's in the floorplan, in the tree
-step's script, which runs the full tile's port edits under the reduced
-tile's hierarchy, and in the step before detailed routing, which repairs
-the nets on the ports with the same 20% margin as the nets on SRAM pins
-(flow/small.mk, flow/route_pre_small.tcl). In the reduced core the port
-buffers stand up to 13 um from their pins, and without that repair one
-port net was 3.9 ps over the slew limit at SS after extraction. Every
-repair step runs as in the stock flow, with a hold margin of 0 ps.
+Its flow differs from the full tile's in the floorplan, in a global
+route setting, and in the tree step's script, which runs the full tile's
+port edits under the reduced tile's hierarchy (flow/small.mk). In the
+reduced core the port buffers stand up to 13 um from their pins, and
+without the port-net repair of section 8.2 one port net was 3.9 ps over
+the slew limit at SS after extraction. Every repair step runs as in the
+stock flow, with a hold margin of 0 ps.
 
 The stock hold repair adds a buffer on an endpoint's worst hold path only
 at a driver whose failing loads keep more setup slack than the hold

@@ -80,12 +80,18 @@ foreach iterm [$tile_sel_net getITerms] {
 if {[llength $tile_sel_pins] != 2} {
     error "ports.tcl: div_mode reaches $tile_sel_pins of the mux and select inverter"
 }
+# insert_buffer refuses a dont-touch load, so the select inverter's mark
+# is lifted for the edit and set again.
 set tile_mux [$tile_block findInst u_clk/u_mux]
+set tile_sel_inv [$tile_block findInst u_clk/u_sel_inv]
+if {$tile_mux eq "NULL" || $tile_sel_inv eq "NULL"} { error "ports.tcl: no u_clk/u_mux or u_clk/u_sel_inv" }
 lassign [$tile_mux getLocation] tile_x tile_y
-set tile_made [insert_buffer -load_pins [get_pins $tile_sel_pins] \
+$tile_sel_inv setDoNotTouch 0
+set tile_status [catch {insert_buffer -load_pins [get_pins $tile_sel_pins] \
     -buffer_cell BUFx4f_ASAP7_75t_R -location [list [expr {double($tile_x) / $tile_dbu}] [expr {double($tile_y) / $tile_dbu}]] \
-    -buffer_name tile_selbuf -net_name tile_selnet]
-if {$tile_made eq ""} { error "ports.tcl: no buffer before the mux select" }
+    -buffer_name tile_selbuf -net_name tile_selnet} tile_made]
+$tile_sel_inv setDoNotTouch 1
+if {$tile_status || $tile_made eq ""} { error "ports.tcl: no buffer before the mux select: $tile_made" }
 
 # The select inverter is dont-touch in the flow; it is moved, not changed.
 foreach {name anchor} {u_clk/u_sel_inv u_clk/u_mux} {
