@@ -72,11 +72,11 @@ The following table gives the state of each part.
 | Part | State |
 |---|---|
 | Tool specification, tile specification, review table | written (doc/) |
-| Compute tile RTL and smoke testbench | with the word adder and the register and reset mend (starts judged on clk_cfg against STATUS.busy, a run's settings held from its start, run flags, reset-domain crossings closed, array_phase; commits 57fc695 and 10d0d48): `designs/compute_tile/tb/run.sh` passes 121 of 121 at commit 10d0d48, twelve tests from five start states on both configurations and the reset-domain crossing check over the synthesized netlist (69 listed crossings a top, none unlisted). The six tests of the mend fail on the RTL before it, and the crossing check finds 264 unlisted crossings there (commit bdcf6ef). Gate level (`gates.sh`): on the reduced tile of the CI run at commit 261f5fb the synthesized netlist, the final database and the start's and the tool's `start.v` and `eco.v` pass 240 of 240; on the full tile the synthesized netlist of commit 57fc695 passes 60 of 60. Earlier gate-level figures are in runs/compute_tile_small_gatesim.md and runs/compute_tile_small_netlist.md |
+| Compute tile RTL and smoke testbench | with the word adder and the register and reset mend (starts judged on clk_cfg against STATUS.busy, a run's settings held from its start, run flags, reset-domain crossings closed, array_phase; commits 57fc695 and 10d0d48): `designs/compute_tile/tb/run.sh` passes 121 of 121 at commit 10d0d48, twelve tests from five start states on both configurations and the reset-domain crossing check over the synthesized netlist (69 listed crossings a top, none unlisted). The six tests of the mend fail on the RTL before it, and the crossing check finds 264 unlisted crossings there (commit bdcf6ef). Gate level (`gates.sh`): on the reduced tile of the scratch build of commit 3bb3242 the synthesized netlist, the final database and the start's and the tool's `start.v` and `eco.v` pass 240 of 240; on the full tile the synthesized netlist of the clean-checkout `make full` of commit 3bb3242 passes 60 of 60. Earlier gate-level figures are in runs/compute_tile_small_gatesim.md and runs/compute_tile_small_netlist.md |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
-| Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 515 ps (tile specification, section 8.4), with the nets on its ports repaired before detailed routing since commit e91e67e. On the mended RTL its start carries setup and SRAM-input hold work: at commit c699680 (scratch build) 4 setup endpoints at func SS (-12.4 ps, TNS -17.4 ps) and 1 hold endpoint at FF (-0.652 ps), and 2 to 5 setup and 2 hold endpoints on the three earlier starts of the mend. It has no editable slew violation (known issue 4). runs/compute_tile_small_start4.md; earlier starts: runs/compute_tile_small_start3.md and runs/compute_tile_small_start.md |
+| Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 515 ps (tile specification, section 8.4), with the nets on its ports repaired before detailed routing as the full tile's are (since commit 3bb3242, and by a step of its own since commit e91e67e). On the mended RTL its start carries setup and SRAM-input hold work: at commit 3bb3242 (scratch build) 4 setup endpoints at func SS (-13.5 ps, TNS -19.5 ps) and 1 hold endpoint at FF (-1.092 ps), and 2 to 5 setup and 1 or 2 hold endpoints on the four earlier starts of the mend. It has no editable slew violation (known issue 4). runs/compute_tile_small_start4.md; earlier starts: runs/compute_tile_small_start3.md and runs/compute_tile_small_start.md |
 | Full tile through the stock flow | the RTL of the register and reset mend was laid out twice from an empty build folder and neither start is frozen (runs/compute_tile_full_start4.md): the start of commit 57fc695 failed sign-off's port_buffers check on array_phase, and the start of commit 10d0d48 (-60.5 ps at func SS, 8.8% of the period, 3 SRAM-input hold violators at FF, slew 49 / 15 / 16) failed the freeze gate on the div_mode net to the clock mux (89.1 ps at SS against 80), which the phase flop had loaded; the RTL of commit c699680 takes that load off and has not been laid out. Before the mend: word adder start frozen at 690 ps (commit 6511a7b, flow content of commit 1a0c7bc, stamp 842a4749, runs/compute_tile_full_start3.md): -63.2 ps at the slow corner, 9.2% of the period, TNS -19.6 ns on 732 endpoints, 11 SRAM-input hold violators at FF (-7.70 ps worst), slew violations 81 / 41 / 47 at SS / TT / FF and none on a dont-touch net in any scene (freeze gate), 63.4% utilization, 58.5% of the logic area in RVT cells. The start of commit 8aec426 (runs/compute_tile_full_start2.md) was retired because it carries no hold violation (FF worst +0.399 ps); every tool figure before commit fec64cb comes from it. The start of commit 5e733dc (runs/compute_tile_full_start.md) was retired for 8 slew violations on dont-touch nets and two cells with unconnected supplies |
-| Tool, end to end | on the word adder start, the first run (commit fec64cb, `make VARIANT=full eco` then `make release`, runs/compute_tile_full_start3.md) met all 9 bars: slew 0 / 0 / 0, capacitance 0, hold clean (+2.189 ps at FF after 8 hold edits next to the SRAMs), setup TNS -19,592.0 to -117.2 ps (99% cut) and worst slack -63.2 to -16.9 ps, area +0.04%, decisions of 379.1, 146.3 and 43.2 s a round, routing 0 markers, the change list replays to the same netlist and placement, and the clock tree is unchanged. On the start of commit 8aec426: release 1.1 (commit 3f6db5f, runs/compute_tile_full_release.md) met 8 of 9 bars with slew 13 / 6 / 8, and the best of the later runs, at commit bc26027, met the same 8 with slew 1 / 0 / 4 (runs/compute_tile_full_last_resort.md; the runs between them in known issue 1). On the reduced tile of the mended RTL the tool met all 9 bars on three starts (setup cut 73% and 80%) and 8 of 9 on the start of commit c699680 (setup cut 67%, known issue 36; runs/compute_tile_small_start4.md); on the reduced word adder start before the mend it cut 0%, and at 560 ps before the word adder 42% (runs/compute_tile_small_eco2.md) |
+| Tool, end to end | on the word adder start, the first run (commit fec64cb, `make VARIANT=full eco` then `make release`, runs/compute_tile_full_start3.md) met all 9 bars: slew 0 / 0 / 0, capacitance 0, hold clean (+2.189 ps at FF after 8 hold edits next to the SRAMs), setup TNS -19,592.0 to -117.2 ps (99% cut) and worst slack -63.2 to -16.9 ps, area +0.04%, decisions of 379.1, 146.3 and 43.2 s a round, routing 0 markers, the change list replays to the same netlist and placement, and the clock tree is unchanged. On the start of commit 8aec426: release 1.1 (commit 3f6db5f, runs/compute_tile_full_release.md) met 8 of 9 bars with slew 13 / 6 / 8, and the best of the later runs, at commit bc26027, met the same 8 with slew 1 / 0 / 4 (runs/compute_tile_full_last_resort.md; the runs between them in known issue 1). On the reduced tile of the mended RTL the tool met all 9 bars on three starts (setup cut 73% and 80%) and 8 of 9 on the starts of commits c699680 and 3bb3242 (setup cut 67% and 64%, known issue 36; runs/compute_tile_small_start4.md); on the reduced word adder start before the mend it cut 0%, and at 560 ps before the word adder 42% (runs/compute_tile_small_eco2.md) |
 | Noise and stock post-route baseline | on the word adder start (`make VARIANT=full noise baseline`, runs/compute_tile_full_start3.md): the no-edit rerun moved fast-corner hold by 0.01 ps and slow-corner TNS by 20 ps; the stock post-route repair cut TNS by 71% (-19.6 to -5.6 ns) but left the worst slack 5.0 ps worse (-68.2 ps), cleared hold and left 48 / 10 / 9 slew violations, for +0.28% area. Sign-off on the start (`make VARIANT=full signoff`, signoff 1.6d) passed 16 checks, grid among them, and crossings once the BASE bits were listed (12 of 12), with slack and electrical open as a start must be and frozen stopping on the clock tree (known issue 2). The figures of the earlier starts are in their run records |
 | Unit tests | 436 of 443 pass in the unit piece of the fresh-clone CI run at commit 10d0d48 (`tests/run.sh`, one file a side core), beside the full tile's flow; of the 7 that fail, 6 are the listed known misses (tests/known_misses.txt) and decision_budget/round_stays_near_the_budget failed on the load (3.4 s against its 3 s bound, known issue 12). At commit 5a40a54 on an idle machine: 431 of 437 with the 6 listed misses |
 | Planted faults | 32 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), are all 4 caught by the unit tests (`tests/faults/run.sh -j 3 -u 2 -c 1 -b build/tests/logs F009 F010 F011 F012` at commit 43af15f, against the full unit run of that commit). F012 is caught by hierarchy_cut, not by netlist_feedthrough, the test file that its row names. F013 to F017, drawn with `draw.tcl -seed 1 -tool 4 -checks 1 -since 41ecf22 -files eco/route.tcl,eco/dingwall_eco.tcl,eco/repair.tcl,scripts/bars.tcl` over the route failure handling, the pass shares of decision time and the runtime bar (commit 710eada), are all 5 caught: F013 and F017 at that commit (`tests/faults/run.sh -j 2 -u 3 -c 1 -b build/tests/logs`), and F014, F015 and F016, which the suite then missed, once the unit tests of the route failures and the decision budget were in it (`tests/faults/run.sh -j 3 -u 3 F014 F015 F016` at commit 0a4b0ac). F018 to F022, drawn with `draw.tcl -seed 1 -tool 5 -since cc64b78 -files eco/route.tcl,eco/repair.tcl,eco/estimate.tcl,eco/parasitics.tcl,eco/report.tcl` over the corner-spacing neighbours held as fixed wiring, the report's estimate errors and the electrical setup allowance (commit cc4839f), gave 4 caught by route_corner_spacing and report_estimate_errors (`tests/faults/run.sh -j 3 -u 1 -c 1 -b build/tests/logs` at that commit). F021 was missed and is shown equivalent, because the run start that it reads holds every scene before any rule reads it. F023, drawn in its place (commit ac1e7a9), is caught by route_rule_check at that commit (`tests/faults/run.sh -j 1 -u 2 F023`). F024 to F027, drawn with `draw.tcl -seed 1 -tool 4 -since 4cf543b -files eco/timing.tcl,eco/repair.tcl` over the violations threshold (commit ef5cb29), gave 3 caught by scene_threshold (`tests/faults/run.sh -j 3 -u 1 -c 1 -b build/tests/logs` at commit b04d668). F027, which doubles the violations verb's default count, was missed and is shown equivalent, because the repair always sends its own count and the start check's lists, at most one entry a pin, reach a million entries only on a block of over a million pins (more than 21 pins a cell on the full tile). F028, drawn in its place (commit 4830b3d), is caught by scene_threshold at that commit (`tests/faults/run.sh -j 1 -u 3 -c 1 F028`). F029 to F032, drawn with `draw.tcl -seed 1 -tool 4 -since 1daab68 -files eco/repair.tcl` over the last-resort electrical edits (commit 0859681), gave 3 caught by repair_last_resort at commit 00c24b8 (`tests/faults/run.sh -j 1 -u 2 -c 1 F029 F030 F031 F032`). F029, which lets a net take a fourth last-resort edit, was missed, because the one unit case with last-resort edits gave each net a single move, and is caught since the tests of commit 56bf625 bind the limit (`tests/faults/run.sh -j 1 -u 1 -c 1 F029`) |
@@ -610,8 +610,10 @@ stay in the suite and are listed in tests/known_misses.txt.
 36. **The setup bar is missed on the reduced tile of the current RTL.** On
     the reduced start of commit c699680 (scratch build, 4 endpoints at
     func SS, -12.415 ps, TNS -17.4 ps) the tool cut TNS by 67% (to -5.7
-    ps, one endpoint left at -5.700 ps) against the 70% asked, and met
-    the other 8 bars (runs/compute_tile_small_start4.md). On the three
+    ps, one endpoint left at -5.700 ps) against the 70% asked, and on
+    that of commit 3bb3242 (scratch build, 4 endpoints, -13.540 ps, TNS
+    -19.5 ps) by 64% (to -7.0 ps, worst -6.966 ps), meeting the other 8
+    bars in both runs (runs/compute_tile_small_start4.md). On the three
     earlier starts of the mended RTL it met the bar (73% and 80% cuts),
     and on the word adder start before the mend it cut 0%. The miss is
     listed in tests/known_misses.txt, so CI reports it without failing.
