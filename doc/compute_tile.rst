@@ -369,8 +369,9 @@ adder of section 1 the start met setup at 560 ps, +7.95 ps worst at func
 SS, so its longest path took about 552 ps. The period was derived again
 from that path as 552 / 1.07, about 516 ps, for a worst slack 7% below
 zero, and set to 515 ps. The flow's repairs then worked harder, and the
-routed, extracted start at 515 ps has 3 setup endpoints at func SS, the
-worst at -12.6 ps (2.5% of the period). The reduced tile needs setup
+routed, extracted start at 515 ps had 3 setup endpoints at func SS, the
+worst at -12.6 ps (2.5% of the period); the start of the register and
+reset mend, at commit 3bb3242, has 4, the worst at -13.5 ps. The reduced tile needs setup
 violations for the tool's setup pass, and the full tile's window of 5 to
 10% is not required of it.
 
@@ -392,6 +393,8 @@ for a hold buffer, so the repair pads an address path only further on,
 where the propagate term enters the sum gate. At 560 ps one address pin
 of the routed, extracted start was 1.3 ps short of hold at the fast
 corner, where the repair had left 0.3 ps on its estimates. At 515 ps the
-start has no hold violation, its worst fast-corner hold slack being
-+1.02 ps, so the reduced tile still carries no hold work at an SRAM
-input.
+word adder start had no hold violation, its worst fast-corner hold slack
+being +1.02 ps. Since the register and reset mend the bus request is
+held a cycle in a register that drives the SRAM write data and address,
+and the start of commit 3bb3242 has one SRAM-input hold endpoint at the
+fast corner (-1.09 ps), the reduced tile's hold work for the tool.

@@ -72,21 +72,64 @@ The following table gives the state of each part.
 | Part | State |
 |---|---|
 | Tool specification, tile specification, review table | written (doc/) |
-| Compute tile RTL and smoke testbench | with the word adder and the register and reset mend (starts judged on clk_cfg against STATUS.busy, a run's settings held from its start, run flags, reset-domain crossings closed, array_phase; commits 57fc695 and 10d0d48): `designs/compute_tile/tb/run.sh` passes 121 of 121 at commit 10d0d48, twelve tests from five start states on both configurations and the reset-domain crossing check over the synthesized netlist (69 listed crossings a top, none unlisted). The six tests of the mend fail on the RTL before it, and the crossing check finds 264 unlisted crossings there (commit bdcf6ef). Gate level (`gates.sh`): on the reduced tile of the scratch build of commit 3bb3242 the synthesized netlist, the final database and the start's and the tool's `start.v` and `eco.v` pass 240 of 240; on the full tile the synthesized netlist of the clean-checkout `make full` of commit 3bb3242 passes 60 of 60. Earlier gate-level figures are in runs/compute_tile_small_gatesim.md and runs/compute_tile_small_netlist.md |
+| Compute tile RTL and smoke testbench | with the word adder and the register and reset mend (starts judged on clk_cfg against STATUS.busy, a run's settings held from its start, run flags, reset-domain crossings closed, array_phase; commits 57fc695, 10d0d48 and c699680): `designs/compute_tile/tb/run.sh` passes 121 of 121 at commit c699680, twelve tests from five start states on both configurations and the reset-domain crossing check over the synthesized netlist (69 listed crossings a top, none unlisted). The six tests of the mend fail on the RTL before it, and the crossing check finds 264 unlisted crossings there (commit bdcf6ef). Gate level (`gates.sh`): on the reduced tile of the scratch build of commit 3bb3242 the synthesized netlist, the final database and the start's and the tool's `start.v` and `eco.v` pass 240 of 240, and on the full tile of the clean-checkout `make full` of commit 3bb3242 the same four pass 240 of 240. Earlier gate-level figures are in runs/compute_tile_small_gatesim.md and runs/compute_tile_small_netlist.md |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
 | Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 515 ps (tile specification, section 8.4), with the nets on its ports repaired before detailed routing as the full tile's are (since commit 3bb3242, and by a step of its own since commit e91e67e). On the mended RTL its start carries setup and SRAM-input hold work: at commit 3bb3242 (scratch build) 4 setup endpoints at func SS (-13.5 ps, TNS -19.5 ps) and 1 hold endpoint at FF (-1.092 ps), and 2 to 5 setup and 1 or 2 hold endpoints on the four earlier starts of the mend. It has no editable slew violation (known issue 4). runs/compute_tile_small_start4.md; earlier starts: runs/compute_tile_small_start3.md and runs/compute_tile_small_start.md |
-| Full tile through the stock flow | the RTL of the register and reset mend was laid out twice from an empty build folder and neither start is frozen (runs/compute_tile_full_start4.md): the start of commit 57fc695 failed sign-off's port_buffers check on array_phase, and the start of commit 10d0d48 (-60.5 ps at func SS, 8.8% of the period, 3 SRAM-input hold violators at FF, slew 49 / 15 / 16) failed the freeze gate on the div_mode net to the clock mux (89.1 ps at SS against 80), which the phase flop had loaded; the RTL of commit c699680 takes that load off and has not been laid out. Before the mend: word adder start frozen at 690 ps (commit 6511a7b, flow content of commit 1a0c7bc, stamp 842a4749, runs/compute_tile_full_start3.md): -63.2 ps at the slow corner, 9.2% of the period, TNS -19.6 ns on 732 endpoints, 11 SRAM-input hold violators at FF (-7.70 ps worst), slew violations 81 / 41 / 47 at SS / TT / FF and none on a dont-touch net in any scene (freeze gate), 63.4% utilization, 58.5% of the logic area in RVT cells. The start of commit 8aec426 (runs/compute_tile_full_start2.md) was retired because it carries no hold violation (FF worst +0.399 ps); every tool figure before commit fec64cb comes from it. The start of commit 5e733dc (runs/compute_tile_full_start.md) was retired for 8 slew violations on dont-touch nets and two cells with unconnected supplies |
-| Tool, end to end | on the word adder start, the first run (commit fec64cb, `make VARIANT=full eco` then `make release`, runs/compute_tile_full_start3.md) met all 9 bars: slew 0 / 0 / 0, capacitance 0, hold clean (+2.189 ps at FF after 8 hold edits next to the SRAMs), setup TNS -19,592.0 to -117.2 ps (99% cut) and worst slack -63.2 to -16.9 ps, area +0.04%, decisions of 379.1, 146.3 and 43.2 s a round, routing 0 markers, the change list replays to the same netlist and placement, and the clock tree is unchanged. On the start of commit 8aec426: release 1.1 (commit 3f6db5f, runs/compute_tile_full_release.md) met 8 of 9 bars with slew 13 / 6 / 8, and the best of the later runs, at commit bc26027, met the same 8 with slew 1 / 0 / 4 (runs/compute_tile_full_last_resort.md; the runs between them in known issue 1). On the reduced tile of the mended RTL the tool met all 9 bars on three starts (setup cut 73% and 80%) and 8 of 9 on the starts of commits c699680 and 3bb3242 (setup cut 67% and 64%, known issue 36; runs/compute_tile_small_start4.md); on the reduced word adder start before the mend it cut 0%, and at 560 ps before the word adder 42% (runs/compute_tile_small_eco2.md) |
-| Noise and stock post-route baseline | on the word adder start (`make VARIANT=full noise baseline`, runs/compute_tile_full_start3.md): the no-edit rerun moved fast-corner hold by 0.01 ps and slow-corner TNS by 20 ps; the stock post-route repair cut TNS by 71% (-19.6 to -5.6 ns) but left the worst slack 5.0 ps worse (-68.2 ps), cleared hold and left 48 / 10 / 9 slew violations, for +0.28% area. Sign-off on the start (`make VARIANT=full signoff`, signoff 1.6d) passed 16 checks, grid among them, and crossings once the BASE bits were listed (12 of 12), with slack and electrical open as a start must be and frozen stopping on the clock tree (known issue 2). The figures of the earlier starts are in their run records |
+| Full tile through the stock flow | the RTL of the register and reset mend (commit c699680) laid out by `make NUM_CORES=15 full` in a fresh clone of commit 3bb3242 with an empty build folder (flow input stamp 80f81345, runs/compute_tile_full_start4.md) is the frozen start: freeze gate passed, no violator on a dont-touch net in any scene; -71.983 ps at func SS, 10.4% of the period, 3.0 ps past the 5 to 10% window (known issue 37), TNS -22.1 ns on 649 endpoints, 5 SRAM-input hold violators at FF (-3.259 ps worst), slew violations 66 / 32 / 46 at SS / TT / FF, 7,123.9 um2 of standard cells (63.8% utilization), 59.8% of the logic area in RVT cells. Sign-off on it passed 17 checks (crossings 12 of 12, equivalence, IR drop 1.236% on VDD and 1.003% on VSS against the 2% limit, port buffers) with slack, electrical and frozen open as signoff/pending allows. The two starts of the mend before it failed sign-off's port_buffers check (commit 57fc695) and the freeze gate on div_mode's net to the clock mux (commit 10d0d48). Before the mend: word adder start frozen at 690 ps (commit 6511a7b, runs/compute_tile_full_start3.md): -63.2 ps, 9.2% of the period, 11 SRAM-input hold violators at FF (-7.70 ps worst), slew 81 / 41 / 47. The start of commit 8aec426 (runs/compute_tile_full_start2.md) was retired because it carries no hold violation; every tool figure before commit fec64cb comes from it. The start of commit 5e733dc (runs/compute_tile_full_start.md) was retired for 8 slew violations on dont-touch nets and two cells with unconnected supplies |
+| Tool, end to end | on the frozen start of the mended RTL (commit 3bb3242, `make full`) the tool met 5 of 9 bars: hold clean (+2.822 ps at FF), capacitance 0, area +0.03%, agreement before and after; it missed slew (23 / 22 / 22 left), setup (TNS cut 83%, but the worst slack 2.6 ps worse, -74.543 ps), other violations (the same worst slack against the rerun) and decision time (round 3 639.0 s); the change list replays to the same netlist and placement (known issue 38, section "Tool run on the start of the mended RTL"). On the word adder start, the first run (commit fec64cb, `make VARIANT=full eco` then `make release`, runs/compute_tile_full_start3.md) met all 9 bars: slew 0 / 0 / 0, capacitance 0, hold clean (+2.189 ps at FF after 8 hold edits next to the SRAMs), setup TNS -19,592.0 to -117.2 ps (99% cut) and worst slack -63.2 to -16.9 ps, area +0.04%, decisions of 379.1, 146.3 and 43.2 s a round, routing 0 markers, the change list replays to the same netlist and placement, and the clock tree is unchanged. On the start of commit 8aec426: release 1.1 (commit 3f6db5f, runs/compute_tile_full_release.md) met 8 of 9 bars with slew 13 / 6 / 8, and the best of the later runs, at commit bc26027, met the same 8 with slew 1 / 0 / 4 (runs/compute_tile_full_last_resort.md; the runs between them in known issue 1). On the reduced tile of the mended RTL the tool met all 9 bars on three starts (setup cut 73% and 80%) and 8 of 9 on the starts of commits c699680 and 3bb3242 (setup cut 67% and 64%, known issue 36; runs/compute_tile_small_start4.md); on the reduced word adder start before the mend it cut 0%, and at 560 ps before the word adder 42% (runs/compute_tile_small_eco2.md) |
+| Noise and stock post-route baseline | on the frozen start of the mended RTL (`make full` at commit 3bb3242): the no-edit rerun moved func SS TNS by 52.9 ps and FF hold by 0.001 ps; the stock post-route repair cut TNS by 70% (-22.1 to -6.7 ns) with the worst slack at -57.1 ps, cleared hold (+0.433 ps) and left 51 / 34 / 32 slew violations, for +0.34% area. On the word adder start (`make VARIANT=full noise baseline`, runs/compute_tile_full_start3.md): the no-edit rerun moved fast-corner hold by 0.01 ps and slow-corner TNS by 20 ps; the stock post-route repair cut TNS by 71% (-19.6 to -5.6 ns) but left the worst slack 5.0 ps worse (-68.2 ps), cleared hold and left 48 / 10 / 9 slew violations, for +0.28% area. Sign-off on the start (`make VARIANT=full signoff`, signoff 1.6d) passed 16 checks, grid among them, and crossings once the BASE bits were listed (12 of 12), with slack and electrical open as a start must be and frozen stopping on the clock tree (known issue 2). The figures of the earlier starts are in their run records |
 | Unit tests | 436 of 443 pass in the unit piece of the fresh-clone CI run at commit 10d0d48 (`tests/run.sh`, one file a side core), beside the full tile's flow; of the 7 that fail, 6 are the listed known misses (tests/known_misses.txt) and decision_budget/round_stays_near_the_budget failed on the load (3.4 s against its 3 s bound, known issue 12). At commit 5a40a54 on an idle machine: 431 of 437 with the 6 listed misses |
 | Planted faults | 32 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), are all 4 caught by the unit tests (`tests/faults/run.sh -j 3 -u 2 -c 1 -b build/tests/logs F009 F010 F011 F012` at commit 43af15f, against the full unit run of that commit). F012 is caught by hierarchy_cut, not by netlist_feedthrough, the test file that its row names. F013 to F017, drawn with `draw.tcl -seed 1 -tool 4 -checks 1 -since 41ecf22 -files eco/route.tcl,eco/dingwall_eco.tcl,eco/repair.tcl,scripts/bars.tcl` over the route failure handling, the pass shares of decision time and the runtime bar (commit 710eada), are all 5 caught: F013 and F017 at that commit (`tests/faults/run.sh -j 2 -u 3 -c 1 -b build/tests/logs`), and F014, F015 and F016, which the suite then missed, once the unit tests of the route failures and the decision budget were in it (`tests/faults/run.sh -j 3 -u 3 F014 F015 F016` at commit 0a4b0ac). F018 to F022, drawn with `draw.tcl -seed 1 -tool 5 -since cc64b78 -files eco/route.tcl,eco/repair.tcl,eco/estimate.tcl,eco/parasitics.tcl,eco/report.tcl` over the corner-spacing neighbours held as fixed wiring, the report's estimate errors and the electrical setup allowance (commit cc4839f), gave 4 caught by route_corner_spacing and report_estimate_errors (`tests/faults/run.sh -j 3 -u 1 -c 1 -b build/tests/logs` at that commit). F021 was missed and is shown equivalent, because the run start that it reads holds every scene before any rule reads it. F023, drawn in its place (commit ac1e7a9), is caught by route_rule_check at that commit (`tests/faults/run.sh -j 1 -u 2 F023`). F024 to F027, drawn with `draw.tcl -seed 1 -tool 4 -since 4cf543b -files eco/timing.tcl,eco/repair.tcl` over the violations threshold (commit ef5cb29), gave 3 caught by scene_threshold (`tests/faults/run.sh -j 3 -u 1 -c 1 -b build/tests/logs` at commit b04d668). F027, which doubles the violations verb's default count, was missed and is shown equivalent, because the repair always sends its own count and the start check's lists, at most one entry a pin, reach a million entries only on a block of over a million pins (more than 21 pins a cell on the full tile). F028, drawn in its place (commit 4830b3d), is caught by scene_threshold at that commit (`tests/faults/run.sh -j 1 -u 3 -c 1 F028`). F029 to F032, drawn with `draw.tcl -seed 1 -tool 4 -since 1daab68 -files eco/repair.tcl` over the last-resort electrical edits (commit 0859681), gave 3 caught by repair_last_resort at commit 00c24b8 (`tests/faults/run.sh -j 1 -u 2 -c 1 F029 F030 F031 F032`). F029, which lets a net take a fourth last-resort edit, was missed, because the one unit case with last-resort edits gave each net a single move, and is caught since the tests of commit 56bf625 bind the limit (`tests/faults/run.sh -j 1 -u 1 -c 1 F029`) |
 
+## Tool run on the start of the mended RTL
+
+`make NUM_CORES=15 full` in a fresh clone of commit 3bb3242, with an
+empty build folder, built the full tile of the register and reset mend
+through the flow (1 h 24 min), measured it, ran the no-edit rerun, the
+stock post-route repair and sign-off on the start, then the tool (1 h 29
+min, alone but for gate-level runs at nice 19), the replay and the bars
+(runs/compute_tile_full_start4.md). The freeze gate passed on the start
+(`make freeze`). The bars are given in the following table.
+
+| Bar | Start | No-edit rerun | Stock repair | Tool | Met |
+|---|---|---|---|---|---|
+| Slew violations, SS / TT / FF | 66 / 32 / 46 | 66 / 32 / 46 | 51 / 34 / 32 | 23 / 22 / 22 | no |
+| Capacitance violations | 0 | 0 | 0 | 0 | yes |
+| Hold violators (FF worst slack) | 5 (-3.259 ps) | 5 (-3.260 ps) | 0 (+0.433 ps) | 0 (+2.822 ps) | yes |
+| Setup, func SS: TNS, worst slack | -22,088.6, -71.983 ps | -22,141.5, -71.954 ps | -6,680.9, -57.057 ps | -3,721.0, -74.543 ps | no (83% cut, worst slack 2.6 ps worse) |
+| Area | 7,123.93 um2 | same | +0.34% | +0.03% | yes |
+| Other violations | | | | func SS worst slack worse than the rerun's | no |
+| Agreement with the measurement, start and result | | | | within 1.0 ps, counts equal | yes |
+| Decision time a round | | | | 455.8, 450.0 and 639.0 s | no |
+
+    MISS bar slew: div/FF 22, div/SS 23, div/TT 22, func/FF 22, func/SS 23, func/TT 22
+    MISS bar setup: div/SS TNS 0.0 -> 0.0 ps (100% cut), WNS 46.990 -> 46.990 ps; func/SS TNS -22088.6 -> -3721.0 ps (83% cut), WNS -71.983 -> -74.543 ps
+    MISS bar other: func/SS wns_ps -71.954 -> -74.543 (rerun noise 0.029)
+    MISS bar runtime: round 1 455.8 s, round 2 450.0 s, round 3 639.0 s (at most 600 s a round)
+    bars: 5 met, 4 missed
+
+The change list replays on a fresh copy of the start to the same
+netlist and placement (191,496 lines), and the testbench passes on the
+tool's `eco.v` (gate level). The four misses are known issue 38; the
+target stopped at the bars, and with them listed in
+tests/known_misses.txt and the result's slew in signoff/pending (commit
+b847801), the target was run again in the same clone (run record).
+
+Sign-off on the result (`make VARIANT=full signoff-result` at commit
+3bb3242, signoff 1.6d): equivalence (6 of 6) and parasitics (3 of 3)
+pass; electrical fails on slew alone (23 / 22 / 22 pins, the worst
+`u_array/g_row[5].g_col[2].u_cell/_1156_/B` at 143 ps against 80 ps at
+SS), slack is open with 198 setup endpoints at -74.5 ps worst, and the
+frozen check stops on the clock tree's names (known issue 2), where
+`scripts/clock_tree_check.sh` finds the tree unchanged (458 cells, 268
+nets). The result clears every hold violation (+2.822 ps at FF).
+
 ## First run on the word adder start
 
-The full start frozen at commit 6511a7b carries setup, slew and hold
+The full start frozen at commit 6511a7b carried setup, slew and hold
 work, the hold violations at SRAM inputs. Its RTL predates the register
-and reset mend, whose own full starts are not frozen yet
-(runs/compute_tile_full_start4.md). The tool at commit fec64cb met
+and reset mend, and the start of commit 3bb3242 has replaced it. The
+tool at commit fec64cb met
 every bar on it in its first run (`make NUM_CORES=15 VARIANT=full eco`,
 34 min, then `make NUM_CORES=15 release`, which found the tool run and
 the rerun up to date and stopped once on the slew bar's listed miss, then
@@ -191,9 +234,11 @@ violations, agreement, decision time, the replay and a one-target run of
 `make release`; its slew bar was missed after three attempts (known issue
 1; 1 / 0 / 4 pins left at commit bc26027). Open: hold fixes in congested
 GCells next to the SRAMs, slew work on the reduced tile (known issue 4),
-the reduced setup bar at commit c699680 (known issue 36), the full tile
-of the register and reset mend (known issue 35), and the other items of
-the known issues below. CI ran within twenty minutes before the mend
+the reduced setup bar since commit c699680 (known issue 36), the slew,
+setup, other-violations and decision-time bars on the frozen start of
+the mended RTL (known issue 38), that start's place past the setup
+window (known issue 37), and the other items of the known issues
+below. CI ran within twenty minutes before the mend
 (known issue 12).
 
 ![edited instances of the full tile in release 1.1](runs/pictures/compute_tile_full_edits.png)
@@ -579,34 +624,21 @@ stay in the suite and are listed in tests/known_misses.txt.
     round, since both sample the falling cfg_ready (C1), and the array
     reset clears the SRAM enables asynchronously under a bus write in
     flight (C3).
-34. **The full tile's flow does not repair the nets on its ports before
-    detailed routing.** The reduced tile's does since commit e91e67e, after
-    one of its port nets came out 3.9 ps over the slew limit at SS. The
-    full tile's frozen flow was left as it stands, and its starts so far
-    have no violation on a port net (freeze gate), but nothing but that
-    gate keeps it so.
-35. **The full tile of the register and reset mend is not frozen, and the
-    tool's release run, sign-off and gate-level runs on it are not done.**
-    Its two starts so far failed sign-off's port_buffers check (commit
-    57fc695) and the freeze gate on the div_mode net (commit 10d0d48),
-    and the RTL of commit c699680, which mends the second, has not been
-    laid out (runs/compute_tile_full_start4.md). Until it is, the full
-    start frozen at commit 6511a7b, whose RTL predates the mend, is the
-    one whose figures stand in the tables above, and the freeze manifest
-    no longer matches it. `make full` now keeps the start's open items
-    apart from the result's in signoff/pending and lets the result's
-    sign-off status stand, but it has not been run from a clean checkout
-    as one target, and the 2% IR-drop limit has been judged only on the
-    start of commit 57fc695, where sign-off's ir check passed 2 of 2 (its
-    figure was not kept). The flow's own report on the start of commit
-    10d0d48 gives a worst static drop of 5.30 mV on VDD and 5.05 mV on
-    VSS, with a worst VDD of 0.625 V and an average of 0.630 V; sign-off's
-    ir check on that start stopped, because its workload, the testbench's
-    func test of the later commit c699680, expects array_phase to toggle
-    in the func mode. The mend changes the tile's register protocol and
-    adds a port. Its review (design review, section 5) worked cases through
-    the RTL and one small simulation of the clock control, but ran no
-    random reset-stress simulation.
+34. **Port nets of the full tile: mended.** Both tiles' flows repair the
+    nets on signal ports before detailed routing, with the same 20%
+    margin as the nets on SRAM pins, in one step (flow/macro_nets.tcl,
+    commit 7efbc57). On the full start of commit 3bb3242 the step found
+    nothing to repair on 161 port nets (0 cells added), and the freeze
+    gate passed.
+35. **The register and reset mend: what its layout did not settle.** The
+    full tile of the mend is frozen at commit 3bb3242, and `make full`
+    ran on it from a clean checkout (known issue 38 for the tool's
+    misses there; runs/compute_tile_full_start4.md). Its review (design
+    review, section 5) worked cases through the RTL and one small
+    simulation of the clock control, but ran no random reset-stress
+    simulation, and its findings C1 and C3 are open (known issue 33). The
+    tool's figures before that start come from starts whose RTL predates
+    the mend.
 36. **The setup bar is missed on the reduced tile of the current RTL.** On
     the reduced start of commit c699680 (scratch build, 4 endpoints at
     func SS, -12.415 ps, TNS -17.4 ps) the tool cut TNS by 67% (to -5.7
@@ -617,3 +649,37 @@ stay in the suite and are listed in tests/known_misses.txt.
     earlier starts of the mended RTL it met the bar (73% and 80% cuts),
     and on the word adder start before the mend it cut 0%. The miss is
     listed in tests/known_misses.txt, so CI reports it without failing.
+37. **The frozen full start lies 0.4 points past the setup window.** The
+    requirements place the start's worst setup slack 5 to 10% of the
+    period below zero. The start of commit 3bb3242 reads -71.983 ps at
+    func SS, 10.4% of 690 ps, 3.0 ps past the window; its three
+    predecessors read 9.2%, 9.2% and 8.8%. The worst path runs from SRAM
+    2's read data through the bus read mux to `u_ctrl/rsp_data[27]`, with
+    the SRAM's clock pin 116.6 ps later than the register's
+    (runs/compute_tile_full_start4.md). The flow hangs each SRAM clock
+    pin on a buffer of its own fed from the SRAMs' own tree (design
+    review, R8); why that tree ends 116.6 ps later than the register's
+    on this start was not read. The period was not changed and no second layout
+    was made; the start is harder for the tool than the window asks, not
+    easier.
+38. **The tool misses four bars on the frozen start of the mended RTL.**
+    In `make full` at commit 3bb3242 the tool left 23 / 22 / 22 slew
+    violations (66 / 32 / 46 at the start), with the worst slew slack
+    at SS worse than the start's (-63.0 against -36.6 ps); it cut func
+    SS TNS by 83% but left the worst slack 2.6 ps worse (-71.983 to
+    -74.543 ps), which the setup and the other-violations bars both
+    miss; and round 3, Vt-only, decided in 639.0 s against 600 s. The
+    worst setup path and the worst slew pins run through buffers that
+    round 2 added (`eco_2_*` in array cells (7, 0), (5, 2) and (6, 2)):
+    `u_array/g_row[7].g_col[0].u_cell/eco_2_11328`, a BUFx4, takes 85 ps
+    for a 0.65 fF load, as its input slew is 42 ps over the limit after
+    extraction. Round 3's review undid 100 edits of round 2 as worse
+    after extraction and kept 5 whose undo needs a reroute, and a Vt-only
+    round tries no buffer. Every slew violation left is reported with
+    its splits refused at func SS on the setup floor or on new electrical
+    violations. This is the pattern of known issues 1 and 18 (new nets
+    slower than their estimates) on a new start; where round 3's time
+    past its 540 s budget went was not read (known issue 11). Hold (5
+    SRAM-input violators at FF) was cleared, at +0.03% area. The four
+    bars are listed in tests/known_misses.txt, and the result's slew in
+    signoff/pending, so that `make full` reports them and goes on.

@@ -3,9 +3,9 @@
 The register and reset mend of commit 57fc695 changes the RTL of every
 unit but the MAC array and the SRAM banks (tile specification, sections 3,
 4, 6 and 7), so the full tile was laid out again from an empty build
-folder through the frozen flow settings. Two starts were built. Neither
-can be frozen, and the start frozen at commit 6511a7b
-(runs/compute_tile_full_start3.md) predates the mend.
+folder through the frozen flow settings. Three starts were built. The
+first two could not be frozen; the third, of commit 3bb3242, passed the
+freeze gate and is the frozen start.
 
 ## First start, commit 57fc695
 
@@ -67,6 +67,157 @@ The tool ran on this start (`make VARIANT=full eco`) while the cause was
 read; its figures are not a result of the release, because the start is
 not frozen.
 
+## Third start, commit 3bb3242
+
+The RTL is that of commit c699680, whose phase flop no longer reads
+div_mode. The flow of commit 3bb3242 differs from the frozen settings
+before it in two steps (tile specification, section 8.2): the port nets
+are repaired before detailed routing as the SRAM pin nets are, and a
+BUFx4f beside the clock mux takes div_mode's pins of the mux and the
+select inverter, so that the wire from the pin no longer ends on
+dont-touch cells.
+
+Run: `make NUM_CORES=15 full` in a fresh clone of commit 3bb3242 with an
+empty build folder, started at 06:42 UTC, beside a scratch build of the
+reduced tile (6 cores, nice 5) and gate-level runs (3 jobs, nice 19).
+The flow and the start extraction took 1 h 24 min (flow input stamp
+80f81345; tree 18 min 31 s, global route 23 min 58 s, detailed route 19
+min 24 s), then the measurement, the no-edit rerun, the stock repair and
+sign-off on the start ran, and the tool run began at 09:16. The flow's
+own steps printed:
+
+    ports.tcl: buffered 4 ports (...); divided clock and mux select buffered; select inverter moved beside the mux
+    macro_nets.tcl: 802 nets on SRAM signal pins repaired at a margin of 20%, 26 cells added
+    macro_nets.tcl: 161 nets on signal ports repaired at a margin of 20%, 0 cells added
+
+| Scene | WNS (ps) | TNS (ps) | Setup violators | Hold WNS (ps) | Hold violators | Slew | On dont-touch nets |
+|---|---|---|---|---|---|---|---|
+| func SS | -71.983 | -22,088.6 | 649 | 23.572 | 0 | 66 | 0 |
+| func TT | 81.543 | 0 | 0 | 15.685 | 0 | 32 | 0 |
+| func FF | 163.723 | 0 | 0 | -3.259 | 5 | 46 | 0 |
+| div SS | 46.990 | 0 | 0 | 23.572 | 0 | 66 | 0 |
+| div TT | 179.374 | 0 | 0 | 15.685 | 0 | 32 | 0 |
+| div FF | 253.193 | 0 | 0 | -3.260 | 5 | 46 | 0 |
+
+    FREEZE PASS: no slew, capacitance or fanout violator on a dont-touch net in 6 scenes
+    PASS setup violations at func SS                  649 endpoints
+    PASS hold violations at SRAM inputs, fast corner  10 endpoint-scenes
+    PASS slew violations on nets the tool may edit, SS 132 pin-scenes
+    PASS slew violations on dont-touch nets           0 pin-scenes
+
+The worst slow-corner slack is 10.4% of the period below zero, 3.0 ps
+past the 5 to 10% window of the requirements (README, known issue 37).
+The worst path runs from SRAM 2's read data through the bus read mux to
+the response register `u_ctrl/rsp_data[27]`, with the SRAM's clock pin
+at 462.3 ps of latency against the register's 345.7 ps:
+
+                            462.27  462.27   clock network delay (propagated)
+         1    5.74    9.32  239.80  702.07 v u_mem/g_ram[2].u_sram/rd_out[27] (fakeram7_256x32)
+         ...
+                                   1117.07   data arrival time
+                            345.66 1035.66   clock network delay (propagated)
+         ...
+                                    -71.98   slack (VIOLATED)
+
+The five hold violators of each mode are write-data and address pins of
+SRAMs 10, 8 and 11 (worst -3.26 ps at SRAM 10). Standard-cell area is
+7,123.9 um2, 63.8% utilization as the tile specification defines it. Of
+the 61,196 logic cells, 33,964 are RVT (59.8% of their area), 15,247
+SLVT and 11,985 LVT, counted by master name in the start database.
+
+The no-edit rerun moved func SS TNS by 52.9 ps and FF hold by 0.001 ps,
+and passed sign-off's routing (4 of 4) and placement checks. The stock
+post-route repair (`make VARIANT=full baseline`) cut func SS TNS by 70%
+(-22,088.6 to -6,680.9 ps) with the worst slack at -57.1 ps, cleared
+hold (+0.433 ps at FF) and left 51 / 34 / 32 slew violations, for +0.34%
+area; one of its slew violators (80.54 ps at SS) lies on the net of an
+SRAM pin.
+
+Sign-off on the start (`make VARIANT=full signoff`, signoff 1.6d, with
+the IR-drop limit at 2%) passed 17 checks and left slack, electrical and
+frozen open as the rows of stage start in signoff/pending allow:
+
+    PASS  crossings    12 of 12 items passed, 169 s
+    PASS  equiv        6 of 6 items passed, 192 s
+    OPEN  electrical   7 of 13 items passed, 234 s
+            fail slew/func/SS: 66 pins over; worst u_array/g_row[7].g_col[0].u_cell/clone37058/A 0.1166 ns (at most 0.08), ...
+    OPEN  slack        45 of 48 items passed, 238 s
+            fail setup/func/SS: -0.071983 ns (at least 0), u_mem/g_ram[2].u_sram/rd_out[27] to u_ctrl/rsp_data[27]$_DFF_P_/D; 649 of 3686 endpoints miss, ...
+            fail hold/func/FF: -0.003259 ns (at least 0), u_ctrl/sram_wdata[25]$_DFF_P_/Q to u_mem/g_ram[10].u_sram/wd_in[25]; ...
+    OPEN  frozen       2 of 3 items passed, 301 s
+            error run: signoff itself failed (KeyError('u_mem.sram_clkbuf_6')); ...
+    PASS  ir           2 of 2 items passed, 632 s
+    SIGNOFF PARTIAL compute_tile-start (not signed off): 17 passed; open: frozen, slack, electrical; ...
+
+Electrical's port_buffers item, which failed on the first start, passed.
+The ir check read a worst static drop of 8.65 mV on VDD (1.236% of the
+supply) and 7.02 mV on VSS (1.003%), against the 2% limit, with the
+tile's 28 M6 pin shapes of each supply as ideal sources.
+
+Gate level: the synthesized netlist (60 of 60), the final database and
+the start's `start.v` (120 of 120) pass the testbench (`gates.sh
+compute_tile`).
+
+## Tool run on the third start
+
+The same `make full` went on to the tool (`scripts/eco.sh full`, 09:14 to
+10:43 UTC for the tool, then its own extraction and measurement), the
+replay and the bars, with gate-level runs at nice 19 beside it.
+
+| Round | Mode | Decisions (s) | Route (s) | Extraction (s) |
+|---|---|---|---|---|
+| 1 | normal | 455.8 | 1,298.9 | 172.1 |
+| 2 | normal | 450.0 | 1,425.2 | 180.7 |
+| 3 | Vt only | 639.0 | - | - |
+
+    eco: round 2: last-resort electrical edits kept: 4 of 6
+    eco: edits of round 2 undone in round 3, worse after extraction: 100
+    eco: edits of round 2 kept in round 3 although worse after extraction, because undoing them would need a reroute: 5
+    dingwall-eco: round 3 decided in 638.976 s
+    dingwall-eco: round 3 scene time by request: setup_slack 140 x 261.2 s, edits 349 x 187.0 s, slacks 27 x 32.8 s, ...
+    replay_check.sh: PASS, 191496 instance and net lines agree
+    MISS bar slew: div/FF 22, div/SS 23, div/TT 22, func/FF 22, func/SS 23, func/TT 22
+    PASS bar cap: div/FF 0, div/SS 0, div/TT 0, func/FF 0, func/SS 0, func/TT 0
+    PASS bar hold: div/FF 0, div/SS 0, div/TT 0, func/FF 0, func/SS 0, func/TT 0; listed unfixable 0
+    MISS bar setup: div/SS TNS 0.0 -> 0.0 ps (100% cut), WNS 46.990 -> 46.990 ps; func/SS TNS -22088.6 -> -3721.0 ps (83% cut), WNS -71.983 -> -74.543 ps
+    PASS bar area: 7123.934 -> 7126.383 um2 (+0.03%)
+    MISS bar other: func/SS wns_ps -71.954 -> -74.543 (rerun noise 0.029)
+    PASS bar agree: the tool's start figures match the measurement in every scene within 1.0 ps
+    PASS bar agree_after: the tool's result figures match the measurement in every scene within 1.0 ps
+    MISS bar runtime: round 1 455.8 s, round 2 450.0 s, round 3 639.0 s (at most 600 s a round)
+    bars: 5 met, 4 missed
+
+The target stopped there. The result's worst setup path runs through a
+buffer of round 2 whose input is over the slew limit after extraction:
+
+     5   24.59   16.80   32.35  511.09 v u_array/place34013/Y (BUFx24_ASAP7_75t_SL)
+     1    0.65   20.95   85.14  596.23 v u_array/g_row[7].g_col[0].u_cell/eco_2_11328/Y (BUFx4_ASAP7_75t_SL)
+     ...
+                                -74.54   slack (VIOLATED)
+
+The worst slew pins at SS (-63.0 ps) are loads in array cells (5, 2) and
+(6, 2) on nets that round 2 edited, and the report gives each left
+violation its splits refused at func SS:
+
+    div:FF  slew  u_array/g_row\[5\].g_col\[2\].u_cell/_1156_/B  -64.680  REJECTED_IN_SCENE  func:SS setup_floor; tried: split:BUFx2_ASAP7_75t_SL REJECTED_IN_SCENE func:SS setup_floor, ...
+
+`make VARIANT=full signoff-result` then ran on the result:
+
+    PASS  equiv        6 of 6 items passed, 102 s
+    FAIL  electrical   7 of 13 items passed, 221 s
+            fail slew/func/SS: 23 pins over; worst u_array/g_row[5].g_col[2].u_cell/_1156_/B 0.143 ns (at most 0.08), ...
+    PASS  parasitics   3 of 3 items passed, 226 s
+    OPEN  slack        47 of 48 items passed, 226 s
+            fail setup/func/SS: -0.074543 ns (at least 0), u_array/wgt_q[0][2]$_DFFE_PP_/Q to u_array/g_row[7].g_col[0].u_cell/product[15]$_DFF_P_/D; 198 of 3686 endpoints miss, ...
+    SIGNOFF FAIL compute_tile-result (not signed off): 2 passed; failed: electrical; open: frozen, slack; ...
+    clock_tree_check.sh: clock tree unchanged (458 cells, 268 nets)
+
+The testbench passed on the tool's `eco.v` (`gates.sh compute_tile
+.../eco/out/eco.v`, 60 of 60). The four missed bars and the
+result's slew were then listed (commit b847801; README known issue 38),
+and `make NUM_CORES=15 full` was run again in the same clone at that
+commit (MAKE_FULL_AGAIN).
+
 ![placement](pictures/compute_tile_full_placement.png)
 
-The picture is made by scripts/picture.py from the second start's GDS.
+The picture is made by scripts/picture.py from the third start's GDS.
