@@ -54,11 +54,13 @@ test:
 # ---------------------------------------------------------------------------
 #  Checks without the tile
 # ---------------------------------------------------------------------------
-# In CI the testbench waits for the unit tests. Its builds and the
-# crossing check's synthesis beside them held decision_budget's round at
-# 3.2 s against its 3 s bound.
-bench: $(if $(CI_STEPS),unit)
-	$(STEP) $(SIDE) designs/compute_tile/tb/run.sh
+# In CI the testbench waits for the unit tests to end, passed or failed.
+# Its builds and the crossing check's synthesis beside them held
+# decision_budget's round at 3.2 s against its 3 s bound. As a make
+# prerequisite the wait kept the testbench from running at all whenever a
+# unit test failed.
+bench:
+	$(if $(CI_STEPS),scripts/ci_step.sh wait $(CI_WORK) unit &&) $(STEP) $(SIDE) designs/compute_tile/tb/run.sh
 
 gates: flow
 	$(STEP) designs/compute_tile/tb/gates.sh $(if $(filter full,$(VARIANT)),compute_tile,compute_tile_small)

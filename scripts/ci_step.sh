@@ -6,6 +6,7 @@ set -uo pipefail
 
 usage() {
     echo "usage: ci_step.sh run DIR NAME COMMAND [ARG ...]" >&2
+    echo "       ci_step.sh wait DIR NAME [SECONDS]" >&2
     echo "       ci_step.sh report DIR NAME ..." >&2
     exit 2
 }
@@ -30,6 +31,27 @@ if [ "$action" = run ]; then
     status=$?
     printf '%s\t%s\t%s\t%s\n' "$name" "$began" "$(date +%s)" "$status" >>"$dir/steps.tsv"
     exit $status
+fi
+# ---------------------------------------------------------------------------
+#  Wait
+# ---------------------------------------------------------------------------
+# Waits until the piece NAME has ended, passed or failed, so that a piece
+# can follow another without depending on its success. A piece that has
+# not ended within SECONDS (default 3600) fails the wait.
+if [ "$action" = wait ]; then
+    [ $# -ge 1 ] || usage
+    name=$1
+    limit=${2:-3600}
+    waited=0
+    until [ -f "$dir/steps.tsv" ] && awk -F'\t' -v name="$name" '$1 == name { found = 1 } END { exit !found }' "$dir/steps.tsv"; do
+        if [ "$waited" -ge "$limit" ]; then
+            echo "ci_step.sh: piece $name did not end within $limit s" >&2
+            exit 1
+        fi
+        sleep 5
+        waited=$((waited + 5))
+    done
+    exit 0
 fi
 [ "$action" = report ] || usage
 [ $# -ge 1 ] || usage
