@@ -113,7 +113,10 @@ netlist and placement (191,496 lines), and the testbench passes on the
 tool's `eco.v` (gate level). The four misses are known issue 38; the
 target stopped at the bars, and with them listed in
 tests/known_misses.txt and the result's slew in signoff/pending (commit
-b847801), the target was run again in the same clone (run record).
+b847801), `make NUM_CORES=15 full` ran again in the same clone, found
+the flow, the start, the rerun, the stock repair and the tool run up to
+date, and passed from there to the end with exit status 0 (41 min 42 s;
+run record).
 
 Sign-off on the result (`make VARIANT=full signoff-result` at commit
 3bb3242, signoff 1.6d): equivalence (6 of 6) and parasitics (3 of 3)
@@ -417,8 +420,17 @@ stay in the suite and are listed in tests/known_misses.txt.
     the unit piece and the two fault pieces behind it not), where the
     testbench, now larger and
     with the crossing check's synthesis, ran beside the unit tests on the
-    side cores. Since commit 2c29716 the testbench piece waits for the
-    unit tests; no CI run has measured that yet.
+    side cores. Commit 2c29716 made the testbench piece wait for the
+    unit tests as a make prerequisite; in the fresh-clone run of commit
+    b847801 (`.ci/run`, NUM_CORES=15, empty HOME, beside the full tile's
+    `make full` at nice 19) decision_budget failed again (3.93 s, its
+    passes taking 0.005 s of it) and the testbench then did not run at
+    all: 29 min 45 s, 11 of 15 pieces passed, the reduced chain among
+    them with its listed misses. Since commit 02cfcbc the testbench waits
+    for the unit piece to end, passed or failed (`ci_step.sh wait`).
+    In that failure the round's time outside its passes, which the
+    budget does not bound, took nearly all of it; the full tile's round 3
+    at commit 3bb3242 also overran its budget (known issue 38).
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.

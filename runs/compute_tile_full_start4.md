@@ -216,7 +216,19 @@ The testbench passed on the tool's `eco.v` (`gates.sh compute_tile
 .../eco/out/eco.v`, 60 of 60). The four missed bars and the
 result's slew were then listed (commit b847801; README known issue 38),
 and `make NUM_CORES=15 full` was run again in the same clone at that
-commit (MAKE_FULL_AGAIN).
+commit, at nice 19 beside a fresh-clone CI run. It found the flow, the
+start, the rerun, the stock repair and the tool run up to date (their
+input stamps unchanged), measured the start, the rerun and the stock
+repair again, ran sign-off on the start (17 passed, the same three open),
+the replay (191,496 lines agree), the bars, with the four misses now
+reported as listed, and sign-off on the result, with electrical now open
+as signoff/pending lists it, and the clock-tree comparison. It passed
+from start to end in 41 min 42 s with exit status 0:
+
+    bars: 5 met, 4 missed
+    SIGNOFF PARTIAL compute_tile-result (not signed off): 2 passed; open: frozen, slack, electrical; ...
+    clock_tree_check.sh: clock tree unchanged (458 cells, 268 nets)
+    exit 0
 
 ![placement](pictures/compute_tile_full_placement.png)
 
