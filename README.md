@@ -427,7 +427,16 @@ stay in the suite and are listed in tests/known_misses.txt.
     passes taking 0.005 s of it) and the testbench then did not run at
     all: 29 min 45 s, 11 of 15 pieces passed, the reduced chain among
     them with its listed misses. Since commit 02cfcbc the testbench waits
-    for the unit piece to end, passed or failed (`ci_step.sh wait`).
+    for the unit piece to end, passed or failed (`ci_step.sh wait`). The
+    fresh-clone run of commit 02cfcbc on an otherwise idle machine took 26
+    min 45 s with 12 of 15 pieces passing: the testbench ran and passed
+    121 of 121, the reduced chain passed with its listed misses, and
+    decision_budget failed once more (3.752 s, its passes taking 0.016 s
+    of it), so the two fault pieces behind the unit piece did not run. It
+    has now failed in every fresh-clone run on this machine since commit
+    65040b5, and passed in the CI run of the landing before them; it is
+    not listed as a known miss, since a listed test that passes fails the
+    run.
     In that failure the round's time outside its passes, which the
     budget does not bound, took nearly all of it; the full tile's round 3
     at commit 3bb3242 also overran its budget (known issue 38).
