@@ -690,11 +690,14 @@ stay in the suite and are listed in tests/known_misses.txt.
     SS TNS by 83% but left the worst slack 2.6 ps worse (-71.983 to
     -74.543 ps), which the setup and the other-violations bars both
     miss; and round 3, Vt-only, decided in 639.0 s against 600 s. The
-    worst setup path and the worst slew pins run through buffers that
-    round 2 added (`eco_2_*` in array cells (7, 0), (5, 2) and (6, 2)):
+    worst setup path runs through a buffer that round 2 added:
     `u_array/g_row[7].g_col[0].u_cell/eco_2_11328`, a BUFx4, takes 85 ps
-    for a 0.65 fF load, as its input slew is 42 ps over the limit after
-    extraction. Round 3's review undid 100 edits of round 2 as worse
+    for a 0.65 fF load at SS, its input slew being 42 ps over the limit
+    at FF after extraction. The worst slew pins, `_1156_/B` of array
+    cells (5, 2) and (6, 2) at 143 ps at SS, are loads of
+    `u_array/net34939`, the net of the flow's buffer
+    `u_array/place33507`, on which round 2 hung the BUFx2 `eco_2_11292`
+    to take two of its loads. Round 3's review undid 100 edits of round 2 as worse
     after extraction and kept 5 whose undo needs a reroute, and a Vt-only
     round tries no buffer. Every slew violation left is reported with
     its splits refused at func SS on the setup floor or on new electrical

@@ -195,9 +195,12 @@ buffer of round 2 whose input is over the slew limit after extraction:
      ...
                                 -74.54   slack (VIOLATED)
 
-The worst slew pins at SS (-63.0 ps) are loads in array cells (5, 2) and
-(6, 2) on nets that round 2 edited, and the report gives each left
-violation its splits refused at func SS:
+The worst slew pins at SS (-63.0 ps), `_1156_/B` in array cells (5, 2)
+and (6, 2), are loads of `u_array/net34939`, which the flow's BUFx6f
+`u_array/place33507` drives. Round 2 moved two of its ten loads behind a
+new BUFx2, `eco_2_11292`, whose input joined the net (read from the
+start and result databases). The report gives each left violation its
+splits refused at func SS:
 
     div:FF  slew  u_array/g_row\[5\].g_col\[2\].u_cell/_1156_/B  -64.680  REJECTED_IN_SCENE  func:SS setup_floor; tried: split:BUFx2_ASAP7_75t_SL REJECTED_IN_SCENE func:SS setup_floor, ...
 
