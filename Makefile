@@ -49,6 +49,8 @@ test:
 	    status=$$?; \
 	    scripts/ci_step.sh report $(CI_WORK) $(CI_PIECES); \
 	    report=$$?; \
+	    grep -hE '^FAIL|listed as a known miss' build/tests/logs/results.txt 2>/dev/null \
+	        | grep -v '(known miss:' | sed 's/^/unit test not as listed: /' | head -20; \
 	    [ $$status -eq 0 ] && [ $$report -eq 0 ]
 
 # ---------------------------------------------------------------------------

@@ -442,7 +442,12 @@ endpoints worst first, one at a time, and an endpoint that it did not
 reach is not listed as unfixable and keeps the reason of its attempts. A
 batch already being evaluated, or the endpoint in hand of the proof, runs
 to its end, so the default of 540 s leaves a minute
-below the runtime bar of ten minutes. An endpoint whose worst
+below the runtime bar of ten minutes. The round's preparation before its
+first pass (the figures of every scene, the measurement of the insertable
+cells and the Vt flavours, and the area budget) counts against
+``decision_seconds`` but no share can stop it; where it alone spends the
+figure, every pass stops at once. The report gives each round's
+preparation beside its decision time. An endpoint whose worst
 path the scene cannot report gets no moves in that round, and that is its
 reason in the report.
 

@@ -280,7 +280,13 @@ electrical, setup and hold passes. The unfixable-hold proof and the hold
 pass after it may run to the whole figure. A pass that reaches its share
 stops, and a batch already being evaluated, or the endpoint that the
 proof is working on, runs to its end, so a round can overrun the figure
-by one batch. Routing and extraction are not counted.
+by one batch. The round's preparation before its first pass (the figures
+of every scene, the measurement of the insertable cells and the Vt
+flavours, and the area budget) counts against the figure but cannot be
+stopped; where it alone takes longer, as on a loaded machine, every pass
+stops at once and the round ends one batch after it. Section 3 of the
+report gives each round's preparation. Routing and extraction are not
+counted.
 
 3.4 Example
 -----------
@@ -468,8 +474,9 @@ Section                     JSON key        Contents
                                             standard-cell area
 2 Area spent                budget          area added by setup, hold and electrical repair, and the
                                             budget left
-3 Decision time             rounds          seconds of each round's decisions, without routing (the
-                                            JSON also holds each round's route and extraction time)
+3 Decision time             rounds          seconds of each round's decisions, without routing, and
+                                            of its preparation (the JSON also holds each round's
+                                            route and extraction time)
 4 Violations left           violations      every violation left, with scene, kind, object, slack,
                                             reason and detail
 5 Hold fixes next to macros macro_fixes     hold edits within ``macro_near_um`` of a macro or driving

@@ -315,7 +315,9 @@ proc ::eco_repair {args} {
     set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
     dict set ::eco::state rounds $round decide_seconds $seconds
     dict set ::eco::state rounds $round mode [dict get $result mode]
-    eco::say "round $round decided in $seconds s"
+    set prepare [dict get $result passes prepare seconds]
+    dict set ::eco::state rounds $round prepare_seconds $prepare
+    eco::say "round $round decided in $seconds s, $prepare s of it in preparation"
     set split {}
     dict for {verb figures} [eco::scene::spent] {
         lassign $figures count milliseconds
@@ -479,7 +481,7 @@ proc ::eco_write {args} {
     set rounds {}
     dict for {number figures} [dict get $::eco::state rounds] {
         set round [dict create round $number seconds [dict get $figures decide_seconds]]
-        foreach key {mode route_seconds extract_seconds} {
+        foreach key {mode prepare_seconds route_seconds extract_seconds} {
             if {[dict exists $figures $key]} { dict set round $key [dict get $figures $key] }
         }
         lappend rounds $round

@@ -185,16 +185,21 @@ proc eco::report::text {data scenes} {
     append out \n
 
     append out "3 Decision time\n\nThe time taken by the decisions of each round,\
-                without routing, is listed below.\n\n"
+                without routing, is listed below, with the part of it spent preparing\
+                the round before its first pass.\n\n"
     if {[dict exists $data rounds] && [llength [dict get $data rounds]]} {
-        append out [format "  %-8s %-10s %12s\n" Round Mode Seconds]
+        append out [format "  %-8s %-10s %12s %12s\n" Round Mode Seconds Preparation]
         foreach round [dict get $data rounds] {
             set mode ""
             if {[dict exists $round mode]} {
                 set mode [dict get $round mode]
             }
-            append out [format "  %-8s %-10s %12s\n" [dict get $round round] $mode \
-                            [show [dict get $round seconds]]]
+            set prepare -
+            if {[dict exists $round prepare_seconds]} {
+                set prepare [show [dict get $round prepare_seconds]]
+            }
+            append out [format "  %-8s %-10s %12s %12s\n" [dict get $round round] $mode \
+                            [show [dict get $round seconds]] $prepare]
         }
     } else {
         append out "  No round was run.\n"

@@ -75,9 +75,14 @@ unit::test report_gives_the_stops {
 }
 
 # A pass that runs past its share finishes only the batch in hand, so the
-# round may exceed the budget by about its longest pass. The hold proof,
-# timed together with the hold pass after it, is part of the round's
-# decisions but has no share of its own, so it sets no allowance.
+# round may exceed the budget by about its longest pass. The round's
+# preparation before its first pass (the figures of every scene, the
+# insertable cells' and Vt flavours' measurements and the area budget)
+# counts against the budget but no share can stop it, so where it alone
+# spends the budget, as on a loaded machine, every pass stops at once and
+# the round ends one batch after its preparation. The hold proof, timed
+# together with the hold pass after it, is part of the round's decisions
+# but has no share of its own, so it sets no allowance.
 unit::test round_stays_near_the_budget {
   lassign [tight] figures
   set longest 0.0
@@ -90,10 +95,28 @@ unit::test round_stays_near_the_budget {
       }
     }
   }
+  set prepare [dict get $figures passes prepare seconds]
   set seconds [dict get $figures decide_seconds]
-  set limit [format %.2f [expr {2.0 + $longest + 1.0}]]
+  set limit [format %.2f [expr {max(2.0, $prepare) + $longest + 1.0}]]
   unit::check {$seconds <= $limit} \
-    "round decided in $seconds s, at most $limit s (budget 2 s, longest pass $longest s, 1 s slack; [join $text {, }])"
+    "round decided in $seconds s, at most $limit s (budget 2 s or the preparation's $prepare s, longest\
+     pass $longest s, 1 s slack; [join $text {, }])"
+}
+
+# The preparation is timed from the round's start to its first pass, and
+# the report gives it beside the round's decision time.
+unit::test preparation_is_reported {
+  lassign [tight] figures
+  set prepare [dict get $figures passes prepare seconds]
+  unit::check {$prepare > 0 && $prepare <= [dict get $figures decide_seconds]} \
+    "preparation $prepare s lies within the round's [dict get $figures decide_seconds] s"
+  set report [json::json2dict [unit::read_text [file join [unit::work] tight report.json]]]
+  set round [lindex [dict get $report rounds] 0]
+  unit::check {[dict exists $round prepare_seconds]} "report.json gives round 1's preparation ($round)"
+  unit::equal [dict get $round prepare_seconds] $prepare "round 1's preparation in report.json"
+  set text [unit::read_text [file join [unit::work] tight report.txt]]
+  unit::check {[regexp {Round\s+Mode\s+Seconds\s+Preparation} $text]} \
+    "report.txt's decision time table has a preparation column"
 }
 
 unit::test ample_budget_stops_no_pass {
