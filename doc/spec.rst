@@ -591,7 +591,11 @@ nets in the previous round (at least 2 ps before the first extraction). The
 slew margin is set the same way from slew, with ``rerun_slew_pct``.
 
 The edited nets of a round are the nets that its surviving edits changed,
-the new net of each buffer or clone included. Their load pins are timed at the end of the round's
+the new net of each buffer or clone included, apart from the nets of Vt
+swaps to footprint twins. A swap keeps its cell's place, pins and wires,
+so the scenes time its nets on their extracted wires, and at full size,
+where swaps are most of the edits, their zero errors would fill the 95th
+percentile and hide those of the estimated nets. Their load pins are timed at the end of the round's
 repair and again after its extraction, and every pin with a hold check
 gives one hold error in each scene. The setup slack error at the same pins
 is kept apart and sets no margin, because a setup error says nothing about
@@ -783,11 +787,14 @@ the edits that the last extraction calls for.
 Every round after the first reviews the edits of the round before on the
 new extraction, on every kit. An edit that made its violation worse is
 undone. Worse means a slack below the one that the edit's first target had
-in a scene just before the edit. The nets of an undone edit are routed
-with the round's own edits, and a restore of the round's checkpoint brings
-the undone edits back. The Vt-only round is not routed, so it undoes only
-Vt swaps and keeps the other worsened edits, which the report's notes
-count.
+in a scene just before the edit. Vt swaps to footprint twins are not
+reviewed: a swap keeps its cell's place, pins and wires, so the extraction
+holds no error of its own estimate, a target of it that reads worse got so
+through other edits, and undoing the swap would make it worse still. The
+nets of an undone edit are routed with the round's own edits, and a
+restore of the round's checkpoint brings the undone edits back. The
+Vt-only round is not routed, so it undoes nothing and keeps the worsened
+edits, which the report's notes count.
 
 13 Report
 =========

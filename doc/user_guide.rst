@@ -375,9 +375,10 @@ only Vt swaps, which need no new wires, on the final parasitics. On a kit
 without them, up to ``extra_rounds`` small routed rounds follow, each
 fixing what the last extraction showed. Every round after the first
 reviews the edits of the round before on the new extraction and
-undoes those that made their violation worse. The Vt-only round undoes
-only Vt swaps, and the report's notes count the worse edits that it
-keeps. ``eco_write`` and ``eco_close`` end the run. The database on disk
+undoes those that made their violation worse. Vt swaps are not reviewed,
+since they keep their wires and cannot have made a target worse through
+an estimate. The Vt-only round undoes nothing, and the report's notes
+count the worse edits that it keeps. ``eco_write`` and ``eco_close`` end the run. The database on disk
 is only read, never written.
 
 A round whose route still fails after its retries (ECO-0402, section 7)
@@ -588,8 +589,8 @@ round N: NAME pass stopped at P% of the round's S s of decisions      the same, 
 round N: hold proof stopped at 100% of the round's S s of decisions,  the round's decision time was spent before the proof reached
 after K of M endpoints                                                every hold endpoint left, and those not reached are not listed
                                                                       as unfixable
-edits of round N kept in round M although worse after                 the Vt-only round keeps edits other than Vt swaps that the
-extraction, because undoing them would need a reroute: K              last extraction showed to be worse (section 4.1)
+edits of round N kept in round M although worse after                 the Vt-only round keeps the edits that the last extraction
+extraction, because undoing them would need a reroute: K              showed to be worse (section 4.1)
 edits of round N undone in round M, worse after extraction: K         the review undid K edits of the round before
 slew_worst, cap_worst and fanout_worst give the worst violating       written in every report, and a worst slack of 0 in those
 slack, or 0 where none violates                                       rows means that nothing violates
@@ -902,10 +903,10 @@ one's own.
   trunk to its loads' centre, and on slow nets this gave load slews of
   about three quarters of the extracted ones. Violations can come back
   after extraction, which the next round repairs.
-* **The Vt-only round keeps some worse edits.** It is not routed, so it
-  undoes only the Vt swaps that the last extraction showed to be worse and
-  keeps the other edits, which the report's notes count. The run of
-  section 5.1 kept one.
+* **The Vt-only round keeps the worse edits.** It is not routed, so it
+  undoes no buffer, clone or move that the last extraction showed to be
+  worse, and the report's notes count them. The run of section 5.1 kept
+  one.
 * **An undone round leaves no note.** When a round is undone after a
   failed route or extraction, the shell says so, but the report does not.
   Its decision time stays in section 3 of the report, and the violations
