@@ -429,9 +429,10 @@ the start, so a fix that costs a critical path more than
 ``electrical_setup_cost_ps`` is worth keeping, and the final setup pass
 that follows can win the slack back.
 
-A round's decisions are also held to ``decision_seconds``. Each pass stops
-once the round has spent its cumulative share of that time, which is 15%
-at the end of the electrical pass, 40% after setup, 60% after hold, then
+A round's decisions are also held to ``decision_seconds``. The round's
+preparation comes first, and each pass then stops once the round has spent
+its cumulative share of what the preparation left of that time, which is
+15% at the end of the electrical pass, 40% after setup, 60% after hold, then
 68%, 76% and 95% after the final electrical, setup and hold passes, so
 that time an early pass leaves goes to the later ones. The final hold
 pass gets the largest late share because hold is a bar with no
@@ -442,12 +443,14 @@ endpoints worst first, one at a time, and an endpoint that it did not
 reach is not listed as unfixable and keeps the reason of its attempts. A
 batch already being evaluated, or the endpoint in hand of the proof, runs
 to its end, so the default of 540 s leaves a minute
-below the runtime bar of ten minutes. The round's preparation before its
-first pass (the figures of every scene, the measurement of the insertable
+below the runtime bar of ten minutes. The preparation (the figures of
+every scene, the review of section 12, the measurement of the insertable
 cells and the Vt flavours, and the area budget) counts against
-``decision_seconds`` but no share can stop it; where it alone spends the
-figure, every pass stops at once. The report gives each round's
-preparation beside its decision time. An endpoint whose worst
+``decision_seconds`` but cannot be stopped; where it alone spends the
+figure, every pass stops at once. At full size it can take longer than
+15% of the figure, so shares of the whole would leave the electrical pass
+nothing. The report gives each round's preparation beside its decision
+time. An endpoint whose worst
 path the scene cannot report gets no moves in that round, and that is its
 reason in the report.
 

@@ -273,15 +273,16 @@ with 2% before the first extraction. The tool does not measure the rerun
 shift itself. It is taken from a reroute and extraction of the start with
 no edits, timed against the start (section 5.4).
 
-Each round's decisions are held to ``decision_seconds`` by shares of it
-that the passes use up in turn: 15% by the end of the electrical pass,
-40% after setup, 60% after hold, then 68%, 76% and 95% after the final
-electrical, setup and hold passes. The unfixable-hold proof and the hold
+Each round's decisions are held to ``decision_seconds``. The round is
+first prepared, and what the preparation leaves of the figure is shared
+out between the passes, which use it up in turn: 15% by the end of the
+electrical pass, 40% after setup, 60% after hold, then 68%, 76% and 95%
+after the final electrical, setup and hold passes. The unfixable-hold proof and the hold
 pass after it may run to the whole figure. A pass that reaches its share
 stops, and a batch already being evaluated, or the endpoint that the
 proof is working on, runs to its end, so a round can overrun the figure
-by one batch. The round's preparation before its first pass (the figures
-of every scene, the measurement of the insertable cells and the Vt
+by one batch. The preparation (the figures of every scene, the review of
+the round before, the measurement of the insertable cells and the Vt
 flavours, and the area budget) counts against the figure but cannot be
 stopped; where it alone takes longer, as on a loaded machine, every pass
 stops at once and the round ends one batch after it. Section 3 of the
