@@ -219,7 +219,9 @@ unit::test report_without_extracted_round_gives_no_figures {
 # and only the Vt-only round follows. The third is a full run of two
 # routed rounds and the Vt-only round, which records the slacks at the
 # loads of each round's edited nets after its repair and after its
-# extraction.
+# extraction. The loads of Vt swaps to footprint twins are kept apart from
+# those of the other edits, and the pins at which the tool kept its own
+# estimates are recorded too.
 
 set case_dir ""
 unit::test holdcost_builds {
@@ -309,6 +311,20 @@ set full_script {
     }
     return $nets
   }
+
+  # resize between masters that differ only in their Vt suffix
+  proc vt_swap {line} {
+    if {[lindex $line 0] ne "resize"} {
+      return 0
+    }
+    set options [dict create {*}[lrange $line 1 end]]
+    set suffix {_ASAP7_75t_(R|L|SL)$}
+    set from [dict get $options -from]
+    set to [dict get $options -to]
+    return [expr {$from ne $to && [regexp $suffix $from] && [regexp $suffix $to]
+                  && [regsub $suffix $from ""] eq [regsub $suffix $to ""]}]
+  }
+
   set ::captured [dict create]
   rename ::eco_repair ::real_eco_repair
   proc ::eco_repair {args} {
@@ -317,27 +333,41 @@ set full_script {
     set round [eco::need round]
     set lines {}
     set pins {}
+    set swap_pins {}
     foreach id [eco::log::ids] {
       if {$id in $ids} {
         continue
       }
       set line [eco::log::line $id]
       lappend lines $line
+      set into [expr {[vt_swap $line] ? "swap_pins" : "pins"}]
       foreach name [line_nets $line] {
         if {[eco::edits::find_net $name] ne ""} {
-          lappend pins {*}[lindex [eco::repair::db::net_pins $name] 1]
+          lappend $into {*}[lindex [eco::repair::db::net_pins $name] 1]
         }
       }
     }
     set pins [lsort -unique $pins]
-    dict set ::captured $round [dict create lines $lines pins $pins estimated [eco::repair::slacks $pins]]
+    set swap_pins [lsort -unique $swap_pins]
+
+    # pins of the tool's own estimates, which the next round measures
+    set measured {}
+    if {[dict exists $eco::repair::estimates pins]} {
+      dict for {scene table} [dict get $eco::repair::estimates pins] {
+        lappend measured {*}[dict keys $table]
+      }
+    }
+
+    set timed [lsort -unique [concat $pins $swap_pins]]
+    dict set ::captured $round [dict create lines $lines pins $pins swap_pins $swap_pins \
+      measured [lsort -unique $measured] timed $timed estimated [eco::repair::slacks $timed]]
     return $result
   }
   rename ::eco_extract ::real_eco_extract
   proc ::eco_extract {args} {
     set result [::real_eco_extract {*}$args]
     set round [eco::need round]
-    dict set ::captured $round extracted [eco::repair::slacks [dict get $::captured $round pins]]
+    dict set ::captured $round extracted [eco::repair::slacks [dict get $::captured $round timed]]
     return $result
   }
   set code [catch {eco_run -config @CONFIG@ -dir @OUT@/result} message]
@@ -467,27 +497,35 @@ unit::test routed_rounds_give_their_figures {
   unit::check {[llength [lsearch -all -regexp $lines {^\s*1\s}]] == 1} "report.txt gives round 1 in section 8"
 }
 
-# The hold figures of round 1 against those recorded in the run, at the
-# loads of every net that its edits name or touch.
-unit::test round_figures_match_the_recorded_slacks {
-  lassign [run_report full] text json captured
-  unit::check {[dict exists $captured 1 extracted]} "round 1 was extracted"
+# Hold errors of the given pins in a round, one for each scene in which
+# the pin has a hold figure both before and after the extraction.
+proc hold_errors {record pins} {
   set errors {}
-  dict for {scene rows} [dict get $captured 1 estimated] {
+  dict for {scene rows} [dict get $record estimated] {
     dict for {pin figures} $rows {
-      if {![dict exists $captured 1 extracted $scene $pin]} {
+      if {$pin ni $pins || ![dict exists $record extracted $scene $pin]} {
         continue
       }
       set was [lindex [numbers $figures] 1]
-      set is [lindex [numbers [dict get $captured 1 extracted $scene $pin]] 1]
+      set is [lindex [numbers [dict get $record extracted $scene $pin]] 1]
       if {$was < 1e29 && $is < 1e29} {
         lappend errors [expr {abs($is - $was)}]
       }
     }
   }
-  set errors [lsort -real $errors]
+  return [lsort -real $errors]
+}
+
+# The hold figures of round 1 against those recorded in the run, at the
+# loads of every net that its edits other than Vt swaps name or touch.
+unit::test round_figures_match_the_recorded_slacks {
+  lassign [run_report full] text json captured
+  unit::check {[dict exists $captured 1 extracted]} "round 1 was extracted"
+  set record [dict get $captured 1]
+  set errors [hold_errors $record [dict get $record pins]]
   set count [llength $errors]
-  puts "round 1 pins: [dict get $captured 1 pins]"
+  puts "round 1 edits: [dict get $record lines]"
+  puts "round 1 pins: [dict get $record pins], of Vt swaps: [dict get $record swap_pins]"
   puts "hold errors recorded: $errors"
   unit::check {$count > 0} "hold errors recorded"
   set entry [entry_of [dict get $json estimate_errors] 1]
@@ -505,4 +543,20 @@ unit::test round_figures_match_the_recorded_slacks {
   set p95 [stat $entry hold p95]
   unit::check {$p95 >= min($rank, $linear) - 0.001 && $p95 <= max($rank, $linear) + 0.001} \
     "95th percentile $p95 between $linear and $rank"
+}
+
+# Round 1 swaps the shared stages u_x1 to u_x3 to faster twins. The loads
+# that only those swaps reach carry hold figures, and no estimate of the
+# tool is kept at them, so the count above leaves them out.
+unit::test vt_swap_nets_give_no_figures {
+  lassign [run_report full] text json captured
+  unit::check {[dict exists $captured 1 extracted]} "round 1 was extracted"
+  set record [dict get $captured 1]
+  set swap_only [unit::minus [dict get $record swap_pins] [dict get $record pins]]
+  puts "loads that only Vt swaps reach: $swap_only"
+  unit::check {[llength $swap_only] > 0} "round 1 has a Vt swap whose nets reach a load of no other edit"
+  foreach pin $swap_only {
+    unit::check {[llength [hold_errors $record [list $pin]]] > 0} "$pin has a hold figure before and after the extraction"
+    unit::check {$pin ni [dict get $record measured]} "no estimate is kept at $pin ([dict get $record measured])"
+  }
 }

@@ -584,10 +584,13 @@ unit::test setup_violation_undone_after_extraction_keeps_the_text_alone {
 # ---------------------------------------------------------------------------
 # Extraction review on the holdcost case
 # ---------------------------------------------------------------------------
-# Round 1 on holdcost, then the dont-touch stage u_long_3 is swapped to a
-# slow hold buffer in the scene sessions only, which stands in for an
-# extraction that came out worse at the setup endpoint u_fl/D. Round 2
-# reviews round 1 and undoes its setup edits for u_fl/D.
+# The review leaves Vt swaps alone, so here the L and SL twins of BUFx2
+# are barred and BUFx3_ASAP7_75t_R is admitted, and round 1 on holdcost
+# fixes u_fl/D by upsizing the shared stages. The dont-touch stage
+# u_long_3 is then swapped to a slow hold buffer in the scene sessions
+# only, which stands in for an extraction that came out worse at the setup
+# endpoint u_fl/D. Round 2 reviews round 1 and undoes its setup edits for
+# u_fl/D.
 
 set case_dir ""
 unit::test holdcost_case_builds {
@@ -597,19 +600,31 @@ unit::test holdcost_case_builds {
 set review ""
 unit::test review_round_runs {
   unit::check {$::case_dir ne ""} "holdcost is built"
+  set config [unit::case_config holdcost review {}]
+  set text [unit::read_text $config]
+  unit::check {[string first "BUFx3* " $text] >= 0} "the holdcost configuration bars BUFx3*"
+  set text [string map {"BUFx3* " "BUFx3*_L BUFx3*_SL "} $text]
+  append text "\ncells -dont_use {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}\n"
+  unit::write_text $config $text
   set script {
     unit::tool
     unit::need eco_load eco_repair eco_close eco::repair::left eco::scene::broadcast
     eco_load -config @CONFIG@ -dir @OUT@/eco_work
     if {[catch {
       eco_repair
+      set edits {}
+      dict for {id info} $eco::repair::registry {
+        if {[lindex [dict get $info targets] 0] eq {setup u_fl/D}} {
+          lappend edits [dict get $info line]
+        }
+      }
       eco::scene::broadcast edit [list resize -inst u_long_3 -from BUFx2_ASAP7_75t_R -to HB4xp67_ASAP7_75t_R]
       eco_repair
       set attempts {}
       if {[dict exists $eco::repair::targets {setup u_fl/D} attempts]} {
         set attempts [dict get $eco::repair::targets {setup u_fl/D} attempts]
       }
-      set result [dict create attempts $attempts left [eco::repair::left] scenes [eco::scene::names]]
+      set result [dict create edits $edits attempts $attempts left [eco::repair::left] scenes [eco::scene::names]]
     } message options]} {
       catch {eco_close}
       return -options $options $message
@@ -617,13 +632,22 @@ unit::test review_round_runs {
     eco_close
     return $result
   }
-  set mapping [list @CONFIG@ [file join $::case_dir config.tcl] @OUT@ [unit::work review]]
+  set mapping [list @CONFIG@ $config @OUT@ [unit::work review]]
   set ::review [unit::in_child [string map $mapping $script] 420]
+  puts "round 1 edits for setup u_fl/D: [dict get $::review edits]"
   puts "attempts for setup u_fl/D in round 2: [dict get $::review attempts]"
 }
 
 unit::test review_refusal_puts_extraction_in_front_of_its_text {
   unit::check {$::review ne ""} "the review round ran"
+  set edits [dict get $::review edits]
+  unit::check {[llength $edits] > 0} "round 1 made a setup edit for u_fl/D"
+  foreach line $edits {
+    set from [unit::edit_option $line -from]
+    set to [unit::edit_option $line -to]
+    unit::check {[lindex $line 0] eq "resize" && [regsub {_ASAP7_75t_\w+$} $from ""] ne [regsub {_ASAP7_75t_\w+$} $to ""]} \
+      "round 1 edit '$line' is a resize to another size, not a Vt swap"
+  }
   set found 0
   foreach attempt [dict get $::review attempts] {
     lassign $attempt move code detail

@@ -5,10 +5,32 @@
 
 set setup_end    u_fl/D
 set hold_end     u_fs/D
+set swap_inst    u_x1
 set slow_stage   u_long_3
 set stage_master BUFx2_ASAP7_75t_R
 set slow_master  HB4xp67_ASAP7_75t_R
 set review_note  "extraction worse after extraction"
+
+# ---------------------------------------------------------------------------
+# Configurations
+# ---------------------------------------------------------------------------
+# With the case's own cells the setup fix for u_fl/D is a Vt swap of the
+# shared stages u_x1 to u_x3. The resize configuration bars the L and SL
+# twins of BUFx2 and admits BUFx3_ASAP7_75t_R, so the same fix has to be
+# an upsize, which changes the footprint and is reviewed.
+set swap_config   ""
+set resize_config ""
+
+proc write_resize_config {} {
+  set path [unit::case_config holdcost resize {}]
+  set text [unit::read_text $path]
+  if {[string first "BUFx3* " $text] < 0} {
+    error "the holdcost configuration no longer bars BUFx3*"
+  }
+  set text [string map {"BUFx3* " "BUFx3*_L BUFx3*_SL "} $text]
+  append text "\ncells -dont_use {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}\n"
+  return [unit::write_text $path $text]
+}
 
 # ---------------------------------------------------------------------------
 # Sessions
@@ -22,7 +44,7 @@ set review_note  "extraction worse after extraction"
 # so its netlist and the edit log stay as round 1 left them. With RAISE
 # the 'before' figures of round 1's hold edits are raised far above any
 # slack in the master's registry, so that their target reads worse too.
-proc two_rounds {name options {raise 0}} {
+proc two_rounds {name config options {raise 0}} {
   set out [unit::work $name]
   set script {
     unit::tool
@@ -63,10 +85,20 @@ proc two_rounds {name options {raise 0}} {
     eco_close
     return $result
   }
-  set mapping [list @CONFIG@ [file join $::case_dir config.tcl] @OUT@ $out @STAGE@ $::slow_stage \
+  set mapping [list @CONFIG@ $config @OUT@ $out @STAGE@ $::slow_stage \
                  @FROM@ $::stage_master @TO@ $::slow_master @SETUP@ $::setup_end @HOLD@ $::hold_end \
                  @OPTIONS@ [list $options] @RAISE@ $raise]
   return [unit::in_child [string map $mapping $script] 300]
+}
+
+proc print_session {result} {
+  dict for {id info} [dict get $result first] {
+    puts "round 1 edit $id: [dict get $info line] (target [dict get $info targets],\
+      before {[expr {[dict exists $info before] ? [dict get $info before] : ""}]})"
+  }
+  puts "slacks after the slow-down: [dict get $result slacks]"
+  puts "edits after round 2: [dict get $result ids_second]"
+  puts "notes: [dict get $result notes]"
 }
 
 # ---------------------------------------------------------------------------
@@ -74,7 +106,7 @@ proc two_rounds {name options {raise 0}} {
 # ---------------------------------------------------------------------------
 
 # Round 1 edits with 'before' figures whose target is the given key.
-proc reviewed_edits {result key} {
+proc target_edits {result key} {
   set ids {}
   dict for {id info} [dict get $result first] {
     if {[dict get $info round] == 1 && [dict exists $info before] && [llength [dict get $info before]]
@@ -83,6 +115,22 @@ proc reviewed_edits {result key} {
     }
   }
   return $ids
+}
+
+# A resize between two masters that differ only in their Vt suffix
+proc vt_swap {line} {
+  if {[lindex $line 0] ne "resize"} {
+    return 0
+  }
+  set from [unit::edit_option $line -from]
+  set to [unit::edit_option $line -to]
+  set suffix {_ASAP7_75t_(R|L|SL)$}
+  return [expr {$from ne $to && [regexp $suffix $from] && [regexp $suffix $to]
+                && [regsub $suffix $from ""] eq [regsub $suffix $to ""]}]
+}
+
+proc edit_line {result id} {
+  return [dict get $result first $id line]
 }
 
 # True where the edit's target is below its 'before' figure in any scene
@@ -110,6 +158,15 @@ proc review_attempts {result key} {
   return [lsearch -all -inline -index 2 -exact [dict get $result targets $key attempts] $::review_note]
 }
 
+# Count K of the note "PREFIX ...: K", or "" where no note matches.
+proc note_count {result prefix} {
+  set found [lsearch -all -inline -glob [dict get $result notes] "$prefix*"]
+  if {[llength $found] != 1 || ![regexp {: (\d+)$} [lindex $found 0] -> count]} {
+    return ""
+  }
+  return $count
+}
+
 proc master_untouched {result} {
   set view [dict get $result master_view]
   unit::equal [dict get $view ids] [dict get $result ids_first] "edit log after the scene-only slow-down"
@@ -118,11 +175,70 @@ proc master_untouched {result} {
 }
 
 # ---------------------------------------------------------------------------
+# Shared checks
+# ---------------------------------------------------------------------------
+
+# Round 1's setup edits for u_fl/D are Vt swaps, u_x1 among them, and all
+# read worse after the slow-down. None is reviewed, so each stays and no
+# review attempt is recorded for u_fl/D.
+proc check_swaps_kept {result} {
+  set key [list setup $::setup_end]
+  set ids [target_edits $result $key]
+  unit::check {[llength $ids] > 0} "round 1 kept a setup edit for $::setup_end with 'before' figures"
+  set swapped {}
+  foreach id $ids {
+    set line [edit_line $result $id]
+    unit::check {[vt_swap $line]} "edit $id ($line) is a Vt swap"
+    unit::check {[target_worse $result $id]} "the slow-down took $::setup_end below the 'before' figure of edit $id"
+    unit::check {$id in [dict get $result ids_second]} "edit $id ($line) stays"
+    if {[vt_swap $line]} {
+      lappend swapped [unit::edit_option $line -inst]
+    }
+  }
+  unit::check {$::swap_inst in $swapped} "a Vt swap of $::swap_inst is among the edits ($swapped)"
+  unit::equal [review_attempts $result $key] {} "attempts '$::review_note' for $key"
+}
+
+# Round 1's setup edits for u_fl/D are upsizes that read worse after the
+# slow-down. Each is undone and recorded as refused after extraction.
+proc check_resizes_undone {result} {
+  set key [list setup $::setup_end]
+  set ids [target_edits $result $key]
+  unit::check {[llength $ids] > 0} "round 1 kept a setup edit for $::setup_end with 'before' figures"
+  foreach id $ids {
+    set line [edit_line $result $id]
+    unit::check {[lindex $line 0] eq "resize" && ![vt_swap $line]} "edit $id ($line) is a resize to another size"
+    unit::check {[target_worse $result $id]} "the slow-down took $::setup_end below the 'before' figure of edit $id"
+    unit::check {$id ni [dict get $result ids_second]} "edit $id ($line) is undone"
+  }
+  set found [review_attempts $result $key]
+  unit::check {[llength $found] > 0} "attempt '$::review_note' recorded for $key"
+  foreach attempt $found {
+    unit::equal [lindex $attempt 1] REJECTED_IN_SCENE "reason of attempt '$attempt'"
+  }
+  set count [note_count $result "edits of round 1 undone in round 2"]
+  unit::check {$count ne "" && $count >= [llength $ids]} "a note counts at least [llength $ids] undone edits"
+}
+
+proc check_edit_not_worse_kept {result} {
+  set key [list hold $::hold_end]
+  set ids [target_edits $result $key]
+  unit::check {[llength $ids] > 0} "round 1 kept a hold edit for $::hold_end with 'before' figures"
+  foreach id $ids {
+    unit::check {![target_worse $result $id]} "$::hold_end is no worse than before edit $id"
+    unit::check {$id in [dict get $result ids_second]} "edit $id ([edit_line $result $id]) stays"
+  }
+  unit::equal [review_attempts $result $key] {} "attempts '$::review_note' for $key"
+}
+
+# ---------------------------------------------------------------------------
 # Case
 # ---------------------------------------------------------------------------
 set case_dir ""
 unit::test case_builds {
   set ::case_dir [unit::build_case holdcost]
+  set ::swap_config [file join $::case_dir config.tcl]
+  set ::resize_config [write_resize_config]
 }
 
 # ---------------------------------------------------------------------------
@@ -131,43 +247,34 @@ unit::test case_builds {
 set extra {}
 unit::test extra_session_runs {
   unit::check {$::case_dir ne ""} "holdcost is built"
-  set ::extra [two_rounds extra {-mode extra}]
-  dict for {id info} [dict get $::extra first] {
-    puts "round 1 edit $id: [dict get $info line] (target [dict get $info targets],\
-      before {[expr {[dict exists $info before] ? [dict get $info before] : ""}]})"
-  }
-  puts "slacks after the slow-down: [dict get $::extra slacks]"
-  puts "edits after round 2: [dict get $::extra ids_second]"
+  set ::extra [two_rounds extra $::swap_config {-mode extra}]
+  print_session $::extra
   unit::equal [dict get $::extra mode] extra "mode of round 2"
   master_untouched $::extra
 }
 
-unit::test extra_round_undoes_worse_edit {
+unit::test extra_round_keeps_worse_vt_swap {
   unit::check {$::extra ne ""} "result of the extra session"
-  set key [list setup $::setup_end]
-  set ids [reviewed_edits $::extra $key]
-  unit::check {[llength $ids] > 0} "round 1 kept a setup edit for $::setup_end with 'before' figures"
-  foreach id $ids {
-    unit::check {[target_worse $::extra $id]} "the slow-down took $::setup_end below the 'before' figure of edit $id"
-    unit::check {$id ni [dict get $::extra ids_second]} "edit $id ([dict get $::extra first $id line]) is undone"
-  }
-  set found [review_attempts $::extra $key]
-  unit::check {[llength $found] > 0} "attempt '$::review_note' recorded for $key"
-  foreach attempt $found {
-    unit::equal [lindex $attempt 1] REJECTED_IN_SCENE "reason of attempt '$attempt'"
-  }
+  check_swaps_kept $::extra
 }
 
 unit::test extra_round_keeps_edit_not_worse {
   unit::check {$::extra ne ""} "result of the extra session"
-  set key [list hold $::hold_end]
-  set ids [reviewed_edits $::extra $key]
-  unit::check {[llength $ids] > 0} "round 1 kept a hold edit for $::hold_end with 'before' figures"
-  foreach id $ids {
-    unit::check {![target_worse $::extra $id]} "$::hold_end is no worse than before edit $id"
-    unit::check {$id in [dict get $::extra ids_second]} "edit $id ([dict get $::extra first $id line]) stays"
-  }
-  unit::equal [review_attempts $::extra $key] {} "attempts '$::review_note' for $key"
+  check_edit_not_worse_kept $::extra
+}
+
+set extra_resize {}
+unit::test extra_resize_session_runs {
+  unit::check {$::resize_config ne ""} "resize configuration written"
+  set ::extra_resize [two_rounds extra_resize $::resize_config {-mode extra}]
+  print_session $::extra_resize
+  unit::equal [dict get $::extra_resize mode] extra "mode of round 2"
+  master_untouched $::extra_resize
+}
+
+unit::test extra_round_undoes_worse_resize {
+  unit::check {$::extra_resize ne ""} "result of the extra resize session"
+  check_resizes_undone $::extra_resize
 }
 
 # ---------------------------------------------------------------------------
@@ -175,81 +282,99 @@ unit::test extra_round_keeps_edit_not_worse {
 # ---------------------------------------------------------------------------
 
 # Every round after an extraction reviews the round before, so a normal
-# round undoes the worsened edit as an extra round does.
+# round treats the edits as an extra round does.
 set normal {}
 unit::test normal_session_runs {
   unit::check {$::case_dir ne ""} "holdcost is built"
-  set ::normal [two_rounds normal {}]
-  puts "edits after round 2: [dict get $::normal ids_second]"
+  set ::normal [two_rounds normal $::swap_config {}]
+  print_session $::normal
   unit::equal [dict get $::normal mode] normal "mode of round 2"
   master_untouched $::normal
 }
 
-unit::test normal_round_undoes_worse_edit {
+unit::test normal_round_keeps_worse_vt_swap {
   unit::check {$::normal ne ""} "result of the normal session"
-  set key [list setup $::setup_end]
-  set ids [reviewed_edits $::normal $key]
-  unit::check {[llength $ids] > 0} "round 1 kept a setup edit for $::setup_end with 'before' figures"
-  foreach id $ids {
-    unit::check {[target_worse $::normal $id]} "the slow-down took $::setup_end below the 'before' figure of edit $id"
-    unit::check {$id ni [dict get $::normal ids_second]} "edit $id ([dict get $::normal first $id line]) is undone"
-  }
-  unit::check {[llength [review_attempts $::normal $key]] > 0} "attempt '$::review_note' recorded for $key"
+  check_swaps_kept $::normal
 }
 
 unit::test normal_round_keeps_edit_not_worse {
   unit::check {$::normal ne ""} "result of the normal session"
-  set key [list hold $::hold_end]
-  set ids [reviewed_edits $::normal $key]
-  unit::check {[llength $ids] > 0} "round 1 kept a hold edit for $::hold_end with 'before' figures"
-  foreach id $ids {
-    unit::check {![target_worse $::normal $id]} "$::hold_end is no worse than before edit $id"
-    unit::check {$id in [dict get $::normal ids_second]} "edit $id ([dict get $::normal first $id line]) stays"
-  }
-  unit::equal [review_attempts $::normal $key] {} "attempts '$::review_note' for $key"
+  check_edit_not_worse_kept $::normal
+}
+
+set normal_resize {}
+unit::test normal_resize_session_runs {
+  unit::check {$::resize_config ne ""} "resize configuration written"
+  set ::normal_resize [two_rounds normal_resize $::resize_config {}]
+  print_session $::normal_resize
+  unit::equal [dict get $::normal_resize mode] normal "mode of round 2"
+  master_untouched $::normal_resize
+}
+
+unit::test normal_round_undoes_worse_resize {
+  unit::check {$::normal_resize ne ""} "result of the normal resize session"
+  check_resizes_undone $::normal_resize
 }
 
 # ---------------------------------------------------------------------------
 # Vt-only round
 # ---------------------------------------------------------------------------
 
-# The Vt-only round is not routed, so it undoes the worsened Vt swaps but
-# keeps the worsened hold buffer, whose removal would need a reroute, and
-# says so in a note.
+# The Vt-only round is not routed, so it undoes nothing. It keeps the
+# worsened hold buffer and upsizes, whose removal would need a reroute,
+# and counts them in a note. The worsened Vt swaps are not reviewed and
+# stay out of that count.
 set vt_only {}
 unit::test vt_only_session_runs {
   unit::check {$::case_dir ne ""} "holdcost is built"
-  set ::vt_only [two_rounds vt_only {-mode vt_only} 1]
-  puts "edits after round 2: [dict get $::vt_only ids_second]"
+  set ::vt_only [two_rounds vt_only $::swap_config {-mode vt_only} 1]
+  print_session $::vt_only
   unit::equal [dict get $::vt_only mode] vt_only "mode of round 2"
   master_untouched $::vt_only
 }
 
-unit::test vt_only_round_undoes_worse_vt_swap {
+unit::test vt_only_round_keeps_worse_vt_swap {
   unit::check {$::vt_only ne ""} "result of the Vt-only session"
-  set key [list setup $::setup_end]
-  set ids [reviewed_edits $::vt_only $key]
-  unit::check {[llength $ids] > 0} "round 1 kept a setup edit for $::setup_end with 'before' figures"
-  foreach id $ids {
-    set line [dict get $::vt_only first $id line]
-    unit::check {[regexp {^resize .* -to BUFx2_ASAP7_75t_(L|SL)$} $line]} "edit $id ($line) is a Vt swap"
-    unit::check {$id ni [dict get $::vt_only ids_second]} "edit $id ($line) is undone"
-  }
-  unit::check {[llength [review_attempts $::vt_only $key]] > 0} "attempt '$::review_note' recorded for $key"
+  check_swaps_kept $::vt_only
 }
 
 unit::test vt_only_round_keeps_worse_buffer {
   unit::check {$::vt_only ne ""} "result of the Vt-only session"
   set key [list hold $::hold_end]
-  set ids [reviewed_edits $::vt_only $key]
+  set ids [target_edits $::vt_only $key]
   unit::check {[llength $ids] > 0} "round 1 kept a hold edit for $::hold_end with 'before' figures"
   foreach id $ids {
-    set line [dict get $::vt_only first $id line]
+    set line [edit_line $::vt_only $id]
     unit::check {[target_worse $::vt_only $id]} "$::hold_end reads below the raised 'before' figure of edit $id"
     unit::check {[string match "buffer *" $line]} "edit $id ($line) inserts a cell"
     unit::check {$id in [dict get $::vt_only ids_second]} "edit $id ($line) stays"
   }
   unit::equal [review_attempts $::vt_only $key] {} "attempts '$::review_note' for $key"
-  set kept [lsearch -all -inline -glob [dict get $::vt_only notes] "*would need a reroute*"]
-  unit::check {[llength $kept] == 1} "a note counts the worsened edits kept ([dict get $::vt_only notes])"
+  unit::equal [note_count $::vt_only "edits of round 1 kept in round 2"] [llength $ids] \
+    "worsened edits that the note counts as kept"
+}
+
+set vt_only_resize {}
+unit::test vt_only_resize_session_runs {
+  unit::check {$::resize_config ne ""} "resize configuration written"
+  set ::vt_only_resize [two_rounds vt_only_resize $::resize_config {-mode vt_only}]
+  print_session $::vt_only_resize
+  unit::equal [dict get $::vt_only_resize mode] vt_only "mode of round 2"
+  master_untouched $::vt_only_resize
+}
+
+unit::test vt_only_round_keeps_worse_resize {
+  unit::check {$::vt_only_resize ne ""} "result of the Vt-only resize session"
+  set key [list setup $::setup_end]
+  set ids [target_edits $::vt_only_resize $key]
+  unit::check {[llength $ids] > 0} "round 1 kept a setup edit for $::setup_end with 'before' figures"
+  foreach id $ids {
+    set line [edit_line $::vt_only_resize $id]
+    unit::check {[lindex $line 0] eq "resize" && ![vt_swap $line]} "edit $id ($line) is a resize to another size"
+    unit::check {[target_worse $::vt_only_resize $id]} "the slow-down took $::setup_end below the 'before' figure of edit $id"
+    unit::check {$id in [dict get $::vt_only_resize ids_second]} "edit $id ($line) stays"
+  }
+  unit::equal [review_attempts $::vt_only_resize $key] {} "attempts '$::review_note' for $key"
+  unit::equal [note_count $::vt_only_resize "edits of round 1 kept in round 2"] [llength $ids] \
+    "worsened edits that the note counts as kept"
 }

@@ -233,6 +233,33 @@ from start to end in 41 min 42 s with exit status 0:
     clock_tree_check.sh: clock tree unchanged (458 cells, 268 nets)
     exit 0
 
+## Figures after each extraction of that run
+
+The tool's work folder of that run keeps each round's checkpoint and the
+extraction before it, so `scripts/measure.sh full` was run on round 2's
+and round 3's checkpoints with the SPEF of extractions 1 and 2
+(MEASURE_DB and MEASURE_SPEF_DIR set to them). At func SS:
+
+| State | WNS (ps) | TNS (ps) | Setup endpoints | Slew pins SS / TT / FF | Area (um2) |
+|---|---|---|---|---|---|
+| Start | -71.983 | -22,088.6 | 649 | 66 / 32 / 46 | 7,123.934 |
+| Round 1, extracted | -60.229 | -6,973.6 | 285 | 41 / 30 / 31 | 7,125.363 |
+| Round 2, extracted | -47.739 | -3,317.7 | 196 | 23 / 22 / 22 | 7,126.383 |
+| Result (after round 3) | -74.543 | -3,721.0 | 198 | 23 / 22 / 22 | 7,126.383 |
+
+Round 3, which may only swap Vt twins, lost 26.8 ps of worst slack and
+403 ps of TNS at the same area. Its review had undone 100 of round 2's
+edits as worse after extraction, and all 100 were Vt swaps: a swap's
+target that reads worse after extraction got so through other edits,
+since the swap keeps its wires. Commit 8ae72f9 stops the review from
+undoing swaps. The same run's estimate errors (report section 8) gave a
+95th percentile slew error of 0.0% of the limit over 29,448 figures in
+round 1, because 3,433 of the run's edits were swaps, whose nets keep
+their extracted wires; the commit leaves swap nets out of the figures.
+Rounds 1 and 2 also stopped their electrical passes at the 15% share,
+which counted from the round's start and so included the preparation;
+commit a12a014 shares out what the preparation leaves.
+
 ![placement](pictures/compute_tile_full_placement.png)
 
 The picture is made by scripts/picture.py from the third start's GDS.
