@@ -545,11 +545,16 @@ following table.
      - Partly mended: the unfixable-hold program and the hold pass after
        it now stop once the round has spent the whole of
        ``decision_seconds``, the endpoint in hand proved to its end (spec
-       8.1). Open: list what else the decision time includes and excludes,
-       start it when the scenes have reloaded, and let every pass run at
-       least one batch.
-     - Unit test decision_budget for the program's stop. None yet for the
-       rest; the report's round times could be split by step.
+       8.1). The round's preparation (the scene figures, the review, the
+       insertable-cell and Vt flavour trials and the reserve) counts
+       against the budget, the report gives it for each round, and the
+       passes share out what it leaves, so the electrical pass no longer
+       starts with its share spent (spec 8.1). Open: start the time when
+       the scenes have reloaded, and let every pass run at least one batch
+       where the preparation alone spends the budget.
+     - Unit test decision_budget for the program's stop, the report's
+       preparation, the round's bound with it, and each pass's share of
+       what the preparation leaves.
    * - T22
      - The final setup pass may leave hold violations of up to
        ``setup_hold_cost_ps`` (10 ps) for the final hold pass (spec 8.3),

@@ -127,3 +127,80 @@ unit::test ample_budget_stops_no_pass {
     "the 2 s round evaluates fewer candidates ([dict get $tight_figures evaluated]) than the default\
      one ([dict get $figures evaluated])"
 }
+
+# ---------------------------------------------------------------------------
+# Shares without a round
+# ---------------------------------------------------------------------------
+
+# Asks whether step LABEL is out of time ELAPSED seconds into a round with
+# a 100 s budget whose preparation took PREPARE seconds, or is still under
+# way where PREPARE is empty. The round's figures are put back afterwards.
+proc share_spent_at {label elapsed prepare} {
+  set saved [list $::eco::repair::options $::eco::repair::round_started_ms \
+    $::eco::repair::passes_started_ms]
+  set started [expr {[clock milliseconds] - round($elapsed * 1000)}]
+  set ::eco::repair::options [dict create decision_seconds 100]
+  set ::eco::repair::round_started_ms $started
+  set ::eco::repair::passes_started_ms [expr {$prepare eq "" ? 0 : $started + round($prepare * 1000)}]
+  set code [catch {eco::repair::share_spent $label} spent]
+  lassign $saved ::eco::repair::options ::eco::repair::round_started_ms ::eco::repair::passes_started_ms
+  return -code $code $spent
+}
+
+# Every case below lies 3 s or more from the share's end, so the clock's
+# progress during a call cannot change its answer.
+
+# After 60 s of preparation, 15% of the 40 s left ends the electrical pass
+# at 66 s. A share of the whole would have stopped it at 15 s, while the
+# preparation was still running.
+unit::test electrical_share_counts_from_the_preparation {
+  unit::units repair.tcl
+  unit::need eco::repair::share_spent
+  unit::check {![share_spent_at electrical 63 60]} \
+    "electrical is not spent at 63 s, 3 s after a 60 s preparation of the 100 s"
+  unit::check {[share_spent_at electrical 69 60]} \
+    "electrical is spent at 69 s, past 60 s + 15% of the 40 s left"
+}
+
+unit::test later_shares_divide_what_the_preparation_left {
+  unit::units repair.tcl
+  unit::need eco::repair::share_spent
+  foreach {label percent} [concat $::shares {proof 100}] {
+    set end [expr {60 + $percent / 100.0 * 40}]
+    unit::check {![share_spent_at $label [expr {$end - 3}] 60]} \
+      "$label is not spent 3 s before 60 s + $percent% of the 40 s left ($end s)"
+    unit::check {[share_spent_at $label [expr {$end + 3}] 60]} \
+      "$label is spent 3 s after 60 s + $percent% of the 40 s left ($end s)"
+  }
+}
+
+unit::test proof_ends_with_the_whole_budget {
+  unit::units repair.tcl
+  unit::need eco::repair::share_spent
+  foreach prepare {10 50 90} {
+    foreach label {proof after_proof} {
+      unit::check {![share_spent_at $label 97 $prepare]} \
+        "$label is not spent at 97 s of the 100 s after a $prepare s preparation"
+      unit::check {[share_spent_at $label 103 $prepare]} \
+        "$label is spent at 103 s of the 100 s after a $prepare s preparation"
+    }
+  }
+}
+
+unit::test long_preparation_spends_every_share {
+  unit::units repair.tcl
+  unit::need eco::repair::share_spent
+  foreach label [concat [dict keys $::shares] proof] {
+    unit::check {[share_spent_at $label 153 150]} \
+      "$label is spent 3 s after a 150 s preparation of the 100 s"
+  }
+}
+
+unit::test shares_count_from_the_round_start_while_preparing {
+  unit::units repair.tcl
+  unit::need eco::repair::share_spent
+  unit::check {![share_spent_at electrical 12 {}]} \
+    "electrical is not spent 12 s into the preparation, before 15% of the 100 s"
+  unit::check {[share_spent_at electrical 18 {}]} \
+    "electrical is spent 18 s into the preparation, past 15% of the 100 s"
+}
