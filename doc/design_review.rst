@@ -112,9 +112,9 @@ The findings of the first review are listed in the following table.
        buffers, more than 3% allows, if the stock flow leaves it.
      - high
      - The test block's flow hangs each SRAM clock pin on a clock buffer
-       of its own at the pin, driven from the nearest leaf of the SRAM's own
-       clock tree, estimates clock wires on M5 and must finish its stock
-       hold repair.
+       of its own at the pin, driven from the nearest leaf of the register
+       tree of the SRAM's clock, estimates clock wires on M5 and must
+       finish its stock hold repair.
      - runs/compute_tile_full_start.md: on the frozen start the stock hold
        repair after the tree finished from -48.9 ps with 131 buffers, and
        two hold violations at an SRAM are left for the tool (8.2 ps in

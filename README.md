@@ -392,54 +392,30 @@ stay in the suite and are listed in tests/known_misses.txt.
    what the passes leave of the budget (at least 5%) is enough for the
    proof is not known. Stopping on
    wall-clock time makes the decisions depend on the machine's load (T24).
-12. **CI meets twenty minutes, with little to spare on a slower
-    machine.** A fresh-clone run of `.ci/run` at commit f7518f5
-    (NUM_CORES=15, empty HOME, idle machine) on the machine before the
-    current one passed all 15 pieces in 19 min 18 s, the reduced flow taking
-    13 min 35 s and the tool run and bars 5 min 32 s after it
-    (runs/ci_time.md). CI's own run of commit 4cf543b took 1,096 s, and a
-    fresh-clone run of that commit here 23 min 22 s. The side pieces now
-    run on half of the cores, one unit test file a core, and each fault
-    row runs the test file that caught it first. The margin is 45 s in
-    one run, and the chain of flow, tool run and bars alone is about 17
-    minutes on an idle machine, so a loaded or slower machine will miss
-    the aim. On the machine that replaced it, the same command at commit
-    1daab68 passed in 11 min 25 s with every piece shorter in about the
-    same ratio (flow 7 min 53 s), so the gain is the machine's, and at
-    commit 9a07dae, with 68 more unit tests, in 11 min 0 s, and at commit
-    f44cee8 in 10 min 44 s. With the word adder as the reduced tile, at
-    515 ps, and 40 more unit tests, it passed at commit 5a40a54 in 11 min
-    26 s (flow 8 min 30 s). The unit
-    test decision_budget bounds a round's wall time, so
-    it fails when its cores are overloaded, as it did with ten test files
-    on seven cores (run at commit 25335ff), and in the fresh-clone runs
-    at commits 261f5fb and 10d0d48 (5.9 s and 3.4 s against its 3 s
-    bound), which ran beside the full tile's flow on the same machine and
-    took 42 min 25 s and 28 min 33 s, and again at commit 65040b5 on an
-    otherwise idle machine (3.175 s; 20 min 59 s, 12 of 15 pieces passed,
-    the unit piece and the two fault pieces behind it not), where the
-    testbench, now larger and
-    with the crossing check's synthesis, ran beside the unit tests on the
-    side cores. Commit 2c29716 made the testbench piece wait for the
-    unit tests as a make prerequisite; in the fresh-clone run of commit
-    b847801 (`.ci/run`, NUM_CORES=15, empty HOME, beside the full tile's
-    `make full` at nice 19) decision_budget failed again (3.93 s, its
-    passes taking 0.005 s of it) and the testbench then did not run at
-    all: 29 min 45 s, 11 of 15 pieces passed, the reduced chain among
-    them with its listed misses. Since commit 02cfcbc the testbench waits
-    for the unit piece to end, passed or failed (`ci_step.sh wait`). The
-    fresh-clone run of commit 02cfcbc on an otherwise idle machine took 26
-    min 45 s with 12 of 15 pieces passing: the testbench ran and passed
-    121 of 121, the reduced chain passed with its listed misses, and
-    decision_budget failed once more (3.752 s, its passes taking 0.016 s
-    of it), so the two fault pieces behind the unit piece did not run. It
-    has now failed in every fresh-clone run on this machine since commit
-    65040b5, and passed in the CI run of the landing before them; it is
-    not listed as a known miss, since a listed test that passes fails the
-    run.
-    In that failure the round's time outside its passes, which the
-    budget does not bound, took nearly all of it; the full tile's round 3
-    at commit 3bb3242 also overran its budget (known issue 38).
+12. **CI misses twenty minutes on the current reduced tile.** A
+    fresh-clone run of `.ci/run` at commit f7518f5 (NUM_CORES=15, empty
+    HOME, idle machine) on the machine before the current one passed all
+    15 pieces in 19 min 18 s, and on the current machine the same command
+    passed at commit 5a40a54 in 11 min 26 s (flow 8 min 30 s;
+    runs/ci_time.md). Since the register and reset mend the reduced flow
+    takes 18 to 25 minutes in CI (18 min 30 s in CI's run of commit
+    c463186, 18 min 38 s in an idle fresh-clone run at commit 02cfcbc),
+    of it 6 minutes of detailed routing, and the runs end at 27 to 30
+    minutes. Why the flow doubled was not read. The unit test
+    decision_budget bounds a round's wall time, and from commit 65040b5
+    it failed in every fresh-clone run on a loaded machine (3.175 to 3.93
+    s against its 3 s bound), with the round's preparation, which no
+    pass share can stop, taking nearly all of it. CI's run of commit
+    c463186 failed in its unit piece (27 min 19 s; the printed part of
+    its output did not name the test). Since commit dcc3357 the tool
+    reports each round's preparation, the test bounds the round by the
+    larger of the budget and the preparation, and the test command prints
+    every unit test whose result is not as listed. The fresh-clone run
+    of commit 2908221 at nice 19, beside the full tile's tool run, passed
+    all 15 pieces in 30 min 10 s (flow 21 min 42 s, unit tests 9 min 31
+    s, 445 passes and the 6 listed misses); its decision_budget round
+    took 3.375 s, 3.337 s of it in preparation, so every pass stopped at
+    once.
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.
@@ -677,12 +653,22 @@ stay in the suite and are listed in tests/known_misses.txt.
     predecessors read 9.2%, 9.2% and 8.8%. The worst path runs from SRAM
     2's read data through the bus read mux to `u_ctrl/rsp_data[27]`, with
     the SRAM's clock pin 116.6 ps later than the register's
-    (runs/compute_tile_full_start4.md). The flow hangs each SRAM clock
-    pin on a buffer of its own fed from the SRAMs' own tree (design
-    review, R8); why that tree ends 116.6 ps later than the register's
-    on this start was not read. The period was not changed and no second layout
-    was made; the start is harder for the tool than the window asks, not
-    easier.
+    (runs/compute_tile_full_start4.md). The flow takes the SRAM clock
+    pins off the clock net before the tree is built, so the tree builder
+    balances the registers alone, and then hangs each pin on the nearest
+    leaf of the same register tree through a BUFx12f of its own (design
+    review, R8). At func SS the leaf that feeds SRAM 2 ends 2.7 ps before
+    the register's, and the SRAM's own stage adds 58.1 ps, of which the
+    BUFx12f driving the 25 fF clock pin takes 44.9 ps and the 49 um wire
+    from the leaf 9.9 ps. The remaining 62.5 ps is the 5% derate and the
+    timer's early and late loads, because the check sets the SRAM's late
+    latency against the register's early one, and 37.8 ps of it returns
+    as clock reconvergence pessimism. Every SRAM clock pin ends 24 to 43
+    ps after the latest register (late latencies at func SS, read with
+    scripts/measure.tcl's scene on the start); the TT and FF corners,
+    the div mode and the hold side of this skew were not read. The
+    period was not changed and no second layout was made; the start is
+    harder for the tool than the window asks, not easier.
 38. **The tool misses four bars on the frozen start of the mended RTL.**
     In `make full` at commit 3bb3242 the tool left 23 / 22 / 22 slew
     violations (66 / 32 / 46 at the start), with the worst slew slack

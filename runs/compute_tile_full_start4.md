@@ -260,6 +260,37 @@ Rounds 1 and 2 also stopped their electrical passes at the 15% share,
 which counted from the round's start and so included the preparation;
 commit a12a014 shares out what the preparation leaves.
 
+## SRAM clock latency on the third start
+
+The func SS scene of scripts/measure.tcl was rebuilt on the start (worst
+slack -71.983 ps, TNS -22,088.6 ps, 649 endpoints, as measured) and the
+clock paths of the worst path were expanded. Both branches share five
+tree levels of clk_core and split after `clkbuf_1_1_0_clk_core`:
+
+     10  19.36  25.26  48.93  404.19 ^ clkbuf_leaf_42_clk_core/Y (BUFx24)
+                37.65   9.91  414.10 ^ sram_clkbuf_5/A (BUFx12f)
+      1  25.29  41.04  44.87  458.97 ^ sram_clkbuf_5/Y (BUFx12f)
+                31.37   3.31  462.27 ^ u_mem/g_ram[2].u_sram/clk
+
+     23  13.55  21.63  56.14  406.93 ^ clkbuf_leaf_90_clk_core/Y
+                21.89   1.19  408.11 ^ u_ctrl/rsp_data[27]$_DFF_P_/CLK
+
+| Part of the 116.6 ps | ps |
+|---|---|
+| SRAM's stage after the leaf, against the register's pin wire (no derate: 440.26 against 388.68 late) | 51.6 |
+| 5% derate on the SRAM path | 22.0 |
+| 5% derate on the register path (early) | 18.2 |
+| The register's early and late loads | 24.8 |
+
+Clock reconvergence pessimism gives back 37.8 ps. flow/cts_pre.tcl takes
+the 12 SRAM clock pins off clk_core before the tree is built (the tree
+log counts 2,862 sinks, all registers), and flow/cts_post.tcl hangs each
+on the nearest clk_core leaf through a BUFx12f with no skew target. Late
+latencies of the SRAM clock pins are 442.8 to 462.3 ps, against 388.0 to
+419.1 ps for the 2,866 array-clock registers. SRAM 2 is the latest
+because its leaf lies 48.6 um from its buffer. The other corners and the
+div mode were not read.
+
 ![placement](pictures/compute_tile_full_placement.png)
 
 The picture is made by scripts/picture.py from the third start's GDS.
