@@ -72,60 +72,77 @@ The following table gives the state of each part.
 | Part | State |
 |---|---|
 | Tool specification, tile specification, review table | written (doc/) |
-| Compute tile RTL and smoke testbench | with the word adder and the register and reset mend (starts judged on clk_cfg against STATUS.busy, a run's settings held from its start, run flags, reset-domain crossings closed, array_phase; commits 57fc695, 10d0d48 and c699680): `designs/compute_tile/tb/run.sh` passes 121 of 121 at commit c699680, twelve tests from five start states on both configurations and the reset-domain crossing check over the synthesized netlist (69 listed crossings a top, none unlisted). The six tests of the mend fail on the RTL before it, and the crossing check finds 264 unlisted crossings there (commit bdcf6ef). Gate level (`gates.sh`): on the reduced tile of the scratch build of commit 3bb3242 the synthesized netlist, the final database and the start's and the tool's `start.v` and `eco.v` pass 240 of 240, and on the full tile of the clean-checkout `make full` of commit 3bb3242 the same four pass 240 of 240. Earlier gate-level figures are in runs/compute_tile_small_gatesim.md and runs/compute_tile_small_netlist.md |
+| Compute tile RTL and smoke testbench | with the word adder and the register and reset mend (starts judged on clk_cfg against STATUS.busy, a run's settings held from its start, run flags, reset-domain crossings closed, array_phase; commits 57fc695, 10d0d48 and c699680): `designs/compute_tile/tb/run.sh` passes 121 of 121 at commit c699680, twelve tests from five start states on both configurations and the reset-domain crossing check over the synthesized netlist (69 listed crossings a top, none unlisted). The six tests of the mend fail on the RTL before it, and the crossing check finds 264 unlisted crossings there (commit bdcf6ef). Gate level (`gates.sh`): on the reduced tile of the scratch build of commit 3bb3242 the synthesized netlist, the final database and the start's and the tool's `start.v` and `eco.v` pass 240 of 240, and on the full tile of the clean-checkout `make full` of commit 3bb3242 the same four pass 240 of 240, and the `eco.v` of the tool run at commit a12a014 on that start 60 of 60. Earlier gate-level figures are in runs/compute_tile_small_gatesim.md and runs/compute_tile_small_netlist.md |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
 | Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 515 ps (tile specification, section 8.4), with the nets on its ports repaired before detailed routing as the full tile's are (since commit 3bb3242, and by a step of its own since commit e91e67e). On the mended RTL its start carries setup and SRAM-input hold work: at commit 3bb3242 (scratch build) 4 setup endpoints at func SS (-13.5 ps, TNS -19.5 ps) and 1 hold endpoint at FF (-1.092 ps), and 2 to 5 setup and 1 or 2 hold endpoints on the four earlier starts of the mend. It has no editable slew violation (known issue 4). runs/compute_tile_small_start4.md; earlier starts: runs/compute_tile_small_start3.md and runs/compute_tile_small_start.md |
 | Full tile through the stock flow | the RTL of the register and reset mend (commit c699680) laid out by `make NUM_CORES=15 full` in a fresh clone of commit 3bb3242 with an empty build folder (flow input stamp 80f81345, runs/compute_tile_full_start4.md) is the frozen start: freeze gate passed, no violator on a dont-touch net in any scene; -71.983 ps at func SS, 10.4% of the period, 3.0 ps past the 5 to 10% window (known issue 37), TNS -22.1 ns on 649 endpoints, 5 SRAM-input hold violators at FF (-3.259 ps worst), slew violations 66 / 32 / 46 at SS / TT / FF, 7,123.9 um2 of standard cells (63.8% utilization), 59.8% of the logic area in RVT cells. Sign-off on it passed 17 checks (crossings 12 of 12, equivalence, IR drop 1.236% on VDD and 1.003% on VSS against the 2% limit, port buffers) with slack, electrical and frozen open as signoff/pending allows. The two starts of the mend before it failed sign-off's port_buffers check (commit 57fc695) and the freeze gate on div_mode's net to the clock mux (commit 10d0d48). Before the mend: word adder start frozen at 690 ps (commit 6511a7b, runs/compute_tile_full_start3.md): -63.2 ps, 9.2% of the period, 11 SRAM-input hold violators at FF (-7.70 ps worst), slew 81 / 41 / 47. The start of commit 8aec426 (runs/compute_tile_full_start2.md) was retired because it carries no hold violation; every tool figure before commit fec64cb comes from it. The start of commit 5e733dc (runs/compute_tile_full_start.md) was retired for 8 slew violations on dont-touch nets and two cells with unconnected supplies |
-| Tool, end to end | on the frozen start of the mended RTL (commit 3bb3242, `make full`) the tool met 5 of 9 bars: hold clean (+2.822 ps at FF), capacitance 0, area +0.03%, agreement before and after; it missed slew (23 / 22 / 22 left), setup (TNS cut 83%, but the worst slack 2.6 ps worse, -74.543 ps), other violations (the same worst slack against the rerun) and decision time (round 3 639.0 s); the change list replays to the same netlist and placement (known issue 38, section "Tool run on the start of the mended RTL"). On the word adder start, the first run (commit fec64cb, `make VARIANT=full eco` then `make release`, runs/compute_tile_full_start3.md) met all 9 bars: slew 0 / 0 / 0, capacitance 0, hold clean (+2.189 ps at FF after 8 hold edits next to the SRAMs), setup TNS -19,592.0 to -117.2 ps (99% cut) and worst slack -63.2 to -16.9 ps, area +0.04%, decisions of 379.1, 146.3 and 43.2 s a round, routing 0 markers, the change list replays to the same netlist and placement, and the clock tree is unchanged. On the start of commit 8aec426: release 1.1 (commit 3f6db5f, runs/compute_tile_full_release.md) met 8 of 9 bars with slew 13 / 6 / 8, and the best of the later runs, at commit bc26027, met the same 8 with slew 1 / 0 / 4 (runs/compute_tile_full_last_resort.md; the runs between them in known issue 1). On the reduced tile of the mended RTL the tool met all 9 bars on three starts (setup cut 73% and 80%) and 8 of 9 on the starts of commits c699680 and 3bb3242 (setup cut 67% and 64%, known issue 36; runs/compute_tile_small_start4.md); on the reduced word adder start before the mend it cut 0%, and at 560 ps before the word adder 42% (runs/compute_tile_small_eco2.md) |
+| Tool, end to end | on the frozen start of the mended RTL (commit 3bb3242) the tool at commit a12a014 met 7 of 9 bars: hold clean (+11.630 ps at FF), capacitance 0, func SS TNS cut 98% (-22,088.6 to -447.9 ps) with the worst slack raised from -71.983 to -44.219 ps, area +0.17%, other violations no worse than the rerun, agreement before and after, and rounds of 465.9, 443.9 and 434.7 s; it missed slew (23 / 22 / 23 left) and setup on the div mode's positive worst slack (46.990 to 46.916 ps, on a path no edit touched); the change list replays to the same netlist and placement (known issue 38, section "Tool run on the start of the mended RTL"). The tool at commit 3bb3242 met 5 of 9 there. On the word adder start, the first run (commit fec64cb, `make VARIANT=full eco` then `make release`, runs/compute_tile_full_start3.md) met all 9 bars: slew 0 / 0 / 0, capacitance 0, hold clean (+2.189 ps at FF after 8 hold edits next to the SRAMs), setup TNS -19,592.0 to -117.2 ps (99% cut) and worst slack -63.2 to -16.9 ps, area +0.04%, decisions of 379.1, 146.3 and 43.2 s a round, routing 0 markers, the change list replays to the same netlist and placement, and the clock tree is unchanged. On the start of commit 8aec426: release 1.1 (commit 3f6db5f, runs/compute_tile_full_release.md) met 8 of 9 bars with slew 13 / 6 / 8, and the best of the later runs, at commit bc26027, met the same 8 with slew 1 / 0 / 4 (runs/compute_tile_full_last_resort.md; the runs between them in known issue 1). On the reduced tile of the mended RTL the tool met all 9 bars on three starts (setup cut 73% and 80%) and 8 of 9 on the starts of commits c699680 and 3bb3242 (setup cut 67% and 64%, known issue 36; runs/compute_tile_small_start4.md); on the reduced word adder start before the mend it cut 0%, and at 560 ps before the word adder 42% (runs/compute_tile_small_eco2.md) |
 | Noise and stock post-route baseline | on the frozen start of the mended RTL (`make full` at commit 3bb3242): the no-edit rerun moved func SS TNS by 52.9 ps and FF hold by 0.001 ps; the stock post-route repair cut TNS by 70% (-22.1 to -6.7 ns) with the worst slack at -57.1 ps, cleared hold (+0.433 ps) and left 51 / 34 / 32 slew violations, for +0.34% area. On the word adder start (`make VARIANT=full noise baseline`, runs/compute_tile_full_start3.md): the no-edit rerun moved fast-corner hold by 0.01 ps and slow-corner TNS by 20 ps; the stock post-route repair cut TNS by 71% (-19.6 to -5.6 ns) but left the worst slack 5.0 ps worse (-68.2 ps), cleared hold and left 48 / 10 / 9 slew violations, for +0.28% area. Sign-off on the start (`make VARIANT=full signoff`, signoff 1.6d) passed 16 checks, grid among them, and crossings once the BASE bits were listed (12 of 12), with slack and electrical open as a start must be and frozen stopping on the clock tree (known issue 2). The figures of the earlier starts are in their run records |
-| Unit tests | 436 of 443 pass in the unit piece of the fresh-clone CI run at commit 10d0d48 (`tests/run.sh`, one file a side core), beside the full tile's flow; of the 7 that fail, 6 are the listed known misses (tests/known_misses.txt) and decision_budget/round_stays_near_the_budget failed on the load (3.4 s against its 3 s bound, known issue 12). At commit 5a40a54 on an idle machine: 431 of 437 with the 6 listed misses |
+| Unit tests | 450 of 456 pass in the unit piece of the fresh-clone CI run at commit 3e2b206 (`tests/run.sh`, one file a side core, beside the full tile's `make release` and a gate-level run at nice 19); the 6 that fail are the listed known misses (tests/known_misses.txt). decision_budget bounds its round by the larger of the budget and the round's preparation since commit dcc3357 (known issue 12) |
 | Planted faults | 32 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), are all 4 caught by the unit tests (`tests/faults/run.sh -j 3 -u 2 -c 1 -b build/tests/logs F009 F010 F011 F012` at commit 43af15f, against the full unit run of that commit). F012 is caught by hierarchy_cut, not by netlist_feedthrough, the test file that its row names. F013 to F017, drawn with `draw.tcl -seed 1 -tool 4 -checks 1 -since 41ecf22 -files eco/route.tcl,eco/dingwall_eco.tcl,eco/repair.tcl,scripts/bars.tcl` over the route failure handling, the pass shares of decision time and the runtime bar (commit 710eada), are all 5 caught: F013 and F017 at that commit (`tests/faults/run.sh -j 2 -u 3 -c 1 -b build/tests/logs`), and F014, F015 and F016, which the suite then missed, once the unit tests of the route failures and the decision budget were in it (`tests/faults/run.sh -j 3 -u 3 F014 F015 F016` at commit 0a4b0ac). F018 to F022, drawn with `draw.tcl -seed 1 -tool 5 -since cc64b78 -files eco/route.tcl,eco/repair.tcl,eco/estimate.tcl,eco/parasitics.tcl,eco/report.tcl` over the corner-spacing neighbours held as fixed wiring, the report's estimate errors and the electrical setup allowance (commit cc4839f), gave 4 caught by route_corner_spacing and report_estimate_errors (`tests/faults/run.sh -j 3 -u 1 -c 1 -b build/tests/logs` at that commit). F021 was missed and is shown equivalent, because the run start that it reads holds every scene before any rule reads it. F023, drawn in its place (commit ac1e7a9), is caught by route_rule_check at that commit (`tests/faults/run.sh -j 1 -u 2 F023`). F024 to F027, drawn with `draw.tcl -seed 1 -tool 4 -since 4cf543b -files eco/timing.tcl,eco/repair.tcl` over the violations threshold (commit ef5cb29), gave 3 caught by scene_threshold (`tests/faults/run.sh -j 3 -u 1 -c 1 -b build/tests/logs` at commit b04d668). F027, which doubles the violations verb's default count, was missed and is shown equivalent, because the repair always sends its own count and the start check's lists, at most one entry a pin, reach a million entries only on a block of over a million pins (more than 21 pins a cell on the full tile). F028, drawn in its place (commit 4830b3d), is caught by scene_threshold at that commit (`tests/faults/run.sh -j 1 -u 3 -c 1 F028`). F029 to F032, drawn with `draw.tcl -seed 1 -tool 4 -since 1daab68 -files eco/repair.tcl` over the last-resort electrical edits (commit 0859681), gave 3 caught by repair_last_resort at commit 00c24b8 (`tests/faults/run.sh -j 1 -u 2 -c 1 F029 F030 F031 F032`). F029, which lets a net take a fourth last-resort edit, was missed, because the one unit case with last-resort edits gave each net a single move, and is caught since the tests of commit 56bf625 bind the limit (`tests/faults/run.sh -j 1 -u 1 -c 1 F029`) |
 
 ## Tool run on the start of the mended RTL
 
-`make NUM_CORES=15 full` in a fresh clone of commit 3bb3242, with an
-empty build folder, built the full tile of the register and reset mend
-through the flow (1 h 24 min), measured it, ran the no-edit rerun, the
-stock post-route repair and sign-off on the start, then the tool (1 h 29
-min, alone but for gate-level runs at nice 19), the replay and the bars
-(runs/compute_tile_full_start4.md). The freeze gate passed on the start
-(`make freeze`). The bars are given in the following table.
+The start is the full tile of the register and reset mend, built by
+`make NUM_CORES=15 full` in a fresh clone of commit 3bb3242 with an
+empty build folder (flow 1 h 24 min, runs/compute_tile_full_start4.md).
+The freeze gate passed on it (`make freeze`). The tool at commit a12a014
+ran on it in the same clone and build folder (`make NUM_CORES=15 full`,
+which found the flow, the start, the rerun and the stock repair up to
+date; the tool took 1 h 22 min, beside a fresh-clone CI run at nice 19
+for its first 14 minutes). The target stopped at the bars on two listed
+misses that the tool now met. With their entries removed (commit
+3e2b206), `make NUM_CORES=15 release` in the same clone, checked out at
+commit a12a014 with tests/known_misses.txt and signoff/pending of commit
+3e2b206, found the tool run up to date and ran the replay, the bars and
+sign-off on the result, passing in 28 min with exit status 0. The tool's
+code at later commits differs from commit a12a014 only in a comment, but
+their own `make full`, which would run the tool again, was not run. The
+bars are given in the following table.
 
 | Bar | Start | No-edit rerun | Stock repair | Tool | Met |
 |---|---|---|---|---|---|
-| Slew violations, SS / TT / FF | 66 / 32 / 46 | 66 / 32 / 46 | 51 / 34 / 32 | 23 / 22 / 22 | no |
+| Slew violations, SS / TT / FF | 66 / 32 / 46 | 66 / 32 / 46 | 51 / 34 / 32 | 23 / 22 / 23 | no |
 | Capacitance violations | 0 | 0 | 0 | 0 | yes |
-| Hold violators (FF worst slack) | 5 (-3.259 ps) | 5 (-3.260 ps) | 0 (+0.433 ps) | 0 (+2.822 ps) | yes |
-| Setup, func SS: TNS, worst slack | -22,088.6, -71.983 ps | -22,141.5, -71.954 ps | -6,680.9, -57.057 ps | -3,721.0, -74.543 ps | no (83% cut, worst slack 2.6 ps worse) |
-| Area | 7,123.93 um2 | same | +0.34% | +0.03% | yes |
-| Other violations | | | | func SS worst slack worse than the rerun's | no |
+| Hold violators (FF worst slack) | 5 (-3.259 ps) | 5 (-3.260 ps) | 0 (+0.433 ps) | 0 (+11.630 ps) | yes |
+| Setup, func SS: TNS, worst slack | -22,088.6, -71.983 ps | -22,141.5, -71.954 ps | -6,680.9, -57.057 ps | -447.9, -44.219 ps | yes (98% cut) |
+| Setup, div SS worst slack | 46.990 ps | 46.983 ps | 46.943 ps | 46.916 ps | no (0.074 ps worse) |
+| Area | 7,123.93 um2 | same | +0.34% | +0.17% | yes |
+| Other violations | | | | no worse than the rerun in any scene | yes |
 | Agreement with the measurement, start and result | | | | within 1.0 ps, counts equal | yes |
-| Decision time a round | | | | 455.8, 450.0 and 639.0 s | no |
+| Decision time a round | | | | 465.9, 443.9 and 434.7 s | yes |
 
-    MISS bar slew: div/FF 22, div/SS 23, div/TT 22, func/FF 22, func/SS 23, func/TT 22
-    MISS bar setup: div/SS TNS 0.0 -> 0.0 ps (100% cut), WNS 46.990 -> 46.990 ps; func/SS TNS -22088.6 -> -3721.0 ps (83% cut), WNS -71.983 -> -74.543 ps
-    MISS bar other: func/SS wns_ps -71.954 -> -74.543 (rerun noise 0.029)
-    MISS bar runtime: round 1 455.8 s, round 2 450.0 s, round 3 639.0 s (at most 600 s a round)
-    bars: 5 met, 4 missed
+    MISS bar slew: div/FF 23, div/SS 23, div/TT 22, func/FF 23, func/SS 23, func/TT 22
+    MISS bar setup: div/SS TNS 0.0 -> 0.0 ps (100% cut), WNS 46.990 -> 46.916 ps; func/SS TNS -22088.6 -> -447.9 ps (98% cut), WNS -71.983 -> -44.219 ps
+    PASS bar runtime: round 1 465.9 s, round 2 443.9 s, round 3 434.7 s (at most 600 s a round)
+    bars: 7 met, 2 missed
 
-The change list replays on a fresh copy of the start to the same
-netlist and placement (191,496 lines), and the testbench passes on the
-tool's `eco.v` (gate level). The four misses are known issue 38; the
-target stopped at the bars, and with them listed in
-tests/known_misses.txt and the result's slew in signoff/pending (commit
-b847801), `make NUM_CORES=15 full` ran again in the same clone, found
-the flow, the start, the rerun, the stock repair and the tool run up to
-date, and passed from there to the end with exit status 0 (41 min 42 s;
-run record).
+The div mode's slow-corner worst slack fell by 0.074 ps on a path from
+`bus_req_valid` to `u_req_fifo/mem[0][2]` that no edit touched, its input
+net's capacitance going from 5.10 to 5.12 fF after the reroute; the
+no-edit rerun moved it by 0.007 ps. The slew violations left are the
+loads of two flow nets in the array on which round 2 hung buffers (known
+issue 38). The change list replays on a fresh copy of the start to the
+same netlist and placement (191,808 lines).
 
-Sign-off on the result (`make VARIANT=full signoff-result` at commit
-3bb3242, signoff 1.6d): equivalence (6 of 6) and parasitics (3 of 3)
-pass; electrical fails on slew alone (23 / 22 / 22 pins, the worst
-`u_array/g_row[5].g_col[2].u_cell/_1156_/B` at 143 ps against 80 ps at
-SS), slack is open with 198 setup endpoints at -74.5 ps worst, and the
-frozen check stops on the clock tree's names (known issue 2), where
+Sign-off on the result (signoff 1.6d): equivalence (6 of 6) and
+parasitics (3 of 3) pass; electrical is open on slew alone (23 / 22 / 23
+pins, the worst `u_array/g_row[6].g_col[2].u_cell/_1069_/B` at 146.8 ps
+against 80 ps at SS), slack is open with 36 func SS setup endpoints at
+-44.2 ps worst, both as signoff/pending lists them, and the frozen check
+stops on the clock tree's names (known issue 2), where
 `scripts/clock_tree_check.sh` finds the tree unchanged (458 cells, 268
-nets). The result clears every hold violation (+2.822 ps at FF).
+nets). The testbench passes on the tool's `eco.v` (`gates.sh
+compute_tile`, 60 of 60).
+
+The first run on this start, with the tool at commit 3bb3242, met 5 of
+the 9 bars: it left slew 23 / 22 / 22, cut func SS TNS by 83% with the
+worst slack 2.6 ps worse (-74.543 ps), and its Vt-only round 3 decided in
+639.0 s. After round 2's extraction that run had stood at -47.739 ps and
+-3,317.7 ps, and round 3 undid 100 of round 2's Vt swaps as worse after
+extraction; commits 8ae72f9 and a12a014 stop the review from undoing
+swaps, measure the estimate errors without swap nets, and share out what
+a round's preparation leaves of its decision time (run record).
 
 ## First run on the word adder start
 
@@ -384,14 +401,18 @@ stay in the suite and are listed in tests/known_misses.txt.
    T21). It now proves one endpoint at a time and stops, like the hold
    pass after it, once the round has spent the whole of
    `decision_seconds`, so the endpoints that it did not reach are not
-   listed as unfixable. On the test case with a 2 s budget the round now
-   decides in 2.9 s, against 6.1 to 9.7 s before (unit test
-   decision_budget). At full size the start has no hold violation, so the
-   runs at commits bfd50ec and ea63d18, which have this change, ran no
-   proof, and whether
-   what the passes leave of the budget (at least 5%) is enough for the
-   proof is not known. Stopping on
-   wall-clock time makes the decisions depend on the machine's load (T24).
+   listed as unfixable. Each round's preparation before its first pass
+   (scene figures, the review, the cell and Vt flavour trials) cannot be
+   stopped; it counts against the budget and is reported, and since
+   commit a12a014 the passes share out what it leaves. In the full run of
+   that commit it took 44.5, 54.7 and 44.8 s of rounds of 465.9, 443.9
+   and 434.7 s, and the electrical passes of rounds 1 and 2 still stopped
+   at their share. On a loaded machine the test case's preparation alone
+   took 3.3 s of its 2 s budget (unit test decision_budget, known issue
+   12). No full run has listed an unfixable endpoint, so whether what
+   the passes leave of the budget (at least 5%) is enough for the proof
+   is not known. Stopping on wall-clock time makes the decisions depend
+   on the machine's load (T24).
 12. **CI misses twenty minutes on the current reduced tile.** A
     fresh-clone run of `.ci/run` at commit f7518f5 (NUM_CORES=15, empty
     HOME, idle machine) on the machine before the current one passed all
@@ -415,7 +436,10 @@ stay in the suite and are listed in tests/known_misses.txt.
     all 15 pieces in 30 min 10 s (flow 21 min 42 s, unit tests 9 min 31
     s, 445 passes and the 6 listed misses); its decision_budget round
     took 3.375 s, 3.337 s of it in preparation, so every pass stopped at
-    once.
+    once. The fresh-clone run of commit 3e2b206, beside the full tile's
+    `make release` and a gate-level run at nice 19, passed all 15 pieces
+    in 29 min 29 s (flow 20 min 38 s, 450 unit test passes and the 6 listed
+    misses).
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.
@@ -469,10 +493,14 @@ stay in the suite and are listed in tests/known_misses.txt.
     or not, as the requirement's "worst slack no worse" reads. The tool's
     acceptance rule (tool specification, section 8.3) lets a scene whose
     worst slack is positive lose slack as long as it stays at zero or
-    above. In the runs so far the div mode's worst slack stayed the same
-    (73.1 ps at full size at commit 601ca05, 10.930 ps on the reduced tile
-    at commits 10d0d48 and e91e67e), but nothing in the tool keeps it so,
-    and a result that loses any of it misses the bar.
+    above. The div mode's worst slack stayed the same at full size at
+    commit 601ca05 (73.1 ps) and on the reduced tile at commits 10d0d48 and
+    e91e67e (10.930 ps). In the full run of commit a12a014 it fell from
+    46.990 to 46.916 ps on a path that no edit touched, whose input net
+    the reroute changed (5.10 to 5.12 fF), so the setup bar is missed by
+    0.074 ps there (known issue 38). The no-edit rerun moved the same
+    figure by 0.007 ps and the stock repair by 0.047 ps. A rule of the tool
+    would not have kept it, since no edit was on the path.
 22. **Open findings of the reviews of the repair passes and the routing**
     (design review, section 4, T1 to T38): among them, the route
     check ignores markers that name no routed net, so a resized cell under
@@ -597,13 +625,18 @@ stay in the suite and are listed in tests/known_misses.txt.
     acceptance rule that refused it (tool specification, section 13), but
     not its setup cost. The review of the last round's edits
     undoes an edit whose target is worse after extraction than before it,
-    whatever made it worse, and round 2 undid 39 to 51 of round 1's edits
-    in the runs at commits ce05538 and bc26027 against 10 at commit
-    a9343d7; which of them other edits of the round had made worse was
+    whatever made it worse, apart from Vt swaps since commit 8ae72f9, and
+    round 2 undid 39 to 51 of round 1's edits in the runs at commits
+    ce05538 and bc26027 against 10 at commit a9343d7 and 3 at commit
+    a12a014; which of them other edits of the round had made worse was
     not read. The Vt-only round tries no buffer or clone, so a net made
     worse by round 2's edits keeps its violation (four fast-corner pins
-    at commit bc26027). The hold cost of a last-resort edit is neither
-    limited nor charged to the hold reserve (design review T44, open),
+    at commit bc26027, the slew misses of known issue 38). With the
+    estimate errors measured without swap nets, round 1's 95th
+    percentile setup error at full size was 32.6 ps (558 pins), which
+    raises the last-resort floor by as much in round 2. The hold cost of
+    a last-resort edit is neither limited nor charged to the hold reserve
+    (design review T44, open),
     and the module move still comes after every buffer size under the
     limit of 6 candidates a net (T45).
 33. **Reset-domain crossings that rest on one capturing flop have no
@@ -669,27 +702,24 @@ stay in the suite and are listed in tests/known_misses.txt.
     the div mode and the hold side of this skew were not read. The
     period was not changed and no second layout was made; the start is
     harder for the tool than the window asks, not easier.
-38. **The tool misses four bars on the frozen start of the mended RTL.**
-    In `make full` at commit 3bb3242 the tool left 23 / 22 / 22 slew
-    violations (66 / 32 / 46 at the start), with the worst slew slack
-    at SS worse than the start's (-63.0 against -36.6 ps); it cut func
-    SS TNS by 83% but left the worst slack 2.6 ps worse (-71.983 to
-    -74.543 ps), which the setup and the other-violations bars both
-    miss; and round 3, Vt-only, decided in 639.0 s against 600 s. The
-    worst setup path runs through a buffer that round 2 added:
-    `u_array/g_row[7].g_col[0].u_cell/eco_2_11328`, a BUFx4, takes 85 ps
-    for a 0.65 fF load at SS, its input slew being 42 ps over the limit
-    at FF after extraction. The worst slew pins, `_1156_/B` of array
-    cells (5, 2) and (6, 2) at 143 ps at SS, are loads of
-    `u_array/net34939`, the net of the flow's buffer
-    `u_array/place33507`, on which round 2 hung the BUFx2 `eco_2_11292`
-    to take two of its loads. Round 3's review undid 100 edits of round 2 as worse
-    after extraction and kept 5 whose undo needs a reroute, and a Vt-only
-    round tries no buffer. Every slew violation left is reported with
-    its splits refused at func SS on the setup floor or on new electrical
-    violations. This is the pattern of known issues 1 and 18 (new nets
-    slower than their estimates) on a new start; where round 3's time
-    past its 540 s budget went was not read (known issue 11). Hold (5
-    SRAM-input violators at FF) was cleared, at +0.03% area. The four
-    bars are listed in tests/known_misses.txt, and the result's slew in
+38. **The tool misses two bars on the frozen start of the mended RTL.**
+    In the full run of commit a12a014 the tool left 23 / 22 / 23 slew
+    violations (66 / 32 / 46 at the start), and the setup bar is missed
+    on the div mode's worst slack alone (known issue 21), while func SS
+    TNS was cut by 98% and its worst slack raised by 27.8 ps. The nine
+    worst slew pins, -59.3 to -66.9 ps at SS (up to 147 ps against the 80
+    ps limit), are the loads of `u_array/net34939`, the net of the flow's
+    BUFx6f `u_array/place33507` in array cells (5, 2) and (6, 2), on
+    which round 2 hung the buffer `eco_2_14876`. The next, near -41 ps,
+    are loads of `u_array/net35428`, with round 2's `eco_2_7782`. After
+    extraction both read worse than before round 2's buffers, the Vt-only
+    round 3 tries no buffer, and round 2's splits for them were refused at
+    func SS, because they slowed the setup paths through them by more
+    than an electrical edit may spend or made new electrical violations.
+    This is the pattern of known issues 1 and 18 (new nets slower than
+    their estimates). The first run on this start, at commit 3bb3242,
+    missed four bars. After its round 2's extraction it stood at -47.739
+    ps, and its Vt-only round 3, which undid 100 of round 2's Vt swaps,
+    left -74.543 ps and ran 639.0 s. Both bars are listed in
+    tests/known_misses.txt, and the result's slew and setup in
     signoff/pending, so that `make full` reports them and goes on.

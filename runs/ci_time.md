@@ -1,5 +1,26 @@
 # CI time of the test command
 
+## Commits 2908221 and 3e2b206
+
+CI's own run of commit c463186 failed in its unit piece after 27 min 19
+s, with 12 of 15 pieces passing; the printed part of its output did not
+name the failing test. The fresh-clone runs here had failed the same way
+on decision_budget/round_stays_near_the_budget, whose round's
+preparation, which no pass share can stop, took most of the round on a
+loaded machine. Since commit dcc3357 the test bounds the round by the
+larger of the budget and the preparation, and the test command prints
+each unit test whose result is not as listed.
+
+| Run | Beside it | Wall | Flow | Unit | Result |
+|---|---|---|---|---|---|
+| commit 2908221, `.ci/run` at nice 19 | the full tile's tool run | 30:10 | 21:42 | 9:31, 445 passes, 6 listed misses | 15 of 15 |
+| commit 3e2b206, `.ci/run` | the full tile's `make release`, a gate-level run at nice 19 | 29:29 | 20:38 | 10:23, 450 passes, 6 listed misses | 15 of 15 |
+
+In the first, decision_budget's round took 3.375 s, 3.337 s of it in
+preparation. The reduced tile's bars were 8 met and the setup bar's
+listed miss (64% cut) in both. The flow alone is past the twenty-minute
+aim (README known issue 12).
+
 ## Commit 5a40a54, word adder start
 
 `env -i ... HOME=/tmp/ci-home-5 .ci/run` (NUM_CORES=15) from a fresh clone

@@ -260,6 +260,75 @@ Rounds 1 and 2 also stopped their electrical passes at the 15% share,
 which counted from the round's start and so included the preparation;
 commit a12a014 shares out what the preparation leaves.
 
+## Tool run at commit a12a014 on the third start
+
+`make NUM_CORES=15 full` in the same clone, checked out at commit a12a014,
+found the flow, the start, the rerun and the stock repair up to date and
+ran the tool again (13:39 to 15:01 UTC, 1 h 22 min, a fresh-clone CI run
+at nice 19 beside it until 13:53).
+
+| Round | Mode | Decisions (s) | Preparation (s) | Route (s) | Extraction (s) |
+|---|---|---|---|---|---|
+| 1 | normal | 465.9 | 44.5 | 976.6 | 154.8 |
+| 2 | normal | 443.9 | 54.7 | 1,720.0 | 163.8 |
+| 3 | Vt only | 434.7 | 44.8 | - | - |
+
+    eco: edits of round 1 undone in round 2, worse after extraction: 3
+    eco: edits of round 2 kept in round 3 although worse after extraction, because undoing them would need a reroute: 1
+    MISS bar slew: div/FF 23, div/SS 23, div/TT 22, func/FF 23, func/SS 23, func/TT 22
+    PASS bar cap: div/FF 0, div/SS 0, div/TT 0, func/FF 0, func/SS 0, func/TT 0
+    PASS bar hold: div/FF 0, div/SS 0, div/TT 0, func/FF 0, func/SS 0, func/TT 0; listed unfixable 0
+    MISS bar setup: div/SS TNS 0.0 -> 0.0 ps (100% cut), WNS 46.990 -> 46.916 ps; func/SS TNS -22088.6 -> -447.9 ps (98% cut), WNS -71.983 -> -44.219 ps
+    PASS bar area: 7123.934 -> 7135.992 um2 (+0.17%)
+    PASS bar other: no worse than the no-edit rerun in slack and violators of every scene; ...
+    PASS bar runtime: round 1 465.9 s, round 2 443.9 s, round 3 434.7 s (at most 600 s a round)
+    bars: 7 met, 2 missed
+
+The target stopped there, on the other and runtime bars, which were
+listed as misses and now passed. The estimate errors without swap nets
+(report section 8) set real margins for the first time at full size:
+
+    Round      Hold     Median        P95    Setup     Median        P95     Slew     Median        P95
+    1           558      1.193      23.81      558      1.407      32.65      168      0.294       17.8
+    2          2760      0.401      3.567     2760      0.430      4.596     2088      0.250      1.913
+
+The div SS worst path is the same before and after, from `bus_req_valid`
+to `u_req_fifo/mem[0][2]`, with no edited cell on it:
+
+     1    5.10   43.74   19.63  390.65 ^ bus_req_valid (in)        (start)
+     1    5.12   43.83   19.68  390.70 ^ bus_req_valid (in)        (result)
+                                 46.99   slack (MET)               (start)
+                                 46.92   slack (MET)               (result)
+
+The nine worst slew pins (-59.3 to -66.9 ps at SS) are the loads of
+`u_array/net34939` (driver `u_array/place33507`, BUFx6f, 9 loads, among
+them round 2's `eco_2_14876`), read from the result database:
+
+    slew u_array/g_row\[6\].g_col\[2\].u_cell/_1069_/B -66.85 REJECTED_IN_SCENE func:SS extraction worse after extraction; tried: extracted REJECTED_IN_SCENE, split:BUFx2_ASAP7_75t_SL REJECTED_IN_SCENE func:SS setup_floor, ...
+
+With those two entries removed (commit 3e2b206), `make NUM_CORES=15
+release` in the same clone, checked out at commit a12a014 with
+tests/known_misses.txt and signoff/pending of commit 3e2b206, found the
+tool run up to date, replayed the change list, ran the bars with the two
+misses reported as listed, and sign-off on the result:
+
+    replay_check.sh: PASS, 191808 instance and net lines agree
+    bars: 7 met, 2 missed
+    PASS  equiv        6 of 6 items passed, 102 s
+    OPEN  electrical   7 of 13 items passed, 189 s
+            fail slew/func/SS: 23 pins over; worst u_array/g_row[6].g_col[2].u_cell/_1069_/B 0.1468 ns (at most 0.08), ...
+    PASS  parasitics   3 of 3 items passed, 192 s
+    OPEN  slack        47 of 48 items passed, 193 s
+            fail setup/func/SS: -0.044219 ns (at least 0), u_array/wgt_q[3][3]$_DFFE_PP_/Q to u_array/g_row[2].g_col[3].u_cell/product[14]$_DFF_P_/D; 36 of 3686 endpoints miss, ...
+    SIGNOFF PARTIAL compute_tile-result (not signed off): 2 passed; open: frozen, slack, electrical; ...
+    clock_tree_check.sh: clock tree unchanged (458 cells, 268 nets)
+    exit 0 after 1680 s
+
+The frozen check stopped on the clock tree's names as before (KeyError
+u_mem.sram_clkbuf_6). The testbench passed on the tool's
+`eco.v` (`gates.sh compute_tile .../eco/out/eco.v` at nice 19, 60 of
+60).
+
 ## SRAM clock latency on the third start
 
 The func SS scene of scripts/measure.tcl was rebuilt on the start (worst
