@@ -422,7 +422,13 @@ stay in the suite and are listed in tests/known_misses.txt.
     takes 18 to 25 minutes in CI (18 min 30 s in CI's run of commit
     c463186, 18 min 38 s in an idle fresh-clone run at commit 02cfcbc),
     of it 6 minutes of detailed routing, and the runs end at 27 to 30
-    minutes. Why the flow doubled was not read. The unit test
+    minutes. The design is not the main cause: on an otherwise idle
+    machine here, `make VARIANT=small flow` alone took 14 min 2 s at
+    commit 5a40a54, against 8 min 30 s in that commit's CI record, and
+    15 min 17 s at commit 96532a1 (detailed routing 4 min 28 s and 5 min
+    16 s). Every stage reads the Liberty of three Vt flavours at two
+    corners and takes about 20 s however small its work. What slowed the
+    same commit on this machine was not read. The unit test
     decision_budget bounds a round's wall time, and from commit 65040b5
     it failed in every fresh-clone run on a loaded machine (3.175 to 3.93
     s against its 3 s bound), with the round's preparation, which no

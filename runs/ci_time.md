@@ -21,6 +21,24 @@ preparation. The reduced tile's bars were 8 met and the setup bar's
 listed miss (64% cut) in both. The flow alone is past the twenty-minute
 aim (README known issue 12).
 
+To tell the design's share of the reduced flow's time from the machine's,
+`make VARIANT=small NUM_CORES=15 flow` was run alone, one after the other,
+in fresh clones with empty build folders on an otherwise idle machine:
+
+| Stage | Commit 5a40a54 | Commit 96532a1 |
+|---|---|---|
+| Floorplan (4 steps) | 2:11 | 1:46 |
+| Placement (5 steps) | 2:22 | 2:15 |
+| Clock tree | 1:14 | 1:11 |
+| Global route | 0:59 | 1:23 |
+| Detailed route | 4:28 | 5:16 |
+| Whole flow | 14:02 | 15:17 |
+
+Commit 5a40a54's own CI record gives 8 min 30 s for the same flow, so
+most of the rise is the machine's; what changed there was not read. The
+single-threaded steps (tapcell 19.3 s, PDN 19.7 s) are mostly the read of
+the Liberty of three Vt flavours at two corners.
+
 ## Commit 5a40a54, word adder start
 
 `env -i ... HOME=/tmp/ci-home-5 .ci/run` (NUM_CORES=15) from a fresh clone
