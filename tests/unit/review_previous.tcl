@@ -174,6 +174,16 @@ proc master_untouched {result} {
   unit::equal [dict get $view stage] $::stage_master "master of $::slow_stage in the master database"
 }
 
+# Two rounds in a fresh session, checked for the mode of round 2 and an
+# untouched master.
+proc session {name config options mode {raise 0}} {
+  set result [two_rounds $name $config $options $raise]
+  print_session $result
+  unit::equal [dict get $result mode] $mode "mode of round 2"
+  master_untouched $result
+  return $result
+}
+
 # ---------------------------------------------------------------------------
 # Shared checks
 # ---------------------------------------------------------------------------
@@ -247,10 +257,7 @@ unit::test case_builds {
 set extra {}
 unit::test extra_session_runs {
   unit::check {$::case_dir ne ""} "holdcost is built"
-  set ::extra [two_rounds extra $::swap_config {-mode extra}]
-  print_session $::extra
-  unit::equal [dict get $::extra mode] extra "mode of round 2"
-  master_untouched $::extra
+  set ::extra [session extra $::swap_config {-mode extra} extra]
 }
 
 unit::test extra_round_keeps_worse_vt_swap {
@@ -266,10 +273,7 @@ unit::test extra_round_keeps_edit_not_worse {
 set extra_resize {}
 unit::test extra_resize_session_runs {
   unit::check {$::resize_config ne ""} "resize configuration written"
-  set ::extra_resize [two_rounds extra_resize $::resize_config {-mode extra}]
-  print_session $::extra_resize
-  unit::equal [dict get $::extra_resize mode] extra "mode of round 2"
-  master_untouched $::extra_resize
+  set ::extra_resize [session extra_resize $::resize_config {-mode extra} extra]
 }
 
 unit::test extra_round_undoes_worse_resize {
@@ -286,10 +290,7 @@ unit::test extra_round_undoes_worse_resize {
 set normal {}
 unit::test normal_session_runs {
   unit::check {$::case_dir ne ""} "holdcost is built"
-  set ::normal [two_rounds normal $::swap_config {}]
-  print_session $::normal
-  unit::equal [dict get $::normal mode] normal "mode of round 2"
-  master_untouched $::normal
+  set ::normal [session normal $::swap_config {} normal]
 }
 
 unit::test normal_round_keeps_worse_vt_swap {
@@ -305,10 +306,7 @@ unit::test normal_round_keeps_edit_not_worse {
 set normal_resize {}
 unit::test normal_resize_session_runs {
   unit::check {$::resize_config ne ""} "resize configuration written"
-  set ::normal_resize [two_rounds normal_resize $::resize_config {}]
-  print_session $::normal_resize
-  unit::equal [dict get $::normal_resize mode] normal "mode of round 2"
-  master_untouched $::normal_resize
+  set ::normal_resize [session normal_resize $::resize_config {} normal]
 }
 
 unit::test normal_round_undoes_worse_resize {
@@ -327,10 +325,7 @@ unit::test normal_round_undoes_worse_resize {
 set vt_only {}
 unit::test vt_only_session_runs {
   unit::check {$::case_dir ne ""} "holdcost is built"
-  set ::vt_only [two_rounds vt_only $::swap_config {-mode vt_only} 1]
-  print_session $::vt_only
-  unit::equal [dict get $::vt_only mode] vt_only "mode of round 2"
-  master_untouched $::vt_only
+  set ::vt_only [session vt_only $::swap_config {-mode vt_only} vt_only 1]
 }
 
 unit::test vt_only_round_keeps_worse_vt_swap {
@@ -357,10 +352,7 @@ unit::test vt_only_round_keeps_worse_buffer {
 set vt_only_resize {}
 unit::test vt_only_resize_session_runs {
   unit::check {$::resize_config ne ""} "resize configuration written"
-  set ::vt_only_resize [two_rounds vt_only_resize $::resize_config {-mode vt_only}]
-  print_session $::vt_only_resize
-  unit::equal [dict get $::vt_only_resize mode] vt_only "mode of round 2"
-  master_untouched $::vt_only_resize
+  set ::vt_only_resize [session vt_only_resize $::resize_config {-mode vt_only} vt_only]
 }
 
 unit::test vt_only_round_keeps_worse_resize {
