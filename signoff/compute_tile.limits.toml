@@ -32,7 +32,7 @@ uncertainty_ns = [0.01, 0.02]
 [[timing.clock]]
 name      = ["clk_div"]
 modes     = ["div"]
-period_ns = 1.38
+period_ns = 1.4
 
 # ---------------------------------------------------------------------------
 #  Ports

@@ -16,7 +16,7 @@ proc tile_setting {name default} {
 # The full tile's period leaves its routed stock start 5 to 10% short
 # (runs/compute_tile_full_start.md). The reduced tile sets its own period
 # in small.sdc, which is kept out of the full tile's freeze manifest.
-set default_period 690
+set default_period 700
 if {[current_design] eq "compute_tile_small"} {
     source [file join [file dirname [info script]] small.sdc]
 }

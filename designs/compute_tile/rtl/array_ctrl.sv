@@ -77,6 +77,9 @@ module array_ctrl #(
   logic             operand_last;
   logic             product_last;
   logic             run_end;
+  logic [1:0]       port_sync;
+  logic             port_clear;
+  logic             ctrl_rst_n;
 
   logic             req_valid;
   logic [48:0]      req_q;
@@ -128,23 +131,41 @@ module array_ctrl #(
   end
 
   // ---------------------------------------------------------------------------
+  // Reset of the SRAM port
+  // ---------------------------------------------------------------------------
+
+  // The SRAMs have no reset and keep their contents across an array reset,
+  // so the registers that drive their pins (issuing, step, word_base,
+  // bus_ce, sram_we and sram_wdata) have no asynchronous reset: the pins
+  // change only at clk edges, and a write is done whole or not at all.
+  // They are cleared at clk edges while port_clear, rst_n brought in
+  // through two flops of no reset, is high, and the rest of the controller
+  // is held in reset until port_clear has fallen again, so that it leaves
+  // reset with the port already cleared.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk) begin
+    port_sync <= {port_sync[0], rst_n};
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
+  assign port_clear = ~port_sync[1];
+  assign ctrl_rst_n = rst_n & port_sync[1];
+
+  // ---------------------------------------------------------------------------
   // Run sequencer
   // ---------------------------------------------------------------------------
 
   // start_req is cleared by a cfg reset at any time, so arm alone samples it
   // and busy follows arm. The settings are loaded a cycle after arm, which
   // also lets a bus access popped just before the start finish first.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge ctrl_rst_n) begin
+    if (!ctrl_rst_n) begin
       busy        <= 1'b0;
       arm         <= 1'b0;
       load        <= 1'b0;
-      issuing     <= 1'b0;
       mac_clear   <= 1'b0;
       run_started <= 1'b0;
       run_ended   <= 1'b0;
-      step        <= '0;
-      word_base   <= '0;
       last_word   <= '0;
     end else begin
       arm       <= start_req & ~busy & ~arm;
@@ -157,22 +178,33 @@ module array_ctrl #(
       if (arm)     run_started <= ~run_started;
       if (run_end) run_ended   <= ~run_ended;
 
-      // The step returns to zero after the last word, so that a bus access
-      // addresses the SRAMs through the same adder with its own word as base.
-      if (load) begin
-        issuing   <= 1'b1;
-        step      <= '0;
-        word_base <= base_sync;
-        last_word <= base_sync + len_sync - LEN_W'(1);
-      end else if (issuing) begin
-        step <= step + LEN_W'(1);
-        if (word_last) begin
-          issuing <= 1'b0;
-          step    <= '0;
-        end
-      end else begin
-        word_base <= LEN_W'(req_addr[7:0]);
+      if (load) last_word <= base_sync + len_sync - LEN_W'(1);
+    end
+  end
+
+  // The step returns to zero after the last word, so that a bus access
+  // addresses the SRAMs through the same adder with its own word as base.
+  // A load or last word that the reset cuts off at port_clear's first edge
+  // can leave these registers torn for the two cycles before they clear,
+  // which gives SRAM reads only: a bus write never meets the SRAMs in the
+  // cycle after a load, and none is popped once the reset has asserted.
+  always_ff @(posedge clk) begin
+    if (port_clear) begin
+      issuing   <= 1'b0;
+      step      <= '0;
+      word_base <= '0;
+    end else if (load) begin
+      issuing   <= 1'b1;
+      step      <= '0;
+      word_base <= base_sync;
+    end else if (issuing) begin
+      step <= step + LEN_W'(1);
+      if (word_last) begin
+        issuing <= 1'b0;
+        step    <= '0;
       end
+    end else begin
+      word_base <= LEN_W'(req_addr[7:0]);
     end
   end
 
@@ -191,8 +223,8 @@ module array_ctrl #(
   end
 
   // Last-word tag, one flop per pipeline stage
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge ctrl_rst_n) begin
+    if (!ctrl_rst_n) begin
       read_valid   <= 1'b0;
       read_last    <= 1'b0;
       operand_last <= 1'b0;
@@ -247,10 +279,11 @@ module array_ctrl #(
 
   // A run enables its bank in the cycle the word is formed. A bus access
   // is registered from the held request, with its word as the adder's base.
-  // Address and data are taken whatever req_valid is, so that a bus reset
-  // can only drop the enables, each of which is one SRAM's own.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Address and data are taken whatever req_valid is, so that a bus or
+  // array reset, which clears req_valid at once, can only drop the enables,
+  // each of which is one SRAM's own.
+  always_ff @(posedge clk) begin
+    if (port_clear) begin
       bus_ce  <= '0;
       sram_we <= 1'b0;
     end else begin

@@ -143,9 +143,11 @@ module cfg_regs #(
     else if (start)   start_toggle <= ~start_toggle;
   end
 
-  // A run's end is reported one cycle after it is seen, and only if the
-  // array has not been reset meanwhile. A reset clears both run flags, and
-  // ready_sync follows within a cycle of them.
+  // A run's end is reported one cycle after it is seen, and only if
+  // ready_sync is high at both edges. An array reset clears both run flags
+  // and array_ready at once, so ready_sync is low at the edge where the
+  // end flag's change is seen or at the next, and the reset's clearing of
+  // the flag is never taken for the end of a run.
   always_ff @(posedge clk_cfg or negedge rst_n) begin
     if (!rst_n) begin
       ended_seen <= 1'b0;
@@ -154,7 +156,7 @@ module cfg_regs #(
       done       <= 1'b0;
     end else begin
       ended_seen <= ended_sync;
-      end_seen   <= own_run & (ended_sync ^ ended_seen);
+      end_seen   <= own_run & ready_sync & (ended_sync ^ ended_seen);
 
       if (!ready_sync) begin
         own_run <= 1'b0;
