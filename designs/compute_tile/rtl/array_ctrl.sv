@@ -251,7 +251,7 @@ module array_ctrl #(
   // Requests wait in the FIFO during a run. A read is taken only when its
   // response is sure of a FIFO slot, one read at a time.
   assign read_busy = (req_valid & ~req_write) | fetch_valid | data_valid | rsp_push;
-  assign req_pop   = fifo_rst_n & ~req_empty & ~busy & ~arm &
+  assign req_pop   = fifo_rst_n & ~port_clear & ~req_empty & ~busy & ~arm &
                      (req_data[48] | (~read_busy & ~rsp_full));
 
   // A popped request is held for a cycle before it reaches the SRAMs. A bus

@@ -11,11 +11,12 @@ module clock_ctrl (
   output logic phase
 );
 
-  logic rst_div_n;
-  logic div_q;
-  logic clk_div;
-  logic sel_n;
-  logic phase_q;
+  logic       rst_div_n;
+  logic [1:0] div_sync;
+  logic       div_q;
+  logic       clk_div;
+  logic       sel_n;
+  logic       phase_q;
 
   reset_sync u_rst_sync (
     .clk       (clk_array),
@@ -23,19 +24,28 @@ module clock_ctrl (
     .rst_out_n (rst_div_n)
   );
 
+  // The divided clock drives the SRAMs, so the reset must never cut its high
+  // phase short. The divider stops low at a clk_array edge, two flops of no
+  // reset after rst_div_n asserts, and restarts two edges after it releases.
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk_array) begin
+    div_sync <= {div_sync[0], rst_div_n};
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
   // Divide by two
-  always_ff @(posedge clk_array or negedge rst_div_n) begin
-    if (!rst_div_n) div_q <= 1'b0;
-    else            div_q <= ~div_q;
+  always_ff @(posedge clk_array) begin
+    if (!div_sync[1]) div_q <= 1'b0;
+    else              div_q <= ~div_q;
   end
 
   // High in the clk_array cycle that ends on a rising edge of the divided
   // clock, so that a receiver on clk_array can sample what changes on it.
   // It runs in both modes and does not read div_mode, whose net to the mux
   // is dont-touch and already long.
-  always_ff @(posedge clk_array or negedge rst_div_n) begin
-    if (!rst_div_n) phase_q <= 1'b1;
-    else            phase_q <= div_q;
+  always_ff @(posedge clk_array) begin
+    if (!div_sync[1]) phase_q <= 1'b1;
+    else              phase_q <= div_q;
   end
 
   assign phase = phase_q;

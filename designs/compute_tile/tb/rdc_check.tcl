@@ -378,7 +378,10 @@ proc analyse {label path prefix} {
     }
   }
 
-  # Endpoints: every flop, and every input pin of a black box
+  # Endpoints: every flop, and every input pin of a black box, its clock
+  # too. A black box keeps its state through every reset, so a reset of its
+  # own domain that clears a register behind one of its inputs is a crossing
+  # too, and so is one that can cut its clock short.
   set endpoints {}
   set flops 0
   set boxes 0
@@ -391,7 +394,7 @@ proc analyse {label path prefix} {
       foreach pin $data {
         lappend sources [dict get $pins $pin]
       }
-      lappend endpoints [list $register [dict get $pins $clock] $sources [flop_resets $id]]
+      lappend endpoints [list $register [dict get $pins $clock] $sources [flop_resets $id] 0]
       incr flops
     } elseif {$kind eq "box"} {
       if {![dict exists $pins clk]} {
@@ -401,9 +404,9 @@ proc analyse {label path prefix} {
         set name [string range $name [string length $prefix] end]
       }
       dict for {pin net} $pins {
-        if {$pin ne "clk" && $pin ni $ports($type,out)} {
+        if {$pin ni $ports($type,out)} {
           regsub {\[[0-9]+\]$} $pin "" port
-          lappend endpoints [list $name/$port [dict get $pins clk] [list $net] {}]
+          lappend endpoints [list $name/$port [dict get $pins clk] [list $net] {} 1]
         }
       }
       incr boxes
@@ -411,6 +414,9 @@ proc analyse {label path prefix} {
   }
   if {$flops == 0} {
     stop "$label: no flops in $path"
+  }
+  if {$boxes == 0} {
+    stop "$label: no black boxes in $path"
   }
 
   # Registers behind each net, in gate order. A register is kept only if
@@ -485,7 +491,7 @@ proc analyse {label path prefix} {
   # Crossings
   set crossings {}
   foreach endpoint $endpoints {
-    lassign $endpoint register clock sources resets
+    lassign $endpoint register clock sources resets every_reset
     set clocks [clock_ports $clock]
     if {[llength $clocks] != 1} {
       stop "$label: $register is clocked from [expr {[llength $clocks] ? [join $clocks {, }] : {no clock port}}]"
@@ -499,7 +505,7 @@ proc analyse {label path prefix} {
       foreach source $reached($net) {
         foreach reset [lsort -unique $source_resets($source)] {
           set port $reset_port_set($reset)
-          if {$reset ni $resets && $port ne $own} {
+          if {$reset ni $resets && ($every_reset || $port ne $own)} {
             lappend crossings [list $register $source $port $domain]
           }
         }
