@@ -110,9 +110,11 @@ clk_div, so in the div mode a receiver on clk_array samples array_busy at
 the edges that end a cycle with array_phase high. The divider runs in
 both modes, and so does array_phase, which the func mode does not need.
 array_phase comes from a register on clk_array and is timed to
-clk_array. The array reset sets it at once, and it reads 1 while the
-divider is in reset and until the first rising edge of clk_div after it,
-while array_busy is 0.
+clk_array. The array reset stops the divider low at the third or fourth
+clk_array edge after it asserts, through two flops of no reset, so that a
+high phase of clk_div is never cut short. array_phase reads 1 from that
+edge until the first rising edge of clk_div after the reset, which comes
+at the fifth clk_array edge after its release, while array_busy is 0.
 
 4 Address map and registers
 ===========================
@@ -180,8 +182,8 @@ The clocks are unrelated. The periods are listed in the following table.
 =========== ============ =====================================================
 Clock       Period (ps)  Source
 =========== ============ =====================================================
-clk_array   690          port clk_array (515 in the reduced configuration, section 8.4)
-clk_div     1380         u_clk/u_div_buf/Y, clk_array divided by two (div mode)
+clk_array   700          port clk_array (515 in the reduced configuration, section 8.4)
+clk_div     1400         u_clk/u_div_buf/Y, clk_array divided by two (div mode)
 clk_bus     700          port clk_bus
 clk_cfg     3300         port clk_cfg
 =========== ============ =====================================================
@@ -219,6 +221,16 @@ rst_cfg_n     cfg registers to reset values, STATUS.done cleared; a run continue
               not reported; a start on its way to the array runs at most once
 ============= ===================================================================================
 
+The SRAMs have no reset, so the registers that drive their pins have no
+asynchronous reset either, and their pins change only at clk_core edges.
+The array reset clears these registers by the fourth clk_core edge after
+it asserts, through two flops of no reset, and holds the rest of the
+controller in reset until they are cleared. A bus write in flight as
+rst_array_n asserts is therefore done whole or not at all. In the div mode
+the divider stops before the port is cleared (section 3), and a write that
+was set up before the reset is done at the next rising edge of clk_div,
+during the reset or after it.
+
 7 Crossings
 ===========
 
@@ -245,10 +257,12 @@ loads them two cycles after the start arrives. The run flags toggle at a
 run's start and at its end, so that exactly one changes at a time, and
 STATUS.busy and done follow them on clk_cfg.
 
-A reset of one domain clears some registers that others sample. Each such
+A reset of one domain clears some registers that others sample, and the
+array reset clears registers that the SRAM port samples. Each such
 reset-domain crossing that remains is listed in the following table with
 the reason why it is safe. Every other register that samples a register
-of another domain's reset is cleared by that reset too.
+of another domain's reset is cleared by that reset too, and no SRAM input
+is driven by a register that a reset clears at once.
 
 =============================== ============ ============================================================
 Receiver                        Reset        Reason
@@ -256,13 +270,19 @@ Receiver                        Reset        Reason
 array arm flag                  rst_cfg_n    the start request enters this one register, and either value gives a whole
                                              start or none
 held bus request                rst_bus_n    used only with its valid flag, which the same reset clears
-SRAM enables and write enable   rst_bus_n    sample the held request's valid flag, with address and data taken whatever
-                                             it is, so each SRAM is written whole or not at all
+SRAM enables and write enable   rst_bus_n,   sample the held request's valid flag, with address and data taken whatever
+                                rst_array_n  it is, so each SRAM is written whole or not at all
+SRAM port registers             rst_array_n  issuing, step and word_base sample the controller's load and last word, which
+                                             the reset clears at once; a value torn at that edge gives SRAM reads only
+                                             until the port is cleared, because a bus write never follows a load by one
+                                             cycle and no request is popped once the reset has asserted
 FIFO words                      rst_bus_n,   written under a pointer that the same reset clears, and read only once a
                                 rst_array_n  later write pointer shows them
 cfg write capture               rst_array_n  cfg_ready enters this one register, and either value takes the whole write
                                              or none
-cfg synchronizers               rst_array_n  two-flop synchronizers of the array's ready and run flags
+cfg synchronizers               rst_array_n  two-flop synchronizers of the array's ready and run flags; a run's end is
+                                             taken only with ready_sync high at both edges of its report, so the reset's
+                                             clearing of the end flag is not reported as an end
 =============================== ============ ============================================================
 
 8 Physical design

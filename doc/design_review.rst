@@ -18,7 +18,7 @@ changed electrical moves and setup allowance, the corner-spacing rule of
 routing and the report's estimate errors, added T26 to T38, a sixth,
 of the last-resort electrical edits, T40 to T44, and a seventh, of the
 electrical clone and the order of split buffers, T45 to T48. A review of
-the compute tile's register and reset mend added C1 to C3. Each finding
+the compute tile's register and reset mend added C1 to C4. Each finding
 below has its failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A check named as planned is not built
 yet and is listed in the known issues of the README.
@@ -960,10 +960,11 @@ following table.
 
 The register and reset mend of the compute tile (tile specification,
 sections 3, 4, 6 and 7) was reviewed by working cases through its RTL at
-the specification's clock ratios and reset timing. The starts, STATUS.busy
-and done, the held settings, the run flags across each reset, the held bus
-request and the FIFOs gave no shown fault. The findings are listed in the
-following table.
+the specification's clock ratios and reset timing. The starts,
+STATUS.busy, the held settings, the run flags across each reset, the held
+bus request and the FIFOs gave no shown fault. C4, STATUS.done across a
+short array reset, was found after the review, and C3 was fixed with it.
+The findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -988,19 +989,44 @@ following table.
        cycles into the reset, which the specification does not allow.
      - open (README, known issue 33)
    * - C2
-     - While the divider is in reset, and for the first two clk_array
-       edges after it, array_phase reads 1 and clk_div has no rising edge;
-       the phase flop is set asynchronously when rst_array_n asserts.
+     - While the divider is stopped by an array reset, and until the fifth
+       clk_array edge after the release, array_phase reads 1 and clk_div
+       has no rising edge.
      - low
      - Tile specification section 3 now states it. array_busy is 0
-       throughout.
+       throughout. Since the fix of C3 the divider and the phase flop have
+       no asynchronous reset, so that the reset cannot cut a high phase of
+       clk_div short.
      - the testbench's phase check, which starts at the first rising
        clk_div edge after each array reset
    * - C3
-     - rst_array_n clears bus_ce, sram_we and issuing asynchronously at the
-       SRAM pins, so a bus write in flight can meet the SRAM with its
-       enables changing inside the setup window, and the kit's SRAM view
-       gives no rule for a partial write.
-     - low
-     - None yet. The specification keeps SRAM contents across rst_array_n.
-     - not shown; open (README, known issue 33)
+     - rst_array_n clears bus_ce, sram_we, issuing, word_base and step
+       asynchronously at the SRAM pins, so a bus write in flight can meet
+       the SRAM with its enables, address bits and data changing inside the
+       setup window, each at its own time: a torn word, or a write to an
+       address that the bus never addressed.
+     - medium
+     - Fixed in tile specification sections 3, 6 and 7: the registers
+       that drive the SRAM pins have no asynchronous reset and are cleared
+       at clk_core edges through two flops of no reset, the rest of the
+       controller leaves reset after them, and no request is popped until
+       they are. The divider that gives the SRAMs' clock in the div mode
+       stops low at a clk_array edge, so the reset cannot cut its high
+       phase short.
+     - the reset-domain crossing check, which checks every SRAM input,
+       the clock among them, against every reset, its own domain's too,
+       and fails on the RTL before the fix
+   * - C4
+     - One run has ended since the last array reset, so run_ended is 1. A
+       start is taken, and rst_array_n is then held for about 1.5 clk_cfg
+       periods, so that the reset and the two clk_core edges of its release
+       span a single clk_cfg edge. ready_sync is low for that one cycle, in
+       which ended_sync also changes, so end_seen takes the reset's
+       clearing of run_ended for the end of the run, and STATUS reads busy
+       0 done 1 once cfg_ready is high again. A start still on its way to
+       the array as the reset asserts gives the same.
+     - high
+     - Fixed in tile specification section 7: a run's end is taken only
+       with ready_sync high at both edges of its report.
+     - the testbench's reset_done test, which fails on the RTL before the
+       fix

@@ -6,7 +6,7 @@
 # failed.
 
 tests=(func div reset_array reset_bus reset_cfg first_access busy_start late_start status_busy
-       reset_start settings_held phase)
+       reset_start settings_held phase reset_done)
 
 # -----------------------------------------------------------------------------
 # Start states

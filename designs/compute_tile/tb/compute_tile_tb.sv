@@ -1482,6 +1482,134 @@ module compute_tile_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Array reset after a start
+  // ---------------------------------------------------------------------------
+
+  task automatic array_reset_pulse();
+    rst_array_n = 1'b0;
+    model_clear();
+    #(3 * cfg_half_ps);
+    rst_array_n = 1'b1;
+  endtask
+
+  // STATUS every cycle from the first edge with cfg_ready high, which must
+  // read 0 throughout, and no run
+  task automatic idle_poll(int reads, int rises, string what);
+    bit reported = 1'b0;
+
+    wait_cfg_ready(what);
+    #1;
+    drive_time = $realtime;
+    for (int i = 0; i < reads; i++) begin
+      cfg_cycle(1'b0, REG_STATUS);
+      if (step_rdata !== 32'd0 && !reported) begin
+        reported = 1'b1;
+        fail($sformatf("%s: STATUS read %0d after the reset reads busy %0b done %0b, expected 0", what, i + 1,
+                       step_rdata[0], step_rdata[1]));
+      end
+    end
+    if (busy_rises != rises)
+      fail($sformatf("%s: %0d runs after the reset, expected none", what, busy_rises - rises));
+    if (array_busy) fail($sformatf("%s: array_busy high after the reset", what));
+  endtask
+
+  // A start, then rst_array_n for 1.5 clk_cfg periods. The reset asserts
+  // offset ps after the start's edge while the start is on its way, or
+  // offset ps after a clk_cfg edge once the run is going. Then a run of its
+  // own must follow the reset.
+  task automatic stopped_start(bit running, int offset, string what);
+    int      rises;
+    int      reads;
+    int      core_ps = (div_mode ? 4 : 2) * array_half_ps;
+    int      len     = $urandom_range(1, LEN_SHORT);
+    int      base    = $urandom_range(LEN_MAX - 1);
+    realtime duration;
+
+    cfg_wr(REG_LEN, 32'(LEN_MAX));
+    rises = busy_rises;
+
+    // Start, reset on its way
+    cfg_drive_point();
+    fork
+      cfg_cycle(1'b1, REG_CTRL, 32'd1);
+      if (!running) begin
+        @(posedge clk_cfg);
+        #(offset);
+        if (busy_rises != rises) fail($sformatf("%s: run started before the reset", what));
+        array_reset_pulse();
+      end
+    join
+    if (!step_taken) fail($sformatf("%s: start not taken, cfg_ready low", what));
+
+    // Reset in the run
+    if (running) begin
+      wait_busy(1'b1, what);
+      runs_started++;
+      rises = busy_rises;
+      @(posedge clk_cfg);
+      #(offset);
+      if (!array_busy) fail($sformatf("%s: run ended before the reset", what));
+      array_reset_pulse();
+    end
+
+    // Longer than the stopped run would have taken
+    reads = (LEN_MAX + 20) * core_ps / (2 * cfg_half_ps) + 2;
+    idle_poll(reads, rises, what);
+
+    reference_run(len, base, 1'b0, {what, ", run after the reset"}, duration);
+    status_poll(4);
+    check_results(what);
+  endtask
+
+  // A run leaves the run-ended flag high, and the next start is stopped by
+  // rst_array_n at steps across a clk_cfg period. At 3300 ps the reset and
+  // the array's release span a single clk_cfg edge only for steps within
+  // a few hundred ps of an edge, and in the div mode hardly ever, so the
+  // slow clk_cfg of late_start is run as well.
+  task automatic test_reset_done();
+    int      cfg_periods [2] = '{3300, 27600};
+    int      steps = 8;
+    int      step_ps;
+    int      offset;
+    bit      first = 1'b1;
+    realtime duration;
+    string   mode;
+
+    foreach (cfg_periods[p]) begin
+      for (int divide = 0; divide < 2; divide++) begin
+        set_clocks(690, 700, cfg_periods[p], 1'b0);
+        runs_started = 0;
+
+        // reset_all lowers the resets 1 ps after it is called, which is
+        // where the port checks sample after a clk_bus edge, so a later call
+        // is made on a falling edge.
+        if (!first) @(negedge clk_bus);
+        reset_all(1'(divide));
+        model_clear();
+        if (first) fill_images();
+        first = 1'b0;
+        mode = $sformatf("%s mode, clk_cfg %0d ps", (divide != 0) ? "div" : "func", cfg_periods[p]);
+        reference_run(LEN_SHORT, 0, 1'b1, {mode, ", first run"}, duration);
+
+        // Offsets sit 97 ps off the step grid, because at 27600 ps every
+        // step lands on a clk_array edge.
+        step_ps = cfg_periods[p] / steps;
+        for (int k = 0; k < steps; k++) begin
+          offset = 97 + (k + 1) * step_ps;
+          stopped_start(1'b0, offset,
+                        $sformatf("%s, start on its way, reset %0d ps after its edge", mode, offset));
+        end
+        for (int k = 0; k < steps; k++) begin
+          offset = 97 + k * step_ps;
+          stopped_start(1'b1, offset,
+                        $sformatf("%s, run going, reset %0d ps after a clk_cfg edge", mode, offset));
+        end
+        check_run_count(mode);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -1523,6 +1651,7 @@ module compute_tile_tb;
       "reset_start":   test_reset_start();
       "settings_held": test_settings_held();
       "phase":         test_phase();
+      "reset_done":    test_reset_done();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     check_phase(test_name);
