@@ -272,10 +272,11 @@ array arm flag                  rst_cfg_n    the start request enters this one r
 held bus request                rst_bus_n    used only with its valid flag, which the same reset clears
 SRAM enables and write enable   rst_bus_n,   sample the held request's valid flag, with address and data taken whatever
                                 rst_array_n  it is, so each SRAM is written whole or not at all
-SRAM port registers             rst_array_n  issuing, step and word_base sample the controller's load and last word, which
-                                             the reset clears at once; a value torn at that edge gives SRAM reads only
-                                             until the port is cleared, because a bus write never follows a load by one
-                                             cycle and no request is popped once the reset has asserted
+SRAM port registers             rst_array_n  issuing, step and word_base sample the controller's load, its last word and
+                                             the synchronized BASE, which the reset clears at once; a value torn at that
+                                             edge gives SRAM reads only until the port is cleared, because a bus write
+                                             never follows a load by one cycle and no request is popped once the reset
+                                             has asserted
 FIFO words                      rst_bus_n,   written under a pointer that the same reset clears, and read only once a
                                 rst_array_n  later write pointer shows them
 cfg write capture               rst_array_n  cfg_ready enters this one register, and either value takes the whole write

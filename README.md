@@ -72,7 +72,7 @@ The following table gives the state of each part.
 | Part | State |
 |---|---|
 | Tool specification, tile specification, review table | written (doc/) |
-| Compute tile RTL and smoke testbench | with the word adder and the register and reset mend (starts judged on clk_cfg against STATUS.busy, a run's settings held from its start, run flags, reset-domain crossings closed, array_phase; commits 57fc695, 10d0d48 and c699680): `designs/compute_tile/tb/run.sh` passes 121 of 121 at commit c699680, twelve tests from five start states on both configurations and the reset-domain crossing check over the synthesized netlist (69 listed crossings a top, none unlisted). The six tests of the mend fail on the RTL before it, and the crossing check finds 264 unlisted crossings there (commit bdcf6ef). Gate level (`gates.sh`): on the reduced tile of the scratch build of commit 3bb3242 the synthesized netlist, the final database and the start's and the tool's `start.v` and `eco.v` pass 240 of 240, and on the full tile of the clean-checkout `make full` of commit 3bb3242 the same four pass 240 of 240, and the `eco.v` of the tool run at commit a12a014 on that start 60 of 60. Earlier gate-level figures are in runs/compute_tile_small_gatesim.md and runs/compute_tile_small_netlist.md |
+| Compute tile RTL and smoke testbench | with the word adder, the register and reset mend (starts judged on clk_cfg against STATUS.busy, a run's settings held from its start, run flags, reset-domain crossings closed, array_phase; commits 57fc695, 10d0d48 and c699680) and the array reset mend (a run's end taken only with ready_sync high, an SRAM port with no asynchronous reset, the divider stopped at a clock edge; commits a6b9131 and 788548f): `designs/compute_tile/tb/run.sh` passes 131 of 131 at commit 5448739, thirteen tests from five start states on both configurations and the reset-domain crossing check over the synthesized netlist, which checks every SRAM input, the clock among them, against every reset. The test reset_done fails in all 10 entries on the RTL before the array reset mend (commit be71347), and the crossing check finds 98 unlisted SRAM-input crossings there and 14 (the SRAM clock from the divider) on commit a6b9131. The six tests of the first mend fail on the RTL before it, and the crossing check finds 264 unlisted crossings there (commit bdcf6ef). Gate level (`gates.sh`): on the reduced tile of the scratch build of commit 3bb3242 the synthesized netlist, the final database and the start's and the tool's `start.v` and `eco.v` pass 240 of 240, and on the full tile of the clean-checkout `make full` of commit 3bb3242 the same four pass 240 of 240, and the `eco.v` of the tool run at commit a12a014 on that start 60 of 60. Earlier gate-level figures are in runs/compute_tile_small_gatesim.md and runs/compute_tile_small_netlist.md |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
 | Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 515 ps (tile specification, section 8.4), with the nets on its ports repaired before detailed routing as the full tile's are (since commit 3bb3242, and by a step of its own since commit e91e67e). On the mended RTL its start carries setup and SRAM-input hold work: at commit 3bb3242 (scratch build) 4 setup endpoints at func SS (-13.5 ps, TNS -19.5 ps) and 1 hold endpoint at FF (-1.092 ps), and 2 to 5 setup and 1 or 2 hold endpoints on the four earlier starts of the mend. It has no editable slew violation (known issue 4). runs/compute_tile_small_start4.md; earlier starts: runs/compute_tile_small_start3.md and runs/compute_tile_small_start.md |
 | Full tile through the stock flow | the RTL of the register and reset mend (commit c699680) laid out by `make NUM_CORES=15 full` in a fresh clone of commit 3bb3242 with an empty build folder (flow input stamp 80f81345, runs/compute_tile_full_start4.md) is the frozen start: freeze gate passed, no violator on a dont-touch net in any scene; -71.983 ps at func SS, 10.4% of the period, 3.0 ps past the 5 to 10% window (known issue 37), TNS -22.1 ns on 649 endpoints, 5 SRAM-input hold violators at FF (-3.259 ps worst), slew violations 66 / 32 / 46 at SS / TT / FF, 7,123.9 um2 of standard cells (63.8% utilization), 59.8% of the logic area in RVT cells. Sign-off on it passed 17 checks (crossings 12 of 12, equivalence, IR drop 1.236% on VDD and 1.003% on VSS against the 2% limit, port buffers) with slack, electrical and frozen open as signoff/pending allows. The two starts of the mend before it failed sign-off's port_buffers check (commit 57fc695) and the freeze gate on div_mode's net to the clock mux (commit 10d0d48). Before the mend: word adder start frozen at 690 ps (commit 6511a7b, runs/compute_tile_full_start3.md): -63.2 ps, 9.2% of the period, 11 SRAM-input hold violators at FF (-7.70 ps worst), slew 81 / 41 / 47. The start of commit 8aec426 (runs/compute_tile_full_start2.md) was retired because it carries no hold violation; every tool figure before commit fec64cb comes from it. The start of commit 5e733dc (runs/compute_tile_full_start.md) was retired for 8 slew violations on dont-touch nets and two cells with unconnected supplies |
@@ -650,16 +650,19 @@ stay in the suite and are listed in tests/known_misses.txt.
     table of reset-domain crossings (section 7) take a signal that another
     domain's reset clears at any time into a single flop, whose value
     the rest of the logic follows a clock period later: the cfg write
-    capture (3.3 ns to settle), the array's arm flag and the SRAM enables
-    (690 ps each). Either value is safe, so only a late resolution could
-    do harm. No mean time between failures was computed for these flops,
-    and the netlist check (designs/compute_tile/tb/rdc_check.sh) checks
-    only that each is listed. The review of the mend (design review,
-    section 5) adds two open cases: a write that meets rst_array_n at its
-    edge can be taken by the tile and not by the master, or the other way
-    round, since both sample the falling cfg_ready (C1), and the array
-    reset clears the SRAM enables asynchronously under a bus write in
-    flight (C3).
+    capture (3.3 ns to settle), the array's arm flag, the SRAM enables
+    and the SRAM port's issuing, step and word_base (700 ps each). Either
+    value is safe, so only a late resolution could do harm. No mean time
+    between failures was computed for these flops, and the netlist check
+    (designs/compute_tile/tb/rdc_check.sh) checks only that each is
+    listed. The review of the mend (design review, section 5) leaves one
+    case open: a write that meets rst_array_n at its edge can be taken by
+    the tile and not by the master, or the other way round, since both
+    sample the falling cfg_ready (C1). The netlist check weighs an SRAM
+    input against every reset, but a register only against other
+    domains' resets, so the table's row for the SRAM port registers,
+    which sample the controller's load, last word and synchronized BASE
+    across the array reset, is not checked against the netlist.
 34. **Port nets of the full tile: mended.** Both tiles' flows repair the
     nets on signal ports before detailed routing, with the same 20%
     margin as the nets on SRAM pins, in one step (flow/macro_nets.tcl,
@@ -729,3 +732,15 @@ stay in the suite and are listed in tests/known_misses.txt.
     left -74.543 ps and ran 639.0 s. Both bars are listed in
     tests/known_misses.txt, and the result's slew and setup in
     signoff/pending, so that `make full` reports them and goes on.
+39. **The test reset_done reaches its failing window unevenly.** At
+    clk_cfg 3300 ps the reset and the array's release span a single
+    clk_cfg edge only for reset points within a few hundred ps of an
+    edge: on the RTL before the mend 3 of the 16 points fail in the func
+    mode and none in the div mode, which the 27,600 ps leg alone catches
+    (8 of 16 in each mode). The simulation has no metastability, so the
+    case where the ready and end-flag synchronizers see the reset one
+    clk_cfg edge apart was worked through the RTL by hand and is not
+    simulated. reset_all lowers the resets 1 ps after it is called, where
+    the bus port check samples after a clk_bus edge, so reset_done calls
+    it on a falling clk_bus edge, and a later test that calls it in the
+    middle of a run must do the same.
