@@ -760,7 +760,10 @@ remaining edits are routed again, every neighbour released by the failed
 route gets back the wires that it had before that route, and the nets of
 every edit undone in the round so far are routed with the remaining ones,
 because their last wires may have been laid around a neighbour that now
-has its old wires again. This is repeated up to three times in a round.
+has its old wires again. The cells of the undone edits are legalized again
+with the remaining ones and their places go into the change list, because
+undoing an edit does not take a cell back from where the legalizer moved
+it. This is repeated up to three times in a round.
 
 A check that cannot run (no design, no report, an unread report line, a
 marker count that differs from the report) stops the route with ECO-0402.

@@ -130,12 +130,32 @@ proc ::eco::undo_round {} {
 }
 
 # Where legalization put each new or resized cell goes into the change list
-# as a place edit, so that a replay puts it there too.
-proc ::eco::record_places {places} {
+# as a place edit, so that a replay puts it there too. A cell with a place
+# in BEFORE is set back there first, so that the edit's inverse returns it
+# to where it stood before legalization, where an undone resize leaves room
+# for its old master.
+proc ::eco::record_places {places {before {}}} {
     dict for {name place} $places {
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] x y orient
+            set inst [eco::edits::find_inst $name]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+        }
         lassign $place x y orient
         eco::log::push [list place -inst $name -at [list $x $y] -orient $orient]
     }
+}
+
+proc ::eco::legalize_and_record {names} {
+    set before [dict create]
+    foreach name $names {
+        set inst [eco::edits::find_inst $name]
+        if {$inst ne ""} {
+            dict set before $name [list {*}[$inst getLocation] [$inst getOrient]]
+        }
+    }
+    record_places [eco::place::legalize $names] $before
 }
 
 # Clock nets of every mode, as the scenes' timers see them.
@@ -350,7 +370,7 @@ proc ::eco_place_route {args} {
     # The router needs the memory that the scene sessions hold.
     eco::scene::close_all
     if {[catch {
-        eco::record_places [eco::place::legalize [dict get $changes insts]]
+        eco::legalize_and_record [dict get $changes insts]
         set threads [dict get $config options route_threads]
         set result [eco::route::route [dict get $changes nets] -dir $routing -threads $threads \
                         -edits [dict get $changes edits] -write [file join $routing routed]]
@@ -360,6 +380,7 @@ proc ::eco_place_route {args} {
         # the rest is routed again.
         set retry 0
         set undone {}
+        set undone_insts {}
         set routed [file join $routing routed.odb]
         while {[dict get $result status] ne "clean" && [llength [dict get $result failed_edits]] > 0
                    && $retry < $route_retries} {
@@ -368,9 +389,28 @@ proc ::eco_place_route {args} {
             eco::say "round $round route: [llength [dict get $result markers]] markers,\
                 undoing [llength $failed] edits ([llength [eco::route::field $result placed_edits]] found by place)"
             set before [dict get $changes edits]
+            set lines [dict create]
+            foreach id [eco::log::ids] {
+                dict set lines $id [eco::log::line $id]
+            }
             foreach id [lsort -integer -decreasing $failed] {
                 if {$id in [eco::log::ids]} { eco::log::undo $id }
             }
+
+            # The cells of undone edits are legalized again with the rest,
+            # because their old masters may overlap cells placed since, and
+            # their places are logged so that a replay puts them there too.
+            dict for {id line} $lines {
+                if {$id ni [eco::log::ids]} {
+                    set edit [eco::edits::parse $line]
+                    if {[dict exists $edit inst]} {
+                        lappend undone_insts [dict get $edit inst]
+                    }
+                }
+            }
+            set undone_insts [lmap name [lsort -unique $undone_insts] {
+                expr {[eco::edits::find_inst $name] ne "" ? $name : [continue]}
+            }]
             eco::repair::route_failed $failed
             foreach marker [dict get $result markers] {
                 lassign $marker type layer box
@@ -399,7 +439,7 @@ proc ::eco_place_route {args} {
             if {[llength $neighbours] && [eco::route::field $result def_in] ne ""} {
                 eco::route::splice [dict get $result def_in] $neighbours
             }
-            eco::record_places [eco::place::legalize [dict get $changes insts]]
+            eco::legalize_and_record [lsort -unique [concat [dict get $changes insts] $undone_insts]]
             set again ${routing}_retry$retry
             set result [eco::route::route $nets -dir $again -threads $threads \
                             -edits [dict get $changes edits] -write [file join $again routed]]
