@@ -182,7 +182,7 @@ The clocks are unrelated. The periods are listed in the following table.
 =========== ============ =====================================================
 Clock       Period (ps)  Source
 =========== ============ =====================================================
-clk_array   700          port clk_array (515 in the reduced configuration, section 8.4)
+clk_array   700          port clk_array (475 in the reduced configuration, section 8.4)
 clk_div     1400         u_clk/u_div_buf/Y, clk_array divided by two (div mode)
 clk_bus     700          port clk_bus
 clk_cfg     3300         port clk_cfg
@@ -391,10 +391,15 @@ SS, so its longest path took about 552 ps. The period was derived again
 from that path as 552 / 1.07, about 516 ps, for a worst slack 7% below
 zero, and set to 515 ps. The flow's repairs then worked harder, and the
 routed, extracted start at 515 ps had 3 setup endpoints at func SS, the
-worst at -12.6 ps (2.5% of the period); the start of the register and
-reset mend, at commit 3bb3242, has 4, the worst at -13.5 ps. The reduced tile needs setup
-violations for the tool's setup pass, and the full tile's window of 5 to
-10% is not required of it.
+worst at -12.6 ps (2.5% of the period), and the start of the register and
+reset mend 4, the worst at -13.5 ps. The array reset mend changed the
+registers that drive the SRAM pins, and at 515 ps its start met setup at
+func SS with +5.07 ps, so its longest path took about 510 ps. The period
+was derived again as 510 / 1.07, about 477 ps, and set to 475 ps. The
+start at 475 ps has 5 setup endpoints at func SS, the worst at -20.5 ps
+(4.3% of the period). The reduced tile needs setup violations for the
+tool's setup pass, and the full tile's window of 5 to 10% is not required
+of it.
 
 Its flow differs from the full tile's in the floorplan, in a global
 route setting, and in the tree step's script, which runs the full tile's
@@ -416,6 +421,8 @@ of the routed, extracted start was 1.3 ps short of hold at the fast
 corner, where the repair had left 0.3 ps on its estimates. At 515 ps the
 word adder start had no hold violation, its worst fast-corner hold slack
 being +1.02 ps. Since the register and reset mend the bus request is
-held a cycle in a register that drives the SRAM write data and address,
-and the start of commit 3bb3242 has one SRAM-input hold endpoint at the
-fast corner (-1.09 ps), the reduced tile's hold work for the tool.
+held a cycle in a register that drives the SRAM write data and address.
+The start of the array reset mend at 515 ps met hold at the SRAM inputs
+(+0.88 ps at the fast corner), and the start at 475 ps has 2 SRAM-input
+hold endpoints there (-4.73 ps), the reduced tile's hold work for the
+tool.

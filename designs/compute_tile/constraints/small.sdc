@@ -3,4 +3,4 @@
 # ===========================================================================
 # Derived in the tile specification (reduced tile): the start must carry
 # setup violations at the slow corner.
-set default_period 515
+set default_period 475
