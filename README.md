@@ -74,11 +74,11 @@ The following table gives the state of each part.
 | Tool specification, tile specification, review table | written (doc/) |
 | Compute tile RTL and smoke testbench | with the word adder, the register and reset mend (starts judged on clk_cfg against STATUS.busy, a run's settings held from its start, run flags, reset-domain crossings closed, array_phase; commits 57fc695, 10d0d48 and c699680) and the array reset mend (a run's end taken only with ready_sync high, an SRAM port with no asynchronous reset, the divider stopped at a clock edge; commits a6b9131 and 788548f): `designs/compute_tile/tb/run.sh` passes 131 of 131 at commit 5448739, thirteen tests from five start states on both configurations and the reset-domain crossing check over the synthesized netlist, which checks every SRAM input, the clock among them, against every reset. The test reset_done fails in all 10 entries on the RTL before the array reset mend (commit be71347), and the crossing check finds 98 unlisted SRAM-input crossings there and 14 (the SRAM clock from the divider) on commit a6b9131. The six tests of the first mend fail on the RTL before it, and the crossing check finds 264 unlisted crossings there (commit bdcf6ef). Gate level (`gates.sh`): on the reduced tile of the scratch build of commit 3bb3242 the synthesized netlist, the final database and the start's and the tool's `start.v` and `eco.v` pass 240 of 240, and on the full tile of the clean-checkout `make full` of commit 3bb3242 the same four pass 240 of 240, and the `eco.v` of the tool run at commit a12a014 on that start 60 of 60. Earlier gate-level figures are in runs/compute_tile_small_gatesim.md and runs/compute_tile_small_netlist.md |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
-| Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 515 ps (tile specification, section 8.4), with the nets on its ports repaired before detailed routing as the full tile's are (since commit 3bb3242, and by a step of its own since commit e91e67e). On the mended RTL its start carries setup and SRAM-input hold work: at commit 3bb3242 (scratch build) 4 setup endpoints at func SS (-13.5 ps, TNS -19.5 ps) and 1 hold endpoint at FF (-1.092 ps), and 2 to 5 setup and 1 or 2 hold endpoints on the four earlier starts of the mend. It has no editable slew violation (known issue 4). runs/compute_tile_small_start4.md; earlier starts: runs/compute_tile_small_start3.md and runs/compute_tile_small_start.md |
+| Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 475 ps (tile specification, section 8.4), with the nets on its ports repaired before detailed routing as the full tile's are (since commit 3bb3242, and by a step of its own since commit e91e67e). On the RTL of the array reset mend its start at 515 ps had no setup and no hold work (CI run of commit 5448739), so the period was derived again. At 475 ps (scratch build, and the CI run of commit e26361b, which gave the same start) it has 5 setup endpoints at func SS (-20.547 ps, TNS -82.6 ps) and 2 SRAM-input hold endpoints at FF (-4.728 ps), and no editable slew violation (known issue 4). runs/compute_tile_small_start5.md; earlier starts: runs/compute_tile_small_start4.md, runs/compute_tile_small_start3.md and runs/compute_tile_small_start.md |
 | Full tile through the stock flow | the RTL of the register and reset mend (commit c699680) laid out by `make NUM_CORES=15 full` in a fresh clone of commit 3bb3242 with an empty build folder (flow input stamp 80f81345, runs/compute_tile_full_start4.md) is the frozen start: freeze gate passed, no violator on a dont-touch net in any scene; -71.983 ps at func SS, 10.4% of the period, 3.0 ps past the 5 to 10% window (known issue 37), TNS -22.1 ns on 649 endpoints, 5 SRAM-input hold violators at FF (-3.259 ps worst), slew violations 66 / 32 / 46 at SS / TT / FF, 7,123.9 um2 of standard cells (63.8% utilization), 59.8% of the logic area in RVT cells. Sign-off on it passed 17 checks (crossings 12 of 12, equivalence, IR drop 1.236% on VDD and 1.003% on VSS against the 2% limit, port buffers) with slack, electrical and frozen open as signoff/pending allows. The two starts of the mend before it failed sign-off's port_buffers check (commit 57fc695) and the freeze gate on div_mode's net to the clock mux (commit 10d0d48). Before the mend: word adder start frozen at 690 ps (commit 6511a7b, runs/compute_tile_full_start3.md): -63.2 ps, 9.2% of the period, 11 SRAM-input hold violators at FF (-7.70 ps worst), slew 81 / 41 / 47. The start of commit 8aec426 (runs/compute_tile_full_start2.md) was retired because it carries no hold violation; every tool figure before commit fec64cb comes from it. The start of commit 5e733dc (runs/compute_tile_full_start.md) was retired for 8 slew violations on dont-touch nets and two cells with unconnected supplies |
 | Tool, end to end | on the frozen start of the mended RTL (commit 3bb3242) the tool at commit a12a014 met 7 of 9 bars: hold clean (+11.630 ps at FF), capacitance 0, func SS TNS cut 98% (-22,088.6 to -447.9 ps) with the worst slack raised from -71.983 to -44.219 ps, area +0.17%, other violations no worse than the rerun, agreement before and after, and rounds of 465.9, 443.9 and 434.7 s; it missed slew (23 / 22 / 23 left) and setup on the div mode's positive worst slack (46.990 to 46.916 ps, on a path no edit touched); the change list replays to the same netlist and placement (known issue 38, section "Tool run on the start of the mended RTL"). The tool at commit 3bb3242 met 5 of 9 there. On the word adder start, the first run (commit fec64cb, `make VARIANT=full eco` then `make release`, runs/compute_tile_full_start3.md) met all 9 bars: slew 0 / 0 / 0, capacitance 0, hold clean (+2.189 ps at FF after 8 hold edits next to the SRAMs), setup TNS -19,592.0 to -117.2 ps (99% cut) and worst slack -63.2 to -16.9 ps, area +0.04%, decisions of 379.1, 146.3 and 43.2 s a round, routing 0 markers, the change list replays to the same netlist and placement, and the clock tree is unchanged. On the start of commit 8aec426: release 1.1 (commit 3f6db5f, runs/compute_tile_full_release.md) met 8 of 9 bars with slew 13 / 6 / 8, and the best of the later runs, at commit bc26027, met the same 8 with slew 1 / 0 / 4 (runs/compute_tile_full_last_resort.md; the runs between them in known issue 1). On the reduced tile of the mended RTL the tool met all 9 bars on three starts (setup cut 73% and 80%) and 8 of 9 on the starts of commits c699680 and 3bb3242 (setup cut 67% and 64%, known issue 36; runs/compute_tile_small_start4.md); on the reduced word adder start before the mend it cut 0%, and at 560 ps before the word adder 42% (runs/compute_tile_small_eco2.md) |
 | Noise and stock post-route baseline | on the frozen start of the mended RTL (`make full` at commit 3bb3242): the no-edit rerun moved func SS TNS by 52.9 ps and FF hold by 0.001 ps; the stock post-route repair cut TNS by 70% (-22.1 to -6.7 ns) with the worst slack at -57.1 ps, cleared hold (+0.433 ps) and left 51 / 34 / 32 slew violations, for +0.34% area. On the word adder start (`make VARIANT=full noise baseline`, runs/compute_tile_full_start3.md): the no-edit rerun moved fast-corner hold by 0.01 ps and slow-corner TNS by 20 ps; the stock post-route repair cut TNS by 71% (-19.6 to -5.6 ns) but left the worst slack 5.0 ps worse (-68.2 ps), cleared hold and left 48 / 10 / 9 slew violations, for +0.28% area. Sign-off on the start (`make VARIANT=full signoff`, signoff 1.6d) passed 16 checks, grid among them, and crossings once the BASE bits were listed (12 of 12), with slack and electrical open as a start must be and frozen stopping on the clock tree (known issue 2). The figures of the earlier starts are in their run records |
-| Unit tests | 450 of 456 pass in the unit piece of the fresh-clone CI run at commit 3e2b206 (`tests/run.sh`, one file a side core, beside the full tile's `make release` and a gate-level run at nice 19); the 6 that fail are the listed known misses (tests/known_misses.txt). decision_budget bounds its round by the larger of the budget and the round's preparation since commit dcc3357 (known issue 12) |
+| Unit tests | 453 of 459 pass in the unit piece of the fresh-clone CI run at commit e26361b (`tests/run.sh`, one file a side core, beside the full tile's tool run at nice 19); the 6 that fail are the listed known misses (tests/known_misses.txt). route_failure_replay, new at commit 925ea67, fails on the code before it with ECO-0301. decision_budget bounds its round by the larger of the budget and the round's preparation since commit dcc3357 (known issue 12) |
 | Planted faults | 32 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), are all 4 caught by the unit tests (`tests/faults/run.sh -j 3 -u 2 -c 1 -b build/tests/logs F009 F010 F011 F012` at commit 43af15f, against the full unit run of that commit). F012 is caught by hierarchy_cut, not by netlist_feedthrough, the test file that its row names. F013 to F017, drawn with `draw.tcl -seed 1 -tool 4 -checks 1 -since 41ecf22 -files eco/route.tcl,eco/dingwall_eco.tcl,eco/repair.tcl,scripts/bars.tcl` over the route failure handling, the pass shares of decision time and the runtime bar (commit 710eada), are all 5 caught: F013 and F017 at that commit (`tests/faults/run.sh -j 2 -u 3 -c 1 -b build/tests/logs`), and F014, F015 and F016, which the suite then missed, once the unit tests of the route failures and the decision budget were in it (`tests/faults/run.sh -j 3 -u 3 F014 F015 F016` at commit 0a4b0ac). F018 to F022, drawn with `draw.tcl -seed 1 -tool 5 -since cc64b78 -files eco/route.tcl,eco/repair.tcl,eco/estimate.tcl,eco/parasitics.tcl,eco/report.tcl` over the corner-spacing neighbours held as fixed wiring, the report's estimate errors and the electrical setup allowance (commit cc4839f), gave 4 caught by route_corner_spacing and report_estimate_errors (`tests/faults/run.sh -j 3 -u 1 -c 1 -b build/tests/logs` at that commit). F021 was missed and is shown equivalent, because the run start that it reads holds every scene before any rule reads it. F023, drawn in its place (commit ac1e7a9), is caught by route_rule_check at that commit (`tests/faults/run.sh -j 1 -u 2 F023`). F024 to F027, drawn with `draw.tcl -seed 1 -tool 4 -since 4cf543b -files eco/timing.tcl,eco/repair.tcl` over the violations threshold (commit ef5cb29), gave 3 caught by scene_threshold (`tests/faults/run.sh -j 3 -u 1 -c 1 -b build/tests/logs` at commit b04d668). F027, which doubles the violations verb's default count, was missed and is shown equivalent, because the repair always sends its own count and the start check's lists, at most one entry a pin, reach a million entries only on a block of over a million pins (more than 21 pins a cell on the full tile). F028, drawn in its place (commit 4830b3d), is caught by scene_threshold at that commit (`tests/faults/run.sh -j 1 -u 3 -c 1 F028`). F029 to F032, drawn with `draw.tcl -seed 1 -tool 4 -since 1daab68 -files eco/repair.tcl` over the last-resort electrical edits (commit 0859681), gave 3 caught by repair_last_resort at commit 00c24b8 (`tests/faults/run.sh -j 1 -u 2 -c 1 F029 F030 F031 F032`). F029, which lets a net take a fourth last-resort edit, was missed, because the one unit case with last-resort edits gave each net a single move, and is caught since the tests of commit 56bf625 bind the limit (`tests/faults/run.sh -j 1 -u 1 -c 1 F029`) |
 
 ## Tool run on the start of the mended RTL
@@ -182,7 +182,7 @@ target in 48 min 50 s (TNS -116.5 ps, worst slack -17.2 ps, area +0.04%,
 decisions of 420.8, 178.5 and 31.0 s). The slew bar that these runs met
 was missed on the earlier start (known issue 1).
 
-![placement of the word adder start](runs/pictures/compute_tile_full_placement.png)
+![placement of the word adder start](runs/pictures/compute_tile_full_placement_6511a7b.png)
 
 ## Release 1.1
 
@@ -330,14 +330,18 @@ stay in the suite and are listed in tests/known_misses.txt.
    pin-scenes at SS, but the start of commit 10d0d48, whose only RTL
    change is the phase flop, has none, and neither has the start with
    the port-net repair of commit e91e67e (scratch build of the reduced
-   tile), so the tool's electrical pass gets no work in CI.
+   tile), so the tool's electrical pass gets no work in CI. The start of
+   the array reset mend had 34 in each mode at 515 ps (CI run of commit
+   5448739), but at 475 ps, the period that gives it setup work, it has
+   none (runs/compute_tile_small_start5.md).
    `scripts/start_check.sh` reports it as a listed miss
    (tests/known_misses.txt). Earlier attempts to give the reduced start
    SRAM-input hold work are in the run record "Reduced compute tile: hold
    at the SRAM inputs" and its design-change sequel. Since the register
    and reset mend (commit 57fc695) the reduced start has that work: 2
    SRAM-input hold endpoints at FF, -1.747 ps at commit 261f5fb and
-   -0.651 ps at commit e91e67e, which the tool clears.
+   -0.651 ps at commit e91e67e, and 2 at -4.728 ps on the start of the
+   array reset mend at 475 ps, which the tool clears.
 5. **OpenROAD loses whole nets on read_spef in a hierarchical database.**
    In the OpenROAD build in use, every net that crosses a module boundary
    gets no parasitics at all from read_spef, with or without
@@ -446,6 +450,10 @@ stay in the suite and are listed in tests/known_misses.txt.
     `make release` and a gate-level run at nice 19, passed all 15 pieces
     in 29 min 29 s (flow 20 min 38 s, 450 unit test passes and the 6 listed
     misses).
+    The fresh-clone run of commit e26361b at nice 19, beside the full
+    tile's tool run, passed all 15 pieces in 34 min 39 s (flow 23 min 1
+    s, tool run 11 min 15 s, unit tests 9 min 30 s with 453 passes and
+    the 6 listed misses) on the reduced tile at 475 ps.
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.
@@ -669,48 +677,39 @@ stay in the suite and are listed in tests/known_misses.txt.
     commit 7efbc57). On the full start of commit 3bb3242 the step found
     nothing to repair on 161 port nets (0 cells added), and the freeze
     gate passed.
-35. **The register and reset mend: what its layout did not settle.** The
-    full tile of the mend is frozen at commit 3bb3242, and `make full`
-    ran on it from a clean checkout (known issue 38 for the tool's
-    misses there; runs/compute_tile_full_start4.md). Its review (design
-    review, section 5) worked cases through the RTL and one small
-    simulation of the clock control, but ran no random reset-stress
-    simulation, and its findings C1 and C3 are open (known issue 33). The
-    tool's figures before that start come from starts whose RTL predates
-    the mend.
-36. **The setup bar is missed on the reduced tile of the current RTL.** On
-    the reduced start of commit c699680 (scratch build, 4 endpoints at
-    func SS, -12.415 ps, TNS -17.4 ps) the tool cut TNS by 67% (to -5.7
-    ps, one endpoint left at -5.700 ps) against the 70% asked, and on
-    that of commit 3bb3242 (scratch build, 4 endpoints, -13.540 ps, TNS
-    -19.5 ps) by 64% (to -7.0 ps, worst -6.966 ps), meeting the other 8
-    bars in both runs (runs/compute_tile_small_start4.md). On the three
-    earlier starts of the mended RTL it met the bar (73% and 80% cuts),
-    and on the word adder start before the mend it cut 0%. The miss is
+35. **The register and reset mends: what their review did not settle.**
+    The review of the register and reset mend (design review, section 5)
+    worked cases through the RTL and one small simulation of the clock
+    control, but ran no random reset-stress simulation. C4 (STATUS.done
+    set by a short array reset) was found after it, and was fixed with C3
+    in the array reset mend, whose start is the frozen full start (known
+    issue 38; runs/compute_tile_full_start5.md). C1 stays open (known
+    issue 33). The tool's figures before the start of commit 3bb3242 come
+    from starts whose RTL predates the register and reset mend.
+36. **The setup bar is missed on the reduced tile.** On the reduced
+    start of the array reset mend at 475 ps (5 endpoints at func SS,
+    -20.547 ps, TNS -82.6 ps) the tool cut TNS by 19% (to -66.8 ps, worst
+    -18.266 ps, in the CI run of commit e26361b; -67.0 ps in the scratch
+    build) against the 70% asked, meeting the other 8 bars. Four of the
+    five endpoints, bits of the MAC cell's product register, ended with no
+    improving move, and the fifth lost its edit to a route failure
+    (runs/compute_tile_small_start5.md); why no move is found there was
+    not analysed. On the starts of commits c699680 and 3bb3242 at 515 ps
+    it cut 67% and 64%, on the three earlier starts of the mended RTL 73%
+    and 80%, and on the word adder start before the mend 0%. The miss is
     listed in tests/known_misses.txt, so CI reports it without failing.
-37. **The frozen full start lies 0.4 points past the setup window.** The
-    requirements place the start's worst setup slack 5 to 10% of the
-    period below zero. The start of commit 3bb3242 reads -71.983 ps at
-    func SS, 10.4% of 690 ps, 3.0 ps past the window; its three
-    predecessors read 9.2%, 9.2% and 8.8%. The worst path runs from SRAM
-    2's read data through the bus read mux to `u_ctrl/rsp_data[27]`, with
-    the SRAM's clock pin 116.6 ps later than the register's
-    (runs/compute_tile_full_start4.md). The flow takes the SRAM clock
-    pins off the clock net before the tree is built, so the tree builder
-    balances the registers alone, and then hangs each pin on the nearest
-    leaf of the same register tree through a BUFx12f of its own (design
-    review, R8). At func SS the leaf that feeds SRAM 2 ends 2.7 ps before
-    the register's, and the SRAM's own stage adds 58.1 ps, of which the
-    BUFx12f driving the 25 fF clock pin takes 44.9 ps and the 49 um wire
-    from the leaf 9.9 ps. The remaining 62.5 ps is the 5% derate and the
-    timer's early and late loads, because the check sets the SRAM's late
-    latency against the register's early one, and 37.8 ps of it returns
-    as clock reconvergence pessimism. Every SRAM clock pin ends 24 to 43
-    ps after the latest register (late latencies at func SS, read with
-    scripts/measure.tcl's scene on the start); the TT and FF corners,
-    the div mode and the hold side of this skew were not read. The
-    period was not changed and no second layout was made; the start is
-    harder for the tool than the window asks, not easier.
+37. **The full start lay past the setup window before the array reset
+    mend: mended.** The requirements place the start's worst setup slack
+    5 to 10% of the period below zero. The start of commit 3bb3242 read
+    -71.983 ps at func SS, 10.4% of 690 ps. The array clock is now 700
+    ps, and the start of the array reset mend reads -60.918 ps, 8.7% of
+    the period (runs/compute_tile_full_start5.md). Its worst path runs
+    through the accumulator read select to `u_ctrl/result_q[17]`. The
+    SRAM clock pins still hang on leaves of the register tree through a
+    BUFx12f each (design review, R8); on the start of commit 3bb3242 this
+    put SRAM 2's clock pin 116.6 ps after the register's at func SS, with
+    its stage adding 58.1 ps (runs/compute_tile_full_start4.md). That
+    skew was not read on the new start.
 38. **The tool misses two bars on the frozen start of the mended RTL.**
     In the full run of commit a12a014 the tool left 23 / 22 / 23 slew
     violations (66 / 32 / 46 at the start), and the setup bar is missed

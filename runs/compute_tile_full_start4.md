@@ -360,6 +360,6 @@ latencies of the SRAM clock pins are 442.8 to 462.3 ps, against 388.0 to
 because its leaf lies 48.6 um from its buffer. The other corners and the
 div mode were not read.
 
-![placement](pictures/compute_tile_full_placement.png)
+![placement](pictures/compute_tile_full_placement_3bb3242.png)
 
 The picture is made by scripts/picture.py from the third start's GDS.

@@ -92,6 +92,6 @@ commit 3bb3242 (RTL of commit c699680) the same four netlists passed 240
 of 240 (`gates.sh compute_tile_small`, then `gates.sh compute_tile_small
 .../start/start.v .../eco/out/eco.v`, 120 and 120 runs).
 
-![placement](pictures/compute_tile_small_placement.png)
+![placement](pictures/compute_tile_small_placement_3bb3242.png)
 
 The picture is made by scripts/picture.py from the GDS of the scratch build of commit 3bb3242.
