@@ -7,6 +7,7 @@
 
 tests=(func div reset_array reset_bus reset_cfg first_access busy_start late_start status_busy
        reset_start settings_held phase reset_done)
+[ -n "${BENCH_TESTS:-}" ] && read -r -a tests <<< "$BENCH_TESTS"
 
 # -----------------------------------------------------------------------------
 # Start states
@@ -66,7 +67,7 @@ run_tests() {
       log=$log_base.$test.$state.log
       start=$EPOCHREALTIME
       # shellcheck disable=SC2086
-      timeout 120 "$sim" +test="$test" ${start_args[$state]} +verilator+error+limit+1000 >"$log" 2>&1
+      timeout "${BENCH_TIMEOUT:-120}" "$sim" +test="$test" ${start_args[$state]} +verilator+error+limit+1000 >"$log" 2>&1
       status=$?
       seconds=$(awk -v a="$start" -v b="$EPOCHREALTIME" 'BEGIN { printf "%.2f", b - a }')
       verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -n 1)

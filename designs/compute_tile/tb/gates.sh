@@ -12,6 +12,11 @@ repo_dir=$(cd "$design_dir/../.." && pwd)
 top=${1:-compute_tile_small}
 shift $(($# > 0 ? 1 : 0))
 jobs=${BENCH_JOBS:-4}
+
+# A routed netlist of the full tile runs about ten times slower than its
+# synthesized one, and reset_done alone takes longer there than the 120 s
+# allowed an RTL test.
+export BENCH_TIMEOUT=${BENCH_TIMEOUT:-600}
 build_dir=${GATES_BUILD_DIR:-$repo_dir/build/compute_tile/gates}/$top
 
 # shellcheck source=common.sh
