@@ -72,77 +72,79 @@ The following table gives the state of each part.
 | Part | State |
 |---|---|
 | Tool specification, tile specification, review table | written (doc/) |
-| Compute tile RTL and smoke testbench | with the word adder, the register and reset mend (starts judged on clk_cfg against STATUS.busy, a run's settings held from its start, run flags, reset-domain crossings closed, array_phase; commits 57fc695, 10d0d48 and c699680) and the array reset mend (a run's end taken only with ready_sync high, an SRAM port with no asynchronous reset, the divider stopped at a clock edge; commits a6b9131 and 788548f): `designs/compute_tile/tb/run.sh` passes 131 of 131 at commit 5448739, thirteen tests from five start states on both configurations and the reset-domain crossing check over the synthesized netlist, which checks every SRAM input, the clock among them, against every reset. The test reset_done fails in all 10 entries on the RTL before the array reset mend (commit be71347), and the crossing check finds 98 unlisted SRAM-input crossings there and 14 (the SRAM clock from the divider) on commit a6b9131. The six tests of the first mend fail on the RTL before it, and the crossing check finds 264 unlisted crossings there (commit bdcf6ef). Gate level (`gates.sh`): on the reduced tile of the scratch build of commit 3bb3242 the synthesized netlist, the final database and the start's and the tool's `start.v` and `eco.v` pass 240 of 240, and on the full tile of the clean-checkout `make full` of commit 3bb3242 the same four pass 240 of 240, and the `eco.v` of the tool run at commit a12a014 on that start 60 of 60. Earlier gate-level figures are in runs/compute_tile_small_gatesim.md and runs/compute_tile_small_netlist.md |
+| Compute tile RTL and smoke testbench | with the word adder, the register and reset mend (starts judged on clk_cfg against STATUS.busy, a run's settings held from its start, run flags, reset-domain crossings closed, array_phase; commits 57fc695, 10d0d48 and c699680) and the array reset mend (a run's end taken only with ready_sync high, an SRAM port with no asynchronous reset, the divider stopped at a clock edge; commits a6b9131 and 788548f): `designs/compute_tile/tb/run.sh` passes 131 of 131 at commit 5448739, thirteen tests from five start states on both configurations and the reset-domain crossing check over the synthesized netlist, which checks every SRAM input, the clock among them, against every reset. The test reset_done fails in all 10 entries on the RTL before the array reset mend (commit be71347), and the crossing check finds 98 unlisted SRAM-input crossings there and 14 (the SRAM clock from the divider) on commit a6b9131. The six tests of the first mend fail on the RTL before it, and the crossing check finds 264 unlisted crossings there (commit bdcf6ef). Gate level (`gates.sh`, 13 tests from 5 start states a netlist): on the reduced tile of the CI run of commit e26361b at 475 ps the synthesized netlist, the final database and the start's and the tool's `start.v` and `eco.v` pass 260 of 260; on the full tile of the array reset mend the synthesized netlist passes 65 of 65, and the final database and the start's `start.v` pass the 12 older tests (120 of 120) while reset_done ran into the 120 s time-out of an RTL test at nice 19 beside the tool run (since commit 1e7d871 a gate netlist's test has 600 s); FULL_GATES_RERUN. Earlier gate-level figures are in runs/compute_tile_small_gatesim.md, runs/compute_tile_small_netlist.md and the run records of the earlier starts |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
 | Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 475 ps (tile specification, section 8.4), with the nets on its ports repaired before detailed routing as the full tile's are (since commit 3bb3242, and by a step of its own since commit e91e67e). On the RTL of the array reset mend its start at 515 ps had no setup and no hold work (CI run of commit 5448739), so the period was derived again. At 475 ps (scratch build, and the CI run of commit e26361b, which gave the same start) it has 5 setup endpoints at func SS (-20.547 ps, TNS -82.6 ps) and 2 SRAM-input hold endpoints at FF (-4.728 ps), and no editable slew violation (known issue 4). runs/compute_tile_small_start5.md; earlier starts: runs/compute_tile_small_start4.md, runs/compute_tile_small_start3.md and runs/compute_tile_small_start.md |
-| Full tile through the stock flow | the RTL of the register and reset mend (commit c699680) laid out by `make NUM_CORES=15 full` in a fresh clone of commit 3bb3242 with an empty build folder (flow input stamp 80f81345, runs/compute_tile_full_start4.md) is the frozen start: freeze gate passed, no violator on a dont-touch net in any scene; -71.983 ps at func SS, 10.4% of the period, 3.0 ps past the 5 to 10% window (known issue 37), TNS -22.1 ns on 649 endpoints, 5 SRAM-input hold violators at FF (-3.259 ps worst), slew violations 66 / 32 / 46 at SS / TT / FF, 7,123.9 um2 of standard cells (63.8% utilization), 59.8% of the logic area in RVT cells. Sign-off on it passed 17 checks (crossings 12 of 12, equivalence, IR drop 1.236% on VDD and 1.003% on VSS against the 2% limit, port buffers) with slack, electrical and frozen open as signoff/pending allows. The two starts of the mend before it failed sign-off's port_buffers check (commit 57fc695) and the freeze gate on div_mode's net to the clock mux (commit 10d0d48). Before the mend: word adder start frozen at 690 ps (commit 6511a7b, runs/compute_tile_full_start3.md): -63.2 ps, 9.2% of the period, 11 SRAM-input hold violators at FF (-7.70 ps worst), slew 81 / 41 / 47. The start of commit 8aec426 (runs/compute_tile_full_start2.md) was retired because it carries no hold violation; every tool figure before commit fec64cb comes from it. The start of commit 5e733dc (runs/compute_tile_full_start.md) was retired for 8 slew violations on dont-touch nets and two cells with unconnected supplies |
-| Tool, end to end | on the frozen start of the mended RTL (commit 3bb3242) the tool at commit a12a014 met 7 of 9 bars: hold clean (+11.630 ps at FF), capacitance 0, func SS TNS cut 98% (-22,088.6 to -447.9 ps) with the worst slack raised from -71.983 to -44.219 ps, area +0.17%, other violations no worse than the rerun, agreement before and after, and rounds of 465.9, 443.9 and 434.7 s; it missed slew (23 / 22 / 23 left) and setup on the div mode's positive worst slack (46.990 to 46.916 ps, on a path no edit touched); the change list replays to the same netlist and placement (known issue 38, section "Tool run on the start of the mended RTL"). The tool at commit 3bb3242 met 5 of 9 there. On the word adder start, the first run (commit fec64cb, `make VARIANT=full eco` then `make release`, runs/compute_tile_full_start3.md) met all 9 bars: slew 0 / 0 / 0, capacitance 0, hold clean (+2.189 ps at FF after 8 hold edits next to the SRAMs), setup TNS -19,592.0 to -117.2 ps (99% cut) and worst slack -63.2 to -16.9 ps, area +0.04%, decisions of 379.1, 146.3 and 43.2 s a round, routing 0 markers, the change list replays to the same netlist and placement, and the clock tree is unchanged. On the start of commit 8aec426: release 1.1 (commit 3f6db5f, runs/compute_tile_full_release.md) met 8 of 9 bars with slew 13 / 6 / 8, and the best of the later runs, at commit bc26027, met the same 8 with slew 1 / 0 / 4 (runs/compute_tile_full_last_resort.md; the runs between them in known issue 1). On the reduced tile of the mended RTL the tool met all 9 bars on three starts (setup cut 73% and 80%) and 8 of 9 on the starts of commits c699680 and 3bb3242 (setup cut 67% and 64%, known issue 36; runs/compute_tile_small_start4.md); on the reduced word adder start before the mend it cut 0%, and at 560 ps before the word adder 42% (runs/compute_tile_small_eco2.md) |
-| Noise and stock post-route baseline | on the frozen start of the mended RTL (`make full` at commit 3bb3242): the no-edit rerun moved func SS TNS by 52.9 ps and FF hold by 0.001 ps; the stock post-route repair cut TNS by 70% (-22.1 to -6.7 ns) with the worst slack at -57.1 ps, cleared hold (+0.433 ps) and left 51 / 34 / 32 slew violations, for +0.34% area. On the word adder start (`make VARIANT=full noise baseline`, runs/compute_tile_full_start3.md): the no-edit rerun moved fast-corner hold by 0.01 ps and slow-corner TNS by 20 ps; the stock post-route repair cut TNS by 71% (-19.6 to -5.6 ns) but left the worst slack 5.0 ps worse (-68.2 ps), cleared hold and left 48 / 10 / 9 slew violations, for +0.28% area. Sign-off on the start (`make VARIANT=full signoff`, signoff 1.6d) passed 16 checks, grid among them, and crossings once the BASE bits were listed (12 of 12), with slack and electrical open as a start must be and frozen stopping on the clock tree (known issue 2). The figures of the earlier starts are in their run records |
+| Full tile through the stock flow | the RTL of the array reset mend at 700 ps laid out by `make NUM_CORES=15 full` in a fresh clone of commit 788548f with an empty build folder (flow input stamp eb9a7f75, the same at commits e26361b and 96defb2; runs/compute_tile_full_start5.md) is the frozen start: freeze gate passed, no violator on a dont-touch net in any scene; -60.918 ps at func SS, 8.7% of the period, inside the 5 to 10% window, TNS -17.6 ns on 644 endpoints, 4 SRAM-input hold violators at FF (-8.761 ps worst), slew violations 40 / 13 / 22 at SS / TT / FF, 7,107.4 um2 of standard cells. Sign-off on it passed 17 checks (crossings 12 of 12, equivalence, IR drop 1.387% on VDD and 0.769% on VSS against the 2% limit) with slack, electrical and frozen open as signoff/pending allows. The start of the register and reset mend at 690 ps (commit 3bb3242, runs/compute_tile_full_start4.md) read -71.983 ps, 10.4% of the period and past the window, and was retired with that RTL; the two starts before it failed sign-off's port_buffers check (commit 57fc695) and the freeze gate (commit 10d0d48). Before that mend: word adder start frozen at 690 ps (commit 6511a7b, runs/compute_tile_full_start3.md): -63.2 ps, 9.2% of the period. The start of commit 8aec426 (runs/compute_tile_full_start2.md) was retired because it carries no hold violation; every tool figure before commit fec64cb comes from it. The start of commit 5e733dc (runs/compute_tile_full_start.md) was retired for 8 slew violations on dont-touch nets and two cells with unconnected supplies |
+| Tool, end to end | on the frozen start of the array reset mend the tool at commit e26361b met 8 of 9 bars: hold clean (+10.594 ps at FF), capacitance 0, func SS TNS cut 99.8% (-17,648.8 to -33.5 ps) with the worst slack raised from -60.918 to -10.145 ps, the div mode's worst slack unchanged (56.476 ps), area +0.05%, other violations no worse than the rerun, agreement before and after, and rounds of 454.1, 429.8 and 178.2 s; it missed slew (2 / 2 / 2 left, 40 / 13 / 22 at the start); the change list replays to the same netlist and placement, and `make full` passed at commit 96defb2 (known issue 38, section "Tool run on the start of the array reset mend"). On the start of commit 3bb3242 the tool at commit a12a014 met 7 of 9 bars, missing slew (23 / 22 / 23) and the div mode's worst slack by 0.074 ps (runs/compute_tile_full_start4.md). On the word adder start, the first run (commit fec64cb, `make VARIANT=full eco` then `make release`, runs/compute_tile_full_start3.md) met all 9 bars: slew 0 / 0 / 0, capacitance 0, hold clean (+2.189 ps at FF after 8 hold edits next to the SRAMs), setup TNS -19,592.0 to -117.2 ps (99% cut) and worst slack -63.2 to -16.9 ps, area +0.04%, decisions of 379.1, 146.3 and 43.2 s a round, routing 0 markers, the change list replays to the same netlist and placement, and the clock tree is unchanged. On the start of commit 8aec426: release 1.1 (commit 3f6db5f, runs/compute_tile_full_release.md) met 8 of 9 bars with slew 13 / 6 / 8, and the best of the later runs, at commit bc26027, met the same 8 with slew 1 / 0 / 4 (runs/compute_tile_full_last_resort.md; the runs between them in known issue 1). On the reduced tile of the array reset mend at 475 ps the tool met 8 of 9 bars, with setup cut 19% (known issue 36; runs/compute_tile_small_start5.md), after a fix of the change list for edits that a failed route undoes (commit 925ea67). On the reduced tile of the register and reset mend it met all 9 bars on three starts (setup cut 73% and 80%) and 8 of 9 on the starts of commits c699680 and 3bb3242 (setup cut 67% and 64%; runs/compute_tile_small_start4.md); on the reduced word adder start before the mend it cut 0%, and at 560 ps before the word adder 42% (runs/compute_tile_small_eco2.md) |
+| Noise and stock post-route baseline | on the frozen start of the array reset mend (the clean-clone run of section "Tool run on the start of the array reset mend"): the no-edit rerun moved func SS TNS by 56.4 ps and its worst slack by 0.338 ps, and FF hold by less than 0.001 ps; the stock post-route repair cut TNS by 69% (-17.6 to -5.6 ns) but left the worst slack 17.1 ps worse (-78.0 ps), cleared hold (+1.136 ps) and left 29 / 14 / 13 slew violations, for +0.24% area. On the start of commit 3bb3242 the stock repair cut TNS by 70% with the worst slack at -57.1 ps, and on the word adder start by 71% with the worst slack 5.0 ps worse (runs/compute_tile_full_start4.md, runs/compute_tile_full_start3.md). The figures of the earlier starts are in their run records |
 | Unit tests | 453 of 459 pass in the unit piece of the fresh-clone CI run at commit e26361b (`tests/run.sh`, one file a side core, beside the full tile's tool run at nice 19); the 6 that fail are the listed known misses (tests/known_misses.txt). route_failure_replay, new at commit 925ea67, fails on the code before it with ECO-0301. decision_budget bounds its round by the larger of the budget and the round's preparation since commit dcc3357 (known issue 12) |
 | Planted faults | 32 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), are all 4 caught by the unit tests (`tests/faults/run.sh -j 3 -u 2 -c 1 -b build/tests/logs F009 F010 F011 F012` at commit 43af15f, against the full unit run of that commit). F012 is caught by hierarchy_cut, not by netlist_feedthrough, the test file that its row names. F013 to F017, drawn with `draw.tcl -seed 1 -tool 4 -checks 1 -since 41ecf22 -files eco/route.tcl,eco/dingwall_eco.tcl,eco/repair.tcl,scripts/bars.tcl` over the route failure handling, the pass shares of decision time and the runtime bar (commit 710eada), are all 5 caught: F013 and F017 at that commit (`tests/faults/run.sh -j 2 -u 3 -c 1 -b build/tests/logs`), and F014, F015 and F016, which the suite then missed, once the unit tests of the route failures and the decision budget were in it (`tests/faults/run.sh -j 3 -u 3 F014 F015 F016` at commit 0a4b0ac). F018 to F022, drawn with `draw.tcl -seed 1 -tool 5 -since cc64b78 -files eco/route.tcl,eco/repair.tcl,eco/estimate.tcl,eco/parasitics.tcl,eco/report.tcl` over the corner-spacing neighbours held as fixed wiring, the report's estimate errors and the electrical setup allowance (commit cc4839f), gave 4 caught by route_corner_spacing and report_estimate_errors (`tests/faults/run.sh -j 3 -u 1 -c 1 -b build/tests/logs` at that commit). F021 was missed and is shown equivalent, because the run start that it reads holds every scene before any rule reads it. F023, drawn in its place (commit ac1e7a9), is caught by route_rule_check at that commit (`tests/faults/run.sh -j 1 -u 2 F023`). F024 to F027, drawn with `draw.tcl -seed 1 -tool 4 -since 4cf543b -files eco/timing.tcl,eco/repair.tcl` over the violations threshold (commit ef5cb29), gave 3 caught by scene_threshold (`tests/faults/run.sh -j 3 -u 1 -c 1 -b build/tests/logs` at commit b04d668). F027, which doubles the violations verb's default count, was missed and is shown equivalent, because the repair always sends its own count and the start check's lists, at most one entry a pin, reach a million entries only on a block of over a million pins (more than 21 pins a cell on the full tile). F028, drawn in its place (commit 4830b3d), is caught by scene_threshold at that commit (`tests/faults/run.sh -j 1 -u 3 -c 1 F028`). F029 to F032, drawn with `draw.tcl -seed 1 -tool 4 -since 1daab68 -files eco/repair.tcl` over the last-resort electrical edits (commit 0859681), gave 3 caught by repair_last_resort at commit 00c24b8 (`tests/faults/run.sh -j 1 -u 2 -c 1 F029 F030 F031 F032`). F029, which lets a net take a fourth last-resort edit, was missed, because the one unit case with last-resort edits gave each net a single move, and is caught since the tests of commit 56bf625 bind the limit (`tests/faults/run.sh -j 1 -u 1 -c 1 F029`) |
 
-## Tool run on the start of the mended RTL
+## Tool run on the start of the array reset mend
 
-The start is the full tile of the register and reset mend, built by
-`make NUM_CORES=15 full` in a fresh clone of commit 3bb3242 with an
-empty build folder (flow 1 h 24 min, runs/compute_tile_full_start4.md).
-The freeze gate passed on it (`make freeze`). The tool at commit a12a014
-ran on it in the same clone and build folder (`make NUM_CORES=15 full`,
-which found the flow, the start, the rerun and the stock repair up to
-date; the tool took 1 h 22 min, beside a fresh-clone CI run at nice 19
-for its first 14 minutes). The target stopped at the bars on two listed
-misses that the tool now met. With their entries removed (commit
-3e2b206), `make NUM_CORES=15 release` in the same clone, checked out at
-commit a12a014 with tests/known_misses.txt and signoff/pending of commit
-3e2b206, found the tool run up to date and ran the replay, the bars and
-sign-off on the result, passing in 28 min with exit status 0. The tool's
-code at later commits differs from commit a12a014 only in a comment, but
-their own `make full`, which would run the tool again, was not run. The
-bars are given in the following table.
+The start is the full tile of the array reset mend at 700 ps, laid out
+by `make NUM_CORES=15 full` in a fresh clone of commit 788548f with an
+empty build folder (flow 1 h 30 min, runs/compute_tile_full_start5.md).
+The clone was checked out at commit e26361b while the flow ran, whose
+flow inputs are the same (input stamp eb9a7f75) and which adds the
+tool's route failure fix (commit 925ea67). That target ran the start,
+its measurement and the no-edit rerun, and was stopped as the stock
+repair began, so that the tool could run beside it:
+`make NUM_CORES=15 VARIANT=full eco replay` and `make NUM_CORES=15
+VARIANT=full baseline` ran at the same time in the same clone (tool 1 h
+14 min). The freeze gate passed on the start (`make freeze`). With the
+setup bar's listing removed and the slew bar's rewritten (commit
+96defb2), `make NUM_CORES=15 full` in the same clone, checked out at
+commit 96defb2, found the flow, the start, the rerun, the stock repair
+and the tool run up to date and ran the measurements, sign-off of the
+start, the replay, the bars and sign-off of the result, with exit status 0 in 31 min.
+The bars are given in the following table.
 
 | Bar | Start | No-edit rerun | Stock repair | Tool | Met |
 |---|---|---|---|---|---|
-| Slew violations, SS / TT / FF | 66 / 32 / 46 | 66 / 32 / 46 | 51 / 34 / 32 | 23 / 22 / 23 | no |
+| Slew violations, SS / TT / FF | 40 / 13 / 22 | 40 / 13 / 22 | 29 / 14 / 13 | 2 / 2 / 2 | no |
 | Capacitance violations | 0 | 0 | 0 | 0 | yes |
-| Hold violators (FF worst slack) | 5 (-3.259 ps) | 5 (-3.260 ps) | 0 (+0.433 ps) | 0 (+11.630 ps) | yes |
-| Setup, func SS: TNS, worst slack | -22,088.6, -71.983 ps | -22,141.5, -71.954 ps | -6,680.9, -57.057 ps | -447.9, -44.219 ps | yes (98% cut) |
-| Setup, div SS worst slack | 46.990 ps | 46.983 ps | 46.943 ps | 46.916 ps | no (0.074 ps worse) |
-| Area | 7,123.93 um2 | same | +0.34% | +0.17% | yes |
+| Hold violators (FF worst slack) | 4 (-8.761 ps) | 4 (-8.761 ps) | 0 (+1.136 ps) | 0 (+10.594 ps) | yes |
+| Setup, func SS: TNS, worst slack | -17,648.8, -60.918 ps | -17,705.2, -60.580 ps | -5,558.9, -78.032 ps | -33.5, -10.145 ps | yes (99.8% cut) |
+| Setup, div SS worst slack | 56.476 ps | 56.399 ps | 56.428 ps | 56.476 ps | yes |
+| Area | 7,107.41 um2 | same | +0.24% | +0.05% | yes |
 | Other violations | | | | no worse than the rerun in any scene | yes |
 | Agreement with the measurement, start and result | | | | within 1.0 ps, counts equal | yes |
-| Decision time a round | | | | 465.9, 443.9 and 434.7 s | yes |
+| Decision time a round | | | | 454.1, 429.8 and 178.2 s | yes |
 
-    MISS bar slew: div/FF 23, div/SS 23, div/TT 22, func/FF 23, func/SS 23, func/TT 22
-    MISS bar setup: div/SS TNS 0.0 -> 0.0 ps (100% cut), WNS 46.990 -> 46.916 ps; func/SS TNS -22088.6 -> -447.9 ps (98% cut), WNS -71.983 -> -44.219 ps
-    PASS bar runtime: round 1 465.9 s, round 2 443.9 s, round 3 434.7 s (at most 600 s a round)
-    bars: 7 met, 2 missed
+    MISS bar slew: div/FF 2, div/SS 2, div/TT 2, func/FF 2, func/SS 2, func/TT 2 (known miss: ...)
+    PASS bar setup: div/SS TNS 0.0 -> 0.0 ps (100% cut), WNS 56.476 -> 56.476 ps; func/SS TNS -17648.8 -> -33.5 ps (100% cut), WNS -60.918 -> -10.145 ps
+    PASS bar runtime: round 1 454.1 s, round 2 429.8 s, round 3 178.2 s (at most 600 s a round)
+    bars: 8 met, 1 missed
 
-The div mode's slow-corner worst slack fell by 0.074 ps on a path from
-`bus_req_valid` to `u_req_fifo/mem[0][2]` that no edit touched, its input
-net's capacitance going from 5.10 to 5.12 fF after the reroute; the
-no-edit rerun moved it by 0.007 ps. The slew violations left are the
-loads of two flow nets in the array on which round 2 hung buffers (known
-issue 38). The change list replays on a fresh copy of the start to the
-same netlist and placement (191,808 lines).
+The slew violations left are the inputs of the flow's buffer
+`u_array/place33135` and of round 2's buffer `eco_2_14322` in array
+cell (10, 2), -3.94 ps worst at SS and -4.45 ps at FF. Both read worse
+after round 2's extraction, the Vt-only round 3 tries no buffer, and
+every split and halfway buffer for them was refused at func SS for new
+electrical violations (known issue 38). The tool made 8,563 edits (4,629
+resizes, 48 buffers, 2 clones and 3,884 places), and the change list
+replays on a fresh copy of the start to the same netlist and placement
+(191,350 lines). The stock repair cut TNS by 69% but left the worst
+slack 17.1 ps worse than the start.
 
 Sign-off on the result (signoff 1.6d): equivalence (6 of 6) and
-parasitics (3 of 3) pass; electrical is open on slew alone (23 / 22 / 23
-pins, the worst `u_array/g_row[6].g_col[2].u_cell/_1069_/B` at 146.8 ps
-against 80 ps at SS), slack is open with 36 func SS setup endpoints at
--44.2 ps worst, both as signoff/pending lists them, and the frozen check
-stops on the clock tree's names (known issue 2), where
-`scripts/clock_tree_check.sh` finds the tree unchanged (458 cells, 268
-nets). The testbench passes on the tool's `eco.v` (`gates.sh
-compute_tile`, 60 of 60).
+parasitics (3 of 3) pass; electrical is open on slew alone (2 pins in
+each scene, the worst `u_array/place33135/A` at 84.5 ps at FF against
+80 ps), slack is open with 5 func SS setup endpoints at -10.1 ps worst,
+both as signoff/pending lists them, and the frozen check stops on the
+clock tree's names (KeyError on `u_mem.sram_clkbuf_11`, known issue 2),
+where `scripts/clock_tree_check.sh` finds the tree unchanged (455 cells,
+267 nets). Sign-off on the start passed 17 checks (crossings 12 of 12,
+equivalence, IR drop 1.387% on VDD and 0.769% on VSS against the 2%
+limit), with slack, electrical and frozen open as signoff/pending
+allows. The testbench passes on the tool's `eco.v` (`gates.sh
+compute_tile`, GATES_ECO).
 
-The first run on this start, with the tool at commit 3bb3242, met 5 of
-the 9 bars: it left slew 23 / 22 / 22, cut func SS TNS by 83% with the
-worst slack 2.6 ps worse (-74.543 ps), and its Vt-only round 3 decided in
-639.0 s. After round 2's extraction that run had stood at -47.739 ps and
--3,317.7 ps, and round 3 undid 100 of round 2's Vt swaps as worse after
-extraction; commits 8ae72f9 and a12a014 stop the review from undoing
-swaps, measure the estimate errors without swap nets, and share out what
-a round's preparation leaves of its decision time (run record).
+The run on the previous start, of commit 3bb3242 at 690 ps, with the
+tool at commit a12a014, met 7 of 9 bars there (slew 23 / 22 / 23 and
+the div mode's worst slack missed; runs/compute_tile_full_start4.md).
 
 ## First run on the word adder start
 
@@ -252,14 +254,14 @@ of sign-off. Met in release 1.1 on the start of commit 8aec426:
 capacitance, hold (with no hold work there), setup, area, other
 violations, agreement, decision time, the replay and a one-target run of
 `make release`; its slew bar was missed after three attempts (known issue
-1; 1 / 0 / 4 pins left at commit bc26027). Open: hold fixes in congested
+1; 1 / 0 / 4 pins left at commit bc26027). Met on the frozen start of
+the array reset mend at commit e26361b: every bar but slew, the replay,
+equivalence and parasitics, and `make full` at commit 96defb2. Open: the
+slew bar there (2 / 2 / 2 pins, known issue 38), hold fixes in congested
 GCells next to the SRAMs, slew work on the reduced tile (known issue 4),
-the reduced setup bar since commit c699680 (known issue 36), the slew,
-setup, other-violations and decision-time bars on the frozen start of
-the mended RTL (known issue 38), that start's place past the setup
-window (known issue 37), and the other items of the known issues
-below. CI ran within twenty minutes before the mend
-(known issue 12).
+the reduced setup bar (known issue 36), and the other items of the known
+issues below. CI ran within twenty minutes before the register and reset
+mend (known issue 12).
 
 ![edited instances of the full tile in release 1.1](runs/pictures/compute_tile_full_edits.png)
 
@@ -315,9 +317,11 @@ stay in the suite and are listed in tests/known_misses.txt.
    cell's master, place and orientation and every tree net's pins. It
    finds the tree unchanged in the release run on the start of commit
    8aec426 (454 cells, 267 nets; 451 and 264 on the start of commit
-   5e733dc) and in the first run on the word adder start (442 cells, 259
-   nets) and was seen to fail on a copy
-   with one tree cell moved by a site.
+   5e733dc), in the first run on the word adder start (442 cells, 259
+   nets) and in the run on the start of the array reset mend (455 cells,
+   267 nets), where the frozen check stopped on `u_mem.sram_clkbuf_11`
+   on the start and on the result, and was seen to fail on a copy with
+   one tree cell moved by a site.
 3. **The first retired start's slew and setup misses.** On the start of
    commit 5e733dc the tool left 26 slew violations and cut TNS by 62% with the worst
    slack 22.8 ps worse (runs/compute_tile_full_eco.md), through two buffers
@@ -511,10 +515,11 @@ stay in the suite and are listed in tests/known_misses.txt.
     commit 601ca05 (73.1 ps) and on the reduced tile at commits 10d0d48 and
     e91e67e (10.930 ps). In the full run of commit a12a014 it fell from
     46.990 to 46.916 ps on a path that no edit touched, whose input net
-    the reroute changed (5.10 to 5.12 fF), so the setup bar is missed by
-    0.074 ps there (known issue 38). The no-edit rerun moved the same
-    figure by 0.007 ps and the stock repair by 0.047 ps. A rule of the tool
-    would not have kept it, since no edit was on the path.
+    the reroute changed (5.10 to 5.12 fF), so the setup bar was missed by
+    0.074 ps there. The no-edit rerun moved the same figure by 0.007 ps
+    and the stock repair by 0.047 ps. A rule of the tool would not have
+    kept it, since no edit was on the path. In the run on the start of
+    the array reset mend it stayed at 56.476 ps.
 22. **Open findings of the reviews of the repair passes and the routing**
     (design review, section 4, T1 to T38): among them, the route
     check ignores markers that name no routed net, so a resized cell under
@@ -710,25 +715,18 @@ stay in the suite and are listed in tests/known_misses.txt.
     put SRAM 2's clock pin 116.6 ps after the register's at func SS, with
     its stage adding 58.1 ps (runs/compute_tile_full_start4.md). That
     skew was not read on the new start.
-38. **The tool misses two bars on the frozen start of the mended RTL.**
-    In the full run of commit a12a014 the tool left 23 / 22 / 23 slew
-    violations (66 / 32 / 46 at the start), and the setup bar is missed
-    on the div mode's worst slack alone (known issue 21), while func SS
-    TNS was cut by 98% and its worst slack raised by 27.8 ps. The nine
-    worst slew pins, -59.3 to -66.9 ps at SS (up to 147 ps against the 80
-    ps limit), are the loads of `u_array/net34939`, the net of the flow's
-    BUFx6f `u_array/place33507` in array cells (5, 2) and (6, 2), on
-    which round 2 hung the buffer `eco_2_14876`. The next, near -41 ps,
-    are loads of `u_array/net35428`, with round 2's `eco_2_7782`. After
-    extraction both read worse than before round 2's buffers, the Vt-only
-    round 3 tries no buffer, and round 2's splits for them were refused at
-    func SS, because they slowed the setup paths through them by more
-    than an electrical edit may spend or made new electrical violations.
-    This is the pattern of known issues 1 and 18 (new nets slower than
-    their estimates). The first run on this start, at commit 3bb3242,
-    missed four bars. After its round 2's extraction it stood at -47.739
-    ps, and its Vt-only round 3, which undid 100 of round 2's Vt swaps,
-    left -74.543 ps and ran 639.0 s. Both bars are listed in
+38. **The tool misses the slew bar on the frozen start.** On the start
+    of the array reset mend the tool at commit e26361b left 2 / 2 / 2 slew
+    violations (40 / 13 / 22 at the start), on the inputs of the flow's
+    buffer `u_array/place33135` and of round 2's buffer `eco_2_14322` in
+    array cell (10, 2), -3.94 ps worst at SS and -4.45 ps at FF. Both
+    read worse after round 2's extraction, the Vt-only round 3 tries no
+    buffer, and every split and halfway buffer for them was refused at
+    func SS for new electrical violations. This is the pattern of known
+    issues 1 and 18 (new nets slower than their estimates). The other 8
+    bars were met. On the previous start, of commit 3bb3242, the tool at
+    commit a12a014 left 23 / 22 / 23 and missed the div mode's worst
+    slack by 0.074 ps (known issue 21). The slew bar is listed in
     tests/known_misses.txt, and the result's slew and setup in
     signoff/pending, so that `make full` reports them and goes on.
 39. **The test reset_done reaches its failing window unevenly.** At
