@@ -115,10 +115,13 @@ The findings of the first review are listed in the following table.
        of its own at the pin, driven from the nearest leaf of the register
        tree of the SRAM's clock, estimates clock wires on M5 and must
        finish its stock hold repair.
-     - runs/compute_tile_full_start.md: on the frozen start the stock hold
-       repair after the tree finished from -48.9 ps with 131 buffers, and
-       two hold violations at an SRAM are left for the tool (8.2 ps in
-       all, against a 211.5 um2 budget)
+     - runs/compute_tile_full_start.md: on the first frozen start the
+       stock hold repair after the tree finished from -48.9 ps with 131
+       buffers, and two hold violations at an SRAM are left for the tool
+       (8.2 ps in all, against a 211.5 um2 budget); on the start of the
+       array reset mend 4 SRAM-input hold violators are left at the fast
+       corner (-8.761 ps), which the tool clears
+       (runs/compute_tile_full_start5.md)
    * - R9
      - 65% utilization of the whole core did not fit twelve SRAMs with
        10 um halos.
@@ -127,7 +130,7 @@ The findings of the first review are listed in the following table.
        halos; the halo is fixed at 3 um and the core derived in the tile's
        specification.
      - runs/compute_tile_full_start.md: 63.1% as defined here on the
-       frozen start (target 65%), 58.5% as sign-off counts it
+       first frozen start (target 65%), 58.5% as sign-off counts it
    * - R10
      - Fanout was not checked; a clone joins its inputs to nets at their
        limit.

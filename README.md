@@ -140,7 +140,7 @@ where `scripts/clock_tree_check.sh` finds the tree unchanged (455 cells,
 equivalence, IR drop 1.387% on VDD and 0.769% on VSS against the 2%
 limit), with slack, electrical and frozen open as signoff/pending
 allows. The testbench passes on the tool's `eco.v` (`gates.sh
-compute_tile`, GATES_ECO).
+compute_tile`, 65 of 65).
 
 The run on the previous start, of commit 3bb3242 at 690 ps, with the
 tool at commit a12a014, met 7 of 9 bars there (slew 23 / 22 / 23 and
@@ -741,3 +741,18 @@ stay in the suite and are listed in tests/known_misses.txt.
     the bus port check samples after a clk_bus edge, so reset_done calls
     it on a falling clk_bus edge, and a later test that calls it in the
     middle of a run must do the same.
+40. **Route failures and undone edits: what the replay fix leaves.**
+    Since commit 925ea67 a place edit's inverse returns its cell to where
+    it stood before legalization, and the cells of edits that a failed
+    route undid are legalized again and their places logged. The unit
+    test route_failure_replay stubs the router, so the real assignment of
+    markers to edits is not exercised with it. The re-legalization also
+    unlocks the cells of undone pin swaps, which the legalizer never
+    moved, and can put a cell back inside a refused marker window,
+    because the refused sites are the tool's own map, which
+    detailed_placement does not read. A re-legalization that fails
+    (ECO-0401) undoes the whole round. In eco_run's extra routed rounds,
+    used only on a kit without Vt twins, a round that evaluates nothing
+    ends the run before placement and routing even if its review undid
+    edits of the round before; that path is not exercised on ASAP7 and
+    was not tested.
