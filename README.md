@@ -72,7 +72,7 @@ The following table gives the state of each part.
 | Part | State |
 |---|---|
 | Tool specification, tile specification, review table | written (doc/) |
-| Compute tile RTL and smoke testbench | with the word adder, the register and reset mend (starts judged on clk_cfg against STATUS.busy, a run's settings held from its start, run flags, reset-domain crossings closed, array_phase; commits 57fc695, 10d0d48 and c699680) and the array reset mend (a run's end taken only with ready_sync high, an SRAM port with no asynchronous reset, the divider stopped at a clock edge; commits a6b9131 and 788548f): `designs/compute_tile/tb/run.sh` passes 131 of 131 at commit 5448739, thirteen tests from five start states on both configurations and the reset-domain crossing check over the synthesized netlist, which checks every SRAM input, the clock among them, against every reset. The test reset_done fails in all 10 entries on the RTL before the array reset mend (commit be71347), and the crossing check finds 98 unlisted SRAM-input crossings there and 14 (the SRAM clock from the divider) on commit a6b9131. The six tests of the first mend fail on the RTL before it, and the crossing check finds 264 unlisted crossings there (commit bdcf6ef). Gate level (`gates.sh`, 13 tests from 5 start states a netlist): on the reduced tile of the CI run of commit e26361b at 475 ps the synthesized netlist, the final database and the start's and the tool's `start.v` and `eco.v` pass 260 of 260; on the full tile of the array reset mend the synthesized netlist passes 65 of 65, and the final database and the start's `start.v` pass the 12 older tests (120 of 120) while reset_done ran into the 120 s time-out of an RTL test at nice 19 beside the tool run (since commit 1e7d871 a gate netlist's test has 600 s); FULL_GATES_RERUN. Earlier gate-level figures are in runs/compute_tile_small_gatesim.md, runs/compute_tile_small_netlist.md and the run records of the earlier starts |
+| Compute tile RTL and smoke testbench | with the word adder, the register and reset mend (starts judged on clk_cfg against STATUS.busy, a run's settings held from its start, run flags, reset-domain crossings closed, array_phase; commits 57fc695, 10d0d48 and c699680) and the array reset mend (a run's end taken only with ready_sync high, an SRAM port with no asynchronous reset, the divider stopped at a clock edge; commits a6b9131 and 788548f): `designs/compute_tile/tb/run.sh` passes 131 of 131 at commit 5448739, thirteen tests from five start states on both configurations and the reset-domain crossing check over the synthesized netlist, which checks every SRAM input, the clock among them, against every reset. The test reset_done fails in all 10 entries on the RTL before the array reset mend (commit be71347), and the crossing check finds 98 unlisted SRAM-input crossings there and 14 (the SRAM clock from the divider) on commit a6b9131. The six tests of the first mend fail on the RTL before it, and the crossing check finds 264 unlisted crossings there (commit bdcf6ef). Gate level (`gates.sh`, 13 tests from 5 start states a netlist): on the reduced tile of the CI run of commit e26361b at 475 ps the synthesized netlist, the final database and the start's and the tool's `start.v` and `eco.v` pass 260 of 260; on the full tile of the array reset mend the synthesized netlist passes 65 of 65, and the final database and the start's `start.v` pass the 12 older tests (120 of 120) while reset_done ran into the 120 s time-out of an RTL test at nice 19 beside the tool run (since commit 1e7d871 a gate netlist's test has 600 s); run again with `BENCH_TESTS=reset_done` and that time-out, reset_done passes on both (10 of 10, 128 to 137 s each), and the tool's `eco.v` passes 65 of 65. Earlier gate-level figures are in runs/compute_tile_small_gatesim.md, runs/compute_tile_small_netlist.md and the run records of the earlier starts |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
 | Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 475 ps (tile specification, section 8.4), with the nets on its ports repaired before detailed routing as the full tile's are (since commit 3bb3242, and by a step of its own since commit e91e67e). On the RTL of the array reset mend its start at 515 ps had no setup and no hold work (CI run of commit 5448739), so the period was derived again. At 475 ps (scratch build, and the CI run of commit e26361b, which gave the same start) it has 5 setup endpoints at func SS (-20.547 ps, TNS -82.6 ps) and 2 SRAM-input hold endpoints at FF (-4.728 ps), and no editable slew violation (known issue 4). runs/compute_tile_small_start5.md; earlier starts: runs/compute_tile_small_start4.md, runs/compute_tile_small_start3.md and runs/compute_tile_small_start.md |
 | Full tile through the stock flow | the RTL of the array reset mend at 700 ps laid out by `make NUM_CORES=15 full` in a fresh clone of commit 788548f with an empty build folder (flow input stamp eb9a7f75, the same at commits e26361b and 96defb2; runs/compute_tile_full_start5.md) is the frozen start: freeze gate passed, no violator on a dont-touch net in any scene; -60.918 ps at func SS, 8.7% of the period, inside the 5 to 10% window, TNS -17.6 ns on 644 endpoints, 4 SRAM-input hold violators at FF (-8.761 ps worst), slew violations 40 / 13 / 22 at SS / TT / FF, 7,107.4 um2 of standard cells. Sign-off on it passed 17 checks (crossings 12 of 12, equivalence, IR drop 1.387% on VDD and 0.769% on VSS against the 2% limit) with slack, electrical and frozen open as signoff/pending allows. The start of the register and reset mend at 690 ps (commit 3bb3242, runs/compute_tile_full_start4.md) read -71.983 ps, 10.4% of the period and past the window, and was retired with that RTL; the two starts before it failed sign-off's port_buffers check (commit 57fc695) and the freeze gate (commit 10d0d48). Before that mend: word adder start frozen at 690 ps (commit 6511a7b, runs/compute_tile_full_start3.md): -63.2 ps, 9.2% of the period. The start of commit 8aec426 (runs/compute_tile_full_start2.md) was retired because it carries no hold violation; every tool figure before commit fec64cb comes from it. The start of commit 5e733dc (runs/compute_tile_full_start.md) was retired for 8 slew violations on dont-touch nets and two cells with unconnected supplies |
@@ -457,7 +457,9 @@ stay in the suite and are listed in tests/known_misses.txt.
     The fresh-clone run of commit e26361b at nice 19, beside the full
     tile's tool run, passed all 15 pieces in 34 min 39 s (flow 23 min 1
     s, tool run 11 min 15 s, unit tests 9 min 30 s with 453 passes and
-    the 6 listed misses) on the reduced tile at 475 ps.
+    the 6 listed misses) on the reduced tile at 475 ps, and that of
+    commit 87ee38a, beside a gate-level run of the full tile only, in 22
+    min 53 s (flow 15 min 22 s).
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.

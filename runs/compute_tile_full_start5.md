@@ -37,7 +37,11 @@ accumulator read select to `u_ctrl/result_q[17]` (-60.92 ps); the next,
     FREEZE PASS: no slew, capacitance or fanout violator on a dont-touch net in 6 scenes
 
 The testbench passes on the synthesized netlist (`gates.sh compute_tile`,
-65 of 65: 13 tests from 5 start states).
+65 of 65: 13 tests from 5 start states). On the final database and the
+start's `start.v` the 12 older tests pass (120 of 120), and reset_done,
+which ran into the 120 s time-out of an RTL test at nice 19 beside the
+tool run, passes on both when run alone with a 600 s time-out (10 of 10,
+128 to 137 s each); the tool's `eco.v` passes 65 of 65.
 
 ![placement](pictures/compute_tile_full_placement.png)
 
