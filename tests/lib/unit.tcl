@@ -671,3 +671,24 @@ proc unit::ensure_case {name {corner TT}} {
   }
   return [case $name]
 }
+
+# Options of a stand-in for eco::route::route, taken as the real router
+# takes them: the folders are made and the routed files written. Returns
+# the -edits dict.
+proc unit::stub_route_options {options} {
+  set edits {}
+  set prefix ""
+  foreach {key value} $options {
+    switch -- $key {
+      -edits { set edits $value }
+      -dir   { file mkdir $value }
+      -write { set prefix $value }
+    }
+  }
+  if {$prefix ne ""} {
+    file mkdir [file dirname $prefix]
+    write_db $prefix.odb
+    write_def $prefix.def
+  }
+  return $edits
+}

@@ -20,21 +20,7 @@ unit::test only_the_edit_at_the_marker_is_dropped {
     rename ::eco::route::route ::eco::route::real_route
     proc ::eco::route::route {nets args} {
       lappend ::route_calls $nets
-      # Options as the real router takes them, with its files written.
-      set edits {}
-      set prefix ""
-      foreach {key value} $args {
-        switch -- $key {
-          -edits { set edits $value }
-          -dir   { file mkdir $value }
-          -write { set prefix $value }
-        }
-      }
-      if {$prefix ne ""} {
-        file mkdir [file dirname $prefix]
-        write_db $prefix.odb
-        write_def $prefix.def
-      }
+      set edits [unit::stub_route_options $args]
       set failed_nets {}
       foreach net $nets {
         if {$net in $::bad_nets} { lappend failed_nets $net }

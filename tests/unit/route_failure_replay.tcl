@@ -68,20 +68,7 @@ unit::test resize_moved_by_legalization_is_undone {
     rename ::eco::route::route ::eco::route::real_route
     proc ::eco::route::route {nets args} {
       lappend ::route_calls $nets
-      set edits {}
-      set prefix ""
-      foreach {key value} $args {
-        switch -- $key {
-          -edits { set edits $value }
-          -dir   { file mkdir $value }
-          -write { set prefix $value }
-        }
-      }
-      if {$prefix ne ""} {
-        file mkdir [file dirname $prefix]
-        write_db $prefix.odb
-        write_def $prefix.def
-      }
+      set edits [unit::stub_route_options $args]
       if {[llength $::route_calls] == 1 && [dict exists $edits $::resize_id]} {
         set marker_nets [dict get $edits $::resize_id]
         set ::failed_first [list $::resize_id]
