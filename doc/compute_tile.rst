@@ -84,7 +84,9 @@ clk_cfg          in   1                    configuration clock, at least four ar
 rst_array_n      in   1     async assert   array domain reset
 rst_bus_n        in   1     async assert   bus domain reset
 rst_cfg_n        in   1     async assert   configuration domain reset
-div_mode         in   1     static         1 runs the array from clk_array / 2; changes only in array reset
+div_mode         in   1     static         1 runs the array from clk_array / 2; changes only while
+                                           rst_array_n is low and clk_array is stopped low after its
+                                           fourth rising edge in that reset (section 6)
 bus_req_valid    in   1     clk_bus        request valid
 bus_req_write    in   1     clk_bus        1 write, 0 read
 bus_req_addr     in   16    clk_bus        address (section 4)
@@ -230,6 +232,20 @@ rst_array_n asserts is therefore done whole or not at all. In the div mode
 the divider stops before the port is cleared (section 3), and a write that
 was set up before the reset is done at the next rising edge of clk_div,
 during the reset or after it.
+
+The clock mux is an AND-OR gate and is not glitch-free. In the div mode
+the SRAM pins can hold a run's read enables, and the enables of a write
+set up before the reset, until the divider runs again after the release,
+so a change of div_mode while clk_array runs could clock such an SRAM,
+and the port registers with it, with a pulse cut short. div_mode
+therefore changes only while rst_array_n is low and clk_array is stopped
+low, and clk_array stops only after its fourth rising edge in that reset,
+by which the divider has stopped low (section 3). Both clock inputs of the
+mux are then low, so clk_core has no edge while the select changes, in
+either direction and whatever stands at the SRAM pins. Its next rising
+edge begins a whole high phase: clk_array's first after it starts again
+in the func mode, clk_div's first after the release in the div mode.
+clk_array stops and starts again with whole high phases.
 
 7 Crossings
 ===========

@@ -18,7 +18,8 @@ changed electrical moves and setup allowance, the corner-spacing rule of
 routing and the report's estimate errors, added T26 to T38, a sixth,
 of the last-resort electrical edits, T40 to T44, and a seventh, of the
 electrical clone and the order of split buffers, T45 to T48. A review of
-the compute tile's register and reset mend added C1 to C4. Each finding
+the compute tile's register and reset mend added C1 to C4, and C5 was
+found after the array reset mend. Each finding
 below has its failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A check named as planned is not built
 yet and is listed in the known issues of the README.
@@ -967,6 +968,8 @@ the specification's clock ratios and reset timing. The starts,
 STATUS.busy, the held settings, the run flags across each reset, the held
 bus request and the FIFOs gave no shown fault. C4, STATUS.done across a
 short array reset, was found after the review, and C3 was fixed with it.
+C5, a change of div_mode early in an array reset, was found after that
+fix.
 The findings are listed in the following table.
 
 .. list-table::
@@ -1033,3 +1036,24 @@ The findings are listed in the following table.
        with ready_sync high at both edges of its report.
      - the testbench's reset_done test, which fails on the RTL before the
        fix
+   * - C5
+     - A bus write's enables stand at an SRAM's pins as rst_array_n
+       asserts, and div_mode changes while clk_array runs, within the
+       first clk_array periods of the reset. The clock mux is an AND-OR
+       gate and switches clk_core at once: a change a few ps before the
+       clk_array edge that would do the write, with clk_div still high,
+       clocks the write with a pulse of those few ps, and the SRAM port
+       registers with it. In the div mode the port is not cleared before
+       the release, so a run's read enables, and those of a write set up
+       before the reset, can stand at the pins through the whole reset.
+     - high
+     - Fixed in tile specification sections 3 and 6: div_mode changes
+       only while rst_array_n is low and clk_array is stopped low after
+       its fourth rising edge in that reset, by which the divider has
+       stopped low, so both clock inputs of the mux are low while the
+       select changes, in either mode and direction.
+     - worked through the RTL for both modes and both directions
+       (tile specification, section 6); the testbench stops clk_array
+       for its own changes of div_mode and checks each change against
+       the rule, which fails on its stimulus before the fix. No
+       simulation changes div_mode mid-traffic.

@@ -107,11 +107,16 @@ module compute_tile_tb;
     return half_ps + drift_ps + int'($urandom_range(2 * limit)) - limit;
   endfunction
 
+  // array_stop holds clk_array low from its next falling edge; the first
+  // high phase after it is released is a whole one.
+  bit array_stop = 1'b0;
+
   initial begin : gen_clk_array
     #1;
     forever begin
       array_drift = wander(array_drift, array_half_ps);
-      #(edge_delay(array_half_ps, array_drift)) clk_array = ~clk_array;
+      #(edge_delay(array_half_ps, array_drift));
+      if (clk_array || !array_stop) clk_array = ~clk_array;
     end
   end
 
@@ -628,21 +633,46 @@ module compute_tile_tb;
     end
   endtask
 
+  // div_mode changes only while rst_array_n is low and clk_array is stopped
+  // low after its fourth rising edge in that reset (tile specification,
+  // section 6). The caller holds rst_array_n low for that many edges.
+  task automatic set_div_mode(bit value);
+    array_stop = 1'b1;
+    wait (clk_array === 1'b0);
+    #(array_half_ps);
+    div_mode = value;
+    #(array_half_ps);
+    array_stop = 1'b0;
+  endtask
+
+  // Every change of div_mode after time 0 is checked against that rule.
+  int array_rises_in_reset = 0;
+
+  always @(negedge rst_array_n) array_rises_in_reset = 0;
+  always @(posedge clk_array) if (!rst_array_n) array_rises_in_reset++;
+
+  always @(div_mode) begin
+    if ($time > 0 && (rst_array_n !== 1'b0 || clk_array !== 1'b0 ||
+                      !array_stop || array_rises_in_reset < 4))
+      fail($sformatf("div_mode changed to %b with rst_array_n %b, clk_array %b, array_stop %b, %0d clk_array rises in the reset",
+                     div_mode, rst_array_n, clk_array, array_stop, array_rises_in_reset));
+  end
+
   // The resets start released and fall 1 ps in, ahead of the first clock
   // edge, so that every asynchronous reset sees an edge from any start state.
   // Rises of array_busy before the reset has acted are not counted as runs.
   // A synchronized reset that starts low sees no falling edge, and its flops
-  // are then cleared only by a clock edge in simulation. The divider is held
-  // in reset, so the array is clocked in the func mode for the first half of
-  // the reset and div_mode is set after that, while the array is in reset.
+  // are then cleared only by a clock edge in simulation. div_mode is 0 from
+  // time 0, so the first reset clocks the array in the func mode for its
+  // first half, while the divider is held in reset; div_mode is set after
+  // that, while the array is in reset.
   task automatic reset_all(bit divide);
     #1;
     rst_array_n = 1'b0;
     rst_bus_n   = 1'b0;
     rst_cfg_n   = 1'b0;
-    div_mode    = 1'b0;
     #10ns;
-    div_mode    = divide;
+    if (div_mode !== divide) set_div_mode(divide);
     #10ns;
     rst_cfg_n   = 1'b1;
     #3ns;
