@@ -106,7 +106,7 @@ own steps printed:
     PASS slew violations on dont-touch nets           0 pin-scenes
 
 The worst slow-corner slack is 10.4% of the period below zero, 3.0 ps
-past the 5 to 10% window of the requirements (README, known issue 37).
+past the 5 to 10% window of the requirements.
 The worst path runs from SRAM 2's read data through the bus read mux to
 the response register `u_ctrl/rsp_data[27]`, with the SRAM's clock pin
 at 462.3 ps of latency against the register's 345.7 ps:
@@ -217,7 +217,7 @@ splits refused at func SS:
 
 The testbench passed on the tool's `eco.v` (`gates.sh compute_tile
 .../eco/out/eco.v`, 60 of 60). The four missed bars and the
-result's slew were then listed (commit b847801; README known issue 38),
+result's slew were then listed (commit b847801; README known issue 37),
 and `make NUM_CORES=15 full` was run again in the same clone at that
 commit, at nice 19 beside a fresh-clone CI run. It found the flow, the
 start, the rerun, the stock repair and the tool run up to date (their

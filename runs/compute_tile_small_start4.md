@@ -60,7 +60,7 @@ cut, and the other 8 were met:
 
     MISS bar setup: div/SS TNS 0.0 -> 0.0 ps (100% cut), WNS 7.168 -> 7.168 ps; func/SS TNS -17.4 -> -5.7 ps (67% cut), WNS -12.415 -> -5.700 ps
 
-The miss is listed (tests/known_misses.txt, README known issue 36).
+The miss is listed (tests/known_misses.txt, README known issue 35).
 
 Commit 3bb3242 moves the port-net repair into flow/macro_nets.tcl as one
 step for both tiles and puts a BUFx4f before the clock mux select

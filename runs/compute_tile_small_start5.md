@@ -55,7 +55,7 @@ the rest; the unit test route_failure_replay fails on the code before it.
 
 Slew, capacitance, hold, area, other violations, agreement and runtime
 were met in every run. The setup bar, a 70% cut of func SS TNS, was
-missed with 19% (tests/known_misses.txt, README known issue 36). Four of
+missed with 19% (tests/known_misses.txt, README known issue 35). Four of
 the five endpoints, bits of the MAC cell's product register, ended with
 NO_IMPROVING_MOVE, and the fifth lost its edit to the route failure:
 
