@@ -72,13 +72,13 @@ The following table gives the state of each part.
 | Part | State |
 |---|---|
 | Tool specification, tile specification, review table | written (doc/) |
-| Compute tile RTL and smoke testbench | with the word adder, the register and reset mend (starts judged on clk_cfg against STATUS.busy, a run's settings held from its start, run flags, reset-domain crossings closed, array_phase; commits 57fc695, 10d0d48 and c699680) and the array reset mend (a run's end taken only with ready_sync high, an SRAM port with no asynchronous reset, the divider stopped at a clock edge; commits a6b9131 and 788548f): `designs/compute_tile/tb/run.sh` passes 131 of 131 at commit 24e78b6, thirteen tests from five start states on both configurations and the reset-domain crossing check over the synthesized netlist, which checks every SRAM input, the clock among them, against every reset. div_mode changes only while rst_array_n is low and clk_array is stopped low after its fourth rising edge in that reset (tile specification, sections 3 and 6; design review C5); the testbench stops clk_array for its own changes and checks every change against the rule, which fails the tests div and reset_done in all their entries on the stimulus before commit 24e78b6. The test reset_done fails in all 10 entries on the RTL before the array reset mend (commit be71347), and the crossing check finds 98 unlisted SRAM-input crossings there and 14 (the SRAM clock from the divider) on commit a6b9131. The six tests of the first mend fail on the RTL before it, and the crossing check finds 264 unlisted crossings there (commit bdcf6ef). Gate level (`gates.sh`, 13 tests from 5 start states a netlist): on the reduced tile of the CI run of commit e26361b at 475 ps the synthesized netlist, the final database and the start's and the tool's `start.v` and `eco.v` pass 260 of 260; on the full tile of the array reset mend the synthesized netlist passes 65 of 65, and the final database and the start's `start.v` pass the 12 older tests (120 of 120) while reset_done ran into the 120 s time-out of an RTL test at nice 19 beside the tool run (since commit 1e7d871 a gate netlist's test has 600 s); run again with `BENCH_TESTS=reset_done` and that time-out, reset_done passes on both (10 of 10, 128 to 137 s each), and the tool's `eco.v` passes 65 of 65. Earlier gate-level figures are in runs/compute_tile_small_gatesim.md, runs/compute_tile_small_netlist.md and the run records of the earlier starts |
+| Compute tile RTL and smoke testbench | with the word adder, the register and reset mend (starts judged on clk_cfg against STATUS.busy, a run's settings held from its start, run flags, reset-domain crossings closed, array_phase; commits 57fc695, 10d0d48 and c699680) and the array reset mend (a run's end taken only with ready_sync high, an SRAM port with no asynchronous reset, the divider stopped at a clock edge; commits a6b9131 and 788548f): `designs/compute_tile/tb/run.sh` passes 131 of 131 at commit 24e78b6, thirteen tests from five start states on both configurations and the reset-domain crossing check over the synthesized netlist, which checks every SRAM input, the clock among them, against every reset. div_mode changes only while rst_array_n is low and clk_array is stopped low after its fourth rising edge in that reset (tile specification, sections 3 and 6; design review C5); the testbench stops clk_array for its own changes and checks every change against the rule, which fails the tests div and reset_done in all their entries on the stimulus before commit 24e78b6. The test reset_done fails in all 10 entries on the RTL before the array reset mend (commit be71347), and the crossing check finds 98 unlisted SRAM-input crossings there and 14 (the SRAM clock from the divider) on commit a6b9131. The six tests of the first mend fail on the RTL before it, and the crossing check finds 264 unlisted crossings there (commit bdcf6ef). Gate level (`gates.sh`, 13 tests from 5 start states a netlist): on the reduced tile of the CI run of commit e26361b at 475 ps the synthesized netlist, the final database and the start's and the tool's `start.v` and `eco.v` pass 260 of 260; on the full tile of the array reset mend the synthesized netlist passes 65 of 65, and the final database and the start's `start.v` pass the 12 older tests (120 of 120) while reset_done ran into the 120 s time-out of an RTL test at nice 19 beside the tool run (since commit 1e7d871 a gate netlist's test has 600 s); run again with `BENCH_TESTS=reset_done` and that time-out, reset_done passes on both (10 of 10, 128 to 137 s each), and the tool's `eco.v` passes 65 of 65. With the testbench of commit 24e78b6 (`gates.sh` with the netlists given): the reduced tile's synthesized netlist, final database, `start.v` and `eco.v` of the scratch build at 475 ps pass 260 of 260, and the full tile's `eco.v` and `start.v` of the array reset mend pass 130 of 130. Earlier gate-level figures are in runs/compute_tile_small_gatesim.md, runs/compute_tile_small_netlist.md and the run records of the earlier starts |
 | Hierarchy of the flow's databases | OpenROAD's tree builder and repair steps cut loads off their drivers in the module nets; the flow, the start script and the tool now repair or refuse this, and the measurement times flat (runs/compute_tile_hierarchy.md). Before this, every figure of the project's own measurement and of the tool was optimistic: the full 710 ps start read -15.0 ps where sign-off reads -117.5 ps |
 | Reduced tile through the stock flow | one array cell on two SRAMs in a 50.5 x 48.1 um core at 475 ps (tile specification, section 8.4), with the nets on its ports repaired before detailed routing as the full tile's are (since commit 3bb3242, and by a step of its own since commit e91e67e). On the RTL of the array reset mend its start at 515 ps had no setup and no hold work (CI run of commit 5448739), so the period was derived again. At 475 ps (scratch build, and the CI run of commit e26361b, which gave the same start) it has 5 setup endpoints at func SS (-20.547 ps, TNS -82.6 ps) and 2 SRAM-input hold endpoints at FF (-4.728 ps), and no editable slew violation (known issue 4). runs/compute_tile_small_start5.md; earlier starts: runs/compute_tile_small_start4.md, runs/compute_tile_small_start3.md and runs/compute_tile_small_start.md |
 | Full tile through the stock flow | the RTL of the array reset mend at 700 ps laid out by `make NUM_CORES=15 full` in a fresh clone of commit 788548f with an empty build folder (flow input stamp eb9a7f75, the same at commits e26361b and 96defb2; runs/compute_tile_full_start5.md) is the frozen start: freeze gate passed, no violator on a dont-touch net in any scene; -60.918 ps at func SS, 8.7% of the period, inside the 5 to 10% window, TNS -17.6 ns on 644 endpoints, 4 SRAM-input hold violators at FF (-8.761 ps worst), slew violations 40 / 13 / 22 at SS / TT / FF, 7,107.4 um2 of standard cells. Sign-off on it passed 17 checks (crossings 12 of 12, equivalence, IR drop 1.387% on VDD and 0.769% on VSS against the 2% limit) with slack, electrical and frozen open as signoff/pending allows. The start of the register and reset mend at 690 ps (commit 3bb3242, runs/compute_tile_full_start4.md) read -71.983 ps, 10.4% of the period and past the window, and was retired with that RTL; the two starts before it failed sign-off's port_buffers check (commit 57fc695) and the freeze gate (commit 10d0d48). Before that mend: word adder start frozen at 690 ps (commit 6511a7b, runs/compute_tile_full_start3.md): -63.2 ps, 9.2% of the period. The start of commit 8aec426 (runs/compute_tile_full_start2.md) was retired because it carries no hold violation; every tool figure before commit fec64cb comes from it. The start of commit 5e733dc (runs/compute_tile_full_start.md) was retired for 8 slew violations on dont-touch nets and two cells with unconnected supplies |
 | Tool, end to end | on the frozen start of the array reset mend the tool at commit e26361b met 8 of 9 bars: hold clean (+10.594 ps at FF), capacitance 0, func SS TNS cut 99.8% (-17,648.8 to -33.5 ps) with the worst slack raised from -60.918 to -10.145 ps, the div mode's worst slack unchanged (56.476 ps), area +0.05%, other violations no worse than the rerun, agreement before and after, and rounds of 454.1, 429.8 and 178.2 s; it missed slew (2 / 2 / 2 left, 40 / 13 / 22 at the start); the change list replays to the same netlist and placement, and `make full` passed at commit 96defb2 (known issue 37, section "Tool run on the start of the array reset mend"). On the start of commit 3bb3242 the tool at commit a12a014 met 7 of 9 bars, missing slew (23 / 22 / 23) and the div mode's worst slack by 0.074 ps (runs/compute_tile_full_start4.md). On the word adder start, the first run (commit fec64cb, `make VARIANT=full eco` then `make release`, runs/compute_tile_full_start3.md) met all 9 bars: slew 0 / 0 / 0, capacitance 0, hold clean (+2.189 ps at FF after 8 hold edits next to the SRAMs), setup TNS -19,592.0 to -117.2 ps (99% cut) and worst slack -63.2 to -16.9 ps, area +0.04%, decisions of 379.1, 146.3 and 43.2 s a round, routing 0 markers, the change list replays to the same netlist and placement, and the clock tree is unchanged. On the start of commit 8aec426: release 1.1 (commit 3f6db5f, runs/compute_tile_full_release.md) met 8 of 9 bars with slew 13 / 6 / 8, and the best of the later runs, at commit bc26027, met the same 8 with slew 1 / 0 / 4 (runs/compute_tile_full_last_resort.md; the runs between them in known issue 1). On the reduced tile of the array reset mend at 475 ps the tool met 8 of 9 bars, with setup cut 19% (known issue 35; runs/compute_tile_small_start5.md), after a fix of the change list for edits that a failed route undoes (commit 925ea67). On the reduced tile of the register and reset mend it met all 9 bars on three starts (setup cut 73% and 80%) and 8 of 9 on the starts of commits c699680 and 3bb3242 (setup cut 67% and 64%; runs/compute_tile_small_start4.md); on the reduced word adder start before the mend it cut 0%, and at 560 ps before the word adder 42% (runs/compute_tile_small_eco2.md) |
 | Noise and stock post-route baseline | on the frozen start of the array reset mend (the clean-clone run of section "Tool run on the start of the array reset mend"): the no-edit rerun moved func SS TNS by 56.4 ps and its worst slack by 0.338 ps, and FF hold by less than 0.001 ps; the stock post-route repair cut TNS by 69% (-17.6 to -5.6 ns) but left the worst slack 17.1 ps worse (-78.0 ps), cleared hold (+1.136 ps) and left 29 / 14 / 13 slew violations, for +0.24% area. On the start of commit 3bb3242 the stock repair cut TNS by 70% with the worst slack at -57.1 ps, and on the word adder start by 71% with the worst slack 5.0 ps worse (runs/compute_tile_full_start4.md, runs/compute_tile_full_start3.md). The figures of the earlier starts are in their run records |
-| Unit tests | 453 of 459 pass in the unit piece of the fresh-clone CI run at commit e26361b (`tests/run.sh`, one file a side core, beside the full tile's tool run at nice 19); the 6 that fail are the listed known misses (tests/known_misses.txt). route_failure_replay, new at commit 925ea67, fails on the code before it with ECO-0301. decision_budget bounds its round by the larger of the budget and the round's preparation since commit dcc3357 (known issue 12) |
+| Unit tests | 453 of 459 pass in the unit piece of the fresh-clone CI run at commit 01e8040 (`tests/run.sh`, one file a side core, beside gate-level runs of both tiles), as at commit e26361b; the 6 that fail are the listed known misses (tests/known_misses.txt). route_failure_replay, new at commit 925ea67, fails on the code before it with ECO-0301. decision_budget bounds its round by the larger of the budget and the round's preparation since commit dcc3357 (known issue 12) |
 | Planted faults | 32 drawn (tests/faults/table.tsv): of the first 8, 6 caught and 2 shown equivalent and replaced (commit e245200); F009 to F012, drawn with `draw.tcl -seed 1 -tool 4 -since 4b474d6` over the netlist writer, session code and route rule check (commit c567f71), are all 4 caught by the unit tests (`tests/faults/run.sh -j 3 -u 2 -c 1 -b build/tests/logs F009 F010 F011 F012` at commit 43af15f, against the full unit run of that commit). F012 is caught by hierarchy_cut, not by netlist_feedthrough, the test file that its row names. F013 to F017, drawn with `draw.tcl -seed 1 -tool 4 -checks 1 -since 41ecf22 -files eco/route.tcl,eco/dingwall_eco.tcl,eco/repair.tcl,scripts/bars.tcl` over the route failure handling, the pass shares of decision time and the runtime bar (commit 710eada), are all 5 caught: F013 and F017 at that commit (`tests/faults/run.sh -j 2 -u 3 -c 1 -b build/tests/logs`), and F014, F015 and F016, which the suite then missed, once the unit tests of the route failures and the decision budget were in it (`tests/faults/run.sh -j 3 -u 3 F014 F015 F016` at commit 0a4b0ac). F018 to F022, drawn with `draw.tcl -seed 1 -tool 5 -since cc64b78 -files eco/route.tcl,eco/repair.tcl,eco/estimate.tcl,eco/parasitics.tcl,eco/report.tcl` over the corner-spacing neighbours held as fixed wiring, the report's estimate errors and the electrical setup allowance (commit cc4839f), gave 4 caught by route_corner_spacing and report_estimate_errors (`tests/faults/run.sh -j 3 -u 1 -c 1 -b build/tests/logs` at that commit). F021 was missed and is shown equivalent, because the run start that it reads holds every scene before any rule reads it. F023, drawn in its place (commit ac1e7a9), is caught by route_rule_check at that commit (`tests/faults/run.sh -j 1 -u 2 F023`). F024 to F027, drawn with `draw.tcl -seed 1 -tool 4 -since 4cf543b -files eco/timing.tcl,eco/repair.tcl` over the violations threshold (commit ef5cb29), gave 3 caught by scene_threshold (`tests/faults/run.sh -j 3 -u 1 -c 1 -b build/tests/logs` at commit b04d668). F027, which doubles the violations verb's default count, was missed and is shown equivalent, because the repair always sends its own count and the start check's lists, at most one entry a pin, reach a million entries only on a block of over a million pins (more than 21 pins a cell on the full tile). F028, drawn in its place (commit 4830b3d), is caught by scene_threshold at that commit (`tests/faults/run.sh -j 1 -u 3 -c 1 F028`). F029 to F032, drawn with `draw.tcl -seed 1 -tool 4 -since 1daab68 -files eco/repair.tcl` over the last-resort electrical edits (commit 0859681), gave 3 caught by repair_last_resort at commit 00c24b8 (`tests/faults/run.sh -j 1 -u 2 -c 1 F029 F030 F031 F032`). F029, which lets a net take a fourth last-resort edit, was missed, because the one unit case with last-resort edits gave each net a single move, and is caught since the tests of commit 56bf625 bind the limit (`tests/faults/run.sh -j 1 -u 1 -c 1 F029`) |
 
 ## Tool run on the start of the array reset mend
@@ -459,7 +459,8 @@ stay in the suite and are listed in tests/known_misses.txt.
     s, tool run 11 min 15 s, unit tests 9 min 30 s with 453 passes and
     the 6 listed misses) on the reduced tile at 475 ps, and that of
     commit 87ee38a, beside a gate-level run of the full tile only, in 22
-    min 53 s (flow 15 min 22 s).
+    min 53 s (flow 15 min 22 s), and that of commit 01e8040, beside
+    gate-level runs of both tiles, in 22 min 20 s (flow 14 min 38 s).
 13. **DMA block (IHP SG13G2) and the netlist drop: not built.** So the
     antenna diode edit (R11) and the extra routed rounds on a kit without
     Vt twins (S1) are untested; ASAP7 has no antenna cell.
